@@ -116,3 +116,6 @@ ci: bench trace early
 
 signoff: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# OWN CHECKS
+include $(wildcard mk/*.mk)
