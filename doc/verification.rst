@@ -268,3 +268,141 @@ What is not checked
   undefined until the next core reset. Only the error bits are checked there.
 * The high-water marks of the write queue and the write buffers, which no port shows.
 * Scan shift, which has its own simulation.
+
+Four-state simulation
+---------------------
+
+``make xsim`` runs a short simulation of the final netlist (``NETLIST``, by default
+``build/flow/final.v``) in Icarus Verilog and checks that no control output is unknown (X or Z)
+once the resets have taken effect. Every flop and every macro word starts unknown, as Icarus
+leaves them, so the run shows any control flop that the resets and the first cycles do not bring
+to a value. The testbench is ``scripts/xsim/xsim_tb.sv`` and the runner ``scripts/xsim/run.sh``.
+
+The run starts with ``rst_n`` and ``presetn`` low, ``clk`` at 1.176 ns, ``pclk`` at 10 ns and out of
+phase with ``clk``, and ``scan_en`` and ``test_mode`` at 0. ``presetn`` rises after 8 ``pclk``
+edges and ``rst_n`` after 100 ``clk`` edges, and the run goes on for 600 ``clk`` cycles after the
+release. Once ``rx_ready`` is high there is a little traffic:
+
+* an APB read of ``ID`` and one of ``CORE_STATUS``, which goes through the core handshake,
+* one flit with a single MWr32 of one data DW, which leaves as one egress beat,
+* one transmit candidate in every cycle, which is refused because the partner never initialises,
+* ``dllp_ready`` high in one cycle of eight, and ``eg_ready`` always high.
+
+Checked outputs
+~~~~~~~~~~~~~~~
+
+Outputs are sampled at the falling edge of their own clock. The framing fields describe a beat and
+are therefore checked like ``eg_data``, only while ``eg_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - checked
+     - value required while its reset is low
+   * - ``rx_ready``, ``eg_valid``, ``dllp_valid``, ``tx_grant``
+     - every ``clk`` cycle
+     - 0
+   * - ``eg_flush``
+     - every ``clk`` cycle
+     - 1
+   * - ``eg_dw_valid``, ``eg_sot``, ``eg_eot``, ``eg_vc``, ``eg_type``
+     - every ``clk`` cycle with ``eg_valid`` high
+     -
+   * - ``apb_pready``, ``apb_pslverr``
+     - every ``pclk`` cycle
+     - 0
+
+``eg_data``, ``dllp_data`` and ``apb_prdata`` are data qualified by ``eg_valid``, ``dllp_valid`` and
+``apb_pready``, and may be unknown at other times. ``scan_out`` carries the last flop of each chain
+and is a data output in functional mode. None of them is checked.
+
+The reset synchroniser takes the low ``rst_n`` at the first and second ``clk`` edge, and the
+synchronous reset is applied at the third. Every control output is required to be known from the
+third edge of its clock (``clk`` for the core outputs, ``pclk`` for the APB outputs) to the end of
+the run, so the check covers the reset, its release, the configuration load and the traffic.
+After the release ``rx_ready`` must rise within 600 cycles and stay high, and ``eg_flush`` must
+fall and stay low. The testbench prints every unknown sample with its edge (up to 20 for each
+output), a table of how many samples of each output were checked and from which edge they were
+known, and ``XSIM PASS`` or ``XSIM FAIL``. The runner exits with 1 on a failure and with 2 when the
+netlist, a model or a tool is missing, the compile fails or the run exceeds ``XSIM_TIMEOUT``
+(1,800 s).
+
+Cell and macro models
+~~~~~~~~~~~~~~~~~~~~~
+
+The runner builds ``build/xsim/cells.v`` from the kit's Verilog models of the standard cells. The
+kit has only the RVT names, so each cell is repeated under its LVT and SLVT names, and the UDPs that
+every kit file repeats are kept once. The scan flops (``SDFHx*``) and the clock gate (``ICGx*``)
+are used as the kit models them, which is pessimistic. A flop clocked by an unknown gated clock
+becomes unknown unless its data equals its old value. The macros use our own models from
+``tb/models``.
+
+The models have no delay, while a buffered clock or a clock gate reaches its flops a few delta
+cycles after the unbuffered ones. The runner therefore gives every flop a clock-to-output delay of
+10 ps. Without it a flop behind six clock buffers and a clock gate captures the value that its
+neighbour on the bare clock takes at the same edge, as a two-flop case in Icarus shows. The netlist
+is simulated without SDF, so timing does not take part.
+
+Icarus Verilog 13 does not elaborate the RTL. It rejects variable indices into multi-dimensional
+packed arrays in ``fcm_unpack`` and ``fcm_alloc`` inside procedural loops, so the check runs only
+on netlists.
+
+Results
+~~~~~~~
+
+The final netlist does not exist yet. We ran the check on the placed netlist of the development
+build (34,623 scan flops, 400 clock gates, 18 macros) and on the synthesized netlist, both at
+``HDR_SLOTS`` = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - control outputs known from
+     - ``rx_ready`` after release
+     - compile
+     - run (700 cycles)
+   * - placed
+     - PASS, 0 unknown samples
+     - third edge of each clock
+     - 30 cycles
+     - 57 s
+     - 97 s
+   * - synthesized
+     - PASS, 0 unknown samples
+     - third edge of each clock
+     - 30 cycles
+     - 35 s
+     - 62 s
+
+The one egress beat came out at ``clk`` edge 162 with ``eg_dw_valid`` 000Fh, ``eg_sot`` 0001h,
+``eg_eot`` 0008h, VC 0 and class P, as sent.
+
+Selftest
+~~~~~~~~
+
+``make xsim-selftest`` must see the check fail on two bad inputs, each run for 100 cycles after
+the release. A run that cannot start does not count as a failure.
+
+* ``scripts/xsim/cut_reset.py`` copies the netlist to ``build/xsim/cut`` and follows ``tx_grant[0]``
+  back through its buffers to the flop that drives it. That flop then takes its own output back,
+  as if it had no reset. The run must report ``tx_grant`` unknown.
+* The intact netlist runs with ``+no_core_reset``, so ``rst_n`` never falls. The run must report
+  ``rx_ready`` unknown.
+
+On the placed netlist both were reported from ``clk`` edge 3. The cut flop gave 198 unknown
+samples of ``tx_grant`` and 97 wrong reset values. Without ``rst_n``, ``rx_ready``, ``eg_valid`` and
+``dllp_valid`` stayed unknown to the end. The selftest took 3 min 51 s.
+
+What it does not check
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift and test mode, and the reset path through ``test_mode``.
+* A reset of one domain alone and a reset in mid-traffic, which the testbench runs on the RTL.
+* Unknown values that come from timing, such as a setup or hold violation or a metastable
+  synchroniser, because the netlist runs with no delays.
+* The data outputs, and the content of the egress beat beyond the one flit above.
+* Unknown state that only a long run or heavier traffic would reach, for example a queue or credit
+  pool that this run never touches.

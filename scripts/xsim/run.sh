@@ -1,5 +1,4 @@
 #!/bin/sh
-# Exit status: 0 pass, 1 the simulation reported a failure, 2 the simulation could not run.
 netlist=$1
 work=$2
 log=$3
@@ -13,6 +12,7 @@ root=$(cd "$here/../.." && pwd)
 cells=$(dirname "$work")/cells.v
 models="$root/tb/models/fakeram_256x64.sv $root/tb/models/fakeram7_256x34.sv"
 
+# A check that cannot run exits with 2, so that a selftest can tell it from a failed check
 cannot_run() {
     echo "XSIM FAIL: $1"
     exit 2

@@ -129,13 +129,13 @@ module xsim_tb;
                                      "apb_pready", "apb_pslverr"};
     int output_width [OUTPUTS] = '{1, 1, 1, 4, 1, 16, 16, 16, 2, 2, 1, 1};
     int known_since [OUTPUTS];
-    int reports [OUTPUTS];
+    int unknown_samples [OUTPUTS];
     int checks [OUTPUTS];
 
     initial begin
         for (int i = 0; i < OUTPUTS; i++) begin
             known_since[i] = 0;
-            reports[i] = 0;
+            unknown_samples[i] = 0;
             checks[i] = 0;
         end
     end
@@ -154,11 +154,11 @@ module xsim_tb;
         if ($isunknown(value)) begin
             unknown_count++;
             known_since[index] = 0;
-            if (reports[index] < REPORT_LIMIT) begin
+            if (unknown_samples[index] < REPORT_LIMIT) begin
                 $display("XSIM UNKNOWN %s = %s after %s edge %0d", output_name[index],
                          bits(value, output_width[index]), clock_name, edge_number);
             end
-            reports[index]++;
+            unknown_samples[index]++;
         end else if (known_since[index] == 0) begin
             known_since[index] = edge_number;
         end
@@ -186,6 +186,10 @@ module xsim_tb;
             check_known(4, dllp_valid, clk_edge, "clk");
             if (eg_valid === 1'b1) begin
                 beats_seen++;
+                if (beats_seen <= REPORT_LIMIT) begin
+                    $display("XSIM egress beat after clk edge %0d: eg_dw_valid %h eg_sot %h eg_eot %h eg_vc %0d eg_type %0d",
+                             clk_edge, eg_dw_valid, eg_sot, eg_eot, eg_vc, eg_type);
+                end
                 check_known(5, eg_dw_valid, clk_edge, "clk");
                 check_known(6, eg_sot, clk_edge, "clk");
                 check_known(7, eg_eot, clk_edge, "clk");
@@ -350,7 +354,7 @@ module xsim_tb;
 
         $display("XSIM output        checks  unknown  known from edge");
         for (int i = 0; i < OUTPUTS; i++) begin
-            $display("XSIM %-12s %7d  %7d  %0d", output_name[i], checks[i], reports[i], known_since[i]);
+            $display("XSIM %-12s %7d  %7d  %0d", output_name[i], checks[i], unknown_samples[i], known_since[i]);
             if (checks[i] == 0) begin
                 failures++;
             end
