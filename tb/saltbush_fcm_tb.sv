@@ -204,6 +204,7 @@ module saltbush_fcm_tb;
     bit          nb_on = 0;
     bit          bad_beat = 0;             // next beat 1 goes out as beat 2
     bit          nop_mode = 0;             // single NOPs between TLPs, no credit check
+    bit          back_to_back = 0;         // a beat in every cycle, no idle cycles between flits
 
     // GENERATOR MODES
     localparam int GEN_NONE   = 0;
@@ -300,6 +301,30 @@ module saltbush_fcm_tb;
         endcase
     endfunction
 
+    // A TLP of exactly size DWs, 3 to 18 for NP
+    function automatic tlp_c make_sized_tlp(int queue, int size);
+        int extra;
+        int ts;
+        int ohc;
+        case (queue % 3)
+            CLS_P: begin
+                if (size == 3) return make_tlp(queue, 8'h10, 0, 0, 1);
+                return make_tlp(queue, 8'h40, 0, 0, size - 3);
+            end
+            CLS_NP: begin
+                extra = size - 3;
+                ts = (extra > 7) ? 7 : extra;
+                ohc = 0;
+                while (ohc_dws(5'(ohc)) != extra - ts) ohc++;
+                return make_tlp(queue, 8'h03, ohc, ts, 1);
+            end
+            default: begin
+                if (size == 3) return make_tlp(queue, 8'h0a, 0, 0, 1);
+                return make_tlp(queue, 8'h4a, 0, 0, size - 3);
+            end
+        endcase
+    endfunction
+
     function automatic int random_queue();
         int q;
         if (gen_queues == 12'd0) return 0;
@@ -347,11 +372,13 @@ module saltbush_fcm_tb;
     tlp_c        cur;
     int          cur_index = 0;
     int unsigned next_seq = 0;
+    int unsigned queue_dws[12];            // DWs placed per queue since the core reset
     int          p_state = P_RESET;
     int          frame_pos = 0;
     logic [31:0] flit[64];
     bit          flit_open = 0;
     int          beat_next = 0;
+    tlp_c        flit_starts[4][$];
     tlp_c        flit_ends[4][$];
 
     bit          p_got1[15];
@@ -410,6 +437,7 @@ module saltbush_fcm_tb;
             tx_pend_d[p] = 0;
         end
         for (int v = 0; v < 4; v++) p_got2[v] = 0;
+        for (int q = 0; q < 12; q++) queue_dws[q] = 0;
         dl_time.delete();
         dl_word.delete();
         tr_time.delete();
@@ -419,7 +447,10 @@ module saltbush_fcm_tb;
         cur_index = 0;
         flit_open = 0;
         beat_next = 0;
-        for (int k = 0; k < 4; k++) flit_ends[2'(k)].delete();
+        for (int k = 0; k < 4; k++) begin
+            flit_starts[2'(k)].delete();
+            flit_ends[2'(k)].delete();
+        end
         p_state = P_RESET;
         tx_state = T_INIT1;
         tx_pool = 0;
@@ -464,6 +495,7 @@ module saltbush_fcm_tb;
                 p_charge(pool, t.data_cr);
                 pend.delete(i);
                 t.seq = next_seq++;
+                queue_dws[t.queue] += t.dw.size();
                 return t;
             end
             queue_blocked[t.queue] = 1'b1;
@@ -556,6 +588,7 @@ module saltbush_fcm_tb;
                 padded = 1;
                 flit[d] = 32'd0;
             end else begin
+                if (index == 0) flit_starts[2'(d / 16)].push_back(t);
                 flit[d] = t.dw[index];
                 index++;
                 dws++;
@@ -664,7 +697,9 @@ module saltbush_fcm_tb;
         scoreboard_off = 0;
     endfunction
 
-    function automatic void dut_rx_tlp(tlp_c t);
+    // A TLP is expected from its first beat on, because a line that is still filling leaves the DWs
+    // received so far, and a long TLP can start at the egress before its last DW is here.
+    function automatic void dut_rx_start(tlp_c t);
         logic [3:0] queue;
         if (scoreboard_off) return;
 
@@ -672,6 +707,11 @@ module saltbush_fcm_tb;
         // check, so every index into expect_q and flit_ends is as wide as the array.
         queue = 4'(t.queue);
         expect_q[queue].push_back(t);
+    endfunction
+
+    function automatic void dut_rx_end(tlp_c t);
+        if (scoreboard_off) return;
+        t.complete = 1;
         rx_tlps[t.vc]++;
         for (int m = 0; m < 3; m++) gate[m].tlp_received(t.vc);
     endfunction
@@ -1019,10 +1059,14 @@ module saltbush_fcm_tb;
         stop_prev = stop_now;
     endtask
 
+    // DWs of the TLPs received in full
     function automatic int waiting_dws(int queue);
         int n;
-        n = -asm_index[queue];
-        for (int i = 0; i < expect_q[4'(queue)].size(); i++) n += expect_q[4'(queue)][i].dw.size();
+        n = 0;
+        for (int i = 0; i < expect_q[4'(queue)].size(); i++) begin
+            if (expect_q[4'(queue)][i].complete) n += expect_q[4'(queue)][i].dw.size();
+        end
+        if (n > 0) n -= asm_index[queue];
         return n;
     endfunction
 
@@ -1127,7 +1171,7 @@ module saltbush_fcm_tb;
         int   slot;
         bit   valid;
         int   beat;
-        tlp_c ends[$];
+        tlp_c taken[$];
         valid = 0;
         beat = 0;
 
@@ -1153,8 +1197,8 @@ module saltbush_fcm_tb;
             default: begin
                 slot = (frame_pos < 28) ? frame_pos % 7 : frame_pos - 28;
                 frame_pos = (frame_pos + 1) % FRAME_CYCLES;
-                if (partner_on && slot < 4) begin
-                    if (slot == 0 && !flit_open) partner_build_flit();
+                if (partner_on && (slot < 4 || back_to_back)) begin
+                    if ((slot == 0 || back_to_back) && !flit_open) partner_build_flit();
                     if (flit_open) begin
                         valid = 1;
                         beat = beat_next;
@@ -1182,9 +1226,12 @@ module saltbush_fcm_tb;
             p_state = P_RUN;
             frame_pos = 1;
         end
-        ends = flit_ends[2'(beat)];
+        taken = flit_starts[2'(beat)];
+        flit_starts[2'(beat)].delete();
+        while (taken.size() > 0) dut_rx_start(taken.pop_front());
+        taken = flit_ends[2'(beat)];
         flit_ends[2'(beat)].delete();
-        while (ends.size() > 0) dut_rx_tlp(ends.pop_front());
+        while (taken.size() > 0) dut_rx_end(taken.pop_front());
         if (beat == 3) begin
             dut_rx_dllp({flit[59][15:0], flit[60][31:16]});
             if (dllp_kind({flit[59][15:0], flit[60][31:16]}) == FC_UPDATE) last_update_cycle = cycle;
@@ -1345,6 +1392,21 @@ module saltbush_fcm_tb;
         if (addr >= ADDR_SHARED && addr < ADDR_SHARED + 12) apb_shared[(addr - ADDR_SHARED) / 4] = wdata & 32'h0fff_00ff;
         if (addr == ADDR_THRESHOLD) apb_threshold = wdata & 32'h0fff_00ff;
         if (addr == ADDR_TIMER) apb_timer = wdata & 16'hffff;
+    endfunction
+
+    function automatic void apb_reset_copy();
+        apb_tc_map = 0;
+        for (int v = 0; v < 4; v++) begin
+            apb_ded[3 * v] = 32'h0010_0001;
+            apb_ded[3 * v + 1] = 32'h0002_0001;
+            apb_ded[3 * v + 2] = 32'h0010_0001;
+        end
+        apb_shared[0] = 32'h0020_0070;
+        apb_shared[1] = 32'h0002_0070;
+        apb_shared[2] = 32'h0020_0070;
+        apb_threshold = 32'h0010_0008;
+        apb_timer = 32'h0000_0200;
+        apb_known = 1;
     endfunction
 
     task automatic apb_write(int addr, int wdata, bit at_once = 0);
@@ -1726,6 +1788,88 @@ module saltbush_fcm_tb;
         cycles(300);
         if (expect_q[1].size() != 0) fail($sformatf("%0d MRd of the trickle still held", expect_q[1].size()));
         stop_mask = '0;
+
+        // PAIR CLOSES IN LOCKSTEP
+        // Every queue stands 31 DWs into a pair, so that a 3-DW TLP closes it, and the flits come
+        // back to back. The ten lower queues close their pairs first, and their link and descriptor
+        // writes hold back those of queues 10 and 11, which go last.
+        gen_mode = GEN_NONE;
+
+        // Queue 11, stopped with its head in pair A, closes A and then the next pair B at its
+        // last DW, while the link from A to B still waits
+        align_queues(31);
+        stop_mask = 12'h800;
+        cycles(20);
+        back_to_back = 1;
+        next_flit_start();
+        for (int q = 0; q < 10; q++) pend.push_back(make_sized_tlp(q, 3));
+        pend.push_back(make_sized_tlp(11, 33));
+        wait_delivered(2000);
+        back_to_back = 0;
+        cycles(50);
+        stop_mask = '0;
+        wait_delivered(2000);
+
+        // Queues 10 and 11 close a pair, fill the next one while their writes wait, and close it
+        // again in one chunk
+        align_queues(31);
+        back_to_back = 1;
+        next_flit_start();
+        for (int q = 0; q < 10; q++) pend.push_back(make_sized_tlp(q, 3));
+        pend.push_back(make_sized_tlp(10, 3));
+        pend.push_back(make_sized_tlp(11, 3));
+        pend.push_back(make_sized_tlp(10, 15));
+        pend.push_back(make_sized_tlp(11, 29));
+        pend.push_back(make_sized_tlp(10, 14));
+        pend.push_back(make_sized_tlp(10, 3));
+        pend.push_back(make_sized_tlp(11, 3));
+        wait_delivered(2000);
+        back_to_back = 0;
+    endtask
+
+    // Waits until the partner has placed every TLP and the queues that are not stopped are empty
+    task automatic wait_delivered(int limit);
+        int n;
+        bit busy;
+        n = 0;
+        busy = 1;
+        while (busy && n < limit) begin
+            @(posedge clk);
+            n++;
+            busy = (pend.size() > 0);
+            if (cur != null) busy = 1;
+            for (int k = 0; k < 4; k++) begin
+                if (flit_ends[2'(k)].size() > 0) busy = 1;
+            end
+            for (int q = 0; q < 12; q++) begin
+                if (!stop_mask[q] && expect_q[4'(q)].size() > 0) busy = 1;
+            end
+        end
+        if (busy) fail($sformatf("bench: TLPs not delivered in %0d cycles", limit));
+    endtask
+
+    // Brings the DW count of every queue to residue mod 32, so that each stands that many DWs into a
+    // buffer pair, and waits until the credits of the fill are back
+    task automatic align_queues(int residue);
+        for (int q = 0; q < 12; q++) begin
+            int need;
+            need = (residue - int'(queue_dws[q] % 32) + 32) % 32;
+            if (need > 0 && need < 3) need += 32;
+            while (need > 0) begin
+                int piece;
+                piece = (need <= 18) ? need : (need - 18 >= 3) ? 18 : need - 3;
+                pend.push_back(make_sized_tlp(q, piece));
+                need -= piece;
+            end
+        end
+        wait_delivered(3000);
+        cycles(core_timer + 200);
+    endtask
+
+    task automatic next_flit_start();
+        int unsigned built;
+        built = flits_sent;
+        while (flits_sent == built) @(posedge clk);
     endtask
 
     task automatic test_ordering();
@@ -1750,6 +1894,14 @@ module saltbush_fcm_tb;
         gen_budget = 1024;
         partner_tlps_on = 1;
         while (gen_budget != 0 || pend.size() > 0) @(posedge clk);
+
+        // Length 0 is 1,024 DWs and 256 data credits, with the largest header too
+        gen_mode = GEN_NONE;
+        pend.push_back(make_tlp(0, 8'h40, 0, 0, 0));
+        pend.push_back(make_tlp(5, 8'h4a, 0, 0, 0));
+        pend.push_back(make_tlp(9, 8'h60, 31, 7, 0));
+        pend.push_back(make_tlp(2, 8'h4a, 31, 7, 0));
+        wait_delivered(8000);
     endtask
 
     task automatic core_reset_cycle(int hold);
@@ -1879,6 +2031,36 @@ module saltbush_fcm_tb;
         cycles(50);
         core_reset_cycle(20);
         if (core_d[9] != 1) fail("bench: new credits not loaded");
+        wait_until_init(3000);
+        nb_on = 1;
+        cycles(1000);
+
+        // APB reset during the configuration load. The core is released just after a rising edge of
+        // pclk, so cfg_req is up before the next one, and presetn falls two pclk edges later, within
+        // the three pclk cycles in which cfg_ack is high. The core must load the frozen words.
+        nb_on = 0;
+        cycles(50);
+        core_reset_req = 1;
+        cycles(20);
+        @(posedge pclk);
+        core_reset_req = 0;
+        repeat (2) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+        apb_reset_copy();
+        wait_until_init(3000);
+        check_reset_values("after an APB reset during the configuration load");
+        nb_on = 1;
+        cycles(1000);
+
+        // the restored credits reach the core at the next core reset
+        apb_write(ADDR_TC_MAP, set_tc_map);
+        nb_on = 0;
+        cycles(50);
+        core_reset_cycle(20);
+        if (core_h[13] != 112) fail("bench: restored credits not loaded");
         wait_until_init(3000);
         nb_on = 1;
         cycles(1000);
@@ -2032,6 +2214,14 @@ module saltbush_fcm_tb;
             "egress_random": begin
                 for (int p = 0; p < 12; p++) set_ded_h[p] = 2;
                 for (int c = 0; c < 3; c++) set_sh_h[c] = 108;
+            end
+            // room for payloads of 1,024 DWs in the shared P and Cpl pools, bought with 54 header
+            // credits each (one header credit is 4.75 data credits of buffer)
+            "ohc_ts": begin
+                set_sh_h[0] = 58;
+                set_sh_d[0] = 288;
+                set_sh_h[2] = 58;
+                set_sh_d[2] = 288;
             end
             // other than the reset values, so that a core that took them after the APB reset is seen
             "apb_reset": begin
