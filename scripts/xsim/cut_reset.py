@@ -26,10 +26,17 @@ for match in instance_pattern.finditer(text):
         if pin in pins:
             driver[pins[pin]] = name
 
+alias = {}
+for target, source in re.findall(r"^\s*assign\s+(\\\S+ |[^=\s]+)\s*=\s*(\\\S+ |[^;\s]+)\s*;", text, re.M):
+    alias[target.strip()] = source.strip()
+
 # BACK THROUGH BUFFERS TO THE FLOP
 net = args.port
 path = []
 while True:
+    while net in alias:
+        path.append(f"assign {net}")
+        net = alias[net]
     name = driver.get(net) or driver.get("\\" + net)
     if name is None:
         sys.exit(f"no driver found for {net}")
