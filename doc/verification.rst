@@ -26,7 +26,9 @@ The step contains these models:
   It records a pool's limits from our InitFC1, or from our InitFC2 when the block has moved on
   before sending that pool's InitFC1, as PCIe allows. This matters for the shared pools, which
   come last. Each flit carries one DLLP of the partner's own flow control for our transmit gate:
-  InitFC1, then InitFC2, then UpdateFC for the credits of our granted TLPs.
+  InitFC1, then InitFC2, then UpdateFC for the credits of our granted TLPs. For a few flits of
+  ``burst`` the partner drops the idle cycles and sends a beat in every cycle, which the interface
+  allows.
 * **Link layer DLLP sink.** ``dllp_ready`` is high for one cycle per flit.
 * **Switch core.** It drives ``eg_ready`` and ``eg_stop`` (always ready, or random), reassembles
   each queue's TLPs from the egress beats and compares every DW with the reference.
@@ -51,8 +53,10 @@ with TC *i* on VC *i* mod 4.
 Reference model
 ---------------
 
-The model keeps, for each of the 12 queues, the TLPs in the order in which their last DW was taken
-at the receive port. The egress checks are:
+The model keeps, for each of the 12 queues, its TLPs in stream order, each from the cycle in which
+its first DW was taken at the receive port. A line that is still filling leaves the DWs received
+so far, so a TLP of 1,024 DWs reaches the egress long before its last DW arrives. The egress
+checks are:
 
 * ``eg_dw_valid`` is contiguous and not empty, and ``eg_data``, ``eg_sot`` and ``eg_eot`` are 0
   outside it.
@@ -63,10 +67,11 @@ at the receive port. The egress checks are:
 * When an NP or Cpl TLP starts, no older P TLP of its VC is still outstanding.
 * A beat held with ``eg_ready`` low does not change.
 * After ``eg_stop[q]`` is first sampled high, at most 8 further beats of queue *q* are taken.
-* While one queue alone is not stopped and more of its DWs wait than the picks in flight can carry
-  (96 DWs, against 64 in the four cycles from pick to beat), one of its beats is on ``eg_data`` in
-  every cycle from the fifth cycle after its ``eg_stop`` fell. The arbiter picks a queue with DWs
-  to send in every cycle, so a gap points to a lost prefetch or an ordering barrier held too long.
+* While one queue alone is not stopped and more DWs of its fully received TLPs wait than the picks
+  in flight can carry (96 DWs, against 64 in the four cycles from pick to beat), one of its beats
+  is on ``eg_data`` in every cycle from the fifth cycle after its ``eg_stop`` fell. The arbiter
+  picks a queue with DWs to send in every cycle, so a gap points to a lost prefetch or an ordering
+  barrier held too long.
 * At the end of every run, after a drain, no TLP is outstanding.
 
 The transmit gate reference predicts every ``tx_grant`` three cycles after its set. It keeps the
@@ -158,14 +163,18 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
-       shared NP credit
-     - R7, worst fragmentation (R8), credits returned per TLP (R8)
+       shared NP credit; then pair closes in lockstep (see below)
+     - R7, worst fragmentation (R8), credits returned per TLP (R8), link and descriptor writes
+       held back, a head pair that closes behind an unwritten link
    * - ``ordering``
      - random P, NP and Cpl on VC0 and VC2, with the NP, then the Cpl, then VC2 NP queue stopped
      - NP and Cpl never pass an older P, P flows past a stopped queue (R9)
    * - ``ohc_ts``
-     - 1,024 TLPs covering every OHC value with every TS value, for both header sizes and all classes
-     - size decode (R10)
+     - 1,024 TLPs covering every OHC value with every TS value, for both header sizes and all
+       classes; then four TLPs of Length 0 on P and Cpl queues, two of them with OHC 31 and TS 7
+       (1,043 DWs); the shared P and Cpl pools hold 58 header and 288 data credits
+     - size decode (R10), the 256 data credits of a 1,024-DW payload at the receive port and in the
+       release
    * - ``core_reset``
      - core reset alone in mid-traffic, then a core reset in which the partner's InitFC2 of VC2 and
        VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then a beat out of
@@ -177,9 +186,10 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
      - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; core register
        accesses during a core reset and in the first ``pclk`` cycle after it ends; six configuration
        writes back to back from the first ``pclk`` cycle after a core release, one of which must
-       meet the snapshot
+       meet the snapshot; an APB reset while the core loads its configuration, then a core reset
      - R12, the core keeps its TC map and credits, the written value is loaded only at the next
-       core reset
+       core reset, an APB reset during the load leaves the core with the frozen words and the
+       restored values reach it at the next core reset
    * - ``tx_gate``
      - the review's set R5; a refusal at each of the four positions; sets of four and then random
        sets every cycle while credits run out and come back, some class 3 candidates, infinite pools;
@@ -259,15 +269,80 @@ What is not checked
   the share of timer slots under load.
 * When the core loads its configuration if its reset ends during an APB reset. The documents
   leave the time open, and the values are the reset values either way.
-* A core reset with ``rst_n`` low at a single rising edge of ``clk``. The interface gives no
-  shortest reset, but the allocator's own assertion (pair prefetch count) fails in the cycle after
-  such a reset in mid-traffic, so the runs hold ``rst_n`` low for at least 20 cycles.
+* A core reset shorter than the 16 ``clk`` cycles that the interface requires. The runs hold
+  ``rst_n`` low for at least 20 cycles.
 * A counter write in the same cycle as an event, and an ``RX_ERRORS`` write in the same cycle as
   an error.
 * The TLP stream after a beat out of sequence or a beat FIFO overflow, which the interface leaves
   undefined until the next core reset. Only the error bits are checked there.
 * The high-water marks of the write queue and the write buffers, which no port shows.
 * Scan shift, which has its own simulation.
+* Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
+  TLP starts a beat, within the header slots of the unpacker.
+
+Pair closes in lockstep
+-----------------------
+
+The allocator writes one link and one descriptor entry a cycle, lowest queue first, unless a queue
+closes a pair again while its last entry still waits. The last part of ``burst`` builds that case
+from the interface alone. Pairs are 32 DWs, and each queue packs its TLPs back to back from the
+core reset, so the partner counts the DWs that it places in each queue and first tops every queue
+up to 31 DWs into a pair. It then waits for the credits and sends each sequence from the start of
+a flit, with the flits back to back.
+
+* Queue 11 is stopped with its head in pair A. Queues 0 to 9 each close a pair with a 3-DW TLP,
+  and queue 11 then sends a TLP of 33 DWs, which closes A at its second DW and the next pair B at
+  its last. The link from A to B waits behind the ten lower queues while B closes, so the head
+  stands in a pair that is neither open nor the last closed one and whose link is not yet
+  written.
+* After a second top-up, queues 0 to 9 again close their pairs first. Queues 10 and 11 then close
+  a pair, fill the next one (15 and 14 DWs on queue 10, 29 on queue 11) and close it with one 3-DW
+  TLP each.
+  Both close in one chunk while their link and descriptor entries still wait, so one of the two
+  is written first and the other in the next cycle, ahead of the lower queues that still wait.
+
+The egress checks of the reference cover every DW of both sequences. That the cases are reached
+is seen only in the coverage below.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over every run of the design
+description (``signoff run signoff/saltbush_fcm.toml --only coverage``), with the instances of a
+module counted once. The bar is 90% of lines and 90% of branches, and
+``coverage/uncovered.txt`` in its output folder lists what no run reaches. Both runs below are on
+the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines
+     - branches
+   * - b951ac6
+     - 2,350 of 2,359 (99.6%)
+     - 630 of 638 (98.7%)
+   * - 8f56bea, two exclusions
+     - 2,356 of 2,356 (100%)
+     - 634 of 634 (100%)
+
+The added parts lengthen the runs by 5,698 cycles to 143,303 in all (12.5 s in sequence), and the
+mutants stay at 29 of 30 over all modules and 15 of 20 in control logic.
+
+The runs that closed the gap, and what each point needed:
+
+* ``ohc_ts``: Length 0 in the data credit decode of the unpacker and of the egress release.
+* ``apb_reset``: an APB reset that the APB side sees while ``cfg_ack`` is high, which defers its
+  restore.
+* ``burst``: the urgent choice of the link and descriptor writes, and the egress taking the next
+  pair of its head from the pending link write.
+
+Two places are excluded in ``signoff/saltbush_fcm.toml``, each with its reason:
+
+* ``fcm_credit_ret``, the default arm of the FC phase case in the DLLP choice. The case sits inside
+  a test that the phase is not idle, and only the idle phase would take that arm.
+* ``fcm_reset_sync``, the reset taken straight from the pin. Only ``test_mode`` selects it, and the
+  interface holds ``test_mode`` at 0 in functional operation. The scan simulation drives it.
 
 Four-state simulation
 ---------------------
