@@ -6,6 +6,7 @@ FLOW_BUILD := build/flow
 OPENROAD   ?= openroad
 YOSYS      ?= yosys
 PYTHON     ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
@@ -19,6 +20,8 @@ export WITHDRAWN_MACROS DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF RTL_FILES SDC
 export CORE_UTILIZATION CORE_ASPECT SCAN_FLOP_GROWTH CORE_MARGIN MIN_CHANNEL_WIDTH MACRO_HALO
 export NORTH_PIN_LAYERS WEST_PIN_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY SLVT_LIMIT_PCT
+export CLOCK_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SETUP_REPAIR_PASSES SETUP_REPAIR_TNS_PCT
+export MAX_UTILIZATION HOLD_MARGIN_PS ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ROUTE_ITERATIONS FILL_CELLS
 
 # Pictures are drawn without a display
 export QT_QPA_PLATFORM = offscreen
@@ -27,8 +30,8 @@ STAGE    := $(FLOW_DIR)/stage.sh
 ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 COMMON   := $(FLOW_DIR)/common.tcl
 
-.PHONY: synth floorplan pdn scan_replace global_place scan_stitch place ci-flow ci-checks \
-        check-floorplan clean-flow
+.PHONY: synth floorplan pdn scan_replace global_place scan_stitch place cts global_route \
+        detail_route final ci-flow ci-checks check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -78,6 +81,32 @@ place: scan_stitch
 	@$(STAGE) place_report $(FLOW_BUILD)/place.stamp $(COMMON) $(FLOW_DIR)/place_report.tcl $(FUNC_SDC) $(SDC) \
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/place_report.tcl
 
+# CLOCK TREE, SETUP AND HOLD REPAIR
+cts: place
+	@$(STAGE) cts $(FLOW_BUILD)/place.stamp $(COMMON) $(FLOW_DIR)/cts.tcl $(SDC) \
+	    =CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) =CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) "=CTS_BUFFERS=$(CTS_BUFFERS)" \
+	    =SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) =SETUP_REPAIR_TNS_PCT=$(SETUP_REPAIR_TNS_PCT) \
+	    =MAX_UTILIZATION=$(MAX_UTILIZATION) =HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/cts.tcl
+
+# ROUTING
+global_route: cts
+	@$(STAGE) global_route $(FLOW_BUILD)/cts.stamp $(COMMON) $(FLOW_DIR)/global_route.tcl $(SDC) \
+	    =ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) =CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) detail_route $(FLOW_BUILD)/global_route.stamp $(COMMON) $(FLOW_DIR)/detail_route.tcl \
+	    =ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/detail_route.tcl
+
+# FILL, FINAL VIEWS AND GDS
+final: detail_route
+	@$(STAGE) final $(FLOW_BUILD)/detail_route.stamp $(COMMON) $(FLOW_DIR)/final.tcl "=FILL_CELLS=$(FILL_CELLS)" \
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/final.tcl
+	@$(STAGE) gds $(FLOW_BUILD)/final.stamp $(FLOW_DIR)/gds.py \
+	    -- $(PYTHON_EXE) $(FLOW_DIR)/gds.py
+
 # CI
 ci-flow: global_place
 	@$(STAGE) ci_checks $(FLOW_BUILD)/global_place.stamp $(COMMON) $(FLOW_DIR)/ci_checks.tcl $(SDC) \
@@ -114,8 +143,26 @@ early: ci-flow
 ci: bench trace early
 	scripts/check_no_withdrawn_macro.sh $(FLOW_BUILD)/synth.v
 
-signoff: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off and the project's own checks. Every check runs, and the
+# target fails if any of them failed.
+signoff: final bumps
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# Feed points for the drop analysis, from the routed grid
+bumps: final
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/bump_sources.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/bumps.toml
+	@cmp -s $(FLOW_BUILD)/bumps.toml signoff/bumps.toml || \
+	    { echo "signoff/bumps.toml does not match this layout: $(FLOW_BUILD)/bumps.toml has the points"; exit 1; }
 
 # OWN CHECKS
+.PHONY: own-checks check-final bumps
+own-checks: check-final scan-sim xsim trace
+
+check-final: final
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/final.odb
+	scripts/check_no_withdrawn_macro.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds
+
 include $(wildcard mk/*.mk)

@@ -344,6 +344,7 @@ def main():
     check_keepouts(placed, settings, legalised)
     check_ports(placed, settings)
     check_chains(placed)
+    check_vt_and_outline(placed, settings)
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)})")
         sys.exit(1)

@@ -1,4 +1,4 @@
-include = "signoff/saltbush_fcm.limits.toml"
+include = ["signoff/saltbush_fcm.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,132 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/place.odb
+read_timing
+read_constraints
+set_parasitics
+set_dont_use_cells
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set reports $build/reports
+
+# MACRO CLOCK PINS
+# The tree builder gives the macros a tree of their own that arrives well before
+# the registers' tree. Their clock pins are taken off here and put on a leaf net
+# of the register tree after it is built, so that they are clocked with it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# Registers that share each macro's clock net. Their leaf nets after the tree are
+# the only ones that no clock gate stops.
+set ungated_flops {}
+foreach net_name [lsort -unique [dict values $macro_clocks]] {
+    set flops {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *DF* [[$inst getMaster] getName]]} {
+            lappend flops [$inst getName]
+        }
+    }
+    dict set ungated_flops $net_name $flops
+}
+
+# CLOCK TREE
+# M5 and M6 carry the tree. The platform's default clock wire is far more resistive.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# Each macro goes on the ungated leaf net whose buffer is nearest to its clock pin
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+foreach {macro net_name} $macro_clocks {
+    set leaves {}
+    foreach flop [dict get $ungated_flops $net_name] {
+        dict set leaves [[[$block findInst $flop] findITerm CLK] getNet] 1
+    }
+    set pin [[$block findInst $macro] findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict keys $leaves] {
+        set location [driver_location $leaf]
+        if {$location eq ""} {
+            continue
+        }
+        lassign $location x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "macro %s clocked from %s, buffer %.1f um away" $macro [$best getName] [microns $best_distance]]
+}
+
+detailed_placement
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+
+write_db $build/cts_tree.odb
+
+# SETUP REPAIR
+# Setup is repaired in the functional mode, as func.sdc holds it. With scan_en
+# free, the flow SDC times the scan enable tree at the core period, which only
+# the functional mode would need, and no mode does.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_REPAIR_PASSES) \
+    -repair_tns $::env(SETUP_REPAIR_TNS_PCT) -max_utilization $::env(MAX_UTILIZATION)
+report_worst_slack -max -digits 1
+
+# HOLD REPAIR
+# Hold is repaired with scan_en free, so that shift and capture paths are both
+# seen, at SS and FF. Setup is already missed on many paths, and a hold miss
+# is fixed even where the buffer costs some of that setup slack.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+    -max_utilization $::env(MAX_UTILIZATION)
+
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/cts_wns.txt
+report_tns -digits 1 > $reports/cts_tns.txt
+report_worst_slack -min -digits 1 > $reports/cts_hold.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    > $reports/cts_hold_paths.txt
+tee -file $reports/cts_area.txt {report_design_area}
+lassign [count_slvt] slvt cells
+set vt_report [open $reports/cts_vt.txt w]
+puts $vt_report [format "cells %d slvt %d share_pct %.1f limit_pct %s" $cells $slvt \
+    [expr {100.0 * $slvt / $cells}] $::env(SLVT_LIMIT_PCT)]
+close $vt_report

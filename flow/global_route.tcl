@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $build/cts.odb
+read_timing
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_dont_use_cells
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $build/reports
+
+# GLOBAL ROUTE
+# Every layer keeps part of its tracks for the detailed router's pin access.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
+set_macro_extension 2
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/grt_congestion.rpt -verbose
+write_db $build/global_route.odb
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/grt_wns.txt
+report_tns -digits 1 > $reports/grt_tns.txt
+report_worst_slack -min -digits 1 > $reports/grt_hold.txt
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/grt_paths.txt
