@@ -584,29 +584,26 @@ module fcm_alloc #(
     logic [11:0][11:0]      starts_taken_next;
     logic [11:0][11:0]      starts_pushed_next;
 
+    function automatic logic [3:0] saturate(input logic [11:0] left);
+        return (left >= 12'd15) ? 4'd15 : left[3:0];
+    endfunction
+
+    logic [11:0][3:0] allowed_next;
+
     always_comb begin
         for (int q = 0; q < 12; q++) begin
-            logic [11:0] left;
-            logic [11:0] beyond;
-            logic [12:0] distance;
-            logic [2:0]  used;
-            logic [2:0]  done;
-            logic [1:0]  head;
-            logic [1:0]  last;
-
-            // Starts the egress may take: those of the entries that the sent
-            // P count has reached
-            left = barrier_end[q][2'(barrier_head[q] + 2'(barrier_done[q]) - 2'd1)] - starts_taken[q];
-            if (barrier_done[q] == 0) begin
-                order_allowed[q] = 4'd0;
-            end else if (left >= 12'd15) begin
-                order_allowed[q] = 4'd15;
-            end else begin
-                order_allowed[q] = left[3:0];
-            end
-            if (q % 3 == 0) begin
-                order_allowed[q] = 4'd15;
-            end
+            logic [11:0]      beyond;
+            logic [12:0]      distance;
+            logic [2:0]       used;
+            logic [2:0]       done;
+            logic [1:0]       head;
+            logic [1:0]       last;
+            logic             pushed;
+            logic [1:0]       pushed_entry;
+            logic [1:0]       reached;
+            logic [11:0]      taken_sum;
+            logic [3:0][3:0]  entry_allowed;
+            logic [3:0]       pushed_allowed;
 
             // Retire the head entry once last cycle's pick took its last
             // start. A retire moves the head and both counts by one, so the
@@ -633,6 +630,8 @@ module fcm_alloc #(
             barrier_end_next[q] = barrier_end[q];
             starts_pushed_next[q] = starts_pushed[q];
             last = 2'(barrier_head[q] + 2'(barrier_used[q]) - 2'd1);
+            pushed = a0_barrier_push[q];
+            pushed_entry = last;
             if (a0_barrier_push[q]) begin
                 starts_pushed_next[q] = starts_pushed[q] + 12'(a0_barrier_count[q]);
                 if (used != 0 && barrier_val[q][last] == a0_barrier_value[q]) begin
@@ -647,11 +646,33 @@ module fcm_alloc #(
                     barrier_val_next[q][2'(last + 2'd1)] = a0_barrier_value[q];
                     barrier_end_next[q][2'(last + 2'd1)] = starts_pushed_next[q];
                     used = used + 3'd1;
+                    pushed_entry = 2'(last + 2'd1);
                 end
             end
             barrier_head_next[q] = head;
             barrier_used_next[q] = used;
             barrier_done_next[q] = done;
+
+            // Starts the egress may take next cycle: those of the entries that
+            // the sent P count has reached. Every entry's count is worked out
+            // before the new head and reached count choose one, so that the
+            // egress gets a register.
+            taken_sum = starts_taken[q] + 12'(taken_last[q]);
+            for (int k = 0; k < 4; k++) begin
+                entry_allowed[k] = saturate(barrier_end[q][k] - taken_sum);
+            end
+            pushed_allowed = saturate(starts_pushed[q] + 12'(a0_barrier_count[q]) - taken_sum);
+            reached = 2'(head + 2'(done) - 2'd1);
+            if (done == 0) begin
+                allowed_next[q] = 4'd0;
+            end else if (pushed && pushed_entry == reached) begin
+                allowed_next[q] = pushed_allowed;
+            end else begin
+                allowed_next[q] = entry_allowed[reached];
+            end
+            if (q % 3 == 0) begin
+                allowed_next[q] = 4'd15;
+            end
 
             // P queues never wait
             if (q % 3 == 0) begin
@@ -670,6 +691,9 @@ module fcm_alloc #(
         barrier_val <= barrier_val_next;
         barrier_end <= barrier_end_next;
         if (rst) begin
+            for (int q = 0; q < 12; q++) begin
+                order_allowed[q] <= (q % 3 == 0) ? 4'd15 : 4'd0;
+            end
             taken_last <= '0;
             barrier_head <= '0;
             barrier_used <= '0;
@@ -677,6 +701,7 @@ module fcm_alloc #(
             starts_taken <= '0;
             starts_pushed <= '0;
         end else begin
+            order_allowed <= allowed_next;
             taken_last <= order_taken;
             barrier_head <= barrier_head_next;
             barrier_used <= barrier_used_next;
@@ -889,20 +914,25 @@ module fcm_alloc #(
     // then written in the cycle after. The closed-line register is one deep
     // and a queue can close its next line one cycle later, so a line must
     // never wait behind another that also cannot wait.
+    // A line stays pending past this cycle when its bank holds two or more, or
+    // one while E1 reads the bank. Written this way the E1 read strobes enter at
+    // the last gate instead of through the write choice.
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            logic [11:0] left;
+            logic [11:0] waiting;
             logic [11:0] fresh;
             logic [11:0] upcoming;
             logic [11:0] fresh_rest;
+            logic        left;
 
             for (int q = 0; q < 12; q++) begin
-                left[q] = line_pending[q] && !line_written[q] && line_addr[q][0] == b[0];
+                waiting[q] = line_pending[q] && line_addr[q][0] == b[0];
                 fresh[q] = a1_line_close[q] && a1_closed_line[q][0] == b[0];
                 upcoming[q] = a0_line_close[q] && a0_closed_line[q][0] == b[0];
             end
             fresh_rest = fresh & (fresh - 12'd1);
-            bank_hold[b] = (left != 0) ||
+            left = ((waiting & (waiting - 12'd1)) != 0) || ((waiting != 0) && (bank_read[b] || asm_read[b]));
+            bank_hold[b] = left ||
                            ((fresh != 0) && (fresh_rest != 0 || (fresh & a0_line_close) != 0 || upcoming != 0));
         end
     end

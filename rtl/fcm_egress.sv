@@ -125,6 +125,8 @@ module fcm_egress (
     logic [11:0][8:0]  line_index;
     logic [11:0][4:0]  line_limit;
     logic [11:0]       eligible;
+    logic [11:0]       take_all;      // the beat runs to the line limit
+    logic [11:0]       line_done;     // the beat ends the line
     logic [11:0][4:0]  beat_end;
     logic [11:0][2:0]  beat_starts;
     logic [11:0]       next_known;
@@ -138,8 +140,15 @@ module fcm_egress (
             logic        pending_line;
             logic        data_ok;
             logic        order_ok;
+            logic        adjust;
+            logic        allowed_any;
             logic [15:0] starts;
+            logic [15:0] from_pos;
+            logic [15:0] open_window;
             logic [3:0]  allowed;
+            logic [4:0]  open_total;
+            logic [4:0]  prev_total;
+            logic [4:0]  cur_total;
             logic [4:0]  total;
             logic [4:0]  first_start;
             logic [4:0]  second_start;
@@ -168,9 +177,9 @@ module fcm_egress (
             line_limit[q] = open_line[q] ? {1'b0, q_fill[q]} : 5'd16;
             pending_line = line_pending[q] && line_pending_addr[q] == line_index[q];
             if (open_line[q]) begin
-                data_ok = head_pos[q] < q_fill[q] && !q_closing[q] && !bank_hold[line_index[q][0]];
+                data_ok = head_pos[q] < q_fill[q] && !q_closing[q] && !bank_hold[half ^ q[0]];
             end else begin
-                data_ok = !pending_line && !bank_hold[line_index[q][0]];
+                data_ok = !pending_line && !bank_hold[half ^ q[0]];
             end
 
             // Following pair
@@ -186,17 +195,35 @@ module fcm_egress (
 
             // Starts the barriers allow, less those taken by last cycle's pick,
             // which the allocator pops one cycle late
+            adjust = q % 3 != 0 && taken_valid && taken_queue == 4'(q);
             allowed = order_allowed[q];
-            if (q % 3 != 0 && taken_valid && taken_queue == 4'(q)) begin
+            allowed_any = order_allowed[q] != 4'd0;
+            if (adjust) begin
                 allowed = (allowed > {1'b0, taken_count}) ? allowed - {1'b0, taken_count} : 4'd0;
+                allowed_any = order_allowed[q] > {1'b0, taken_count};
+            end
+
+            // Starts from the head position to the line limit, counted for each
+            // source of the masks before the pair compares select one, so the
+            // count does not wait for them
+            from_pos = 16'hFFFF << head_pos[q];
+            open_window = (half == q_half[q]) ? from_pos & ~(16'hFFFF << q_fill[q]) : from_pos;
+            open_total = count_ones(q_open_sot[q][half] & open_window);
+            prev_total = count_ones(q_prev_sot[q][half] & from_pos);
+            cur_total = count_ones(cur_sot[q][half] & from_pos);
+            if (in_open[q]) begin
+                total = open_total;
+            end else if (in_prev[q]) begin
+                total = prev_total;
+            end else begin
+                total = cur_total;
             end
 
             // Beat end: the line limit, or a start that must wait. When the
             // barriers allow some but not all starts of the line, the beat
             // takes one new TLP only, to keep this logic to two priority
             // encoders.
-            starts = line_sot[q] & (16'hFFFF << head_pos[q]) & ~(16'hFFFF << line_limit[q]);
-            total = count_ones(starts);
+            starts = line_sot[q] & from_pos & ~(16'hFFFF << line_limit[q]);
             first_start = 5'd16;
             second_start = 5'd16;
             for (int p = 15; p >= 0; p--) begin
@@ -205,11 +232,13 @@ module fcm_egress (
                     first_start = 5'(p);
                 end
             end
-            order_ok = !line_sot[q][head_pos[q]] || allowed != 0;
-            if ({1'b0, allowed} >= total) begin
+            order_ok = !line_sot[q][head_pos[q]] || allowed_any;
+            take_all[q] = {1'b0, allowed} >= total;
+            line_done[q] = take_all[q] && !open_line[q];
+            if (take_all[q]) begin
                 beat_end[q] = line_limit[q];
                 beat_starts[q] = total[2:0];
-            end else if (allowed == 0) begin
+            end else if (!allowed_any) begin
                 beat_end[q] = first_start;
                 beat_starts[q] = 3'd0;
             end else begin
@@ -239,21 +268,25 @@ module fcm_egress (
         fifo_ok = fifo_used - 3'(pop) <= 3'd3;
     end
 
-    // Round robin
-    logic [3:0]  rr_next;
+    // Round robin. The queues at or above the pointer are kept as a mask, and
+    // both priority choices are made before the mask picks one.
+    logic [11:0] rr_upper;
     logic [11:0] grant;
+    logic [11:0] take;        // grant with room in the output FIFO
     logic [3:0]  grant_queue;
     logic        pick;
 
     always_comb begin
         logic [11:0] upper;
-        logic [11:0] chosen;
+        logic [11:0] upper_first;
+        logic [11:0] any_first;
 
+        upper = eligible & rr_upper;
         for (int q = 0; q < 12; q++) begin
-            upper[q] = eligible[q] && 4'(q) >= rr_next;
+            upper_first[q] = upper[q] && (12'(upper) & ~(12'hFFF << q)) == 12'd0;
+            any_first[q] = eligible[q] && (12'(eligible) & ~(12'hFFF << q)) == 12'd0;
         end
-        chosen = (upper != 0) ? upper : eligible;
-        grant = chosen & ~(chosen - 12'd1);
+        grant = (upper != 0) ? upper_first : any_first;
         grant_queue = '0;
         for (int q = 0; q < 12; q++) begin
             if (grant[q]) begin
@@ -261,8 +294,9 @@ module fcm_egress (
             end
         end
         pick = (eligible != 0) && fifo_ok;
+        take = fifo_ok ? grant : 12'd0;
         for (int q = 0; q < 12; q++) begin
-            order_taken[q] = (pick && grant[q]) ? beat_starts[q] : 3'd0;
+            order_taken[q] = take[q] ? beat_starts[q] : 3'd0;
         end
     end
 
@@ -275,7 +309,7 @@ module fcm_egress (
     logic [15:0] picked_sot;
     logic        picked_line_end;
     logic        picked_at_limit;
-    logic        picked_half;
+    logic        picked_free;
     logic [7:0]  picked_pair;
 
     always_comb begin
@@ -287,7 +321,7 @@ module fcm_egress (
         picked_sot = '0;
         picked_line_end = 1'b0;
         picked_at_limit = 1'b0;
-        picked_half = 1'b0;
+        picked_free = 1'b0;
         picked_pair = '0;
         for (int q = 0; q < 12; q++) begin
             picked_open = picked_open | (grant[q] & open_line[q]);
@@ -297,8 +331,8 @@ module fcm_egress (
             picked_starts = picked_starts | ({3{grant[q]}} & beat_starts[q]);
             picked_sot = picked_sot | ({16{grant[q]}} & line_sot[q]);
             picked_line_end = picked_line_end | (grant[q] & line_end[q]);
-            picked_at_limit = picked_at_limit | (grant[q] & beat_end[q] == line_limit[q]);
-            picked_half = picked_half | (grant[q] & head_half[q]);
+            picked_at_limit = picked_at_limit | (grant[q] & take_all[q]);
+            picked_free = picked_free | (grant[q] & line_done[q] & head_half[q]);
             picked_pair = picked_pair | ({8{grant[q]}} & head_pair[q]);
         end
     end
@@ -377,8 +411,131 @@ module fcm_egress (
         end
     end
 
-    // Head state update
+    // Head state update. Each queue's next state is worked out twice, without
+    // and with a pick of that queue, and the grant only selects between them
+    // at the registers.
     logic [3:0] pick_queue;
+
+    logic [11:0]            idle_active;
+    logic [11:0][7:0]       idle_pair;
+    logic [11:0]            idle_half;
+    logic [11:0][3:0]       idle_pos;
+    logic [11:0]            idle_cur_ok;
+    logic [11:0][1:0][15:0] idle_cur_sot;
+    logic [11:0][1:0]       idle_cur_end;
+    logic [11:0]            idle_next_ok;
+    logic [11:0][7:0]       idle_next_pair;
+    logic [11:0]            idle_next_desc_ok;
+    logic [11:0]            idle_after_ok;
+    logic [11:0][7:0]       idle_after_pair;
+    logic [11:0][1:0][15:0] idle_next_sot;
+    logic [11:0][1:0]       idle_next_end;
+
+    logic [11:0]            moved_active;
+    logic [11:0][7:0]       moved_pair;
+    logic [11:0]            moved_half;
+    logic [11:0][3:0]       moved_pos;
+    logic [11:0]            moved_cur_ok;
+    logic [11:0][1:0][15:0] moved_cur_sot;
+    logic [11:0][1:0]       moved_cur_end;
+    logic [11:0]            moved_next_ok;
+    logic [11:0][7:0]       moved_next_pair;
+    logic [11:0]            moved_next_desc_ok;
+    logic [11:0]            moved_after_ok;
+
+    always_comb begin
+        for (int q = 0; q < 12; q++) begin
+            idle_active[q] = head_active[q];
+            idle_pair[q] = head_pair[q];
+            idle_half[q] = head_half[q];
+            idle_pos[q] = head_pos[q];
+            idle_cur_ok[q] = cur_ok[q];
+            idle_cur_sot[q] = cur_sot[q];
+            idle_cur_end[q] = cur_end[q];
+            idle_next_ok[q] = next_ok[q];
+            idle_next_pair[q] = next_pair[q];
+            idle_next_desc_ok[q] = next_desc_ok[q];
+            idle_after_ok[q] = after_ok[q];
+            idle_after_pair[q] = after_pair[q];
+            idle_next_sot[q] = next_sot[q];
+            idle_next_end[q] = next_end[q];
+
+            // Masks of the last closed pair are copied while the head is in it
+            if (in_open[q]) begin
+                idle_cur_ok[q] = 1'b0;
+            end else if (in_prev[q]) begin
+                idle_cur_sot[q] = q_prev_sot[q];
+                idle_cur_end[q] = q_prev_end[q];
+                idle_cur_ok[q] = 1'b1;
+            end
+
+            // Read data arrive one cycle after the request
+            if (link_hit_cur[q]) begin
+                idle_next_pair[q] = link_rdata[7:0];
+                idle_next_ok[q] = 1'b1;
+                idle_next_desc_ok[q] = 1'b0;
+                idle_after_ok[q] = 1'b0;
+            end
+            if (link_hit_next[q]) begin
+                idle_after_pair[q] = link_rdata[7:0];
+                idle_after_ok[q] = 1'b1;
+            end
+            if (desc_hit_cur[q]) begin
+                idle_cur_sot[q] = desc_sot;
+                idle_cur_end[q] = desc_end;
+                idle_cur_ok[q] = 1'b1;
+            end
+            if (desc_hit_next[q]) begin
+                idle_next_sot[q] = desc_sot;
+                idle_next_end[q] = desc_end;
+                idle_next_desc_ok[q] = 1'b1;
+            end
+
+            // Empty queue takes the allocator's new pair
+            if (!head_active[q] && q_open[q] && (!q_prev_valid[q] || q_prev_pair[q] == head_pair[q])) begin
+                idle_active[q] = 1'b1;
+                idle_pair[q] = q_open_pair[q];
+                idle_half[q] = 1'b0;
+                idle_pos[q] = '0;
+                idle_cur_ok[q] = 1'b0;
+            end
+
+            // The same queue after a pick
+            moved_active[q] = idle_active[q];
+            moved_pair[q] = idle_pair[q];
+            moved_half[q] = idle_half[q];
+            moved_pos[q] = beat_end[q][3:0];
+            moved_cur_ok[q] = idle_cur_ok[q];
+            moved_cur_sot[q] = idle_cur_sot[q];
+            moved_cur_end[q] = idle_cur_end[q];
+            moved_next_ok[q] = idle_next_ok[q];
+            moved_next_pair[q] = idle_next_pair[q];
+            moved_next_desc_ok[q] = idle_next_desc_ok[q];
+            moved_after_ok[q] = idle_after_ok[q];
+            if (line_done[q]) begin
+                moved_pos[q] = '0;
+                if (!head_half[q]) begin
+                    moved_half[q] = 1'b1;
+                end else begin
+                    moved_half[q] = 1'b0;
+                    moved_pair[q] = next_go_empty[q] ? head_pair[q] : next_go_pair[q];
+                    moved_active[q] = !next_go_empty[q];
+                    moved_next_ok[q] = 1'b0;
+                    moved_next_desc_ok[q] = 1'b0;
+                    moved_after_ok[q] = 1'b0;
+                    if (!in_prev[q] && !link_held[q]) begin
+                        moved_cur_sot[q] = desc_hit_next[q] ? desc_sot : next_sot[q];
+                        moved_cur_end[q] = desc_hit_next[q] ? desc_end : next_end[q];
+                        moved_cur_ok[q] = next_desc_ok[q] || desc_hit_next[q];
+                        moved_next_pair[q] = link_hit_next[q] ? link_rdata[7:0] : after_pair[q];
+                        moved_next_ok[q] = after_ok[q] || link_hit_next[q];
+                    end else begin
+                        moved_cur_ok[q] = 1'b0;
+                    end
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         stop_q <= eg_stop;
@@ -393,7 +550,7 @@ module fcm_egress (
             next_ok <= '0;
             next_desc_ok <= '0;
             after_ok <= '0;
-            rr_next <= '0;
+            rr_upper <= '0;
             taken_valid <= 1'b0;
             link_flight <= 1'b0;
             desc_flight <= 1'b0;
@@ -413,79 +570,41 @@ module fcm_egress (
             end
 
             for (int q = 0; q < 12; q++) begin
-                // Masks of the last closed pair are copied while the head is in it
-                if (in_open[q]) begin
-                    cur_ok[q] <= 1'b0;
-                end else if (in_prev[q]) begin
-                    cur_sot[q] <= q_prev_sot[q];
-                    cur_end[q] <= q_prev_end[q];
-                    cur_ok[q] <= 1'b1;
-                end
-
-                // Read data arrive one cycle after the request
-                if (link_hit_cur[q]) begin
-                    next_pair[q] <= link_rdata[7:0];
-                    next_ok[q] <= 1'b1;
-                    next_desc_ok[q] <= 1'b0;
-                    after_ok[q] <= 1'b0;
-                end
-                if (link_hit_next[q]) begin
-                    after_pair[q] <= link_rdata[7:0];
-                    after_ok[q] <= 1'b1;
-                end
-                if (desc_hit_cur[q]) begin
-                    cur_sot[q] <= desc_sot;
-                    cur_end[q] <= desc_end;
-                    cur_ok[q] <= 1'b1;
-                end
-                if (desc_hit_next[q]) begin
-                    next_sot[q] <= desc_sot;
-                    next_end[q] <= desc_end;
-                    next_desc_ok[q] <= 1'b1;
-                end
-
-                // Empty queue takes the allocator's new pair
-                if (!head_active[q] && q_open[q] && (!q_prev_valid[q] || q_prev_pair[q] == head_pair[q])) begin
-                    head_active[q] <= 1'b1;
-                    head_pair[q] <= q_open_pair[q];
-                    head_half[q] <= 1'b0;
-                    head_pos[q] <= '0;
-                    cur_ok[q] <= 1'b0;
-                end
-
-                if (pick && grant[q]) begin
-                    if (beat_end[q] == 5'd16) begin
-                        head_pos[q] <= '0;
-                        if (!head_half[q]) begin
-                            head_half[q] <= 1'b1;
-                        end else begin
-                            head_half[q] <= 1'b0;
-                            head_pair[q] <= next_go_pair[q];
-                            head_active[q] <= !next_go_empty[q];
-                            next_ok[q] <= 1'b0;
-                            next_desc_ok[q] <= 1'b0;
-                            after_ok[q] <= 1'b0;
-                            if (next_go_empty[q]) begin
-                                head_pair[q] <= head_pair[q];
-                            end
-                            if (!in_prev[q] && !link_held[q]) begin
-                                cur_sot[q] <= desc_hit_next[q] ? desc_sot : next_sot[q];
-                                cur_end[q] <= desc_hit_next[q] ? desc_end : next_end[q];
-                                cur_ok[q] <= next_desc_ok[q] || desc_hit_next[q];
-                                next_pair[q] <= link_hit_next[q] ? link_rdata[7:0] : after_pair[q];
-                                next_ok[q] <= after_ok[q] || link_hit_next[q];
-                            end else begin
-                                cur_ok[q] <= 1'b0;
-                            end
-                        end
-                    end else begin
-                        head_pos[q] <= beat_end[q][3:0];
-                    end
+                after_pair[q] <= idle_after_pair[q];
+                next_sot[q] <= idle_next_sot[q];
+                next_end[q] <= idle_next_end[q];
+                if (take[q]) begin
+                    head_active[q] <= moved_active[q];
+                    head_pair[q] <= moved_pair[q];
+                    head_half[q] <= moved_half[q];
+                    head_pos[q] <= moved_pos[q];
+                    cur_ok[q] <= moved_cur_ok[q];
+                    cur_sot[q] <= moved_cur_sot[q];
+                    cur_end[q] <= moved_cur_end[q];
+                    next_ok[q] <= moved_next_ok[q];
+                    next_pair[q] <= moved_next_pair[q];
+                    next_desc_ok[q] <= moved_next_desc_ok[q];
+                    after_ok[q] <= moved_after_ok[q];
+                end else begin
+                    head_active[q] <= idle_active[q];
+                    head_pair[q] <= idle_pair[q];
+                    head_half[q] <= idle_half[q];
+                    head_pos[q] <= idle_pos[q];
+                    cur_ok[q] <= idle_cur_ok[q];
+                    cur_sot[q] <= idle_cur_sot[q];
+                    cur_end[q] <= idle_cur_end[q];
+                    next_ok[q] <= idle_next_ok[q];
+                    next_pair[q] <= idle_next_pair[q];
+                    next_desc_ok[q] <= idle_next_desc_ok[q];
+                    after_ok[q] <= idle_after_ok[q];
                 end
             end
 
+            // The mask holds the queues above the last pick
             if (pick) begin
-                rr_next <= (grant_queue == 4'd11) ? 4'd0 : grant_queue + 4'd1;
+                for (int q = 0; q < 12; q++) begin
+                    rr_upper[q] <= (grant & ~(12'hFFF << q)) != 12'd0;
+                end
             end
         end
     end
@@ -515,12 +634,18 @@ module fcm_egress (
         e1_sot <= picked_sot;
         e1_line_end <= picked_line_end;
         e1_at_limit <= picked_at_limit;
-        e1_free <= pick && picked_end == 5'd16 && picked_half;
+        e1_free <= pick && picked_free;
         e1_free_pair <= picked_pair;
         if (rst) begin
             e1_valid <= 1'b0;
+            bank_read <= '0;
+            asm_read <= '0;
         end else begin
             e1_valid <= pick;
+            bank_read[0] <= pick && !picked_open && !picked_index[0];
+            bank_read[1] <= pick && !picked_open && picked_index[0];
+            asm_read[0] <= pick && picked_open && !picked_index[0];
+            asm_read[1] <= pick && picked_open && picked_index[0];
         end
     end
 
@@ -528,14 +653,10 @@ module fcm_egress (
     // E1 LINE ADDRESS
     // ---------------------------------------------------------------------
 
-    always_comb begin
-        bank_read[0] = e1_valid && !e1_from_asm && !e1_bank;
-        bank_read[1] = e1_valid && !e1_from_asm && e1_bank;
-        bank_read_addr = e1_addr;
-        asm_read[0] = e1_valid && e1_from_asm && !e1_bank;
-        asm_read[1] = e1_valid && e1_from_asm && e1_bank;
-        asm_read_queue = e1_queue;
-    end
+    // The read strobes have their own registers, so that the 512-bit read
+    // select on e1_bank does not load the allocator's write cancel and bank hold.
+    assign bank_read_addr = e1_addr;
+    assign asm_read_queue = e1_queue;
 
     logic [15:0] e1_dw_valid;
     logic [15:0] e1_sot_beat;
