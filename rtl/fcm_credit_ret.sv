@@ -401,7 +401,8 @@ module fcm_credit_ret #(
     // exactly when the room after its last shared TLP is negative.
     logic [CLASSES-1:0][HRW-1:0] shared_room_hdr;
     logic [CLASSES-1:0][RW-1:0]  shared_room_data;
-    logic [CLASSES-1:0][HW-1:0]  shared_offer_hdr;   // credits of the shared UpdateFC loaded this cycle
+    logic [CLASSES-1:0]          shared_offer;       // the class's shared UpdateFC is loaded this cycle
+    logic [CLASSES-1:0][HW-1:0]  shared_offer_hdr;   // credits that it carries
     logic [CLASSES-1:0][DW-1:0]  shared_offer_data;
     logic [CLASSES-1:0]          overflow;
 
@@ -425,8 +426,13 @@ module fcm_credit_ret #(
             end
         end else begin
             for (int c = 0; c < CLASSES; c++) begin
-                shared_room_hdr[c]  <= shared_room_hdr[c] + HRW'(shared_offer_hdr[c]) - HRW'(x3_count[c]);
-                shared_room_data[c] <= shared_room_data[c] + RW'(shared_offer_data[c]) - RW'(x3_sum[c]);
+                if (shared_offer[c]) begin
+                    shared_room_hdr[c]  <= shared_room_hdr[c] - HRW'(x3_count[c]) + HRW'(shared_offer_hdr[c]);
+                    shared_room_data[c] <= shared_room_data[c] - RW'(x3_sum[c]) + RW'(shared_offer_data[c]);
+                end else begin
+                    shared_room_hdr[c]  <= shared_room_hdr[c] - HRW'(x3_count[c]);
+                    shared_room_data[c] <= shared_room_data[c] - RW'(x3_sum[c]);
+                end
             end
         end
     end
@@ -651,6 +657,8 @@ module fcm_credit_ret #(
     logic [1:0][DW-1:0]  write_data;
     logic [1:0]          write_pending;
     logic [1:0]          write_over;
+    logic [1:0]          fresh_pending;          // the pool's waiting credits leave in this cycle's DLLP
+    logic [1:0]          fresh_over;
 
     always_comb begin
         for (int p = 0; p < ALL; p++) begin
@@ -665,19 +673,24 @@ module fcm_credit_ret #(
         end
         write_add_hdr[1]  = (cfg_shared_hdr[rs_cls] != '0) ? HW'(rs_shared_hdr) : '0;
         write_add_data[1] = (cfg_shared_data[rs_cls] != '0) ? DW'(rs_shared_data) : '0;
+        // Both outcomes of the DLLP slot are summed, because dllp_ready comes
+        // late in the cycle. It selects between them at the registers.
         for (int w = 0; w < 2; w++) begin
             logic [HW-1:0] base_hdr;
             logic [DW-1:0] base_data;
             base_hdr  = '0;
             base_data = '0;
             for (int p = 0; p < ALL; p++) begin
-                base_hdr  |= (write_select[w][p] && !loaded_now[p]) ? waiting_hdr[p] : '0;
-                base_data |= (write_select[w][p] && !loaded_now[p]) ? waiting_data[p] : '0;
+                base_hdr  |= write_select[w][p] ? waiting_hdr[p] : '0;
+                base_data |= write_select[w][p] ? waiting_data[p] : '0;
             end
             write_hdr[w]     = base_hdr + write_add_hdr[w];
             write_data[w]    = base_data + write_add_data[w];
             write_pending[w] = (write_hdr[w] != '0) || (write_data[w] != '0);
             write_over[w]    = write_pending[w] && ((write_hdr[w] >= cfg_update_hdr) || (write_data[w] >= cfg_update_data));
+            fresh_pending[w] = (write_add_hdr[w] != '0) || (write_add_data[w] != '0);
+            fresh_over[w]    = fresh_pending[w]
+                               && ((write_add_hdr[w] >= cfg_update_hdr) || (write_add_data[w] >= cfg_update_data));
         end
     end
 
@@ -689,7 +702,12 @@ module fcm_credit_ret #(
             over         <= '0;
         end else begin
             for (int p = 0; p < ALL; p++) begin
-                if (write_select[0][p] || write_select[1][p]) begin
+                if ((write_select[0][p] || write_select[1][p]) && loaded_now[p]) begin
+                    waiting_hdr[p]  <= write_select[0][p] ? write_add_hdr[0] : write_add_hdr[1];
+                    waiting_data[p] <= write_select[0][p] ? write_add_data[0] : write_add_data[1];
+                    pending[p]      <= write_select[0][p] ? fresh_pending[0] : fresh_pending[1];
+                    over[p]         <= write_select[0][p] ? fresh_over[0] : fresh_over[1];
+                end else if (write_select[0][p] || write_select[1][p]) begin
                     waiting_hdr[p]  <= write_select[0][p] ? write_hdr[0] : write_hdr[1];
                     waiting_data[p] <= write_select[0][p] ? write_data[0] : write_data[1];
                     pending[p]      <= write_select[0][p] ? write_pending[0] : write_pending[1];
@@ -983,8 +1001,9 @@ module fcm_credit_ret #(
     // from rx_data to rx_tlp_valid through the unpacker and the allocator.
     always_comb begin
         for (int c = 0; c < CLASSES; c++) begin
-            shared_offer_hdr[c]  = loaded_now[POOLS + c] ? waiting_hdr[POOLS + c] : '0;
-            shared_offer_data[c] = loaded_now[POOLS + c] ? waiting_data[POOLS + c] : '0;
+            shared_offer[c]      = loaded_now[POOLS + c];
+            shared_offer_hdr[c]  = waiting_hdr[POOLS + c];
+            shared_offer_data[c] = waiting_data[POOLS + c];
         end
     end
 
