@@ -69,10 +69,40 @@ module fcm_tx_gate #(
     endfunction
 
     // C0 CANDIDATE REGISTER
-    logic [CANDS-1:0]       c0_valid;
-    logic [CANDS-1:0][1:0]  c0_vc;
-    logic [CANDS-1:0][1:0]  c0_cls;
-    logic [CANDS-1:0][8:0]  c0_data;
+    // The pool decode of each candidate is made from the ports and registered
+    // with it, so that C1 starts from one-hot selects.
+    logic [CANDS-1:0][1:0]           cand_vc;
+    logic [CANDS-1:0][1:0]           cand_cls;
+    logic [CANDS-1:0][POOLS-1:0]     cand_ded_select;
+    logic [CANDS-1:0][CLASSES-1:0]   cand_shared_select;
+    logic [CANDS-1:0][CANDS-1:0]     cand_same_pool;
+    logic [CANDS-1:0][CANDS-1:0]     cand_same_class;
+
+    always_comb begin
+        cand_vc  = tx_cand_vc;
+        cand_cls = tx_cand_type;
+        for (int i = 0; i < CANDS; i++) begin
+            for (int p = 0; p < POOLS; p++) begin
+                cand_ded_select[i][p] = (cand_vc[i] == 2'(p / 3)) && (cand_cls[i] == 2'(p % 3));
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                cand_shared_select[i][c] = cand_cls[i] == 2'(c);
+            end
+            for (int j = 0; j < CANDS; j++) begin
+                cand_same_class[i][j] = (j < i) && (cand_cls[j] == cand_cls[i]);
+                cand_same_pool[i][j]  = cand_same_class[i][j] && (cand_vc[j] == cand_vc[i]);
+            end
+        end
+    end
+
+    logic [CANDS-1:0]                c0_valid;
+    logic [CANDS-1:0][1:0]           c0_vc;
+    logic [CANDS-1:0][1:0]           c0_cls;
+    logic [CANDS-1:0][8:0]           c0_data;
+    logic [CANDS-1:0][POOLS-1:0]     c0_ded_select;
+    logic [CANDS-1:0][CLASSES-1:0]   c0_shared_select;
+    logic [CANDS-1:0][CANDS-1:0]     c0_same_pool;    // [i][j]: j is earlier and in the dedicated pool of i
+    logic [CANDS-1:0][CANDS-1:0]     c0_same_class;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -83,17 +113,17 @@ module fcm_tx_gate #(
     end
 
     always_ff @(posedge clk) begin
-        c0_vc   <= tx_cand_vc;
-        c0_cls  <= tx_cand_type;
-        c0_data <= tx_cand_data;
+        c0_vc            <= cand_vc;
+        c0_cls           <= cand_cls;
+        c0_data          <= tx_cand_data;
+        c0_ded_select    <= cand_ded_select;
+        c0_shared_select <= cand_shared_select;
+        c0_same_pool     <= cand_same_pool;
+        c0_same_class    <= cand_same_class;
     end
 
     // C1 POOL DECODE
     logic [CANDS-1:0]                c0_prefix;
-    logic [CANDS-1:0][POOLS-1:0]     c0_ded_select;
-    logic [CANDS-1:0][CLASSES-1:0]   c0_shared_select;
-    logic [CANDS-1:0][CANDS-1:0]     c0_same_pool;    // [i][j]: j is earlier and in the dedicated pool of i
-    logic [CANDS-1:0][CANDS-1:0]     c0_same_class;
     logic [CANDS-1:0][DW-1:0]        c0_data_negated;
 
     always_comb begin
@@ -102,16 +132,6 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             valid_so_far = valid_so_far && c0_valid[i];
             c0_prefix[i] = valid_so_far;
-            for (int p = 0; p < POOLS; p++) begin
-                c0_ded_select[i][p] = (c0_vc[i] == 2'(p / 3)) && (c0_cls[i] == 2'(p % 3));
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                c0_shared_select[i][c] = c0_cls[i] == 2'(c);
-            end
-            for (int j = 0; j < CANDS; j++) begin
-                c0_same_class[i][j] = (j < i) && (c0_cls[j] == c0_cls[i]);
-                c0_same_pool[i][j]  = c0_same_class[i][j] && (c0_vc[j] == c0_vc[i]);
-            end
             c0_data_negated[i] = DW'(0) - DW'(c0_data[i]);
         end
     end
@@ -253,6 +273,10 @@ module fcm_tx_gate #(
     end
 
     // C1 STATE OF EACH CANDIDATE'S POOLS
+    // The pool state is selected as it was before this cycle's FC DLLP, which
+    // is matched against each candidate directly. The DLLP then only selects
+    // among finished sums below, because it comes from the unpacker late in
+    // the cycle.
     logic [CANDS-1:0][HW-1:0]        c0_ded_used_hdr;
     logic [CANDS-1:0][DW-1:0]        c0_ded_used_data;
     logic [CANDS-1:0][HW-1:0]        c0_shared_used_hdr;
@@ -263,57 +287,51 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][DW-1:0]        c0_ded_limit_data;
     logic [CANDS-1:0][HW-1:0]        c0_shared_limit_hdr;
     logic [CANDS-1:0][DW-1:0]        c0_shared_limit_data;
-    logic [CANDS-1:0]                c0_ded_infinite_hdr;
-    logic [CANDS-1:0]                c0_ded_infinite_data;
-    logic [CANDS-1:0]                c0_shared_infinite_hdr;
-    logic [CANDS-1:0]                c0_shared_infinite_data;
-    logic [CANDS-1:0]                c0_ded_known;
-    logic [CANDS-1:0]                c0_shared_known;
-    logic [CANDS-1:0]                c0_ded_clear;      // InitFC1 clears the consumed counts of the pool
-    logic [CANDS-1:0]                c0_shared_clear;
+    logic [CANDS-1:0]                c0_ded_was_infinite_hdr;
+    logic [CANDS-1:0]                c0_ded_was_infinite_data;
+    logic [CANDS-1:0]                c0_shared_was_infinite_hdr;
+    logic [CANDS-1:0]                c0_shared_was_infinite_data;
+    logic [CANDS-1:0]                c0_ded_was_known;
+    logic [CANDS-1:0]                c0_shared_was_known;
 
     always_comb begin
-        c0_ded_used_hdr         = '0;
-        c0_ded_used_data        = '0;
-        c0_shared_used_hdr      = '0;
-        c0_shared_used_data     = '0;
-        c0_ded_earlier          = '0;
-        c0_shared_earlier       = '0;
-        c0_ded_limit_hdr        = '0;
-        c0_ded_limit_data       = '0;
-        c0_shared_limit_hdr     = '0;
-        c0_shared_limit_data    = '0;
-        c0_ded_infinite_hdr     = '0;
-        c0_ded_infinite_data    = '0;
-        c0_shared_infinite_hdr  = '0;
-        c0_shared_infinite_data = '0;
-        c0_ded_known            = '0;
-        c0_shared_known         = '0;
-        c0_ded_clear            = '0;
-        c0_shared_clear         = '0;
+        c0_ded_used_hdr             = '0;
+        c0_ded_used_data            = '0;
+        c0_shared_used_hdr          = '0;
+        c0_shared_used_data         = '0;
+        c0_ded_earlier              = '0;
+        c0_shared_earlier           = '0;
+        c0_ded_limit_hdr            = '0;
+        c0_ded_limit_data           = '0;
+        c0_shared_limit_hdr         = '0;
+        c0_shared_limit_data        = '0;
+        c0_ded_was_infinite_hdr     = '0;
+        c0_ded_was_infinite_data    = '0;
+        c0_shared_was_infinite_hdr  = '0;
+        c0_shared_was_infinite_data = '0;
+        c0_ded_was_known            = '0;
+        c0_shared_was_known         = '0;
         for (int i = 0; i < CANDS; i++) begin
             for (int p = 0; p < POOLS; p++) begin
-                c0_ded_used_hdr[i]      |= c0_ded_select[i][p] ? ded_used_hdr[p] : '0;
-                c0_ded_used_data[i]     |= c0_ded_select[i][p] ? ded_used_data[p] : '0;
-                c0_ded_limit_hdr[i]     |= c0_ded_select[i][p] ? ded_limit_hdr_now[p] : '0;
-                c0_ded_limit_data[i]    |= c0_ded_select[i][p] ? ded_limit_data_now[p] : '0;
-                c0_ded_infinite_hdr[i]  |= c0_ded_select[i][p] && ded_infinite_hdr_now[p];
-                c0_ded_infinite_data[i] |= c0_ded_select[i][p] && ded_infinite_data_now[p];
-                c0_ded_known[i]         |= c0_ded_select[i][p] && ded_known_now[p];
-                c0_ded_clear[i]         |= c0_ded_select[i][p] && ded_init_load[p];
+                c0_ded_used_hdr[i]          |= c0_ded_select[i][p] ? ded_used_hdr[p] : '0;
+                c0_ded_used_data[i]         |= c0_ded_select[i][p] ? ded_used_data[p] : '0;
+                c0_ded_limit_hdr[i]         |= c0_ded_select[i][p] ? ded_limit_hdr[p] : '0;
+                c0_ded_limit_data[i]        |= c0_ded_select[i][p] ? ded_limit_data[p] : '0;
+                c0_ded_was_infinite_hdr[i]  |= c0_ded_select[i][p] && ded_infinite_hdr[p];
+                c0_ded_was_infinite_data[i] |= c0_ded_select[i][p] && ded_infinite_data[p];
+                c0_ded_was_known[i]         |= c0_ded_select[i][p] && ded_known[p];
                 for (int j = 0; j < CANDS; j++) begin
                     c0_ded_earlier[i][j] |= c0_ded_select[i][p] && c2_ded_mask[j][p];
                 end
             end
             for (int c = 0; c < CLASSES; c++) begin
-                c0_shared_used_hdr[i]      |= c0_shared_select[i][c] ? shared_used_hdr[c] : '0;
-                c0_shared_used_data[i]     |= c0_shared_select[i][c] ? shared_used_data[c] : '0;
-                c0_shared_limit_hdr[i]     |= c0_shared_select[i][c] ? shared_limit_hdr_now[c] : '0;
-                c0_shared_limit_data[i]    |= c0_shared_select[i][c] ? shared_limit_data_now[c] : '0;
-                c0_shared_infinite_hdr[i]  |= c0_shared_select[i][c] && shared_infinite_hdr_now[c];
-                c0_shared_infinite_data[i] |= c0_shared_select[i][c] && shared_infinite_data_now[c];
-                c0_shared_known[i]         |= c0_shared_select[i][c] && shared_known_now[c];
-                c0_shared_clear[i]         |= c0_shared_select[i][c] && shared_init_load[c];
+                c0_shared_used_hdr[i]          |= c0_shared_select[i][c] ? shared_used_hdr[c] : '0;
+                c0_shared_used_data[i]         |= c0_shared_select[i][c] ? shared_used_data[c] : '0;
+                c0_shared_limit_hdr[i]         |= c0_shared_select[i][c] ? shared_limit_hdr[c] : '0;
+                c0_shared_limit_data[i]        |= c0_shared_select[i][c] ? shared_limit_data[c] : '0;
+                c0_shared_was_infinite_hdr[i]  |= c0_shared_select[i][c] && shared_infinite_hdr[c];
+                c0_shared_was_infinite_data[i] |= c0_shared_select[i][c] && shared_infinite_data[c];
+                c0_shared_was_known[i]         |= c0_shared_select[i][c] && shared_known[c];
                 for (int j = 0; j < CANDS; j++) begin
                     c0_shared_earlier[i][j] |= c0_shared_select[i][c] && c2_shared_mask[j][c];
                 end
@@ -321,9 +339,50 @@ module fcm_tx_gate #(
         end
     end
 
+    // This cycle's FC DLLP against each candidate's pools
+    logic [CANDS-1:0] c0_ded_clear;      // InitFC1 clears the consumed counts of the pool
+    logic [CANDS-1:0] c0_shared_clear;
+    logic [CANDS-1:0] c0_ded_hdr_load;
+    logic [CANDS-1:0] c0_ded_data_load;
+    logic [CANDS-1:0] c0_shared_hdr_load;
+    logic [CANDS-1:0] c0_shared_data_load;
+    logic [CANDS-1:0] c0_ded_infinite_hdr;
+    logic [CANDS-1:0] c0_ded_infinite_data;
+    logic [CANDS-1:0] c0_shared_infinite_hdr;
+    logic [CANDS-1:0] c0_shared_infinite_data;
+    logic [CANDS-1:0] c0_ded_known;
+    logic [CANDS-1:0] c0_shared_known;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            logic ded_hit;
+            logic shared_hit;
+
+            ded_hit    = !fc_shared && fc_vc == c0_vc[i] && fc_cls == c0_cls[i] && c0_cls[i] != 2'd3;
+            shared_hit = fc_shared && fc_cls == c0_cls[i] && c0_cls[i] != 2'd3;
+
+            c0_ded_clear[i]        = fc_init1 && ded_hit && !c0_ded_was_known[i];
+            c0_ded_hdr_load[i]     = c0_ded_clear[i] || (fc_update && ded_hit && !c0_ded_was_infinite_hdr[i]);
+            c0_ded_data_load[i]    = c0_ded_clear[i] || (fc_update && ded_hit && !c0_ded_was_infinite_data[i]);
+            c0_ded_infinite_hdr[i] = c0_ded_clear[i] ? (fc_hdr == '0) : c0_ded_was_infinite_hdr[i];
+            c0_ded_infinite_data[i] = c0_ded_clear[i] ? (fc_data == '0) : c0_ded_was_infinite_data[i];
+            c0_ded_known[i]        = c0_ded_was_known[i] || c0_ded_clear[i];
+
+            c0_shared_clear[i]        = fc_init1 && shared_hit && !c0_shared_was_known[i];
+            c0_shared_hdr_load[i]     = c0_shared_clear[i] || (fc_update && shared_hit && !c0_shared_was_infinite_hdr[i]);
+            c0_shared_data_load[i]    = c0_shared_clear[i] || (fc_update && shared_hit && !c0_shared_was_infinite_data[i]);
+            c0_shared_infinite_hdr[i] = c0_shared_clear[i] ? (fc_hdr == '0) : c0_shared_was_infinite_hdr[i];
+            c0_shared_infinite_data[i] = c0_shared_clear[i] ? (fc_data == '0) : c0_shared_was_infinite_data[i];
+            c0_shared_known[i]        = c0_shared_was_known[i] || c0_shared_clear[i];
+        end
+    end
+
     // C1 ROOM BEFORE THE SET IN C2
     // Credits left in each candidate's pools after every set before the one in
-    // C2, once without the limit and once with the limit of this cycle.
+    // C2, once without the limit and once with the limit of this cycle. The
+    // sums with the old limit and with the DLLP's value are both made. An
+    // InitFC1 that clears the pool leaves no consumed credits, so its room is
+    // the new limit itself.
     logic [CANDS-1:0][HW-1:0] c0_ded_base_hdr;
     logic [CANDS-1:0][DW-1:0] c0_ded_base_data;
     logic [CANDS-1:0][HW-1:0] c0_shared_base_hdr;
@@ -338,35 +397,67 @@ module fcm_tx_gate #(
         logic [5:0][DW-1:0] ded_data_term;
         logic [5:0][DW-1:0] shared_hdr_term;
         logic [5:0][DW-1:0] shared_data_term;
+        logic [HW-1:0]      ded_old_hdr;
+        logic [DW-1:0]      ded_old_data;
+        logic [HW-1:0]      shared_old_hdr;
+        logic [DW-1:0]      shared_old_data;
+        logic [HW-1:0]      ded_new_hdr;
+        logic [DW-1:0]      ded_new_data;
+        logic [HW-1:0]      shared_new_hdr;
+        logic [DW-1:0]      shared_new_data;
         for (int i = 0; i < CANDS; i++) begin
-            ded_hdr_term[0]     = c0_ded_clear[i] ? '1 : ~DW'(c0_ded_used_hdr[i]);
-            ded_data_term[0]    = c0_ded_clear[i] ? '1 : ~c0_ded_used_data[i];
-            shared_hdr_term[0]  = c0_shared_clear[i] ? '1 : ~DW'(c0_shared_used_hdr[i]);
-            shared_data_term[0] = c0_shared_clear[i] ? '1 : ~c0_shared_used_data[i];
+            ded_hdr_term[0]     = ~DW'(c0_ded_used_hdr[i]);
+            ded_data_term[0]    = ~c0_ded_used_data[i];
+            shared_hdr_term[0]  = ~DW'(c0_shared_used_hdr[i]);
+            shared_data_term[0] = ~c0_shared_used_data[i];
             for (int j = 0; j < CANDS; j++) begin
-                ded_hdr_term[1 + j]     = (c0_ded_earlier[i][j] && !c0_ded_clear[i]) ? '1 : '0;
-                ded_data_term[1 + j]    = (c0_ded_earlier[i][j] && !c0_ded_clear[i]) ? c2_data_negated[j] : '0;
-                shared_hdr_term[1 + j]  = (c0_shared_earlier[i][j] && !c0_shared_clear[i]) ? '1 : '0;
-                shared_data_term[1 + j] = (c0_shared_earlier[i][j] && !c0_shared_clear[i]) ? c2_data_negated[j] : '0;
+                ded_hdr_term[1 + j]     = c0_ded_earlier[i][j] ? '1 : '0;
+                ded_data_term[1 + j]    = c0_ded_earlier[i][j] ? c2_data_negated[j] : '0;
+                shared_hdr_term[1 + j]  = c0_shared_earlier[i][j] ? '1 : '0;
+                shared_data_term[1 + j] = c0_shared_earlier[i][j] ? c2_data_negated[j] : '0;
             end
 
             ded_hdr_term[5]        = '0;
             ded_data_term[5]       = '0;
             shared_hdr_term[5]     = '0;
             shared_data_term[5]    = '0;
-            c0_ded_base_hdr[i]     = HW'(add_six(ded_hdr_term, 1'b1));
-            c0_ded_base_data[i]    = add_six(ded_data_term, 1'b1);
-            c0_shared_base_hdr[i]  = HW'(add_six(shared_hdr_term, 1'b1));
-            c0_shared_base_data[i] = add_six(shared_data_term, 1'b1);
+            c0_ded_base_hdr[i]     = c0_ded_clear[i] ? '0 : HW'(add_six(ded_hdr_term, 1'b1));
+            c0_ded_base_data[i]    = c0_ded_clear[i] ? '0 : add_six(ded_data_term, 1'b1);
+            c0_shared_base_hdr[i]  = c0_shared_clear[i] ? '0 : HW'(add_six(shared_hdr_term, 1'b1));
+            c0_shared_base_data[i] = c0_shared_clear[i] ? '0 : add_six(shared_data_term, 1'b1);
 
             ded_hdr_term[5]        = DW'(c0_ded_limit_hdr[i]);
             ded_data_term[5]       = c0_ded_limit_data[i];
             shared_hdr_term[5]     = DW'(c0_shared_limit_hdr[i]);
             shared_data_term[5]    = c0_shared_limit_data[i];
-            c0_ded_room_hdr[i]     = HW'(add_six(ded_hdr_term, 1'b1));
-            c0_ded_room_data[i]    = add_six(ded_data_term, 1'b1);
-            c0_shared_room_hdr[i]  = HW'(add_six(shared_hdr_term, 1'b1));
-            c0_shared_room_data[i] = add_six(shared_data_term, 1'b1);
+            ded_old_hdr            = HW'(add_six(ded_hdr_term, 1'b1));
+            ded_old_data           = add_six(ded_data_term, 1'b1);
+            shared_old_hdr         = HW'(add_six(shared_hdr_term, 1'b1));
+            shared_old_data        = add_six(shared_data_term, 1'b1);
+
+            ded_hdr_term[5]        = DW'(fc_hdr);
+            ded_data_term[5]       = fc_data;
+            shared_hdr_term[5]     = DW'(fc_hdr);
+            shared_data_term[5]    = fc_data;
+            ded_new_hdr            = HW'(add_six(ded_hdr_term, 1'b1));
+            ded_new_data           = add_six(ded_data_term, 1'b1);
+            shared_new_hdr         = HW'(add_six(shared_hdr_term, 1'b1));
+            shared_new_data        = add_six(shared_data_term, 1'b1);
+
+            if (c0_ded_clear[i]) begin
+                c0_ded_room_hdr[i]  = fc_hdr;
+                c0_ded_room_data[i] = fc_data;
+            end else begin
+                c0_ded_room_hdr[i]  = c0_ded_hdr_load[i] ? ded_new_hdr : ded_old_hdr;
+                c0_ded_room_data[i] = c0_ded_data_load[i] ? ded_new_data : ded_old_data;
+            end
+            if (c0_shared_clear[i]) begin
+                c0_shared_room_hdr[i]  = fc_hdr;
+                c0_shared_room_data[i] = fc_data;
+            end else begin
+                c0_shared_room_hdr[i]  = c0_shared_hdr_load[i] ? shared_new_hdr : shared_old_hdr;
+                c0_shared_room_data[i] = c0_shared_data_load[i] ? shared_new_data : shared_old_data;
+            end
         end
     end
 
