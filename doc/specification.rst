@@ -86,7 +86,7 @@ them.
    * - E3
      - beat formatting into the output FIFO, whose head is the output register
    * - C0
-     - candidate register
+     - candidate register with each candidate's pool decode
    * - C1
      - candidate-only demand sums for every outcome of the earlier candidates
    * - C2
@@ -623,7 +623,10 @@ frozen while the core loads it.
      - ``rx_ready`` rises and InitFC1 starts
 
 Steps 2 and 3 each cost a two-flop synchroniser. The core is ready about 35 ``clk`` cycles after
-the release (three ``pclk`` periods and five ``clk`` cycles). An APB reset during the
+the release (three ``pclk`` periods and five ``clk`` cycles). The allocator classifies from its
+own copy of the TC map, one cycle behind ``cfg_tc_map``, which keeps the long wire from the
+register block off the classify path. The copy is safe because a beat taken once
+``rx_ready`` has risen needs at least three more cycles to reach A0. An APB reset during the
 snapshot keeps ``cfg_ack`` and the frozen words until the core has loaded them, and restores the
 reset values once ``cfg_ack`` falls. The core then runs with the values that it loaded, and the
 restored ones apply from the next core reset.
@@ -1086,6 +1089,27 @@ The transmit loop holds no sum over the candidates. Those are computed in C1 for
 of the earlier candidates (R13). The start chain stays short because U1 stores each DW's size,
 so U2 only chases one-hot pointers. The rotate and the merge would fit one stage together (about
 900 ps), but each has its own stage in the plan.
+
+The placed trial netlist showed four more loops that were too long. We cut them without moving
+any port event by a cycle:
+
+* E0 pick. The allocator registers the starts that the barriers allow for each queue, worked
+  out a cycle ahead from the next state of its barrier FIFO, so E0 no longer waits for the
+  FIFO select and subtraction. E0 counts the starts of the head line for each of the three mask
+  sources (open pair, last closed pair, descriptor) before the pair compares choose one. Each
+  queue's next head state is formed both with and without a pick, and the grant only selects
+  between them at the registers. The round-robin pointer is kept as a mask of the queues above
+  the last pick.
+* Bank hold. The E1 read strobes have their own registers, apart from the bank select of the
+  512-bit read mux, and the allocator's bank hold takes them at its last gate: a bank is held
+  when two or more of its lines wait, or one waits while E1 reads the bank.
+* DLLP slot. The credit return unit sums each release both with and without the pool's waiting
+  credits, and ``dllp_ready``, which arrives 530 ps into the cycle, only selects between them.
+  The shared room is updated the same way.
+* C1 sums. The pool decode of each candidate is registered in C0 from the ports. C1 matches the
+  FC DLLP of the cycle against each candidate directly and makes the room sums with the old limit
+  and with the DLLP's value, so the DLLP from the unpacker only selects a finished sum. An
+  InitFC1 that clears a pool gives the new limit as its room.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~

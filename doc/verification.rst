@@ -310,8 +310,8 @@ Coverage
 The sign-off command measures line and branch coverage of the RTL over every run of the design
 description (``signoff run signoff/saltbush_fcm.toml --only coverage``), with the instances of a
 module counted once. The bar is 90% of lines and 90% of branches, and
-``coverage/uncovered.txt`` in its output folder lists what no run reaches. Both runs below are on
-the same RTL.
+``coverage/uncovered.txt`` in its output folder lists what no run reaches. The first two runs
+below are on the same RTL, and the third on the RTL of the later timing changes.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,9 @@ the same RTL.
    * - 8f56bea, two exclusions
      - 2,356 of 2,356 (100%)
      - 634 of 634 (100%)
+   * - e3eacac, two exclusions
+     - 2,512 of 2,512 (100%)
+     - 670 of 670 (100%)
 
 The added parts lengthen the runs by 5,698 cycles to 143,303 in all (12.5 s in sequence), and the
 mutants stay at 29 of 30 over all modules and 15 of 20 in control logic.

@@ -80,6 +80,15 @@ module fcm_alloc #(
     // CLASSIFY
     // ---------------------------------------------------------------------
 
+    // Local copy of the TC map, one cycle behind the core register. The map
+    // changes only when the configuration is loaded, and rx_ready rises a cycle
+    // after that, so the first chunk reaches A0 well after the copy has it.
+    logic [15:0] tc_map;
+
+    always_ff @(posedge clk) begin
+        tc_map <= cfg_tc_map;
+    end
+
     // Slot queues
     logic [HDR_SLOTS-1:0]      slot_on;
     logic [HDR_SLOTS-1:0][1:0] slot_vc;
@@ -88,7 +97,7 @@ module fcm_alloc #(
     always_comb begin
         for (int s = 0; s < HDR_SLOTS; s++) begin
             slot_on[s] = ck_valid & ck_slot_valid[s];
-            slot_vc[s] = cfg_tc_map[2*ck_slot_tc[s] +: 2];
+            slot_vc[s] = tc_map[2*ck_slot_tc[s] +: 2];
             slot_queue[s] = 4'(slot_vc[s] * 3) + 4'(ck_slot_cls[s]);
         end
     end
@@ -851,6 +860,10 @@ module fcm_alloc #(
     logic [11:0][7:0] view2_prev_pair;
     logic [11:0]      line_written;
     logic [11:0][8:0] line_addr;
+    logic [1:0]       bank_waiting_one;   // a line of the bank is pending
+    logic [1:0]       bank_waiting_two;   // two or more are
+    logic [1:0]       waiting_one_next;
+    logic [1:0]       waiting_two_next;
     logic [11:0]      desc_pending;
     logic [11:0]      desc_written;
     logic [11:0]      link_written;
@@ -877,6 +890,8 @@ module fcm_alloc #(
             view2_fill <= '0;
             view2_prev_valid <= '0;
             line_pending <= '0;
+            bank_waiting_one <= '0;
+            bank_waiting_two <= '0;
             desc_pending <= '0;
             link_pending <= '0;
         end else begin
@@ -885,6 +900,8 @@ module fcm_alloc #(
             view2_fill <= view1_fill;
             view2_prev_valid <= view1_prev_valid;
             line_pending <= (line_pending & ~line_written) | a1_line_close;
+            bank_waiting_one <= waiting_one_next;
+            bank_waiting_two <= waiting_two_next;
             desc_pending <= (desc_pending & ~desc_written) | a1_pair_close;
             link_pending <= (link_pending & ~link_written) | a1_link_event;
         end
@@ -915,23 +932,22 @@ module fcm_alloc #(
     // and a queue can close its next line one cycle later, so a line must
     // never wait behind another that also cannot wait.
     // A line stays pending past this cycle when its bank holds two or more, or
-    // one while E1 reads the bank. Written this way the E1 read strobes enter at
-    // the last gate instead of through the write choice.
+    // one while E1 reads the bank. Both counts are registered a cycle ahead
+    // from the next pending set, so the hold is a few gates from registers and
+    // the E1 read strobes enter at its last gate.
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            logic [11:0] waiting;
             logic [11:0] fresh;
             logic [11:0] upcoming;
             logic [11:0] fresh_rest;
             logic        left;
 
             for (int q = 0; q < 12; q++) begin
-                waiting[q] = line_pending[q] && line_addr[q][0] == b[0];
                 fresh[q] = a1_line_close[q] && a1_closed_line[q][0] == b[0];
                 upcoming[q] = a0_line_close[q] && a0_closed_line[q][0] == b[0];
             end
             fresh_rest = fresh & (fresh - 12'd1);
-            left = ((waiting & (waiting - 12'd1)) != 0) || ((waiting != 0) && (bank_read[b] || asm_read[b]));
+            left = bank_waiting_two[b] || (bank_waiting_one[b] && (bank_read[b] || asm_read[b]));
             bank_hold[b] = left ||
                            ((fresh != 0) && (fresh_rest != 0 || (fresh & a0_line_close) != 0 || upcoming != 0));
         end
@@ -970,6 +986,24 @@ module fcm_alloc #(
                     bank_addr[b] = line_addr[q][8:1];
                 end
             end
+        end
+    end
+
+    // Pending lines of each bank in the next cycle
+    always_comb begin
+        logic [11:0] pending_next;
+        logic [11:0] bank_next;
+
+        pending_next = (line_pending & ~line_written) | a1_line_close;
+        for (int q = 0; q < 12; q++) begin
+            bank_next[q] = a1_line_close[q] ? a1_closed_line[q][0] : line_addr[q][0];
+        end
+        for (int b = 0; b < 2; b++) begin
+            logic [11:0] waiting;
+
+            waiting = pending_next & (b[0] ? bank_next : ~bank_next);
+            waiting_one_next[b] = waiting != 0;
+            waiting_two_next[b] = (waiting & (waiting - 12'd1)) != 0;
         end
     end
 
