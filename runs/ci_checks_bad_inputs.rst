@@ -76,6 +76,21 @@ about 4 minutes and passed (``CI PASS: constraints, endpoints, macros and suppli
 ``scripts/check_floorplan.py`` passed on its placed database, with the 16 chains traced through
 the buffers that repair put on them.
 
+Outline and SLVT share
+----------------------
+
+The floorplan check also reports the die and core outline, holds the die to 3:2 within 2% and
+counts the SLVT share of the logic cells (fill and taps aside) against ``SLVT_LIMIT_PCT``. On the
+placed database of 23b7f40 it passed::
+
+    die 353.700 x 236.520 um (83657.1 um2), core 351.540 x 234.360 um
+    SLVT 90 of 229156 logic cells, 0.0% against at most 32%
+
+With a copy of the settings at ``SLVT_LIMIT_PCT`` = 0 it failed with
+``FAIL: SLVT share 0.0% is over 0%``, and on a copy of the database whose die was made square it
+failed with ``FAIL: die aspect 1.0000 is not 3:2 within 2%`` (among the pin-side failures that a
+moved die edge brings).
+
 What was not checked
 --------------------
 

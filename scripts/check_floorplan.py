@@ -330,6 +330,38 @@ def check_chains(block):
         fail(f"{len(missing)} scan flops are on no chain, for example {missing[0]}")
 
 
+# OUTLINE AND VT SHARE
+def check_vt_and_outline(block, settings):
+    to_um = 1.0 / block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_width = die.dx() * to_um
+    die_height = die.dy() * to_um
+    print(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.1f} um2), "
+          f"core {core.dx() * to_um:.3f} x {core.dy() * to_um:.3f} um")
+    aspect = die_width / die_height
+    if abs(aspect / TARGET_ASPECT - 1.0) > ASPECT_TOLERANCE:
+        fail(f"die aspect {aspect:.4f} is not 3:2 within 2%")
+
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    if cells == 0:
+        fail("no logic cells found")
+        return
+    share = 100.0 * slvt / cells
+    limit = float(settings["SLVT_LIMIT_PCT"])
+    print(f"SLVT {slvt} of {cells} logic cells, {share:.1f}% against at most {limit:g}%")
+    if share > limit:
+        fail(f"SLVT share {share:.1f}% is over {limit:g}%")
+
+
 def main():
     args = [arg for arg in sys.argv[1:] if arg != "--global"]
     legalised = "--global" not in sys.argv[1:]
