@@ -85,13 +85,15 @@ place: scan_stitch
 cts: place
 	@$(STAGE) cts $(FLOW_BUILD)/place.stamp $(COMMON) $(FLOW_DIR)/cts.tcl $(SDC) \
 	    =CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) =CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) "=CTS_BUFFERS=$(CTS_BUFFERS)" \
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/cts.tcl
+	@$(STAGE) cts_repair $(FLOW_BUILD)/cts.stamp $(COMMON) $(FLOW_DIR)/cts_repair.tcl $(SDC) \
 	    =SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) =SETUP_REPAIR_TNS_PCT=$(SETUP_REPAIR_TNS_PCT) \
 	    =MAX_UTILIZATION=$(MAX_UTILIZATION) =HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	    -- $(ROUTE_RUN) $(FLOW_DIR)/cts.tcl
+	    -- $(ROUTE_RUN) $(FLOW_DIR)/cts_repair.tcl
 
 # ROUTING
 global_route: cts
-	@$(STAGE) global_route $(FLOW_BUILD)/cts.stamp $(COMMON) $(FLOW_DIR)/global_route.tcl $(SDC) \
+	@$(STAGE) global_route $(FLOW_BUILD)/cts_repair.stamp $(COMMON) $(FLOW_DIR)/global_route.tcl $(SDC) \
 	    =ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) =CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/global_route.tcl
 
