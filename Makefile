@@ -126,7 +126,7 @@ clean-flow:
 # VERIFICATION
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/saltbush_fcm.toml
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci bench trace model signoff early
 

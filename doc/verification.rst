@@ -157,9 +157,11 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``egress_random``
      - one backlogged queue released, the switch core not ready for 8 cycles and the queue then
        stopped; then random sizes over all queues, ``eg_ready`` random, ``eg_stop`` toggling per
-       queue (two seeds); two header credits in every dedicated pool and 108 in each shared pool
+       queue (two seeds); then, twice on each VC, NP and Cpl TLPs that take dedicated credits 64
+       TLPs apart in their queue, the older one held behind a P in the stopped P queue (see below);
+       two header credits in every dedicated pool and 108 in each shared pool
      - held beats, the 8-beat bound after ``eg_stop`` (R3, ``stop_overrun_beats``), ordering, the
-       return rule with two TLPs of one dedicated pool outstanding
+       return rule with two TLPs of one dedicated pool outstanding and far apart
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
@@ -193,13 +195,18 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``tx_gate``
      - the review's set R5; a refusal at each of the four positions; sets of four and then random
        sets every cycle while credits run out and come back, some class 3 candidates, infinite pools;
-       then VC2 alone, whose P pool has infinite header and 1,500 data credits, with candidates of
-       up to 400 data credits, so that its room runs through every bit of the 12-bit counters
+       then sets of four P candidates on VC0 and VC1, so that later candidates share a pool with
+       earlier ones; then VC2 alone, whose P pool has infinite header and 1,500 data credits, with
+       candidates of up to 400 data credits, so that its room runs through every bit of the 12-bit
+       counters; then sets of four NP and Cpl candidates of up to 300 data credits on VC2, whose NP
+       and Cpl pools hold 1,024 data credits each
      - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
-       counted on
-     - egress latency, reserved bits, ``pslverr`` on unmapped addresses, counters
+       counted on; then, on the idle block, three single MWr32 on VC0 P of Length 1, 1 and 64,
+       each sent once the credits of the last have been advertised
+     - egress latency, reserved bits, ``pslverr`` on unmapped addresses, counters, the UpdateFC
+       timer and data threshold (see below)
 
 Figures
 -------
@@ -265,8 +272,9 @@ What is not checked
 
 * Which pool each returned credit goes to, beyond the class totals and the split at the end of a
   run above.
-* The UpdateFC threshold and timer, except that every credit is advertised by the end of a run and
-  the share of timer slots under load.
+* The UpdateFC header threshold. The timer and the data threshold are checked only in the two
+  cases of ``registers``, by the share of timer slots under load, and by every credit being
+  advertised at the end of a run.
 * When the core loads its configuration if its reset ends during an APB reset. The documents
   leave the time open, and the values are the reset values either way.
 * A core reset shorter than the 16 ``clk`` cycles that the interface requires. The runs hold
@@ -279,6 +287,12 @@ What is not checked
 * Scan shift, which has its own simulation.
 * Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
   TLP starts a beat, within the header slots of the unpacker.
+* That an NP or Cpl TLP never waits for a younger P. The bench checks only that it never passes an
+  older one. The block holds an NP or Cpl TLP behind a younger P of its VC when both reach it in
+  one cycle together with a later TLP of the same NP or Cpl queue, until that P has left. With
+  the P queue stopped by ``eg_stop``, the NP or Cpl TLP then waits for as long as the stop lasts.
+  We saw this while building the case in Dedicated TLPs far apart below, which therefore sends
+  the P only after the first TLPs have left.
 
 Pair closes in lockstep
 -----------------------
@@ -304,14 +318,69 @@ a flit, with the flits back to back.
 The egress checks of the reference cover every DW of both sequences. That the cases are reached
 is seen only in the coverage below.
 
+Dedicated TLPs far apart
+------------------------
+
+The last part of ``egress_random`` keeps two dedicated TLPs of one queue outstanding with 64 TLPs
+of that queue between them. It runs twice on each VC, for the NP and the Cpl queue together, with
+the configuration of the run (two header credits in each dedicated pool).
+
+* W, one MRd32 and one Cpl, takes a dedicated credit of each pool and leaves at once.
+* With the P queue of the VC stopped, a P, then X (one more of each, dedicated) and 63 of each,
+  which the partner charges to the shared pools because the dedicated ones are full.
+* When the UpdateFC that returns W reaches the partner, D (one more of each) is charged to the
+  dedicated pools, 64 TLPs after X in its queue.
+* The P queue is released, and everything leaves.
+
+The credit of W must come back on the pool's timer, after the 63 TLPs have been placed. The first
+pass of each VC therefore starts with one TLP in each pool, which restarts its timer, and it also
+puts X one dedicated TLP further on than the second pass does. The bench fails the run if a TLP is
+not charged as planned. The return rule must then bring every credit back to the pool that the
+partner charged, which the pool split at the end of the run checks.
+
+UpdateFC timer and threshold
+----------------------------
+
+``registers`` ends on the idle block with three MWr32 on VC0, each sent once the credits of the
+last have been advertised. Each returns its credits to the dedicated P pool of VC0. The bench
+measures the cycles from that pool's last UpdateFC before the TLP left to the UpdateFC that
+advertises the TLP's credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLP
+     - returns
+     - rule
+     - measured
+   * - Length 1
+     - 1 H, 1 D
+     - restarts the timer of the pool
+     -
+   * - Length 1
+     - 1 H, 1 D
+     - below both thresholds, so not before ``UPDATE_TIMER`` less one DLLP slot (504 cycles)
+     - 551 cycles
+   * - Length 64
+     - 1 H, 16 D
+     - reaches the data threshold, so before that time
+     - 95 cycles
+
+The measured cycles are from the bench run of the sign-off run in the Coverage section below, with
+the reset values (threshold 8 and 16, timer 512). A copy of the bench that expected a timer of
+1,024 cycles failed the second case, and one that expected 64 cycles failed the third.
+
 Coverage
 --------
 
 The sign-off command measures line and branch coverage of the RTL over every run of the design
 description (``signoff run signoff/saltbush_fcm.toml --only coverage``), with the instances of a
 module counted once. The bar is 90% of lines and 90% of branches, and
-``coverage/uncovered.txt`` in its output folder lists what no run reaches. The first two runs
-below are on the same RTL, and the third on the RTL of the later timing changes.
+``coverage/uncovered.txt`` in its output folder lists what no run reaches. CI runs the check
+with lock, design, bench and mutants (``make bench``). The first two rows below are on the same
+RTL. The last is from ``signoff run signoff/saltbush_fcm.toml --only
+lock,design,bench,mutants,coverage -j 4`` on the RTL of 23b7f40, run once with the testbench of
+that commit and once with the testbench described here, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -325,12 +394,14 @@ below are on the same RTL, and the third on the RTL of the later timing changes.
    * - 8f56bea, two exclusions
      - 2,356 of 2,356 (100%)
      - 634 of 634 (100%)
-   * - e3eacac, two exclusions
-     - 2,512 of 2,512 (100%)
-     - 670 of 670 (100%)
+   * - 23b7f40, two exclusions
+     - 2,527 of 2,527 (100%)
+     - 672 of 672 (100%)
 
-The added parts lengthen the runs by 5,698 cycles to 143,303 in all (12.5 s in sequence), and the
-mutants stay at 29 of 30 over all modules and 15 of 20 in control logic.
+The same two runs measured the mutants. With the testbench of 23b7f40 the runs caught 27 of 30
+mutants over all modules and 14 of 20 in control logic. The cases added since (Mutants below)
+catch 30 of 30 and 16 of 20, and lengthen the runs by 21,445 cycles to 164,748 in all (17.0 s of
+simulation in sequence, against 15.6 s).
 
 The runs that closed the gap, and what each point needed:
 
@@ -346,6 +417,52 @@ Two places are excluded in ``signoff/saltbush_fcm.toml``, each with its reason:
   a test that the phase is not idle, and only the idle phase would take that arm.
 * ``fcm_reset_sync``, the reset taken straight from the pin. Only ``test_mode`` selects it, and the
   interface holds ``test_mode`` at 0 in functional operation. The scan simulation drives it.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
+of the RTL, so both runs of the Coverage section drew the same ones. The bars are 26 of 30 and 14
+of 20. The testbench of 23b7f40 left nine survivors, and five of them now fail a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 3, ``fcm_tx_gate.sv`` line 93
+     - candidate 1 taken to be on an odd VC when a later candidate checks whether the two share a
+       dedicated pool
+     - ``tx_gate``, sets of four P on VC0 and VC1
+   * - 20, ``fcm_tx_gate.sv`` line 52
+     - one carry of the shared header room stuck at 1
+     - ``tx_gate``, sets of four P on VC0 and VC1
+   * - 29, ``fcm_tx_gate.sv`` line 53
+     - bit 10 of one partial sum of the dedicated data room stuck at 1
+     - ``tx_gate``, NP and Cpl sets on VC2 with 1,024 data credits each
+   * - 101, ``fcm_credit_ret.sv`` line 594
+     - a write to one entry of the record of dedicated Cpl TLPs of VC1 also writes bit 6 of the
+       other entry
+     - ``egress_random`` (seed 2), Dedicated TLPs far apart
+   * - 107, ``fcm_core_regs.sv`` line 90
+     - the core never loads the data field of ``UPDATE_THRESHOLD``
+     - ``registers``, UpdateFC timer and threshold
+
+The other four change nothing that the ports can show under the rules of the interface note:
+
+* 90, ``fcm_alloc.sv`` line 634, bit 2 of the count of met barriers stuck at 0 where one is added
+  to it. One is added only while fewer barriers are met than are in use, and at most four are in
+  use, so the count is at most 3 there.
+* 94, ``fcm_tx_gate.sv`` line 217, an UpdateFC loads the dedicated data limit of VC2 Cpl even
+  when the partner has made it infinite. The limit of an infinite pool is never compared, and only
+  a core reset, which loads it again, ends the infinite state.
+* 95, ``fcm_unpack.sv`` line 782, the chunk valid bit left out of the core reset. Its next value
+  is 0 once the unpacker's other registers are in reset, so it differs only while the allocator,
+  on the same reset, ignores it. The interface note requires 16 cycles of reset.
+* 98, ``fcm_apb_regs.sv`` line 182, ``cfg_ack`` allowed to rise during an APB reset. The APB side
+  restores the reset values at the edge at which it first sees the reset, so the core loads the
+  same values, only at another time, which the documents leave open (What is not checked).
 
 Four-state simulation
 ---------------------

@@ -493,6 +493,7 @@ module saltbush_fcm_tb;
             end
             if (pool >= 0) begin
                 p_charge(pool, t.data_cr);
+                t.pool = pool;
                 pend.delete(i);
                 t.seq = next_seq++;
                 queue_dws[t.queue] += t.dw.size();
@@ -667,6 +668,7 @@ module saltbush_fcm_tb;
     int unsigned inc_d[15];
     int unsigned our_dllps = 0;
     int unsigned updates_sent = 0;
+    int unsigned update_taken[15];     // cycle of each pool's last UpdateFC
     bit          slot_check_on = 0;    // threshold-due pools wait at every DLLP slot
     bit          timer_only[$];
     int unsigned timer_only_sent = 0;
@@ -814,26 +816,44 @@ module saltbush_fcm_tb;
         endcase
     endfunction
 
+    // Credits of a class that UpdateFC DLLPs returned, and that the egress released
+    function automatic void class_totals(int cls, output int unsigned returned_h, output int unsigned returned_d,
+                                         output int unsigned released_h, output int unsigned released_d);
+        returned_h = inc_h[12 + cls];
+        returned_d = inc_d[12 + cls];
+        released_h = 0;
+        released_d = 0;
+        for (int v = 0; v < 4; v++) begin
+            returned_h += inc_h[3 * v + cls];
+            returned_d += inc_d[3 * v + cls];
+            released_h += delivered_h[3 * v + cls];
+            released_d += delivered_d[3 * v + cls];
+        end
+    endfunction
+
+    function automatic bit credits_advertised();
+        int unsigned returned_h;
+        int unsigned returned_d;
+        int unsigned released_h;
+        int unsigned released_d;
+        for (int c = 0; c < 3; c++) begin
+            class_totals(c, returned_h, returned_d, released_h, released_d);
+            if (returned_h != released_h || returned_d != released_d) return 0;
+        end
+        return 1;
+    endfunction
+
     // Every returned credit has been advertised
     task automatic check_credit_totals();
+        int unsigned returned_h;
+        int unsigned returned_d;
+        int unsigned released_h;
+        int unsigned released_d;
         for (int c = 0; c < 3; c++) begin
-            int unsigned class_h;
-            int unsigned class_d;
-            int unsigned done_h;
-            int unsigned done_d;
-            class_h = inc_h[12 + c];
-            class_d = inc_d[12 + c];
-            done_h = 0;
-            done_d = 0;
-            for (int v = 0; v < 4; v++) begin
-                class_h += inc_h[3 * v + c];
-                class_d += inc_d[3 * v + c];
-                done_h += delivered_h[3 * v + c];
-                done_d += delivered_d[3 * v + c];
-            end
-            if (class_h != done_h || class_d != done_d)
+            class_totals(c, returned_h, returned_d, released_h, released_d);
+            if (returned_h != released_h || returned_d != released_d)
                 fail($sformatf("class %0d: UpdateFC returned %0d H %0d D, the egress released %0d H %0d D",
-                               c, class_h, class_d, done_h, done_d));
+                               c, returned_h, returned_d, released_h, released_d));
         end
     endtask
 
@@ -842,6 +862,7 @@ module saltbush_fcm_tb;
     int          nb_next = 0;
     int          nb_count = 0;           // 0 random 1 to 4
     logic [3:0]  nb_vcs = 4'hf;
+    logic [2:0]  nb_classes = 3'b111;
     int          nb_type3_pct = 0;
     int          nb_data_max = 8;
     int          nb_idle_pct = 0;
@@ -869,7 +890,8 @@ module saltbush_fcm_tb;
             c = new();
             do vc = rand_below(4); while (!nb_vcs[vc]);
             c.vc = vc;
-            c.cls = chance(nb_type3_pct) ? 3 : rand_below(3);
+            if (chance(nb_type3_pct)) c.cls = 3;
+            else do c.cls = rand_below(3); while (!nb_classes[c.cls]);
             c.data_cr = chance(30) ? 0 : rand_below(nb_data_max + 1);
             cands.push_back(c);
         end
@@ -1148,6 +1170,7 @@ module saltbush_fcm_tb;
         if (armed && dllp_valid === 1'b1) begin
             if (ready) begin
                 our_dllps++;
+                if (dllp_kind(dllp_data) == FC_UPDATE) update_taken[dllp_pool(dllp_data)] = cycle;
                 if (rst_low_edges == 0) check_our_dllp(dllp_data);
                 dl_time.push_back(cycle + DLLP_DELAY);
                 dl_word.push_back(dllp_data);
@@ -1745,6 +1768,115 @@ module saltbush_fcm_tb;
         eg_ready_pct = 90;
         stop_random_pct = 2;
         cycles(3000);
+
+        // dedicated TLPs of one NP or Cpl queue 64 TLPs apart in its stream, on every VC and twice
+        eg_ready_pct = 100;
+        stop_random_pct = 0;
+        stop_mask = '0;
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        for (int vc = 0; vc < 4; vc++) begin
+            dedicated_far_apart(vc, 1);
+            dedicated_far_apart(vc, 0);
+        end
+    endtask
+
+    function automatic bit partner_all_free(int pool);
+        return ((p_lim_h[pool] - p_use_h[pool]) & 255) == core_h[pool] && ((p_lim_d[pool] - p_use_d[pool]) & 4095) == core_d[pool];
+    endfunction
+
+    task automatic wait_placed(int limit);
+        int n;
+        n = 0;
+        while ((pend.size() > 0 || cur != null) && n < limit) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= limit) fail($sformatf("bench: %0d TLPs not placed in %0d cycles", pend.size(), limit));
+    endtask
+
+    // The NP and Cpl queues of the VC each take a dedicated TLP (W) that leaves, and then a dedicated
+    // TLP (X) and 63 shared ones behind an older P in the stopped P queue. Once the credit of W is
+    // back with the partner, a third dedicated TLP (D) follows, 64 TLPs after X. The credit of W
+    // must come back on the pool's timer, after the shared TLPs are placed, so each pool first
+    // returns a credit to restart its timer. The first run of a VC sends one dedicated TLP more than
+    // the second, so that X stands at an odd place among the queue's dedicated TLPs in one of them.
+    task automatic dedicated_far_apart(int vc, bit fresh_timer);
+        tlp_c dedicated[$];
+        tlp_c between[$];
+        tlp_c t;
+
+        wait_partner_free(vc);
+        if (fresh_timer) begin
+            for (int c = 1; c < 3; c++) pend.push_back(make_sized_tlp(3 * vc + c, 3));
+            wait_delivered(2000);
+            wait_partner_free(vc);
+        end
+
+        // W leaves before the P is sent, because the block can hold an NP or Cpl TLP behind a P
+        // of its VC that arrives in the same cycle
+        for (int c = 1; c < 3; c++) begin
+            t = make_sized_tlp(3 * vc + c, 3);
+            pend.push_back(t);
+            dedicated.push_back(t);
+        end
+        wait_delivered(2000);
+
+        // X and the shared TLPs behind the P
+        stop_mask = 12'd1 << (3 * vc);
+        pend.push_back(make_sized_tlp(3 * vc, 3));
+        for (int c = 1; c < 3; c++) begin
+            t = make_sized_tlp(3 * vc + c, 3);
+            pend.push_back(t);
+            dedicated.push_back(t);
+        end
+        for (int i = 0; i < 63; i++) begin
+            for (int c = 1; c < 3; c++) begin
+                t = make_sized_tlp(3 * vc + c, 3);
+                pend.push_back(t);
+                between.push_back(t);
+            end
+        end
+        wait_placed(500);
+
+        // D
+        wait_partner_fits(vc);
+        for (int c = 1; c < 3; c++) begin
+            t = make_sized_tlp(3 * vc + c, 3);
+            pend.push_back(t);
+            dedicated.push_back(t);
+        end
+        wait_placed(500);
+        foreach (dedicated[i]) begin
+            if (dedicated[i].pool >= 12) fail($sformatf("bench: TLP %0d of queue %0d not dedicated", dedicated[i].seq, dedicated[i].queue));
+        end
+        foreach (between[i]) begin
+            if (between[i].pool < 12) fail($sformatf("bench: TLP %0d of queue %0d not shared", between[i].seq, between[i].queue));
+        end
+        cycles(20);
+        stop_mask = '0;
+        wait_delivered(3000);
+    endtask
+
+    // The partner sees every dedicated NP and Cpl credit of the VC free
+    task automatic wait_partner_free(int vc);
+        int n;
+        n = 0;
+        while (!(partner_all_free(3 * vc + 1) && partner_all_free(3 * vc + 2)) && n < 4 * core_timer) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= 4 * core_timer) fail($sformatf("dedicated NP and Cpl credits of VC%0d not back with the partner", vc));
+    endtask
+
+    task automatic wait_partner_fits(int vc);
+        int n;
+        n = 0;
+        while (!(p_fits(3 * vc + 1, 0) && p_fits(3 * vc + 2, 0)) && n < 4 * core_timer) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= 4 * core_timer) fail($sformatf("no dedicated NP and Cpl credit of VC%0d back with the partner", vc));
     endtask
 
     task automatic test_burst();
@@ -2107,12 +2239,29 @@ module saltbush_fcm_tb;
         nb_count = 1;
         cycles(1000);
 
+        // full sets of P on VC0 and VC1, where later candidates share the pool of earlier ones
+        nb_vcs = 4'b0011;
+        nb_classes = 3'b001;
+        nb_type3_pct = 0;
+        nb_count = 4;
+        nb_data_max = 4;
+        cycles(1000);
+        nb_classes = 3'b111;
+
         // VC2 P with 1500 data credits and large candidates, so that its room runs through every bit
         nb_vcs = 4'b0100;
         nb_type3_pct = 0;
         nb_count = 0;
         nb_data_max = 400;
         cycles(1500);
+
+        // full sets on the NP and Cpl pools of VC2, 1,024 data credits each
+        nb_classes = 3'b110;
+        nb_count = 4;
+        nb_data_max = 300;
+        cycles(800);
+        nb_classes = 3'b111;
+
         for (int i = 0; i < 4; i++) begin
             if (refusals_at[i] == 0) fail($sformatf("no refusal at candidate %0d", i));
         end
@@ -2121,6 +2270,8 @@ module saltbush_fcm_tb;
 
     task automatic test_registers();
         int lat;
+        int pool;
+        int waited;
         // egress latency: one queue released while the others are stopped or empty
         stop_mask = 12'hfff;
         gen_mode = GEN_NONE;
@@ -2170,6 +2321,45 @@ module saltbush_fcm_tb;
         gen_queues = 12'hfff;
         nb_on = 1;
         cycles(2000);
+
+        // UpdateFC by timer and by the data threshold, on the dedicated P pool of VC0
+        gen_mode = GEN_NONE;
+        nb_on = 0;
+        wait_delivered(3000);
+        wait_advertised(4 * core_timer);
+        returned_after(make_tlp(0, 8'h40, 0, 0, 1), pool, waited);
+        cycles(DLLP_DELAY + 20);
+        returned_after(make_tlp(0, 8'h40, 0, 0, 1), pool, waited);
+        $display("INFO 1 H 1 D returned to pool %0d, advertised %0d cycles after its last UpdateFC", pool, waited);
+        if (waited < core_timer - 8)
+            fail($sformatf("pool %0d: credits below both thresholds advertised %0d cycles after its last UpdateFC", pool, waited));
+        cycles(DLLP_DELAY + 20);
+        returned_after(make_tlp(0, 8'h40, 0, 0, 4 * core_thr_d), pool, waited);
+        $display("INFO 1 H %0d D returned to pool %0d, advertised %0d cycles after its last UpdateFC", core_thr_d, pool, waited);
+        if (waited >= core_timer - 8)
+            fail($sformatf("pool %0d: %0d data credits advertised only after the timer (%0d cycles)", pool, core_thr_d, waited));
+    endtask
+
+    task automatic wait_advertised(int limit);
+        int n;
+        n = 0;
+        while (!credits_advertised() && n < limit) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= limit) fail($sformatf("returned credits not advertised in %0d cycles", limit));
+    endtask
+
+    // Cycles from the last UpdateFC of the TLP's pool, taken before the TLP leaves, to the one that
+    // advertises its credits
+    task automatic returned_after(tlp_c t, output int pool, output int waited);
+        int unsigned previous;
+        pend.push_back(t);
+        wait_delivered(2000);
+        pool = t.pool;
+        previous = update_taken[pool];
+        wait_advertised(4 * core_timer);
+        waited = int'(update_taken[pool] - previous);
     endtask
 
     // MAIN
@@ -2209,6 +2399,8 @@ module saltbush_fcm_tb;
                 tx_init_d[2] = 0;          // infinite data credits
                 tx_init_h[6] = 0;
                 tx_init_d[6] = 1500;
+                tx_init_d[7] = 1024;
+                tx_init_d[8] = 1024;
             end
             // two TLPs at a time in every dedicated pool, with the same header credits in all
             "egress_random": begin
