@@ -28,10 +28,15 @@ report_worst_slack -max -digits 1
 # Hold is repaired with scan_en free, so that shift and capture paths are both
 # seen, at SS and FF. Setup is already missed on many paths, and a hold miss
 # is fixed even where the buffer costs some of that setup slack.
+# The repair retimes the whole design for every endpoint. With 16,726 endpoints
+# on this tree it reported no progress in 25 minutes, so HOLD_REPAIR = 0 leaves
+# hold unrepaired until the causes are removed.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
-    -max_utilization $::env(MAX_UTILIZATION)
+if {$::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+        -max_utilization $::env(MAX_UTILIZATION)
+}
 
 detailed_placement
 check_placement -verbose

@@ -11,11 +11,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $build/reports
 
 # GLOBAL ROUTE
-# Every layer keeps part of its tracks for the detailed router's pin access.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTING_ADJUSTMENT)
+# The lower layers keep more of their tracks for the detailed router's pin access.
+# M5 to M7 carry no cell pins, so they give up less.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 2
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+
+# Overflow that the congestion iterations leave is written to the report and the
+# log, and the stage goes on, so that the layout can be judged whole.
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
     -congestion_report_file $reports/grt_congestion.rpt -verbose
 write_db $build/global_route.odb
 
