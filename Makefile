@@ -15,7 +15,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 SDC ?= $(firstword $(wildcard constraints/saltbush_fcm.sdc) $(FLOW_BUILD)/private.sdc)
 FUNC_SDC ?= $(firstword $(wildcard constraints/func.sdc) $(SDC))
 
-export FLOW_HOME FLOW_DIR FLOW_BUILD PLATFORM_DIR TOP HDR_SLOTS CLOCK_PERIOD_PS THREADS
+export FLOW_HOME FLOW_DIR FLOW_BUILD PLATFORM_DIR TOP HDR_SLOTS CLOCK_PERIOD_PS THREADS ROUTE_THREADS
 export WITHDRAWN_MACROS DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF RTL_FILES SDC FUNC_SDC
 export CORE_UTILIZATION CORE_ASPECT SCAN_FLOP_GROWTH CORE_MARGIN MIN_CHANNEL_WIDTH MACRO_HALO
 export NORTH_PIN_LAYERS WEST_PIN_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -100,7 +100,7 @@ global_route: cts
 detail_route: global_route
 	@$(STAGE) detail_route $(FLOW_BUILD)/global_route.stamp $(COMMON) $(FLOW_DIR)/detail_route.tcl \
 	    =ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	    -- $(ROUTE_RUN) $(FLOW_DIR)/detail_route.tcl
+	    -- env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(FLOW_DIR)/detail_route.tcl
 
 # FILL, FINAL VIEWS AND GDS
 final: detail_route

@@ -4,6 +4,8 @@ DESIGN_JSON      ?= design.json
 HDR_SLOTS        ?= 4
 CLOCK_PERIOD_PS  ?= 1176
 THREADS          ?= 8
+# Detailed routing, most of the run, takes the cores that nothing else needs then
+ROUTE_THREADS    ?= 12
 
 # PLATFORM
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
