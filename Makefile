@@ -161,10 +161,15 @@ bumps: final
 
 # OWN CHECKS
 .PHONY: own-checks check-final bumps
-own-checks: check-final scan-sim xsim trace
+own-checks: check-final scan-sim xsim trace .WAIT younger-p
 
 check-final: final
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/final.odb
 	scripts/check_no_withdrawn_macro.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds
+
+# Waits for trace in own-checks because both build the same bench binary
+.PHONY: younger-p
+younger-p:
+	$(MAKE) -C tb younger-p
 
 include $(wildcard mk/*.mk)

@@ -244,6 +244,10 @@ Figures
        set presented 1, 2 or 3 cycles later. The figure is the shortest loop whose predictions match
        every ``tx_grant`` of the run. The run has back-to-back sets on exhausted credits, where the
        three differ.
+   * - ``np_stop_to_beat_cycles``, ``cpl_stop_to_beat_cycles``
+     - ``younger_p``
+     - cycles from the edge that first samples ``eg_stop`` low for VC0 NP (VC1 Cpl) to the edge at
+       which the first beat of that queue is on ``eg_data``, with a younger P of the VC stopped.
 
 ``line_rate`` and ``single_queue`` print the same measure for their traffic under other names
 (``line_rate_two_queues_pct``, ``line_rate_twelve_queues_pct``, ``line_rate_two_p_queues_pct``,
@@ -287,12 +291,10 @@ What is not checked
 * Scan shift, which has its own simulation.
 * Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
   TLP starts a beat, within the header slots of the unpacker.
-* That an NP or Cpl TLP never waits for a younger P. The bench checks only that it never passes an
-  older one. The block holds an NP or Cpl TLP behind a younger P of its VC when both reach it in
-  one cycle together with a later TLP of the same NP or Cpl queue, until that P has left. With
-  the P queue stopped by ``eg_stop``, the NP or Cpl TLP then waits for as long as the stop lasts.
-  We saw this while building the case in Dedicated TLPs far apart below, which therefore sends
-  the P only after the first TLPs have left.
+* That an NP or Cpl TLP never waits for a younger P, in the runs of the design description. They
+  check only that it never passes an older one. The block fails the ``younger_p`` case (Younger P
+  in the same beat below), so the case in Dedicated TLPs far apart sends the P only after the
+  first TLPs have left.
 
 Pair closes in lockstep
 -----------------------
@@ -337,6 +339,49 @@ pass of each VC therefore starts with one TLP in each pool, which restarts its t
 puts X one dedicated TLP further on than the second pass does. The bench fails the run if a TLP is
 not charged as planned. The return rule must then bring every credit back to the pool that the
 partner charged, which the pool split at the end of the run checks.
+
+Younger P in the same beat
+--------------------------
+
+An NP or Cpl TLP waits only for the P TLPs of its VC that arrived before it (interface note,
+Arbitration and ordering). The ``younger_p`` case checks that it does not also wait for a younger
+one. It runs once on VC0 NP and once on VC1 Cpl:
+
+* The queue is topped up to 13 DWs into a line, and every queue is stopped.
+* One beat carries three 3-DW TLPs: the first TLP of the queue, a P TLP of the same VC, and a
+  second TLP of the queue. The first TLP closes the line.
+* The queue is released alone, and the P queue of the VC stays stopped for 400 more cycles.
+
+No older P is outstanding, so the first beat of the queue is due exactly 5 cycles after its
+``eg_stop`` falls (interface note, Latency). The bench fails the run on any other figure.
+
+The frozen RTL fails the case. The allocator pushes one barrier per queue and chunk, and takes it
+as the P count before the last start of that queue in the chunk. The first TLP therefore gets the
+barrier of the second one, which counts the younger P, and it waits until that P has left. With
+the P queue stopped, the wait lasts as long as the stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - measured
+   * - ``np_stop_to_beat_cycles``
+     - 5
+     - 411
+   * - ``cpl_stop_to_beat_cycles``
+     - 5
+     - 411
+
+The figures are from ``make younger-p`` on the frozen RTL at 0d4ea49, with the testbench that
+adds the case. The run takes 3,588 cycles.
+
+The case is not a run of the design description. The sign-off design check allows at most 12 runs,
+which the description already has, and coverage and mutants stop when any run fails. It is
+therefore one of our own checks and stands in the pending list with its figure. ``make younger-p``
+builds the bench as ``make trace`` does, runs ``+test=younger_p``, prints the figures, and fails
+when the run fails or cannot run. ``make signoff`` runs it with the other own checks, after the
+trace comparison, because both use the same bench build.
 
 UpdateFC timer and threshold
 ----------------------------

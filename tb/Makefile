@@ -18,7 +18,7 @@ OLD_BANK  := $(ROOT)/tb/withdrawn/fcm_line_bank.sv
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module $(TOP)
 
-.PHONY: trace trace-selftest check-list snapshot
+.PHONY: trace trace-selftest younger-p check-list snapshot
 
 check-list:
 	@mkdir -p $(BUILD)
@@ -100,3 +100,15 @@ trace-selftest: check-list $(BUILD)/new/sim $(BUILD)/bad/sim
 	$(call compare_traces,new,bad)
 	@test "$$(cat $(BUILD)/new-bad.diffs)" != 0 || { echo "TRACE SELFTEST FAIL: a changed bank model was not seen"; exit 1; }
 	@echo "TRACE SELFTEST PASS: the changed bank model was seen"
+
+# YOUNGER P
+# The run is not in the design description because the frozen RTL fails it, and every run there
+# must pass for coverage and mutants. It uses the bench that trace builds.
+younger-p: $(BUILD)/new/sim
+	@cd $(ROOT) && $(BUILD)/new/sim +test=younger_p +period_ns=$(PERIOD_NS) > $(BUILD)/younger_p.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(FIGURE|BENCH)' $(BUILD)/younger_p.log; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(BUILD)/younger_p.log; then \
+	        echo "YOUNGER P FAIL: see $(BUILD)/younger_p.log"; exit 1; \
+	    fi
+	@echo "YOUNGER P PASS"

@@ -25,6 +25,7 @@ package fcm_tb_pkg;
         int          data_cr;
         int          pool;         // charged by the partner, 12 to 14 shared
         bit          complete;     // last DW taken at the receive port
+        int unsigned rx_cycle;     // first DW taken at the receive port
         logic [31:0] dw[$];
     endclass
 

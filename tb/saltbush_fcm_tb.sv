@@ -708,6 +708,7 @@ module saltbush_fcm_tb;
         // Changes to an array of queues are lost in Verilator 5.046 when the index needs a range
         // check, so every index into expect_q and flit_ends is as wide as the array.
         queue = 4'(t.queue);
+        t.rx_cycle = cycle;
         expect_q[queue].push_back(t);
     endfunction
 
@@ -2020,6 +2021,66 @@ module saltbush_fcm_tb;
         cycles(1500);
     endtask
 
+    // An NP and a Cpl case, each on its own VC
+    task automatic test_younger_p();
+        younger_p_case(0, CLS_NP, "np_stop_to_beat_cycles");
+        younger_p_case(1, CLS_CPL, "cpl_stop_to_beat_cycles");
+    endtask
+
+    // An NP or Cpl TLP, a younger P of its VC and a later TLP of its queue arrive in one beat while
+    // every queue is stopped. The NP or Cpl queue is then released alone and the P queue is held.
+    // The first TLP has no older P outstanding, so its beat is due exactly 5 cycles after the
+    // release (interface note, Latency), since the top-up makes it close a line.
+    task automatic younger_p_case(int vc, int cls, string figure);
+        int   queue;
+        int   top_up;
+        int   hold;
+        int   waited;
+        tlp_c first;
+        tlp_c younger;
+        tlp_c later;
+        queue = 3 * vc + cls;
+        hold = 400;
+        gen_mode = GEN_NONE;
+        partner_tlps_on = 1;
+
+        // top-up to 13 DWs into a line
+        top_up = (13 - int'(queue_dws[queue] % 16) + 16) % 16;
+        if (top_up > 0 && top_up < 3) top_up += 16;
+        if (top_up > 0) pend.push_back(make_sized_tlp(queue, top_up));
+        wait_delivered(2000);
+
+        // three TLPs in one beat, every queue stopped
+        stop_mask = 12'hfff;
+        cycles(20);
+        first = make_sized_tlp(queue, 3);
+        younger = make_sized_tlp(3 * vc, 3);
+        later = make_sized_tlp(queue, 3);
+        pend.push_back(first);
+        pend.push_back(younger);
+        pend.push_back(later);
+        wait_placed(500);
+        cycles(50);
+        if (!later.complete || first.rx_cycle != younger.rx_cycle || later.rx_cycle != younger.rx_cycle)
+            fail($sformatf("bench: TLPs %0d, %0d and %0d not taken in one beat", first.seq, younger.seq, later.seq));
+
+        // release the NP or Cpl queue alone, then the P queue after the hold
+        latency_seen[queue] = -1;
+        stop_mask = 12'hfff & ~(12'd1 << queue);
+        cycles(hold);
+        stop_mask = 12'hfff & ~(12'd1 << queue) & ~(12'd1 << (3 * vc));
+        wait_delivered(2000);
+        waited = latency_seen[queue];
+        $display("FIGURE %s %0d", figure, waited);
+        if (waited < 0)
+            fail($sformatf("queue %0d: no beat after its eg_stop fell", queue));
+        else if (waited != 5)
+            fail($sformatf("queue %0d: TLP %0d leaves %0d cycles after its eg_stop fell, expected 5 with no older P of VC%0d outstanding; the younger P TLP %0d of its beat was stopped for the first %0d",
+                           queue, first.seq, waited, vc, younger.seq, hold));
+        stop_mask = '0;
+        cycles(20);
+    endtask
+
     task automatic test_ohc_ts();
         gen_mode = GEN_OHC;
         gen_list = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
@@ -2432,6 +2493,7 @@ module saltbush_fcm_tb;
             "egress_random": test_egress_random();
             "burst":         test_burst();
             "ordering":      test_ordering();
+            "younger_p":     test_younger_p();
             "ohc_ts":        test_ohc_ts();
             "core_reset":    test_core_reset();
             "apb_reset":     test_apb_reset();
