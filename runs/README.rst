@@ -6,7 +6,9 @@ derates of the SDC and 10% on the fakeram cells, whose Liberty is typical only, 
 here is an estimate. Placement slacks use placement parasitics and ideal clocks. WNS and TNS are
 given for the flow constraints (``scan_en`` and ``test_mode`` free) and for the functional mode.
 Hold is at FF, before any hold repair. Overflow is the global route estimate after detailed
-placement. Nothing has been routed yet, so there is no DRC count.
+placement. The first pass (``make final``) gives its figures after the clock tree and setup
+repair, with propagated clocks, and its hold is the worst over SS and FF. Nothing has been
+routed yet, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +70,16 @@ placement. Nothing has been routed yet, so there is no DRC count.
      - not routed
      - 45,287, 56%
 
+   * - :doc:`first_pass`
+     - frozen RTL at 23b7f40, 233,588 cells after the tree and setup repair
+     - global route, stopped (did not converge)
+     - -2,060.1 / -471.6 (after the tree and setup repair)
+     - -22,926,210 / -388,300
+     - -269.1 (SS and FF, not repaired)
+     - not converged after 77 minutes; 59,602 V and 46,776 H in the placement estimate
+     - not routed
+     - 47,683, 58%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -81,5 +93,8 @@ Records of runs that decided something:
   transmit gate's C1.
 * :doc:`place_third`: the trial netlist's best placed figure, functional-mode WNS -1.46 ns; the
   egress E1 stage, ``dllp_ready`` and the unpacker's DLLP fields into the transmit gate limit it.
+* :doc:`first_pass`: the frozen RTL through the clock tree and setup repair (functional WNS
+  -471.6 ps), then global routing that did not converge; the far macros are clocked up to
+  340 ps late, and hold repair cannot run at 16,726 endpoints.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the
   design uses 4.

@@ -8,29 +8,31 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![placed design, cell density](runs/place_third.png)
+![placed design of the frozen RTL, cell density](runs/first_pass.png)
 
-**The design is not signed off.** It has been synthesised and placed; it has not been routed, and
-placed timing misses the clock by 1.46 ns. The figures below come from the runs named in the
-table, at the commits given there.
+**The design is not signed off, and it has not been routed.** The RTL is frozen at commit
+23b7f40. Its first pass to GDS ran synthesis, floorplan, scan, placement, the clock tree and setup
+repair, and then stopped in global routing, which overflowed and did not converge. No final
+database, GDS or full sign-off report exists yet. The figures below come from the runs and
+commits named in the table (the flow of fdcee3f on the RTL of 23b7f40, `runs/first_pass.rst`).
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| withdrawn 256x128 macro | none in netlist or GDS | none in the synthesised netlist (`scripts/check_no_withdrawn_macro.sh`); no GDS yet | CI |
-| trace with withdrawn and new banking | identical | identical in all 12 runs | `make trace`, 8ba380c |
-| line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 6fab43d |
-| egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 6fab43d |
-| grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 6fab43d |
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -1,459 ps (placement, estimate) | `runs/place_third.rst`, 42b36ff |
-| hold at SS and FF | slack >= 0 | not measured after a clock tree | |
-| port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | in the constraints; not yet judged on a routed design | |
-| SLVT share | <= 32% of cells | 0.0% (96 of 221,663 cells, before timing repair) | `runs/place_third.rst`, 42b36ff |
-| starting utilisation | 52% | 52.05% | `runs/place_third.rst`, 42b36ff |
-| outline | about 3:2 | 348.3 x 232.2 um, 1.50 | `runs/place_third.rst`, 42b36ff |
-| static IR drop | <= 3% per rail | not measured | |
-| cells | about 50,000 | 183,207 logic cells (205,215 with buffers) | `runs/place_third.rst`, 42b36ff |
+| withdrawn 256x128 macro | none in netlist or GDS | none in the synthesised netlist (`scripts/check_no_withdrawn_macro.sh`); no final netlist or GDS yet | CI |
+| trace with withdrawn and new banking | identical | identical in all 12 runs | `make trace`, 9b757df |
+| line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 23b7f40 |
+| egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 23b7f40 |
+| grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -471.6 ps after the clock tree and setup repair (functional mode, placement parasitics, estimate) | `runs/first_pass.rst`, 23b7f40 |
+| hold at SS and FF | slack >= 0 | -269.1 ps, 16,726 endpoints, not repaired (flow constraints, placement parasitics) | `runs/first_pass.rst`, 23b7f40 |
+| port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | in the constraints; not judged without a routed design | |
+| SLVT share | <= 32% of cells | 1.1% (2,588 of 233,588 cells, after setup repair) | `runs/first_pass.rst`, 23b7f40 |
+| starting utilisation | 52% | 52.01% | `runs/first_pass.rst`, 23b7f40 |
+| outline | about 3:2 | die 353.70 x 236.52 um (83,657 um2), core 351.54 x 234.36 um, 1.50 | `runs/first_pass.rst`, 23b7f40 |
+| static IR drop | <= 3% per rail | not measured (no routed database) | |
+| cells | about 50,000 | 189,680 logic cells synthesised (212,084 with buffers), against the sign-off bar of 150,000 | `signoff --only size`, 23b7f40 |
 
 ## What is closed and what is open
 
@@ -39,55 +41,78 @@ Closed:
 - The specification, the interface note, the review table and the two protocol models
   (`make model`, outside CI). The message model settled the return rule of the credit return
   unit; see the specification, Ordering and credits.
-- The complete RTL at full size with `HDR_SLOTS` = 4, the self-checking testbench with its
-  reference model, and the trace comparison of the withdrawn and the new banking.
+- The complete RTL at full size with `HDR_SLOTS` = 4, frozen at 23b7f40. Later RTL changes need
+  a reason from a report, a review or a failing test; the reports of the first pass and the
+  `younger_p` case below are such reasons.
+- The self-checking testbench with its reference model: 16 of 16 bench items pass, line and
+  branch coverage are 100% (2,527 lines, 672 branches, two exclusions), and the mutants bars are
+  met (30 of 30 over all modules, 16 of 20 in control logic), at 20eed37 with
+  `signoff run signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage`. Coverage is in
+  CI from this commit on.
+- The trace comparison of the withdrawn and the new banking.
 - Constraints for the flow and for the sign-off modes `func` and `shift`.
-- The flow through detailed placement: synthesis with the withdrawn macro removed from the
-  kit's list, floorplan, macro and pin placement by script, power grid on M8 and M9, scan
-  replacement and stitching, placement.
+- The flow through the clock tree and setup repair: synthesis with the withdrawn macro removed
+  from the kit's list, floorplan, macro and pin placement by script, power grid on M8 and M9,
+  scan replacement and stitching of 16 chains, placement, clock tree with the macros moved onto
+  leaves of the register tree, setup repair. Global and detailed routing, fill, the final views
+  and GDS streaming are scripted (`flow/`), and the GDS script was tried on the placed database.
+- The project's own checks: the scan shift simulation (`make scan-sim`, with
+  `make scan-sim-selftest` on a broken netlist), the four-state simulation in Icarus (`make xsim`,
+  with `make xsim-selftest`), the floorplan, outline and SLVT check (`make check-floorplan`), the
+  check for the withdrawn macro, and the trace comparison. Each has been seen to fail on a bad
+  input. The first two passed on a placed netlist; none has run on a final netlist, which does not
+  exist yet.
+- The bump pattern for the drop analysis (`scripts/bump_sources.py`, `signoff/bumps.toml`): 20 VDD
+  and 20 VSS bumps at a 43.2 um pitch, each fed over the M9 straps under its 16 um pad.
 
 Open:
 
-- Cells: 183,207 logic cells against about 50,000 planned (allocator 94,457, egress 28,508,
-  transmit gate 22,387, credit return 20,105, unpacker 15,236, registers 5,389). This is over
-  the sign-off size bar of 150,000. Most of the allocator is its structure: 12,288 line-register
-  flops, the merge of up to five runs into 12 queues, and the 12-way bank write select.
-- Timing: placed functional-mode WNS -1,459 ps at SS. The egress E1 stage, `dllp_ready` into
-  the credit return unit, the unpacker's DLLP fields into the transmit gate, the link and
-  descriptor macro addresses and the configuration paths limit it (`runs/place_third.rst`).
+- Routing. Global routing overflowed across the middle band of the core and did not converge:
+  after each 10 congestion iterations it took the non-default rules off more clock nets and
+  started again, and it was stopped after 77 minutes. The core holds 229,000 logic cells where the
+  plan had 50,000, at the fixed starting utilisation, so the cure is area in the RTL, above all
+  in the allocator (108,895 cells after synthesis).
+- Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned.
+- Timing: functional WNS -471.6 ps after the clock tree and setup repair. The far data macros
+  are clocked up to 340 ps after the registers that write them, because their clock pins hang on
+  distant leaves of the ungated register tree, which itself arrives about 140 ps after the gated
+  one; hold is missed by up to 269 ps there and was not repaired (hold repair retimed the whole
+  design for each of 16,726 endpoints). A buffer beside each macro clock pin took the worst
+  case from -270.8 to -161.5 ps in a trial on the tree's database (`runs/first_pass.rst`).
+- Ordering: an NP or Cpl TLP that arrives in one chunk with a younger P of its VC and a later
+  TLP of its own queue waits for that P. With the P queue stopped it left 411 cycles after its
+  `eg_stop` fell, against 5 (`make younger-p`, listed in `signoff/pending`).
 - Line rate: 95% in the workload run at the assumed DLLP round trip of 40 cycles, against 100%.
   The credit sizing has no margin at that round trip (specification, Update rate and the
   credit loop), and two queues of one class reach only about 55%.
-- Six mutants survive (29 of 30 caught over all modules, 15 of 20 in control logic, both bars
-  met, at commit 80afef8); `doc/verification.rst` says why each survives. One of them showed
-  that a core reset of a single cycle upsets the allocator, so the interface note now requires
-  16 cycles of reset.
-- Not yet done: clock tree, routing, GDS, hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC),
-  hold repair, power and IR drop (bump-pattern sources not chosen), coverage, gate-level
-  simulation, equivalence, the full sign-off run, the scan shift simulation and the four-state
-  simulation. `signoff/pending` lists every open item with its figure.
+- Four mutants survive; `doc/verification.rst` says why no test at the ports can catch them.
+- Not yet done: hold repair, detailed routing, fill, the final database and GDS, hand-off views
+  (GDS, LEF, Liberty, netlist, SPEF, SDC), power and IR drop, gate-level simulation, equivalence,
+  crossings on the final netlist and the full sign-off run in both modes. `signoff/pending` lists
+  every open item with its figure.
 - Flat timing across a hierarchy does not apply: the design is one flat level.
-- The cases that the protocol models turned into testbench cases are listed in
-  `doc/protocol_models.rst`; they are not yet each tied to a bench run.
-- CI took 44 minutes on a clean checkout of c168dae, against the aim of 20: synthesis, the power grid and global placement
-  of 200,000 cells take most of it.
+- CI took 44 minutes on a clean checkout of c168dae, against the aim of 20, and coverage adds
+  about 6.5 minutes of check time: synthesis, the power grid and global placement of 200,000
+  cells take most of it.
 
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
-off), Yosys with `read_slang`, OpenROAD, Verilator, GNU make and Python 3, and for `make model`
-the Debian package rumur. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
+GNU make and Python 3, and for `make model` the Debian package rumur. The ASAP7 platform is read
+from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/saltbush_fcm.toml --only lock,design,bench,mutants`, the trace comparison,
-the flow through global placement with its checks, `signoff run --early` on that database, the
-floorplan and scan check, and the check for the withdrawn macro.
+It runs `signoff run signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage`, the
+trace comparison, the flow through global placement with its checks, `signoff run --early` on
+that database, the floorplan and scan check, and the check for the withdrawn macro.
 
-Other targets: `make synth`, `make place`, `make bench`, `make trace`, `make model`,
-`make signoff` (the whole sign-off, hours, outside CI).
+Other targets: `make synth`, `make place`, `make final` (to GDS), `make bench`, `make trace`,
+`make model`, `make younger-p`, and `make signoff`, which rebuilds everything to GDS, runs the
+whole sign-off and then the project's own checks (hours, outside CI).
 
 ## Documents
 
@@ -100,4 +125,4 @@ Other targets: `make synth`, `make place`, `make bench`, `make trace`, `make mod
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the commits named in the table; the README itself was last
-updated with the placement of 42b36ff and the bench run of 6fab43d.
+updated with the first pass of the frozen RTL (23b7f40, flow of fdcee3f).
