@@ -117,14 +117,19 @@ non-default rules off another set of clock nets and started 10 more::
 
 It was in its third round after 77 minutes and was stopped, since it was not converging and the
 round count is not bounded by the setting. A second run with 2 iterations a round
-(``make global_route CONGESTION_ITERATIONS=2``) went the same way. GRT_SECOND_RUN
+(``make global_route CONGESTION_ITERATIONS=2``) was in its sixth round after 21 minutes, with
+the rules taken off 278 of the 836 nets that have them, and was stopped too. The router gives no
+overflow figure until it ends, so this pass has none from global routing itself.
 
 Own checks on the tree's netlist
 --------------------------------
 
 The netlist after the tree and setup repair (written from ``cts.odb``) is the latest one. On it
 ``make scan-sim`` passed (16 chains, 34,758 scan flops, 2,544 shift cycles, 379 s) and
-``make xsim`` passed (no control output unknown after reset, 103 s). SCAN_SELFTEST
+``make xsim`` passed (no control output unknown after reset, 103 s). ``make scan-sim-selftest``
+on the same netlist swapped the scan inputs of chains 3 and 5 and held one flop of chain 9 out
+of shift, and the check failed on exactly those three chains (``FAIL: 3 of 16 chains fail``),
+so the selftest passed.
 
 Macro clock trial
 -----------------
