@@ -509,6 +509,46 @@ The other four change nothing that the ports can show under the rules of the int
   restores the reset values at the edge at which it first sees the reset, so the core loads the
   same values, only at another time, which the documents leave open (What is not checked).
 
+Scan shift simulation
+---------------------
+
+``make scan-sim`` (``scripts/scan_sim/``) flushes a pattern through every chain of a netlist,
+``build/flow/final.v`` unless ``NETLIST`` names another. It reads the netlist and the kit's Liberty,
+traces each chain from ``scan_in[i]`` through the SI pins and the inverting QN outputs, buffers and
+inverters included, to ``scan_out[i]``, and fails when a chain is broken, mixes clocks, or leaves a
+scan flop off every chain. Only the scan cone is simulated: the scan flops, the clock gates, and the
+logic that reaches a scan input, a scan enable, a clock pin or a scan output. The cells are
+Verilog models written from the Liberty functions. Every other pin is left open, so a flop that
+captured its functional input during shift would put X on its chain.
+
+Icarus shifts both clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1 and both resets
+released. Each chain gets a walking 0011 pattern and then its own LFSR sequence, for its length
+plus 256 bits, and the bench compares every bit at ``scan_out`` with what was sent, allowing for the
+chain's inversions. The check exits with 1 on a failure and with 2 when it cannot run.
+
+``make scan-sim-selftest`` copies the netlist with the scan inputs of chains 3 and 5 swapped and
+one flop of chain 9 taken out of shift, and must see the check fail on exactly those three chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - chains
+     - time
+   * - after the clock tree and setup repair (23b7f40)
+     - PASS, no mismatch
+     - 15 chains of 2,288 ``clk`` flops, one of 438 ``pclk`` flops; 34,758 scan flops, 2,544
+       shift cycles
+     - 379 s
+   * - the same, spoiled by the selftest
+     - FAIL on chains 3, 5 and 9 (selftest PASS)
+     - as above
+     - 365 s
+
+It does not check capture, the scan enable's timing, or a chain under the delays of the layout,
+since the simulation has none.
+
 Four-state simulation
 ---------------------
 
@@ -591,8 +631,9 @@ on netlists.
 Results
 ~~~~~~~
 
-The final netlist does not exist yet. We ran the check on the placed netlist of the development
-build (34,623 scan flops, 400 clock gates, 18 macros) and on the synthesized netlist, both at
+The final netlist does not exist yet. We ran the check on the netlist written after the clock tree
+and setup repair of the frozen RTL (``make xsim NETLIST=...``, runs, First pass), and earlier on the
+placed netlist of the development build (34,623 scan flops, 400 clock gates, 18 macros) and on the synthesized netlist, both at
 ``HDR_SLOTS`` = 4.
 
 .. list-table::
@@ -616,6 +657,12 @@ build (34,623 scan flops, 400 clock gates, 18 macros) and on the synthesized net
      - 30 cycles
      - 35 s
      - 62 s
+   * - after the clock tree and setup repair (23b7f40)
+     - PASS, 0 unknown samples
+     - third edge of each clock
+     - not recorded
+     - not recorded
+     - 103 s in all
 
 The one egress beat came out at ``clk`` edge 162 with ``eg_dw_valid`` 000Fh, ``eg_sot`` 0001h,
 ``eg_eot`` 0008h, VC 0 and class P, as sent.
