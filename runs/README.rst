@@ -76,7 +76,7 @@ routed yet, so there is no DRC count.
      - -2,060.1 / -471.6 (after the tree and setup repair)
      - -22,926,210 / -388,300
      - -269.1 (SS and FF, not repaired)
-     - not converged after 77 minutes; 59,602 V and 46,776 H in the placement estimate
+     - not converged after 77 minutes; 927,806 with the clock rules off (scratch run)
      - not routed
      - 47,683, 58%
 

@@ -119,7 +119,26 @@ It was in its third round after 77 minutes and was stopped, since it was not con
 round count is not bounded by the setting. A second run with 2 iterations a round
 (``make global_route CONGESTION_ITERATIONS=2``) was in its sixth round after 21 minutes, with
 the rules taken off 278 of the 836 nets that have them, and was stopped too. The router gives no
-overflow figure until it ends, so this pass has none from global routing itself.
+overflow figure until it ends.
+
+To get one, a scratch run on the same database took the non-default rules off all 836 clock
+nets first, with the same adjustments and 2 congestion iterations, so that no further round
+could start. It ended after 13 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1249385        875865           70.10%            13 /  2 / 119383
+    M3             2022619       1987777           98.28%             2 / 19 / 430651
+    M4             1896794       1373090           72.39%            10 /  2 / 66058
+    M5             2196433       1860665           84.71%             1 / 11 / 200814
+    M6             1758418       1133583           64.47%             9 /  1 / 42579
+    M7             1904990       1355262           71.14%             1 /  8 / 68321
+    Total         11028639       8586242           77.85%            36 / 43 / 927806
+
+    [INFO GRT-0018] Total wirelength: 5602153 um
+
+The demand is 78% of the derated resources over the whole core, M3 is full, and 927,806 edges
+overflow. No setting of the router closes a gap of this size, and the detailed router would not
+get through it.
 
 Own checks on the tree's netlist
 --------------------------------

@@ -69,9 +69,10 @@ Open:
 
 - Routing. Global routing overflowed across the middle band of the core and did not converge:
   after each 10 congestion iterations it took the non-default rules off more clock nets and
-  started again, and it was stopped after 77 minutes. The core holds 229,000 logic cells where the
-  plan had 50,000, at the fixed starting utilisation, so the cure is area in the RTL, above all
-  in the allocator (108,895 cells after synthesis).
+  started again, and it was stopped after 77 minutes. A scratch run with those rules off ended
+  with 927,806 overflow, a demand of 78% of the derated tracks and M3 at 98%. The core holds
+  229,000 logic cells where the plan had 50,000, at the fixed starting utilisation, so the cure
+  is area in the RTL, above all in the allocator (108,895 cells after synthesis).
 - Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned.
 - Timing: functional WNS -471.6 ps after the clock tree and setup repair. The far data macros
   are clocked up to 340 ps after the registers that write them, because their clock pins hang on
