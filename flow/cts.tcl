@@ -44,7 +44,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Each macro goes on the ungated leaf net whose buffer is nearest to its clock pin
+# Each macro goes on the ungated leaf net whose buffer is nearest to its clock pin,
+# through a buffer of its own beside the pin. Without it the far data macros
+# took the leaf's whole wire, up to 120 um, at the end of the net and were
+# clocked about 110 ps later.
 proc driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -54,6 +57,8 @@ proc driver_location {net} {
     return {}
 }
 
+set macro_buffer_master [$db findMaster $::env(CTS_BUFFERS)]
+set count 0
 foreach {macro net_name} $macro_clocks {
     set leaves {}
     foreach flop [dict get $ungated_flops $net_name] {
@@ -77,8 +82,23 @@ foreach {macro net_name} $macro_clocks {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "macro %s clocked from %s, buffer %.1f um away" $macro [$best getName] [microns $best_distance]]
+    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$count]
+    set buffered [odb::dbNet_create $block macro_clock_$count]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffered
+    $pin connect $buffered
+    incr count
+
+    # Beside the pin, on the side of the macro edge that carries it
+    set outline [[$block findInst $macro] getBBox]
+    if {$pin_x > ([$outline xMin] + [$outline xMax]) / 2} {
+        set x [expr {[$outline xMax] + [dbu 1.0]}]
+    } else {
+        set x [expr {[$outline xMin] - [dbu 1.0] - [$macro_buffer_master getWidth]}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro %s clocked from %s, leaf buffer %.1f um away" $macro [$best getName] [microns $best_distance]]
 }
 
 detailed_placement
