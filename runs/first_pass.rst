@@ -162,6 +162,13 @@ from -270.8 to -161.5 ps, and that became the worst hold slack of the design::
     after:  102.5  679.0 ^ macro_clock_buffer_5/Y (BUFx12_ASAP7_75t_L)
               4.9  683.9 ^ u_line_bank.gen_bank[0].gen_column[4].u_macro/clk (fakeram_256x64)
 
+The flow's tree stage now does the same (36154dc), with the buffer on the side of the macro that
+carries the pin. Run alone on this placement, it gave the same tree, bank 0, column 4 clocked at
+687.5 ps, and a worst hold slack of -165.2 ps. The count of endpoints with negative hold slack
+(``find_timing_paths -slack_max 0``, flow constraints) only went from 6,649 to 6,616, so the
+macros are the worst of the hold misses but not the bulk. Hold repair, which works to a 10 ps
+margin, had found 16,726.
+
 The rest of the lateness is the tree's. The launching register sits behind a clock gate and is
 clocked at 455 ps, while the ungated register tree reaches its leaf buffers at about 594 ps,
 seven levels and four delay buffers down. The tree builder balanced the two subtrees apart.
@@ -172,9 +179,9 @@ Diagnosis and next fixes
 * The congestion comes from the cell count. The core holds 229,000 cells where the plan had
   50,000, at 58% of its area after the tree, and the starting utilisation is a target, so the
   core cannot grow. The allocator (108,895 cells after synthesis) is where area must come from.
-* The macros need a clock buffer beside each clock pin, fed from a point of the tree that
-  arrives with the gated registers, and the gated and ungated subtrees need balancing against
-  each other (about 140 ps apart).
+* The macros have a clock buffer beside each clock pin now. It should be fed from a point of the
+  tree that arrives with the gated registers, and the gated and ungated subtrees need balancing
+  against each other (about 140 ps apart).
 * Hold repair needs far fewer endpoints before it can run at this size. Removing the macro
   lateness takes the worst of them, and the scan connections between neighbouring flops on
   different leaves are most of the rest. The chains are stitched by location only, and ordering

@@ -78,8 +78,9 @@ Open:
   are clocked up to 340 ps after the registers that write them, because their clock pins hang on
   distant leaves of the ungated register tree, which itself arrives about 140 ps after the gated
   one; hold is missed by up to 269 ps there and was not repaired (hold repair retimed the whole
-  design for each of 16,726 endpoints). A buffer beside each macro clock pin took the worst
-  case from -270.8 to -161.5 ps in a trial on the tree's database (`runs/first_pass.rst`).
+  design for each of 16,726 endpoints). The tree stage now puts a buffer beside each macro clock pin
+  (36154dc), which took the worst hold slack from -270.8 to -165.2 ps on this placement, while
+  the count of hold misses stayed at about 6,600 (`runs/first_pass.rst`).
 - Ordering: an NP or Cpl TLP that arrives in one chunk with a younger P of its VC and a later
   TLP of its own queue waits for that P. With the P queue stopped it left 411 cycles after its
   `eg_stop` fell, against 5 (`make younger-p`, listed in `signoff/pending`).
@@ -94,7 +95,8 @@ Open:
 - Flat timing across a hierarchy does not apply: the design is one flat level.
 - CI took 44 minutes on a clean checkout of c168dae, against the aim of 20, and coverage adds
   about 6.5 minutes of check time: synthesis, the power grid and global placement of 200,000
-  cells take most of it.
+  cells take most of it. `make ci` passed at abdc02c in 24 minutes on a build folder that kept
+  synthesis to global placement; it was not timed from a clean checkout.
 
 ## Use
 
