@@ -95,7 +95,7 @@ Open:
 - Flat timing across a hierarchy does not apply: the design is one flat level.
 - CI took 44 minutes on a clean checkout of c168dae, against the aim of 20, and coverage adds
   about 6.5 minutes of check time: synthesis, the power grid and global placement of 200,000
-  cells take most of it. `make ci` passed at abdc02c in 24 minutes on a build folder that kept
+  cells take most of it. `make ci` passed at ff33689 in 24 minutes on a build folder that kept
   synthesis to global placement; it was not timed from a clean checkout.
 
 ## Use
