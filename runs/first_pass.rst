@@ -167,7 +167,26 @@ carries the pin. Run alone on this placement, it gave the same tree, bank 0, col
 687.5 ps, and a worst hold slack of -165.2 ps. The count of endpoints with negative hold slack
 (``find_timing_paths -slack_max 0``, flow constraints) only went from 6,649 to 6,616, so the
 macros are the worst of the hold misses but not the bulk. Hold repair, which works to a 10 ps
-margin, had found 16,726.
+margin, had found 16,726. By endpoint, on the tree with the buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - with negative hold slack
+     - worst (ps)
+   * - scan input (SI) of a scan flop
+     - 4,965
+     - -71.6
+   * - macro input
+     - 912
+     - -165.2
+   * - functional data input (D)
+     - 613
+     - -113.2
+   * - scan enable (SE)
+     - 126
+     - -94.4
 
 The rest of the lateness is the tree's. The launching register sits behind a clock gate and is
 clocked at 455 ps, while the ungated register tree reaches its leaf buffers at about 594 ps,
