@@ -150,6 +150,19 @@ on the same netlist swapped the scan inputs of chains 3 and 5 and held one flop 
 of shift, and the check failed on exactly those three chains (``FAIL: 3 of 16 chains fail``),
 so the selftest passed.
 
+GDS script on the placed database
+---------------------------------
+
+``flow/gds.py`` had not run before. It was run on a DEF written from ``place.odb`` (no wires) and
+streamed it in 9 s with every standard cell taken from the kit's GDS as an instance::
+
+    empty cell fakeram7_256x34 (macro without a layout)
+    empty cell fakeram_256x64 (macro without a layout)
+    wrote .../final.gds with 75 cells, 0 errors
+
+The cells came out at the LEF's scale (SDFHx1 1.388 um wide with its well overhang, against
+1.35 um in the LEF), and the die at 353.7 x 236.52 um.
+
 Macro clock trial
 -----------------
 
