@@ -14,7 +14,7 @@ memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 23b7f40. Its first pass to GDS ran synthesis, floorplan, scan, placement, the clock tree and setup
 repair, and then stopped in global routing, which overflowed and did not converge. No final
 database, GDS or full sign-off report exists yet. The figures below come from the runs and
-commits named in the table (the flow of fdcee3f on the RTL of 23b7f40, `runs/first_pass.rst`).
+commits named in the table (the flow of 0d4ea49 on the RTL of 23b7f40, `runs/first_pass.rst`).
 
 ## Targets and results
 
@@ -128,4 +128,4 @@ whole sign-off and then the project's own checks (hours, outside CI).
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the commits named in the table; the README itself was last
-updated with the first pass of the frozen RTL (23b7f40, flow of fdcee3f).
+updated with the first pass of the frozen RTL (23b7f40, flow of 0d4ea49) and the trials that followed it.
