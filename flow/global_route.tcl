@@ -18,9 +18,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 set_macro_extension 2
 
-# Overflow that the congestion iterations leave is written to the report and the
-# log, and the stage goes on, so that the layout can be judged whole.
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
+# Overflow that the congestion iterations leave stops the flow here, with the
+# regions in the report, because detailed routing cannot clear it.
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
     -congestion_report_file $reports/grt_congestion.rpt -verbose
 write_db $build/global_route.odb
 
