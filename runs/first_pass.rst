@@ -211,6 +211,11 @@ Diagnosis and next fixes
 * The congestion comes from the cell count. The core holds 229,000 cells where the plan had
   50,000, at 58% of its area after the tree, and the starting utilisation is a target, so the
   core cannot grow. The allocator (108,895 cells after synthesis) is where area must come from.
+  Of the design's 34,758 flops, 18,969 are the allocator's, and 12,288 of those are its 12 line
+  assembly registers of 1,024 bits (two lines a queue), whose DWs each queue loads from its own
+  select of the rotated lanes (flop names in ``build/flow/synth.v``). Fewer or narrower assembly registers is
+  the change with the most weight, and it changes the architecture, so it goes through the
+  design review first.
 * The macros have a clock buffer beside each clock pin now. It should be fed from a point of the
   tree that arrives with the gated registers, and the gated and ungated subtrees need balancing
   against each other (about 140 ps apart).
