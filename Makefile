@@ -120,6 +120,17 @@ check-floorplan:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	    $(FLOW_BUILD)/floorplan.odb $(CHECK_DB) flow/config.mk $(CHECK_FLAGS)
 
+# A global route estimate of any stage's database, for comparing placements
+PROBE_DB ?= $(FLOW_BUILD)/scan_stitch.odb
+PROBE_OUT ?= $(FLOW_BUILD)/probe
+PROBE_ITERATIONS ?= 2
+.PHONY: route-probe
+route-probe:
+	PROBE_DB=$(PROBE_DB) PROBE_OUT=$(PROBE_OUT) PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	    $(ROUTE_RUN) $(FLOW_DIR)/route_probe.tcl > $(PROBE_OUT).log 2>&1
+	grep -A 11 "Final congestion report" $(PROBE_OUT).log
+	grep "Total wirelength" $(PROBE_OUT).log
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.stamp $(FLOW_BUILD)/synth.v
 

@@ -60,7 +60,7 @@ proc snake_order {flops} {
         lappend keyed [list $row $along $flop]
     }
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
     return $ordered
@@ -127,7 +127,7 @@ dict for {chain flops} $members {
 set dead_drivers {}
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/reports/scan_chains.txt w]
-puts $report [format "%-6s %-5s %7s  %-40s %s" chain clock flops first last]
+puts $report [format "%-6s %-5s %7s %10s  %-40s %s" chain clock flops "link (um)" first last]
 dict for {chain flops} $members {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -177,8 +177,17 @@ dict for {chain flops} $members {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
 
-    puts $report [format "%-6d %-5s %7d  %-40s %s" $chain [clock_root [lindex $flops 0]] \
-        [llength $flops] [[lindex $flops 0] getName] [$last_flop getName]]
+    # Flop to flop distance along the chain
+    set link 0
+    set from [flop_center [lindex $flops 0]]
+    foreach flop [lrange $flops 1 end] {
+        set to [flop_center $flop]
+        set link [expr {$link + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set from $to
+    }
+
+    puts $report [format "%-6d %-5s %7d %10.0f  %-40s %s" $chain [clock_root [lindex $flops 0]] \
+        [llength $flops] [microns $link] [[lindex $flops 0] getName] [$last_flop getName]]
 }
 close $report
 

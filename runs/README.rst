@@ -96,5 +96,8 @@ Records of runs that decided something:
 * :doc:`first_pass`: the frozen RTL through the clock tree and setup repair (functional WNS
   -471.6 ps), then global routing that did not converge; the far macros are clocked up to
   340 ps late, and hold repair cannot run at 16,726 endpoints.
+* :doc:`scan_chain_order`: the first pass's routing demand came from the scan chain order,
+  which jumped the height of the core at every link; fixed, the stitched placement needs 2.95 m
+  of wire instead of 5.45 m.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the
   design uses 4.
