@@ -22,6 +22,7 @@ export NORTH_PIN_LAYERS WEST_PIN_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export TAP_CELL TAP_DISTANCE SCAN_CHAINS PLACE_DENSITY SLVT_LIMIT_PCT
 export CLOCK_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SETUP_REPAIR_PASSES SETUP_REPAIR_TNS_PCT
 export MAX_UTILIZATION HOLD_MARGIN_PS HOLD_REPAIR ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ROUTE_ITERATIONS FILL_CELLS
+export GLOBAL_ROUTE_OVERFLOW
 
 # Pictures are drawn without a display
 export QT_QPA_PLATFORM = offscreen
@@ -95,6 +96,7 @@ cts: place
 global_route: cts
 	@$(STAGE) global_route $(FLOW_BUILD)/cts_repair.stamp $(COMMON) $(FLOW_DIR)/global_route.tcl $(SDC) \
 	    "=ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT)" =CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
+	    =GLOBAL_ROUTE_OVERFLOW=$(GLOBAL_ROUTE_OVERFLOW) \
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/global_route.tcl
 
 detail_route: global_route
@@ -138,6 +140,7 @@ clean-flow:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/saltbush_fcm.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
+SIGNOFF_JOBS   ?= 12
 
 .PHONY: ci bench trace model signoff early
 
@@ -160,7 +163,7 @@ ci: bench trace early
 # target fails if any of them failed.
 signoff: final bumps
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

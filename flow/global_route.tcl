@@ -18,11 +18,32 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 set_macro_extension 2
 
+# CLOCK RULES
+# The tree's non-default rules are taken off before routing. With them the
+# router, on overflow, took them off a few nets at a time and began its
+# congestion iterations again, about 35 minutes a round at this size.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "clock rules: taken off $ruled nets"
+
 # Overflow that the congestion iterations leave stops the flow here, with the
-# regions in the report, because detailed routing cannot clear it.
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+# regions in the report, because detailed routing may not clear it. With
+# GLOBAL_ROUTE_OVERFLOW = 1 the routes go on with their overflow, for a pass
+# that must reach the sign-off however dirty.
+set congestion_options {}
+if {$::env(GLOBAL_ROUTE_OVERFLOW)} {
+    set congestion_options -allow_congestion
+}
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion_options \
     -congestion_report_file $reports/grt_congestion.rpt -verbose
 write_db $build/global_route.odb
+save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $reports/global_route.png
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
