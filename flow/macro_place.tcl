@@ -9,6 +9,43 @@ proc snap_down {value step} {
     return [expr {$step * floor($value / $step + 1e-9)}]
 }
 
+# PIN TRACKS
+# The macros' pins are small squares on the west edge in M4, which routes
+# horizontally, and the router reaches them only along an M4 track. A macro
+# whose pins fall between tracks is flipped about its horizontal axis, which
+# moves them onto the track grid. Bank 0 at the core's bottom edge needs this.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
+set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
+
+proc pin_on_track {master y flipped} {
+    global m4_origin m4_pitch
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$flipped} {
+            set center [expr {[$master getHeight] - $center}]
+        }
+        return [expr {([dbu $y] + $center - $m4_origin) % $m4_pitch == 0}]
+    }
+    error "[$master getName] has no signal pin"
+}
+
+proc orientation_for {master y west_pins} {
+    foreach flipped {0 1} {
+        if {[pin_on_track $master $y $flipped]} {
+            if {$west_pins} {
+                return [expr {$flipped ? "MX" : "R0"}]
+            }
+            return [expr {$flipped ? "R180" : "MY"}]
+        }
+    }
+    error "no orientation of [$master getName] at y $y puts its pins on M4 tracks"
+}
+
 # DATA MACROS
 # Column J of both banks stands under the north pins of bytes 8J to 8J+7, 128
 # pins. Even columns are mirrored and stand at the west end of their pair's
@@ -31,14 +68,14 @@ foreach inst [$block getInsts] {
         error "data macro $name has no bank and column in its name"
     }
     set pair_west [expr {($column / 2) * $pair_span}]
+    set y [expr {$y0 + $bank * $bank_pitch}]
     if {$column % 2 == 0} {
         set x [expr {$x0 + [snap_up $pair_west $site_width]}]
-        set orientation MY
+        set orientation [orientation_for $data_master $y 0]
     } else {
         set x [expr {$x0 + [snap_down [expr {$pair_west + $pair_span - $data_width}] $site_width]}]
-        set orientation R0
+        set orientation [orientation_for $data_master $y 1]
     }
-    set y [expr {$y0 + $bank * $bank_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     incr data_macros
 }
@@ -69,7 +106,8 @@ foreach inst [$block getInsts] {
         u_desc_ram.* {set y [expr {$y0 + $bank_pitch}]}
         default {error "unexpected 256x34 macro $name"}
     }
-    place_macro -macro_name $name -location [list $side_x $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $side_x $y] \
+        -orientation [orientation_for $side_master $y 1] -exact
     incr side_macros
 }
 if {$side_macros != 2} {

@@ -91,6 +91,25 @@ With a copy of the settings at ``SLVT_LIMIT_PCT`` = 0 it failed with
 failed with ``FAIL: die aspect 1.0000 is not 3:2 within 2%`` (among the pin-side failures that a
 moved die edge brings).
 
+Macro pins on M4 tracks
+-----------------------
+
+The fakeram pins are 24 nm squares in M4, which routes horizontally, so the detailed router
+reaches a pin only along an M4 track. The first macro script placed bank 0 and the link macro at
+the core's bottom edge, 1.08 um up, where every pin lies half a track pitch (24 nm) between two
+M4 tracks, while bank 1 at 43.2 um is on the grid. Detailed routing of the second pass then
+failed to reach those pins (``DRT-0255 Maze Route cannot find path``, first on bank 0 columns 3
+and 4) and grew past 45 GB within six minutes of its first iteration, when it was stopped. The
+macro script now flips a macro about its horizontal axis when its pins would fall between
+tracks (bank 0 becomes R180 and MX, the link macro MX), and the floorplan check counts the signal
+pins of every macro that lie between M4 tracks. On the new floorplan it passed; on the second
+pass's floorplan database it failed on exactly the nine macros at the bottom edge::
+
+    FAIL: bank 0 column 0: 139 of 139 signal pins lie between M4 tracks
+    ...
+    FAIL: bank 0 column 7: 139 of 139 signal pins lie between M4 tracks
+    FAIL: link macro: 79 of 79 signal pins lie between M4 tracks
+
 What was not checked
 --------------------
 

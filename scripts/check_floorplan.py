@@ -79,6 +79,26 @@ def check_core(database, block):
         fail(f"aspect {aspect:.4f} is not 3:2 within 2%")
 
 
+# Every signal pin of a macro is an M4 square that the router reaches only along
+# an M4 track, so its centre must lie on one.
+def check_pin_tracks(block, inst, label):
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+    origin, _, pitch = grid.getGridPatternY(0)
+    off_track = 0
+    pins = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        box = iterm.getBBox()
+        pins += 1
+        if ((box.yMin() + box.yMax()) // 2 - origin) % pitch != 0:
+            off_track += 1
+    if pins == 0:
+        fail(f"{label} has no signal pins")
+    elif off_track:
+        fail(f"{label}: {off_track} of {pins} signal pins lie between M4 tracks")
+
+
 # MACROS
 def check_macros(block, settings):
     core = block.getCoreArea()
@@ -107,9 +127,10 @@ def check_macros(block, settings):
         box = inst.getBBox()
         label = f"bank {bank} column {column}"
         orientation = inst.getOrient()
-        planned = "MY" if column % 2 == 0 else "R0"
-        if orientation != planned:
-            fail(f"{label} is {orientation}, planned {planned}")
+        planned = ("MY", "R180") if column % 2 == 0 else ("R0", "MX")
+        if orientation not in planned:
+            fail(f"{label} is {orientation}, planned {' or '.join(planned)}")
+        check_pin_tracks(block, inst, label)
         if bank == 0 and box.yMin() != core.yMin():
             fail(f"{label} is not on the core's south edge")
         if bank == 1:
@@ -148,8 +169,9 @@ def check_macros(block, settings):
         return
     for name, inst in (("link", link), ("descriptor", desc)):
         box = inst.getBBox()
-        if core.xMax() - box.xMax() >= 54 or inst.getOrient() != "R0":
+        if core.xMax() - box.xMax() >= 54 or inst.getOrient() not in ("R0", "MX"):
             fail(f"{name} macro is not at the east edge facing west")
+        check_pin_tracks(block, inst, f"{name} macro")
     if link.getBBox().yMin() != core.yMin() or desc.getBBox().yMin() < link.getBBox().yMax():
         fail("link and descriptor macros are not stacked at the south-east corner")
 
