@@ -733,6 +733,9 @@ the link-layer neighbour. APB, clocks, resets and scan are on the west edge.
   the pair's bank muxes, write data buffers and the hold buffers on the macro inputs (the macro
   needs 50 ps of hold). It is at least 16.2 um wide and takes whatever the column pitch under
   the pins leaves.
+* A macro's signal pins are small M4 squares, which the router reaches only along an M4 track.
+  Bank 0 and the link macro, at the core's bottom edge, are flipped about their horizontal axis
+  because their pins would otherwise lie half a track pitch off the grid.
 * The link and descriptor macros sit at the south-east corner, east of the data columns and
   under the control pins.
 * The north band holds, from the edge down, the rx and egress registers under their pins, the

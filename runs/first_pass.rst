@@ -208,6 +208,10 @@ seven levels and four delay buffers down. The tree builder balanced the two subt
 Diagnosis and next fixes
 ------------------------
 
+The first point below was wrong. The demand came from the scan chain order, which made every
+chain jump the height of the core at each link (:doc:`scan_chain_order`); with the order fixed
+the same netlist routes globally with 4,474 overflow (:doc:`second_pass`).
+
 * The congestion comes from the cell count. The core holds 229,000 cells where the plan had
   50,000, at 58% of its area after the tree, and the starting utilisation is a target, so the
   core cannot grow. The allocator (108,895 cells after synthesis) is where area must come from.
