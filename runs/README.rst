@@ -6,9 +6,9 @@ derates of the SDC and 10% on the fakeram cells, whose Liberty is typical only, 
 here is an estimate. Placement slacks use placement parasitics and ideal clocks. WNS and TNS are
 given for the flow constraints (``scan_en`` and ``test_mode`` free) and for the functional mode.
 Hold is at FF, before any hold repair. Overflow is the global route estimate after detailed
-placement. The first pass (``make final``) gives its figures after the clock tree and setup
-repair, with propagated clocks, and its hold is the worst over SS and FF. Nothing has been
-routed yet, so there is no DRC count.
+placement, or the flow's global route where the stage reached it. The passes (``make final``)
+give their figures after the clock tree and setup repair, with propagated clocks, and their hold
+is the worst over SS and FF. No detailed route has finished yet, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,16 @@ routed yet, so there is no DRC count.
      - not routed
      - 47,683, 58%
 
+   * - :doc:`second_pass`
+     - frozen RTL at 23b7f40, scan order fixed, 222,933 cells after the tree and setup repair
+     - detailed route, stopped (macro pins off the M4 tracks)
+     - -2,071.7 / -465.9 (after the tree and setup repair)
+     - -23,110,880 / -288,988
+     - -154.1 (SS and FF, not repaired)
+     - 4,474 after 10 congestion iterations, 3.38 m of wire
+     - not routed
+     - 46,142, 56%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -99,5 +109,9 @@ Records of runs that decided something:
 * :doc:`scan_chain_order`: the first pass's routing demand came from the scan chain order,
   which jumped the height of the core at every link; fixed, the stitched placement needs 2.95 m
   of wire instead of 5.45 m.
+* :doc:`second_pass`: with the chain order fixed, global routing ends with 4,474 overflow;
+  detailed routing could not reach the pins of the bottom macro row, which lay between M4 tracks,
+  and the macro script now flips those macros; hold misses come from the register tree's spread
+  and OCV, not from the clock gates.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the
   design uses 4.

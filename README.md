@@ -8,13 +8,16 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![placed design of the frozen RTL, cell density](runs/first_pass.png)
+![global route of the frozen RTL, routing congestion](runs/second_pass_global_route.png)
 
-**The design is not signed off, and it has not been routed.** The RTL is frozen at commit
-23b7f40. Its first pass to GDS ran synthesis, floorplan, scan, placement, the clock tree and setup
-repair, and then stopped in global routing, which overflowed and did not converge. No final
-database, GDS or full sign-off report exists yet. The figures below come from the runs and
-commits named in the table (the flow of 0d4ea49 on the RTL of 23b7f40, `runs/first_pass.rst`).
+**The design is not signed off, and it has not been routed yet.** The RTL is frozen at commit
+23b7f40. The first pass stopped in global routing. Two faults of the flow caused most of that:
+the scan chains were ordered by x alone and jumped the height of the core at every link, which
+doubled the routing demand (`runs/scan_chain_order.rst`), and the bottom row of macros had its
+pins half a track off the M4 grid, which the detailed router could not reach
+(`runs/second_pass.rst`). With the chain order fixed, global routing of the same netlist ends
+with 4,474 overflow on 3.38 m of wire, against 927,806 on 5.60 m. No final database, GDS or full sign-off
+report exists yet. The figures below come from the runs and commits named in the table.
 
 ## Targets and results
 
@@ -25,10 +28,10 @@ commits named in the table (the flow of 0d4ea49 on the RTL of 23b7f40, `runs/fir
 | line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 23b7f40 |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 23b7f40 |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -471.6 ps after the clock tree and setup repair (functional mode, placement parasitics, estimate) | `runs/first_pass.rst`, 23b7f40 |
-| hold at SS and FF | slack >= 0 | -269.1 ps, 16,726 endpoints, not repaired (flow constraints, placement parasitics) | `runs/first_pass.rst`, 23b7f40 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -465.9 ps after the clock tree and setup repair (functional mode, placement parasitics, estimate) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
+| hold at SS and FF | slack >= 0 | -154.1 ps, 14,197 endpoints on the tree, not repaired (flow constraints, placement parasitics) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
 | port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | in the constraints; not judged without a routed design | |
-| SLVT share | <= 32% of cells | 1.1% (2,588 of 233,588 cells, after setup repair) | `runs/first_pass.rst`, 23b7f40 |
+| SLVT share | <= 32% of cells | 1.0% (2,237 of 222,933 cells, after setup repair) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
 | starting utilisation | 52% | 52.01% | `runs/first_pass.rst`, 23b7f40 |
 | outline | about 3:2 | die 353.70 x 236.52 um (83,657 um2), core 351.54 x 234.36 um, 1.50 | `runs/first_pass.rst`, 23b7f40 |
 | static IR drop | <= 3% per rail | not measured (no routed database) | |
@@ -67,20 +70,23 @@ Closed:
 
 Open:
 
-- Routing. Global routing overflowed across the middle band of the core and did not converge:
-  after each 10 congestion iterations it took the non-default rules off more clock nets and
-  started again, and it was stopped after 77 minutes. A scratch run with those rules off ended
-  with 927,806 overflow, a demand of 78% of the derated tracks and M3 at 98%. The core holds
-  229,000 logic cells where the plan had 50,000, at the fixed starting utilisation, so the cure
-  is area in the RTL, above all in the allocator (108,895 cells after synthesis).
-- Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned.
-- Timing: functional WNS -471.6 ps after the clock tree and setup repair. The far data macros
-  are clocked up to 340 ps after the registers that write them, because their clock pins hang on
-  distant leaves of the ungated register tree, which itself arrives about 140 ps after the gated
-  one; hold is missed by up to 269 ps there and was not repaired (hold repair retimed the whole
-  design for each of 16,726 endpoints). The tree stage now puts a buffer beside each macro clock pin
-  (36154dc), which took the worst hold slack from -270.8 to -165.2 ps on this placement, while
-  the count of hold misses stayed at about 6,600 (`runs/first_pass.rst`).
+- Routing. Global routing of the frozen netlist ends with 4,474 overflow after its 10
+  congestion iterations (50 minutes), mostly on M6 and M4 over the middle of the core above
+  macro columns 3 and 4 and in a band just above the macro rows, where the allocator's line
+  data, line loads and the clock nets of its assembly registers cross (`runs/second_pass.rst`).
+  The flow stops there unless `GLOBAL_ROUTE_OVERFLOW=1`, with which the dirty passes go on to
+  detailed routing. No detailed route has finished yet.
+- Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned. The
+  first pass put the routing failure down to the cell count; that was wrong (see Routing), but
+  the count stays a miss.
+- Timing: functional WNS -465.9 ps after the clock tree and setup repair (placement
+  parasitics, `runs/second_pass.rst`). Hold is not repaired: on the tree 14,197 endpoints miss
+  hold by up to 154 ps, 9,223 of them scan inputs between neighbouring flops. The registers'
+  clock arrivals spread over about 110 ps at FF (1st to 100th percentile) under an insertion
+  delay of about 650 ps at SS, and 5% OCV on that delay adds the rest. Clock gates are not the
+  cause: the registers behind each gate arrive within 40 ps early to 74 ps late of the ungated
+  median. Hold repair retimed the whole design for each endpoint and could not run at this
+  count.
 - Ordering: an NP or Cpl TLP that arrives in one chunk with a younger P of its VC and a later
   TLP of its own queue waits for that P. With the P queue stopped it left 411 cycles after its
   `eg_stop` fell, against 5 (`make younger-p`, listed in `signoff/pending`).
