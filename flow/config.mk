@@ -53,7 +53,7 @@ HOLD_MARGIN_PS   ?= 10
 HOLD_REPAIR      ?= 0
 
 # ROUTING
-ROUTING_ADJUSTMENT ?= M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+ROUTING_ADJUSTMENT ?= M2 0.45 M3 0.35 M4 0.1 M5 0.1 M6 0 M7 0
 CONGESTION_ITERATIONS ?= 10
 # 1 lets the routes go on to detailed routing with overflow left
 GLOBAL_ROUTE_OVERFLOW ?= 0

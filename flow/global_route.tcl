@@ -11,8 +11,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $build/reports
 
 # GLOBAL ROUTE
-# The lower layers keep more of their tracks for the detailed router's pin access.
-# M5 to M7 carry no cell pins, so they give up less.
+# M2 and M3 keep more of their tracks for the detailed router's pin access. M4
+# holds only the macros' pins, and M5 to M7 none, so they give up little or
+# nothing: with 0.2 on M4 and 0.1 on M6 and M7 the route kept 4,474 overflow,
+# with 0.1 and none 223.
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -8,6 +8,11 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_macro_extension 2
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 file mkdir $::env(PROBE_OUT)
 global_route -allow_congestion -congestion_iterations $::env(PROBE_ITERATIONS) \
     -congestion_report_file $::env(PROBE_OUT)/congestion.rpt -verbose
