@@ -90,6 +90,16 @@ is the worst over SS and FF. No detailed route has finished yet, so there is no 
      - not routed
      - 46,142, 56%
 
+   * - :doc:`third_pass`
+     - frozen RTL at 23b7f40, bottom macro row flipped, 223,138 cells after the tree and setup repair
+     - detailed route, running when recorded
+     - -1,959.0 / -490.1 (after the tree and setup repair)
+     - -22,063,302 / -303,075
+     - -157.6 (SS and FF, not repaired)
+     - 350 after 10 congestion iterations, 3.28 m of wire
+     - not finished
+     - 46,179, 56%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -113,5 +123,7 @@ Records of runs that decided something:
   detailed routing could not reach the pins of the bottom macro row, which lay between M4 tracks,
   and the macro script now flips those macros; hold misses come from the register tree's spread
   and OCV, not from the clock gates.
+* :doc:`third_pass`: with the bottom macro row on the M4 tracks and global routing keeping
+  every M6 and M7 track, the frozen netlist routes globally with 350 overflow.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the
   design uses 4.

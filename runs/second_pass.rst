@@ -131,6 +131,16 @@ macro rows, mostly on M6 and M4.
 .. image:: second_pass_global_route.png
    :width: 500
 
+M4 holds only the macros' pins and M5 to M7 none, so their adjustments (0.2 on M4, 0.1 above)
+kept tracks that the detailed router does not need for pin access. A route probe on this
+tree's database with 0.1 on M4 and none on M6 and M7, M2, M3 and M5 unchanged, ended its 10
+congestion iterations in 25 minutes with 223 overflow (M6 144, M4 46, M2 29) and 3.27 m of
+wire, and the flow now uses those adjustments::
+
+    make route-probe PROBE_DB=.../cts.odb PROBE_ITERATIONS=10 THREADS=2 \
+        ROUTING_ADJUSTMENT="M2 0.45 M3 0.35 M4 0.1 M5 0.1 M6 0 M7 0"
+    Total         11738347       4797018           40.87%             7 /  2 / 223
+
 To reach the sign-off however dirty, the same stage was run again in a second build folder with
 ``GLOBAL_ROUTE_OVERFLOW=1``, which keeps the routes with their overflow (same result, 3,445 s),
 and detailed routing started from it.

@@ -8,16 +8,19 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![global route of the frozen RTL, routing congestion](runs/second_pass_global_route.png)
+![global route of the frozen RTL, routing congestion](runs/third_pass_global_route.png)
 
-**The design is not signed off, and it has not been routed yet.** The RTL is frozen at commit
-23b7f40. The first pass stopped in global routing. Two faults of the flow caused most of that:
-the scan chains were ordered by x alone and jumped the height of the core at every link, which
-doubled the routing demand (`runs/scan_chain_order.rst`), and the bottom row of macros had its
-pins half a track off the M4 grid, which the detailed router could not reach
-(`runs/second_pass.rst`). With the chain order fixed, global routing of the same netlist ends
-with 4,474 overflow on 3.38 m of wire, against 927,806 on 5.60 m. No final database, GDS or full sign-off
-report exists yet. The figures below come from the runs and commits named in the table.
+**The design is not signed off, and no detailed route has finished yet.** The RTL is frozen at
+commit 23b7f40. The first pass stopped in global routing. Three faults of the flow caused that
+and what followed: the scan chains were ordered by x alone and jumped the height of the core at
+every link, which doubled the routing demand (`runs/scan_chain_order.rst`); the bottom row of
+macros had its pins half a track off the M4 grid, which the detailed router could not reach;
+and global routing held back tracks on M4, M6 and M7 that carry no cell pins
+(`runs/second_pass.rst`). With these fixed, global routing of the same netlist ends with 350
+overflow on 3.28 m of wire, against 927,806 on 5.60 m (`runs/third_pass.rst`). Detailed routing
+of that pass was running when these figures were written; no final database, GDS or full
+sign-off report exists yet. The figures below come from the runs and commits named in the
+table.
 
 ## Targets and results
 
@@ -28,10 +31,10 @@ report exists yet. The figures below come from the runs and commits named in the
 | line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 23b7f40 |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 23b7f40 |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -465.9 ps after the clock tree and setup repair (functional mode, placement parasitics, estimate) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
-| hold at SS and FF | slack >= 0 | -154.1 ps, 14,197 endpoints on the tree, not repaired (flow constraints, placement parasitics) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -490.1 ps after the clock tree and setup repair (functional mode, placement parasitics, estimate) | `runs/third_pass.rst`, a04b21d on 23b7f40 |
+| hold at SS and FF | slack >= 0 | -157.6 ps after the tree, not repaired; 14,197 endpoints below zero on the second pass's tree (flow constraints, placement parasitics) | `runs/third_pass.rst`, `runs/second_pass.rst`, a04b21d on 23b7f40 |
 | port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | in the constraints; not judged without a routed design | |
-| SLVT share | <= 32% of cells | 1.0% (2,237 of 222,933 cells, after setup repair) | `runs/second_pass.rst`, 3641a22 on 23b7f40 |
+| SLVT share | <= 32% of cells | 1.2% (2,644 of 223,138 cells, after setup repair) | `runs/third_pass.rst`, a04b21d on 23b7f40 |
 | starting utilisation | 52% | 52.01% | `runs/first_pass.rst`, 23b7f40 |
 | outline | about 3:2 | die 353.70 x 236.52 um (83,657 um2), core 351.54 x 234.36 um, 1.50 | `runs/first_pass.rst`, 23b7f40 |
 | static IR drop | <= 3% per rail | not measured (no routed database) | |
@@ -70,17 +73,17 @@ Closed:
 
 Open:
 
-- Routing. Global routing of the frozen netlist ends with 4,474 overflow after its 10
-  congestion iterations (50 minutes), mostly on M6 and M4 over the middle of the core above
-  macro columns 3 and 4 and in a band just above the macro rows, where the allocator's line
-  data, line loads and the clock nets of its assembly registers cross (`runs/second_pass.rst`).
-  The flow stops there unless `GLOBAL_ROUTE_OVERFLOW=1`, with which the dirty passes go on to
-  detailed routing. No detailed route has finished yet.
+- Routing. Global routing of the frozen netlist ends with 350 overflow after its 10
+  congestion iterations (40 minutes), mostly on M6 over the middle of the core above macro
+  columns 3 and 4 and in a band just above the macro rows, where the allocator's line data, line
+  loads and the clock nets of its assembly registers cross (`runs/third_pass.rst`). The flow
+  stops there unless `GLOBAL_ROUTE_OVERFLOW=1`, with which the pass went on to detailed routing.
+  No detailed route has finished yet.
 - Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned. The
   first pass put the routing failure down to the cell count; that was wrong (see Routing), but
   the count stays a miss.
-- Timing: functional WNS -465.9 ps after the clock tree and setup repair (placement
-  parasitics, `runs/second_pass.rst`). Hold is not repaired: on the tree 14,197 endpoints miss
+- Timing: functional WNS -490.1 ps after the clock tree and setup repair (placement parasitics,
+  `runs/third_pass.rst`). Hold is not repaired: on the second pass's tree 14,197 endpoints miss
   hold by up to 154 ps, 9,223 of them scan inputs between neighbouring flops. The registers'
   clock arrivals spread over about 110 ps at FF (1st to 100th percentile) under an insertion
   delay of about 650 ps at SS, and 5% OCV on that delay adds the rest. Clock gates are not the
@@ -120,8 +123,11 @@ trace comparison, the flow through global placement with its checks, `signoff ru
 that database, the floorplan and scan check, and the check for the withdrawn macro.
 
 Other targets: `make synth`, `make place`, `make final` (to GDS), `make bench`, `make trace`,
-`make model`, `make younger-p`, and `make signoff`, which rebuilds everything to GDS, runs the
-whole sign-off and then the project's own checks (hours, outside CI).
+`make model`, `make younger-p`, `make route-probe PROBE_DB=...` (a global route estimate of any
+stage's database), and `make signoff`, which rebuilds everything to GDS, runs the whole
+sign-off and then the project's own checks (hours, outside CI). Global routing stops the flow on
+overflow; `GLOBAL_ROUTE_OVERFLOW=1` lets a pass go on to detailed routing with it, as the passes
+so far have done.
 
 ## Documents
 
@@ -134,4 +140,5 @@ whole sign-off and then the project's own checks (hours, outside CI).
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the commits named in the table; the README itself was last
-updated with the first pass of the frozen RTL (23b7f40, flow of 0d4ea49) and the trials that followed it.
+updated with the third pass of the frozen RTL (23b7f40, flow of a04b21d) while its detailed
+route was running.
