@@ -92,12 +92,12 @@ is the worst over SS and FF. No detailed route has finished yet, so there is no 
 
    * - :doc:`third_pass`
      - frozen RTL at 23b7f40, bottom macro row flipped, 223,138 cells after the tree and setup repair
-     - detailed route, running when recorded
+     - detailed route, stopped after its first iteration (120,615 violations, 47.7 GB)
      - -1,959.0 / -490.1 (after the tree and setup repair)
      - -22,063,302 / -303,075
      - -157.6 (SS and FF, not repaired)
      - 350 after 10 congestion iterations, 3.28 m of wire
-     - not finished
+     - 120,615 after the first iteration
      - 46,179, 56%
 
 Records of runs that decided something:

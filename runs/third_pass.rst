@@ -87,4 +87,41 @@ reported at this stage.
 Detailed route
 --------------
 
-Detailed routing started at 10:34 with 12 threads and 64 iterations at most.
+Detailed routing started with 12 threads and 64 iterations at most. Pin access took 13.6
+minutes and track assignment 2.1, and no pin was unreachable this time (no ``DRT-0255``). In
+the first iteration the router's memory rose to 43.9 GB of the machine's 47 by 20% of the
+design and then held::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:06:19, memory = 24594.46 (MB).
+    Completing 20% with 31587 violations.
+    elapsed time = 00:13:21, memory = 43464.85 (MB).
+    Completing 30% with 34857 violations.
+    elapsed time = 00:17:44, memory = 43856.40 (MB).
+
+A 48 GB swap file was added to the machine (outside the project) so that the run would not be
+killed. At that rate the first iteration takes about an hour and each later one about as long,
+so 64 iterations could not end within the session. The run was stopped and started again with
+``ROUTE_ITERATIONS=1``, so that a routed database, however dirty, exists for fill, the final
+views and GDS.
+
+The restarted run repeated pin access and then its first iteration, which took 76 minutes with
+its memory at a peak of 47.7 GB, 25 GB of it in swap. It ended with 120,615 violations
+(mostly end-of-line keep-out, shorts and rechecks on M2 to M6) on 2.82 m of wire and 3.19 million
+vias::
+
+    Completing 100% with 98827 violations.
+    [INFO DRT-0199]   Number of violations = 120615.
+    [INFO DRT-0267] cpu time = 11:36:09, elapsed time = 01:16:18, memory = 44976.07 (MB), peak = 47716.29 (MB)
+
+``ROUTE_ITERATIONS=1`` still runs a second iteration after the first (``-droute_end_iter`` counts
+from 0), which could not end before the session did, so the run was stopped and wrote no
+database.
+
+Not run
+-------
+
+Fill, the final views, GDS, the sign-off run and the own checks on a final netlist. Hold was not
+repaired. A routed database at this size needs a detailed route of several hours with about
+48 GB, which is the machine's whole memory: the next pass should lower the router's memory
+(fewer threads or fewer cells) or route from the saved global route in a session of its own.

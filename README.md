@@ -17,9 +17,10 @@ every link, which doubled the routing demand (`runs/scan_chain_order.rst`); the 
 macros had its pins half a track off the M4 grid, which the detailed router could not reach;
 and global routing held back tracks on M4, M6 and M7 that carry no cell pins
 (`runs/second_pass.rst`). With these fixed, global routing of the same netlist ends with 350
-overflow on 3.28 m of wire, against 927,806 on 5.60 m (`runs/third_pass.rst`). Detailed routing
-of that pass was running when these figures were written; no final database, GDS or full
-sign-off report exists yet. The figures below come from the runs and commits named in the
+overflow on 3.28 m of wire, against 927,806 on 5.60 m (`runs/third_pass.rst`). Its detailed route
+ended a first iteration with 120,615 violations in 76 minutes at the machine's whole memory
+(47.7 GB) and was stopped before writing a database; no final database, GDS or full sign-off
+report exists yet. The figures below come from the runs and commits named in the
 table.
 
 ## Targets and results
@@ -78,7 +79,7 @@ Open:
   columns 3 and 4 and in a band just above the macro rows, where the allocator's line data, line
   loads and the clock nets of its assembly registers cross (`runs/third_pass.rst`). The flow
   stops there unless `GLOBAL_ROUTE_OVERFLOW=1`, with which the pass went on to detailed routing.
-  No detailed route has finished yet.
+  No detailed route has finished: the first iteration left 120,615 violations and needed 47.7 GB.
 - Cells: 189,680 logic cells against the sign-off bar of 150,000 and about 50,000 planned. The
   first pass put the routing failure down to the cell count; that was wrong (see Routing), but
   the count stays a miss.
@@ -140,5 +141,4 @@ so far have done.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the commits named in the table; the README itself was last
-updated with the third pass of the frozen RTL (23b7f40, flow of a04b21d) while its detailed
-route was running.
+updated with the third pass of the frozen RTL (23b7f40, flow of a04b21d).
