@@ -111,6 +111,16 @@ final: detail_route
 	@$(STAGE) gds $(FLOW_BUILD)/final.stamp $(FLOW_DIR)/gds.py \
 	    -- $(PYTHON_EXE) $(FLOW_DIR)/gds.py
 
+# HAND-OFF VIEWS
+# One session a corner: the slow one also writes the SPEF, SDC, LEF, netlist and GDS
+.PHONY: views
+views: final
+	@mkdir -p $(FLOW_BUILD)/views
+	for corner in ss ff; do \
+	    VIEW_CORNER=$$corner $(ROUTE_RUN) $(FLOW_DIR)/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(FLOW_BUILD)/views
+
 # CI
 ci-flow: global_place
 	@$(STAGE) ci_checks $(FLOW_BUILD)/global_place.stamp $(COMMON) $(FLOW_DIR)/ci_checks.tcl $(SDC) \
