@@ -1,5 +1,5 @@
-Fourth pass: the fixed RTL to global routing
-============================================
+Fourth pass: the fixed RTL to GDS
+=================================
 
 This pass took the RTL of 9133d4b, with the credit return unit's record index fixed
 (:doc:`gatesim_record_index`), from synthesis to global routing with the flow of 11a63d5, in a
@@ -49,5 +49,77 @@ and kept. Global routing took 35 minutes::
 The tree stage's process had to be stamped by hand: its make was stopped after the repair had
 written ``cts.odb``, so the stage was marked done without running it again.
 
-Not run: detailed routing, fill, GDS and the sign-off run on this netlist. With the overflow at
-191, the committed default still stops the flow at global routing.
+Detailed routing, fill and GDS
+------------------------------
+
+Detailed routing then ran from the saved global route with one iteration
+(``ROUTE_ITERATIONS=0``, 12 threads), as on the third pass, followed by fill and the GDS stream
+(``make final GLOBAL_ROUTE_OVERFLOW=1 ROUTE_ITERATIONS=0`` at 0f620a9, whose flow scripts are
+those of 11a63d5). The router's own lines::
+
+    [INFO DRT-0199]   Number of violations = 113278.
+    [INFO DRT-0267] cpu time = 13:41:11, elapsed time = 01:22:27, memory = 44907.96 (MB), peak = 47734.64 (MB)
+    Total wire length = 2698879 um.
+    Total number of vias = 3202707.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third pass
+     - this pass
+   * - detailed route stage (pin access, iteration)
+     - 6,472 s (15 min, 89 min)
+     - 5,891 s (12 min, 82 min)
+   * - peak memory
+     - 47.8 GB
+     - 47.7 GB, with up to 25 GB of swap in use
+   * - violations after one iteration
+     - 120,615
+     - 113,278
+   * - wire, vias
+     - 2.82 m, 3.19 M
+     - 2.70 m, 3.20 M
+   * - fill cells
+     - 1,242,864
+     - 1,253,506
+   * - fill and GDS
+     - 95 s, 89 s
+     - 85 s, 69 s
+
+Of the 113,278 violations, 48,286 are end-of-line keep-outs and 19,038 shorts, most on M2
+(32,871 and 7,076). The bump pattern of the drop analysis is unchanged, since the die grew by
+less than a strap pitch.
+
+.. image:: fourth_pass_final.png
+   :width: 500
+
+Own checks on the final netlist
+-------------------------------
+
+Run in the pass's checkout with ``make -k -o final -o detail_route own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-final``
+     - pass: die 354.51 x 237.06 um, core 352.35 x 234.90 um at 52.06% and 1.50, SLVT 2,830 of
+       224,646 logic cells (1.3%), no 256x128 instance in the netlist or the GDS
+   * - ``make scan-sim``
+     - pass: 16 chains, 34,986 scan flops (2,303 or 2,304 a chain on ``clk``, 438 on
+       ``pclk``), 380 s
+   * - ``make xsim``
+     - pass: no control output unknown after reset, 95 s
+
+Hold repair probe
+-----------------
+
+Hold repair was tried on this pass's ``cts.odb`` in a scratch session (4 threads, placement
+parasitics, the HB delay cells allowed), to see whether the flow's ``HOLD_REPAIR`` can be turned
+on at this size. It found 15,665 endpoints below zero and in 11 minutes made 630 moves with
+1,259 buffers, taking the worst hold slack from -163.8 to -105.5 ps and the total from -467.1
+to -413.5 ns. At that rate the whole repair would take about four hours and some 30,000 buffers,
+so it was stopped. Hold needs a smaller clock insertion delay and scan chains ordered by clock
+leaf before a repair of this kind can finish.
