@@ -123,3 +123,138 @@ on at this size. It found 15,665 endpoints below zero and in 11 minutes made 630
 to -413.5 ns. At that rate the whole repair would take about four hours and some 30,000 buffers,
 so it was stopped. Hold needs a smaller clock insertion delay and scan chains ordered by clock
 leaf before a repair of this kind can finish.
+
+Sign-off run
+------------
+
+``make signoff GLOBAL_ROUTE_OVERFLOW=1 ROUTE_ITERATIONS=0 SIGNOFF_JOBS=15 SIGNOFF_FLAGS=--record``
+in the pass's checkout at 0f620a9, which kept every stage and ran
+``signoff run signoff/saltbush_fcm.toml -j 15 --record``. The checks that had reported when
+this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants
+     - pass (16 of 16 bench items)
+   * - structure
+     - pass, with the listed DLLP and APB allowances
+   * - gatesim
+     - all 24 runs pass on the synthesised and the final netlist; the check fails only on its
+       stale pending row, now removed
+   * - equiv
+     - pass (6 of 6): the final netlist equals the synthesised one
+   * - crossings, placement, grid
+     - pass
+   * - size
+     - 191,600 cells, buffers and ties aside, against at most 150,000
+   * - rtl
+     - 378 registers of the egress and the 18 address and enable inputs of the link and
+       descriptor macros differ, 704 registers are unmatched (1,082 in the check's count), 297
+       are undecided
+
+Timing, from the run's own timing reports (``timing/MODE/CORNER/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - functional mode
+     - SS
+     - TT
+     - FF
+   * - setup WNS (ps), endpoints below zero
+     - -853.5, 17,255
+     - -425.4, 1,946
+     - -192.3, 142
+   * - setup TNS (ns)
+     - -3,207.7
+     - -178.9
+     - -10.5
+   * - hold WNS (ps), endpoints below zero
+     - -176.5, 6,175
+     - -160.4, 7,869
+     - -152.1, 11,694
+   * - output hold (ps)
+     - +39.1
+     - +18.1
+     - +5.1
+
+Setup improved by 319 ps at SS over the third pass (-1,172.1 ps). The worst paths now start at
+the egress's bank select (``u_egress.e2_bank_reg`` to the read register ``e3_data``) and at the
+allocator's line-close flags into the egress's assembly copy; 12,395 of the 17,255 failing
+endpoints are in the allocator. The output hold miss of ``eg_flush`` is gone.
+
+Why the RTL comparison fails
+----------------------------
+
+The failing registers are all downstream of ``u_egress.desc_flight_queue`` and
+``link_flight_queue``, and the 16 netlist registers without a partner are those two names with
+indices 4 to 11. Synthesis found them as state machines and recoded each 4-bit queue number as a
+12-bit one-hot register::
+
+    Found FSM state register fcm_egress$saltbush_fcm.u_egress.desc_flight_queue.
+    Found FSM state register fcm_egress$saltbush_fcm.u_egress.link_flight_queue.
+
+The check cannot pair a recoded register with the RTL's, so it compares everything that they
+feed from unmatched start states, and the macro addresses that they select differ with them.
+The bench passes at gate level on both netlists, so the recoding is a legal one. Synthesis with
+``synth -nofsm`` keeps the 4-bit registers under their RTL names.
+
+Where hold is missed
+--------------------
+
+The run's FF report was split by endpoint pin and by whether each end register sits below a
+clock gate (traced in the final database from every register's clock pin up to a gate or to
+the port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint, start to end
+     - endpoints below zero at FF
+     - worst (ps)
+   * - scan input, gated to gated
+     - 6,313
+     - -120.7
+   * - scan input, ungated to gated
+     - 1,337
+     - -148.7
+   * - data input, ungated to gated
+     - 976
+     - -114.1
+   * - macro input, from gated registers
+     - 885
+     - -152.1
+   * - scan input, gated to ungated
+     - 796
+     - -73.9
+   * - data input, from an input port
+     - 569
+     - -69.0
+   * - the rest
+     - 818
+     - -88.7
+
+The registers below clock gates are clocked 32 ps later on average than the ungated ones at FF
+(431.0 against 399.1 ps), and 31 ps at SS (651.2 against 620.2 ps), while the flow's placement
+estimate after the tree had them within about 15 ps. The macros are clocked late: in the flow's
+estimate at SS, their clock pins see 738 to 878 ps against about 610 ps at the gated registers
+that drive their write data, since each hangs on an ungated leaf through a buffer at the end of
+a long wire. On the worst such path, hold needs the macro clocked no more than about 100 ps after
+the launching register at SS.
+
+Two probes on this pass's ``cts.odb`` tried feeding each macro's buffer from a node higher in the
+register tree, with a BUFx24 at that node driving the wire: three and five levels up, the
+macros' estimated arrivals were 639 to 862 and 579 to 835 ps, the worst hold slack fell from
+-163.8 to -210.8 and -187.1 ps, and the endpoints below zero rose from 15,665 to about 15,700.
+A single buffer cannot drive the distance.
+
+An earlier macro clock is no cure either. The same write-data inputs also miss setup: 1,024 of
+the failing setup endpoints at SS are ``wd_in`` pins, the worst at -778.3 ps from the
+allocator's line-close flags (``u_alloc.a0_line_close[11]_reg``), which select the write data of
+every column, and an earlier macro clock would make them worse. The write data path needs
+a register stage in front of the macros for setup. Hold buffers on the macro inputs (about five
+an input, from the macro's 50 ps hold) then have the slack they need. The scan links between gated
+groups need a delay cell each, or chains ordered by clock leaf after the tree.
