@@ -73,7 +73,10 @@ flatten
 hierarchy -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -noabc
+# FSM recoding stays off. It made one-hot registers of the egress's flight queue
+# numbers, which have no partner in the RTL, so the RTL comparison could match
+# neither them nor the registers and macro addresses that they feed.
+synth -top $top -noabc -nofsm
 chformal -remove
 delete t:\$print
 
