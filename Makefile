@@ -86,6 +86,7 @@ place: scan_stitch
 cts: place
 	@$(STAGE) cts $(FLOW_BUILD)/place.stamp $(COMMON) $(FLOW_DIR)/cts.tcl $(SDC) \
 	    =CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) =CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) "=CTS_BUFFERS=$(CTS_BUFFERS)" \
+	    =SCAN_CHAINS=$(SCAN_CHAINS) \
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/cts.tcl
 	@$(STAGE) cts_repair $(FLOW_BUILD)/cts.stamp $(COMMON) $(FLOW_DIR)/cts_repair.tcl $(SDC) \
 	    =SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) =SETUP_REPAIR_TNS_PCT=$(SETUP_REPAIR_TNS_PCT) \

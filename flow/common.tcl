@@ -148,3 +148,59 @@ proc count_slvt {} {
     }
     return [list $slvt $total]
 }
+
+# SCAN ORDER
+# Used by the stitch after placement and by the reorder after the tree
+proc flop_center {flop} {
+    set box [$flop getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Items {x y payload} in snake order: bands of ten microns from south to north,
+# walked east and west in turn.
+proc snake_order {items} {
+    set band [dbu 10.0]
+    set keyed {}
+    foreach item $items {
+        lassign $item x y payload
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $row $along $payload]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# A chain must not end on a synchroniser's first stage, so such a flop is
+# moved ahead of the last ordinary flop of its chain.
+proc end_on_ordinary_flop {chain flops} {
+    set last [expr {[llength $flops] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match *meta_q* [[lindex $flops $index] getName]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchroniser flops"
+    }
+    if {$index != $last} {
+        set ordinary [lindex $flops $index]
+        set flops [lreplace $flops $index $index]
+        lappend flops $ordinary
+    }
+    return $flops
+}
+
+proc chain_length {flops} {
+    set link 0
+    set from [flop_center [lindex $flops 0]]
+    foreach flop [lrange $flops 1 end] {
+        set to [flop_center $flop]
+        set link [expr {$link + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set from $to
+    }
+    return [microns $link]
+}

@@ -104,6 +104,105 @@ foreach {macro net_name} $macro_clocks {
 detailed_placement
 global_connect
 
+# SCAN ORDER BY CLOCK LEAF
+# In the fourth pass's sign-off run no scan link between two flops of one leaf
+# net missed hold, and every scan input that did was fed from another leaf. The
+# chains keep their flops and are ordered again, leaf by leaf, now that the
+# leaves exist. Buffers that repair put on a link are bypassed and removed.
+proc next_in_chain {net link_cells_var} {
+    upvar $link_cells_var link_cells
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set flop [next_in_chain $output link_cells]
+            if {$flop ne "NULL"} {
+                lappend link_cells $inst
+                return $flop
+            }
+        }
+    }
+    return NULL
+}
+
+set reorder_report [open $reports/scan_reorder.txt w]
+puts $reorder_report [format "%-6s %7s %7s %12s %12s %12s" chain flops leaves "before (um)" "after (um)" "link cells"]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set link_cells {}
+    while {[set flop [next_in_chain $net link_cells]] ne "NULL"} {
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    set out_buffer [$block findInst scan_out_buffer_$chain]
+    set out_net [[$out_buffer findITerm A] getNet]
+    while {$out_net ne $net} {
+        set driver [[$out_net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]] && ![string match INV* [[$driver getMaster] getName]]} {
+            error "chain $chain does not end at scan_out_buffer_$chain"
+        }
+        lappend link_cells $driver
+        set out_net [[$driver findITerm A] getNet]
+    }
+
+    # Leaves in snake order of their centres, and each leaf's flops in snake order
+    set leaves {}
+    foreach flop $flops {
+        dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $members {
+            lassign [flop_center $flop] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+    }
+    set ordered {}
+    foreach leaf [snake_order $centres] {
+        lappend ordered {*}[snake_order [lmap flop [dict get $leaves $leaf] {concat [flop_center $flop] [list $flop]}]]
+    }
+    set ordered [end_on_ordinary_flop $chain $ordered]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $ordered {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set buffer_input [$out_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+
+    # The link cells were collected from the flop end, so each one's loads are gone first
+    set removed 0
+    foreach cell $link_cells {
+        set output [[$cell findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    puts $reorder_report [format "%-6d %7d %7d %12.0f %12.0f %12d" $chain [llength $flops] [dict size $leaves] \
+        [chain_length $flops] [chain_length $ordered] $removed]
+}
+close $reorder_report
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

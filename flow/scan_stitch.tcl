@@ -43,29 +43,6 @@ proc clock_root {flop} {
     return unknown
 }
 
-proc flop_center {flop} {
-    set box [$flop getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Flops of one chain in snake order: bands of ten microns from south to north,
-# walked east and west in turn.
-proc snake_order {flops} {
-    set band [dbu 10.0]
-    set keyed {}
-    foreach flop $flops {
-        lassign [flop_center $flop] x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 == 0 ? $x : -$x}]
-        lappend keyed [list $row $along $flop]
-    }
-    set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
-    }
-    return $ordered
-}
-
 # FLOPS BY CLOCK
 set core_flops {}
 set apb_flops {}
@@ -99,28 +76,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     foreach item [lrange $by_x $first $last] {
         lappend strip [lindex $item 1]
     }
-    dict set members $chain [snake_order $strip]
+    dict set members $chain [snake_order [lmap flop $strip {concat [flop_center $flop] [list $flop]}]]
 }
-dict set members [expr {$chains - 1}] [snake_order $apb_flops]
+dict set members [expr {$chains - 1}] [snake_order [lmap flop $apb_flops {concat [flop_center $flop] [list $flop]}]]
 
-# A chain must not end on a synchroniser's first stage, so such a flop is
-# moved ahead of the last ordinary flop of its chain.
 dict for {chain flops} $members {
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        if {![string match *meta_q* [[lindex $flops $index] getName]]} {
-            break
-        }
-    }
-    if {$index < 0} {
-        error "chain $chain holds only synchroniser flops"
-    }
-    if {$index != $last} {
-        set ordinary [lindex $flops $index]
-        set flops [lreplace $flops $index $index]
-        lappend flops $ordinary
-        dict set members $chain $flops
-    }
+    dict set members $chain [end_on_ordinary_flop $chain $flops]
 }
 
 # STITCH
@@ -177,17 +138,8 @@ dict for {chain flops} $members {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
 
-    # Flop to flop distance along the chain
-    set link 0
-    set from [flop_center [lindex $flops 0]]
-    foreach flop [lrange $flops 1 end] {
-        set to [flop_center $flop]
-        set link [expr {$link + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-        set from $to
-    }
-
     puts $report [format "%-6d %-5s %7d %10.0f  %-40s %s" $chain [clock_root [lindex $flops 0]] \
-        [llength $flops] [microns $link] [[lindex $flops 0] getName] [$last_flop getName]]
+        [llength $flops] [chain_length $flops] [[lindex $flops 0] getName] [$last_flop getName]]
 }
 close $report
 
