@@ -8,8 +8,9 @@ given for the flow constraints (``scan_en`` and ``test_mode`` free) and for the 
 Hold is at FF, before any hold repair. Overflow is the global route estimate after detailed
 placement, or the flow's global route where the stage reached it. The passes (``make final``)
 give their figures after the clock tree and setup repair, with propagated clocks, and their hold
-is the worst over SS and FF. The third pass also gives the extracted figures of its sign-off
-run. No detailed route has finished yet, so its DRC figures describe one router iteration.
+is the worst over SS and FF. The third and fourth passes also give the extracted figures of
+their sign-off runs. No detailed route has finished yet, so their DRC figures describe one router
+iteration.
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +105,14 @@ run. No detailed route has finished yet, so its DRC figures describe one router 
 
    * - :doc:`fourth_pass`
      - RTL at 9133d4b (record index fixed), 224,646 cells after the tree and setup repair
-     - global route (``GLOBAL_ROUTE_OVERFLOW=1``), 35 minutes
-     - -2,087.8 / -447.7 (after the tree and setup repair); -2,519.5 flow at global route
-     -
-     - -163.8 (SS and FF, not repaired); -148.6 at global route
+     - GDS and a sign-off run, with one detailed-route iteration (``ROUTE_ITERATIONS=0``)
+     - -2,087.8 / -447.7 (after the tree and setup repair); -2,519.5 flow at global route;
+       extracted at SS, functional: -853.5
+     - extracted at SS, functional: -3,207,700
+     - -163.8 (SS and FF, not repaired); extracted: -176.5 at SS, -152.1 at FF (11,694 endpoints)
      - 191 after 10 congestion iterations, 3.17 m of wire
-     - not routed
+     - 113,278 router violations after the one iteration, 2.70 m of wire; 20 kit rules failing on
+       173 of 864 windows
      - 46,277, 56%
 
 Records of runs that decided something:
@@ -138,7 +141,11 @@ Records of runs that decided something:
 * :doc:`third_pass`: with the bottom macro row on the M4 tracks and global routing keeping
   every M6 and M7 track, the frozen netlist routes globally with 350 overflow; one detailed-route
   iteration then gave a routed database, GDS and the first full sign-off run.
-* :doc:`fourth_pass`: the fixed RTL through global routing, 191 overflow on 3.17 m.
+* :doc:`fourth_pass`: the fixed RTL to GDS and a sign-off run. The bench passes at gate level
+  on both netlists, setup is -853.5 ps at SS, the RTL comparison fails only because synthesis
+  recoded two egress registers as state machines (synthesis now runs without FSM recoding), and
+  every scan-input hold miss is a link between two clock leaves (the chains are now ordered by
+  leaf after the tree).
 * :doc:`gatesim_record_index`: the bench failed at gate level because synthesis read an RTL
   index of the credit return unit as signed; the index is fixed in 9133d4b.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the

@@ -146,7 +146,7 @@ this record was written:
        stale pending row, now removed
    * - equiv
      - pass (6 of 6): the final netlist equals the synthesised one
-   * - crossings, placement, grid
+   * - crossings, placement, grid, parasitics, corners
      - pass
    * - size
      - 191,600 cells, buffers and ties aside, against at most 150,000
@@ -154,6 +154,15 @@ this record was written:
      - 378 registers of the egress and the 18 address and enable inputs of the link and
        descriptor macros differ, 704 registers are unmatched (1,082 in the check's count), 297
        are undecided
+   * - slack
+     - 27 of 36 items pass; setup misses in the functional mode at every corner, hold misses in
+       both modes at every corner (figures below)
+   * - electrical
+     - 0 of 13: 8,585 pins over the slew limit at SS (worst 1.663 ns against 0.32) and 435 over
+       the capacitance limit (worst 84.75 fF against 23.04), 1,562 and 439 at FF
+   * - drc
+     - 20 of 23 rules fail on 173 of 864 windows, as on the third pass (M4.AUX.3 1,536,
+       M4.S.1 1,247, M4.S.2 1,205); 111,678 markers fall in 19 rules that stock blocks break too
 
 Timing, from the run's own timing reports (``timing/MODE/CORNER/sta.tsv``):
 
@@ -200,7 +209,14 @@ indices 4 to 11. Synthesis found them as state machines and recoded each 4-bit q
 The check cannot pair a recoded register with the RTL's, so it compares everything that they
 feed from unmatched start states, and the macro addresses that they select differ with them.
 The bench passes at gate level on both netlists, so the recoding is a legal one. Synthesis with
-``synth -nofsm`` keeps the 4-bit registers under their RTL names.
+``synth -nofsm`` keeps the 4-bit registers under their RTL names. That netlist of 9133d4b
+(212,925 cells, 58 um2 less than with the recoding) was written into an unplaced database and
+compared alone (``signoff run --only rtl`` with a copy of the configuration that names it)::
+
+    PASS  rtl          7 of 7 items passed, 2865 s
+            note: not a full proof: 40 of 107536 compare points rest on 20000 random cycles (u_egress.gen_ring[0].credits[10], ...)
+
+The flow now synthesises without FSM recoding.
 
 Where hold is missed
 --------------------
@@ -258,3 +274,56 @@ every column, and an earlier macro clock would make them worse. The write data p
 a register stage in front of the macros for setup. Hold buffers on the macro inputs (about five
 an input, from the macro's 50 ps hold) then have the slack they need. The scan links between gated
 groups need a delay cell each, or chains ordered by clock leaf after the tree.
+
+Scan order by clock leaf
+------------------------
+
+Split by clock leaf net, the run's FF hold report shows where the scan-input misses come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan input fed from
+     - scan inputs
+     - below zero at FF
+     - worst slack (ps)
+   * - a flop on the same leaf net
+     - 5,573
+     - 0
+     - +14.0
+   * - a flop on another leaf net, or a port
+     - 29,413
+     - 8,671
+     - -148.7
+
+The chains were stitched by location before the tree existed, so only 16% of the links share a
+leaf. The tree stage now orders each chain again after the tree is built: leaves in snake order
+of their centres, each leaf's flops in snake order, the chain's members unchanged, and the buffers
+that repair had put on a link removed. Run on this pass's placement with the committed tree
+script, and measured with the flow's placement parasitics on this pass's ``cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stitched by location
+     - ordered by leaf
+   * - links within one leaf
+     - 5,573 of 34,970
+     - 29,561 of 34,970
+   * - chain wire (flop to flop, Manhattan)
+     - 109 mm
+     - 136 mm
+   * - hold endpoints below zero (flow constraints)
+     - 15,665
+     - 7,616
+   * - hold total (ns)
+     - -467.1
+     - -282.5
+   * - worst hold (ps)
+     - -163.8 (a macro input)
+     - -162.4 (a macro input)
+
+The reordered chains pass the scan shift simulation (16 chains, 34,986 scan flops, on the tree
+stage's netlist), and the stitch after placement, now sharing the ordering procedures, gives
+the same chain report as before.
