@@ -114,6 +114,16 @@ iteration.
      - 113,278 router violations after the one iteration, 2.70 m of wire; 20 kit rules failing on
        173 of 864 windows
      - 46,277, 56%
+   * - :doc:`fifth_pass`
+     - RTL at 9133d4b, synthesis without FSM recoding, chains ordered by clock leaf; 223,790
+       cells after the tree and setup repair
+     - the tree and setup repair (global routing running)
+     - -2,095.9 / -483.9 (after the tree and setup repair)
+     -
+     - -176.0 (not repaired), 6,021 endpoints below zero against 15,665 on the fourth pass
+     - not measured yet
+     - not routed
+     - 46,204, 56%
 
 Records of runs that decided something:
 
@@ -146,6 +156,8 @@ Records of runs that decided something:
   recoded two egress registers as state machines (synthesis now runs without FSM recoding), and
   every scan-input hold miss is a link between two clock leaves (the chains are now ordered by
   leaf after the tree).
+* :doc:`fifth_pass`: with both changes, the flow's hold misses after the tree fall from 15,665
+  to 6,021 endpoints.
 * :doc:`gatesim_record_index`: the bench failed at gate level because synthesis read an RTL
   index of the credit return unit as signed; the index is fixed in 9133d4b.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the

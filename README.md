@@ -18,7 +18,8 @@ corners pass. It fails on the cell count, routing, DRC, setup (-853.5 ps at SS),
 endpoints at FF) and electrical limits, as a routed database of one iteration must, and on the
 RTL comparison, because synthesis recoded two egress registers as state machines. Since that
 run the flow synthesises without FSM recoding, orders the scan chains by clock leaf after the
-tree, and writes the hand-off views; these changes have not been through a full pass. Detailed
+tree, and writes the hand-off views. A fifth pass with these changes has reached the tree stage,
+where the flow's hold misses fell from 15,665 to 6,021 endpoints (`runs/fifth_pass.rst`). Detailed
 routing is the bottleneck: one iteration takes 82 minutes and all of the machine's 47 GB. The
 figures below come from the runs and commits named in the table.
 
@@ -95,7 +96,8 @@ Open:
   since no repair ran after routing.
 - Hold is not repaired: 11,694 endpoints miss at FF. Every scan-input miss is a link between two
   clock leaves, and the chains are now ordered by leaf after the tree, which halved the flow's
-  hold misses on the fourth pass's tree (15,665 to 7,616). The macro write inputs miss by up to
+  hold misses on the fourth pass's tree (15,665 to 7,616), and to 6,021 in the fifth pass's own
+  tree stage. The macro write inputs miss by up to
   152 ps because the macros are clocked after the registers that drive them, and the registers
   below clock gates are clocked 32 ps after the ungated ones. A hold repair of the remaining
   endpoints made 630 moves in 11 minutes, too slow to finish; `runs/fourth_pass.rst` gives the
@@ -152,5 +154,5 @@ so far have done.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the commits named in the table; the README itself was last
-updated with the fourth pass's sign-off run (netlist of 9133d4b, flow of 0f620a9) and the flow
-changes up to e16d068.
+updated with the fourth pass's sign-off run (netlist of 9133d4b, flow of 0f620a9), the flow
+changes up to e16d068 and the fifth pass's tree stage at e16d068.
