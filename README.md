@@ -97,11 +97,10 @@ Open:
 - Hold is not repaired: 11,694 endpoints miss at FF. Every scan-input miss is a link between two
   clock leaves, and the chains are now ordered by leaf after the tree, which halved the flow's
   hold misses on the fourth pass's tree (15,665 to 7,616), and to 6,021 in the fifth pass's own
-  tree stage. The macro write inputs miss by up to
-  152 ps because the macros are clocked after the registers that drive them, and the registers
-  below clock gates are clocked 32 ps after the ungated ones. A hold repair of the remaining
-  endpoints made 630 moves in 11 minutes, too slow to finish; `runs/fourth_pass.rst` gives the
-  analysis and the probes that did not help.
+  tree stage. The macro write inputs miss by up to 152 ps because the macros are clocked after
+  the registers that drive them, and the registers below clock gates are clocked 32 ps after
+  the ungated ones. A hold repair of the remaining endpoints made 630 moves in 11 minutes, too
+  slow to finish; `runs/fourth_pass.rst` gives the analysis and the probes that did not help.
 - RTL comparison: it failed on the fourth pass because synthesis recoded the egress's flight
   queue numbers as one-hot registers. Synthesis now runs without FSM recoding, and that netlist
   of 9133d4b passes the comparison alone; it has not been through layout.
