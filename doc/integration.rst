@@ -39,7 +39,7 @@ Views
      - ``write_sdc`` of the functional mode after the clock tree
 
 Each timing model comes from a session with only its own corner loaded. With both corners in one
-session, the fast model took the slow clock-to-output, which hides hold misses at the top. The
+session, the fast model would take the slow clock-to-output, which hides hold misses at the top. The
 models and the written SDC leave out the constraints' input driving cell, because the model would
 otherwise count that cell into every input arc. The top gives the real drivers.
 
