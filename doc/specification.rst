@@ -694,8 +694,8 @@ flop shift.
      - gates
      - enable
    * - line assembly registers
-     - one per queue (12)
-     - A2 merges a run into the queue
+     - one per queue, half and DW (384)
+     - A2 merges a run into the DW, from a register that A1 decodes
    * - write queue (closed line of each queue)
      - one per queue (12)
      - A2 closes a line of the queue

@@ -335,6 +335,7 @@ module fcm_alloc #(
     logic [11:0][3:0] tail_fill;
     logic [11:0]      tail_prev_valid;
     logic [11:0][7:0] tail_prev_pair;
+    logic [11:0][4:0] tail_need_at;   // fewest DWs that take a new pair
 
     // Free pair prefetch
     logic [15:0][7:0] prefetch_pair;
@@ -365,6 +366,7 @@ module fcm_alloc #(
     logic [11:0][3:0] tail_fill_next;
     logic [11:0]      tail_prev_valid_next;
     logic [11:0][7:0] tail_prev_pair_next;
+    logic [11:0][4:0] tail_need_at_next;
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
@@ -374,7 +376,9 @@ module fcm_alloc #(
             line_close[q] = queue_on[q] && fill_sum[q][4];
             wraps[q] = line_close[q] && fill_sum[q][3:0] != 0;
             pair_close[q] = line_close[q] && tail_open[q] && tail_half[q];
-            need_pair[q] = queue_on[q] && (!tail_open[q] || (tail_half[q] && wraps[q]));
+            // A single compare against the registered threshold keeps the
+            // fill sum off the pair rank and the pair select
+            need_pair[q] = c_queue_dws[q] >= tail_need_at[q];
         end
 
         // Pairs taken by the queues below, each counted on its own as a tree
@@ -418,6 +422,8 @@ module fcm_alloc #(
                     tail_half_next[q] = 1'b0;
                 end
             end
+            tail_need_at_next[q] = !tail_open_next[q] ? 5'd1 :
+                                   !tail_half_next[q] ? 5'd17 : 5'd17 - 5'(tail_fill_next[q]);
         end
     end
 
@@ -496,6 +502,7 @@ module fcm_alloc #(
             tail_half <= '0;
             tail_fill <= '0;
             tail_prev_valid <= '0;
+            tail_need_at <= {12{5'd1}};
         end else begin
             a0_seg_on <= c_seg_on;
             a0_queue_on <= queue_on;
@@ -508,6 +515,7 @@ module fcm_alloc #(
             tail_half <= tail_half_next;
             tail_fill <= tail_fill_next;
             tail_prev_valid <= tail_prev_valid_next;
+            tail_need_at <= tail_need_at_next;
         end
         tail_pair <= tail_pair_next;
         tail_prev_pair <= tail_prev_pair_next;
@@ -605,6 +613,28 @@ module fcm_alloc #(
         end
     end
 
+    // Line loads of A2, one register per clock gate, so that each gate enable
+    // is a local hop from a register instead of a decode across the DW slices
+    logic [11:0][1:0][15:0] line_load_next;
+
+    always_comb begin
+        for (int q = 0; q < 12; q++) begin
+            for (int p = 0; p < 16; p++) begin
+                logic write;
+                logic old;
+
+                write = 1'b0;
+                for (int j = 0; j < SEGS; j++) begin
+                    write = write | (a0_seg_queue[j] == 4'(q) && seg_mask[j][p]);
+                end
+                old = 4'(p) < a0_fill_before[q];
+                for (int h = 0; h < 2; h++) begin
+                    line_load_next[q][h][p] = write && ((h[0] ^ a0_cur_half[q]) == old);
+                end
+            end
+        end
+    end
+
     logic [SEGS-1:0][15:0][32:0] a1_rotated;
     logic [SEGS-1:0][15:0]       a1_seg_mask;
     logic [SEGS-1:0][3:0]        a1_seg_queue;
@@ -619,6 +649,7 @@ module fcm_alloc #(
     logic [11:0]                 a1_link_event;
     logic [11:0][7:0]            a1_link_from;
     logic [11:0][7:0]            a1_link_to;
+    logic [11:0][1:0][15:0]      a1_line_load;
 
     // Queue view one stage behind the tail
     logic [11:0]      view1_open;
@@ -639,6 +670,7 @@ module fcm_alloc #(
         a1_last_eot <= a0_last_eot;
         a1_link_from <= a0_link_from;
         a1_link_to <= a0_link_to;
+        a1_line_load <= line_load_next;
         view1_pair <= tail_pair;
         view1_prev_pair <= tail_prev_pair;
         if (rst) begin
@@ -915,12 +947,12 @@ module fcm_alloc #(
     // A2 MERGE
     // ---------------------------------------------------------------------
 
-    // Lane selects, then one AND-OR per queue lane
+    // Lane selects, then one AND-OR per queue lane. The loads come registered
+    // from A1.
     logic [11:0][15:0][SEGS-1:0] merge_select;
     logic [11:0][15:0]           merge_write;
     logic [11:0][15:0][32:0]     merge_lane;
     logic [11:0][15:0]           keep_old;
-    logic [11:0][1:0][15:0]      line_load;
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
@@ -928,15 +960,12 @@ module fcm_alloc #(
                 for (int j = 0; j < SEGS; j++) begin
                     merge_select[q][p][j] = a1_seg_queue[j] == 4'(q) && a1_seg_mask[j][p];
                 end
-                merge_write[q][p] = |merge_select[q][p];
+                merge_write[q][p] = a1_line_load[q][0][p] | a1_line_load[q][1][p];
                 merge_lane[q][p] = '0;
                 for (int j = 0; j < SEGS; j++) begin
                     merge_lane[q][p] = merge_lane[q][p] | ({33{merge_select[q][p][j]}} & a1_rotated[j][p]);
                 end
                 keep_old[q][p] = 4'(p) < a1_fill_before[q];
-                for (int h = 0; h < 2; h++) begin
-                    line_load[q][h][p] = merge_write[q][p] && ((h[0] ^ a1_cur_half[q]) == keep_old[q][p]);
-                end
             end
         end
     end
@@ -953,7 +982,7 @@ module fcm_alloc #(
 
                 fcm_clock_gate u_dw_gate (
                     .clk        (clk),
-                    .enable     (line_load[q][h][p]),
+                    .enable     (a1_line_load[q][h][p]),
                     .test_enable(scan_en),
                     .gated_clk  (dw_clk)
                 );
@@ -1283,11 +1312,19 @@ module fcm_alloc #(
 
     // Every copy registered a cycle ahead must equal the value worked out
     // from this cycle's own state
+    logic [11:0][1:0][15:0] line_load_check;
     logic [1:0][11:0] line_candidate;
     logic [1:0][11:0] hold_fresh;
     logic [1:0][11:0] hold_upcoming;
 
     always_comb begin
+        for (int q = 0; q < 12; q++) begin
+            for (int p = 0; p < 16; p++) begin
+                for (int h = 0; h < 2; h++) begin
+                    line_load_check[q][h][p] = (|merge_select[q][p]) && ((h[0] ^ a1_cur_half[q]) == keep_old[q][p]);
+                end
+            end
+        end
         for (int b = 0; b < 2; b++) begin
             for (int q = 0; q < 12; q++) begin
                 line_candidate[b][q] = line_pending[q] && line_addr[q][0] == b[0];
@@ -1317,6 +1354,11 @@ module fcm_alloc #(
             assert (desc_grant == first_write(desc_pending, a1_pair_close, a0_pair_close));
             assert (link_grant == first_write(link_pending, a1_link_event, a0_link_event));
             assert (q_closing == a1_line_close);
+            assert (a1_line_load == line_load_check);
+            for (int q = 0; q < 12; q++) begin
+                assert (tail_need_at[q] == (!tail_open[q] ? 5'd1 :
+                                            !tail_half[q] ? 5'd17 : 5'd17 - 5'(tail_fill[q])));
+            end
             for (int q = 0; q < 12; q++) begin
                 assert (barrier_used[q] == 0 ||
                         barrier_last[q] == barrier_val[q][2'(barrier_head[q] + 2'(barrier_used[q]) - 2'd1)]);
