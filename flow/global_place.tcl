@@ -8,11 +8,19 @@ set_dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
-# Wirelength-driven only. At 285,000 cells the timing-driven mode spent more
-# than 15 minutes on one thread in its resize-slack pass, and routability mode
-# repeats whole placements. Congestion is measured by a global route estimate
-# after detailed placement.
-global_placement -density $::env(PLACE_DENSITY)
+# Not timing-driven: at 285,000 cells that mode spent more than 15 minutes on
+# one thread in its resize-slack pass. The routability mode inflates cells
+# where the wire estimate (RUDY) exceeds the tracks, which spreads the middle
+# of the block where the allocator's line registers meet the egress's reads.
+if {$::env(DW_SLICES)} {
+    source $::env(FLOW_DIR)/dw_slices.tcl
+}
+
+set place_args [list -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_ROUTABILITY)} {
+    lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 
 # Supply pins of any cell that placement added
 global_connect
