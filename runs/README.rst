@@ -136,6 +136,16 @@ iteration.
      - not routed
      - 50,467, 57%
 
+   * - :doc:`seventh_pass`
+     - RTL at d2d92c7 (ordering fix); 244,425 cells after placement; density 0.62
+     - detailed placement, route probe
+     - -2,194.2 / -627.0
+     - -28,479,050 / -381,591
+     - -6.7 (placement, ideal clocks)
+     - 5,090 (probe, two iterations); 4,968 to 150,000 for the other settings of the record
+     - not routed
+     - 48,725, 54%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -173,6 +183,9 @@ Records of runs that decided something:
 * :doc:`sixth_pass`: the RTL restructured for timing, with every path at positive slack at logic
   level, takes the functional WNS after the tree from -483.9 to -368.4 ps and the total from
   -696.6 to -270.1 ns; hold padding leaves 964 endpoints.
+* :doc:`seventh_pass`: placement density (0.50 to 0.80), the routability mode and DW-slice fences
+  on the line registers, compared by a global route estimate of each placement: none thins the
+  congested block over the middle macro columns, and 0.62 stays.
 * :doc:`gatesim_record_index`: the bench failed at gate level because synthesis read an RTL
   index of the credit return unit as signed; the index is fixed in 9133d4b.
 * :doc:`hdr_slots`: 183,207, 193,726 and 213,744 logic cells at 4, 5 and 6 header slots, so the
