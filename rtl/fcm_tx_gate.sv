@@ -11,13 +11,20 @@ module fcm_tx_gate #(
     input  logic [35:0]               tx_cand_data,
     output logic [3:0]                tx_grant,
 
-    input  logic                      fc_valid,
-    input  logic [1:0]                fc_kind,
-    input  logic [1:0]                fc_cls,
-    input  logic                      fc_shared,
-    input  logic [1:0]                fc_vc,
-    input  logic [7:0]                fc_hdr,
-    input  logic [11:0]               fc_data,
+    input  logic                      fc_next_valid,    // decode of the unpacker's U0 register
+    input  logic [1:0]                fc_next_kind,
+    input  logic [1:0]                fc_next_cls,
+    input  logic                      fc_next_shared,
+    input  logic [1:0]                fc_next_vc,
+    input  logic [7:0]                fc_next_hdr,
+    input  logic [11:0]               fc_next_data,
+    input  logic                      unpack_fc_valid,  // the unpacker's registered decode
+    input  logic [1:0]                unpack_fc_kind,
+    input  logic [1:0]                unpack_fc_cls,
+    input  logic                      unpack_fc_shared,
+    input  logic [1:0]                unpack_fc_vc,
+    input  logic [7:0]                unpack_fc_hdr,
+    input  logic [11:0]               unpack_fc_data,
 
     input  logic [HDR_SLOTS-1:0]      rx_tlp_valid,
     input  logic [HDR_SLOTS-1:0][1:0] rx_tlp_vc,
@@ -55,6 +62,24 @@ module fcm_tx_gate #(
         return result;
     endfunction
 
+    // Sum with a parallel-prefix carry (Kogge-Stone). Synthesis maps + to a
+    // ripple carry, which is too slow for the loop and the counter update.
+    function automatic logic [DW-1:0] prefix_add(input logic [DW-1:0] a, input logic [DW-1:0] b);
+        logic [DW-1:0] half;
+        logic [DW-1:0] carry_generate;
+        logic [DW-1:0] carry_propagate;
+        half            = a ^ b;
+        carry_generate  = a & b;
+        carry_propagate = half;
+        for (int distance = 1; distance < DW; distance = distance * 2) begin
+            for (int i = DW - 1; i >= distance; i--) begin
+                carry_generate[i]  = carry_generate[i] || (carry_propagate[i] && carry_generate[i - distance]);
+                carry_propagate[i] = carry_propagate[i] && carry_propagate[i - distance];
+            end
+        end
+        return half ^ {carry_generate[DW-2:0], 1'b0};
+    endfunction
+
     // sum of six operands and a carry, three carry-save levels and one adder
     function automatic logic [DW-1:0] add_six(input logic [5:0][DW-1:0] operand, input logic carry_in);
         redundant_t level1a;
@@ -65,7 +90,7 @@ module fcm_tx_gate #(
         level1b = compress(operand[3], operand[4], operand[5], 1'b0);
         level2  = compress(level1a.sum, level1a.carry, level1b.sum, 1'b0);
         level3  = compress(level2.sum, level2.carry, level1b.carry, 1'b0);
-        return level3.sum + level3.carry;
+        return prefix_add(level3.sum, level3.carry);
     endfunction
 
     // C0 CANDIDATE REGISTER
@@ -170,9 +195,38 @@ module fcm_tx_gate #(
             c2_shared_mask[i] = c2_shared_charged[i] ? c2_shared_select[i] : '0;
         end
     end
-    logic [CANDS-1:0][DW-1:0]        c2_data_negated;
+    logic [CANDS-1:0][DW-1:0]        c2_data_negated;  // for the consumed counts
+    logic [CANDS-1:0][DW-1:0]        c2_data_charge;   // copy for the C2 compares
+    logic [CANDS-1:0][DW-1:0]        c2_data_room;     // copy for the C1 room sums
 
     // RECEIVED FC DLLP
+    // The gate registers its own copy of the unpacker's DLLP decode, so that the
+    // DLLP fields fan out inside the gate and not across from the unpacker.
+    logic                   fc_valid;
+    logic [1:0]             fc_kind;
+    logic [1:0]             fc_cls;
+    logic                   fc_shared;
+    logic [1:0]             fc_vc;
+    logic [7:0]             fc_hdr;
+    logic [11:0]            fc_data;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fc_valid <= 1'b0;
+        end else begin
+            fc_valid <= fc_next_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fc_kind   <= fc_next_kind;
+        fc_cls    <= fc_next_cls;
+        fc_shared <= fc_next_shared;
+        fc_vc     <= fc_next_vc;
+        fc_hdr    <= fc_next_hdr;
+        fc_data   <= fc_next_data;
+    end
+
     logic                   fc_init1;
     logic                   fc_update;
     logic [POOLS-1:0]       fc_ded_hit;
@@ -242,7 +296,7 @@ module fcm_tx_gate #(
         level1 = compress(charge[0], charge[1], charge[2], 1'b0);
         level2 = compress(level1.sum, level1.carry, charge[3], 1'b0);
         level3 = compress(level2.sum, level2.carry, ~used, 1'b0);
-        return ~(level3.sum + level3.carry);
+        return ~prefix_add(level3.sum, level3.carry);
     endfunction
 
     logic [POOLS-1:0][CANDS-1:0][DW-1:0]   ded_charge_hdr;
@@ -390,16 +444,52 @@ module fcm_tx_gate #(
         end
     end
 
+    // C1 DLLP OF THE NEXT CYCLE
+    // The unpacker's decode ahead of its register is the DLLP that the set in
+    // C1 meets in C2. It is matched here against the pools as they stand after
+    // this cycle's DLLP, so the loop in C2 holds no DLLP logic. The compare of
+    // a loaded pool starts from the consumed credits without a clear, the same
+    // as a pool that an UpdateFC loads.
+    logic             fc_next_init1;
+    logic             fc_next_update;
+    logic [CANDS-1:0] next_ded_init;
+    logic [CANDS-1:0] next_shared_init;
+    logic [CANDS-1:0] next_ded_load;
+    logic [CANDS-1:0] next_shared_load;
+    logic [CANDS-1:0] next_ded_infinite_hdr;
+    logic [CANDS-1:0] next_ded_infinite_data;
+    logic [CANDS-1:0] next_shared_infinite_hdr;
+    logic [CANDS-1:0] next_shared_infinite_data;
+
+    assign fc_next_init1  = fc_next_valid && (fc_next_kind == 2'd1);
+    assign fc_next_update = fc_next_valid && (fc_next_kind == 2'd3);
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            logic ded_hit;
+            logic shared_hit;
+
+            ded_hit    = !fc_next_shared && fc_next_vc == c0_vc[i] && fc_next_cls == c0_cls[i] && c0_cls[i] != 2'd3;
+            shared_hit = fc_next_shared && fc_next_cls == c0_cls[i] && c0_cls[i] != 2'd3;
+
+            next_ded_init[i]             = fc_next_init1 && ded_hit && !c0_ded_known[i];
+            next_ded_load[i]             = next_ded_init[i] || (fc_next_update && ded_hit);
+            next_ded_infinite_hdr[i]     = next_ded_init[i] ? (fc_next_hdr == '0) : c0_ded_infinite_hdr[i];
+            next_ded_infinite_data[i]    = next_ded_init[i] ? (fc_next_data == '0) : c0_ded_infinite_data[i];
+
+            next_shared_init[i]          = fc_next_init1 && shared_hit && !c0_shared_known[i];
+            next_shared_load[i]          = next_shared_init[i] || (fc_next_update && shared_hit);
+            next_shared_infinite_hdr[i]  = next_shared_init[i] ? (fc_next_hdr == '0) : c0_shared_infinite_hdr[i];
+            next_shared_infinite_data[i] = next_shared_init[i] ? (fc_next_data == '0) : c0_shared_infinite_data[i];
+        end
+    end
+
     // C1 ROOM BEFORE THE SET IN C2
     // Credits left in each candidate's pools after every set before the one in
-    // C2, once without the limit and once with the limit of this cycle. The
-    // sums with the old limit and with the DLLP's value are both made. An
-    // InitFC1 that clears the pool leaves no consumed credits, so its room is
-    // the new limit itself.
-    logic [CANDS-1:0][HW-1:0] c0_ded_base_hdr;
-    logic [CANDS-1:0][DW-1:0] c0_ded_base_data;
-    logic [CANDS-1:0][HW-1:0] c0_shared_base_hdr;
-    logic [CANDS-1:0][DW-1:0] c0_shared_base_data;
+    // C2, with the limit kept, with this cycle's DLLP and with the next one.
+    // The three sums are made side by side and the DLLP matches only select.
+    // An InitFC1 that clears the pool in this cycle leaves no consumed credits,
+    // so its room is the new limit itself.
     logic [CANDS-1:0][HW-1:0] c0_ded_room_hdr;
     logic [CANDS-1:0][DW-1:0] c0_ded_room_data;
     logic [CANDS-1:0][HW-1:0] c0_shared_room_hdr;
@@ -418,6 +508,14 @@ module fcm_tx_gate #(
         logic [DW-1:0]      ded_new_data;
         logic [HW-1:0]      shared_new_hdr;
         logic [DW-1:0]      shared_new_data;
+        logic [HW-1:0]      ded_next_hdr;
+        logic [DW-1:0]      ded_next_data;
+        logic [HW-1:0]      shared_next_hdr;
+        logic [DW-1:0]      shared_next_data;
+        logic [HW-1:0]      ded_now_hdr;
+        logic [DW-1:0]      ded_now_data;
+        logic [HW-1:0]      shared_now_hdr;
+        logic [DW-1:0]      shared_now_data;
         for (int i = 0; i < CANDS; i++) begin
             ded_hdr_term[0]     = ~DW'(c0_ded_used_hdr[i]);
             ded_data_term[0]    = ~c0_ded_used_data[i];
@@ -425,52 +523,61 @@ module fcm_tx_gate #(
             shared_data_term[0] = ~c0_shared_used_data[i];
             for (int j = 0; j < CANDS; j++) begin
                 ded_hdr_term[1 + j]     = c0_ded_earlier[i][j] ? '1 : '0;
-                ded_data_term[1 + j]    = c0_ded_earlier[i][j] ? c2_data_negated[j] : '0;
+                ded_data_term[1 + j]    = c0_ded_earlier[i][j] ? c2_data_room[j] : '0;
                 shared_hdr_term[1 + j]  = c0_shared_earlier[i][j] ? '1 : '0;
-                shared_data_term[1 + j] = c0_shared_earlier[i][j] ? c2_data_negated[j] : '0;
+                shared_data_term[1 + j] = c0_shared_earlier[i][j] ? c2_data_room[j] : '0;
             end
 
-            ded_hdr_term[5]        = '0;
-            ded_data_term[5]       = '0;
-            shared_hdr_term[5]     = '0;
-            shared_data_term[5]    = '0;
-            c0_ded_base_hdr[i]     = c0_ded_clear[i] ? '0 : HW'(add_six(ded_hdr_term, 1'b1));
-            c0_ded_base_data[i]    = c0_ded_clear[i] ? '0 : add_six(ded_data_term, 1'b1);
-            c0_shared_base_hdr[i]  = c0_shared_clear[i] ? '0 : HW'(add_six(shared_hdr_term, 1'b1));
-            c0_shared_base_data[i] = c0_shared_clear[i] ? '0 : add_six(shared_data_term, 1'b1);
+            ded_hdr_term[5]     = DW'(c0_ded_limit_hdr[i]);
+            ded_data_term[5]    = c0_ded_limit_data[i];
+            shared_hdr_term[5]  = DW'(c0_shared_limit_hdr[i]);
+            shared_data_term[5] = c0_shared_limit_data[i];
+            ded_old_hdr         = HW'(add_six(ded_hdr_term, 1'b1));
+            ded_old_data        = add_six(ded_data_term, 1'b1);
+            shared_old_hdr      = HW'(add_six(shared_hdr_term, 1'b1));
+            shared_old_data     = add_six(shared_data_term, 1'b1);
 
-            ded_hdr_term[5]        = DW'(c0_ded_limit_hdr[i]);
-            ded_data_term[5]       = c0_ded_limit_data[i];
-            shared_hdr_term[5]     = DW'(c0_shared_limit_hdr[i]);
-            shared_data_term[5]    = c0_shared_limit_data[i];
-            ded_old_hdr            = HW'(add_six(ded_hdr_term, 1'b1));
-            ded_old_data           = add_six(ded_data_term, 1'b1);
-            shared_old_hdr         = HW'(add_six(shared_hdr_term, 1'b1));
-            shared_old_data        = add_six(shared_data_term, 1'b1);
+            ded_hdr_term[5]     = DW'(fc_hdr);
+            ded_data_term[5]    = fc_data;
+            shared_hdr_term[5]  = DW'(fc_hdr);
+            shared_data_term[5] = fc_data;
+            ded_new_hdr         = HW'(add_six(ded_hdr_term, 1'b1));
+            ded_new_data        = add_six(ded_data_term, 1'b1);
+            shared_new_hdr      = HW'(add_six(shared_hdr_term, 1'b1));
+            shared_new_data     = add_six(shared_data_term, 1'b1);
 
-            ded_hdr_term[5]        = DW'(fc_hdr);
-            ded_data_term[5]       = fc_data;
-            shared_hdr_term[5]     = DW'(fc_hdr);
-            shared_data_term[5]    = fc_data;
-            ded_new_hdr            = HW'(add_six(ded_hdr_term, 1'b1));
-            ded_new_data           = add_six(ded_data_term, 1'b1);
-            shared_new_hdr         = HW'(add_six(shared_hdr_term, 1'b1));
-            shared_new_data        = add_six(shared_data_term, 1'b1);
+            ded_hdr_term[5]     = DW'(fc_next_hdr);
+            ded_data_term[5]    = fc_next_data;
+            shared_hdr_term[5]  = DW'(fc_next_hdr);
+            shared_data_term[5] = fc_next_data;
+            ded_next_hdr        = HW'(add_six(ded_hdr_term, 1'b1));
+            ded_next_data       = add_six(ded_data_term, 1'b1);
+            shared_next_hdr     = HW'(add_six(shared_hdr_term, 1'b1));
+            shared_next_data    = add_six(shared_data_term, 1'b1);
 
             if (c0_ded_clear[i]) begin
-                c0_ded_room_hdr[i]  = fc_hdr;
-                c0_ded_room_data[i] = fc_data;
+                ded_now_hdr   = fc_hdr;
+                ded_now_data  = fc_data;
+                ded_next_hdr  = fc_next_hdr;
+                ded_next_data = fc_next_data;
             end else begin
-                c0_ded_room_hdr[i]  = c0_ded_hdr_load[i] ? ded_new_hdr : ded_old_hdr;
-                c0_ded_room_data[i] = c0_ded_data_load[i] ? ded_new_data : ded_old_data;
+                ded_now_hdr   = c0_ded_hdr_load[i] ? ded_new_hdr : ded_old_hdr;
+                ded_now_data  = c0_ded_data_load[i] ? ded_new_data : ded_old_data;
             end
             if (c0_shared_clear[i]) begin
-                c0_shared_room_hdr[i]  = fc_hdr;
-                c0_shared_room_data[i] = fc_data;
+                shared_now_hdr   = fc_hdr;
+                shared_now_data  = fc_data;
+                shared_next_hdr  = fc_next_hdr;
+                shared_next_data = fc_next_data;
             end else begin
-                c0_shared_room_hdr[i]  = c0_shared_hdr_load[i] ? shared_new_hdr : shared_old_hdr;
-                c0_shared_room_data[i] = c0_shared_data_load[i] ? shared_new_data : shared_old_data;
+                shared_now_hdr   = c0_shared_hdr_load[i] ? shared_new_hdr : shared_old_hdr;
+                shared_now_data  = c0_shared_data_load[i] ? shared_new_data : shared_old_data;
             end
+
+            c0_ded_room_hdr[i]     = next_ded_load[i] ? ded_next_hdr : ded_now_hdr;
+            c0_ded_room_data[i]    = next_ded_load[i] ? ded_next_data : ded_now_data;
+            c0_shared_room_hdr[i]  = next_shared_load[i] ? shared_next_hdr : shared_now_hdr;
+            c0_shared_room_data[i] = next_shared_load[i] ? shared_next_data : shared_now_data;
         end
     end
 
@@ -510,6 +617,8 @@ module fcm_tx_gate #(
     end
 
     // C1 REGISTER
+    // Room and infinite flags are those that the set meets in C2, with the DLLP
+    // of that cycle applied.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
     logic [CANDS-1:0][1:0]           c1_vc;
@@ -521,10 +630,6 @@ module fcm_tx_gate #(
     logic [PATTERNS-1:0][DW-1:0]     c1_shared_need;
     logic [PATTERNS-1:0][1:0]        c1_ded_count;
     logic [PATTERNS-1:0][1:0]        c1_shared_count;
-    logic [CANDS-1:0][HW-1:0]        c1_ded_base_hdr;
-    logic [CANDS-1:0][DW-1:0]        c1_ded_base_data;
-    logic [CANDS-1:0][HW-1:0]        c1_shared_base_hdr;
-    logic [CANDS-1:0][DW-1:0]        c1_shared_base_data;
     logic [CANDS-1:0][HW-1:0]        c1_ded_room_hdr;
     logic [CANDS-1:0][DW-1:0]        c1_ded_room_data;
     logic [CANDS-1:0][HW-1:0]        c1_shared_room_hdr;
@@ -533,8 +638,6 @@ module fcm_tx_gate #(
     logic [CANDS-1:0]                c1_ded_infinite_data;
     logic [CANDS-1:0]                c1_shared_infinite_hdr;
     logic [CANDS-1:0]                c1_shared_infinite_data;
-    logic [CANDS-1:0]                c1_ded_known;
-    logic [CANDS-1:0]                c1_shared_known;
     logic [CANDS-1:0][CANDS-1:0]     c1_ded_earlier;   // [i][j]: candidate j of the set in C2 charged the dedicated pool of i
     logic [CANDS-1:0][CANDS-1:0]     c1_shared_earlier;
 
@@ -559,23 +662,17 @@ module fcm_tx_gate #(
         c1_shared_need          <= c0_shared_need;
         c1_ded_count            <= c0_ded_count;
         c1_shared_count         <= c0_shared_count;
-        c1_ded_base_hdr         <= c0_ded_base_hdr;
-        c1_ded_base_data        <= c0_ded_base_data;
-        c1_shared_base_hdr      <= c0_shared_base_hdr;
-        c1_shared_base_data     <= c0_shared_base_data;
         c1_ded_room_hdr         <= c0_ded_room_hdr;
         c1_ded_room_data        <= c0_ded_room_data;
         c1_shared_room_hdr      <= c0_shared_room_hdr;
         c1_shared_room_data     <= c0_shared_room_data;
-        c1_ded_infinite_hdr     <= c0_ded_infinite_hdr;
-        c1_ded_infinite_data    <= c0_ded_infinite_data;
-        c1_shared_infinite_hdr  <= c0_shared_infinite_hdr;
-        c1_shared_infinite_data <= c0_shared_infinite_data;
-        c1_ded_known            <= c0_ded_known;
-        c1_shared_known         <= c0_shared_known;
+        c1_ded_infinite_hdr     <= next_ded_infinite_hdr;
+        c1_ded_infinite_data    <= next_ded_infinite_data;
+        c1_shared_infinite_hdr  <= next_shared_infinite_hdr;
+        c1_shared_infinite_data <= next_shared_infinite_data;
     end
 
-    // C2 CHARGES OF THE LAST SET AND THIS CYCLE'S DLLP
+    // C2 CHARGES OF THE LAST SET
     // The charges of the last set to a candidate's pool enter the compares as
     // one term for each candidate of that set, so that the charge mask gates
     // them directly and is not decoded first.
@@ -583,59 +680,24 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_ded_data_charge;
     logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_shared_hdr_charge;
     logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_shared_data_charge;
-    logic [CANDS-1:0]                    cand_ded_load;            // the DLLP sets a limit of the pool
-    logic [CANDS-1:0]                    cand_shared_load;
-    logic [CANDS-1:0]                    cand_ded_infinite_hdr;    // with the DLLP applied
-    logic [CANDS-1:0]                    cand_ded_infinite_data;
-    logic [CANDS-1:0]                    cand_shared_infinite_hdr;
-    logic [CANDS-1:0]                    cand_shared_infinite_data;
 
     always_comb begin
-        logic ded_hit;
-        logic shared_hit;
-        logic ded_init;
-        logic shared_init;
         for (int i = 0; i < CANDS; i++) begin
-            ded_hit     = |(fc_ded_hit & c1_ded_select[i]);
-            shared_hit  = |(fc_shared_hit & c1_shared_select[i]);
-            ded_init    = fc_init1 && ded_hit && !c1_ded_known[i];
-            shared_init = fc_init1 && shared_hit && !c1_shared_known[i];
-
             for (int j = 0; j < CANDS; j++) begin
                 cand_ded_hdr_charge[i][j]     = c1_ded_earlier[i][j] ? '1 : '0;
-                cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? c2_data_negated[j] : '0;
+                cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? c2_data_charge[j] : '0;
                 cand_shared_hdr_charge[i][j]  = c1_shared_earlier[i][j] ? '1 : '0;
-                cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? c2_data_negated[j] : '0;
+                cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? c2_data_charge[j] : '0;
             end
-
-            cand_ded_load[i]    = ded_init || (fc_update && ded_hit);
-            cand_shared_load[i] = shared_init || (fc_update && shared_hit);
-
-            cand_ded_infinite_hdr[i]     = ded_init ? (fc_hdr == '0) : c1_ded_infinite_hdr[i];
-            cand_ded_infinite_data[i]    = ded_init ? (fc_data == '0) : c1_ded_infinite_data[i];
-            cand_shared_infinite_hdr[i]  = shared_init ? (fc_hdr == '0) : c1_shared_infinite_hdr[i];
-            cand_shared_infinite_data[i] = shared_init ? (fc_data == '0) : c1_shared_infinite_data[i];
         end
     end
 
     // C2 COMPARES, EVERY OUTCOME
-    // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1). Every
-    // compare is made twice, with the room captured in C1 and with the base plus the
-    // DLLP's limit, and the DLLP then only selects between the results. An infinite
-    // kind is never loaded by UpdateFC, so its compare is not looked at.
+    // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
     function automatic logic short_of(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] room,
                                       input logic [DW-1:0] need, input int width);
         logic [DW-1:0] total;
         total = add_six({need, room, charge[3], charge[2], charge[1], charge[0]}, 1'b0);
-        return total[width-1];
-    endfunction
-
-    function automatic logic short_of_limit(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] base,
-                                            input logic [DW-1:0] limit, input logic [DW-1:0] need, input int width);
-        redundant_t    first;
-        logic [DW-1:0] total;
-        first = compress(base, limit, need, 1'b0);
-        total = add_six({first.carry, first.sum, charge[3], charge[2], charge[1], charge[0]}, 1'b0);
         return total[width-1];
     endfunction
 
@@ -644,10 +706,6 @@ module fcm_tx_gate #(
         return {{(DW-2){1'b1}}, ~earlier};
     endfunction
 
-    logic [PATTERNS-1:0] ded_fits_kept;
-    logic [PATTERNS-1:0] ded_fits_loaded;
-    logic [PATTERNS-1:0] shared_fits_kept;
-    logic [PATTERNS-1:0] shared_fits_loaded;
     logic [PATTERNS-1:0] ded_fits;
     logic [PATTERNS-1:0] shared_fits;
 
@@ -657,32 +715,17 @@ module fcm_tx_gate #(
                 int pattern;
                 pattern = first_pattern(i) + q;
 
-                ded_fits_kept[pattern] =
+                ded_fits[pattern] =
                     (c1_ded_infinite_hdr[i]
                      || !short_of(cand_ded_hdr_charge[i], DW'(c1_ded_room_hdr[i]), header_need(c1_ded_count[pattern]), HW))
                     && (c1_ded_infinite_data[i]
                      || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], c1_ded_need[pattern], DW));
-                ded_fits_loaded[pattern] =
-                    (cand_ded_infinite_hdr[i]
-                     || !short_of_limit(cand_ded_hdr_charge[i], DW'(c1_ded_base_hdr[i]), DW'(fc_hdr),
-                                        header_need(c1_ded_count[pattern]), HW))
-                    && (cand_ded_infinite_data[i]
-                     || !short_of_limit(cand_ded_data_charge[i], c1_ded_base_data[i], fc_data, c1_ded_need[pattern], DW));
-                ded_fits[pattern] = cand_ded_load[i] ? ded_fits_loaded[pattern] : ded_fits_kept[pattern];
 
-                shared_fits_kept[pattern] =
+                shared_fits[pattern] =
                     (c1_shared_infinite_hdr[i]
                      || !short_of(cand_shared_hdr_charge[i], DW'(c1_shared_room_hdr[i]), header_need(c1_shared_count[pattern]), HW))
                     && (c1_shared_infinite_data[i]
                      || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], c1_shared_need[pattern], DW));
-                shared_fits_loaded[pattern] =
-                    (cand_shared_infinite_hdr[i]
-                     || !short_of_limit(cand_shared_hdr_charge[i], DW'(c1_shared_base_hdr[i]), DW'(fc_hdr),
-                                        header_need(c1_shared_count[pattern]), HW))
-                    && (cand_shared_infinite_data[i]
-                     || !short_of_limit(cand_shared_data_charge[i], c1_shared_base_data[i], fc_data,
-                                        c1_shared_need[pattern], DW));
-                shared_fits[pattern] = cand_shared_load[i] ? shared_fits_loaded[pattern] : shared_fits_kept[pattern];
             end
         end
     end
@@ -798,6 +841,18 @@ module fcm_tx_gate #(
         end
     end
 
+    // The data demands of the set in C2 reach every pool counter, every C2
+    // compare and every C1 room sum. Each group has its own copy of the
+    // register to keep the fan-out down, and the keep stops synthesis merging
+    // the copies.
+    (* keep *) always_ff @(posedge clk) begin
+        c2_data_charge <= c1_data_negated;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        c2_data_room <= c1_data_negated;
+    end
+
     always_ff @(posedge clk) begin
         c2_data_negated  <= c1_data_negated;
         c2_vc            <= c1_vc;
@@ -828,6 +883,23 @@ module fcm_tx_gate #(
     // A granted candidate never follows a refused one
     always_comb begin
         assert (((grant >> 1) & ~grant) == '0);
+    end
+
+    // The copies of the DLLP decode and of the data demands match their sources
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (fc_valid == unpack_fc_valid);
+            if (fc_valid) begin
+                assert (fc_kind == unpack_fc_kind);
+                assert (fc_cls == unpack_fc_cls);
+                assert (fc_shared == unpack_fc_shared);
+                assert (fc_vc == unpack_fc_vc);
+                assert (fc_hdr == unpack_fc_hdr);
+                assert (fc_data == unpack_fc_data);
+            end
+            assert (c2_data_charge == c2_data_negated);
+            assert (c2_data_room == c2_data_negated);
+        end
     end
 
     always_ff @(posedge clk) begin

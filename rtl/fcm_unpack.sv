@@ -30,6 +30,13 @@ module fcm_unpack #(
     output logic [1:0]                 fc_vc,
     output logic [7:0]                 fc_hdr,
     output logic [11:0]                fc_data,
+    output logic                       fc_next_valid,     // the decode ahead of the fc_* registers
+    output logic [1:0]                 fc_next_kind,
+    output logic [1:0]                 fc_next_cls,
+    output logic                       fc_next_shared,
+    output logic [1:0]                 fc_next_vc,
+    output logic [7:0]                 fc_next_hdr,
+    output logic [11:0]                fc_next_data,
 
     output logic                       err_beat_seq,
     output logic                       err_fifo_overflow
@@ -166,25 +173,38 @@ module fcm_unpack #(
                      & (dllp_type[5:4] != 2'b11)
                      & dllp_vc_ok;
 
+    // The transmit gate takes the decode before the register as well, to
+    // prepare the credit compares a cycle ahead.
+    always_comb begin
+        case (dllp_type[7:6])
+            2'b01:   fc_next_kind = 2'd1;
+            2'b11:   fc_next_kind = 2'd2;
+            default: fc_next_kind = 2'd3;
+        endcase
+    end
+
+    assign fc_next_valid  = dllp_used;
+    assign fc_next_cls    = dllp_type[5:4];
+    assign fc_next_shared = dllp_type[3];
+    assign fc_next_vc     = dllp_type[3] ? 2'd0 : dllp_type[1:0];
+    assign fc_next_hdr    = dllp[23:16];
+    assign fc_next_data   = dllp[11:0];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             fc_valid <= 1'b0;
         end else begin
-            fc_valid <= dllp_used;
+            fc_valid <= fc_next_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        case (dllp_type[7:6])
-            2'b01:   fc_kind <= 2'd1;
-            2'b11:   fc_kind <= 2'd2;
-            default: fc_kind <= 2'd3;
-        endcase
-        fc_cls <= dllp_type[5:4];
-        fc_shared <= dllp_type[3];
-        fc_vc <= dllp_type[3] ? 2'd0 : dllp_type[1:0];
-        fc_hdr <= dllp[23:16];
-        fc_data <= dllp[11:0];
+        fc_kind   <= fc_next_kind;
+        fc_cls    <= fc_next_cls;
+        fc_shared <= fc_next_shared;
+        fc_vc     <= fc_next_vc;
+        fc_hdr    <= fc_next_hdr;
+        fc_data   <= fc_next_data;
     end
 
     // U1 SIZE DECODE

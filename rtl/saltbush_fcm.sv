@@ -99,6 +99,13 @@ module saltbush_fcm #(
     logic [1:0]  fc_vc;
     logic [7:0]  fc_hdr;
     logic [11:0] fc_data;
+    logic        fc_next_valid;   // the same decode a cycle ahead, for the transmit gate
+    logic [1:0]  fc_next_kind;
+    logic [1:0]  fc_next_cls;
+    logic        fc_next_shared;
+    logic [1:0]  fc_next_vc;
+    logic [7:0]  fc_next_hdr;
+    logic [11:0] fc_next_data;
 
     // RECEIVED TLPS, IN ORDER
     logic [HDR_SLOTS-1:0]       rx_tlp_valid;
@@ -153,6 +160,13 @@ module saltbush_fcm #(
         .fc_vc            (fc_vc),
         .fc_hdr           (fc_hdr),
         .fc_data          (fc_data),
+        .fc_next_valid    (fc_next_valid),
+        .fc_next_kind     (fc_next_kind),
+        .fc_next_cls      (fc_next_cls),
+        .fc_next_shared   (fc_next_shared),
+        .fc_next_vc       (fc_next_vc),
+        .fc_next_hdr      (fc_next_hdr),
+        .fc_next_data     (fc_next_data),
         .err_beat_seq     (err_beat_seq),
         .err_fifo_overflow(err_fifo_overflow)
     );
@@ -395,26 +409,33 @@ module saltbush_fcm #(
     fcm_tx_gate #(
         .HDR_SLOTS(HDR_SLOTS)
     ) u_tx_gate (
-        .clk           (clk),
-        .rst           (core_rst),
-        .tx_cand_valid (tx_cand_valid),
-        .tx_cand_vc    (tx_cand_vc),
-        .tx_cand_type  (tx_cand_type),
-        .tx_cand_data  (tx_cand_data),
-        .tx_grant      (tx_grant),
-        .fc_valid      (fc_valid),
-        .fc_kind       (fc_kind),
-        .fc_cls        (fc_cls),
-        .fc_shared     (fc_shared),
-        .fc_vc         (fc_vc),
-        .fc_hdr        (fc_hdr),
-        .fc_data       (fc_data),
-        .rx_tlp_valid  (rx_tlp_valid),
-        .rx_tlp_vc     (rx_tlp_vc),
-        .partner_init1 (partner_init1),
-        .partner_done  (partner_done),
-        .grant_event   (grant_event),
-        .grant_vc      (grant_vc)
+        .clk              (clk),
+        .rst              (core_rst),
+        .tx_cand_valid    (tx_cand_valid),
+        .tx_cand_vc       (tx_cand_vc),
+        .tx_cand_type     (tx_cand_type),
+        .tx_cand_data     (tx_cand_data),
+        .tx_grant         (tx_grant),
+        .fc_next_valid    (fc_next_valid),
+        .fc_next_kind     (fc_next_kind),
+        .fc_next_cls      (fc_next_cls),
+        .fc_next_shared   (fc_next_shared),
+        .fc_next_vc       (fc_next_vc),
+        .fc_next_hdr      (fc_next_hdr),
+        .fc_next_data     (fc_next_data),
+        .unpack_fc_valid  (fc_valid),
+        .unpack_fc_kind   (fc_kind),
+        .unpack_fc_cls    (fc_cls),
+        .unpack_fc_shared (fc_shared),
+        .unpack_fc_vc     (fc_vc),
+        .unpack_fc_hdr    (fc_hdr),
+        .unpack_fc_data   (fc_data),
+        .rx_tlp_valid     (rx_tlp_valid),
+        .rx_tlp_vc        (rx_tlp_vc),
+        .partner_init1    (partner_init1),
+        .partner_done     (partner_done),
+        .grant_event      (grant_event),
+        .grant_vc         (grant_vc)
     );
 
     // REGISTERS, APB SIDE AND CORE SIDE
