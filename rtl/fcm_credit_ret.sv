@@ -549,20 +549,26 @@ module fcm_credit_ret #(
     logic                                      record_lost;
 
     // RELEASE INPUT REGISTER
-    logic        rt_valid;
-    logic [POOLS-1:0] rt_select;
-    logic [1:0]  rt_cls;
-    logic [2:0]  rt_hdr;
-    logic [10:0] rt_data;
+    // Each pool has its own register of the released TLP count, zero unless the
+    // release is for that pool, so the count does not fan out to every pool's
+    // record compares from one register.
+    logic                      rt_valid;
+    logic [POOLS-1:0]          rt_select;
+    logic [POOLS-1:0][2:0]     rt_pool_hdr;
+    logic [1:0]                rt_cls;
+    logic [2:0]                rt_hdr;
+    logic [10:0]               rt_data;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            rt_valid  <= 1'b0;
-            rt_select <= '0;
+            rt_valid    <= 1'b0;
+            rt_select   <= '0;
+            rt_pool_hdr <= '0;
         end else begin
             rt_valid <= rel_valid;
             for (int p = 0; p < POOLS; p++) begin
-                rt_select[p] <= rel_valid && (4'(3 * rel_vc) + 4'(rel_cls) == 4'(p));
+                rt_select[p]   <= rel_valid && (4'(3 * rel_vc) + 4'(rel_cls) == 4'(p));
+                rt_pool_hdr[p] <= (rel_valid && (4'(3 * rel_vc) + 4'(rel_cls) == 4'(p))) ? rel_hdr : '0;
             end
         end
     end
@@ -589,7 +595,7 @@ module fcm_credit_ret #(
             logic [10:0]         sum;
             logic [DED_TLPS-1:0] in_release;             // [k]: record k falls among the released TLPs
             for (int k = 0; k < DED_TLPS; k++) begin
-                in_release[k] = (record_offset[p][k] < SEQ'(rt_hdr));
+                in_release[k] = (record_offset[p][k] < SEQ'(rt_pool_hdr[p]));
             end
             still_leading    = 1'b1;
             sum              = '0;
@@ -670,7 +676,7 @@ module fcm_credit_ret #(
                     push_count[p] = push_count[p] + 3'd1;
                 end
             end
-            release_size[p] = rt_select[p] ? SEQ'(rt_hdr) : '0;
+            release_size[p] = SEQ'(rt_pool_hdr[p]);
             for (int k = 0; k < 2; k++) begin
                 push_offset[p][k] = outstanding[p] + SEQ'(rank[k]) - release_size[p];
             end
@@ -986,7 +992,6 @@ module fcm_credit_ret #(
     logic               pick_update;
     logic [7:0]         pick_type;
     logic               load;
-    logic               round_end;           // last pool of an InitFC round loaded
 
     logic [3:0]  threshold_last;
     logic [3:0]  timer_last;
@@ -1102,9 +1107,24 @@ module fcm_credit_ret #(
         end
     end
 
+    // PHASE STEP
     // An InitFC round always runs to the last shared pool before the phase moves
-    // on. Leaving it early would starve the shared pools that come last.
-    assign round_end = load && pick_round_last;
+    // on. Leaving it early would starve the shared pools that come last. The
+    // step is worked out without dllp_ready, which arrives late in the cycle and
+    // only enables it.
+    logic   phase_step;
+    phase_t phase_after;
+
+    always_comb begin
+        phase_step  = 1'b0;
+        phase_after = PHASE_UPDATE;
+        if (phase == PHASE_INIT1) begin
+            phase_step  = pick_valid && pick_round_last && (partner_init1 == 4'hF);
+            phase_after = PHASE_INIT2;
+        end else if (phase == PHASE_INIT2) begin
+            phase_step  = pick_valid && pick_round_last && (partner_done == 4'hF);
+        end
+    end
 
     // DLLP FIELDS
     // InitFC carries the configuration, UpdateFC the last limit plus the credits waiting.
@@ -1179,26 +1199,16 @@ module fcm_credit_ret #(
                 timer_last     <= pick_timer_last;
                 threshold_run  <= pick_threshold_run;
             end
-            case (phase)
-                PHASE_IDLE: begin
-                    if (cfg_loaded) begin
-                        phase <= PHASE_INIT1;
-                    end
+            if (phase == PHASE_IDLE) begin
+                if (cfg_loaded) begin
+                    phase <= PHASE_INIT1;
                 end
-                PHASE_INIT1: begin
-                    if (round_end && (partner_init1 == 4'hF)) begin
-                        phase <= PHASE_INIT2;
-                    end
+            end else if (phase_step && slot_free) begin
+                phase <= phase_after;
+                if (phase == PHASE_INIT2) begin
+                    own_init_done <= 1'b1;
                 end
-                PHASE_INIT2: begin
-                    if (round_end && (partner_done == 4'hF)) begin
-                        phase         <= PHASE_UPDATE;
-                        own_init_done <= 1'b1;
-                    end
-                end
-                default: begin
-                end
-            endcase
+            end
         end
     end
 
@@ -1285,6 +1295,9 @@ module fcm_credit_ret #(
 
     always_ff @(posedge clk) begin
         if (!rst) begin
+            for (int p = 0; p < POOLS; p++) begin
+                assert (rt_pool_hdr[p] == (rt_select[p] ? rt_hdr : 3'd0));
+            end
             assert ($onehot0(refill_soon));
             for (int s = 0; s < SLOTS; s++) begin
                 assert (x0_arriving[s] == |(x0_select[s] & refill_soon));
