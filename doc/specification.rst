@@ -89,7 +89,8 @@ them.
    * - C0
      - candidate register with each candidate's pool decode
    * - C1
-     - candidate-only demand sums for every outcome of the earlier candidates
+     - candidate-only demand sums for every outcome of the earlier candidates, and the room
+       that each candidate meets in C2 with the FC DLLP of that cycle
    * - C2
      - compare, grant select and counter update in one cycle
 
@@ -156,10 +157,17 @@ DWs before the first start of a chunk continue the TLP of the previous chunk.
    * - ``fc_hdr``, ``fc_data``
      - 8, 12
      - HdrFC and DataFC
+   * - ``fc_next_*``
+     - as above
+     - the same decode taken from the U0 register, one cycle ahead of ``fc_*``
 
 A beat 3 taken at edge *u* is in the U0 register at edge *u*, its DLLP decode is registered at
 edge *u* + 1, and ``fc_valid`` is high for the one cycle between edges *u* + 1 and *u* + 2.
 Other DLLP types, VCs 4 to 7 and shared DLLPs with nonzero VC bits give no pulse.
+
+The ``fc_next_*`` signals are combinational and go only to the transmit gate. The gate registers
+its own copy of them, which must equal ``fc_*``, and uses ``fc_next_*`` in C1 to prepare the
+compares of the following cycle.
 
 .. list-table:: Received TLPs, released credits and events
    :header-rows: 1
@@ -1132,6 +1140,29 @@ any port event by a cycle:
   and with the DLLP's value, so the DLLP from the unpacker only selects a finished sum. An
   InitFC1 that clears a pool gives the new limit as its room.
 
+Global routing then showed long paths into the transmit gate and within the credit return and
+the unpacker. These were cut in the same way:
+
+* DLLP ahead of C2. The compare in C2 with the limit of an FC DLLP that arrives in that cycle
+  started from the unpacker's register across the block and went through every C2 compare.
+  C1 now also matches ``fc_next_*`` against each candidate and makes a third room sum with its
+  limit, so C1 registers the room and the infinite flags that the set meets in C2, and C2 holds
+  one compare for each outcome and no DLLP logic. The gate's own copy of the decode feeds the
+  counter update and the C1 sums of the DLLP of the cycle. As in C2 before, a pool that an
+  InitFC1 loads in the C2 cycle is compared from its consumed credits without a clear.
+* Counter update. Every sum in the gate uses a parallel-prefix adder in place of a ripple carry.
+  The data demands of the set in C2 are registered three times, for the counters, the C2
+  compares and the C1 room sums, because a single register drove a chain of about 60 loads.
+* Return rule. Each pool has its own register of the released TLP count, zero unless the
+  release is for that pool, so the count does not fan out from one register to the record
+  compares of all 12 pools.
+* InitFC phase. The phase step is formed from registers, and ``dllp_ready`` only enables it at
+  the phase register.
+* Boundary chain. The carried count of the open TLP is registered together with its compares
+  against a beat 3 and a full beat, and U2 registers the same compares and a zero test for the
+  exit of every table entry. The chain carries these flags with the exit, so it neither starts
+  nor ends with an 11-bit compare.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
@@ -1170,7 +1201,8 @@ The grant loop closes in one cycle. The set sampled at edge *t* is answered at e
    * - *t*
      - set sampled into C0
    * - *t* + 1
-     - C1 outcome sums registered
+     - C1 outcome sums registered, with each candidate's room after the DLLP of a beat 3 taken
+       at edge *t* (``fc_next_*``)
    * - *t* + 2
      - C2 registers the grants and the updated counts, using ``fc_*`` of a beat 3 taken at
        edge *t*
