@@ -182,6 +182,8 @@ module fcm_tx_gate #(
 
     logic [CANDS-1:0]                c2_ded_charged;   // candidate of the last set charged to its dedicated pool
     logic [CANDS-1:0]                c2_shared_charged;
+    logic [CANDS-1:0][1:0]           c1_vc;            // the set in C1
+    logic [CANDS-1:0][1:0]           c1_cls;
     logic [CANDS-1:0][1:0]           c2_vc;
     logic [CANDS-1:0][1:0]           c2_cls;
     logic [CANDS-1:0][POOLS-1:0]     c2_ded_select;
@@ -350,15 +352,17 @@ module fcm_tx_gate #(
     logic [CANDS-1:0]                c0_shared_was_known;
 
     // The pools of the set in C2 are compared by VC and type, so that a charge
-    // bit only enters the last gate of the match.
+    // bit only enters the last gate of the match. The compare is registered in
+    // C0 from the ports and the set then in C1, which moves on to C2 at the
+    // same edge.
     logic [CANDS-1:0][CANDS-1:0]     c0_ded_pair;       // [i][j]: j in C2 uses the dedicated pool of i
     logic [CANDS-1:0][CANDS-1:0]     c0_shared_pair;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
-                c0_ded_pair[i][j]    = (c0_vc[i] == c2_vc[j]) && (c0_cls[i] == c2_cls[j]) && (c0_cls[i] != 2'd3);
-                c0_shared_pair[i][j] = (c0_cls[i] == c2_cls[j]) && (c0_cls[i] != 2'd3);
+                c0_ded_pair[i][j]    <= (cand_vc[i] == c1_vc[j]) && (cand_cls[i] == c1_cls[j]) && (cand_cls[i] != 2'd3);
+                c0_shared_pair[i][j] <= (cand_cls[i] == c1_cls[j]) && (cand_cls[i] != 2'd3);
             end
         end
     end
@@ -621,8 +625,6 @@ module fcm_tx_gate #(
     // of that cycle applied.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
-    logic [CANDS-1:0][1:0]           c1_vc;
-    logic [CANDS-1:0][1:0]           c1_cls;
     logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
     logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
     logic [CANDS-1:0][DW-1:0]        c1_data_negated;
