@@ -1149,7 +1149,9 @@ the unpacker. These were cut in the same way:
   limit, so C1 registers the room and the infinite flags that the set meets in C2, and C2 holds
   one compare for each outcome and no DLLP logic. The gate's own copy of the decode feeds the
   counter update and the C1 sums of the DLLP of the cycle. As in C2 before, a pool that an
-  InitFC1 loads in the C2 cycle is compared from its consumed credits without a clear.
+  InitFC1 loads in the C2 cycle is compared from its consumed credits without a clear. The
+  match between the pools of the set in C1 and those of the set in C2 is registered in C0, from
+  the ports and the set then in C1.
 * Counter update. Every sum in the gate uses a parallel-prefix adder in place of a ripple carry.
   The data demands of the set in C2 are registered three times, for the counters, the C2
   compares and the C1 room sums, because a single register drove a chain of about 60 loads.
