@@ -754,23 +754,29 @@ module fcm_tx_gate #(
     assign window_closed = |refusal_history;
 
     // C2 GRANT SELECT
+    // The in-order chain of credit checks and the partner's initialisation of
+    // each candidate's VC are two separate prefix ANDs, joined at the last gate,
+    // because the received TLPs that can complete the initialisation come from
+    // the allocator late in the cycle.
     logic [CANDS-1:0] grant;
     logic [CANDS-1:0] dedicated;
     logic             refused;
 
     always_comb begin
-        logic       granted_so_far;
+        logic       fits_so_far;
+        logic       ready_so_far;
         logic [3:0] pattern_so_far;
-        granted_so_far = !window_closed;
+        fits_so_far    = !window_closed;
+        ready_so_far   = 1'b1;
         pattern_so_far = '0;
         for (int i = 0; i < CANDS; i++) begin
             dedicated[i]      = ded_fits[first_pattern(i) + int'(pattern_so_far[2:0])];
-            grant[i]          = granted_so_far
+            fits_so_far       = fits_so_far
                                 && c1_valid[i]
                                 && c1_grantable[i]
-                                && partner_done_next[c1_vc[i]]
                                 && (dedicated[i] || shared_fits[first_pattern(i) + int'(pattern_so_far[2:0])]);
-            granted_so_far    = grant[i];
+            ready_so_far      = ready_so_far && partner_done_next[c1_vc[i]];
+            grant[i]          = fits_so_far && ready_so_far;
             pattern_so_far[i] = dedicated[i];
         end
         refused = !window_closed && |(c1_valid & ~grant);
