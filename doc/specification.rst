@@ -1152,6 +1152,9 @@ the unpacker. These were cut in the same way:
   InitFC1 loads in the C2 cycle is compared from its consumed credits without a clear. The
   match between the pools of the set in C1 and those of the set in C2 is registered in C0, from
   the ports and the set then in C1.
+* Grant select. The in-order credit checks and the partner's FC initialisation of each
+  candidate's VC form two prefix ANDs that meet at each grant, so a TLP that the allocator
+  reports in the C2 cycle passes only the last gate.
 * Counter update. Every sum in the gate uses a parallel-prefix adder in place of a ripple carry.
   The data demands of the set in C2 are registered three times, for the counters, the C2
   compares and the C1 room sums, because a single register drove a chain of about 60 loads.
