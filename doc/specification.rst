@@ -1123,7 +1123,9 @@ any port event by a cycle:
   are registered after the grant.
 * Bank hold. The E1 read strobes have their own registers, apart from the bank select of the
   512-bit read mux, and the allocator's bank hold takes them at its last gate: a bank is held
-  when two or more of its lines wait, or one waits while E1 reads the bank.
+  when two or more of its lines wait, or one waits while E1 reads the bank. E0 works out its
+  grant for each of the four values of the two hold bits, and the hold selects the grant, the
+  read strobes and the barrier pops a few gates before their registers.
 * DLLP slot. The credit return unit sums each release both with and without the pool's waiting
   credits, and ``dllp_ready``, which arrives 530 ps into the cycle, only selects between them.
   The shared room is updated the same way.
@@ -1131,6 +1133,30 @@ any port event by a cycle:
   FC DLLP of the cycle against each candidate directly and makes the room sums with the old limit
   and with the DLLP's value, so the DLLP from the unpacker only selects a finished sum. An
   InitFC1 that clears a pool gives the new limit as its room.
+
+The global route of the eighth pass showed the next set, mostly wire from registers that
+served compares on both sides of the block. We cut them in the same way:
+
+* Queue view. The allocator passes its queue view (open pair, half, fill and last closed pair
+  of every queue) a stage early, and the egress registers it beside the head state. The
+  compares of the head pair and of the following pair with the open and the last closed pair
+  are registered a cycle ahead, for the stay and the advance state, from the next head state
+  and the allocator's next view. E0 and the link and descriptor requests then start from those
+  bits instead of 8-bit compares. The allocator keeps its own copy of the last closed pairs for
+  the descriptor writes.
+* Bank address. The E1 bank address selects the picked queue's head pair with its own copy of
+  the registered pick, which drives nothing else.
+* Barrier retire. Every barrier FIFO entry keeps the starts still left in it as a register of
+  its own, so the retire is a short compare against the starts taken last cycle and no
+  subtraction reaches the push select.
+* Output FIFO enables. ``eg_ready`` enters the clock-gate enables of the output register and
+  the ring at their last gate.
+* Resets. The allocator and the egress register the core reset again for each region: the
+  classify and A0 registers, the free list, the merge and write queue, and each half of the
+  barrier FIFOs in the allocator, and each group of three queue heads and the arbiter in the
+  egress. That state enters and leaves reset a cycle after the core. The ports do not see it,
+  because the E1 to E3 valids, the output FIFO and ``rx_tlp_valid`` are held in reset over both
+  cycles, and no chunk reaches the allocator until ``cfg_loaded`` has risen.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~

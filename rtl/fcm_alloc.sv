@@ -23,12 +23,12 @@ module fcm_alloc #(
     output logic [HDR_SLOTS-1:0][1:0]     rx_tlp_cls,
     output logic [HDR_SLOTS-1:0][8:0]     rx_tlp_data_cr,
 
-    output logic [11:0]                   q_open,
-    output logic [11:0][7:0]              q_open_pair,
-    output logic [11:0]                   q_half,
-    output logic [11:0][3:0]              q_fill,
-    output logic [11:0]                   q_prev_valid,
-    output logic [11:0][7:0]              q_prev_pair,
+    output logic [11:0]                   view_open,        // the egress registers its own copies
+    output logic [11:0][7:0]              view_open_pair,
+    output logic [11:0]                   view_half,
+    output logic [11:0][3:0]              view_fill,
+    output logic [11:0]                   view_prev_valid,
+    output logic [11:0][7:0]              view_prev_pair,
     output logic [11:0][1:0][15:0]        q_open_sot,
     output logic [11:0][1:0]              q_open_end,
     output logic [11:0][1:0][15:0]        q_prev_sot,
@@ -76,6 +76,46 @@ module fcm_alloc #(
 
     localparam int SEGS = HDR_SLOTS + 1;
     localparam int EARLY = (HDR_SLOTS >= 5) ? 2 : 1;   // early barrier groups per chunk
+
+    // ---------------------------------------------------------------------
+    // LOCAL RESETS
+    // ---------------------------------------------------------------------
+
+    // The core reset is registered again for each region of the allocator,
+    // so that no single net reaches every register. The allocator then enters
+    // and leaves reset a cycle after the core. Nothing reaches it in the first
+    // cycles after a release, because rx_ready waits for the configuration,
+    // and rx_tlp_valid, which other units count, is held in reset over both
+    // cycles.
+    logic       classify_rst;
+    logic       free_rst;
+    logic       merge_rst;
+    logic [1:0] barrier_rst;    // queues 0 to 5, 6 to 11
+    logic       count_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+        classify_rst <= rst;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        free_rst <= rst;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        merge_rst <= rst;
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : gen_barrier_reset
+        logic copy;
+
+        (* keep *) always_ff @(posedge clk) begin
+            copy <= rst;
+        end
+
+        assign barrier_rst[g] = copy;
+    end
+
+    assign count_rst = rst || classify_rst;
 
     // ---------------------------------------------------------------------
     // CLASSIFY
@@ -290,11 +330,15 @@ module fcm_alloc #(
             rx_tlp_cls[s] <= ck_slot_cls[s];
             rx_tlp_data_cr[s] <= ck_slot_data_cr[s];
         end
-        if (rst) begin
+        if (count_rst) begin
+            rx_tlp_valid <= '0;
+        end else begin
+            rx_tlp_valid <= slot_on;
+        end
+        if (classify_rst) begin
             c_seg_on <= '0;
             c_barrier_push <= '0;
             c_early_valid <= '0;
-            rx_tlp_valid <= '0;
             cont_queue <= '0;
             c_p_received <= '0;
             c_p_count <= '0;
@@ -302,7 +346,6 @@ module fcm_alloc #(
             c_seg_on <= seg_on;
             c_barrier_push <= barrier_push;
             c_early_valid <= early_valid;
-            rx_tlp_valid <= slot_on;
             cont_queue <= cont_queue_next;
             for (int v = 0; v < 4; v++) begin
                 c_p_received[v] <= c_p_received[v] + 13'(c_p_count[v]);
@@ -490,7 +533,7 @@ module fcm_alloc #(
         a0_barrier_count <= c_barrier_count;
         a0_early_delta <= c_early_delta;
         a0_early_count <= c_early_count;
-        if (rst) begin
+        if (classify_rst) begin
             a0_seg_on <= '0;
             a0_queue_on <= '0;
             a0_line_close <= '0;
@@ -558,7 +601,7 @@ module fcm_alloc #(
     assign refill = found && prefetch_count != 5'd16;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (free_rst) begin
             free_map <= '1;
             prefetch_read <= '0;
             prefetch_count <= '0;
@@ -647,7 +690,7 @@ module fcm_alloc #(
         a1_line_load <= line_load_next;
         view1_pair <= tail_pair;
         view1_prev_pair <= tail_prev_pair;
-        if (rst) begin
+        if (merge_rst) begin
             a1_queue_on <= '0;
             a1_line_close <= '0;
             a1_pair_close <= '0;
@@ -686,6 +729,7 @@ module fcm_alloc #(
     logic [11:0][3:0][12:0] barrier_val;
     logic [11:0][12:0]      barrier_last;      // barrier of the last entry
     logic [11:0][3:0][11:0] barrier_end;
+    logic [11:0][3:0][11:0] entry_left;        // barrier_end less starts_taken
     logic [11:0][1:0]       barrier_head;
     logic [11:0][2:0]       barrier_used;
     logic [11:0][2:0]       barrier_done;
@@ -699,6 +743,7 @@ module fcm_alloc #(
     logic [11:0][3:0][12:0] barrier_val_next;
     logic [11:0][12:0]      barrier_last_next;
     logic [11:0][3:0][11:0] barrier_end_next;
+    logic [11:0][3:0][11:0] entry_left_next;
     logic [11:0][1:0]       barrier_head_next;
     logic [11:0][2:0]       barrier_used_next;
     logic [11:0][2:0]       barrier_done_next;
@@ -733,21 +778,25 @@ module fcm_alloc #(
             logic             same;
             logic             merge;
             logic [3:0][3:0]  entry_allowed;
+            logic [11:0]      pushed_left;
             logic [3:0]       pushed_allowed;
             logic [3:0][3:0]  allowed_case;
             logic [3:0]       early_hit;
             logic [3:0][3:0]  early_allowed;
 
             // Starts left in each entry, and whether last cycle's pick took
-            // the last of them. Every entry is worked out before the head
-            // chooses one, to keep the subtraction off the head select.
+            // the last of them. The starts left are registered for every
+            // entry, so that the retire is a short compare and the
+            // subtraction stays off the push select.
             starts_taken_next[q] = starts_taken[q] + 12'(taken_last[q]);
             for (int k = 0; k < 4; k++) begin
-                left[k] = barrier_end[q][k] - starts_taken[q];
+                left[k] = entry_left[q][k];
                 spent[k] = left[k][11] || left[k] <= 12'(taken_last[q]);
                 entry_allowed[k] = saturate(left[k] - 12'(taken_last[q]));
+                entry_left_next[q][k] = left[k] - 12'(taken_last[q]);
             end
-            pushed_allowed = saturate(starts_pushed[q] + 12'(a0_barrier_count[q]) - starts_taken_next[q]);
+            pushed_left = starts_pushed[q] + 12'(a0_barrier_count[q]) - starts_taken_next[q];
+            pushed_allowed = saturate(pushed_left);
 
             // Early groups of every entry reached by the sent P count, the
             // later group first
@@ -796,9 +845,11 @@ module fcm_alloc #(
                 starts_pushed_next[q] = starts_pushed[q] + 12'(a0_barrier_count[q]);
                 if (merge) begin
                     barrier_end_next[q][last] = starts_pushed_next[q];
+                    entry_left_next[q][last] = pushed_left;
                 end else if (used == 3'd4) begin
                     barrier_val_next[q][last] = a0_barrier_value[q];
                     barrier_end_next[q][last] = starts_pushed_next[q];
+                    entry_left_next[q][last] = pushed_left;
                     early_on_next[q][last] = a0_early_valid[q];
                     for (int g = 0; g < EARLY; g++) begin
                         early_gap_next[q][last][g] = a0_early_delta[q][g];
@@ -810,6 +861,7 @@ module fcm_alloc #(
                 end else begin
                     barrier_val_next[q][2'(last + 2'd1)] = a0_barrier_value[q];
                     barrier_end_next[q][2'(last + 2'd1)] = starts_pushed_next[q];
+                    entry_left_next[q][2'(last + 2'd1)] = pushed_left;
                     early_on_next[q][2'(last + 2'd1)] = a0_early_valid[q];
                     for (int g = 0; g < EARLY; g++) begin
                         early_gap_next[q][2'(last + 2'd1)][g] = a0_early_delta[q][g];
@@ -876,6 +928,7 @@ module fcm_alloc #(
             if (q % 3 == 0) begin
                 barrier_val_next[q] = '0;
                 barrier_end_next[q] = '0;
+                entry_left_next[q] = '0;
                 early_on_next[q] = '0;
                 early_gap_next[q] = '0;
                 early_end_next[q] = '0;
@@ -891,29 +944,30 @@ module fcm_alloc #(
     always_ff @(posedge clk) begin
         barrier_val <= barrier_val_next;
         barrier_end <= barrier_end_next;
+        entry_left <= entry_left_next;
         barrier_last <= barrier_last_next;
         early_gap <= early_gap_next;
         early_end <= early_end_next;
-        if (rst) begin
-            for (int q = 0; q < 12; q++) begin
+        for (int q = 0; q < 12; q++) begin
+            if (barrier_rst[q / 6]) begin
                 order_allowed[q] <= (q % 3 == 0) ? 4'd15 : 4'd0;
+                taken_last[q] <= '0;
+                barrier_head[q] <= '0;
+                barrier_used[q] <= '0;
+                barrier_done[q] <= '0;
+                early_on[q] <= '0;
+                starts_taken[q] <= '0;
+                starts_pushed[q] <= '0;
+            end else begin
+                order_allowed[q] <= allowed_next[q];
+                taken_last[q] <= order_taken[q];
+                barrier_head[q] <= barrier_head_next[q];
+                barrier_used[q] <= barrier_used_next[q];
+                barrier_done[q] <= barrier_done_next[q];
+                early_on[q] <= early_on_next[q];
+                starts_taken[q] <= starts_taken_next[q];
+                starts_pushed[q] <= starts_pushed_next[q];
             end
-            taken_last <= '0;
-            barrier_head <= '0;
-            barrier_used <= '0;
-            barrier_done <= '0;
-            early_on <= '0;
-            starts_taken <= '0;
-            starts_pushed <= '0;
-        end else begin
-            order_allowed <= allowed_next;
-            taken_last <= order_taken;
-            barrier_head <= barrier_head_next;
-            barrier_used <= barrier_used_next;
-            barrier_done <= barrier_done_next;
-            early_on <= early_on_next;
-            starts_taken <= starts_taken_next;
-            starts_pushed <= starts_pushed_next;
         end
     end
 
@@ -1035,12 +1089,7 @@ module fcm_alloc #(
         end
     end
 
-    // Queue view after the merge, and the pending writes
-    logic [11:0]      view2_open;
-    logic [11:0][7:0] view2_pair;
-    logic [11:0]      view2_half;
-    logic [11:0][3:0] view2_fill;
-    logic [11:0]      view2_prev_valid;
+    // Last closed pairs for the descriptor writes, and the pending writes
     logic [11:0][7:0] view2_prev_pair;
     logic [11:0]      line_written;
     logic [11:0][8:0] line_addr;
@@ -1052,13 +1101,16 @@ module fcm_alloc #(
     logic [11:0]      desc_written;
     logic [11:0]      link_written;
 
+    // The egress keeps its own copies of the same view
+    (* keep *) always_ff @(posedge clk) begin
+        view2_prev_pair <= view1_prev_pair;
+    end
+
     always_ff @(posedge clk) begin
         open_sot <= open_sot_next;
         open_end <= open_end_next;
         prev_sot <= prev_sot_next;
         prev_end <= prev_end_next;
-        view2_pair <= view1_pair;
-        view2_prev_pair <= view1_prev_pair;
         for (int q = 0; q < 12; q++) begin
             if (a1_line_close[q]) begin
                 line_addr[q] <= a1_closed_line[q];
@@ -1068,21 +1120,13 @@ module fcm_alloc #(
                 link_to[q] <= a1_link_to[q];
             end
         end
-        if (rst) begin
-            view2_open <= '0;
-            view2_half <= '0;
-            view2_fill <= '0;
-            view2_prev_valid <= '0;
+        if (merge_rst) begin
             line_pending <= '0;
             bank_waiting_one <= '0;
             bank_waiting_two <= '0;
             desc_pending <= '0;
             link_pending <= '0;
         end else begin
-            view2_open <= view1_open;
-            view2_half <= view1_half;
-            view2_fill <= view1_fill;
-            view2_prev_valid <= view1_prev_valid;
             line_pending <= (line_pending & ~line_written) | a1_line_close;
             bank_waiting_one <= waiting_one_next;
             bank_waiting_two <= waiting_two_next;
@@ -1091,12 +1135,12 @@ module fcm_alloc #(
         end
     end
 
-    assign q_open = view2_open;
-    assign q_open_pair = view2_pair;
-    assign q_half = view2_half;
-    assign q_fill = view2_fill;
-    assign q_prev_valid = view2_prev_valid;
-    assign q_prev_pair = view2_prev_pair;
+    assign view_open = view1_open;
+    assign view_open_pair = view1_pair;
+    assign view_half = view1_half;
+    assign view_fill = view1_fill;
+    assign view_prev_valid = view1_prev_valid;
+    assign view_prev_pair = view1_prev_pair;
     assign q_open_sot = open_sot;
     assign q_open_end = open_end;
     assign q_prev_sot = prev_sot;
@@ -1107,7 +1151,7 @@ module fcm_alloc #(
     logic [11:0] closing_inverted;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (merge_rst) begin
             closing_inverted <= '1;
         end else begin
             closing_inverted <= ~a0_line_close;
@@ -1272,7 +1316,7 @@ module fcm_alloc #(
     // Write choices for the next cycle
     always_ff @(posedge clk) begin
         line_choice_addr <= choice_addr_next;
-        if (rst) begin
+        if (merge_rst) begin
             close_hold <= '0;
             line_choice <= '0;
             desc_grant <= '0;
@@ -1343,6 +1387,11 @@ module fcm_alloc #(
                                             !tail_half[q] ? 5'd17 : 5'd17 - 5'(tail_fill[q])));
             end
             for (int q = 0; q < 12; q++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (3'(2'(k - barrier_head[q])) < barrier_used[q]) begin
+                        assert (entry_left[q][k] == barrier_end[q][k] - starts_taken[q]);
+                    end
+                end
                 assert (barrier_used[q] == 0 ||
                         barrier_last[q] == barrier_val[q][2'(barrier_head[q] + 2'(barrier_used[q]) - 2'd1)]);
                 // A chunk with early groups has a P between its starts, so its

@@ -4,12 +4,12 @@ module fcm_egress (
     input  logic                    rst,
     input  logic                    scan_en,
 
-    input  logic [11:0]             q_open,
-    input  logic [11:0][7:0]        q_open_pair,
-    input  logic [11:0]             q_half,
-    input  logic [11:0][3:0]        q_fill,
-    input  logic [11:0]             q_prev_valid,
-    input  logic [11:0][7:0]        q_prev_pair,
+    input  logic [11:0]             view_open,         // queue view a cycle ahead of the copies here
+    input  logic [11:0][7:0]        view_open_pair,
+    input  logic [11:0]             view_half,
+    input  logic [11:0][3:0]        view_fill,
+    input  logic [11:0]             view_prev_valid,
+    input  logic [11:0][7:0]        view_prev_pair,
     input  logic [11:0][1:0][15:0]  q_open_sot,
     input  logic [11:0][1:0]        q_open_end,
     input  logic [11:0][1:0][15:0]  q_prev_sot,
@@ -61,6 +61,64 @@ module fcm_egress (
     output logic [2:0]              rel_hdr,
     output logic [10:0]             rel_data
 );
+
+    // ---------------------------------------------------------------------
+    // LOCAL RESETS
+    // ---------------------------------------------------------------------
+
+    // The core reset is registered again for each group of three queue heads
+    // and for the arbiter, so that no single net reaches every head register.
+    // That state enters and leaves reset a cycle after the core. The E1 to E3
+    // valids and the output FIFO are held in reset over both cycles, so a beat
+    // can neither start nor leave while the head state is stale.
+    logic [3:0] group_rst;     // heads of queues 3g to 3g + 2
+    logic       pick_rst;
+    logic       pipe_rst;
+
+    for (genvar g = 0; g < 4; g++) begin : gen_group_reset
+        logic copy;
+
+        (* keep *) always_ff @(posedge clk) begin
+            copy <= rst;
+        end
+
+        assign group_rst[g] = copy;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        pick_rst <= rst;
+    end
+
+    assign pipe_rst = rst || pick_rst;
+
+    // ---------------------------------------------------------------------
+    // QUEUE VIEW
+    // ---------------------------------------------------------------------
+
+    // The allocator's queue view is registered here, beside the head state
+    // that it is compared with
+    logic [11:0]      q_open;
+    logic [11:0][7:0] q_open_pair;
+    logic [11:0]      q_half;
+    logic [11:0][3:0] q_fill;
+    logic [11:0]      q_prev_valid;
+
+    (* keep *) always_ff @(posedge clk) begin
+        q_open_pair <= view_open_pair;
+        for (int q = 0; q < 12; q++) begin
+            if (group_rst[q / 3]) begin
+                q_open[q] <= 1'b0;
+                q_half[q] <= 1'b0;
+                q_fill[q] <= '0;
+                q_prev_valid[q] <= 1'b0;
+            end else begin
+                q_open[q] <= view_open[q];
+                q_half[q] <= view_half[q];
+                q_fill[q] <= view_fill[q];
+                q_prev_valid[q] <= view_prev_valid[q];
+            end
+        end
+    end
 
     // ---------------------------------------------------------------------
     // QUEUE HEADS
@@ -138,6 +196,15 @@ module fcm_egress (
         end
     end
 
+    // Compares of the head pairs with the queue view. They are registered a
+    // cycle ahead, from the next head state and the allocator's next view, so
+    // that E0 and the link and descriptor requests start from a register
+    // instead of an 8-bit compare. Index 0 is the stay state, 1 the advance state.
+    logic [11:0][1:0] pair_is_open;     // pair is the queue's open pair
+    logic [11:0][1:0] pair_is_prev;     // pair is its last closed pair
+    logic [11:0][1:0] next_is_open;     // next_pair is the open pair
+    logic [11:0][1:0] next_is_prev;
+
     // Memory reads in flight
     logic       link_flight;
     logic [3:0] link_flight_queue;
@@ -180,6 +247,9 @@ module fcm_egress (
     logic [11:0][15:0] line_sot;
     logic [11:0]       line_end;
     logic [11:0][8:0]  line_index;
+    logic [11:0]       ready;         // eligible but for the bank hold
+    logic [11:0]       stay_ready;
+    logic [11:0]       stay_bank;
     logic [11:0]       eligible;
     logic [11:0]       stay_eligible;
     logic [11:0]       take_all;      // the beat runs to the line limit
@@ -203,7 +273,7 @@ module fcm_egress (
             logic [1:0][15:0] view_line_sot;
             logic [1:0]       view_line_end;
             logic [1:0][8:0]  view_line_index;
-            logic [1:0]       view_eligible;
+            logic [1:0]       view_ready;
             logic [1:0]       view_take_all;
             logic [1:0]       view_line_done;
             logic [1:0]       view_leaves_pair;
@@ -259,8 +329,13 @@ module fcm_egress (
                     pos = step_pos[q];
                 end
 
-                view_in_open[view] = q_open[q] && pair == q_open_pair[q];
-                view_in_prev[view] = q_prev_valid[q] && pair == q_prev_pair[q];
+                if (view == 0 || !head_advance[q][0]) begin
+                    view_in_open[view] = pair_is_open[q][0];
+                    view_in_prev[view] = pair_is_prev[q][0];
+                end else begin
+                    view_in_open[view] = pair_is_open[q][1];
+                    view_in_prev[view] = pair_is_prev[q][1];
+                end
                 view_open_line[view] = view_in_open[view] && half == q_half[q];
                 view_link_held[view] = link_pending[q] && link_from[q] == pair;
 
@@ -282,9 +357,9 @@ module fcm_egress (
                 line_limit = view_open_line[view] ? {1'b0, q_fill[q]} : 5'd16;
                 pending_line = line_pending[q] && line_pending_addr[q] == view_line_index[view];
                 if (view_open_line[view]) begin
-                    data_ok = pos < q_fill[q] && !q_closing[q] && !bank_hold[half ^ q[0]];
+                    data_ok = pos < q_fill[q] && !q_closing[q];
                 end else begin
-                    data_ok = !pending_line && !bank_hold[half ^ q[0]];
+                    data_ok = !pending_line;
                 end
 
                 // Following pair
@@ -344,8 +419,8 @@ module fcm_egress (
                     view_beat_starts[view] = 3'd1;
                 end
 
-                view_eligible[view] = active && masks_ok && data_ok && order_ok && !stop_q[q] &&
-                                      (view_open_line[view] || !half || next_known);
+                view_ready[view] = active && masks_ok && data_ok && order_ok && !stop_q[q] &&
+                                   (view_open_line[view] || !half || next_known);
             end
 
             // The pair fields of the second view are the queue's own, taken or not
@@ -369,13 +444,16 @@ module fcm_egress (
             line_sot[q] = view_line_sot[0] & {16{!taken}} | view_line_sot[1] & {16{taken}};
             line_end[q] = view_line_end[0] & !taken | view_line_end[1] & taken;
             line_index[q] = view_line_index[0] & {9{!taken}} | view_line_index[1] & {9{taken}};
-            eligible[q] = view_eligible[0] & !taken | view_eligible[1] & taken;
+            ready[q] = view_ready[0] & !taken | view_ready[1] & taken;
             take_all[q] = view_take_all[0] & !taken | view_take_all[1] & taken;
             line_done[q] = view_line_done[0] & !taken | view_line_done[1] & taken;
             leaves_pair[q] = view_leaves_pair[0] & !taken | view_leaves_pair[1] & taken;
             beat_end[q] = view_beat_end[0] & {5{!taken}} | view_beat_end[1] & {5{taken}};
             beat_starts[q] = view_beat_starts[0] & {3{!taken}} | view_beat_starts[1] & {3{taken}};
-            stay_eligible[q] = view_eligible[0];
+            stay_ready[q] = view_ready[0];
+            stay_bank[q] = view_line_index[0][0];
+            eligible[q] = ready[q] && !bank_hold[line_index[q][0]];
+            stay_eligible[q] = stay_ready[q] && !bank_hold[stay_bank[q]];
         end
     end
 
@@ -404,54 +482,74 @@ module fcm_egress (
     // Which queue goes ahead of which follows from the last pick alone, so a
     // grant is its own eligibility with none ahead eligible. A queue picked
     // last cycle is also the last pick, so it comes after every other queue.
-    logic [11:0] rr_last;     // last pick, one-hot
-    logic [11:0] rr_upper;
-    logic [11:0] other_eligible;
-    logic [11:0] other_grant;
-    logic        other_any;
-    logic        taken_eligible;
-    logic [11:0] grant;
-    logic [11:0] take;        // grant with room in the output FIFO
-    logic [3:0]  grant_queue;
-    logic        pick;
+    //
+    // The bank hold is a decode of the write queue and of last cycle's read
+    // strobes, so the pick is worked out for each of its four values and the
+    // hold selects at the end, a few gates before the E1 registers.
+    logic [11:0]      rr_last;     // last pick, one-hot
+    logic [11:0]      rr_upper;
+    logic [3:0][11:0] case_grant;
+    logic [3:0]       case_any;
+    logic [3:0]       case_open;
+    logic [3:0]       case_bank;
+    logic [3:0][3:0]  case_queue;
+    logic [11:0]      grant;
+    logic [11:0]      take;        // grant with room in the output FIFO
+    logic [3:0]       grant_queue;
+    logic             any_eligible;
+    logic             pick;
+    logic             picked_open;
+    logic             picked_bank;
 
     always_comb begin
+        logic [11:0][11:0] ahead;
+
         for (int q = 0; q < 12; q++) begin
             rr_upper[q] = (rr_last & ~(12'hFFF << q)) != 12'd0;
         end
-        other_eligible = stay_eligible & ~head_taken;
         for (int q = 0; q < 12; q++) begin
-            logic [11:0] ahead;
-
             for (int j = 0; j < 12; j++) begin
-                ahead[j] = j != q && (rr_upper[j] && !rr_upper[q] || rr_upper[j] == rr_upper[q] && j < q);
+                ahead[q][j] = j != q && (rr_upper[j] && !rr_upper[q] || rr_upper[j] == rr_upper[q] && j < q);
             end
-            other_grant[q] = other_eligible[q] && (other_eligible & ahead) == 12'd0;
         end
-        other_any = other_eligible != 12'd0;
-        taken_eligible = (head_taken & eligible) != 12'd0;
-        grant = other_any ? other_grant : head_taken & eligible;
-        grant_queue = '0;
-        for (int q = 0; q < 12; q++) begin
-            grant_queue = grant_queue | ({4{grant[q]}} & 4'(q));
+
+        for (int c = 0; c < 4; c++) begin
+            logic [1:0]  held;
+            logic [11:0] other_eligible;
+            logic [11:0] other_grant;
+            logic [11:0] taken_eligible;
+            logic        other_any;
+
+            held = 2'(c);
+            for (int q = 0; q < 12; q++) begin
+                other_eligible[q] = stay_ready[q] && !held[stay_bank[q]] && !head_taken[q];
+                taken_eligible[q] = ready[q] && !held[line_index[q][0]] && head_taken[q];
+            end
+            for (int q = 0; q < 12; q++) begin
+                other_grant[q] = other_eligible[q] && (other_eligible & ahead[q]) == 12'd0;
+            end
+            other_any = other_eligible != 12'd0;
+            case_grant[c] = other_any ? other_grant : taken_eligible;
+            case_any[c] = other_any || taken_eligible != 12'd0;
+            case_open[c] = 1'b0;
+            case_bank[c] = 1'b0;
+            case_queue[c] = '0;
+            for (int q = 0; q < 12; q++) begin
+                case_open[c] = case_open[c] | (case_grant[c][q] & open_line[q]);
+                case_bank[c] = case_bank[c] | (case_grant[c][q] & line_index[q][0]);
+                case_queue[c] = case_queue[c] | ({4{case_grant[c][q]}} & 4'(q));
+            end
         end
-        pick = (other_any || taken_eligible) && fifo_ok;
+
+        grant = case_grant[bank_hold];
+        any_eligible = case_any[bank_hold];
+        picked_open = case_open[bank_hold];
+        picked_bank = case_bank[bank_hold];
+        grant_queue = case_queue[bank_hold];
+        pick = any_eligible && fifo_ok;
         take = fifo_ok ? grant : 12'd0;
         for (int q = 0; q < 12; q++) begin
             order_taken[q] = take[q] ? beat_starts[q] : 3'd0;
-        end
-    end
-
-    // Source and bank of the picked line, for the read strobes
-    logic picked_open;
-    logic picked_bank;
-
-    always_comb begin
-        picked_open = 1'b0;
-        picked_bank = 1'b0;
-        for (int q = 0; q < 12; q++) begin
-            picked_open = picked_open | (grant[q] & open_line[q]);
-            picked_bank = picked_bank | (grant[q] & line_index[q][0]);
         end
     end
 
@@ -489,12 +587,8 @@ module fcm_egress (
                 logic        next_old;
 
                 state = (view != 0) ? advance_state[q] : stay_state[q];
-                old_pair = state.active &&
-                           !(q_open[q] && state.pair == q_open_pair[q]) &&
-                           !(q_prev_valid[q] && state.pair == q_prev_pair[q]);
-                next_old = state.next_ok &&
-                           !(q_open[q] && state.next_pair == q_open_pair[q]) &&
-                           !(q_prev_valid[q] && state.next_pair == q_prev_pair[q]);
+                old_pair = state.active && !pair_is_open[q][view] && !pair_is_prev[q][view];
+                next_old = state.next_ok && !next_is_open[q][view] && !next_is_prev[q][view];
                 view_cur_link[view] = old_pair && !(link_pending[q] && link_from[q] == state.pair) && !state.next_ok;
                 view_link[view] = (view_cur_link[view] ||
                                    (next_old && !state.after_ok &&
@@ -631,7 +725,7 @@ module fcm_egress (
             end
 
             // Empty queue takes the allocator's new pair
-            if (!head_active[q] && q_open[q] && (!q_prev_valid[q] || q_prev_pair[q] == head_pair[q])) begin
+            if (!head_active[q] && q_open[q] && (!q_prev_valid[q] || in_prev[q])) begin
                 idle_active[q] = 1'b1;
                 idle_pair[q] = q_open_pair[q];
                 idle_half[q] = 1'b0;
@@ -679,25 +773,10 @@ module fcm_egress (
                 after_ok:     1'b0
             };
         end
-        if (rst) begin
+        if (pick_rst) begin
             rr_last <= '0;
             link_flight <= 1'b0;
             desc_flight <= 1'b0;
-            for (int q = 0; q < 12; q++) begin
-                stay_half[q] <= 1'b0;
-                stay_pos[q] <= '0;
-                stay_state[q] <= '{
-                    active:       1'b0,
-                    pair:         '0,
-                    cur_ok:       1'b0,
-                    cur_sot:      cur_sot[q],
-                    cur_end:      cur_end[q],
-                    next_ok:      1'b0,
-                    next_pair:    next_pair[q],
-                    next_desc_ok: 1'b0,
-                    after_ok:     1'b0
-                };
-            end
         end else begin
             link_flight <= link_read;
             desc_flight <= desc_read;
@@ -711,8 +790,27 @@ module fcm_egress (
                     desc_flight_pair <= desc_read_addr;
                 end
             end
+            if (pick) begin
+                rr_last <= grant;
+            end
+        end
 
-            for (int q = 0; q < 12; q++) begin
+        for (int q = 0; q < 12; q++) begin
+            if (group_rst[q / 3]) begin
+                stay_half[q] <= 1'b0;
+                stay_pos[q] <= '0;
+                stay_state[q] <= '{
+                    active:       1'b0,
+                    pair:         '0,
+                    cur_ok:       1'b0,
+                    cur_sot:      cur_sot[q],
+                    cur_end:      cur_end[q],
+                    next_ok:      1'b0,
+                    next_pair:    next_pair[q],
+                    next_desc_ok: 1'b0,
+                    after_ok:     1'b0
+                };
+            end else begin
                 after_pair[q] <= idle_after_pair[q];
                 next_sot[q] <= idle_next_sot[q];
                 next_end[q] <= idle_next_end[q];
@@ -730,18 +828,32 @@ module fcm_egress (
                     after_ok:     idle_after_ok[q]
                 };
             end
+        end
+    end
 
-            if (pick) begin
-                rr_last <= grant;
-            end
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 12; q++) begin
+            logic open_next;
+            logic prev_next;
+
+            open_next = view_open[q] && !group_rst[q / 3];
+            prev_next = view_prev_valid[q] && !group_rst[q / 3];
+            pair_is_open[q][0] <= open_next && idle_pair[q] == view_open_pair[q];
+            pair_is_prev[q][0] <= prev_next && idle_pair[q] == view_prev_pair[q];
+            pair_is_open[q][1] <= open_next && advance_pair[q] == view_open_pair[q];
+            pair_is_prev[q][1] <= prev_next && advance_pair[q] == view_prev_pair[q];
+            next_is_open[q][0] <= open_next && idle_next_pair[q] == view_open_pair[q];
+            next_is_prev[q][0] <= prev_next && idle_next_pair[q] == view_prev_pair[q];
+            next_is_open[q][1] <= open_next && advance_next_pair[q] == view_open_pair[q];
+            next_is_prev[q][1] <= prev_next && advance_next_pair[q] == view_prev_pair[q];
         end
     end
 
     // Registered selects. The pair select has one copy for each group of
     // about ten head bits, so that no single register drives the whole head of
     // its queue, and the keep stops synthesis merging the copies.
-    always_ff @(posedge clk) begin
-        if (rst) begin
+    (* keep *) always_ff @(posedge clk) begin
+        if (pick_rst) begin
             head_taken <= '0;
         end else begin
             head_taken <= take;
@@ -753,7 +865,7 @@ module fcm_egress (
             logic advance;
 
             (* keep *) always_ff @(posedge clk) begin
-                if (rst) begin
+                if (group_rst[q / 3]) begin
                     advance <= 1'b0;
                 end else begin
                     advance <= take[q] && leaves_pair[q];
@@ -793,7 +905,7 @@ module fcm_egress (
 
     always_ff @(posedge clk) begin
         e1_queue <= pick_queue;
-        if (rst) begin
+        if (pipe_rst) begin
             e1_valid <= 1'b0;
             bank_read <= '0;
             asm_read <= '0;
@@ -824,9 +936,28 @@ module fcm_egress (
 
     // The read strobes have their own registers, so that the 512-bit read
     // select on e1_bank does not load the allocator's write cancel and bank hold.
-    assign bank_read_addr = e1_pair;
     assign asm_read_queue = e1_queue;
     assign e1_from_asm = asm_read != 2'd0;
+
+    // The bank address selects by its own copy of the take, which drives
+    // nothing else, so the address leaves for the macro rows a few gates
+    // after a register. The keep stops synthesis merging it with head_taken.
+    logic [11:0] read_take;
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (pick_rst) begin
+            read_take <= '0;
+        end else begin
+            read_take <= take;
+        end
+    end
+
+    always_comb begin
+        bank_read_addr = '0;
+        for (int q = 0; q < 12; q++) begin
+            bank_read_addr = bank_read_addr | ({8{read_take[q]}} & e1_head_pair[q]);
+        end
+    end
 
     always_comb begin
         e1_pair = '0;
@@ -895,7 +1026,7 @@ module fcm_egress (
         logic        from_asm_e2;
 
         (* keep *) always_ff @(posedge clk) begin
-            if (rst) begin
+            if (pick_rst) begin
                 take_e1 <= '0;
             end else begin
                 take_e1 <= take;
@@ -936,7 +1067,7 @@ module fcm_egress (
         e2_eot <= e1_eot_beat;
         e2_free <= e1_valid && e1_free;
         e2_free_pair <= e1_pair;
-        if (rst) begin
+        if (pipe_rst) begin
             e2_valid <= 1'b0;
         end else begin
             e2_valid <= e1_valid;
@@ -1018,7 +1149,7 @@ module fcm_egress (
         e3_eot <= e2_eot;
         e3_free <= e2_free;
         e3_free_pair <= e2_free_pair;
-        if (rst) begin
+        if (pipe_rst) begin
             e3_valid <= 1'b0;
         end else begin
             e3_valid <= e2_valid;
@@ -1120,11 +1251,13 @@ module fcm_egress (
     logic              head_from_ring;
     logic [2:0]        ring_load;
 
+    // Both clock-gate enables are written so that eg_ready meets only their
+    // last gate, because the port leaves little of the cycle
     always_comb begin
-        head_load = (!out_valid || pop) && (ring_count != 0 || e3_valid);
+        head_load = (!out_valid || eg_ready) && (ring_count != 0 || e3_valid);
         head_from_ring = ring_count != 0;
         for (int i = 0; i < 3; i++) begin
-            ring_load[i] = e3_valid && !(head_load && !head_from_ring) && ring_write == 2'(i);
+            ring_load[i] = e3_valid && ring_write == 2'(i) && (ring_count != 0 || out_valid && !eg_ready);
         end
     end
 
@@ -1202,7 +1335,7 @@ module fcm_egress (
     // Ring pointers; fifo_valid counts the entries as a thermometer
     always_ff @(posedge clk) begin
         eg_flush <= rst;
-        if (rst) begin
+        if (pipe_rst) begin
             out_valid <= 1'b0;
             ring_read <= '0;
             ring_write <= '0;
@@ -1241,7 +1374,6 @@ module fcm_egress (
 
     // Room and room on pop next cycle, by pop and by pick
     logic [1:0][1:0][1:0] fifo_next;
-    logic                 any_eligible;
 
     always_comb begin
         for (int popped = 0; popped < 2; popped++) begin
@@ -1252,11 +1384,10 @@ module fcm_egress (
                 fifo_next[popped][picked] = {after[2:0] <= 3'd3, after == 4'b1100};
             end
         end
-        any_eligible = other_any || taken_eligible;
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (pipe_rst) begin
             fifo_room <= 1'b1;
             fifo_room_on_pop <= 1'b0;
         end else if (eg_ready) begin
@@ -1283,7 +1414,7 @@ module fcm_egress (
         rel_cls <= out_type;
         rel_hdr <= out_hdr;
         rel_data <= out_credits;
-        if (rst) begin
+        if (pipe_rst) begin
             rel_valid <= 1'b0;
             p_sent <= '0;
         end else begin
@@ -1298,17 +1429,33 @@ module fcm_egress (
     // CHECKS
     // ---------------------------------------------------------------------
 
+    // Last closed pairs as the allocator holds them, for the registered compares
+    logic [11:0][7:0] q_prev_pair;
+
+    always_ff @(posedge clk) begin
+        q_prev_pair <= view_prev_pair;
+    end
+
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(e3_valid && !pop && fifo_valid == 4'hF));
             assert (fifo_room == (fifo_used <= 3'd3));
             for (int q = 0; q < 12; q++) begin
+                assert (pair_is_open[q][0] == (q_open[q] && stay_state[q].pair == q_open_pair[q]));
+                assert (pair_is_open[q][1] == (q_open[q] && advance_state[q].pair == q_open_pair[q]));
+                assert (pair_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].pair == q_prev_pair[q]));
+                assert (pair_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].pair == q_prev_pair[q]));
+                assert (next_is_open[q][0] == (q_open[q] && stay_state[q].next_pair == q_open_pair[q]));
+                assert (next_is_open[q][1] == (q_open[q] && advance_state[q].next_pair == q_open_pair[q]));
+                assert (next_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].next_pair == q_prev_pair[q]));
+                assert (next_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].next_pair == q_prev_pair[q]));
                 assert (head_advance[q] == 8'd0 || head_advance[q] == 8'hFF);
                 assert (!link_choice[q] || want_cur_link[q] == !next_ok[q]);
             end
             assert ($onehot0(head_taken) && (head_taken != 12'd0) == e1_valid);
             assert (head_taken == 12'd0 || rr_last == head_taken);
             assert (((stay_eligible ^ eligible) & ~head_taken) == 12'd0);
+            assert (read_take == head_taken && bank_read_addr == e1_pair);
             for (int column = 0; column < 8; column++) begin
                 assert (column_take[column] == head_taken);
                 assert (column_head_bank[column] == column_head_bank[0]);

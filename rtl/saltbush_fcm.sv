@@ -158,12 +158,12 @@ module saltbush_fcm #(
     );
 
     // BUFFER: ALLOCATOR, EGRESS READER AND MEMORIES
-    logic [11:0]             q_open;
-    logic [11:0][7:0]        q_open_pair;
-    logic [11:0]             q_half;
-    logic [11:0][3:0]        q_fill;
-    logic [11:0]             q_prev_valid;
-    logic [11:0][7:0]        q_prev_pair;
+    logic [11:0]             view_open;
+    logic [11:0][7:0]        view_open_pair;
+    logic [11:0]             view_half;
+    logic [11:0][3:0]        view_fill;
+    logic [11:0]             view_prev_valid;
+    logic [11:0][7:0]        view_prev_pair;
     logic [11:0][1:0][15:0]  q_open_sot;
     logic [11:0][1:0]        q_open_end;
     logic [11:0][1:0][15:0]  q_prev_sot;
@@ -228,12 +228,12 @@ module saltbush_fcm #(
         .rx_tlp_vc        (rx_tlp_vc),
         .rx_tlp_cls       (rx_tlp_cls),
         .rx_tlp_data_cr   (rx_tlp_data_cr),
-        .q_open           (q_open),
-        .q_open_pair      (q_open_pair),
-        .q_half           (q_half),
-        .q_fill           (q_fill),
-        .q_prev_valid     (q_prev_valid),
-        .q_prev_pair      (q_prev_pair),
+        .view_open        (view_open),
+        .view_open_pair   (view_open_pair),
+        .view_half        (view_half),
+        .view_fill        (view_fill),
+        .view_prev_valid  (view_prev_valid),
+        .view_prev_pair   (view_prev_pair),
         .q_open_sot       (q_open_sot),
         .q_open_end       (q_open_end),
         .q_prev_sot       (q_prev_sot),
@@ -278,12 +278,12 @@ module saltbush_fcm #(
         .clk              (clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
-        .q_open           (q_open),
-        .q_open_pair      (q_open_pair),
-        .q_half           (q_half),
-        .q_fill           (q_fill),
-        .q_prev_valid     (q_prev_valid),
-        .q_prev_pair      (q_prev_pair),
+        .view_open        (view_open),
+        .view_open_pair   (view_open_pair),
+        .view_half        (view_half),
+        .view_fill        (view_fill),
+        .view_prev_valid  (view_prev_valid),
+        .view_prev_pair   (view_prev_pair),
         .q_open_sot       (q_open_sot),
         .q_open_end       (q_open_end),
         .q_prev_sot       (q_prev_sot),
