@@ -1139,13 +1139,14 @@ served compares on both sides of the block. We cut them in the same way:
 
 * Queue view. The allocator passes its queue view (open pair, half, fill and last closed pair
   of every queue) a stage early, and the egress registers it beside the head state. The
-  compares of the head pair and of the following pair with the open and the last closed pair
-  are registered a cycle ahead, for the stay and the advance state, from the next head state
-  and the allocator's next view. E0 and the link and descriptor requests then start from those
-  bits instead of 8-bit compares. The allocator keeps its own copy of the last closed pairs for
-  the descriptor writes.
+  compares of the head pair and of the following pair with the open pair, the last closed pair
+  and the source of a pending link write are registered a cycle ahead, for the stay and the
+  advance state, from the next head state and the allocator's next view and link state. E0
+  and the link and descriptor requests then start from those bits instead of 8-bit compares.
+  The allocator keeps its own copy of the last closed pairs for the descriptor writes.
 * Bank address. The E1 bank address selects the picked queue's head pair with its own copy of
-  the registered pick, which drives nothing else.
+  the registered pick, which drives nothing else. At the bank the read strobe alone chooses
+  between that address and the write address, because the address of an idle bank is free.
 * Barrier retire. Every barrier FIFO entry keeps the starts still left in it as a register of
   its own, so the retire is a short compare against the starts taken last cycle and no
   subtraction reaches the push select.

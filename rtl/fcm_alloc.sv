@@ -39,6 +39,8 @@ module fcm_alloc #(
     output logic [1:0]                    bank_hold,
     output logic [11:0]                   link_pending,
     output logic [11:0][7:0]              link_from,
+    output logic [11:0]                   link_pending_ahead,
+    output logic [11:0][7:0]              link_from_ahead,
     output logic [11:0][7:0]              link_to,
     output logic                          link_busy,
     output logic                          desc_busy,
@@ -1227,7 +1229,10 @@ module fcm_alloc #(
 
             bank_we[b] = bank_waiting_one[b] && !(bank_read[b] || asm_read[b]);
             bank_ce[b] = bank_we[b] | bank_read[b];
-            bank_addr[b] = bank_we[b] ? line_choice_addr[b] : bank_read[b] ? bank_read_addr : '0;
+
+            // The address of an idle bank is free, so the read strobe alone
+            // selects it and the write cancel stays off the macro address
+            bank_addr[b] = bank_read[b] ? bank_read_addr : line_choice_addr[b];
         end
     end
 
@@ -1298,6 +1303,14 @@ module fcm_alloc #(
 
     assign link_pending_next = (link_pending & ~link_written) | a1_link_event;
     assign link_written = link_grant;
+
+    // Next link state, for the egress's registered compares
+    always_comb begin
+        link_pending_ahead = merge_rst ? 12'd0 : link_pending_next;
+        for (int q = 0; q < 12; q++) begin
+            link_from_ahead[q] = a1_link_event[q] ? a1_link_from[q] : link_from[q];
+        end
+    end
 
     always_comb begin
         link_we = link_busy;

@@ -21,6 +21,8 @@ module fcm_egress (
     input  logic [1:0]              bank_hold,
     input  logic [11:0]             link_pending,
     input  logic [11:0][7:0]        link_from,
+    input  logic [11:0]             link_pending_ahead, // next link_pending and link_from
+    input  logic [11:0][7:0]        link_from_ahead,
     input  logic [11:0][7:0]        link_to,
     input  logic                    link_busy,
     input  logic                    desc_busy,
@@ -204,6 +206,8 @@ module fcm_egress (
     logic [11:0][1:0] pair_is_prev;     // pair is its last closed pair
     logic [11:0][1:0] next_is_open;     // next_pair is the open pair
     logic [11:0][1:0] next_is_prev;
+    logic [11:0][1:0] link_is_pair;     // the pending link write is from pair
+    logic [11:0][1:0] link_is_next;     // from next_pair
 
     // Memory reads in flight
     logic       link_flight;
@@ -337,7 +341,7 @@ module fcm_egress (
                     view_in_prev[view] = pair_is_prev[q][1];
                 end
                 view_open_line[view] = view_in_open[view] && half == q_half[q];
-                view_link_held[view] = link_pending[q] && link_from[q] == pair;
+                view_link_held[view] = (view == 0 || !head_advance[q][0]) ? link_is_pair[q][0] : link_is_pair[q][1];
 
                 // Masks of the head line
                 if (view_in_open[view]) begin
@@ -589,10 +593,10 @@ module fcm_egress (
                 state = (view != 0) ? advance_state[q] : stay_state[q];
                 old_pair = state.active && !pair_is_open[q][view] && !pair_is_prev[q][view];
                 next_old = state.next_ok && !next_is_open[q][view] && !next_is_prev[q][view];
-                view_cur_link[view] = old_pair && !(link_pending[q] && link_from[q] == state.pair) && !state.next_ok;
+                view_cur_link[view] = old_pair && !link_is_pair[q][view] && !state.next_ok;
                 view_link[view] = (view_cur_link[view] ||
                                    (next_old && !state.after_ok &&
-                                    !(link_pending[q] && link_from[q] == state.next_pair))) &&
+                                    !link_is_next[q][view])) &&
                                   !link_mine;
                 view_cur_desc[view] = old_pair && !state.cur_ok && !desc_mine;
                 view_next_desc[view] = next_old && !state.next_desc_ok && !desc_mine;
@@ -846,6 +850,10 @@ module fcm_egress (
             next_is_prev[q][0] <= prev_next && idle_next_pair[q] == view_prev_pair[q];
             next_is_open[q][1] <= open_next && advance_next_pair[q] == view_open_pair[q];
             next_is_prev[q][1] <= prev_next && advance_next_pair[q] == view_prev_pair[q];
+            link_is_pair[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_pair[q];
+            link_is_pair[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_pair[q];
+            link_is_next[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
+            link_is_next[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
         end
     end
 
@@ -1449,6 +1457,10 @@ module fcm_egress (
                 assert (next_is_open[q][1] == (q_open[q] && advance_state[q].next_pair == q_open_pair[q]));
                 assert (next_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].next_pair == q_prev_pair[q]));
                 assert (next_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].next_pair == q_prev_pair[q]));
+                assert (link_is_pair[q][0] == (link_pending[q] && link_from[q] == stay_state[q].pair));
+                assert (link_is_pair[q][1] == (link_pending[q] && link_from[q] == advance_state[q].pair));
+                assert (link_is_next[q][0] == (link_pending[q] && link_from[q] == stay_state[q].next_pair));
+                assert (link_is_next[q][1] == (link_pending[q] && link_from[q] == advance_state[q].next_pair));
                 assert (head_advance[q] == 8'd0 || head_advance[q] == 8'hFF);
                 assert (!link_choice[q] || want_cur_link[q] == !next_ok[q]);
             end

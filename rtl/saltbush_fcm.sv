@@ -174,6 +174,8 @@ module saltbush_fcm #(
     logic [1:0]              bank_hold;
     logic [11:0]             link_pending;
     logic [11:0][7:0]        link_from;
+    logic [11:0]             link_pending_ahead;
+    logic [11:0][7:0]        link_from_ahead;
     logic [11:0][7:0]        link_to;
     logic                    link_busy;
     logic                    desc_busy;
@@ -244,6 +246,8 @@ module saltbush_fcm #(
         .bank_hold        (bank_hold),
         .link_pending     (link_pending),
         .link_from        (link_from),
+        .link_pending_ahead(link_pending_ahead),
+        .link_from_ahead  (link_from_ahead),
         .link_to          (link_to),
         .link_busy        (link_busy),
         .desc_busy        (desc_busy),
@@ -295,6 +299,8 @@ module saltbush_fcm #(
         .bank_hold        (bank_hold),
         .link_pending     (link_pending),
         .link_from        (link_from),
+        .link_pending_ahead(link_pending_ahead),
+        .link_from_ahead  (link_from_ahead),
         .link_to          (link_to),
         .link_busy        (link_busy),
         .desc_busy        (desc_busy),
