@@ -1147,6 +1147,9 @@ served compares on both sides of the block. We cut them in the same way:
 * Bank address. The E1 bank address selects the picked queue's head pair with its own copy of
   the registered pick, which drives nothing else. At the bank the read strobe alone chooses
   between that address and the write address, because the address of an idle bank is free.
+* Head half and position. In each view the half that selects a line's masks has one register
+  for each mask source, and the position a second register for the start lookup and the fill
+  compare, so that none of them drives some fifty select inputs through a buffer chain.
 * Barrier retire. Every barrier FIFO entry keeps the starts still left in it as a register of
   its own, so the retire is a short compare against the starts taken last cycle and no
   subtraction reaches the push select.

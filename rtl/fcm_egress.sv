@@ -166,6 +166,10 @@ module fcm_egress (
     pair_state_t [11:0] advance_state;
     logic [11:0]        step_half;
     logic [11:0][3:0]   step_pos;
+    logic [11:0][2:0]   stay_half_copy;  // one per mask source
+    logic [11:0][2:0]   step_half_copy;
+    logic [11:0][3:0]   stay_pos_copy;
+    logic [11:0][3:0]   step_pos_copy;
     logic [11:0]        head_taken;      // picked last cycle
     logic [11:0][7:0]   head_advance;    // and left its pair, one copy per group of head bits
 
@@ -294,6 +298,8 @@ module fcm_egress (
                 logic             following_known;
                 logic             half;
                 logic [3:0]       pos;
+                logic [2:0]       mask_half;     // selects of the open, last closed and held masks
+                logic [3:0]       start_pos;     // copy of pos for the start lookup and fill compare
                 logic             masks_ok;
                 logic             next_known;
                 logic [4:0]       line_limit;
@@ -321,7 +327,9 @@ module fcm_egress (
                     held_end = stay_state[q].cur_end;
                     following_known = stay_state[q].next_ok;
                     half = stay_half[q];
+                    mask_half = stay_half_copy[q];
                     pos = stay_pos[q];
+                    start_pos = stay_pos_copy[q];
                 end else begin
                     active = head_active[q];
                     pair = head_pair[q];
@@ -330,7 +338,9 @@ module fcm_egress (
                     held_end = cur_end[q];
                     following_known = next_ok[q];
                     half = step_half[q];
+                    mask_half = step_half_copy[q];
                     pos = step_pos[q];
+                    start_pos = step_pos_copy[q];
                 end
 
                 if (view == 0 || !head_advance[q][0]) begin
@@ -345,14 +355,14 @@ module fcm_egress (
 
                 // Masks of the head line
                 if (view_in_open[view]) begin
-                    view_line_sot[view] = q_open_sot[q][half];
-                    view_line_end[view] = q_open_end[q][half];
+                    view_line_sot[view] = q_open_sot[q][mask_half[0]];
+                    view_line_end[view] = q_open_end[q][mask_half[0]];
                 end else if (view_in_prev[view]) begin
-                    view_line_sot[view] = q_prev_sot[q][half];
-                    view_line_end[view] = q_prev_end[q][half];
+                    view_line_sot[view] = q_prev_sot[q][mask_half[1]];
+                    view_line_end[view] = q_prev_end[q][mask_half[1]];
                 end else begin
-                    view_line_sot[view] = held_sot[half];
-                    view_line_end[view] = held_end[half];
+                    view_line_sot[view] = held_sot[mask_half[2]];
+                    view_line_end[view] = held_end[mask_half[2]];
                 end
                 masks_ok = view_in_open[view] || view_in_prev[view] || masks_held;
 
@@ -361,7 +371,7 @@ module fcm_egress (
                 line_limit = view_open_line[view] ? {1'b0, q_fill[q]} : 5'd16;
                 pending_line = line_pending[q] && line_pending_addr[q] == view_line_index[view];
                 if (view_open_line[view]) begin
-                    data_ok = pos < q_fill[q] && !q_closing[q];
+                    data_ok = start_pos < q_fill[q] && !q_closing[q];
                 end else begin
                     data_ok = !pending_line;
                 end
@@ -384,9 +394,9 @@ module fcm_egress (
                 // so the count does not wait for them
                 from_pos = 16'hFFFF << pos;
                 open_window = (half == q_half[q]) ? from_pos & ~(16'hFFFF << q_fill[q]) : from_pos;
-                open_total = count_ones(q_open_sot[q][half] & open_window);
-                prev_total = count_ones(q_prev_sot[q][half] & from_pos);
-                cur_total = count_ones(held_sot[half] & from_pos);
+                open_total = count_ones(q_open_sot[q][mask_half[0]] & open_window);
+                prev_total = count_ones(q_prev_sot[q][mask_half[1]] & from_pos);
+                cur_total = count_ones(held_sot[mask_half[2]] & from_pos);
                 if (view_in_open[view]) begin
                     total = open_total;
                 end else if (view_in_prev[view]) begin
@@ -408,7 +418,7 @@ module fcm_egress (
                         first_start = 5'(p);
                     end
                 end
-                order_ok = !view_line_sot[view][pos] || allowed_any;
+                order_ok = !view_line_sot[view][start_pos] || allowed_any;
                 view_take_all[view] = {1'b0, allowed} >= total;
                 view_line_done[view] = view_take_all[view] && !view_open_line[view];
                 view_leaves_pair[view] = view_line_done[view] && half;
@@ -855,6 +865,50 @@ module fcm_egress (
             link_is_next[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
             link_is_next[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
         end
+    end
+
+    // Copies of both halves for the three mask selects of each view, and of
+    // both positions for the start lookup, so that no half or position
+    // register drives some fifty select inputs. The keep stops synthesis
+    // merging them.
+    for (genvar q = 0; q < 12; q++) begin : gen_half_select
+        for (genvar copy = 0; copy < 3; copy++) begin : gen_copy
+            logic stay;
+            logic step;
+
+            (* keep *) always_ff @(posedge clk) begin
+                if (group_rst[q / 3]) begin
+                    stay <= 1'b0;
+                end else begin
+                    stay <= idle_half[q];
+                end
+            end
+
+            (* keep *) always_ff @(posedge clk) begin
+                step <= moved_half[q];
+            end
+
+            assign stay_half_copy[q][copy] = stay;
+            assign step_half_copy[q][copy] = step;
+        end
+
+        logic [3:0] stay_pos_start;
+        logic [3:0] step_pos_start;
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (group_rst[q / 3]) begin
+                stay_pos_start <= '0;
+            end else begin
+                stay_pos_start <= idle_pos[q];
+            end
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+            step_pos_start <= moved_pos[q];
+        end
+
+        assign stay_pos_copy[q] = stay_pos_start;
+        assign step_pos_copy[q] = step_pos_start;
     end
 
     // Registered selects. The pair select has one copy for each group of
@@ -1461,6 +1515,8 @@ module fcm_egress (
                 assert (link_is_pair[q][1] == (link_pending[q] && link_from[q] == advance_state[q].pair));
                 assert (link_is_next[q][0] == (link_pending[q] && link_from[q] == stay_state[q].next_pair));
                 assert (link_is_next[q][1] == (link_pending[q] && link_from[q] == advance_state[q].next_pair));
+                assert (stay_half_copy[q] == {3{stay_half[q]}} && step_half_copy[q] == {3{step_half[q]}});
+                assert (stay_pos_copy[q] == stay_pos[q] && step_pos_copy[q] == step_pos[q]);
                 assert (head_advance[q] == 8'd0 || head_advance[q] == 8'hFF);
                 assert (!link_choice[q] || want_cur_link[q] == !next_ok[q]);
             end
