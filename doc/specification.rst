@@ -1162,6 +1162,17 @@ served compares on both sides of the block. We cut them in the same way:
   because the E1 to E3 valids, the output FIFO and ``rx_tlp_valid`` are held in reset over both
   cycles, and no chunk reaches the allocator until ``cfg_loaded`` has risen.
 
+Without wires the same netlist still left E0 about 170 ps short of the rest, because synthesis
+turned the start count of the head line into a serial adder chain. We made that stage shallower:
+
+* Start count. Each mask source is counted in two halves of eight DWs, each count kept as a
+  thermometer (bit *k* - 1 set for at least *k* starts). The pair compares select one pair of
+  halves, which merge into a 16-bit thermometer. The beat takes the rest of the line when the
+  bit for one start more than the barriers allow is clear, and the allowed count picks that
+  bit one-hot. The starts taken are the sum of the two halves' counts.
+* Descriptor request. The queue of the descriptor read in flight is also kept one-hot, so the
+  request of each queue starts from a register.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 

@@ -220,6 +220,7 @@ module fcm_egress (
     logic       desc_flight;
     logic [3:0] desc_flight_queue;
     logic [7:0] desc_flight_pair;
+    logic [11:0] desc_flight_hot;  // one-hot copy of desc_flight_queue
 
     // ---------------------------------------------------------------------
     // E0 PICK
@@ -240,6 +241,65 @@ module fcm_egress (
             octets[i] = 4'(quads[2*i]) + 4'(quads[2*i+1]);
         end
         return 5'(octets[0]) + 5'(octets[1]);
+    endfunction
+
+    // Starts as thermometers, bit k - 1 set for at least k starts. The counts
+    // are kept as AND-OR terms because synthesis maps a sum of single bits to
+    // a serial adder chain.
+    function automatic logic [3:0] at_least_four(input logic [3:0] bits);
+        logic low_both;
+        logic high_both;
+        logic low_any;
+        logic high_any;
+
+        low_both = bits[0] & bits[1];
+        high_both = bits[2] & bits[3];
+        low_any = bits[0] | bits[1];
+        high_any = bits[2] | bits[3];
+        return {low_both & high_both,
+                low_both & high_any | high_both & low_any,
+                low_both | high_both | low_any & high_any,
+                low_any | high_any};
+    endfunction
+
+    function automatic logic [7:0] at_least_eight(input logic [7:0] bits);
+        logic [4:1] low;
+        logic [4:1] high;
+
+        low = at_least_four(bits[3:0]);
+        high = at_least_four(bits[7:4]);
+        return {low[4] & high[4],
+                low[3] & high[4] | low[4] & high[3],
+                low[2] & high[4] | low[3] & high[3] | low[4] & high[2],
+                low[1] & high[4] | low[2] & high[3] | low[3] & high[2] | low[4] & high[1],
+                low[4] | high[4] | low[1] & high[3] | low[2] & high[2] | low[3] & high[1],
+                low[3] | high[3] | low[1] & high[2] | low[2] & high[1],
+                low[2] | high[2] | low[1] & high[1],
+                low[1] | high[1]};
+    endfunction
+
+    // Sixteen-bit thermometer from two eight-bit ones. Row i holds the upper
+    // half's thermometer moved up by i, with ones below i.
+    function automatic logic [15:0] at_least_sixteen(input logic [7:0] low_half, input logic [7:0] high_half);
+        logic [16:0] row;
+
+        row = {8'd0, high_half, 1'b1};
+        return 16'((row |
+                    ({17{low_half[0]}} & (row << 1 | 17'h1)) |
+                    ({17{low_half[1]}} & (row << 2 | 17'h3)) |
+                    ({17{low_half[2]}} & (row << 3 | 17'h7)) |
+                    ({17{low_half[3]}} & (row << 4 | 17'hF)) |
+                    ({17{low_half[4]}} & (row << 5 | 17'h1F)) |
+                    ({17{low_half[5]}} & (row << 6 | 17'h3F)) |
+                    ({17{low_half[6]}} & (row << 7 | 17'h7F)) |
+                    ({17{low_half[7]}} & (row << 8 | 17'hFF))) >> 1);
+    endfunction
+
+    // Low three bits of an eight-bit thermometer's count
+    function automatic logic [2:0] thermometer_count(input logic [7:0] level);
+        return {level[3] & !level[7],
+                level[1] & !level[3] | level[5] & !level[7],
+                level[0] & !level[1] | level[2] & !level[3] | level[4] & !level[5] | level[6] & !level[7]};
     endfunction
 
     // Per queue, from the pick of last cycle
@@ -267,6 +327,7 @@ module fcm_egress (
     logic [11:0][2:0]  beat_starts;
     logic [11:0][7:0]  next_go_pair;
     logic [11:0]       next_go_empty;
+    logic [11:0][1:0]  count_agrees;  // thermometer against a plain count
 
     // Each queue is worked out twice: from the stay registers, which hold
     // unless the queue was picked last cycle, and from the step registers with
@@ -312,10 +373,17 @@ module fcm_egress (
                 logic [15:0]      from_pos;
                 logic [15:0]      open_window;
                 logic [3:0]       allowed;
-                logic [4:0]       open_total;
-                logic [4:0]       prev_total;
-                logic [4:0]       cur_total;
-                logic [4:0]       total;
+                logic [15:0]      open_starts;
+                logic [15:0]      prev_starts;
+                logic [15:0]      held_starts;
+                logic [2:0]       source;        // open, last closed or held masks
+                logic [1:0][7:0]  open_level;
+                logic [1:0][7:0]  prev_level;
+                logic [1:0][7:0]  held_level;
+                logic [1:0][7:0]  level;
+                logic [15:0]      total_level;
+                logic [15:0]      allowed_hot;
+                logic [4:0]       total_check;   // plain count for the checks
                 logic [4:0]       first_start;
                 logic [4:0]       second_start;
 
@@ -389,21 +457,31 @@ module fcm_egress (
                     allowed_any = order_allowed[q] > {1'b0, e1_starts[q]};
                 end
 
-                // Starts from the head position to the line limit, counted for
-                // each source of the masks before the pair compares select one,
-                // so the count does not wait for them
+                // Starts from the head position to the line limit. Each mask
+                // source is counted in halves of eight DWs before the pair
+                // compares select one, so the count does not wait for them.
                 from_pos = 16'hFFFF << pos;
                 open_window = (half == q_half[q]) ? from_pos & ~(16'hFFFF << q_fill[q]) : from_pos;
-                open_total = count_ones(q_open_sot[q][mask_half[0]] & open_window);
-                prev_total = count_ones(q_prev_sot[q][mask_half[1]] & from_pos);
-                cur_total = count_ones(held_sot[mask_half[2]] & from_pos);
-                if (view_in_open[view]) begin
-                    total = open_total;
-                end else if (view_in_prev[view]) begin
-                    total = prev_total;
-                end else begin
-                    total = cur_total;
+                open_starts = q_open_sot[q][mask_half[0]] & open_window;
+                prev_starts = q_prev_sot[q][mask_half[1]] & from_pos;
+                held_starts = held_sot[mask_half[2]] & from_pos;
+                for (int h = 0; h < 2; h++) begin
+                    open_level[h] = at_least_eight(open_starts[8*h +: 8]);
+                    prev_level[h] = at_least_eight(prev_starts[8*h +: 8]);
+                    held_level[h] = at_least_eight(held_starts[8*h +: 8]);
                 end
+                source = {view_in_open[view],
+                          !view_in_open[view] && view_in_prev[view],
+                          !view_in_open[view] && !view_in_prev[view]};
+                for (int h = 0; h < 2; h++) begin
+                    level[h] = open_level[h] & {8{source[2]}} |
+                               prev_level[h] & {8{source[1]}} |
+                               held_level[h] & {8{source[0]}};
+                end
+                total_level = at_least_sixteen(level[0], level[1]);
+                total_check = view_in_open[view] ? 5'($countones(open_starts)) :
+                              view_in_prev[view] ? 5'($countones(prev_starts)) :
+                              5'($countones(held_starts));
 
                 // Beat end: the line limit, or a start that must wait. When
                 // the barriers allow some but not all starts of the line, the
@@ -419,12 +497,13 @@ module fcm_egress (
                     end
                 end
                 order_ok = !view_line_sot[view][start_pos] || allowed_any;
-                view_take_all[view] = {1'b0, allowed} >= total;
+                allowed_hot = 16'd1 << allowed;
+                view_take_all[view] = (allowed_hot & total_level) == 16'd0;
                 view_line_done[view] = view_take_all[view] && !view_open_line[view];
                 view_leaves_pair[view] = view_line_done[view] && half;
                 if (view_take_all[view]) begin
                     view_beat_end[view] = line_limit;
-                    view_beat_starts[view] = total[2:0];
+                    view_beat_starts[view] = thermometer_count(level[0]) + thermometer_count(level[1]);
                 end else if (!allowed_any) begin
                     view_beat_end[view] = first_start;
                     view_beat_starts[view] = 3'd0;
@@ -432,6 +511,8 @@ module fcm_egress (
                     view_beat_end[view] = second_start;
                     view_beat_starts[view] = 3'd1;
                 end
+                count_agrees[q][view] = view_take_all[view] == ({1'b0, allowed} >= total_check) &&
+                                        (!view_take_all[view] || view_beat_starts[view] == total_check[2:0]);
 
                 view_ready[view] = active && masks_ok && data_ok && order_ok && !stop_q[q] &&
                                    (view_open_line[view] || !half || next_known);
@@ -594,7 +675,7 @@ module fcm_egress (
             logic             desc_mine;
 
             link_mine = link_flight && link_flight_queue == 4'(q);
-            desc_mine = desc_flight && desc_flight_queue == 4'(q);
+            desc_mine = desc_flight_hot[q];
             for (int view = 0; view < 2; view++) begin
                 pair_state_t state;
                 logic        old_pair;
@@ -653,7 +734,7 @@ module fcm_egress (
             logic desc_mine;
 
             link_mine = link_flight && link_flight_queue == 4'(q);
-            desc_mine = desc_flight && desc_flight_queue == 4'(q);
+            desc_mine = desc_flight_hot[q];
             link_hit_cur[q] = link_mine && !next_ok[q] && link_flight_pair == head_pair[q];
             link_hit_next[q] = link_mine && next_ok[q] && !after_ok[q] && link_flight_pair == next_pair[q];
             desc_hit_cur[q] = desc_mine && !cur_ok[q] && desc_flight_pair == head_pair[q];
@@ -842,6 +923,17 @@ module fcm_egress (
                     after_ok:     idle_after_ok[q]
                 };
             end
+        end
+    end
+
+    // The descriptor request and its read data match the queue in flight by a
+    // one-hot copy, so that the request does not wait for a 4-bit compare. The
+    // keep stops synthesis merging it with the binary queue number.
+    (* keep *) always_ff @(posedge clk) begin
+        if (pick_rst) begin
+            desc_flight_hot <= '0;
+        end else begin
+            desc_flight_hot <= desc_choice;
         end
     end
 
@@ -1528,6 +1620,8 @@ module fcm_egress (
                 assert (column_take[column] == head_taken);
                 assert (column_head_bank[column] == column_head_bank[0]);
             end
+            assert (count_agrees == '1);
+            assert (desc_flight_hot == (desc_flight ? 12'(1) << desc_flight_queue : 12'd0));
             assert (e1_bank == {8{e1_bank[0]}});
             assert (e2_bank == {8{e2_bank[0]}});
             assert (e2_from_asm == {8{e2_from_asm[0]}});
