@@ -172,12 +172,12 @@ module saltbush_fcm #(
     );
 
     // BUFFER: ALLOCATOR, EGRESS READER AND MEMORIES
-    logic [11:0]             q_open;
-    logic [11:0][7:0]        q_open_pair;
-    logic [11:0]             q_half;
-    logic [11:0][3:0]        q_fill;
-    logic [11:0]             q_prev_valid;
-    logic [11:0][7:0]        q_prev_pair;
+    logic [11:0]             view_open;
+    logic [11:0][7:0]        view_open_pair;
+    logic [11:0]             view_half;
+    logic [11:0][3:0]        view_fill;
+    logic [11:0]             view_prev_valid;
+    logic [11:0][7:0]        view_prev_pair;
     logic [11:0][1:0][15:0]  q_open_sot;
     logic [11:0][1:0]        q_open_end;
     logic [11:0][1:0][15:0]  q_prev_sot;
@@ -188,6 +188,8 @@ module saltbush_fcm #(
     logic [1:0]              bank_hold;
     logic [11:0]             link_pending;
     logic [11:0][7:0]        link_from;
+    logic [11:0]             link_pending_ahead;
+    logic [11:0][7:0]        link_from_ahead;
     logic [11:0][7:0]        link_to;
     logic                    link_busy;
     logic                    desc_busy;
@@ -242,12 +244,12 @@ module saltbush_fcm #(
         .rx_tlp_vc        (rx_tlp_vc),
         .rx_tlp_cls       (rx_tlp_cls),
         .rx_tlp_data_cr   (rx_tlp_data_cr),
-        .q_open           (q_open),
-        .q_open_pair      (q_open_pair),
-        .q_half           (q_half),
-        .q_fill           (q_fill),
-        .q_prev_valid     (q_prev_valid),
-        .q_prev_pair      (q_prev_pair),
+        .view_open        (view_open),
+        .view_open_pair   (view_open_pair),
+        .view_half        (view_half),
+        .view_fill        (view_fill),
+        .view_prev_valid  (view_prev_valid),
+        .view_prev_pair   (view_prev_pair),
         .q_open_sot       (q_open_sot),
         .q_open_end       (q_open_end),
         .q_prev_sot       (q_prev_sot),
@@ -258,6 +260,8 @@ module saltbush_fcm #(
         .bank_hold        (bank_hold),
         .link_pending     (link_pending),
         .link_from        (link_from),
+        .link_pending_ahead(link_pending_ahead),
+        .link_from_ahead  (link_from_ahead),
         .link_to          (link_to),
         .link_busy        (link_busy),
         .desc_busy        (desc_busy),
@@ -292,12 +296,12 @@ module saltbush_fcm #(
         .clk              (clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
-        .q_open           (q_open),
-        .q_open_pair      (q_open_pair),
-        .q_half           (q_half),
-        .q_fill           (q_fill),
-        .q_prev_valid     (q_prev_valid),
-        .q_prev_pair      (q_prev_pair),
+        .view_open        (view_open),
+        .view_open_pair   (view_open_pair),
+        .view_half        (view_half),
+        .view_fill        (view_fill),
+        .view_prev_valid  (view_prev_valid),
+        .view_prev_pair   (view_prev_pair),
         .q_open_sot       (q_open_sot),
         .q_open_end       (q_open_end),
         .q_prev_sot       (q_prev_sot),
@@ -309,6 +313,8 @@ module saltbush_fcm #(
         .bank_hold        (bank_hold),
         .link_pending     (link_pending),
         .link_from        (link_from),
+        .link_pending_ahead(link_pending_ahead),
+        .link_from_ahead  (link_from_ahead),
         .link_to          (link_to),
         .link_busy        (link_busy),
         .desc_busy        (desc_busy),
