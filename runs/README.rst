@@ -169,6 +169,16 @@ iteration.
      - not routed
      - 58,051, 58% after the tree
 
+   * - :doc:`ninth_pass`
+     - RTL of 54c21fd, the eighth pass's global route; 311,463 logic cells in the final database
+     - GDS, with one detailed-route iteration (``ROUTE_ITERATIONS=0``), and a sign-off run
+     - -2,865.9 / -659.7 on the global routes (eighth pass)
+     - func -445,320 on the global routes
+     - -25.8 on the global routes after 11,445 hold pads
+     - 0
+     - 156,178 router violations after the one iteration, 3.54 m of wire
+     - 58,051, 58% after the tree
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -217,3 +227,7 @@ Records of runs that decided something:
   horizontal demand; with each DW lane a module of its own, fenced over its columns, the route
   probe falls from 2,782 to 157 overflow, and with the new egress pick the current RTL routes
   globally without overflow.
+* :doc:`ninth_pass`: the first router iteration of the current netlist needs about 64 GB with 7
+  or 12 threads and two and a half hours on this 47 GB machine, so a full detailed route does
+  not fit a session; one iteration leaves 156,178 violations, and the GDS of that route passes
+  the project's own checks.
