@@ -8,31 +8,29 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![routed layout of the fourth pass, one detailed-route iteration](runs/fourth_pass_final.png)
+![routed layout of the ninth pass, one detailed-route iteration](runs/ninth_pass_final.png)
 
-**The design is not signed off.** The fourth pass took the frozen RTL of 9133d4b to GDS with a
-single detailed-route iteration, which left 113,278 router violations, and ran the sign-off on
-it (`runs/fourth_pass.rst`). The bench passes at gate level on the synthesised and the final
-netlist, and equivalence, structure, crossings, placement, macros, the power grid, power,
-parasitics and corners pass. It fails on the cell count, routing, DRC, setup (-853.5 ps at SS),
-hold (11,694 endpoints at FF) and electrical limits, as a routed database of one iteration must,
-and on the RTL comparison, because synthesis recoded two egress registers as state machines.
+**The design is not signed off.** The ninth pass (`runs/ninth_pass.rst`) took the RTL of
+54c21fd, whose global route has no overflow, to GDS with `make signoff` in a clean checkout of
+91448c6, with one detailed-route iteration (`ROUTE_ITERATIONS=0`), which left 156,178 router
+violations. The first router iteration of this netlist needs about 64 GB whatever its thread
+count, against the machine's 47 GB, and two and a half hours, so the full detailed route that
+sign-off needs does not fit in one session on this machine; the cell count (about 300,000
+against the planned 50,000) is the cause. The project's own checks pass on that GDS and final
+netlist. The sign-off run on it had passed lock, design, bench, coverage, structure, equivalence,
+mutants, the power grid and placement when this file was written; its other checks are listed
+below as open.
 
-Since then, with the sign-off reports as the reason, the RTL was restructured for timing with
-its ports unchanged cycle for cycle (the 12 design runs give traces identical to those of
-9133d4b), and the ordering miss of `younger_p` was fixed. The flow synthesises without FSM
-recoding, orders the scan chains by clock leaf, pads hold after the tree, and feeds the far
-macros' clocks from one level up the tree. The sixth pass (RTL of 6cbaa14) reached the tree with
-a functional WNS of -368.4 ps against -483.9 on the fifth, a total of -270.1 ns against -696.6,
-and 964 hold endpoints below zero against 6,021 (`runs/sixth_pass.rst`). Detailed routing is
-still the bottleneck: one iteration takes about 90 minutes and all of the machine's 47 GB. The
-figures below come from the runs and commits named in the table.
+Since that RTL, the long paths of its global route were cut in the RTL with the ports unchanged
+cycle for cycle (fbf6b17: traces of all 12 design runs identical, bench, coverage and mutants
+pass). That netlist has not been placed yet. The figures below come from the runs and commits
+named in the table.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | fourth pass, 0f620a9 on 9133d4b |
+| withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | ninth pass, 91448c6 on 54c21fd |
 | trace with withdrawn and new banking | identical | identical in all 12 runs | `make trace`, fourth pass's checkout, 0f620a9 |
 | line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 23b7f40 |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 23b7f40 |
@@ -40,11 +38,11 @@ figures below come from the runs and commits named in the table.
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -853.5 ps, 17,255 of 71,620 endpoints below zero (functional mode, extracted, one detailed-route iteration); -425.4 ps at TT. Flow estimate after the tree and setup repair (placement parasitics): -368.4 ps, total -270.1 ns, on the sixth pass | sign-off run, fourth pass, 0f620a9 on 9133d4b; sixth pass, 6cbaa14 |
 | hold at SS and FF | slack >= 0 | -176.5 ps at SS (6,175 endpoints), -152.1 ps at FF (11,694: 8,671 scan inputs fed from another clock leaf, 964 macro inputs, the rest data inputs); not repaired. Flow estimate after the tree's hold padding: -138.6 ps, 964 endpoints, on the sixth pass | sign-off run, fourth pass, 0f620a9 on 9133d4b; sixth pass, 6cbaa14 |
 | port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | outputs: setup +269.1 ps and hold +5.1 ps at worst over the corners; inputs are in the setup and hold rows above, and 569 of the hold misses at FF start at input ports | sign-off run, fourth pass, 0f620a9 on 9133d4b |
-| SLVT share | <= 32% of cells | 1.3% (2,830 of 224,646 logic cells in the final database) | `make check-final`, fourth pass, 0f620a9 on 9133d4b |
-| starting utilisation | 52% | 52.05% for the netlist of 54c21fd (52.06% for 9133d4b) | eighth pass floorplan, 54c21fd; fourth pass floorplan, 9133d4b |
-| outline | about 3:2 | core 387.18 x 258.12 um, 1.50, for 54c21fd (die 2.16 um larger each way, 389.34 x 260.28 um); die 354.51 x 237.06 um for 9133d4b | eighth pass floorplan, 54c21fd; fourth pass floorplan, 9133d4b |
+| SLVT share | <= 32% of cells | 0.6% (1,736 of 311,463 logic cells in the final database) | `make check-final`, ninth pass, 91448c6 on 54c21fd |
+| starting utilisation | 52% | 52.04% for the netlist of fbf6b17; 52.05% for 54c21fd (ninth pass, from its databases) | floorplan of fbf6b17; `make check-final`, ninth pass |
+| outline | about 3:2 | core 385.18 x 256.77 um, 1.50, die 387.34 x 258.93 um (100,294 um2) for fbf6b17; core 387.18 x 258.12 um, die 389.34 x 260.28 um for 54c21fd | floorplan of fbf6b17; `make check-final`, ninth pass |
 | static IR drop | <= 3% per rail | not measured yet: the fourth pass's run had not reported power and drop when this file was written | sign-off run, fourth pass |
-| cells | about 50,000 | 284,581 with buffers and ties synthesised at 54c21fd (eighth pass); 191,600 cells without buffers and ties at 9133d4b (214,146 with them), against the sign-off bar of 150,000. The RTL of 6cbaa14 synthesises to about 206,000 without them (230,607 with) | sign-off run, fourth pass; sixth pass, 6cbaa14 |
+| cells | about 50,000 | 281,509 with buffers and ties synthesised at fbf6b17; 284,581 at 54c21fd, against the sign-off bar of 150,000 | synthesis of fbf6b17; eighth pass, 54c21fd |
 
 ## What is closed and what is open
 
@@ -55,15 +53,18 @@ Closed:
   credit return unit; see the specification, Ordering and credits.
 - The complete RTL at full size with `HDR_SLOTS` = 4, frozen at 9133d4b. Changes since then
   have a reason from a report or a failing test: the restructuring for timing of every core unit
-  (from the fourth pass's sign-off reports; ports unchanged cycle for cycle, so the 12 design
-  runs keep their traces), and the ordering fix of e4b4182 (the failing `younger_p` case). The
-  current RTL is that of 54c21fd (allocator lane slices and the egress pick of the eighth pass;
-  traces of all 12 design runs unchanged).
+  (from the sign-off and global-route timing reports; ports unchanged cycle for cycle, so the
+  12 design runs keep their traces), and the ordering fix of e4b4182 (the failing `younger_p`
+  case). The current RTL is that of fbf6b17: the allocator lane slices and egress pick of the
+  eighth pass, and the cuts of the global route's long paths (queue view, bank address, start
+  count, local resets, transmit gate C1 and grant select, credit return and unpacker flags).
+  At logic level its worst path has +119.3 ps (unpacker to allocator). Its die and core at the
+  52% starting utilisation are in the table of targets.
 - The self-checking testbench with its reference model: 16 of 16 bench items pass on the RTL of
-  54c21fd, line coverage is 100% and branch coverage 762 of 764 (two exclusions; figures of
-  2df956e), and the mutants bars are met (30 of 30 over all modules, 18 of 20 in control logic). The fourth pass's sign-off run
-  passed lock, design, bench, coverage and mutants again, and all 24 gate-level runs on the
-  synthesised and the final netlist of 9133d4b. Coverage is in CI.
+  fbf6b17, coverage passes (two exclusions), and the mutants bars are met (`signoff run --only
+  lock,design,bench,mutants,coverage -j 3` on fbf6b17: survivors 4 of the 30 over all modules
+  and 90, 92 and 97 of the 20 in control logic). Coverage is in CI. The ninth pass's sign-off run
+  passed lock, design, bench, coverage and mutants on the RTL of 54c21fd.
 - The trace comparison of the withdrawn and the new banking.
 - Constraints for the flow and for the sign-off modes `func` and `shift`.
 - The flow to GDS: synthesis with the withdrawn macro removed from the kit's list, floorplan,
@@ -80,53 +81,39 @@ Closed:
   `make scan-sim-selftest` on a broken netlist), the four-state simulation in Icarus (`make xsim`,
   with `make xsim-selftest`), the floorplan, outline and SLVT check (`make check-floorplan`), the
   check for the withdrawn macro, and the trace comparison. Each has been seen to fail on a bad
-  input. On the fourth pass's final netlist and GDS (9133d4b), `make check-final`, `make scan-sim`
-  (16 chains, 34,986 scan flops flushed), `make xsim` (no control output unknown after reset)
-  and `make trace` pass.
-- The bump pattern for the drop analysis (`scripts/bump_sources.py`, `signoff/bumps.toml`): 20 VDD
-  and 20 VSS bumps at a 43.2 um pitch, each fed over the M9 straps under its 16 um pad.
+  input. On the ninth pass's final netlist and GDS (54c21fd), `make check-final` (core 387.18 x
+  258.12 um, 52.05%, aspect 1.50, SLVT 0.6%, 16 chains, no 256x128 instance), `make scan-sim`
+  (16 chains, 39,700 scan flops flushed) and `make xsim` (no control output unknown after
+  reset) pass, and `make trace` passes on fbf6b17.
+- The bump pattern for the drop analysis (`scripts/bump_sources.py`, `signoff/bumps.toml`): 27 VDD
+  and 27 VSS bumps at a 43.2 um pitch over the current core, each fed over the M9 straps under
+  its 16 um pad.
 
 Open:
 
-- Routing. Global routing ends with 191 overflow after its 10 congestion iterations (fourth
-  pass), mostly on M6, and with 834 on the sixth pass, whose RTL has about 8% more cells. The flow stops there unless `GLOBAL_ROUTE_OVERFLOW=1`, with which the
-  passes went on. Detailed routing has never finished: one iteration takes about 82 minutes at
-  12 threads and up to 47.7 GB, the machine's whole memory, and left 113,278 violations. The
-  passes therefore reached GDS with `ROUTE_ITERATIONS=0` (one iteration), and their routing, DRC
-  and LVS results describe that unfinished route. Until the eighth pass, `make signoff` from a clean
-  checkout, with the committed defaults, stopped at global routing.
-  The seventh pass (`runs/seventh_pass.rst`, RTL of d2d92c7) showed that no placement setting
-  thins the congestion. The eighth pass (`runs/eighth_pass.rst`) traced it to the allocator's
-  rotate, bank write select and merge, and made each DW lane of the allocator a module of its
-  own (`fcm_alloc_lane`), kept through synthesis and fenced over its DW's columns. The global
-  route estimate of the placement falls from 2,782 overflow (RTL of 2df956e) to 157, at 3.60 m of
-  wire against 3.27. After the tree and hold padding, the global route of that netlist still ends
-  with 859 overflow, now on the vertical layers M5 and M7 inside the tall, narrow fences, and with
-  634 in lower, wider fences, which the netlist with the new egress pick could not legalise after
-  hold padding. The current RTL (54c21fd, with the new egress pick) in the default 12 x 140 um
-  fences is the first to route globally with no overflow (4.15 m of wire; functional WNS -659.7 ps
-  and TNS -445.3 ns on the global routes, hold -25.8 ps). Its detailed route has not run, so
-  `make signoff` from a clean checkout should now get past global routing, but that is not yet
-  shown.
-- Cells: 191,600 against the sign-off bar of 150,000 and about 50,000 planned. The lane slices
-  of fce7314 take the synthesised count from 239,532 to 272,467 with buffers and ties, since each
-  lane selects its rotated DWs from the chunk bus on its own, and the egress pick of 54c21fd to
-  284,581.
-- Timing, extracted on the fourth pass: functional setup -853.5 ps at SS (17,255 endpoints),
-  with slew and capacitance limits missed on 8,585 and 435 pins, since no repair ran after
-  routing. The RTL has since been restructured (`runs/sixth_pass.rst`): every path now has
-  positive slack at logic level (worst +13.5 ps, in the allocator's pair allocation, against
-  -135.0), but placement adds 300 to 770 ps, so after the sixth pass's tree the egress's head
-  state into its per-column bank selects misses by 368.4 ps. A repair on the global routes
-  cannot run at this congestion (`runs/fifth_pass.rst`), so the remaining gap must be closed in
-  the RTL and the placement.
-- Hold: the tree stage now pads every hold miss that setup leaves room for, which took the
-  sixth pass from about 9,000 endpoints within the margin to 964 below zero (worst -138.6 ps).
-  Those left are macro inputs and port paths whose setup slack leaves no room. No routed
-  database has the padding yet.
-- RTL comparison: it failed on the fourth pass because synthesis recoded the egress's flight
-  queue numbers as one-hot registers. Synthesis now runs without FSM recoding, and that netlist
-  of 9133d4b passes the comparison alone; no routed database of it exists yet.
+- Routing. The current netlists route globally without overflow (eighth pass, 54c21fd: 4.15 m
+  of wire), after the eighth pass made each DW lane of the allocator a module fenced over its
+  columns (`runs/eighth_pass.rst`). Detailed routing is what stops sign-off now: the first
+  router iteration of that netlist takes two and a half hours and about 64 GB, with 7 threads as
+  with 12, on this 47 GB machine, and leaves 156,178 violations (ninth pass). The repair
+  iterations that a clean route needs would take several more such hours, more than a session,
+  and a second `detailed_route` on a routed database starts again from the guides. The passes
+  therefore reach GDS with `ROUTE_ITERATIONS=0`, and their routing, DRC and LVS results describe
+  that unfinished route. A full route needs a smaller netlist.
+- Cells: 281,509 synthesised at fbf6b17, against the sign-off bar of 150,000 and about 50,000
+  planned. The allocator's 16 lane slices take about 105,000 of them, since each lane selects
+  its rotated DWs from the chunk bus on its own. The count is also why detailed routing does not
+  fit the machine.
+- Timing: on the global routes of 54c21fd (eighth pass), functional setup -659.7 ps at SS (TNS
+  -445.3 ns), led by the egress's assembly-register read into its bank read and the allocator's
+  queue view into the link and descriptor addresses, and hold -25.8 ps after 11,445 hold pads.
+  The extracted figures of the ninth pass had not reported when this file was written. The RTL
+  of fbf6b17 cuts those paths at logic level (egress to egress +194.9 ps, allocator to macro
+  addresses over +450 ps), but placement and wires add 300 to 600 ps on them, and it has not
+  been placed yet.
+- RTL comparison: the fourth pass's failure came from synthesis recoding two egress registers
+  as state machines. Synthesis now runs without FSM recoding; the ninth pass's run had not
+  reported this check when this file was written.
 - Ordering: fixed in e4b4182, after the sixth pass's netlist. An NP or Cpl TLP that arrived in
   one chunk with a younger P of its VC used to wait for that P (411 cycles in `make younger-p`);
   it now leaves 5 cycles after its `eg_stop` falls. Four of the 12 design runs change their
@@ -134,9 +121,11 @@ Open:
 - Line rate: 95% in the workload run at the assumed DLLP round trip of 40 cycles, against 100%.
   The credit sizing has no margin at that round trip (specification, Update rate and the
   credit loop), and two queues of one class reach only about 55%.
-- Mutants: on the RTL of 54c21fd the testbench catches 30 of 30 and 18 of 20 (bars 26 and 14),
-  with one more proved equivalent. The two survivors (96, 101) change nothing the ports can show
-  under the documented rules (`doc/verification.rst`, Mutants).
+- Mutants: on the RTL of fbf6b17 the bars are met (29 of 30 and 17 of 20, against 26 and 14).
+  Survivor 4, an inverted carry term in the transmit gate's new prefix adder of the room sums,
+  and survivor 90 (`ded_infinite_data[8]`) need better tests. The other two (92, 97) change
+  nothing the ports can show under the documented rules (`doc/verification.rst`, Mutants,
+  where they are numbered 95 and 100).
 - Egress latency after a release: the first beat of a queue released alone by `eg_stop` comes 6
   to 8 cycles after the release, not the 5 that the interface note states, at five release
   times next to a beat that closes pairs on five other queues (`signoff/pending`). The 4-cycle latency
@@ -146,18 +135,16 @@ Open:
   note mentions only for writes during a load; and a dedicated header limit above 2 trips the
   credit return unit's record assertion, since it keeps two records a pool, a limit that neither
   the specification nor the interface note states.
-- The fourth pass's sign-off run stopped with its session after power had passed. The checks it
-  had not reached were run later on the same database: macros, sdc, constrained and exceptions
-  pass, LVS finds 5,104 shorts of the unfinished route, clocks misses port skew on 4 registers
-  (110.5 ps at SS against 58.8), and routing, drop, levels, goals and faults had not reported when this file was written, so no run has yet produced the full
-  report that `make signoff` aims at. A full run on this design needs more than one session:
-  its timing jobs run one at a time, one audit took 91 minutes, and the flow before it takes
-  about four hours. `signoff/pending` lists every open item of the
+- The full sign-off report. The ninth pass's run (`make signoff`, started after the GDS) had
+  passed lock, design, bench, coverage, structure, equiv, mutants, grid and placement when this
+  file was written, and was still running its other checks; at this size its timing jobs run
+  one at a time and one audit took 91 minutes on the fourth pass. No run has yet produced the
+  full report that `make signoff` aims at. `signoff/pending` lists every open item of the
   sign-off runs with its figure.
 - Flat timing across a hierarchy does not apply: the design is one flat level.
-- CI passed on the landing of 072f90d in 32 minutes (1,932 s), against the aim of 20: synthesis,
-  the power grid and global placement of 240,000 cells take most of it. Synthesis of the current
-  RTL takes about 12 minutes on its own (742 s, against 546 for 2df956e), so CI will be slower.
+- CI passed on the landing of f842f4c in 61 minutes (3,663 s), against the aim of 20:
+  synthesis (about 13 minutes), the power grid and global placement of 280,000 cells, and the
+  mutants take most of it.
 
 ## Use
 
@@ -194,13 +181,7 @@ so far have done.
 - `doc/verification.rst`: the testbench, its runs and figures.
 - `runs/`: the table of runs and a record of each run that decided something.
 
-The figures in this file come from the commits named in the table; the README itself was last
-updated with the fourth pass's sign-off run (netlist of 9133d4b, flow of 0f620a9), the fifth
-pass's global route (flow of c1475dc on 9133d4b), and the sixth pass to its global route (RTL and
-flow of 6cbaa14, with the hold padding of 0328a09 and the macro clock feed of e7ecab6), and the
-seventh pass's placements (RTL of d2d92c7, placement switches of 047eed4), and the eighth pass's
-placements and global routes (RTL of 2df956e, and the lane slices of fce7314 with their fences
-on by default).
-The RTL is now that of 54c21fd (the lane slices of fce7314 and the egress pick of 012a955):
-bench 16 of 16, mutants and coverage pass, and the traces of all 12 design runs equal those of
-2df956e. Its placement, tree and global route (0 overflow) are in the eighth pass.
+The figures in this file come from the runs and commits named in the table. The latest are the
+ninth pass (RTL of 54c21fd, flow of 91448c6: one-iteration detailed route, GDS, the project's own
+checks and the first checks of its sign-off run) and the synthesis, floorplan, traces, bench,
+coverage and mutants of the current RTL, fbf6b17. Older rows name the fourth to eighth passes.
