@@ -2518,6 +2518,49 @@ module saltbush_fcm_tb;
         cycles(1000);
     endtask
 
+    // VC2 P room, as the reference has it with nothing in flight
+    function automatic int vc2_p_room();
+        return (gate[0].ded_lim_d[6] - gate[0].ded_use_d[6]) & 4095;
+    endfunction
+
+    task automatic settle_returns();
+        bit pending;
+        tx_ret_hold = 0;
+        do begin
+            cycles(8);
+            pending = tr_time.size() > 0;
+            for (int p = 0; p < 15; p++) begin
+                pending |= (tx_pend_h[p] != 0 && tx_init_h[p] != 0) || (tx_pend_d[p] != 0 && tx_init_d[p] != 0);
+            end
+        end while (pending);
+        cycles(40);
+        tx_ret_hold = 1;
+    endtask
+
+    task automatic drain_vc2_p(int target);
+        while (vc2_p_room() > target) begin
+            nb_script.push_back(new_cand(2, 0, (vc2_p_room() - target > 400) ? 400 : vc2_p_room() - target));
+            script_idle(5);
+            while (nb_script.size() > 0) @(posedge clk);
+        end
+    endtask
+
+    // One candidate that fits VC2 P exactly, or misses by one credit, presented behind two header-only
+    // candidates of the same pool at a given offset from an UpdateFC that repeats the current limit.
+    // The offsets cover the set that meets the UpdateFC in the cycle after it is taken.
+    task automatic refresh_room_case(int offset, int over);
+        int room;
+        room = vc2_p_room();
+        pd_script.push_back(make_dllp(FC_UPDATE, 6, (tx_init_h[6] + tx_ret_h[6]) & 255, gate[0].ded_lim_d[6]));
+        while (pd_script.size() > 0) @(posedge clk);
+        script_idle(offset);
+        nb_script.push_back(new_cand(2, 0, 0));
+        nb_script.push_back(new_cand(2, 0, 0));
+        nb_script.push_back(new_cand(2, 0, room + over));
+        script_idle(6);
+        while (nb_script.size() > 0) @(posedge clk);
+    endtask
+
     task automatic test_tx_gate();
         // set R5 of the review is in the script; credits then run out and trickle back
         cycles(40);
@@ -2581,6 +2624,20 @@ module saltbush_fcm_tb;
         nb_data_max = 300;
         cycles(800);
         nb_classes = 3'b111;
+
+        // UpdateFC that returns nothing, against a candidate at the edge of its room
+        nb_on = 0;
+        nb_script_on = 1;
+        settle_returns();
+        drain_vc2_p(300);
+        for (int offset = 0; offset < 6; offset++) refresh_room_case(offset, 1);
+        for (int offset = 0; offset < 6; offset++) begin
+            settle_returns();
+            drain_vc2_p(300);
+            refresh_room_case(offset, 0);
+        end
+        tx_ret_hold = 0;
+        nb_script_on = 0;
 
         for (int i = 0; i < 4; i++) begin
             if (refusals_at[i] == 0) fail($sformatf("no refusal at candidate %0d", i));
