@@ -204,7 +204,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        earlier ones; then VC2 alone, whose P pool has infinite header and 1,500 data credits, with
        candidates of up to 400 data credits, so that its room runs through every bit of the 12-bit
        counters; then sets of four NP and Cpl candidates of up to 300 data credits on VC2, whose NP
-       and Cpl pools hold 1,024 data credits each
+       and Cpl pools hold 1,024 data credits each; then UpdateFC DLLPs that repeat the VC2 P limit,
+       each met by one set of two header-only candidates and a third that fits the room exactly or
+       misses it by one credit (Room after an UpdateFC below)
      - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
@@ -546,50 +548,40 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
-of the RTL. The bars are 26 of 30 and 14 of 20. On the RTL of 2df956e, ``signoff run
-signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage -j 4`` with the testbench of
-072f90d caught 30 of 30 (one more proved equivalent) and 15 of 20, with survivors 90, 93, 95, 100
-and 105. The two cases added since, Joined barrier in a full FIFO and Link write behind a closed
-pair, catch 90 and 105, and the same run then catches 30 of 30 and 17 of 20. On the RTL of
-fce7314, whose allocator holds each DW lane in a module of its own, the draw keeps the same
-numbers, and the same run with this testbench again catches 30 of 30 and 17 of 20, with
-survivors 93, 95 and 100; bench and coverage pass there too. The egress of 012a955 changes the
-text of the RTL and with it the draw. On the RTL of 54c21fd the same run catches 30 of 30 (one
-more proved equivalent) and 18 of 20, and proves the change of 93 below equivalent. The
-survivors are 96 and 101, the changes described below as 95 and 100.
+of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw, so
+the numbers below hold for the RTL of fbf6b17 only. There ``signoff run signoff/saltbush_fcm.toml
+--only lock,design,bench,mutants,coverage -j 3`` with the testbench before the case Room after an
+UpdateFC caught 29 of 30 (two more proved equivalent) and 17 of 20. The survivors were 4, 90, 92
+and 97.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - caught by
-   * - 30, ``fcm_credit_ret.sv`` line 1083
-     - ``choose_update`` read as 0 where the pick register steps the InitFC pool, so in the
-       UpdateFC phase the last threshold pool, the last timer pool and the count of threshold
-       DLLPs since the last timer DLLP never move
-     - ``registers``, DLLP slots: the two timer-due pools wait for all five threshold-due pools
-   * - 90, ``fcm_alloc.sv`` line 824 (798 on the RTL of fce7314)
-     - the join test of a barrier push read as 0 where it sets the early groups, so a chunk that
-       joins the last entry of a full FIFO clears that entry's early groups
-     - ``ordering``, joined barrier: MRd a waits for the stopped P of its own beat
-   * - 94, ``fcm_credit_ret.sv`` line 797
-     - pool 4 (NP of VC1) keeps its over-threshold flag after its UpdateFC
-     - ``registers``, DLLP slots: pool 4 sends an UpdateFC that returns nothing every 54 or 55 cycles
-   * - 105, ``fcm_egress.sv`` line 217
-     - the pending link write of queue 6 (P of VC2) inverted in the test whether the head takes its
-       next pair from that write
-     - ``burst``, link write behind a closed pair: line 1 of A leaves 7 cycles after the release
+     - outcome
+   * - 4, ``fcm_tx_gate.sv`` line 76
+     - one carry of the parallel-prefix adder inverted, in the room sum of the third candidate for
+       the set that meets an UpdateFC of its pool one cycle after the DLLP is taken
+     - caught by ``tx_gate``, Room after an UpdateFC
+   * - 90, ``fcm_tx_gate.sv`` line 274
+     - an UpdateFC loads the dedicated data limit of VC2 Cpl even when the partner has made it
+       infinite
+     - not visible at the ports
+   * - 92, ``fcm_unpack.sv`` line 935
+     - the chunk valid bit (``ck_valid``) left out of the core reset
+     - not visible at the ports
+   * - 97, ``fcm_apb_regs.sv`` line 182
+     - the reset and deferred-restore terms of the rise of ``cfg_ack`` stuck at 1
+     - changes only times that the documents leave open
 
-We ran both mutants alone in the mutant bench of that run (``+signoff_mutant=N +trace``) and
-compared the traces with those of no mutant. With the previous testbench 90 changed none of the 12.
-105 changed only ``workload``, from cycle 15,449 on, where queue 6 left a pair 8 cycles sooner,
-which no rule forbids. Once the link is written, the mutant takes the next pair from the
-allocator's copy of the write instead of reading the entry back. While the write is still pending
-it does the opposite and holds the head until the entry is written and read back, and only that
-wait breaks a rule of the interface note. The new ``burst`` case builds it.
+Earlier draws were closed by the cases DLLP slots (``registers``), Joined barrier in a full FIFO
+(``ordering``) and Link write behind a closed pair (``burst``).
 
-Two checks catch 30 and 94:
+DLLP slots
+~~~~~~~~~~
+
+Two checks cover the order in which the credit return unit offers its pools:
 
 * An UpdateFC that returns no credit must be offered at least 16 x ``UPDATE_TIMER`` cycles after
   the pool's last UpdateFC was offered, because only the refresh sends a pool with nothing
@@ -598,31 +590,54 @@ Two checks catch 30 and 94:
   headers on VC1. With ``dllp_ready`` held low, five dedicated pools then reach the data threshold
   (one TLP of 16 data credits each), pool 4 reaches the header threshold (two MRd), and pools 1
   and 7 hold one MRd each past their timers. The first pool to fall due is already in the DLLP
-  register when the slot opens, and one of the next four DLLPs must be due only by the timer. The
-  RTL sends the first timer DLLP as the fourth DLLP after the slot opens and mutant 30 as the
-  seventh. Pool 4 then gets nothing more, so it must stay silent until its refresh.
+  register when the slot opens, and one of the next four DLLPs must be due only by the timer.
+  Pool 4 then gets nothing more, so it must stay silent until its refresh.
 
 The phase and the core reset before it lengthen ``registers`` to 10,433 cycles.
 
-Of the other three, 93 and 95 change nothing that the ports can show under the rules of the
-interface note, and 100 changes only times that the documents leave open:
+Room after an UpdateFC
+~~~~~~~~~~~~~~~~~~~~~~
 
-* 93, ``fcm_tx_gate.sv`` line 218, an UpdateFC loads the dedicated data limit of VC2 Cpl even
-  when the partner has made it infinite. The limit reaches the grant only through the room of a
-  candidate, and the room of an infinite pool is never compared. Only an InitFC1 after a core
-  reset, which clears the limit, ends the infinite state.
-* 95, ``fcm_unpack.sv`` line 879, the chunk valid bit left out of the core reset. The unpacker's
-  read window holds no valid DW from the first edge of the reset on, so the bit is 0 from the
-  second edge. In that one cycle the allocator, on the same reset, clears every register that
-  the bit feeds. The interface note requires 16 cycles of reset.
-* 100, ``fcm_apb_regs.sv`` line 182, the reset and deferred-restore terms of the rise of
-  ``cfg_ack`` stuck at 1, so ``cfg_ack`` can rise during an APB reset. While the
-  APB reset lasts with ``cfg_ack`` low, every edge restores the reset values, so the edge at
-  which the mutant raises ``cfg_ack`` restores them too. The core loads the same values as after
-  the reset, only earlier, which the documents leave open (What is not checked). The APB side
-  then holds configuration accesses until that load ends, as the RTL does after any APB reset
-  that meets a load. The interface note has APB registers answer in the access phase and
-  mentions a wait only for writes during a load, so neither wait is checked.
+The gate sums the room of each candidate three ways side by side: with the limit it holds, with
+the UpdateFC of this cycle and with the next one. Mutant 4 inverts one carry of the second sum for
+candidate 2, which changes the room by 16 or by 1,360 (modulo 4,096) for every operand value. The
+random sets never met an UpdateFC of their pool at that position with the first two candidates
+granted and the third at the edge of its room.
+
+The case runs at the end of ``tx_gate`` with the partner's credit returns held:
+
+* VC2 P (infinite header credits) is drained to 300 data credits of room.
+* The partner sends an UpdateFC that repeats the current VC2 P limit, so the room stays 300.
+* One set is presented 0 to 5 cycles after the flit that carries the DLLP starts: two candidates
+  of no data and a third of 301 data credits, which must be refused because the shared P pool
+  holds at most 8.
+* The same six offsets follow with a third candidate of 300, which must be granted. The returns
+  are released before each one and the pool is drained again.
+
+The reference grants from the limits alone, so every offset is checked. The case adds about 1,000
+cycles to ``tx_gate``. In the mutant bench of that sign-off run, rebuilt with this testbench,
+``tx_gate`` passes with no mutant and fails with mutant 4 in its first offsets, where the third
+candidate of 301 data credits is granted (``tx_grant`` 0111 for the set of cycle 8,203, expected
+0011).
+
+Survivors
+~~~~~~~~~
+
+The other three change nothing that the ports can show under the rules of the interface note, or
+change only what it leaves open:
+
+* 90. The limit reaches the grant only through the room of a candidate, and the room of an
+  infinite pool is never compared. Only an InitFC1 after a core reset, which clears the limit,
+  ends the infinite state.
+* 92. The unpacker's read window holds no valid DW from the first edge of the reset on, so the
+  bit is 0 from the second edge. In that one cycle the allocator, on the same reset, clears every
+  register that the bit feeds. The interface note requires 16 cycles of reset.
+* 97. While the APB reset lasts with ``cfg_ack`` low, every edge restores the reset values, so the
+  edge at which the mutant raises ``cfg_ack`` restores them too. The core loads the same values
+  as after the reset, only earlier, which the documents leave open (What is not checked). The APB
+  side then holds configuration accesses until that load ends, as the RTL does after any APB reset
+  that meets a load. The interface note has APB registers answer in the access phase and mentions
+  a wait only for writes during a load, so neither wait is checked.
 
 Scan shift simulation
 ---------------------
