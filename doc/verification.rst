@@ -616,8 +616,8 @@ The case runs at the end of ``tx_gate`` with the partner's credit returns held:
 
 The reference grants from the limits alone, so every offset is checked. The case adds about 1,000
 cycles to ``tx_gate``. In the mutant bench of that sign-off run, rebuilt with this testbench,
-``tx_gate`` passes with no mutant and fails with mutant 4 in its first offsets, where the third
-candidate of 301 data credits is granted (``tx_grant`` 0111 for the set of cycle 8,203, expected
+``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
+candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected
 0011).
 
 Survivors
