@@ -600,22 +600,22 @@ Room after an UpdateFC
 
 The gate sums the room of each candidate three ways side by side: with the limit it holds, with
 the UpdateFC of this cycle and with the next one. Mutant 4 inverts one carry of the second sum for
-candidate 2, which changes the room by 16 or by 1,360 (modulo 4,096) for every operand value. The
-random sets never met an UpdateFC of their pool at that position with the first two candidates
-granted and the third at the edge of its room.
+candidate 2. This changes the room for every operand value, by 16, 48 or 1,360 credits, but no
+set of the earlier runs met an UpdateFC of its pool in that position with an outcome that the
+change flips.
 
 The case runs at the end of ``tx_gate`` with the partner's credit returns held:
 
 * VC2 P (infinite header credits) is drained to 300 data credits of room.
 * The partner sends an UpdateFC that repeats the current VC2 P limit, so the room stays 300.
-* One set is presented 0 to 5 cycles after the flit that carries the DLLP starts: two candidates
-  of no data and a third of 301 data credits, which must be refused because the shared P pool
+* One set is presented 1 to 6 cycles after beat 0 of the flit that carries the DLLP: two
+  candidates of no data and a third of 301 data credits, which must be refused because the shared P pool
   holds at most 8.
 * The same six offsets follow with a third candidate of 300, which must be granted. The returns
   are released before each one and the pool is drained again.
 
-The reference grants from the limits alone, so every offset is checked. The case adds about 1,000
-cycles to ``tx_gate``. In the mutant bench of that sign-off run, rebuilt with this testbench,
+Every set is checked against the reference, whichever sum the gate uses for it. The case adds
+about 1,000 cycles to ``tx_gate`` (10,731 in all). In the mutant bench of that sign-off run, rebuilt with this testbench,
 ``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
 candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected
 0011).
