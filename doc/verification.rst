@@ -608,17 +608,16 @@ The case runs at the end of ``tx_gate`` with the partner's credit returns held:
 
 * VC2 P (infinite header credits) is drained to 300 data credits of room.
 * The partner sends an UpdateFC that repeats the current VC2 P limit, so the room stays 300.
-* One set is presented 1 to 6 cycles after beat 0 of the flit that carries the DLLP: two
-  candidates of no data and a third of 301 data credits, which must be refused because the shared P pool
-  holds at most 8.
+* One set is presented 1 to 6 cycles after beat 0 of the flit that carries the DLLP: two candidates
+  of no data and a third of 301 data credits, which must be refused because the shared P pool holds
+  at most 8.
 * The same six offsets follow with a third candidate of 300, which must be granted. The returns
   are released before each one and the pool is drained again.
 
-Every set is checked against the reference, whichever sum the gate uses for it. The case adds
-about 1,000 cycles to ``tx_gate`` (10,731 in all). In the mutant bench of that sign-off run, rebuilt with this testbench,
-``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
-candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected
-0011).
+Every set is checked against the reference, whichever sum the gate uses for it. The case adds about
+1,000 cycles to ``tx_gate`` (10,731 in all). In the mutant bench of that sign-off run, rebuilt with
+this testbench, ``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
+candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected 0011).
 
 Survivors
 ~~~~~~~~~
