@@ -114,10 +114,12 @@ this record was written it had reported:
    PASS  mutants      2 of 2 items passed, 685 s
    PASS  grid         7 of 7 items passed, 878 s
    PASS  placement    4 of 4 items passed, 1103 s
+   PASS  crossings    8 of 8 items passed, 1542 s
+   PASS  gatesim      24 of 24 items passed, 1858 s
    N/A   antenna      the kit has no antenna rules
 
-Gate-level simulation, the RTL comparison, crossings, macros, routing, power, drop, DRC, LVS
-and every timing check were still running or waiting. Their figures in ``signoff/pending`` are
+The RTL comparison, macros, routing, power, drop, DRC, LVS and every timing check were still
+running or waiting. Their figures in ``signoff/pending`` are
 still those of the fourth pass.
 
 The long paths after this pass
