@@ -155,9 +155,24 @@ level (``make synth_report``, no wires):
      - 387.18 x 258.12 um, 389.34 x 260.28 um
      - 385.18 x 256.77 um, 387.34 x 258.93 um
 
-The egress stage E0 keeps the least margin, through the ready decode and the 12-way arbiter.
-Placement and wires added 300 to 600 ps on these paths before, so they are not yet known to
-close. The netlist of fbf6b17 has not been placed.
+The netlist of fbf6b17 was then placed (``make place``, 6 threads, its own build folder;
+functional mode, placement parasitics, ideal clocks). Against the eighth pass's placement of
+54c21fd, WNS goes from -685.7 to -417.3 ps and TNS from -258.5 to -223.7 ns, in 54,653 um2
+(55%):
+
+.. code-block:: text
+
+   u_unpack -> u_tx_gate        176  -417.3  u_unpack.u0_beat[1] -> u_tx_gate.c1_shared_room_hdr[10]
+   u_egress -> u_egress         339  -396.4  u_egress.q_half[1] -> gen_head_select[8].gen_copy[2].advance
+   u_credit_ret -> u_credit_ret 321  -392.6  x1_need_data[1] -> room_data[78]
+   u_egress -> u_link_ram         9  -379.1  pair_is_prev[2] -> addr_in[2]
+   u_egress -> u_desc_ram         8  -269.7  pair_is_prev[2] -> addr_in[3]
+   u_egress -> u_alloc           31  -255.2  q_half[1] -> u_alloc.taken_last[3]
+
+The new worst path is one that the cuts made: the DLLP decode a cycle ahead (``fc_next_*``) is
+formed from the unpacker's U0 register and crosses the block into the transmit gate's C1 room
+sums within the cycle. It needs its own register near the gate. The egress E0 stage keeps the
+next least margin, through the ready decode and the 12-way arbiter.
 
 Not run in this pass: the router's repair iterations, any timing repair after routing, and the
 checks of the sign-off run named above.

@@ -24,7 +24,8 @@ below as open.
 
 Since that RTL, the long paths of its global route were cut in the RTL with the ports unchanged
 cycle for cycle (fbf6b17: traces of all 12 design runs identical, bench, coverage and mutants
-pass). That netlist has not been placed yet. The figures below come from the runs and commits
+pass). Placed, that netlist has a functional WNS of -417.3 ps against -685.7 for 54c21fd; it
+has not been routed. The figures below come from the runs and commits
 named in the table.
 
 ## Targets and results
@@ -110,8 +111,9 @@ Open:
   queue view into the link and descriptor addresses, and hold -25.8 ps after 11,445 hold pads.
   The extracted figures of the ninth pass had not reported when this file was written. The RTL
   of fbf6b17 cuts those paths at logic level (egress to egress +194.9 ps, allocator to macro
-  addresses over +450 ps), but placement and wires add 300 to 600 ps on them, and it has not
-  been placed yet.
+  addresses over +450 ps). Placed, it gives a functional WNS of -417.3 ps and TNS -223.7 ns,
+  against -685.7 and -258.5 for 54c21fd; the worst path is now the unpacker's DLLP decode a
+  cycle ahead into the transmit gate's C1 (`runs/ninth_pass.rst`), then egress E0 at -396.4.
 - RTL comparison: the fourth pass's failure came from synthesis recoding two egress registers
   as state machines. Synthesis now runs without FSM recoding; the ninth pass's run had not
   reported this check when this file was written.
