@@ -179,6 +179,16 @@ iteration.
      - 156,178 router violations after the one iteration, 3.54 m of wire
      - 58,051, 58% after the tree
 
+   * - :doc:`ninth_pass` (path cuts)
+     - RTL of fbf6b17, 281,509 cells synthesised
+     - detailed placement
+     - -1,965.2 / -417.3
+     - func -223,673
+     - not measured (placement, ideal clocks)
+     - not measured
+     - not routed
+     - 54,653, 55%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
