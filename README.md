@@ -124,12 +124,11 @@ Open:
 - Line rate: 95% in the workload run at the assumed DLLP round trip of 40 cycles, against 100%.
   The credit sizing has no margin at that round trip (specification, Update rate and the
   credit loop), and two queues of one class reach only about 55%.
-- Mutants: on the RTL of fbf6b17 the bars are met (29 of 30 and 17 of 20, against 26 and 14).
-  Survivor 4, an inverted carry term in the transmit gate's new prefix adder, now fails the
-  `tx_gate` run, whose new case presents a set against an UpdateFC that repeats the limit (seen
-  on a rerun of that mutant alone); the full mutant check with that case had not ended when
-  this file was written. The other survivors (90, 92, 97) change nothing the ports can show
-  under the documented rules (`doc/verification.rst`, Mutants).
+- Mutants: on the RTL of fbf6b17 with the new `tx_gate` case, the testbench catches 30 of 30
+  over all modules and 17 of 20 in control logic (bars 26 and 14; `signoff run --only
+  lock,design,bench,mutants,coverage -j 3` at 28009c6). The case catches survivor 4, an inverted
+  carry in the transmit gate's new prefix adder. The survivors 90, 92 and 97 change nothing the
+  ports can show under the documented rules (`doc/verification.rst`, Mutants).
 - Egress latency after a release: the first beat of a queue released alone by `eg_stop` comes 6
   to 8 cycles after the release, not the 5 that the interface note states, at five release
   times next to a beat that closes pairs on five other queues (`signoff/pending`). The 4-cycle latency
