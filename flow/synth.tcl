@@ -83,6 +83,12 @@ foreach module [split [string trim $modules] "\n"] {
 flatten
 hierarchy -top $top
 
+# NO REGISTER MERGING
+# Registers with equal inputs stay apart. The RTL copies some registers to cut
+# the load of a long path, and the RTL comparison needs a partner in the netlist
+# for every register. Constant and unread registers are still removed.
+setattr -set keep 1 t:\$dff
+
 # GENERIC SYNTHESIS
 # FSM recoding stays off. It made one-hot registers of the egress's flight queue
 # numbers, which have no partner in the RTL, so the RTL comparison could match
