@@ -163,8 +163,10 @@ SIGNOFF_FLAGS  ?=
 
 .PHONY: ci bench trace model signoff early
 
+BENCH_JOBS     ?= 6
+
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(BENCH_JOBS) --out build/signoff/function
 
 trace:
 	$(MAKE) -C tb trace
@@ -175,7 +177,10 @@ model:
 early: ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
 
-ci: bench trace early
+# The sign-off checks of the sources, the trace comparison and the flow share
+# nothing, so they run side by side: 6 cores for sign-off, THREADS for the flow.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target bench trace early
 	scripts/check_no_withdrawn_macro.sh $(FLOW_BUILD)/synth.v
 
 # The whole sign-off and the project's own checks. Every check runs, and the
