@@ -1112,10 +1112,10 @@ any port event by a cycle:
 
 * E0 pick. The allocator registers the starts that the barriers allow for each queue, worked
   out a cycle ahead from the next state of its barrier FIFO, so E0 no longer waits for the
-  FIFO select and subtraction. E0 counts the starts of the head line for each of the three mask
-  sources (open pair, last closed pair, descriptor) before the pair compares choose one. Each
-  queue's next head state is formed both with and without a pick, and the grant only selects
-  between them at the registers. The round-robin pointer is kept as a mask of the queues above
+  FIFO select and subtraction. The pair compares are registered as a one-hot choice of the mask
+  source (open pair, last closed pair, held descriptor), so the start mask of the head line is
+  selected one gate after a register and counted once. Each queue's next head state is formed
+  both with and without a pick, and the grant only selects between them at the registers. The round-robin pointer is kept as a mask of the queues above
   the last pick.
 * E0 head select. Each queue's eligibility, start count and beat end are worked out twice, from
   the registers that hold when the queue was not picked and from those of a pick, and the
@@ -1125,10 +1125,10 @@ any port event by a cycle:
   descriptor read requests are formed in the same way for the pair that stays and the pair that
   a pick leaves for.
 * E1 select. E0 registers the head line of every queue (pair, position, start mask, end flag)
-  and E1 selects the picked one with the registered one-hot pick. Each macro column keeps its
-  own copy of the pick and of every queue's head bank, so the bank select of a column is a
-  12-way AND-OR next to the column. Only the queue number, the read strobes and the pick itself
-  are registered after the grant.
+  and E1 selects the picked one with the registered one-hot pick. Each macro column has its own
+  register of the picked bank, loaded after the grant by the same gates as the read strobes, so
+  the bank select of a column drives only its 64 bits. Besides these, only the queue number, the
+  read strobes and the pick itself are registered after the grant.
 * Bank hold. The E1 read strobes have their own registers, apart from the bank select of the
   512-bit read mux, and the allocator's bank hold takes them at its last gate: a bank is held
   when two or more of its lines wait, or one waits while E1 reads the bank. E0 works out its
@@ -1173,11 +1173,14 @@ served compares on both sides of the block. We cut them in the same way:
 Without wires the same netlist still left E0 about 170 ps short of the rest, because synthesis
 turned the start count of the head line into a serial adder chain. We made that stage shallower:
 
-* Start count. Each mask source is counted in two halves of eight DWs, each count kept as a
-  thermometer (bit *k* - 1 set for at least *k* starts). The pair compares select one pair of
-  halves, which merge into a 16-bit thermometer. The beat takes the rest of the line when the
+* Start count. The start mask of the head line is counted in two halves of eight DWs, each count
+  kept as a thermometer (bit *k* - 1 set for at least *k* starts). A TLP is at least 3 DWs long,
+  so a half holds at most three starts and a line at most six, and the thermometers stop there.
+  The two halves merge into a 6-bit thermometer. The beat takes the rest of the line when the
   bit for one start more than the barriers allow is clear, and the allowed count picks that
   bit one-hot. The starts taken are the sum of the two halves' counts.
+* Credit sum. For the same reason three neighbouring DWs of a beat hold at most one TLP start.
+  E3 ORs the data credits of each group of three DWs and adds six groups instead of 16 terms.
 * Descriptor request. The queue of the descriptor read in flight is also kept one-hot, so the
   request of each queue starts from a register.
 

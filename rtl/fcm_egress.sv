@@ -208,6 +208,8 @@ module fcm_egress (
     // instead of an 8-bit compare. Index 0 is the stay state, 1 the advance state.
     logic [11:0][1:0] pair_is_open;     // pair is the queue's open pair
     logic [11:0][1:0] pair_is_prev;     // pair is its last closed pair
+    logic [11:0][1:0] pair_prev_only;   // last closed pair and not the open one
+    logic [11:0][1:0] pair_is_held;     // neither, so the masks are held here
     logic [11:0][1:0] next_is_open;     // next_pair is the open pair
     logic [11:0][1:0] next_is_prev;
     logic [11:0][1:0] link_is_pair;     // the pending link write is from pair
@@ -262,44 +264,39 @@ module fcm_egress (
                 low_any | high_any};
     endfunction
 
-    function automatic logic [7:0] at_least_eight(input logic [7:0] bits);
-        logic [4:1] low;
-        logic [4:1] high;
+    // A TLP is at least 3 DWs long, so half a line holds at most three starts
+    // and a line at most six. The thermometers stop there.
+    function automatic logic [2:0] at_least_three(input logic [7:0] bits);
+        logic [3:0] low;
+        logic [3:0] high;
 
         low = at_least_four(bits[3:0]);
         high = at_least_four(bits[7:4]);
-        return {low[4] & high[4],
-                low[3] & high[4] | low[4] & high[3],
-                low[2] & high[4] | low[3] & high[3] | low[4] & high[2],
-                low[1] & high[4] | low[2] & high[3] | low[3] & high[2] | low[4] & high[1],
-                low[4] | high[4] | low[1] & high[3] | low[2] & high[2] | low[3] & high[1],
-                low[3] | high[3] | low[1] & high[2] | low[2] & high[1],
-                low[2] | high[2] | low[1] & high[1],
-                low[1] | high[1]};
+        return {low[2] | high[2] | low[1] & high[0] | low[0] & high[1],
+                low[1] | high[1] | low[0] & high[0],
+                low[0] | high[0]};
     endfunction
 
-    // Sixteen-bit thermometer from two eight-bit ones. Row i holds the upper
-    // half's thermometer moved up by i, with ones below i.
-    function automatic logic [15:0] at_least_sixteen(input logic [7:0] low_half, input logic [7:0] high_half);
-        logic [16:0] row;
+    function automatic logic [5:0] at_least_six(input logic [2:0] low_half, input logic [2:0] high_half);
+        logic [3:0] low;
+        logic [3:0] high;
+        logic [5:0] level;
 
-        row = {8'd0, high_half, 1'b1};
-        return 16'((row |
-                    ({17{low_half[0]}} & (row << 1 | 17'h1)) |
-                    ({17{low_half[1]}} & (row << 2 | 17'h3)) |
-                    ({17{low_half[2]}} & (row << 3 | 17'h7)) |
-                    ({17{low_half[3]}} & (row << 4 | 17'hF)) |
-                    ({17{low_half[4]}} & (row << 5 | 17'h1F)) |
-                    ({17{low_half[5]}} & (row << 6 | 17'h3F)) |
-                    ({17{low_half[6]}} & (row << 7 | 17'h7F)) |
-                    ({17{low_half[7]}} & (row << 8 | 17'hFF))) >> 1);
+        low = {low_half, 1'b1};
+        high = {high_half, 1'b1};
+        level = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                if (i + j > 0) begin
+                    level[i + j - 1] = level[i + j - 1] | (low[i] & high[j]);
+                end
+            end
+        end
+        return level;
     endfunction
 
-    // Low three bits of an eight-bit thermometer's count
-    function automatic logic [2:0] thermometer_count(input logic [7:0] level);
-        return {level[3] & !level[7],
-                level[1] & !level[3] | level[5] & !level[7],
-                level[0] & !level[1] | level[2] & !level[3] | level[4] & !level[5] | level[6] & !level[7]};
+    function automatic logic [1:0] thermometer_count(input logic [2:0] level);
+        return {level[1], level[0] & !level[1] | level[2]};
     endfunction
 
     // Per queue, from the pick of last cycle
@@ -354,6 +351,8 @@ module fcm_egress (
                 logic             active;
                 logic [7:0]       pair;
                 logic             masks_held;
+                logic             prev_select;
+                logic             held_select;
                 logic [1:0][15:0] held_sot;
                 logic [1:0]       held_end;
                 logic             following_known;
@@ -371,17 +370,10 @@ module fcm_egress (
                 logic             allowed_any;
                 logic [15:0]      starts;
                 logic [15:0]      from_pos;
-                logic [15:0]      open_window;
+                logic [15:0]      line_window;
                 logic [3:0]       allowed;
-                logic [15:0]      open_starts;
-                logic [15:0]      prev_starts;
-                logic [15:0]      held_starts;
-                logic [2:0]       source;        // open, last closed or held masks
-                logic [1:0][7:0]  open_level;
-                logic [1:0][7:0]  prev_level;
-                logic [1:0][7:0]  held_level;
-                logic [1:0][7:0]  level;
-                logic [15:0]      total_level;
+                logic [1:0][2:0]  level;
+                logic [5:0]       total_level;
                 logic [15:0]      allowed_hot;
                 logic [4:0]       total_check;   // plain count for the checks
                 logic [4:0]       first_start;
@@ -414,24 +406,24 @@ module fcm_egress (
                 if (view == 0 || !head_advance[q][0]) begin
                     view_in_open[view] = pair_is_open[q][0];
                     view_in_prev[view] = pair_is_prev[q][0];
+                    prev_select = pair_prev_only[q][0];
+                    held_select = pair_is_held[q][0];
                 end else begin
                     view_in_open[view] = pair_is_open[q][1];
                     view_in_prev[view] = pair_is_prev[q][1];
+                    prev_select = pair_prev_only[q][1];
+                    held_select = pair_is_held[q][1];
                 end
                 view_open_line[view] = view_in_open[view] && half == q_half[q];
                 view_link_held[view] = (view == 0 || !head_advance[q][0]) ? link_is_pair[q][0] : link_is_pair[q][1];
 
-                // Masks of the head line
-                if (view_in_open[view]) begin
-                    view_line_sot[view] = q_open_sot[q][mask_half[0]];
-                    view_line_end[view] = q_open_end[q][mask_half[0]];
-                end else if (view_in_prev[view]) begin
-                    view_line_sot[view] = q_prev_sot[q][mask_half[1]];
-                    view_line_end[view] = q_prev_end[q][mask_half[1]];
-                end else begin
-                    view_line_sot[view] = held_sot[mask_half[2]];
-                    view_line_end[view] = held_end[mask_half[2]];
-                end
+                // Masks of the head line, one-hot by source
+                view_line_sot[view] = q_open_sot[q][mask_half[0]] & {16{view_in_open[view]}} |
+                                      q_prev_sot[q][mask_half[1]] & {16{prev_select}} |
+                                      held_sot[mask_half[2]] & {16{held_select}};
+                view_line_end[view] = q_open_end[q][mask_half[0]] & view_in_open[view] |
+                                      q_prev_end[q][mask_half[1]] & prev_select |
+                                      held_end[mask_half[2]] & held_select;
                 masks_ok = view_in_open[view] || view_in_prev[view] || masks_held;
 
                 // Where the line is: assembly register, write queue or bank
@@ -457,37 +449,22 @@ module fcm_egress (
                     allowed_any = order_allowed[q] > {1'b0, e1_starts[q]};
                 end
 
-                // Starts from the head position to the line limit. Each mask
-                // source is counted in halves of eight DWs before the pair
-                // compares select one, so the count does not wait for them.
+                // Starts from the head position to the line limit, counted
+                // in halves of eight DWs. The mask source selects are
+                // registered compares, so the count starts a gate after them.
                 from_pos = 16'hFFFF << pos;
-                open_window = (half == q_half[q]) ? from_pos & ~(16'hFFFF << q_fill[q]) : from_pos;
-                open_starts = q_open_sot[q][mask_half[0]] & open_window;
-                prev_starts = q_prev_sot[q][mask_half[1]] & from_pos;
-                held_starts = held_sot[mask_half[2]] & from_pos;
+                line_window = view_open_line[view] ? ~(16'hFFFF << q_fill[q]) : 16'hFFFF;
+                starts = view_line_sot[view] & from_pos & line_window;
                 for (int h = 0; h < 2; h++) begin
-                    open_level[h] = at_least_eight(open_starts[8*h +: 8]);
-                    prev_level[h] = at_least_eight(prev_starts[8*h +: 8]);
-                    held_level[h] = at_least_eight(held_starts[8*h +: 8]);
+                    level[h] = at_least_three(starts[8*h +: 8]);
                 end
-                source = {view_in_open[view],
-                          !view_in_open[view] && view_in_prev[view],
-                          !view_in_open[view] && !view_in_prev[view]};
-                for (int h = 0; h < 2; h++) begin
-                    level[h] = open_level[h] & {8{source[2]}} |
-                               prev_level[h] & {8{source[1]}} |
-                               held_level[h] & {8{source[0]}};
-                end
-                total_level = at_least_sixteen(level[0], level[1]);
-                total_check = view_in_open[view] ? 5'($countones(open_starts)) :
-                              view_in_prev[view] ? 5'($countones(prev_starts)) :
-                              5'($countones(held_starts));
+                total_level = at_least_six(level[0], level[1]);
+                total_check = 5'($countones(starts));
 
                 // Beat end: the line limit, or a start that must wait. When
                 // the barriers allow some but not all starts of the line, the
                 // beat takes one new TLP only, to keep this logic to two
                 // priority encoders.
-                starts = view_line_sot[view] & from_pos & ~(16'hFFFF << line_limit);
                 first_start = 5'd16;
                 second_start = 5'd16;
                 for (int p = 15; p >= 0; p--) begin
@@ -498,12 +475,12 @@ module fcm_egress (
                 end
                 order_ok = !view_line_sot[view][start_pos] || allowed_any;
                 allowed_hot = 16'd1 << allowed;
-                view_take_all[view] = (allowed_hot & total_level) == 16'd0;
+                view_take_all[view] = (allowed_hot[5:0] & total_level) == 6'd0;
                 view_line_done[view] = view_take_all[view] && !view_open_line[view];
                 view_leaves_pair[view] = view_line_done[view] && half;
                 if (view_take_all[view]) begin
                     view_beat_end[view] = line_limit;
-                    view_beat_starts[view] = thermometer_count(level[0]) + thermometer_count(level[1]);
+                    view_beat_starts[view] = 3'(thermometer_count(level[0])) + 3'(thermometer_count(level[1]));
                 end else if (!allowed_any) begin
                     view_beat_end[view] = first_start;
                     view_beat_starts[view] = 3'd0;
@@ -511,7 +488,8 @@ module fcm_egress (
                     view_beat_end[view] = second_start;
                     view_beat_starts[view] = 3'd1;
                 end
-                count_agrees[q][view] = view_take_all[view] == ({1'b0, allowed} >= total_check) &&
+                count_agrees[q][view] = $countones(starts[7:0]) <= 3 && $countones(starts[15:8]) <= 3 &&
+                                        view_take_all[view] == ({1'b0, allowed} >= total_check) &&
                                         (!view_take_all[view] || view_beat_starts[view] == total_check[2:0]);
 
                 view_ready[view] = active && masks_ok && data_ok && order_ok && !stop_q[q] &&
@@ -669,8 +647,6 @@ module fcm_egress (
             logic [1:0]       view_cur_link;
             logic [1:0]       view_cur_desc;
             logic [1:0]       view_next_desc;
-            logic [1:0][7:0]  view_link_addr;
-            logic [1:0][7:0]  view_desc_addr;
             logic             link_mine;
             logic             desc_mine;
 
@@ -691,16 +667,14 @@ module fcm_egress (
                                   !link_mine;
                 view_cur_desc[view] = old_pair && !state.cur_ok && !desc_mine;
                 view_next_desc[view] = next_old && !state.next_desc_ok && !desc_mine;
-                view_link_addr[view] = state.next_ok ? state.next_pair : state.pair;
-                view_desc_addr[view] = view_cur_desc[view] ? state.pair : state.next_pair;
             end
 
             want_link[q] = view_link[head_advance[q][7]];
             want_cur_link[q] = view_cur_link[head_advance[q][7]];
             want_cur_desc[q] = view_cur_desc[head_advance[q][7]];
             want_next_desc[q] = view_next_desc[head_advance[q][7]];
-            link_want_addr[q] = view_link_addr[head_advance[q][7]];
-            desc_want_addr[q] = view_desc_addr[head_advance[q][7]];
+            link_want_addr[q] = next_ok[q] ? next_pair[q] : head_pair[q];
+            desc_want_addr[q] = want_cur_desc[q] ? head_pair[q] : next_pair[q];
         end
 
         // Lowest queue first. The one-hot choice feeds an AND-OR, and a link
@@ -939,15 +913,21 @@ module fcm_egress (
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 12; q++) begin
-            logic open_next;
-            logic prev_next;
+            logic       open_next;
+            logic       prev_next;
+            logic [1:0] open_match;
+            logic [1:0] prev_match;
 
             open_next = view_open[q] && !group_rst[q / 3];
             prev_next = view_prev_valid[q] && !group_rst[q / 3];
-            pair_is_open[q][0] <= open_next && idle_pair[q] == view_open_pair[q];
-            pair_is_prev[q][0] <= prev_next && idle_pair[q] == view_prev_pair[q];
-            pair_is_open[q][1] <= open_next && advance_pair[q] == view_open_pair[q];
-            pair_is_prev[q][1] <= prev_next && advance_pair[q] == view_prev_pair[q];
+            open_match[0] = open_next && idle_pair[q] == view_open_pair[q];
+            prev_match[0] = prev_next && idle_pair[q] == view_prev_pair[q];
+            open_match[1] = open_next && advance_pair[q] == view_open_pair[q];
+            prev_match[1] = prev_next && advance_pair[q] == view_prev_pair[q];
+            pair_is_open[q] <= open_match;
+            pair_is_prev[q] <= prev_match;
+            pair_prev_only[q] <= prev_match & ~open_match;
+            pair_is_held[q] <= ~prev_match & ~open_match;
             next_is_open[q][0] <= open_next && idle_next_pair[q] == view_open_pair[q];
             next_is_prev[q][0] <= prev_next && idle_next_pair[q] == view_prev_pair[q];
             next_is_open[q][1] <= open_next && advance_next_pair[q] == view_open_pair[q];
@@ -1163,49 +1143,38 @@ module fcm_egress (
         .gated_clk  (e2_asm_clk)
     );
 
-    // Bank and source selects, one set of registers per macro column. Each
-    // column selects its bank from its own copies of the take and of every
-    // queue's head bank, so that the select drives only the 64 bits under
-    // that column. The keep stops synthesis merging the copies.
+    // Bank and source selects, one register per macro column and stage, so
+    // that each select drives only the 64 bits under its column. The E1 bank
+    // is registered after the grant with the same gates as the read strobes.
+    // The keep stops synthesis merging the copies.
     logic [7:0] e1_bank;
     logic [7:0] e2_bank;
     logic [7:0] e2_from_asm;
-    logic [7:0][11:0] column_take;
-    logic [7:0][11:0] column_head_bank;
 
     for (genvar column = 0; column < 8; column++) begin : gen_column_select
-        logic [11:0] take_e1;
-        logic [11:0] head_bank_e1;
-        logic        bank_e2;
-        logic        from_asm_e2;
+        logic bank_e1;
+        logic bank_e2;
+        logic from_asm_e2;
 
         (* keep *) always_ff @(posedge clk) begin
-            if (pick_rst) begin
-                take_e1 <= '0;
+            if (pipe_rst) begin
+                bank_e1 <= 1'b0;
             end else begin
-                take_e1 <= take;
+                bank_e1 <= pick && picked_bank;
             end
         end
 
         (* keep *) always_ff @(posedge clk) begin
-            for (int q = 0; q < 12; q++) begin
-                head_bank_e1[q] <= line_index[q][0];
-            end
-        end
-
-        (* keep *) always_ff @(posedge clk) begin
-            bank_e2 <= e1_bank[column];
+            bank_e2 <= bank_e1;
         end
 
         (* keep *) always_ff @(posedge clk) begin
             from_asm_e2 <= e1_from_asm;
         end
 
-        assign e1_bank[column] = (take_e1 & head_bank_e1) != 12'd0;
+        assign e1_bank[column] = bank_e1;
         assign e2_bank[column] = bank_e2;
         assign e2_from_asm[column] = from_asm_e2;
-        assign column_take[column] = take_e1;
-        assign column_head_bank[column] = head_bank_e1;
     end
 
     always_ff @(posedge e2_asm_clk) begin
@@ -1329,26 +1298,24 @@ module fcm_egress (
     logic [1:0]   beat_type;
 
     always_comb begin
-        logic [7:0][9:0]  pairs;
-        logic [3:0][10:0] quads;
-        logic [1:0][10:0] octets;
+        logic [5:0][8:0] groups;
+        logic [2:0][9:0] pairs;
 
         for (int p = 0; p < 16; p++) begin
             beat_data[32*p +: 32] = e3_dw_valid[p] ? e3_data[32*p +: 32] : 32'd0;
         end
 
-        // Credit sum as a tree; at most six terms are nonzero
-        for (int i = 0; i < 8; i++) begin
-            pairs[i] = (e3_counted[2*i] ? 10'(e3_credits[2*i]) : 10'd0) +
-                       (e3_counted[2*i+1] ? 10'(e3_credits[2*i+1]) : 10'd0);
+        // Credit sum. Three neighbouring DWs hold at most one TLP start, so
+        // the terms of each group of three are ORed and six groups are added.
+        groups = '0;
+        for (int p = 0; p < 16; p++) begin
+            groups[p / 3] = groups[p / 3] | (e3_counted[p] ? e3_credits[p] : 9'd0);
         end
-        for (int i = 0; i < 4; i++) begin
-            quads[i] = 11'(pairs[2*i]) + 11'(pairs[2*i+1]);
+        for (int i = 0; i < 3; i++) begin
+            pairs[i] = 10'(groups[2*i]) + 10'(groups[2*i+1]);
         end
-        for (int i = 0; i < 2; i++) begin
-            octets[i] = quads[2*i] + quads[2*i+1];
-        end
-        beat_credits = octets[0] + octets[1] + (e3_carried_end ? 11'(progress_credits[e3_queue]) : 11'd0);
+        beat_credits = 11'(pairs[0]) + 11'(pairs[1]) + 11'(pairs[2]) +
+                       (e3_carried_end ? 11'(progress_credits[e3_queue]) : 11'd0);
 
         beat_hdr = e3_hdr_count;
         beat_tail_open = |e3_tail;
@@ -1599,6 +1566,8 @@ module fcm_egress (
                 assert (pair_is_open[q][1] == (q_open[q] && advance_state[q].pair == q_open_pair[q]));
                 assert (pair_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].pair == q_prev_pair[q]));
                 assert (pair_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].pair == q_prev_pair[q]));
+                assert (pair_prev_only[q] == (pair_is_prev[q] & ~pair_is_open[q]));
+                assert (pair_is_held[q] == (~pair_is_prev[q] & ~pair_is_open[q]));
                 assert (next_is_open[q][0] == (q_open[q] && stay_state[q].next_pair == q_open_pair[q]));
                 assert (next_is_open[q][1] == (q_open[q] && advance_state[q].next_pair == q_open_pair[q]));
                 assert (next_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].next_pair == q_prev_pair[q]));
@@ -1616,16 +1585,15 @@ module fcm_egress (
             assert (head_taken == 12'd0 || rr_last == head_taken);
             assert (((stay_eligible ^ eligible) & ~head_taken) == 12'd0);
             assert (read_take == head_taken && bank_read_addr == e1_pair);
-            for (int column = 0; column < 8; column++) begin
-                assert (column_take[column] == head_taken);
-                assert (column_head_bank[column] == column_head_bank[0]);
-            end
             assert (count_agrees == '1);
             assert (desc_flight_hot == (desc_flight ? 12'(1) << desc_flight_queue : 12'd0));
-            assert (e1_bank == {8{e1_bank[0]}});
+            assert (e1_bank == {8{bank_read[1] || asm_read[1]}});
             assert (e2_bank == {8{e2_bank[0]}});
             assert (e2_from_asm == {8{e2_from_asm[0]}});
             assert (fifo_room_on_pop == (fifo_used == 3'd4 && fifo_valid[0]));
+            for (int p = 0; p < 14; p++) begin
+                assert (!(e3_valid && e3_sot[p] && (e3_sot[p + 1] || e3_sot[p + 2])));
+            end
         end
     end
 
