@@ -1123,7 +1123,9 @@ any port event by a cycle:
   round robin puts it after every other queue. The arbiter therefore runs on the first set
   alone and falls back to the picked queue only when no other queue is eligible. The link and
   descriptor read requests are formed in the same way for the pair that stays and the pair that
-  a pick leaves for.
+  a pick leaves for. A pick that moves on to the following pair finds its start masks, end flags
+  and link in the registers that already hold them for that pair, so the advance state keeps
+  only the pair and its valid bits, and the registered pick selects the rest.
 * E1 select. E0 registers the head line of every queue (pair, position, start mask, end flag)
   and E1 selects the picked one with the registered one-hot pick. Each macro column has its own
   register of the picked bank, loaded after the grant by the same gates as the read strobes, so
@@ -1150,7 +1152,9 @@ served compares on both sides of the block. We cut them in the same way:
   compares of the head pair and of the following pair with the open pair, the last closed pair
   and the source of a pending link write are registered a cycle ahead, for the stay and the
   advance state, from the next head state and the allocator's next view and link state. E0
-  and the link and descriptor requests then start from those bits instead of 8-bit compares.
+  then starts from those bits instead of 8-bit compares. The link and descriptor requests of
+  each queue are registered a cycle ahead in the same way, so only the read in flight, the
+  lowest-queue choice (by groups of four queues) and the address select follow a register.
   The allocator keeps its own copy of the last closed pairs for the descriptor writes.
 * Bank address. The E1 bank address selects the picked queue's head pair with its own copy of
   the registered pick, which drives nothing else. At the bank the read strobe alone chooses

@@ -147,7 +147,9 @@ module fcm_egress (
     // the registers, so that neither the arbiter nor eg_ready drives the wide
     // head update. The pair fields change only when a pick leaves the pair, and
     // are registered for that case alone, so that the line's start count does
-    // not reach them either.
+    // not reach them either. A pick that moves on to the following pair takes
+    // its masks and link from next_sot, next_end and after_pair, which already
+    // hold them, so only the pair and the valid bits have advance registers.
     typedef struct packed {
         logic             active;
         logic [7:0]       pair;
@@ -160,10 +162,17 @@ module fcm_egress (
         logic             after_ok;
     } pair_state_t;
 
-    pair_state_t [11:0] stay_state;
-    logic [11:0]        stay_half;
-    logic [11:0][3:0]   stay_pos;
-    pair_state_t [11:0] advance_state;
+    typedef struct packed {
+        logic       active;
+        logic [7:0] pair;
+        logic       cur_ok;
+        logic       next_ok;
+    } advance_state_t;
+
+    pair_state_t [11:0]    stay_state;
+    logic [11:0]           stay_half;
+    logic [11:0][3:0]      stay_pos;
+    advance_state_t [11:0] advance_state;
     logic [11:0]        step_half;
     logic [11:0][3:0]   step_pos;
     logic [11:0][2:0]   stay_half_copy;  // one per mask source
@@ -171,15 +180,16 @@ module fcm_egress (
     logic [11:0][3:0]   stay_pos_copy;
     logic [11:0][3:0]   step_pos_copy;
     logic [11:0]        head_taken;      // picked last cycle
-    logic [11:0][7:0]   head_advance;    // and left its pair, one copy per group of head bits
+    logic [11:0][1:0]   head_advance;    // and left its pair, one copy per group of head bits
+    logic [11:0][4:0]   head_from_next;  // for the following pair
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
-            pair_state_t stay;
-            pair_state_t advance;
-            logic [31:0] stay_sot;
-            logic [31:0] advance_sot;
-            logic [31:0] sot;
+            pair_state_t    stay;
+            advance_state_t advance;
+            logic [31:0]    stay_sot;
+            logic [31:0]    following_sot;
+            logic [31:0]    sot;
 
             stay = stay_state[q];
             advance = advance_state[q];
@@ -188,15 +198,15 @@ module fcm_egress (
             head_active[q] = head_advance[q][0] ? advance.active : stay.active;
             head_pair[q] = head_advance[q][0] ? advance.pair : stay.pair;
             cur_ok[q] = head_advance[q][1] ? advance.cur_ok : stay.cur_ok;
-            cur_end[q] = head_advance[q][1] ? advance.cur_end : stay.cur_end;
             next_ok[q] = head_advance[q][1] ? advance.next_ok : stay.next_ok;
-            next_desc_ok[q] = head_advance[q][1] ? advance.next_desc_ok : stay.next_desc_ok;
-            after_ok[q] = head_advance[q][1] ? advance.after_ok : stay.after_ok;
-            next_pair[q] = head_advance[q][2] ? advance.next_pair : stay.next_pair;
+            next_desc_ok[q] = !head_advance[q][1] && stay.next_desc_ok;
+            after_ok[q] = !head_advance[q][1] && stay.after_ok;
+            cur_end[q] = head_from_next[q][0] ? next_end[q] : stay.cur_end;
+            next_pair[q] = head_from_next[q][0] ? after_pair[q] : stay.next_pair;
             stay_sot = stay.cur_sot;
-            advance_sot = advance.cur_sot;
+            following_sot = next_sot[q];
             for (int i = 0; i < 4; i++) begin
-                sot[8*i +: 8] = head_advance[q][3 + i] ? advance_sot[8*i +: 8] : stay_sot[8*i +: 8];
+                sot[8*i +: 8] = head_from_next[q][1 + i] ? following_sot[8*i +: 8] : stay_sot[8*i +: 8];
             end
             cur_sot[q] = sot;
         end
@@ -210,10 +220,11 @@ module fcm_egress (
     logic [11:0][1:0] pair_is_prev;     // pair is its last closed pair
     logic [11:0][1:0] pair_prev_only;   // last closed pair and not the open one
     logic [11:0][1:0] pair_is_held;     // neither, so the masks are held here
-    logic [11:0][1:0] next_is_open;     // next_pair is the open pair
-    logic [11:0][1:0] next_is_prev;
     logic [11:0][1:0] link_is_pair;     // the pending link write is from pair
-    logic [11:0][1:0] link_is_next;     // from next_pair
+    logic [11:0][1:0] cur_link_need;    // link and descriptor reads that the pair needs
+    logic [11:0][1:0] next_link_need;   // and that next_pair needs
+    logic [11:0][1:0] cur_desc_need;
+    logic [11:0][1:0] next_desc_need;
 
     // Memory reads in flight
     logic       link_flight;
@@ -626,10 +637,26 @@ module fcm_egress (
         end
     end
 
+    // Lowest set bit, by groups of four so that no OR runs over all twelve
+    function automatic logic [11:0] first_of_twelve(input logic [11:0] bits);
+        logic [2:0]  group_any;
+        logic [11:0] first;
+
+        for (int g = 0; g < 3; g++) begin
+            group_any[g] = |bits[4*g +: 4];
+        end
+        for (int q = 0; q < 12; q++) begin
+            first[q] = bits[q] && (bits[4*(q/4) +: 4] & ~(4'hF << (q%4))) == 4'd0 &&
+                       !(q >= 4 && group_any[0]) && !(q >= 8 && group_any[1]);
+        end
+        return first;
+    endfunction
+
     // Link and descriptor reads, two pairs ahead of the head so that a
     // single queue leaves a pair every two cycles without waiting. Each
-    // request is worked out for the stay and the advance registers, and the
-    // registered advance selects after, so that it does not reach the compares.
+    // request is registered a cycle ahead for the stay and the advance state,
+    // and the registered advance selects after, so that the request starts
+    // from a register. Only the read in flight is taken out here.
     logic [11:0]      want_link;
     logic [11:0]      want_cur_link;
     logic [11:0]      want_cur_desc;
@@ -653,28 +680,18 @@ module fcm_egress (
             link_mine = link_flight && link_flight_queue == 4'(q);
             desc_mine = desc_flight_hot[q];
             for (int view = 0; view < 2; view++) begin
-                pair_state_t state;
-                logic        old_pair;
-                logic        next_old;
-
-                state = (view != 0) ? advance_state[q] : stay_state[q];
-                old_pair = state.active && !pair_is_open[q][view] && !pair_is_prev[q][view];
-                next_old = state.next_ok && !next_is_open[q][view] && !next_is_prev[q][view];
-                view_cur_link[view] = old_pair && !link_is_pair[q][view] && !state.next_ok;
-                view_link[view] = (view_cur_link[view] ||
-                                   (next_old && !state.after_ok &&
-                                    !link_is_next[q][view])) &&
-                                  !link_mine;
-                view_cur_desc[view] = old_pair && !state.cur_ok && !desc_mine;
-                view_next_desc[view] = next_old && !state.next_desc_ok && !desc_mine;
+                view_cur_link[view] = cur_link_need[q][view];
+                view_link[view] = (cur_link_need[q][view] || next_link_need[q][view]) && !link_mine;
+                view_cur_desc[view] = cur_desc_need[q][view] && !desc_mine;
+                view_next_desc[view] = next_desc_need[q][view] && !desc_mine;
             end
 
-            want_link[q] = view_link[head_advance[q][7]];
-            want_cur_link[q] = view_cur_link[head_advance[q][7]];
-            want_cur_desc[q] = view_cur_desc[head_advance[q][7]];
-            want_next_desc[q] = view_next_desc[head_advance[q][7]];
+            want_link[q] = view_link[head_advance[q][1]];
+            want_cur_link[q] = view_cur_link[head_advance[q][1]];
+            want_cur_desc[q] = view_cur_desc[head_advance[q][1]];
+            want_next_desc[q] = view_next_desc[head_advance[q][1]];
             link_want_addr[q] = next_ok[q] ? next_pair[q] : head_pair[q];
-            desc_want_addr[q] = want_cur_desc[q] ? head_pair[q] : next_pair[q];
+            desc_want_addr[q] = cur_desc_need[q][head_advance[q][1]] ? head_pair[q] : next_pair[q];
         end
 
         // Lowest queue first. The one-hot choice feeds an AND-OR, and a link
@@ -683,8 +700,8 @@ module fcm_egress (
         link_read_addr = '0;
         desc_read_addr = '0;
         for (int q = 0; q < 12; q++) begin
-            link_choice[q] = !link_busy && want_link[q] && (want_link & ~(12'hFFF << q)) == 12'd0;
-            desc_choice[q] = !desc_busy && desc_any[q] && (desc_any & ~(12'hFFF << q)) == 12'd0;
+            link_choice[q] = !link_busy && first_of_twelve(want_link)[q];
+            desc_choice[q] = !desc_busy && first_of_twelve(desc_any)[q];
             link_read_addr = link_read_addr | ({8{link_choice[q]}} & link_want_addr[q]);
             desc_read_addr = desc_read_addr | ({8{desc_choice[q]}} & desc_want_addr[q]);
         end
@@ -740,10 +757,9 @@ module fcm_egress (
     logic [11:0]            advance_active;
     logic [11:0][7:0]       advance_pair;
     logic [11:0]            advance_cur_ok;
-    logic [11:0][1:0][15:0] advance_cur_sot;
-    logic [11:0][1:0]       advance_cur_end;
     logic [11:0]            advance_next_ok;
     logic [11:0][7:0]       advance_next_pair;
+    logic [11:0]            from_next;       // a pick that leaves the pair goes to next_pair
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
@@ -809,15 +825,12 @@ module fcm_egress (
             // Pair fields after a pick that leaves the pair
             advance_active[q] = !next_go_empty[q];
             advance_pair[q] = next_go_empty[q] ? head_pair[q] : next_go_pair[q];
-            if (!in_prev[q] && !link_held[q]) begin
-                advance_cur_sot[q] = desc_hit_next[q] ? desc_sot : next_sot[q];
-                advance_cur_end[q] = desc_hit_next[q] ? desc_end : next_end[q];
+            from_next[q] = !in_prev[q] && !link_held[q];
+            if (from_next[q]) begin
                 advance_cur_ok[q] = next_desc_ok[q] || desc_hit_next[q];
-                advance_next_pair[q] = link_hit_next[q] ? link_rdata[7:0] : after_pair[q];
+                advance_next_pair[q] = idle_after_pair[q];
                 advance_next_ok[q] = after_ok[q] || link_hit_next[q];
             end else begin
-                advance_cur_sot[q] = idle_cur_sot[q];
-                advance_cur_end[q] = idle_cur_end[q];
                 advance_cur_ok[q] = 1'b0;
                 advance_next_pair[q] = idle_next_pair[q];
                 advance_next_ok[q] = 1'b0;
@@ -831,15 +844,10 @@ module fcm_egress (
             step_half[q] <= moved_half[q];
             step_pos[q] <= moved_pos[q];
             advance_state[q] <= '{
-                active:       advance_active[q],
-                pair:         advance_pair[q],
-                cur_ok:       advance_cur_ok[q],
-                cur_sot:      advance_cur_sot[q],
-                cur_end:      advance_cur_end[q],
-                next_ok:      advance_next_ok[q],
-                next_pair:    advance_next_pair[q],
-                next_desc_ok: 1'b0,
-                after_ok:     1'b0
+                active:  advance_active[q],
+                pair:    advance_pair[q],
+                cur_ok:  advance_cur_ok[q],
+                next_ok: advance_next_ok[q]
             };
         end
         if (pick_rst) begin
@@ -917,6 +925,16 @@ module fcm_egress (
             logic       prev_next;
             logic [1:0] open_match;
             logic [1:0] prev_match;
+            logic [1:0] link_from_pair;
+            logic [1:0] next_held;
+            logic [1:0] link_from_next;
+            logic [1:0] active_next;
+            logic [1:0] masks_ok_next;
+            logic [1:0] following_ok_next;
+            logic [1:0] after_ok_next;
+            logic [1:0] following_masks_ok_next;
+            logic [1:0] old_pair;
+            logic [1:0] next_old;
 
             open_next = view_open[q] && !group_rst[q / 3];
             prev_next = view_prev_valid[q] && !group_rst[q / 3];
@@ -928,14 +946,30 @@ module fcm_egress (
             pair_is_prev[q] <= prev_match;
             pair_prev_only[q] <= prev_match & ~open_match;
             pair_is_held[q] <= ~prev_match & ~open_match;
-            next_is_open[q][0] <= open_next && idle_next_pair[q] == view_open_pair[q];
-            next_is_prev[q][0] <= prev_next && idle_next_pair[q] == view_prev_pair[q];
-            next_is_open[q][1] <= open_next && advance_next_pair[q] == view_open_pair[q];
-            next_is_prev[q][1] <= prev_next && advance_next_pair[q] == view_prev_pair[q];
-            link_is_pair[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_pair[q];
-            link_is_pair[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_pair[q];
-            link_is_next[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
-            link_is_next[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
+            link_from_pair[0] = link_pending_ahead[q] && link_from_ahead[q] == idle_pair[q];
+            link_from_pair[1] = link_pending_ahead[q] && link_from_ahead[q] == advance_pair[q];
+            link_is_pair[q] <= link_from_pair;
+
+            // Read requests of the next cycle
+            next_held[0] = !(open_next && idle_next_pair[q] == view_open_pair[q]) &&
+                           !(prev_next && idle_next_pair[q] == view_prev_pair[q]);
+            next_held[1] = !(open_next && advance_next_pair[q] == view_open_pair[q]) &&
+                           !(prev_next && advance_next_pair[q] == view_prev_pair[q]);
+            link_from_next[0] = link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
+            link_from_next[1] = link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
+            active_next = {advance_active[q], idle_active[q] && !group_rst[q / 3]};
+            masks_ok_next = {advance_cur_ok[q], idle_cur_ok[q]};
+            following_ok_next = {advance_next_ok[q], idle_next_ok[q] && !group_rst[q / 3]};
+            after_ok_next = {1'b0, idle_after_ok[q]};
+            following_masks_ok_next = {1'b0, idle_next_desc_ok[q]};
+            old_pair = active_next & ~prev_match & ~open_match;
+            next_old = following_ok_next & next_held;
+            for (int view = 0; view < 2; view++) begin
+                cur_link_need[q][view] <= old_pair[view] && !link_from_pair[view] && !following_ok_next[view];
+                next_link_need[q][view] <= next_old[view] && !after_ok_next[view] && !link_from_next[view];
+                cur_desc_need[q][view] <= old_pair[view] && !masks_ok_next[view];
+                next_desc_need[q][view] <= next_old[view] && !following_masks_ok_next[view];
+            end
         end
     end
 
@@ -995,7 +1029,7 @@ module fcm_egress (
     end
 
     for (genvar q = 0; q < 12; q++) begin : gen_head_select
-        for (genvar copy = 0; copy < 8; copy++) begin : gen_copy
+        for (genvar copy = 0; copy < 2; copy++) begin : gen_copy
             logic advance;
 
             (* keep *) always_ff @(posedge clk) begin
@@ -1007,6 +1041,20 @@ module fcm_egress (
             end
 
             assign head_advance[q][copy] = advance;
+        end
+
+        for (genvar copy = 0; copy < 5; copy++) begin : gen_next_copy
+            logic advance;
+
+            (* keep *) always_ff @(posedge clk) begin
+                if (group_rst[q / 3]) begin
+                    advance <= 1'b0;
+                end else begin
+                    advance <= take[q] && leaves_pair[q] && from_next[q];
+                end
+            end
+
+            assign head_from_next[q][copy] = advance;
         end
     end
 
@@ -1550,11 +1598,20 @@ module fcm_egress (
     // CHECKS
     // ---------------------------------------------------------------------
 
-    // Last closed pairs as the allocator holds them, for the registered compares
-    logic [11:0][7:0] q_prev_pair;
+    // Last closed pairs as the allocator holds them, and the following pair
+    // after a pick that leaves the pair, for the registered compares
+    logic [11:0][7:0]       q_prev_pair;
+    logic [11:0][7:0]       advance_next_check;
+    logic [11:0][1:0][15:0] advance_sot_check;
+    logic [11:0][1:0]       advance_end_check;
 
     always_ff @(posedge clk) begin
         q_prev_pair <= view_prev_pair;
+        advance_next_check <= advance_next_pair;
+        for (int q = 0; q < 12; q++) begin
+            advance_sot_check[q] <= from_next[q] ? idle_next_sot[q] : idle_cur_sot[q];
+            advance_end_check[q] <= from_next[q] ? idle_next_end[q] : idle_cur_end[q];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -1568,17 +1625,32 @@ module fcm_egress (
                 assert (pair_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].pair == q_prev_pair[q]));
                 assert (pair_prev_only[q] == (pair_is_prev[q] & ~pair_is_open[q]));
                 assert (pair_is_held[q] == (~pair_is_prev[q] & ~pair_is_open[q]));
-                assert (next_is_open[q][0] == (q_open[q] && stay_state[q].next_pair == q_open_pair[q]));
-                assert (next_is_open[q][1] == (q_open[q] && advance_state[q].next_pair == q_open_pair[q]));
-                assert (next_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].next_pair == q_prev_pair[q]));
-                assert (next_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].next_pair == q_prev_pair[q]));
                 assert (link_is_pair[q][0] == (link_pending[q] && link_from[q] == stay_state[q].pair));
                 assert (link_is_pair[q][1] == (link_pending[q] && link_from[q] == advance_state[q].pair));
-                assert (link_is_next[q][0] == (link_pending[q] && link_from[q] == stay_state[q].next_pair));
-                assert (link_is_next[q][1] == (link_pending[q] && link_from[q] == advance_state[q].next_pair));
+                for (int view = 0; view < 2; view++) begin
+                    logic [7:0] following;
+                    logic       old_pair;
+                    logic       next_old;
+
+                    following = (view == 0) ? stay_state[q].next_pair : advance_next_check[q];
+                    old_pair = (view == 0 ? stay_state[q].active : advance_state[q].active) && pair_is_held[q][view];
+                    next_old = (view == 0 ? stay_state[q].next_ok : advance_state[q].next_ok) &&
+                               !(q_open[q] && following == q_open_pair[q]) &&
+                               !(q_prev_valid[q] && following == q_prev_pair[q]);
+                    assert (cur_link_need[q][view] == (old_pair && !link_is_pair[q][view] &&
+                                                       !(view == 0 ? stay_state[q].next_ok : advance_state[q].next_ok)));
+                    assert (next_link_need[q][view] == (next_old && !(view == 0 && stay_state[q].after_ok) &&
+                                                        !(link_pending[q] && link_from[q] == following)));
+                    assert (cur_desc_need[q][view] == (old_pair &&
+                                                       !(view == 0 ? stay_state[q].cur_ok : advance_state[q].cur_ok)));
+                    assert (next_desc_need[q][view] == (next_old && !(view == 0 && stay_state[q].next_desc_ok)));
+                end
                 assert (stay_half_copy[q] == {3{stay_half[q]}} && step_half_copy[q] == {3{step_half[q]}});
                 assert (stay_pos_copy[q] == stay_pos[q] && step_pos_copy[q] == step_pos[q]);
-                assert (head_advance[q] == 8'd0 || head_advance[q] == 8'hFF);
+                assert (head_advance[q] == 2'd0 || head_advance[q] == 2'd3);
+                assert (head_from_next[q] == 5'd0 || head_from_next[q] == 5'h1F && head_advance[q] == 2'd3);
+                assert (!head_advance[q][0] || next_pair[q] == advance_next_check[q] &&
+                        cur_sot[q] == advance_sot_check[q] && cur_end[q] == advance_end_check[q]);
                 assert (!link_choice[q] || want_cur_link[q] == !next_ok[q]);
             end
             assert ($onehot0(head_taken) && (head_taken != 12'd0) == e1_valid);
