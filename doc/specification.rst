@@ -1184,7 +1184,8 @@ turned the start count of the head line into a serial adder chain. We made that 
   bit for one start more than the barriers allow is clear, and the allowed count picks that
   bit one-hot. The starts taken are the sum of the two halves' counts.
 * Credit sum. For the same reason three neighbouring DWs of a beat hold at most one TLP start.
-  E3 ORs the data credits of each group of three DWs and adds six groups instead of 16 terms.
+  E2 ORs the data credits of each group of three DWs into six registers, and E3 adds six terms
+  instead of 16.
 * Descriptor request. The queue of the descriptor read in flight is also kept one-hot, so the
   request of each queue starts from a register.
 

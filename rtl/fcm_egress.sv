@@ -1104,7 +1104,6 @@ module fcm_egress (
     // E1 LINE ADDRESS
     // ---------------------------------------------------------------------
 
-    logic [7:0]  e1_pair;
     logic        e1_from_asm;
     logic [3:0]  e1_pos;
     logic [15:0] e1_sot;
@@ -1117,7 +1116,7 @@ module fcm_egress (
     logic [15:0] e1_eot_beat;
 
     // The read strobes have their own registers, so that the 512-bit read
-    // select on e1_bank does not load the allocator's write cancel and bank hold.
+    // selects do not load the allocator's write cancel and bank hold.
     assign asm_read_queue = e1_queue;
     assign e1_from_asm = asm_read != 2'd0;
 
@@ -1142,7 +1141,6 @@ module fcm_egress (
     end
 
     always_comb begin
-        e1_pair = '0;
         e1_pos = '0;
         e1_sot = '0;
         e1_line_end = 1'b0;
@@ -1150,7 +1148,6 @@ module fcm_egress (
         e1_at_limit = 1'b0;
         e1_free = 1'b0;
         for (int q = 0; q < 12; q++) begin
-            e1_pair = e1_pair | ({8{head_taken[q]}} & e1_head_pair[q]);
             e1_pos = e1_pos | ({4{head_taken[q]}} & e1_head_pos[q]);
             e1_sot = e1_sot | ({16{head_taken[q]}} & e1_head_sot[q]);
             e1_line_end = e1_line_end | (head_taken[q] & e1_head_end[q]);
@@ -1191,43 +1188,41 @@ module fcm_egress (
         .gated_clk  (e2_asm_clk)
     );
 
-    // Bank and source selects, one register per macro column and stage, so
-    // that each select drives only the 64 bits under its column. The E1 bank
-    // is registered after the grant with the same gates as the read strobes.
-    // The keep stops synthesis merging the copies.
-    logic [7:0] e1_bank;
-    logic [7:0] e2_bank;
-    logic [7:0] e2_from_asm;
+    // Bank and source selects, one-hot, one set of registers per macro column
+    // and stage, so that each select drives only the 64 bits under its column
+    // and each DW is a single AND-OR. E1 registers them after the grant with
+    // the same gates as the read strobes. The keep stops synthesis merging
+    // the copies.
+    logic [7:0][1:0] e1_bank_hot;
+    logic [7:0][2:0] e2_source_hot;    // bank 0, bank 1, assembly register
 
     for (genvar column = 0; column < 8; column++) begin : gen_column_select
-        logic bank_e1;
-        logic bank_e2;
-        logic from_asm_e2;
+        logic [1:0] bank_e1;
+        logic [2:0] source_e2;
 
         (* keep *) always_ff @(posedge clk) begin
             if (pipe_rst) begin
-                bank_e1 <= 1'b0;
+                bank_e1 <= '0;
             end else begin
-                bank_e1 <= pick && picked_bank;
+                bank_e1[0] <= pick && !picked_bank;
+                bank_e1[1] <= pick && picked_bank;
             end
         end
 
         (* keep *) always_ff @(posedge clk) begin
-            bank_e2 <= bank_e1;
+            source_e2[0] <= bank_e1[0] && !e1_from_asm;
+            source_e2[1] <= bank_e1[1] && !e1_from_asm;
+            source_e2[2] <= e1_from_asm;
         end
 
-        (* keep *) always_ff @(posedge clk) begin
-            from_asm_e2 <= e1_from_asm;
-        end
-
-        assign e1_bank[column] = bank_e1;
-        assign e2_bank[column] = bank_e2;
-        assign e2_from_asm[column] = from_asm_e2;
+        assign e1_bank_hot[column] = bank_e1;
+        assign e2_source_hot[column] = source_e2;
     end
 
     always_ff @(posedge e2_asm_clk) begin
         for (int column = 0; column < 8; column++) begin
-            e2_asm[64*column +: 64] <= line_data[e1_bank[column]][64*column +: 64];
+            e2_asm[64*column +: 64] <= line_data[0][64*column +: 64] & {64{e1_bank_hot[column][0]}} |
+                                       line_data[1][64*column +: 64] & {64{e1_bank_hot[column][1]}};
         end
     end
 
@@ -1237,7 +1232,7 @@ module fcm_egress (
         e2_sot <= e1_sot_beat;
         e2_eot <= e1_eot_beat;
         e2_free <= e1_valid && e1_free;
-        e2_free_pair <= e1_pair;
+        e2_free_pair <= bank_read_addr;
         if (pipe_rst) begin
             e2_valid <= 1'b0;
         end else begin
@@ -1265,16 +1260,18 @@ module fcm_egress (
         .gated_clk  (e3_clk)
     );
 
-    // Data credits of each TLP start, and which TLPs end in the beat
+    // Data credits of each TLP start, and which TLPs end in the beat. Three
+    // neighbouring DWs hold at most one TLP start, so each group of three DWs
+    // keeps the credits of its start, ORed.
     logic [511:0]     e2_data;
-    logic [15:0][8:0] e2_credits;
-    logic [15:0]      e2_counted;
-    logic [15:0]      e2_tail;
+    logic [5:0][8:0]  e2_credits;
+    logic [5:0]       e2_counted;
+    logic [5:0]       e2_tail;
     logic             e2_carried_end;
     logic [2:0]       e3_hdr_count;
-    logic [15:0][8:0] e3_credits;
-    logic [15:0]      e3_counted;
-    logic [15:0]      e3_tail;
+    logic [5:0][8:0]  e3_credits;
+    logic [5:0]       e3_counted;   // the start's TLP ends in the beat
+    logic [5:0]       e3_tail;      // it does not
     logic             e3_carried_end;
 
     always_comb begin
@@ -1282,25 +1279,31 @@ module fcm_egress (
         logic [15:0] started;
 
         for (int column = 0; column < 8; column++) begin
-            e2_data[64*column +: 64] = e2_from_asm[column] ? e2_asm[64*column +: 64] :
-                                       bank_rdata[e2_bank[column]][64*column +: 64];
+            e2_data[64*column +: 64] = bank_rdata[0][64*column +: 64] & {64{e2_source_hot[column][0]}} |
+                                       bank_rdata[1][64*column +: 64] & {64{e2_source_hot[column][1]}} |
+                                       e2_asm[64*column +: 64] & {64{e2_source_hot[column][2]}};
         end
+        e2_credits = '0;
+        e2_counted = '0;
+        e2_tail = '0;
         for (int p = 0; p < 16; p++) begin
             logic [31:0] dw;
+            logic [8:0]  credits;
 
             dw = e2_data[32*p +: 32];
             if (!e2_sot[p] || !dw[30]) begin
-                e2_credits[p] = '0;
+                credits = '0;
             end else if (dw[9:0] == 10'd0) begin
-                e2_credits[p] = 9'd256;
+                credits = 9'd256;
             end else begin
-                e2_credits[p] = 9'((11'(dw[9:0]) + 11'd3) >> 2);
+                credits = 9'((11'(dw[9:0]) + 11'd3) >> 2);
             end
             ends_after[p] = |(e2_eot >> p);
             started[p] = |(e2_sot << (15 - p));
+            e2_credits[p / 3] = e2_credits[p / 3] | credits;
+            e2_counted[p / 3] = e2_counted[p / 3] | (e2_sot[p] && ends_after[p]);
+            e2_tail[p / 3] = e2_tail[p / 3] | (e2_sot[p] && !ends_after[p]);
         end
-        e2_counted = e2_sot & ends_after;
-        e2_tail = e2_sot & ~ends_after;
         e2_carried_end = |(e2_eot & ~started);
     end
 
@@ -1353,11 +1356,9 @@ module fcm_egress (
             beat_data[32*p +: 32] = e3_dw_valid[p] ? e3_data[32*p +: 32] : 32'd0;
         end
 
-        // Credit sum. Three neighbouring DWs hold at most one TLP start, so
-        // the terms of each group of three are ORed and six groups are added.
-        groups = '0;
-        for (int p = 0; p < 16; p++) begin
-            groups[p / 3] = groups[p / 3] | (e3_counted[p] ? e3_credits[p] : 9'd0);
+        // Credit sum
+        for (int g = 0; g < 6; g++) begin
+            groups[g] = e3_counted[g] ? e3_credits[g] : 9'd0;
         end
         for (int i = 0; i < 3; i++) begin
             pairs[i] = 10'(groups[2*i]) + 10'(groups[2*i+1]);
@@ -1368,9 +1369,9 @@ module fcm_egress (
         beat_hdr = e3_hdr_count;
         beat_tail_open = |e3_tail;
         beat_tail_credits = '0;
-        for (int p = 0; p < 16; p++) begin
-            if (e3_tail[p]) begin
-                beat_tail_credits = beat_tail_credits | e3_credits[p];
+        for (int g = 0; g < 6; g++) begin
+            if (e3_tail[g]) begin
+                beat_tail_credits = beat_tail_credits | e3_credits[g];
             end
         end
 
@@ -1395,7 +1396,19 @@ module fcm_egress (
     // ---------------------------------------------------------------------
 
     // Four entries: the output register and a ring of three behind it. A ring
-    // entry loads only a new beat, so only the output register has a select.
+    // entry loads only a new beat, so only the output register has a select,
+    // a one-hot AND-OR.
+    typedef struct packed {
+        logic [511:0] data;
+        logic [15:0]  dw_valid;
+        logic [15:0]  sot;
+        logic [15:0]  eot;
+        logic [1:0]   vc;
+        logic [1:0]   kind;
+        logic [2:0]   hdr;
+        logic [10:0]  credits;
+    } beat_t;
+
     logic [511:0]      out_data;
     logic [15:0]       out_dw_valid;
     logic [15:0]       out_sot;
@@ -1413,12 +1426,14 @@ module fcm_egress (
     logic [2:0][1:0]   ring_type;
     logic [2:0][2:0]   ring_hdr;
     logic [2:0][10:0]  ring_credits;
-    logic [1:0]        ring_read;
+    logic [2:0]        ring_read;     // one-hot
     logic [1:0]        ring_write;
     logic [1:0]        ring_count;
     logic              head_load;
     logic              head_from_ring;
     logic [2:0]        ring_load;
+    beat_t             new_beat;
+    beat_t             head_next;
 
     // Both clock-gate enables are written so that eg_ready meets only their
     // last gate, because the port leaves little of the cycle
@@ -1439,26 +1454,44 @@ module fcm_egress (
         .gated_clk  (head_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-        if (head_from_ring) begin
-            out_data <= ring_data[ring_read];
-            out_dw_valid <= ring_dw_valid[ring_read];
-            out_sot <= ring_sot[ring_read];
-            out_eot <= ring_eot[ring_read];
-            out_vc <= ring_vc[ring_read];
-            out_type <= ring_type[ring_read];
-            out_hdr <= ring_hdr[ring_read];
-            out_credits <= ring_credits[ring_read];
-        end else begin
-            out_data <= beat_data;
-            out_dw_valid <= e3_dw_valid;
-            out_sot <= e3_sot;
-            out_eot <= e3_eot;
-            out_vc <= beat_vc;
-            out_type <= beat_type;
-            out_hdr <= beat_hdr;
-            out_credits <= beat_credits;
+    always_comb begin
+        new_beat = '{
+            data:     beat_data,
+            dw_valid: e3_dw_valid,
+            sot:      e3_sot,
+            eot:      e3_eot,
+            vc:       beat_vc,
+            kind:     beat_type,
+            hdr:      beat_hdr,
+            credits:  beat_credits
+        };
+        head_next = new_beat & {$bits(beat_t){!head_from_ring}};
+        for (int i = 0; i < 3; i++) begin
+            beat_t entry;
+
+            entry = '{
+                data:     ring_data[i],
+                dw_valid: ring_dw_valid[i],
+                sot:      ring_sot[i],
+                eot:      ring_eot[i],
+                vc:       ring_vc[i],
+                kind:     ring_type[i],
+                hdr:      ring_hdr[i],
+                credits:  ring_credits[i]
+            };
+            head_next = head_next | entry & {$bits(beat_t){head_from_ring && ring_read[i]}};
         end
+    end
+
+    always_ff @(posedge head_clk) begin
+        out_data <= head_next.data;
+        out_dw_valid <= head_next.dw_valid;
+        out_sot <= head_next.sot;
+        out_eot <= head_next.eot;
+        out_vc <= head_next.vc;
+        out_type <= head_next.kind;
+        out_hdr <= head_next.hdr;
+        out_credits <= head_next.credits;
     end
 
     for (genvar i = 0; i < 3; i++) begin : gen_ring
@@ -1506,7 +1539,7 @@ module fcm_egress (
         eg_flush <= rst;
         if (pipe_rst) begin
             out_valid <= 1'b0;
-            ring_read <= '0;
+            ring_read <= 3'd1;
             ring_write <= '0;
             ring_count <= '0;
         end else begin
@@ -1516,7 +1549,7 @@ module fcm_egress (
                 out_valid <= 1'b0;
             end
             if (head_load && head_from_ring) begin
-                ring_read <= (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
+                ring_read <= {ring_read[1:0], ring_read[2]};
             end
             if (|ring_load) begin
                 ring_write <= (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
@@ -1656,13 +1689,14 @@ module fcm_egress (
             assert ($onehot0(head_taken) && (head_taken != 12'd0) == e1_valid);
             assert (head_taken == 12'd0 || rr_last == head_taken);
             assert (((stay_eligible ^ eligible) & ~head_taken) == 12'd0);
-            assert (read_take == head_taken && bank_read_addr == e1_pair);
+            assert (read_take == head_taken);
             assert (count_agrees == '1);
             assert (desc_flight_hot == (desc_flight ? 12'(1) << desc_flight_queue : 12'd0));
-            assert (e1_bank == {8{bank_read[1] || asm_read[1]}});
-            assert (e2_bank == {8{e2_bank[0]}});
-            assert (e2_from_asm == {8{e2_from_asm[0]}});
+            assert (e1_bank_hot == {8{bank_read[1] || asm_read[1], bank_read[0] || asm_read[0]}});
+            assert (e2_source_hot == {8{e2_source_hot[0]}});
+            assert ($onehot0(e2_source_hot[0]) && e2_valid == (e2_source_hot[0] != 3'd0));
             assert (fifo_room_on_pop == (fifo_used == 3'd4 && fifo_valid[0]));
+            assert ($onehot(ring_read));
             for (int p = 0; p < 14; p++) begin
                 assert (!(e3_valid && e3_sot[p] && (e3_sot[p + 1] || e3_sot[p + 2])));
             end
