@@ -147,7 +147,9 @@ module fcm_egress (
     // the registers, so that neither the arbiter nor eg_ready drives the wide
     // head update. The pair fields change only when a pick leaves the pair, and
     // are registered for that case alone, so that the line's start count does
-    // not reach them either.
+    // not reach them either. A pick that moves on to the following pair takes
+    // its masks and link from next_sot, next_end and after_pair, which already
+    // hold them, so only the pair and the valid bits have advance registers.
     typedef struct packed {
         logic             active;
         logic [7:0]       pair;
@@ -160,10 +162,17 @@ module fcm_egress (
         logic             after_ok;
     } pair_state_t;
 
-    pair_state_t [11:0] stay_state;
-    logic [11:0]        stay_half;
-    logic [11:0][3:0]   stay_pos;
-    pair_state_t [11:0] advance_state;
+    typedef struct packed {
+        logic       active;
+        logic [7:0] pair;
+        logic       cur_ok;
+        logic       next_ok;
+    } advance_state_t;
+
+    pair_state_t [11:0]    stay_state;
+    logic [11:0]           stay_half;
+    logic [11:0][3:0]      stay_pos;
+    advance_state_t [11:0] advance_state;
     logic [11:0]        step_half;
     logic [11:0][3:0]   step_pos;
     logic [11:0][2:0]   stay_half_copy;  // one per mask source
@@ -171,15 +180,16 @@ module fcm_egress (
     logic [11:0][3:0]   stay_pos_copy;
     logic [11:0][3:0]   step_pos_copy;
     logic [11:0]        head_taken;      // picked last cycle
-    logic [11:0][7:0]   head_advance;    // and left its pair, one copy per group of head bits
+    logic [11:0][1:0]   head_advance;    // and left its pair, one copy per group of head bits
+    logic [11:0][4:0]   head_from_next;  // for the following pair
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
-            pair_state_t stay;
-            pair_state_t advance;
-            logic [31:0] stay_sot;
-            logic [31:0] advance_sot;
-            logic [31:0] sot;
+            pair_state_t    stay;
+            advance_state_t advance;
+            logic [31:0]    stay_sot;
+            logic [31:0]    following_sot;
+            logic [31:0]    sot;
 
             stay = stay_state[q];
             advance = advance_state[q];
@@ -188,15 +198,15 @@ module fcm_egress (
             head_active[q] = head_advance[q][0] ? advance.active : stay.active;
             head_pair[q] = head_advance[q][0] ? advance.pair : stay.pair;
             cur_ok[q] = head_advance[q][1] ? advance.cur_ok : stay.cur_ok;
-            cur_end[q] = head_advance[q][1] ? advance.cur_end : stay.cur_end;
             next_ok[q] = head_advance[q][1] ? advance.next_ok : stay.next_ok;
-            next_desc_ok[q] = head_advance[q][1] ? advance.next_desc_ok : stay.next_desc_ok;
-            after_ok[q] = head_advance[q][1] ? advance.after_ok : stay.after_ok;
-            next_pair[q] = head_advance[q][2] ? advance.next_pair : stay.next_pair;
+            next_desc_ok[q] = !head_advance[q][1] && stay.next_desc_ok;
+            after_ok[q] = !head_advance[q][1] && stay.after_ok;
+            cur_end[q] = head_from_next[q][0] ? next_end[q] : stay.cur_end;
+            next_pair[q] = head_from_next[q][0] ? after_pair[q] : stay.next_pair;
             stay_sot = stay.cur_sot;
-            advance_sot = advance.cur_sot;
+            following_sot = next_sot[q];
             for (int i = 0; i < 4; i++) begin
-                sot[8*i +: 8] = head_advance[q][3 + i] ? advance_sot[8*i +: 8] : stay_sot[8*i +: 8];
+                sot[8*i +: 8] = head_from_next[q][1 + i] ? following_sot[8*i +: 8] : stay_sot[8*i +: 8];
             end
             cur_sot[q] = sot;
         end
@@ -208,10 +218,13 @@ module fcm_egress (
     // instead of an 8-bit compare. Index 0 is the stay state, 1 the advance state.
     logic [11:0][1:0] pair_is_open;     // pair is the queue's open pair
     logic [11:0][1:0] pair_is_prev;     // pair is its last closed pair
-    logic [11:0][1:0] next_is_open;     // next_pair is the open pair
-    logic [11:0][1:0] next_is_prev;
+    logic [11:0][1:0] pair_prev_only;   // last closed pair and not the open one
+    logic [11:0][1:0] pair_is_held;     // neither, so the masks are held here
     logic [11:0][1:0] link_is_pair;     // the pending link write is from pair
-    logic [11:0][1:0] link_is_next;     // from next_pair
+    logic [11:0][1:0] cur_link_need;    // link and descriptor reads that the pair needs
+    logic [11:0][1:0] next_link_need;   // and that next_pair needs
+    logic [11:0][1:0] cur_desc_need;
+    logic [11:0][1:0] next_desc_need;
 
     // Memory reads in flight
     logic       link_flight;
@@ -262,44 +275,39 @@ module fcm_egress (
                 low_any | high_any};
     endfunction
 
-    function automatic logic [7:0] at_least_eight(input logic [7:0] bits);
-        logic [4:1] low;
-        logic [4:1] high;
+    // A TLP is at least 3 DWs long, so half a line holds at most three starts
+    // and a line at most six. The thermometers stop there.
+    function automatic logic [2:0] at_least_three(input logic [7:0] bits);
+        logic [3:0] low;
+        logic [3:0] high;
 
         low = at_least_four(bits[3:0]);
         high = at_least_four(bits[7:4]);
-        return {low[4] & high[4],
-                low[3] & high[4] | low[4] & high[3],
-                low[2] & high[4] | low[3] & high[3] | low[4] & high[2],
-                low[1] & high[4] | low[2] & high[3] | low[3] & high[2] | low[4] & high[1],
-                low[4] | high[4] | low[1] & high[3] | low[2] & high[2] | low[3] & high[1],
-                low[3] | high[3] | low[1] & high[2] | low[2] & high[1],
-                low[2] | high[2] | low[1] & high[1],
-                low[1] | high[1]};
+        return {low[2] | high[2] | low[1] & high[0] | low[0] & high[1],
+                low[1] | high[1] | low[0] & high[0],
+                low[0] | high[0]};
     endfunction
 
-    // Sixteen-bit thermometer from two eight-bit ones. Row i holds the upper
-    // half's thermometer moved up by i, with ones below i.
-    function automatic logic [15:0] at_least_sixteen(input logic [7:0] low_half, input logic [7:0] high_half);
-        logic [16:0] row;
+    function automatic logic [5:0] at_least_six(input logic [2:0] low_half, input logic [2:0] high_half);
+        logic [3:0] low;
+        logic [3:0] high;
+        logic [5:0] level;
 
-        row = {8'd0, high_half, 1'b1};
-        return 16'((row |
-                    ({17{low_half[0]}} & (row << 1 | 17'h1)) |
-                    ({17{low_half[1]}} & (row << 2 | 17'h3)) |
-                    ({17{low_half[2]}} & (row << 3 | 17'h7)) |
-                    ({17{low_half[3]}} & (row << 4 | 17'hF)) |
-                    ({17{low_half[4]}} & (row << 5 | 17'h1F)) |
-                    ({17{low_half[5]}} & (row << 6 | 17'h3F)) |
-                    ({17{low_half[6]}} & (row << 7 | 17'h7F)) |
-                    ({17{low_half[7]}} & (row << 8 | 17'hFF))) >> 1);
+        low = {low_half, 1'b1};
+        high = {high_half, 1'b1};
+        level = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                if (i + j > 0) begin
+                    level[i + j - 1] = level[i + j - 1] | (low[i] & high[j]);
+                end
+            end
+        end
+        return level;
     endfunction
 
-    // Low three bits of an eight-bit thermometer's count
-    function automatic logic [2:0] thermometer_count(input logic [7:0] level);
-        return {level[3] & !level[7],
-                level[1] & !level[3] | level[5] & !level[7],
-                level[0] & !level[1] | level[2] & !level[3] | level[4] & !level[5] | level[6] & !level[7]};
+    function automatic logic [1:0] thermometer_count(input logic [2:0] level);
+        return {level[1], level[0] & !level[1] | level[2]};
     endfunction
 
     // Per queue, from the pick of last cycle
@@ -354,6 +362,8 @@ module fcm_egress (
                 logic             active;
                 logic [7:0]       pair;
                 logic             masks_held;
+                logic             prev_select;
+                logic             held_select;
                 logic [1:0][15:0] held_sot;
                 logic [1:0]       held_end;
                 logic             following_known;
@@ -371,17 +381,10 @@ module fcm_egress (
                 logic             allowed_any;
                 logic [15:0]      starts;
                 logic [15:0]      from_pos;
-                logic [15:0]      open_window;
+                logic [15:0]      line_window;
                 logic [3:0]       allowed;
-                logic [15:0]      open_starts;
-                logic [15:0]      prev_starts;
-                logic [15:0]      held_starts;
-                logic [2:0]       source;        // open, last closed or held masks
-                logic [1:0][7:0]  open_level;
-                logic [1:0][7:0]  prev_level;
-                logic [1:0][7:0]  held_level;
-                logic [1:0][7:0]  level;
-                logic [15:0]      total_level;
+                logic [1:0][2:0]  level;
+                logic [5:0]       total_level;
                 logic [15:0]      allowed_hot;
                 logic [4:0]       total_check;   // plain count for the checks
                 logic [4:0]       first_start;
@@ -414,24 +417,24 @@ module fcm_egress (
                 if (view == 0 || !head_advance[q][0]) begin
                     view_in_open[view] = pair_is_open[q][0];
                     view_in_prev[view] = pair_is_prev[q][0];
+                    prev_select = pair_prev_only[q][0];
+                    held_select = pair_is_held[q][0];
                 end else begin
                     view_in_open[view] = pair_is_open[q][1];
                     view_in_prev[view] = pair_is_prev[q][1];
+                    prev_select = pair_prev_only[q][1];
+                    held_select = pair_is_held[q][1];
                 end
                 view_open_line[view] = view_in_open[view] && half == q_half[q];
                 view_link_held[view] = (view == 0 || !head_advance[q][0]) ? link_is_pair[q][0] : link_is_pair[q][1];
 
-                // Masks of the head line
-                if (view_in_open[view]) begin
-                    view_line_sot[view] = q_open_sot[q][mask_half[0]];
-                    view_line_end[view] = q_open_end[q][mask_half[0]];
-                end else if (view_in_prev[view]) begin
-                    view_line_sot[view] = q_prev_sot[q][mask_half[1]];
-                    view_line_end[view] = q_prev_end[q][mask_half[1]];
-                end else begin
-                    view_line_sot[view] = held_sot[mask_half[2]];
-                    view_line_end[view] = held_end[mask_half[2]];
-                end
+                // Masks of the head line, one-hot by source
+                view_line_sot[view] = q_open_sot[q][mask_half[0]] & {16{view_in_open[view]}} |
+                                      q_prev_sot[q][mask_half[1]] & {16{prev_select}} |
+                                      held_sot[mask_half[2]] & {16{held_select}};
+                view_line_end[view] = q_open_end[q][mask_half[0]] & view_in_open[view] |
+                                      q_prev_end[q][mask_half[1]] & prev_select |
+                                      held_end[mask_half[2]] & held_select;
                 masks_ok = view_in_open[view] || view_in_prev[view] || masks_held;
 
                 // Where the line is: assembly register, write queue or bank
@@ -457,37 +460,22 @@ module fcm_egress (
                     allowed_any = order_allowed[q] > {1'b0, e1_starts[q]};
                 end
 
-                // Starts from the head position to the line limit. Each mask
-                // source is counted in halves of eight DWs before the pair
-                // compares select one, so the count does not wait for them.
+                // Starts from the head position to the line limit, counted
+                // in halves of eight DWs. The mask source selects are
+                // registered compares, so the count starts a gate after them.
                 from_pos = 16'hFFFF << pos;
-                open_window = (half == q_half[q]) ? from_pos & ~(16'hFFFF << q_fill[q]) : from_pos;
-                open_starts = q_open_sot[q][mask_half[0]] & open_window;
-                prev_starts = q_prev_sot[q][mask_half[1]] & from_pos;
-                held_starts = held_sot[mask_half[2]] & from_pos;
+                line_window = view_open_line[view] ? ~(16'hFFFF << q_fill[q]) : 16'hFFFF;
+                starts = view_line_sot[view] & from_pos & line_window;
                 for (int h = 0; h < 2; h++) begin
-                    open_level[h] = at_least_eight(open_starts[8*h +: 8]);
-                    prev_level[h] = at_least_eight(prev_starts[8*h +: 8]);
-                    held_level[h] = at_least_eight(held_starts[8*h +: 8]);
+                    level[h] = at_least_three(starts[8*h +: 8]);
                 end
-                source = {view_in_open[view],
-                          !view_in_open[view] && view_in_prev[view],
-                          !view_in_open[view] && !view_in_prev[view]};
-                for (int h = 0; h < 2; h++) begin
-                    level[h] = open_level[h] & {8{source[2]}} |
-                               prev_level[h] & {8{source[1]}} |
-                               held_level[h] & {8{source[0]}};
-                end
-                total_level = at_least_sixteen(level[0], level[1]);
-                total_check = view_in_open[view] ? 5'($countones(open_starts)) :
-                              view_in_prev[view] ? 5'($countones(prev_starts)) :
-                              5'($countones(held_starts));
+                total_level = at_least_six(level[0], level[1]);
+                total_check = 5'($countones(starts));
 
                 // Beat end: the line limit, or a start that must wait. When
                 // the barriers allow some but not all starts of the line, the
                 // beat takes one new TLP only, to keep this logic to two
                 // priority encoders.
-                starts = view_line_sot[view] & from_pos & ~(16'hFFFF << line_limit);
                 first_start = 5'd16;
                 second_start = 5'd16;
                 for (int p = 15; p >= 0; p--) begin
@@ -498,12 +486,12 @@ module fcm_egress (
                 end
                 order_ok = !view_line_sot[view][start_pos] || allowed_any;
                 allowed_hot = 16'd1 << allowed;
-                view_take_all[view] = (allowed_hot & total_level) == 16'd0;
+                view_take_all[view] = (allowed_hot[5:0] & total_level) == 6'd0;
                 view_line_done[view] = view_take_all[view] && !view_open_line[view];
                 view_leaves_pair[view] = view_line_done[view] && half;
                 if (view_take_all[view]) begin
                     view_beat_end[view] = line_limit;
-                    view_beat_starts[view] = thermometer_count(level[0]) + thermometer_count(level[1]);
+                    view_beat_starts[view] = 3'(thermometer_count(level[0])) + 3'(thermometer_count(level[1]));
                 end else if (!allowed_any) begin
                     view_beat_end[view] = first_start;
                     view_beat_starts[view] = 3'd0;
@@ -511,7 +499,8 @@ module fcm_egress (
                     view_beat_end[view] = second_start;
                     view_beat_starts[view] = 3'd1;
                 end
-                count_agrees[q][view] = view_take_all[view] == ({1'b0, allowed} >= total_check) &&
+                count_agrees[q][view] = $countones(starts[7:0]) <= 3 && $countones(starts[15:8]) <= 3 &&
+                                        view_take_all[view] == ({1'b0, allowed} >= total_check) &&
                                         (!view_take_all[view] || view_beat_starts[view] == total_check[2:0]);
 
                 view_ready[view] = active && masks_ok && data_ok && order_ok && !stop_q[q] &&
@@ -648,10 +637,26 @@ module fcm_egress (
         end
     end
 
+    // Lowest set bit, by groups of four so that no OR runs over all twelve
+    function automatic logic [11:0] first_of_twelve(input logic [11:0] bits);
+        logic [2:0]  group_any;
+        logic [11:0] first;
+
+        for (int g = 0; g < 3; g++) begin
+            group_any[g] = |bits[4*g +: 4];
+        end
+        for (int q = 0; q < 12; q++) begin
+            first[q] = bits[q] && (bits[4*(q/4) +: 4] & ~(4'hF << (q%4))) == 4'd0 &&
+                       !(q >= 4 && group_any[0]) && !(q >= 8 && group_any[1]);
+        end
+        return first;
+    endfunction
+
     // Link and descriptor reads, two pairs ahead of the head so that a
     // single queue leaves a pair every two cycles without waiting. Each
-    // request is worked out for the stay and the advance registers, and the
-    // registered advance selects after, so that it does not reach the compares.
+    // request is registered a cycle ahead for the stay and the advance state,
+    // and the registered advance selects after, so that the request starts
+    // from a register. Only the read in flight is taken out here.
     logic [11:0]      want_link;
     logic [11:0]      want_cur_link;
     logic [11:0]      want_cur_desc;
@@ -669,38 +674,24 @@ module fcm_egress (
             logic [1:0]       view_cur_link;
             logic [1:0]       view_cur_desc;
             logic [1:0]       view_next_desc;
-            logic [1:0][7:0]  view_link_addr;
-            logic [1:0][7:0]  view_desc_addr;
             logic             link_mine;
             logic             desc_mine;
 
             link_mine = link_flight && link_flight_queue == 4'(q);
             desc_mine = desc_flight_hot[q];
             for (int view = 0; view < 2; view++) begin
-                pair_state_t state;
-                logic        old_pair;
-                logic        next_old;
-
-                state = (view != 0) ? advance_state[q] : stay_state[q];
-                old_pair = state.active && !pair_is_open[q][view] && !pair_is_prev[q][view];
-                next_old = state.next_ok && !next_is_open[q][view] && !next_is_prev[q][view];
-                view_cur_link[view] = old_pair && !link_is_pair[q][view] && !state.next_ok;
-                view_link[view] = (view_cur_link[view] ||
-                                   (next_old && !state.after_ok &&
-                                    !link_is_next[q][view])) &&
-                                  !link_mine;
-                view_cur_desc[view] = old_pair && !state.cur_ok && !desc_mine;
-                view_next_desc[view] = next_old && !state.next_desc_ok && !desc_mine;
-                view_link_addr[view] = state.next_ok ? state.next_pair : state.pair;
-                view_desc_addr[view] = view_cur_desc[view] ? state.pair : state.next_pair;
+                view_cur_link[view] = cur_link_need[q][view];
+                view_link[view] = (cur_link_need[q][view] || next_link_need[q][view]) && !link_mine;
+                view_cur_desc[view] = cur_desc_need[q][view] && !desc_mine;
+                view_next_desc[view] = next_desc_need[q][view] && !desc_mine;
             end
 
-            want_link[q] = view_link[head_advance[q][7]];
-            want_cur_link[q] = view_cur_link[head_advance[q][7]];
-            want_cur_desc[q] = view_cur_desc[head_advance[q][7]];
-            want_next_desc[q] = view_next_desc[head_advance[q][7]];
-            link_want_addr[q] = view_link_addr[head_advance[q][7]];
-            desc_want_addr[q] = view_desc_addr[head_advance[q][7]];
+            want_link[q] = view_link[head_advance[q][1]];
+            want_cur_link[q] = view_cur_link[head_advance[q][1]];
+            want_cur_desc[q] = view_cur_desc[head_advance[q][1]];
+            want_next_desc[q] = view_next_desc[head_advance[q][1]];
+            link_want_addr[q] = next_ok[q] ? next_pair[q] : head_pair[q];
+            desc_want_addr[q] = cur_desc_need[q][head_advance[q][1]] ? head_pair[q] : next_pair[q];
         end
 
         // Lowest queue first. The one-hot choice feeds an AND-OR, and a link
@@ -709,8 +700,8 @@ module fcm_egress (
         link_read_addr = '0;
         desc_read_addr = '0;
         for (int q = 0; q < 12; q++) begin
-            link_choice[q] = !link_busy && want_link[q] && (want_link & ~(12'hFFF << q)) == 12'd0;
-            desc_choice[q] = !desc_busy && desc_any[q] && (desc_any & ~(12'hFFF << q)) == 12'd0;
+            link_choice[q] = !link_busy && first_of_twelve(want_link)[q];
+            desc_choice[q] = !desc_busy && first_of_twelve(desc_any)[q];
             link_read_addr = link_read_addr | ({8{link_choice[q]}} & link_want_addr[q]);
             desc_read_addr = desc_read_addr | ({8{desc_choice[q]}} & desc_want_addr[q]);
         end
@@ -766,10 +757,9 @@ module fcm_egress (
     logic [11:0]            advance_active;
     logic [11:0][7:0]       advance_pair;
     logic [11:0]            advance_cur_ok;
-    logic [11:0][1:0][15:0] advance_cur_sot;
-    logic [11:0][1:0]       advance_cur_end;
     logic [11:0]            advance_next_ok;
     logic [11:0][7:0]       advance_next_pair;
+    logic [11:0]            from_next;       // a pick that leaves the pair goes to next_pair
 
     always_comb begin
         for (int q = 0; q < 12; q++) begin
@@ -835,15 +825,12 @@ module fcm_egress (
             // Pair fields after a pick that leaves the pair
             advance_active[q] = !next_go_empty[q];
             advance_pair[q] = next_go_empty[q] ? head_pair[q] : next_go_pair[q];
-            if (!in_prev[q] && !link_held[q]) begin
-                advance_cur_sot[q] = desc_hit_next[q] ? desc_sot : next_sot[q];
-                advance_cur_end[q] = desc_hit_next[q] ? desc_end : next_end[q];
+            from_next[q] = !in_prev[q] && !link_held[q];
+            if (from_next[q]) begin
                 advance_cur_ok[q] = next_desc_ok[q] || desc_hit_next[q];
-                advance_next_pair[q] = link_hit_next[q] ? link_rdata[7:0] : after_pair[q];
+                advance_next_pair[q] = idle_after_pair[q];
                 advance_next_ok[q] = after_ok[q] || link_hit_next[q];
             end else begin
-                advance_cur_sot[q] = idle_cur_sot[q];
-                advance_cur_end[q] = idle_cur_end[q];
                 advance_cur_ok[q] = 1'b0;
                 advance_next_pair[q] = idle_next_pair[q];
                 advance_next_ok[q] = 1'b0;
@@ -857,15 +844,10 @@ module fcm_egress (
             step_half[q] <= moved_half[q];
             step_pos[q] <= moved_pos[q];
             advance_state[q] <= '{
-                active:       advance_active[q],
-                pair:         advance_pair[q],
-                cur_ok:       advance_cur_ok[q],
-                cur_sot:      advance_cur_sot[q],
-                cur_end:      advance_cur_end[q],
-                next_ok:      advance_next_ok[q],
-                next_pair:    advance_next_pair[q],
-                next_desc_ok: 1'b0,
-                after_ok:     1'b0
+                active:  advance_active[q],
+                pair:    advance_pair[q],
+                cur_ok:  advance_cur_ok[q],
+                next_ok: advance_next_ok[q]
             };
         end
         if (pick_rst) begin
@@ -939,23 +921,55 @@ module fcm_egress (
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 12; q++) begin
-            logic open_next;
-            logic prev_next;
+            logic       open_next;
+            logic       prev_next;
+            logic [1:0] open_match;
+            logic [1:0] prev_match;
+            logic [1:0] link_from_pair;
+            logic [1:0] next_held;
+            logic [1:0] link_from_next;
+            logic [1:0] active_next;
+            logic [1:0] masks_ok_next;
+            logic [1:0] following_ok_next;
+            logic [1:0] after_ok_next;
+            logic [1:0] following_masks_ok_next;
+            logic [1:0] old_pair;
+            logic [1:0] next_old;
 
             open_next = view_open[q] && !group_rst[q / 3];
             prev_next = view_prev_valid[q] && !group_rst[q / 3];
-            pair_is_open[q][0] <= open_next && idle_pair[q] == view_open_pair[q];
-            pair_is_prev[q][0] <= prev_next && idle_pair[q] == view_prev_pair[q];
-            pair_is_open[q][1] <= open_next && advance_pair[q] == view_open_pair[q];
-            pair_is_prev[q][1] <= prev_next && advance_pair[q] == view_prev_pair[q];
-            next_is_open[q][0] <= open_next && idle_next_pair[q] == view_open_pair[q];
-            next_is_prev[q][0] <= prev_next && idle_next_pair[q] == view_prev_pair[q];
-            next_is_open[q][1] <= open_next && advance_next_pair[q] == view_open_pair[q];
-            next_is_prev[q][1] <= prev_next && advance_next_pair[q] == view_prev_pair[q];
-            link_is_pair[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_pair[q];
-            link_is_pair[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_pair[q];
-            link_is_next[q][0] <= link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
-            link_is_next[q][1] <= link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
+            open_match[0] = open_next && idle_pair[q] == view_open_pair[q];
+            prev_match[0] = prev_next && idle_pair[q] == view_prev_pair[q];
+            open_match[1] = open_next && advance_pair[q] == view_open_pair[q];
+            prev_match[1] = prev_next && advance_pair[q] == view_prev_pair[q];
+            pair_is_open[q] <= open_match;
+            pair_is_prev[q] <= prev_match;
+            pair_prev_only[q] <= prev_match & ~open_match;
+            pair_is_held[q] <= ~prev_match & ~open_match;
+            link_from_pair[0] = link_pending_ahead[q] && link_from_ahead[q] == idle_pair[q];
+            link_from_pair[1] = link_pending_ahead[q] && link_from_ahead[q] == advance_pair[q];
+            link_is_pair[q] <= link_from_pair;
+
+            // Read requests of the next cycle
+            next_held[0] = !(open_next && idle_next_pair[q] == view_open_pair[q]) &&
+                           !(prev_next && idle_next_pair[q] == view_prev_pair[q]);
+            next_held[1] = !(open_next && advance_next_pair[q] == view_open_pair[q]) &&
+                           !(prev_next && advance_next_pair[q] == view_prev_pair[q]);
+            link_from_next[0] = link_pending_ahead[q] && link_from_ahead[q] == idle_next_pair[q];
+            link_from_next[1] = link_pending_ahead[q] && link_from_ahead[q] == advance_next_pair[q];
+            active_next = {advance_active[q], idle_active[q] && !group_rst[q / 3]};
+            masks_ok_next = {advance_cur_ok[q], idle_cur_ok[q]};
+            following_ok_next = {advance_next_ok[q], idle_next_ok[q] && !group_rst[q / 3]};
+            after_ok_next = {1'b0, idle_after_ok[q]};
+            following_masks_ok_next = {1'b0, idle_next_desc_ok[q]};
+            old_pair = active_next & ~prev_match & ~open_match;
+            next_old = following_ok_next & next_held;
+            for (int view = 0; view < 2; view++) begin
+                cur_link_need[q][view] <= old_pair[view] && !link_from_pair[view] && !following_ok_next[view];
+                next_link_need[q][view] <= next_old[view] && !after_ok_next[view] && !link_from_next[view];
+                cur_desc_need[q][view] <= old_pair[view] && !masks_ok_next[view];
+                next_desc_need[q][view] <= next_old[view] && !following_masks_ok_next[view];
+            end
         end
     end
 
@@ -1015,7 +1029,7 @@ module fcm_egress (
     end
 
     for (genvar q = 0; q < 12; q++) begin : gen_head_select
-        for (genvar copy = 0; copy < 8; copy++) begin : gen_copy
+        for (genvar copy = 0; copy < 2; copy++) begin : gen_copy
             logic advance;
 
             (* keep *) always_ff @(posedge clk) begin
@@ -1027,6 +1041,20 @@ module fcm_egress (
             end
 
             assign head_advance[q][copy] = advance;
+        end
+
+        for (genvar copy = 0; copy < 5; copy++) begin : gen_next_copy
+            logic advance;
+
+            (* keep *) always_ff @(posedge clk) begin
+                if (group_rst[q / 3]) begin
+                    advance <= 1'b0;
+                end else begin
+                    advance <= take[q] && leaves_pair[q] && from_next[q];
+                end
+            end
+
+            assign head_from_next[q][copy] = advance;
         end
     end
 
@@ -1076,7 +1104,6 @@ module fcm_egress (
     // E1 LINE ADDRESS
     // ---------------------------------------------------------------------
 
-    logic [7:0]  e1_pair;
     logic        e1_from_asm;
     logic [3:0]  e1_pos;
     logic [15:0] e1_sot;
@@ -1089,7 +1116,7 @@ module fcm_egress (
     logic [15:0] e1_eot_beat;
 
     // The read strobes have their own registers, so that the 512-bit read
-    // select on e1_bank does not load the allocator's write cancel and bank hold.
+    // selects do not load the allocator's write cancel and bank hold.
     assign asm_read_queue = e1_queue;
     assign e1_from_asm = asm_read != 2'd0;
 
@@ -1114,7 +1141,6 @@ module fcm_egress (
     end
 
     always_comb begin
-        e1_pair = '0;
         e1_pos = '0;
         e1_sot = '0;
         e1_line_end = 1'b0;
@@ -1122,7 +1148,6 @@ module fcm_egress (
         e1_at_limit = 1'b0;
         e1_free = 1'b0;
         for (int q = 0; q < 12; q++) begin
-            e1_pair = e1_pair | ({8{head_taken[q]}} & e1_head_pair[q]);
             e1_pos = e1_pos | ({4{head_taken[q]}} & e1_head_pos[q]);
             e1_sot = e1_sot | ({16{head_taken[q]}} & e1_head_sot[q]);
             e1_line_end = e1_line_end | (head_taken[q] & e1_head_end[q]);
@@ -1163,54 +1188,41 @@ module fcm_egress (
         .gated_clk  (e2_asm_clk)
     );
 
-    // Bank and source selects, one set of registers per macro column. Each
-    // column selects its bank from its own copies of the take and of every
-    // queue's head bank, so that the select drives only the 64 bits under
-    // that column. The keep stops synthesis merging the copies.
-    logic [7:0] e1_bank;
-    logic [7:0] e2_bank;
-    logic [7:0] e2_from_asm;
-    logic [7:0][11:0] column_take;
-    logic [7:0][11:0] column_head_bank;
+    // Bank and source selects, one-hot, one set of registers per macro column
+    // and stage, so that each select drives only the 64 bits under its column
+    // and each DW is a single AND-OR. E1 registers them after the grant with
+    // the same gates as the read strobes. The keep stops synthesis merging
+    // the copies.
+    logic [7:0][1:0] e1_bank_hot;
+    logic [7:0][2:0] e2_source_hot;    // bank 0, bank 1, assembly register
 
     for (genvar column = 0; column < 8; column++) begin : gen_column_select
-        logic [11:0] take_e1;
-        logic [11:0] head_bank_e1;
-        logic        bank_e2;
-        logic        from_asm_e2;
+        logic [1:0] bank_e1;
+        logic [2:0] source_e2;
 
         (* keep *) always_ff @(posedge clk) begin
-            if (pick_rst) begin
-                take_e1 <= '0;
+            if (pipe_rst) begin
+                bank_e1 <= '0;
             end else begin
-                take_e1 <= take;
+                bank_e1[0] <= pick && !picked_bank;
+                bank_e1[1] <= pick && picked_bank;
             end
         end
 
         (* keep *) always_ff @(posedge clk) begin
-            for (int q = 0; q < 12; q++) begin
-                head_bank_e1[q] <= line_index[q][0];
-            end
+            source_e2[0] <= bank_e1[0] && !e1_from_asm;
+            source_e2[1] <= bank_e1[1] && !e1_from_asm;
+            source_e2[2] <= e1_from_asm;
         end
 
-        (* keep *) always_ff @(posedge clk) begin
-            bank_e2 <= e1_bank[column];
-        end
-
-        (* keep *) always_ff @(posedge clk) begin
-            from_asm_e2 <= e1_from_asm;
-        end
-
-        assign e1_bank[column] = (take_e1 & head_bank_e1) != 12'd0;
-        assign e2_bank[column] = bank_e2;
-        assign e2_from_asm[column] = from_asm_e2;
-        assign column_take[column] = take_e1;
-        assign column_head_bank[column] = head_bank_e1;
+        assign e1_bank_hot[column] = bank_e1;
+        assign e2_source_hot[column] = source_e2;
     end
 
     always_ff @(posedge e2_asm_clk) begin
         for (int column = 0; column < 8; column++) begin
-            e2_asm[64*column +: 64] <= line_data[e1_bank[column]][64*column +: 64];
+            e2_asm[64*column +: 64] <= line_data[0][64*column +: 64] & {64{e1_bank_hot[column][0]}} |
+                                       line_data[1][64*column +: 64] & {64{e1_bank_hot[column][1]}};
         end
     end
 
@@ -1220,7 +1232,7 @@ module fcm_egress (
         e2_sot <= e1_sot_beat;
         e2_eot <= e1_eot_beat;
         e2_free <= e1_valid && e1_free;
-        e2_free_pair <= e1_pair;
+        e2_free_pair <= bank_read_addr;
         if (pipe_rst) begin
             e2_valid <= 1'b0;
         end else begin
@@ -1248,16 +1260,18 @@ module fcm_egress (
         .gated_clk  (e3_clk)
     );
 
-    // Data credits of each TLP start, and which TLPs end in the beat
+    // Data credits of each TLP start, and which TLPs end in the beat. Three
+    // neighbouring DWs hold at most one TLP start, so each group of three DWs
+    // keeps the credits of its start, ORed.
     logic [511:0]     e2_data;
-    logic [15:0][8:0] e2_credits;
-    logic [15:0]      e2_counted;
-    logic [15:0]      e2_tail;
+    logic [5:0][8:0]  e2_credits;
+    logic [5:0]       e2_counted;
+    logic [5:0]       e2_tail;
     logic             e2_carried_end;
     logic [2:0]       e3_hdr_count;
-    logic [15:0][8:0] e3_credits;
-    logic [15:0]      e3_counted;
-    logic [15:0]      e3_tail;
+    logic [5:0][8:0]  e3_credits;
+    logic [5:0]       e3_counted;   // the start's TLP ends in the beat
+    logic [5:0]       e3_tail;      // it does not
     logic             e3_carried_end;
 
     always_comb begin
@@ -1265,25 +1279,31 @@ module fcm_egress (
         logic [15:0] started;
 
         for (int column = 0; column < 8; column++) begin
-            e2_data[64*column +: 64] = e2_from_asm[column] ? e2_asm[64*column +: 64] :
-                                       bank_rdata[e2_bank[column]][64*column +: 64];
+            e2_data[64*column +: 64] = bank_rdata[0][64*column +: 64] & {64{e2_source_hot[column][0]}} |
+                                       bank_rdata[1][64*column +: 64] & {64{e2_source_hot[column][1]}} |
+                                       e2_asm[64*column +: 64] & {64{e2_source_hot[column][2]}};
         end
+        e2_credits = '0;
+        e2_counted = '0;
+        e2_tail = '0;
         for (int p = 0; p < 16; p++) begin
             logic [31:0] dw;
+            logic [8:0]  credits;
 
             dw = e2_data[32*p +: 32];
             if (!e2_sot[p] || !dw[30]) begin
-                e2_credits[p] = '0;
+                credits = '0;
             end else if (dw[9:0] == 10'd0) begin
-                e2_credits[p] = 9'd256;
+                credits = 9'd256;
             end else begin
-                e2_credits[p] = 9'((11'(dw[9:0]) + 11'd3) >> 2);
+                credits = 9'((11'(dw[9:0]) + 11'd3) >> 2);
             end
             ends_after[p] = |(e2_eot >> p);
             started[p] = |(e2_sot << (15 - p));
+            e2_credits[p / 3] = e2_credits[p / 3] | credits;
+            e2_counted[p / 3] = e2_counted[p / 3] | (e2_sot[p] && ends_after[p]);
+            e2_tail[p / 3] = e2_tail[p / 3] | (e2_sot[p] && !ends_after[p]);
         end
-        e2_counted = e2_sot & ends_after;
-        e2_tail = e2_sot & ~ends_after;
         e2_carried_end = |(e2_eot & ~started);
     end
 
@@ -1329,33 +1349,29 @@ module fcm_egress (
     logic [1:0]   beat_type;
 
     always_comb begin
-        logic [7:0][9:0]  pairs;
-        logic [3:0][10:0] quads;
-        logic [1:0][10:0] octets;
+        logic [5:0][8:0] groups;
+        logic [2:0][9:0] pairs;
 
         for (int p = 0; p < 16; p++) begin
             beat_data[32*p +: 32] = e3_dw_valid[p] ? e3_data[32*p +: 32] : 32'd0;
         end
 
-        // Credit sum as a tree; at most six terms are nonzero
-        for (int i = 0; i < 8; i++) begin
-            pairs[i] = (e3_counted[2*i] ? 10'(e3_credits[2*i]) : 10'd0) +
-                       (e3_counted[2*i+1] ? 10'(e3_credits[2*i+1]) : 10'd0);
+        // Credit sum
+        for (int g = 0; g < 6; g++) begin
+            groups[g] = e3_counted[g] ? e3_credits[g] : 9'd0;
         end
-        for (int i = 0; i < 4; i++) begin
-            quads[i] = 11'(pairs[2*i]) + 11'(pairs[2*i+1]);
+        for (int i = 0; i < 3; i++) begin
+            pairs[i] = 10'(groups[2*i]) + 10'(groups[2*i+1]);
         end
-        for (int i = 0; i < 2; i++) begin
-            octets[i] = quads[2*i] + quads[2*i+1];
-        end
-        beat_credits = octets[0] + octets[1] + (e3_carried_end ? 11'(progress_credits[e3_queue]) : 11'd0);
+        beat_credits = 11'(pairs[0]) + 11'(pairs[1]) + 11'(pairs[2]) +
+                       (e3_carried_end ? 11'(progress_credits[e3_queue]) : 11'd0);
 
         beat_hdr = e3_hdr_count;
         beat_tail_open = |e3_tail;
         beat_tail_credits = '0;
-        for (int p = 0; p < 16; p++) begin
-            if (e3_tail[p]) begin
-                beat_tail_credits = beat_tail_credits | e3_credits[p];
+        for (int g = 0; g < 6; g++) begin
+            if (e3_tail[g]) begin
+                beat_tail_credits = beat_tail_credits | e3_credits[g];
             end
         end
 
@@ -1380,7 +1396,19 @@ module fcm_egress (
     // ---------------------------------------------------------------------
 
     // Four entries: the output register and a ring of three behind it. A ring
-    // entry loads only a new beat, so only the output register has a select.
+    // entry loads only a new beat, so only the output register has a select,
+    // a one-hot AND-OR.
+    typedef struct packed {
+        logic [511:0] data;
+        logic [15:0]  dw_valid;
+        logic [15:0]  sot;
+        logic [15:0]  eot;
+        logic [1:0]   vc;
+        logic [1:0]   kind;
+        logic [2:0]   hdr;
+        logic [10:0]  credits;
+    } beat_t;
+
     logic [511:0]      out_data;
     logic [15:0]       out_dw_valid;
     logic [15:0]       out_sot;
@@ -1398,12 +1426,14 @@ module fcm_egress (
     logic [2:0][1:0]   ring_type;
     logic [2:0][2:0]   ring_hdr;
     logic [2:0][10:0]  ring_credits;
-    logic [1:0]        ring_read;
+    logic [2:0]        ring_read;     // one-hot
     logic [1:0]        ring_write;
     logic [1:0]        ring_count;
     logic              head_load;
     logic              head_from_ring;
     logic [2:0]        ring_load;
+    beat_t             new_beat;
+    beat_t             head_next;
 
     // Both clock-gate enables are written so that eg_ready meets only their
     // last gate, because the port leaves little of the cycle
@@ -1424,26 +1454,44 @@ module fcm_egress (
         .gated_clk  (head_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-        if (head_from_ring) begin
-            out_data <= ring_data[ring_read];
-            out_dw_valid <= ring_dw_valid[ring_read];
-            out_sot <= ring_sot[ring_read];
-            out_eot <= ring_eot[ring_read];
-            out_vc <= ring_vc[ring_read];
-            out_type <= ring_type[ring_read];
-            out_hdr <= ring_hdr[ring_read];
-            out_credits <= ring_credits[ring_read];
-        end else begin
-            out_data <= beat_data;
-            out_dw_valid <= e3_dw_valid;
-            out_sot <= e3_sot;
-            out_eot <= e3_eot;
-            out_vc <= beat_vc;
-            out_type <= beat_type;
-            out_hdr <= beat_hdr;
-            out_credits <= beat_credits;
+    always_comb begin
+        new_beat = '{
+            data:     beat_data,
+            dw_valid: e3_dw_valid,
+            sot:      e3_sot,
+            eot:      e3_eot,
+            vc:       beat_vc,
+            kind:     beat_type,
+            hdr:      beat_hdr,
+            credits:  beat_credits
+        };
+        head_next = new_beat & {$bits(beat_t){!head_from_ring}};
+        for (int i = 0; i < 3; i++) begin
+            beat_t entry;
+
+            entry = '{
+                data:     ring_data[i],
+                dw_valid: ring_dw_valid[i],
+                sot:      ring_sot[i],
+                eot:      ring_eot[i],
+                vc:       ring_vc[i],
+                kind:     ring_type[i],
+                hdr:      ring_hdr[i],
+                credits:  ring_credits[i]
+            };
+            head_next = head_next | entry & {$bits(beat_t){head_from_ring && ring_read[i]}};
         end
+    end
+
+    always_ff @(posedge head_clk) begin
+        out_data <= head_next.data;
+        out_dw_valid <= head_next.dw_valid;
+        out_sot <= head_next.sot;
+        out_eot <= head_next.eot;
+        out_vc <= head_next.vc;
+        out_type <= head_next.kind;
+        out_hdr <= head_next.hdr;
+        out_credits <= head_next.credits;
     end
 
     for (genvar i = 0; i < 3; i++) begin : gen_ring
@@ -1491,7 +1539,7 @@ module fcm_egress (
         eg_flush <= rst;
         if (pipe_rst) begin
             out_valid <= 1'b0;
-            ring_read <= '0;
+            ring_read <= 3'd1;
             ring_write <= '0;
             ring_count <= '0;
         end else begin
@@ -1501,7 +1549,7 @@ module fcm_egress (
                 out_valid <= 1'b0;
             end
             if (head_load && head_from_ring) begin
-                ring_read <= (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
+                ring_read <= {ring_read[1:0], ring_read[2]};
             end
             if (|ring_load) begin
                 ring_write <= (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
@@ -1583,11 +1631,20 @@ module fcm_egress (
     // CHECKS
     // ---------------------------------------------------------------------
 
-    // Last closed pairs as the allocator holds them, for the registered compares
-    logic [11:0][7:0] q_prev_pair;
+    // Last closed pairs as the allocator holds them, and the following pair
+    // after a pick that leaves the pair, for the registered compares
+    logic [11:0][7:0]       q_prev_pair;
+    logic [11:0][7:0]       advance_next_check;
+    logic [11:0][1:0][15:0] advance_sot_check;
+    logic [11:0][1:0]       advance_end_check;
 
     always_ff @(posedge clk) begin
         q_prev_pair <= view_prev_pair;
+        advance_next_check <= advance_next_pair;
+        for (int q = 0; q < 12; q++) begin
+            advance_sot_check[q] <= from_next[q] ? idle_next_sot[q] : idle_cur_sot[q];
+            advance_end_check[q] <= from_next[q] ? idle_next_end[q] : idle_cur_end[q];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -1599,33 +1656,50 @@ module fcm_egress (
                 assert (pair_is_open[q][1] == (q_open[q] && advance_state[q].pair == q_open_pair[q]));
                 assert (pair_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].pair == q_prev_pair[q]));
                 assert (pair_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].pair == q_prev_pair[q]));
-                assert (next_is_open[q][0] == (q_open[q] && stay_state[q].next_pair == q_open_pair[q]));
-                assert (next_is_open[q][1] == (q_open[q] && advance_state[q].next_pair == q_open_pair[q]));
-                assert (next_is_prev[q][0] == (q_prev_valid[q] && stay_state[q].next_pair == q_prev_pair[q]));
-                assert (next_is_prev[q][1] == (q_prev_valid[q] && advance_state[q].next_pair == q_prev_pair[q]));
+                assert (pair_prev_only[q] == (pair_is_prev[q] & ~pair_is_open[q]));
+                assert (pair_is_held[q] == (~pair_is_prev[q] & ~pair_is_open[q]));
                 assert (link_is_pair[q][0] == (link_pending[q] && link_from[q] == stay_state[q].pair));
                 assert (link_is_pair[q][1] == (link_pending[q] && link_from[q] == advance_state[q].pair));
-                assert (link_is_next[q][0] == (link_pending[q] && link_from[q] == stay_state[q].next_pair));
-                assert (link_is_next[q][1] == (link_pending[q] && link_from[q] == advance_state[q].next_pair));
+                for (int view = 0; view < 2; view++) begin
+                    logic [7:0] following;
+                    logic       old_pair;
+                    logic       next_old;
+
+                    following = (view == 0) ? stay_state[q].next_pair : advance_next_check[q];
+                    old_pair = (view == 0 ? stay_state[q].active : advance_state[q].active) && pair_is_held[q][view];
+                    next_old = (view == 0 ? stay_state[q].next_ok : advance_state[q].next_ok) &&
+                               !(q_open[q] && following == q_open_pair[q]) &&
+                               !(q_prev_valid[q] && following == q_prev_pair[q]);
+                    assert (cur_link_need[q][view] == (old_pair && !link_is_pair[q][view] &&
+                                                       !(view == 0 ? stay_state[q].next_ok : advance_state[q].next_ok)));
+                    assert (next_link_need[q][view] == (next_old && !(view == 0 && stay_state[q].after_ok) &&
+                                                        !(link_pending[q] && link_from[q] == following)));
+                    assert (cur_desc_need[q][view] == (old_pair &&
+                                                       !(view == 0 ? stay_state[q].cur_ok : advance_state[q].cur_ok)));
+                    assert (next_desc_need[q][view] == (next_old && !(view == 0 && stay_state[q].next_desc_ok)));
+                end
                 assert (stay_half_copy[q] == {3{stay_half[q]}} && step_half_copy[q] == {3{step_half[q]}});
                 assert (stay_pos_copy[q] == stay_pos[q] && step_pos_copy[q] == step_pos[q]);
-                assert (head_advance[q] == 8'd0 || head_advance[q] == 8'hFF);
+                assert (head_advance[q] == 2'd0 || head_advance[q] == 2'd3);
+                assert (head_from_next[q] == 5'd0 || head_from_next[q] == 5'h1F && head_advance[q] == 2'd3);
+                assert (!head_advance[q][0] || next_pair[q] == advance_next_check[q] &&
+                        cur_sot[q] == advance_sot_check[q] && cur_end[q] == advance_end_check[q]);
                 assert (!link_choice[q] || want_cur_link[q] == !next_ok[q]);
             end
             assert ($onehot0(head_taken) && (head_taken != 12'd0) == e1_valid);
             assert (head_taken == 12'd0 || rr_last == head_taken);
             assert (((stay_eligible ^ eligible) & ~head_taken) == 12'd0);
-            assert (read_take == head_taken && bank_read_addr == e1_pair);
-            for (int column = 0; column < 8; column++) begin
-                assert (column_take[column] == head_taken);
-                assert (column_head_bank[column] == column_head_bank[0]);
-            end
+            assert (read_take == head_taken);
             assert (count_agrees == '1);
             assert (desc_flight_hot == (desc_flight ? 12'(1) << desc_flight_queue : 12'd0));
-            assert (e1_bank == {8{e1_bank[0]}});
-            assert (e2_bank == {8{e2_bank[0]}});
-            assert (e2_from_asm == {8{e2_from_asm[0]}});
+            assert (e1_bank_hot == {8{bank_read[1] || asm_read[1], bank_read[0] || asm_read[0]}});
+            assert (e2_source_hot == {8{e2_source_hot[0]}});
+            assert ($onehot0(e2_source_hot[0]) && e2_valid == (e2_source_hot[0] != 3'd0));
             assert (fifo_room_on_pop == (fifo_used == 3'd4 && fifo_valid[0]));
+            assert ($onehot(ring_read));
+            for (int p = 0; p < 14; p++) begin
+                assert (!(e3_valid && e3_sot[p] && (e3_sot[p + 1] || e3_sot[p + 2])));
+            end
         end
     end
 
