@@ -62,7 +62,7 @@ them.
    * - stage
      - work
    * - U0
-     - rx input register, DLLP field of beat 3 captured
+     - rx input register, DLLP of beat 3 decoded from the ports into its own register
    * - U1
      - DLLP decode registered, beat written to the beat FIFO (beat 3 keeps only its 11 TLP
        DWs), size, class, TC and data credits decoded at every DW position
@@ -159,15 +159,17 @@ DWs before the first start of a chunk continue the TLP of the previous chunk.
      - HdrFC and DataFC
    * - ``fc_next_*``
      - as above
-     - the same decode taken from the U0 register, one cycle ahead of ``fc_*``
+     - the same decode registered from the receive ports, one cycle ahead of ``fc_*``
 
 A beat 3 taken at edge *u* is in the U0 register at edge *u*, its DLLP decode is registered at
 edge *u* + 1, and ``fc_valid`` is high for the one cycle between edges *u* + 1 and *u* + 2.
 Other DLLP types, VCs 4 to 7 and shared DLLPs with nonzero VC bits give no pulse.
 
-The ``fc_next_*`` signals are combinational and go only to the transmit gate. The gate registers
-its own copy of them, which must equal ``fc_*``, and uses ``fc_next_*`` in C1 to prepare the
-compares of the following cycle.
+The ``fc_next_*`` signals are registered at the edge that takes the beat into U0. Their valid
+bit is worked out from ``rx_valid``, ``rx_beat`` and the beat sequence state that the same edge
+writes, so it equals the decode of the U0 register. They go only to the transmit gate, which
+registers its own copy of them, which must equal ``fc_*``, and uses ``fc_next_*`` in C1 to
+prepare the compares of the following cycle.
 
 .. list-table:: Received TLPs, released credits and events
    :header-rows: 1

@@ -317,10 +317,27 @@ module fcm_credit_ret #(
     logic [PATTERNS-1:0][HW-1:0] left_hdr;
     logic [PATTERNS-1:0][DW-1:0] left_data;
 
+    // At most one pool refills in a cycle, so one adder serves all pools
+    logic [HW-1:0] refilled_hdr;
+    logic [DW-1:0] refilled_data;
+
+    always_comb begin
+        logic [HW-1:0] refill_room_hdr;
+        logic [DW-1:0] refill_room_data;
+        refill_room_hdr  = '0;
+        refill_room_data = '0;
+        for (int p = 0; p < POOLS; p++) begin
+            refill_room_hdr  |= refill[p] ? room_hdr[p] : '0;
+            refill_room_data |= refill[p] ? room_data[p] : '0;
+        end
+        refilled_hdr  = HW'(prefix_sum(16'(refill_room_hdr), 16'(refill_hdr), 1'b0));
+        refilled_data = DW'(prefix_sum(16'(refill_room_data), 16'(refill_data), 1'b0));
+    end
+
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            open_hdr[p]  = HW'(prefix_sum(16'(room_hdr[p]), refill[p] ? 16'(refill_hdr) : '0, 1'b0));
-            open_data[p] = DW'(prefix_sum(16'(room_data[p]), refill[p] ? 16'(refill_data) : '0, 1'b0));
+            open_hdr[p]  = refill[p] ? refilled_hdr : room_hdr[p];
+            open_data[p] = refill[p] ? refilled_data : room_data[p];
         end
         for (int s = 0; s < SLOTS; s++) begin
             for (int q = 0; q < (1 << s); q++) begin
@@ -551,7 +568,7 @@ module fcm_credit_ret #(
     // RELEASE INPUT REGISTER
     // Each pool has its own register of the released TLP count, zero unless the
     // release is for that pool, so the count does not fan out to every pool's
-    // record compares from one register.
+    // position adders from one register.
     logic                      rt_valid;
     logic [POOLS-1:0]          rt_select;
     logic [POOLS-1:0][2:0]     rt_pool_hdr;
@@ -582,52 +599,55 @@ module fcm_credit_ret #(
     // RETURN RULE
     // A released TLP returns its credits to the pool that it was charged to: the
     // leading records that fall among the released TLPs go back to the dedicated
-    // pool, and the rest of the release to the shared pool of the class. Every
-    // pool finds its leading records from its own registers, and the release's
-    // pool selects the result last.
-    logic [POOLS-1:0][DED_TLPS-1:0]        leading;        // [p][e]: records 0 to e from the head are released
-    logic [POOLS-1:0][CW-1:0]              leading_count;
-    logic [POOLS-1:0][DED_TLPS-1:0][10:0]  leading_data;   // data of records 0 to e from the head
+    // pool, and the rest of the release to the shared pool of the class. Only
+    // one pool releases in a cycle, so its records are selected first and
+    // compared once.
+    logic [DED_TLPS-1:0][SEQ-1:0] release_offset;       // the release's pool, by entry
+    logic [DED_TLPS-1:0][8:0]     release_record_data;
+    logic [CW-1:0]                release_count;
+    logic [PW-1:0]                release_head;
+    logic [DED_TLPS-1:0]          released_records;     // [e]: records 0 to e from the head are released
+    logic [CW-1:0]                released_count;
+    logic [DED_TLPS-1:0][10:0]    released_data;        // data of records 0 to e from the head
 
     always_comb begin
+        release_offset      = '0;
+        release_record_data = '0;
+        release_count       = '0;
+        release_head        = '0;
         for (int p = 0; p < POOLS; p++) begin
-            logic                still_leading;
-            logic [10:0]         sum;
-            logic [DED_TLPS-1:0] in_release;             // [k]: record k falls among the released TLPs
-            for (int k = 0; k < DED_TLPS; k++) begin
-                in_release[k] = (record_offset[p][k] < SEQ'(rt_pool_hdr[p]));
-            end
-            still_leading    = 1'b1;
-            sum              = '0;
-            leading_count[p] = '0;
-            for (int e = 0; e < DED_TLPS; e++) begin
-                logic [PW-1:0]  entry;
-                entry              = record_head[p] + PW'(e);
-                still_leading      = still_leading && (e < int'(record_count[p])) && in_release[entry];
-                leading[p][e]      = still_leading;
-                leading_count[p]   = leading_count[p] + CW'(still_leading);
-                sum                = sum + 11'(record_data[p][entry]);
-                leading_data[p][e] = sum;
-            end
+            release_offset      |= rt_select[p] ? record_offset[p] : '0;
+            release_record_data |= rt_select[p] ? record_data[p] : '0;
+            release_count       |= rt_select[p] ? record_count[p] : '0;
+            release_head        |= rt_select[p] ? record_head[p] : '0;
         end
     end
 
-    // The release's pool
-    logic [DED_TLPS-1:0]          released_records;
-    logic [DED_TLPS-1:0][10:0]    released_data;
+    always_comb begin
+        logic                still_leading;
+        logic [10:0]         sum;
+        logic [DED_TLPS-1:0] in_release;                 // [k]: record k falls among the released TLPs
+        for (int k = 0; k < DED_TLPS; k++) begin
+            in_release[k] = (release_offset[k] < SEQ'(rt_hdr));
+        end
+        still_leading  = 1'b1;
+        sum            = '0;
+        released_count = '0;
+        for (int e = 0; e < DED_TLPS; e++) begin
+            logic [PW-1:0]  entry;
+            entry               = release_head + PW'(e);
+            still_leading       = still_leading && (e < int'(release_count)) && in_release[entry];
+            released_records[e] = still_leading;
+            released_count      = released_count + CW'(still_leading);
+            sum                 = sum + 11'(release_record_data[entry]);
+            released_data[e]    = sum;
+        end
+    end
+
     logic [2:0]                   return_ded_hdr;
     logic [2:0]                   return_shared_hdr;
     logic [10:0]                  return_ded_data;
     logic [10:0]                  return_shared_data;
-
-    always_comb begin
-        released_records = '0;
-        released_data    = '0;
-        for (int p = 0; p < POOLS; p++) begin
-            released_records |= rt_select[p] ? leading[p] : '0;
-            released_data    |= rt_select[p] ? leading_data[p] : '0;
-        end
-    end
 
     // Every possible shared remainder is formed before the records are compared,
     // and the number of leading records picks one with an AND-OR. The select must
@@ -693,7 +713,7 @@ module fcm_credit_ret #(
             for (int p = 0; p < POOLS; p++) begin
                 logic [CW-1:0]  gone;
                 logic [SEQ-1:0] arrivals;
-                gone     = rt_select[p] ? leading_count[p] : '0;
+                gone     = rt_select[p] ? released_count : '0;
                 arrivals = '0;
                 for (int s = 0; s < SLOTS; s++) begin
                     arrivals = arrivals + SEQ'(x2_select[s][p]);
@@ -705,12 +725,21 @@ module fcm_credit_ret #(
         end
     end
 
+    // The release's pool takes its size off its record positions
+    logic [DED_TLPS-1:0][SEQ-1:0] release_offset_left;
+
+    always_comb begin
+        for (int e = 0; e < DED_TLPS; e++) begin
+            release_offset_left[e] = release_offset[e] - SEQ'(rt_hdr);
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int p = 0; p < POOLS; p++) begin
             logic [PW-1:0] tail;
             tail = record_head[p] + PW'(record_count[p]);
-            for (int e = 0; e < DED_TLPS; e++) begin
-                record_offset[p][e] <= record_offset[p][e] - release_size[p];
+            if (rt_select[p]) begin
+                record_offset[p] <= release_offset_left;
             end
             for (int k = 0; k < 2; k++) begin
                 if (push_count[p] > 3'(k)) begin
@@ -1129,6 +1158,8 @@ module fcm_credit_ret #(
     // DLLP FIELDS
     // InitFC carries the configuration, UpdateFC the last limit plus the credits waiting.
     // No load follows a load, so the pool registers are read here without the settle values.
+    // The last limit holds the configuration until the first UpdateFC, so InitFC
+    // takes it from there as well.
     logic [HW-1:0] load_hdr;
     logic [DW-1:0] load_data;
     logic [HW-1:0] pool_waiting_hdr;
@@ -1142,8 +1173,8 @@ module fcm_credit_ret #(
         pool_waiting_hdr  = '0;
         pool_waiting_data = '0;
         for (int p = 0; p < ALL; p++) begin
-            pool_base_hdr     |= pick_select[p] ? (pick_update ? advertised_hdr[p] : config_hdr[p]) : '0;
-            pool_base_data    |= pick_select[p] ? (pick_update ? advertised_data[p] : config_data[p]) : '0;
+            pool_base_hdr     |= pick_select[p] ? advertised_hdr[p] : '0;
+            pool_base_data    |= pick_select[p] ? advertised_data[p] : '0;
             pool_waiting_hdr  |= (pick_select[p] && pick_update) ? waiting_hdr[p] : '0;
             pool_waiting_data |= (pick_select[p] && pick_update) ? waiting_data[p] : '0;
         end
@@ -1299,10 +1330,15 @@ module fcm_credit_ret #(
                 assert (rt_pool_hdr[p] == (rt_select[p] ? rt_hdr : 3'd0));
             end
             assert ($onehot0(refill_soon));
+            assert ($onehot0(refill));
             for (int s = 0; s < SLOTS; s++) begin
                 assert (x0_arriving[s] == |(x0_select[s] & refill_soon));
             end
             assert (!((|settled) && load));
+            if ((phase == PHASE_INIT1) || (phase == PHASE_INIT2)) begin
+                assert (advertised_hdr == config_hdr);
+                assert (advertised_data == config_data);
+            end
             assert (!(starting && (|x0_valid)));
         end
     end

@@ -37,6 +37,7 @@ module fcm_tx_gate #(
 
     localparam int CANDS    = 4;
     localparam int PATTERNS = 15;     // outcomes of the earlier candidates, 2^i for candidate i
+    localparam int MIXED    = 11;     // outcomes with an earlier candidate in the other pool kind
     localparam int POOLS    = 12;
     localparam int CLASSES  = 3;
     localparam int HW       = 8;      // header counter width
@@ -44,6 +45,12 @@ module fcm_tx_gate #(
 
     function automatic int first_pattern(input int cand);
         return (1 << cand) - 1;
+    endfunction
+
+    // Register index of outcome q of a candidate among the outcomes in which an
+    // earlier candidate is dedicated (q - 1) or shared (q)
+    function automatic int mixed_pattern(input int cand, input int outcome);
+        return (1 << cand) - 1 - cand + outcome;
     endfunction
 
     // CARRY-SAVE ARITHMETIC
@@ -91,6 +98,22 @@ module fcm_tx_gate #(
         level2  = compress(level1a.sum, level1a.carry, level1b.sum, 1'b0);
         level3  = compress(level2.sum, level2.carry, level1b.carry, 1'b0);
         return prefix_add(level3.sum, level3.carry);
+    endfunction
+
+    // five operands and a carry to two, with the last operand in the last level
+    function automatic redundant_t reduce_five(input logic [4:0][DW-1:0] operand, input logic carry_in);
+        redundant_t level1;
+        redundant_t level2;
+        level1 = compress(operand[0], operand[1], operand[2], carry_in);
+        level2 = compress(level1.sum, level1.carry, operand[3], 1'b0);
+        return compress(level2.sum, level2.carry, operand[4], 1'b0);
+    endfunction
+
+    // a carry-saved value plus one operand
+    function automatic logic [DW-1:0] add_redundant(input redundant_t value, input logic [DW-1:0] operand);
+        redundant_t level;
+        level = compress(value.sum, value.carry, operand, 1'b0);
+        return prefix_add(level.sum, level.carry);
     endfunction
 
     // C0 CANDIDATE REGISTER
@@ -500,10 +523,14 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][DW-1:0] c0_shared_room_data;
 
     always_comb begin
-        logic [5:0][DW-1:0] ded_hdr_term;
-        logic [5:0][DW-1:0] ded_data_term;
-        logic [5:0][DW-1:0] shared_hdr_term;
-        logic [5:0][DW-1:0] shared_data_term;
+        logic [4:0][DW-1:0] ded_hdr_term;
+        logic [4:0][DW-1:0] ded_data_term;
+        logic [4:0][DW-1:0] shared_hdr_term;
+        logic [4:0][DW-1:0] shared_data_term;
+        redundant_t         ded_hdr_left;        // limit not yet added
+        redundant_t         ded_data_left;
+        redundant_t         shared_hdr_left;
+        redundant_t         shared_data_left;
         logic [HW-1:0]      ded_old_hdr;
         logic [DW-1:0]      ded_old_data;
         logic [HW-1:0]      shared_old_hdr;
@@ -521,43 +548,35 @@ module fcm_tx_gate #(
         logic [HW-1:0]      shared_now_hdr;
         logic [DW-1:0]      shared_now_data;
         for (int i = 0; i < CANDS; i++) begin
-            ded_hdr_term[0]     = ~DW'(c0_ded_used_hdr[i]);
-            ded_data_term[0]    = ~c0_ded_used_data[i];
-            shared_hdr_term[0]  = ~DW'(c0_shared_used_hdr[i]);
-            shared_data_term[0] = ~c0_shared_used_data[i];
             for (int j = 0; j < CANDS; j++) begin
-                ded_hdr_term[1 + j]     = c0_ded_earlier[i][j] ? '1 : '0;
-                ded_data_term[1 + j]    = c0_ded_earlier[i][j] ? c2_data_room[j] : '0;
-                shared_hdr_term[1 + j]  = c0_shared_earlier[i][j] ? '1 : '0;
-                shared_data_term[1 + j] = c0_shared_earlier[i][j] ? c2_data_room[j] : '0;
+                ded_hdr_term[j]     = c0_ded_earlier[i][j] ? '1 : '0;
+                ded_data_term[j]    = c0_ded_earlier[i][j] ? c2_data_room[j] : '0;
+                shared_hdr_term[j]  = c0_shared_earlier[i][j] ? '1 : '0;
+                shared_data_term[j] = c0_shared_earlier[i][j] ? c2_data_room[j] : '0;
             end
+            ded_hdr_term[4]     = ~DW'(c0_ded_used_hdr[i]);
+            ded_data_term[4]    = ~c0_ded_used_data[i];
+            shared_hdr_term[4]  = ~DW'(c0_shared_used_hdr[i]);
+            shared_data_term[4] = ~c0_shared_used_data[i];
+            ded_hdr_left        = reduce_five(ded_hdr_term, 1'b1);
+            ded_data_left       = reduce_five(ded_data_term, 1'b1);
+            shared_hdr_left     = reduce_five(shared_hdr_term, 1'b1);
+            shared_data_left    = reduce_five(shared_data_term, 1'b1);
 
-            ded_hdr_term[5]     = DW'(c0_ded_limit_hdr[i]);
-            ded_data_term[5]    = c0_ded_limit_data[i];
-            shared_hdr_term[5]  = DW'(c0_shared_limit_hdr[i]);
-            shared_data_term[5] = c0_shared_limit_data[i];
-            ded_old_hdr         = HW'(add_six(ded_hdr_term, 1'b1));
-            ded_old_data        = add_six(ded_data_term, 1'b1);
-            shared_old_hdr      = HW'(add_six(shared_hdr_term, 1'b1));
-            shared_old_data     = add_six(shared_data_term, 1'b1);
+            ded_old_hdr         = HW'(add_redundant(ded_hdr_left, DW'(c0_ded_limit_hdr[i])));
+            ded_old_data        = add_redundant(ded_data_left, c0_ded_limit_data[i]);
+            shared_old_hdr      = HW'(add_redundant(shared_hdr_left, DW'(c0_shared_limit_hdr[i])));
+            shared_old_data     = add_redundant(shared_data_left, c0_shared_limit_data[i]);
 
-            ded_hdr_term[5]     = DW'(fc_hdr);
-            ded_data_term[5]    = fc_data;
-            shared_hdr_term[5]  = DW'(fc_hdr);
-            shared_data_term[5] = fc_data;
-            ded_new_hdr         = HW'(add_six(ded_hdr_term, 1'b1));
-            ded_new_data        = add_six(ded_data_term, 1'b1);
-            shared_new_hdr      = HW'(add_six(shared_hdr_term, 1'b1));
-            shared_new_data     = add_six(shared_data_term, 1'b1);
+            ded_new_hdr         = HW'(add_redundant(ded_hdr_left, DW'(fc_hdr)));
+            ded_new_data        = add_redundant(ded_data_left, fc_data);
+            shared_new_hdr      = HW'(add_redundant(shared_hdr_left, DW'(fc_hdr)));
+            shared_new_data     = add_redundant(shared_data_left, fc_data);
 
-            ded_hdr_term[5]     = DW'(fc_next_hdr);
-            ded_data_term[5]    = fc_next_data;
-            shared_hdr_term[5]  = DW'(fc_next_hdr);
-            shared_data_term[5] = fc_next_data;
-            ded_next_hdr        = HW'(add_six(ded_hdr_term, 1'b1));
-            ded_next_data       = add_six(ded_data_term, 1'b1);
-            shared_next_hdr     = HW'(add_six(shared_hdr_term, 1'b1));
-            shared_next_data    = add_six(shared_data_term, 1'b1);
+            ded_next_hdr        = HW'(add_redundant(ded_hdr_left, DW'(fc_next_hdr)));
+            ded_next_data       = add_redundant(ded_data_left, fc_next_data);
+            shared_next_hdr     = HW'(add_redundant(shared_hdr_left, DW'(fc_next_hdr)));
+            shared_next_data    = add_redundant(shared_data_left, fc_next_data);
 
             if (c0_ded_clear[i]) begin
                 ded_now_hdr   = fc_hdr;
@@ -628,10 +647,10 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
     logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
     logic [CANDS-1:0][DW-1:0]        c1_data_negated;
-    logic [PATTERNS-1:0][DW-1:0]     c1_ded_need;
-    logic [PATTERNS-1:0][DW-1:0]     c1_shared_need;
-    logic [PATTERNS-1:0][1:0]        c1_ded_count;
-    logic [PATTERNS-1:0][1:0]        c1_shared_count;
+    logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
+    logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
+    logic [MIXED-1:0][1:0]           c1_ded_count;
+    logic [MIXED-1:0][1:0]           c1_shared_count;
     logic [CANDS-1:0][HW-1:0]        c1_ded_room_hdr;
     logic [CANDS-1:0][DW-1:0]        c1_ded_room_data;
     logic [CANDS-1:0][HW-1:0]        c1_shared_room_hdr;
@@ -660,10 +679,14 @@ module fcm_tx_gate #(
         c1_ded_select           <= c0_ded_select;
         c1_shared_select        <= c0_shared_select;
         c1_data_negated         <= c0_data_negated;
-        c1_ded_need             <= c0_ded_need;
-        c1_shared_need          <= c0_shared_need;
-        c1_ded_count            <= c0_ded_count;
-        c1_shared_count         <= c0_shared_count;
+        for (int i = 1; i < CANDS; i++) begin
+            for (int q = 0; q < (1 << i) - 1; q++) begin
+                c1_ded_need[mixed_pattern(i, q)]     <= c0_ded_need[first_pattern(i) + q + 1];
+                c1_ded_count[mixed_pattern(i, q)]    <= c0_ded_count[first_pattern(i) + q + 1];
+                c1_shared_need[mixed_pattern(i, q)]  <= c0_shared_need[first_pattern(i) + q];
+                c1_shared_count[mixed_pattern(i, q)] <= c0_shared_count[first_pattern(i) + q];
+            end
+        end
         c1_ded_room_hdr         <= c0_ded_room_hdr;
         c1_ded_room_data        <= c0_ded_room_data;
         c1_shared_room_hdr      <= c0_shared_room_hdr;
@@ -711,23 +734,43 @@ module fcm_tx_gate #(
     logic [PATTERNS-1:0] ded_fits;
     logic [PATTERNS-1:0] shared_fits;
 
+    // With no earlier candidate in a pool kind, the demand there is the
+    // candidate's own, which c1_data_negated holds.
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int q = 0; q < (1 << i); q++) begin
-                int pattern;
+                int            pattern;
+                logic [DW-1:0] ded_need;
+                logic [DW-1:0] shared_need;
+                logic [1:0]    ded_count;
+                logic [1:0]    shared_count;
                 pattern = first_pattern(i) + q;
+                if (q == 0) begin
+                    ded_need  = c1_data_negated[i];
+                    ded_count = 2'd0;
+                end else begin
+                    ded_need  = c1_ded_need[mixed_pattern(i, q - 1)];
+                    ded_count = c1_ded_count[mixed_pattern(i, q - 1)];
+                end
+                if (q == (1 << i) - 1) begin
+                    shared_need  = c1_data_negated[i];
+                    shared_count = 2'd0;
+                end else begin
+                    shared_need  = c1_shared_need[mixed_pattern(i, q)];
+                    shared_count = c1_shared_count[mixed_pattern(i, q)];
+                end
 
                 ded_fits[pattern] =
                     (c1_ded_infinite_hdr[i]
-                     || !short_of(cand_ded_hdr_charge[i], DW'(c1_ded_room_hdr[i]), header_need(c1_ded_count[pattern]), HW))
+                     || !short_of(cand_ded_hdr_charge[i], DW'(c1_ded_room_hdr[i]), header_need(ded_count), HW))
                     && (c1_ded_infinite_data[i]
-                     || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], c1_ded_need[pattern], DW));
+                     || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], ded_need, DW));
 
                 shared_fits[pattern] =
                     (c1_shared_infinite_hdr[i]
-                     || !short_of(cand_shared_hdr_charge[i], DW'(c1_shared_room_hdr[i]), header_need(c1_shared_count[pattern]), HW))
+                     || !short_of(cand_shared_hdr_charge[i], DW'(c1_shared_room_hdr[i]), header_need(shared_count), HW))
                     && (c1_shared_infinite_data[i]
-                     || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], c1_shared_need[pattern], DW));
+                     || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], shared_need, DW));
             end
         end
     end

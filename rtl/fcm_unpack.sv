@@ -30,7 +30,7 @@ module fcm_unpack #(
     output logic [1:0]                 fc_vc,
     output logic [7:0]                 fc_hdr,
     output logic [11:0]                fc_data,
-    output logic                       fc_next_valid,     // the decode ahead of the fc_* registers
+    output logic                       fc_next_valid,     // the decode a cycle ahead of the fc_* registers
     output logic [1:0]                 fc_next_kind,
     output logic [1:0]                 fc_next_cls,
     output logic                       fc_next_shared,
@@ -159,36 +159,46 @@ module fcm_unpack #(
     end
 
     // DLLP DECODE
-    logic [31:0] dllp;
-    logic [7:0]  dllp_type;
-    logic        dllp_vc_ok;
-    logic        dllp_used;
+    // The DLLP of a beat 3 is decoded from the receive ports into its own
+    // register, at the edge that takes the beat into U0, so that the transmit
+    // gate's C1 sums start from flops. The beat sequence check is worked out
+    // ahead for the same edge.
+    logic [31:0] rx_dllp;
+    logic [7:0]  rx_dllp_type;
+    logic        rx_dllp_vc_ok;
+    logic        last_beat_due;      // a beat 3 taken at the next edge passes the sequence check
 
-    assign dllp = {u0_data[32*11 +: 16], u0_data[32*12+16 +: 16]};
-    assign dllp_type = dllp[31:24];
-    assign dllp_vc_ok = dllp_type[3] ? (dllp_type[2:0] == 3'd0) : !dllp_type[2];
-    assign dllp_used = beat_ok
-                     & (u0_beat == 2'd3)
-                     & (dllp_type[7:6] != 2'b00)
-                     & (dllp_type[5:4] != 2'b11)
-                     & dllp_vc_ok;
+    assign rx_dllp = {rx_data[32*11 +: 16], rx_data[32*12+16 +: 16]};
+    assign rx_dllp_type = rx_dllp[31:24];
+    assign rx_dllp_vc_ok = rx_dllp_type[3] ? (rx_dllp_type[2:0] == 3'd0) : !rx_dllp_type[2];
+    assign last_beat_due = beat_ok ? (u0_beat == 2'd2) : (!beat_bad & !resync & (expect_beat == 2'd3));
 
-    // The transmit gate takes the decode before the register as well, to
-    // prepare the credit compares a cycle ahead.
-    always_comb begin
-        case (dllp_type[7:6])
-            2'b01:   fc_next_kind = 2'd1;
-            2'b11:   fc_next_kind = 2'd2;
-            default: fc_next_kind = 2'd3;
-        endcase
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fc_next_valid <= 1'b0;
+        end else begin
+            fc_next_valid <= rx_valid
+                           & rx_ready
+                           & (rx_beat == 2'd3)
+                           & last_beat_due
+                           & (rx_dllp_type[7:6] != 2'b00)
+                           & (rx_dllp_type[5:4] != 2'b11)
+                           & rx_dllp_vc_ok;
+        end
     end
 
-    assign fc_next_valid  = dllp_used;
-    assign fc_next_cls    = dllp_type[5:4];
-    assign fc_next_shared = dllp_type[3];
-    assign fc_next_vc     = dllp_type[3] ? 2'd0 : dllp_type[1:0];
-    assign fc_next_hdr    = dllp[23:16];
-    assign fc_next_data   = dllp[11:0];
+    always_ff @(posedge clk) begin
+        case (rx_dllp_type[7:6])
+            2'b01:   fc_next_kind <= 2'd1;
+            2'b11:   fc_next_kind <= 2'd2;
+            default: fc_next_kind <= 2'd3;
+        endcase
+        fc_next_cls    <= rx_dllp_type[5:4];
+        fc_next_shared <= rx_dllp_type[3];
+        fc_next_vc     <= rx_dllp_type[3] ? 2'd0 : rx_dllp_type[1:0];
+        fc_next_hdr    <= rx_dllp[23:16];
+        fc_next_data   <= rx_dllp[11:0];
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -1009,6 +1019,29 @@ module fcm_unpack #(
             end
             assert ((lane_start & (lane_start >> 1)) == 16'd0);
             assert ((lane_start & (lane_start >> 2)) == 16'd0);
+        end
+    end
+
+    // The early DLLP decode matches the DLLP in the U0 register
+    logic [31:0] u0_dllp;
+    logic [7:0]  u0_dllp_type;
+
+    assign u0_dllp = {u0_data[32*11 +: 16], u0_data[32*12+16 +: 16]};
+    assign u0_dllp_type = u0_dllp[31:24];
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (fc_next_valid == (beat_ok
+                                      & (u0_beat == 2'd3)
+                                      & (u0_dllp_type[7:6] != 2'b00)
+                                      & (u0_dllp_type[5:4] != 2'b11)
+                                      & (u0_dllp_type[3] ? (u0_dllp_type[2:0] == 3'd0) : !u0_dllp_type[2])));
+            if (fc_next_valid) begin
+                assert (fc_next_cls == u0_dllp_type[5:4]);
+                assert (fc_next_shared == u0_dllp_type[3]);
+                assert (fc_next_hdr == u0_dllp[23:16]);
+                assert (fc_next_data == u0_dllp[11:0]);
+            end
         end
     end
 
