@@ -1202,8 +1202,8 @@ the unpacker. These were cut as follows:
   The data demands of the set in C2 are registered three times, for the counters, the C2
   compares and the C1 room sums, because a single register drove a chain of about 60 loads.
 * Return rule. Each pool has its own register of the released TLP count, zero unless the
-  release is for that pool, so the count does not fan out from one register to the record
-  compares of all 12 pools.
+  release is for that pool, so the count does not fan out from one register to the position
+  adders of all 12 pools.
 * InitFC phase. The phase step is formed from registers, and ``dllp_ready`` only enables it at
   the phase register.
 * Boundary chain. The carried count of the open TLP is registered together with its compares

@@ -306,6 +306,8 @@ module fcm_credit_ret #(
     // and the sign says whether it fits.
     logic [POOLS-1:0][HW-1:0]   room_hdr;          // partner's dedicated limit as mirrored, less our charges
     logic [POOLS-1:0][DW-1:0]   room_data;
+    logic [POOLS-1:0][HW-1:0]   held_room_hdr;     // the last cycle's open room, before that cycle's set
+    logic [POOLS-1:0][DW-1:0]   held_room_data;
     logic [POOLS-1:0]           refill;            // the UpdateFC in flight enters the mirror
     logic [HW-1:0]              refill_hdr;
     logic [DW-1:0]              refill_data;
@@ -370,26 +372,16 @@ module fcm_credit_ret #(
 
     // NEXT ROOM
     // A pool's new room is what its last dedicated slot of the set left, else
-    // its open room. The next set's slot rooms take the same choice through the
-    // pool match between the two sets (cross). Both are priority selects with
-    // the last slot outermost, because its dedicated bit settles last.
+    // its open room. The next set's slot rooms take this choice through the
+    // pool match between the two sets (cross), a priority select with the last
+    // slot outermost, because its dedicated bit settles last. The pool rooms
+    // make the same choice a cycle later from the X2 register, so that the
+    // dedicated bits of the loop do not fan out to every pool.
     logic [SLOTS-1:0][SLOTS-1:0]  same_next;        // [next slot][slot]: same pool
-    logic [POOLS-1:0][HW-1:0]     room_hdr_next;
-    logic [POOLS-1:0][DW-1:0]     room_data_next;
     logic [SLOTS-1:0][HW-1:0]     slot_room_hdr_next;
     logic [SLOTS-1:0][DW-1:0]     slot_room_data_next;
 
     always_comb begin
-        for (int p = 0; p < POOLS; p++) begin
-            room_hdr_next[p]  = open_hdr[p];
-            room_data_next[p] = open_data[p];
-            for (int s = 0; s < SLOTS; s++) begin
-                if (dedicated[s] && x1_select[s][p]) begin
-                    room_hdr_next[p]  = slot_left_hdr[s];
-                    room_data_next[p] = slot_left_data[s];
-                end
-            end
-        end
         for (int n = 0; n < SLOTS; n++) begin
             slot_room_hdr_next[n]  = '0;
             slot_room_data_next[n] = '0;
@@ -404,18 +396,6 @@ module fcm_credit_ret #(
                     slot_room_data_next[n] = slot_left_data[s];
                 end
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst || starting) begin
-            for (int p = 0; p < POOLS; p++) begin
-                room_hdr[p]  <= cfg_ded_hdr[p];
-                room_data[p] <= cfg_ded_data[p];
-            end
-        end else begin
-            room_hdr  <= room_hdr_next;
-            room_data <= room_data_next;
         end
     end
 
@@ -447,6 +427,40 @@ module fcm_credit_ret #(
         x2_rank   <= x1_rank;
         x2_cls    <= x1_cls;
         x2_data   <= x1_data;
+    end
+
+    // POOL ROOMS
+    logic [SLOTS-1:0][HW-1:0]        x2_left_hdr;
+    logic [SLOTS-1:0][DW-1:0]        x2_left_data;
+
+    always_ff @(posedge clk) begin
+        x2_left_hdr  <= slot_left_hdr;
+        x2_left_data <= slot_left_data;
+    end
+
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            room_hdr[p]  = held_room_hdr[p];
+            room_data[p] = held_room_data[p];
+            for (int s = 0; s < SLOTS; s++) begin
+                if (x2_dedicated[s] && x2_select[s][p]) begin
+                    room_hdr[p]  = x2_left_hdr[s];
+                    room_data[p] = x2_left_data[s];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || starting) begin
+            for (int p = 0; p < POOLS; p++) begin
+                held_room_hdr[p]  <= cfg_ded_hdr[p];
+                held_room_data[p] <= cfg_ded_data[p];
+            end
+        end else begin
+            held_room_hdr  <= open_hdr;
+            held_room_data <= open_data;
+        end
     end
 
     // X3 SHARED CHARGES PER CLASS
@@ -674,6 +688,7 @@ module fcm_credit_ret #(
     // RECORD UPDATE
     // A queue takes at most two dedicated slots of a set, in slot order, at its tail.
     logic [POOLS-1:0][SEQ-1:0]      release_size;   // TLPs released from the queue in this cycle
+    logic [POOLS-1:0][SEQ-1:0]      kept;           // TLPs of the queue left after the release
     logic [POOLS-1:0][1:0][SEQ-1:0] push_offset;
     logic [POOLS-1:0][1:0][8:0]     push_data;
     logic [POOLS-1:0][2:0]          push_count;
@@ -697,8 +712,9 @@ module fcm_credit_ret #(
                 end
             end
             release_size[p] = SEQ'(rt_pool_hdr[p]);
+            kept[p]         = outstanding[p] - release_size[p];
             for (int k = 0; k < 2; k++) begin
-                push_offset[p][k] = outstanding[p] + SEQ'(rank[k]) - release_size[p];
+                push_offset[p][k] = kept[p] + SEQ'(rank[k]);
             end
             record_lost |= (int'(record_count[p]) + int'(push_count[p]) > DED_TLPS);
         end
@@ -720,7 +736,7 @@ module fcm_credit_ret #(
                 end
                 record_head[p]  <= record_head[p] + PW'(gone);
                 record_count[p] <= record_count[p] - gone + CW'(push_count[p]);
-                outstanding[p]  <= outstanding[p] + arrivals - release_size[p];
+                outstanding[p]  <= kept[p] + arrivals;
             end
         end
     end
@@ -1331,6 +1347,14 @@ module fcm_credit_ret #(
             end
             assert ($onehot0(refill_soon));
             assert ($onehot0(refill));
+            for (int s = 0; s < SLOTS; s++) begin
+                for (int p = 0; p < POOLS; p++) begin
+                    if (x1_select[s][p]) begin
+                        assert (slot_room_hdr[s] == room_hdr[p]);
+                        assert (slot_room_data[s] == room_data[p]);
+                    end
+                end
+            end
             for (int s = 0; s < SLOTS; s++) begin
                 assert (x0_arriving[s] == |(x0_select[s] & refill_soon));
             end
