@@ -1211,6 +1211,37 @@ the unpacker. These were cut as follows:
   exit of every table entry. The chain carries these flags with the exit, so it neither starts
   nor ends with an 11-bit compare.
 
+The placement of the ninth pass left the DLLP decode into C1 417 ps short and the charge loop
+of the credit return unit 393 ps short, and the synthesis that keeps every register came to
+285,587 cells. We cut both paths and took out logic that served no function in the three units,
+with every port event on its cycle:
+
+* DLLP decode. The unpacker decodes the DLLP of a beat 3 straight from the receive ports into
+  the ``fc_next_*`` register, with the beat sequence check worked out for the same edge. C1
+  then starts from flops in place of the U0 register and the sequence check.
+* C1 room. The consumed credits and the charges of the set in C2 are reduced to two
+  carry-save rows while the DLLP matches choose the limit, which enters the last carry-save
+  level. One sum per room now serves the kept limit, this cycle's DLLP and the next one, where
+  there were three.
+* C1 demands. In the outcome where no earlier candidate went to a pool kind, the demand there
+  is the candidate's own, which C1 already registers. Only the other 11 of the 15 outcome
+  demands of each kind have registers.
+* C2 header test. Each candidate's header room is tested against the eight possible demands
+  straight from its register, and the charge counts only select the result, so the header
+  compares hold no adder.
+* Pool rooms. The credit return unit writes each dedicated pool's new room a cycle after the
+  charge, from the X2 register, and forms the room of the last cycle from it. Within the loop
+  the dedicated bits then reach only the four slot rooms of the next set.
+* Return records. Only one pool releases in a cycle, so its records are selected first and
+  compared and shifted once, and the pool keeps one sum of its TLPs left after the release for
+  both the count and the new positions.
+* Refill. At most one pool's UpdateFC enters the mirror in a cycle, so one adder forms the
+  refilled room.
+* InitFC. The advertised limits hold the configuration until the first UpdateFC, so InitFC
+  takes its values from them.
+* Window valid bits. The unpacker window keeps one valid bit for DWs 0 to 10 and one for DWs 11
+  to 15 of each entry, where it kept 32 equal bits.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 

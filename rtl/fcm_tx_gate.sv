@@ -513,10 +513,11 @@ module fcm_tx_gate #(
 
     // C1 ROOM BEFORE THE SET IN C2
     // Credits left in each candidate's pools after every set before the one in
-    // C2, with the limit kept, with this cycle's DLLP and with the next one.
-    // The three sums are made side by side and the DLLP matches only select.
-    // An InitFC1 that clears the pool in this cycle leaves no consumed credits,
-    // so its room is the new limit itself.
+    // C2, against the limit kept, this cycle's DLLP or the next one. The
+    // consumed credits are reduced to two rows while the DLLP matches choose
+    // the limit, which enters the last carry-save level. An InitFC1 that clears
+    // the pool in this cycle leaves no consumed credits, so its room is the new
+    // limit itself.
     logic [CANDS-1:0][HW-1:0] c0_ded_room_hdr;
     logic [CANDS-1:0][DW-1:0] c0_ded_room_data;
     logic [CANDS-1:0][HW-1:0] c0_shared_room_hdr;
@@ -531,22 +532,10 @@ module fcm_tx_gate #(
         redundant_t         ded_data_left;
         redundant_t         shared_hdr_left;
         redundant_t         shared_data_left;
-        logic [HW-1:0]      ded_old_hdr;
-        logic [DW-1:0]      ded_old_data;
-        logic [HW-1:0]      shared_old_hdr;
-        logic [DW-1:0]      shared_old_data;
-        logic [HW-1:0]      ded_new_hdr;
-        logic [DW-1:0]      ded_new_data;
-        logic [HW-1:0]      shared_new_hdr;
-        logic [DW-1:0]      shared_new_data;
-        logic [HW-1:0]      ded_next_hdr;
-        logic [DW-1:0]      ded_next_data;
-        logic [HW-1:0]      shared_next_hdr;
-        logic [DW-1:0]      shared_next_data;
-        logic [HW-1:0]      ded_now_hdr;
-        logic [DW-1:0]      ded_now_data;
-        logic [HW-1:0]      shared_now_hdr;
-        logic [DW-1:0]      shared_now_data;
+        logic [HW-1:0]      ded_limit_hdr_new;   // the limit that the set in C2 meets
+        logic [DW-1:0]      ded_limit_data_new;
+        logic [HW-1:0]      shared_limit_hdr_new;
+        logic [DW-1:0]      shared_limit_data_new;
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
                 ded_hdr_term[j]     = c0_ded_earlier[i][j] ? '1 : '0;
@@ -563,44 +552,29 @@ module fcm_tx_gate #(
             shared_hdr_left     = reduce_five(shared_hdr_term, 1'b1);
             shared_data_left    = reduce_five(shared_data_term, 1'b1);
 
-            ded_old_hdr         = HW'(add_redundant(ded_hdr_left, DW'(c0_ded_limit_hdr[i])));
-            ded_old_data        = add_redundant(ded_data_left, c0_ded_limit_data[i]);
-            shared_old_hdr      = HW'(add_redundant(shared_hdr_left, DW'(c0_shared_limit_hdr[i])));
-            shared_old_data     = add_redundant(shared_data_left, c0_shared_limit_data[i]);
-
-            ded_new_hdr         = HW'(add_redundant(ded_hdr_left, DW'(fc_hdr)));
-            ded_new_data        = add_redundant(ded_data_left, fc_data);
-            shared_new_hdr      = HW'(add_redundant(shared_hdr_left, DW'(fc_hdr)));
-            shared_new_data     = add_redundant(shared_data_left, fc_data);
-
-            ded_next_hdr        = HW'(add_redundant(ded_hdr_left, DW'(fc_next_hdr)));
-            ded_next_data       = add_redundant(ded_data_left, fc_next_data);
-            shared_next_hdr     = HW'(add_redundant(shared_hdr_left, DW'(fc_next_hdr)));
-            shared_next_data    = add_redundant(shared_data_left, fc_next_data);
+            ded_limit_hdr_new     = next_ded_load[i] ? fc_next_hdr
+                                    : (c0_ded_hdr_load[i] ? fc_hdr : c0_ded_limit_hdr[i]);
+            ded_limit_data_new    = next_ded_load[i] ? fc_next_data
+                                    : (c0_ded_data_load[i] ? fc_data : c0_ded_limit_data[i]);
+            shared_limit_hdr_new  = next_shared_load[i] ? fc_next_hdr
+                                    : (c0_shared_hdr_load[i] ? fc_hdr : c0_shared_limit_hdr[i]);
+            shared_limit_data_new = next_shared_load[i] ? fc_next_data
+                                    : (c0_shared_data_load[i] ? fc_data : c0_shared_limit_data[i]);
 
             if (c0_ded_clear[i]) begin
-                ded_now_hdr   = fc_hdr;
-                ded_now_data  = fc_data;
-                ded_next_hdr  = fc_next_hdr;
-                ded_next_data = fc_next_data;
+                c0_ded_room_hdr[i]  = next_ded_load[i] ? fc_next_hdr : fc_hdr;
+                c0_ded_room_data[i] = next_ded_load[i] ? fc_next_data : fc_data;
             end else begin
-                ded_now_hdr   = c0_ded_hdr_load[i] ? ded_new_hdr : ded_old_hdr;
-                ded_now_data  = c0_ded_data_load[i] ? ded_new_data : ded_old_data;
+                c0_ded_room_hdr[i]  = HW'(add_redundant(ded_hdr_left, DW'(ded_limit_hdr_new)));
+                c0_ded_room_data[i] = add_redundant(ded_data_left, ded_limit_data_new);
             end
             if (c0_shared_clear[i]) begin
-                shared_now_hdr   = fc_hdr;
-                shared_now_data  = fc_data;
-                shared_next_hdr  = fc_next_hdr;
-                shared_next_data = fc_next_data;
+                c0_shared_room_hdr[i]  = next_shared_load[i] ? fc_next_hdr : fc_hdr;
+                c0_shared_room_data[i] = next_shared_load[i] ? fc_next_data : fc_data;
             end else begin
-                shared_now_hdr   = c0_shared_hdr_load[i] ? shared_new_hdr : shared_old_hdr;
-                shared_now_data  = c0_shared_data_load[i] ? shared_new_data : shared_old_data;
+                c0_shared_room_hdr[i]  = HW'(add_redundant(shared_hdr_left, DW'(shared_limit_hdr_new)));
+                c0_shared_room_data[i] = add_redundant(shared_data_left, shared_limit_data_new);
             end
-
-            c0_ded_room_hdr[i]     = next_ded_load[i] ? ded_next_hdr : ded_now_hdr;
-            c0_ded_room_data[i]    = next_ded_load[i] ? ded_next_data : ded_now_data;
-            c0_shared_room_hdr[i]  = next_shared_load[i] ? shared_next_hdr : shared_now_hdr;
-            c0_shared_room_data[i] = next_shared_load[i] ? shared_next_data : shared_now_data;
         end
     end
 
@@ -701,34 +675,58 @@ module fcm_tx_gate #(
     // The charges of the last set to a candidate's pool enter the compares as
     // one term for each candidate of that set, so that the charge mask gates
     // them directly and is not decoded first.
-    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_ded_hdr_charge;     // [i][j]: charge of j in the last set to the pool of i
-    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_ded_data_charge;
-    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_shared_hdr_charge;
+    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_ded_data_charge;    // [i][j]: charge of j in the last set to the pool of i
     logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_shared_data_charge;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
-                cand_ded_hdr_charge[i][j]     = c1_ded_earlier[i][j] ? '1 : '0;
                 cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? c2_data_charge[j] : '0;
-                cand_shared_hdr_charge[i][j]  = c1_shared_earlier[i][j] ? '1 : '0;
                 cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? c2_data_charge[j] : '0;
             end
+        end
+    end
+
+    // C2 HEADER TESTS
+    // A header demand is one credit for the candidate and one for each charge
+    // ahead of it, from the last set and from its own, so at most eight. The
+    // room is tested against every demand straight from its register. Each
+    // charge of the last set then moves the results down by one, and the
+    // outcome's count of earlier charges picks one.
+    localparam int MOST_HEADERS = 2 * CANDS;
+
+    function automatic logic [CANDS:1] header_ladder(input logic [HW-1:0] room, input logic [CANDS-1:0] charged);
+        logic [MOST_HEADERS:1] ladder;
+        for (int demand = 1; demand <= MOST_HEADERS; demand++) begin
+            logic [HW-1:0] left;
+            left = room - HW'(demand);
+            ladder[demand] = !left[HW-1];
+        end
+        for (int j = 0; j < CANDS; j++) begin
+            if (charged[j]) begin
+                ladder = ladder >> 1;
+            end
+        end
+        return ladder[CANDS:1];
+    endfunction
+
+    logic [CANDS-1:0][CANDS:1] ded_hdr_ladder;       // [i][n]: room for n more headers
+    logic [CANDS-1:0][CANDS:1] shared_hdr_ladder;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            ded_hdr_ladder[i]    = header_ladder(c1_ded_room_hdr[i], c1_ded_earlier[i]);
+            shared_hdr_ladder[i] = header_ladder(c1_shared_room_hdr[i], c1_shared_earlier[i]);
         end
     end
 
     // C2 COMPARES, EVERY OUTCOME
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
     function automatic logic short_of(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] room,
-                                      input logic [DW-1:0] need, input int width);
+                                      input logic [DW-1:0] need);
         logic [DW-1:0] total;
         total = add_six({need, room, charge[3], charge[2], charge[1], charge[0]}, 1'b0);
-        return total[width-1];
-    endfunction
-
-    // negated header demand, one credit for the candidate and one for each earlier one
-    function automatic logic [DW-1:0] header_need(input logic [1:0] earlier);
-        return {{(DW-2){1'b1}}, ~earlier};
+        return total[DW-1];
     endfunction
 
     logic [PATTERNS-1:0] ded_fits;
@@ -762,15 +760,15 @@ module fcm_tx_gate #(
 
                 ded_fits[pattern] =
                     (c1_ded_infinite_hdr[i]
-                     || !short_of(cand_ded_hdr_charge[i], DW'(c1_ded_room_hdr[i]), header_need(ded_count), HW))
+                     || ded_hdr_ladder[i][ded_count + 3'd1])
                     && (c1_ded_infinite_data[i]
-                     || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], ded_need, DW));
+                     || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], ded_need));
 
                 shared_fits[pattern] =
                     (c1_shared_infinite_hdr[i]
-                     || !short_of(cand_shared_hdr_charge[i], DW'(c1_shared_room_hdr[i]), header_need(shared_count), HW))
+                     || shared_hdr_ladder[i][shared_count + 3'd1])
                     && (c1_shared_infinite_data[i]
-                     || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], shared_need, DW));
+                     || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], shared_need));
             end
         end
     end
