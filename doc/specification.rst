@@ -1213,8 +1213,8 @@ the unpacker. These were cut as follows:
 
 The placement of the ninth pass left the DLLP decode into C1 417 ps short and the charge loop
 of the credit return unit 393 ps short, and the synthesis that keeps every register came to
-285,587 cells. We cut both paths and took out logic that served no function in the three units,
-with every port event on its cycle:
+285,587 cells. We cut both paths and took out logic that served no function in the transmit gate and the
+credit return unit, with every port event on its cycle:
 
 * DLLP decode. The unpacker decodes the DLLP of a beat 3 straight from the receive ports into
   the ``fc_next_*`` register, with the beat sequence check worked out for the same edge. C1
@@ -1239,8 +1239,6 @@ with every port event on its cycle:
   refilled room.
 * InitFC. The advertised limits hold the configuration until the first UpdateFC, so InitFC
   takes its values from them.
-* Window valid bits. The unpacker window keeps one valid bit for DWs 0 to 10 and one for DWs 11
-  to 15 of each entry, where it kept 32 equal bits.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~

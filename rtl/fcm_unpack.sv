@@ -533,33 +533,27 @@ module fcm_unpack #(
     // chunk never runs from a beat 3 into the next flit, so after a beat 3 head the window ends.
     // The window is registered from the entries as they will be after this cycle's writes, for
     // each of the three read pointer moves, so that the chunk end starts from flops.
+    // Each position keeps its own valid bit, although only four values differ,
+    // because a shared bit would drive the read position logic of 11 positions.
     typedef struct packed {
-        logic [3:0]  valid;          // head DWs 0 to 10, head DWs 11 to 15, the same for the next entry
+        logic [31:0] valid;
         logic [31:0] start;
         logic [31:0] nop;
         logic [31:0] tlp_end;
     } window_t;
-
-    function automatic logic [31:0] valid_of(input logic [3:0] valid);
-        logic [31:0] result;
-        for (int position = 0; position < 16; position++) begin
-            result[position] = (position < LAST_DWS) ? valid[0] : valid[1];
-            result[position+16] = (position < LAST_DWS) ? valid[2] : valid[3];
-        end
-        return result;
-    endfunction
 
     function automatic window_t window_of(input logic head_ok, input logic next_ok,
                                           input logic head_last, input logic next_last,
                                           input logic [15:0] head_start, input logic [15:0] next_start,
                                           input logic [15:0] head_nop, input logic [15:0] next_nop,
                                           input logic head_last_end, input logic next_last_end);
-        window_t     result;
-        logic [31:0] valid;
-        result.valid = {next_ok & !next_last, next_ok, head_ok & !head_last, head_ok};
-        valid = valid_of(result.valid);
-        result.start = valid & {next_start, head_start};
-        result.nop = valid & {next_nop, head_nop};
+        window_t result;
+        for (int position = 0; position < 16; position++) begin
+            result.valid[position] = head_ok & ((position < LAST_DWS) | !head_last);
+            result.valid[position+16] = next_ok & ((position < LAST_DWS) | !next_last);
+        end
+        result.start = result.valid & {next_start, head_start};
+        result.nop = result.valid & {next_nop, head_nop};
         // A DW ends a TLP when a start or NOP follows it in the same entry. The last DW of an
         // entry carries its own mark, because the next entry may not be written yet.
         result.tlp_end = {1'b0, next_start[15:1] | next_nop[15:1], 1'b0, head_start[15:1] | head_nop[15:1]};
@@ -666,7 +660,7 @@ module fcm_unpack #(
     logic [31:0]      window_nop;
     logic [31:0]      window_end;
 
-    assign window_valid = valid_of(window.valid);
+    assign window_valid = window.valid;
     assign window_start = window.start;
     assign window_nop = window.nop;
     assign window_end = window.tlp_end;
