@@ -1213,8 +1213,8 @@ the unpacker. These were cut as follows:
 
 The placement of the ninth pass left the DLLP decode into C1 417 ps short and the charge loop
 of the credit return unit 393 ps short, and the synthesis that keeps every register came to
-285,587 cells. We cut both paths and took out logic that served no function in the transmit gate and the
-credit return unit, with every port event on its cycle:
+285,587 cells. We cut both paths and took out logic that served no function in the transmit
+gate and the credit return unit, with every port event on its cycle:
 
 * DLLP decode. The unpacker decodes the DLLP of a beat 3 straight from the receive ports into
   the ``fc_next_*`` register, with the beat sequence check worked out for the same edge. C1
@@ -1232,13 +1232,37 @@ credit return unit, with every port event on its cycle:
 * Pool rooms. The credit return unit writes each dedicated pool's new room a cycle after the
   charge, from the X2 register, and forms the room of the last cycle from it. Within the loop
   the dedicated bits then reach only the four slot rooms of the next set.
-* Return records. Only one pool releases in a cycle, so its records are selected first and
-  compared and shifted once, and the pool keeps one sum of its TLPs left after the release for
-  both the count and the new positions.
+* Return records. Only one pool releases in a cycle, so its records are selected first, then
+  compared and moved by the release once. Each pool forms its TLPs left after the release once,
+  for both the count and the new positions.
 * Refill. At most one pool's UpdateFC enters the mirror in a cycle, so one adder forms the
   refilled room.
 * InitFC. The advertised limits hold the configuration until the first UpdateFC, so InitFC
   takes its values from them.
+
+Synthesis with these changes gives the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells before
+     - cells after
+   * - ``fcm_tx_gate``
+     - 25,456
+     - 20,619
+   * - ``fcm_credit_ret``
+     - 25,216
+     - 23,768
+   * - ``fcm_unpack``
+     - 19,108
+     - 19,046
+
+Without wires, the worst slack within the credit return unit rose from 177 to 205 ps and within
+the transmit gate from 226 to 268 ps. The path from the unpacker into C1 now starts at the
+``fc_next_*`` register, at 344 ps. We estimate that the receive-side charge (mirror, outcome
+sums and return records) still takes about three fifths of the credit return unit, and the
+return rule needs all of it.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
