@@ -62,7 +62,7 @@ them.
    * - stage
      - work
    * - U0
-     - rx input register, DLLP field of beat 3 captured
+     - rx input register, DLLP of beat 3 decoded from the ports into its own register
    * - U1
      - DLLP decode registered, beat written to the beat FIFO (beat 3 keeps only its 11 TLP
        DWs), size, class, TC and data credits decoded at every DW position
@@ -159,15 +159,17 @@ DWs before the first start of a chunk continue the TLP of the previous chunk.
      - HdrFC and DataFC
    * - ``fc_next_*``
      - as above
-     - the same decode taken from the U0 register, one cycle ahead of ``fc_*``
+     - the same decode registered from the receive ports, one cycle ahead of ``fc_*``
 
 A beat 3 taken at edge *u* is in the U0 register at edge *u*, its DLLP decode is registered at
 edge *u* + 1, and ``fc_valid`` is high for the one cycle between edges *u* + 1 and *u* + 2.
 Other DLLP types, VCs 4 to 7 and shared DLLPs with nonzero VC bits give no pulse.
 
-The ``fc_next_*`` signals are combinational and go only to the transmit gate. The gate registers
-its own copy of them, which must equal ``fc_*``, and uses ``fc_next_*`` in C1 to prepare the
-compares of the following cycle.
+The ``fc_next_*`` signals are registered at the edge that takes the beat into U0. Their valid
+bit is worked out from ``rx_valid``, ``rx_beat`` and the beat sequence state that the same edge
+writes, so it equals the decode of the U0 register. They go only to the transmit gate, which
+registers its own copy of them, which must equal ``fc_*``, and uses ``fc_next_*`` in C1 to
+prepare the compares of the following cycle.
 
 .. list-table:: Received TLPs, released credits and events
    :header-rows: 1
@@ -1208,14 +1210,67 @@ the unpacker. These were cut as follows:
   The data demands of the set in C2 are registered three times, for the counters, the C2
   compares and the C1 room sums, because a single register drove a chain of about 60 loads.
 * Return rule. Each pool has its own register of the released TLP count, zero unless the
-  release is for that pool, so the count does not fan out from one register to the record
-  compares of all 12 pools.
+  release is for that pool, so the count does not fan out from one register to the position
+  adders of all 12 pools.
 * InitFC phase. The phase step is formed from registers, and ``dllp_ready`` only enables it at
   the phase register.
 * Boundary chain. The carried count of the open TLP is registered together with its compares
   against a beat 3 and a full beat, and U2 registers the same compares and a zero test for the
   exit of every table entry. The chain carries these flags with the exit, so it neither starts
   nor ends with an 11-bit compare.
+
+The placement of the ninth pass left the DLLP decode into C1 417 ps short and the charge loop
+of the credit return unit 393 ps short, and the synthesis that keeps every register came to
+285,587 cells. We cut both paths and took out logic that served no function in the transmit
+gate and the credit return unit, with every port event on its cycle:
+
+* DLLP decode. The unpacker decodes the DLLP of a beat 3 straight from the receive ports into
+  the ``fc_next_*`` register, with the beat sequence check worked out for the same edge. C1
+  then starts from flops in place of the U0 register and the sequence check.
+* C1 room. The consumed credits and the charges of the set in C2 are reduced to two
+  carry-save rows while the DLLP matches choose the limit, which enters the last carry-save
+  level. One sum per room now serves the kept limit, this cycle's DLLP and the next one, where
+  there were three.
+* C1 demands. In the outcome where no earlier candidate went to a pool kind, the demand there
+  is the candidate's own, which C1 already registers. Only the other 11 of the 15 outcome
+  demands of each kind have registers.
+* C2 header test. Each candidate's header room is tested against the eight possible demands
+  straight from its register, and the charge counts only select the result, so the header
+  compares hold no adder.
+* Pool rooms. The credit return unit writes each dedicated pool's new room a cycle after the
+  charge, from the X2 register, and forms the room of the last cycle from it. Within the loop
+  the dedicated bits then reach only the four slot rooms of the next set.
+* Return records. Only one pool releases in a cycle, so its records are selected first, then
+  compared and moved by the release once. Each pool forms its TLPs left after the release once,
+  for both the count and the new positions.
+* Refill. At most one pool's UpdateFC enters the mirror in a cycle, so one adder forms the
+  refilled room.
+* InitFC. The advertised limits hold the configuration until the first UpdateFC, so InitFC
+  takes its values from them.
+
+Synthesis with these changes gives the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells before
+     - cells after
+   * - ``fcm_tx_gate``
+     - 25,456
+     - 20,619
+   * - ``fcm_credit_ret``
+     - 25,216
+     - 23,768
+   * - ``fcm_unpack``
+     - 19,108
+     - 19,046
+
+Without wires, the worst slack within the credit return unit rose from 177 to 205 ps and within
+the transmit gate from 226 to 268 ps. The path from the unpacker into C1 now starts at the
+``fc_next_*`` register, at 344 ps. We estimate that the receive-side charge (mirror, outcome
+sums and return records) still takes about three fifths of the credit return unit, and the
+return rule needs all of it.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
