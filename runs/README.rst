@@ -189,6 +189,17 @@ iteration.
      - not routed
      - 54,653, 55%
 
+   * - :doc:`cell_cuts`
+     - RTL of 677caf3 (all cell cuts; the allocator's since held back), 212,721 cells synthesised,
+       registers with equal inputs kept apart
+     - detailed placement
+     - -1,990.7 / -490.4
+     - func -79,217
+     - not measured (placement, ideal clocks)
+     - congestion in 880 regions (estimate)
+     - not routed
+     - 46,068, 54%
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -241,3 +252,11 @@ Records of runs that decided something:
   or 12 threads and two and a half hours on this 47 GB machine, so a full detailed route does
   not fit a session; one iteration leaves 156,178 violations, and the GDS of that route passes
   the project's own checks.
+  Its sign-off run, completed by two runs of the checks it had not reached, gives every check a
+  figure: setup -825.1 ps at SS, hold -30.3 ps, drop 4.6% on VSS, 6,974 shorts; the RTL
+  comparison failed only because synthesis merged registers with equal inputs.
+* :doc:`cell_cuts`: single start counts in the egress and shared sums in the transmit gate and
+  credit return take the netlist from 285,587 to 265,262 cells with every trace unchanged; a
+  shared rotation in the allocator would take it to 212,721, but the bench fails on that RTL as
+  Yosys reads it, so it is held back. Placed with it, TNS falls from -223.7 to -79.2 ns and
+  egress E0 is the worst path at -490.4 ps.

@@ -118,9 +118,71 @@ this record was written it had reported:
    PASS  gatesim      24 of 24 items passed, 1858 s
    N/A   antenna      the kit has no antenna rules
 
-The RTL comparison, macros, routing, power, drop, DRC, LVS and every timing check were still
-running or waiting. Their figures in ``signoff/pending`` are
-still those of the fourth pass.
+The run was stopped at the end of the session after it had also reported DRC and the RTL
+comparison. The checks that it had not reached were then run on the same build folder with
+``signoff run --only``, in two runs with folders of their own (``-j 4`` for the layout checks,
+``-j 3`` for the timing checks, 3 h and 4.5 h):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 23 items passed, 3422 s     (211 of 1,053 windows)
+   OPEN  rtl          4 of 6 items passed, 3922 s
+   OPEN  lvs          6 of 7 items passed, 2832 s      6,974 shorts
+   PASS  power        4 of 4 items passed              183.1 mW
+   PASS  macros       11 of 11 items passed
+   OPEN  ir           0 of 2 items passed              VDD 3.343%, VSS 4.559% (at most 3)
+   OPEN  routing      4 of 44 items passed             126,305 router violations
+   OPEN  electrical   0 of 13 items passed             3,372 pins over the slew limit at SS
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        27 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       16 of 17 items passed            only the stale pending row fails
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   OPEN  goals        bench_line_rate_pct is measured by the bench run, not by this one
+   OPEN  record       no runs/signoff.csv
+
+So every check of the configuration now has a figure on one GDS. The timing figures, extracted
+from the one-iteration route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - -825.1 (4,351 of 81,024 endpoints, -683.8 ns), ``u_egress.asm_read[1]`` to ``bank_read[1]``
+     - -29.6 (37 endpoints), a scan input of ``u_alloc.view1_pair``
+   * - func TT
+     - -284.8 (224 endpoints)
+     - -30.3 (58 endpoints)
+   * - func FF
+     - +17.7
+     - -29.4 (107 endpoints), lane register to a data macro's write data
+   * - shift SS
+     - -96.4 (56 endpoints), ``rst_n`` through the reset synchroniser's bypass to the functional
+       registers, against the one-period bound on asynchronous inputs
+     - -29.6
+   * - shift TT, FF
+     - +200.3, +330.8
+     - -30.3, -29.4
+
+Clock latency is 574 ps at SS, skew 102 ps, port skew 56 ps and clock slew 54 ps, all within
+their bars. Power on the workload run is 183.1 mW (macros 71.3, clock 26.0, leakage 2.8). The
+static drop misses at the south-east corner, where the link and descriptor macros sit at the
+core's east edge: 23.4 mV on VDD at ``u_desc_ram`` and 31.9 mV on VSS at ``u_link_ram``. The
+slew misses are on the long data nets of the one-iteration route, which no repair after routing
+has seen.
+
+The RTL comparison failed because synthesis had merged registers with equal inputs: 304 RTL
+registers had no partner in the final netlist (``u_egress.head_taken``, the transmit gate's
+``c1_data_negated``, copies made on purpose to cut paths), and 6,049 registers and 160 macro
+inputs that read them could not be matched. Since 874d70c synthesis keeps such registers apart.
+The RTL comparison alone (``signoff run --only rtl`` on a copy of the configuration that points
+at the floorplan database of that netlist) then passes, 7 of 7 items, with 69 of 122,550 compare
+points resting on 20,000 random cycles.
 
 The long paths after this pass
 ------------------------------
@@ -174,5 +236,4 @@ formed from the unpacker's U0 register and crosses the block into the transmit g
 sums within the cycle. It needs its own register near the gate. The egress E0 stage keeps the
 next least margin, through the ready decode and the 12-way arbiter.
 
-Not run in this pass: the router's repair iterations, any timing repair after routing, and the
-checks of the sign-off run named above.
+Not run in this pass: the router's repair iterations and any repair after routing.
