@@ -49,6 +49,16 @@ synth_report: synth
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/synth_report.tcl
 	@cat $(FLOW_BUILD)/reports/synth_wns.txt $(FLOW_BUILD)/reports/synth_paths_by_unit.txt
 
+# ONE UNIT ALONE
+# Synthesis of one unit as its own top, for its cell and flop budget:
+# make unit UNIT=fcm_alloc
+UNIT ?= fcm_alloc
+.PHONY: unit
+unit:
+	@$(MAKE) --no-print-directory synth TOP=$(UNIT) FLOW_BUILD=build/unit/$(UNIT)
+	@awk '/Number of cells|cells$$/ {cells = $$1} /DFF|SDF/ {flops += $$1} \
+	    END {printf "$(UNIT): %d cells, %d flops\n", cells, flops}' build/unit/$(UNIT)/reports/synth_stat.txt
+
 # FLOORPLAN
 floorplan: synth
 	@$(STAGE) floorplan $(FLOW_BUILD)/synth.stamp $(COMMON) $(FLOW_DIR)/floorplan.tcl \
