@@ -278,6 +278,31 @@ run differs. ``make -C tb trace-selftest`` does the same with a copy of the with
 ``tb/withdrawn/swap_dw.patch`` changes to swap two DWs of one column in one bank, and passes only
 if that difference is seen.
 
+Equal traces prove nothing when a run stops early, because an assertion that fires at the same
+cycle in both builds leaves two equal stumps. ``make -C tb trace`` therefore also fails when any
+run of either banking
+
+* exits with a nonzero status,
+* has no ``BENCH PASS`` as its last verdict, or prints ``BENCH FAIL``, ``%Error`` or a failed
+  assertion,
+* has a trace that does not hold one line for every cycle up to the count that the run prints as
+  ``FIGURE cycles``, which a run that is cut short never prints.
+
+Each such run is listed with its reason, and the target ends with ``TRACE FAIL: N runs cut short
+or without BENCH PASS``.
+
+We saw the check fail once on a scratch copy of the sources. The copy added
+``always @(posedge clk) assert (cycle < 2000);`` to the testbench, so every run of both builds
+stopped at cycle 2,000 with the same trace. The target as it stood before printed ``0 of 12 runs
+differ`` and ``TRACE PASS``. The new target printed the same comparison, then for each of the 24
+runs a line such as::
+
+    new run 6 (+test=burst): exit status 1
+    new run 6 (+test=burst): no BENCH PASS, [2353000] %Error: saltbush_fcm_tb.sv:2864: Assertion failed ...
+    new run 6 (+test=burst): trace ends at cycle 2000 of an unreported end
+
+and ended with ``TRACE FAIL: 24 runs cut short or without BENCH PASS`` and exit status 2.
+
 What is not checked
 -------------------
 

@@ -57,13 +57,33 @@ $(BUILD)/%/sim: snapshot
 
 # TRACES
 # Each run prints one line per clk cycle with every output; only those lines are compared.
+# A run counts as complete when the bench exits cleanly with BENCH PASS as its last verdict
+# and its trace holds every cycle up to the one that FIGURE cycles reports. Anything else is
+# noted in a .cut file, because two runs stopped at the same cycle by one assertion give
+# identical traces.
 define run_traces
-	@rm -f $(BUILD)/$(1)/*.trace $(BUILD)/$(1)/*.log
+	@rm -f $(BUILD)/$(1)/*.trace $(BUILD)/$(1)/*.log $(BUILD)/$(1)/*.cut
 	@n=0; while read -r args; do \
 	    n=$$((n + 1)); \
-	    (cd $(ROOT) && $(BUILD)/$(1)/sim $$args +trace +period_ns=$(PERIOD_NS)) > $(BUILD)/$(1)/run$$n.log 2>&1; \
-	    grep '^T ' $(BUILD)/$(1)/run$$n.log > $(BUILD)/$(1)/run$$n.trace; \
-	    echo "$(1) run $$n ($$args): $$(wc -l < $(BUILD)/$(1)/run$$n.trace) cycles, $$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/$(1)/run$$n.log | tail -1)"; \
+	    log=$(BUILD)/$(1)/run$$n.log; \
+	    trace=$(BUILD)/$(1)/run$$n.trace; \
+	    (cd $(ROOT) && $(BUILD)/$(1)/sim $$args +trace +period_ns=$(PERIOD_NS) < /dev/null) > $$log 2>&1; \
+	    status=$$?; \
+	    grep '^T ' $$log > $$trace; \
+	    lines=$$(wc -l < $$trace); \
+	    last=$$(tail -1 $$trace | cut -d' ' -f2); \
+	    end=$$(sed -n 's/^FIGURE cycles //p' $$log | tail -1); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    echo "$(1) run $$n ($$args): $$lines cycles, $${verdict:-no verdict}"; \
+	    if [ $$status -ne 0 ]; then \
+	        echo "$(1) run $$n ($$args): exit status $$status" >> $(BUILD)/$(1)/run$$n.cut; \
+	    fi; \
+	    if [ "$$verdict" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|^%Error|Assertion failed' $$log; then \
+	        echo "$(1) run $$n ($$args): no BENCH PASS, $$(grep -m1 -E '^BENCH FAIL|^%Error|Assertion failed' $$log)" >> $(BUILD)/$(1)/run$$n.cut; \
+	    fi; \
+	    if [ -z "$$end" ] || [ "$$lines" != "$$end" ] || [ "$$last" != "$$end" ]; then \
+	        echo "$(1) run $$n ($$args): trace ends at cycle $${last:-0} of $${end:-an unreported end}" >> $(BUILD)/$(1)/run$$n.cut; \
+	    fi; \
 	done < $(BUILD)/runs.txt
 endef
 
@@ -90,7 +110,10 @@ trace: check-list $(BUILD)/new/sim $(BUILD)/old/sim
 	$(call run_traces,new)
 	$(call run_traces,old)
 	$(call compare_traces,new,old)
+	@cat $(BUILD)/new/*.cut $(BUILD)/old/*.cut 2>/dev/null || true
 	@test "$$(cat $(BUILD)/new-old.diffs)" = 0 || { echo "TRACE FAIL: the withdrawn banking gives another trace"; exit 1; }
+	@cuts=$$(ls $(BUILD)/new/*.cut $(BUILD)/old/*.cut 2>/dev/null | wc -l); \
+	    test $$cuts = 0 || { echo "TRACE FAIL: $$cuts runs cut short or without BENCH PASS"; exit 1; }
 	@echo "TRACE PASS"
 
 # The comparison must see a withdrawn model that swaps two DWs of one column
