@@ -97,8 +97,11 @@ Our own DLLPs are checked as follows:
   partner's consumed count). The bench prints the pools that end otherwise and their number as
   ``pools_split_moved``. The specification lets single TLPs move between a dedicated and a shared
   pool only when the round trip differs from its constant or a backlog builds in the beat FIFO.
-  The partner keeps the round trip exactly and every run ends with none moved, so a moved pool
-  fails the run. With ``+dllp_delay`` set to another value the figure is only reported.
+  The partner keeps the round trip exactly, so a moved pool fails the run, except in
+  ``line_rate``. There 3-DW TLPs at the full rate bring beats of six starts, which the unpacker
+  takes over two cycles at five header slots, and the backlog that follows moved one Cpl TLP
+  between VC1's dedicated pool and the shared pool in the queue order cases. That run only reports
+  the figure, and so does any run with ``+dllp_delay`` set to another value.
 * In the line rate window of ``workload`` the shared pools return credits faster than one DLLP a
   flit can carry, so a threshold-due pool waits at every DLLP slot. An UpdateFC that returns less
   than both thresholds is then due only by its timer, and at most one of any four consecutive
@@ -144,16 +147,22 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        cadence, candidates every cycle
      - line rate (``line_rate_pct``); gives the activity for power
    * - ``line_rate``
-     - 3-DW TLPs alternating over 2 queues of two classes, over all 12 queues, and over 2 P queues
-     - line rate in each case (review R1); two queues of one class share one shared pool, which
-       the specification does not size for line rate
+     - 3-DW TLPs alternating over 2 queues of two classes, over all 12 queues, and over 2 P queues;
+       then over queues 0 to 11 in turn, first from a start with every credit back, then with the
+       odd and then the even queues stopped until their credits run out and then released (see
+       Queues in step); 123 shared header credits a class and one credit in every other field
+     - line rate in each case (R1), full line rate in queue order with no beat lost (S4); two
+       queues of one class share one shared pool, which the specification does not size for line
+       rate
    * - ``single_queue``
      - one queue stopped until its credits are used, then released while it keeps arriving at line
-       rate; then single 3-DW and mixed-size streams on one queue; then 100 NP on VC0, each after a
+       rate; then single 3-DW and mixed-size streams on one queue; then 3-DW streams on queues 2
+       and 7 with one to five TLP starts a beat; then 100 NP on VC0, each after a
        new P, so that the barrier FIFO fills and merges; then 100 minimum TLPs on each queue in
        turn, every queue stopped, each queue then released alone
-     - the backlog drains (R6), every DW of a single-queue stream (R2), a beat every cycle from a
-       lone queue with a backlog (barriers, link and descriptor prefetch)
+     - the backlog drains (R6), every DW of a single-queue stream with the egress keeping up (R2,
+       S1), a beat every cycle from a lone queue with a backlog (barriers, link and descriptor
+       prefetch)
    * - ``egress_random``
      - one backlogged queue released, the switch core not ready for 8 cycles and the queue then
        stopped; then random sizes over all queues, ``eg_ready`` random, ``eg_stop`` toggling per
@@ -165,8 +174,8 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
-       shared NP credit; then pair closes in lockstep and a head held at the end of a pair whose
-       link write waits (see below)
+       shared NP credit; then pair closes in lockstep and a queue released after a beat that
+       closes pairs on five other queues and fills its next pair (see below)
      - R7, worst fragmentation (R8), credits returned per TLP (R8), link and descriptor writes
        held back, a head pair that closes behind an unwritten link, the egress latency while it
        stays unwritten
@@ -183,12 +192,14 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
      - size decode (R10), the 256 data credits of a 1,024-DW payload at the receive port and in the
        release
    * - ``core_reset``
-     - core reset alone in mid-traffic, then a core reset in which the partner's InitFC2 of VC2 and
+     - single TLPs trickled on queues 0 and 7 across several pairs with the egress idle, from the
+       first release and again after a core reset in mid-traffic (see Trickle over stale links);
+       core reset alone in mid-traffic, then a core reset in which the partner's InitFC2 of VC2 and
        VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then a beat out of
        sequence and a stream of TLPs with single NOPs between them, each followed by a read and a
        write of 1 to ``RX_ERRORS``, and a core reset that restores the stream
      - R11, flush, initialisation on both sides, ``CORE_STATUS``, the error bits and their
-       clearing
+       clearing, the next pair of a tail pair that the egress is in (S2)
    * - ``apb_reset``
      - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; core register
        accesses during a core reset and in the first ``pclk`` cycle after it ends; six configuration
@@ -258,7 +269,9 @@ Figures
 
 ``line_rate`` and ``single_queue`` print the same measure for their traffic under other names
 (``line_rate_two_queues_pct``, ``line_rate_twelve_queues_pct``, ``line_rate_two_p_queues_pct``,
-``line_rate_single_queue_pct``), and ``single_queue`` prints ``backlog_drain_cycles``, the cycles
+``line_rate_queue_order_start_pct``, ``line_rate_queue_order_pct``, ``line_rate_odd_held_pct``,
+``line_rate_even_held_pct``, ``line_rate_after_release_pct``, ``line_rate_single_queue_pct``).
+Only ``line_rate_queue_order_start_pct`` has a bar, 100, and ``single_queue`` prints ``backlog_drain_cycles``, the cycles
 from releasing a queue that holds a full backlog until at most four of its TLPs are left while it
 keeps receiving. Every run prints ``pools_split_moved`` (see Reference model).
 
@@ -330,6 +343,53 @@ What is not checked
   beat below) checks it on its own, and the case in Dedicated TLPs far apart sends the P only
   after the first TLPs have left.
 
+Open quad picked as it completes
+--------------------------------
+
+In the banked line assembly a queue keeps only its open quad in a register, and the egress can
+pick DWs of that quad in the cycle in which the next run completes it and moves it to a write
+queue. A single queue of 3-DW TLPs with the egress keeping up meets this at most line closes. The
+``single_queue`` run sends such a stream on queue 2 and then on queue 7 (whose pairs start in
+bank 1), 150 cycles each, with the partner padding each beat after one, two, three, four and then
+five TLP starts. The fill of the queue then moves by 3 to 15 DWs a beat, so the open quad is
+picked at every fill and arrival phase. Every DW is checked, and the stream is limited by the
+credits of one class, so the egress always waits for DWs.
+
+Trickle over stale links
+------------------------
+
+When the egress of an idle queue enters the queue's tail pair while it still fills, the link entry
+of that pair belongs to the pair's previous owner, or is unknown after a reset. ``core_reset``
+sends single TLPs of 5, 7, 11, 3 and 18 DWs in turn on queue 0 and then on queue 7, each once the
+last has left and after a random gap of up to 11 cycles, 16 TLPs a queue (141 DWs, more than
+four pairs). It does this from the first core release, and again right after the core reset in
+mid-traffic, when the link macro holds the links of the random traffic before it. The run fails
+if a queue crosses fewer than three pair boundaries.
+
+Queues in step
+--------------
+
+3-DW TLPs to queues 0 to 11 in turn fill every queue in step, so each round completes the same
+quad position on all of them. ``line_rate`` runs this stream last, with 123 shared header credits
+a class and one credit in every other field, the split with the most shared header credits that
+fits 29,696 bytes (specification, Update rate and the credit loop).
+
+* The stream starts after every credit is back with the partner. The 381 header credits carry it
+  for 16 flits (about 315 TLPs) before the credit loop sets the pace, and those 16 flits must be
+  full (``line_rate_queue_order_start_pct`` 100).
+* It goes on for 300 cycles, and ``line_rate_queue_order_pct`` is measured over the next 300
+  flits.
+* The odd queues are stopped, so that the egress reads only the even queues while the writes go
+  on. Their shared credits run out after about 250 cycles, and they are released after 400. The
+  same follows with the even queues stopped, and then 600 cycles and 100 flits of the full
+  stream.
+
+Every DW is checked, ``rx_ready`` must stay high and ``RX_ERRORS`` must read 0 at the end, so a
+lost beat fails the run. At the round trip of 40 cycles the credit loop holds the steady stream
+at 97%, and with ``+dllp_delay=10`` the same stream reaches 100, so the shortfall is the credit
+loop's and not the allocator's. The specification expects this split to carry line rate up to a
+round trip of 51 cycles.
+
 Pair closes in lockstep
 -----------------------
 
@@ -362,12 +422,13 @@ never picks the queue in it. The last case of ``burst`` does, on queue 6 (P of V
 
 * Queues 0 to 4 are topped up to 31 DWs into a pair. Queue 6 is topped up to 16 DWs, so that line
   0 of its pair A has left, and is then stopped and given 16 DWs more, which close A exactly.
-* After the credits are back, one beat brings a 3-DW TLP on each of queues 0 to 4 and the first
-  DW of a 32-DW TLP on queue 6, which fills the next pair B exactly. The link write from A to B
-  waits behind the five lower ones, and B closes two beats later with no pair after it.
+* After 100 cycles, and once the partner holds the credits for all six TLPs, one beat brings a
+  3-DW TLP on each of queues 0 to 4 and the first DW of a 32-DW TLP on queue 6, which fills the
+  next pair B exactly. The link write from A to B waits behind the five lower ones, and B closes
+  two beats later with no pair after it.
 * Queue 6 is released alone 11 cycles after that beat.
 
-Line 1 of A has been complete for more than 500 cycles, and every other queue is stopped, so its
+Line 1 of A has been complete for more than 100 cycles, and every other queue is stopped, so its
 beat is due exactly 5 cycles after ``eg_stop[6]`` falls (interface note, Latency). The bench fails
 the run on any other figure.
 

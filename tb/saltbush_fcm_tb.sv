@@ -205,6 +205,7 @@ module saltbush_fcm_tb;
     bit          bad_beat = 0;             // next beat 1 goes out as beat 2
     bit          nop_mode = 0;             // single NOPs between TLPs, no credit check
     bit          back_to_back = 0;         // a beat in every cycle, no idle cycles between flits
+    int          beat_starts_max = 0;      // TLP starts a beat before the partner pads it, 0 no limit
 
     // GENERATOR MODES
     localparam int GEN_NONE   = 0;
@@ -566,17 +567,23 @@ module saltbush_fcm_tb;
         int   dws;
         tlp_c t;
         int   index;
+        int   starts;
         padding = 0;
         padded = 0;
         dws = 0;
         t = cur;
         index = cur_index;
+        starts = 0;
         for (int d = 0; d < FLIT_TLP_DW; d++) begin
             // a NOP run lasts to the end of its beat, and the next beat tries again
-            if (d % 16 == 0) padding = 0;
+            if (d % 16 == 0) begin
+                padding = 0;
+                starts = 0;
+            end
 
             // nested on purpose: Verilator 5.046 dropped the null test from (t == null && !padding)
             if (t == null) begin
+                if (beat_starts_max > 0 && starts >= beat_starts_max) padding = 1;
                 if (!padding) begin
                     // the beat of this DW is on rx_data d / 16 cycles from now
                     partner_dllps_until(cycle + d / 16);
@@ -589,7 +596,10 @@ module saltbush_fcm_tb;
                 padded = 1;
                 flit[d] = 32'd0;
             end else begin
-                if (index == 0) flit_starts[2'(d / 16)].push_back(t);
+                if (index == 0) begin
+                    flit_starts[2'(d / 16)].push_back(t);
+                    starts++;
+                end
                 flit[d] = t.dw[index];
                 index++;
                 dws++;
@@ -1579,7 +1589,12 @@ module saltbush_fcm_tb;
         end
     endtask
 
-    // With the round trip of the return rule every pool ends where it started, as the partner sees it
+    // With the round trip of the return rule every pool ends where it started, as the partner sees it.
+    // Streams of minimum TLPs at full line rate bring beats of six starts, which the unpacker takes
+    // over two cycles, and the specification lets the beat FIFO backlog that follows move a TLP
+    // between pools, so such runs only report the figure.
+    bit split_exact = 1;
+
     task automatic report_pool_split();
         int drift;
         drift = 0;
@@ -1595,7 +1610,8 @@ module saltbush_fcm_tb;
             end
         end
         $display("FIGURE pools_split_moved %0d", drift);
-        if (drift > 0 && DLLP_DELAY == 40) fail($sformatf("%0d pools moved at the round trip of the return rule", drift));
+        if (drift > 0 && DLLP_DELAY == 40 && split_exact)
+            fail($sformatf("%0d pools moved at the round trip of the return rule", drift));
     endtask
 
     task automatic finish_run();
@@ -1623,6 +1639,8 @@ module saltbush_fcm_tb;
     endtask
 
     // Line rate over a window of flits at the link cadence
+    int last_rate_pct = 0;
+
     task automatic measure_line_rate(int flits, string name);
         int unsigned dws_before;
         int unsigned start;
@@ -1633,7 +1651,8 @@ module saltbush_fcm_tb;
         meas_on = 1;
         while (meas_flits < flits) @(posedge clk);
         meas_on = 0;
-        $display("FIGURE %s %0d", name, (100 * meas_dws) / (FLIT_TLP_DW * meas_flits));
+        last_rate_pct = (100 * meas_dws) / (FLIT_TLP_DW * meas_flits);
+        $display("FIGURE %s %0d", name, last_rate_pct);
         $display("INFO %s: %0d TLP DW in %0d flits, %0d DW left the egress in %0d cycles", name, meas_dws, meas_flits,
                  delivered_dws - dws_before, cycle - start);
     endtask
@@ -1663,6 +1682,35 @@ module saltbush_fcm_tb;
         gen_list = '{0, 3};
         cycles(600);
         measure_line_rate(600, "line_rate_two_p_queues_pct");
+
+        // Queues 0 to 11 in turn fill in step and complete the same line position together. The
+        // stream starts with every credit back, which carries it at the full rate for 16 flits
+        // before the credit loop sets the pace.
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        wait_advertised(4 * core_timer);
+        cycles(DLLP_DELAY + 20);
+        gen_mode = GEN_ALT;
+        gen_list = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+        gen_index = 0;
+        measure_line_rate(16, "line_rate_queue_order_start_pct");
+        if (last_rate_pct < 100)
+            fail($sformatf("queues in order reached %0d%% of line rate from a start with every credit back", last_rate_pct));
+        cycles(300);
+        measure_line_rate(300, "line_rate_queue_order_pct");
+
+        // the same with half the queues held, until their credits run out, and then released
+        stop_mask = 12'haaa;
+        measure_line_rate(30, "line_rate_odd_held_pct");
+        cycles(200);
+        stop_mask = '0;
+        cycles(600);
+        stop_mask = 12'h555;
+        measure_line_rate(30, "line_rate_even_held_pct");
+        cycles(200);
+        stop_mask = '0;
+        cycles(600);
+        measure_line_rate(100, "line_rate_after_release_pct");
     endtask
 
     task automatic test_single_queue();
@@ -1687,6 +1735,17 @@ module saltbush_fcm_tb;
         // a 3-DW stream on one queue of each class
         gen_queues = 12'h004;
         cycles(800);
+
+        // 3-DW streams with one to five starts a beat, so that the egress, which keeps up, picks
+        // the open end of the line at every fill and arrival phase
+        for (int limit = 1; limit <= 5; limit++) begin
+            beat_starts_max = limit;
+            gen_queues = 12'h004;
+            cycles(150);
+            gen_queues = 12'h080;
+            cycles(150);
+        end
+        beat_starts_max = 0;
         gen_mode = GEN_RANDOM;
         gen_max_len = 40;
         gen_queues = 12'h008;
@@ -1975,23 +2034,26 @@ module saltbush_fcm_tb;
         wait_delivered(2000);
         back_to_back = 0;
 
-        waiting_link_case();
+        release_after_beat_case(11, 1);
     endtask
 
-    // HEAD AT THE END OF A PAIR WHOSE LINK WAITS
-    // Queue 6 is stopped at line 1 of a full pair A, whose line 0 has left. In one beat queues 0 to 4
-    // each close a pair and queue 6 starts a TLP that fills the next pair B exactly, so the link write
-    // from A to B waits behind theirs while B closes. Queue 6 is released alone in that time. Line 1
-    // of A has been complete for hundreds of cycles, so its beat is due exactly 5 cycles after
-    // eg_stop[6] falls (interface note, Latency).
-    task automatic waiting_link_case();
-        int          release_after;
+    // RELEASE AFTER A BEAT THAT CLOSES PAIRS
+    // Queue 6 is stopped at line 1 of a full pair A, whose line 0 has left. One beat then closes a
+    // pair on each of queues 0 to 4, and with fill_next it also starts a TLP on queue 6 that fills
+    // the next pair B exactly, so the link write from A to B waits behind theirs while B closes.
+    // Queue 6 is released alone release_after cycles after that beat. Line 1 of A is complete and
+    // every other queue is stopped, so its beat is due exactly 5 cycles after eg_stop[6] falls
+    // (interface note, Latency), whatever the release time.
+    int sweep_latency[2][16];
+
+    task automatic release_after_beat_case(int release_after, bit fill_next);
         int          n;
-        tlp_c        lower[5];
+        tlp_c        beat_tlps[$];
         tlp_c        filler;
         int unsigned release_at;
+        string       what;
 
-        // Queues 0 to 4 stand 31 DWs into a pair, queue 6 at the start of line 1 with A then filled
+        // queues 0 to 4 stand 31 DWs into a pair, queue 6 at the start of line 1 with A then filled
         for (int q = 0; q < 5; q++) top_up_pair(q, 31);
         top_up_pair(6, 16);
         wait_delivered(3000);
@@ -1999,42 +2061,77 @@ module saltbush_fcm_tb;
         cycles(20);
         pend.push_back(make_sized_tlp(6, 16));
         wait_delivered(2000);
-        cycles(core_timer + 200);
+        cycles(100);
 
+        for (int q = 0; q < 5; q++) beat_tlps.push_back(make_sized_tlp(q, 3));
+        if (fill_next) begin
+            filler = make_sized_tlp(6, 32);
+            beat_tlps.push_back(filler);
+        end
+        wait_partner_room(beat_tlps, 4 * core_timer);
         back_to_back = 1;
         next_flit_start();
-        for (int q = 0; q < 5; q++) begin
-            lower[q] = make_sized_tlp(q, 3);
-            pend.push_back(lower[q]);
-        end
-        filler = make_sized_tlp(6, 32);
-        pend.push_back(filler);
+        foreach (beat_tlps[i]) pend.push_back(beat_tlps[i]);
         n = 0;
-        while (filler.rx_cycle == 0 && n < 500) begin
+        while (beat_tlps[0].rx_cycle == 0 && n < 500) begin
             @(posedge clk);
             n++;
         end
-        for (int q = 0; q < 5; q++) begin
-            if (lower[q].rx_cycle != filler.rx_cycle)
-                fail($sformatf("bench: TLPs %0d and %0d not taken in one beat", lower[q].seq, filler.seq));
+        foreach (beat_tlps[i]) begin
+            if (beat_tlps[i].rx_cycle != beat_tlps[0].rx_cycle)
+                fail($sformatf("bench: TLPs %0d and %0d not taken in one beat", beat_tlps[0].seq, beat_tlps[i].seq));
         end
 
-        // In the RTL the head stands in that state from 12 to 14 cycles after the beat, and a release
-        // 11 cycles after the beat brings the first pick to 13. Other release times meet a bank hold or
-        // a link read and miss the 5 cycles (verification notes, Link write behind a closed pair).
-        release_after = 11;
-        release_at = filler.rx_cycle + release_after;
+        release_at = beat_tlps[0].rx_cycle + release_after;
         while (cycle < release_at) @(posedge clk);
         latency_seen[6] = -1;
         stop_mask = 12'hfff & ~12'h040;
         cycles(60);
+        sweep_latency[fill_next][release_after] = latency_seen[6];
+        what = fill_next ? "closes pairs on queues 0 to 4 and fills its next pair" : "closes pairs on queues 0 to 4";
         if (latency_seen[6] != 5)
-            fail($sformatf("queue 6: line 1 of its pair leaves %0d cycles after its eg_stop fell, expected 5; the next pair was filled by TLP %0d",
-                           latency_seen[6], filler.seq));
+            fail($sformatf("queue 6: released %0d cycles after a beat that %s, its first beat came %0d cycles after eg_stop fell, expected 5",
+                           release_after, what, latency_seen[6]));
         back_to_back = 0;
         stop_mask = '0;
         wait_delivered(2000);
         cycles(20);
+    endtask
+
+    // The partner has the credits to place every TLP of the list at once
+    function automatic bit partner_room(tlp_c list[$]);
+        int use_h[15];
+        int use_d[15];
+        int pool;
+        for (int p = 0; p < 15; p++) begin
+            use_h[p] = p_use_h[p];
+            use_d[p] = p_use_d[p];
+        end
+        foreach (list[i]) begin
+            pool = -1;
+            for (int k = 0; k < 2 && pool < 0; k++) begin
+                int candidate;
+                candidate = (k == 0) ? list[i].queue : 12 + list[i].cls;
+                if ((k == 0 || p_got1[candidate])
+                    && (p_inf_h[candidate] || fc_fits(p_lim_h[candidate], use_h[candidate], 1, 8))
+                    && (p_inf_d[candidate] || fc_fits(p_lim_d[candidate], use_d[candidate], list[i].data_cr, 12)))
+                    pool = candidate;
+            end
+            if (pool < 0) return 0;
+            use_h[pool] += 1;
+            use_d[pool] += list[i].data_cr;
+        end
+        return 1;
+    endfunction
+
+    task automatic wait_partner_room(tlp_c list[$], int limit);
+        int n;
+        n = 0;
+        while (!partner_room(list) && n < limit) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= limit) fail($sformatf("bench: no partner credits for %0d TLPs in %0d cycles", list.size(), limit));
     endtask
 
     // Waits until the partner has placed every TLP and the queues that are not stopped are empty
@@ -2363,8 +2460,31 @@ module saltbush_fcm_tb;
         cycles(2);
     endtask
 
+    // One TLP at a time on one queue, each sent once the last has left, over several pairs. The
+    // egress stays in the queue's tail pair while the pair fills and closes.
+    task automatic trickle_case(int queue, int count);
+        int sizes[5] = '{5, 7, 11, 3, 18};
+        int start_dws;
+        gen_mode = GEN_NONE;
+        partner_tlps_on = 1;
+        stop_mask = '0;
+        wait_delivered(3000);
+        start_dws = queue_dws[queue];
+        for (int i = 0; i < count; i++) begin
+            pend.push_back(make_sized_tlp(queue, sizes[i % 5]));
+            wait_delivered(500);
+            cycles(rand_below(12));
+        end
+        if ((queue_dws[queue] - start_dws) / 32 < 3)
+            fail($sformatf("bench: queue %0d crossed fewer than 3 pair boundaries in its trickle", queue));
+    endtask
+
     task automatic test_core_reset();
         int rdata;
+        // trickles from the first core release, whose link entries are unknown
+        trickle_case(0, 16);
+        trickle_case(7, 16);
+
         // reset alone in mid-traffic, then again with the partner's InitFC2 lost on two VCs
         gen_mode = GEN_RANDOM;
         gen_max_len = 20;
@@ -2375,6 +2495,12 @@ module saltbush_fcm_tb;
         nb_on = 0;
         core_reset_cycle(40);
         wait_until_init(3000);
+
+        // the same trickles over link entries left by the traffic before the reset
+        pend.delete();
+        trickle_case(0, 16);
+        trickle_case(7, 16);
+        gen_mode = GEN_RANDOM;
         nb_on = 1;
         cycles(1500);
 
@@ -2790,7 +2916,7 @@ module saltbush_fcm_tb;
         tx_credits_generous();
         partner_reset();
         for (int q = 0; q < 12; q++) latency_wait[q] = 0;
-        max_cycles = 40000;
+        max_cycles = 60000;
         case (test_name)
             "tx_gate": begin
                 tx_init_h[0] = 3;
@@ -2824,6 +2950,16 @@ module saltbush_fcm_tb;
                 set_sh_d[0] = 288;
                 set_sh_h[2] = 58;
                 set_sh_d[2] = 288;
+            end
+            // The split with the most shared header credits that fits the buffer (specification,
+            // Update rate and the credit loop), so that minimum TLPs are never short of credits
+            "line_rate": begin
+                split_exact = 0;
+                for (int p = 0; p < 12; p++) set_ded_d[p] = 1;
+                for (int c = 0; c < 3; c++) set_sh_h[c] = 123;
+                set_sh_d[0] = 16;
+                set_sh_d[1] = 1;
+                set_sh_d[2] = 16;
             end
             // other than the reset values, so that a core that took them after the APB reset is seen
             "apb_reset": begin
