@@ -174,11 +174,12 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
-       shared NP credit; then pair closes in lockstep and a queue released after a beat that
-       closes pairs on five other queues and fills its next pair (see below)
+       shared NP credit; then pair closes in lockstep and a queue released 0 to 15 cycles after a
+       beat that closes pairs on five other queues, and after one that also fills its next pair
+       (see Release after a beat that closes pairs)
      - R7, worst fragmentation (R8), credits returned per TLP (R8), link and descriptor writes
-       held back, a head pair that closes behind an unwritten link, the egress latency while it
-       stays unwritten
+       held back, a head pair that closes behind an unwritten link, the 5-cycle egress latency at
+       every release time
    * - ``ordering``
      - random P, NP and Cpl on VC0 and VC2, with the NP, then the Cpl, then VC2 NP queue stopped;
        then directed early group cases, the last of them a chunk that joins a full barrier FIFO
@@ -188,9 +189,10 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``ohc_ts``
      - 1,024 TLPs covering every OHC value with every TS value, for both header sizes and all
        classes; then four TLPs of Length 0 on P and Cpl queues, two of them with OHC 31 and TS 7
-       (1,043 DWs); the shared P and Cpl pools hold 58 header and 288 data credits
+       (1,043 DWs); the shared P and Cpl pools hold 58 header and 288 data credits; then a core
+       reset to dedicated header limits of 3 to 127 under traffic (see Dedicated header limits)
      - size decode (R10), the 256 data credits of a 1,024-DW payload at the receive port and in the
-       release
+       release, every dedicated header limit that the counters admit
    * - ``core_reset``
      - single TLPs trickled on queues 0 and 7 across several pairs with the egress idle, from the
        first release and again after a core reset in mid-traffic (see Trickle over stale links);
@@ -204,7 +206,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
      - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; core register
        accesses during a core reset and in the first ``pclk`` cycle after it ends; six configuration
        writes back to back from the first ``pclk`` cycle after a core release, one of which must
-       meet the snapshot; an APB reset while the core loads its configuration, then a core reset
+       meet the snapshot; an APB reset while the core loads its configuration, then a core reset;
+       then a core reset that ends inside an APB reset, with configuration reads from the first
+       ``pclk`` cycle after it
      - R12, the core keeps its TC map and credits, the written value is loaded only at the next
        core reset, an APB reset during the load leaves the core with the frozen words and the
        restored values reach it at the next core reset
@@ -325,7 +329,9 @@ What is not checked
   cases of ``registers``, by the share of timer slots under load, and by every credit being
   advertised at the end of a run.
 * When the core loads its configuration if its reset ends during an APB reset. The documents
-  leave the time open, and the values are the reset values either way.
+  leave the time open, and the values are the reset values either way. The wait of configuration
+  reads in that case is measured (``config_read_hold_pclk``) but has no bar, because the
+  interface note states none.
 * A core reset shorter than the 16 ``clk`` cycles that the interface requires. The runs hold
   ``rst_n`` low for at least 20 cycles.
 * A counter write in the same cycle as an event, and an ``RX_ERRORS`` write in the same cycle as
@@ -334,8 +340,8 @@ What is not checked
   undefined until the next core reset. Only the error bits are checked there.
 * The high-water marks of the write queue and the write buffers, which no port shows.
 * Scan shift, which has its own simulation.
-* The 5-cycle latency after ``eg_stop`` falls, at release times other than those of the directed
-  cases. Link write behind a closed pair lists five at which the RTL misses it.
+* The 5-cycle latency after ``eg_stop`` falls after events other than the directed cases. The
+  release sweep covers 0 to 15 cycles after two kinds of beat only.
 * Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
   TLP starts a beat, within the header slots of the unpacker.
 * That an NP or Cpl TLP never waits for a younger P, in the runs of the design description. They
@@ -414,44 +420,111 @@ a flit, with the flits back to back.
 The egress checks of the reference cover every DW of both sequences. That the cases are reached
 is seen only in the coverage below.
 
-Link write behind a closed pair
--------------------------------
+Release after a beat that closes pairs
+--------------------------------------
 
-The first lockstep case keeps queue 11 stopped while its link waits, so it reaches the state but
-never picks the queue in it. The last case of ``burst`` does, on queue 6 (P of VC2):
+The interface note (Latency) puts the first beat of a queue exactly 5 cycles after its
+``eg_stop`` is first sampled low, when it has complete lines waiting and every other queue is
+stopped or empty. Nothing in the note lets a beat that arrives for other queues move that figure.
+The last part of ``burst`` checks it at every release time from 0 to 15 cycles after such a beat,
+on queue 6 (P of VC2):
 
 * Queues 0 to 4 are topped up to 31 DWs into a pair. Queue 6 is topped up to 16 DWs, so that line
   0 of its pair A has left, and is then stopped and given 16 DWs more, which close A exactly.
-* After 100 cycles, and once the partner holds the credits for all six TLPs, one beat brings a
-  3-DW TLP on each of queues 0 to 4 and the first DW of a 32-DW TLP on queue 6, which fills the
-  next pair B exactly. The link write from A to B waits behind the five lower ones, and B closes
-  two beats later with no pair after it.
-* Queue 6 is released alone 11 cycles after that beat.
+* After 100 cycles, and once the partner holds the credits for the whole beat, one beat brings a
+  3-DW TLP on each of queues 0 to 4, which closes a pair on each of them.
+* Queue 6 is released alone *k* cycles after that beat, for *k* = 0 to 15, and must show line 1
+  of A 5 cycles later.
+* The same 16 releases follow with a beat that also carries the first DW of a 32-DW TLP on queue
+  6, which fills its next pair B exactly. The link write from A to B then waits behind the five
+  lower ones, and B closes two beats later with no pair after it.
 
-Line 1 of A has been complete for more than 100 cycles, and every other queue is stopped, so its
-beat is due exactly 5 cycles after ``eg_stop[6]`` falls (interface note, Latency). The bench fails
-the run on any other figure.
+The first lockstep case keeps queue 11 stopped while its link waits, so it reaches that state but
+never picks the queue in it. The second sweep does. Each of the 32 cases takes about 270 cycles,
+8,700 in all.
 
-The release time is the one that places the first pick while the link write still waits. To find
-it, we ran a copy of the case after bring-up with the release 0 to 21 cycles after the beat, in the
-mutant bench of the sign-off run with no mutant on, and at 7, 11 and 13 cycles also on the RTL
-itself. The figure was 5 cycles at 0 to 5, 9 to 12 and 15 to 21, but not at the others:
+The RTL of d7b60c4 misses the figure at five release times. The run prints both rows:
+
+.. code-block:: text
+
+    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, other queues only: 5 5 5 5 5 5 8 7 6 5 5 5 5 5 5 5
+    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, next pair filled: 5 5 5 5 5 5 8 7 6 5 5 5 5 7 6 5
 
 .. list-table::
    :header-rows: 1
 
    * - release after the beat
      - cycles to the beat of line 1
-     - what holds the head
+     - cause in the RTL
    * - 6, 7, 8
      - 8, 7, 6
      - both banks are held while the lines that queues 0 to 4 closed wait to be written
-   * - 13, 14
+   * - 13, 14 (next pair filled)
      - 7, 6
      - the link entry has just been written, and the head reads it back before it leaves A
 
-The interface note allows no such wait, so these five release times are misses of the RTL
-against the note. No run of the design description checks them, and they stay open.
+These are misses of the RTL against the interface note, and ``burst`` fails on them with eight
+errors. The case stays as it is for the revised buffer path.
+
+Dedicated header limits
+-----------------------
+
+``DED_CREDITS`` takes any header limit in its 8-bit field, and the modular counter check admits
+at most 127 header credits outstanding in a pool (specification, Credit and buffer sizing). The
+last part of ``ohc_ts`` loads these limits with a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VC
+     - P
+     - NP
+     - Cpl
+   * - 0
+     - 127
+     - 3
+     - 4
+   * - 1
+     - 5
+     - 8
+     - 16
+   * - 2
+     - 32
+     - 64
+     - 3
+   * - 3
+     - 6
+     - 12
+     - 24
+
+The dedicated data limits keep their reset values, and each shared pool gets 16 header credits
+(16, 2 and 16 data credits), so that the advertised credits take 29,472 of the 29,696 bytes.
+Minimum TLPs on all queues then run for 1,500 cycles with ``eg_ready`` at 70% and queues stopped
+at random, and random sizes for 1,500 more. Last, queue 0 is stopped and fed minimum TLPs until
+the partner has charged 127 of them to the dedicated VC0 P pool and 16 to the shared one, which
+the bench checks before it releases the queue. The return rule must bring every pool back to its
+configured credits.
+
+On the RTL of d7b60c4 the run stops at 13,789 ns (cycle 11,725), in the first traffic phase::
+
+    %Error: fcm_credit_ret.sv:1373: Assertion failed in saltbush_fcm_tb.dut.u_credit_ret: 'assert' failed.
+
+That assertion checks that the credit return unit has a record for every dedicated TLP, and the
+unit keeps two records a pool. This is a miss of the RTL, and ``ohc_ts`` fails on it. We have not
+yet seen the case pass, so an error of the case itself after that point cannot be ruled out.
+
+Core release inside an APB reset
+--------------------------------
+
+The last part of ``apb_reset`` holds the core in reset, asserts ``presetn``, releases the core
+two ``pclk`` cycles later and ``presetn`` three cycles after that. From the first ``pclk`` cycle
+after ``presetn`` rises it reads ``TC_MAP`` and the 12 ``DED_CREDITS`` registers back to back,
+each of which must hold its reset value, and prints the most wait states of one read as
+``config_read_hold_pclk``. The core must then load the reset values, and a write of the TC map
+and one more core reset bring the traffic back to all four VCs.
+
+The interface note has APB registers answer in the access phase and gives no bound for this wait,
+so the figure has no bar yet. The RTL of d7b60c4 holds a read for 2 ``pclk`` cycles.
 
 Dedicated TLPs far apart
 ------------------------
@@ -662,7 +735,8 @@ and 97.
      - changes only times that the documents leave open
 
 Earlier draws were closed by the cases DLLP slots (``registers``), Joined barrier in a full FIFO
-(``ordering``) and Link write behind a closed pair (``burst``).
+(``ordering``) and Link write behind a closed pair (``burst``, now part of Release after a beat
+that closes pairs).
 
 DLLP slots
 ~~~~~~~~~~

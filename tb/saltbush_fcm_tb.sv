@@ -68,6 +68,9 @@ module saltbush_fcm_tb;
     // that the partner can have charged against it
     int DLLP_DELAY = 40;
 
+    // Wait states of a configuration read after an APB reset that a core release met, -1 unbounded
+    int CONFIG_READ_HOLD_MAX = -1;
+
     function automatic void fail(string message);
         errors++;
         $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -2034,7 +2037,7 @@ module saltbush_fcm_tb;
         wait_delivered(2000);
         back_to_back = 0;
 
-        release_after_beat_case(11, 1);
+        release_sweep();
     endtask
 
     // RELEASE AFTER A BEAT THAT CLOSES PAIRS
@@ -2096,6 +2099,16 @@ module saltbush_fcm_tb;
         stop_mask = '0;
         wait_delivered(2000);
         cycles(20);
+    endtask
+
+    task automatic release_sweep();
+        string line;
+        for (int fill_next = 0; fill_next < 2; fill_next++) begin
+            for (int k = 0; k < 16; k++) release_after_beat_case(k, fill_next);
+            line = fill_next ? "next pair filled:" : "other queues only:";
+            for (int k = 0; k < 16; k++) line = {line, $sformatf(" %0d", sweep_latency[fill_next][k])};
+            $display("INFO cycles to the first beat for a release 0 to 15 cycles after the beat, %s", line);
+        end
     endtask
 
     // The partner has the credits to place every TLP of the list at once
@@ -2451,6 +2464,64 @@ module saltbush_fcm_tb;
         pend.push_back(make_tlp(9, 8'h60, 31, 7, 0));
         pend.push_back(make_tlp(2, 8'h4a, 31, 7, 0));
         wait_delivered(8000);
+
+        large_dedicated_case();
+    endtask
+
+    // DEDICATED HEADER LIMITS ABOVE 2
+    // VC0 P takes 127 header credits, the most that the modular counter check admits outstanding
+    // (specification, Credit and buffer sizing), and the other dedicated pools 3 to 64. The shared
+    // pools shrink to 16 headers so that the advertised bytes still fit 29,696.
+    task automatic large_dedicated_case();
+        int headers[12] = '{127, 3, 4, 5, 8, 16, 32, 64, 3, 6, 12, 24};
+        int outstanding;
+        gen_mode = GEN_NONE;
+        gen_budget = -1;
+        nb_on = 0;
+        wait_delivered(3000);
+        for (int p = 0; p < 12; p++) apb_write(ADDR_DED + 4 * p, (set_ded_d[p] << 16) | headers[p]);
+        apb_write(ADDR_SHARED, (16 << 16) | 16);
+        apb_write(ADDR_SHARED + 4, (2 << 16) | 16);
+        apb_write(ADDR_SHARED + 8, (16 << 16) | 16);
+        core_reset_cycle(20);
+        if (core_h[0] != 127 || core_h[12] != 16) fail("bench: large dedicated limits not loaded");
+        wait_until_init(3000);
+
+        // minimum TLPs on every queue with queues stopped at random, then random sizes
+        nb_on = 1;
+        gen_mode = GEN_MIN;
+        gen_queues = 12'hfff;
+        partner_tlps_on = 1;
+        eg_ready_pct = 70;
+        stop_random_pct = 3;
+        cycles(1500);
+        gen_mode = GEN_RANDOM;
+        gen_max_len = 16;
+        cycles(1500);
+        eg_ready_pct = 100;
+        stop_random_pct = 0;
+        stop_mask = '0;
+
+        // every dedicated header of VC0 P outstanding at once, then the shared ones on top
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        wait_advertised(4 * core_timer);
+        stop_mask = 12'h001;
+        gen_mode = GEN_MIN;
+        gen_queues = 12'h001;
+        cycles(600);
+        gen_mode = GEN_NONE;
+        pend.delete();
+        wait_placed(500);
+        outstanding = 0;
+        for (int i = 0; i < expect_q[0].size(); i++) outstanding += int'(expect_q[0][i].pool == 0);
+        $display("INFO queue 0 holds %0d TLPs, %0d of them dedicated", expect_q[0].size(), outstanding);
+        if (outstanding != 127) fail($sformatf("bench: %0d dedicated TLPs of VC0 P outstanding, not 127", outstanding));
+        cycles(50);
+        stop_mask = '0;
+        wait_delivered(3000);
+        gen_mode = GEN_RANDOM;
+        cycles(1000);
     endtask
 
     task automatic core_reset_cycle(int hold);
@@ -2642,6 +2713,49 @@ module saltbush_fcm_tb;
         wait_until_init(3000);
         nb_on = 1;
         cycles(1000);
+
+        core_release_in_apb_reset();
+    endtask
+
+    // A core reset that ends inside an APB reset, then reads of every configuration register from
+    // the first pclk cycle after presetn rises. The core loads the restored values at some time
+    // that the documents leave open, and configuration reads may be held until it has.
+    task automatic core_release_in_apb_reset();
+        int rdata;
+        int hold;
+        nb_on = 0;
+        partner_tlps_on = 0;
+        cycles(50);
+        core_reset_req = 1;
+        cycles(20);
+        @(negedge pclk);
+        presetn = 1'b0;
+        apb_reset_copy();
+        repeat (2) @(negedge pclk);
+        core_reset_req = 0;
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+        hold = 0;
+        apb_expect(ADDR_TC_MAP, 0, "TC_MAP in the first cycle after an APB reset that a core release met", 1);
+        if (apb_waits > hold) hold = apb_waits;
+        for (int p = 0; p < 12; p++) begin
+            apb_expect(ADDR_DED + 4 * p, apb_ded[p], "DED_CREDITS after an APB reset that a core release met");
+            if (apb_waits > hold) hold = apb_waits;
+        end
+        $display("FIGURE config_read_hold_pclk %0d", hold);
+        if (CONFIG_READ_HOLD_MAX >= 0 && hold > CONFIG_READ_HOLD_MAX)
+            fail($sformatf("configuration read held %0d pclk cycles after an APB reset that a core release met, at most %0d allowed",
+                           hold, CONFIG_READ_HOLD_MAX));
+        wait_until_init(3000);
+        if (core_h[13] != 112 || core_tc_map != 0) fail("bench: reset values not loaded");
+
+        // the TC map again, so that traffic uses every VC
+        apb_write(ADDR_TC_MAP, set_tc_map);
+        core_reset_cycle(20);
+        wait_until_init(3000);
+        partner_tlps_on = 1;
+        nb_on = 1;
+        cycles(500);
     endtask
 
     // VC2 P room, as the reference has it with nothing in flight
