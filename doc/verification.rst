@@ -282,6 +282,54 @@ keeps receiving. Every run prints ``pools_split_moved`` (see Reference model).
 The round trip can be changed for an experiment with ``+dllp_delay=N``. No run of the design
 description uses it.
 
+Line rate in the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Update rate and the credit loop) claims line rate for minimum-size TLPs over
+all 12 queues at a DLLP round trip of 40 cycles with the reset values. ``workload`` measures that
+case and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - specification
+     - ``workload``
+   * - TLPs
+     - 3 DWs in every class, 19.7 a flit
+     - Type 10h to 17h (P), MRd32 (NP) and Cpl, 3 DWs and no data, packed back to back
+   * - queues
+     - spread over 12, 0.96 a cycle a class
+     - each TLP to a random queue of 12, the same on average
+   * - flits
+     - one every 6.8 cycles, 59 TLP DWs each
+     - five in 34 cycles
+   * - DLLPs out
+     - one a flit
+     - ``dllp_ready`` once a flit
+   * - round trip
+     - 40 cycles from the DLLP taken to the beat of a TLP that uses it
+     - the partner applies a DLLP to every TLP whose first beat is on ``rx_data`` 40 or more
+       cycles after the DLLP was taken
+   * - configuration
+     - reset values
+     - reset values
+   * - switch core
+     - keeps up
+     - ``eg_ready`` high, no ``eg_stop``
+
+``line_rate_pct`` is 100 times the TLP DWs placed in 2,000 flits, after 1,000 cycles of warm-up,
+over the 59 DWs that each flit offers, rounded down. The partner always has TLPs waiting and pads
+only when none fits its credits, so 100 is line rate as the specification means it, and every
+point below is a share of flit capacity lost to a lack of credits.
+
+Two details favour the block slightly. The partner builds a flit when its beat 0 is due but
+applies DLLPs beat by beat, so it gains up to 3 cycles over the partner of the specification,
+which builds a whole flit at once and needs one flit of credits ahead (6.6 headers a class). The
+random choice of queue, on the other hand, brings bursts on one class that an even spread does
+not have, and the partner holds up to 24 waiting TLPs to absorb them. The figure on the RTL of
+d7b60c4 is 95.
+
 Trace comparison
 ----------------
 
