@@ -168,9 +168,12 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        stopped; then random sizes over all queues, ``eg_ready`` random, ``eg_stop`` toggling per
        queue (two seeds); then, twice on each VC, NP and Cpl TLPs that take dedicated credits 64
        TLPs apart in their queue, the older one held behind a P in the stopped P queue (see below);
-       two header credits in every dedicated pool and 108 in each shared pool
+       with seed 1, pairs of TLPs with data on every dedicated pool in consecutive chunks (Data room
+       behind a dedicated charge); two header credits in every dedicated pool and 108 in each
+       shared pool
      - held beats, the 8-beat bound after ``eg_stop`` (R3, ``stop_overrun_beats``), ordering, the
-       return rule with two TLPs of one dedicated pool outstanding and far apart
+       return rule with two TLPs of one dedicated pool outstanding and far apart, the data room that
+       a dedicated charge leaves for the next chunk
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
@@ -756,10 +759,14 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
 of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw, so
-the numbers below hold for the RTL of fbf6b17 only. There ``signoff run signoff/saltbush_fcm.toml
---only lock,design,bench,mutants,coverage -j 3`` with the testbench before the case Room after an
-UpdateFC caught 29 of 30 (two more proved equivalent) and 17 of 20. The survivors were 4, 90, 92
-and 97.
+the numbers below hold for the RTL of d7b60c4 only.
+
+The command judges mutants only on a bench whose runs all pass with no mutant on. The bench of
+5d85f85 and later fails ``burst`` and ``ohc_ts`` on this RTL by design (Release after a beat that
+closes pairs, Dedicated header limits), so we ran ``signoff run signoff/saltbush_fcm.toml --only
+design,bench,mutants -j 4`` on a copy of e890aa3, the last commit whose runs all pass. It took
+18 minutes. All 12 runs passed, 30 of 30 mutants over all modules were caught (two more proved
+equivalent), and 15 of 20 in control logic. Both bars pass.
 
 .. list-table::
    :header-rows: 1
@@ -767,20 +774,29 @@ and 97.
    * - mutant
      - change
      - outcome
-   * - 4, ``fcm_tx_gate.sv`` line 76
-     - one carry of the parallel-prefix adder inverted, in the room sum of the third candidate for
-       the set that meets an UpdateFC of its pool one cycle after the DLLP is taken
-     - caught by ``tx_gate``, Room after an UpdateFC
-   * - 90, ``fcm_tx_gate.sv`` line 274
+   * - 91, ``fcm_credit_ret.sv`` line 446
+     - the data room of a dedicated pool ignores the charge in X2, so the next chunk sees the room
+       from before it
+     - caught by ``egress_random`` (seed 1), Data room behind a dedicated charge
+   * - 92, ``fcm_tx_gate.sv`` line 297
      - an UpdateFC loads the dedicated data limit of VC2 Cpl even when the partner has made it
        infinite
      - not visible at the ports
-   * - 92, ``fcm_unpack.sv`` line 935
+   * - 94, ``fcm_unpack.sv`` line 947
      - the chunk valid bit (``ck_valid``) left out of the core reset
      - not visible at the ports
-   * - 97, ``fcm_apb_regs.sv`` line 182
+   * - 96, ``fcm_egress.sv`` line 828
+     - the pair advance of the egress head takes the next-pair fields even while the head is
+       still in its previous pair (``in_prev``)
+     - open, in the buffer path that Revision 2 rewrites
+   * - 99, ``fcm_apb_regs.sv`` line 182
      - the reset and deferred-restore terms of the rise of ``cfg_ack`` stuck at 1
      - changes only times that the documents leave open
+
+Mutants 92, 94 and 99 change the same places as survivors 90, 92 and 97 of the draw on fbf6b17,
+and the arguments under Survivors still hold. Mutant 96 sits in ``fcm_egress``, whose pair
+handling the revised buffer path replaces, and the draw will move when that RTL lands, so we have
+not written a case for it.
 
 Earlier draws were closed by the cases DLLP slots (``registers``), Joined barrier in a full FIFO
 (``ordering``) and Link write behind a closed pair (``burst``, now part of Release after a beat
@@ -827,24 +843,50 @@ Every set is checked against the reference, whichever sum the gate uses for it. 
 this testbench, ``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
 candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected 0011).
 
+Data room behind a dedicated charge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive side charges each chunk against the room that the chunks before it left in every
+dedicated pool. Mutant 91 drops the data room left by a charge of the first start of a chunk to
+the VC2 Cpl pool, so the next chunk charges against the room from before it. With one header
+credit in a dedicated pool the first charge leaves no header room either way, and in
+``egress_random`` (two header credits) no two charges of one pool met in consecutive chunks with
+data that decides.
+
+The case runs at the end of ``egress_random`` with seed 1, for every VC and twice, once all pools
+of the VC and the three shared pools are free again as the partner sees them. For each class it
+sends one flit:
+
+* 0 or 6 DWs of 3-DW MRd on another VC, so that the pair falls on other slots of the chunk,
+* a short TLP with data on the class's queue (MWr or CplD of 16 DWs and 4 data credits, CfgWr0 of
+  one data credit),
+* right behind it a TLP that needs one data credit more than the first left in the dedicated pool
+  (MWr or CplD of 13 data credits against the 12 left of 16, FetchAdd of 2 against 1).
+
+The partner charges the first to the dedicated pool and the second to the shared pool, and the
+bench checks that it did. The block must charge both the same way, or the credits of the second
+go back to the dedicated pool and the pool split at the end of the run fails. In the mutant bench
+of that sign-off run, rebuilt with this testbench, ``egress_random`` with seed 1 passes with no
+mutant on and fails with mutant 91. The case adds about 5,000 cycles to that run.
+
 Survivors
 ~~~~~~~~~
 
-The other three change nothing that the ports can show under the rules of the interface note, or
-change only what it leaves open:
+The other three outside the buffer path change nothing that the ports can show under the rules of
+the interface note, or change only what it leaves open:
 
-* 90. The limit reaches the grant only through the room of a candidate, and the room of an
+* 92. The limit reaches the grant only through the room of a candidate, and the room of an
   infinite pool is never compared. Only an InitFC1 after a core reset, which clears the limit,
   ends the infinite state.
-* 92. The unpacker's read window holds no valid DW from the first edge of the reset on, so the
+* 94. The unpacker's read window holds no valid DW from the first edge of the reset on, so the
   bit is 0 from the second edge. In that one cycle the allocator, on the same reset, clears every
   register that the bit feeds. The interface note requires 16 cycles of reset.
-* 97. While the APB reset lasts with ``cfg_ack`` low, every edge restores the reset values, so the
+* 99. While the APB reset lasts with ``cfg_ack`` low, every edge restores the reset values, so the
   edge at which the mutant raises ``cfg_ack`` restores them too. The core loads the same values
   as after the reset, only earlier, which the documents leave open (What is not checked). The APB
   side then holds configuration accesses until that load ends, as the RTL does after any APB reset
-  that meets a load. The interface note has APB registers answer in the access phase and mentions
-  a wait only for writes during a load, so neither wait is checked.
+  that meets a load. Core release inside an APB reset measures that hold, but the interface note
+  gives it no bound, so it cannot fail on it.
 
 Scan shift simulation
 ---------------------

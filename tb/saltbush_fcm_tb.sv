@@ -1858,6 +1858,54 @@ module saltbush_fcm_tb;
             dedicated_far_apart(vc, 1);
             dedicated_far_apart(vc, 0);
         end
+
+        // the second of two dedicated TLPs in consecutive cycles must see the room that the first left
+        if (seed == 1) begin
+            for (int offset = 0; offset < 12; offset += 6) begin
+                for (int vc = 0; vc < 4; vc++) data_room_case(vc, offset);
+            end
+        end
+    endtask
+
+    // DATA ROOM BEHIND A DEDICATED CHARGE
+    // With the pools of the VC free (two headers each), each class gets a flit that starts with
+    // offset DWs of 3-DW MRd on another VC and then two TLPs with data on the class's queue. The
+    // first is short and goes dedicated. The second needs one data credit more than the first left
+    // (13 of 12 for P and Cpl, 2 of 1 for NP), so the partner charges it to the shared pool. A
+    // block that charged the second against the room from before the first would move a pool,
+    // which the end of the run reports.
+    task automatic data_room_case(int vc, int offset);
+        tlp_c first[3];
+        tlp_c second[3];
+        int   n;
+        bit   free;
+        n = 0;
+        do begin
+            @(posedge clk);
+            n++;
+            free = 1;
+            for (int c = 0; c < 3; c++) free &= partner_all_free(3 * vc + c) && partner_all_free(12 + c);
+        end while (!free && n < 4 * core_timer);
+        if (!free) fail($sformatf("bench: credits of VC%0d not back with the partner", vc));
+        first[0] = make_tlp(3 * vc, 8'h40, 0, 0, 13);
+        second[0] = make_tlp(3 * vc, 8'h40, 0, 0, 52);
+        first[1] = make_tlp(3 * vc + 1, 8'h44, 0, 0, 1);
+        second[1] = make_tlp(3 * vc + 1, 8'h4c, 0, 0, 8);
+        first[2] = make_tlp(3 * vc + 2, 8'h4a, 0, 0, 13);
+        second[2] = make_tlp(3 * vc + 2, 8'h4a, 0, 0, 52);
+        for (int c = 0; c < 3; c++) begin
+            next_flit_start();
+            for (int i = 0; i < offset / 3; i++) pend.push_back(make_sized_tlp(3 * ((vc + 1) % 4) + 1, 3));
+            pend.push_back(first[c]);
+            pend.push_back(second[c]);
+            wait_placed(500);
+        end
+        wait_delivered(2000);
+        for (int c = 0; c < 3; c++) begin
+            if (first[c].pool != 3 * vc + c || second[c].pool != 12 + c)
+                fail($sformatf("bench: TLPs %0d and %0d charged to pools %0d and %0d, expected %0d and %0d", first[c].seq,
+                               second[c].seq, first[c].pool, second[c].pool, 3 * vc + c, 12 + c));
+        end
     endtask
 
     function automatic bit partner_all_free(int pool);
