@@ -193,9 +193,10 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
      - 1,024 TLPs covering every OHC value with every TS value, for both header sizes and all
        classes; then four TLPs of Length 0 on P and Cpl queues, two of them with OHC 31 and TS 7
        (1,043 DWs); the shared P and Cpl pools hold 58 header and 288 data credits; then a core
-       reset to dedicated header limits of 3 to 127 under traffic (see Dedicated header limits)
+       reset to dedicated header limits of 2 under traffic, after refused writes of other values
+       (see Dedicated header limits)
      - size decode (R10), the 256 data credits of a 1,024-DW payload at the receive port and in the
-       release, every dedicated header limit that the counters admit
+       release, the header values that ``DED_CREDITS`` refuses
    * - ``core_reset``
      - single TLPs trickled on queues 0 and 7 across several pairs with the egress idle, from the
        first release and again after a core reset in mid-traffic (see Trickle over stale links);
@@ -211,7 +212,7 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        writes back to back from the first ``pclk`` cycle after a core release, one of which must
        meet the snapshot; an APB reset while the core loads its configuration, then a core reset;
        then a core reset that ends inside an APB reset, with configuration reads from the first
-       ``pclk`` cycle after it
+       ``pclk`` cycle after it (see APB access after an APB reset)
      - R12, the core keeps its TC map and credits, the written value is loaded only at the next
        core reset, an APB reset during the load leaves the core with the frozen words and the
        restored values reach it at the next core reset
@@ -380,9 +381,7 @@ What is not checked
   cases of ``registers``, by the share of timer slots under load, and by every credit being
   advertised at the end of a run.
 * When the core loads its configuration if its reset ends during an APB reset. The documents
-  leave the time open, and the values are the reset values either way. The wait of configuration
-  reads in that case is measured (``config_read_hold_pclk``) but has no bar, because the
-  interface note states none.
+  leave the time open, and the values are the reset values either way.
 * A core reset shorter than the 16 ``clk`` cycles that the interface requires. The runs hold
   ``rst_n`` low for at least 20 cycles.
 * A counter write in the same cycle as an event, and an ``RX_ERRORS`` write in the same cycle as
@@ -393,6 +392,10 @@ What is not checked
 * Scan shift, which has its own simulation.
 * The 5-cycle latency after ``eg_stop`` falls after events other than the directed cases. The
   release sweep covers 0 to 15 cycles after two kinds of beat only.
+* The reset values that the interface note now gives (4 data credits in the dedicated P and Cpl
+  pools, 118 shared headers, ``UPDATE_TIMER`` 1,536). The bench still reads and programs the
+  earlier ones, which the RTL of d7b60c4 holds, so ``registers``, ``apb_reset`` and the default
+  configuration of every run must follow when the register block changes.
 * Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
   TLP starts a beat, within the header slots of the unpacker.
 * That an NP or Cpl TLP never waits for a younger P, in the runs of the design description. They
@@ -520,62 +523,45 @@ errors. The case stays as it is for the revised buffer path.
 Dedicated header limits
 -----------------------
 
-``DED_CREDITS`` takes any header limit in its 8-bit field, and the modular counter check admits
-at most 127 header credits outstanding in a pool (specification, Credit and buffer sizing). The
-last part of ``ohc_ts`` loads these limits with a core reset:
+The interface note lets the ``DED_CREDITS`` header field take 1 or 2, and a write of any other
+value must end with ``apb_pslverr`` and change nothing. The reset values use 1 in every pool and
+``egress_random`` uses 2 in every pool, both under traffic. The last part of ``ohc_ts`` adds:
 
-.. list-table::
-   :header-rows: 1
+* writes of the header values 0, 3, 127 and 255 to the first four ``DED_CREDITS`` registers, each
+  of which must end with ``apb_pslverr`` and leave the register as it was,
+* a core reset with 2 in every dedicated pool and 108 headers with the reset data credits in each
+  shared pool (29,680 of the 29,696 bytes),
+* minimum TLPs on all queues for 1,500 cycles with ``eg_ready`` at 70% and queues stopped at
+  random, then random sizes for 1,500 more.
 
-   * - VC
-     - P
-     - NP
-     - Cpl
-   * - 0
-     - 127
-     - 3
-     - 4
-   * - 1
-     - 5
-     - 8
-     - 16
-   * - 2
-     - 32
-     - 64
-     - 3
-   * - 3
-     - 6
-     - 12
-     - 24
+The RTL of d7b60c4 stores any header value, so the refused writes fail the run there with eight
+errors, the write and the read back of each. The traffic with limits of 2 passes. An earlier
+form of the case loaded header limits of 3 to 127, which the note then allowed. That RTL stopped
+on the credit return unit's assertion that it holds a record of every dedicated TLP
+(``fcm_credit_ret.sv`` line 1373, at cycle 11,725), because it keeps two records a pool. The note
+now refuses those values, so the case no longer loads them.
 
-The dedicated data limits keep their reset values, and each shared pool gets 16 header credits
-(16, 2 and 16 data credits), so that the advertised credits take 29,472 of the 29,696 bytes.
-Minimum TLPs on all queues then run for 1,500 cycles with ``eg_ready`` at 70% and queues stopped
-at random, and random sizes for 1,500 more. Last, queue 0 is stopped and fed minimum TLPs until
-the partner has charged 127 of them to the dedicated VC0 P pool and 16 to the shared one, which
-the bench checks before it releases the queue. The return rule must bring every pool back to its
-configured credits.
+APB access after an APB reset
+-----------------------------
 
-On the RTL of d7b60c4 the run stops at 13,789 ns (cycle 11,725), in the first traffic phase::
+The interface note (Resets) bounds the end of a configuration access just after an APB reset, in
+``pclk`` rising edges. ``apb_reset`` checks both cases at the edge at which the access ends:
 
-    %Error: fcm_credit_ret.sv:1373: Assertion failed in saltbush_fcm_tb.dut.u_credit_ret: 'assert' failed.
+* An APB reset that begins while the core loads its configuration defers the restore, and an
+  access to a configuration register waits for it. The case that releases the core just after a
+  ``pclk`` edge and lowers ``presetn`` two edges later reads ``TC_MAP`` in the first ``pclk``
+  cycle after ``presetn`` rises. The read must return the reset value and end by edge 8, counting
+  the first rising edge after ``presetn`` falls as edge 1 (``restore_wait_end_edge``).
+* A core reset that ends inside an APB reset. The last part of ``apb_reset`` holds the core in
+  reset, lowers ``presetn``, releases the core two ``pclk`` cycles later and ``presetn`` three
+  cycles after that, outside the window in which the note defers the restore. A read of
+  ``TC_MAP`` in the first cycle after the rise must end by the fourth rising edge after it. It
+  then reads the 12 ``DED_CREDITS`` registers back to back at their reset values and prints the
+  most wait states of one read as ``config_read_hold_pclk``. The core must load the reset values,
+  and a write of the TC map and one more core reset bring the traffic back to all four VCs.
 
-That assertion checks that the credit return unit has a record for every dedicated TLP, and the
-unit keeps two records a pool. This is a miss of the RTL, and ``ohc_ts`` fails on it. We have not
-yet seen the case pass, so an error of the case itself after that point cannot be ruled out.
-
-Core release inside an APB reset
---------------------------------
-
-The last part of ``apb_reset`` holds the core in reset, asserts ``presetn``, releases the core
-two ``pclk`` cycles later and ``presetn`` three cycles after that. From the first ``pclk`` cycle
-after ``presetn`` rises it reads ``TC_MAP`` and the 12 ``DED_CREDITS`` registers back to back,
-each of which must hold its reset value, and prints the most wait states of one read as
-``config_read_hold_pclk``. The core must then load the reset values, and a write of the TC map
-and one more core reset bring the traffic back to all four VCs.
-
-The interface note has APB registers answer in the access phase and gives no bound for this wait,
-so the figure has no bar yet. The RTL of d7b60c4 holds a read for 2 ``pclk`` cycles.
+The note gives 10 and 5 edges where the synchronisers take an extra cycle to settle. A simulation
+has no such cycle, so the bench holds the simulation figures.
 
 Dedicated TLPs far apart
 ------------------------
@@ -885,8 +871,8 @@ the interface note, or change only what it leaves open:
   edge at which the mutant raises ``cfg_ack`` restores them too. The core loads the same values
   as after the reset, only earlier, which the documents leave open (What is not checked). The APB
   side then holds configuration accesses until that load ends, as the RTL does after any APB reset
-  that meets a load. Core release inside an APB reset measures that hold, but the interface note
-  gives it no bound, so it cannot fail on it.
+  that meets a load. APB access after an APB reset now bounds that hold as the note does,
+  and we have not run the mutant against it.
 
 Scan shift simulation
 ---------------------

@@ -68,9 +68,6 @@ module saltbush_fcm_tb;
     // that the partner can have charged against it
     int DLLP_DELAY = 40;
 
-    // Wait states of a configuration read after an APB reset that a core release met, -1 unbounded
-    int CONFIG_READ_HOLD_MAX = -1;
-
     function automatic void fail(string message);
         errors++;
         $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -1397,6 +1394,10 @@ module saltbush_fcm_tb;
     // Outputs are read 4 ns after the falling edge of pclk, just before the rising edge that samples them.
     int apb_waits = 0;
     bit load_wait_seen = 0;
+    int unsigned pclk_edges = 0;
+    int unsigned apb_end_edge = 0;         // rising edge of pclk that ends the last access
+
+    always @(posedge pclk) pclk_edges++;
 
     task automatic apb_access(input bit write, input int addr, input int wdata, output int rdata, output bit error,
                               input bit at_once = 0);
@@ -1412,7 +1413,10 @@ module saltbush_fcm_tb;
         waits = 0;
         forever begin
             #4.0;
-            if (apb_pready === 1'b1) break;
+            if (apb_pready === 1'b1) begin
+                apb_end_edge = pclk_edges + 1;
+                break;
+            end
             waits++;
             if (waits > 2000) begin
                 fail($sformatf("APB access to %03h never ends", addr));
@@ -2513,26 +2517,35 @@ module saltbush_fcm_tb;
         pend.push_back(make_tlp(2, 8'h4a, 31, 7, 0));
         wait_delivered(8000);
 
-        large_dedicated_case();
+        dedicated_header_case();
     endtask
 
-    // DEDICATED HEADER LIMITS ABOVE 2
-    // VC0 P takes 127 header credits, the most that the modular counter check admits outstanding
-    // (specification, Credit and buffer sizing), and the other dedicated pools 3 to 64. The shared
-    // pools shrink to 16 headers so that the advertised bytes still fit 29,696.
-    task automatic large_dedicated_case();
-        int headers[12] = '{127, 3, 4, 5, 8, 16, 32, 64, 3, 6, 12, 24};
-        int outstanding;
+    // DEDICATED HEADER LIMITS
+    // The header field takes 1 or 2, and a write of any other value ends with pslverr and changes
+    // nothing. Every pool then takes 2, the largest, and the shared pools 108 headers and their
+    // reset data credits, so that the advertised credits fit 29,696 bytes.
+    task automatic dedicated_header_case();
+        int refused[4] = '{0, 3, 127, 255};
+        int rdata;
+        int kept;
+        bit error;
         gen_mode = GEN_NONE;
         gen_budget = -1;
         nb_on = 0;
         wait_delivered(3000);
-        for (int p = 0; p < 12; p++) apb_write(ADDR_DED + 4 * p, (set_ded_d[p] << 16) | headers[p]);
-        apb_write(ADDR_SHARED, (16 << 16) | 16);
-        apb_write(ADDR_SHARED + 4, (2 << 16) | 16);
-        apb_write(ADDR_SHARED + 8, (16 << 16) | 16);
+        foreach (refused[i]) begin
+            kept = apb_ded[i];
+            apb_access(1, ADDR_DED + 4 * i, (set_ded_d[i] << 16) | refused[i], rdata, error);
+            if (!error) fail($sformatf("DED_CREDITS write with header %0d ended without pslverr", refused[i]));
+            apb_ded[i] = kept;
+            apb_expect(ADDR_DED + 4 * i, (set_ded_d[i] << 16) | set_ded_h[i], "DED_CREDITS after a refused header");
+        end
+        for (int p = 0; p < 12; p++) apb_write(ADDR_DED + 4 * p, (set_ded_d[p] << 16) | 2);
+        apb_write(ADDR_SHARED, (32 << 16) | 108);
+        apb_write(ADDR_SHARED + 4, (2 << 16) | 108);
+        apb_write(ADDR_SHARED + 8, (32 << 16) | 108);
         core_reset_cycle(20);
-        if (core_h[0] != 127 || core_h[12] != 16) fail("bench: large dedicated limits not loaded");
+        if (core_h[0] != 2 || core_h[12] != 108) fail("bench: dedicated header limits of 2 not loaded");
         wait_until_init(3000);
 
         // minimum TLPs on every queue with queues stopped at random, then random sizes
@@ -2549,27 +2562,6 @@ module saltbush_fcm_tb;
         eg_ready_pct = 100;
         stop_random_pct = 0;
         stop_mask = '0;
-
-        // every dedicated header of VC0 P outstanding at once, then the shared ones on top
-        gen_mode = GEN_NONE;
-        wait_delivered(3000);
-        wait_advertised(4 * core_timer);
-        stop_mask = 12'h001;
-        gen_mode = GEN_MIN;
-        gen_queues = 12'h001;
-        cycles(600);
-        gen_mode = GEN_NONE;
-        pend.delete();
-        wait_placed(500);
-        outstanding = 0;
-        for (int i = 0; i < expect_q[0].size(); i++) outstanding += int'(expect_q[0][i].pool == 0);
-        $display("INFO queue 0 holds %0d TLPs, %0d of them dedicated", expect_q[0].size(), outstanding);
-        if (outstanding != 127) fail($sformatf("bench: %0d dedicated TLPs of VC0 P outstanding, not 127", outstanding));
-        cycles(50);
-        stop_mask = '0;
-        wait_delivered(3000);
-        gen_mode = GEN_RANDOM;
-        cycles(1000);
     endtask
 
     task automatic core_reset_cycle(int hold);
@@ -2669,7 +2661,8 @@ module saltbush_fcm_tb;
     endtask
 
     task automatic test_apb_reset();
-        int rdata;
+        int          rdata;
+        int unsigned fall_edge;
         gen_mode = GEN_RANDOM;
         gen_max_len = 16;
         gen_queues = 12'hfff;
@@ -2744,9 +2737,17 @@ module saltbush_fcm_tb;
         repeat (2) @(posedge pclk);
         @(negedge pclk);
         presetn = 1'b0;
+        fall_edge = pclk_edges;
         repeat (3) @(negedge pclk);
         presetn = 1'b1;
         apb_reset_copy();
+
+        // A configuration access waits for the deferred restore and ends by edge 8 after the fall
+        apb_expect(ADDR_TC_MAP, 0, "TC_MAP right after an APB reset during the configuration load", 1);
+        $display("FIGURE restore_wait_end_edge %0d", apb_end_edge - fall_edge);
+        if (apb_end_edge - fall_edge > 8)
+            fail($sformatf("configuration read after an APB reset during the load ended at edge %0d after presetn fell, not by edge 8",
+                           apb_end_edge - fall_edge));
         wait_until_init(3000);
         check_reset_values("after an APB reset during the configuration load");
         nb_on = 1;
@@ -2769,8 +2770,9 @@ module saltbush_fcm_tb;
     // the first pclk cycle after presetn rises. The core loads the restored values at some time
     // that the documents leave open, and configuration reads may be held until it has.
     task automatic core_release_in_apb_reset();
-        int rdata;
-        int hold;
+        int          rdata;
+        int          hold;
+        int unsigned rise_edge;
         nb_on = 0;
         partner_tlps_on = 0;
         cycles(50);
@@ -2783,17 +2785,18 @@ module saltbush_fcm_tb;
         core_reset_req = 0;
         repeat (3) @(negedge pclk);
         presetn = 1'b1;
+        rise_edge = pclk_edges;
         hold = 0;
         apb_expect(ADDR_TC_MAP, 0, "TC_MAP in the first cycle after an APB reset that a core release met", 1);
+        if (apb_end_edge - rise_edge > 4)
+            fail($sformatf("access in the first pclk cycle after presetn rose ended at edge %0d after the rise, not by edge 4",
+                           apb_end_edge - rise_edge));
         if (apb_waits > hold) hold = apb_waits;
         for (int p = 0; p < 12; p++) begin
             apb_expect(ADDR_DED + 4 * p, apb_ded[p], "DED_CREDITS after an APB reset that a core release met");
             if (apb_waits > hold) hold = apb_waits;
         end
         $display("FIGURE config_read_hold_pclk %0d", hold);
-        if (CONFIG_READ_HOLD_MAX >= 0 && hold > CONFIG_READ_HOLD_MAX)
-            fail($sformatf("configuration read held %0d pclk cycles after an APB reset that a core release met, at most %0d allowed",
-                           hold, CONFIG_READ_HOLD_MAX));
         wait_until_init(3000);
         if (core_h[13] != 112 || core_tc_map != 0) fail("bench: reset values not loaded");
 
