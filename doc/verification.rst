@@ -279,8 +279,8 @@ Figures
 (``line_rate_two_queues_pct``, ``line_rate_twelve_queues_pct``, ``line_rate_two_p_queues_pct``,
 ``line_rate_queue_order_start_pct``, ``line_rate_queue_order_pct``, ``line_rate_odd_held_pct``,
 ``line_rate_even_held_pct``, ``line_rate_after_release_pct``, ``line_rate_single_queue_pct``).
-Only ``line_rate_queue_order_start_pct`` has a bar, 100, and ``single_queue`` prints ``backlog_drain_cycles``, the cycles
-from releasing a queue that holds a full backlog until at most four of its TLPs are left while it
+Only ``line_rate_queue_order_start_pct`` has a bar, 100. ``single_queue`` also prints
+``backlog_drain_cycles``, the cycles from releasing a queue that holds a full backlog until at most four of its TLPs are left while it
 keeps receiving. Every run prints ``pools_split_moved`` (see Reference model).
 
 The round trip can be changed for an experiment with ``+dllp_delay=N``. No run of the design
@@ -446,7 +446,7 @@ fits 29,696 bytes (specification, Update rate and the credit loop).
 
 Every DW is checked, ``rx_ready`` must stay high and ``RX_ERRORS`` must read 0 at the end, so a
 lost beat fails the run. At the round trip of 40 cycles the credit loop holds the steady stream
-at 97%, and with ``+dllp_delay=10`` the same stream reaches 100, so the shortfall is the credit
+at 97 to 98% (the sign-off bench build gives 98), and with ``+dllp_delay=10`` the same stream reaches 100, so the shortfall is the credit
 loop's and not the allocator's. The specification expects this split to carry line rate up to a
 round trip of 51 cycles.
 
