@@ -446,9 +446,9 @@ fits 29,696 bytes (specification, Update rate and the credit loop).
 
 Every DW is checked, ``rx_ready`` must stay high and ``RX_ERRORS`` must read 0 at the end, so a
 lost beat fails the run. At the round trip of 40 cycles the credit loop holds the steady stream
-at 97 to 98% (the sign-off bench build gives 98), and with ``+dllp_delay=10`` the same stream reaches 100, so the shortfall is the credit
-loop's and not the allocator's. The specification expects this split to carry line rate up to a
-round trip of 51 cycles.
+at 97% (98 in the sign-off bench build), and with ``+dllp_delay=10`` the same stream reaches 100,
+so the shortfall is the credit loop's and not the allocator's. The specification expects this
+split to carry line rate up to a round trip of 51 cycles.
 
 Pair closes in lockstep
 -----------------------
