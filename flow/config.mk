@@ -45,10 +45,6 @@ SCAN_CHAINS      ?= 16
 PLACE_DENSITY    ?= 0.62
 # 1 inflates cells in congested bins during global placement
 PLACE_ROUTABILITY ?= 0
-# Fences (um) that keep each allocator lane slice over its DW's columns
-DW_SLICES        ?= 1
-DW_FENCE_WIDTH   ?= 12
-DW_FENCE_HEIGHT  ?= 140
 SLVT_LIMIT_PCT   ?= 32
 
 # CLOCK TREE AND REPAIR

@@ -10,12 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # GLOBAL PLACEMENT
 # Not timing-driven: at 285,000 cells that mode spent more than 15 minutes on
 # one thread in its resize-slack pass. The routability mode inflates cells
-# where the wire estimate (RUDY) exceeds the tracks, which spreads the middle
-# of the block where the allocator's line registers meet the egress's reads.
-if {$::env(DW_SLICES)} {
-    source $::env(FLOW_DIR)/dw_slices.tcl
-}
-
+# where the wire estimate (RUDY) exceeds the tracks.
 set place_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_ROUTABILITY)} {
     lappend place_args -routability_driven

@@ -70,16 +70,6 @@ foreach module [split [string trim $modules] "\n"] {
     }
 }
 
-# LANE SLICES
-# Each DW lane of the allocator stays a module to the end, and its cells get
-# public names, so that the placed netlist still shows which lane a cell
-# serves and the lane can be fenced over its macro column.
-foreach module [split [string trim $modules] "\n"] {
-    if {[string match "fcm_alloc_lane\$*" $module]} {
-        setattr -mod -set keep_hierarchy 1 $module
-        setattr -mod -set lane_slice 1 $module
-    }
-}
 flatten
 hierarchy -top $top
 
@@ -123,9 +113,6 @@ opt_clean -purge
 # CONSTANTS AND FEEDTHROUGHS
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
-
-# LANE CELL NAMES
-yosys rename -enumerate -pattern lane_% A:lane_slice %m
 
 # CELLS BY UNIT
 tee -o $build/reports/synth_cells.txt stat {*}$liberty_args
