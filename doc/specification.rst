@@ -3,12 +3,14 @@ Saltbush-FCM specification
 
 Saltbush-FCM is the receive buffer and shared flow-control credit manager of one PCIe 6.0
 flit-mode x4 port. It is one flat level, ``saltbush_fcm``, on ASAP7 with 18 SRAM macros and
-one 850 MHz core clock. The unpacker cuts the received TLP stream into chunks of up to 16 DWs,
-the allocator rotates each chunk's runs into 12 per-queue line assembly registers and writes
-full lines to two interleaved banks, and the egress reader hands lines to the switch core in
-round robin under the PCIe ordering rule. The credit return unit advertises the freed space to
-the link partner, and the transmit credit gate grants the port's own TLPs against the partner's
-credits.
+one 850 MHz core clock. The unpacker cuts the received TLP stream into chunks of up to 16 DWs.
+The allocator rotates each run of a chunk to its queue's fill within a quad, completes quads
+against the queue's open-quad register and writes every complete quad once to two interleaved
+banks, so a queue's open line lives in the banks and only its open quad in registers. The egress
+reader picks among the 12 queues in round robin under the PCIe ordering rule and reads a line
+from the banks together with the picked queue's open quad. The credit return unit advertises
+the freed space to the link partner, and the transmit credit gate grants the port's own TLPs
+against the partner's credits.
 
 The behaviour at the ports and registers is specified in the interface note (Saltbush-FCM
 interface) and is not repeated here.
@@ -804,95 +806,63 @@ Derivations
 Cells and area
 ~~~~~~~~~~~~~~
 
-We estimate the cells unit by unit at ``HDR_SLOTS`` = 5, with one flop per register bit, three
-cells per bit for a six-way AND-OR, one cell per bit and level for a mux2, and about 0.11 um2
-for an average gate.
+The first plan kept a 512-bit line assembly register for every queue and merged each run into it.
+Built, that structure came to about 109,000 cells of a 265,262-cell netlist with about 40,000
+flops, and its first detailed-route iteration needed more memory than the machine has. The
+revised buffer keeps a queue's open line in the banks, so the design is planned for about
+85,000 cells and must stay at or below 100,000 after synthesis, with buffers and ties, and at
+or below 18,000 flops. Each unit is synthesised alone against its budget (``make unit``) before
+it is integrated, and a unit over its budget needs a written reason and a cut elsewhere.
 
-.. list-table::
+.. list-table:: Unit budgets at ``HDR_SLOTS`` = 5
    :header-rows: 1
 
    * - unit
      - main contents
-     - flops
-     - other cells
+     - cells
+     - flops (planned)
    * - ``fcm_unpack``
-     - beat FIFO of six beats and its two-beat window read, size decode at every DW, start
-       chain, chunk extraction
-     - 4,000
-     - 18,400
+     - rx register, beat FIFO, size decode at 16 positions, start chain, DLLP decode
+     - 14,000
+     - 3,300
    * - ``fcm_alloc``
-     - 12 x 512-bit assembly registers (6,144 flops), six 512-bit rotators (12,300 cells), the
-       rotated-run register (3,170 flops), the six-way merge (18,400 cells), a 12-line write
-       queue (6,250 flops), queue state, barriers, free list
-     - 18,200
-     - 33,700
+     - fine rotate, quad steering, open quads, quad write queues, queue state, free list,
+       barriers
+     - 26,000
+     - 7,000
    * - ``fcm_egress``
-     - assembly register select, bank mux, read register, 4-entry output FIFO, arbiter
-     - 3,200
-     - 6,900
+     - arbiter, head state, bank read and open-quad select, quad unskew, output FIFO
+     - 15,000
+     - 3,500
    * - ``fcm_credit_ret``
-     - 15 pools of limits, waiting credits and timers, 12 dedicated mirrors with the UpdateFC in
-       flight, charge and return
-     - 1,700
-     - 2,500
+     - receive-side charge stage and in-order charge, mirrors, UpdateFC and InitFC
+     - 14,000
+     - 1,500
    * - ``fcm_tx_gate``
-     - limits and counts, outcome sums for four candidates, compares
+     - four candidates, outcome sums, the one-cycle loop
+     - 11,000
      - 1,300
-     - 9,900
    * - ``fcm_apb_regs``, ``fcm_core_regs``
-     - configuration, its core copy, counters
+     - APB map, handshake, configuration snapshot, counters
+     - 5,000
      - 1,300
-     - 4,500
-   * - wrappers and buffers
-     - clock gates, synchronisers, hold buffers on the macro inputs
-     -
-     - 1,600
    * - total
      -
-     - 29,700
-     - 77,500
+     - 85,000
+     - 17,900
 
-The count comes to about 107,000 cells, of which the rotate-and-merge network and the assembly
-registers take about 40,000. That is twice the 50,000 of the requirement and above the sign-off
-ceiling of 100,000. The 50,000 cannot hold with six runs of 512 bits merged into twelve
-registers, because that network alone takes 40,000 cells. We note the levers, each for the first
-synthesis to confirm:
-
-* ``HDR_SLOTS`` = 4 drops one rotator and one merge input (about 5,500 cells), and keeps line
-  rate at 5 cycles a flit.
-* The rotate and the merge fit one stage together (about 900 ps, see Timing), which saves the
-  rotated-run register (3,170 flops).
-* A write queue of 6 lines that stalls A0 when full saves 3,100 flops, at the cost of a few
-  stall cycles in the R7 burst, which the beat FIFO absorbs.
-
-Scan flops (``SDFHx1``, 0.3645 um2) replace the plain flops (0.2916 um2). The cells then take
-about 29,700 x 0.3645 + 77,500 x 0.11 = 19,400 um2.
+The measured figures stand in the run records (Saltbush-FCM runs, Revision 2 synthesis).
 
 Outline
 ~~~~~~~
 
 The macro area from the LEF sizes is 16 x 16.72 x 42 = 11,235.84 um2 for the data macros and
-2 x 8.93 x 42 = 750.12 um2 for the link and descriptor macros, 11,986 um2 in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - basis
-     - cells (um2)
-     - core area at 52% (um2)
-     - 3:2 outline (um)
-   * - requirement (50,000 cells)
-     - 8,500
-     - 39,400
-     - 243 x 162
-   * - our count (107,000 cells)
-     - 19,400
-     - 60,400
-     - 301 x 201
-
-We plan on 300 by 200 um. The flow sets the outline from the synthesised area at 52% and an
-aspect of 1.5, and the first synthesis replaces both figures. The two macro rows take 88 um of
-the height at either size, which leaves a north band of 74 um at 162 um or 112 um at 200 um.
+2 x 8.93 x 42 = 750.12 um2 for the link and descriptor macros, 11,986 um2 in all. The earlier
+netlists averaged about 0.15 um2 a cell after scan replacement, so 85,000 cells take about
+12,750 um2. At 52% the core is then (12,750 + 11,986) / 0.52 = 47,570 um2, about 267 by 178 um
+at 3:2. The flow sets the outline from the synthesised area at 52% and an aspect of 1.5, so the
+first synthesis of the revised RTL fixes the figure. The two macro rows take 84 um of the height
+and leave a north band of about 94 um.
 
 Bank and macro bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~
