@@ -271,6 +271,23 @@ Every received TLP appears on ``rx_tlp_*`` before its credits can be released on
      - ``clk``
      - the core's loaded copy, used by every core unit
 
+Coding rules
+------------
+
+The RTL is read by three tools (Verilator for the testbench, Yosys through ``read_slang`` for
+synthesis and for the mutants check, Icarus for the four-state run), and it must mean the same
+hardware to each of them.
+
+* Every core flop takes ``rst`` as a synchronous reset, because the kit's scan flops have no
+  reset pin. Macros, clock gates and synchronisers are used only through their wrappers.
+* A size cast is never used directly as a select index. A cast keeps the signedness of its
+  operand (IEEE 1800-2017, 6.24.1), so ``4'(p - 1)`` with an ``int`` *p* is a signed value, and
+  Yosys selects nothing for the values 8 to 15 while Verilator wraps them as unsigned. An earlier
+  allocator rotated its runs with ``step[4'(p - (1 << s))]`` and passed the testbench in
+  Verilator but failed it as Yosys reads it. Such an index is assigned to an unsigned variable
+  of its width first. ``scripts/check_size_cast_index.sh`` finds every such select in CI, and
+  ``tests/cases/size_cast_index.sv`` is the case that it must reject.
+
 Memories
 --------
 
