@@ -22,6 +22,7 @@ module fcm_unpack #(
     output logic [HDR_SLOTS-1:0][1:0]  ck_slot_cls,
     output logic [HDR_SLOTS-1:0][2:0]  ck_slot_tc,
     output logic [HDR_SLOTS-1:0][8:0]  ck_slot_data_cr,
+    input  logic                       ck_hold,
 
     output logic                       fc_valid,
     output logic [1:0]                 fc_kind,
@@ -268,6 +269,11 @@ module fcm_unpack #(
     logic             mark_write;
     logic             pop_one;
     logic             pop_two;
+    logic             take_one;         // the pops, unless the allocator holds the chunk
+    logic             take_two;
+
+    assign take_one = pop_one & !ck_hold;
+    assign take_two = pop_two & !ck_hold;
 
     assign fifo_full = used_count == 4'(DEPTH);
     assign fifo_write = beat_ok & !fifo_full;
@@ -285,13 +291,13 @@ module fcm_unpack #(
             if (fifo_write) begin
                 write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
             end
-            if (pop_two) begin
+            if (take_two) begin
                 read_slot <= {read_slot[DEPTH-3:0], read_slot[DEPTH-1:DEPTH-2]};
-            end else if (pop_one) begin
+            end else if (take_one) begin
                 read_slot <= next_slot;
             end
-            used_count <= used_count + {3'd0, fifo_write} - {3'd0, pop_one} - {3'd0, pop_two};
-            marked_count <= marked_count + {3'd0, mark_write} - {3'd0, pop_one} - {3'd0, pop_two};
+            used_count <= used_count + {3'd0, fifo_write} - {3'd0, take_one} - {3'd0, take_two};
+            marked_count <= marked_count + {3'd0, mark_write} - {3'd0, take_one} - {3'd0, take_two};
         end
     end
 
@@ -640,11 +646,11 @@ module fcm_unpack #(
             head_last <= first_last[0];
             next_last <= first_last[1];
             window <= reset_window;
-        end else if (pop_two) begin
+        end else if (take_two) begin
             head_last <= ahead_last[2];
             next_last <= ahead_last[3];
             window <= ahead_window[2];
-        end else if (pop_one) begin
+        end else if (take_one) begin
             head_last <= ahead_last[1];
             next_last <= ahead_last[2];
             window <= ahead_window[1];
@@ -780,9 +786,20 @@ module fcm_unpack #(
     end
 
     // U4 READ POSITION
+    // The read position, the chunk data selects and the chunk register run on a clock that
+    // ck_hold stops, so that a hold adds no gate to the chunk end paths. The window and the
+    // FIFO pointers stay on clk and see only the pops that were taken.
+    logic        chain_clk;
     logic        restart;
     logic [15:0] cur_onehot_next;
     logic [15:0] cur_from_next;
+
+    fcm_clock_gate u_chain_gate (
+        .clk        (clk),
+        .enable     (!ck_hold | rst),
+        .test_enable(scan_en),
+        .gated_clk  (chain_clk)
+    );
 
     // The first stop lies in the next entry when there is a stop and none in the head
     assign pop_one = head_last ? move_pos[LAST_DWS] : (move_reach[31] & !move_reach[15]);
@@ -799,7 +816,7 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chain_clk) begin
         if (rst) begin
             cur_onehot <= 16'd1;
             cur_from <= 16'hffff;
@@ -865,7 +882,7 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chain_clk) begin
         if (rst) begin
             data_select <= {16{DEPTH'(1)}};
             shift_fine <= 4'd1;
@@ -943,7 +960,7 @@ module fcm_unpack #(
     assign chunk_count = lane_in_chunk[15] ? 5'd16 : {1'b0, encode16(~lane_in_chunk & {lane_in_chunk[14:0], 1'b1})};
 
     // U4 OUTPUT REGISTER
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chain_clk) begin
         if (rst) begin
             ck_valid <= 1'b0;
             ck_slot_valid <= '0;
@@ -953,7 +970,7 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chain_clk) begin
         ck_data <= lane_data;
         ck_count <= chunk_count;
         ck_sot <= lane_start & lane_in_chunk;
@@ -1021,6 +1038,29 @@ module fcm_unpack #(
             end
             assert ((lane_start & (lane_start >> 1)) == 16'd0);
             assert ((lane_start & (lane_start >> 2)) == 16'd0);
+        end
+    end
+
+    // Beat FIFO overflow
+    // A beat that arrives at a full FIFO is dropped and reported, so the storage itself must
+    // never take a write into an entry that still holds a beat.
+    logic [DEPTH-1:0] entry_held;
+
+    always_comb begin
+        entry_held = '0;
+        for (int ahead = 0; ahead < DEPTH; ahead++) begin
+            for (int slot = 0; slot < DEPTH; slot++) begin
+                if (4'(ahead) < used_count && read_slot[(slot + DEPTH - ahead) % DEPTH]) begin
+                    entry_held[slot] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (used_count <= 4'(DEPTH));
+            assert (!(fifo_write && (write_slot & entry_held) != '0));
         end
     end
 

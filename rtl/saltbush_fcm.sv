@@ -153,6 +153,7 @@ module saltbush_fcm #(
         .ck_slot_cls      (ck_slot_cls),
         .ck_slot_tc       (ck_slot_tc),
         .ck_slot_data_cr  (ck_slot_data_cr),
+        .ck_hold          (1'b0),
         .fc_valid         (fc_valid),
         .fc_kind          (fc_kind),
         .fc_cls           (fc_cls),
