@@ -136,8 +136,19 @@ as a synchronous reset. The chunk and the decoded DLLPs are register outputs. Qu
    * - ``ck_slot_data_cr``
      - 9 per slot
      - data credits, 0 to 256
+   * - ``ck_hold``
+     - 1
+     - from the allocator, a register output there: keep the chunk of this cycle for the next
 
 DWs before the first start of a chunk continue the TLP of the previous chunk.
+
+The allocator takes the chunk in every cycle in which ``ck_valid`` is high and ``ck_hold`` is
+low. In a cycle with ``ck_hold`` high the chunk register keeps its contents, so every ``ck_*``
+signal, ``ck_valid`` included, is the same in the next cycle, and the start chain takes nothing
+from the beat FIFO. The FIFO goes on taking beats from the receive port. A hold in a cycle
+without a chunk keeps ``ck_valid`` low. The allocator may hold for at most two cycles in any 14
+consecutive cycles, which the beat FIFO absorbs at the link rate (Beat FIFO depth). The top
+level ties ``ck_hold`` low until the allocator drives it.
 
 .. list-table:: Decoded flow-control DLLPs
    :header-rows: 1
@@ -716,9 +727,15 @@ flop shift.
    * - output FIFO
      - one per entry
      - E3 writes the entry
-   * - beat FIFO
-     - one per entry (6)
-     - U1 writes the entry
+   * - beat FIFO data
+     - one per entry (5)
+     - the entry takes the beat from the U0 register
+   * - beat FIFO marks
+     - one per entry (5)
+     - the boundary chain writes the entry's start and NOP marks
+   * - read position and chunk register
+     - one
+     - ``ck_hold`` low, or reset
 
 Scan
 ----
@@ -1271,6 +1288,113 @@ the transmit gate from 226 to 268 ps. The path from the unpacker into C1 now sta
 ``fc_next_*`` register, at 344 ps. We estimate that the receive-side charge (mirror, outcome
 sums and return records) still takes about three fifths of the credit return unit, and the
 return rule needs all of it.
+
+Unpacker cells
+~~~~~~~~~~~~~~
+
+The unpacker is budgeted at 14,000 cells and synthesises to about 18,800. We found where the
+cells go by taking one structure out at a time and synthesising again at ``HDR_SLOTS`` = 5. The
+other cells are what that removal saved. The removals share logic, so they do not add up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - flops
+     - other cells
+   * - rx register (``u0_data``, beat)
+     - 515
+     - about 400 (flop outputs into the FIFO)
+   * - beat FIFO, five entries of data and marks
+     - 2,740
+     - 730 for the fifth entry (its input to the chunk select and the window reads)
+   * - chunk rotate by 0 to 15 DWs
+     -
+     - 3,050
+   * - size decode at 16 positions (U1)
+     - 290
+     - 1,550
+   * - slot positions and slot fields (class, TC, data credits at 16 lanes)
+     - 95
+     - 1,770
+   * - window and its reads ahead of the writes
+     - 130
+     - 1,400
+   * - chunk register outputs
+     - 550
+     - 680 inverters (the library's flops have only QN)
+   * - block tables, boundary chain, start count, chunk end, pointers, DLLP
+     - 565
+     - not measured alone
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HDR_SLOTS``
+     - cells
+     - flops
+   * - 4
+     - 19,165
+     - 4,866
+   * - 5
+     - 18,828
+     - 4,885
+   * - 6
+     - 18,812
+     - 4,901
+
+The flops alone are 4,885, and the storage that the latency and the depth need (rx register,
+five entries and the chunk register) is 3,800 of them. With the 16-way rotate, the five-way
+entry select and the port inverters, more than 9,000 cells are fixed before any decode. A FIFO
+of four entries would save about 1,300 cells but drops beats on minimum TLPs with NOP runs
+inside a flit, and would absorb only single held cycles, one in seven. We therefore keep five entries, and the
+unit stays about 4,800 cells over its budget. Reassociating the size adders saved under 100 cells,
+which we did not keep.
+
+Beat FIFO depth
+~~~~~~~~~~~~~~~
+
+The beat FIFO has five entries of one beat each. A beat taken into U0 at edge *u* is written to
+an entry at edge *u* + 1, and its marks at edge *u* + 3, when the window first sees it. The
+start chain can free the entry at edge *u* + 4 at the earliest. With a beat in every cycle and a
+chain that keeps up, the FIFO therefore holds three beats. Each cycle in which the chain falls
+behind the arrivals adds at most one more. It falls behind when the header slots end a chunk
+early, when a NOP run ends a chunk, and in every held cycle.
+
+The worst stream at the link rate is minimum-size TLPs, with a flit every 6.8 cycles (flits 6
+or 7 cycles apart) and its four beats in consecutive cycles. A flit then carries 20 starts, and
+the chunks that take them free the four entries at edges *u* + 5, *u* + 6 and *u* + 7 (the last
+two together) at five slots. At four slots the last entry is freed at *u* + 8. Four entries are
+full after edge *u* + 4, and the next flit's first beat is written at *u* + 7 or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream at the link rate
+     - entries used
+     - hold cycles absorbed
+   * - minimum TLPs, no NOP runs inside a flit
+     - 4
+     - 2 in any 14 cycles
+   * - minimum TLPs, NOP runs inside a flit
+     - 5
+     - none
+   * - any stream with a beat in every cycle
+     - at least 3
+     - at most 2 in the whole burst, since nothing drains
+
+The fifth entry takes the cycle that a NOP run inside a flit costs, or two held cycles at the
+point where four entries are full. Those two cycles of lag drain before the next flit, because
+a flit needs 4 chunk cycles at five slots (5 at four) of the 6.8 that it lasts. A third held cycle
+there, or a hold after such a NOP run, fills the FIFO, and the next beat is dropped and counted
+in ``RX_ERRORS``. With beats in every cycle a flit takes at least 4 chunk cycles, so the lag from
+a hold does not drain until the burst ends. An assertion checks that no beat is ever written into
+an entry that still holds one. A beat that meets a full FIFO is the specified overflow, which
+the ``core_reset`` run provokes with single NOPs between TLPs, so the assertion is on the
+storage and not on the arrival.
+
+The testbench ties ``ck_hold`` low, so the hold rule and the hold behaviour of the chunk
+register are not checked by its runs.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
