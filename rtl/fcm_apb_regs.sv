@@ -155,21 +155,32 @@ module fcm_apb_regs (
         end
     end
 
+    // Registers that drive outputs are stored inverted. The kit's flop has only a QN
+    // output, so the output then needs no inverter.
+    logic [31:0] apb_prdata_n;
+    logic [7:0]  reg_addr_n;
+    logic [31:0] reg_wdata_n;
+
     always_ff @(posedge pclk) begin
         if (respond) begin
-            apb_prdata <= sel_core ? (core_answer ? reg_rdata : 32'd0) : read_value;
+            apb_prdata_n <= ~(sel_core ? (core_answer ? reg_rdata : 32'd0) : read_value);
         end
     end
+
+    assign apb_prdata = ~apb_prdata_n;
 
     // Held stable while reg_req is high and left out of the reset, because the core
     // may still sample them for up to two clk edges after an APB reset drops reg_req.
     always_ff @(posedge pclk) begin
         if (core_start) begin
-            reg_write <= apb_pwrite;
-            reg_addr  <= word[7:0] - 8'd64;
-            reg_wdata <= apb_pwdata;
+            reg_write   <= apb_pwrite;
+            reg_addr_n  <= ~(word[7:0] - 8'd64);
+            reg_wdata_n <= ~apb_pwdata;
         end
     end
+
+    assign reg_addr  = ~reg_addr_n;
+    assign reg_wdata = ~reg_wdata_n;
 
     // CONFIGURATION SNAPSHOT
     logic restore;
@@ -188,37 +199,66 @@ module fcm_apb_regs (
     end
 
     // CONFIGURATION REGISTERS
+    logic [15:0]       cfg_tc_map_n;
+    logic [11:0][7:0]  cfg_ded_hdr_n;
+    logic [11:0][11:0] cfg_ded_data_n;
+    logic [2:0][7:0]   cfg_shared_hdr_n;
+    logic [2:0][11:0]  cfg_shared_data_n;
+    logic [7:0]        cfg_update_hdr_n;
+    logic [11:0]       cfg_update_data_n;
+    logic [15:0]       cfg_update_timer_n;
+
+    logic        load_tc_map;
+    logic [11:0] load_ded;
+    logic [2:0]  load_shared;
+    logic        load_threshold;
+    logic        load_timer;
+
+    assign load_tc_map    = restore || (config_write && sel_tc_map);
+    assign load_threshold = restore || (config_write && sel_threshold);
+    assign load_timer     = restore || (config_write && sel_timer);
+
+    for (genvar i = 0; i < 12; i++) begin : g_ded_load
+        assign load_ded[i] = restore || (config_write && sel_ded && ded_index == 4'(i));
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_shared_load
+        assign load_shared[i] = restore || (config_write && sel_shared && shared_index == 2'(i));
+    end
+
     always_ff @(posedge pclk) begin
-        if (restore) begin
-            cfg_tc_map       <= 16'd0;
-            cfg_ded_hdr      <= {4{DED_HDR_RESET}};
-            cfg_ded_data     <= {4{DED_DATA_RESET}};
-            cfg_shared_hdr   <= SHARED_HDR_RESET;
-            cfg_shared_data  <= SHARED_DATA_RESET;
-            cfg_update_hdr   <= UPDATE_HDR_RESET;
-            cfg_update_data  <= UPDATE_DATA_RESET;
-            cfg_update_timer <= UPDATE_TIMER_RESET;
-        end else if (config_write) begin
-            if (sel_tc_map) begin
-                cfg_tc_map <= apb_pwdata[15:0];
-            end
-            if (sel_ded) begin
-                cfg_ded_hdr[ded_index]  <= apb_pwdata[7:0];
-                cfg_ded_data[ded_index] <= apb_pwdata[27:16];
-            end
-            if (sel_shared) begin
-                cfg_shared_hdr[shared_index]  <= apb_pwdata[7:0];
-                cfg_shared_data[shared_index] <= apb_pwdata[27:16];
-            end
-            if (sel_threshold) begin
-                cfg_update_hdr  <= apb_pwdata[7:0];
-                cfg_update_data <= apb_pwdata[27:16];
-            end
-            if (sel_timer) begin
-                cfg_update_timer <= apb_pwdata[15:0];
+        if (load_tc_map) begin
+            cfg_tc_map_n <= restore ? ~16'd0 : ~apb_pwdata[15:0];
+        end
+        for (int i = 0; i < 12; i++) begin
+            if (load_ded[i]) begin
+                cfg_ded_hdr_n[i]  <= restore ? ~DED_HDR_RESET[8*(i%3)+:8] : ~apb_pwdata[7:0];
+                cfg_ded_data_n[i] <= restore ? ~DED_DATA_RESET[12*(i%3)+:12] : ~apb_pwdata[27:16];
             end
         end
+        for (int i = 0; i < 3; i++) begin
+            if (load_shared[i]) begin
+                cfg_shared_hdr_n[i]  <= restore ? ~SHARED_HDR_RESET[8*i+:8] : ~apb_pwdata[7:0];
+                cfg_shared_data_n[i] <= restore ? ~SHARED_DATA_RESET[12*i+:12] : ~apb_pwdata[27:16];
+            end
+        end
+        if (load_threshold) begin
+            cfg_update_hdr_n  <= restore ? ~UPDATE_HDR_RESET : ~apb_pwdata[7:0];
+            cfg_update_data_n <= restore ? ~UPDATE_DATA_RESET : ~apb_pwdata[27:16];
+        end
+        if (load_timer) begin
+            cfg_update_timer_n <= restore ? ~UPDATE_TIMER_RESET : ~apb_pwdata[15:0];
+        end
     end
+
+    assign cfg_tc_map       = ~cfg_tc_map_n;
+    assign cfg_ded_hdr      = ~cfg_ded_hdr_n;
+    assign cfg_ded_data     = ~cfg_ded_data_n;
+    assign cfg_shared_hdr   = ~cfg_shared_hdr_n;
+    assign cfg_shared_data  = ~cfg_shared_data_n;
+    assign cfg_update_hdr   = ~cfg_update_hdr_n;
+    assign cfg_update_data  = ~cfg_update_data_n;
+    assign cfg_update_timer = ~cfg_update_timer_n;
 
     // CHECKS
     always @(posedge pclk) begin

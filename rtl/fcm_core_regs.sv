@@ -85,19 +85,39 @@ module fcm_core_regs #(
         end
     end
 
-    // The apb_ words are stable while cfg_ack is high
+    // Registers that drive outputs are stored inverted. The kit's flop has only a QN
+    // output, so the output then needs no inverter. The apb_ words are stable while
+    // cfg_ack is high.
+    logic [15:0]       cfg_tc_map_n;
+    logic [11:0][7:0]  cfg_ded_hdr_n;
+    logic [11:0][11:0] cfg_ded_data_n;
+    logic [2:0][7:0]   cfg_shared_hdr_n;
+    logic [2:0][11:0]  cfg_shared_data_n;
+    logic [7:0]        cfg_update_hdr_n;
+    logic [11:0]       cfg_update_data_n;
+    logic [15:0]       cfg_update_timer_n;
+
     always_ff @(posedge clk) begin
         if (load) begin
-            cfg_tc_map       <= apb_tc_map;
-            cfg_ded_hdr      <= apb_ded_hdr;
-            cfg_ded_data     <= apb_ded_data;
-            cfg_shared_hdr   <= apb_shared_hdr;
-            cfg_shared_data  <= apb_shared_data;
-            cfg_update_hdr   <= apb_update_hdr;
-            cfg_update_data  <= apb_update_data;
-            cfg_update_timer <= apb_update_timer;
+            cfg_tc_map_n       <= ~apb_tc_map;
+            cfg_ded_hdr_n      <= ~apb_ded_hdr;
+            cfg_ded_data_n     <= ~apb_ded_data;
+            cfg_shared_hdr_n   <= ~apb_shared_hdr;
+            cfg_shared_data_n  <= ~apb_shared_data;
+            cfg_update_hdr_n   <= ~apb_update_hdr;
+            cfg_update_data_n  <= ~apb_update_data;
+            cfg_update_timer_n <= ~apb_update_timer;
         end
     end
+
+    assign cfg_tc_map       = ~cfg_tc_map_n;
+    assign cfg_ded_hdr      = ~cfg_ded_hdr_n;
+    assign cfg_ded_data     = ~cfg_ded_data_n;
+    assign cfg_shared_hdr   = ~cfg_shared_hdr_n;
+    assign cfg_shared_data  = ~cfg_shared_data_n;
+    assign cfg_update_hdr   = ~cfg_update_hdr_n;
+    assign cfg_update_data  = ~cfg_update_data_n;
+    assign cfg_update_timer = ~cfg_update_timer_n;
 
     // REGISTER HANDSHAKE
     logic req_armed;  // reg_req seen low since the core reset
@@ -190,27 +210,6 @@ module fcm_core_regs #(
     assign write           = serve && reg_write;
 
     // COUNTERS AND ERROR BITS
-    // The carry into bits 3 and up is an AND of the lower bits, formed as a
-    // parallel prefix. Synthesis otherwise builds it as a chain.
-    function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] step);
-        logic [3:0]  low;
-        logic [31:0] ones;                         // [k]: bits 3 to k all set
-        logic [31:0] result;
-        low       = {1'b0, value[2:0]} + {1'b0, step};
-        ones      = value;
-        ones[2:0] = '1;
-        for (int distance = 1; distance < 32; distance = distance * 2) begin
-            for (int k = 31; k >= distance; k--) begin
-                ones[k] = ones[k] && ones[k - distance];
-            end
-        end
-        result[2:0] = low[2:0];
-        for (int k = 3; k < 32; k++) begin
-            result[k] = value[k] ^ (low[3] && ones[k - 1]);
-        end
-        return result;
-    endfunction
-
     logic [3:0][31:0] rx_tlp_count;
     logic [3:0][31:0] eg_tlp_count;
     logic [3:0][31:0] tx_grant_count;
@@ -232,17 +231,17 @@ module fcm_core_regs #(
                 if (write && sel_rx_tlp && counter_vc == 2'(vc)) begin
                     rx_tlp_count[vc] <= reg_wdata;
                 end else begin
-                    rx_tlp_count[vc] <= count_up(rx_tlp_count[vc], rx_increment[vc]);
+                    rx_tlp_count[vc] <= rx_tlp_count[vc] + 32'(rx_increment[vc]);
                 end
                 if (write && sel_eg_tlp && counter_vc == 2'(vc)) begin
                     eg_tlp_count[vc] <= reg_wdata;
                 end else begin
-                    eg_tlp_count[vc] <= count_up(eg_tlp_count[vc], eg_increment[vc]);
+                    eg_tlp_count[vc] <= eg_tlp_count[vc] + 32'(eg_increment[vc]);
                 end
                 if (write && sel_tx_grant && counter_vc == 2'(vc)) begin
                     tx_grant_count[vc] <= reg_wdata;
                 end else begin
-                    tx_grant_count[vc] <= count_up(tx_grant_count[vc], grant_increment[vc]);
+                    tx_grant_count[vc] <= tx_grant_count[vc] + 32'(grant_increment[vc]);
                 end
             end
 
@@ -293,12 +292,16 @@ module fcm_core_regs #(
 
     // Held while reg_ack is high and kept through a core reset, because the APB side
     // may sample them for two pclk edges after a core reset drops reg_ack.
+    logic [31:0] reg_rdata_n;
+
     always_ff @(posedge clk) begin
         if (serve) begin
-            reg_rdata <= read_value;
-            reg_err   <= !mapped;
+            reg_rdata_n <= ~read_value;
+            reg_err     <= !mapped;
         end
     end
+
+    assign reg_rdata = ~reg_rdata_n;
 
     // CHECKS
     always @(posedge clk) begin
