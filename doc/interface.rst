@@ -358,7 +358,8 @@ APB
 ---
 
 The register block follows AMBA APB (psel, penable, pready, pslverr) on ``pclk``. Registers in the
-APB domain answer with ``apb_pready`` in the access phase. Registers in the core domain (addresses
+APB domain answer with ``apb_pready`` in the access phase, except just after an APB reset and while
+a configuration load holds them (see Resets). Registers in the core domain (addresses
 100h to 3FCh) are reached through a handshake and answer a few ``clk`` and ``pclk`` cycles later;
 an unused address in that range also ends with ``apb_pslverr``.
 An access to an unmapped address ends with ``apb_pslverr`` and has no effect. An access to a core
@@ -470,11 +471,26 @@ initialisation on both sides and raises ``rx_ready``. A beat presented in the fi
 InitFC DLLPs, so none of them is lost for good.
 
 An APB reset (``presetn`` low) alone restores the APB registers to their reset values and
-changes nothing in the core: the core keeps the configuration that it loaded, traffic continues,
-and the restored values take effect at the next core reset. An APB access in the first ``pclk``
-cycle after ``presetn`` rises is served normally.
+changes nothing in the core. The core keeps the configuration that it loaded, traffic continues,
+and the restored values take effect at the next core reset. The APB side leaves reset at the
+second rising edge of ``pclk`` after ``presetn`` rises. An access started in the first two
+``pclk`` cycles after the rise is then served normally and ends at the fourth rising edge after
+the rise in simulation (the fifth if the reset synchroniser takes an extra cycle to settle).
 
-Both resets together behave as each alone. In scan shift (``scan_en`` high) nothing is specified
+An APB reset that begins while the core is loading its configuration cannot restore the
+configuration registers at once, because the core is still taking them. This happens when
+``rst_n`` rises shortly before ``presetn`` falls, or a few ns after (in simulation, from about
+40 ns before to 5 ns after, depending on the clock phases). The core then loads the values
+written before the APB reset, and the configuration registers return to their reset values once
+the load is done. Until then every access to a configuration register waits with ``apb_pready``
+low, so that a read never returns a value from before the reset. Counting the first rising edge
+of ``pclk`` after ``presetn`` falls as edge 1, such an access ends at edge 8 at the latest in
+simulation. In silicon the reset synchroniser and the synchroniser of the load request can each
+take one more cycle to settle, so the bound is edge 10. A read returns the reset value with
+``apb_pslverr`` low. The wait is seen only after a short APB reset, since a longer one ends after
+the restore. Accesses to ``ID``, ``STATUS`` and the core registers do not wait for it.
+
+Apart from that, both resets together behave as each alone. In scan shift (``scan_en`` high) nothing is specified
 at the functional ports.
 
 Simultaneous requests
