@@ -490,8 +490,8 @@ take one more cycle to settle, so the bound is edge 10. A read returns the reset
 ``apb_pslverr`` low. The wait is seen only after a short APB reset, since a longer one ends after
 the restore. Accesses to ``ID``, ``STATUS`` and the core registers do not wait for it.
 
-Apart from that, both resets together behave as each alone. In scan shift (``scan_en`` high) nothing is specified
-at the functional ports.
+Apart from that, both resets together behave as each alone. In scan shift (``scan_en`` high)
+nothing is specified at the functional ports.
 
 Simultaneous requests
 ---------------------
