@@ -2,6 +2,7 @@
 module fcm_apb_regs (
     input  logic              pclk,
     input  logic              rst,
+    input  logic              scan_en,
     input  logic              apb_psel,
     input  logic              apb_penable,
     input  logic              apb_pwrite,
@@ -199,66 +200,109 @@ module fcm_apb_regs (
     end
 
     // CONFIGURATION REGISTERS
-    logic [15:0]       cfg_tc_map_n;
-    logic [11:0][7:0]  cfg_ded_hdr_n;
-    logic [11:0][11:0] cfg_ded_data_n;
-    logic [2:0][7:0]   cfg_shared_hdr_n;
-    logic [2:0][11:0]  cfg_shared_data_n;
-    logic [7:0]        cfg_update_hdr_n;
-    logic [11:0]       cfg_update_data_n;
-    logic [15:0]       cfg_update_timer_n;
-
     logic        load_tc_map;
-    logic [11:0] load_ded;
-    logic [2:0]  load_shared;
     logic        load_threshold;
     logic        load_timer;
+    logic        tc_map_clk;
+    logic        threshold_clk;
+    logic        timer_clk;
+    logic [15:0] cfg_tc_map_n;
+    logic [7:0]  cfg_update_hdr_n;
+    logic [11:0] cfg_update_data_n;
+    logic [15:0] cfg_update_timer_n;
 
     assign load_tc_map    = restore || (config_write && sel_tc_map);
     assign load_threshold = restore || (config_write && sel_threshold);
     assign load_timer     = restore || (config_write && sel_timer);
 
-    for (genvar i = 0; i < 12; i++) begin : g_ded_load
-        assign load_ded[i] = restore || (config_write && sel_ded && ded_index == 4'(i));
+    fcm_clock_gate u_tc_map_gate (
+        .clk        (pclk),
+        .enable     (load_tc_map),
+        .test_enable(scan_en),
+        .gated_clk  (tc_map_clk)
+    );
+
+    fcm_clock_gate u_threshold_gate (
+        .clk        (pclk),
+        .enable     (load_threshold),
+        .test_enable(scan_en),
+        .gated_clk  (threshold_clk)
+    );
+
+    fcm_clock_gate u_timer_gate (
+        .clk        (pclk),
+        .enable     (load_timer),
+        .test_enable(scan_en),
+        .gated_clk  (timer_clk)
+    );
+
+    always_ff @(posedge tc_map_clk) begin
+        cfg_tc_map_n <= restore ? ~16'd0 : ~apb_pwdata[15:0];
     end
 
-    for (genvar i = 0; i < 3; i++) begin : g_shared_load
-        assign load_shared[i] = restore || (config_write && sel_shared && shared_index == 2'(i));
+    always_ff @(posedge threshold_clk) begin
+        cfg_update_hdr_n  <= restore ? ~UPDATE_HDR_RESET : ~apb_pwdata[7:0];
+        cfg_update_data_n <= restore ? ~UPDATE_DATA_RESET : ~apb_pwdata[27:16];
     end
 
-    always_ff @(posedge pclk) begin
-        if (load_tc_map) begin
-            cfg_tc_map_n <= restore ? ~16'd0 : ~apb_pwdata[15:0];
-        end
-        for (int i = 0; i < 12; i++) begin
-            if (load_ded[i]) begin
-                cfg_ded_hdr_n[i]  <= restore ? ~DED_HDR_RESET[8*(i%3)+:8] : ~apb_pwdata[7:0];
-                cfg_ded_data_n[i] <= restore ? ~DED_DATA_RESET[12*(i%3)+:12] : ~apb_pwdata[27:16];
-            end
-        end
-        for (int i = 0; i < 3; i++) begin
-            if (load_shared[i]) begin
-                cfg_shared_hdr_n[i]  <= restore ? ~SHARED_HDR_RESET[8*i+:8] : ~apb_pwdata[7:0];
-                cfg_shared_data_n[i] <= restore ? ~SHARED_DATA_RESET[12*i+:12] : ~apb_pwdata[27:16];
-            end
-        end
-        if (load_threshold) begin
-            cfg_update_hdr_n  <= restore ? ~UPDATE_HDR_RESET : ~apb_pwdata[7:0];
-            cfg_update_data_n <= restore ? ~UPDATE_DATA_RESET : ~apb_pwdata[27:16];
-        end
-        if (load_timer) begin
-            cfg_update_timer_n <= restore ? ~UPDATE_TIMER_RESET : ~apb_pwdata[15:0];
-        end
+    always_ff @(posedge timer_clk) begin
+        cfg_update_timer_n <= restore ? ~UPDATE_TIMER_RESET : ~apb_pwdata[15:0];
     end
 
     assign cfg_tc_map       = ~cfg_tc_map_n;
-    assign cfg_ded_hdr      = ~cfg_ded_hdr_n;
-    assign cfg_ded_data     = ~cfg_ded_data_n;
-    assign cfg_shared_hdr   = ~cfg_shared_hdr_n;
-    assign cfg_shared_data  = ~cfg_shared_data_n;
     assign cfg_update_hdr   = ~cfg_update_hdr_n;
     assign cfg_update_data  = ~cfg_update_data_n;
     assign cfg_update_timer = ~cfg_update_timer_n;
+
+    // Dedicated credit words
+    for (genvar i = 0; i < 12; i++) begin : g_ded
+        logic        load;
+        logic        word_clk;
+        logic [7:0]  hdr_n;
+        logic [11:0] data_n;
+
+        assign load = restore || (config_write && sel_ded && ded_index == 4'(i));
+
+        fcm_clock_gate u_word_gate (
+            .clk        (pclk),
+            .enable     (load),
+            .test_enable(scan_en),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            hdr_n  <= restore ? ~DED_HDR_RESET[8*(i%3)+:8] : ~apb_pwdata[7:0];
+            data_n <= restore ? ~DED_DATA_RESET[12*(i%3)+:12] : ~apb_pwdata[27:16];
+        end
+
+        assign cfg_ded_hdr[i]  = ~hdr_n;
+        assign cfg_ded_data[i] = ~data_n;
+    end
+
+    // Shared credit words
+    for (genvar i = 0; i < 3; i++) begin : g_shared
+        logic        load;
+        logic        word_clk;
+        logic [7:0]  hdr_n;
+        logic [11:0] data_n;
+
+        assign load = restore || (config_write && sel_shared && shared_index == 2'(i));
+
+        fcm_clock_gate u_word_gate (
+            .clk        (pclk),
+            .enable     (load),
+            .test_enable(scan_en),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            hdr_n  <= restore ? ~SHARED_HDR_RESET[8*i+:8] : ~apb_pwdata[7:0];
+            data_n <= restore ? ~SHARED_DATA_RESET[12*i+:12] : ~apb_pwdata[27:16];
+        end
+
+        assign cfg_shared_hdr[i]  = ~hdr_n;
+        assign cfg_shared_data[i] = ~data_n;
+    end
 
     // CHECKS
     always @(posedge pclk) begin

@@ -4,6 +4,7 @@ module fcm_core_regs #(
 ) (
     input  logic                      clk,
     input  logic                      rst,
+    input  logic                      scan_en,
 
     input  logic                      reg_req,
     input  logic                      reg_write,
@@ -96,18 +97,24 @@ module fcm_core_regs #(
     logic [7:0]        cfg_update_hdr_n;
     logic [11:0]       cfg_update_data_n;
     logic [15:0]       cfg_update_timer_n;
+    logic              snapshot_clk;
 
-    always_ff @(posedge clk) begin
-        if (load) begin
-            cfg_tc_map_n       <= ~apb_tc_map;
-            cfg_ded_hdr_n      <= ~apb_ded_hdr;
-            cfg_ded_data_n     <= ~apb_ded_data;
-            cfg_shared_hdr_n   <= ~apb_shared_hdr;
-            cfg_shared_data_n  <= ~apb_shared_data;
-            cfg_update_hdr_n   <= ~apb_update_hdr;
-            cfg_update_data_n  <= ~apb_update_data;
-            cfg_update_timer_n <= ~apb_update_timer;
-        end
+    fcm_clock_gate u_snapshot_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+        cfg_tc_map_n       <= ~apb_tc_map;
+        cfg_ded_hdr_n      <= ~apb_ded_hdr;
+        cfg_ded_data_n     <= ~apb_ded_data;
+        cfg_shared_hdr_n   <= ~apb_shared_hdr;
+        cfg_shared_data_n  <= ~apb_shared_data;
+        cfg_update_hdr_n   <= ~apb_update_hdr;
+        cfg_update_data_n  <= ~apb_update_data;
+        cfg_update_timer_n <= ~apb_update_timer;
     end
 
     assign cfg_tc_map       = ~cfg_tc_map_n;
@@ -293,12 +300,18 @@ module fcm_core_regs #(
     // Held while reg_ack is high and kept through a core reset, because the APB side
     // may sample them for two pclk edges after a core reset drops reg_ack.
     logic [31:0] reg_rdata_n;
+    logic        rdata_clk;
 
-    always_ff @(posedge clk) begin
-        if (serve) begin
-            reg_rdata_n <= ~read_value;
-            reg_err     <= !mapped;
-        end
+    fcm_clock_gate u_rdata_gate (
+        .clk        (clk),
+        .enable     (serve),
+        .test_enable(scan_en),
+        .gated_clk  (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+        reg_rdata_n <= ~read_value;
+        reg_err     <= !mapped;
     end
 
     assign reg_rdata = ~reg_rdata_n;

@@ -467,6 +467,7 @@ module saltbush_fcm #(
     fcm_apb_regs u_apb_regs (
         .pclk             (pclk),
         .rst              (apb_rst),
+        .scan_en          (scan_en),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
         .apb_pwrite       (apb_pwrite),
@@ -500,6 +501,7 @@ module saltbush_fcm #(
     ) u_core_regs (
         .clk                (clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .reg_req            (reg_req),
         .reg_write          (reg_write),
         .reg_addr           (reg_addr),
