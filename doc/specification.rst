@@ -719,6 +719,15 @@ flop shift.
    * - beat FIFO
      - one per entry (6)
      - U1 writes the entry
+   * - core configuration snapshot
+     - one
+     - the core loads the configuration (``cfg_req`` and the synchronised ``cfg_ack`` high)
+   * - ``reg_rdata``, ``reg_err``
+     - one
+     - the core serves a register access
+   * - APB configuration words (``pclk``)
+     - one per word (18)
+     - an APB write to the word, or the restore after an APB reset
 
 Scan
 ----
