@@ -1,8 +1,7 @@
 // Credit return unit: charges received TLPs to the dedicated or shared credits and sends the FC DLLPs.
 module fcm_credit_ret #(
     parameter int HDR_SLOTS  = 5,
-    parameter int ROUND_TRIP = 46,    // cycles from an UpdateFC taken to rx_tlp_valid of the first TLP granted with it
-    parameter int DED_TLPS   = 2      // dedicated TLPs tracked per queue, at least the largest DED_CREDITS header
+    parameter int ROUND_TRIP = 46     // cycles from an UpdateFC taken to rx_tlp_valid of the first TLP granted with it
 ) (
     input  logic                      clk,
     input  logic                      rst,
@@ -38,24 +37,26 @@ module fcm_credit_ret #(
 );
 
     localparam int SLOTS    = HDR_SLOTS;
-    localparam int PATTERNS = (1 << SLOTS) - 1;   // outcomes of the earlier slots, 2^s for slot s
+    localparam int OUTCOMES = SLOTS * (SLOTS + 1) / 2;   // slot s has s + 1
     localparam int POOLS    = 12;
     localparam int CLASSES  = 3;
     localparam int ALL      = POOLS + CLASSES;    // UpdateFC pools, shared ones last
     localparam int HW       = 8;
+    localparam int DED_TLPS = 2;                  // largest DED_CREDITS header
+    localparam int HD       = 2;                  // dedicated header room, 0 to DED_TLPS
     localparam int DW       = 12;
     localparam int NW       = 11;                 // data demand of one pool within a set
     localparam int HRW      = 10;                 // signed shared room, header
     localparam int RW       = 14;                 // signed shared room, data
-    localparam int SEQ      = 10;                 // TLP sequence number within a queue
+    localparam int SEQ      = 9;                  // TLP position within a queue
     localparam int FLIGHT   = $clog2(ROUND_TRIP + 1);
     localparam int CW       = $clog2(DED_TLPS + 1);
     localparam int AGE      = 8;                  // timer ticks since the last UpdateFC, eight a period
     localparam int DUE_AGE  = 9;
     localparam int REFRESH  = 129;
 
-    function automatic int first_pattern(input int slot);
-        return (1 << slot) - 1;
+    function automatic int first_outcome(input int slot);
+        return slot * (slot + 1) / 2;
     endfunction
 
     // Sum with a parallel-prefix carry (Kogge-Stone). Synthesis maps + to a ripple
@@ -77,44 +78,6 @@ module fcm_credit_ret #(
         return half ^ {carry_generate[14:0], carry_in};
     endfunction
 
-    // Three-operand sum through a carry-save step
-    function automatic logic [15:0] sum3(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c,
-                                         input logic carry_in);
-        logic [15:0] half;
-        logic [15:0] carry;
-        half  = a ^ b ^ c;
-        carry = ((a & b) | (a & c) | (b & c)) << 1;
-        return prefix_sum(half, carry, carry_in);
-    endfunction
-
-    // Whether a + b is zero at the given width. With the lower bits of the sum
-    // zero, the carry into a bit is the OR of the two bits below it, so no carry
-    // chain is needed.
-    function automatic logic sum_is_zero(input logic [15:0] a, input logic [15:0] b, input int width);
-        logic zero;
-        zero = !(a[0] ^ b[0]);
-        for (int i = 1; i < 16; i++) begin
-            if (i < width) begin
-                zero &= ((a[i] ^ b[i]) == (a[i - 1] | b[i - 1]));
-            end
-        end
-        return zero;
-    endfunction
-
-    // Whether a + b reaches limit, for values below 2^13. A carry-save step takes
-    // the limit off, so the compare is one carry chain and not an adder and a compare.
-    function automatic logic sum_reaches(input logic [15:0] a, input logic [15:0] b, input logic [15:0] limit);
-        logic [15:0] below;
-        logic [15:0] half;
-        logic [15:0] carry;
-        logic [15:0] difference;
-        below      = ~limit;
-        half       = a ^ b ^ below;
-        carry      = ((a & b) | (a & below) | (b & below)) << 1;
-        difference = prefix_sum(half, carry, 1'b1);
-        return !difference[15];
-    endfunction
-
     // FC PHASE
     // The pools load the configuration while the phase is idle. The core copy
     // changes at the edge that raises cfg_loaded, and the phase leaves idle one
@@ -134,14 +97,12 @@ module fcm_credit_ret #(
     // CONFIGURATION FLAGS
     // Registered, because the configuration changes only at the edge that raises
     // cfg_loaded and is first used after the idle phase, a cycle later.
-    logic [POOLS-1:0]   infinite_hdr;
     logic [POOLS-1:0]   infinite_data;
     logic [CLASSES-1:0] shared_hdr_on;        // shared kind with configured credits
     logic [CLASSES-1:0] shared_data_on;
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < POOLS; p++) begin
-            infinite_hdr[p]  <= (cfg_ded_hdr[p] == '0);
             infinite_data[p] <= (cfg_ded_data[p] == '0);
         end
         for (int c = 0; c < CLASSES; c++) begin
@@ -194,7 +155,6 @@ module fcm_credit_ret #(
 
     // X1 POOL DECODE
     logic [SLOTS-1:0][2:0]       x0_rank;        // earlier slots in the same pool
-    logic [SLOTS-1:0]            x0_infinite_hdr;
     logic [SLOTS-1:0]            x0_infinite_data;
 
     always_comb begin
@@ -203,68 +163,40 @@ module fcm_credit_ret #(
             for (int j = 0; j < SLOTS; j++) begin
                 x0_rank[s] = x0_rank[s] + 3'(x0_same[s][j]);
             end
-            x0_infinite_hdr[s]  = |(x0_select[s] & infinite_hdr);
             x0_infinite_data[s] = |(x0_select[s] & infinite_data);
         end
     end
 
     // X1 DEMAND FOR EVERY OUTCOME OF THE EARLIER SLOTS
-    // Pattern bit j set means slot j went to its dedicated pool. The demand of a
-    // slot is its own credits plus those of the dedicated earlier slots of its pool.
-    // An UpdateFC that enters the mirror while the set is charged is taken off
-    // the demand here, so the loop needs no adder in front of its compare. The
-    // room plus a refill never exceeds the configured credits, so one sign bit
-    // above the counter width is enough.
-    localparam int NHW = HW + 1;                  // signed demand less refill, header
+    // A dedicated pool never holds more than DED_TLPS = 2 header credits, so a
+    // slot can only fit when at most one earlier slot of its pool went
+    // dedicated. Slot s therefore has s + 1 outcomes: none of them, or exactly
+    // earlier slot j. An UpdateFC that enters the mirror while the set is
+    // charged is taken off the demand here, so the loop needs no adder in
+    // front of its compare. The room plus a refill never exceeds the
+    // configured credits, so one sign bit above the counter width is enough.
+    localparam int NHD = HD + 1;                  // signed demand less refill, header
     localparam int NDW = DW + 1;                  // signed demand less refill, data
 
     logic [POOLS-1:0]             refill_soon;    // refill in the next cycle
-    logic [HW-1:0]                soon_hdr;       // its credits, one pool at most
+    logic [HD-1:0]                soon_hdr;       // its credits, one pool at most
     logic [DW-1:0]                soon_data;
-    logic [POOLS-1:0][HW-1:0]     flight_hdr;
+    logic [POOLS-1:0][HD-1:0]     flight_hdr;
     logic [POOLS-1:0][DW-1:0]     flight_data;
-    logic [SLOTS-1:0][NHW-1:0]    x0_base_hdr;
-    logic [SLOTS-1:0][NDW-1:0]    x0_base_data;
-    logic [PATTERNS-1:0][NDW-1:0] x0_need_data;
-    logic [PATTERNS-1:0][NHW-1:0] x0_need_hdr;
+    logic [OUTCOMES-1:0][NDW-1:0] x0_need_data;
+    logic [SLOTS-1:0][1:0][NHD-1:0] x0_need_hdr;  // [s][k]: k earlier slots of the pool dedicated
 
-    // The earlier slots are summed in two halves, each for every pattern of its
-    // own bits, and every demand adds one sum of each half to the slot's base.
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin
-            logic [HW-1:0] arriving_hdr;
-            logic [DW-1:0] arriving_data;
-            arriving_hdr    = x0_arriving[s] ? soon_hdr : '0;
-            arriving_data   = x0_arriving[s] ? soon_data : '0;
-            x0_base_hdr[s]  = NHW'(1) - NHW'(arriving_hdr);
-            x0_base_data[s] = NDW'(x0_data[s]) - NDW'(arriving_data);
-        end
-        for (int s = 0; s < SLOTS; s++) begin
-            logic [PATTERNS:0][NDW-1:0] low_data;
-            logic [PATTERNS:0][NHW-1:0] low_hdr;
-            logic [PATTERNS:0][NDW-1:0] high_data;
-            logic [PATTERNS:0][NHW-1:0] high_hdr;
-            low_data  = '0;
-            low_hdr   = '0;
-            high_data = '0;
-            high_hdr  = '0;
-            for (int j = 0; j < s / 2; j++) begin
-                for (int q = 0; q < (1 << j); q++) begin
-                    low_data[(1 << j) + q] = low_data[q] + (x0_same[s][j] ? NDW'(x0_data[j]) : NDW'(0));
-                    low_hdr[(1 << j) + q]  = low_hdr[q] + NHW'(x0_same[s][j]);
-                end
-            end
-            for (int j = s / 2; j < s; j++) begin
-                for (int q = 0; q < (1 << (j - s / 2)); q++) begin
-                    high_data[(1 << (j - s / 2)) + q] = high_data[q] + (x0_same[s][j] ? NDW'(x0_data[j]) : NDW'(0));
-                    high_hdr[(1 << (j - s / 2)) + q]  = high_hdr[q] + NHW'(x0_same[s][j]);
-                end
-            end
-            for (int q = 0; q < (1 << s); q++) begin
-                x0_need_data[first_pattern(s) + q] = (x0_base_data[s] + low_data[q % (1 << (s / 2))])
-                                                     + high_data[q >> (s / 2)];
-                x0_need_hdr[first_pattern(s) + q]  = (x0_base_hdr[s] + low_hdr[q % (1 << (s / 2))])
-                                                     + high_hdr[q >> (s / 2)];
+            logic [HD-1:0]  arriving_hdr;
+            logic [NDW-1:0] base_data;
+            arriving_hdr               = x0_arriving[s] ? soon_hdr : '0;
+            base_data                  = NDW'(x0_data[s]) - NDW'(x0_arriving[s] ? soon_data : '0);
+            x0_need_hdr[s][0]          = NHD'(1) - NHD'(arriving_hdr);
+            x0_need_hdr[s][1]          = NHD'(2) - NHD'(arriving_hdr);
+            x0_need_data[first_outcome(s)] = base_data;
+            for (int j = 0; j < s; j++) begin
+                x0_need_data[first_outcome(s) + 1 + j] = base_data + NDW'(x0_data[j]);
             end
         end
     end
@@ -272,13 +204,13 @@ module fcm_credit_ret #(
     // X1 REGISTER
     logic [SLOTS-1:0]                x1_valid;
     logic [SLOTS-1:0][POOLS-1:0]     x1_select;
+    logic [SLOTS-1:0][SLOTS-1:0]     x1_same;
     logic [SLOTS-1:0][2:0]           x1_rank;
     logic [SLOTS-1:0][1:0]           x1_cls;
     logic [SLOTS-1:0][8:0]           x1_data;
-    logic [SLOTS-1:0]                x1_infinite_hdr;
     logic [SLOTS-1:0]                x1_infinite_data;
-    logic [PATTERNS-1:0][NDW-1:0]    x1_need_data;
-    logic [PATTERNS-1:0][NHW-1:0]    x1_need_hdr;
+    logic [OUTCOMES-1:0][NDW-1:0]    x1_need_data;
+    logic [SLOTS-1:0][1:0][NHD-1:0]  x1_need_hdr;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -290,10 +222,10 @@ module fcm_credit_ret #(
 
     always_ff @(posedge clk) begin
         x1_select        <= x0_select;
+        x1_same          <= x0_same;
         x1_rank          <= x0_rank;
         x1_cls           <= x0_cls;
         x1_data          <= x0_data;
-        x1_infinite_hdr  <= x0_infinite_hdr;
         x1_infinite_data <= x0_infinite_data;
         x1_need_data     <= x0_need_data;
         x1_need_hdr      <= x0_need_hdr;
@@ -304,27 +236,28 @@ module fcm_credit_ret #(
     // (slot_room), written in the cycle before from what the previous set left,
     // so the loop holds no pool select. Every outcome's demand is taken from it,
     // and the sign says whether it fits.
-    logic [POOLS-1:0][HW-1:0]   room_hdr;          // partner's dedicated limit as mirrored, less our charges
+    logic [POOLS-1:0][HD-1:0]   room_hdr;          // partner's dedicated limit as mirrored, less our charges
     logic [POOLS-1:0][DW-1:0]   room_data;
-    logic [POOLS-1:0][HW-1:0]   held_room_hdr;     // the last cycle's open room, before that cycle's set
+    logic [POOLS-1:0][HD-1:0]   held_room_hdr;     // the last cycle's open room, before that cycle's set
     logic [POOLS-1:0][DW-1:0]   held_room_data;
     logic [POOLS-1:0]           refill;            // the UpdateFC in flight enters the mirror
-    logic [HW-1:0]              refill_hdr;
+    logic [HD-1:0]              refill_hdr;
     logic [DW-1:0]              refill_data;
-    logic [POOLS-1:0][HW-1:0]   open_hdr;          // room if the set charges nothing
+    logic [POOLS-1:0][HD-1:0]   open_hdr;          // room if the set charges nothing
     logic [POOLS-1:0][DW-1:0]   open_data;
-    logic [SLOTS-1:0][HW-1:0]   slot_room_hdr;
+    logic [SLOTS-1:0][HD-1:0]   slot_room_hdr;
     logic [SLOTS-1:0][DW-1:0]   slot_room_data;
-    logic [PATTERNS-1:0]        fits;
-    logic [PATTERNS-1:0][HW-1:0] left_hdr;
-    logic [PATTERNS-1:0][DW-1:0] left_data;
+    logic [OUTCOMES-1:0]        fits_data;
+    logic [OUTCOMES-1:0][DW-1:0] left_data;
+    logic [SLOTS-1:0][1:0]      fits_hdr;
+    logic [SLOTS-1:0][1:0][HD-1:0] left_hdr;
 
     // At most one pool refills in a cycle, so one adder serves all pools
-    logic [HW-1:0] refilled_hdr;
+    logic [HD-1:0] refilled_hdr;
     logic [DW-1:0] refilled_data;
 
     always_comb begin
-        logic [HW-1:0] refill_room_hdr;
+        logic [HD-1:0] refill_room_hdr;
         logic [DW-1:0] refill_room_data;
         refill_room_hdr  = '0;
         refill_room_data = '0;
@@ -332,8 +265,8 @@ module fcm_credit_ret #(
             refill_room_hdr  |= refill[p] ? room_hdr[p] : '0;
             refill_room_data |= refill[p] ? room_data[p] : '0;
         end
-        refilled_hdr  = HW'(prefix_sum(16'(refill_room_hdr), 16'(refill_hdr), 1'b0));
-        refilled_data = DW'(prefix_sum(16'(refill_room_data), 16'(refill_data), 1'b0));
+        refilled_hdr  = refill_room_hdr + refill_hdr;
+        refilled_data = refill_room_data + refill_data;
     end
 
     always_comb begin
@@ -342,31 +275,46 @@ module fcm_credit_ret #(
             open_data[p] = refill[p] ? refilled_data : room_data[p];
         end
         for (int s = 0; s < SLOTS; s++) begin
-            for (int q = 0; q < (1 << s); q++) begin
-                logic [NHW-1:0] difference_hdr;
+            for (int k = 0; k < 2; k++) begin
+                logic [NHD-1:0] difference_hdr;
+                difference_hdr = NHD'(slot_room_hdr[s]) - x1_need_hdr[s][k];
+                left_hdr[s][k] = difference_hdr[HD-1:0];
+                fits_hdr[s][k] = !difference_hdr[NHD-1];
+            end
+            for (int o = 0; o <= s; o++) begin
                 logic [NDW-1:0] difference_data;
-                difference_hdr              = NHW'(prefix_sum(16'(slot_room_hdr[s]), ~16'(x1_need_hdr[first_pattern(s) + q]), 1'b1));
-                difference_data             = NDW'(prefix_sum(16'(slot_room_data[s]), ~16'(x1_need_data[first_pattern(s) + q]), 1'b1));
-                left_hdr[first_pattern(s) + q]  = difference_hdr[HW-1:0];
-                left_data[first_pattern(s) + q] = difference_data[DW-1:0];
-                fits[first_pattern(s) + q]      = (x1_infinite_hdr[s] || !difference_hdr[NHW-1])
-                                                  && (x1_infinite_data[s] || !difference_data[NDW-1]);
+                difference_data = NDW'(prefix_sum(16'(slot_room_data[s]), ~16'(x1_need_data[first_outcome(s) + o]), 1'b1));
+                left_data[first_outcome(s) + o] = difference_data[DW-1:0];
+                fits_data[first_outcome(s) + o] = x1_infinite_data[s] || !difference_data[NDW-1];
             end
         end
     end
 
     logic [SLOTS-1:0]           dedicated;
-    logic [SLOTS-1:0][HW-1:0]   slot_left_hdr;
+    logic [SLOTS-1:0][HD-1:0]   slot_left_hdr;
     logic [SLOTS-1:0][DW-1:0]   slot_left_data;
 
     always_comb begin
-        logic [SLOTS-1:0] pattern_so_far;
-        pattern_so_far = '0;
+        logic [SLOTS-1:0] taken;
+        taken = '0;
         for (int s = 0; s < SLOTS; s++) begin
-            dedicated[s]      = x1_valid[s] && fits[first_pattern(s) + int'(pattern_so_far)];
-            slot_left_hdr[s]  = left_hdr[first_pattern(s) + int'(pattern_so_far)];
-            slot_left_data[s] = left_data[first_pattern(s) + int'(pattern_so_far)];
-            pattern_so_far[s] = dedicated[s];
+            logic [SLOTS-1:0] earlier;             // earlier dedicated slots of the pool
+            logic             one_fits;
+            earlier  = x1_same[s] & taken;
+            one_fits = 1'b0;
+            slot_left_data[s] = (earlier == '0) ? left_data[first_outcome(s)] : '0;
+            for (int j = 0; j < s; j++) begin
+                one_fits          |= earlier[j] && fits_data[first_outcome(s) + 1 + j];
+                slot_left_data[s] |= earlier[j] ? left_data[first_outcome(s) + 1 + j] : '0;
+            end
+            if (earlier == '0) begin
+                dedicated[s]     = x1_valid[s] && fits_hdr[s][0] && fits_data[first_outcome(s)];
+                slot_left_hdr[s] = left_hdr[s][0];
+            end else begin
+                dedicated[s]     = x1_valid[s] && ((earlier & (earlier - 1'b1)) == '0) && fits_hdr[s][1] && one_fits;
+                slot_left_hdr[s] = left_hdr[s][1];
+            end
+            taken[s] = dedicated[s];
         end
     end
 
@@ -378,7 +326,7 @@ module fcm_credit_ret #(
     // make the same choice a cycle later from the X2 register, so that the
     // dedicated bits of the loop do not fan out to every pool.
     logic [SLOTS-1:0][SLOTS-1:0]  same_next;        // [next slot][slot]: same pool
-    logic [SLOTS-1:0][HW-1:0]     slot_room_hdr_next;
+    logic [SLOTS-1:0][HD-1:0]     slot_room_hdr_next;
     logic [SLOTS-1:0][DW-1:0]     slot_room_data_next;
 
     always_comb begin
@@ -430,7 +378,7 @@ module fcm_credit_ret #(
     end
 
     // POOL ROOMS
-    logic [SLOTS-1:0][HW-1:0]        x2_left_hdr;
+    logic [SLOTS-1:0][HD-1:0]        x2_left_hdr;
     logic [SLOTS-1:0][DW-1:0]        x2_left_data;
 
     always_ff @(posedge clk) begin
@@ -454,7 +402,7 @@ module fcm_credit_ret #(
     always_ff @(posedge clk) begin
         if (rst || starting) begin
             for (int p = 0; p < POOLS; p++) begin
-                held_room_hdr[p]  <= cfg_ded_hdr[p];
+                held_room_hdr[p]  <= HD'(cfg_ded_hdr[p]);
                 held_room_data[p] <= cfg_ded_data[p];
             end
         end else begin
@@ -526,18 +474,12 @@ module fcm_credit_ret #(
 
     always_comb begin
         for (int c = 0; c < CLASSES; c++) begin
-            logic [15:0]   offer_hdr;
-            logic [15:0]   offer_data;
-            logic [15:0]   half;                   // room, offer and first sum, carry-saved
-            logic [15:0]   carry;
-            offer_hdr           = settled[POOLS + c] ? 16'(offered_hdr) : '0;
-            offer_data          = settled[POOLS + c] ? 16'(offered_data) : '0;
-            shared_left_hdr[c]  = HRW'(sum3(16'(shared_room_hdr[c]), offer_hdr, ~16'(x3_count[c]), 1'b1));
-            half                = 16'(shared_room_data[c]) ^ offer_data ^ ~16'(x3_sum_first[c]);
-            carry               = ((16'(shared_room_data[c]) & offer_data)
-                                   | (16'(shared_room_data[c]) & ~16'(x3_sum_first[c]))
-                                   | (offer_data & ~16'(x3_sum_first[c]))) << 1;
-            shared_left_data[c] = RW'(sum3(half, carry | 16'd1, ~16'(x3_sum_rest[c]), 1'b1));
+            logic [HRW-1:0] offer_hdr;
+            logic [RW-1:0]  offer_data;
+            offer_hdr           = settled[POOLS + c] ? HRW'(offered_hdr) : '0;
+            offer_data          = settled[POOLS + c] ? RW'(offered_data) : '0;
+            shared_left_hdr[c]  = shared_room_hdr[c] + offer_hdr - HRW'(x3_count[c]);
+            shared_left_data[c] = shared_room_data[c] + offer_data - RW'(x3_sum_first[c]) - RW'(x3_sum_rest[c]);
             overflow[c] = x3_charged[c]
                           && ((shared_left_hdr[c][HRW-1] && shared_hdr_on[c])
                               || (shared_left_data[c][RW-1] && shared_data_on[c]));
@@ -774,7 +716,6 @@ module fcm_credit_ret #(
     logic [10:0]        rs_ded_data;
     logic [2:0]         rs_shared_hdr;
     logic [10:0]        rs_shared_data;
-    logic               rs_ded_hdr_on;       // the pool's kind is not infinite
     logic               rs_ded_data_on;
     logic               rs_shared_hdr_on;
     logic               rs_shared_data_on;
@@ -795,7 +736,6 @@ module fcm_credit_ret #(
         rs_ded_data       <= return_ded_data;
         rs_shared_hdr     <= return_shared_hdr;
         rs_shared_data    <= return_shared_data;
-        rs_ded_hdr_on     <= |(rt_select & ~infinite_hdr);
         rs_ded_data_on    <= |(rt_select & ~infinite_data);
         rs_shared_hdr_on  <= shared_hdr_on[rt_cls];
         rs_shared_data_on <= shared_data_on[rt_cls];
@@ -859,7 +799,7 @@ module fcm_credit_ret #(
     logic [1:0]          fresh_over;
 
     always_comb begin
-        write_add_hdr[0]  = rs_ded_hdr_on ? HW'(rs_ded_hdr) : '0;
+        write_add_hdr[0]  = HW'(rs_ded_hdr);
         write_add_data[0] = rs_ded_data_on ? DW'(rs_ded_data) : '0;
         write_add_hdr[1]  = rs_shared_hdr_on ? HW'(rs_shared_hdr) : '0;
         write_add_data[1] = rs_shared_data_on ? DW'(rs_shared_data) : '0;
@@ -867,10 +807,6 @@ module fcm_credit_ret #(
             logic          hit;                    // the pool was loaded in the previous cycle
             logic [HW-1:0] base_hdr;
             logic [DW-1:0] base_data;
-            logic [15:0]   sum_hdr;
-            logic [15:0]   sum_data;
-            logic          over_hdr;
-            logic          over_data;
             hit       = 1'b0;
             base_hdr  = '0;
             base_data = '0;
@@ -885,19 +821,12 @@ module fcm_credit_ret #(
                 base_hdr  = settle_hdr;
                 base_data = settle_data;
             end
-            // The totals wrap at the counter width, and a wrapped total is
-            // compared as the sum less 2^width.
-            sum_hdr          = prefix_sum(16'(base_hdr), 16'(write_add_hdr[w]), 1'b0);
-            sum_data         = prefix_sum(16'(base_data), 16'(write_add_data[w]), 1'b0);
-            over_hdr         = sum_hdr[HW] ? sum_reaches(16'(base_hdr), 16'(write_add_hdr[w]), 16'({1'b1, cfg_update_hdr}))
-                                           : sum_reaches(16'(base_hdr), 16'(write_add_hdr[w]), 16'(cfg_update_hdr));
-            over_data        = sum_data[DW] ? sum_reaches(16'(base_data), 16'(write_add_data[w]), 16'({1'b1, cfg_update_data}))
-                                            : sum_reaches(16'(base_data), 16'(write_add_data[w]), 16'(cfg_update_data));
-            write_hdr[w]     = HW'(sum_hdr);
-            write_data[w]    = DW'(sum_data);
-            write_pending[w] = !(sum_is_zero(16'(base_hdr), 16'(write_add_hdr[w]), HW)
-                                 && sum_is_zero(16'(base_data), 16'(write_add_data[w]), DW));
-            write_over[w]    = write_pending[w] && (over_hdr || over_data);
+            // The totals wrap at the counter width, as the DLLP fields do
+            write_hdr[w]     = base_hdr + write_add_hdr[w];
+            write_data[w]    = base_data + write_add_data[w];
+            write_pending[w] = (write_hdr[w] != '0) || (write_data[w] != '0);
+            write_over[w]    = (write_hdr[w] >= cfg_update_hdr) || (write_data[w] >= cfg_update_data);
+            write_over[w]    = write_pending[w] && write_over[w];
             fresh_pending[w] = (write_add_hdr[w] != '0) || (write_add_data[w] != '0);
             fresh_over[w]    = fresh_pending[w]
                                && ((write_add_hdr[w] >= cfg_update_hdr) || (write_add_data[w] >= cfg_update_data));
@@ -1194,8 +1123,8 @@ module fcm_credit_ret #(
             pool_waiting_hdr  |= (pick_select[p] && pick_update) ? waiting_hdr[p] : '0;
             pool_waiting_data |= (pick_select[p] && pick_update) ? waiting_data[p] : '0;
         end
-        load_hdr  = HW'(prefix_sum(16'(pool_base_hdr), 16'(pool_waiting_hdr), 1'b0));
-        load_data = DW'(prefix_sum(16'(pool_base_data), 16'(pool_waiting_data), 1'b0));
+        load_hdr  = pool_base_hdr + pool_waiting_hdr;
+        load_data = pool_base_data + pool_waiting_data;
     end
 
     // The new limit is taken from the DLLP register a cycle after the load
@@ -1311,7 +1240,7 @@ module fcm_credit_ret #(
     always_ff @(posedge clk) begin
         for (int p = 0; p < POOLS; p++) begin
             if (settled[p]) begin
-                flight_hdr[p]  <= offered_hdr;
+                flight_hdr[p]  <= HD'(offered_hdr);
                 flight_data[p] <= offered_data;
             end
             if (!flight_taken[p]) begin
@@ -1326,7 +1255,7 @@ module fcm_credit_ret #(
     // taken, and one DLLP is taken a cycle, so at most one pool refills in a
     // cycle and its credits are selected once for all slots.
     always_ff @(posedge clk) begin
-        logic [HW-1:0] next_hdr;
+        logic [HD-1:0] next_hdr;
         logic [DW-1:0] next_data;
         next_hdr  = '0;
         next_data = '0;
