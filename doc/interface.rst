@@ -392,12 +392,13 @@ reset, ends with ``apb_pslverr`` and has no effect.
    * - 020h + 4(3v + c)
      - ``DED_CREDITS``
      - RW
-     - P and Cpl 0010_0001h, NP 0002_0001h
-     - dedicated credits of VC *v* and class *c*: [7:0] header, [27:16] data
+     - P and Cpl 0004_0001h, NP 0002_0001h
+     - dedicated credits of VC *v* and class *c*: [7:0] header, 1 or 2, [27:16] data. A write
+       with a header field of 0 or above 2 ends with ``apb_pslverr`` and changes nothing.
    * - 050h + 4c
      - ``SHARED_CREDITS``
      - RW
-     - P and Cpl 0020_0070h, NP 0002_0070h
+     - P and Cpl 0020_0076h, NP 0002_0076h
      - shared credits of class *c*: [7:0] header, [27:16] data
    * - 060h
      - ``UPDATE_THRESHOLD``
@@ -407,7 +408,7 @@ reset, ends with ``apb_pslverr`` and has no effect.
    * - 064h
      - ``UPDATE_TIMER``
      - RW
-     - 0000_0200h
+     - 0000_0600h
      - [15:0] cycles of ``clk``
    * - 100h
      - ``CORE_STATUS``

@@ -405,8 +405,17 @@ an empty beat FIFO, it is 46 cycles, a constant (``ROUND_TRIP``) of ``fcm_credit
 be measured again whenever a stage is added between the two. A backlog in the beat FIFO delays
 the charge and lets the mirror run ahead of the partner by as many cycles, which can move a TLP
 between its dedicated pool and shared but never loses a credit. The
-rule costs, for each dedicated pool, a mirror of 8 + 12 bits, the value of the UpdateFC in
-flight and a 6-bit timer.
+rule costs, for each dedicated pool, a mirror of 2 + 12 bits, the value of the UpdateFC in
+flight, a 6-bit timer, and a record (position and data credits) of each TLP charged to it and
+not yet released.
+
+The records bound the dedicated header credits. A pool never holds more dedicated TLPs than its
+configured header credits, and ``fcm_credit_ret`` keeps two records a pool, so the header field
+of ``DED_CREDITS`` is 1 or 2 and the register block refuses any other value. Zero is refused as
+well, because infinite dedicated header credits would leave the number of records unbounded.
+The bound also keeps the receive-side charge small: with at most two header credits in a pool,
+a slot can only fit when at most one earlier slot of its set went to the same dedicated pool, so
+slot *s* has *s* + 1 outcomes in place of 2^\ *s*.
 
 No rule keeps the split exact without knowing which UpdateFC the partner had applied. If the
 real round trip differs from the constant, or jitters (a replayed flit, a lost DLLP), single
@@ -497,8 +506,8 @@ Reset values
    * - ``DED_CREDITS``
      - P of every VC
      - 1
-     - 16
-     - 0010_0001h
+     - 4
+     - 0004_0001h
    * - ``DED_CREDITS``
      - NP of every VC
      - 1
@@ -507,23 +516,23 @@ Reset values
    * - ``DED_CREDITS``
      - Cpl of every VC
      - 1
-     - 16
-     - 0010_0001h
+     - 4
+     - 0004_0001h
    * - ``SHARED_CREDITS``
      - P
-     - 112
+     - 118
      - 32
-     - 0020_0070h
+     - 0020_0076h
    * - ``SHARED_CREDITS``
      - NP
-     - 112
+     - 118
      - 2
-     - 0002_0070h
+     - 0002_0076h
    * - ``SHARED_CREDITS``
      - Cpl
-     - 112
+     - 118
      - 32
-     - 0020_0070h
+     - 0020_0076h
    * - ``UPDATE_THRESHOLD``
      -
      - 8
@@ -533,7 +542,7 @@ Reset values
      -
      -
      -
-     - 0000_0200h (512 cycles)
+     - 0000_0600h (1,536 cycles)
 
 These values are derived under Credit and buffer sizing and Update rate and the credit loop.
 Every configured credit field must be nonzero, because a zero would be advertised as infinite
@@ -964,20 +973,21 @@ in 32,768 - 12 x 256 = 29,696 bytes (R8).
      - bytes
    * - dedicated, 12 pools
      - 12
-     - 4 x (16 + 2 + 16) = 136
-     - 912 + 2,176 = 3,088
+     - 4 x (4 + 2 + 4) = 40
+     - 912 + 640 = 1,552
    * - shared, 3 pools
-     - 336
+     - 354
      - 32 + 2 + 32 = 66
-     - 25,536 + 1,056 = 26,592
+     - 26,904 + 1,056 = 27,960
    * - total
-     - 348
-     - 202
-     - 29,680
+     - 366
+     - 106
+     - 29,512
 
 The modular check of the counters (interface note, Received DLLPs) admits at most 127 header
 and 2,047 data credits outstanding in a pool. A configured pool above either figure breaks the
-check and must not be used. The reset values are well inside it.
+check and must not be used. The reset values are well inside it. The dedicated header credits of
+a pool are 1 or 2 (see Return rule).
 
 Update rate and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,7 +999,8 @@ flit, and an UpdateFC must therefore return 19.7 header credits on average. Few 
 the load.
 
 The credits of a pool must cover everything that its TLPs spend in the loop. We take these
-times, in ``clk`` cycles:
+times, in ``clk`` cycles, for the pipeline of Revision 2, where a TLP's credits return when its
+last DW leaves the egress in E3:
 
 .. list-table::
    :header-rows: 1
@@ -1002,22 +1013,23 @@ times, in ``clk`` cycles:
      - assumed, 20 from ``dllp_valid`` and ``dllp_ready`` to the partner's gate using the new
        limit and 20 from the partner's grant to the TLP's beat on ``rx_data``
    * - receive to release
-     - 35
-     - U0 to A2 take 6 cycles and E0 to E3 with the hand-over 5. With all 12 queues busy the
-       arbiter serves a queue once in 12 cycles, and DWs beyond a line end wait one more round,
-       so the pick comes within 24 cycles
+     - 36
+     - U0 to A2 take 6 cycles, the quad write in A3 one more, and E0 to E3 with the release
+       register 5. With all 12 queues busy the arbiter serves a queue once in 12 cycles, and DWs
+       beyond a line end wait one more round, so the pick comes within 24 cycles. A quad held in
+       its write queue adds the few cycles that the write threshold allows.
    * - release to DLLP taken
-     - 34
-     - a shared pool waits at most four DLLP slots (27.2) for its next UpdateFC, which then
-       waits one flit (6.8) for ``dllp_ready``
+     - 37
+     - the release, split and pool registers take 3 cycles. A shared pool is then loaded at most
+       four DLLP slots (27.2) later, because a timer-due dedicated pool takes every fourth slot,
+       and the loaded DLLP waits one more flit (6.8) for ``dllp_ready`` with its value fixed.
    * - total loop *T*
-     - 109
+     - 113
      -
 
 The round trip is our assumption and must be confirmed by the integration. A partner that builds
 a whole flit at once also needs one flit of credits ahead, 6.6 headers a class. The shared
-header credits of a class must then be at least 0.96 x 109 + 6.6 = 112, and we advertise 112.
-The worst cases of the three parts rarely fall together, so the typical need is lower.
+header credits of a class must then be at least 0.96 x 113 + 6.6 = 115.
 
 .. list-table:: Header credits needed for minimum TLPs over all 12 queues at line rate
    :header-rows: 1
@@ -1028,38 +1040,90 @@ The worst cases of the three parts rarely fall together, so the typical need is 
      - bytes
      - fits 29,696
    * - 12 dedicated pools, one round robin (each pool waits 13 slots)
-     - 0.24 x (75 + 88.4) + 1.6 = 41
+     - 0.24 x (76 + 88.4) + 1.6 = 41
      - 492
      - 37,392
      - no
    * - 3 shared pools, one round robin over all 15 pools
-     - 0.96 x (75 + 108.8) + 6.6 = 184
+     - 0.96 x (76 + 108.8) + 6.6 = 184
      - 564
      - 42,864
      - no
    * - 3 shared pools, two-level service
-     - 0.96 x 109 + 6.6 = 112
-     - 348
-     - 26,448
+     - 0.96 x 113 + 6.6 = 115
+     - 357
+     - 27,132
      - yes
 
 The dedicated pools therefore stay small (one header credit) and the shared pools carry the
 load. With one header credit a dedicated pool never reaches the header threshold of 8. Under
 minimum-size traffic it falls due only by its timer and takes at most every fourth DLLP. The
-threshold of 8 is small beside 112, and at moderate load a shared pool returns its credits long
-before the partner runs short. The data threshold of 16 is one 256-byte payload, half of the
-shared P and Cpl data credits. A timer of 512 cycles keeps a VC moving on its dedicated credits
-alone, one TLP about every 620 cycles, when other VCs hold the shared pools.
+threshold of 8 is small beside the shared header credits, and at moderate load a shared pool
+returns its credits long before the partner runs short. The data threshold of 16 is one
+256-byte payload, half of the shared P and Cpl data credits.
 
-There is no margin left at the assumed round trip. With the reset values, minimum-size line rate
-over all 12 queues holds up to a round trip of (112 - 6.6) / 0.96 - 69 = 40 cycles. Beyond that
-no split of 29,696 bytes helps much. With the data credits cut to one 256-byte payload in the
-shared P and Cpl pools and one credit everywhere else (45 data credits, 720 bytes), the shared
-header credits reach 123 a class and the round trip 51 cycles.
+The worst cases of the three parts rarely fall together, but the partner's flit building and
+the round robin make the returns bursty, so the workload run needs more than the formula. We
+ran it with the credit registers and the timer programmed to the values below (DLLP round trip
+40 cycles unless stated):
+
+.. list-table:: Workload run, minimum TLPs on all 12 queues
+   :header-rows: 1
+
+   * - shared header a class
+     - ``UPDATE_TIMER``
+     - UpdateFC due only by the timer, in 2,000 flits
+     - ``line_rate_pct``
+   * - 112
+     - 512
+     - 284
+     - 95
+   * - 116
+     - 512
+     - 284
+     - 97
+   * - 120
+     - 512
+     - 284
+     - 98
+   * - 126
+     - 512
+     - 284
+     - 99
+   * - 112
+     - 1,536
+     - 96
+     - 96
+   * - 118
+     - 1,536
+     - 96
+     - 98
+   * - 112, round trip 30
+     - 512
+     - 284
+     - 98
+   * - 118, round trip 30
+     - 1,536
+     - 96
+     - 99
+
+Two things limit the figure. The first is the shared header credits against the loop: each
+header credit a class buys about 0.4 of a point up to 120, and less after that. The second is
+the DLLP slots that the dedicated pools take on their timers. At a timer of 512 cycles the 12
+dedicated pools take 14% of the slots, and each of those DLLPs returns one header credit. 100%
+is not reached within 29,696 bytes at the assumed round trip, since 126 shared header credits a
+class leave only 56 bytes for data credits.
+
+The reset values buy what the buffer allows. The dedicated P and Cpl pools keep 4 data credits
+(one 64-byte payload) in place of 16, which frees 1,536 bytes for 6 more shared header credits a
+class (118). ``UPDATE_TIMER`` is 1,536 cycles, which cuts the timer-only DLLPs to 5% of the slots.
+The refresh of 129 timer steps of 192 cycles then comes every 24,768 cycles (29.1 us). A VC that
+moves on its dedicated credits alone, while other VCs hold the shared pools, gets about one TLP
+in 1,800 cycles. Together these give 98% at a 40-cycle round trip and 99% at 30.
 
 Data credits come second. Line rate with 256-byte writes on one class needs 2.04 data credits a
-cycle over the same loop, about 236 credits. The reset values give P 96 (32 shared and 16 for
-each VC), which carries such writes at about 40% of line rate. A port that carries mostly large
+cycle over the same loop, about 231 credits. The reset values give P 48 (32 shared and 4 for
+each VC), which carries such writes at about 20% of line rate. A port that carries mostly large
 writes should move bytes from shared header to shared data credits. One header credit buys 4.75
 data credits.
 
