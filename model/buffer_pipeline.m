@@ -1,95 +1,88 @@
--- Cycle model of the buffer allocator and the egress reader.
+-- Cycle model of the allocator's quad path and the egress reader.
 
 const
-  QUEUES: 3;                -- queue 0 posted, 1 non-posted, 2 completion, one VC
-  PAIRS: 4;
-  LINE_DW: 2;
-  MAX_TLP: 3;
-  IN_DW: 2;                 -- DWs taken per cycle over all queues
-  WRITE_DEPTH: 2;
-  OUT_DEPTH: 2;
-  BARRIER_DEPTH: 2;
-  SEQ: 2;                   -- line tags, modulo
+  QUEUES: 3;                -- at most 3
+  PAIRS: 3;
+  QUADS: 2;                 -- quads a line, and quad write ports a bank
+  QUAD_DW: 2;
+  IN_DW: 4;                 -- DWs that A2 takes a cycle over all queues
+  BUSY: 1;                  -- cycles with input at the start of each frame
+  FRAME: 2;
+  WQ_DEPTH: 2;
+  WQ_THRESHOLD: 1;          -- a bank with a write queue this full gets no read pick
 
-  FLIT_GAP: true;           -- a cycle with input is followed by an idle one, as flits are
-  SKIP_CLOSING: true;       -- E0 skips a head line that A2 closes in the same cycle
-  LIMIT_PICK: true;         -- E0 picks only when the output FIFO can take every beat in flight
-  P_DONE_AT_END: true;      -- a P TLP counts as sent when its last DW is picked
-  RELEASE_AT_READ: true;    -- a pair is freed when its last line has been read, not when picked
-  CHECK_DRAIN: true;        -- needs the whole state space, so it is off in bounded runs
+  S1_RULE: 1;               -- 0 none, 1 E1 takes the quad from its write queue entry, 2 E0 skips
+  S2_RULE: true;            -- tail pair follows the allocator, not the link macro
+  SKEW: true;
+  FREE_STOP: true;          -- E0 may end a beat early, as a barrier or eg_stop does
+  BACKLOG: true;            -- E0 may read a line of a queue that is not modelled
+  CHECK_DRAIN: true;
 
-  MAX_DW: PAIRS * 2 * LINE_DW;
-  INPUTS: 1 + QUEUES * IN_DW + (IN_DW / 2) * QUEUES * (QUEUES - 1) / 2;
+  LINE_DW: QUADS * QUAD_DW;
+  TAGS: 2 * QUADS;          -- quad numbers modulo two lines
 
 type
   Queue: 0 .. QUEUES - 1;
   Pair: scalarset(PAIRS);
   Half: 0 .. 1;
-  Dw: 0 .. LINE_DW - 1;
+  Quad: 0 .. QUADS - 1;
   Offset: 0 .. LINE_DW;
-  Tag: 0 .. SEQ - 1;
-  Remain: 0 .. MAX_TLP - 1;
-  Size: 1 .. MAX_TLP;
-  Many: 0 .. MAX_DW;
+  Fill: 0 .. LINE_DW - 1;
+  Tag: 0 .. TAGS - 1;
   FreeSlot: 0 .. PAIRS - 1;
   FreeCount: 0 .. PAIRS;
-  WriteSlot: 0 .. WRITE_DEPTH - 1;
-  WriteCount: 0 .. WRITE_DEPTH;
-  BarrierSlot: 0 .. BARRIER_DEPTH - 1;
-  BarrierCount: 0 .. BARRIER_DEPTH;
-  OutCount: 0 .. OUT_DEPTH;
-  Inputs: 0 .. INPUTS;
+  WriteSlot: 0 .. WQ_DEPTH - 1;
+  WriteCount: 0 .. WQ_DEPTH;
+  Count: 0 .. IN_DW;
+  Phase: 0 .. FRAME - 1;
 
-  LineState: enum { FREE, OPEN, CLOSED, WRITTEN };
+  QuadState: enum { EMPTY, QUEUED, WRITTEN };
 
-  Marks: record             -- TLP start and end marks of one line
-    start: array [Dw] of boolean;
-    last: array [Dw] of boolean;
-  end;
-
-  Content: record           -- what a line holds, tagged so a wrong read shows
+  Content: record           -- what a quad holds: its queue and quad number
     owner: Queue;
     tag: Tag;
   end;
 
-  Write: record
+  Entry: record
     pair: Pair;
-    half: Half;
     data: Content;
   end;
 
-  Beat: record              -- one pick on its way through E1 to E3
+  WriteQueue: record
+    entry: array [WriteSlot] of Entry;
+    count: WriteCount;
+  end;
+
+  Beat: record              -- one pick on its way through E1 and E2
     queue: Queue;
     pair: Pair;
     half: Half;
-    tag: Tag;
-    from_assembly: boolean;
+    tag: 0 .. 1;            -- line number modulo two, as the checker expects it
+    first: Fill;
+    count: Offset;
+    bank_read: boolean;
+    open_quad: boolean;     -- the last DWs come from the open quad
+    completed: boolean;     -- A2 completed that quad in the pick cycle
+    captured: Content;      -- the open quad as E1 took it
     release: boolean;
   end;
 
-  Barrier: record
-    older_p: Many;          -- P TLPs still ahead of the newest TLP of the entry
-    tlps: Many;
-    truth: Many;            -- the same count kept by the checker only
-  end;
-
-  Fill: record              -- allocator side of a queue
+  Alloc: record             -- allocator side of a queue
     owns: boolean;
     tail: Pair;
     open: boolean;
     half: Half;
-    fill: Offset;
-    tag: Tag;
-    marks: Marks;
-    remain: Remain;         -- DWs still to come of the current TLP
+    fill: Fill;
+    tag: 0 .. 1;
   end;
 
   Drain: record             -- egress side of a queue
     active: boolean;
     head: Pair;
     half: Half;
-    offset: Offset;
-    tag: Tag;
+    offset: Fill;
+    tag: 0 .. 1;
+    next: Pair;             -- undefined while not known
   end;
 
 var
@@ -97,42 +90,111 @@ var
   free_list: array [FreeSlot] of Pair;
   free_count: FreeCount;
   link: array [Pair] of Pair;
-  line_state: array [Pair] of array [Half] of LineState;
-  descriptor: array [Pair] of array [Half] of Marks;
-  bank: array [Half] of array [Pair] of Content;
-  write_queue: array [WriteSlot] of Write;
-  write_count: WriteCount;
-  fill: array [Queue] of Fill;
-
-  -- ORDERING
-  p_waiting: Many;          -- P TLPs received and not yet sent
-  p_truth: Many;            -- the same, kept by the checker only
-  barrier: array [Queue] of array [BarrierSlot] of Barrier;
-  barrier_count: array [Queue] of BarrierCount;
+  quad_state: array [Half] of array [Pair] of array [Quad] of QuadState;
+  bank: array [Half] of array [Pair] of array [Quad] of Content;
+  write_queue: array [Half] of array [Quad] of WriteQueue;
+  alloc: array [Queue] of Alloc;
+  pending: array [Queue] of 0 .. 2 * QUADS * WQ_DEPTH;   -- quads of the queue in write queues
+  phase: Phase;
 
   -- EGRESS
   drain: array [Queue] of Drain;
   e1: Beat;
   e2: Beat;
-  e3: boolean;              -- E3 only moves a beat into the output FIFO
-  out_count: OutCount;
-  input_last: boolean;      -- input was taken in the previous cycle
+  backlog_e1: 0 .. 2;       -- bank read for a queue that is not modelled, 2 for none
+  backlog_e2: 0 .. 2;
 
 -- FUNCTIONS
 
 function first_half(q: Queue): Half;
 begin
-  if q % 2 = 0 then return 0; else return 1; end;
+  return q % 2;
 end;
 
-function in_flight(): OutCount;
-var n: OutCount;
+function skew(q: Queue): Quad;
 begin
-  n := 0;
-  if !isundefined(e1.queue) then n := n + 1; end;
-  if !isundefined(e2.queue) then n := n + 1; end;
-  if e3 then n := n + 1; end;
-  return n;
+  if SKEW then return (q / 2) % QUADS; end;
+  return 0;
+end;
+
+function port(q: Queue; k: Quad): Quad;
+begin
+  return (k + skew(q)) % QUADS;
+end;
+
+function input_ok(c0: Count; c1: Count; c2: Count): boolean;
+begin
+  if (QUEUES < 2 & c1 != 0) | (QUEUES < 3 & c2 != 0) then return false; end;
+  return c0 + c1 + c2 <= IN_DW & (c0 + c1 + c2 = 0 | phase < BUSY);
+end;
+
+function input_count(q: Queue; c0: Count; c1: Count; c2: Count): Count;
+begin
+  if q = 0 then return c0; end;
+  if q = 1 then return c1; end;
+  return c2;
+end;
+
+function open_here(q: Queue; p: Pair; h: Half; k: Quad): boolean;
+begin
+  return alloc[q].open & alloc[q].tail = p & alloc[q].half = h & alloc[q].fill / QUAD_DW = k;
+end;
+
+-- VISIBLE FILL
+-- End of the DWs that E0 may take from queue q's head line: written quads
+-- from the head onwards, then the open quad if no earlier quad still waits.
+function visible_end(q: Queue): Offset;
+var stop: boolean;
+var last: Offset;
+begin
+  alias d: drain[q] do
+    last := d.offset;
+    stop := false;
+    for k: Quad do
+      if !stop & (k + 1) * QUAD_DW > d.offset then
+        if quad_state[d.half][d.head][port(q, k)] = WRITTEN then
+          last := (k + 1) * QUAD_DW;
+        else
+          if open_here(q, d.head, d.half, k) & pending[q] = 0 then
+            last := alloc[q].fill;
+          end;
+          stop := true;
+        end;
+      end;
+    end;
+    return last;
+  end;
+end;
+
+function bank_full(h: Half): boolean;
+begin
+  for j: Quad do
+    if write_queue[h][j].count >= WQ_THRESHOLD then return true; end;
+  end;
+  return false;
+end;
+
+-- E0 may take 'take' DWs of queue q this cycle, with 'arriving' DWs of q at A2.
+function pick_ok(q: Queue; take: Offset; arriving: Count): boolean;
+var last: Offset;
+var reads_bank: boolean;
+var into_open: boolean;
+begin
+  if !drain[q].active then return false; end;
+  alias d: drain[q] do
+    last := visible_end(q);
+    if last <= d.offset then return false; end;
+    if take > last - d.offset then return false; end;
+    if !FREE_STOP & take != last - d.offset then return false; end;
+
+    into_open := open_here(q, d.head, d.half, (d.offset + take - 1) / QUAD_DW);
+    reads_bank := !into_open | d.offset < (d.offset + take - 1) / QUAD_DW * QUAD_DW;
+    if reads_bank & bank_full(d.half) then return false; end;
+    if S1_RULE = 2 & into_open & alloc[q].fill % QUAD_DW + arriving >= QUAD_DW then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure release(p: Pair);
@@ -140,75 +202,35 @@ begin
   assert free_count < PAIRS "free list overflow";
   free_list[free_count] := p;
   free_count := free_count + 1;
-  for h: Half do
-    assert line_state[p][h] = WRITTEN "pair freed before both lines were written";
-    line_state[p][h] := FREE;
-    undefine descriptor[p][h];
-    undefine bank[h][p];
-  end;
+  for h: Half do for j: Quad do
+    assert quad_state[h][p][j] = WRITTEN "pair freed with a quad not written";
+    quad_state[h][p][j] := EMPTY;
+    undefine bank[h][p][j];
+  end; end;
   undefine link[p];
 end;
 
--- A P TLP is done: every barrier ahead of it counts down.
-procedure p_done(mechanism: boolean; truth: boolean);
+-- The egress enters pair p of queue q. The link macro holds a valid next
+-- pair only for a pair that the queue has already left.
+procedure enter(q: Queue; p: Pair; tail: boolean);
 begin
-  if mechanism then
-    assert p_waiting > 0 "P count underflow";
-    p_waiting := p_waiting - 1;
-  end;
-  if truth then
-    p_truth := p_truth - 1;
-  end;
-  for q: Queue do
-    for b: BarrierSlot do
-      if q != 0 & b < barrier_count[q] then
-        if mechanism & barrier[q][b].older_p > 0 then
-          barrier[q][b].older_p := barrier[q][b].older_p - 1;
-        end;
-        if truth & barrier[q][b].truth > 0 then
-          barrier[q][b].truth := barrier[q][b].truth - 1;
-        end;
-      end;
+  alias d: drain[q] do
+    d.head := p;
+    d.half := first_half(q);
+    d.offset := 0;
+    undefine d.next;
+    if !S2_RULE | !tail then
+      if !isundefined(link[p]) then d.next := link[p]; end;
     end;
-  end;
-end;
-
--- An NP or Cpl TLP starts arriving: record the P TLPs ahead of it, merged
--- into the last entry when the FIFO is full, which only delays.
-procedure barrier_arrive(q: Queue);
-begin
-  if barrier_count[q] < BARRIER_DEPTH then
-    barrier[q][barrier_count[q]].older_p := p_waiting;
-    barrier[q][barrier_count[q]].truth := p_truth;
-    barrier[q][barrier_count[q]].tlps := 1;
-    barrier_count[q] := barrier_count[q] + 1;
-  else
-    barrier[q][BARRIER_DEPTH - 1].older_p := p_waiting;
-    barrier[q][BARRIER_DEPTH - 1].truth := p_truth;
-    barrier[q][BARRIER_DEPTH - 1].tlps := barrier[q][BARRIER_DEPTH - 1].tlps + 1;
-  end;
-end;
-
-procedure barrier_leave(q: Queue);
-begin
-  assert barrier_count[q] > 0 "NP or Cpl TLP without a barrier";
-  assert barrier[q][0].truth = 0 "NP or Cpl TLP passed an older P";
-  barrier[q][0].tlps := barrier[q][0].tlps - 1;
-  if barrier[q][0].tlps = 0 then
-    for b: BarrierSlot do
-      if b + 1 < barrier_count[q] then barrier[q][b] := barrier[q][b + 1]; end;
-    end;
-    barrier_count[q] := barrier_count[q] - 1;
-    undefine barrier[q][barrier_count[q]];
   end;
 end;
 
 -- Pairs held by queues, by beats still to be read, and on the free list:
 -- each must appear exactly once.
 function owners_ok(): boolean;
-var seen: array [Pair] of Many;
+var seen: array [Pair] of 0 .. PAIRS + 2;
 var p: Pair;
-var steps: Many;
+var steps: 0 .. PAIRS;
 begin
   for x: Pair do seen[x] := 0; end;
   for i: FreeSlot do
@@ -219,15 +241,15 @@ begin
       p := drain[q].head;
       steps := 0;
       seen[p] := seen[p] + 1;
-      while p != fill[q].tail & steps < PAIRS do
+      while p != alloc[q].tail & steps < PAIRS do
         if isundefined(link[p]) then return false; end;
         p := link[p];
         seen[p] := seen[p] + 1;
         steps := steps + 1;
       end;
-      if p != fill[q].tail then return false; end;
-    elsif fill[q].owns then
-      seen[fill[q].tail] := seen[fill[q].tail] + 1;
+      if p != alloc[q].tail then return false; end;
+    elsif alloc[q].owns then
+      return false;
     end;
   end;
   if !isundefined(e1.queue) then
@@ -244,105 +266,22 @@ end;
 
 function empty(): boolean;
 begin
-  if free_count != PAIRS | write_count != 0 | out_count != 0 | in_flight() != 0 then return false; end;
+  if free_count != PAIRS | !isundefined(e1.queue) | !isundefined(e2.queue) then return false; end;
+  if backlog_e1 != 2 | backlog_e2 != 2 then return false; end;
   for q: Queue do
-    if drain[q].active | fill[q].owns | fill[q].remain != 0 then return false; end;
+    if drain[q].active then return false; end;
   end;
   return true;
 end;
 
--- EGRESS PICK (E0)
--- Works on the registers as they stand at the start of the cycle. Returns
--- the number of DWs of queue q's head line that may go, 0 if none.
-function pick_count(q: Queue; closing: boolean): Offset;
-var avail: Offset;
-var marks: Marks;
-var blocked_from: Offset;
-var tlps: Many;
-var slot: BarrierCount;
-begin
-  if !drain[q].active then return 0; end;
-  alias d: drain[q] do
-    if fill[q].open & fill[q].tail = d.head & fill[q].half = d.half then
-      if closing & SKIP_CLOSING then return 0; end;
-      avail := fill[q].fill;
-      marks := fill[q].marks;
-    else
-      if line_state[d.head][d.half] != WRITTEN then return 0; end;
-      avail := LINE_DW;
-      marks := descriptor[d.head][d.half];
-    end;
-    if avail <= d.offset then return 0; end;
-
-    -- A beat stops before the first TLP that must wait.
-    blocked_from := avail;
-    if q != 0 then
-      slot := 0;
-      tlps := 0;
-      for i: Dw do
-        if i >= d.offset & i < avail & blocked_from = avail then
-          if marks.start[i] then
-            if slot >= barrier_count[q] then
-              blocked_from := i;
-            elsif barrier[q][slot].older_p != 0 then
-              blocked_from := i;
-            else
-              tlps := tlps + 1;
-              if tlps = barrier[q][slot].tlps then slot := slot + 1; tlps := 0; end;
-            end;
-          end;
-        end;
-      end;
-    end;
-    return blocked_from - d.offset;
-  end;
-end;
-
--- INPUT
-function pair_first(k: Inputs): Queue;
-var n: Inputs;
-begin
-  n := 0;
-  for x: Queue do for y: Queue do
-    if x < y then
-      if n = k then return x; end;
-      n := n + 1;
-    end;
-  end; end;
-  return 0;
-end;
-
-function pair_second(k: Inputs): Queue;
-var n: Inputs;
-begin
-  n := 0;
-  for x: Queue do for y: Queue do
-    if x < y then
-      if n = k then return y; end;
-      n := n + 1;
-    end;
-  end; end;
-  return 0;
-end;
-
--- Queue a takes count_a DWs and queue b takes count_b, new TLPs of the given size.
-function needs_pair(q: Queue; dws: Offset): Many;
-begin
-  if dws = 0 then return 0; end;
-  if !fill[q].open then return 1; end;
-  if fill[q].fill + dws > LINE_DW & fill[q].half != first_half(q) then return 1; end;
-  return 0;
-end;
-
-function closes(q: Queue; dws: Offset): boolean;
-begin
-  return dws > 0 & fill[q].open & fill[q].fill + dws >= LINE_DW;
-end;
-
-procedure take_dw(q: Queue; length: Size);
+-- ALLOCATOR
+-- One DW of queue q at A2. A completed quad goes to the write queue of its
+-- bank quad.
+procedure take_dw(q: Queue);
 var p: Pair;
+var k: Quad;
 begin
-  alias f: fill[q] do
+  alias f: alloc[q] do
     if !f.open then
       assert free_count > 0 "no free pair";
       p := free_list[0];
@@ -351,222 +290,207 @@ begin
       end;
       free_count := free_count - 1;
       undefine free_list[free_count];
+
       if f.owns then
         link[f.tail] := p;
+        if S2_RULE & drain[q].head = f.tail then drain[q].next := p; end;
       else
         drain[q].active := true;
-        drain[q].head := p;
-        drain[q].half := first_half(q);
-        drain[q].offset := 0;
         drain[q].tag := f.tag;
+        enter(q, p, true);
       end;
       f.owns := true;
       f.tail := p;
       f.open := true;
       f.half := first_half(q);
       f.fill := 0;
-      line_state[p][f.half] := OPEN;
     end;
 
-    f.marks.start[f.fill] := f.remain = 0;
-    if f.remain = 0 then
-      f.remain := length - 1;
-      if q = 0 then
-        p_waiting := p_waiting + 1;
-        p_truth := p_truth + 1;
-      else
-        barrier_arrive(q);
+    -- quad complete
+    if f.fill % QUAD_DW = QUAD_DW - 1 then
+      k := f.fill / QUAD_DW;
+      alias w: write_queue[f.half][port(q, k)] do
+        assert w.count < WQ_DEPTH "write queue overflow";
+        assert quad_state[f.half][f.tail][port(q, k)] = EMPTY "quad completed twice";
+        quad_state[f.half][f.tail][port(q, k)] := QUEUED;
+        w.entry[w.count].pair := f.tail;
+        w.entry[w.count].data.owner := q;
+        w.entry[w.count].data.tag := f.tag * QUADS + k;
+        w.count := w.count + 1;
       end;
-    else
-      f.remain := f.remain - 1;
+      pending[q] := pending[q] + 1;
     end;
-    f.marks.last[f.fill] := f.remain = 0;
-    f.fill := f.fill + 1;
 
-    -- Line close: to the write queue, marks to the descriptor.
-    if f.fill = LINE_DW then
-      assert write_count < WRITE_DEPTH "write queue overflow";
-      write_queue[write_count].pair := f.tail;
-      write_queue[write_count].half := f.half;
-      write_queue[write_count].data.owner := q;
-      write_queue[write_count].data.tag := f.tag;
-      write_count := write_count + 1;
-      line_state[f.tail][f.half] := CLOSED;
-      descriptor[f.tail][f.half] := f.marks;
-      undefine f.marks;
+    -- line complete
+    if f.fill = LINE_DW - 1 then
       f.fill := 0;
-      f.tag := (f.tag + 1) % SEQ;
+      f.tag := 1 - f.tag;
       if f.half = first_half(q) then
         f.half := 1 - f.half;
-        line_state[f.tail][f.half] := OPEN;
       else
         f.open := false;
         undefine f.half;
       end;
+    else
+      f.fill := f.fill + 1;
     end;
   end;
 end;
 
--- Input choice: none, DWs to one queue, or one DW to each of two queues.
-function input_a(i: Inputs): Queue;
+function pairs_needed(q: Queue; arriving: Count): 0 .. 1;
 begin
-  if i = 0 then return 0; end;
-  if i <= QUEUES * IN_DW then return (i - 1) / IN_DW; end;
-  return pair_first(i - 1 - QUEUES * IN_DW);
-end;
-
-function input_count_a(i: Inputs): Offset;
-begin
-  if i = 0 then return 0; end;
-  if i <= QUEUES * IN_DW then return (i - 1) % IN_DW + 1; end;
-  return 1;
-end;
-
-function input_b(i: Inputs): Queue;
-begin
-  if i <= QUEUES * IN_DW then return 0; end;
-  return pair_second(i - 1 - QUEUES * IN_DW);
-end;
-
-function input_count_b(i: Inputs): Offset;
-begin
-  if i <= QUEUES * IN_DW then return 0; end;
-  return 1;
+  if arriving = 0 then return 0; end;
+  if !alloc[q].open then return 1; end;
+  if alloc[q].half != first_half(q) & alloc[q].fill + arriving > LINE_DW then return 1; end;
+  return 0;
 end;
 
 -- CLOCK
--- One rule is one cycle. The input, the queue that E0 picks and the sink's
--- ready are free choices, so every arbitration and every eg_stop pattern is
--- covered.
-ruleset input: 0 .. INPUTS - 1; length: Size; pick: 0 .. QUEUES; ready: boolean do
-  alias a: input_a(input); count_a: input_count_a(input); b: input_b(input); count_b: input_count_b(input) do
+-- One rule is one cycle. The input and the queue and DW count that E0
+-- takes are free choices, so every arbitration, barrier stop, eg_stop and
+-- eg_ready pattern is covered. Picks QUEUES + h read bank h for the other
+-- queues' backlog, which the few pairs here cannot hold.
+ruleset c0: Count; c1: Count; c2: Count; pick: 0 .. QUEUES + 2; take: 1 .. LINE_DW do
   rule "cycle"
-    (length = 1 | (count_a > 0 & fill[a].remain = 0) | (count_b > 0 & fill[b].remain = 0))
-    & (count_a = 0 | !FLIT_GAP | !input_last)
-    & needs_pair(a, count_a) + needs_pair(b, count_b) <= free_count
-    & (pick = QUEUES | !LIMIT_PICK | out_count + in_flight() < OUT_DEPTH)
-    & (pick = QUEUES | pick_count(pick, (pick = a & closes(a, count_a)) | (pick = b & closes(b, count_b))) > 0)
+    input_ok(c0, c1, c2)
+    & (pick >= QUEUES -> take = 1)
+    & (pick > QUEUES -> BACKLOG & !bank_full(pick - QUEUES - 1))
+    & pairs_needed(0, c0) + pairs_needed(1 % QUEUES, c1) + pairs_needed(2 % QUEUES, c2) <= free_count
+    & (pick < QUEUES -> pick_ok(pick, take, input_count(pick, c0, c1, c2)))
   ==>
   var beat: Beat;
-  var bank_busy: array [Half] of boolean;
-  var marks: Marks;
-  var n: Offset;
-  var chosen: 0 .. WRITE_DEPTH;
+  var busy: array [Half] of boolean;
+  var k: Quad;
+  var data: Content;
+  var found: boolean;
+  var next: Pair;
   begin
-    -- E0 pick, on the start-of-cycle registers
+    -- E2 bank read, checked against what arrived; reads win the bank port
+    for h: Half do busy[h] := false; end;
+    if !isundefined(e2.queue) then
+      if e2.bank_read then busy[e2.half] := true; end;
+      for i: Fill do
+        if i >= e2.first & i < e2.first + e2.count then
+          k := i / QUAD_DW;
+          if e2.open_quad & k = (e2.first + e2.count - 1) / QUAD_DW then
+            data := e2.captured;
+          else
+            assert quad_state[e2.half][e2.pair][port(e2.queue, k)] = WRITTEN "egress read a quad that is not written";
+            data := bank[e2.half][e2.pair][port(e2.queue, k)];
+          end;
+          assert !isundefined(data.owner) "egress sent an unknown DW";
+          assert data.owner = e2.queue & data.tag = e2.tag * QUADS + k "egress sent a DW that did not arrive there";
+        end;
+      end;
+      if e2.release then release(e2.pair); end;
+    end;
+    if backlog_e2 != 2 then busy[backlog_e2] := true; end;
+
+    -- E1 takes the open quad from wherever it is now
+    if !isundefined(e1.queue) then
+      if e1.open_quad then
+        k := (e1.first + e1.count - 1) / QUAD_DW;
+        if e1.completed & S1_RULE = 1 then
+          found := false;
+          alias w: write_queue[e1.half][port(e1.queue, k)] do
+            for i: WriteSlot do
+              if i < w.count then
+                if w.entry[i].pair = e1.pair then
+                  e1.captured := w.entry[i].data;
+                  found := true;
+                end;
+              end;
+            end;
+          end;
+          assert found "picked quad is in no write queue";
+        elsif alloc[e1.queue].open then
+          e1.captured.owner := e1.queue;
+          e1.captured.tag := alloc[e1.queue].tag * QUADS + alloc[e1.queue].fill / QUAD_DW;
+        end;
+        undefine e1.completed;
+      end;
+    end;
+
+    -- E0 pick, on the start-of-cycle state
     undefine beat;
-    if pick != QUEUES then
+    if pick < QUEUES then
       alias d: drain[pick] do
-        n := pick_count(pick, (pick = a & closes(a, count_a)) | (pick = b & closes(b, count_b)));
         beat.queue := pick;
         beat.pair := d.head;
         beat.half := d.half;
         beat.tag := d.tag;
-        beat.from_assembly := fill[pick].open & fill[pick].tail = d.head & fill[pick].half = d.half;
+        beat.first := d.offset;
+        beat.count := take;
+        beat.open_quad := open_here(pick, d.head, d.half, (d.offset + take - 1) / QUAD_DW);
+        beat.bank_read := !beat.open_quad | d.offset < (d.offset + take - 1) / QUAD_DW * QUAD_DW;
         beat.release := false;
-        if beat.from_assembly then marks := fill[pick].marks; else marks := descriptor[d.head][d.half]; end;
 
-        for i: Dw do
-          if i >= d.offset & i < d.offset + n then
-            if pick != 0 & marks.start[i] then barrier_leave(pick); end;
-            if pick = 0 & marks.start[i] & !P_DONE_AT_END then p_done(true, false); end;
-            if pick = 0 & marks.last[i] then p_done(P_DONE_AT_END, true); end;
-          end;
-        end;
-
-        d.offset := d.offset + n;
-        if d.offset = LINE_DW then
+        if d.offset + take < LINE_DW then
+          d.offset := d.offset + take;
+        else
           d.offset := 0;
-          d.tag := (d.tag + 1) % SEQ;
+          d.tag := 1 - d.tag;
           if d.half = first_half(pick) then
             d.half := 1 - d.half;
-          elsif fill[pick].tail = d.head then
-            -- The queue has nothing after this pair yet.
+          elsif alloc[pick].tail = d.head then
+            -- nothing after this pair yet
             beat.release := true;
             d.active := false;
             undefine d.head;
             undefine d.half;
+            undefine d.offset;
             undefine d.tag;
-            fill[pick].owns := false;
-            undefine fill[pick].tail;
-            fill[pick].tag := 0;
+            undefine d.next;
+            alloc[pick].owns := false;
+            undefine alloc[pick].tail;
+            alloc[pick].tag := 0;
           else
             beat.release := true;
-            d.head := link[d.head];
-            d.half := first_half(pick);
+            assert !isundefined(d.next) "egress left a pair without its next pair";
+            assert d.next = link[d.head] "egress followed a stale link";
+            next := d.next;
+            enter(pick, next, next = alloc[pick].tail);
           end;
         end;
       end;
     end;
 
-    -- Sink
-    if ready & out_count > 0 then out_count := out_count - 1; end;
+    -- A3 quad writes, one a port in each bank not read
+    for h: Half do for j: Quad do
+      alias w: write_queue[h][j] do
+        if !busy[h] & w.count > 0 then
+          assert quad_state[h][w.entry[0].pair][j] = QUEUED "write of a quad that was not queued";
+          quad_state[h][w.entry[0].pair][j] := WRITTEN;
+          bank[h][w.entry[0].pair][j] := w.entry[0].data;
+          pending[w.entry[0].data.owner] := pending[w.entry[0].data.owner] - 1;
+          for i: WriteSlot do
+            if i + 1 < w.count then w.entry[i] := w.entry[i + 1]; end;
+          end;
+          w.count := w.count - 1;
+          undefine w.entry[w.count];
+        end;
+      end;
+    end; end;
 
-    -- E3 into the output FIFO
-    if e3 then
-      assert out_count < OUT_DEPTH "output FIFO overflow";
-      out_count := out_count + 1;
+    -- A2 takes this cycle's runs
+    for q: Queue do
+      for i: 1 .. IN_DW do
+        if i <= input_count(q, c0, c1, c2) then take_dw(q); end;
+      end;
     end;
 
     if !isundefined(beat.queue) then
-      if beat.release & !RELEASE_AT_READ then
-        release(beat.pair);
-        beat.release := false;
+      if beat.open_quad then
+        beat.completed := !open_here(beat.queue, beat.pair, beat.half, (beat.first + beat.count - 1) / QUAD_DW);
       end;
     end;
-
-    -- E2 bank read; it wins the bank port
-    for h: Half do bank_busy[h] := false; end;
-    if !isundefined(e2.queue) then
-      if !e2.from_assembly then
-        assert line_state[e2.pair][e2.half] = WRITTEN "egress read a line that is not written";
-        assert bank[e2.half][e2.pair].owner = e2.queue & bank[e2.half][e2.pair].tag = e2.tag "egress read the wrong data";
-        bank_busy[e2.half] := true;
-      end;
-      if e2.release & RELEASE_AT_READ then release(e2.pair); end;
-    end;
-
-    -- A3 bank write: the oldest line whose bank is not being read
-    chosen := WRITE_DEPTH;
-    for i: WriteSlot do
-      if i < write_count & chosen = WRITE_DEPTH then
-        if !bank_busy[write_queue[i].half] then chosen := i; end;
-      end;
-    end;
-    if chosen < WRITE_DEPTH then
-      alias w: write_queue[chosen] do
-        assert line_state[w.pair][w.half] = CLOSED "write to a line that is not closed";
-        bank[w.half][w.pair] := w.data;
-        line_state[w.pair][w.half] := WRITTEN;
-      end;
-      for i: WriteSlot do
-        if i >= chosen & i + 1 < write_count then write_queue[i] := write_queue[i + 1]; end;
-      end;
-      write_count := write_count - 1;
-      undefine write_queue[write_count];
-    end;
-
-    -- E1 assembly register select
-    if !isundefined(e1.queue) then
-      if e1.from_assembly then
-        alias f: fill[e1.queue] do
-          assert f.open & f.tail = e1.pair & f.half = e1.half & f.tag = e1.tag "egress took the wrong assembly line";
-        end;
-      end;
-    end;
-
-    -- A2 merge of this cycle's input
-    for i: 0 .. IN_DW do
-      if i < count_a then take_dw(a, length); end;
-    end;
-    if count_b > 0 then take_dw(b, length); end;
 
     -- Pipeline advance
-    input_last := count_a > 0;
-    e3 := !isundefined(e2.queue);
+    phase := (phase + 1) % FRAME;
+    backlog_e2 := backlog_e1;
+    if pick > QUEUES then backlog_e1 := pick - QUEUES - 1; else backlog_e1 := 2; end;
     e2 := e1;
     e1 := beat;
-  end;
   end;
 end;
 
@@ -577,33 +501,30 @@ startstate "reset"
     free_list[free_count] := p;
     free_count := free_count + 1;
     undefine link[p];
-    for h: Half do
-      line_state[p][h] := FREE;
-      undefine descriptor[p][h];
-      undefine bank[h][p];
-    end;
+    for h: Half do for j: Quad do
+      quad_state[h][p][j] := EMPTY;
+      undefine bank[h][p][j];
+    end; end;
   end;
-  undefine write_queue;
-  write_count := 0;
+  for h: Half do for j: Quad do
+    undefine write_queue[h][j];
+    write_queue[h][j].count := 0;
+  end; end;
   for q: Queue do
-    undefine fill[q];
-    fill[q].owns := false;
-    fill[q].open := false;
-    fill[q].fill := 0;
-    fill[q].tag := 0;
-    fill[q].remain := 0;
+    undefine alloc[q];
+    alloc[q].owns := false;
+    alloc[q].open := false;
+    alloc[q].fill := 0;
+    alloc[q].tag := 0;
+    pending[q] := 0;
     undefine drain[q];
     drain[q].active := false;
-    undefine barrier[q];
-    barrier_count[q] := 0;
   end;
-  p_waiting := 0;
-  p_truth := 0;
+  phase := 0;
   undefine e1;
   undefine e2;
-  e3 := false;
-  out_count := 0;
-  input_last := false;
+  backlog_e1 := 2;
+  backlog_e2 := 2;
 end;
 
 -- PROPERTIES
