@@ -7,6 +7,11 @@ R13). A second review of the interface and the specification added R14 to R18. R
 the credit derivation in the specification, and R20 and R21 out of the message model. Every fix
 below is written into the specification or the interface note.
 
+Revision 2 moved line assembly into the banks. It was reviewed in the same way, against the
+requirements and the revised plan, and S1 to S5 are its faults. S6 came out of the pipeline
+model of Revision 2. Runs marked planned do not exist yet, because the Revision 2 RTL is not
+written.
+
 The last column names the testbench run (``+test=``) or the placed run in ``runs/`` that
 exercises the case. It does not claim a result.
 
@@ -188,3 +193,64 @@ exercises the case. It does not claim a result.
      - moderate
      - The interface note requires ``rst_n`` low for at least 16 cycles. The RTL is unchanged.
      - none: every bench reset is 20 cycles or longer
+   * - S1
+     - One queue receives 3-DW TLPs back to back and the egress keeps up. E0 picks the three DWs
+       of the open quad in the cycle in which A2 completes that quad with the next TLP. By E1 the
+       open quad register holds the next quad and the picked one is still in a write queue, so
+       the beat carries the wrong DWs.
+     - serious
+     - E1 takes the picked quad from wherever it is in that cycle, the write queue entry in this
+       case, or E0 skips the queue for that cycle. The beat always carries the DWs that E0
+       picked.
+     - model ``bp_quads`` and ``bp_skip`` (both forms), ``bp_no_s1`` fails without the rule;
+       bench ``bp_open_quad_complete`` planned
+   * - S2
+     - A queue takes a pair and the egress enters it while it is still filling, so the egress
+       reads a link entry that the queue has not written (the previous owner's, or unknown after
+       reset) and later follows it into another queue's lines.
+     - serious
+     - While the egress is in a queue's tail pair, the next pair comes from the allocator when
+       it takes it, also in the same cycle. The link macro is read only for a pair that the
+       queue had left before the egress entered it.
+     - model ``bp_quads``, ``bp_no_s2`` fails without the rule; bench ``bp_tail_pair_link``
+       planned
+   * - S3
+     - Six 16-DW shifters, a 6 x 512 A1 register, the open quads and two-deep write queues
+       leave about 2,400 of the allocator's 22,000 cells for the rest of it, and the data path
+       alone holds about 12,300 of 15,000 flops.
+     - serious
+     - A1 rotates each run by its fill modulo 4 only, A2 steers whole quads by index. Budgets
+       restated (allocator 26,000 cells, design about 85,000, at most 18,000 flops), each unit
+       checked by its own synthesis.
+     - ``make unit`` of each revised unit against the budget table, planned
+   * - S4
+     - 3-DW TLPs to queues 0 to 11 in turn fill every queue in step, so six quads reach one port
+       of each bank within 2.4 cycles and A2 falls to about 81% of line rate. Holding the odd
+       queues by ``eg_stop`` also lets the egress read one bank for six cycles in a row.
+     - serious
+     - Quad skew, skew(*q*) = (*q* div 2) mod 4, undone in E3. E0 picks no read of a bank while
+       one of its write queues holds at least the threshold. Write queue depth and threshold
+       from the pipeline model and a traffic simulation, and an assertion that the beat FIFO
+       never overflows.
+     - model ``bp_quads`` and ``bp_skew``; ``bp_threshold_full``, ``bp_no_threshold`` and
+       ``bp_depth_one`` overflow; bench ``line_rate`` with 3-DW TLPs in queue order,
+       ``bp_read_run_threshold`` and the beat FIFO assertion planned
+   * - S5
+     - One chunk holds five posted VC0 TLPs while the reserved region is nearly full. The serial
+       dedicated-or-shared choice over five TLPs does not fit a cycle (about 1,850 ps for four,
+       against about 1,060), and two cycles a chunk give 2.5 TLPs a cycle against 2.9.
+     - serious
+     - A receive-side charge stage ahead of A0 forms candidate-only sums for every outcome of the
+       earlier TLPs, so A0 keeps compares, selects and the update.
+     - placed timing of the receive charge at SS, planned; ``line_rate``
+   * - S6
+     - Every queue is filled so that one more 3-DW TLP completes a quad on the same port of one
+       bank (the skew does not prevent it), then one flit sends those twelve TLPs. Twelve quads
+       reach one write queue within three cycles while reads picked earlier hold the bank for
+       two, so a two-deep queue overflows and ``rx_ready`` cannot hold the input. At the model's
+       size the same happens with three queues and a depth of two.
+     - serious
+     - None yet. The depth must be the threshold minus one plus the burst (12 at a threshold of
+       1), or A2 must be able to stall with the stall absorbed ahead of it. The traffic
+       simulation decides.
+     - model ``bp_skew_depth_two`` (overflow at model size); bench ``bp_port_burst`` planned

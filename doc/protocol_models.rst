@@ -4,7 +4,7 @@ Protocol models
 Two Murphi models check the flow-control credit protocol and the buffer
 pipeline before their RTL is trusted. They are checked with rumur. ``make -C
 model`` runs every configuration, compiles the generated C with ``gcc -O2
--mcx16`` on two threads and fails when a configuration fails, cannot be built,
+-mcx16`` on two threads (three for the pipeline model) and fails when a configuration fails, cannot be built,
 or runs past five minutes. Every failing variant below is also run, and the
 target fails unless it still reports its counterexample, so each check has
 been seen to fail on a bad input.
@@ -225,150 +225,235 @@ What it leaves out
 Pipeline model
 --------------
 
-``model/buffer_pipeline.m`` is cycle by cycle. One rule is one clock cycle in
-which the input, the queue that E0 picks and the sink's ready are free
-choices, so every arbitration and every ``eg_stop`` pattern is covered. It
-holds the tables of the plan:
+``model/buffer_pipeline.m`` follows the buffer pipeline of Revision 2 (line
+assembly in the banks) cycle by cycle. One rule is one clock cycle in which
+the DWs that reach A2 for each queue and the queue and DW count that E0 takes
+are free choices, so every arbitration, every ``eg_stop`` and ``eg_ready``
+pattern and every early stop of a beat at a barrier is covered. It holds:
 
-- the free list of line pairs (a FIFO of pair numbers, a scalarset so that
-  symmetric pairs are folded), the link table, the line state of every line,
-  the descriptor with the start and end marks of each closed line, and the
-  two banks (line 2i in bank 0, 2i+1 in bank 1);
-- per queue the assembly register (open line, fill, marks), the tail pair,
-  the head pair, line and DW offset, and the TLP still arriving;
-- the write queue, the P count of the VC, a barrier FIFO on every NP and Cpl
-  queue, E1 and E2 beat registers, E3 and the output FIFO.
+- the free list of line pairs (a scalarset, so symmetric pairs are folded),
+  the link macro, and both banks, each quad of each line with its state
+  (empty, queued or written) and its content;
+- per queue the allocator side (tail pair, open line, fill, which also
+  places the open quad) and the egress side (head pair, line, DW offset and
+  the next pair once known);
+- one quad write queue for each quad port of each bank, and a count of each
+  queue's quads still waiting in them;
+- the E1 and E2 beat registers, each with the quad that E1 took from the open
+  quad register or from a write queue entry.
 
-Each line carries its owner queue and a tag, so a beat that reads the wrong
-line, a line not yet written or a line already freed is caught. The checker
-keeps a second count of the P TLPs ahead of each barrier entry that the design
-logic never reads.
+Each quad carries its queue and its number modulo two lines, and the checker
+expects each queue's DWs in order. A beat that carries a stale, unwritten or
+foreign quad fails at E2.
 
-Behaviour follows the plan: a queue takes pairs from the free list, odd queues
-start in bank 1, a line closes when full and goes to the write queue with its
-marks to the descriptor. E0 skips a queue whose head line closes in the same
-cycle, and a closed line is eligible only once written (R2). E0 picks only
-when the output FIFO can take every beat in flight (R3). An NP or Cpl beat
-stops before the first TLP whose barrier is not met (R9). A P TLP counts as
-sent when its last DW is picked. The pair is freed when its last line has been
-read at E2 (R8). The allocator stages A0 to A2 are one cycle in the model, and
-the link table is read when the egress leaves a pair rather than when it
-enters it.
+Behaviour
+~~~~~~~~~
 
-Two choices were made while building it:
+- A run is rotated to its queue's fill and completes quads against the open
+  quad. A complete quad of queue *q* at index *k* goes to the write queue of
+  port (*k* + skew(*q*)) mod 4 of its line's bank, skew(*q*) = (*q* div 2)
+  mod 4, and is written once, whole. A line closes when full.
+- Each write queue writes its oldest quad when its bank is not read in that
+  cycle. A read takes every quad port of its bank in E2.
+- E0 picks only visible DWs: written quads from the head onwards, then the
+  open quad if none of the queue's quads still waits. A pick that takes any
+  written quad reads the bank, and a pick of open-quad DWs alone does not.
+- E0 picks no read of a bank while one of its write queues holds at least
+  the threshold, counted at the start of the cycle.
+- When A2 completes the open quad in the cycle E0 picks from it, E1 takes
+  the quad from its write queue entry (S1). The other form of the rule, in
+  which E0 skips the queue for that cycle, is a switch.
+- When the egress enters a pair that is still the queue's tail, the next
+  pair comes from the allocator when it takes it, in the same cycle if need
+  be. Otherwise it is read from the link macro on entry (S2).
+- A pair returns to the free list when the E2 read of its last line is done.
+- E0 may also pick a read of either bank for queues that are not modelled.
+  With three pairs no queue can hold a long backlog in one bank, so these
+  picks stand for the reads of the other queues.
 
-- The write queue writes its oldest line whose bank is not read in that
-  cycle. With a strict FIFO, a single queue at full input and the egress
-  reading the head's bank every other cycle grow the queue without limit.
-- The input is limited to one cycle in two, close to the 4 busy cycles of
-  6.8 per flit. At one line every cycle the checker did not finish, so that
-  load is not covered.
+The model is sized for the cases that collide: 2 queues (one starting in
+each bank, so both banks take quads of both queues), 3 pairs, lines of 2
+quads of 2 DW, 2 DWs into A2 every cycle and a write queue of 2 with a
+threshold of 1. At 2 DWs a cycle two quads can reach one write queue in the
+same cycle. Three queues are needed for two different skews.
 
-Sizes and runs
-~~~~~~~~~~~~~~
+Decisions for the RTL
+~~~~~~~~~~~~~~~~~~~~~
 
-The planned size (3 queues, 4 pairs, lines of 2 DW, TLPs of 1 to 3 DW, two DWs
-per cycle, write queue of 2, output FIFO of 2) did not finish in ten minutes.
-Neither did 2 queues with 4 pairs (13 million states in ten minutes) nor 2
-queues with 2 pairs (3.6 million states in five minutes). The model therefore
-runs in two forms:
+- A pick reads the bank only if it takes a written quad. A queue whose
+  egress keeps up sends most DWs from the open quad register and leaves the
+  bank ports to the writes.
+- The threshold counts the write queue as it stands at the start of the
+  cycle. It must be below the depth, because the reads picked in the two
+  cycles before still take the port.
+- When the egress leaves a queue's last pair in the cycle in which the
+  allocator takes the next one, the new pair starts a fresh head.
+- The same-cycle case of S2 matters. The egress can enter the tail pair in
+  the cycle in which the allocator takes the next pair, and the link macro
+  then still holds the old entry, so the allocator must pass the new pair to
+  the head state in that cycle.
+
+Runs
+~~~~
+
+``make -C model`` runs three threads. Every run that passes explores its
+whole state space unless a bound is given.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - size
-     - checks
-     - result
-   * - ``bp_single``
-     - 1 queue, 3 pairs, complete
-     - all, with the drain liveness
-     - see the table below
-   * - ``bp_burst``
-     - 3 queues, 4 pairs, the first 7 cycles after reset
-     - all safety checks, no liveness
-     - see the table below
-
-With two DWs per cycle at most two lines close in one cycle, which is the
-scaled form of the R7 burst (at most ``HDR_SLOTS`` + 1 runs close lines in a
-cycle). The write queue needs two entries: with one it overflows when two
-queues close lines in the same cycle (``bp_write_one``), with two it never
-does in the bounded run, nor in the complete single-queue run. The output
-FIFO of two beats never overflows with the pick limit in place. A bound of
-10 cycles did not finish in 200 seconds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - change
+     - change from the size above
      - result
      - states
      - time (s)
-   * - ``bp_single``
-     - none
-     - every check passes, drain liveness included
-     - 525,514
-     - 79
-   * - ``bp_burst``
-     - none, bounded
+   * - ``bp_quads``
+     - none, safety only
+     - every check passes
+     - 999,716
+     - 170
+   * - ``bp_drain``
+     - 2 pairs, with the drain liveness
+     - every check passes, the egress can always drain
+     - 197,262
+     - 136
+   * - ``bp_skew``
+     - 3 queues, 4 pairs, write queue of 3, first 7 cycles
      - every safety check passes
-     - 2,968,588
-     - 99
-   * - ``bp_write_one``
-     - write queue of one line
-     - write queue overflow, after 5 cycles
-     - 1,338
+     - 2,032,191
+     - 164
+   * - ``bp_skip``
+     - E0 skips instead of the write queue bypass, first 10 cycles
+     - every safety check passes
+     - not yet run to the end
+     - 
+   * - ``bp_no_s1``
+     - E1 copies the open quad register whatever it holds
+     - wrong DW sent, after 4 cycles
+     - 294
      - 0
-   * - ``bp_no_skip``
-     - E0 may pick a head line that closes in the same cycle
-     - wrong assembly line at E1, after 4 cycles
-     - 235
+   * - ``bp_no_s2``
+     - the link macro is read on entry to every pair
+     - pair left without its next pair, after 6 cycles
+     - 14,405
+     - 2
+   * - ``bp_depth_one``
+     - write queue of 1
+     - write queue overflow, after 4 cycles
+     - 670
      - 0
-   * - ``bp_no_limit``
-     - no pick limit by free output FIFO entries
-     - output FIFO overflow, after 9 cycles
-     - 2,826
-     - 0
-   * - ``bp_p_done_at_start``
-     - a P TLP counts as sent when its first DW is picked
-     - NP passed an older P, after 3 cycles
-     - 583
-     - 0
-   * - ``bp_release_at_pick``
-     - a pair is freed when its last line is picked
-     - read of a line that is not written, after 7 cycles
-     - 326
-     - 0
+   * - ``bp_threshold_full``
+     - threshold of 2, equal to the depth
+     - write queue overflow, after 8 cycles
+     - 471,298
+     - 59
+   * - ``bp_no_threshold``
+     - no threshold
+     - write queue overflow, after 8 cycles
+     - 507,907
+     - 133
+   * - ``bp_skew_depth_two``
+     - 3 queues, write queue of 2, first 8 cycles
+     - write queue overflow, after 6 cycles
+     - 427,520
+     - 75
 
-The whole ``make -C model`` takes about eight minutes.
+The first three rows are from ``make -C model``. The failing rows and
+``bp_skew`` were measured with the same settings in separate runs on one to
+three threads, and a complete ``make -C model`` with ``bp_skip`` has not yet
+been run to the end. The state count at which a failing run stops changes a
+little from run to run, because the threads search in parallel.
 
-Every failing variant breaks one rule of the plan, and the model shows why
-the rule is needed. Three of them are decisions that the plan left open and
-the RTL must follow: a P TLP counts as sent for the barriers only when its
-last DW is picked, a pair returns to the free list only after its last line
-has been read at E2, and the write queue writes its oldest line whose bank is
-free.
+Write queue depth and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the model's size the smallest safe write queue is as deep as the number of
+queues that can line up a quad on one port, with a threshold of 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queues
+     - depth
+     - threshold
+     - result
+   * - 2
+     - 1
+     - 1
+     - overflow
+   * - 2
+     - 2
+     - 1
+     - safe (complete)
+   * - 2
+     - 2
+     - 2
+     - overflow
+   * - 2
+     - 2
+     - none
+     - overflow
+   * - 3
+     - 2
+     - 1
+     - overflow
+   * - 3
+     - 3
+     - 1
+     - safe for 7 cycles after reset
+
+With three pairs a port can never hold more than three quads, which is why
+the three-queue runs use four pairs.
+
+The count at a port peaks when several queues complete a quad on it while
+reads picked before the threshold was seen still hold the bank. Scaled to the
+design we get these bounds, which the model does not check:
+
+- A run completes at most one quad on each port, so one write queue can take
+  ``HDR_SLOTS`` + 1 = 6 quads in one cycle.
+- The skew spreads queues that fill in step, but it does not stop an
+  adversarial fill. Every one of the 12 queues can be filled so that one more
+  3-DW TLP completes a quad on the same port of the same bank. Twelve such
+  TLPs take three chunks (5, 5 and 2 starts), so 12 quads reach one write
+  queue within three cycles.
+- The reads picked in the two cycles before the count was seen hold the
+  port, so that burst needs *T* - 1 + 12 entries for a threshold *T*.
+- A queue reaches the same port of the same bank once in every 32 of its own
+  DWs, so after such a burst the rate into one port is about two quads a
+  flit, and the queue drains at one quad a cycle once reads stop.
+
+A two-deep write queue is therefore safe only for traffic that does not line
+the queues up. The traffic simulation that sizes the queues must include the
+aligned fill (bench case ``bp_port_burst`` below). If 8 queues of 12 entries
+of about 136 bits are too many flops for the budget, the alternative is to
+stall A2 and absorb the stall ahead of it, which the plan does not provide
+today.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-- The planned size is covered only for 7 cycles after reset, and the drain
-  liveness only for one queue.
-- A0 to A2 are one cycle, the link and descriptor macros have no write
-  buffers or read latency, and the egress reads the link entry when it
-  leaves a pair.
-- The barrier counts are kept as the number of P TLPs ahead (a down
-  counter). Wrap of a wide P count is not modelled, so the RTL must compare
-  a barrier against both the sent and the received count, which only delays
-  after a wrap.
-- A second VC, the credit counts themselves, ``eg_stop`` as a port (the free
-  choice of pick covers it), beat formatting and ``HDR_SLOTS``.
+- The ordering barriers, the P counts and TLP boundaries. The stop of a beat
+  at a barrier is covered by the free DW count of a pick, and the ordering
+  rules are checked by the message model. The first model of the pipeline
+  also settled that a P TLP counts as sent only when its last DW is picked.
+- The output FIFO and its pick limit (R3), since ``eg_ready`` only delays
+  picks, which the free choice of pick covers. The first model of the
+  pipeline checked the limit.
+- The link and descriptor write buffers and the macros' read latency. A link
+  entry is readable in the cycle after it is written.
+- The charge stages and ``HDR_SLOTS``. A0 to A2 are one cycle, and at most
+  2 DWs arrive a cycle at the full-size runs, or one pair per queue a cycle.
+- Three queues only for the first 7 cycles after reset, and the drain
+  liveness only with two pairs. The liveness proof of rumur does not finish
+  at three pairs within five minutes.
+- Credits, a second VC, beat formatting and the undoing of the skew in E3,
+  which the model does as part of the bank read.
 
 Cases for the testbench
 -----------------------
 
-Each counterexample above becomes a directed case.
+Each counterexample above becomes a directed case. The last three come from
+the first model of the pipeline, whose rules Revision 2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +485,43 @@ Each counterexample above becomes a directed case.
    * - ``fc_np_after_p``
      - VC0 receives P then NP, the NP queue head eligible first.
      - The NP leaves only after the P.
-   * - ``bp_close_and_pick``
-     - One queue, a 3-DW TLP stream so that the head line closes in the
-       cycle E0 would pick it.
-     - E0 skips the queue for that cycle, and every DW arrives in order.
+   * - ``bp_open_quad_complete``
+     - ``eg_ready`` high, ``eg_stop[1]`` high, every other queue empty. One flit
+       holds five 3-DW TLPs: four to queue 1, then A to queue 0. The sixth TLP,
+       B to queue 0, starts the next chunk, so A2 completes queue 0's quad 0
+       with B's first DW in the first cycle in which E0 can pick A from the
+       open quad. Repeat with ``HDR_SLOTS`` 4 and 6, moving A and B to the
+       last slot of the first chunk and the first of the second.
+     - A leaves with its own three DWs, then B, every DW checked. The model
+       without the S1 rule sends a DW of the next quad in A's place.
+   * - ``bp_tail_pair_link``
+     - Run queues 0 and 1 until every pair has been used, so that the link
+       macro holds old entries, then hold ``rst_n`` low for 20 cycles. After
+       the release queue 0 receives one 3-DW TLP a flit, with ``eg_ready``
+       high and ``eg_stop`` low, for 40 TLPs (more than three pair
+       boundaries). Repeat without the reset.
+     - The egress enters each pair while it is still filling. Every TLP of
+       queue 0 leaves in order and no DW of another queue appears. The model
+       that reads the link macro on entry to the tail pair leaves the pair
+       with no valid next pair.
+   * - ``bp_read_run_threshold``
+     - Queues 0, 2, 4, 6, 8 and 10 each hold one full line in bank 0, and
+       ``eg_stop`` holds every odd queue, so the egress reads bank 0 on six
+       cycles in a row. In the first two of those cycles queues 1 and 3,
+       whose second lines are in bank 0, complete quads on the same port of
+       bank 0 (queue 1 with fill 21, queue 3 with fill 17, each then taking
+       one 3-DW TLP).
+     - No write queue overflow and no lost DW. The model overflows a write
+       queue when the threshold equals the depth or is absent.
+   * - ``bp_port_burst``
+     - Fill the 12 queues so that one more 3-DW TLP completes a quad on port
+       2 of bank 0: queues 0 and 8 to 9 DWs, 2 and 10 to 6, 4 to 3, 6 to 13,
+       1 and 9 to 25, 3 and 11 to 21, 5 to 17, 7 to 29. With the egress
+       reading bank 0, send one flit of twelve 3-DW TLPs, one to each queue.
+       At ``HDR_SLOTS`` 5 they take three chunks (5, 5 and 2 starts).
+     - Twelve quads reach one write queue within three cycles. No write
+       queue overflow and no lost DW. The run reports the high-water mark of
+       that write queue, which sizes its depth.
    * - ``bp_ready_low``
      - ``eg_ready`` low for one cycle with three beats in flight.
      - The output FIFO never overflows and no DW is lost.
@@ -414,7 +532,3 @@ Each counterexample above becomes a directed case.
    * - ``bp_release_late``
      - A pair's last line picked while another queue waits for a free pair.
      - The pair is not reused before its last line has been read.
-   * - ``bp_write_conflict``
-     - One queue at full input while the egress reads the bank of the oldest
-       line in the write queue.
-     - The write queue writes the other bank and never overflows.

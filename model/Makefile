@@ -3,6 +3,7 @@ export THREADS ?= 2
 export TIMEOUT ?= 300
 
 CHECK := ./check.sh
+CHECK_PIPELINE := THREADS=3 ./check.sh
 
 .NOTPARALLEL:
 .PHONY: model messages pipeline
@@ -22,13 +23,17 @@ messages:
 	$(CHECK) fc_no_barrier fc_messages.m "NP passed an older P" VCS=1 TYPES=2 MAX_DATA=0 BARRIERS=false
 
 # PIPELINE MODEL
-# The planned size does not finish, so it runs bounded to the first cycles
-# after reset. The complete run with the drain liveness uses one queue.
+# The safety runs are complete at two queues. Three queues, where the quad
+# skew differs, run bounded to the first cycles after reset, and the drain
+# liveness runs with two pairs because its proof does not finish at three.
 pipeline:
-	$(CHECK) bp_single buffer_pipeline.m pass QUEUES=1 PAIRS=3
-	$(CHECK) bp_burst buffer_pipeline.m pass CHECK_DRAIN=false --bound=7
-	$(CHECK) bp_write_one buffer_pipeline.m "write queue overflow" CHECK_DRAIN=false WRITE_DEPTH=1 --bound=7
-	$(CHECK) bp_no_skip buffer_pipeline.m "egress took the wrong assembly line" QUEUES=1 PAIRS=3 SKIP_CLOSING=false
-	$(CHECK) bp_no_limit buffer_pipeline.m "output FIFO overflow" QUEUES=1 PAIRS=3 LIMIT_PICK=false
-	$(CHECK) bp_p_done_at_start buffer_pipeline.m "passed an older P" QUEUES=2 PAIRS=2 P_DONE_AT_END=false CHECK_DRAIN=false --bound=8
-	$(CHECK) bp_release_at_pick buffer_pipeline.m "egress read a line that is not written" QUEUES=1 PAIRS=2 RELEASE_AT_READ=false
+	$(CHECK_PIPELINE) bp_quads buffer_pipeline.m pass CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_drain buffer_pipeline.m pass PAIRS=2
+	$(CHECK_PIPELINE) bp_skew buffer_pipeline.m pass QUEUES=3 PAIRS=4 WQ_DEPTH=3 WQ_THRESHOLD=1 CHECK_DRAIN=false --bound=7
+	$(CHECK_PIPELINE) bp_skip buffer_pipeline.m pass S1_RULE=2 CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_no_s1 buffer_pipeline.m "egress sent a DW that did not arrive there" S1_RULE=0 CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_no_s2 buffer_pipeline.m "egress left a pair without its next pair" S2_RULE=false CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_depth_one buffer_pipeline.m "write queue overflow" WQ_DEPTH=1 CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_threshold_full buffer_pipeline.m "write queue overflow" WQ_THRESHOLD=2 CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_no_threshold buffer_pipeline.m "write queue overflow" WQ_THRESHOLD=3 CHECK_DRAIN=false
+	$(CHECK_PIPELINE) bp_skew_depth_two buffer_pipeline.m "write queue overflow" QUEUES=3 CHECK_DRAIN=false --bound=8

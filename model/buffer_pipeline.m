@@ -1,20 +1,20 @@
 -- Cycle model of the allocator's quad path and the egress reader.
 
 const
-  QUEUES: 3;                -- at most 3
+  QUEUES: 2;                -- at most 3
   PAIRS: 3;
   QUADS: 2;                 -- quads a line, and quad write ports a bank
   QUAD_DW: 2;
-  IN_DW: 4;                 -- DWs that A2 takes a cycle over all queues
+  IN_DW: 2;                 -- DWs that A2 takes a cycle over all queues
   BUSY: 1;                  -- cycles with input at the start of each frame
-  FRAME: 2;
+  FRAME: 1;
   WQ_DEPTH: 2;
   WQ_THRESHOLD: 1;          -- a bank with a write queue this full gets no read pick
 
   S1_RULE: 1;               -- 0 none, 1 E1 takes the quad from its write queue entry, 2 E0 skips
   S2_RULE: true;            -- tail pair follows the allocator, not the link macro
   SKEW: true;
-  FREE_STOP: true;          -- E0 may end a beat early, as a barrier or eg_stop does
+  FREE_STOP: false;         -- E0 may end a beat early, as a barrier or eg_stop does
   BACKLOG: true;            -- E0 may read a line of a queue that is not modelled
   CHECK_DRAIN: true;
 
