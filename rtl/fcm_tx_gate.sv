@@ -42,6 +42,11 @@ module fcm_tx_gate #(
     localparam int CLASSES  = 3;
     localparam int HW       = 8;      // header counter width
     localparam int DW       = 12;     // data counter width
+    localparam int NW       = 10;     // a negated 9-bit demand, whose bits 11:10 equal bit 9
+
+    function automatic logic [DW-1:0] widen(input logic [NW-1:0] demand);
+        return {{(DW - NW){demand[NW-1]}}, demand};
+    endfunction
 
     function automatic int first_pattern(input int cand);
         return (1 << cand) - 1;
@@ -220,9 +225,9 @@ module fcm_tx_gate #(
             c2_shared_mask[i] = c2_shared_charged[i] ? c2_shared_select[i] : '0;
         end
     end
-    logic [CANDS-1:0][DW-1:0]        c2_data_negated;  // for the consumed counts
-    logic [CANDS-1:0][DW-1:0]        c2_data_charge;   // copy for the C2 compares
-    logic [CANDS-1:0][DW-1:0]        c2_data_room;     // copy for the C1 room sums
+    logic [CANDS-1:0][NW-1:0]        c2_data_negated;  // for the consumed counts
+    logic [CANDS-1:0][NW-1:0]        c2_data_charge;   // copy for the C2 compares
+    logic [CANDS-1:0][NW-1:0]        c2_data_room;     // copy for the C1 room sums
 
     // RECEIVED FC DLLP
     // The gate registers its own copy of the unpacker's DLLP decode, so that the
@@ -314,41 +319,95 @@ module fcm_tx_gate #(
     end
 
     // CONSUMED COUNTS AFTER THE LAST SET
-    function automatic logic [DW-1:0] consumed(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] used);
-        redundant_t level1;
-        redundant_t level2;
-        redundant_t level3;
-        level1 = compress(charge[0], charge[1], charge[2], 1'b0);
-        level2 = compress(level1.sum, level1.carry, charge[3], 1'b0);
-        level3 = compress(level2.sum, level2.carry, ~used, 1'b0);
-        return ~prefix_add(level3.sum, level3.carry);
-    endfunction
-
-    logic [POOLS-1:0][CANDS-1:0][DW-1:0]   ded_charge_hdr;
-    logic [POOLS-1:0][CANDS-1:0][DW-1:0]   ded_charge_data;
-    logic [CLASSES-1:0][CANDS-1:0][DW-1:0] shared_charge_hdr;
-    logic [CLASSES-1:0][CANDS-1:0][DW-1:0] shared_charge_data;
+    // Each charged candidate of the last set forms the count of its own pool
+    // after itself and the earlier candidates charged there, and the last
+    // candidate charged to a pool writes it. Four sums then serve all 15 pools.
+    logic [CANDS-1:0][CANDS-1:0]           c2_same_charge;   // [j][k]: k is earlier than j and charged to the same pool
+    logic [CANDS-1:0]                      c2_last_charge;   // no later candidate charged to the same pool
+    logic [CANDS-1:0][HW-1:0]              cand_used_hdr;    // count of the candidate's pool after the candidate
+    logic [CANDS-1:0][DW-1:0]              cand_used_data;
     logic [POOLS-1:0][HW-1:0]              ded_used_hdr_next;
     logic [POOLS-1:0][DW-1:0]              ded_used_data_next;
     logic [CLASSES-1:0][HW-1:0]            shared_used_hdr_next;
     logic [CLASSES-1:0][DW-1:0]            shared_used_data_next;
 
     always_comb begin
-        for (int p = 0; p < POOLS; p++) begin
-            for (int i = 0; i < CANDS; i++) begin
-                ded_charge_hdr[p][i]  = c2_ded_mask[i][p] ? '1 : '0;
-                ded_charge_data[p][i] = c2_ded_mask[i][p] ? c2_data_negated[i] : '0;
+        for (int j = 0; j < CANDS; j++) begin
+            for (int k = 0; k < CANDS; k++) begin
+                c2_same_charge[j][k] = (k < j)
+                                       && (c2_cls[k] == c2_cls[j])
+                                       && ((c2_shared_charged[j] && c2_shared_charged[k])
+                                           || (c2_ded_charged[j] && c2_ded_charged[k] && (c2_vc[k] == c2_vc[j])));
             end
-            ded_used_hdr_next[p]  = HW'(consumed(ded_charge_hdr[p], DW'(ded_used_hdr[p])));
-            ded_used_data_next[p] = consumed(ded_charge_data[p], ded_used_data[p]);
+        end
+        for (int j = 0; j < CANDS; j++) begin
+            c2_last_charge[j] = 1'b1;
+            for (int k = j + 1; k < CANDS; k++) begin
+                c2_last_charge[j] = c2_last_charge[j] && !c2_same_charge[k][j];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int j = 0; j < CANDS; j++) begin
+            logic [HW-1:0]      base_hdr;
+            logic [DW-1:0]      base_data;
+            logic [2:0]         earlier;
+            logic [4:0][DW-1:0] term;
+            redundant_t         level1;
+            redundant_t         level2;
+            redundant_t         level3;
+
+            base_hdr  = '0;
+            base_data = '0;
+            for (int p = 0; p < POOLS; p++) begin
+                base_hdr  |= c2_ded_mask[j][p] ? ded_used_hdr[p] : '0;
+                base_data |= c2_ded_mask[j][p] ? ded_used_data[p] : '0;
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                base_hdr  |= c2_shared_mask[j][c] ? shared_used_hdr[c] : '0;
+                base_data |= c2_shared_mask[j][c] ? shared_used_data[c] : '0;
+            end
+
+            earlier = '0;
+            term    = '0;
+            for (int k = 0; k < CANDS; k++) begin
+                if (k < j) begin
+                    earlier = earlier + 3'(c2_same_charge[j][k]);
+                    term[k] = c2_same_charge[j][k] ? widen(c2_data_negated[k]) : '0;
+                end
+            end
+            term[j] = widen(c2_data_negated[j]);
+            term[4] = ~base_data;
+
+            cand_used_hdr[j]  = base_hdr + HW'(earlier) + HW'(1);
+            level1            = compress(term[0], term[1], term[2], 1'b0);
+            level2            = compress(level1.sum, level1.carry, term[3], 1'b0);
+            level3            = compress(level2.sum, level2.carry, term[4], 1'b0);
+            cand_used_data[j] = ~prefix_add(level3.sum, level3.carry);
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            ded_used_hdr_next[p]  = ded_used_hdr[p];
+            ded_used_data_next[p] = ded_used_data[p];
+            for (int j = 0; j < CANDS; j++) begin
+                if (c2_ded_mask[j][p] && c2_last_charge[j]) begin
+                    ded_used_hdr_next[p]  = cand_used_hdr[j];
+                    ded_used_data_next[p] = cand_used_data[j];
+                end
+            end
         end
         for (int c = 0; c < CLASSES; c++) begin
-            for (int i = 0; i < CANDS; i++) begin
-                shared_charge_hdr[c][i]  = c2_shared_mask[i][c] ? '1 : '0;
-                shared_charge_data[c][i] = c2_shared_mask[i][c] ? c2_data_negated[i] : '0;
+            shared_used_hdr_next[c]  = shared_used_hdr[c];
+            shared_used_data_next[c] = shared_used_data[c];
+            for (int j = 0; j < CANDS; j++) begin
+                if (c2_shared_mask[j][c] && c2_last_charge[j]) begin
+                    shared_used_hdr_next[c]  = cand_used_hdr[j];
+                    shared_used_data_next[c] = cand_used_data[j];
+                end
             end
-            shared_used_hdr_next[c]  = HW'(consumed(shared_charge_hdr[c], DW'(shared_used_hdr[c])));
-            shared_used_data_next[c] = consumed(shared_charge_data[c], shared_used_data[c]);
         end
     end
 
@@ -539,9 +598,9 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
                 ded_hdr_term[j]     = c0_ded_earlier[i][j] ? '1 : '0;
-                ded_data_term[j]    = c0_ded_earlier[i][j] ? c2_data_room[j] : '0;
+                ded_data_term[j]    = c0_ded_earlier[i][j] ? widen(c2_data_room[j]) : '0;
                 shared_hdr_term[j]  = c0_shared_earlier[i][j] ? '1 : '0;
-                shared_data_term[j] = c0_shared_earlier[i][j] ? c2_data_room[j] : '0;
+                shared_data_term[j] = c0_shared_earlier[i][j] ? widen(c2_data_room[j]) : '0;
             end
             ded_hdr_term[4]     = ~DW'(c0_ded_used_hdr[i]);
             ded_data_term[4]    = ~c0_ded_used_data[i];
@@ -620,7 +679,7 @@ module fcm_tx_gate #(
     logic [CANDS-1:0]                c1_grantable;
     logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
     logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
-    logic [CANDS-1:0][DW-1:0]        c1_data_negated;
+    logic [CANDS-1:0][NW-1:0]        c1_data_negated;
     logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
     logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
     logic [MIXED-1:0][1:0]           c1_ded_count;
@@ -652,7 +711,9 @@ module fcm_tx_gate #(
         c1_cls                  <= c0_cls;
         c1_ded_select           <= c0_ded_select;
         c1_shared_select        <= c0_shared_select;
-        c1_data_negated         <= c0_data_negated;
+        for (int i = 0; i < CANDS; i++) begin
+            c1_data_negated[i]  <= c0_data_negated[i][NW-1:0];
+        end
         for (int i = 1; i < CANDS; i++) begin
             for (int q = 0; q < (1 << i) - 1; q++) begin
                 c1_ded_need[mixed_pattern(i, q)]     <= c0_ded_need[first_pattern(i) + q + 1];
@@ -681,8 +742,8 @@ module fcm_tx_gate #(
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
-                cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? c2_data_charge[j] : '0;
-                cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? c2_data_charge[j] : '0;
+                cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? widen(c2_data_charge[j]) : '0;
+                cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? widen(c2_data_charge[j]) : '0;
             end
         end
     end
@@ -722,12 +783,31 @@ module fcm_tx_gate #(
 
     // C2 COMPARES, EVERY OUTCOME
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
-    function automatic logic short_of(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] room,
-                                      input logic [DW-1:0] need);
+    // The room and the charges of the last set are common to every outcome of a
+    // candidate and are reduced to two rows once.
+    function automatic redundant_t reduce_room(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] room);
+        redundant_t level1;
+        redundant_t level2;
+        level1 = compress(charge[0], charge[1], charge[2], 1'b0);
+        level2 = compress(level1.sum, level1.carry, charge[3], 1'b0);
+        return compress(level2.sum, level2.carry, room, 1'b0);
+    endfunction
+
+    function automatic logic short_of(input redundant_t left, input logic [DW-1:0] need);
         logic [DW-1:0] total;
-        total = add_six({need, room, charge[3], charge[2], charge[1], charge[0]}, 1'b0);
+        total = add_redundant(left, need);
         return total[DW-1];
     endfunction
+
+    redundant_t [CANDS-1:0] ded_left;
+    redundant_t [CANDS-1:0] shared_left;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            ded_left[i]    = reduce_room(cand_ded_data_charge[i], c1_ded_room_data[i]);
+            shared_left[i] = reduce_room(cand_shared_data_charge[i], c1_shared_room_data[i]);
+        end
+    end
 
     logic [PATTERNS-1:0] ded_fits;
     logic [PATTERNS-1:0] shared_fits;
@@ -744,14 +824,14 @@ module fcm_tx_gate #(
                 logic [1:0]    shared_count;
                 pattern = first_pattern(i) + q;
                 if (q == 0) begin
-                    ded_need  = c1_data_negated[i];
+                    ded_need  = widen(c1_data_negated[i]);
                     ded_count = 2'd0;
                 end else begin
                     ded_need  = c1_ded_need[mixed_pattern(i, q - 1)];
                     ded_count = c1_ded_count[mixed_pattern(i, q - 1)];
                 end
                 if (q == (1 << i) - 1) begin
-                    shared_need  = c1_data_negated[i];
+                    shared_need  = widen(c1_data_negated[i]);
                     shared_count = 2'd0;
                 end else begin
                     shared_need  = c1_shared_need[mixed_pattern(i, q)];
@@ -762,13 +842,13 @@ module fcm_tx_gate #(
                     (c1_ded_infinite_hdr[i]
                      || ded_hdr_ladder[i][ded_count + 3'd1])
                     && (c1_ded_infinite_data[i]
-                     || !short_of(cand_ded_data_charge[i], c1_ded_room_data[i], ded_need));
+                     || !short_of(ded_left[i], ded_need));
 
                 shared_fits[pattern] =
                     (c1_shared_infinite_hdr[i]
                      || shared_hdr_ladder[i][shared_count + 3'd1])
                     && (c1_shared_infinite_data[i]
-                     || !short_of(cand_shared_data_charge[i], c1_shared_room_data[i], shared_need));
+                     || !short_of(shared_left[i], shared_need));
             end
         end
     end
