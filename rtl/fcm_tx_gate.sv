@@ -214,20 +214,21 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][1:0]           c1_cls;
     logic [CANDS-1:0][1:0]           c2_vc;
     logic [CANDS-1:0][1:0]           c2_cls;
-    logic [CANDS-1:0][POOLS-1:0]     c2_ded_select;
-    logic [CANDS-1:0][CLASSES-1:0]   c2_shared_select;
     logic [CANDS-1:0][POOLS-1:0]     c2_ded_mask;
     logic [CANDS-1:0][CLASSES-1:0]   c2_shared_mask;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            c2_ded_mask[i]    = c2_ded_charged[i] ? c2_ded_select[i] : '0;
-            c2_shared_mask[i] = c2_shared_charged[i] ? c2_shared_select[i] : '0;
+            for (int p = 0; p < POOLS; p++) begin
+                c2_ded_mask[i][p] = c2_ded_charged[i] && (c2_vc[i] == 2'(p / 3)) && (c2_cls[i] == 2'(p % 3));
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                c2_shared_mask[i][c] = c2_shared_charged[i] && (c2_cls[i] == 2'(c));
+            end
         end
     end
-    logic [CANDS-1:0][NW-1:0]        c2_data_negated;  // for the consumed counts
+    logic [CANDS-1:0][NW-1:0]        c2_data_negated;  // for the consumed counts and the C1 room sums
     logic [CANDS-1:0][NW-1:0]        c2_data_charge;   // copy for the C2 compares
-    logic [CANDS-1:0][NW-1:0]        c2_data_room;     // copy for the C1 room sums
 
     // RECEIVED FC DLLP
     // The gate registers its own copy of the unpacker's DLLP decode, so that the
@@ -583,13 +584,13 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][DW-1:0] c0_shared_room_data;
 
     always_comb begin
-        logic [4:0][DW-1:0] ded_hdr_term;
         logic [4:0][DW-1:0] ded_data_term;
-        logic [4:0][DW-1:0] shared_hdr_term;
         logic [4:0][DW-1:0] shared_data_term;
-        redundant_t         ded_hdr_left;        // limit not yet added
+        logic [2:0]         ded_hdr_count;
+        logic [2:0]         shared_hdr_count;
+        logic [HW-1:0]      ded_hdr_left;        // limit not yet added
         redundant_t         ded_data_left;
-        redundant_t         shared_hdr_left;
+        logic [HW-1:0]      shared_hdr_left;
         redundant_t         shared_data_left;
         logic [HW-1:0]      ded_limit_hdr_new;   // the limit that the set in C2 meets
         logic [DW-1:0]      ded_limit_data_new;
@@ -597,18 +598,20 @@ module fcm_tx_gate #(
         logic [DW-1:0]      shared_limit_data_new;
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
-                ded_hdr_term[j]     = c0_ded_earlier[i][j] ? '1 : '0;
-                ded_data_term[j]    = c0_ded_earlier[i][j] ? widen(c2_data_room[j]) : '0;
-                shared_hdr_term[j]  = c0_shared_earlier[i][j] ? '1 : '0;
-                shared_data_term[j] = c0_shared_earlier[i][j] ? widen(c2_data_room[j]) : '0;
+                ded_data_term[j]    = c0_ded_earlier[i][j] ? widen(c2_data_negated[j]) : '0;
+                shared_data_term[j] = c0_shared_earlier[i][j] ? widen(c2_data_negated[j]) : '0;
             end
-            ded_hdr_term[4]     = ~DW'(c0_ded_used_hdr[i]);
             ded_data_term[4]    = ~c0_ded_used_data[i];
-            shared_hdr_term[4]  = ~DW'(c0_shared_used_hdr[i]);
             shared_data_term[4] = ~c0_shared_used_data[i];
-            ded_hdr_left        = reduce_five(ded_hdr_term, 1'b1);
+            ded_hdr_count       = '0;
+            shared_hdr_count    = '0;
+            for (int j = 0; j < CANDS; j++) begin
+                ded_hdr_count    = ded_hdr_count + 3'(c0_ded_earlier[i][j]);
+                shared_hdr_count = shared_hdr_count + 3'(c0_shared_earlier[i][j]);
+            end
+            ded_hdr_left        = HW'(0) - c0_ded_used_hdr[i] - HW'(ded_hdr_count);
+            shared_hdr_left     = HW'(0) - c0_shared_used_hdr[i] - HW'(shared_hdr_count);
             ded_data_left       = reduce_five(ded_data_term, 1'b1);
-            shared_hdr_left     = reduce_five(shared_hdr_term, 1'b1);
             shared_data_left    = reduce_five(shared_data_term, 1'b1);
 
             ded_limit_hdr_new     = next_ded_load[i] ? fc_next_hdr
@@ -624,14 +627,14 @@ module fcm_tx_gate #(
                 c0_ded_room_hdr[i]  = next_ded_load[i] ? fc_next_hdr : fc_hdr;
                 c0_ded_room_data[i] = next_ded_load[i] ? fc_next_data : fc_data;
             end else begin
-                c0_ded_room_hdr[i]  = HW'(add_redundant(ded_hdr_left, DW'(ded_limit_hdr_new)));
+                c0_ded_room_hdr[i]  = HW'(prefix_add(DW'(ded_limit_hdr_new), DW'(ded_hdr_left)));
                 c0_ded_room_data[i] = add_redundant(ded_data_left, ded_limit_data_new);
             end
             if (c0_shared_clear[i]) begin
                 c0_shared_room_hdr[i]  = next_shared_load[i] ? fc_next_hdr : fc_hdr;
                 c0_shared_room_data[i] = next_shared_load[i] ? fc_next_data : fc_data;
             end else begin
-                c0_shared_room_hdr[i]  = HW'(add_redundant(shared_hdr_left, DW'(shared_limit_hdr_new)));
+                c0_shared_room_hdr[i]  = HW'(prefix_add(DW'(shared_limit_hdr_new), DW'(shared_hdr_left)));
                 c0_shared_room_data[i] = add_redundant(shared_data_left, shared_limit_data_new);
             end
         end
@@ -677,8 +680,6 @@ module fcm_tx_gate #(
     // of that cycle applied.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
-    logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
-    logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
     logic [CANDS-1:0][NW-1:0]        c1_data_negated;
     logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
     logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
@@ -709,8 +710,6 @@ module fcm_tx_gate #(
         end
         c1_vc                   <= c0_vc;
         c1_cls                  <= c0_cls;
-        c1_ded_select           <= c0_ded_select;
-        c1_shared_select        <= c0_shared_select;
         for (int i = 0; i < CANDS; i++) begin
             c1_data_negated[i]  <= c0_data_negated[i][NW-1:0];
         end
@@ -910,8 +909,8 @@ module fcm_tx_gate #(
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int j = 0; j < CANDS; j++) begin
-                c0_ded_match[i][j]    = |(c0_ded_select[i] & c1_ded_select[j]);
-                c0_shared_match[i][j] = |(c0_shared_select[i] & c1_shared_select[j]);
+                c0_shared_match[i][j] = (c0_cls[i] == c1_cls[j]) && (c0_cls[i] != 2'd3);
+                c0_ded_match[i][j]    = c0_shared_match[i][j] && (c0_vc[i] == c1_vc[j]);
             end
         end
     end
@@ -970,24 +969,17 @@ module fcm_tx_gate #(
         end
     end
 
-    // The data demands of the set in C2 reach every pool counter, every C2
-    // compare and every C1 room sum. Each group has its own copy of the
-    // register to keep the fan-out down, and the keep stops synthesis merging
-    // the copies.
+    // The C2 compares take the data demands of the set in C2 from their own
+    // copy of the register, which the keep stops synthesis merging, so that
+    // the counter sums and C1 room sums do not load the loop.
     (* keep *) always_ff @(posedge clk) begin
         c2_data_charge <= c1_data_negated;
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-        c2_data_room <= c1_data_negated;
     end
 
     always_ff @(posedge clk) begin
         c2_data_negated  <= c1_data_negated;
         c2_vc            <= c1_vc;
         c2_cls           <= c1_cls;
-        c2_ded_select    <= c1_ded_select;
-        c2_shared_select <= c1_shared_select;
     end
 
     // GRANTS AND STATUS
@@ -1027,7 +1019,6 @@ module fcm_tx_gate #(
                 assert (fc_data == unpack_fc_data);
             end
             assert (c2_data_charge == c2_data_negated);
-            assert (c2_data_room == c2_data_negated);
         end
     end
 
@@ -1035,8 +1026,8 @@ module fcm_tx_gate #(
         if (!rst) begin
             for (int i = 0; i < CANDS; i++) begin
                 for (int j = 0; j < CANDS; j++) begin
-                    assert (c0_ded_pair[i][j] == |(c0_ded_select[i] & c2_ded_select[j]));
-                    assert (c0_shared_pair[i][j] == |(c0_shared_select[i] & c2_shared_select[j]));
+                    assert (c0_ded_pair[i][j] == (c0_vc[i] == c2_vc[j] && c0_cls[i] == c2_cls[j] && c0_cls[i] != 2'd3));
+                    assert (c0_shared_pair[i][j] == (c0_cls[i] == c2_cls[j] && c0_cls[i] != 2'd3));
                 end
             end
         end
