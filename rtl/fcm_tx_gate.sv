@@ -92,35 +92,6 @@ module fcm_tx_gate #(
         return half ^ {carry_generate[DW-2:0], 1'b0};
     endfunction
 
-    // sum of six operands and a carry, three carry-save levels and one adder
-    function automatic logic [DW-1:0] add_six(input logic [5:0][DW-1:0] operand, input logic carry_in);
-        redundant_t level1a;
-        redundant_t level1b;
-        redundant_t level2;
-        redundant_t level3;
-        level1a = compress(operand[0], operand[1], operand[2], carry_in);
-        level1b = compress(operand[3], operand[4], operand[5], 1'b0);
-        level2  = compress(level1a.sum, level1a.carry, level1b.sum, 1'b0);
-        level3  = compress(level2.sum, level2.carry, level1b.carry, 1'b0);
-        return prefix_add(level3.sum, level3.carry);
-    endfunction
-
-    // five operands and a carry to two, with the last operand in the last level
-    function automatic redundant_t reduce_five(input logic [4:0][DW-1:0] operand, input logic carry_in);
-        redundant_t level1;
-        redundant_t level2;
-        level1 = compress(operand[0], operand[1], operand[2], carry_in);
-        level2 = compress(level1.sum, level1.carry, operand[3], 1'b0);
-        return compress(level2.sum, level2.carry, operand[4], 1'b0);
-    endfunction
-
-    // a carry-saved value plus one operand
-    function automatic logic [DW-1:0] add_redundant(input redundant_t value, input logic [DW-1:0] operand);
-        redundant_t level;
-        level = compress(value.sum, value.carry, operand, 1'b0);
-        return prefix_add(level.sum, level.carry);
-    endfunction
-
     // C0 CANDIDATE REGISTER
     // The pool decode of each candidate is made from the ports and registered
     // with it, so that C1 starts from one-hot selects.
@@ -190,45 +161,26 @@ module fcm_tx_gate #(
     end
 
     // POOL STATE
-    // Consumed counts lag one set. The candidates that the last set charged to a
-    // pool are held as masks and added in the next cycle.
+    // Each pool keeps the partner's limit and the room left under it, the
+    // limit less the credits consumed since the pool was initialised.
     logic [POOLS-1:0][HW-1:0]        ded_limit_hdr;
     logic [POOLS-1:0][DW-1:0]        ded_limit_data;
-    logic [POOLS-1:0][HW-1:0]        ded_used_hdr;
-    logic [POOLS-1:0][DW-1:0]        ded_used_data;
+    logic [POOLS-1:0][HW-1:0]        ded_room_hdr;
+    logic [POOLS-1:0][DW-1:0]        ded_room_data;
     logic [POOLS-1:0]                ded_infinite_hdr;
     logic [POOLS-1:0]                ded_infinite_data;
     logic [POOLS-1:0]                ded_known;
 
     logic [CLASSES-1:0][HW-1:0]      shared_limit_hdr;
     logic [CLASSES-1:0][DW-1:0]      shared_limit_data;
-    logic [CLASSES-1:0][HW-1:0]      shared_used_hdr;
-    logic [CLASSES-1:0][DW-1:0]      shared_used_data;
+    logic [CLASSES-1:0][HW-1:0]      shared_room_hdr;
+    logic [CLASSES-1:0][DW-1:0]      shared_room_data;
     logic [CLASSES-1:0]              shared_infinite_hdr;
     logic [CLASSES-1:0]              shared_infinite_data;
     logic [CLASSES-1:0]              shared_known;
 
-    logic [CANDS-1:0]                c2_ded_charged;   // candidate of the last set charged to its dedicated pool
-    logic [CANDS-1:0]                c2_shared_charged;
     logic [CANDS-1:0][1:0]           c1_vc;            // the set in C1
     logic [CANDS-1:0][1:0]           c1_cls;
-    logic [CANDS-1:0][1:0]           c2_vc;
-    logic [CANDS-1:0][1:0]           c2_cls;
-    logic [CANDS-1:0][POOLS-1:0]     c2_ded_mask;
-    logic [CANDS-1:0][CLASSES-1:0]   c2_shared_mask;
-
-    always_comb begin
-        for (int i = 0; i < CANDS; i++) begin
-            for (int p = 0; p < POOLS; p++) begin
-                c2_ded_mask[i][p] = c2_ded_charged[i] && (c2_vc[i] == 2'(p / 3)) && (c2_cls[i] == 2'(p % 3));
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                c2_shared_mask[i][c] = c2_shared_charged[i] && (c2_cls[i] == 2'(c));
-            end
-        end
-    end
-    logic [CANDS-1:0][NW-1:0]        c2_data_negated;  // for the consumed counts and the C1 room sums
-    logic [CANDS-1:0][NW-1:0]        c2_data_charge;   // copy for the C2 compares
 
     // RECEIVED FC DLLP
     // The gate registers its own copy of the unpacker's DLLP decode, so that the
@@ -319,325 +271,64 @@ module fcm_tx_gate #(
         end
     end
 
-    // CONSUMED COUNTS AFTER THE LAST SET
-    // Each charged candidate of the last set forms the count of its own pool
-    // after itself and the earlier candidates charged there, and the last
-    // candidate charged to a pool writes it. Four sums then serve all 15 pools.
-    logic [CANDS-1:0][CANDS-1:0]           c2_same_charge;   // [j][k]: k is earlier than j and charged to the same pool
-    logic [CANDS-1:0]                      c2_last_charge;   // no later candidate charged to the same pool
-    logic [CANDS-1:0][HW-1:0]              cand_used_hdr;    // count of the candidate's pool after the candidate
-    logic [CANDS-1:0][DW-1:0]              cand_used_data;
-    logic [POOLS-1:0][HW-1:0]              ded_used_hdr_next;
-    logic [POOLS-1:0][DW-1:0]              ded_used_data_next;
-    logic [CLASSES-1:0][HW-1:0]            shared_used_hdr_next;
-    logic [CLASSES-1:0][DW-1:0]            shared_used_data_next;
-
-    always_comb begin
-        for (int j = 0; j < CANDS; j++) begin
-            for (int k = 0; k < CANDS; k++) begin
-                c2_same_charge[j][k] = (k < j)
-                                       && (c2_cls[k] == c2_cls[j])
-                                       && ((c2_shared_charged[j] && c2_shared_charged[k])
-                                           || (c2_ded_charged[j] && c2_ded_charged[k] && (c2_vc[k] == c2_vc[j])));
-            end
-        end
-        for (int j = 0; j < CANDS; j++) begin
-            c2_last_charge[j] = 1'b1;
-            for (int k = j + 1; k < CANDS; k++) begin
-                c2_last_charge[j] = c2_last_charge[j] && !c2_same_charge[k][j];
-            end
-        end
-    end
-
-    always_comb begin
-        for (int j = 0; j < CANDS; j++) begin
-            logic [HW-1:0]      base_hdr;
-            logic [DW-1:0]      base_data;
-            logic [2:0]         earlier;
-            logic [4:0][DW-1:0] term;
-            redundant_t         level1;
-            redundant_t         level2;
-            redundant_t         level3;
-
-            base_hdr  = '0;
-            base_data = '0;
-            for (int p = 0; p < POOLS; p++) begin
-                base_hdr  |= c2_ded_mask[j][p] ? ded_used_hdr[p] : '0;
-                base_data |= c2_ded_mask[j][p] ? ded_used_data[p] : '0;
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                base_hdr  |= c2_shared_mask[j][c] ? shared_used_hdr[c] : '0;
-                base_data |= c2_shared_mask[j][c] ? shared_used_data[c] : '0;
-            end
-
-            earlier = '0;
-            term    = '0;
-            for (int k = 0; k < CANDS; k++) begin
-                if (k < j) begin
-                    earlier = earlier + 3'(c2_same_charge[j][k]);
-                    term[k] = c2_same_charge[j][k] ? widen(c2_data_negated[k]) : '0;
-                end
-            end
-            term[j] = widen(c2_data_negated[j]);
-            term[4] = ~base_data;
-
-            cand_used_hdr[j]  = base_hdr + HW'(earlier) + HW'(1);
-            level1            = compress(term[0], term[1], term[2], 1'b0);
-            level2            = compress(level1.sum, level1.carry, term[3], 1'b0);
-            level3            = compress(level2.sum, level2.carry, term[4], 1'b0);
-            cand_used_data[j] = ~prefix_add(level3.sum, level3.carry);
-        end
-    end
-
-    always_comb begin
-        for (int p = 0; p < POOLS; p++) begin
-            ded_used_hdr_next[p]  = ded_used_hdr[p];
-            ded_used_data_next[p] = ded_used_data[p];
-            for (int j = 0; j < CANDS; j++) begin
-                if (c2_ded_mask[j][p] && c2_last_charge[j]) begin
-                    ded_used_hdr_next[p]  = cand_used_hdr[j];
-                    ded_used_data_next[p] = cand_used_data[j];
-                end
-            end
-        end
-        for (int c = 0; c < CLASSES; c++) begin
-            shared_used_hdr_next[c]  = shared_used_hdr[c];
-            shared_used_data_next[c] = shared_used_data[c];
-            for (int j = 0; j < CANDS; j++) begin
-                if (c2_shared_mask[j][c] && c2_last_charge[j]) begin
-                    shared_used_hdr_next[c]  = cand_used_hdr[j];
-                    shared_used_data_next[c] = cand_used_data[j];
-                end
-            end
-        end
-    end
-
-    // C1 STATE OF EACH CANDIDATE'S POOLS
-    // The pool state is selected as it was before this cycle's FC DLLP, which
-    // is matched against each candidate directly. The DLLP then only selects
-    // among finished sums below, because it comes from the unpacker late in
-    // the cycle.
-    logic [CANDS-1:0][HW-1:0]        c0_ded_used_hdr;
-    logic [CANDS-1:0][DW-1:0]        c0_ded_used_data;
-    logic [CANDS-1:0][HW-1:0]        c0_shared_used_hdr;
-    logic [CANDS-1:0][DW-1:0]        c0_shared_used_data;
-    logic [CANDS-1:0][CANDS-1:0]     c0_ded_earlier;    // [i][j]: candidate j of the last set was charged to the dedicated pool of i
-    logic [CANDS-1:0][CANDS-1:0]     c0_shared_earlier;
-    logic [CANDS-1:0][HW-1:0]        c0_ded_limit_hdr;
-    logic [CANDS-1:0][DW-1:0]        c0_ded_limit_data;
-    logic [CANDS-1:0][HW-1:0]        c0_shared_limit_hdr;
-    logic [CANDS-1:0][DW-1:0]        c0_shared_limit_data;
-    logic [CANDS-1:0]                c0_ded_was_infinite_hdr;
-    logic [CANDS-1:0]                c0_ded_was_infinite_data;
-    logic [CANDS-1:0]                c0_shared_was_infinite_hdr;
-    logic [CANDS-1:0]                c0_shared_was_infinite_data;
-    logic [CANDS-1:0]                c0_ded_was_known;
-    logic [CANDS-1:0]                c0_shared_was_known;
-
-    // The pools of the set in C2 are compared by VC and type, so that a charge
-    // bit only enters the last gate of the match. The compare is registered in
-    // C0 from the ports and the set then in C1, which moves on to C2 at the
-    // same edge.
-    logic [CANDS-1:0][CANDS-1:0]     c0_ded_pair;       // [i][j]: j in C2 uses the dedicated pool of i
-    logic [CANDS-1:0][CANDS-1:0]     c0_shared_pair;
-
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < CANDS; i++) begin
-            for (int j = 0; j < CANDS; j++) begin
-                c0_ded_pair[i][j]    <= (cand_vc[i] == c1_vc[j]) && (cand_cls[i] == c1_cls[j]) && (cand_cls[i] != 2'd3);
-                c0_shared_pair[i][j] <= (cand_cls[i] == c1_cls[j]) && (cand_cls[i] != 2'd3);
-            end
-        end
-    end
-
-    always_comb begin
-        c0_ded_used_hdr             = '0;
-        c0_ded_used_data            = '0;
-        c0_shared_used_hdr          = '0;
-        c0_shared_used_data         = '0;
-        c0_ded_earlier              = '0;
-        c0_shared_earlier           = '0;
-        c0_ded_limit_hdr            = '0;
-        c0_ded_limit_data           = '0;
-        c0_shared_limit_hdr         = '0;
-        c0_shared_limit_data        = '0;
-        c0_ded_was_infinite_hdr     = '0;
-        c0_ded_was_infinite_data    = '0;
-        c0_shared_was_infinite_hdr  = '0;
-        c0_shared_was_infinite_data = '0;
-        c0_ded_was_known            = '0;
-        c0_shared_was_known         = '0;
-        for (int i = 0; i < CANDS; i++) begin
-            for (int p = 0; p < POOLS; p++) begin
-                c0_ded_used_hdr[i]          |= c0_ded_select[i][p] ? ded_used_hdr[p] : '0;
-                c0_ded_used_data[i]         |= c0_ded_select[i][p] ? ded_used_data[p] : '0;
-                c0_ded_limit_hdr[i]         |= c0_ded_select[i][p] ? ded_limit_hdr[p] : '0;
-                c0_ded_limit_data[i]        |= c0_ded_select[i][p] ? ded_limit_data[p] : '0;
-                c0_ded_was_infinite_hdr[i]  |= c0_ded_select[i][p] && ded_infinite_hdr[p];
-                c0_ded_was_infinite_data[i] |= c0_ded_select[i][p] && ded_infinite_data[p];
-                c0_ded_was_known[i]         |= c0_ded_select[i][p] && ded_known[p];
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                c0_shared_used_hdr[i]          |= c0_shared_select[i][c] ? shared_used_hdr[c] : '0;
-                c0_shared_used_data[i]         |= c0_shared_select[i][c] ? shared_used_data[c] : '0;
-                c0_shared_limit_hdr[i]         |= c0_shared_select[i][c] ? shared_limit_hdr[c] : '0;
-                c0_shared_limit_data[i]        |= c0_shared_select[i][c] ? shared_limit_data[c] : '0;
-                c0_shared_was_infinite_hdr[i]  |= c0_shared_select[i][c] && shared_infinite_hdr[c];
-                c0_shared_was_infinite_data[i] |= c0_shared_select[i][c] && shared_infinite_data[c];
-                c0_shared_was_known[i]         |= c0_shared_select[i][c] && shared_known[c];
-            end
-            for (int j = 0; j < CANDS; j++) begin
-                c0_ded_earlier[i][j]    = c2_ded_charged[j] && c0_ded_pair[i][j];
-                c0_shared_earlier[i][j] = c2_shared_charged[j] && c0_shared_pair[i][j];
-            end
-        end
-    end
-
-    // This cycle's FC DLLP against each candidate's pools
-    logic [CANDS-1:0] c0_ded_clear;      // InitFC1 clears the consumed counts of the pool
-    logic [CANDS-1:0] c0_shared_clear;
-    logic [CANDS-1:0] c0_ded_hdr_load;
-    logic [CANDS-1:0] c0_ded_data_load;
-    logic [CANDS-1:0] c0_shared_hdr_load;
-    logic [CANDS-1:0] c0_shared_data_load;
-    logic [CANDS-1:0] c0_ded_infinite_hdr;
-    logic [CANDS-1:0] c0_ded_infinite_data;
-    logic [CANDS-1:0] c0_shared_infinite_hdr;
-    logic [CANDS-1:0] c0_shared_infinite_data;
-    logic [CANDS-1:0] c0_ded_known;
-    logic [CANDS-1:0] c0_shared_known;
-
-    always_comb begin
-        for (int i = 0; i < CANDS; i++) begin
-            logic ded_hit;
-            logic shared_hit;
-
-            ded_hit    = !fc_shared && fc_vc == c0_vc[i] && fc_cls == c0_cls[i] && c0_cls[i] != 2'd3;
-            shared_hit = fc_shared && fc_cls == c0_cls[i] && c0_cls[i] != 2'd3;
-
-            c0_ded_clear[i]        = fc_init1 && ded_hit && !c0_ded_was_known[i];
-            c0_ded_hdr_load[i]     = c0_ded_clear[i] || (fc_update && ded_hit && !c0_ded_was_infinite_hdr[i]);
-            c0_ded_data_load[i]    = c0_ded_clear[i] || (fc_update && ded_hit && !c0_ded_was_infinite_data[i]);
-            c0_ded_infinite_hdr[i] = c0_ded_clear[i] ? (fc_hdr == '0) : c0_ded_was_infinite_hdr[i];
-            c0_ded_infinite_data[i] = c0_ded_clear[i] ? (fc_data == '0) : c0_ded_was_infinite_data[i];
-            c0_ded_known[i]        = c0_ded_was_known[i] || c0_ded_clear[i];
-
-            c0_shared_clear[i]        = fc_init1 && shared_hit && !c0_shared_was_known[i];
-            c0_shared_hdr_load[i]     = c0_shared_clear[i] || (fc_update && shared_hit && !c0_shared_was_infinite_hdr[i]);
-            c0_shared_data_load[i]    = c0_shared_clear[i] || (fc_update && shared_hit && !c0_shared_was_infinite_data[i]);
-            c0_shared_infinite_hdr[i] = c0_shared_clear[i] ? (fc_hdr == '0) : c0_shared_was_infinite_hdr[i];
-            c0_shared_infinite_data[i] = c0_shared_clear[i] ? (fc_data == '0) : c0_shared_was_infinite_data[i];
-            c0_shared_known[i]        = c0_shared_was_known[i] || c0_shared_clear[i];
-        end
-    end
-
     // C1 DLLP OF THE NEXT CYCLE
     // The unpacker's decode ahead of its register is the DLLP that the set in
-    // C1 meets in C2. It is matched here against the pools as they stand after
-    // this cycle's DLLP, so the loop in C2 holds no DLLP logic. The compare of
-    // a loaded pool starts from the consumed credits without a clear, the same
-    // as a pool that an UpdateFC loads.
-    logic             fc_next_init1;
-    logic             fc_next_update;
-    logic [CANDS-1:0] next_ded_init;
-    logic [CANDS-1:0] next_shared_init;
-    logic [CANDS-1:0] next_ded_load;
-    logic [CANDS-1:0] next_shared_load;
-    logic [CANDS-1:0] next_ded_infinite_hdr;
-    logic [CANDS-1:0] next_ded_infinite_data;
-    logic [CANDS-1:0] next_shared_infinite_hdr;
-    logic [CANDS-1:0] next_shared_infinite_data;
+    // C1 meets in C2. Its loads are found here against the pools as they stand
+    // after this cycle's DLLP, and the change of limit that it brings is
+    // registered, so that C2 adds it to a room as one more operand.
+    logic                        fc_next_init1;
+    logic                        fc_next_update;
+    logic [POOLS-1:0]            next_ded_hit;
+    logic [CLASSES-1:0]          next_shared_hit;
+    logic [POOLS-1:0]            next_ded_init;
+    logic [CLASSES-1:0]          next_shared_init;
+    logic [POOLS-1:0]            next_ded_hdr_load;
+    logic [POOLS-1:0]            next_ded_data_load;
+    logic [CLASSES-1:0]          next_shared_hdr_load;
+    logic [CLASSES-1:0]          next_shared_data_load;
+    logic [POOLS-1:0]            next_ded_infinite_hdr;   // flags that the set in C1 meets in C2
+    logic [POOLS-1:0]            next_ded_infinite_data;
+    logic [CLASSES-1:0]          next_shared_infinite_hdr;
+    logic [CLASSES-1:0]          next_shared_infinite_data;
+    logic [HW-1:0]               next_limit_hdr;          // limit of the DLLP's pool before it
+    logic [DW-1:0]               next_limit_data;
 
     assign fc_next_init1  = fc_next_valid && (fc_next_kind == 2'd1);
     assign fc_next_update = fc_next_valid && (fc_next_kind == 2'd3);
 
     always_comb begin
-        for (int i = 0; i < CANDS; i++) begin
-            logic ded_hit;
-            logic shared_hit;
-
-            ded_hit    = !fc_next_shared && fc_next_vc == c0_vc[i] && fc_next_cls == c0_cls[i] && c0_cls[i] != 2'd3;
-            shared_hit = fc_next_shared && fc_next_cls == c0_cls[i] && c0_cls[i] != 2'd3;
-
-            next_ded_init[i]             = fc_next_init1 && ded_hit && !c0_ded_known[i];
-            next_ded_load[i]             = next_ded_init[i] || (fc_next_update && ded_hit);
-            next_ded_infinite_hdr[i]     = next_ded_init[i] ? (fc_next_hdr == '0) : c0_ded_infinite_hdr[i];
-            next_ded_infinite_data[i]    = next_ded_init[i] ? (fc_next_data == '0) : c0_ded_infinite_data[i];
-
-            next_shared_init[i]          = fc_next_init1 && shared_hit && !c0_shared_known[i];
-            next_shared_load[i]          = next_shared_init[i] || (fc_next_update && shared_hit);
-            next_shared_infinite_hdr[i]  = next_shared_init[i] ? (fc_next_hdr == '0) : c0_shared_infinite_hdr[i];
-            next_shared_infinite_data[i] = next_shared_init[i] ? (fc_next_data == '0) : c0_shared_infinite_data[i];
+        next_limit_hdr  = '0;
+        next_limit_data = '0;
+        for (int p = 0; p < POOLS; p++) begin
+            next_ded_hit[p]           = !fc_next_shared && (fc_next_vc == 2'(p / 3)) && (fc_next_cls == 2'(p % 3));
+            next_ded_init[p]          = fc_next_init1 && next_ded_hit[p] && !ded_known_now[p];
+            next_ded_hdr_load[p]      = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_hdr_now[p]);
+            next_ded_data_load[p]     = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_data_now[p]);
+            next_ded_infinite_hdr[p]  = next_ded_init[p] ? (fc_next_hdr == '0) : ded_infinite_hdr_now[p];
+            next_ded_infinite_data[p] = next_ded_init[p] ? (fc_next_data == '0) : ded_infinite_data_now[p];
+            next_limit_hdr           |= next_ded_hit[p] ? ded_limit_hdr_now[p] : '0;
+            next_limit_data          |= next_ded_hit[p] ? ded_limit_data_now[p] : '0;
+        end
+        for (int c = 0; c < CLASSES; c++) begin
+            next_shared_hit[c]           = fc_next_shared && (fc_next_cls == 2'(c));
+            next_shared_init[c]          = fc_next_init1 && next_shared_hit[c] && !shared_known_now[c];
+            next_shared_hdr_load[c]      = next_shared_init[c]
+                                           || (fc_next_update && next_shared_hit[c] && !shared_infinite_hdr_now[c]);
+            next_shared_data_load[c]     = next_shared_init[c]
+                                           || (fc_next_update && next_shared_hit[c] && !shared_infinite_data_now[c]);
+            next_shared_infinite_hdr[c]  = next_shared_init[c] ? (fc_next_hdr == '0) : shared_infinite_hdr_now[c];
+            next_shared_infinite_data[c] = next_shared_init[c] ? (fc_next_data == '0) : shared_infinite_data_now[c];
+            next_limit_hdr              |= next_shared_hit[c] ? shared_limit_hdr_now[c] : '0;
+            next_limit_data             |= next_shared_hit[c] ? shared_limit_data_now[c] : '0;
         end
     end
 
-    // C1 ROOM BEFORE THE SET IN C2
-    // Credits left in each candidate's pools after every set before the one in
-    // C2, against the limit kept, this cycle's DLLP or the next one. The
-    // consumed credits are reduced to two rows while the DLLP matches choose
-    // the limit, which enters the last carry-save level. An InitFC1 that clears
-    // the pool in this cycle leaves no consumed credits, so its room is the new
-    // limit itself.
-    logic [CANDS-1:0][HW-1:0] c0_ded_room_hdr;
-    logic [CANDS-1:0][DW-1:0] c0_ded_room_data;
-    logic [CANDS-1:0][HW-1:0] c0_shared_room_hdr;
-    logic [CANDS-1:0][DW-1:0] c0_shared_room_data;
+    logic [HW-1:0] fc_delta_hdr;    // limit of this cycle's DLLP less the limit that it replaces
+    logic [DW-1:0] fc_delta_data;
 
-    always_comb begin
-        logic [4:0][DW-1:0] ded_data_term;
-        logic [4:0][DW-1:0] shared_data_term;
-        logic [2:0]         ded_hdr_count;
-        logic [2:0]         shared_hdr_count;
-        logic [HW-1:0]      ded_hdr_left;        // limit not yet added
-        redundant_t         ded_data_left;
-        logic [HW-1:0]      shared_hdr_left;
-        redundant_t         shared_data_left;
-        logic [HW-1:0]      ded_limit_hdr_new;   // the limit that the set in C2 meets
-        logic [DW-1:0]      ded_limit_data_new;
-        logic [HW-1:0]      shared_limit_hdr_new;
-        logic [DW-1:0]      shared_limit_data_new;
-        for (int i = 0; i < CANDS; i++) begin
-            for (int j = 0; j < CANDS; j++) begin
-                ded_data_term[j]    = c0_ded_earlier[i][j] ? widen(c2_data_negated[j]) : '0;
-                shared_data_term[j] = c0_shared_earlier[i][j] ? widen(c2_data_negated[j]) : '0;
-            end
-            ded_data_term[4]    = ~c0_ded_used_data[i];
-            shared_data_term[4] = ~c0_shared_used_data[i];
-            ded_hdr_count       = '0;
-            shared_hdr_count    = '0;
-            for (int j = 0; j < CANDS; j++) begin
-                ded_hdr_count    = ded_hdr_count + 3'(c0_ded_earlier[i][j]);
-                shared_hdr_count = shared_hdr_count + 3'(c0_shared_earlier[i][j]);
-            end
-            ded_hdr_left        = HW'(0) - c0_ded_used_hdr[i] - HW'(ded_hdr_count);
-            shared_hdr_left     = HW'(0) - c0_shared_used_hdr[i] - HW'(shared_hdr_count);
-            ded_data_left       = reduce_five(ded_data_term, 1'b1);
-            shared_data_left    = reduce_five(shared_data_term, 1'b1);
-
-            ded_limit_hdr_new     = next_ded_load[i] ? fc_next_hdr
-                                    : (c0_ded_hdr_load[i] ? fc_hdr : c0_ded_limit_hdr[i]);
-            ded_limit_data_new    = next_ded_load[i] ? fc_next_data
-                                    : (c0_ded_data_load[i] ? fc_data : c0_ded_limit_data[i]);
-            shared_limit_hdr_new  = next_shared_load[i] ? fc_next_hdr
-                                    : (c0_shared_hdr_load[i] ? fc_hdr : c0_shared_limit_hdr[i]);
-            shared_limit_data_new = next_shared_load[i] ? fc_next_data
-                                    : (c0_shared_data_load[i] ? fc_data : c0_shared_limit_data[i]);
-
-            if (c0_ded_clear[i]) begin
-                c0_ded_room_hdr[i]  = next_ded_load[i] ? fc_next_hdr : fc_hdr;
-                c0_ded_room_data[i] = next_ded_load[i] ? fc_next_data : fc_data;
-            end else begin
-                c0_ded_room_hdr[i]  = HW'(prefix_add(DW'(ded_limit_hdr_new), DW'(ded_hdr_left)));
-                c0_ded_room_data[i] = add_redundant(ded_data_left, ded_limit_data_new);
-            end
-            if (c0_shared_clear[i]) begin
-                c0_shared_room_hdr[i]  = next_shared_load[i] ? fc_next_hdr : fc_hdr;
-                c0_shared_room_data[i] = next_shared_load[i] ? fc_next_data : fc_data;
-            end else begin
-                c0_shared_room_hdr[i]  = HW'(prefix_add(DW'(shared_limit_hdr_new), DW'(shared_hdr_left)));
-                c0_shared_room_data[i] = add_redundant(shared_data_left, shared_limit_data_new);
-            end
-        end
+    always_ff @(posedge clk) begin
+        fc_delta_hdr  <= fc_next_hdr - next_limit_hdr;
+        fc_delta_data <= fc_next_data - next_limit_data;
     end
 
     // C1 DEMAND FOR EVERY OUTCOME OF THE EARLIER CANDIDATES
@@ -676,25 +367,26 @@ module fcm_tx_gate #(
     end
 
     // C1 REGISTER
-    // Room and infinite flags are those that the set meets in C2, with the DLLP
-    // of that cycle applied.
+    // The infinite flags and DLLP loads are those that the set meets in C2.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
+    logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
+    logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
+    logic [CANDS-1:0][CANDS-1:0]     c1_same_pool;
+    logic [CANDS-1:0][CANDS-1:0]     c1_same_class;
     logic [CANDS-1:0][NW-1:0]        c1_data_negated;
     logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
     logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
     logic [MIXED-1:0][1:0]           c1_ded_count;
     logic [MIXED-1:0][1:0]           c1_shared_count;
-    logic [CANDS-1:0][HW-1:0]        c1_ded_room_hdr;
-    logic [CANDS-1:0][DW-1:0]        c1_ded_room_data;
-    logic [CANDS-1:0][HW-1:0]        c1_shared_room_hdr;
-    logic [CANDS-1:0][DW-1:0]        c1_shared_room_data;
     logic [CANDS-1:0]                c1_ded_infinite_hdr;
     logic [CANDS-1:0]                c1_ded_infinite_data;
     logic [CANDS-1:0]                c1_shared_infinite_hdr;
     logic [CANDS-1:0]                c1_shared_infinite_data;
-    logic [CANDS-1:0][CANDS-1:0]     c1_ded_earlier;   // [i][j]: candidate j of the set in C2 charged the dedicated pool of i
-    logic [CANDS-1:0][CANDS-1:0]     c1_shared_earlier;
+    logic [CANDS-1:0]                c1_ded_hdr_load;  // the DLLP in C2 loads the candidate's pool
+    logic [CANDS-1:0]                c1_ded_data_load;
+    logic [CANDS-1:0]                c1_shared_hdr_load;
+    logic [CANDS-1:0]                c1_shared_data_load;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -706,13 +398,23 @@ module fcm_tx_gate #(
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < CANDS; i++) begin
-            c1_grantable[i] <= c0_cls[i] != 2'd3;
+            c1_grantable[i]            <= c0_cls[i] != 2'd3;
+            c1_data_negated[i]         <= c0_data_negated[i][NW-1:0];
+            c1_ded_infinite_hdr[i]     <= |(c0_ded_select[i] & next_ded_infinite_hdr);
+            c1_ded_infinite_data[i]    <= |(c0_ded_select[i] & next_ded_infinite_data);
+            c1_shared_infinite_hdr[i]  <= |(c0_shared_select[i] & next_shared_infinite_hdr);
+            c1_shared_infinite_data[i] <= |(c0_shared_select[i] & next_shared_infinite_data);
+            c1_ded_hdr_load[i]         <= |(c0_ded_select[i] & next_ded_hdr_load);
+            c1_ded_data_load[i]        <= |(c0_ded_select[i] & next_ded_data_load);
+            c1_shared_hdr_load[i]      <= |(c0_shared_select[i] & next_shared_hdr_load);
+            c1_shared_data_load[i]     <= |(c0_shared_select[i] & next_shared_data_load);
         end
-        c1_vc                   <= c0_vc;
-        c1_cls                  <= c0_cls;
-        for (int i = 0; i < CANDS; i++) begin
-            c1_data_negated[i]  <= c0_data_negated[i][NW-1:0];
-        end
+        c1_vc            <= c0_vc;
+        c1_cls           <= c0_cls;
+        c1_ded_select    <= c0_ded_select;
+        c1_shared_select <= c0_shared_select;
+        c1_same_pool     <= c0_same_pool;
+        c1_same_class    <= c0_same_class;
         for (int i = 1; i < CANDS; i++) begin
             for (int q = 0; q < (1 << i) - 1; q++) begin
                 c1_ded_need[mixed_pattern(i, q)]     <= c0_ded_need[first_pattern(i) + q + 1];
@@ -721,95 +423,80 @@ module fcm_tx_gate #(
                 c1_shared_count[mixed_pattern(i, q)] <= c0_shared_count[first_pattern(i) + q];
             end
         end
-        c1_ded_room_hdr         <= c0_ded_room_hdr;
-        c1_ded_room_data        <= c0_ded_room_data;
-        c1_shared_room_hdr      <= c0_shared_room_hdr;
-        c1_shared_room_data     <= c0_shared_room_data;
-        c1_ded_infinite_hdr     <= next_ded_infinite_hdr;
-        c1_ded_infinite_data    <= next_ded_infinite_data;
-        c1_shared_infinite_hdr  <= next_shared_infinite_hdr;
-        c1_shared_infinite_data <= next_shared_infinite_data;
     end
 
-    // C2 CHARGES OF THE LAST SET
-    // The charges of the last set to a candidate's pool enter the compares as
-    // one term for each candidate of that set, so that the charge mask gates
-    // them directly and is not decoded first.
-    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_ded_data_charge;    // [i][j]: charge of j in the last set to the pool of i
-    logic [CANDS-1:0][CANDS-1:0][DW-1:0] cand_shared_data_charge;
+    // C2 ROOM OF EACH CANDIDATE'S POOLS
+    // A pool that the last set charged takes its room from that set's
+    // candidate register, and the pool registers take it a cycle later. The
+    // write to 15 pools is then outside the loop. The DLLP of this cycle adds
+    // its change of limit to the pools that it loads.
+    logic [CANDS-1:0][HW-1:0]        last_room_hdr;        // room after each candidate of the last set
+    logic [CANDS-1:0][DW-1:0]        last_room_data;
+    logic [CANDS-1:0][CANDS-1:0]     ded_forward;          // [i][k]: candidate k of the last set left the room of the dedicated pool of i
+    logic [CANDS-1:0][CANDS-1:0]     shared_forward;
+    logic [CANDS-1:0][HW-1:0]        cand_ded_room_hdr;    // without the DLLP
+    logic [CANDS-1:0][DW-1:0]        cand_ded_room_data;   // without the DLLP
+    logic [CANDS-1:0][DW-1:0]        cand_ded_delta;
+    logic [CANDS-1:0][HW-1:0]        cand_shared_room_hdr;
+    logic [CANDS-1:0][DW-1:0]        cand_shared_room_data;
+    logic [CANDS-1:0][DW-1:0]        cand_shared_delta;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            for (int j = 0; j < CANDS; j++) begin
-                cand_ded_data_charge[i][j]    = c1_ded_earlier[i][j] ? widen(c2_data_charge[j]) : '0;
-                cand_shared_data_charge[i][j] = c1_shared_earlier[i][j] ? widen(c2_data_charge[j]) : '0;
+            logic [HW-1:0]    ded_hdr;
+            logic [HW-1:0]    shared_hdr;
+            logic [HW-1:0]    ded_hdr_kept;
+            logic [HW-1:0]    shared_hdr_kept;
+            logic [DW-1:0]    ded_data_kept;
+            logic [DW-1:0]    shared_data_kept;
+
+            ded_hdr_kept     = '0;
+            ded_data_kept    = '0;
+            shared_hdr_kept  = '0;
+            shared_data_kept = '0;
+            for (int p = 0; p < POOLS; p++) begin
+                ded_hdr_kept  |= c1_ded_select[i][p] ? ded_room_hdr[p] : '0;
+                ded_data_kept |= c1_ded_select[i][p] ? ded_room_data[p] : '0;
             end
-        end
-    end
-
-    // C2 HEADER TESTS
-    // A header demand is one credit for the candidate and one for each charge
-    // ahead of it, from the last set and from its own, so at most eight. The
-    // room is tested against every demand straight from its register. Each
-    // charge of the last set then moves the results down by one, and the
-    // outcome's count of earlier charges picks one.
-    localparam int MOST_HEADERS = 2 * CANDS;
-
-    function automatic logic [CANDS:1] header_ladder(input logic [HW-1:0] room, input logic [CANDS-1:0] charged);
-        logic [MOST_HEADERS:1] ladder;
-        for (int demand = 1; demand <= MOST_HEADERS; demand++) begin
-            logic [HW-1:0] left;
-            left = room - HW'(demand);
-            ladder[demand] = !left[HW-1];
-        end
-        for (int j = 0; j < CANDS; j++) begin
-            if (charged[j]) begin
-                ladder = ladder >> 1;
+            for (int c = 0; c < CLASSES; c++) begin
+                shared_hdr_kept  |= c1_shared_select[i][c] ? shared_room_hdr[c] : '0;
+                shared_data_kept |= c1_shared_select[i][c] ? shared_room_data[c] : '0;
             end
-        end
-        return ladder[CANDS:1];
-    endfunction
 
-    logic [CANDS-1:0][CANDS:1] ded_hdr_ladder;       // [i][n]: room for n more headers
-    logic [CANDS-1:0][CANDS:1] shared_hdr_ladder;
+            ded_hdr                  = '0;
+            shared_hdr               = '0;
+            cand_ded_room_data[i]    = '0;
+            cand_shared_room_data[i] = '0;
+            for (int k = 0; k < CANDS; k++) begin
+                ded_hdr                  |= ded_forward[i][k] ? last_room_hdr[k] : '0;
+                cand_ded_room_data[i]    |= ded_forward[i][k] ? last_room_data[k] : '0;
+                shared_hdr               |= shared_forward[i][k] ? last_room_hdr[k] : '0;
+                cand_shared_room_data[i] |= shared_forward[i][k] ? last_room_data[k] : '0;
+            end
+            ded_hdr                  |= (ded_forward[i] == '0) ? ded_hdr_kept : '0;
+            cand_ded_room_data[i]    |= (ded_forward[i] == '0) ? ded_data_kept : '0;
+            shared_hdr               |= (shared_forward[i] == '0) ? shared_hdr_kept : '0;
+            cand_shared_room_data[i] |= (shared_forward[i] == '0) ? shared_data_kept : '0;
 
-    always_comb begin
-        for (int i = 0; i < CANDS; i++) begin
-            ded_hdr_ladder[i]    = header_ladder(c1_ded_room_hdr[i], c1_ded_earlier[i]);
-            shared_hdr_ladder[i] = header_ladder(c1_shared_room_hdr[i], c1_shared_earlier[i]);
+            cand_ded_room_hdr[i]    = ded_hdr;
+            cand_shared_room_hdr[i] = shared_hdr;
+            cand_ded_delta[i]       = c1_ded_data_load[i] ? fc_delta_data : '0;
+            cand_shared_delta[i]    = c1_shared_data_load[i] ? fc_delta_data : '0;
         end
     end
 
     // C2 COMPARES, EVERY OUTCOME
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
-    // The room and the charges of the last set are common to every outcome of a
-    // candidate and are reduced to two rows once.
-    function automatic redundant_t reduce_room(input logic [CANDS-1:0][DW-1:0] charge, input logic [DW-1:0] room);
-        redundant_t level1;
-        redundant_t level2;
-        level1 = compress(charge[0], charge[1], charge[2], 1'b0);
-        level2 = compress(level1.sum, level1.carry, charge[3], 1'b0);
-        return compress(level2.sum, level2.carry, room, 1'b0);
-    endfunction
-
-    function automatic logic short_of(input redundant_t left, input logic [DW-1:0] need);
-        logic [DW-1:0] total;
-        total = add_redundant(left, need);
-        return total[DW-1];
-    endfunction
-
-    redundant_t [CANDS-1:0] ded_left;
-    redundant_t [CANDS-1:0] shared_left;
-
-    always_comb begin
-        for (int i = 0; i < CANDS; i++) begin
-            ded_left[i]    = reduce_room(cand_ded_data_charge[i], c1_ded_room_data[i]);
-            shared_left[i] = reduce_room(cand_shared_data_charge[i], c1_shared_room_data[i]);
-        end
-    end
-
-    logic [PATTERNS-1:0] ded_fits;
-    logic [PATTERNS-1:0] shared_fits;
+    // Each sum is kept whole, because it is also the room that the pool keeps
+    // when the outcome is the one taken. A header demand is one credit for the
+    // candidate and one for each earlier candidate in the same pool, and it
+    // enters the header sum with the DLLP's change of limit as one term.
+    logic [PATTERNS-1:0]             ded_fits;
+    logic [PATTERNS-1:0]             shared_fits;
+    logic [PATTERNS-1:0][HW-1:0]     ded_hdr_left;
+    logic [PATTERNS-1:0][HW-1:0]     shared_hdr_left;
+    logic [PATTERNS-1:0][DW-1:0]     ded_left;
+    logic [PATTERNS-1:0][DW-1:0]     shared_left;
 
     // With no earlier candidate in a pool kind, the demand there is the
     // candidate's own, which c1_data_negated holds.
@@ -821,33 +508,43 @@ module fcm_tx_gate #(
                 logic [DW-1:0] shared_need;
                 logic [1:0]    ded_count;
                 logic [1:0]    shared_count;
+                logic [HW-1:0] ded_hdr_term;
+                logic [HW-1:0] shared_hdr_term;
+                redundant_t    ded_rows;
+                redundant_t    shared_rows;
                 pattern = first_pattern(i) + q;
                 if (q == 0) begin
-                    ded_need  = widen(c1_data_negated[i]);
+                    ded_need           = widen(c1_data_negated[i]);
                     ded_count = 2'd0;
                 end else begin
-                    ded_need  = c1_ded_need[mixed_pattern(i, q - 1)];
+                    ded_need           = c1_ded_need[mixed_pattern(i, q - 1)];
                     ded_count = c1_ded_count[mixed_pattern(i, q - 1)];
                 end
                 if (q == (1 << i) - 1) begin
-                    shared_need  = widen(c1_data_negated[i]);
+                    shared_need           = widen(c1_data_negated[i]);
                     shared_count = 2'd0;
                 end else begin
-                    shared_need  = c1_shared_need[mixed_pattern(i, q)];
+                    shared_need           = c1_shared_need[mixed_pattern(i, q)];
                     shared_count = c1_shared_count[mixed_pattern(i, q)];
                 end
 
+                ded_hdr_term            = (c1_ded_hdr_load[i] ? fc_delta_hdr : '0) - HW'(ded_count) - HW'(1);
+                shared_hdr_term         = (c1_shared_hdr_load[i] ? fc_delta_hdr : '0) - HW'(shared_count) - HW'(1);
+                ded_hdr_left[pattern]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(ded_hdr_term)));
+                shared_hdr_left[pattern] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(shared_hdr_term)));
+
+                ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ded_need, 1'b0);
+                shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], shared_need, 1'b0);
+                ded_left[pattern]    = prefix_add(ded_rows.sum, ded_rows.carry);
+                shared_left[pattern] = prefix_add(shared_rows.sum, shared_rows.carry);
+
                 ded_fits[pattern] =
-                    (c1_ded_infinite_hdr[i]
-                     || ded_hdr_ladder[i][ded_count + 3'd1])
-                    && (c1_ded_infinite_data[i]
-                     || !short_of(ded_left[i], ded_need));
+                    (c1_ded_infinite_hdr[i] || !ded_hdr_left[pattern][HW-1])
+                    && (c1_ded_infinite_data[i] || !ded_left[pattern][DW-1]);
 
                 shared_fits[pattern] =
-                    (c1_shared_infinite_hdr[i]
-                     || shared_hdr_ladder[i][shared_count + 3'd1])
-                    && (c1_shared_infinite_data[i]
-                     || !short_of(shared_left[i], shared_need));
+                    (c1_shared_infinite_hdr[i] || !shared_hdr_left[pattern][HW-1])
+                    && (c1_shared_infinite_data[i] || !shared_left[pattern][DW-1]);
             end
         end
     end
@@ -902,25 +599,148 @@ module fcm_tx_gate #(
         refused = !window_closed && |(c1_valid & ~grant);
     end
 
-    // C2 CHARGES FOR THE NEXT SET
-    logic [CANDS-1:0][CANDS-1:0] c0_ded_match;      // [i][j]: candidate i in C1 shares the dedicated pool of j in C2
-    logic [CANDS-1:0][CANDS-1:0] c0_shared_match;
+    // C2 ROOM AFTER EACH GRANTED CANDIDATE
+    // The outcome taken selects the sum that the compare used, and the last
+    // candidate charged to a pool writes it.
+    logic [CANDS-1:0][HW-1:0] cand_room_hdr;
+    logic [CANDS-1:0][DW-1:0] cand_room_data;
+    logic [CANDS-1:0]         last_charge;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            for (int j = 0; j < CANDS; j++) begin
-                c0_shared_match[i][j] = (c0_cls[i] == c1_cls[j]) && (c0_cls[i] != 2'd3);
-                c0_ded_match[i][j]    = c0_shared_match[i][j] && (c0_vc[i] == c1_vc[j]);
+            logic [2:0] taken;
+            taken = '0;
+            for (int j = 0; j < i; j++) begin
+                taken[j] = dedicated[j];
+            end
+
+            cand_room_hdr[i]  = '0;
+            cand_room_data[i] = '0;
+            for (int q = 0; q < (1 << i); q++) begin
+                if (taken == 3'(q)) begin
+                    if (dedicated[i]) begin
+                        cand_room_hdr[i]  = ded_hdr_left[first_pattern(i) + q];
+                        cand_room_data[i] = ded_left[first_pattern(i) + q];
+                    end else begin
+                        cand_room_hdr[i]  = shared_hdr_left[first_pattern(i) + q];
+                        cand_room_data[i] = shared_left[first_pattern(i) + q];
+                    end
+                end
+            end
+
+            last_charge[i] = 1'b1;
+            for (int k = i + 1; k < CANDS; k++) begin
+                if (grant[k] && ((dedicated[k] && dedicated[i] && c1_same_pool[k][i])
+                                 || (!dedicated[k] && !dedicated[i] && c1_same_class[k][i]))) begin
+                    last_charge[i] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // The pool match between the set in C1 and this set is formed early in
+    // the cycle, so that the charge bits only meet it at the registers.
+    logic [CANDS-1:0]            last_ded_write;       // it was the last charge to its dedicated pool
+    logic [CANDS-1:0]            last_shared_write;
+    logic [CANDS-1:0][CANDS-1:0] next_ded_pair;        // [i][k]: candidate i in C1 uses the dedicated pool of k
+    logic [CANDS-1:0][CANDS-1:0] next_shared_pair;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            for (int k = 0; k < CANDS; k++) begin
+                next_shared_pair[i][k] = (c0_cls[i] == c1_cls[k]) && (c0_cls[i] != 2'd3);
+                next_ded_pair[i][k]    = next_shared_pair[i][k] && (c0_vc[i] == c1_vc[k]);
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < CANDS; i++) begin
-            for (int j = 0; j < CANDS; j++) begin
-                c1_ded_earlier[i][j]    <= grant[j] && dedicated[j] && c0_ded_match[i][j];
-                c1_shared_earlier[i][j] <= grant[j] && !dedicated[j] && c0_shared_match[i][j];
+        if (rst) begin
+            last_ded_write    <= '0;
+            last_shared_write <= '0;
+            ded_forward       <= '0;
+            shared_forward    <= '0;
+        end else begin
+            for (int k = 0; k < CANDS; k++) begin
+                last_ded_write[k]    <= grant[k] && dedicated[k] && last_charge[k];
+                last_shared_write[k] <= grant[k] && !dedicated[k] && last_charge[k];
+                for (int i = 0; i < CANDS; i++) begin
+                    ded_forward[i][k]    <= grant[k] && dedicated[k] && last_charge[k] && next_ded_pair[i][k];
+                    shared_forward[i][k] <= grant[k] && !dedicated[k] && last_charge[k] && next_shared_pair[i][k];
+                end
             end
+        end
+    end
+
+    logic [CANDS-1:0][1:0] c2_vc;     // the last set
+    logic [CANDS-1:0][1:0] c2_cls;
+
+    always_ff @(posedge clk) begin
+        last_room_hdr  <= cand_room_hdr;
+        last_room_data <= cand_room_data;
+        c2_vc          <= c1_vc;
+        c2_cls         <= c1_cls;
+    end
+
+    // POOL ROOM UPDATE
+    // Each pool takes the room that the last set left in it, and the pool that
+    // this cycle's DLLP loads without a charge adds the change of limit.
+    logic [POOLS-1:0][HW-1:0]   ded_room_hdr_now;
+    logic [POOLS-1:0][DW-1:0]   ded_room_data_now;
+    logic [CLASSES-1:0][HW-1:0] shared_room_hdr_now;
+    logic [CLASSES-1:0][DW-1:0] shared_room_data_now;
+    logic [HW-1:0]              dllp_room_hdr;
+    logic [DW-1:0]              dllp_room_data;
+
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            ded_room_hdr_now[p]  = ded_room_hdr[p];
+            ded_room_data_now[p] = ded_room_data[p];
+            for (int k = 0; k < CANDS; k++) begin
+                if (last_ded_write[k] && (c2_vc[k] == 2'(p / 3)) && (c2_cls[k] == 2'(p % 3))) begin
+                    ded_room_hdr_now[p]  = last_room_hdr[k];
+                    ded_room_data_now[p] = last_room_data[k];
+                end
+            end
+        end
+        for (int c = 0; c < CLASSES; c++) begin
+            shared_room_hdr_now[c]  = shared_room_hdr[c];
+            shared_room_data_now[c] = shared_room_data[c];
+            for (int k = 0; k < CANDS; k++) begin
+                if (last_shared_write[k] && (c2_cls[k] == 2'(c))) begin
+                    shared_room_hdr_now[c]  = last_room_hdr[k];
+                    shared_room_data_now[c] = last_room_data[k];
+                end
+            end
+        end
+
+        dllp_room_hdr  = '0;
+        dllp_room_data = '0;
+        for (int p = 0; p < POOLS; p++) begin
+            dllp_room_hdr  |= fc_ded_hit[p] ? ded_room_hdr_now[p] : '0;
+            dllp_room_data |= fc_ded_hit[p] ? ded_room_data_now[p] : '0;
+        end
+        for (int c = 0; c < CLASSES; c++) begin
+            dllp_room_hdr  |= fc_shared_hit[c] ? shared_room_hdr_now[c] : '0;
+            dllp_room_data |= fc_shared_hit[c] ? shared_room_data_now[c] : '0;
+        end
+        dllp_room_hdr  = dllp_room_hdr + fc_delta_hdr;
+        dllp_room_data = dllp_room_data + fc_delta_data;
+    end
+
+    logic [POOLS-1:0][HW-1:0]   ded_room_hdr_next;
+    logic [POOLS-1:0][DW-1:0]   ded_room_data_next;
+    logic [CLASSES-1:0][HW-1:0] shared_room_hdr_next;
+    logic [CLASSES-1:0][DW-1:0] shared_room_data_next;
+
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            ded_room_hdr_next[p]  = ded_hdr_load[p] ? dllp_room_hdr : ded_room_hdr_now[p];
+            ded_room_data_next[p] = ded_data_load[p] ? dllp_room_data : ded_room_data_now[p];
+        end
+        for (int c = 0; c < CLASSES; c++) begin
+            shared_room_hdr_next[c]  = shared_hdr_load[c] ? dllp_room_hdr : shared_room_hdr_now[c];
+            shared_room_data_next[c] = shared_data_load[c] ? dllp_room_data : shared_room_data_now[c];
         end
     end
 
@@ -929,57 +749,34 @@ module fcm_tx_gate #(
         if (rst) begin
             ded_limit_hdr        <= '0;
             ded_limit_data       <= '0;
-            ded_used_hdr         <= '0;
-            ded_used_data        <= '0;
+            ded_room_hdr         <= '0;
+            ded_room_data        <= '0;
             ded_infinite_hdr     <= '0;
             ded_infinite_data    <= '0;
             ded_known            <= '0;
             shared_limit_hdr     <= '0;
             shared_limit_data    <= '0;
-            shared_used_hdr      <= '0;
-            shared_used_data     <= '0;
+            shared_room_hdr      <= '0;
+            shared_room_data     <= '0;
             shared_infinite_hdr  <= '0;
             shared_infinite_data <= '0;
             shared_known         <= '0;
-            c2_ded_charged       <= '0;
-            c2_shared_charged    <= '0;
         end else begin
             ded_limit_hdr        <= ded_limit_hdr_now;
             ded_limit_data       <= ded_limit_data_now;
-            for (int p = 0; p < POOLS; p++) begin
-                ded_used_hdr[p]  <= ded_init_load[p] ? '0 : ded_used_hdr_next[p];
-                ded_used_data[p] <= ded_init_load[p] ? '0 : ded_used_data_next[p];
-            end
+            ded_room_hdr         <= ded_room_hdr_next;
+            ded_room_data        <= ded_room_data_next;
             ded_infinite_hdr     <= ded_infinite_hdr_now;
             ded_infinite_data    <= ded_infinite_data_now;
             ded_known            <= ded_known_now;
             shared_limit_hdr     <= shared_limit_hdr_now;
             shared_limit_data    <= shared_limit_data_now;
-            for (int c = 0; c < CLASSES; c++) begin
-                shared_used_hdr[c]  <= shared_init_load[c] ? '0 : shared_used_hdr_next[c];
-                shared_used_data[c] <= shared_init_load[c] ? '0 : shared_used_data_next[c];
-            end
+            shared_room_hdr      <= shared_room_hdr_next;
+            shared_room_data     <= shared_room_data_next;
             shared_infinite_hdr  <= shared_infinite_hdr_now;
             shared_infinite_data <= shared_infinite_data_now;
             shared_known         <= shared_known_now;
-            for (int i = 0; i < CANDS; i++) begin
-                c2_ded_charged[i]    <= grant[i] && dedicated[i];
-                c2_shared_charged[i] <= grant[i] && !dedicated[i];
-            end
         end
-    end
-
-    // The C2 compares take the data demands of the set in C2 from their own
-    // copy of the register, which the keep stops synthesis merging, so that
-    // the counter sums and C1 room sums do not load the loop.
-    (* keep *) always_ff @(posedge clk) begin
-        c2_data_charge <= c1_data_negated;
-    end
-
-    always_ff @(posedge clk) begin
-        c2_data_negated  <= c1_data_negated;
-        c2_vc            <= c1_vc;
-        c2_cls           <= c1_cls;
     end
 
     // GRANTS AND STATUS
@@ -1006,7 +803,8 @@ module fcm_tx_gate #(
         assert (((grant >> 1) & ~grant) == '0);
     end
 
-    // The copies of the DLLP decode and of the data demands match their sources
+    // The copy of the DLLP decode matches its source, and the loads found in C1
+    // are those of the DLLP in C2
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (fc_valid == unpack_fc_valid);
@@ -1018,16 +816,12 @@ module fcm_tx_gate #(
                 assert (fc_hdr == unpack_fc_hdr);
                 assert (fc_data == unpack_fc_data);
             end
-            assert (c2_data_charge == c2_data_negated);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst) begin
             for (int i = 0; i < CANDS; i++) begin
-                for (int j = 0; j < CANDS; j++) begin
-                    assert (c0_ded_pair[i][j] == (c0_vc[i] == c2_vc[j] && c0_cls[i] == c2_cls[j] && c0_cls[i] != 2'd3));
-                    assert (c0_shared_pair[i][j] == (c0_cls[i] == c2_cls[j] && c0_cls[i] != 2'd3));
+                if (c1_valid[i]) begin
+                    assert (c1_ded_hdr_load[i] == |(c1_ded_select[i] & ded_hdr_load));
+                    assert (c1_ded_data_load[i] == |(c1_ded_select[i] & ded_data_load));
+                    assert (c1_shared_hdr_load[i] == |(c1_shared_select[i] & shared_hdr_load));
+                    assert (c1_shared_data_load[i] == |(c1_shared_select[i] & shared_data_load));
                 end
             end
         end
