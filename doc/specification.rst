@@ -89,10 +89,10 @@ them.
    * - C0
      - candidate register with each candidate's pool decode
    * - C1
-     - candidate-only demand sums for every outcome of the earlier candidates, and the room
-       that each candidate meets in C2 with the FC DLLP of that cycle
+     - candidate-only demand sums for every outcome of the earlier candidates, each
+       candidate's pool room, and the pools that the FC DLLP of the C2 cycle loads
    * - C2
-     - compare, grant select and counter update in one cycle
+     - compare, grant select and room update in one cycle
 
 A chunk holds at most ``HDR_SLOTS`` TLP starts and at most 16 DWs, taken wherever they fall in
 the window. NOPs take no slot, and a NOP run ends the chunk. A run is the DWs of consecutive
@@ -457,7 +457,9 @@ edge *u* takes effect in C2 for the set sampled at edge *u*.
 
 Shared limits come from shared InitFC1 DLLPs. A shared InitFC1 of 0 means infinite credits, as
 for any pool, and a class whose shared InitFC1 never arrives has no shared credits. An UpdateFC
-sets a limit to its value.
+sets a limit to its value. Credits charged to a pool stay counted when its InitFC1 arrives
+later. This can only happen with a partner that sends a shared UpdateFC before the shared
+InitFC1, because a VC's dedicated pools are charged only after initialisation.
 
 Flow-control updates
 ~~~~~~~~~~~~~~~~~~~~
@@ -1272,6 +1274,107 @@ the transmit gate from 226 to 268 ps. The path from the unpacker into C1 now sta
 sums and return records) still takes about three fifths of the credit return unit, and the
 return rule needs all of it.
 
+Transmit gate size
+~~~~~~~~~~~~~~~~~~
+
+The unit synthesis of the transmit gate gave 20,707 cells and 1,668 flops against a budget of
+11,000 cells. Most of it was 12-bit arithmetic. The consumed counts lagged one set, so every C2
+compare added the four charges of the last set to the room and the demand, C1 selected limit and
+count of each candidate's pools and subtracted the charges of the set before, and 15 pool
+counters added the charges a cycle late. The cuts below replace the C1 room sums, the DLLP
+room sums and the lagged counters described above.
+
+The gate now keeps each pool's room (limit less the credits consumed) beside its limit, and
+updates the room in the loop:
+
+* C2 forms, for every outcome of the earlier candidates, one sum of the room, the demand and the
+  change of limit that this cycle's DLLP brings to the pool. Its sign is the compare, and its
+  value is the room that the pool keeps if that outcome is taken. The header test is the same
+  sum at 8 bits with the count of earlier headers in the pool.
+* The outcome taken selects each granted candidate's sum into a register, together with a
+  forward bit for every candidate of the next set in the same pool. The next set reads a
+  forwarded room from that register and any other room from its pool register. The 15 pool
+  registers take the rooms a cycle later, so the write to every pool is outside the loop.
+* C1 registers the outcome demands, the infinite flags and the DLLP loads that the set meets in
+  C2, and the change of limit of that DLLP. An InitFC1 adds its limit to an empty room like any
+  other load.
+* Only bits 9:0 of a negated demand are kept, because bits 11:10 equal bit 9.
+
+The compare and the update therefore see the same room, and the grants are those of the lagged
+counts for every input except the pre-initialisation case noted under Flow-control
+initialisation. Cells and flops were measured with ``make unit UNIT=fcm_tx_gate HDR_SLOTS=5``,
+and the loop with OpenSTA on the unit netlist at SS, with ideal clocks and no wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - flops
+     - loop (ps)
+   * - lagged counts
+     - 20,707
+     - 1,668
+     - 913
+   * - one two-row sum of room and charges per candidate, counts written per charged
+       candidate, 10-bit demand copies
+     - 18,411
+     - 1,684
+     - 929
+   * - 8-bit header rooms, pool matches from VC and type, one demand copy fewer
+     - 18,074
+     - 1,524
+     - 961
+   * - room per pool updated in the loop
+     - 14,884
+     - 1,440
+     - 1,012
+
+The loop now runs through the room select (about 210 ps after the clock), the sum and its sign
+(365 ps), the grant prefix (165 ps) and the forward bits of the next set (215 ps), 1,012 ps in
+all. That is about 100 ps longer than with lagged counts and 310 ps over the 700 ps of the
+plan, with 120 ps of slack left before wires. The flops by structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - before
+     - after
+   * - candidate registers (C0, C1 and the last set's pools)
+     - 284
+     - 280
+   * - outcome demands and header counts
+     - 296
+     - 296
+   * - pool limits, counts or rooms, flags
+     - 645
+     - 645
+   * - C1 rooms, infinite flags and DLLP loads
+     - 176
+     - 32
+   * - last set's charges, rooms and forwards
+     - 220
+     - 120
+   * - received DLLP and change of limit
+     - 28
+     - 48
+   * - grants, window and initialisation
+     - 19
+     - 19
+
+The gate stays above its budget of 11,000 cells. We see no further cut of that size that keeps
+the ports and the loop:
+
+* The 30 outcome sums are the loop itself. Each is a 12-bit carry-save level and adder, about
+  100 cells, because the room that it leaves must be exact. A compare alone would save about
+  half but needs the sum again after the grant, which lengthens the loop.
+* The 15 pools need a limit and a room of 8 + 12 bits each (600 flops), because an UpdateFC
+  carries an absolute limit and PCIe counters are modular.
+* The 22 outcome demands of C1 (296 flops and about 900 cells) follow from R13.
+* The write of 15 pools and the room select of four candidates from 12 dedicated pools take
+  about 2,000 cells between them.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
@@ -1310,13 +1413,13 @@ The grant loop closes in one cycle. The set sampled at edge *t* is answered at e
    * - *t*
      - set sampled into C0
    * - *t* + 1
-     - C1 outcome sums registered, with each candidate's room after the DLLP of a beat 3 taken
-       at edge *t* (``fc_next_*``)
+     - C1 outcome sums and rooms registered, with the change of limit of a beat 3 taken at
+       edge *t* (``fc_next_*``)
    * - *t* + 2
-     - C2 registers the grants and the updated counts, using ``fc_*`` of a beat 3 taken at
-       edge *t*
+     - C2 registers the grants and the room after each candidate, using ``fc_*`` of a beat 3
+       taken at edge *t*
    * - *t* + 3
      - the neighbour samples ``tx_grant``
 
-The counts written at edge *t* + 2 are the ones that C2 compares for the set of edge *t* + 1 in
-the very next cycle, so back-to-back sets never see a stale count.
+The rooms registered at edge *t* + 2 are the ones that C2 compares for the set of edge *t* + 1
+in the very next cycle, so back-to-back sets never see a stale count.
