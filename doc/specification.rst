@@ -1372,8 +1372,8 @@ the ports and the loop:
 * The 15 pools need a limit and a room of 8 + 12 bits each (600 flops), because an UpdateFC
   carries an absolute limit and PCIe counters are modular.
 * The 22 outcome demands of C1 (296 flops and about 900 cells) follow from R13.
-* The write of 15 pools and the room select of four candidates from 12 dedicated pools take
-  about 2,000 cells between them.
+* We estimate that the write of 15 pools and the room select of four candidates from 12
+  dedicated pools take about 2,000 cells between them. This figure was not measured.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
