@@ -200,6 +200,17 @@ iteration.
      - not routed
      - 46,068, 54%
 
+   * - :doc:`unit_budgets`
+     - this tree's RTL (unit cuts in the unpacker, credit return, transmit gate and register
+       blocks), 218,717 cells synthesised at ``HDR_SLOTS`` = 4
+     - synthesis
+     -
+     -
+     -
+     -
+     - not routed
+     - not placed
+
 Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
@@ -260,3 +271,6 @@ Records of runs that decided something:
   shared rotation in the allocator would take it to 212,721, but the bench fails on that RTL as
   Yosys reads it, so it is held back. Placed with it, TNS falls from -223.7 to -79.2 ns and
   egress E0 is the worst path at -490.4 ps.
+* :doc:`unit_budgets`: unit syntheses against the revised plan's budgets; the register blocks
+  meet theirs, the unpacker, credit return and transmit gate stay over, and the whole netlist
+  of 218,717 cells is still more than twice the ceiling because of the first plan's buffer path.
