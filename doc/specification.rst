@@ -905,7 +905,7 @@ it is integrated, and a unit over its budget needs a written reason and a cut el
      - 85,000
      - 17,900
 
-The measured figures stand in the run records (Saltbush-FCM runs, Revision 2 synthesis).
+The measured figures stand in the run records (Unit budgets of the revised plan).
 
 Outline
 ~~~~~~~
