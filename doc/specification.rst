@@ -3,12 +3,14 @@ Saltbush-FCM specification
 
 Saltbush-FCM is the receive buffer and shared flow-control credit manager of one PCIe 6.0
 flit-mode x4 port. It is one flat level, ``saltbush_fcm``, on ASAP7 with 18 SRAM macros and
-one 850 MHz core clock. The unpacker cuts the received TLP stream into chunks of up to 16 DWs,
-the allocator rotates each chunk's runs into 12 per-queue line assembly registers and writes
-full lines to two interleaved banks, and the egress reader hands lines to the switch core in
-round robin under the PCIe ordering rule. The credit return unit advertises the freed space to
-the link partner, and the transmit credit gate grants the port's own TLPs against the partner's
-credits.
+one 850 MHz core clock. The unpacker cuts the received TLP stream into chunks of up to 16 DWs.
+The allocator rotates each run of a chunk to its queue's fill within a quad, completes quads
+against the queue's open-quad register and writes every complete quad once to two interleaved
+banks, so a queue's open line lives in the banks and only its open quad in registers. The egress
+reader picks among the 12 queues in round robin under the PCIe ordering rule and reads a line
+from the banks together with the picked queue's open quad. The credit return unit advertises
+the freed space to the link partner, and the transmit credit gate grants the port's own TLPs
+against the partner's credits.
 
 The behaviour at the ports and registers is specified in the interface note (Saltbush-FCM
 interface) and is not repeated here.
@@ -89,10 +91,10 @@ them.
    * - C0
      - candidate register with each candidate's pool decode
    * - C1
-     - candidate-only demand sums for every outcome of the earlier candidates, and the room
-       that each candidate meets in C2 with the FC DLLP of that cycle
+     - candidate-only demand sums for every outcome of the earlier candidates, each
+       candidate's pool room, and the pools that the FC DLLP of the C2 cycle loads
    * - C2
-     - compare, grant select and counter update in one cycle
+     - compare, grant select and room update in one cycle
 
 A chunk holds at most ``HDR_SLOTS`` TLP starts and at most 16 DWs, taken wherever they fall in
 the window. NOPs take no slot, and a NOP run ends the chunk. A run is the DWs of consecutive
@@ -136,8 +138,19 @@ as a synchronous reset. The chunk and the decoded DLLPs are register outputs. Qu
    * - ``ck_slot_data_cr``
      - 9 per slot
      - data credits, 0 to 256
+   * - ``ck_hold``
+     - 1
+     - from the allocator, a register output there: keep the chunk of this cycle for the next
 
 DWs before the first start of a chunk continue the TLP of the previous chunk.
+
+The allocator takes the chunk in every cycle in which ``ck_valid`` is high and ``ck_hold`` is
+low. In a cycle with ``ck_hold`` high the chunk register keeps its contents, so every ``ck_*``
+signal, ``ck_valid`` included, is the same in the next cycle, and the start chain takes nothing
+from the beat FIFO. The FIFO goes on taking beats from the receive port. A hold in a cycle
+without a chunk keeps ``ck_valid`` low. The allocator may hold for at most two cycles in any 14
+consecutive cycles, which the beat FIFO absorbs at the link rate (Beat FIFO depth). The top
+level ties ``ck_hold`` low until the allocator drives it.
 
 .. list-table:: Decoded flow-control DLLPs
    :header-rows: 1
@@ -268,6 +281,23 @@ Every received TLP appears on ``rx_tlp_*`` before its credits can be released on
      - as above
      - ``clk``
      - the core's loaded copy, used by every core unit
+
+Coding rules
+------------
+
+The RTL is read by three tools (Verilator for the testbench, Yosys through ``read_slang`` for
+synthesis and for the mutants check, Icarus for the four-state run), and it must mean the same
+hardware to each of them.
+
+* Every core flop takes ``rst`` as a synchronous reset, because the kit's scan flops have no
+  reset pin. Macros, clock gates and synchronisers are used only through their wrappers.
+* A size cast is never used directly as a select index. A cast keeps the signedness of its
+  operand (IEEE 1800-2017, 6.24.1), so ``4'(p - 1)`` with an ``int`` *p* is a signed value, and
+  Yosys selects nothing for the values 8 to 15 while Verilator wraps them as unsigned. An earlier
+  allocator rotated its runs with ``step[4'(p - (1 << s))]`` and passed the testbench in
+  Verilator but failed it as Yosys reads it. Such an index is assigned to an unsigned variable
+  of its width first. ``scripts/check_size_cast_index.sh`` finds every such select in CI, and
+  ``tests/cases/size_cast_index.sv`` is the case that it must reject.
 
 Memories
 --------
@@ -405,8 +435,17 @@ an empty beat FIFO, it is 46 cycles, a constant (``ROUND_TRIP``) of ``fcm_credit
 be measured again whenever a stage is added between the two. A backlog in the beat FIFO delays
 the charge and lets the mirror run ahead of the partner by as many cycles, which can move a TLP
 between its dedicated pool and shared but never loses a credit. The
-rule costs, for each dedicated pool, a mirror of 8 + 12 bits, the value of the UpdateFC in
-flight and a 6-bit timer.
+rule costs, for each dedicated pool, a mirror of 2 + 12 bits, the value of the UpdateFC in
+flight, a 6-bit timer, and a record (position and data credits) of each TLP charged to it and
+not yet released.
+
+The records bound the dedicated header credits. A pool never holds more dedicated TLPs than its
+configured header credits, and ``fcm_credit_ret`` keeps two records a pool, so the header field
+of ``DED_CREDITS`` is 1 or 2 and the register block refuses any other value. Zero is refused as
+well, because infinite dedicated header credits would leave the number of records unbounded.
+The bound also keeps the receive-side charge small: with at most two header credits in a pool,
+a slot can only fit when at most one earlier slot of its set went to the same dedicated pool, so
+slot *s* has *s* + 1 outcomes in place of 2^\ *s*.
 
 No rule keeps the split exact without knowing which UpdateFC the partner had applied. If the
 real round trip differs from the constant, or jitters (a replayed flit, a lost DLLP), single
@@ -457,7 +496,9 @@ edge *u* takes effect in C2 for the set sampled at edge *u*.
 
 Shared limits come from shared InitFC1 DLLPs. A shared InitFC1 of 0 means infinite credits, as
 for any pool, and a class whose shared InitFC1 never arrives has no shared credits. An UpdateFC
-sets a limit to its value.
+sets a limit to its value. Credits charged to a pool stay counted when its InitFC1 arrives
+later. This can only happen with a partner that sends a shared UpdateFC before the shared
+InitFC1, because a VC's dedicated pools are charged only after initialisation.
 
 Flow-control updates
 ~~~~~~~~~~~~~~~~~~~~
@@ -497,8 +538,8 @@ Reset values
    * - ``DED_CREDITS``
      - P of every VC
      - 1
-     - 16
-     - 0010_0001h
+     - 4
+     - 0004_0001h
    * - ``DED_CREDITS``
      - NP of every VC
      - 1
@@ -507,23 +548,23 @@ Reset values
    * - ``DED_CREDITS``
      - Cpl of every VC
      - 1
-     - 16
-     - 0010_0001h
+     - 4
+     - 0004_0001h
    * - ``SHARED_CREDITS``
      - P
-     - 112
+     - 118
      - 32
-     - 0020_0070h
+     - 0020_0076h
    * - ``SHARED_CREDITS``
      - NP
-     - 112
+     - 118
      - 2
-     - 0002_0070h
+     - 0002_0076h
    * - ``SHARED_CREDITS``
      - Cpl
-     - 112
+     - 118
      - 32
-     - 0020_0070h
+     - 0020_0076h
    * - ``UPDATE_THRESHOLD``
      -
      - 8
@@ -533,7 +574,7 @@ Reset values
      -
      -
      -
-     - 0000_0200h (512 cycles)
+     - 0000_0600h (1,536 cycles)
 
 These values are derived under Credit and buffer sizing and Update rate and the credit loop.
 Every configured credit field must be nonzero, because a zero would be advertised as infinite
@@ -716,9 +757,24 @@ flop shift.
    * - output FIFO
      - one per entry
      - E3 writes the entry
-   * - beat FIFO
-     - one per entry (6)
-     - U1 writes the entry
+   * - beat FIFO data
+     - one per entry (5)
+     - the entry takes the beat from the U0 register
+   * - beat FIFO marks
+     - one per entry (5)
+     - the boundary chain writes the entry's start and NOP marks
+   * - read position and chunk register
+     - one
+     - ``ck_hold`` low, or reset
+   * - core configuration snapshot
+     - one
+     - the core loads the configuration (``cfg_req`` and the synchronised ``cfg_ack`` high)
+   * - ``reg_rdata``, ``reg_err``
+     - one
+     - the core serves a register access
+   * - APB configuration words (``pclk``)
+     - one per word (18)
+     - an APB write to the word, or the restore after an APB reset
 
 Scan
 ----
@@ -804,95 +860,63 @@ Derivations
 Cells and area
 ~~~~~~~~~~~~~~
 
-We estimate the cells unit by unit at ``HDR_SLOTS`` = 5, with one flop per register bit, three
-cells per bit for a six-way AND-OR, one cell per bit and level for a mux2, and about 0.11 um2
-for an average gate.
+The first plan kept a 512-bit line assembly register for every queue and merged each run into it.
+Built, that structure came to about 109,000 cells of a 265,262-cell netlist with about 40,000
+flops, and its first detailed-route iteration needed more memory than the machine has. The
+revised buffer keeps a queue's open line in the banks, so the design is planned for about
+85,000 cells and must stay at or below 100,000 after synthesis, with buffers and ties, and at
+or below 18,000 flops. Each unit is synthesised alone against its budget (``make unit``) before
+it is integrated, and a unit over its budget needs a written reason and a cut elsewhere.
 
-.. list-table::
+.. list-table:: Unit budgets at ``HDR_SLOTS`` = 5
    :header-rows: 1
 
    * - unit
      - main contents
-     - flops
-     - other cells
+     - cells
+     - flops (planned)
    * - ``fcm_unpack``
-     - beat FIFO of six beats and its two-beat window read, size decode at every DW, start
-       chain, chunk extraction
-     - 4,000
-     - 18,400
+     - rx register, beat FIFO, size decode at 16 positions, start chain, DLLP decode
+     - 14,000
+     - 3,300
    * - ``fcm_alloc``
-     - 12 x 512-bit assembly registers (6,144 flops), six 512-bit rotators (12,300 cells), the
-       rotated-run register (3,170 flops), the six-way merge (18,400 cells), a 12-line write
-       queue (6,250 flops), queue state, barriers, free list
-     - 18,200
-     - 33,700
+     - fine rotate, quad steering, open quads, quad write queues, queue state, free list,
+       barriers
+     - 26,000
+     - 7,000
    * - ``fcm_egress``
-     - assembly register select, bank mux, read register, 4-entry output FIFO, arbiter
-     - 3,200
-     - 6,900
+     - arbiter, head state, bank read and open-quad select, quad unskew, output FIFO
+     - 15,000
+     - 3,500
    * - ``fcm_credit_ret``
-     - 15 pools of limits, waiting credits and timers, 12 dedicated mirrors with the UpdateFC in
-       flight, charge and return
-     - 1,700
-     - 2,500
+     - receive-side charge stage and in-order charge, mirrors, UpdateFC and InitFC
+     - 14,000
+     - 1,500
    * - ``fcm_tx_gate``
-     - limits and counts, outcome sums for four candidates, compares
+     - four candidates, outcome sums, the one-cycle loop
+     - 11,000
      - 1,300
-     - 9,900
    * - ``fcm_apb_regs``, ``fcm_core_regs``
-     - configuration, its core copy, counters
+     - APB map, handshake, configuration snapshot, counters
+     - 5,000
      - 1,300
-     - 4,500
-   * - wrappers and buffers
-     - clock gates, synchronisers, hold buffers on the macro inputs
-     -
-     - 1,600
    * - total
      -
-     - 29,700
-     - 77,500
+     - 85,000
+     - 17,900
 
-The count comes to about 107,000 cells, of which the rotate-and-merge network and the assembly
-registers take about 40,000. That is twice the 50,000 of the requirement and above the sign-off
-ceiling of 100,000. The 50,000 cannot hold with six runs of 512 bits merged into twelve
-registers, because that network alone takes 40,000 cells. We note the levers, each for the first
-synthesis to confirm:
-
-* ``HDR_SLOTS`` = 4 drops one rotator and one merge input (about 5,500 cells), and keeps line
-  rate at 5 cycles a flit.
-* The rotate and the merge fit one stage together (about 900 ps, see Timing), which saves the
-  rotated-run register (3,170 flops).
-* A write queue of 6 lines that stalls A0 when full saves 3,100 flops, at the cost of a few
-  stall cycles in the R7 burst, which the beat FIFO absorbs.
-
-Scan flops (``SDFHx1``, 0.3645 um2) replace the plain flops (0.2916 um2). The cells then take
-about 29,700 x 0.3645 + 77,500 x 0.11 = 19,400 um2.
+The measured figures stand in the run records (Unit budgets of the revised plan).
 
 Outline
 ~~~~~~~
 
 The macro area from the LEF sizes is 16 x 16.72 x 42 = 11,235.84 um2 for the data macros and
-2 x 8.93 x 42 = 750.12 um2 for the link and descriptor macros, 11,986 um2 in all.
-
-.. list-table::
-   :header-rows: 1
-
-   * - basis
-     - cells (um2)
-     - core area at 52% (um2)
-     - 3:2 outline (um)
-   * - requirement (50,000 cells)
-     - 8,500
-     - 39,400
-     - 243 x 162
-   * - our count (107,000 cells)
-     - 19,400
-     - 60,400
-     - 301 x 201
-
-We plan on 300 by 200 um. The flow sets the outline from the synthesised area at 52% and an
-aspect of 1.5, and the first synthesis replaces both figures. The two macro rows take 88 um of
-the height at either size, which leaves a north band of 74 um at 162 um or 112 um at 200 um.
+2 x 8.93 x 42 = 750.12 um2 for the link and descriptor macros, 11,986 um2 in all. The earlier
+netlists averaged about 0.15 um2 a cell after scan replacement, so 85,000 cells take about
+12,750 um2. At 52% the core is then (12,750 + 11,986) / 0.52 = 47,570 um2, about 267 by 178 um
+at 3:2. The flow sets the outline from the synthesised area at 52% and an aspect of 1.5, so the
+first synthesis of the revised RTL fixes the figure. The two macro rows take 84 um of the height
+and leave a north band of about 94 um.
 
 Bank and macro bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,20 +988,21 @@ in 32,768 - 12 x 256 = 29,696 bytes (R8).
      - bytes
    * - dedicated, 12 pools
      - 12
-     - 4 x (16 + 2 + 16) = 136
-     - 912 + 2,176 = 3,088
+     - 4 x (4 + 2 + 4) = 40
+     - 912 + 640 = 1,552
    * - shared, 3 pools
-     - 336
+     - 354
      - 32 + 2 + 32 = 66
-     - 25,536 + 1,056 = 26,592
+     - 26,904 + 1,056 = 27,960
    * - total
-     - 348
-     - 202
-     - 29,680
+     - 366
+     - 106
+     - 29,512
 
 The modular check of the counters (interface note, Received DLLPs) admits at most 127 header
 and 2,047 data credits outstanding in a pool. A configured pool above either figure breaks the
-check and must not be used. The reset values are well inside it.
+check and must not be used. The reset values are well inside it. The dedicated header credits of
+a pool are 1 or 2 (see Return rule).
 
 Update rate and the credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,7 +1014,8 @@ flit, and an UpdateFC must therefore return 19.7 header credits on average. Few 
 the load.
 
 The credits of a pool must cover everything that its TLPs spend in the loop. We take these
-times, in ``clk`` cycles:
+times, in ``clk`` cycles, for the pipeline of Revision 2, where a TLP's credits return when its
+last DW leaves the egress in E3:
 
 .. list-table::
    :header-rows: 1
@@ -1002,22 +1028,23 @@ times, in ``clk`` cycles:
      - assumed, 20 from ``dllp_valid`` and ``dllp_ready`` to the partner's gate using the new
        limit and 20 from the partner's grant to the TLP's beat on ``rx_data``
    * - receive to release
-     - 35
-     - U0 to A2 take 6 cycles and E0 to E3 with the hand-over 5. With all 12 queues busy the
-       arbiter serves a queue once in 12 cycles, and DWs beyond a line end wait one more round,
-       so the pick comes within 24 cycles
+     - 36
+     - U0 to A2 take 6 cycles, the quad write in A3 one more, and E0 to E3 with the release
+       register 5. With all 12 queues busy the arbiter serves a queue once in 12 cycles, and DWs
+       beyond a line end wait one more round, so the pick comes within 24 cycles. A quad held in
+       its write queue adds the few cycles that the write threshold allows.
    * - release to DLLP taken
-     - 34
-     - a shared pool waits at most four DLLP slots (27.2) for its next UpdateFC, which then
-       waits one flit (6.8) for ``dllp_ready``
+     - 37
+     - the release, split and pool registers take 3 cycles. A shared pool is then loaded at most
+       four DLLP slots (27.2) later, because a timer-due dedicated pool takes every fourth slot,
+       and the loaded DLLP waits one more flit (6.8) for ``dllp_ready`` with its value fixed.
    * - total loop *T*
-     - 109
+     - 113
      -
 
 The round trip is our assumption and must be confirmed by the integration. A partner that builds
 a whole flit at once also needs one flit of credits ahead, 6.6 headers a class. The shared
-header credits of a class must then be at least 0.96 x 109 + 6.6 = 112, and we advertise 112.
-The worst cases of the three parts rarely fall together, so the typical need is lower.
+header credits of a class must then be at least 0.96 x 113 + 6.6 = 115.
 
 .. list-table:: Header credits needed for minimum TLPs over all 12 queues at line rate
    :header-rows: 1
@@ -1028,38 +1055,90 @@ The worst cases of the three parts rarely fall together, so the typical need is 
      - bytes
      - fits 29,696
    * - 12 dedicated pools, one round robin (each pool waits 13 slots)
-     - 0.24 x (75 + 88.4) + 1.6 = 41
+     - 0.24 x (76 + 88.4) + 1.6 = 41
      - 492
      - 37,392
      - no
    * - 3 shared pools, one round robin over all 15 pools
-     - 0.96 x (75 + 108.8) + 6.6 = 184
+     - 0.96 x (76 + 108.8) + 6.6 = 184
      - 564
      - 42,864
      - no
    * - 3 shared pools, two-level service
-     - 0.96 x 109 + 6.6 = 112
-     - 348
-     - 26,448
+     - 0.96 x 113 + 6.6 = 115
+     - 357
+     - 27,132
      - yes
 
 The dedicated pools therefore stay small (one header credit) and the shared pools carry the
 load. With one header credit a dedicated pool never reaches the header threshold of 8. Under
 minimum-size traffic it falls due only by its timer and takes at most every fourth DLLP. The
-threshold of 8 is small beside 112, and at moderate load a shared pool returns its credits long
-before the partner runs short. The data threshold of 16 is one 256-byte payload, half of the
-shared P and Cpl data credits. A timer of 512 cycles keeps a VC moving on its dedicated credits
-alone, one TLP about every 620 cycles, when other VCs hold the shared pools.
+threshold of 8 is small beside the shared header credits, and at moderate load a shared pool
+returns its credits long before the partner runs short. The data threshold of 16 is one
+256-byte payload, half of the shared P and Cpl data credits.
 
-There is no margin left at the assumed round trip. With the reset values, minimum-size line rate
-over all 12 queues holds up to a round trip of (112 - 6.6) / 0.96 - 69 = 40 cycles. Beyond that
-no split of 29,696 bytes helps much. With the data credits cut to one 256-byte payload in the
-shared P and Cpl pools and one credit everywhere else (45 data credits, 720 bytes), the shared
-header credits reach 123 a class and the round trip 51 cycles.
+The worst cases of the three parts rarely fall together, but the partner's flit building and
+the round robin make the returns bursty, so the workload run needs more than the formula. We
+ran it with the credit registers and the timer programmed to the values below (DLLP round trip
+40 cycles unless stated):
+
+.. list-table:: Workload run, minimum TLPs on all 12 queues
+   :header-rows: 1
+
+   * - shared header a class
+     - ``UPDATE_TIMER``
+     - UpdateFC due only by the timer, in 2,000 flits
+     - ``line_rate_pct``
+   * - 112
+     - 512
+     - 284
+     - 95
+   * - 116
+     - 512
+     - 284
+     - 97
+   * - 120
+     - 512
+     - 284
+     - 98
+   * - 126
+     - 512
+     - 284
+     - 99
+   * - 112
+     - 1,536
+     - 96
+     - 96
+   * - 118
+     - 1,536
+     - 96
+     - 98
+   * - 112, round trip 30
+     - 512
+     - 284
+     - 98
+   * - 118, round trip 30
+     - 1,536
+     - 96
+     - 99
+
+Two things limit the figure. The first is the shared header credits against the loop: each
+header credit a class buys about 0.4 of a point up to 120, and less after that. The second is
+the DLLP slots that the dedicated pools take on their timers. At a timer of 512 cycles the 12
+dedicated pools take 14% of the slots, and each of those DLLPs returns one header credit. 100%
+is not reached within 29,696 bytes at the assumed round trip, since 126 shared header credits a
+class leave only 56 bytes for data credits.
+
+The reset values buy what the buffer allows. The dedicated P and Cpl pools keep 4 data credits
+(one 64-byte payload) in place of 16, which frees 1,536 bytes for 6 more shared header credits a
+class (118). ``UPDATE_TIMER`` is 1,536 cycles, which cuts the timer-only DLLPs to 5% of the slots.
+The refresh of 129 timer steps of 192 cycles then comes every 24,768 cycles (29.1 us). A VC that
+moves on its dedicated credits alone, while other VCs hold the shared pools, gets about one TLP
+in 1,800 cycles. Together these give 98% at a 40-cycle round trip and 99% at 30.
 
 Data credits come second. Line rate with 256-byte writes on one class needs 2.04 data credits a
-cycle over the same loop, about 236 credits. The reset values give P 96 (32 shared and 16 for
-each VC), which carries such writes at about 40% of line rate. A port that carries mostly large
+cycle over the same loop, about 231 credits. The reset values give P 48 (32 shared and 4 for
+each VC), which carries such writes at about 20% of line rate. A port that carries mostly large
 writes should move bytes from shared header to shared data credits. One header credit buys 4.75
 data credits.
 
@@ -1272,6 +1351,214 @@ the transmit gate from 226 to 268 ps. The path from the unpacker into C1 now sta
 sums and return records) still takes about three fifths of the credit return unit, and the
 return rule needs all of it.
 
+Unpacker cells
+~~~~~~~~~~~~~~
+
+The unpacker is budgeted at 14,000 cells and synthesises to about 18,800. We found where the
+cells go by taking one structure out at a time and synthesising again at ``HDR_SLOTS`` = 5. The
+other cells are what that removal saved. The removals share logic, so they do not add up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - flops
+     - other cells
+   * - rx register (``u0_data``, beat)
+     - 515
+     - about 400 (flop outputs into the FIFO)
+   * - beat FIFO, five entries of data and marks
+     - 2,740
+     - 730 for the fifth entry (its input to the chunk select and the window reads)
+   * - chunk rotate by 0 to 15 DWs
+     -
+     - 3,050
+   * - size decode at 16 positions (U1)
+     - 290
+     - 1,550
+   * - slot positions and slot fields (class, TC, data credits at 16 lanes)
+     - 95
+     - 1,770
+   * - window and its reads ahead of the writes
+     - 130
+     - 1,400
+   * - chunk register outputs
+     - 550
+     - 680 inverters (the library's flops have only QN)
+   * - block tables, boundary chain, start count, chunk end, pointers, DLLP
+     - 565
+     - not measured alone
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HDR_SLOTS``
+     - cells
+     - flops
+   * - 4
+     - 19,165
+     - 4,866
+   * - 5
+     - 18,828
+     - 4,885
+   * - 6
+     - 18,812
+     - 4,901
+
+The flops alone are 4,885, and the storage that the latency and the depth need (rx register,
+five entries and the chunk register) is 3,800 of them. With the 16-way rotate, the five-way
+entry select and the port inverters, more than 9,000 cells are fixed before any decode. A FIFO
+of four entries would save about 1,300 cells but drops beats on minimum TLPs with NOP runs
+inside a flit, and would absorb only single held cycles, one in seven. We therefore keep five entries, and the
+unit stays about 4,800 cells over its budget. Reassociating the size adders saved under 100 cells,
+which we did not keep.
+
+Beat FIFO depth
+~~~~~~~~~~~~~~~
+
+The beat FIFO has five entries of one beat each. A beat taken into U0 at edge *u* is written to
+an entry at edge *u* + 1, and its marks at edge *u* + 3, when the window first sees it. The
+start chain can free the entry at edge *u* + 4 at the earliest. With a beat in every cycle and a
+chain that keeps up, the FIFO therefore holds three beats. Each cycle in which the chain falls
+behind the arrivals adds at most one more. It falls behind when the header slots end a chunk
+early, when a NOP run ends a chunk, and in every held cycle.
+
+The worst stream at the link rate is minimum-size TLPs, with a flit every 6.8 cycles (flits 6
+or 7 cycles apart) and its four beats in consecutive cycles. A flit then carries 20 starts, and
+the chunks that take them free the four entries at edges *u* + 5, *u* + 6 and *u* + 7 (the last
+two together) at five slots. At four slots the last entry is freed at *u* + 8. Four entries are
+full after edge *u* + 4, and the next flit's first beat is written at *u* + 7 or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream at the link rate
+     - entries used
+     - hold cycles absorbed
+   * - minimum TLPs, no NOP runs inside a flit
+     - 4
+     - 2 in any 14 cycles
+   * - minimum TLPs, NOP runs inside a flit
+     - 5
+     - none
+   * - any stream with a beat in every cycle
+     - at least 3
+     - at most 2 in the whole burst, since nothing drains
+
+The fifth entry takes the cycle that a NOP run inside a flit costs, or two held cycles at the
+point where four entries are full. Those two cycles of lag drain before the next flit, because
+a flit needs 4 chunk cycles at five slots (5 at four) of the 6.8 that it lasts. A third held cycle
+there, or a hold after such a NOP run, fills the FIFO, and the next beat is dropped and counted
+in ``RX_ERRORS``. With beats in every cycle a flit takes at least 4 chunk cycles, so the lag from
+a hold does not drain until the burst ends. An assertion checks that no beat is ever written into
+an entry that still holds one. A beat that meets a full FIFO is the specified overflow, which
+the ``core_reset`` run provokes with single NOPs between TLPs, so the assertion is on the
+storage and not on the arrival.
+
+The testbench ties ``ck_hold`` low, so the hold rule and the hold behaviour of the chunk
+register are not checked by its runs.
+
+Transmit gate size
+~~~~~~~~~~~~~~~~~~
+
+The unit synthesis of the transmit gate gave 20,707 cells and 1,668 flops against a budget of
+11,000 cells. Most of it was 12-bit arithmetic. The consumed counts lagged one set, so every C2
+compare added the four charges of the last set to the room and the demand, C1 selected limit and
+count of each candidate's pools and subtracted the charges of the set before, and 15 pool
+counters added the charges a cycle late. The cuts below replace the C1 room sums, the DLLP
+room sums and the lagged counters described above.
+
+The gate now keeps each pool's room (limit less the credits consumed) beside its limit, and
+updates the room in the loop:
+
+* C2 forms, for every outcome of the earlier candidates, one sum of the room, the demand and the
+  change of limit that this cycle's DLLP brings to the pool. Its sign is the compare, and its
+  value is the room that the pool keeps if that outcome is taken. The header test is the same
+  sum at 8 bits with the count of earlier headers in the pool.
+* The outcome taken selects each granted candidate's sum into a register, together with a
+  forward bit for every candidate of the next set in the same pool. The next set reads a
+  forwarded room from that register and any other room from its pool register. The 15 pool
+  registers take the rooms a cycle later, so the write to every pool is outside the loop.
+* C1 registers the outcome demands, the infinite flags and the DLLP loads that the set meets in
+  C2, and the change of limit of that DLLP. An InitFC1 adds its limit to an empty room like any
+  other load.
+* Only bits 9:0 of a negated demand are kept, because bits 11:10 equal bit 9.
+
+The compare and the update therefore see the same room, and the grants are those of the lagged
+counts for every input except the pre-initialisation case noted under Flow-control
+initialisation. Cells and flops were measured with ``make unit UNIT=fcm_tx_gate HDR_SLOTS=5``,
+and the loop with OpenSTA on the unit netlist at SS, with ideal clocks and no wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - flops
+     - loop (ps)
+   * - lagged counts
+     - 20,707
+     - 1,668
+     - 913
+   * - one two-row sum of room and charges per candidate, counts written per charged
+       candidate, 10-bit demand copies
+     - 18,411
+     - 1,684
+     - 929
+   * - 8-bit header rooms, pool matches from VC and type, one demand copy fewer
+     - 18,074
+     - 1,524
+     - 961
+   * - room per pool updated in the loop
+     - 14,884
+     - 1,440
+     - 1,012
+
+The loop now runs through the room select (about 210 ps after the clock), the sum and its sign
+(365 ps), the grant prefix (165 ps) and the forward bits of the next set (215 ps), 1,012 ps in
+all. That is about 100 ps longer than with lagged counts and 310 ps over the 700 ps of the
+plan, with 120 ps of slack left before wires. The flops by structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - before
+     - after
+   * - candidate registers (C0, C1 and the last set's pools)
+     - 284
+     - 280
+   * - outcome demands and header counts
+     - 296
+     - 296
+   * - pool limits, counts or rooms, flags
+     - 645
+     - 645
+   * - C1 rooms, infinite flags and DLLP loads
+     - 176
+     - 32
+   * - last set's charges, rooms and forwards
+     - 220
+     - 120
+   * - received DLLP and change of limit
+     - 28
+     - 48
+   * - grants, window and initialisation
+     - 19
+     - 19
+
+The gate stays above its budget of 11,000 cells. We see no further cut of that size that keeps
+the ports and the loop:
+
+* The 30 outcome sums are the loop itself. Each is a 12-bit carry-save level and adder, about
+  100 cells, because the room that it leaves must be exact. A compare alone would save about
+  half but needs the sum again after the grant, which lengthens the loop.
+* The 15 pools need a limit and a room of 8 + 12 bits each (600 flops), because an UpdateFC
+  carries an absolute limit and PCIe counters are modular.
+* The 22 outcome demands of C1 (296 flops and about 900 cells) follow from R13.
+* We estimate that the write of 15 pools and the room select of four candidates from 12
+  dedicated pools take about 2,000 cells between them. This figure was not measured.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 
@@ -1310,13 +1597,13 @@ The grant loop closes in one cycle. The set sampled at edge *t* is answered at e
    * - *t*
      - set sampled into C0
    * - *t* + 1
-     - C1 outcome sums registered, with each candidate's room after the DLLP of a beat 3 taken
-       at edge *t* (``fc_next_*``)
+     - C1 outcome sums and rooms registered, with the change of limit of a beat 3 taken at
+       edge *t* (``fc_next_*``)
    * - *t* + 2
-     - C2 registers the grants and the updated counts, using ``fc_*`` of a beat 3 taken at
-       edge *t*
+     - C2 registers the grants and the room after each candidate, using ``fc_*`` of a beat 3
+       taken at edge *t*
    * - *t* + 3
      - the neighbour samples ``tx_grant``
 
-The counts written at edge *t* + 2 are the ones that C2 compares for the set of edge *t* + 1 in
-the very next cycle, so back-to-back sets never see a stale count.
+The rooms registered at edge *t* + 2 are the ones that C2 compares for the set of edge *t* + 1
+in the very next cycle, so back-to-back sets never see a stale count.

@@ -153,6 +153,7 @@ module saltbush_fcm #(
         .ck_slot_cls      (ck_slot_cls),
         .ck_slot_tc       (ck_slot_tc),
         .ck_slot_data_cr  (ck_slot_data_cr),
+        .ck_hold          (1'b0),
         .fc_valid         (fc_valid),
         .fc_kind          (fc_kind),
         .fc_cls           (fc_cls),
@@ -467,6 +468,7 @@ module saltbush_fcm #(
     fcm_apb_regs u_apb_regs (
         .pclk             (pclk),
         .rst              (apb_rst),
+        .scan_en          (scan_en),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
         .apb_pwrite       (apb_pwrite),
@@ -500,6 +502,7 @@ module saltbush_fcm #(
     ) u_core_regs (
         .clk                (clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .reg_req            (reg_req),
         .reg_write          (reg_write),
         .reg_addr           (reg_addr),
