@@ -516,8 +516,8 @@ cycles have passed since its last UpdateFC. One DLLP is offered at a time and he
   served.
 
 Every pool is also due by timer, with nothing waiting, when 16 x ``UPDATE_TIMER`` cycles
-(9.6 us at the reset value) have passed since its last UpdateFC. The refresh lets a partner that
-missed our InitFC2 DLLPs leave FC_INIT2, and it costs 15 DLLPs in 8,192 cycles.
+(28.9 us at the reset value) have passed since its last UpdateFC. The refresh lets a partner that
+missed our InitFC2 DLLPs leave FC_INIT2, and it costs 15 DLLPs in 24,576 cycles.
 
 The second level is needed because the dedicated pools fall due on their timers together. With
 one round robin over all 15 pools they would hold the shared pools off for 12 DLLPs (82 cycles),

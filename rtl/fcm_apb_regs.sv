@@ -36,13 +36,13 @@ module fcm_apb_regs (
     // RESET VALUES
     // Per class P, NP, Cpl, as derived in the credit sizing of the specification
     localparam logic [23:0]      DED_HDR_RESET      = {8'd1, 8'd1, 8'd1};
-    localparam logic [35:0]      DED_DATA_RESET     = {12'd16, 12'd2, 12'd16};
-    localparam logic [23:0]      SHARED_HDR_RESET   = {8'd112, 8'd112, 8'd112};
+    localparam logic [35:0]      DED_DATA_RESET     = {12'd4, 12'd2, 12'd4};
+    localparam logic [23:0]      SHARED_HDR_RESET   = {8'd118, 8'd118, 8'd118};
     localparam logic [35:0]      SHARED_DATA_RESET  = {12'd32, 12'd2, 12'd32};
     localparam logic [31:0]      BLOCK_ID           = 32'h5342_4643;
     localparam logic [7:0]       UPDATE_HDR_RESET   = 8'd8;
     localparam logic [11:0]      UPDATE_DATA_RESET  = 12'd16;
-    localparam logic [15:0]      UPDATE_TIMER_RESET = 16'd512;
+    localparam logic [15:0]      UPDATE_TIMER_RESET = 16'd1536;
 
     // CORE LEVELS INTO PCLK
     logic ack_sync;
@@ -128,17 +128,21 @@ module fcm_apb_regs (
     logic respond;
     logic respond_error;
     logic config_write;
+    logic ded_header_bad;
 
     // A configuration write waits while the core holds the snapshot, and any configuration
     // access waits while a deferred APB reset has still to restore the reset values.
     assign config_hold   = apb_pwrite ? (cfg_ack || restore_pending) : restore_pending;
+    // The credit return unit keeps two records a dedicated pool, so a dedicated header limit
+    // is 1 or 2, and a write of any other value is refused.
+    assign ded_header_bad = apb_pwrite && sel_ded && (apb_pwdata[7:0] == 8'd0 || apb_pwdata[7:0] > 8'd2);
     assign waiting       = apb_psel && !apb_pready;
     assign core_start    = waiting && sel_core && !reg_req && !ack_sync && !core_in_reset_sync;
     assign core_answer   = waiting && sel_core && reg_req && ack_sync;
     assign core_refuse   = waiting && sel_core && core_in_reset_sync && !(reg_req && ack_sync);
     assign respond       = sel_core ? (core_answer || core_refuse) : (waiting && !(sel_config && config_hold));
-    assign respond_error = sel_core ? (core_refuse || reg_err) : !(sel_id || sel_status || sel_config);
-    assign config_write  = respond && apb_pwrite && sel_config;
+    assign respond_error = sel_core ? (core_refuse || reg_err) : (!(sel_id || sel_status || sel_config) || ded_header_bad);
+    assign config_write  = respond && apb_pwrite && sel_config && !ded_header_bad;
 
     always_ff @(posedge pclk) begin
         if (rst) begin
