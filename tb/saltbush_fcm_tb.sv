@@ -112,6 +112,15 @@ module saltbush_fcm_tb;
     localparam int ADDR_TX_COUNT   = 12'h130;
     localparam int ADDR_DLLP_COUNT = 12'h140;
 
+    // Reset values, per class P, NP, Cpl
+    localparam int RESET_DED[3]     = '{32'h0004_0001, 32'h0002_0001, 32'h0004_0001};
+    localparam int RESET_SHARED[3]  = '{32'h0020_0076, 32'h0002_0076, 32'h0020_0076};
+    localparam int RESET_THRESHOLD  = 32'h0010_0008;
+    localparam int RESET_TIMER      = 32'h0000_0600;
+
+    // Every dedicated header limit at 2 takes 12 more header credits, so each shared pool gives up 4
+    localparam int SHARED_H_DED2    = (RESET_SHARED[0] & 255) - 4;
+
     int set_tc_map;
     int set_ded_h[12];
     int set_ded_d[12];
@@ -135,41 +144,35 @@ module saltbush_fcm_tb;
     int core_thr_h;
     int core_thr_d;
 
-    // Credits, thresholds and timer are the reset values of the specification
+    // Credits, thresholds and timer at their reset values
     function automatic void default_config();
         set_tc_map = 32'he4e4;     // TC i to VC i mod 4
-        for (int v = 0; v < 4; v++) begin
-            set_ded_h[3 * v + 0] = 1;
-            set_ded_d[3 * v + 0] = 16;
-            set_ded_h[3 * v + 1] = 1;
-            set_ded_d[3 * v + 1] = 2;
-            set_ded_h[3 * v + 2] = 1;
-            set_ded_d[3 * v + 2] = 16;
+        for (int p = 0; p < 12; p++) begin
+            set_ded_h[p] = RESET_DED[p % 3] & 255;
+            set_ded_d[p] = (RESET_DED[p % 3] >> 16) & 4095;
         end
-        set_sh_h[0] = 112;
-        set_sh_d[0] = 32;
-        set_sh_h[1] = 112;
-        set_sh_d[1] = 2;
-        set_sh_h[2] = 112;
-        set_sh_d[2] = 32;
-        set_thr_h = 8;
-        set_thr_d = 16;
-        set_timer = 512;
+        for (int c = 0; c < 3; c++) begin
+            set_sh_h[c] = RESET_SHARED[c] & 255;
+            set_sh_d[c] = (RESET_SHARED[c] >> 16) & 4095;
+        end
+        set_thr_h = RESET_THRESHOLD & 255;
+        set_thr_d = (RESET_THRESHOLD >> 16) & 4095;
+        set_timer = RESET_TIMER;
     endfunction
 
     task automatic check_reset_values(string when);
         apb_expect(ADDR_ID, 32'h5342_4643, {"ID ", when});
         apb_expect(ADDR_TC_MAP, 0, {"TC_MAP ", when});
         for (int v = 0; v < 4; v++) begin
-            apb_expect(ADDR_DED + 12 * v, 32'h0010_0001, {"DED_CREDITS P ", when});
-            apb_expect(ADDR_DED + 12 * v + 4, 32'h0002_0001, {"DED_CREDITS NP ", when});
-            apb_expect(ADDR_DED + 12 * v + 8, 32'h0010_0001, {"DED_CREDITS Cpl ", when});
+            apb_expect(ADDR_DED + 12 * v, RESET_DED[0], {"DED_CREDITS P ", when});
+            apb_expect(ADDR_DED + 12 * v + 4, RESET_DED[1], {"DED_CREDITS NP ", when});
+            apb_expect(ADDR_DED + 12 * v + 8, RESET_DED[2], {"DED_CREDITS Cpl ", when});
         end
-        apb_expect(ADDR_SHARED, 32'h0020_0070, {"SHARED_CREDITS P ", when});
-        apb_expect(ADDR_SHARED + 4, 32'h0002_0070, {"SHARED_CREDITS NP ", when});
-        apb_expect(ADDR_SHARED + 8, 32'h0020_0070, {"SHARED_CREDITS Cpl ", when});
-        apb_expect(ADDR_THRESHOLD, 32'h0010_0008, {"UPDATE_THRESHOLD ", when});
-        apb_expect(ADDR_TIMER, 32'h0000_0200, {"UPDATE_TIMER ", when});
+        apb_expect(ADDR_SHARED, RESET_SHARED[0], {"SHARED_CREDITS P ", when});
+        apb_expect(ADDR_SHARED + 4, RESET_SHARED[1], {"SHARED_CREDITS NP ", when});
+        apb_expect(ADDR_SHARED + 8, RESET_SHARED[2], {"SHARED_CREDITS Cpl ", when});
+        apb_expect(ADDR_THRESHOLD, RESET_THRESHOLD, {"UPDATE_THRESHOLD ", when});
+        apb_expect(ADDR_TIMER, RESET_TIMER, {"UPDATE_TIMER ", when});
     endtask
 
     function automatic void load_core_config();
@@ -1453,16 +1456,10 @@ module saltbush_fcm_tb;
 
     function automatic void apb_reset_copy();
         apb_tc_map = 0;
-        for (int v = 0; v < 4; v++) begin
-            apb_ded[3 * v] = 32'h0010_0001;
-            apb_ded[3 * v + 1] = 32'h0002_0001;
-            apb_ded[3 * v + 2] = 32'h0010_0001;
-        end
-        apb_shared[0] = 32'h0020_0070;
-        apb_shared[1] = 32'h0002_0070;
-        apb_shared[2] = 32'h0020_0070;
-        apb_threshold = 32'h0010_0008;
-        apb_timer = 32'h0000_0200;
+        for (int p = 0; p < 12; p++) apb_ded[p] = RESET_DED[p % 3];
+        for (int c = 0; c < 3; c++) apb_shared[c] = RESET_SHARED[c];
+        apb_threshold = RESET_THRESHOLD;
+        apb_timer = RESET_TIMER;
         apb_known = 1;
     endfunction
 
@@ -1859,8 +1856,8 @@ module saltbush_fcm_tb;
         gen_mode = GEN_NONE;
         wait_delivered(3000);
         for (int vc = 0; vc < 4; vc++) begin
-            dedicated_far_apart(vc, 1);
             dedicated_far_apart(vc, 0);
+            dedicated_far_apart(vc, 1);
         end
 
         // the second of two dedicated TLPs in consecutive cycles must see the room that the first left
@@ -1929,20 +1926,29 @@ module saltbush_fcm_tb;
     // The NP and Cpl queues of the VC each take a dedicated TLP (W) that leaves, and then a dedicated
     // TLP (X) and 63 shared ones behind an older P in the stopped P queue. Once the credit of W is
     // back with the partner, a third dedicated TLP (D) follows, 64 TLPs after X. The credit of W
-    // must come back on the pool's timer, after the shared TLPs are placed, so each pool first
-    // returns a credit to restart its timer. The first run of a VC sends one dedicated TLP more than
-    // the second, so that X stands at an odd place among the queue's dedicated TLPs in one of them.
-    task automatic dedicated_far_apart(int vc, bit fresh_timer);
+    // must come back on the pool's timer, after the shared TLPs are placed, so both pools first
+    // return one credit together to restart their timers. The second run of a VC sends one more
+    // dedicated TLP a pool ahead of that, so that X stands at an odd place among the queue's
+    // dedicated TLPs in one of them.
+    task automatic dedicated_far_apart(int vc, bit extra);
         tlp_c dedicated[$];
         tlp_c between[$];
         tlp_c t;
 
         wait_partner_free(vc);
-        if (fresh_timer) begin
+        if (extra) begin
             for (int c = 1; c < 3; c++) pend.push_back(make_sized_tlp(3 * vc + c, 3));
             wait_delivered(2000);
             wait_partner_free(vc);
         end
+
+        // Both timers must have run out before the restart, and each pool must get a single
+        // credit. Otherwise one pool can advertise its restart a whole period after the other, and
+        // W of the other pool then comes back before the shared TLPs are placed.
+        wait_timers_out(vc);
+        for (int c = 1; c < 3; c++) pend.push_back(make_sized_tlp(3 * vc + c, 3));
+        wait_delivered(2000);
+        wait_partner_free(vc);
 
         // W leaves before the P is sent, because the block can hold an NP or Cpl TLP behind a P
         // of its VC that arrives in the same cycle
@@ -1998,6 +2004,18 @@ module saltbush_fcm_tb;
             n++;
         end
         if (n >= 4 * core_timer) fail($sformatf("dedicated NP and Cpl credits of VC%0d not back with the partner", vc));
+    endtask
+
+    task automatic wait_timers_out(int vc);
+        int n;
+        int limit;
+        limit = core_timer + (core_timer + 7) / 8 + 8;
+        n = 0;
+        while ((cycle - update_taken[3 * vc + 1] < limit || cycle - update_taken[3 * vc + 2] < limit) && n < 2 * limit) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= 2 * limit) fail($sformatf("UpdateFC timers of VC%0d NP and Cpl never ran out", vc));
     endtask
 
     task automatic wait_partner_fits(int vc);
@@ -2522,7 +2540,7 @@ module saltbush_fcm_tb;
 
     // DEDICATED HEADER LIMITS
     // The header field takes 1 or 2, and a write of any other value ends with pslverr and changes
-    // nothing. Every pool then takes 2, the largest, and the shared pools 108 headers and their
+    // nothing. Every pool then takes 2, the largest, and the shared pools 114 headers and their
     // reset data credits, so that the advertised credits fit 29,696 bytes.
     task automatic dedicated_header_case();
         int refused[4] = '{0, 3, 127, 255};
@@ -2541,11 +2559,9 @@ module saltbush_fcm_tb;
             apb_expect(ADDR_DED + 4 * i, (set_ded_d[i] << 16) | set_ded_h[i], "DED_CREDITS after a refused header");
         end
         for (int p = 0; p < 12; p++) apb_write(ADDR_DED + 4 * p, (set_ded_d[p] << 16) | 2);
-        apb_write(ADDR_SHARED, (32 << 16) | 108);
-        apb_write(ADDR_SHARED + 4, (2 << 16) | 108);
-        apb_write(ADDR_SHARED + 8, (32 << 16) | 108);
+        for (int c = 0; c < 3; c++) apb_write(ADDR_SHARED + 4 * c, (RESET_SHARED[c] & 32'h0fff_0000) | SHARED_H_DED2);
         core_reset_cycle(20);
-        if (core_h[0] != 2 || core_h[12] != 108) fail("bench: dedicated header limits of 2 not loaded");
+        if (core_h[0] != 2 || core_h[12] != SHARED_H_DED2) fail("bench: dedicated header limits of 2 not loaded");
         wait_until_init(3000);
 
         // minimum TLPs on every queue with queues stopped at random, then random sizes
@@ -2758,7 +2774,7 @@ module saltbush_fcm_tb;
         nb_on = 0;
         cycles(50);
         core_reset_cycle(20);
-        if (core_h[13] != 112) fail("bench: restored credits not loaded");
+        if (core_h[13] != (RESET_SHARED[1] & 255)) fail("bench: restored credits not loaded");
         wait_until_init(3000);
         nb_on = 1;
         cycles(1000);
@@ -2798,7 +2814,7 @@ module saltbush_fcm_tb;
         end
         $display("FIGURE config_read_hold_pclk %0d", hold);
         wait_until_init(3000);
-        if (core_h[13] != 112 || core_tc_map != 0) fail("bench: reset values not loaded");
+        if (core_h[13] != (RESET_SHARED[1] & 255) || core_tc_map != 0) fail("bench: reset values not loaded");
 
         // the TC map again, so that traffic uses every VC
         apb_write(ADDR_TC_MAP, set_tc_map);
@@ -2962,8 +2978,8 @@ module saltbush_fcm_tb;
         apb_write(ADDR_TC_MAP, 32'hffff_ffff);
         apb_expect(ADDR_TC_MAP, 32'h0000_ffff, "TC_MAP reserved bits");
         apb_write(ADDR_TC_MAP, set_tc_map);
-        apb_write(ADDR_DED + 8, 32'hffff_ffff);
-        apb_expect(ADDR_DED + 8, 32'h0fff_00ff, "DED_CREDITS reserved bits");
+        apb_write(ADDR_DED + 8, 32'hffff_ff02);
+        apb_expect(ADDR_DED + 8, 32'h0fff_0002, "DED_CREDITS reserved bits");
         apb_write(ADDR_DED + 8, (set_ded_d[2] << 16) | set_ded_h[2]);
         apb_write(ADDR_TIMER, 32'hffff_ffff);
         apb_expect(ADDR_TIMER, 32'h0000_ffff, "UPDATE_TIMER reserved bits");
@@ -3002,6 +3018,11 @@ module saltbush_fcm_tb;
         $display("INFO 1 H 1 D returned to pool %0d, advertised %0d cycles after its last UpdateFC", pool, waited);
         if (waited < core_timer - 8)
             fail($sformatf("pool %0d: credits below both thresholds advertised %0d cycles after its last UpdateFC", pool, waited));
+
+        // The dedicated P pool holds fewer data credits than the threshold, so a TLP at the threshold
+        // is charged to the shared P pool. Its first return restarts that pool's timer.
+        cycles(DLLP_DELAY + 20);
+        returned_after(make_tlp(0, 8'h40, 0, 0, 4 * core_thr_d), pool, waited);
         cycles(DLLP_DELAY + 20);
         returned_after(make_tlp(0, 8'h40, 0, 0, 4 * core_thr_d), pool, waited);
         $display("INFO 1 H %0d D returned to pool %0d, advertised %0d cycles after its last UpdateFC", core_thr_d, pool, waited);
@@ -3014,7 +3035,7 @@ module saltbush_fcm_tb;
         // threshold, and pools 1 and 7 hold one header each past their timers. The first pool to
         // fall due is already in the DLLP register, so the timer-due pools must take one of the
         // four DLLPs after it. Pool 4 then gets nothing more, so it must stay quiet.
-        apb_write(ADDR_THRESHOLD, (set_thr_d << 16) | 2);
+        apb_write(ADDR_THRESHOLD, (((set_ded_d[0] < set_thr_d) ? set_ded_d[0] : set_thr_d) << 16) | 2);
         apb_write(ADDR_DED + 16, (set_ded_d[4] << 16) | 2);
         core_reset_cycle(20);
         wait_until_init(3000);
@@ -3105,15 +3126,16 @@ module saltbush_fcm_tb;
             end
             // two TLPs at a time in every dedicated pool, with the same header credits in all
             "egress_random": begin
+                max_cycles = 80000;
                 for (int p = 0; p < 12; p++) set_ded_h[p] = 2;
-                for (int c = 0; c < 3; c++) set_sh_h[c] = 108;
+                for (int c = 0; c < 3; c++) set_sh_h[c] = SHARED_H_DED2;
             end
             // room for payloads of 1,024 DWs in the shared P and Cpl pools, bought with 54 header
             // credits each (one header credit is 4.75 data credits of buffer)
             "ohc_ts": begin
-                set_sh_h[0] = 58;
+                set_sh_h[0] = set_sh_h[0] - 54;
                 set_sh_d[0] = 288;
-                set_sh_h[2] = 58;
+                set_sh_h[2] = set_sh_h[2] - 54;
                 set_sh_d[2] = 288;
             end
             // The split with the most shared header credits that fits the buffer (specification,
