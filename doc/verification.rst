@@ -47,7 +47,8 @@ Credits of our granted TLPs come back from the partner 30 cycles after the grant
 the gate run) and leave in the partner's next free DLLP slot.
 
 Unless a run says otherwise, the configuration is the reset values of the specification (one
-header credit in each dedicated pool, 112 in each shared pool, threshold 8 and 16, timer 512),
+header credit in each dedicated pool, 4 data credits in the dedicated P and Cpl pools and 2 in NP,
+118 header credits in each shared pool, threshold 8 and 16, timer 1,536),
 with TC *i* on VC *i* mod 4.
 
 Reference model
@@ -169,7 +170,7 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        queue (two seeds); then, twice on each VC, NP and Cpl TLPs that take dedicated credits 64
        TLPs apart in their queue, the older one held behind a P in the stopped P queue (see below);
        with seed 1, pairs of TLPs with data on every dedicated pool in consecutive chunks (Data room
-       behind a dedicated charge); two header credits in every dedicated pool and 108 in each
+       behind a dedicated charge); two header credits in every dedicated pool and 114 in each
        shared pool
      - held beats, the 8-beat bound after ``eg_stop`` (R3, ``stop_overrun_beats``), ordering, the
        return rule with two TLPs of one dedicated pool outstanding and far apart, the data room that
@@ -192,7 +193,7 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``ohc_ts``
      - 1,024 TLPs covering every OHC value with every TS value, for both header sizes and all
        classes; then four TLPs of Length 0 on P and Cpl queues, two of them with OHC 31 and TS 7
-       (1,043 DWs); the shared P and Cpl pools hold 58 header and 288 data credits; then a core
+       (1,043 DWs); the shared P and Cpl pools hold 64 header and 288 data credits; then a core
        reset to dedicated header limits of 2 under traffic, after refused writes of other values
        (see Dedicated header limits)
      - size decode (R10), the 256 data credits of a 1,024-DW payload at the receive port and in the
@@ -229,7 +230,7 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
      - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
-       counted on; then, on the idle block, three single MWr32 on VC0 P of Length 1, 1 and 64,
+       counted on; then, on the idle block, four single MWr32 on VC0 of Length 1, 1, 64 and 64,
        each sent once the credits of the last have been advertised
      - egress latency, reserved bits, ``pslverr`` on unmapped addresses, counters, the UpdateFC
        timer and data threshold (see below)
@@ -331,8 +332,94 @@ Two details favour the block slightly. The partner builds a flit when its beat 0
 applies DLLPs beat by beat, so it gains up to 3 cycles over the partner of the specification,
 which builds a whole flit at once and needs one flit of credits ahead (6.6 headers a class). The
 random choice of queue, on the other hand, brings bursts on one class that an even spread does
-not have, and the partner holds up to 24 waiting TLPs to absorb them. The figure on the RTL of
-d7b60c4 is 95.
+not have, and the partner holds up to 24 waiting TLPs to absorb them. The figure was 95 with the
+earlier reset values (112 shared headers, timer 512). With those of the interface note it is 98,
+and 99 with ``+dllp_delay=30``, as the specification expects.
+
+Results
+-------
+
+We ran the bench of f3bbb72 on the RTL of 542ff23, whose register block holds the reset values of
+the interface note, with ``signoff run signoff/saltbush_fcm.toml --only lock,design,bench``. Every
+run passes except ``burst``, which fails on the release latency misses listed in Release after a
+beat that closes pairs. The times are from the sign-off build, one run after another on a
+loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cycles
+     - time
+     - figures
+   * - ``workload``
+     - pass
+     - 18,188
+     - 4.7 s
+     - ``line_rate_pct`` 98
+   * - ``line_rate``
+     - pass
+     - 23,937
+     - 4.3 s
+     - two queues 100, twelve queues 96, two P queues 61, queue order start 100, queue order 96,
+       odd held 50, even held 47, after release 96
+   * - ``single_queue``
+     - pass
+     - 13,188
+     - 1.9 s
+     - ``line_rate_single_queue_pct`` 59, ``backlog_drain_cycles`` 27
+   * - ``egress_random`` (seed 1)
+     - pass
+     - 64,132
+     - 9.7 s
+     - ``stop_overrun_beats`` 4
+   * - ``egress_random`` (seed 2)
+     - pass
+     - 53,758
+     - 7.6 s
+     - ``stop_overrun_beats`` 4
+   * - ``burst``
+     - fail, 8 errors
+     - 23,860
+     - 3.2 s
+     - first beat 6 to 8 cycles after the release at release times 6 to 8 and 13 to 14
+   * - ``ordering`` (seed 3)
+     - pass
+     - 14,217
+     - 2.1 s
+     -
+   * - ``ohc_ts``
+     - pass
+     - 34,277
+     - 5.4 s
+     -
+   * - ``core_reset``
+     - pass
+     - 14,472
+     - 2.1 s
+     -
+   * - ``apb_reset``
+     - pass
+     - 16,777
+     - 2.5 s
+     - ``restore_wait_end_edge`` 7, ``config_read_hold_pclk`` 2
+   * - ``tx_gate``
+     - pass
+     - 11,751
+     - 1.6 s
+     - ``grant_loop_cycles`` 1
+   * - ``registers``
+     - pass
+     - 15,561
+     - 2.0 s
+     - ``egress_stop_to_beat_cycles`` 5, ``egress_latency_cycles`` 4
+
+Every run prints ``pools_split_moved`` 0. The runs take 304,118 cycles and 47.0 s in all, and the
+sign-off command counts 47 s, against the 40 s that it allows before gate simulation and mutants
+slow down. The timer of 1,536 cycles lengthens every wait for a timer-due UpdateFC, and
+``egress_random`` alone takes 17 s, most of it in the eight passes of Dedicated TLPs far apart,
+each of which waits out both timers. We have not shortened any run.
 
 Trace comparison
 ----------------
@@ -392,10 +479,12 @@ What is not checked
 * Scan shift, which has its own simulation.
 * The 5-cycle latency after ``eg_stop`` falls after events other than the directed cases. The
   release sweep covers 0 to 15 cycles after two kinds of beat only.
-* The reset values that the interface note now gives (4 data credits in the dedicated P and Cpl
-  pools, 118 shared headers, ``UPDATE_TIMER`` 1,536). The bench still reads and programs the
-  earlier ones, which the RTL of d7b60c4 holds, so ``registers``, ``apb_reset`` and the default
-  configuration of every run must follow when the register block changes.
+* The storage of bits 7 to 2 of a ``DED_CREDITS`` header field. A header above 2 is refused, so
+  the reserved bits are checked with a header of 2.
+* How soon a dedicated pool advertises credits at the data threshold. The dedicated P and Cpl
+  pools hold fewer data credits than the threshold of 16, so the timed case of ``registers`` runs
+  on the shared P pool, and the dedicated pools reach a threshold only in the DLLP slot case, at a
+  data threshold of 4.
 * Beats in every cycle with minimum-size TLPs. The partner sends flits back to back only with few
   TLP starts a beat, within the header slots of the unpacker.
 * That an NP or Cpl TLP never waits for a younger P, in the runs of the design description. They
@@ -446,8 +535,11 @@ fits 29,696 bytes (specification, Update rate and the credit loop).
 
 Every DW is checked, ``rx_ready`` must stay high and ``RX_ERRORS`` must read 0 at the end, so a
 lost beat fails the run. At the round trip of 40 cycles the credit loop holds the steady stream
-at 97% (98 in the sign-off bench build), and with ``+dllp_delay=10`` the same stream reaches 100,
-so the shortfall is the credit loop's and not the allocator's. The specification expects this
+at 96% with the reset timer of 1,536 cycles (97, and 98 in the sign-off bench build, with the
+earlier timer of 512), and with ``+dllp_delay=10`` the same stream reaches 100,
+so the shortfall is the credit loop's and not the allocator's. That experiment now ends with
+``RX_ERRORS`` bit 2 set, since a round trip below the 40 cycles that the interface note assumes
+is outside the return rule, so it gives the figure only. The specification expects this
 split to carry line rate up to a round trip of 51 cycles.
 
 Pair closes in lockstep
@@ -529,13 +621,14 @@ value must end with ``apb_pslverr`` and change nothing. The reset values use 1 i
 
 * writes of the header values 0, 3, 127 and 255 to the first four ``DED_CREDITS`` registers, each
   of which must end with ``apb_pslverr`` and leave the register as it was,
-* a core reset with 2 in every dedicated pool and 108 headers with the reset data credits in each
-  shared pool (29,680 of the 29,696 bytes),
+* a core reset with 2 in every dedicated pool and 114 headers with the reset data credits in each
+  shared pool (29,512 of the 29,696 bytes, the most with the same header credits in each),
 * minimum TLPs on all queues for 1,500 cycles with ``eg_ready`` at 70% and queues stopped at
   random, then random sizes for 1,500 more.
 
-The RTL of d7b60c4 stores any header value, so the refused writes fail the run there with eight
-errors, the write and the read back of each. The traffic with limits of 2 passes. An earlier
+The RTL of d7b60c4 stored any header value, so the refused writes failed the run there with
+eight errors, the write and the read back of each. The register block of 542ff23 refuses them, and
+the case passes. The traffic with limits of 2 passes on both. An earlier
 form of the case loaded header limits of 3 to 127, which the note then allowed. That RTL stopped
 on the credit return unit's assertion that it holds a record of every dedicated TLP
 (``fcm_credit_ret.sv`` line 1373, at cycle 11,725), because it keeps two records a pool. The note
@@ -577,9 +670,19 @@ the configuration of the run (two header credits in each dedicated pool).
   dedicated pools, 64 TLPs after X in its queue.
 * The P queue is released, and everything leaves.
 
-The credit of W must come back on the pool's timer, after the 63 TLPs have been placed. The first
-pass of each VC therefore starts with one TLP in each pool, which restarts its timer, and it also
-puts X one dedicated TLP further on than the second pass does. The bench fails the run if a TLP is
+The credit of W must come back on the pool's timer, after the 63 TLPs have been placed. Each pass
+therefore waits until the timers of both pools have run out and then sends one TLP to each pool,
+whose credits are advertised at once and restart both timers within a few cycles of each other.
+The second pass first sends one more TLP a pool and waits for its credits, so that X stands one
+dedicated TLP further on than in the first pass.
+
+With the timer of 1,536 cycles the earlier form, which sent the restart TLPs without waiting,
+failed on both seeds. The NP pool of VC0 had its last UpdateFC just before its restart TLP left,
+so its restart credit waited a whole timer period, while the Cpl pool advertised at once. By the
+time W left, the Cpl timer had run out, W's credit came back at once, and one of the 63 shared TLPs
+was charged to the dedicated Cpl pool. Two restart TLPs a pool failed the same way on VC3 with
+seed 1, because the second credit of the NP pool came back just after the pool's UpdateFC had
+been loaded. The bench fails the run if a TLP is
 not charged as planned. The return rule must then bring every credit back to the pool that the
 partner charged, which the pool split at the end of the run checks.
 
@@ -653,34 +756,47 @@ cycles.
 UpdateFC timer and threshold
 ----------------------------
 
-``registers`` ends on the idle block with three MWr32 on VC0, each sent once the credits of the
-last have been advertised. Each returns its credits to the dedicated P pool of VC0. The bench
-measures the cycles from that pool's last UpdateFC before the TLP left to the UpdateFC that
-advertises the TLP's credits.
+``registers`` ends on the idle block with four MWr32 on VC0, each sent once the credits of the
+last have been advertised. The bench measures the cycles from the pool's last UpdateFC before the
+TLP left to the UpdateFC that advertises the TLP's credits. The dedicated P pool holds 4 data
+credits, fewer than the data threshold of 16, so the two TLPs of Length 64 are charged to the
+shared P pool, and the first of them restarts that pool's timer.
 
 .. list-table::
    :header-rows: 1
 
    * - TLP
+     - pool
      - returns
      - rule
      - measured
    * - Length 1
+     - VC0 P
      - 1 H, 1 D
      - restarts the timer of the pool
      -
    * - Length 1
+     - VC0 P
      - 1 H, 1 D
-     - below both thresholds, so not before ``UPDATE_TIMER`` less one DLLP slot (504 cycles)
-     - 551 cycles
+     - below both thresholds, so not before ``UPDATE_TIMER`` less one DLLP slot (1,528 cycles)
+     - 1,693 cycles
    * - Length 64
+     - shared P
+     - 1 H, 16 D
+     - restarts the timer of the pool
+     -
+   * - Length 64
+     - shared P
      - 1 H, 16 D
      - reaches the data threshold, so before that time
-     - 95 cycles
+     - 89 cycles
 
-The measured cycles are from the bench run of the sign-off run in the Coverage section below, with
-the reset values (threshold 8 and 16, timer 512). A copy of the bench that expected a timer of
-1,024 cycles failed the second case, and one that expected 64 cycles failed the third.
+The measured cycles are from the bench of f3bbb72 with the reset values (threshold 8 and 16, timer
+1,536). The last case failed without its restart TLP, because the shared P pool had not sent an
+UpdateFC for 3,556 cycles, so its credits were due by the timer as well. With the timer of 512
+cycles the same cases ran on the dedicated P pool, which then held 16 data credits. A copy of that
+bench that expected a timer of 1,024 cycles failed the second case, and one that expected 64
+cycles failed the third.
 
 Coverage
 --------
@@ -796,9 +912,10 @@ Two checks cover the order in which the credit return unit offers its pools:
 * An UpdateFC that returns no credit must be offered at least 16 x ``UPDATE_TIMER`` cycles after
   the pool's last UpdateFC was offered, because only the refresh sends a pool with nothing
   waiting. The check runs in every run.
-* ``registers`` ends with a core reset that takes a header threshold of 2 and two dedicated NP
-  headers on VC1. With ``dllp_ready`` held low, five dedicated pools then reach the data threshold
-  (one TLP of 16 data credits each), pool 4 reaches the header threshold (two MRd), and pools 1
+* ``registers`` ends with a core reset that takes a header threshold of 2, a data threshold of 4
+  (the data credits of a dedicated P or Cpl pool) and two dedicated NP headers on VC1. With
+  ``dllp_ready`` held low, five dedicated pools then reach the data threshold (one TLP of 4 data
+  credits each), pool 4 reaches the header threshold (two MRd), and pools 1
   and 7 hold one MRd each past their timers. The first pool to fall due is already in the DLLP
   register when the slot opens, and one of the next four DLLPs must be due only by the timer.
   Pool 4 then gets nothing more, so it must stay silent until its refresh.

@@ -36,7 +36,7 @@ of -490.4 ps and TNS of -79.2 ns. The current netlist has not been placed.
 |---|---|---|---|
 | withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | ninth pass, 91448c6 on 54c21fd |
 | trace with withdrawn and new banking | identical | identical in all 12 runs | `make trace`, fourth pass's checkout, 0f620a9 |
-| line rate, minimum-size TLPs, all 12 queues | 100% | 95% | bench `workload`, 23b7f40 |
+| line rate, minimum-size TLPs, all 12 queues | 100% | 98% | bench `workload`, f3bbb72 |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 from the `eg_stop` release) | bench `registers`, 23b7f40 |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
