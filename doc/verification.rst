@@ -459,6 +459,18 @@ runs a line such as::
 
 and ended with ``TRACE FAIL: 24 runs cut short or without BENCH PASS`` and exit status 2.
 
+On the bench of f3bbb72 and the RTL of 542ff23 all 12 traces are identical, and every run holds
+every cycle up to its count. The target still ends with ``TRACE FAIL: 2 runs cut short or without
+BENCH PASS``, because ``burst`` fails in both builds on the release latency misses, at the same
+cycles::
+
+    new run 6 (+test=burst): no BENCH PASS, BENCH FAIL cycle 14334: queue 6: released 6 cycles after ...
+    old run 6 (+test=burst): no BENCH PASS, BENCH FAIL cycle 14334: queue 6: released 6 cycles after ...
+    0 of 12 runs differ
+
+The ``burst`` trace is complete (23,860 cycles in both), so it is compared in full, but its
+checks do not pass.
+
 What is not checked
 -------------------
 
