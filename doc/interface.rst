@@ -290,8 +290,14 @@ Latency
 The arbiter picks in stage E0. With ``eg_ready`` high and the output FIFO empty, the first beat
 of the pick is on ``eg_data`` four cycles after the pick. The earliest externally visible cause
 of a pick is the fall of ``eg_stop[q]`` for a queue with complete lines waiting while every other
-queue is stopped or empty: that beat appears exactly 5 cycles after the cycle in which
-``eg_stop[q]`` is first sampled low (one cycle to register the stop, four from the pick).
+queue is stopped or empty: that beat appears 5 cycles after the cycle in which ``eg_stop[q]``
+is first sampled low (one cycle to register the stop, four from the pick).
+
+The pick can wait up to 3 more cycles when the release falls just after a beat that closed pairs
+on other queues, because both banks are then held for their pending line writes, or the queue's
+head reads back a link entry written in that cycle. The first beat therefore appears 5 to 8
+cycles after the release, at every release time. With one such beat, the release times 6 to 8
+and 13 to 14 cycles after it take 6 to 8.
 
 Transmit candidates and grants
 ------------------------------
