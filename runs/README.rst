@@ -274,3 +274,7 @@ Records of runs that decided something:
 * :doc:`unit_budgets`: unit syntheses against the revised plan's budgets; the register blocks
   meet theirs, the unpacker, credit return and transmit gate stay over, and the whole netlist
   of 218,717 cells is still more than twice the ceiling because of the first plan's buffer path.
+* :doc:`quad_buffer_trial`: a first quad-based buffer path comes to 122,510 allocator and
+  37,472 egress cells against 26,000 and 15,000, with the write queues, barriers and quad
+  formation at about 38,000, 27,000 and 25,000; no local cut reaches the budget, so the write
+  bandwidth plan needs a decision, and the trial stays out of the tree.
