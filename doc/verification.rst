@@ -470,6 +470,8 @@ cycles::
 The ``burst`` trace is complete (23,860 cycles in both), so it is compared in full, but its
 checks do not pass.
 
+The comparison has not yet been run on the bench of ca682e9, on which ``burst`` passes.
+
 What is not checked
 -------------------
 
