@@ -98,6 +98,12 @@ Open:
 - Sign-off: no single `make signoff` run has given the whole report, and no run has written
   `runs/signoff.csv`.
 - Flat timing across a hierarchy does not apply: the design is one flat level.
+- Mutants: the bars pass (28 of 30 over all modules, 17 of 20 in control logic), but
+  survivors 7 (bit 5 of the `UPDATE_THRESHOLD` header field), 17 (a carry of the transmit
+  gate's dedicated room sum) and 96 (the egress's next-pair choice, which the revised buffer
+  path replaces) have neither a test nor a written argument yet (`doc/verification.rst`).
+- Testbench time: the 12 runs take 43 s under sign-off on a loaded machine, against the 40 s
+  that the bench guidance allows.
 - CI took 1,943 s (32 minutes) on the last measured landing, against the aim of 20 minutes;
   synthesis and placement of the netlist and the mutants take most of it, and both shrink with
   the cell count.
