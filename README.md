@@ -32,9 +32,9 @@ path (allocator and egress) is not in this tree yet, so the netlist still has 21
 | target | required | measured | run, commit |
 |---|---|---|---|
 | withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | ninth pass, 91448c6 on 54c21fd |
-| trace with withdrawn and new banking | identical | identical in all 12 runs | `make trace`, fourth pass's checkout, 0f620a9 |
-| line rate, minimum-size TLPs, all 12 queues | 100% | 98% | bench `workload`, f3bbb72 |
-| egress latency, pick to port | 4 cycles | 4 cycles (5 to 8 from the `eg_stop` release, as the interface note states) | bench `registers` and `burst`, f3bbb72 |
+| trace with withdrawn and new banking | identical | identical in all 12 runs, each run complete with its BENCH PASS | `make trace` of this tree's RTL and testbench |
+| line rate, minimum-size TLPs, all 12 queues | 100% | 98% | bench `workload` of this tree |
+| egress latency, pick to port | 4 cycles | 4 cycles (5 to 8 from the `eg_stop` release, as the interface note states) | bench `registers` and `burst` of this tree |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
 | hold at SS and FF | slack >= 0 | -29.6 ps at SS (37 endpoints), -29.4 ps at FF (107 endpoints, lane registers to data macro inputs among them), -30.3 ps at TT, the same in shift mode | sign-off run, ninth pass, 91448c6 on 54c21fd |
@@ -102,8 +102,8 @@ Open:
   survivors 7 (bit 5 of the `UPDATE_THRESHOLD` header field), 17 (a carry of the transmit
   gate's dedicated room sum) and 96 (the egress's next-pair choice, which the revised buffer
   path replaces) have neither a test nor a written argument yet (`doc/verification.rst`).
-- Testbench time: the 12 runs take 43 s under sign-off on a loaded machine, against the 40 s
-  that the bench guidance allows.
+- Testbench time: the 12 runs took 43 s under sign-off on a loaded machine, against the 40 s
+  that the bench guidance allows; the last run of this tree's bench gave no such note.
 - CI took 1,943 s (32 minutes) on the last measured landing, against the aim of 20 minutes;
   synthesis and placement of the netlist and the mutants take most of it, and both shrink with
   the cell count.
@@ -123,7 +123,7 @@ It runs `signoff run signoff/saltbush_fcm.toml --only lock,design,bench,mutants,
 trace comparison, the flow through global placement with its checks, `signoff run --early` on
 that database, the floorplan and scan check, and the check for the withdrawn macro.
 
-Other targets: `make synth`, `make synth_report` (timing of the synthesised netlist at SS with ideal
+Other targets: `make unit UNIT=fcm_alloc` (one unit synthesised alone, cells and flops for its budget), `make synth`, `make synth_report` (timing of the synthesised netlist at SS with ideal
 clocks and no wires, endpoints within 250 ps by unit), `make place`, `make final` (to GDS), `make views` (hand-off views
 from the final database), `make bench`, `make trace`,
 `make model`, `make younger-p`, `make route-probe PROBE_DB=...` (a global route estimate of any
@@ -144,8 +144,7 @@ so far have done.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 The figures in this file come from the runs and commits named in the table. The latest are the
-ninth pass (RTL of 54c21fd, flow of 91448c6: one-iteration detailed route, GDS, the project's own
-checks and its sign-off run, completed by `signoff run --only` of the checks it had not reached),
-the placement of 677caf3 (all cell cuts, the allocator's since held back), and the synthesis,
-traces, bench, coverage and mutants of the current RTL (the commit that adds this text). Older
-rows name the fourth to eighth passes.
+bench (16 of 16), trace comparison, mutants and coverage of this tree's RTL and testbench (the
+commit that adds this text and its merges of the unit cuts and the testbench), the unit
+syntheses of `runs/unit_budgets.rst`, the trial of `runs/quad_buffer_trial.rst`, and the ninth
+pass (RTL of 54c21fd, flow of 91448c6) for everything after synthesis.
