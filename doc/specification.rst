@@ -763,9 +763,6 @@ flop shift.
    * - beat FIFO marks
      - one per entry (5)
      - the boundary chain writes the entry's start and NOP marks
-   * - read position and chunk register
-     - one
-     - ``ck_hold`` low, or reset
    * - core configuration snapshot
      - one
      - the core loads the configuration (``cfg_req`` and the synchronised ``cfg_ack`` high)
@@ -1412,6 +1409,11 @@ of four entries would save about 1,300 cells but drops beats on minimum TLPs wit
 inside a flit, and would absorb only single held cycles, one in seven. We therefore keep five entries, and the
 unit stays about 4,800 cells over its budget. Reassociating the size adders saved under 100 cells,
 which we did not keep.
+
+These counts were taken with the chunk register on a clock gated by ``ck_hold``. While the
+allocator ties ``ck_hold`` low, that gate has a constant enable, through which the flow's timing
+analysis passes no clock edge, so the chunk register now holds through its enables on ``clk``
+instead. That takes the unit to 20,455 cells at ``HDR_SLOTS`` = 5.
 
 Beat FIFO depth
 ~~~~~~~~~~~~~~~

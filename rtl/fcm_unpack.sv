@@ -786,20 +786,13 @@ module fcm_unpack #(
     end
 
     // U4 READ POSITION
-    // The read position, the chunk data selects and the chunk register run on a clock that
-    // ck_hold stops, so that a hold adds no gate to the chunk end paths. The window and the
-    // FIFO pointers stay on clk and see only the pops that were taken.
-    logic        chain_clk;
+    // The read position, the chunk data selects and the chunk register hold while ck_hold is
+    // high. They are not on a gated clock because the allocator still ties ck_hold low, and a
+    // gate whose enable is constant passes no clock edge in the flow's timing analysis. The
+    // window and the FIFO pointers see only the pops that were taken.
     logic        restart;
     logic [15:0] cur_onehot_next;
     logic [15:0] cur_from_next;
-
-    fcm_clock_gate u_chain_gate (
-        .clk        (clk),
-        .enable     (!ck_hold | rst),
-        .test_enable(scan_en),
-        .gated_clk  (chain_clk)
-    );
 
     // The first stop lies in the next entry when there is a stop and none in the head
     assign pop_one = head_last ? move_pos[LAST_DWS] : (move_reach[31] & !move_reach[15]);
@@ -816,11 +809,11 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge chain_clk) begin
+    always_ff @(posedge clk) begin
         if (rst) begin
             cur_onehot <= 16'd1;
             cur_from <= 16'hffff;
-        end else begin
+        end else if (!ck_hold) begin
             cur_onehot <= cur_onehot_next;
             cur_from <= cur_from_next;
         end
@@ -882,12 +875,12 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge chain_clk) begin
+    always_ff @(posedge clk) begin
         if (rst) begin
             data_select <= {16{DEPTH'(1)}};
             shift_fine <= 4'd1;
             shift_coarse <= 4'd1;
-        end else begin
+        end else if (!ck_hold) begin
             data_select <= data_select_next;
             shift_fine <= 4'd1 << data_shift_next[1:0];
             shift_coarse <= 4'd1 << data_shift_next[3:2];
@@ -960,25 +953,27 @@ module fcm_unpack #(
     assign chunk_count = lane_in_chunk[15] ? 5'd16 : {1'b0, encode16(~lane_in_chunk & {lane_in_chunk[14:0], 1'b1})};
 
     // U4 OUTPUT REGISTER
-    always_ff @(posedge chain_clk) begin
+    always_ff @(posedge clk) begin
         if (rst) begin
             ck_valid <= 1'b0;
             ck_slot_valid <= '0;
-        end else begin
+        end else if (!ck_hold) begin
             ck_valid <= lane_in_chunk[0];
             ck_slot_valid <= slot_valid;
         end
     end
 
-    always_ff @(posedge chain_clk) begin
-        ck_data <= lane_data;
-        ck_count <= chunk_count;
-        ck_sot <= lane_start & lane_in_chunk;
-        ck_eot <= lane_end & lane_in_chunk;
-        ck_slot_pos <= slot_pos;
-        ck_slot_cls <= slot_cls;
-        ck_slot_tc <= slot_tc;
-        ck_slot_data_cr <= slot_data_cr;
+    always_ff @(posedge clk) begin
+        if (!ck_hold) begin
+            ck_data <= lane_data;
+            ck_count <= chunk_count;
+            ck_sot <= lane_start & lane_in_chunk;
+            ck_eot <= lane_end & lane_in_chunk;
+            ck_slot_pos <= slot_pos;
+            ck_slot_cls <= slot_cls;
+            ck_slot_tc <= slot_tc;
+            ck_slot_data_cr <= slot_data_cr;
+        end
     end
 
     // INVARIANTS

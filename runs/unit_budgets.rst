@@ -18,7 +18,7 @@ buffer path of the first plan still runs with them.
    * - ``fcm_unpack``
      - 14,000
      - 18,959, 4,885
-     - 18,828, 4,885
+     - 20,455, 4,885
      - ``ck_hold`` and the beat FIFO assertion; no cut found (specification, Unpacker cells)
    * - ``fcm_credit_ret``
      - 14,000
@@ -41,6 +41,12 @@ buffer path of the first plan still runs with them.
      - first plan
      - first plan
      - the buffer path of Revision 2 is not in this tree yet
+
+The unpacker first held its chunk register on a clock gated by ``ck_hold`` (18,828 cells). The
+top ties ``ck_hold`` low until the revised allocator drives it, and the flow's timing analysis
+passes no clock edge through a gate whose enable is constant, so 613 allocator endpoints were
+left unconstrained and the CI flow check failed. The register now holds through its enables on
+``clk``, which costs 1,627 cells, and the gate can return with the allocator that drives the hold.
 
 Only the register blocks meet their budget. The loop of the transmit gate grew from 913 to
 1,012 ps without wires in the cut, against about 700 ps planned, and none of these units has

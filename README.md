@@ -84,7 +84,7 @@ Open:
   about 27,000 and quad formation about 25,000, and the exact local cuts found save about
   16,000 in all. The budgets need a decision on the write bandwidth plan (fewer, shared write
   queues with a stall through `ck_hold`) before the buffer path can meet them.
-- Unit budgets: the unpacker (18,828 against 14,000), credit return (22,192 against 14,000)
+- Unit budgets: the unpacker (20,455 against 14,000), credit return (22,192 against 14,000)
   and transmit gate (14,884 against 11,000) stay over, with the reasons in the specification.
   The transmit gate's loop grew to 1,012 ps without wires in its cut.
 - Write-queue bound: the pipeline model shows that two-deep quad write queues overflow and that
