@@ -7,7 +7,6 @@
     "rtl/fcm_sram_256x34.sv",
     "rtl/fcm_line_bank.sv",
     "rtl/fcm_unpack.sv",
-    "rtl/fcm_alloc_lane.sv",
     "rtl/fcm_alloc.sv",
     "rtl/fcm_egress.sv",
     "rtl/fcm_credit_ret.sv",

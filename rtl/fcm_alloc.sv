@@ -1,10 +1,9 @@
-// Buffer allocator: packs received TLPs into per-queue lines of the receive buffer.
+// Buffer allocator: places each run of a chunk in its queue's lines a quad at a time.
 module fcm_alloc #(
     parameter int HDR_SLOTS = 5
 ) (
     input  logic                          clk,
     input  logic                          rst,
-    input  logic                          scan_en,
     input  logic [15:0]                   cfg_tc_map,
 
     input  logic                          ck_valid,
@@ -17,59 +16,47 @@ module fcm_alloc #(
     input  logic [HDR_SLOTS-1:0][1:0]     ck_slot_cls,
     input  logic [HDR_SLOTS-1:0][2:0]     ck_slot_tc,
     input  logic [HDR_SLOTS-1:0][8:0]     ck_slot_data_cr,
+    output logic                          ck_hold,
 
     output logic [HDR_SLOTS-1:0]          rx_tlp_valid,
     output logic [HDR_SLOTS-1:0][1:0]     rx_tlp_vc,
     output logic [HDR_SLOTS-1:0][1:0]     rx_tlp_cls,
     output logic [HDR_SLOTS-1:0][8:0]     rx_tlp_data_cr,
 
-    output logic [11:0]                   view_open,        // the egress registers its own copies
-    output logic [11:0][7:0]              view_open_pair,
-    output logic [11:0]                   view_half,
-    output logic [11:0][3:0]              view_fill,
-    output logic [11:0]                   view_prev_valid,
-    output logic [11:0][7:0]              view_prev_pair,
-    output logic [11:0][1:0][15:0]        q_open_sot,
-    output logic [11:0][1:0]              q_open_end,
-    output logic [11:0][1:0][15:0]        q_prev_sot,
-    output logic [11:0][1:0]              q_prev_end,
-    output logic [11:0]                   q_closing,
-    output logic [11:0]                   line_pending,
-    output logic [11:0][8:0]              line_pending_addr,
-    output logic [1:0]                    bank_hold,
-    output logic [11:0]                   link_pending,
-    output logic [11:0][7:0]              link_from,
-    output logic [11:0]                   link_pending_ahead,
-    output logic [11:0][7:0]              link_from_ahead,
-    output logic [11:0][7:0]              link_to,
-    output logic                          link_busy,
-    output logic                          desc_busy,
+    output logic [11:0][1:0][2:0]         ord_count,      // TLPs of each queue in the chunk taken last, in two groups
+    output logic [11:0][1:0][12:0]        ord_mark,       // P TLPs of the VC received before each group
 
-    output logic [11:0][3:0]              order_allowed,
-    input  logic [11:0][2:0]              order_taken,
-    input  logic [3:0][12:0]              p_sent,
+    output logic [11:0]                   tail_valid,
+    output logic [11:0][7:0]              tail_pair,
+    output logic [11:0][5:0]              tail_pos,       // DWs received in the tail pair, 0 to 32
+    output logic [11:0]                   tail_done,      // the last DW received ends a TLP
+    output logic [11:0][31:0]             open_sot,
+    output logic [11:0]                   prev_valid,
+    output logic [11:0][7:0]              prev_pair,
+    output logic [11:0][31:0]             prev_sot,
+    output logic [11:0][7:0]              vis_pair,
+    output logic [11:0][5:0]              vis_end,        // DWs of vis_pair that can be read
+    output logic [11:0][95:0]             open_data,
+    output logic [7:0]                    port_busy,      // bank ports that write in the next cycle
+    output logic                          meta_busy,      // link and descriptor write in the next cycle
 
+    input  logic                          rd_valid,
+    input  logic                          rd_bank,
+    input  logic [7:0]                    rd_addr,
+    input  logic [3:0]                    rd_ports,
+    input  logic                          meta_read,
+    input  logic [7:0]                    meta_read_addr,
     input  logic                          free_valid,
     input  logic [7:0]                    free_pair,
 
-    input  logic [1:0]                    bank_read,
-    input  logic [7:0]                    bank_read_addr,
-    input  logic [1:0]                    asm_read,
-    input  logic [3:0]                    asm_read_queue,
-    output logic [1:0][511:0]             line_data,
-    output logic [1:0]                    bank_ce,
-    output logic [1:0]                    bank_we,
-    output logic [1:0][7:0]               bank_addr,
-
-    input  logic                          link_read,
-    input  logic [7:0]                    link_read_addr,
+    output logic [1:0][3:0]               bank_ce,
+    output logic [1:0][3:0]               bank_we,
+    output logic [1:0][3:0][7:0]          bank_addr,
+    output logic [1:0][3:0][127:0]        bank_wdata,
     output logic                          link_ce,
     output logic                          link_we,
     output logic [7:0]                    link_addr,
     output logic [33:0]                   link_wdata,
-
-    input  logic                          desc_read,
-    input  logic [7:0]                    desc_read_addr,
     output logic                          desc_ce,
     output logic                          desc_we,
     output logic [7:0]                    desc_addr,
@@ -77,1344 +64,818 @@ module fcm_alloc #(
 );
 
     localparam int SEGS = HDR_SLOTS + 1;
-    localparam int EARLY = (HDR_SLOTS >= 5) ? 2 : 1;   // early barrier groups per chunk
+    localparam int VQ = 5;              // quads of one run vector
+    localparam int POOL = 16;           // pairs taken from the free map ahead of need
 
-    // ---------------------------------------------------------------------
-    // LOCAL RESETS
-    // ---------------------------------------------------------------------
+    function automatic logic [1:0] queue_skew(input logic [3:0] queue);
+        return 2'(queue >> 1);
+    endfunction
 
-    // The core reset is registered again for each region of the allocator,
-    // so that no single net reaches every register. The allocator then enters
-    // and leaves reset a cycle after the core. Nothing reaches it in the first
-    // cycles after a release, because rx_ready waits for the configuration,
-    // and rx_tlp_valid, which other units count, is held in reset over both
-    // cycles.
-    logic       classify_rst;
-    logic       free_rst;
-    logic       merge_rst;
-    logic [1:0] barrier_rst;    // queues 0 to 5, 6 to 11
-    logic       count_rst;
-
-    (* keep *) always_ff @(posedge clk) begin
-        classify_rst <= rst;
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-        free_rst <= rst;
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-        merge_rst <= rst;
-    end
-
-    for (genvar g = 0; g < 2; g++) begin : gen_barrier_reset
-        logic copy;
-
-        (* keep *) always_ff @(posedge clk) begin
-            copy <= rst;
-        end
-
-        assign barrier_rst[g] = copy;
-    end
-
-    assign count_rst = rst || classify_rst;
-
-    // ---------------------------------------------------------------------
-    // CLASSIFY
-    // ---------------------------------------------------------------------
-
-    // Local copy of the TC map, one cycle behind the core register. The map
-    // changes only when the configuration is loaded, and rx_ready rises a cycle
-    // after that, so the first chunk reaches A0 well after the copy has it.
-    logic [15:0] tc_map;
+    // QUEUE STATE (A0)
+    logic [11:0]       q_tail_valid;
+    logic [11:0][7:0]  q_tail_pair;
+    logic [11:0][5:0]  q_fill;
+    logic [11:0]       q_done;
+    logic [11:0][31:0] q_open_sot;
+    logic [11:0]       q_prev_valid;
+    logic [11:0][7:0]  q_prev_pair;
+    logic [11:0][31:0] q_prev_sot;
+    logic [11:0]       meta_pending;
+    logic [3:0]        cont_queue;
+    logic [15:0]       tc_map;
 
     always_ff @(posedge clk) begin
         tc_map <= cfg_tc_map;
     end
 
-    // Slot queues
-    logic [HDR_SLOTS-1:0]      slot_on;
-    logic [HDR_SLOTS-1:0][1:0] slot_vc;
-    logic [HDR_SLOTS-1:0][3:0] slot_queue;
-
-    always_comb begin
-        for (int s = 0; s < HDR_SLOTS; s++) begin
-            slot_on[s] = ck_valid & ck_slot_valid[s];
-            slot_vc[s] = tc_map[2*ck_slot_tc[s] +: 2];
-            slot_queue[s] = 4'(slot_vc[s] * 3) + 4'(ck_slot_cls[s]);
-        end
-    end
-
-    // Segments: the continuation of the previous chunk's last TLP, then one per slot
-    logic [3:0]            cont_queue;
+    // SEGMENTS
+    // Segment 0 continues the last TLP of the previous chunk, segment s + 1 starts at slot s.
     logic [SEGS-1:0]       seg_on;
     logic [SEGS-1:0][3:0]  seg_queue;
     logic [SEGS-1:0][4:0]  seg_start;
-    logic [SEGS-1:0][4:0]  seg_end;
     logic [SEGS-1:0][4:0]  seg_len;
-    logic [SEGS-1:0]       seg_last_eot;
-    logic [3:0]            cont_queue_next;
+    logic [SEGS-1:0][1:0]  slot_vc;
 
     always_comb begin
+        logic [4:0] next_start;
+
+        slot_vc = '0;
         seg_start[0] = '0;
         seg_queue[0] = cont_queue;
-        for (int s = 0; s < HDR_SLOTS; s++) begin
-            seg_start[s+1] = {1'b0, ck_slot_pos[s]};
-            seg_queue[s+1] = slot_queue[s];
+        for (int j = 1; j < SEGS; j++) begin
+            slot_vc[j] = tc_map[2*ck_slot_tc[j-1] +: 2];
+            seg_start[j] = {1'b0, ck_slot_pos[j-1]};
+            seg_queue[j] = 4'(3 * slot_vc[j]) + 4'(ck_slot_cls[j-1]);
         end
         for (int j = 0; j < SEGS; j++) begin
-            if (j < HDR_SLOTS && slot_on[j % HDR_SLOTS]) begin
-                seg_end[j] = {1'b0, ck_slot_pos[j % HDR_SLOTS]};
-            end else begin
-                seg_end[j] = ck_valid ? ck_count : 5'd0;
+            next_start = ck_count;
+            for (int k = SEGS - 1; k > j; k--) begin
+                if (ck_slot_valid[k-1]) begin
+                    next_start = seg_start[k];
+                end
             end
-            seg_len[j] = seg_end[j] - seg_start[j];
-            if (j == 0) begin
-                seg_on[j] = ck_valid && seg_len[j] != 0;
-            end else begin
-                seg_on[j] = slot_on[j-1];
-            end
-            seg_last_eot[j] = ck_eot[4'(seg_end[j] - 5'd1)];
+            seg_len[j] = next_start - seg_start[j];
         end
-        cont_queue_next = cont_queue;
+        seg_on[0] = ck_valid && seg_len[0] != 0;
+        for (int j = 1; j < SEGS; j++) begin
+            seg_on[j] = ck_valid && ck_slot_valid[j-1];
+        end
+    end
+
+    // QUEUE POSITIONS
+    // A segment starts at its queue's fill plus the DWs of the earlier segments of that queue.
+    // Positions 32 and up fall in the pair that the queue takes in this chunk.
+    logic [SEGS-1:0][5:0]        seg_pos;
+    logic [SEGS-1:0][5:0]        seg_end;
+    logic [SEGS-1:0]             seg_first;
+    logic [SEGS-1:0]             seg_last;
+    logic [SEGS-1:0][SEGS-1:0]   seg_prior;       // one-hot: latest earlier segment of the queue
+    logic [SEGS-1:0]             seg_cross;       // the queue's last segment ends beyond its pair
+    logic [SEGS-1:0][3:0]        cross_pool;
+    logic [SEGS-1:0][3:0]        seg_pool;        // pool entry of the pair that its queue takes
+    logic [4:0]                  cross_count;
+
+    always_comb begin
+        logic [5:0] base;
+
+        cross_count = '0;
         for (int j = 0; j < SEGS; j++) begin
-            if (seg_on[j]) begin
-                cont_queue_next = seg_queue[j];
+            base = '0;
+            for (int q = 0; q < 12; q++) begin
+                if (seg_queue[j] == 4'(q)) begin
+                    base = q_fill[q];
+                end
+            end
+            seg_first[j] = 1'b1;
+            seg_prior[j] = '0;
+            for (int i = 0; i < j; i++) begin
+                if (seg_on[i] && seg_queue[i] == seg_queue[j]) begin
+                    base = base + 6'(seg_len[i]);
+                    seg_first[j] = 1'b0;
+                    seg_prior[j] = '0;
+                    seg_prior[j][i] = 1'b1;
+                end
+            end
+            seg_pos[j] = base;
+            seg_end[j] = base + 6'(seg_len[j]);
+        end
+        for (int j = 0; j < SEGS; j++) begin
+            seg_last[j] = seg_on[j];
+            for (int k = j + 1; k < SEGS; k++) begin
+                if (seg_on[k] && seg_queue[k] == seg_queue[j]) begin
+                    seg_last[j] = 1'b0;
+                end
+            end
+            seg_cross[j] = seg_on[j] && seg_last[j] && seg_end[j] > 6'd32;
+            cross_pool[j] = cross_count;
+            if (seg_cross[j]) begin
+                cross_count = cross_count + 5'd1;
+            end
+        end
+        for (int j = 0; j < SEGS; j++) begin
+            seg_pool[j] = '0;
+            for (int k = 0; k < SEGS; k++) begin
+                if (seg_cross[k] && seg_queue[k] == seg_queue[j]) begin
+                    seg_pool[j] = cross_pool[k];
+                end
             end
         end
     end
 
-    // DWs per queue, and the earlier segments of each segment's queue
-    logic [11:0][4:0]          queue_dws;
-    logic [11:0]               queue_last_eot;
-    logic [SEGS-1:0][SEGS-1:0] seg_before;
+    // FREE PAIRS
+    logic [255:0]            free_map;
+    logic [POOL-1:0][7:0]    pool_pair;
+    logic [4:0]              pool_count;
+    logic                    refill;
+    logic [7:0]              refill_pair;
+    logic                    refill_found;
 
     always_comb begin
-        for (int q = 0; q < 12; q++) begin
-            queue_dws[q] = '0;
-            queue_last_eot[q] = 1'b0;
+        refill_found = 1'b0;
+        refill_pair = '0;
+        for (int i = 255; i >= 0; i--) begin
+            if (free_map[i]) begin
+                refill_found = 1'b1;
+                refill_pair = 8'(i);
+            end
+        end
+    end
+
+    // TAKE
+    // A chunk waits in the unpacker while A1 is busy, while the pool holds fewer pairs than the
+    // chunk needs, and while a queue that may cross still has its last link unwritten.
+    logic a1_stall;
+    logic a0_block;
+    logic take;
+
+    always_comb begin
+        a0_block = cross_count > pool_count;
+        for (int j = 0; j < SEGS; j++) begin
+            for (int q = 0; q < 12; q++) begin
+                if (seg_cross[j] && seg_queue[j] == 4'(q) && meta_pending[q]) begin
+                    a0_block = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign ck_hold = a1_stall || (ck_valid && a0_block);
+    assign take = ck_valid && !a1_stall && !a0_block;
+    assign refill = refill_found && (pool_count - (take ? cross_count : 5'd0)) < 5'(POOL);
+
+    always_ff @(posedge clk) begin
+        logic [4:0] used;
+        logic [4:0] left;
+
+        used = take ? cross_count : 5'd0;
+        left = pool_count - used;
+        for (int i = 0; i < POOL; i++) begin
+            if (32'(i) + 32'(used) < POOL) begin
+                pool_pair[i] <= pool_pair[i + int'(used)];
+            end
+            if (refill && 5'(i) == left) begin
+                pool_pair[i] <= refill_pair;
+            end
+        end
+        if (rst) begin
+            pool_count <= '0;
+        end else begin
+            pool_count <= left + (refill ? 5'd1 : 5'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            free_map <= '1;
+        end else begin
+            for (int i = 0; i < 256; i++) begin
+                if (refill && refill_pair == 8'(i)) begin
+                    free_map[i] <= 1'b0;
+                end
+                if (free_valid && free_pair == 8'(i)) begin
+                    free_map[i] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // QUEUE STATE UPDATE
+    logic [SEGS-1:0][7:0] seg_new_pair;
+
+    always_comb begin
+        for (int j = 0; j < SEGS; j++) begin
+            seg_new_pair[j] = pool_pair[seg_pool[j]];
+        end
+    end
+
+    logic [SEGS-1:0]      seg_last_eot;
+
+    always_comb begin
+        logic [3:0] last;
+
+        for (int j = 0; j < SEGS; j++) begin
+            last = 4'(seg_start[j] + seg_len[j] - 5'd1);
+            seg_last_eot[j] = ck_eot[last];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            q_tail_valid <= '0;
+            q_fill <= {12{6'd32}};
+            q_done <= '1;
+            q_prev_valid <= '0;
+            cont_queue <= '0;
+        end else if (take) begin
             for (int j = 0; j < SEGS; j++) begin
-                if (seg_on[j] && seg_queue[j] == 4'(q)) begin
-                    queue_dws[q] = queue_dws[q] + seg_len[j];
-                    queue_last_eot[q] = seg_last_eot[j];
+                if (seg_on[j]) begin
+                    cont_queue <= seg_queue[j];
                 end
             end
-        end
-        for (int j = 0; j < SEGS; j++) begin
-            for (int i = 0; i < SEGS; i++) begin
-                seg_before[j][i] = i < j && seg_on[i] && seg_queue[i] == seg_queue[j];
+            for (int q = 0; q < 12; q++) begin
+                for (int j = 0; j < SEGS; j++) begin
+                    if (seg_on[j] && seg_last[j] && seg_queue[j] == 4'(q)) begin
+                        q_done[q] <= seg_last_eot[j];
+                        if (seg_cross[j]) begin
+                            q_fill[q] <= seg_end[j] - 6'd32;
+                            q_tail_valid[q] <= 1'b1;
+                            q_tail_pair[q] <= seg_new_pair[j];
+                            q_prev_valid[q] <= q_tail_valid[q];
+                            q_prev_pair[q] <= q_tail_pair[q];
+                        end else begin
+                            q_fill[q] <= seg_end[j];
+                        end
+                    end
+                end
             end
         end
     end
 
-    // Ordering barriers: P TLPs of the chunk per VC, and those before the last
-    // start of each queue. The received count is added in A0.
-    logic [HDR_SLOTS-1:0][2:0] p_before;
-    logic [3:0][2:0]           p_count;
-    logic [11:0]               barrier_push;
-    logic [11:0][2:0]          barrier_earlier;
-    logic [11:0][2:0]          barrier_count;
+    // START MASKS
+    // Segments 1 and up begin with a TLP start, segment 0 never does.
+    always_ff @(posedge clk) begin
+        logic [47:0] starts;
+        logic        crossed;
 
-    // Early groups: the starts of a queue that come before a P of the same
-    // chunk, given as a start count and the number of P TLPs fewer than the
-    // last start that they wait for. The last group takes every start below
-    // the last start's barrier. At five slots a chunk can hold a third
-    // barrier, so the first group takes the starts of the first barrier.
-    logic [11:0]                   early_valid;
-    logic [11:0][EARLY-1:0][2:0]   early_delta;
-    logic [11:0][EARLY-1:0][2:0]   early_count;
+        for (int q = 0; q < 12; q++) begin
+            starts = '0;
+            crossed = 1'b0;
+            for (int j = 1; j < SEGS; j++) begin
+                if (seg_on[j] && seg_queue[j] == 4'(q)) begin
+                    starts[seg_pos[j]] = 1'b1;
+                end
+            end
+            for (int j = 0; j < SEGS; j++) begin
+                if (seg_cross[j] && seg_queue[j] == 4'(q)) begin
+                    crossed = 1'b1;
+                end
+            end
+            if (rst) begin
+                q_open_sot[q] <= '0;
+            end else if (take && crossed) begin
+                q_prev_sot[q] <= q_open_sot[q] | starts[31:0];
+                q_open_sot[q] <= 32'(starts[47:32]);
+            end else if (take) begin
+                q_open_sot[q] <= q_open_sot[q] | starts[31:0];
+            end
+        end
+    end
+
+    // LINK AND DESCRIPTOR WRITES
+    // The link from the previous pair and that pair's start masks are written once the queue
+    // has moved on, so the next start after the pair is known.
+    logic       meta_write;
+    logic [7:0] meta_write_addr;
+    logic [7:0] meta_next;
+    logic [33:0] meta_masks;
+    logic [3:0] meta_queue;
+    logic       meta_any;
+
+    // A queue that needs to cross again in the waiting chunk is written first
+    always_comb begin
+        meta_any = 1'b0;
+        meta_queue = '0;
+        for (int q = 11; q >= 0; q--) begin
+            if (meta_pending[q]) begin
+                meta_any = 1'b1;
+                meta_queue = 4'(q);
+            end
+        end
+        for (int j = 0; j < SEGS; j++) begin
+            if (seg_cross[j] && meta_pending[seg_queue[j]]) begin
+                meta_queue = seg_queue[j];
+            end
+        end
+    end
+
+    assign meta_busy = meta_any;
+
+    always_ff @(posedge clk) begin
+        meta_next <= q_tail_pair[meta_queue];
+        meta_write_addr <= q_prev_pair[meta_queue];
+        meta_masks <= {q_prev_sot[meta_queue], q_open_sot[meta_queue][0], q_prev_sot[meta_queue][16]};
+        if (rst) begin
+            meta_write <= 1'b0;
+            meta_pending <= '0;
+        end else begin
+            meta_write <= meta_any;
+            for (int q = 0; q < 12; q++) begin
+                if (meta_any && meta_queue == 4'(q)) begin
+                    meta_pending[q] <= 1'b0;
+                end
+                for (int j = 0; j < SEGS; j++) begin
+                    if (take && seg_cross[j] && seg_queue[j] == 4'(q) && q_tail_valid[q]) begin
+                        meta_pending[q] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign link_ce = meta_write || meta_read;
+    assign link_we = meta_write;
+    assign link_addr = meta_write ? meta_write_addr : meta_read_addr;
+    assign link_wdata = {26'd0, meta_next};
+    assign desc_ce = meta_write || meta_read;
+    assign desc_we = meta_write;
+    assign desc_addr = meta_write ? meta_write_addr : meta_read_addr;
+    assign desc_wdata = meta_masks;
+
+    // RECEIVED TLPS AND ORDERING COUNTS
+    // The TLPs of an NP or Cpl queue in a chunk form two groups: those with the same P count
+    // before them as the first, and the rest, which take the count before the last one.
+    logic [3:0][12:0]          p_count;
+    logic [SEGS-1:0][12:0]     p_before;
 
     always_comb begin
+        logic [3:0][12:0] running;
+
+        running = p_count;
+        p_before = '0;
+        for (int j = 1; j < SEGS; j++) begin
+            p_before[j] = running[slot_vc[j]];
+            if (seg_on[j] && ck_slot_cls[j-1] == 2'd0) begin
+                running[slot_vc[j]] = running[slot_vc[j]] + 13'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        logic [3:0][12:0] p_next;
+        logic             seen;
+        logic [12:0]      first_mark;
+        logic [12:0]      last_mark;
+        logic [2:0]       first_count;
+        logic [2:0]       rest_count;
+
+        p_next = p_count;
         for (int s = 0; s < HDR_SLOTS; s++) begin
-            p_before[s] = '0;
-            for (int i = 0; i < s; i++) begin
-                if (slot_on[i] && ck_slot_cls[i] == 2'd0 && slot_vc[i] == slot_vc[s]) begin
-                    p_before[s] = p_before[s] + 3'd1;
-                end
-            end
-        end
-        for (int v = 0; v < 4; v++) begin
-            p_count[v] = '0;
-            for (int s = 0; s < HDR_SLOTS; s++) begin
-                if (slot_on[s] && ck_slot_cls[s] == 2'd0 && slot_vc[s] == 2'(v)) begin
-                    p_count[v] = p_count[v] + 3'd1;
-                end
+            rx_tlp_vc[s] <= slot_vc[s+1];
+            rx_tlp_cls[s] <= ck_slot_cls[s];
+            rx_tlp_data_cr[s] <= ck_slot_data_cr[s];
+            if (take && ck_slot_valid[s] && ck_slot_cls[s] == 2'd0) begin
+                p_next[slot_vc[s+1]] = p_next[slot_vc[s+1]] + 13'd1;
             end
         end
         for (int q = 0; q < 12; q++) begin
-            logic [2:0] earlier;
-
-            barrier_count[q] = '0;
-            earlier = '0;
-            for (int s = 0; s < HDR_SLOTS; s++) begin
-                if (slot_on[s] && slot_queue[s] == 4'(q)) begin
-                    barrier_count[q] = barrier_count[q] + 3'd1;
-                    earlier = p_before[s];
-                end
-            end
-            barrier_earlier[q] = earlier;
-            barrier_push[q] = (q % 3 != 0) && barrier_count[q] != 0;
-        end
-
-        for (int q = 0; q < 12; q++) begin
-            logic       seen;
-            logic [2:0] first;
-            logic [2:0] first_count;
-            logic [2:0] below;
-            logic [2:0] below_count;
-
             seen = 1'b0;
-            first = '0;
-            for (int s = 0; s < HDR_SLOTS; s++) begin
-                if (slot_on[s] && slot_queue[s] == 4'(q) && !seen) begin
-                    first = p_before[s];
+            first_mark = '0;
+            last_mark = '0;
+            first_count = '0;
+            rest_count = '0;
+            for (int j = 1; j < SEGS; j++) begin
+                if (take && seg_on[j] && seg_queue[j] == 4'(q)) begin
+                    if (!seen) begin
+                        first_mark = p_before[j];
+                    end
+                    if (!seen || p_before[j] == first_mark) begin
+                        first_count = first_count + 3'd1;
+                    end else begin
+                        rest_count = rest_count + 3'd1;
+                    end
+                    last_mark = p_before[j];
                     seen = 1'b1;
                 end
             end
-            first_count = '0;
-            below = '0;
-            below_count = '0;
-            for (int s = 0; s < HDR_SLOTS; s++) begin
-                if (slot_on[s] && slot_queue[s] == 4'(q)) begin
-                    if (p_before[s] == first) begin
-                        first_count = first_count + 3'd1;
-                    end
-                    if (p_before[s] != barrier_earlier[q]) begin
-                        below = p_before[s];
-                        below_count = below_count + 3'd1;
-                    end
-                end
-            end
-            early_valid[q] = (q % 3 != 0) && below_count != 0;
-            early_delta[q][EARLY-1] = barrier_earlier[q] - below;
-            early_count[q][EARLY-1] = below_count;
-            if (EARLY > 1) begin
-                early_delta[q][0] = barrier_earlier[q] - first;
-                early_count[q][0] = first_count;
-            end
+            ord_count[q][0] <= first_count;
+            ord_count[q][1] <= rest_count;
+            ord_mark[q][0] <= first_mark;
+            ord_mark[q][1] <= last_mark;
         end
-    end
-
-    // Classify register
-    logic [15:0][32:0]    c_lane;
-    logic [SEGS-1:0]      c_seg_on;
-    logic [SEGS-1:0][3:0] c_seg_queue;
-    logic [SEGS-1:0][4:0] c_seg_start;
-    logic [SEGS-1:0][4:0] c_seg_len;
-    logic [SEGS-1:0][SEGS-1:0] c_seg_before;
-    logic [11:0][4:0]     c_queue_dws;
-    logic [11:0]          c_queue_last_eot;
-    logic [11:0]          c_barrier_push;
-    logic [11:0][2:0]     c_barrier_earlier;
-    logic [11:0][2:0]     c_barrier_count;
-    logic [11:0]          c_early_valid;
-    logic [11:0][EARLY-1:0][2:0] c_early_delta;
-    logic [11:0][EARLY-1:0][2:0] c_early_count;
-    logic [3:0][12:0]     c_p_received;    // P TLPs before the registered chunk
-    logic [3:0][2:0]      c_p_count;
-
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 16; k++) begin
-            c_lane[k] <= {ck_sot[k], ck_data[32*k +: 32]};
-        end
-        c_seg_queue <= seg_queue;
-        c_seg_start <= seg_start;
-        c_seg_len <= seg_len;
-        c_seg_before <= seg_before;
-        c_queue_dws <= queue_dws;
-        c_queue_last_eot <= queue_last_eot;
-        c_barrier_earlier <= barrier_earlier;
-        c_barrier_count <= barrier_count;
-        c_early_delta <= early_delta;
-        c_early_count <= early_count;
-        for (int s = 0; s < HDR_SLOTS; s++) begin
-            rx_tlp_vc[s] <= slot_vc[s];
-            rx_tlp_cls[s] <= ck_slot_cls[s];
-            rx_tlp_data_cr[s] <= ck_slot_data_cr[s];
-        end
-        if (count_rst) begin
+        if (rst) begin
             rx_tlp_valid <= '0;
+            p_count <= '0;
         end else begin
-            rx_tlp_valid <= slot_on;
-        end
-        if (classify_rst) begin
-            c_seg_on <= '0;
-            c_barrier_push <= '0;
-            c_early_valid <= '0;
-            cont_queue <= '0;
-            c_p_received <= '0;
-            c_p_count <= '0;
-        end else begin
-            c_seg_on <= seg_on;
-            c_barrier_push <= barrier_push;
-            c_early_valid <= early_valid;
-            cont_queue <= cont_queue_next;
-            for (int v = 0; v < 4; v++) begin
-                c_p_received[v] <= c_p_received[v] + 13'(c_p_count[v]);
-            end
-            c_p_count <= p_count;
+            rx_tlp_valid <= take ? ck_slot_valid : '0;
+            p_count <= p_next;
         end
     end
 
-    // ---------------------------------------------------------------------
-    // A0 ALLOCATE
-    // ---------------------------------------------------------------------
-
-    function automatic logic [3:0] count_ones(input logic [11:0] bits);
-        logic [5:0][1:0] pairs;
-        logic [2:0][2:0] quads;
-
-        for (int i = 0; i < 6; i++) begin
-            pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
-        end
-        for (int i = 0; i < 3; i++) begin
-            quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
-        end
-        return 4'(quads[0]) + 4'(quads[1]) + 4'(quads[2]);
-    endfunction
-
-    // Tail state (state after the chunk in A0)
-    logic [11:0]      tail_open;
-    logic [11:0][7:0] tail_pair;
-    logic [11:0]      tail_half;
-    logic [11:0][3:0] tail_fill;
-    logic [11:0]      tail_prev_valid;
-    logic [11:0][7:0] tail_prev_pair;
-    logic [11:0][4:0] tail_need_at;   // fewest DWs that take a new pair
-
-    // Free pair prefetch
-    logic [15:0][7:0] prefetch_pair;
-    logic [3:0]       prefetch_read;
-    logic [4:0]       prefetch_count;
-
-    logic [11:0][3:0] fill_before;
-    logic [11:0][4:0] fill_sum;
-    logic [11:0]      queue_on;
-    logic [11:0]      line_close;
-    logic [11:0]      pair_close;
-    logic [11:0]      need_pair;
-    logic [11:0]      wraps;
-    logic [11:0][2:0] pair_rank;
-    logic [11:0][7:0] new_pair;
-    logic [11:0][7:0] cur_pair;
-    logic [11:0]      cur_half;
-    logic [11:0][8:0] closed_line;
-    logic [11:0]      prev_alive;
-    logic [11:0]      link_event;
-    logic [11:0][7:0] link_event_from;
-    logic [2:0]       pairs_taken;
-    logic [SEGS-1:0][7:0] offered_pair;
-
-    logic [11:0]      tail_open_next;
-    logic [11:0][7:0] tail_pair_next;
-    logic [11:0]      tail_half_next;
-    logic [11:0][3:0] tail_fill_next;
-    logic [11:0]      tail_prev_valid_next;
-    logic [11:0][7:0] tail_prev_pair_next;
-    logic [11:0][4:0] tail_need_at_next;
-
-    always_comb begin
-        for (int q = 0; q < 12; q++) begin
-            fill_before[q] = tail_open[q] ? tail_fill[q] : 4'd0;
-            fill_sum[q] = {1'b0, fill_before[q]} + c_queue_dws[q];
-            queue_on[q] = c_queue_dws[q] != 0;
-            line_close[q] = queue_on[q] && fill_sum[q][4];
-            wraps[q] = line_close[q] && fill_sum[q][3:0] != 0;
-            pair_close[q] = line_close[q] && tail_open[q] && tail_half[q];
-            // A single compare against the registered threshold keeps the
-            // fill sum off the pair rank and the pair select
-            need_pair[q] = c_queue_dws[q] >= tail_need_at[q];
-        end
-
-        // Pairs taken by the queues below, each counted on its own as a tree
-        for (int q = 0; q < 12; q++) begin
-            pair_rank[q] = 3'(count_ones(need_pair & ((12'd1 << q) - 12'd1)));
-        end
-        pairs_taken = 3'(count_ones(need_pair));
-
-        // Only the queues of one chunk take pairs, so a rank never passes SEGS - 1
-        for (int k = 0; k < SEGS; k++) begin
-            offered_pair[k] = prefetch_pair[4'(prefetch_read + 4'(k))];
-        end
-
-        for (int q = 0; q < 12; q++) begin
-            new_pair[q] = offered_pair[(pair_rank[q] < 3'(SEGS)) ? pair_rank[q] : 3'd0];
-            cur_pair[q] = tail_open[q] ? tail_pair[q] : new_pair[q];
-            cur_half[q] = tail_open[q] && tail_half[q];
-            closed_line[q] = {cur_pair[q], cur_half[q] ^ q[0]};
-            // A last pair that the egress has already freed gets no link,
-            // because its entry may belong to another queue by now
-            prev_alive[q] = tail_prev_valid[q] && !(free_valid && free_pair == tail_prev_pair[q]);
-            link_event[q] = need_pair[q] && (tail_open[q] || prev_alive[q]);
-            link_event_from[q] = tail_open[q] ? tail_pair[q] : tail_prev_pair[q];
-
-            tail_open_next[q] = tail_open[q];
-            tail_pair_next[q] = tail_pair[q];
-            tail_half_next[q] = tail_half[q];
-            tail_fill_next[q] = tail_fill[q];
-            tail_prev_valid_next[q] = prev_alive[q];
-            tail_prev_pair_next[q] = tail_prev_pair[q];
-            if (queue_on[q]) begin
-                tail_open_next[q] = 1'b1;
-                tail_pair_next[q] = cur_pair[q];
-                tail_half_next[q] = cur_half[q] | line_close[q];
-                tail_fill_next[q] = fill_sum[q][3:0];
-                if (pair_close[q]) begin
-                    tail_prev_valid_next[q] = 1'b1;
-                    tail_prev_pair_next[q] = tail_pair[q];
-                    tail_open_next[q] = wraps[q];
-                    tail_pair_next[q] = new_pair[q];
-                    tail_half_next[q] = 1'b0;
-                end
-            end
-            tail_need_at_next[q] = !tail_open_next[q] ? 5'd1 :
-                                   !tail_half_next[q] ? 5'd17 : 5'd17 - 5'(tail_fill_next[q]);
-        end
-    end
-
-    // Rotate amounts: DW k of a segment goes to queue lane (first lane + k) mod 16
-    logic [SEGS-1:0][3:0] seg_lane;
-    logic [SEGS-1:0][3:0] seg_rotate;
+    // A0 TO A1
+    // Each segment is rotated by its fill modulo 4 into one of two vectors of 20 DWs, even
+    // segments into vector 0 and odd ones into vector 1. A TLP has at least 3 DWs, so segments
+    // of one vector never overlap.
+    logic [SEGS-1:0][1:0]  seg_lane;      // start lane
+    logic [SEGS-1:0][1:0]  seg_shift;
+    logic [SEGS-1:0][4:0]  seg_vstart;    // first vector position
+    logic [SEGS-1:0][4:0]  seg_vend;      // one past the last
 
     always_comb begin
         for (int j = 0; j < SEGS; j++) begin
-            logic [3:0] offset;
+            seg_lane[j] = seg_pos[j][1:0];
+            seg_shift[j] = seg_pos[j][1:0] - seg_start[j][1:0];
+            seg_vstart[j] = seg_start[j] + 5'(seg_shift[j]);
+            seg_vend[j] = seg_vstart[j] + seg_len[j];
+        end
+    end
 
-            offset = '0;
-            for (int i = 0; i < j; i++) begin
-                if (c_seg_before[j][i]) begin
-                    offset = offset + c_seg_len[i][3:0];
+    // Shift of every vector position, from the segment that covers it
+    logic [1:0][19:0][1:0] pos_shift;
+
+    always_comb begin
+        pos_shift = '0;
+        for (int v = 0; v < 2; v++) begin
+            for (int x = 0; x < 20; x++) begin
+                for (int j = v; j < SEGS; j += 2) begin
+                    if (seg_on[j] && 5'(x) >= seg_vstart[j] && 5'(x) < seg_vend[j]) begin
+                        pos_shift[v][x] = seg_shift[j];
+                    end
                 end
             end
-            seg_lane[j] = fill_before[c_seg_queue[j]] + offset;
-            seg_rotate[j] = seg_lane[j] - c_seg_start[j][3:0];
         end
     end
 
-    // A0 register
-    logic [15:0][32:0]    a0_lane;
-    logic [SEGS-1:0]      a0_seg_on;
-    logic [SEGS-1:0][3:0] a0_seg_queue;
-    logic [SEGS-1:0][3:0] a0_seg_lane;
-    logic [SEGS-1:0][4:0] a0_seg_len;
-    logic [SEGS-1:0][3:0] a0_seg_rotate;
-    logic [11:0]          a0_queue_on;
-    logic [11:0]          a0_line_close;
-    logic [11:0]          a0_pair_close;
-    logic [11:0]          a0_wraps;
-    logic [11:0][3:0]     a0_fill_before;
-    logic [11:0]          a0_cur_half;
-    logic [11:0][8:0]     a0_closed_line;
-    logic [11:0]          a0_last_eot;
-    logic [11:0]          a0_link_event;
-    logic [11:0][7:0]     a0_link_from;
-    logic [11:0][7:0]     a0_link_to;
-    logic [11:0]          a0_barrier_push;
-    logic [11:0][12:0]    a0_barrier_value;
-    logic [11:0][2:0]     a0_barrier_count;
-    logic [11:0]          a0_early_valid;
-    logic [11:0][EARLY-1:0][2:0] a0_early_delta;
-    logic [11:0][EARLY-1:0][2:0] a0_early_count;
-
-    always_ff @(posedge clk) begin
-        a0_lane <= c_lane;
-        a0_seg_queue <= c_seg_queue;
-        a0_seg_lane <= seg_lane;
-        a0_seg_len <= c_seg_len;
-        a0_seg_rotate <= seg_rotate;
-        a0_fill_before <= fill_before;
-        a0_cur_half <= cur_half;
-        a0_closed_line <= closed_line;
-        a0_last_eot <= c_queue_last_eot;
-        a0_link_from <= link_event_from;
-        a0_link_to <= new_pair;
-        a0_wraps <= wraps;
-        for (int q = 0; q < 12; q++) begin
-            a0_barrier_value[q] <= c_p_received[q / 3] + 13'(c_barrier_earlier[q]);
-        end
-        a0_barrier_count <= c_barrier_count;
-        a0_early_delta <= c_early_delta;
-        a0_early_count <= c_early_count;
-        if (classify_rst) begin
-            a0_seg_on <= '0;
-            a0_queue_on <= '0;
-            a0_line_close <= '0;
-            a0_pair_close <= '0;
-            a0_link_event <= '0;
-            a0_barrier_push <= '0;
-            a0_early_valid <= '0;
-            tail_open <= '0;
-            tail_half <= '0;
-            tail_fill <= '0;
-            tail_prev_valid <= '0;
-            tail_need_at <= {12{5'd1}};
-        end else begin
-            a0_seg_on <= c_seg_on;
-            a0_queue_on <= queue_on;
-            a0_line_close <= line_close;
-            a0_pair_close <= pair_close;
-            a0_link_event <= link_event;
-            a0_barrier_push <= c_barrier_push;
-            a0_early_valid <= c_early_valid;
-            tail_open <= tail_open_next;
-            tail_half <= tail_half_next;
-            tail_fill <= tail_fill_next;
-            tail_prev_valid <= tail_prev_valid_next;
-            tail_need_at <= tail_need_at_next;
-        end
-        tail_pair <= tail_pair_next;
-        tail_prev_pair <= tail_prev_pair_next;
-    end
-
-    // ---------------------------------------------------------------------
-    // FREE LIST
-    // ---------------------------------------------------------------------
-
-    // The prefetch holds 16 pairs. A chunk takes at most one pair per queue
-    // that it touches (6), and a burst of every queue crossing a pair
-    // boundary takes 12 within a few cycles, while the bitmap refills one
-    // pair a cycle.
-    logic [255:0] free_map;
-    logic [15:0]  free_group;
-    logic [3:0]   found_group;
-    logic [3:0]   found_index;
-    logic         found;
+    // Complete quads: a quad whose lane 3 holds a DW of a segment
+    logic [1:0][VQ-1:0]       wq_valid;
+    logic [1:0][VQ-1:0]       wq_bank;
+    logic [1:0][VQ-1:0][1:0]  wq_port;
+    logic [1:0][VQ-1:0][7:0]  wq_addr;
+    logic [1:0][VQ-1:0]       wq_merge;         // lanes below the segment's start lane come from its prior quad
+    logic [1:0][VQ-1:0][2:0]  wq_merge_seg;
 
     always_comb begin
-        for (int g = 0; g < 16; g++) begin
-            free_group[g] = |free_map[16*g +: 16];
-        end
-        found = |free_group;
-        found_group = '0;
-        for (int g = 15; g >= 0; g--) begin
-            if (free_group[g]) begin
-                found_group = 4'(g);
-            end
-        end
-        found_index = '0;
-        for (int i = 15; i >= 0; i--) begin
-            if (free_map[{found_group, 4'(i)}]) begin
-                found_index = 4'(i);
+        logic [5:0] f;
+        logic [3:0] q;
+
+        f = '0;
+        q = '0;
+        wq_valid = '0;
+        wq_bank = '0;
+        wq_port = '0;
+        wq_addr = '0;
+        wq_merge = '0;
+        wq_merge_seg = '0;
+        for (int v = 0; v < 2; v++) begin
+            for (int m = 0; m < VQ; m++) begin
+                for (int j = v; j < SEGS; j += 2) begin
+                    if (seg_on[j] && 5'(4*m+3) >= seg_vstart[j] && 5'(4*m+3) < seg_vend[j]) begin
+                        f = seg_pos[j] + 6'(5'(4*m+3) - seg_vstart[j]);
+                        q = seg_queue[j];
+                        wq_valid[v][m] = 1'b1;
+                        wq_bank[v][m] = f[4] ^ q[0];
+                        wq_port[v][m] = f[3:2] + queue_skew(q);
+                        wq_addr[v][m] = f[5] ? seg_new_pair[j] : q_tail_pair[q];
+                    end
+                    if (seg_on[j] && seg_lane[j] != 2'd0 && seg_vstart[j][4:2] == 3'(m)) begin
+                        wq_merge[v][m] = 1'b1;
+                        wq_merge_seg[v][m] = 3'(j);
+                    end
+                end
             end
         end
     end
 
-    logic refill;
-    assign refill = found && prefetch_count != 5'd16;
-
-    always_ff @(posedge clk) begin
-        if (free_rst) begin
-            free_map <= '1;
-            prefetch_read <= '0;
-            prefetch_count <= '0;
-        end else begin
-            if (refill) begin
-                free_map[{found_group, found_index}] <= 1'b0;
-                prefetch_pair[4'(prefetch_read + prefetch_count[3:0])] <= {found_group, found_index};
-            end
-            if (free_valid) begin
-                free_map[free_pair] <= 1'b1;
-            end
-            prefetch_read <= prefetch_read + 4'(pairs_taken);
-            prefetch_count <= prefetch_count - 5'(pairs_taken) + 5'(refill);
-        end
-    end
-
-    // ---------------------------------------------------------------------
-    // A1 ROTATE AND LANE MASKS
-    // ---------------------------------------------------------------------
-
-    logic [SEGS-1:0][15:0] seg_mask;
+    // Tail quad of each segment, and which segment leaves each queue's open quad
+    logic [SEGS-1:0][2:0] seg_tail_quad;
+    logic [SEGS-1:0][1:0] seg_end_lane;
+    logic [SEGS-1:0]      seg_short;      // starts and ends in one quad
+    logic [11:0]          open_load;
+    logic [11:0][2:0]     open_seg;
 
     always_comb begin
+        logic [4:0] last;
+
         for (int j = 0; j < SEGS; j++) begin
-            for (int p = 0; p < 16; p++) begin
-                seg_mask[j][p] = a0_seg_on[j] && {1'b0, 4'(4'(p) - a0_seg_lane[j])} < a0_seg_len[j];
-            end
+            last = seg_vend[j] - 5'd1;
+            seg_tail_quad[j] = last[4:2];
+            seg_end_lane[j] = seg_vend[j][1:0];
+            seg_short[j] = seg_vstart[j][4:2] == last[4:2];
         end
-    end
-
-    // Line loads of A2, one register per clock gate, so that each gate enable
-    // is a local hop from a register instead of a decode across the DW slices
-    logic [11:0][1:0][15:0] line_load_next;
-
-    always_comb begin
+        open_load = '0;
+        open_seg = '0;
         for (int q = 0; q < 12; q++) begin
-            for (int p = 0; p < 16; p++) begin
-                logic write;
-                logic old;
-
-                write = 1'b0;
-                for (int j = 0; j < SEGS; j++) begin
-                    write = write | (a0_seg_queue[j] == 4'(q) && seg_mask[j][p]);
-                end
-                old = 4'(p) < a0_fill_before[q];
-                for (int h = 0; h < 2; h++) begin
-                    line_load_next[q][h][p] = write && ((h[0] ^ a0_cur_half[q]) == old);
-                end
-            end
-        end
-    end
-
-    logic [SEGS-1:0][15:0]       a1_seg_mask;
-    logic [SEGS-1:0][3:0]        a1_seg_queue;
-    logic [11:0]                 a1_queue_on;
-    logic [11:0]                 a1_line_close;
-    logic [11:0]                 a1_pair_close;
-    logic [11:0]                 a1_wraps;
-    logic [11:0][3:0]            a1_fill_before;
-    logic [11:0]                 a1_cur_half;
-    logic [11:0][8:0]            a1_closed_line;
-    logic [11:0]                 a1_last_eot;
-    logic [11:0]                 a1_link_event;
-    logic [11:0][7:0]            a1_link_from;
-    logic [11:0][7:0]            a1_link_to;
-    logic [11:0][1:0][15:0]      a1_line_load;
-
-    // Queue view one stage behind the tail
-    logic [11:0]      view1_open;
-    logic [11:0][7:0] view1_pair;
-    logic [11:0]      view1_half;
-    logic [11:0][3:0] view1_fill;
-    logic [11:0]      view1_prev_valid;
-    logic [11:0][7:0] view1_prev_pair;
-
-    always_ff @(posedge clk) begin
-        a1_seg_mask <= seg_mask;
-        a1_seg_queue <= a0_seg_queue;
-        a1_wraps <= a0_wraps;
-        a1_fill_before <= a0_fill_before;
-        a1_cur_half <= a0_cur_half;
-        a1_closed_line <= a0_closed_line;
-        a1_last_eot <= a0_last_eot;
-        a1_link_from <= a0_link_from;
-        a1_link_to <= a0_link_to;
-        a1_line_load <= line_load_next;
-        view1_pair <= tail_pair;
-        view1_prev_pair <= tail_prev_pair;
-        if (merge_rst) begin
-            a1_queue_on <= '0;
-            a1_line_close <= '0;
-            a1_pair_close <= '0;
-            a1_link_event <= '0;
-            view1_open <= '0;
-            view1_half <= '0;
-            view1_fill <= '0;
-            view1_prev_valid <= '0;
-        end else begin
-            a1_queue_on <= a0_queue_on;
-            a1_line_close <= a0_line_close;
-            a1_pair_close <= a0_pair_close;
-            a1_link_event <= a0_link_event;
-            view1_open <= tail_open;
-            view1_half <= tail_half;
-            view1_fill <= tail_fill;
-            view1_prev_valid <= tail_prev_valid;
-        end
-    end
-
-    // Barrier FIFOs of the NP and Cpl queues, four entries each, kept as a
-    // ring. An entry holds a barrier and the running count of the queue's
-    // starts up to its last TLP, so the starts left in the leading entries are
-    // one subtraction from the count taken. A push whose barrier equals the
-    // last entry's joins it; a push into a full FIFO is merged into the last
-    // entry, which only delays the TLPs of that entry. Barriers rise along the
-    // ring, so the entries that the sent P count has reached are a prefix, and
-    // one entry a cycle is checked and one retired.
-    //
-    // An entry may also hold the early groups of its chunk. They let the
-    // starts of the first entry not yet reached go ahead of the entry's own
-    // barrier once the P TLPs that they follow have been sent. A full FIFO
-    // takes the early groups of the merged chunk, which cover the starts
-    // already in the last entry as well, because those wait for no P of the
-    // chunk.
-    logic [11:0][3:0][12:0] barrier_val;
-    logic [11:0][12:0]      barrier_last;      // barrier of the last entry
-    logic [11:0][3:0][11:0] barrier_end;
-    logic [11:0][3:0][11:0] entry_left;        // barrier_end less starts_taken
-    logic [11:0][1:0]       barrier_head;
-    logic [11:0][2:0]       barrier_used;
-    logic [11:0][2:0]       barrier_done;
-    logic [11:0][11:0]      starts_taken;
-    logic [11:0][11:0]      starts_pushed;
-    logic [11:0][3:0]                   early_on;
-    logic [11:0][3:0][EARLY-1:0][2:0]   early_gap;
-    logic [11:0][3:0][EARLY-1:0][11:0]  early_end;
-
-    logic [11:0][2:0]       taken_last;
-    logic [11:0][3:0][12:0] barrier_val_next;
-    logic [11:0][12:0]      barrier_last_next;
-    logic [11:0][3:0][11:0] barrier_end_next;
-    logic [11:0][3:0][11:0] entry_left_next;
-    logic [11:0][1:0]       barrier_head_next;
-    logic [11:0][2:0]       barrier_used_next;
-    logic [11:0][2:0]       barrier_done_next;
-    logic [11:0][11:0]      starts_taken_next;
-    logic [11:0][11:0]      starts_pushed_next;
-    logic [11:0][3:0]                   early_on_next;
-    logic [11:0][3:0][EARLY-1:0][2:0]   early_gap_next;
-    logic [11:0][3:0][EARLY-1:0][11:0]  early_end_next;
-
-    // A negative count gives no starts. It can only arise when a full FIFO
-    // raises the barrier of an entry whose starts were already taken.
-    function automatic logic [3:0] saturate(input logic [11:0] left);
-        if (left[11]) begin
-            return 4'd0;
-        end
-        return (left >= 12'd15) ? 4'd15 : left[3:0];
-    endfunction
-
-    logic [11:0][3:0] allowed_next;
-
-    always_comb begin
-        for (int q = 0; q < 12; q++) begin
-            logic [3:0][11:0] left;
-            logic [3:0]       spent;
-            logic             retire;
-            logic [12:0]      distance;
-            logic             reach;
-            logic [2:0]       used;
-            logic [2:0]       done;
-            logic [1:0]       head;
-            logic [1:0]       last;
-            logic             same;
-            logic             merge;
-            logic [3:0][3:0]  entry_allowed;
-            logic [11:0]      pushed_left;
-            logic [3:0]       pushed_allowed;
-            logic [3:0][3:0]  allowed_case;
-            logic [3:0]       early_hit;
-            logic [3:0][3:0]  early_allowed;
-
-            // Starts left in each entry, and whether last cycle's pick took
-            // the last of them. The starts left are registered for every
-            // entry, so that the retire is a short compare and the
-            // subtraction stays off the push select.
-            starts_taken_next[q] = starts_taken[q] + 12'(taken_last[q]);
-            for (int k = 0; k < 4; k++) begin
-                left[k] = entry_left[q][k];
-                spent[k] = left[k][11] || left[k] <= 12'(taken_last[q]);
-                entry_allowed[k] = saturate(left[k] - 12'(taken_last[q]));
-                entry_left_next[q][k] = left[k] - 12'(taken_last[q]);
-            end
-            pushed_left = starts_pushed[q] + 12'(a0_barrier_count[q]) - starts_taken_next[q];
-            pushed_allowed = saturate(pushed_left);
-
-            // Early groups of every entry reached by the sent P count, the
-            // later group first
-            for (int k = 0; k < 4; k++) begin
-                logic [12:0] gap_distance;
-
-                gap_distance = p_sent[q / 3] - barrier_val[q][k];
-                early_hit[k] = 1'b0;
-                early_allowed[k] = '0;
-                for (int g = 0; g < EARLY; g++) begin
-                    logic [12:0] reached;
-
-                    reached = gap_distance + 13'(early_gap[q][k][g]);
-                    if (early_on[q][k] && !reached[12]) begin
-                        early_hit[k] = 1'b1;
-                        early_allowed[k] = saturate(early_end[q][k][g] - starts_taken_next[q]);
-                    end
-                end
-            end
-
-            // Retire the head entry once its last start is taken
-            retire = barrier_done[q] != 0 && spent[barrier_head[q]];
-
-            // Sent P count reached by the first entry still waiting
-            distance = p_sent[q / 3] - barrier_val[q][2'(barrier_head[q] + 2'(barrier_done[q]))];
-            reach = barrier_done[q] < barrier_used[q] && !distance[12];
-
-            // A retire moves the head and both counts by one, so the entries
-            // checked and pushed are indexed from the registers
-            head = barrier_head[q] + 2'(retire);
-            used = barrier_used[q] - 3'(retire);
-            done = barrier_done[q] - 3'(retire) + 3'(reach);
-
-            // Push the chunk's starts
-            barrier_val_next[q] = barrier_val[q];
-            barrier_end_next[q] = barrier_end[q];
-            early_on_next[q] = early_on[q];
-            early_gap_next[q] = early_gap[q];
-            early_end_next[q] = early_end[q];
-            starts_pushed_next[q] = starts_pushed[q];
-            last = 2'(barrier_head[q] + 2'(barrier_used[q]) - 2'd1);
-            same = barrier_last[q] == a0_barrier_value[q];
-            merge = used != 0 && same;
-            barrier_last_next[q] = (a0_barrier_push[q] && !merge) ? a0_barrier_value[q] : barrier_last[q];
-            if (a0_barrier_push[q]) begin
-                starts_pushed_next[q] = starts_pushed[q] + 12'(a0_barrier_count[q]);
-                if (merge) begin
-                    barrier_end_next[q][last] = starts_pushed_next[q];
-                    entry_left_next[q][last] = pushed_left;
-                end else if (used == 3'd4) begin
-                    barrier_val_next[q][last] = a0_barrier_value[q];
-                    barrier_end_next[q][last] = starts_pushed_next[q];
-                    entry_left_next[q][last] = pushed_left;
-                    early_on_next[q][last] = a0_early_valid[q];
-                    for (int g = 0; g < EARLY; g++) begin
-                        early_gap_next[q][last][g] = a0_early_delta[q][g];
-                        early_end_next[q][last][g] = starts_pushed[q] + 12'(a0_early_count[q][g]);
-                    end
-                    if (done == 3'd4) begin
-                        done = 3'd3;
-                    end
-                end else begin
-                    barrier_val_next[q][2'(last + 2'd1)] = a0_barrier_value[q];
-                    barrier_end_next[q][2'(last + 2'd1)] = starts_pushed_next[q];
-                    entry_left_next[q][2'(last + 2'd1)] = pushed_left;
-                    early_on_next[q][2'(last + 2'd1)] = a0_early_valid[q];
-                    for (int g = 0; g < EARLY; g++) begin
-                        early_gap_next[q][2'(last + 2'd1)][g] = a0_early_delta[q][g];
-                        early_end_next[q][2'(last + 2'd1)][g] = starts_pushed[q] + 12'(a0_early_count[q][g]);
-                    end
-                    used = used + 3'd1;
-                end
-            end
-            barrier_head_next[q] = head;
-            barrier_used_next[q] = used;
-            barrier_done_next[q] = done;
-
-            // Starts the egress may take next cycle: those of the entries that
-            // the sent P count has reached. The count is worked out for each
-            // outcome of the retire and reach checks, which then pick one, so
-            // that the egress gets a register.
-            for (int c = 0; c < 4; c++) begin
-                logic [1:0] case_head;
-                logic [2:0] case_used;
-                logic [2:0] case_done;
-                logic [1:0] case_entry;
-                logic [1:0] case_reached;
-                logic [1:0] case_waiting;
-                logic       case_raised;
-
-                case_head = barrier_head[q] + 2'(c[0]);
-                case_used = barrier_used[q] - 3'(c[0]);
-                case_done = barrier_done[q] - 3'(c[0]) + 3'(c[1]);
-                case_entry = last;
-                case_raised = 1'b0;
-                if (a0_barrier_push[q] && !(case_used != 0 && same)) begin
-                    case_raised = case_used == 3'd4;
-                    if (case_used == 3'd4) begin
-                        if (case_done == 3'd4) begin
-                            case_done = 3'd3;
-                        end
-                    end else begin
-                        case_entry = 2'(last + 2'd1);
-                    end
-                end
-                case_reached = 2'(case_head + 2'(case_done) - 2'd1);
-
-                // The first entry still waiting may let its early groups go.
-                // An entry pushed or raised in this cycle is checked from the
-                // next one.
-                case_waiting = 2'(case_head + 2'(case_done));
-                if (case_done < case_used && !(case_raised && case_waiting == last) &&
-                    early_hit[case_waiting]) begin
-                    allowed_case[c] = early_allowed[case_waiting];
-                end else if (case_done == 0) begin
-                    allowed_case[c] = 4'd0;
-                end else if (a0_barrier_push[q] && case_entry == case_reached) begin
-                    allowed_case[c] = pushed_allowed;
-                end else begin
-                    allowed_case[c] = entry_allowed[case_reached];
-                end
-            end
-            allowed_next[q] = allowed_case[{reach, retire}];
-            if (q % 3 == 0) begin
-                allowed_next[q] = 4'd15;
-            end
-
-            // P queues never wait
-            if (q % 3 == 0) begin
-                barrier_val_next[q] = '0;
-                barrier_end_next[q] = '0;
-                entry_left_next[q] = '0;
-                early_on_next[q] = '0;
-                early_gap_next[q] = '0;
-                early_end_next[q] = '0;
-                barrier_head_next[q] = '0;
-                barrier_used_next[q] = '0;
-                barrier_done_next[q] = '0;
-                starts_taken_next[q] = '0;
-                starts_pushed_next[q] = '0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        barrier_val <= barrier_val_next;
-        barrier_end <= barrier_end_next;
-        entry_left <= entry_left_next;
-        barrier_last <= barrier_last_next;
-        early_gap <= early_gap_next;
-        early_end <= early_end_next;
-        for (int q = 0; q < 12; q++) begin
-            if (barrier_rst[q / 6]) begin
-                order_allowed[q] <= (q % 3 == 0) ? 4'd15 : 4'd0;
-                taken_last[q] <= '0;
-                barrier_head[q] <= '0;
-                barrier_used[q] <= '0;
-                barrier_done[q] <= '0;
-                early_on[q] <= '0;
-                starts_taken[q] <= '0;
-                starts_pushed[q] <= '0;
-            end else begin
-                order_allowed[q] <= allowed_next[q];
-                taken_last[q] <= order_taken[q];
-                barrier_head[q] <= barrier_head_next[q];
-                barrier_used[q] <= barrier_used_next[q];
-                barrier_done[q] <= barrier_done_next[q];
-                early_on[q] <= early_on_next[q];
-                starts_taken[q] <= starts_taken_next[q];
-                starts_pushed[q] <= starts_pushed_next[q];
-            end
-        end
-    end
-
-    // ---------------------------------------------------------------------
-    // A2 MERGE
-    // ---------------------------------------------------------------------
-
-    // Lane selects for the checks, and the lane slices. Each slice rotates,
-    // merges and holds one DW of every queue line, so that its cells can be
-    // kept over the macro column of that DW.
-    logic [11:0][15:0][SEGS-1:0] merge_select;
-    logic [11:0][15:0]           merge_write;
-    logic [11:0][15:0]           keep_old;
-    logic [SEGS-1:0][11:0]       seg_queue_hot;
-    logic [15:0][11:0]           lane_sot;
-    logic [1:0][11:0]            line_select;
-
-    always_comb begin
-        for (int j = 0; j < SEGS; j++) begin
-            for (int q = 0; q < 12; q++) begin
-                seg_queue_hot[j][q] = a1_seg_queue[j] == 4'(q);
-            end
-        end
-        for (int q = 0; q < 12; q++) begin
-            for (int p = 0; p < 16; p++) begin
-                for (int j = 0; j < SEGS; j++) begin
-                    merge_select[q][p][j] = seg_queue_hot[j][q] && a1_seg_mask[j][p];
-                end
-                merge_write[q][p] = a1_line_load[q][0][p] | a1_line_load[q][1][p];
-                keep_old[q][p] = 4'(p) < a1_fill_before[q];
-            end
-        end
-    end
-
-    for (genvar p = 0; p < 16; p++) begin : gen_lane
-        logic [SEGS-1:0]  lane_mask;
-        logic [11:0][1:0] lane_load;
-
-        always_comb begin
             for (int j = 0; j < SEGS; j++) begin
-                lane_mask[j] = a1_seg_mask[j][p];
-            end
-            for (int q = 0; q < 12; q++) begin
-                for (int h = 0; h < 2; h++) begin
-                    lane_load[q][h] = a1_line_load[q][h][p];
-                end
-            end
-        end
-
-        logic [1:0][31:0] lane_data;
-
-        fcm_alloc_lane #(
-            .SEGS(SEGS),
-            .LANE(p)
-        ) u_lane (
-            .clk          (clk),
-            .scan_en      (scan_en),
-            .chunk        (a0_lane),
-            .seg_rotate   (a0_seg_rotate),
-            .seg_mask     (lane_mask),
-            .seg_queue_hot(seg_queue_hot),
-            .line_load    (lane_load),
-            .line_select  (line_select),
-            .lane_sot     (lane_sot[p]),
-            .line_data    (lane_data)
-        );
-
-        for (genvar b = 0; b < 2; b++) begin : gen_bank
-            assign line_data[b][32*p +: 32] = lane_data[b];
-        end
-    end
-
-    // Start masks of the open pair and of the last closed pair
-    logic [11:0][1:0][15:0] open_sot;
-    logic [11:0][1:0]       open_end;
-    logic [11:0][1:0][15:0] prev_sot;
-    logic [11:0][1:0]       prev_end;
-    logic [11:0][1:0][15:0] open_sot_next;
-    logic [11:0][1:0]       open_end_next;
-    logic [11:0][1:0][15:0] prev_sot_next;
-    logic [11:0][1:0]       prev_end_next;
-
-    always_comb begin
-        for (int q = 0; q < 12; q++) begin
-            logic [15:0] merged_sot;
-            logic [15:0] wrap_sot;
-            logic        closed_end;
-            logic        half;
-
-            half = a1_cur_half[q];
-            for (int p = 0; p < 16; p++) begin
-                merged_sot[p] = merge_write[q][p] && !keep_old[q][p] ? lane_sot[p][q] : open_sot[q][half][p];
-                wrap_sot[p] = lane_sot[p][q];
-            end
-            closed_end = a1_wraps[q] ? lane_sot[0][q] : a1_last_eot[q];
-
-            open_sot_next[q] = open_sot[q];
-            open_end_next[q] = open_end[q];
-            prev_sot_next[q] = prev_sot[q];
-            prev_end_next[q] = prev_end[q];
-            if (a1_queue_on[q]) begin
-                open_sot_next[q][half] = merged_sot;
-                open_end_next[q][half] = a1_last_eot[q];
-                if (a1_line_close[q]) begin
-                    open_end_next[q][half] = closed_end;
-                    if (!half) begin
-                        open_sot_next[q][1] = wrap_sot;
-                        open_end_next[q][1] = a1_last_eot[q];
-                    end else begin
-                        prev_sot_next[q][0] = open_sot[q][0];
-                        prev_sot_next[q][1] = merged_sot;
-                        prev_end_next[q][0] = open_end[q][0];
-                        prev_end_next[q][1] = closed_end;
-                        open_sot_next[q][0] = wrap_sot;
-                        open_end_next[q][0] = a1_last_eot[q];
-                    end
+                if (seg_on[j] && seg_last[j] && seg_queue[j] == 4'(q)) begin
+                    open_load[q] = 1'b1;
+                    open_seg[q] = 3'(j);
                 end
             end
         end
     end
 
-    // Last closed pairs for the descriptor writes, and the pending writes
-    logic [11:0][7:0] view2_prev_pair;
-    logic [11:0]      line_written;
-    logic [11:0][8:0] line_addr;
-    logic [1:0]       bank_waiting_one;   // a line of the bank is pending
-    logic [1:0]       bank_waiting_two;   // two or more are
-    logic [1:0]       waiting_one_next;
-    logic [1:0]       waiting_two_next;
-    logic [11:0]      desc_pending;
-    logic [11:0]      desc_written;
-    logic [11:0]      link_written;
-
-    // The egress keeps its own copies of the same view
-    (* keep *) always_ff @(posedge clk) begin
-        view2_prev_pair <= view1_prev_pair;
-    end
-
-    always_ff @(posedge clk) begin
-        open_sot <= open_sot_next;
-        open_end <= open_end_next;
-        prev_sot <= prev_sot_next;
-        prev_end <= prev_end_next;
-        for (int q = 0; q < 12; q++) begin
-            if (a1_line_close[q]) begin
-                line_addr[q] <= a1_closed_line[q];
-            end
-            if (a1_link_event[q]) begin
-                link_from[q] <= a1_link_from[q];
-                link_to[q] <= a1_link_to[q];
-            end
-        end
-        if (merge_rst) begin
-            line_pending <= '0;
-            bank_waiting_one <= '0;
-            bank_waiting_two <= '0;
-            desc_pending <= '0;
-            link_pending <= '0;
-        end else begin
-            line_pending <= (line_pending & ~line_written) | a1_line_close;
-            bank_waiting_one <= waiting_one_next;
-            bank_waiting_two <= waiting_two_next;
-            desc_pending <= (desc_pending & ~desc_written) | a1_pair_close;
-            link_pending <= (link_pending & ~link_written) | a1_link_event;
-        end
-    end
-
-    assign view_open = view1_open;
-    assign view_open_pair = view1_pair;
-    assign view_half = view1_half;
-    assign view_fill = view1_fill;
-    assign view_prev_valid = view1_prev_valid;
-    assign view_prev_pair = view1_prev_pair;
-    assign q_open_sot = open_sot;
-    assign q_open_end = open_end;
-    assign q_prev_sot = prev_sot;
-    assign q_prev_end = prev_end;
-
-    // Copy of the A1 closes for the egress, apart from the allocator's own
-    // load. It is stored inverted so that synthesis keeps both registers.
-    logic [11:0] closing_inverted;
+    // A1 REGISTER
+    logic                          a1_valid;
+    logic                          a1_done;
+    logic [511:0]                  a1_data;
+    logic [1:0][19:0][1:0]         a1_shift;
+    logic [1:0][VQ-1:0]            a1_wq_valid;
+    logic [1:0][VQ-1:0]            a1_placed;
+    logic [1:0][VQ-1:0]            a1_wq_bank;
+    logic [1:0][VQ-1:0][1:0]       a1_wq_port;
+    logic [1:0][VQ-1:0][7:0]       a1_wq_addr;
+    logic [1:0][VQ-1:0]            a1_wq_merge;
+    logic [1:0][VQ-1:0][2:0]       a1_wq_merge_seg;
+    logic [SEGS-1:0][3:0]          a1_seg_queue;
+    logic [SEGS-1:0]               a1_seg_first;
+    logic [SEGS-1:0][SEGS-1:0]     a1_seg_prior;
+    logic [SEGS-1:0][1:0]          a1_seg_lane;
+    logic [SEGS-1:0][2:0]          a1_seg_tail_quad;
+    logic [SEGS-1:0][1:0]          a1_seg_end_lane;
+    logic [SEGS-1:0]               a1_seg_short;
+    logic [11:0]                   a1_open_load;
+    logic [11:0][2:0]              a1_open_seg;
+    logic [SEGS-1:0]               a1_vis_on;       // last segment of its queue
+    logic [SEGS-1:0][7:0]          a1_vis_pair;
+    logic [SEGS-1:0][5:0]          a1_vis_end;
 
     always_ff @(posedge clk) begin
-        if (merge_rst) begin
-            closing_inverted <= '1;
-        end else begin
-            closing_inverted <= ~a0_line_close;
-        end
-    end
-
-    assign q_closing = ~closing_inverted;
-    assign line_pending_addr = line_addr;
-
-    // ---------------------------------------------------------------------
-    // A3 WRITE
-    // ---------------------------------------------------------------------
-
-    // Bank hold: E0 picks no read of a bank when that read could delay a
-    // line write that cannot wait. A read may delay only a single line that
-    // closes in this cycle, whose queue does not close again next cycle, and
-    // only when no other line of the bank closes next cycle; that line is
-    // then written in the cycle after. The closed-line register is one deep
-    // and a queue can close its next line one cycle later, so a line must
-    // never wait behind another that also cannot wait.
-    // A line stays pending past this cycle when its bank holds two or more, or
-    // one while E1 reads the bank. Both counts, and the term that depends on
-    // the closes alone, are registered a cycle ahead, so the hold is a few
-    // gates from registers and the E1 read strobes enter at its last gate.
-    logic [1:0] close_hold;
-    logic [1:0] close_hold_next;
-
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            logic [11:0] fresh;
-            logic [11:0] upcoming;
-            logic [11:0] fresh_rest;
-
-            for (int q = 0; q < 12; q++) begin
-                fresh[q] = a0_line_close[q] && a0_closed_line[q][0] == b[0];
-                upcoming[q] = line_close[q] && closed_line[q][0] == b[0];
-            end
-            fresh_rest = fresh & (fresh - 12'd1);
-            close_hold_next[b] = (fresh != 0) && (fresh_rest != 0 || (fresh & line_close) != 0 || upcoming != 0);
-            bank_hold[b] = bank_waiting_two[b] || (bank_waiting_one[b] && (bank_read[b] || asm_read[b])) || close_hold[b];
-        end
-    end
-
-    // Write order: a queue that closes again in this cycle goes first, then
-    // one that closes next cycle, then the lowest queue
-    function automatic logic [11:0] first_write(input logic [11:0] candidate,
-                                                input logic [11:0] urgent,
-                                                input logic [11:0] soon);
-        logic [11:0] chosen;
-
-        chosen = ((candidate & urgent) != 0) ? (candidate & urgent) :
-                 ((candidate & soon) != 0) ? (candidate & soon) : candidate;
-        return chosen & ~(chosen - 12'd1);
-    endfunction
-
-    // Line writes. The choice ignores the egress read, which only cancels it,
-    // so the write data select does not wait for E1. The choice and its bank
-    // address are registered a cycle ahead from the next pending set, which
-    // keeps the priority off the write data and off the egress read of the
-    // assembly registers. A bank has a choice exactly when a line of it is
-    // pending.
-    logic [1:0][11:0] line_choice;
-    logic [1:0][7:0]  line_choice_addr;
-    logic [1:0][11:0] line_grant;
-    logic [1:0][11:0] choice_next;
-    logic [1:0][7:0]  choice_addr_next;
-
-    always_comb begin
-        line_written = '0;
-        for (int b = 0; b < 2; b++) begin
-            line_grant[b] = (bank_read[b] || asm_read[b]) ? 12'd0 : line_choice[b];
-            line_written = line_written | line_grant[b];
-
-            bank_we[b] = bank_waiting_one[b] && !(bank_read[b] || asm_read[b]);
-            bank_ce[b] = bank_we[b] | bank_read[b];
-
-            // The address of an idle bank is free, so the read strobe alone
-            // selects it and the write cancel stays off the macro address
-            bank_addr[b] = bank_read[b] ? bank_read_addr : line_choice_addr[b];
-        end
-    end
-
-    // Pending lines and the write choice of each bank in the next cycle
-    always_comb begin
-        logic [11:0]      pending_next;
-        logic [11:0][8:0] addr_next;
-
-        pending_next = (line_pending & ~line_written) | a1_line_close;
-        for (int q = 0; q < 12; q++) begin
-            addr_next[q] = a1_line_close[q] ? a1_closed_line[q] : line_addr[q];
-        end
-        for (int b = 0; b < 2; b++) begin
-            logic [11:0] waiting;
-
-            for (int q = 0; q < 12; q++) begin
-                waiting[q] = pending_next[q] && addr_next[q][0] == b[0];
-            end
-            waiting_one_next[b] = waiting != 0;
-            waiting_two_next[b] = (waiting & (waiting - 12'd1)) != 0;
-            choice_next[b] = first_write(waiting, a0_line_close, line_close);
-            choice_addr_next[b] = '0;
-            for (int q = 0; q < 12; q++) begin
-                choice_addr_next[b] = choice_addr_next[b] | ({8{choice_next[b][q]}} & addr_next[q][8:1]);
+        if (take) begin
+            a1_data <= ck_data;
+            a1_shift <= pos_shift;
+            a1_wq_valid <= wq_valid;
+            a1_wq_bank <= wq_bank;
+            a1_wq_port <= wq_port;
+            a1_wq_addr <= wq_addr;
+            a1_wq_merge <= wq_merge;
+            a1_wq_merge_seg <= wq_merge_seg;
+            a1_seg_queue <= seg_queue;
+            a1_seg_first <= seg_first;
+            a1_seg_prior <= seg_prior;
+            a1_seg_lane <= seg_lane;
+            a1_seg_tail_quad <= seg_tail_quad;
+            a1_seg_end_lane <= seg_end_lane;
+            a1_seg_short <= seg_short;
+            a1_open_load <= open_load;
+            a1_open_seg <= open_seg;
+            for (int j = 0; j < SEGS; j++) begin
+                a1_vis_on[j] <= seg_on[j] && seg_last[j];
+                a1_vis_pair[j] <= seg_cross[j] ? seg_new_pair[j] : q_tail_pair[seg_queue[j]];
+                a1_vis_end[j] <= seg_cross[j] ? seg_end[j] - 6'd32 : seg_end[j];
             end
         end
     end
 
-    // Line select of each bank: the line being written, or the open line that
-    // the egress reads in E1, which keeps that bank free of writes. The lane
-    // slices apply it.
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            for (int q = 0; q < 12; q++) begin
-                line_select[b][q] = asm_read[b] ? asm_read_queue == 4'(q) : line_choice[b][q];
-            end
-        end
-    end
-
-    // Descriptor writes: entry i holds the start masks of both lines of pair i
-    // in fill order, with a continuation bit for each. The grant is registered
-    // a cycle ahead like the line choice.
-    logic [11:0] desc_grant;
-    logic [11:0] desc_pending_next;
-
-    assign desc_pending_next = (desc_pending & ~desc_written) | a1_pair_close;
-    assign desc_written = desc_grant;
+    // A1 ROTATE
+    logic [1:0][19:0][31:0] vec;
 
     always_comb begin
-        desc_we = desc_busy;
-        desc_ce = desc_busy | desc_read;
-        desc_addr = '0;
-        desc_wdata = '0;
-        for (int q = 0; q < 12; q++) begin
-            desc_addr = desc_addr | ({8{desc_grant[q]}} & view2_prev_pair[q]);
-            desc_wdata = desc_wdata |
-                         ({34{desc_grant[q]}} & {!prev_end[q][1], prev_sot[q][1], !prev_end[q][0], prev_sot[q][0]});
-        end
-        if (!desc_busy) begin
-            desc_addr = desc_read_addr;
-        end
-    end
+        logic [3:0][31:0] near;
 
-    // Link writes: entry i holds the pair that follows pair i in its queue.
-    // Pairs close only when full, so the entry carries no line fill.
-    logic [11:0] link_grant;
-    logic [11:0] link_pending_next;
-
-    assign link_pending_next = (link_pending & ~link_written) | a1_link_event;
-    assign link_written = link_grant;
-
-    // Next link state, for the egress's registered compares
-    always_comb begin
-        link_pending_ahead = merge_rst ? 12'd0 : link_pending_next;
-        for (int q = 0; q < 12; q++) begin
-            link_from_ahead[q] = a1_link_event[q] ? a1_link_from[q] : link_from[q];
-        end
-    end
-
-    always_comb begin
-        link_we = link_busy;
-        link_ce = link_busy | link_read;
-        link_addr = '0;
-        link_wdata = '0;
-        for (int q = 0; q < 12; q++) begin
-            link_addr = link_addr | ({8{link_grant[q]}} & link_from[q]);
-            link_wdata = link_wdata | ({34{link_grant[q]}} & {26'd0, link_to[q]});
-        end
-        if (!link_busy) begin
-            link_addr = link_read_addr;
-        end
-    end
-
-    // Write choices for the next cycle
-    always_ff @(posedge clk) begin
-        line_choice_addr <= choice_addr_next;
-        if (merge_rst) begin
-            close_hold <= '0;
-            line_choice <= '0;
-            desc_grant <= '0;
-            desc_busy <= 1'b0;
-            link_grant <= '0;
-            link_busy <= 1'b0;
-        end else begin
-            close_hold <= close_hold_next;
-            line_choice <= choice_next;
-            desc_grant <= first_write(desc_pending_next, a0_pair_close, pair_close);
-            desc_busy <= desc_pending_next != 0;
-            link_grant <= first_write(link_pending_next, a0_link_event, link_event);
-            link_busy <= link_pending_next != 0;
-        end
-    end
-
-    // ---------------------------------------------------------------------
-    // CHECKS
-    // ---------------------------------------------------------------------
-
-    // Every copy registered a cycle ahead must equal the value worked out
-    // from this cycle's own state
-    logic [11:0][1:0][15:0] line_load_check;
-    logic [1:0][11:0] line_candidate;
-    logic [1:0][11:0] hold_fresh;
-    logic [1:0][11:0] hold_upcoming;
-
-    always_comb begin
-        for (int q = 0; q < 12; q++) begin
-            for (int p = 0; p < 16; p++) begin
-                for (int h = 0; h < 2; h++) begin
-                    line_load_check[q][h][p] = (|merge_select[q][p]) && ((h[0] ^ a1_cur_half[q]) == keep_old[q][p]);
+        for (int v = 0; v < 2; v++) begin
+            for (int x = 0; x < 20; x++) begin
+                for (int d = 0; d < 4; d++) begin
+                    near[d] = (x >= d && x - d < 16) ? a1_data[32*((x - d + 16) % 16) +: 32] : 32'd0;
                 end
-            end
-        end
-        for (int b = 0; b < 2; b++) begin
-            for (int q = 0; q < 12; q++) begin
-                line_candidate[b][q] = line_pending[q] && line_addr[q][0] == b[0];
-                hold_fresh[b][q] = a1_line_close[q] && a1_closed_line[q][0] == b[0];
-                hold_upcoming[b][q] = a0_line_close[q] && a0_closed_line[q][0] == b[0];
+                vec[v][x] = near[a1_shift[v][x]];
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst) begin
-            assert (prefetch_count >= 5'(pairs_taken));
-            assert ((a1_line_close & line_pending & ~line_written) == 0);
-            assert ((a1_pair_close & desc_pending & ~desc_written) == 0);
-            assert ((a1_link_event & link_pending & ~link_written) == 0);
-            for (int b = 0; b < 2; b++) begin
-                assert (line_choice[b] == first_write(line_candidate[b], a1_line_close, a0_line_close));
+    // A1 PRIOR AND TAIL QUADS
+    // The lanes of a segment's first quad below its start lane hold the queue's earlier DWs:
+    // the tail of the latest earlier segment of the queue in this chunk, else its open quad.
+    logic [11:0][2:0][31:0]     open_quad;
+    logic [SEGS-1:0][2:0][31:0] prior;
+    logic [SEGS-1:0][2:0][31:0] tail;
+
+    always_comb begin
+        logic [2:0][31:0] raw;
+
+        for (int j = 0; j < SEGS; j++) begin
+            prior[j] = '0;
+            if (a1_seg_first[j]) begin
                 for (int q = 0; q < 12; q++) begin
-                    assert (!line_choice[b][q] || line_choice_addr[b] == line_addr[q][8:1]);
-                end
-                assert (bank_waiting_one[b] == (line_candidate[b] != 0));
-                assert (close_hold[b] == ((hold_fresh[b] != 0) &&
-                                          ((hold_fresh[b] & (hold_fresh[b] - 12'd1)) != 0 ||
-                                           (hold_fresh[b] & a0_line_close) != 0 ||
-                                           hold_upcoming[b] != 0)));
-            end
-            assert (desc_grant == first_write(desc_pending, a1_pair_close, a0_pair_close));
-            assert (link_grant == first_write(link_pending, a1_link_event, a0_link_event));
-            assert (q_closing == a1_line_close);
-            assert (a1_line_load == line_load_check);
-            for (int q = 0; q < 12; q++) begin
-                assert (tail_need_at[q] == (!tail_open[q] ? 5'd1 :
-                                            !tail_half[q] ? 5'd17 : 5'd17 - 5'(tail_fill[q])));
-            end
-            for (int q = 0; q < 12; q++) begin
-                for (int k = 0; k < 4; k++) begin
-                    if (3'(2'(k - barrier_head[q])) < barrier_used[q]) begin
-                        assert (entry_left[q][k] == barrier_end[q][k] - starts_taken[q]);
+                    if (a1_seg_queue[j] == 4'(q)) begin
+                        prior[j] = open_quad[q];
                     end
                 end
-                assert (barrier_used[q] == 0 ||
-                        barrier_last[q] == barrier_val[q][2'(barrier_head[q] + 2'(barrier_used[q]) - 2'd1)]);
-                // A chunk with early groups has a P between its starts, so its
-                // barrier lies above every one already pushed and never joins one
-                assert (!(a0_barrier_push[q] && a0_early_valid[q] && barrier_used[q] != 0 &&
-                          barrier_last[q] == a0_barrier_value[q]));
+            end else begin
+                for (int i = 0; i < j; i++) begin
+                    if (a1_seg_prior[j][i]) begin
+                        prior[j] = tail[i];
+                    end
+                end
             end
-            assert (desc_busy == (desc_pending != 0));
-            assert (link_busy == (link_pending != 0));
+            raw = '0;
+            for (int m = 0; m < VQ; m++) begin
+                if (a1_seg_tail_quad[j] == 3'(m)) begin
+                    for (int l = 0; l < 3; l++) begin
+                        raw[l] = vec[j % 2][4*m+l];
+                    end
+                end
+            end
+            for (int l = 0; l < 3; l++) begin
+                tail[j][l] = (a1_seg_short[j] && 2'(l) < a1_seg_lane[j]) ? prior[j][l] : raw[l];
+            end
         end
     end
+
+    // Write data of each complete quad
+    logic [1:0][VQ-1:0][127:0] wq_data;
+
+    always_comb begin
+        logic [2:0][31:0] merge_from;
+
+        for (int v = 0; v < 2; v++) begin
+            for (int m = 0; m < VQ; m++) begin
+                merge_from = '0;
+                for (int j = v; j < SEGS; j += 2) begin
+                    if (a1_wq_merge_seg[v][m] == 3'(j)) begin
+                        merge_from = prior[j];
+                    end
+                end
+                for (int l = 0; l < 4; l++) begin
+                    wq_data[v][m][32*l +: 32] = vec[v][4*m+l];
+                end
+                for (int l = 0; l < 3; l++) begin
+                    if (a1_wq_merge[v][m] && 2'(l) < a1_seg_lane[a1_wq_merge_seg[v][m]]) begin
+                        wq_data[v][m][32*l +: 32] = merge_from[l];
+                    end
+                end
+            end
+        end
+    end
+
+    // QUAD WRITE REGISTERS
+    // Each bank port has two registers, A loaded from vector 0 and B from vector 1, and writes
+    // one of them a cycle, the one that has waited. Bank writes win over egress reads, and the
+    // egress picks no read that needs a port written in that cycle.
+    logic [1:0][7:0]          wr_valid;      // [A or B][bank * 4 + port]
+    logic [1:0][7:0][127:0]   wr_data;
+    logic [1:0][7:0][7:0]     wr_addr;
+    logic [7:0]               wr_turn_b;     // B has waited longer
+    logic [1:0][7:0]          wr_go;
+    logic [1:0][7:0]          wr_free;
+    logic [1:0][7:0]          wr_load;
+    logic [1:0][7:0][2:0]     wr_load_quad;
+    logic [1:0][VQ-1:0]       place;
+
+    always_comb begin
+        logic [2:0] port;
+
+        for (int p = 0; p < 8; p++) begin
+            wr_go[1][p] = wr_valid[1][p] && (!wr_valid[0][p] || wr_turn_b[p]);
+            wr_go[0][p] = wr_valid[0][p] && !wr_go[1][p];
+            wr_free[0][p] = !wr_valid[0][p] || wr_go[0][p];
+            wr_free[1][p] = !wr_valid[1][p] || wr_go[1][p];
+        end
+        wr_load = '0;
+        wr_load_quad = '0;
+        place = '0;
+        for (int v = 0; v < 2; v++) begin
+            for (int m = 0; m < VQ; m++) begin
+                port = {a1_wq_bank[v][m], a1_wq_port[v][m]};
+                if (a1_valid && a1_wq_valid[v][m] && !a1_placed[v][m] && wr_free[v][port] && !wr_load[v][port]) begin
+                    place[v][m] = 1'b1;
+                    wr_load[v][port] = 1'b1;
+                    wr_load_quad[v][port] = 3'(m);
+                end
+            end
+        end
+        a1_done = ((a1_placed | place) & a1_wq_valid) == a1_wq_valid;
+        a1_stall = a1_valid && !a1_done;
+        for (int p = 0; p < 8; p++) begin
+            port_busy[p] = wr_load[0][p] || wr_load[1][p] || (wr_valid[0][p] && !wr_go[0][p])
+                           || (wr_valid[1][p] && !wr_go[1][p]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int v = 0; v < 2; v++) begin
+            for (int p = 0; p < 8; p++) begin
+                if (wr_load[v][p]) begin
+                    wr_data[v][p] <= wq_data[v][wr_load_quad[v][p]];
+                    wr_addr[v][p] <= a1_wq_addr[v][wr_load_quad[v][p]];
+                end
+            end
+        end
+        if (rst) begin
+            wr_valid <= '0;
+            wr_turn_b <= '0;
+            a1_valid <= 1'b0;
+            a1_placed <= '0;
+        end else begin
+            for (int p = 0; p < 8; p++) begin
+                wr_valid[0][p] <= (wr_valid[0][p] && !wr_go[0][p]) || wr_load[0][p];
+                wr_valid[1][p] <= (wr_valid[1][p] && !wr_go[1][p]) || wr_load[1][p];
+                wr_turn_b[p] <= wr_valid[1][p] && !wr_go[1][p];
+            end
+            if (take) begin
+                a1_valid <= 1'b1;
+                a1_placed <= '0;
+            end else if (a1_done) begin
+                a1_valid <= 1'b0;
+                a1_placed <= '0;
+            end else begin
+                a1_placed <= a1_placed | place;
+            end
+        end
+    end
+
+    // BANK PORTS
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            for (int p = 0; p < 4; p++) begin
+                logic write;
+                logic read;
+
+                write = wr_go[0][4*b+p] || wr_go[1][4*b+p];
+                read = rd_valid && rd_bank == 1'(b) && rd_ports[p];
+                bank_ce[b][p] = write || read;
+                bank_we[b][p] = write;
+                bank_addr[b][p] = wr_go[1][4*b+p] ? wr_addr[1][4*b+p] : wr_go[0][4*b+p] ? wr_addr[0][4*b+p] : rd_addr;
+                bank_wdata[b][p] = wr_go[1][4*b+p] ? wr_data[1][4*b+p] : wr_data[0][4*b+p];
+            end
+        end
+    end
+
+    // OPEN QUADS
+    // Loaded when the chunk leaves A1, so the merges of every pass see the values before it.
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 12; q++) begin
+            if (a1_valid && a1_done && a1_open_load[q]) begin
+                open_quad[q] <= tail[a1_open_seg[q]];
+            end
+        end
+    end
+
+    for (genvar q = 0; q < 12; q++) begin : gen_open_data
+        assign open_data[q] = open_quad[q];
+    end
+
+    // VISIBLE FILL
+    // The quads that a chunk places in the write registers are written within two cycles of
+    // its last pass, so its queues' visible fills move two cycles after it leaves A1. Until
+    // then the open quad register is ahead of the visible fill and only whole quads are read.
+    logic [1:0]                 vis_stage_valid;
+    logic [1:0][SEGS-1:0]       vis_stage_on;
+    logic [1:0][SEGS-1:0][3:0]  vis_stage_queue;
+    logic [1:0][SEGS-1:0][7:0]  vis_stage_pair;
+    logic [1:0][SEGS-1:0][5:0]  vis_stage_end;
+    logic [11:0][7:0]           q_vis_pair;
+    logic [11:0][5:0]           q_vis_end;
+
+    always_ff @(posedge clk) begin
+        vis_stage_on[0] <= a1_vis_on;
+        vis_stage_queue[0] <= a1_seg_queue;
+        vis_stage_pair[0] <= a1_vis_pair;
+        vis_stage_end[0] <= a1_vis_end;
+        vis_stage_on[1] <= vis_stage_on[0];
+        vis_stage_queue[1] <= vis_stage_queue[0];
+        vis_stage_pair[1] <= vis_stage_pair[0];
+        vis_stage_end[1] <= vis_stage_end[0];
+        if (rst) begin
+            vis_stage_valid <= '0;
+            q_vis_end <= '0;
+            q_vis_pair <= '0;
+        end else begin
+            vis_stage_valid <= {vis_stage_valid[0], a1_valid && a1_done};
+            for (int q = 0; q < 12; q++) begin
+                for (int j = 0; j < SEGS; j++) begin
+                    if (vis_stage_valid[1] && vis_stage_on[1][j] && vis_stage_queue[1][j] == 4'(q)) begin
+                        q_vis_pair[q] <= vis_stage_pair[1][j];
+                        q_vis_end[q] <= vis_stage_end[1][j];
+                    end
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        logic ahead;
+
+        for (int q = 0; q < 12; q++) begin
+            ahead = 1'b0;
+            for (int s = 0; s < 2; s++) begin
+                for (int j = 0; j < SEGS; j++) begin
+                    if (vis_stage_valid[s] && vis_stage_on[s][j] && vis_stage_queue[s][j] == 4'(q)) begin
+                        ahead = 1'b1;
+                    end
+                end
+            end
+            vis_pair[q] = q_vis_pair[q];
+            vis_end[q] = ahead ? {q_vis_end[q][5:2], 2'b00} : q_vis_end[q];
+        end
+    end
+
+    // QUEUE VIEW
+    assign tail_valid = q_tail_valid;
+    assign tail_pair = q_tail_pair;
+    assign tail_pos = q_fill;
+    assign tail_done = q_done;
+    assign open_sot = q_open_sot;
+    assign prev_valid = q_prev_valid;
+    assign prev_pair = q_prev_pair;
+    assign prev_sot = q_prev_sot;
 
 endmodule

@@ -46,7 +46,7 @@ module fcm_unpack #(
     // An entry is held from its data write until the chunk select leaves it, at least three
     // cycles. Four entries are reached at line rate with 3-DW TLPs at four slots, so five leave
     // one spare for NOP runs.
-    localparam int DEPTH = 5;
+    localparam int DEPTH = 8;
     localparam int LAST_DWS = 11;    // TLP DWs of beat 3
 
     // FUNCTIONS

@@ -1,6 +1,6 @@
 // Receive buffer and shared flow-control credit manager of one PCIe 6.0 flit-mode x4 port.
 module saltbush_fcm #(
-    parameter int HDR_SLOTS = 4
+    parameter int HDR_SLOTS = 5
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -90,6 +90,7 @@ module saltbush_fcm #(
     logic [HDR_SLOTS-1:0][1:0]  ck_slot_cls;
     logic [HDR_SLOTS-1:0][2:0]  ck_slot_tc;
     logic [HDR_SLOTS-1:0][8:0]  ck_slot_data_cr;
+    logic                       ck_hold;
 
     // DECODED FLOW-CONTROL DLLPS
     logic        fc_valid;
@@ -153,7 +154,7 @@ module saltbush_fcm #(
         .ck_slot_cls      (ck_slot_cls),
         .ck_slot_tc       (ck_slot_tc),
         .ck_slot_data_cr  (ck_slot_data_cr),
-        .ck_hold          (1'b0),
+        .ck_hold          (ck_hold),
         .fc_valid         (fc_valid),
         .fc_kind          (fc_kind),
         .fc_cls           (fc_cls),
@@ -173,183 +174,148 @@ module saltbush_fcm #(
     );
 
     // BUFFER: ALLOCATOR, EGRESS READER AND MEMORIES
-    logic [11:0]             view_open;
-    logic [11:0][7:0]        view_open_pair;
-    logic [11:0]             view_half;
-    logic [11:0][3:0]        view_fill;
-    logic [11:0]             view_prev_valid;
-    logic [11:0][7:0]        view_prev_pair;
-    logic [11:0][1:0][15:0]  q_open_sot;
-    logic [11:0][1:0]        q_open_end;
-    logic [11:0][1:0][15:0]  q_prev_sot;
-    logic [11:0][1:0]        q_prev_end;
-    logic [11:0]             q_closing;
-    logic [11:0]             line_pending;
-    logic [11:0][8:0]        line_pending_addr;
-    logic [1:0]              bank_hold;
-    logic [11:0]             link_pending;
-    logic [11:0][7:0]        link_from;
-    logic [11:0]             link_pending_ahead;
-    logic [11:0][7:0]        link_from_ahead;
-    logic [11:0][7:0]        link_to;
-    logic                    link_busy;
-    logic                    desc_busy;
-    logic [11:0][3:0]        order_allowed;
-    logic [11:0][2:0]        order_taken;
-    logic [3:0][12:0]        p_sent;
-    logic                    free_valid;
-    logic [7:0]              free_pair;
-
-    logic [1:0]              bank_read;
-    logic [7:0]              bank_read_addr;
-    logic [1:0]              asm_read;
-    logic [3:0]              asm_read_queue;
-    logic [1:0][511:0]       line_data;
-    logic [1:0]              bank_ce;
-    logic [1:0]              bank_we;
-    logic [1:0][7:0]         bank_addr;
-    logic [1:0][511:0]       bank_rdata;
-    logic                    link_read;
-    logic [7:0]              link_read_addr;
-    logic                    link_ce;
-    logic                    link_we;
-    logic [7:0]              link_addr;
-    logic [33:0]             link_wdata;
-    logic [33:0]             link_rdata;
-    logic                    desc_read;
-    logic [7:0]              desc_read_addr;
-    logic                    desc_ce;
-    logic                    desc_we;
-    logic [7:0]              desc_addr;
-    logic [33:0]             desc_wdata;
-    logic [33:0]             desc_rdata;
+    logic [11:0]               tail_valid;
+    logic [11:0][7:0]          tail_pair;
+    logic [11:0][5:0]          tail_pos;
+    logic [11:0]               tail_done;
+    logic [11:0][31:0]         open_sot;
+    logic [11:0]               prev_valid;
+    logic [11:0][7:0]          prev_pair;
+    logic [11:0][31:0]         prev_sot;
+    logic [11:0][7:0]          vis_pair;
+    logic [11:0][5:0]          vis_end;
+    logic [11:0][95:0]         open_data;
+    logic [7:0]                port_busy;
+    logic                      meta_busy;
+    logic [11:0][1:0][2:0]     ord_count;
+    logic [11:0][1:0][12:0]    ord_mark;
+    logic                      rd_valid;
+    logic                      rd_bank;
+    logic [7:0]                rd_addr;
+    logic [3:0]                rd_ports;
+    logic                      meta_read;
+    logic [7:0]                meta_read_addr;
+    logic                      free_valid;
+    logic [7:0]                free_pair;
+    logic [1:0][3:0]           bank_ce;
+    logic [1:0][3:0]           bank_we;
+    logic [1:0][3:0][7:0]      bank_addr;
+    logic [1:0][3:0][127:0]    bank_wdata;
+    logic [1:0][3:0][127:0]    bank_rdata;
+    logic                      link_ce;
+    logic                      link_we;
+    logic [7:0]                link_addr;
+    logic [33:0]               link_wdata;
+    logic [33:0]               link_rdata;
+    logic                      desc_ce;
+    logic                      desc_we;
+    logic [7:0]                desc_addr;
+    logic [33:0]               desc_wdata;
+    logic [33:0]               desc_rdata;
 
     fcm_alloc #(
         .HDR_SLOTS(HDR_SLOTS)
     ) u_alloc (
-        .clk              (clk),
-        .rst              (core_rst),
-        .scan_en          (scan_en),
-        .cfg_tc_map       (cfg_tc_map),
-        .ck_valid         (ck_valid),
-        .ck_data          (ck_data),
-        .ck_count         (ck_count),
-        .ck_sot           (ck_sot),
-        .ck_eot           (ck_eot),
-        .ck_slot_valid    (ck_slot_valid),
-        .ck_slot_pos      (ck_slot_pos),
-        .ck_slot_cls      (ck_slot_cls),
-        .ck_slot_tc       (ck_slot_tc),
-        .ck_slot_data_cr  (ck_slot_data_cr),
-        .rx_tlp_valid     (rx_tlp_valid),
-        .rx_tlp_vc        (rx_tlp_vc),
-        .rx_tlp_cls       (rx_tlp_cls),
-        .rx_tlp_data_cr   (rx_tlp_data_cr),
-        .view_open        (view_open),
-        .view_open_pair   (view_open_pair),
-        .view_half        (view_half),
-        .view_fill        (view_fill),
-        .view_prev_valid  (view_prev_valid),
-        .view_prev_pair   (view_prev_pair),
-        .q_open_sot       (q_open_sot),
-        .q_open_end       (q_open_end),
-        .q_prev_sot       (q_prev_sot),
-        .q_prev_end       (q_prev_end),
-        .q_closing        (q_closing),
-        .line_pending     (line_pending),
-        .line_pending_addr(line_pending_addr),
-        .bank_hold        (bank_hold),
-        .link_pending     (link_pending),
-        .link_from        (link_from),
-        .link_pending_ahead(link_pending_ahead),
-        .link_from_ahead  (link_from_ahead),
-        .link_to          (link_to),
-        .link_busy        (link_busy),
-        .desc_busy        (desc_busy),
-        .order_allowed    (order_allowed),
-        .order_taken      (order_taken),
-        .p_sent           (p_sent),
-        .free_valid       (free_valid),
-        .free_pair        (free_pair),
-        .bank_read        (bank_read),
-        .bank_read_addr   (bank_read_addr),
-        .asm_read         (asm_read),
-        .asm_read_queue   (asm_read_queue),
-        .line_data        (line_data),
-        .bank_ce          (bank_ce),
-        .bank_we          (bank_we),
-        .bank_addr        (bank_addr),
-        .link_read        (link_read),
-        .link_read_addr   (link_read_addr),
-        .link_ce          (link_ce),
-        .link_we          (link_we),
-        .link_addr        (link_addr),
-        .link_wdata       (link_wdata),
-        .desc_read        (desc_read),
-        .desc_read_addr   (desc_read_addr),
-        .desc_ce          (desc_ce),
-        .desc_we          (desc_we),
-        .desc_addr        (desc_addr),
-        .desc_wdata       (desc_wdata)
+        .clk            (clk),
+        .rst            (core_rst),
+        .cfg_tc_map     (cfg_tc_map),
+        .ck_valid       (ck_valid),
+        .ck_data        (ck_data),
+        .ck_count       (ck_count),
+        .ck_sot         (ck_sot),
+        .ck_eot         (ck_eot),
+        .ck_slot_valid  (ck_slot_valid),
+        .ck_slot_pos    (ck_slot_pos),
+        .ck_slot_cls    (ck_slot_cls),
+        .ck_slot_tc     (ck_slot_tc),
+        .ck_slot_data_cr(ck_slot_data_cr),
+        .ck_hold        (ck_hold),
+        .rx_tlp_valid   (rx_tlp_valid),
+        .rx_tlp_vc      (rx_tlp_vc),
+        .rx_tlp_cls     (rx_tlp_cls),
+        .rx_tlp_data_cr (rx_tlp_data_cr),
+        .ord_count      (ord_count),
+        .ord_mark       (ord_mark),
+        .tail_valid     (tail_valid),
+        .tail_pair      (tail_pair),
+        .tail_pos       (tail_pos),
+        .tail_done      (tail_done),
+        .open_sot       (open_sot),
+        .prev_valid     (prev_valid),
+        .prev_pair      (prev_pair),
+        .prev_sot       (prev_sot),
+        .vis_pair       (vis_pair),
+        .vis_end        (vis_end),
+        .open_data      (open_data),
+        .port_busy      (port_busy),
+        .meta_busy      (meta_busy),
+        .rd_valid       (rd_valid),
+        .rd_bank        (rd_bank),
+        .rd_addr        (rd_addr),
+        .rd_ports       (rd_ports),
+        .meta_read      (meta_read),
+        .meta_read_addr (meta_read_addr),
+        .free_valid     (free_valid),
+        .free_pair      (free_pair),
+        .bank_ce        (bank_ce),
+        .bank_we        (bank_we),
+        .bank_addr      (bank_addr),
+        .bank_wdata     (bank_wdata),
+        .link_ce        (link_ce),
+        .link_we        (link_we),
+        .link_addr      (link_addr),
+        .link_wdata     (link_wdata),
+        .desc_ce        (desc_ce),
+        .desc_we        (desc_we),
+        .desc_addr      (desc_addr),
+        .desc_wdata     (desc_wdata)
     );
 
     fcm_egress u_egress (
-        .clk              (clk),
-        .rst              (core_rst),
-        .scan_en          (scan_en),
-        .view_open        (view_open),
-        .view_open_pair   (view_open_pair),
-        .view_half        (view_half),
-        .view_fill        (view_fill),
-        .view_prev_valid  (view_prev_valid),
-        .view_prev_pair   (view_prev_pair),
-        .q_open_sot       (q_open_sot),
-        .q_open_end       (q_open_end),
-        .q_prev_sot       (q_prev_sot),
-        .q_prev_end       (q_prev_end),
-        .q_closing        (q_closing),
-        .line_data        (line_data),
-        .line_pending     (line_pending),
-        .line_pending_addr(line_pending_addr),
-        .bank_hold        (bank_hold),
-        .link_pending     (link_pending),
-        .link_from        (link_from),
-        .link_pending_ahead(link_pending_ahead),
-        .link_from_ahead  (link_from_ahead),
-        .link_to          (link_to),
-        .link_busy        (link_busy),
-        .desc_busy        (desc_busy),
-        .order_allowed    (order_allowed),
-        .order_taken      (order_taken),
-        .p_sent           (p_sent),
-        .free_valid       (free_valid),
-        .free_pair        (free_pair),
-        .bank_read        (bank_read),
-        .bank_read_addr   (bank_read_addr),
-        .asm_read         (asm_read),
-        .asm_read_queue   (asm_read_queue),
-        .bank_rdata       (bank_rdata),
-        .link_read        (link_read),
-        .link_read_addr   (link_read_addr),
-        .link_rdata       (link_rdata),
-        .desc_read        (desc_read),
-        .desc_read_addr   (desc_read_addr),
-        .desc_rdata       (desc_rdata),
-        .eg_valid         (eg_valid),
-        .eg_data          (eg_data),
-        .eg_dw_valid      (eg_dw_valid),
-        .eg_sot           (eg_sot),
-        .eg_eot           (eg_eot),
-        .eg_vc            (eg_vc),
-        .eg_type          (eg_type),
-        .eg_flush         (eg_flush),
-        .eg_ready         (eg_ready),
-        .eg_stop          (eg_stop),
-        .rel_valid        (rel_valid),
-        .rel_vc           (rel_vc),
-        .rel_cls          (rel_cls),
-        .rel_hdr          (rel_hdr),
-        .rel_data         (rel_data)
+        .clk           (clk),
+        .rst           (core_rst),
+        .scan_en       (scan_en),
+        .tail_valid    (tail_valid),
+        .tail_pair     (tail_pair),
+        .tail_pos      (tail_pos),
+        .tail_done     (tail_done),
+        .open_sot      (open_sot),
+        .prev_valid    (prev_valid),
+        .prev_pair     (prev_pair),
+        .prev_sot      (prev_sot),
+        .vis_pair      (vis_pair),
+        .vis_end       (vis_end),
+        .open_data     (open_data),
+        .port_busy     (port_busy),
+        .meta_busy     (meta_busy),
+        .ord_count     (ord_count),
+        .ord_mark      (ord_mark),
+        .rd_valid      (rd_valid),
+        .rd_bank       (rd_bank),
+        .rd_addr       (rd_addr),
+        .rd_ports      (rd_ports),
+        .bank_rdata    (bank_rdata),
+        .meta_read     (meta_read),
+        .meta_read_addr(meta_read_addr),
+        .link_rdata    (link_rdata),
+        .desc_rdata    (desc_rdata),
+        .free_valid    (free_valid),
+        .free_pair     (free_pair),
+        .eg_valid      (eg_valid),
+        .eg_data       (eg_data),
+        .eg_dw_valid   (eg_dw_valid),
+        .eg_sot        (eg_sot),
+        .eg_eot        (eg_eot),
+        .eg_vc         (eg_vc),
+        .eg_type       (eg_type),
+        .eg_flush      (eg_flush),
+        .eg_ready      (eg_ready),
+        .eg_stop       (eg_stop),
+        .rel_valid     (rel_valid),
+        .rel_vc        (rel_vc),
+        .rel_cls       (rel_cls),
+        .rel_hdr       (rel_hdr),
+        .rel_data      (rel_data)
     );
 
     fcm_line_bank u_line_bank (
@@ -357,7 +323,7 @@ module saltbush_fcm #(
         .ce   (bank_ce),
         .we   (bank_we),
         .addr (bank_addr),
-        .wdata(line_data),
+        .wdata(bank_wdata),
         .rdata(bank_rdata)
     );
 

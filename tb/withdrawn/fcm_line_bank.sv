@@ -1,11 +1,11 @@
-// Behavioural model of the withdrawn line banks: four 256x128 arrays a bank, one-cycle read.
+// Behavioural model of the withdrawn line banks: four 256x128 arrays a bank, one port per array.
 module fcm_line_bank (
-    input  logic              clk,
-    input  logic [1:0]        ce,
-    input  logic [1:0]        we,
-    input  logic [1:0][7:0]   addr,
-    input  logic [1:0][511:0] wdata,
-    output logic [1:0][511:0] rdata
+    input  logic                     clk,
+    input  logic [1:0][3:0]          ce,
+    input  logic [1:0][3:0]          we,
+    input  logic [1:0][3:0][7:0]     addr,
+    input  logic [1:0][3:0][127:0]   wdata,
+    output logic [1:0][3:0][127:0]   rdata
 );
 
     for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
@@ -15,15 +15,15 @@ module fcm_line_bank (
             logic [127:0] read_q;
 
             always_ff @(posedge clk) begin
-                if (ce[bank]) begin
-                    if (we[bank]) begin
-                        mem[addr[bank]] <= wdata[bank][128*column +: 128];
+                if (ce[bank][column]) begin
+                    if (we[bank][column]) begin
+                        mem[addr[bank][column]] <= wdata[bank][column];
                     end
-                    read_q <= mem[addr[bank]];
+                    read_q <= mem[addr[bank][column]];
                 end
             end
 
-            assign rdata[bank][128*column +: 128] = read_q;
+            assign rdata[bank][column] = read_q;
         end
     end
 
