@@ -293,11 +293,10 @@ of a pick is the fall of ``eg_stop[q]`` for a queue with complete lines waiting 
 queue is stopped or empty: that beat appears 5 cycles after the cycle in which ``eg_stop[q]``
 is first sampled low (one cycle to register the stop, four from the pick).
 
-The pick can wait up to 3 more cycles when the release falls just after a beat that closed pairs
-on other queues, because both banks are then held for their pending line writes, or the queue's
-head reads back a link entry written in that cycle. The first beat therefore appears 5 to 8
-cycles after the release, at every release time. With one such beat, the release times 6 to 8
-and 13 to 14 cycles after it take 6 to 8.
+The pick can wait while quads are written to the bank ports that the queue's next line needs,
+because writes take the ports first, or while the start marks of an older pair are read from the
+descriptor macro. With no further TLPs arriving, each wait lasts at most three cycles, so the first
+beat appears 5 to 8 cycles after the release, at every release time.
 
 Transmit candidates and grants
 ------------------------------
