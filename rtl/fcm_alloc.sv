@@ -24,7 +24,8 @@ module fcm_alloc #(
     output logic [HDR_SLOTS-1:0][8:0]     rx_tlp_data_cr,
 
     output logic [11:0][1:0][2:0]         ord_count,      // TLPs of each queue in the chunk taken last, in two groups
-    output logic [11:0][1:0][12:0]        ord_mark,       // P TLPs of the VC received before each group
+    output logic [11:0][1:0][2:0]         ord_after,      // P TLPs of the VC in that chunk before each group
+    output logic [3:0][12:0]              ord_base,       // P TLPs of each VC received before that chunk
 
     output logic [11:0]                   tail_valid,
     output logic [11:0][7:0]              tail_pair,
@@ -167,7 +168,7 @@ module fcm_alloc #(
                 end
             end
             seg_cross[j] = seg_on[j] && seg_last[j] && seg_end[j] > 6'd32;
-            cross_pool[j] = cross_count;
+            cross_pool[j] = cross_count[3:0];
             if (seg_cross[j]) begin
                 cross_count = cross_count + 5'd1;
             end
@@ -402,20 +403,20 @@ module fcm_alloc #(
     assign desc_wdata = meta_masks;
 
     // RECEIVED TLPS AND ORDERING COUNTS
-    // The TLPs of an NP or Cpl queue in a chunk form two groups: those with the same P count
-    // before them as the first, and the rest, which take the count before the last one.
-    logic [3:0][12:0]          p_count;
-    logic [SEGS-1:0][12:0]     p_before;
+    // The TLPs of an NP or Cpl queue in a chunk form two groups: those with as many P TLPs of the
+    // VC before them in the chunk as the first, and the rest, which take the count of the last.
+    logic [3:0][12:0]      p_count;
+    logic [SEGS-1:0][2:0]  p_before;
 
     always_comb begin
-        logic [3:0][12:0] running;
+        logic [3:0][2:0] running;
 
-        running = p_count;
+        running = '0;
         p_before = '0;
         for (int j = 1; j < SEGS; j++) begin
             p_before[j] = running[slot_vc[j]];
             if (seg_on[j] && ck_slot_cls[j-1] == 2'd0) begin
-                running[slot_vc[j]] = running[slot_vc[j]] + 13'd1;
+                running[slot_vc[j]] = running[slot_vc[j]] + 3'd1;
             end
         end
     end
@@ -423,8 +424,8 @@ module fcm_alloc #(
     always_ff @(posedge clk) begin
         logic [3:0][12:0] p_next;
         logic             seen;
-        logic [12:0]      first_mark;
-        logic [12:0]      last_mark;
+        logic [2:0]       first_after;
+        logic [2:0]       last_after;
         logic [2:0]       first_count;
         logic [2:0]       rest_count;
 
@@ -439,29 +440,32 @@ module fcm_alloc #(
         end
         for (int q = 0; q < 12; q++) begin
             seen = 1'b0;
-            first_mark = '0;
-            last_mark = '0;
+            first_after = '0;
+            last_after = '0;
             first_count = '0;
             rest_count = '0;
-            for (int j = 1; j < SEGS; j++) begin
-                if (take && seg_on[j] && seg_queue[j] == 4'(q)) begin
-                    if (!seen) begin
-                        first_mark = p_before[j];
+            if (q % 3 != 0) begin
+                for (int j = 1; j < SEGS; j++) begin
+                    if (take && seg_on[j] && seg_queue[j] == 4'(q)) begin
+                        if (!seen) begin
+                            first_after = p_before[j];
+                        end
+                        if (!seen || p_before[j] == first_after) begin
+                            first_count = first_count + 3'd1;
+                        end else begin
+                            rest_count = rest_count + 3'd1;
+                        end
+                        last_after = p_before[j];
+                        seen = 1'b1;
                     end
-                    if (!seen || p_before[j] == first_mark) begin
-                        first_count = first_count + 3'd1;
-                    end else begin
-                        rest_count = rest_count + 3'd1;
-                    end
-                    last_mark = p_before[j];
-                    seen = 1'b1;
                 end
             end
             ord_count[q][0] <= first_count;
             ord_count[q][1] <= rest_count;
-            ord_mark[q][0] <= first_mark;
-            ord_mark[q][1] <= last_mark;
+            ord_after[q][0] <= first_after;
+            ord_after[q][1] <= last_after;
         end
+        ord_base <= p_count;
         if (rst) begin
             rx_tlp_valid <= '0;
             p_count <= '0;

@@ -18,7 +18,8 @@ module fcm_egress (
     input  logic [7:0]              port_busy,
     input  logic                    meta_busy,
     input  logic [11:0][1:0][2:0]   ord_count,
-    input  logic [11:0][1:0][12:0]  ord_mark,
+    input  logic [11:0][1:0][2:0]   ord_after,
+    input  logic [3:0][12:0]        ord_base,
 
     output logic                    rd_valid,
     output logic                    rd_bank,
@@ -127,26 +128,29 @@ module fcm_egress (
     // ORDERING
     // Each NP and Cpl queue keeps four barriers: the P TLPs of its VC received before a group of
     // its TLPs, and the TLPs of the group not yet started. A group that finds the FIFO full is
-    // merged into the last entry, which can only delay its TLPs.
+    // merged into the last entry, which can only delay its TLPs. A queue holds at most 129 TLPs
+    // (two dedicated header credits and 127 shared ones outstanding), so a count fits 8 bits.
     localparam int BARRIERS = 4;
 
     logic [3:0][12:0]                        p_sent;
-    logic [11:0][BARRIERS-1:0]               bar_valid;
-    logic [11:0][BARRIERS-1:0][12:0]         bar_mark;
-    logic [11:0][BARRIERS-1:0][11:0]         bar_count;
-    logic [11:0][11:0]                       allowed;       // TLP starts that may leave
+    logic [7:0][2:0]                         bar_used;       // entries in use, NP and Cpl queues
+    logic [7:0][BARRIERS-1:0][12:0]          bar_mark;
+    logic [7:0][BARRIERS-1:0][7:0]           bar_count;
+    logic [11:0][7:0]                        allowed;        // TLP starts that may leave
+
+    function automatic int bar_index(input int queue);
+        return 2 * (queue / 3) + (queue % 3) - 1;
+    endfunction
 
     always_comb begin
         logic [12:0] gap;
 
         for (int q = 0; q < 12; q++) begin
-            gap = p_sent[q / 3] - bar_mark[q][0];
             if (q % 3 == 0) begin
-                allowed[q] = 12'hFFF;
-            end else if (bar_valid[q][0] && !gap[12]) begin
-                allowed[q] = bar_count[q][0];
+                allowed[q] = 8'hFF;
             end else begin
-                allowed[q] = '0;
+                gap = p_sent[q / 3] - bar_mark[bar_index(q)][0];
+                allowed[q] = (bar_used[bar_index(q)] != 3'd0 && !gap[12]) ? bar_count[bar_index(q)][0] : 8'd0;
             end
         end
     end
@@ -196,7 +200,7 @@ module fcm_egress (
             bank_of[q] = h_pos[q][4] ^ q[0];
             eligible[q] = has_data[q] && !stop_q[q] && h_sot_ok[q] &&
                           (need_ports[q] & port_busy[4*bank_of[q] +: 4]) == 4'd0 &&
-                          !(at_start[q] && allowed[q] == 12'd0);
+                          !(at_start[q] && allowed[q] == 8'd0);
         end
     end
 
@@ -261,7 +265,7 @@ module fcm_egress (
         logic [15:0] in_range;
         logic [15:0] starts;
         logic [4:0]  seen;
-        logic [11:0] allow;
+        logic [7:0]  allow;
         logic        stopped;
 
         pick_pos = h_pos[pick_queue];
@@ -278,7 +282,7 @@ module fcm_egress (
         stopped = 1'b0;
         for (int k = 0; k < 16; k++) begin
             if (starts[k] && !stopped) begin
-                if (12'(seen) >= allow) begin
+                if (8'(seen) >= allow) begin
                     pick_end = 6'({pick_pos[4], 4'(k)});
                     stopped = 1'b1;
                 end else begin
@@ -482,55 +486,55 @@ module fcm_egress (
     end
 
     // BARRIER FIFOS
+    // A pick takes starts from the head entry and pops it when none are left. The chunk's first
+    // group joins the last entry when their marks agree, and either group joins the last entry of
+    // a full FIFO; the second group always has a later mark than the first.
     always_ff @(posedge clk) begin
         for (int q = 0; q < 12; q++) begin
-            logic [BARRIERS-1:0]        valid;
-            logic [BARRIERS-1:0][12:0]  mark;
-            logic [BARRIERS-1:0][11:0]  count;
-            logic                       placed;
+            if (q % 3 != 0) begin
+                logic [2:0]                 used;
+                logic [BARRIERS-1:0][12:0]  mark;
+                logic [BARRIERS-1:0][7:0]   count;
+                logic [1:0][12:0]           group_mark;
+                logic [2:0]                 last;
+                int                         b;
 
-            valid = bar_valid[q];
-            mark = bar_mark[q];
-            count = bar_count[q];
-            if (pick && grant[q] && q % 3 != 0) begin
-                count[0] = count[0] - 12'(pick_starts);
-                if (count[0] == 12'd0) begin
-                    for (int e = 0; e < BARRIERS - 1; e++) begin
-                        valid[e] = valid[e + 1];
-                        mark[e] = mark[e + 1];
-                        count[e] = count[e + 1];
+                b = bar_index(q);
+                used = bar_used[b];
+                mark = bar_mark[b];
+                count = bar_count[b];
+                if (pick && grant[q]) begin
+                    count[0] = count[0] - 8'(pick_starts);
+                    if (count[0] == 8'd0 && used != 3'd0) begin
+                        for (int e = 0; e < BARRIERS - 1; e++) begin
+                            mark[e] = mark[e + 1];
+                            count[e] = count[e + 1];
+                        end
+                        used = used - 3'd1;
                     end
-                    valid[BARRIERS - 1] = 1'b0;
                 end
-            end
-            for (int g = 0; g < 2; g++) begin
-                if (ord_count[q][g] != 3'd0 && q % 3 != 0) begin
-                    placed = 1'b0;
-                    for (int e = 0; e < BARRIERS; e++) begin
-                        if (!placed && !valid[e]) begin
-                            if (e > 0 && mark[e - 1] == ord_mark[q][g]) begin
-                                count[e - 1] = count[e - 1] + 12'(ord_count[q][g]);
-                            end else begin
-                                valid[e] = 1'b1;
-                                mark[e] = ord_mark[q][g];
-                                count[e] = 12'(ord_count[q][g]);
-                            end
-                            placed = 1'b1;
+                for (int g = 0; g < 2; g++) begin
+                    group_mark[g] = ord_base[q / 3] + 13'(ord_after[q][g]);
+                    if (ord_count[q][g] != 3'd0) begin
+                        last = used - 3'd1;
+                        if (used == 3'(BARRIERS) || (used != 3'd0 && g == 0 && mark[last[1:0]] == group_mark[g])) begin
+                            mark[last[1:0]] = group_mark[g];
+                            count[last[1:0]] = count[last[1:0]] + 8'(ord_count[q][g]);
+                        end else begin
+                            mark[used[1:0]] = group_mark[g];
+                            count[used[1:0]] = 8'(ord_count[q][g]);
+                            used = used + 3'd1;
                         end
                     end
-                    if (!placed) begin
-                        mark[BARRIERS - 1] = ord_mark[q][g];
-                        count[BARRIERS - 1] = count[BARRIERS - 1] + 12'(ord_count[q][g]);
-                    end
                 end
+                if (rst) begin
+                    bar_used[b] <= '0;
+                end else begin
+                    bar_used[b] <= used;
+                end
+                bar_mark[b] <= mark;
+                bar_count[b] <= count;
             end
-            if (rst) begin
-                bar_valid[q] <= '0;
-            end else begin
-                bar_valid[q] <= valid;
-            end
-            bar_mark[q] <= mark;
-            bar_count[q] <= count;
         end
     end
 

@@ -188,7 +188,8 @@ module saltbush_fcm #(
     logic [7:0]                port_busy;
     logic                      meta_busy;
     logic [11:0][1:0][2:0]     ord_count;
-    logic [11:0][1:0][12:0]    ord_mark;
+    logic [11:0][1:0][2:0]     ord_after;
+    logic [3:0][12:0]          ord_base;
     logic                      rd_valid;
     logic                      rd_bank;
     logic [7:0]                rd_addr;
@@ -235,7 +236,8 @@ module saltbush_fcm #(
         .rx_tlp_cls     (rx_tlp_cls),
         .rx_tlp_data_cr (rx_tlp_data_cr),
         .ord_count      (ord_count),
-        .ord_mark       (ord_mark),
+        .ord_after      (ord_after),
+        .ord_base       (ord_base),
         .tail_valid     (tail_valid),
         .tail_pair      (tail_pair),
         .tail_pos       (tail_pos),
@@ -289,7 +291,8 @@ module saltbush_fcm #(
         .port_busy     (port_busy),
         .meta_busy     (meta_busy),
         .ord_count     (ord_count),
-        .ord_mark      (ord_mark),
+        .ord_after     (ord_after),
+        .ord_base      (ord_base),
         .rd_valid      (rd_valid),
         .rd_bank       (rd_bank),
         .rd_addr       (rd_addr),
