@@ -510,14 +510,15 @@ module fcm_unpack #(
             .gated_clk  (mark_clk[slot])
         );
 
-        logic [511:0]     data_q;
+        logic [511:0]     data_q_n;       // inverted
         logic             last_q;
         logic [15:0]      start_q;
         logic [15:0]      nop_q;
         logic             last_end_q;
 
+        // The data is stored inverted to take the flops' QN straight from U0 and to the selects
         always_ff @(posedge data_clk[slot]) begin
-            data_q <= u0_data;
+            data_q_n <= ~u0_data;
             last_q <= u0_beat == 2'd3;
         end
 
@@ -527,7 +528,7 @@ module fcm_unpack #(
             last_end_q <= mark_last_end;
         end
 
-        assign entry_data[slot] = data_q;
+        assign entry_data[slot] = ~data_q_n;
         assign entry_last[slot] = last_q;
         assign entry_start[slot] = start_q;
         assign entry_nop[slot] = nop_q;
@@ -953,6 +954,27 @@ module fcm_unpack #(
     assign chunk_count = lane_in_chunk[15] ? 5'd16 : {1'b0, encode16(~lane_in_chunk & {lane_in_chunk[14:0], 1'b1})};
 
     // U4 OUTPUT REGISTER
+    // The fields load only when a chunk follows, on a clock gated by ck_hold and the first
+    // chunk lane. The gate enable is never constant, even while ck_hold is tied low, so timing
+    // analysis still sees the clock at these flops. The fields are stored inverted, because
+    // the library's flops have only QN.
+    logic         chunk_clk;
+    logic [511:0] ck_data_n;
+    logic [4:0]   ck_count_n;
+    logic [15:0]  ck_sot_n;
+    logic [15:0]  ck_eot_n;
+    logic [HDR_SLOTS-1:0][3:0] ck_slot_pos_n;
+    logic [HDR_SLOTS-1:0][1:0] ck_slot_cls_n;
+    logic [HDR_SLOTS-1:0][2:0] ck_slot_tc_n;
+    logic [HDR_SLOTS-1:0][8:0] ck_slot_data_cr_n;
+
+    fcm_clock_gate u_chunk_gate (
+        .clk        (clk),
+        .enable     (!ck_hold & lane_in_chunk[0]),
+        .test_enable(scan_en),
+        .gated_clk  (chunk_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ck_valid <= 1'b0;
@@ -963,18 +985,25 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!ck_hold) begin
-            ck_data <= lane_data;
-            ck_count <= chunk_count;
-            ck_sot <= lane_start & lane_in_chunk;
-            ck_eot <= lane_end & lane_in_chunk;
-            ck_slot_pos <= slot_pos;
-            ck_slot_cls <= slot_cls;
-            ck_slot_tc <= slot_tc;
-            ck_slot_data_cr <= slot_data_cr;
-        end
+    always_ff @(posedge chunk_clk) begin
+        ck_data_n <= ~lane_data;
+        ck_count_n <= ~chunk_count;
+        ck_sot_n <= ~(lane_start & lane_in_chunk);
+        ck_eot_n <= ~(lane_end & lane_in_chunk);
+        ck_slot_pos_n <= ~slot_pos;
+        ck_slot_cls_n <= ~slot_cls;
+        ck_slot_tc_n <= ~slot_tc;
+        ck_slot_data_cr_n <= ~slot_data_cr;
     end
+
+    assign ck_data = ~ck_data_n;
+    assign ck_count = ~ck_count_n;
+    assign ck_sot = ~ck_sot_n;
+    assign ck_eot = ~ck_eot_n;
+    assign ck_slot_pos = ~ck_slot_pos_n;
+    assign ck_slot_cls = ~ck_slot_cls_n;
+    assign ck_slot_tc = ~ck_slot_tc_n;
+    assign ck_slot_data_cr = ~ck_slot_data_cr_n;
 
     // INVARIANTS
     logic [15:0] ref_head_start;
