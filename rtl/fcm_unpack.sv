@@ -510,15 +510,14 @@ module fcm_unpack #(
             .gated_clk  (mark_clk[slot])
         );
 
-        logic [511:0]     data_q_n;       // inverted
+        logic [511:0]     data_q;
         logic             last_q;
         logic [15:0]      start_q;
         logic [15:0]      nop_q;
         logic             last_end_q;
 
-        // The data is stored inverted to take the flops' QN straight from U0 and to the selects
         always_ff @(posedge data_clk[slot]) begin
-            data_q_n <= ~u0_data;
+            data_q <= u0_data;
             last_q <= u0_beat == 2'd3;
         end
 
@@ -528,7 +527,7 @@ module fcm_unpack #(
             last_end_q <= mark_last_end;
         end
 
-        assign entry_data[slot] = ~data_q_n;
+        assign entry_data[slot] = data_q;
         assign entry_last[slot] = last_q;
         assign entry_start[slot] = start_q;
         assign entry_nop[slot] = nop_q;
@@ -539,14 +538,15 @@ module fcm_unpack #(
     // The window is the head entry at positions 0 to 15 and the entry after it at 16 to 31. A
     // chunk never runs from a beat 3 into the next flit, so after a beat 3 head the window ends.
     // The window is registered from the entries as they will be after this cycle's writes, for
-    // each of the three read pointer moves, so that the chunk end starts from flops.
-    // Each position keeps its own valid bit, although only four values differ,
-    // because a shared bit would drive the read position logic of 11 positions.
+    // each of the three read pointer moves, so that the chunk end starts from flops. Only the
+    // marks of valid positions are kept, and the valid and TLP end vectors are formed from them.
     typedef struct packed {
-        logic [31:0] valid;
+        logic        head_ok;
+        logic        next_ok;
+        logic        head_last_end;
+        logic        next_last_end;
         logic [31:0] start;
         logic [31:0] nop;
-        logic [31:0] tlp_end;
     } window_t;
 
     function automatic window_t window_of(input logic head_ok, input logic next_ok,
@@ -554,20 +554,18 @@ module fcm_unpack #(
                                           input logic [15:0] head_start, input logic [15:0] next_start,
                                           input logic [15:0] head_nop, input logic [15:0] next_nop,
                                           input logic head_last_end, input logic next_last_end);
-        window_t result;
+        window_t     result;
+        logic [31:0] valid;
         for (int position = 0; position < 16; position++) begin
-            result.valid[position] = head_ok & ((position < LAST_DWS) | !head_last);
-            result.valid[position+16] = next_ok & ((position < LAST_DWS) | !next_last);
+            valid[position] = head_ok & ((position < LAST_DWS) | !head_last);
+            valid[position+16] = next_ok & ((position < LAST_DWS) | !next_last);
         end
-        result.start = result.valid & {next_start, head_start};
-        result.nop = result.valid & {next_nop, head_nop};
-        // A DW ends a TLP when a start or NOP follows it in the same entry. The last DW of an
-        // entry carries its own mark, because the next entry may not be written yet.
-        result.tlp_end = {1'b0, next_start[15:1] | next_nop[15:1], 1'b0, head_start[15:1] | head_nop[15:1]};
-        result.tlp_end[LAST_DWS-1] = head_last ? head_last_end : (head_start[LAST_DWS] | head_nop[LAST_DWS]);
-        result.tlp_end[15] = head_last_end;
-        result.tlp_end[16+LAST_DWS-1] = next_last ? next_last_end : (next_start[LAST_DWS] | next_nop[LAST_DWS]);
-        result.tlp_end[31] = next_last_end;
+        result.head_ok = head_ok;
+        result.next_ok = next_ok;
+        result.head_last_end = head_last_end;
+        result.next_last_end = next_last_end;
+        result.start = valid & {next_start, head_start};
+        result.nop = valid & {next_nop, head_nop};
         return result;
     endfunction
 
@@ -667,10 +665,25 @@ module fcm_unpack #(
     logic [31:0]      window_nop;
     logic [31:0]      window_end;
 
-    assign window_valid = window.valid;
+    always_comb begin
+        for (int position = 0; position < 16; position++) begin
+            window_valid[position] = window.head_ok & ((position < LAST_DWS) | !head_last);
+            window_valid[position+16] = window.next_ok & ((position < LAST_DWS) | !next_last);
+        end
+    end
+
     assign window_start = window.start;
     assign window_nop = window.nop;
-    assign window_end = window.tlp_end;
+
+    // A DW ends a TLP when a start or NOP follows it in the same entry. The last DW of an entry
+    // carries its own mark, because the next entry may not be written yet.
+    always_comb begin
+        window_end = {1'b0, window.start[31:17] | window.nop[31:17], 1'b0, window.start[15:1] | window.nop[15:1]};
+        window_end[LAST_DWS-1] = head_last ? window.head_last_end : (window.start[LAST_DWS] | window.nop[LAST_DWS]);
+        window_end[15] = window.head_last_end;
+        window_end[16+LAST_DWS-1] = next_last ? window.next_last_end : (window.start[16+LAST_DWS] | window.nop[16+LAST_DWS]);
+        window_end[31] = window.next_last_end;
+    end
 
     // U4 START COUNT
     // TLP starts are at least 3 DWs apart, so two neighbouring lanes hold at most one start and
@@ -897,14 +910,28 @@ module fcm_unpack #(
     logic [15:0]       lane_stop;
     logic [15:0]       lane_in_chunk;
 
+    // Lane k is window position cur + k. It lies in the head entry while cur_from[15 - k] is
+    // set, so its valid bit follows from the read position and the four entry flags.
+    logic [47:0] cur_reach;     // cur_from, zero below and one above
+
+    assign cur_reach = {16'hffff, cur_from, 16'h0000};
+
+    always_comb begin
+        for (int lane = 0; lane < 16; lane++) begin
+            if (cur_from[15-lane]) begin
+                lane_valid[lane] = window.head_ok & (cur_reach[16+LAST_DWS-1-lane] | !head_last);
+            end else begin
+                lane_valid[lane] = window.next_ok & (cur_reach[32+LAST_DWS-1-lane] | !next_last);
+            end
+        end
+    end
+
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
             lane_end[lane] = 1'b0;
-            lane_valid[lane] = 1'b0;
             lane_nop[lane] = 1'b0;
             for (int shift = 0; shift < 16; shift++) begin
                 lane_end[lane] = lane_end[lane] | (cur_onehot[shift] & window_end[shift+lane]);
-                lane_valid[lane] = lane_valid[lane] | (cur_onehot[shift] & window_valid[shift+lane]);
                 lane_nop[lane] = lane_nop[lane] | (cur_onehot[shift] & window_nop[shift+lane]);
             end
         end
