@@ -337,9 +337,6 @@ module fcm_unpack #(
     logic [15:0][4:0]  table_out;        // {beyond the beat, lane}
     logic [15:0]       table_run;
     logic [15:0][10:0] table_exit;
-    logic [15:0]       table_exit_zero;
-    logic [15:0]       table_exit_inside_last;   // the exit falls inside a following beat 3
-    logic [15:0]       table_exit_inside_full;   // or inside a following full beat
 
     always_comb begin
         logic [15:0][3:0] own_marks;
@@ -365,9 +362,6 @@ module fcm_unpack #(
                     table_exit[lane] = u1_exit[target];
                 end
             end
-            table_exit_zero[lane] = table_exit[lane] == 11'd0;
-            table_exit_inside_last[lane] = table_exit[lane] < 11'(LAST_DWS);
-            table_exit_inside_full[lane] = table_exit[lane] < 11'd16;
         end
     end
 
@@ -380,9 +374,6 @@ module fcm_unpack #(
     logic [15:0][4:0]       u2_out;
     logic [15:0]            u2_run;
     logic [15:0][10:0]      u2_exit;
-    logic [15:0]            u2_exit_zero;
-    logic [15:0]            u2_exit_inside_last;
-    logic [15:0]            u2_exit_inside_full;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -400,16 +391,12 @@ module fcm_unpack #(
         u2_out <= table_out;
         u2_run <= table_run;
         u2_exit <= table_exit;
-        u2_exit_zero <= table_exit_zero;
-        u2_exit_inside_last <= table_exit_inside_last;
-        u2_exit_inside_full <= table_exit_inside_full;
     end
 
     // U3 BOUNDARY MARKS
     // The carried count gives the first boundary, and the chain then walks the four blocks.
-    // The compares of the carried count against a beat 3 and a full beat, and the test for a
-    // TLP end at the last DW, are carried as flags along the chain, so that neither the start
-    // nor the end of the chain waits for an 11-bit compare.
+    // The compares of the carried count against a beat 3 and a full beat are registered with
+    // it, so that the chain does not start with an 11-bit compare.
     logic [10:0]      carry_dws;       // DWs of the open TLP still to come
     logic             carry_inside_last;
     logic             carry_inside_full;
@@ -433,15 +420,9 @@ module fcm_unpack #(
         logic [4:0]  point;
         logic        run;
         logic [10:0] exit;
-        logic        exit_zero;
-        logic        exit_inside_last;
-        logic        exit_inside_full;
         point = {!boundary_inside, carry_dws[3:0]};
         run = 1'b0;
         exit = carry_dws - {6'd0, u2_dws};
-        exit_zero = carry_dws == {6'd0, u2_dws};
-        exit_inside_last = (carry_dws >= {6'd0, u2_dws}) && (carry_dws < 11'(u2_dws) + 11'(LAST_DWS));
-        exit_inside_full = (carry_dws >= {6'd0, u2_dws}) && (carry_dws < 11'(u2_dws) + 11'd16);
         for (int block = 0; block < 4; block++) begin
             logic       here;
             logic [3:0] before_point;
@@ -456,15 +437,16 @@ module fcm_unpack #(
                 point = u2_out[entry];
                 run = u2_run[entry];
                 exit = u2_exit[entry];
-                exit_zero = u2_exit_zero[entry];
-                exit_inside_last = u2_exit_inside_last[entry];
-                exit_inside_full = u2_exit_inside_full[entry];
             end
         end
         carry_next = exit;
-        carry_next_zero = exit_zero;
-        carry_next_inside_last = exit_inside_last;
-        carry_next_inside_full = exit_inside_full;
+    end
+
+    // Exit compares after the chain, once, rather than for every table entry in U2
+    always_comb begin
+        carry_next_zero = carry_next == 11'd0;
+        carry_next_inside_last = carry_next < 11'(LAST_DWS);
+        carry_next_inside_full = carry_next < 11'd16;
     end
 
     assign mark_start = boundary & u2_nonzero & u2_used;
@@ -1062,9 +1044,6 @@ module fcm_unpack #(
             assert (marked_count <= used_count);
             assert (carry_inside_last == (carry_dws < 11'(LAST_DWS)));
             assert (carry_inside_full == (carry_dws < 11'd16));
-            assert (carry_next_zero == (carry_next == 11'd0));
-            assert (carry_next_inside_last == (carry_next < 11'(LAST_DWS)));
-            assert (carry_next_inside_full == (carry_next < 11'd16));
             assert (!(pop_two && !pop_one));
             assert (!(pop_one && marked_count == 4'd0));
             assert (!(pop_two && marked_count < 4'd2));
