@@ -150,7 +150,9 @@ signal, ``ck_valid`` included, is the same in the next cycle, and the start chai
 from the beat FIFO. The FIFO goes on taking beats from the receive port. A hold in a cycle
 without a chunk keeps ``ck_valid`` low. The allocator may hold for at most two cycles in any 14
 consecutive cycles, which the beat FIFO absorbs at the link rate (Beat FIFO depth). The top
-level ties ``ck_hold`` low until the allocator drives it.
+level ties ``ck_hold`` low until the allocator drives it. ``ck_valid`` and ``ck_slot_valid``
+load in every cycle without a hold. The other ``ck_*`` signals load only when a chunk follows,
+so while ``ck_valid`` is low they keep the last chunk and carry no meaning.
 
 .. list-table:: Decoded flow-control DLLPs
    :header-rows: 1
@@ -1291,9 +1293,8 @@ the unpacker. These were cut as follows:
 * InitFC phase. The phase step is formed from registers, and ``dllp_ready`` only enables it at
   the phase register.
 * Boundary chain. The carried count of the open TLP is registered together with its compares
-  against a beat 3 and a full beat, and U2 registers the same compares and a zero test for the
-  exit of every table entry. The chain carries these flags with the exit, so it neither starts
-  nor ends with an 11-bit compare.
+  against a beat 3 and a full beat, so the chain does not start with an 11-bit compare. The
+  exit that the chain selects is compared once at its end (Unpacker cells).
 
 The placement of the ninth pass left the DLLP decode into C1 417 ps short and the charge loop
 of the credit return unit 393 ps short, and the synthesis that keeps every register came to
@@ -1351,9 +1352,18 @@ return rule needs all of it.
 Unpacker cells
 ~~~~~~~~~~~~~~
 
-The unpacker is budgeted at 14,000 cells and synthesises to about 18,800. We found where the
-cells go by taking one structure out at a time and synthesising again at ``HDR_SLOTS`` = 5. The
-other cells are what that removal saved. The removals share logic, so they do not add up.
+The unpacker is budgeted at 14,000 cells and synthesises to 18,102 cells and 4,779 flops at
+``HDR_SLOTS`` = 5 (``make unit UNIT=fcm_unpack HDR_SLOTS=5``). It does not meet its budget.
+Most of it is storage and data movement that the pipeline and the beat FIFO depth fix:
+
+* The rx register, five FIFO entries and the chunk register hold 3,870 of the flops.
+* Every chunk DW passes a five-way entry select and a rotate by 0 to 15 DWs, about 3,000 cells
+  for 512 bits.
+* The one-hot selects of that path drive 512 or 32 loads each, and synthesis puts about 700 of
+  its 1,457 buffers on them.
+
+We measured the structures by the logic that reaches only their registers, in the netlist of
+the line above. Logic that feeds several of them is shared out evenly.
 
 .. list-table::
    :header-rows: 1
@@ -1361,59 +1371,85 @@ other cells are what that removal saved. The removals share logic, so they do no
    * - structure
      - flops
      - other cells
-   * - rx register (``u0_data``, beat)
-     - 515
-     - about 400 (flop outputs into the FIFO)
-   * - beat FIFO, five entries of data and marks
-     - 2,740
-     - 730 for the fifth entry (its input to the chunk select and the window reads)
-   * - chunk rotate by 0 to 15 DWs
-     -
-     - 3,050
+   * - rx register and beat FIFO data
+     - 3,079
+     - 453 (inverters on the U0 outputs into the entries)
+   * - entry select and rotate into ``ck_data``
+     - 512
+     - 3,061
+   * - slot fields (class, TC and data credits decoded at 16 lanes, selected per slot)
+     - 56
+     - 2,701
    * - size decode at 16 positions (U1)
-     - 290
-     - 1,550
-   * - slot positions and slot fields (class, TC, data credits at 16 lanes)
-     - 95
-     - 1,770
+     - 295
+     - 2,419
+   * - block tables (U2)
+     - 311
+     - 913
    * - window and its reads ahead of the writes
-     - 130
-     - 1,400
-   * - chunk register outputs
-     - 550
-     - 680 inverters (the library's flops have only QN)
-   * - block tables, boundary chain, start count, chunk end, pointers, DLLP
-     - 565
-     - not measured alone
+     - 68
+     - 1,229
+   * - start count, chunk end, read position, boundary chain, marks, DLLP
+     - 458
+     - 2,648
 
-.. list-table::
+The chunk fields, all but ``ck_valid`` and ``ck_slot_valid``, load on a clock that
+``fcm_clock_gate`` stops while ``ck_hold`` is high or no chunk follows. The enable is never
+constant, because it contains the first lane of the next chunk, so the flow's timing analysis
+sees the clock at these flops even while the top ties ``ck_hold`` low. An enable on ``clk``
+cost 1,627 more cells. The read position, the data selects and the two valid bits still hold
+through their enables, because they move over NOP runs when no chunk follows. The fields are
+stored inverted, since the library's flops have only QN, so no inverter sits at the ports.
+
+The window holds only the start and NOP marks of its valid positions and four entry flags. The
+valid and TLP end vectors are formed from them after the register, and the lane valid bits come
+from the read position thermometer. The boundary chain compares the exit it selects against
+zero, a beat 3 and a full beat once, after the walk, in place of a compare per table entry in
+U2. Timed alone at SS with an ideal clock and no wires, the window path, which now ends with
+that compare, keeps 286 ps of slack (310 ps before), and the worst path of the unit is still
+the read position at 271 ps (250 ps before these cuts).
+
+.. list-table:: ``make unit UNIT=fcm_unpack``
    :header-rows: 1
 
    * - ``HDR_SLOTS``
-     - cells
-     - flops
+     - cells before
+     - cells now
+     - flops now
    * - 4
-     - 19,165
-     - 4,866
+     - 20,169
+     - 18,198
+     - 4,760
    * - 5
-     - 18,828
-     - 4,885
+     - 20,455
+     - 18,102
+     - 4,779
    * - 6
-     - 18,812
-     - 4,901
+     - 20,487
+     - 17,779
+     - 4,798
 
-The flops alone are 4,885, and the storage that the latency and the depth need (rx register,
-five entries and the chunk register) is 3,800 of them. With the 16-way rotate, the five-way
-entry select and the port inverters, more than 9,000 cells are fixed before any decode. A FIFO
-of four entries would save about 1,300 cells but drops beats on minimum TLPs with NOP runs
-inside a flit, and would absorb only single held cycles, one in seven. We therefore keep five entries, and the
-unit stays about 4,800 cells over its budget. Reassociating the size adders saved under 100 cells,
-which we did not keep.
+Synthesis chooses the polarity of the entry select itself, and a change of a few cells moves
+the count elsewhere by up to 400 cells, so we judged each cut by the mean over ``HDR_SLOTS`` 4
+to 6. Decoding the data credits once per slot after the select saved about 200 cells but cut
+the slot path from about 350 to 190 ps of slack without wires, so the credits are still decoded
+per lane. Storing the FIFO data inverted took the 400 inverters from the U0 outputs and put
+about as many behind the entries, so the data is stored as received.
 
-These counts were taken with the chunk register on a clock gated by ``ck_hold``. While the
-allocator ties ``ck_hold`` low, that gate has a constant enable, through which the flow's timing
-analysis passes no clock edge, so the chunk register now holds through its enables on ``clk``
-instead. That takes the unit to 20,455 cells at ``HDR_SLOTS`` = 5.
+The remaining 4,100 cells cannot be cut without moving work out of the unit or changing its
+outputs. The data path from the rx register to ``ck_data`` comes to about 7,100 cells, which
+leaves about 6,900 of the budget for the marks, the decode and the control, where about 11,000
+are used now. The two largest parts are the slot fields and the size decode, each an adder and
+a select at every one of the 16 lanes. The slot fields must be ready at the chunk register and
+the sizes at U1, so neither can move to a later stage. Meeting the budget would take one of
+these:
+
+* The allocator decodes class, TC and data credits itself from ``ck_data`` at
+  ``ck_slot_pos``, which changes the interface between the two units and the A0 timing, and
+  would take the slot fields (about 2,700 cells) out of the unpacker. The allocator's share of
+  that has not been measured.
+* The unpacker budget is restated at about 18,100 cells, with the difference cut from another
+  unit as the budget rule requires.
 
 Beat FIFO depth
 ~~~~~~~~~~~~~~~
