@@ -337,9 +337,6 @@ module fcm_unpack #(
     logic [15:0][4:0]  table_out;        // {beyond the beat, lane}
     logic [15:0]       table_run;
     logic [15:0][10:0] table_exit;
-    logic [15:0]       table_exit_zero;
-    logic [15:0]       table_exit_inside_last;   // the exit falls inside a following beat 3
-    logic [15:0]       table_exit_inside_full;   // or inside a following full beat
 
     always_comb begin
         logic [15:0][3:0] own_marks;
@@ -365,9 +362,6 @@ module fcm_unpack #(
                     table_exit[lane] = u1_exit[target];
                 end
             end
-            table_exit_zero[lane] = table_exit[lane] == 11'd0;
-            table_exit_inside_last[lane] = table_exit[lane] < 11'(LAST_DWS);
-            table_exit_inside_full[lane] = table_exit[lane] < 11'd16;
         end
     end
 
@@ -380,9 +374,6 @@ module fcm_unpack #(
     logic [15:0][4:0]       u2_out;
     logic [15:0]            u2_run;
     logic [15:0][10:0]      u2_exit;
-    logic [15:0]            u2_exit_zero;
-    logic [15:0]            u2_exit_inside_last;
-    logic [15:0]            u2_exit_inside_full;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -400,16 +391,12 @@ module fcm_unpack #(
         u2_out <= table_out;
         u2_run <= table_run;
         u2_exit <= table_exit;
-        u2_exit_zero <= table_exit_zero;
-        u2_exit_inside_last <= table_exit_inside_last;
-        u2_exit_inside_full <= table_exit_inside_full;
     end
 
     // U3 BOUNDARY MARKS
     // The carried count gives the first boundary, and the chain then walks the four blocks.
-    // The compares of the carried count against a beat 3 and a full beat, and the test for a
-    // TLP end at the last DW, are carried as flags along the chain, so that neither the start
-    // nor the end of the chain waits for an 11-bit compare.
+    // The compares of the carried count against a beat 3 and a full beat are registered with
+    // it, so that the chain does not start with an 11-bit compare.
     logic [10:0]      carry_dws;       // DWs of the open TLP still to come
     logic             carry_inside_last;
     logic             carry_inside_full;
@@ -433,15 +420,9 @@ module fcm_unpack #(
         logic [4:0]  point;
         logic        run;
         logic [10:0] exit;
-        logic        exit_zero;
-        logic        exit_inside_last;
-        logic        exit_inside_full;
         point = {!boundary_inside, carry_dws[3:0]};
         run = 1'b0;
         exit = carry_dws - {6'd0, u2_dws};
-        exit_zero = carry_dws == {6'd0, u2_dws};
-        exit_inside_last = (carry_dws >= {6'd0, u2_dws}) && (carry_dws < 11'(u2_dws) + 11'(LAST_DWS));
-        exit_inside_full = (carry_dws >= {6'd0, u2_dws}) && (carry_dws < 11'(u2_dws) + 11'd16);
         for (int block = 0; block < 4; block++) begin
             logic       here;
             logic [3:0] before_point;
@@ -456,15 +437,16 @@ module fcm_unpack #(
                 point = u2_out[entry];
                 run = u2_run[entry];
                 exit = u2_exit[entry];
-                exit_zero = u2_exit_zero[entry];
-                exit_inside_last = u2_exit_inside_last[entry];
-                exit_inside_full = u2_exit_inside_full[entry];
             end
         end
         carry_next = exit;
-        carry_next_zero = exit_zero;
-        carry_next_inside_last = exit_inside_last;
-        carry_next_inside_full = exit_inside_full;
+    end
+
+    // Exit compares after the chain, once, rather than for every table entry in U2
+    always_comb begin
+        carry_next_zero = carry_next == 11'd0;
+        carry_next_inside_last = carry_next < 11'(LAST_DWS);
+        carry_next_inside_full = carry_next < 11'd16;
     end
 
     assign mark_start = boundary & u2_nonzero & u2_used;
@@ -538,14 +520,15 @@ module fcm_unpack #(
     // The window is the head entry at positions 0 to 15 and the entry after it at 16 to 31. A
     // chunk never runs from a beat 3 into the next flit, so after a beat 3 head the window ends.
     // The window is registered from the entries as they will be after this cycle's writes, for
-    // each of the three read pointer moves, so that the chunk end starts from flops.
-    // Each position keeps its own valid bit, although only four values differ,
-    // because a shared bit would drive the read position logic of 11 positions.
+    // each of the three read pointer moves, so that the chunk end starts from flops. Only the
+    // marks of valid positions are kept, and the valid and TLP end vectors are formed from them.
     typedef struct packed {
-        logic [31:0] valid;
+        logic        head_ok;
+        logic        next_ok;
+        logic        head_last_end;
+        logic        next_last_end;
         logic [31:0] start;
         logic [31:0] nop;
-        logic [31:0] tlp_end;
     } window_t;
 
     function automatic window_t window_of(input logic head_ok, input logic next_ok,
@@ -553,20 +536,18 @@ module fcm_unpack #(
                                           input logic [15:0] head_start, input logic [15:0] next_start,
                                           input logic [15:0] head_nop, input logic [15:0] next_nop,
                                           input logic head_last_end, input logic next_last_end);
-        window_t result;
+        window_t     result;
+        logic [31:0] valid;
         for (int position = 0; position < 16; position++) begin
-            result.valid[position] = head_ok & ((position < LAST_DWS) | !head_last);
-            result.valid[position+16] = next_ok & ((position < LAST_DWS) | !next_last);
+            valid[position] = head_ok & ((position < LAST_DWS) | !head_last);
+            valid[position+16] = next_ok & ((position < LAST_DWS) | !next_last);
         end
-        result.start = result.valid & {next_start, head_start};
-        result.nop = result.valid & {next_nop, head_nop};
-        // A DW ends a TLP when a start or NOP follows it in the same entry. The last DW of an
-        // entry carries its own mark, because the next entry may not be written yet.
-        result.tlp_end = {1'b0, next_start[15:1] | next_nop[15:1], 1'b0, head_start[15:1] | head_nop[15:1]};
-        result.tlp_end[LAST_DWS-1] = head_last ? head_last_end : (head_start[LAST_DWS] | head_nop[LAST_DWS]);
-        result.tlp_end[15] = head_last_end;
-        result.tlp_end[16+LAST_DWS-1] = next_last ? next_last_end : (next_start[LAST_DWS] | next_nop[LAST_DWS]);
-        result.tlp_end[31] = next_last_end;
+        result.head_ok = head_ok;
+        result.next_ok = next_ok;
+        result.head_last_end = head_last_end;
+        result.next_last_end = next_last_end;
+        result.start = valid & {next_start, head_start};
+        result.nop = valid & {next_nop, head_nop};
         return result;
     endfunction
 
@@ -666,10 +647,25 @@ module fcm_unpack #(
     logic [31:0]      window_nop;
     logic [31:0]      window_end;
 
-    assign window_valid = window.valid;
+    always_comb begin
+        for (int position = 0; position < 16; position++) begin
+            window_valid[position] = window.head_ok & ((position < LAST_DWS) | !head_last);
+            window_valid[position+16] = window.next_ok & ((position < LAST_DWS) | !next_last);
+        end
+    end
+
     assign window_start = window.start;
     assign window_nop = window.nop;
-    assign window_end = window.tlp_end;
+
+    // A DW ends a TLP when a start or NOP follows it in the same entry. The last DW of an entry
+    // carries its own mark, because the next entry may not be written yet.
+    always_comb begin
+        window_end = {1'b0, window.start[31:17] | window.nop[31:17], 1'b0, window.start[15:1] | window.nop[15:1]};
+        window_end[LAST_DWS-1] = head_last ? window.head_last_end : (window.start[LAST_DWS] | window.nop[LAST_DWS]);
+        window_end[15] = window.head_last_end;
+        window_end[16+LAST_DWS-1] = next_last ? window.next_last_end : (window.start[16+LAST_DWS] | window.nop[16+LAST_DWS]);
+        window_end[31] = window.next_last_end;
+    end
 
     // U4 START COUNT
     // TLP starts are at least 3 DWs apart, so two neighbouring lanes hold at most one start and
@@ -896,14 +892,28 @@ module fcm_unpack #(
     logic [15:0]       lane_stop;
     logic [15:0]       lane_in_chunk;
 
+    // Lane k is window position cur + k. It lies in the head entry while cur_from[15 - k] is
+    // set, so its valid bit follows from the read position and the four entry flags.
+    logic [47:0] cur_reach;     // cur_from, zero below and one above
+
+    assign cur_reach = {16'hffff, cur_from, 16'h0000};
+
+    always_comb begin
+        for (int lane = 0; lane < 16; lane++) begin
+            if (cur_from[15-lane]) begin
+                lane_valid[lane] = window.head_ok & (cur_reach[16+LAST_DWS-1-lane] | !head_last);
+            end else begin
+                lane_valid[lane] = window.next_ok & (cur_reach[32+LAST_DWS-1-lane] | !next_last);
+            end
+        end
+    end
+
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
             lane_end[lane] = 1'b0;
-            lane_valid[lane] = 1'b0;
             lane_nop[lane] = 1'b0;
             for (int shift = 0; shift < 16; shift++) begin
                 lane_end[lane] = lane_end[lane] | (cur_onehot[shift] & window_end[shift+lane]);
-                lane_valid[lane] = lane_valid[lane] | (cur_onehot[shift] & window_valid[shift+lane]);
                 lane_nop[lane] = lane_nop[lane] | (cur_onehot[shift] & window_nop[shift+lane]);
             end
         end
@@ -953,6 +963,27 @@ module fcm_unpack #(
     assign chunk_count = lane_in_chunk[15] ? 5'd16 : {1'b0, encode16(~lane_in_chunk & {lane_in_chunk[14:0], 1'b1})};
 
     // U4 OUTPUT REGISTER
+    // The fields load only when a chunk follows, on a clock gated by ck_hold and the first
+    // chunk lane. The gate enable is never constant, even while ck_hold is tied low, so timing
+    // analysis still sees the clock at these flops. The fields are stored inverted, because
+    // the library's flops have only QN.
+    logic         chunk_clk;
+    logic [511:0] ck_data_n;
+    logic [4:0]   ck_count_n;
+    logic [15:0]  ck_sot_n;
+    logic [15:0]  ck_eot_n;
+    logic [HDR_SLOTS-1:0][3:0] ck_slot_pos_n;
+    logic [HDR_SLOTS-1:0][1:0] ck_slot_cls_n;
+    logic [HDR_SLOTS-1:0][2:0] ck_slot_tc_n;
+    logic [HDR_SLOTS-1:0][8:0] ck_slot_data_cr_n;
+
+    fcm_clock_gate u_chunk_gate (
+        .clk        (clk),
+        .enable     (!ck_hold & lane_in_chunk[0]),
+        .test_enable(scan_en),
+        .gated_clk  (chunk_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ck_valid <= 1'b0;
@@ -963,18 +994,25 @@ module fcm_unpack #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!ck_hold) begin
-            ck_data <= lane_data;
-            ck_count <= chunk_count;
-            ck_sot <= lane_start & lane_in_chunk;
-            ck_eot <= lane_end & lane_in_chunk;
-            ck_slot_pos <= slot_pos;
-            ck_slot_cls <= slot_cls;
-            ck_slot_tc <= slot_tc;
-            ck_slot_data_cr <= slot_data_cr;
-        end
+    always_ff @(posedge chunk_clk) begin
+        ck_data_n <= ~lane_data;
+        ck_count_n <= ~chunk_count;
+        ck_sot_n <= ~(lane_start & lane_in_chunk);
+        ck_eot_n <= ~(lane_end & lane_in_chunk);
+        ck_slot_pos_n <= ~slot_pos;
+        ck_slot_cls_n <= ~slot_cls;
+        ck_slot_tc_n <= ~slot_tc;
+        ck_slot_data_cr_n <= ~slot_data_cr;
     end
+
+    assign ck_data = ~ck_data_n;
+    assign ck_count = ~ck_count_n;
+    assign ck_sot = ~ck_sot_n;
+    assign ck_eot = ~ck_eot_n;
+    assign ck_slot_pos = ~ck_slot_pos_n;
+    assign ck_slot_cls = ~ck_slot_cls_n;
+    assign ck_slot_tc = ~ck_slot_tc_n;
+    assign ck_slot_data_cr = ~ck_slot_data_cr_n;
 
     // INVARIANTS
     logic [15:0] ref_head_start;
@@ -1006,9 +1044,6 @@ module fcm_unpack #(
             assert (marked_count <= used_count);
             assert (carry_inside_last == (carry_dws < 11'(LAST_DWS)));
             assert (carry_inside_full == (carry_dws < 11'd16));
-            assert (carry_next_zero == (carry_next == 11'd0));
-            assert (carry_next_inside_last == (carry_next < 11'(LAST_DWS)));
-            assert (carry_next_inside_full == (carry_next < 11'd16));
             assert (!(pop_two && !pop_one));
             assert (!(pop_one && marked_count == 4'd0));
             assert (!(pop_two && marked_count < 4'd2));
