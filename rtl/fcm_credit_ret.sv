@@ -48,7 +48,7 @@ module fcm_credit_ret #(
     localparam int NW       = 11;                 // data demand of one pool within a set
     localparam int HRW      = 10;                 // signed shared room, header
     localparam int RW       = 14;                 // signed shared room, data
-    localparam int SEQ      = 9;                  // TLP position within a queue
+    localparam int SEQ      = 8;                  // TLP position within a queue
     localparam int FLIGHT   = $clog2(ROUND_TRIP + 1);
     localparam int CW       = $clog2(DED_TLPS + 1);
     localparam int AGE      = 8;                  // timer ticks since the last UpdateFC, eight a period
@@ -512,6 +512,8 @@ module fcm_credit_ret #(
     // release can tell its dedicated TLPs from its shared ones. A position counts
     // the TLPs of the queue not yet released ahead of the record, and every
     // release takes its size off, so a release compares the positions directly.
+    // A queue holds at most two dedicated TLPs and the 127 shared header credits
+    // that a pool may have outstanding, so a position fits in eight bits.
     localparam int PW = $clog2(DED_TLPS);
 
     logic [POOLS-1:0][SEQ-1:0]                 outstanding;   // TLPs charged and not released per queue, modulo
@@ -783,6 +785,9 @@ module fcm_credit_ret #(
     always_comb begin
         for (int p = 0; p < ALL; p++) begin
             waiting_now_hdr[p]  = settled[p] ? settle_hdr : waiting_hdr[p];
+            if (p < POOLS) begin
+                waiting_now_hdr[p] = HW'(waiting_now_hdr[p][HD-1:0]);
+            end
             waiting_now_data[p] = settled[p] ? settle_data : waiting_data[p];
             pending_now[p]      = settled[p] ? settle_pending : pending[p];
             over_now[p]         = settled[p] ? settle_over : over[p];
@@ -833,6 +838,8 @@ module fcm_credit_ret #(
         end
     end
 
+    // A dedicated pool never has more header credits waiting than its header
+    // limit of 1 or 2, so its total keeps only the low HD bits.
     always_ff @(posedge clk) begin
         if (rst || starting) begin
             waiting_hdr  <= '0;
@@ -842,7 +849,7 @@ module fcm_credit_ret #(
         end else begin
             for (int p = 0; p < ALL; p++) begin
                 if (rs_select[p]) begin
-                    waiting_hdr[p]  <= (p < POOLS) ? write_hdr[0] : write_hdr[1];
+                    waiting_hdr[p]  <= (p < POOLS) ? HW'(write_hdr[0][HD-1:0]) : write_hdr[1];
                     waiting_data[p] <= (p < POOLS) ? write_data[0] : write_data[1];
                     pending[p]      <= (p < POOLS) ? write_pending[0] : write_pending[1];
                     over[p]         <= (p < POOLS) ? write_over[0] : write_over[1];
