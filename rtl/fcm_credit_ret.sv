@@ -252,28 +252,7 @@ module fcm_credit_ret #(
     logic [SLOTS-1:0][1:0]      fits_hdr;
     logic [SLOTS-1:0][1:0][HD-1:0] left_hdr;
 
-    // At most one pool refills in a cycle, so one adder serves all pools
-    logic [HD-1:0] refilled_hdr;
-    logic [DW-1:0] refilled_data;
-
     always_comb begin
-        logic [HD-1:0] refill_room_hdr;
-        logic [DW-1:0] refill_room_data;
-        refill_room_hdr  = '0;
-        refill_room_data = '0;
-        for (int p = 0; p < POOLS; p++) begin
-            refill_room_hdr  |= refill[p] ? room_hdr[p] : '0;
-            refill_room_data |= refill[p] ? room_data[p] : '0;
-        end
-        refilled_hdr  = refill_room_hdr + refill_hdr;
-        refilled_data = refill_room_data + refill_data;
-    end
-
-    always_comb begin
-        for (int p = 0; p < POOLS; p++) begin
-            open_hdr[p]  = refill[p] ? refilled_hdr : room_hdr[p];
-            open_data[p] = refill[p] ? refilled_data : room_data[p];
-        end
         for (int s = 0; s < SLOTS; s++) begin
             for (int k = 0; k < 2; k++) begin
                 logic [NHD-1:0] difference_hdr;
@@ -291,6 +270,7 @@ module fcm_credit_ret #(
     end
 
     logic [SLOTS-1:0]           dedicated;
+    logic [SLOTS-1:0]           second;            // an earlier slot of the pool went dedicated
     logic [SLOTS-1:0][HD-1:0]   slot_left_hdr;
     logic [SLOTS-1:0][DW-1:0]   slot_left_data;
 
@@ -314,7 +294,8 @@ module fcm_credit_ret #(
                 dedicated[s]     = x1_valid[s] && ((earlier & (earlier - 1'b1)) == '0) && fits_hdr[s][1] && one_fits;
                 slot_left_hdr[s] = left_hdr[s][1];
             end
-            taken[s] = dedicated[s];
+            second[s] = (earlier != '0);
+            taken[s]  = dedicated[s];
         end
     end
 
@@ -323,7 +304,7 @@ module fcm_credit_ret #(
     // its open room. The next set's slot rooms take this choice through the
     // pool match between the two sets (cross), a priority select with the last
     // slot outermost, because its dedicated bit settles last. The pool rooms
-    // make the same choice a cycle later from the X2 register, so that the
+    // take the charges a cycle later from the X2 register, so that the
     // dedicated bits of the loop do not fan out to every pool.
     logic [SLOTS-1:0][SLOTS-1:0]  same_next;        // [next slot][slot]: same pool
     logic [SLOTS-1:0][HD-1:0]     slot_room_hdr_next;
@@ -355,6 +336,7 @@ module fcm_credit_ret #(
     // X2 REGISTER
     logic [SLOTS-1:0]                x2_valid;
     logic [SLOTS-1:0]                x2_dedicated;
+    logic [SLOTS-1:0]                x2_second;
     logic [SLOTS-1:0][POOLS-1:0]     x2_select;
     logic [SLOTS-1:0][2:0]           x2_rank;
     logic [SLOTS-1:0][1:0]           x2_cls;
@@ -371,31 +353,76 @@ module fcm_credit_ret #(
     end
 
     always_ff @(posedge clk) begin
+        x2_second <= second;
         x2_select <= x1_select;
         x2_rank   <= x1_rank;
         x2_cls    <= x1_cls;
         x2_data   <= x1_data;
     end
 
-    // POOL ROOMS
-    logic [SLOTS-1:0][HD-1:0]        x2_left_hdr;
-    logic [SLOTS-1:0][DW-1:0]        x2_left_data;
+    // DEDICATED SLOTS BY POOL
+    // A pool takes at most two dedicated slots of a set, and the loop marks the
+    // second one. The pool rooms and the records both take them from here.
+    logic [POOLS-1:0][CW-1:0]       push_count;
+    logic [POOLS-1:0][1:0][8:0]     push_data;
+    logic [POOLS-1:0][1:0][2:0]     push_rank;
 
-    always_ff @(posedge clk) begin
-        x2_left_hdr  <= slot_left_hdr;
-        x2_left_data <= slot_left_data;
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            logic [1:0] pushed;
+            pushed       = '0;
+            push_data[p] = '0;
+            push_rank[p] = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                for (int k = 0; k < 2; k++) begin
+                    if (x2_select[s][p] && x2_dedicated[s] && (x2_second[s] == (k == 1))) begin
+                        pushed[k]       = 1'b1;
+                        push_data[p][k] |= x2_data[s];
+                        push_rank[p][k] |= x2_rank[s];
+                    end
+                end
+            end
+            push_count[p] = pushed[1] ? CW'(2) : CW'(pushed[0]);
+        end
+    end
+
+    // POOL ROOMS
+    // The held room takes the data of the dedicated slots off, a cycle after
+    // the charge. The room without this cycle's refill is what the slot rooms
+    // of the set in the loop hold.
+    always_comb begin
+        for (int p = 0; p < POOLS; p++) begin
+            room_hdr[p]  = held_room_hdr[p] - HD'(push_count[p]);
+            room_data[p] = held_room_data[p] - DW'(push_data[p][0]) - DW'(push_data[p][1]);
+        end
+    end
+
+    // At most one pool refills in a cycle, so one adder serves all pools. It
+    // starts from the held room and runs beside the charges.
+    logic [HD-1:0] refilled_hdr;
+    logic [DW-1:0] refilled_data;
+
+    always_comb begin
+        logic [HD-1:0] refill_held_hdr;
+        logic [DW-1:0] refill_held_data;
+        refill_held_hdr  = '0;
+        refill_held_data = '0;
+        for (int p = 0; p < POOLS; p++) begin
+            refill_held_hdr  |= refill[p] ? held_room_hdr[p] : '0;
+            refill_held_data |= refill[p] ? held_room_data[p] : '0;
+        end
+        refilled_hdr  = refill_held_hdr + refill_hdr;
+        refilled_data = refill_held_data + refill_data;
     end
 
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            room_hdr[p]  = held_room_hdr[p];
-            room_data[p] = held_room_data[p];
-            for (int s = 0; s < SLOTS; s++) begin
-                if (x2_dedicated[s] && x2_select[s][p]) begin
-                    room_hdr[p]  = x2_left_hdr[s];
-                    room_data[p] = x2_left_data[s];
-                end
-            end
+            logic [HD-1:0] base_hdr;
+            logic [DW-1:0] base_data;
+            base_hdr     = refill[p] ? refilled_hdr : held_room_hdr[p];
+            base_data    = refill[p] ? refilled_data : held_room_data[p];
+            open_hdr[p]  = base_hdr - HD'(push_count[p]);
+            open_data[p] = base_data - DW'(push_data[p][0]) - DW'(push_data[p][1]);
         end
     end
 
@@ -634,31 +661,14 @@ module fcm_credit_ret #(
     logic [POOLS-1:0][SEQ-1:0]      release_size;   // TLPs released from the queue in this cycle
     logic [POOLS-1:0][SEQ-1:0]      kept;           // TLPs of the queue left after the release
     logic [POOLS-1:0][1:0][SEQ-1:0] push_offset;
-    logic [POOLS-1:0][1:0][8:0]     push_data;
-    logic [POOLS-1:0][2:0]          push_count;
 
     always_comb begin
         record_lost = 1'b0;
         for (int p = 0; p < POOLS; p++) begin
-            logic [1:0][2:0] rank;
-            rank          = '0;
-            push_data[p]  = '0;
-            push_count[p] = '0;
-            for (int s = 0; s < SLOTS; s++) begin
-                if (x2_select[s][p] && x2_dedicated[s]) begin
-                    for (int k = 0; k < 2; k++) begin
-                        if (push_count[p] == 3'(k)) begin
-                            rank[k]         |= x2_rank[s];
-                            push_data[p][k] |= x2_data[s];
-                        end
-                    end
-                    push_count[p] = push_count[p] + 3'd1;
-                end
-            end
             release_size[p] = SEQ'(rt_pool_hdr[p]);
             kept[p]         = outstanding[p] - release_size[p];
             for (int k = 0; k < 2; k++) begin
-                push_offset[p][k] = kept[p] + SEQ'(rank[k]);
+                push_offset[p][k] = kept[p] + SEQ'(push_rank[p][k]);
             end
             record_lost |= (int'(record_count[p]) + int'(push_count[p]) > DED_TLPS);
         end
@@ -702,7 +712,7 @@ module fcm_credit_ret #(
                 record_offset[p] <= release_offset_left;
             end
             for (int k = 0; k < 2; k++) begin
-                if (push_count[p] > 3'(k)) begin
+                if (push_count[p] > CW'(k)) begin
                     record_offset[p][tail + PW'(k)] <= push_offset[p][k];
                     record_data[p][tail + PW'(k)]   <= push_data[p][k];
                 end
