@@ -1561,6 +1561,82 @@ the ports and the loop:
 * We estimate that the write of 15 pools and the room select of four candidates from 12
   dedicated pools take about 2,000 cells between them. This figure was not measured.
 
+Credit return cells
+~~~~~~~~~~~~~~~~~~~
+
+The unit synthesis of the credit return unit gave 22,192 cells and 3,018 flops at
+``HDR_SLOTS`` = 5 against a budget of 14,000 cells. Two cuts take it to 19,684 cells and 2,844
+flops (17,883 and 2,666 at ``HDR_SLOTS`` = 4), with every port event on its cycle:
+
+* Counter widths. A record position and the count of a queue's TLPs not yet released have 8
+  bits. A queue holds at most its two dedicated TLPs and the 127 shared header credits that a
+  pool may have outstanding (Credit and buffer sizing), so the count stays below 256 while the
+  partner keeps to the advertised credits. The header credits waiting in a dedicated pool have 2
+  bits. Its room, its records, its waiting credits and its UpdateFC in flight never add up to
+  more than its header limit of 1 or 2.
+* Pool rooms. The records already select, for every pool, the data credits of the first and the
+  second dedicated slot of the set in X2. The held room of each pool now takes both off, a cycle
+  after the charge, in place of the slot rooms left in X2 (a register of 14 bits a slot) and a
+  five-way priority select per pool. The refill is added to the held room beside that
+  subtraction, so the path into the next set's slot rooms does not grow. The loop marks the
+  second dedicated slot of a pool, and the records take it from that mark instead of counting
+  the dedicated slots of every pool.
+
+Cells and flops were measured with ``make unit UNIT=fcm_credit_ret``. The table counts each cell
+with the registers whose inputs it drives, shared equally where it drives several, so the rows
+are estimates. About 20 cells at the ports are left out.
+
+.. list-table:: Credit return unit at ``HDR_SLOTS`` = 5
+   :header-rows: 1
+
+   * - structure
+     - cells before
+     - cells after
+     - flops after
+   * - charge loop: X0 to X2 registers, outcome demands, compares, slot rooms of the next set
+     - 5,475
+     - 5,336
+     - 697
+   * - records and return rule
+     - 6,586
+     - 4,874
+     - 649
+   * - UpdateFC and InitFC: limits, waiting credits, timers, pool choice, DLLP register
+     - 5,480
+     - 4,897
+     - 850
+   * - mirror rooms and the UpdateFC in flight
+     - 2,975
+     - 2,925
+     - 494
+   * - shared rooms and credit overflow
+     - 1,652
+     - 1,631
+     - 154
+
+OpenSTA on the unit netlist at SS, with ideal clocks and no wires, gives a worst slack of 106 ps
+in the loop, against 157 ps before on the pool room path. The same logic written in another
+order gave 203 ps, so the mapping alone moves this figure by about 100 ps.
+
+The unit stays about 5,700 cells above its budget. The budget planned 1,500 flops, but the
+return rule and the interface note fix about 2,000:
+
+* The records take 24 entries of an 8-bit position and 9 data credits, an 8-bit count a queue,
+  and for every pool the choice of up to two dedicated slots out of five. Two records a pool
+  follow from the header limit of 2 in ``DED_CREDITS``.
+* The charge loop holds 15 outcome demands of 13 bits and their compares at ``HDR_SLOTS`` = 5,
+  and the choice, for every slot of the next set, of the room that the set in the loop leaves.
+  That choice alone takes about 1,300 cells, measured by taking it out.
+* The 15 pools of the UpdateFC keep a limit of 8 + 12 bits, their waiting credits, an 8-bit
+  timer and two flags, which the DLLP fields and the timer steps of the interface note require.
+* Each dedicated pool keeps a mirror of 2 + 12 bits and the UpdateFC in flight with its timer
+  (Return rule).
+
+A header limit of 1 would leave one record a pool and one outcome a slot. We estimate that this
+removes about half of the records and two thirds of the outcome demands, about 4,000 cells, which
+still leaves the unit above 14,000. It would change ``DED_CREDITS`` at the ports, so it is not
+done. This figure was not measured.
+
 Fixed latencies
 ~~~~~~~~~~~~~~~
 

@@ -26,6 +26,12 @@ buffer path of the first plan still runs with them.
      - 22,192, 3,018
      - dedicated header limit of 1 or 2, so slot *s* of the receive charge has *s* + 1 outcomes
        in place of 2^s
+   * - ``fcm_credit_ret``, second round
+     - 14,000
+     - 22,192, 3,018
+     - 19,684, 2,844
+     - 8-bit record positions, 2-bit dedicated header totals, pool rooms from the records'
+       choice of dedicated slots (specification, Credit return cells)
    * - ``fcm_tx_gate``
      - 11,000
      - 20,707, 1,668
@@ -63,3 +69,74 @@ Not run on these cuts: placement, timing with wires, gate-level runs and equival
 (0 of 12 runs differ) pass on the tree with the unpacker, credit return and register cuts
 (``signoff run --only lock,design,bench,mutants,coverage -j 6``, ``make trace``), and the bench
 passes again with the transmit gate's.
+
+Credit return, second round
+---------------------------
+
+The credit return unit was still 8,192 cells over its budget after the first round. We found where
+the cells go by synthesising copies of the unit with one structure replaced by inputs, and by
+counting each cell with the registers that its output reaches. The records of the return rule
+came to about 6,600 cells, the charge loop to 5,500 and the UpdateFC pools to 5,500.
+
+Two cuts were kept, both with every port event on its cycle:
+
+* The record positions and the count of a queue's outstanding TLPs went from 9 to 8 bits, and
+  the waiting header credits of a dedicated pool from 8 to 2 bits. Both bounds follow from the
+  credit limits (specification, Credit return cells).
+* Each pool's held room now takes off the data credits of the dedicated slots that the records
+  select anyway, so the rooms left by the slots, registered in X2, and the five-way priority
+  select per pool are gone. The loop marks the second dedicated slot of a pool, which replaces a count per pool
+  in the records.
+
+From ``make unit UNIT=fcm_credit_ret HDR_SLOTS=5``, before and after::
+
+    22192   2870.7 cells
+     3018  880.049   DFFHQNx1_ASAP7_75t_L
+     1977  144.123   BUFx2_ASAP7_75t_L
+
+    19684 2.64E+03 cells
+     2844   829.31   DFFHQNx1_ASAP7_75t_L
+     1464  106.726   BUFx2_ASAP7_75t_L
+
+.. list-table:: Credit return unit alone
+   :header-rows: 1
+
+   * - ``HDR_SLOTS``
+     - cells before
+     - flops before
+     - cells after
+     - flops after
+   * - 4
+     - 19,506
+     - 2,827
+     - 17,883
+     - 2,666
+   * - 5
+     - 22,192
+     - 3,018
+     - 19,684
+     - 2,844
+
+Several other cuts synthesised larger or slower and were dropped: one sum of the shared charges in
+X3 in place of two (120 cells more, 130 ps less slack in X3), the records as a shift register
+without a head pointer (230 more), compares in place of the outcome sums with one subtraction
+after the choice (no saving, the loop 210 ps longer), the pool match of two sets registered from
+pool numbers (80 more), the return remainders formed after the choice (70 more), and three
+registers replaced by decodes of registers already there (140 to 310 more). Taking the
+pool rooms straight from the charges in X2, with the refill added after them, saved 860 cells
+but left the loop 135 ps short without wires. Adding the refill to the held room instead gave
+the cut above.
+
+Without wires the worst slack of the unit is 106 ps in the loop (``slot_room_data``), against
+157 ps before on the pool room path. The same logic in another source order gave 203 ps.
+
+The unit stays about 5,700 cells over its budget, and the specification (Credit return cells)
+names the structures that hold the rest. The bench passes after each cut
+(``signoff run signoff/saltbush_fcm.toml --only lock,design,bench -j 3``, 16 of 16), and the
+output traces of its 12 runs, printed with ``+trace``, are identical to those of the unit before
+the cuts. With mutants and coverage (``--only lock,design,bench,mutants,coverage -j 3``) all
+items pass: coverage 5 of 5, mutants 28 of 30 over all modules (two more proved equivalent) and
+17 of 20 in control logic. The five credit return mutants of this draw were all caught, and the
+survivors (7, 17, 91, 93 and 95) sit in the register block, the transmit gate, the unpacker and
+the egress. Not run on these cuts: placement, timing with wires, gate-level runs, equivalence,
+the trace comparison of the two bankings and the whole netlist.
