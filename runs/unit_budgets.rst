@@ -85,8 +85,8 @@ Two cuts were kept, both with every port event on its cycle:
   credit limits (specification, Credit return cells).
 * Each pool's held room now takes off the data credits of the dedicated slots that the records
   select anyway, so the rooms left by the slots, registered in X2, and the five-way priority
-  select per pool are gone. The loop marks the second dedicated slot of a pool, which replaces a count per pool
-  in the records.
+  select per pool are gone. The loop marks the second dedicated slot of a pool, which replaces
+  a count per pool in the records.
 
 From ``make unit UNIT=fcm_credit_ret HDR_SLOTS=5``, before and after::
 
@@ -122,10 +122,10 @@ X3 in place of two (120 cells more, 130 ps less slack in X3), the records as a s
 without a head pointer (230 more), compares in place of the outcome sums with one subtraction
 after the choice (no saving, the loop 210 ps longer), the pool match of two sets registered from
 pool numbers (80 more), the return remainders formed after the choice (70 more), and three
-registers replaced by decodes of registers already there (140 to 310 more). Taking the
-pool rooms straight from the charges in X2, with the refill added after them, saved 860 cells
-but left the loop 135 ps short without wires. Adding the refill to the held room instead gave
-the cut above.
+registers replaced by decodes or flags of registers already there (140 to 310 more). Taking
+the pool rooms straight from the charges in X2, with the refill added after them, saved 860
+cells but left the path into the next set's slot rooms 135 ps short without wires. Adding the
+refill to the held room instead gave the cut above.
 
 Without wires the worst slack of the unit is 106 ps in the loop (``slot_room_data``), against
 157 ps before on the pool room path. The same logic in another source order gave 203 ps.
