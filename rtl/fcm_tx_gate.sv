@@ -487,16 +487,36 @@ module fcm_tx_gate #(
 
     // C2 COMPARES, EVERY OUTCOME
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
-    // Each sum is kept whole, because it is also the room that the pool keeps
-    // when the outcome is the one taken. A header demand is one credit for the
-    // candidate and one for each earlier candidate in the same pool, and it
-    // enters the header sum with the DLLP's change of limit as one term.
-    logic [PATTERNS-1:0]             ded_fits;
-    logic [PATTERNS-1:0]             shared_fits;
-    logic [PATTERNS-1:0][HW-1:0]     ded_hdr_left;
-    logic [PATTERNS-1:0][HW-1:0]     shared_hdr_left;
-    logic [PATTERNS-1:0][DW-1:0]     ded_left;
-    logic [PATTERNS-1:0][DW-1:0]     shared_left;
+    // Each data sum is kept whole, because it is also the room that the pool
+    // keeps when the outcome is the one taken. A header demand is one credit for
+    // the candidate and one for each earlier candidate in the same pool. The
+    // header sums are formed once for each possible count and shared by every
+    // outcome with that count.
+    logic [PATTERNS-1:0]                  ded_fits;
+    logic [PATTERNS-1:0]                  shared_fits;
+    logic [PATTERNS-1:0][1:0]             ded_count;        // earlier headers in the pool for each outcome
+    logic [PATTERNS-1:0][1:0]             shared_count;
+    logic [CANDS-1:0][CANDS-1:0][HW-1:0]  ded_hdr_left;     // [i][n]: with n earlier headers in the pool
+    logic [CANDS-1:0][CANDS-1:0][HW-1:0]  shared_hdr_left;
+    logic [PATTERNS-1:0][DW-1:0]          ded_left;
+    logic [PATTERNS-1:0][DW-1:0]          shared_left;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            for (int n = 0; n < CANDS; n++) begin
+                logic [HW-1:0] ded_hdr_term;
+                logic [HW-1:0] shared_hdr_term;
+                ded_hdr_term          = (c1_ded_hdr_load[i] ? fc_delta_hdr : '0) - HW'(n + 1);
+                shared_hdr_term       = (c1_shared_hdr_load[i] ? fc_delta_hdr : '0) - HW'(n + 1);
+                ded_hdr_left[i][n]    = '0;
+                shared_hdr_left[i][n] = '0;
+                if (n <= i) begin
+                    ded_hdr_left[i][n]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(ded_hdr_term)));
+                    shared_hdr_left[i][n] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(shared_hdr_term)));
+                end
+            end
+        end
+    end
 
     // With no earlier candidate in a pool kind, the demand there is the
     // candidate's own, which c1_data_negated holds.
@@ -506,32 +526,23 @@ module fcm_tx_gate #(
                 int            pattern;
                 logic [DW-1:0] ded_need;
                 logic [DW-1:0] shared_need;
-                logic [1:0]    ded_count;
-                logic [1:0]    shared_count;
-                logic [HW-1:0] ded_hdr_term;
-                logic [HW-1:0] shared_hdr_term;
                 redundant_t    ded_rows;
                 redundant_t    shared_rows;
                 pattern = first_pattern(i) + q;
                 if (q == 0) begin
                     ded_need           = widen(c1_data_negated[i]);
-                    ded_count = 2'd0;
+                    ded_count[pattern] = 2'd0;
                 end else begin
                     ded_need           = c1_ded_need[mixed_pattern(i, q - 1)];
-                    ded_count = c1_ded_count[mixed_pattern(i, q - 1)];
+                    ded_count[pattern] = c1_ded_count[mixed_pattern(i, q - 1)];
                 end
                 if (q == (1 << i) - 1) begin
                     shared_need           = widen(c1_data_negated[i]);
-                    shared_count = 2'd0;
+                    shared_count[pattern] = 2'd0;
                 end else begin
                     shared_need           = c1_shared_need[mixed_pattern(i, q)];
-                    shared_count = c1_shared_count[mixed_pattern(i, q)];
+                    shared_count[pattern] = c1_shared_count[mixed_pattern(i, q)];
                 end
-
-                ded_hdr_term            = (c1_ded_hdr_load[i] ? fc_delta_hdr : '0) - HW'(ded_count) - HW'(1);
-                shared_hdr_term         = (c1_shared_hdr_load[i] ? fc_delta_hdr : '0) - HW'(shared_count) - HW'(1);
-                ded_hdr_left[pattern]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(ded_hdr_term)));
-                shared_hdr_left[pattern] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(shared_hdr_term)));
 
                 ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ded_need, 1'b0);
                 shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], shared_need, 1'b0);
@@ -539,11 +550,11 @@ module fcm_tx_gate #(
                 shared_left[pattern] = prefix_add(shared_rows.sum, shared_rows.carry);
 
                 ded_fits[pattern] =
-                    (c1_ded_infinite_hdr[i] || !ded_hdr_left[pattern][HW-1])
+                    (c1_ded_infinite_hdr[i] || !ded_hdr_left[i][ded_count[pattern]][HW-1])
                     && (c1_ded_infinite_data[i] || !ded_left[pattern][DW-1]);
 
                 shared_fits[pattern] =
-                    (c1_shared_infinite_hdr[i] || !shared_hdr_left[pattern][HW-1])
+                    (c1_shared_infinite_hdr[i] || !shared_hdr_left[i][shared_count[pattern]][HW-1])
                     && (c1_shared_infinite_data[i] || !shared_left[pattern][DW-1]);
             end
         end
@@ -608,24 +619,34 @@ module fcm_tx_gate #(
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            logic [2:0] taken;
+            logic [2:0]       taken;
+            logic [CANDS-1:0] ded_count_hit;      // the outcome taken has n earlier headers in the pool
+            logic [CANDS-1:0] shared_count_hit;
             taken = '0;
             for (int j = 0; j < i; j++) begin
                 taken[j] = dedicated[j];
             end
 
-            cand_room_hdr[i]  = '0;
+            ded_count_hit     = '0;
+            shared_count_hit  = '0;
             cand_room_data[i] = '0;
             for (int q = 0; q < (1 << i); q++) begin
-                if (taken == 3'(q)) begin
-                    if (dedicated[i]) begin
-                        cand_room_hdr[i]  = ded_hdr_left[first_pattern(i) + q];
-                        cand_room_data[i] = ded_left[first_pattern(i) + q];
-                    end else begin
-                        cand_room_hdr[i]  = shared_hdr_left[first_pattern(i) + q];
-                        cand_room_data[i] = shared_left[first_pattern(i) + q];
-                    end
+                logic ded_match;
+                logic shared_match;
+                ded_match          = (taken == 3'(q)) && dedicated[i];
+                shared_match       = (taken == 3'(q)) && !dedicated[i];
+                cand_room_data[i] |= ded_match ? ded_left[first_pattern(i) + q] : '0;
+                cand_room_data[i] |= shared_match ? shared_left[first_pattern(i) + q] : '0;
+                for (int n = 0; n <= i; n++) begin
+                    ded_count_hit[n]    |= ded_match && (ded_count[first_pattern(i) + q] == 2'(n));
+                    shared_count_hit[n] |= shared_match && (shared_count[first_pattern(i) + q] == 2'(n));
                 end
+            end
+
+            cand_room_hdr[i] = '0;
+            for (int n = 0; n <= i; n++) begin
+                cand_room_hdr[i] |= ded_count_hit[n] ? ded_hdr_left[i][n] : '0;
+                cand_room_hdr[i] |= shared_count_hit[n] ? shared_hdr_left[i][n] : '0;
             end
 
             last_charge[i] = 1'b1;
@@ -691,38 +712,65 @@ module fcm_tx_gate #(
     logic [CLASSES-1:0][DW-1:0] shared_room_data_now;
     logic [HW-1:0]              dllp_room_hdr;
     logic [DW-1:0]              dllp_room_data;
+    logic                       dllp_written;
 
+    // At most one candidate of the last set writes a pool, because only the
+    // last charge to it writes, so the writes merge as an AND-OR.
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            ded_room_hdr_now[p]  = ded_room_hdr[p];
-            ded_room_data_now[p] = ded_room_data[p];
+            logic          written;
+            logic [HW-1:0] hdr;
+            logic [DW-1:0] data;
+            written = 1'b0;
+            hdr     = '0;
+            data    = '0;
             for (int k = 0; k < CANDS; k++) begin
-                if (last_ded_write[k] && (c2_vc[k] == 2'(p / 3)) && (c2_cls[k] == 2'(p % 3))) begin
-                    ded_room_hdr_now[p]  = last_room_hdr[k];
-                    ded_room_data_now[p] = last_room_data[k];
-                end
+                logic write;
+                write   = last_ded_write[k] && (c2_vc[k] == 2'(p / 3)) && (c2_cls[k] == 2'(p % 3));
+                written = written || write;
+                hdr    |= write ? last_room_hdr[k] : '0;
+                data   |= write ? last_room_data[k] : '0;
             end
+            ded_room_hdr_now[p]  = written ? hdr : ded_room_hdr[p];
+            ded_room_data_now[p] = written ? data : ded_room_data[p];
         end
         for (int c = 0; c < CLASSES; c++) begin
-            shared_room_hdr_now[c]  = shared_room_hdr[c];
-            shared_room_data_now[c] = shared_room_data[c];
+            logic          written;
+            logic [HW-1:0] hdr;
+            logic [DW-1:0] data;
+            written = 1'b0;
+            hdr     = '0;
+            data    = '0;
             for (int k = 0; k < CANDS; k++) begin
-                if (last_shared_write[k] && (c2_cls[k] == 2'(c))) begin
-                    shared_room_hdr_now[c]  = last_room_hdr[k];
-                    shared_room_data_now[c] = last_room_data[k];
-                end
+                logic write;
+                write   = last_shared_write[k] && (c2_cls[k] == 2'(c));
+                written = written || write;
+                hdr    |= write ? last_room_hdr[k] : '0;
+                data   |= write ? last_room_data[k] : '0;
             end
+            shared_room_hdr_now[c]  = written ? hdr : shared_room_hdr[c];
+            shared_room_data_now[c] = written ? data : shared_room_data[c];
         end
+    end
 
+    always_comb begin
         dllp_room_hdr  = '0;
         dllp_room_data = '0;
+        dllp_written   = 1'b0;
+        for (int k = 0; k < CANDS; k++) begin
+            logic write;
+            write = (c2_cls[k] == fc_cls) && (fc_shared ? last_shared_write[k] : (last_ded_write[k] && (c2_vc[k] == fc_vc)));
+            dllp_written    = dllp_written || write;
+            dllp_room_hdr  |= write ? last_room_hdr[k] : '0;
+            dllp_room_data |= write ? last_room_data[k] : '0;
+        end
         for (int p = 0; p < POOLS; p++) begin
-            dllp_room_hdr  |= fc_ded_hit[p] ? ded_room_hdr_now[p] : '0;
-            dllp_room_data |= fc_ded_hit[p] ? ded_room_data_now[p] : '0;
+            dllp_room_hdr  |= (fc_ded_hit[p] && !dllp_written) ? ded_room_hdr[p] : '0;
+            dllp_room_data |= (fc_ded_hit[p] && !dllp_written) ? ded_room_data[p] : '0;
         end
         for (int c = 0; c < CLASSES; c++) begin
-            dllp_room_hdr  |= fc_shared_hit[c] ? shared_room_hdr_now[c] : '0;
-            dllp_room_data |= fc_shared_hit[c] ? shared_room_data_now[c] : '0;
+            dllp_room_hdr  |= (fc_shared_hit[c] && !dllp_written) ? shared_room_hdr[c] : '0;
+            dllp_room_data |= (fc_shared_hit[c] && !dllp_written) ? shared_room_data[c] : '0;
         end
         dllp_room_hdr  = dllp_room_hdr + fc_delta_hdr;
         dllp_room_data = dllp_room_data + fc_delta_data;
