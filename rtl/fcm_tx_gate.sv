@@ -42,11 +42,7 @@ module fcm_tx_gate #(
     localparam int CLASSES  = 3;
     localparam int HW       = 8;      // header counter width
     localparam int DW       = 12;     // data counter width
-    localparam int NW       = 10;     // a negated 9-bit demand, whose bits 11:10 equal bit 9
-
-    function automatic logic [DW-1:0] widen(input logic [NW-1:0] demand);
-        return {{(DW - NW){demand[NW-1]}}, demand};
-    endfunction
+    localparam int NW       = 11;     // data demand of up to four candidates, 4 x 511
 
     function automatic int first_pattern(input int cand);
         return (1 << cand) - 1;
@@ -148,7 +144,6 @@ module fcm_tx_gate #(
 
     // C1 POOL DECODE
     logic [CANDS-1:0]                c0_prefix;
-    logic [CANDS-1:0][DW-1:0]        c0_data_negated;
 
     always_comb begin
         logic valid_so_far;
@@ -156,7 +151,6 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             valid_so_far = valid_so_far && c0_valid[i];
             c0_prefix[i] = valid_so_far;
-            c0_data_negated[i] = DW'(0) - DW'(c0_data[i]);
         end
     end
 
@@ -332,25 +326,24 @@ module fcm_tx_gate #(
     end
 
     // C1 DEMAND FOR EVERY OUTCOME OF THE EARLIER CANDIDATES
-    // Pattern bit j set means candidate j went to dedicated credits. Data demands
-    // are kept negated so that the loop adds them, and header demands as the count
-    // of earlier candidates in the same pool.
-    logic [PATTERNS-1:0][DW-1:0] c0_ded_need;
-    logic [PATTERNS-1:0][DW-1:0] c0_shared_need;
+    // Pattern bit j set means candidate j went to dedicated credits. Header
+    // demands are kept as the count of earlier candidates in the same pool.
+    logic [PATTERNS-1:0][NW-1:0] c0_ded_need;
+    logic [PATTERNS-1:0][NW-1:0] c0_shared_need;
     logic [PATTERNS-1:0][1:0]    c0_ded_count;
     logic [PATTERNS-1:0][1:0]    c0_shared_count;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            c0_ded_need[first_pattern(i)]     = c0_data_negated[i];
-            c0_shared_need[first_pattern(i)]  = c0_data_negated[i];
+            c0_ded_need[first_pattern(i)]     = NW'(c0_data[i]);
+            c0_shared_need[first_pattern(i)]  = NW'(c0_data[i]);
             c0_ded_count[first_pattern(i)]    = 2'd0;
             c0_shared_count[first_pattern(i)] = 2'd0;
             for (int j = 0; j < i; j++) begin
                 for (int q = 0; q < (1 << j); q++) begin
                     // with candidate j dedicated
                     c0_ded_need[first_pattern(i) + (1 << j) + q]     = c0_ded_need[first_pattern(i) + q]
-                                                                       + (c0_same_pool[i][j] ? c0_data_negated[j] : DW'(0));
+                                                                       + (c0_same_pool[i][j] ? NW'(c0_data[j]) : NW'(0));
                     c0_ded_count[first_pattern(i) + (1 << j) + q]    = c0_ded_count[first_pattern(i) + q]
                                                                        + 2'(c0_same_pool[i][j]);
                     c0_shared_need[first_pattern(i) + (1 << j) + q]  = c0_shared_need[first_pattern(i) + q];
@@ -358,7 +351,7 @@ module fcm_tx_gate #(
 
                     // with candidate j shared
                     c0_shared_need[first_pattern(i) + q]  = c0_shared_need[first_pattern(i) + q]
-                                                            + (c0_same_class[i][j] ? c0_data_negated[j] : DW'(0));
+                                                            + (c0_same_class[i][j] ? NW'(c0_data[j]) : NW'(0));
                     c0_shared_count[first_pattern(i) + q] = c0_shared_count[first_pattern(i) + q]
                                                             + 2'(c0_same_class[i][j]);
                 end
@@ -374,9 +367,9 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_pool;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_class;
-    logic [CANDS-1:0][NW-1:0]        c1_data_negated;
-    logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
-    logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
+    logic [CANDS-1:0][8:0]           c1_data;
+    logic [MIXED-1:0][NW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
+    logic [MIXED-1:0][NW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
     logic [MIXED-1:0][1:0]           c1_ded_count;
     logic [MIXED-1:0][1:0]           c1_shared_count;
     logic [CANDS-1:0]                c1_ded_infinite_hdr;
@@ -399,7 +392,7 @@ module fcm_tx_gate #(
     always_ff @(posedge clk) begin
         for (int i = 0; i < CANDS; i++) begin
             c1_grantable[i]            <= c0_cls[i] != 2'd3;
-            c1_data_negated[i]         <= c0_data_negated[i][NW-1:0];
+            c1_data[i]                 <= c0_data[i];
             c1_ded_infinite_hdr[i]     <= |(c0_ded_select[i] & next_ded_infinite_hdr);
             c1_ded_infinite_data[i]    <= |(c0_ded_select[i] & next_ded_infinite_data);
             c1_shared_infinite_hdr[i]  <= |(c0_shared_select[i] & next_shared_infinite_hdr);
@@ -519,33 +512,34 @@ module fcm_tx_gate #(
     end
 
     // With no earlier candidate in a pool kind, the demand there is the
-    // candidate's own, which c1_data_negated holds.
+    // candidate's own, which c1_data holds. The demand enters the sum inverted
+    // with a carry in, so that the loop subtracts it.
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int q = 0; q < (1 << i); q++) begin
                 int            pattern;
-                logic [DW-1:0] ded_need;
-                logic [DW-1:0] shared_need;
+                logic [NW-1:0] ded_need;
+                logic [NW-1:0] shared_need;
                 redundant_t    ded_rows;
                 redundant_t    shared_rows;
                 pattern = first_pattern(i) + q;
                 if (q == 0) begin
-                    ded_need           = widen(c1_data_negated[i]);
+                    ded_need           = NW'(c1_data[i]);
                     ded_count[pattern] = 2'd0;
                 end else begin
                     ded_need           = c1_ded_need[mixed_pattern(i, q - 1)];
                     ded_count[pattern] = c1_ded_count[mixed_pattern(i, q - 1)];
                 end
                 if (q == (1 << i) - 1) begin
-                    shared_need           = widen(c1_data_negated[i]);
+                    shared_need           = NW'(c1_data[i]);
                     shared_count[pattern] = 2'd0;
                 end else begin
                     shared_need           = c1_shared_need[mixed_pattern(i, q)];
                     shared_count[pattern] = c1_shared_count[mixed_pattern(i, q)];
                 end
 
-                ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ded_need, 1'b0);
-                shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], shared_need, 1'b0);
+                ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ~DW'(ded_need), 1'b1);
+                shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], ~DW'(shared_need), 1'b1);
                 ded_left[pattern]    = prefix_add(ded_rows.sum, ded_rows.carry);
                 shared_left[pattern] = prefix_add(shared_rows.sum, shared_rows.carry);
 
@@ -840,10 +834,7 @@ module fcm_tx_gate #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        grant_vc <= c1_vc;
-    end
-
+    assign grant_vc    = c2_vc;
     assign grant_event = tx_grant;
 
     // A granted candidate never follows a refused one
