@@ -363,8 +363,10 @@ module fcm_tx_gate #(
     // The infinite flags and DLLP loads are those that the set meets in C2.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
-    logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
-    logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
+    logic [CANDS-1:0][HW-1:0]        c1_ded_room_hdr;  // pool rooms as the pool registers hold them in C2
+    logic [CANDS-1:0][DW-1:0]        c1_ded_room_data;
+    logic [CANDS-1:0][HW-1:0]        c1_shared_room_hdr;
+    logic [CANDS-1:0][DW-1:0]        c1_shared_room_data;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_pool;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_class;
     logic [CANDS-1:0][8:0]           c1_data;
@@ -404,8 +406,6 @@ module fcm_tx_gate #(
         end
         c1_vc            <= c0_vc;
         c1_cls           <= c0_cls;
-        c1_ded_select    <= c0_ded_select;
-        c1_shared_select <= c0_shared_select;
         c1_same_pool     <= c0_same_pool;
         c1_same_class    <= c0_same_class;
         for (int i = 1; i < CANDS; i++) begin
@@ -421,8 +421,9 @@ module fcm_tx_gate #(
     // C2 ROOM OF EACH CANDIDATE'S POOLS
     // A pool that the last set charged takes its room from that set's
     // candidate register, and the pool registers take it a cycle later. The
-    // write to 15 pools is then outside the loop. The DLLP of this cycle adds
-    // its change of limit to the pools that it loads.
+    // write to 15 pools is then outside the loop. Any other pool's room was
+    // selected in C1. The DLLP of this cycle adds its change of limit to the
+    // pools that it loads.
     logic [CANDS-1:0][HW-1:0]        last_room_hdr;        // room after each candidate of the last set
     logic [CANDS-1:0][DW-1:0]        last_room_data;
     logic [CANDS-1:0][CANDS-1:0]     ded_forward;          // [i][k]: candidate k of the last set left the room of the dedicated pool of i
@@ -438,23 +439,6 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             logic [HW-1:0]    ded_hdr;
             logic [HW-1:0]    shared_hdr;
-            logic [HW-1:0]    ded_hdr_kept;
-            logic [HW-1:0]    shared_hdr_kept;
-            logic [DW-1:0]    ded_data_kept;
-            logic [DW-1:0]    shared_data_kept;
-
-            ded_hdr_kept     = '0;
-            ded_data_kept    = '0;
-            shared_hdr_kept  = '0;
-            shared_data_kept = '0;
-            for (int p = 0; p < POOLS; p++) begin
-                ded_hdr_kept  |= c1_ded_select[i][p] ? ded_room_hdr[p] : '0;
-                ded_data_kept |= c1_ded_select[i][p] ? ded_room_data[p] : '0;
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                shared_hdr_kept  |= c1_shared_select[i][c] ? shared_room_hdr[c] : '0;
-                shared_data_kept |= c1_shared_select[i][c] ? shared_room_data[c] : '0;
-            end
 
             ded_hdr                  = '0;
             shared_hdr               = '0;
@@ -466,10 +450,10 @@ module fcm_tx_gate #(
                 shared_hdr               |= shared_forward[i][k] ? last_room_hdr[k] : '0;
                 cand_shared_room_data[i] |= shared_forward[i][k] ? last_room_data[k] : '0;
             end
-            ded_hdr                  |= (ded_forward[i] == '0) ? ded_hdr_kept : '0;
-            cand_ded_room_data[i]    |= (ded_forward[i] == '0) ? ded_data_kept : '0;
-            shared_hdr               |= (shared_forward[i] == '0) ? shared_hdr_kept : '0;
-            cand_shared_room_data[i] |= (shared_forward[i] == '0) ? shared_data_kept : '0;
+            ded_hdr                  |= (ded_forward[i] == '0) ? c1_ded_room_hdr[i] : '0;
+            cand_ded_room_data[i]    |= (ded_forward[i] == '0) ? c1_ded_room_data[i] : '0;
+            shared_hdr               |= (shared_forward[i] == '0) ? c1_shared_room_hdr[i] : '0;
+            cand_shared_room_data[i] |= (shared_forward[i] == '0) ? c1_shared_room_data[i] : '0;
 
             cand_ded_room_hdr[i]    = ded_hdr;
             cand_shared_room_hdr[i] = shared_hdr;
@@ -482,31 +466,31 @@ module fcm_tx_gate #(
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
     // Each data sum is kept whole, because it is also the room that the pool
     // keeps when the outcome is the one taken. A header demand is one credit for
-    // the candidate and one for each earlier candidate in the same pool. The
-    // header sums are formed once for each possible count and shared by every
-    // outcome with that count.
+    // the candidate and one for each earlier candidate in the same pool, so the
+    // header test of every outcome is a small constant against one sum of the
+    // room and the DLLP's change of limit.
     logic [PATTERNS-1:0]                  ded_fits;
     logic [PATTERNS-1:0]                  shared_fits;
     logic [PATTERNS-1:0][1:0]             ded_count;        // earlier headers in the pool for each outcome
     logic [PATTERNS-1:0][1:0]             shared_count;
-    logic [CANDS-1:0][CANDS-1:0][HW-1:0]  ded_hdr_left;     // [i][n]: with n earlier headers in the pool
-    logic [CANDS-1:0][CANDS-1:0][HW-1:0]  shared_hdr_left;
+    logic [CANDS-1:0][HW-1:0]             ded_hdr_room;     // with the DLLP, before the candidate
+    logic [CANDS-1:0][HW-1:0]             shared_hdr_room;
+    logic [CANDS-1:0][CANDS-1:0]          ded_hdr_fits;     // [i][n]: with n earlier headers in the pool
+    logic [CANDS-1:0][CANDS-1:0]          shared_hdr_fits;
     logic [PATTERNS-1:0][DW-1:0]          ded_left;
     logic [PATTERNS-1:0][DW-1:0]          shared_left;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
+            ded_hdr_room[i]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(c1_ded_hdr_load[i] ? fc_delta_hdr : '0)));
+            shared_hdr_room[i] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(c1_shared_hdr_load[i] ? fc_delta_hdr : '0)));
             for (int n = 0; n < CANDS; n++) begin
-                logic [HW-1:0] ded_hdr_term;
-                logic [HW-1:0] shared_hdr_term;
-                ded_hdr_term          = (c1_ded_hdr_load[i] ? fc_delta_hdr : '0) - HW'(n + 1);
-                shared_hdr_term       = (c1_shared_hdr_load[i] ? fc_delta_hdr : '0) - HW'(n + 1);
-                ded_hdr_left[i][n]    = '0;
-                shared_hdr_left[i][n] = '0;
-                if (n <= i) begin
-                    ded_hdr_left[i][n]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(ded_hdr_term)));
-                    shared_hdr_left[i][n] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(shared_hdr_term)));
-                end
+                logic [HW-1:0] ded_hdr_left;
+                logic [HW-1:0] shared_hdr_left;
+                ded_hdr_left          = ded_hdr_room[i] - HW'(n + 1);
+                shared_hdr_left       = shared_hdr_room[i] - HW'(n + 1);
+                ded_hdr_fits[i][n]    = !ded_hdr_left[HW-1];
+                shared_hdr_fits[i][n] = !shared_hdr_left[HW-1];
             end
         end
     end
@@ -544,11 +528,11 @@ module fcm_tx_gate #(
                 shared_left[pattern] = prefix_add(shared_rows.sum, shared_rows.carry);
 
                 ded_fits[pattern] =
-                    (c1_ded_infinite_hdr[i] || !ded_hdr_left[i][ded_count[pattern]][HW-1])
+                    (c1_ded_infinite_hdr[i] || ded_hdr_fits[i][ded_count[pattern]])
                     && (c1_ded_infinite_data[i] || !ded_left[pattern][DW-1]);
 
                 shared_fits[pattern] =
-                    (c1_shared_infinite_hdr[i] || !shared_hdr_left[i][shared_count[pattern]][HW-1])
+                    (c1_shared_infinite_hdr[i] || shared_hdr_fits[i][shared_count[pattern]])
                     && (c1_shared_infinite_data[i] || !shared_left[pattern][DW-1]);
             end
         end
@@ -605,43 +589,35 @@ module fcm_tx_gate #(
     end
 
     // C2 ROOM AFTER EACH GRANTED CANDIDATE
-    // The outcome taken selects the sum that the compare used, and the last
-    // candidate charged to a pool writes it.
-    logic [CANDS-1:0][HW-1:0] cand_room_hdr;
+    // The outcome taken selects the data sum that the compare used, and the
+    // header room before the candidate with the count of earlier headers, which
+    // are subtracted a cycle later. The last candidate charged to a pool writes it.
+    logic [CANDS-1:0][HW-1:0] cand_hdr_room;
+    logic [CANDS-1:0][1:0]    cand_hdr_count;
     logic [CANDS-1:0][DW-1:0] cand_room_data;
     logic [CANDS-1:0]         last_charge;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            logic [2:0]       taken;
-            logic [CANDS-1:0] ded_count_hit;      // the outcome taken has n earlier headers in the pool
-            logic [CANDS-1:0] shared_count_hit;
+            logic [2:0] taken;
             taken = '0;
             for (int j = 0; j < i; j++) begin
                 taken[j] = dedicated[j];
             end
 
-            ded_count_hit     = '0;
-            shared_count_hit  = '0;
+            cand_hdr_count[i] = '0;
             cand_room_data[i] = '0;
             for (int q = 0; q < (1 << i); q++) begin
                 logic ded_match;
                 logic shared_match;
                 ded_match          = (taken == 3'(q)) && dedicated[i];
                 shared_match       = (taken == 3'(q)) && !dedicated[i];
+                cand_hdr_count[i] |= ded_match ? ded_count[first_pattern(i) + q] : '0;
+                cand_hdr_count[i] |= shared_match ? shared_count[first_pattern(i) + q] : '0;
                 cand_room_data[i] |= ded_match ? ded_left[first_pattern(i) + q] : '0;
                 cand_room_data[i] |= shared_match ? shared_left[first_pattern(i) + q] : '0;
-                for (int n = 0; n <= i; n++) begin
-                    ded_count_hit[n]    |= ded_match && (ded_count[first_pattern(i) + q] == 2'(n));
-                    shared_count_hit[n] |= shared_match && (shared_count[first_pattern(i) + q] == 2'(n));
-                end
             end
-
-            cand_room_hdr[i] = '0;
-            for (int n = 0; n <= i; n++) begin
-                cand_room_hdr[i] |= ded_count_hit[n] ? ded_hdr_left[i][n] : '0;
-                cand_room_hdr[i] |= shared_count_hit[n] ? shared_hdr_left[i][n] : '0;
-            end
+            cand_hdr_room[i] = dedicated[i] ? ded_hdr_room[i] : shared_hdr_room[i];
 
             last_charge[i] = 1'b1;
             for (int k = i + 1; k < CANDS; k++) begin
@@ -690,11 +666,21 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][1:0] c2_vc;     // the last set
     logic [CANDS-1:0][1:0] c2_cls;
 
+    logic [CANDS-1:0][HW-1:0] last_hdr_room;      // header room before each candidate of the last set
+    logic [CANDS-1:0][1:0]    last_hdr_count;     // earlier headers in its pool
+
     always_ff @(posedge clk) begin
-        last_room_hdr  <= cand_room_hdr;
+        last_hdr_room  <= cand_hdr_room;
+        last_hdr_count <= cand_hdr_count;
         last_room_data <= cand_room_data;
         c2_vc          <= c1_vc;
         c2_cls         <= c1_cls;
+    end
+
+    always_comb begin
+        for (int k = 0; k < CANDS; k++) begin
+            last_room_hdr[k] = last_hdr_room[k] - HW'(last_hdr_count[k]) - HW'(1);
+        end
     end
 
     // POOL ROOM UPDATE
@@ -786,6 +772,34 @@ module fcm_tx_gate #(
         end
     end
 
+    // C1 ROOM SELECT
+    // The set in C1 takes its pool rooms from the values that the pool
+    // registers load at this edge, so that C2 starts from flops.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CANDS; i++) begin
+            logic [HW-1:0] ded_hdr;
+            logic [DW-1:0] ded_data;
+            logic [HW-1:0] shared_hdr;
+            logic [DW-1:0] shared_data;
+            ded_hdr     = '0;
+            ded_data    = '0;
+            shared_hdr  = '0;
+            shared_data = '0;
+            for (int p = 0; p < POOLS; p++) begin
+                ded_hdr  |= c0_ded_select[i][p] ? ded_room_hdr_next[p] : '0;
+                ded_data |= c0_ded_select[i][p] ? ded_room_data_next[p] : '0;
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                shared_hdr  |= c0_shared_select[i][c] ? shared_room_hdr_next[c] : '0;
+                shared_data |= c0_shared_select[i][c] ? shared_room_data_next[c] : '0;
+            end
+            c1_ded_room_hdr[i]     <= ded_hdr;
+            c1_ded_room_data[i]    <= ded_data;
+            c1_shared_room_hdr[i]  <= shared_hdr;
+            c1_shared_room_data[i] <= shared_data;
+        end
+    end
+
     // C2 STATE UPDATE
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -856,11 +870,19 @@ module fcm_tx_gate #(
                 assert (fc_data == unpack_fc_data);
             end
             for (int i = 0; i < CANDS; i++) begin
+                logic [POOLS-1:0]   ded_select;
+                logic [CLASSES-1:0] shared_select;
+                for (int p = 0; p < POOLS; p++) begin
+                    ded_select[p] = (c1_vc[i] == 2'(p / 3)) && (c1_cls[i] == 2'(p % 3));
+                end
+                for (int c = 0; c < CLASSES; c++) begin
+                    shared_select[c] = c1_cls[i] == 2'(c);
+                end
                 if (c1_valid[i]) begin
-                    assert (c1_ded_hdr_load[i] == |(c1_ded_select[i] & ded_hdr_load));
-                    assert (c1_ded_data_load[i] == |(c1_ded_select[i] & ded_data_load));
-                    assert (c1_shared_hdr_load[i] == |(c1_shared_select[i] & shared_hdr_load));
-                    assert (c1_shared_data_load[i] == |(c1_shared_select[i] & shared_data_load));
+                    assert (c1_ded_hdr_load[i] == |(ded_select & ded_hdr_load));
+                    assert (c1_ded_data_load[i] == |(ded_select & ded_data_load));
+                    assert (c1_shared_hdr_load[i] == |(shared_select & shared_hdr_load));
+                    assert (c1_shared_data_load[i] == |(shared_select & shared_data_load));
                 end
             end
         end
