@@ -284,9 +284,13 @@ module fcm_tx_gate #(
     logic [POOLS-1:0]            next_ded_infinite_data;
     logic [CLASSES-1:0]          next_shared_infinite_hdr;
     logic [CLASSES-1:0]          next_shared_infinite_data;
-    logic [HW-1:0]               next_limit_hdr;          // limit of the DLLP's pool before it
+    logic [HW-1:0]               next_limit_hdr;          // registered limit of the DLLP's pool
     logic [DW-1:0]               next_limit_data;
+    logic                        next_same_hdr;           // this cycle's DLLP loads that limit
+    logic                        next_same_data;
 
+    assign next_same_hdr  = |{ded_hdr_load & next_ded_hit, shared_hdr_load & next_shared_hit};
+    assign next_same_data = |{ded_data_load & next_ded_hit, shared_data_load & next_shared_hit};
     assign fc_next_init1  = fc_next_valid && (fc_next_kind == 2'd1);
     assign fc_next_update = fc_next_valid && (fc_next_kind == 2'd3);
 
@@ -300,8 +304,8 @@ module fcm_tx_gate #(
             next_ded_data_load[p]     = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_data_now[p]);
             next_ded_infinite_hdr[p]  = next_ded_init[p] ? (fc_next_hdr == '0) : ded_infinite_hdr_now[p];
             next_ded_infinite_data[p] = next_ded_init[p] ? (fc_next_data == '0) : ded_infinite_data_now[p];
-            next_limit_hdr           |= next_ded_hit[p] ? ded_limit_hdr_now[p] : '0;
-            next_limit_data          |= next_ded_hit[p] ? ded_limit_data_now[p] : '0;
+            next_limit_hdr           |= next_ded_hit[p] ? ded_limit_hdr[p] : '0;
+            next_limit_data          |= next_ded_hit[p] ? ded_limit_data[p] : '0;
         end
         for (int c = 0; c < CLASSES; c++) begin
             next_shared_hit[c]           = fc_next_shared && (fc_next_cls == 2'(c));
@@ -312,8 +316,8 @@ module fcm_tx_gate #(
                                            || (fc_next_update && next_shared_hit[c] && !shared_infinite_data_now[c]);
             next_shared_infinite_hdr[c]  = next_shared_init[c] ? (fc_next_hdr == '0) : shared_infinite_hdr_now[c];
             next_shared_infinite_data[c] = next_shared_init[c] ? (fc_next_data == '0) : shared_infinite_data_now[c];
-            next_limit_hdr              |= next_shared_hit[c] ? shared_limit_hdr_now[c] : '0;
-            next_limit_data             |= next_shared_hit[c] ? shared_limit_data_now[c] : '0;
+            next_limit_hdr              |= next_shared_hit[c] ? shared_limit_hdr[c] : '0;
+            next_limit_data             |= next_shared_hit[c] ? shared_limit_data[c] : '0;
         end
     end
 
@@ -321,8 +325,8 @@ module fcm_tx_gate #(
     logic [DW-1:0] fc_delta_data;
 
     always_ff @(posedge clk) begin
-        fc_delta_hdr  <= fc_next_hdr - next_limit_hdr;
-        fc_delta_data <= fc_next_data - next_limit_data;
+        fc_delta_hdr  <= fc_next_hdr - (next_same_hdr ? fc_hdr : next_limit_hdr);
+        fc_delta_data <= fc_next_data - (next_same_data ? fc_data : next_limit_data);
     end
 
     // C1 DEMAND FOR EVERY OUTCOME OF THE EARLIER CANDIDATES
