@@ -603,25 +603,34 @@ module fcm_tx_gate #(
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            logic [2:0] taken;
-            taken = '0;
-            for (int j = 0; j < i; j++) begin
-                taken[j] = dedicated[j];
+            logic [(1 << (CANDS - 1)) - 1:0][DW-1:0] ded_data;
+            logic [(1 << (CANDS - 1)) - 1:0][DW-1:0] shared_data;
+            logic [(1 << (CANDS - 1)) - 1:0][1:0]    ded_counts;
+            logic [(1 << (CANDS - 1)) - 1:0][1:0]    shared_counts;
+            ded_data      = '0;
+            shared_data   = '0;
+            ded_counts    = '0;
+            shared_counts = '0;
+            for (int q = 0; q < (1 << i); q++) begin
+                ded_data[q]      = ded_left[first_pattern(i) + q];
+                shared_data[q]   = shared_left[first_pattern(i) + q];
+                ded_counts[q]    = ded_count[first_pattern(i) + q];
+                shared_counts[q] = shared_count[first_pattern(i) + q];
             end
 
-            cand_hdr_count[i] = '0;
-            cand_room_data[i] = '0;
-            for (int q = 0; q < (1 << i); q++) begin
-                logic ded_match;
-                logic shared_match;
-                ded_match          = (taken == 3'(q)) && dedicated[i];
-                shared_match       = (taken == 3'(q)) && !dedicated[i];
-                cand_hdr_count[i] |= ded_match ? ded_count[first_pattern(i) + q] : '0;
-                cand_hdr_count[i] |= shared_match ? shared_count[first_pattern(i) + q] : '0;
-                cand_room_data[i] |= ded_match ? ded_left[first_pattern(i) + q] : '0;
-                cand_room_data[i] |= shared_match ? shared_left[first_pattern(i) + q] : '0;
+            // Select by the earlier choices oldest first, so that the latest
+            // choice enters at the last level
+            for (int j = 0; j < i; j++) begin
+                for (int q = 0; q < (1 << i); q += 2 << j) begin
+                    ded_data[q]      = dedicated[j] ? ded_data[q + (1 << j)] : ded_data[q];
+                    shared_data[q]   = dedicated[j] ? shared_data[q + (1 << j)] : shared_data[q];
+                    ded_counts[q]    = dedicated[j] ? ded_counts[q + (1 << j)] : ded_counts[q];
+                    shared_counts[q] = dedicated[j] ? shared_counts[q + (1 << j)] : shared_counts[q];
+                end
             end
-            cand_hdr_room[i] = dedicated[i] ? ded_hdr_room[i] : shared_hdr_room[i];
+            cand_room_data[i] = dedicated[i] ? ded_data[0] : shared_data[0];
+            cand_hdr_count[i] = dedicated[i] ? ded_counts[0] : shared_counts[0];
+            cand_hdr_room[i]  = dedicated[i] ? ded_hdr_room[i] : shared_hdr_room[i];
 
             last_charge[i] = 1'b1;
             for (int k = i + 1; k < CANDS; k++) begin
