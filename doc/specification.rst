@@ -1463,33 +1463,37 @@ register are not checked by its runs.
 Transmit gate size
 ~~~~~~~~~~~~~~~~~~
 
-The unit synthesis of the transmit gate gave 20,707 cells and 1,668 flops against a budget of
-11,000 cells. Most of it was 12-bit arithmetic. The consumed counts lagged one set, so every C2
-compare added the four charges of the last set to the room and the demand, C1 selected limit and
-count of each candidate's pools and subtracted the charges of the set before, and 15 pool
-counters added the charges a cycle late. The cuts below replace the C1 room sums, the DLLP
-room sums and the lagged counters described above.
+Each of the 15 pools keeps the partner's limit and the room left under it, the limit less the
+credits consumed, and the one-cycle loop updates the room. The first round of cuts brought the
+gate from 20,707 to 14,884 cells by replacing the lagged consumed counts with these rooms, so
+the compare and the update see the same room. The grants are those of the lagged counts for
+every input except the pre-initialisation case noted under Flow-control initialisation. The
+gate is now built as follows:
 
-The gate now keeps each pool's room (limit less the credits consumed) beside its limit, and
-updates the room in the loop:
+* C1 registers, for every outcome of the earlier candidates, each candidate's data demand in
+  its dedicated and in its shared pool and the count of earlier headers in each. Four
+  candidates need at most 2,044 data credits, so a demand is kept positive at 11 bits and the
+  C2 sum takes it inverted with a carry in.
+* C1 also registers the header and data room of each candidate's two pools, selected from the
+  values that the pool registers load at the same edge. C2 therefore starts from flops and only
+  merges in the rooms that the last set forwards.
+* C2 adds the change of limit of this cycle's DLLP to each candidate's header room once per pool
+  kind and tests that sum against each header demand that an outcome can have (one to four).
+  A data outcome is one sum of the room, the change of limit and the demand. Its sign is the
+  compare, and its value is the room that the pool keeps when that outcome is taken.
+* The choices of the earlier candidates select the data room of the outcome taken through a
+  tree, oldest choice first, so that the latest choice enters at the last level. The header room
+  leaves C2 as the sum before the candidate with its count of earlier headers, and the next
+  cycle subtracts the count outside the loop.
+* Only the last charge to a pool writes it, so at most one candidate writes each pool. The pool
+  writes, the DLLP room and the forwarding to the next set are AND-OR selects without priority.
+* The change of limit for the DLLP of the next cycle is formed in C1 from the registered limit,
+  or from the value of this cycle's DLLP when that DLLP loads the same pool.
 
-* C2 forms, for every outcome of the earlier candidates, one sum of the room, the demand and the
-  change of limit that this cycle's DLLP brings to the pool. Its sign is the compare, and its
-  value is the room that the pool keeps if that outcome is taken. The header test is the same
-  sum at 8 bits with the count of earlier headers in the pool.
-* The outcome taken selects each granted candidate's sum into a register, together with a
-  forward bit for every candidate of the next set in the same pool. The next set reads a
-  forwarded room from that register and any other room from its pool register. The 15 pool
-  registers take the rooms a cycle later, so the write to every pool is outside the loop.
-* C1 registers the outcome demands, the infinite flags and the DLLP loads that the set meets in
-  C2, and the change of limit of that DLLP. An InitFC1 adds its limit to an empty room like any
-  other load.
-* Only bits 9:0 of a negated demand are kept, because bits 11:10 equal bit 9.
-
-The compare and the update therefore see the same room, and the grants are those of the lagged
-counts for every input except the pre-initialisation case noted under Flow-control
-initialisation. Cells and flops were measured with ``make unit UNIT=fcm_tx_gate HDR_SLOTS=5``,
-and the loop with OpenSTA on the unit netlist at SS, with ideal clocks and no wires.
+Cells and flops are measured with ``make unit UNIT=fcm_tx_gate HDR_SLOTS=5``. The loop is the
+worst register-to-register path of the unit netlist in OpenSTA with the LVT SS libraries, ideal
+clocks and no wires, inputs driven by ``BUFx2`` and 4 fF on the outputs. With these settings
+the 14,884-cell netlist gives 964 ps, where the first round measured 1,012 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1498,68 +1502,113 @@ and the loop with OpenSTA on the unit netlist at SS, with ideal clocks and no wi
      - cells
      - flops
      - loop (ps)
-   * - lagged counts
-     - 20,707
-     - 1,668
-     - 913
-   * - one two-row sum of room and charges per candidate, counts written per charged
-       candidate, 10-bit demand copies
-     - 18,411
-     - 1,684
-     - 929
-   * - 8-bit header rooms, pool matches from VC and type, one demand copy fewer
-     - 18,074
-     - 1,524
-     - 961
-   * - room per pool updated in the loop
+   * - room per pool updated in the loop (first round)
      - 14,884
      - 1,440
-     - 1,012
+     - 964
+   * - pool writes and outcome select as AND-OR, one header sum per count of earlier headers
+     - 12,746
+     - 1,440
+     - 1,046
+   * - positive 11-bit demands, one register of the last set's VCs
+     - 12,613
+     - 1,394
+     - 1,066
+   * - one header sum per candidate and pool kind, pool rooms selected in C1
+     - 12,262
+     - 1,499
+     - 1,010
+   * - change of limit from the registered limit
+     - 12,108
+     - 1,499
+     - 1,029
+   * - room of the outcome taken selected by a tree
+     - 12,167
+     - 1,499
+     - 993
 
-The loop now runs through the room select (about 210 ps after the clock), the sum and its sign
-(365 ps), the grant prefix (165 ps) and the forward bits of the next set (215 ps), 1,012 ps in
-all. That is about 100 ps longer than with lagged counts and 310 ps over the 700 ps of the
-plan, with 120 ps of slack left before wires. The flops by structure:
+At ``HDR_SLOTS`` = 4 the gate has 12,316 cells and 1,499 flops. ``HDR_SLOTS`` only sets the
+width of the received-TLP input, so the two figures differ by the mapping alone.
 
-.. list-table::
+The loop runs from the forward registers through the room merge (161 ps), the carry-save level
+(113 ps), the sum (272 ps), the compare and the grant chain (275 ps) and the forward bits of the
+next set (172 ps), 993 ps in all against about 700 ps in the plan. The pool select is out of the
+loop, but synthesis maps for area against the whole period and spends the slack on the sum,
+which it builds as a ripple of seven majority cells. A trial mapping of the same RTL for delay
+alone, outside the flow, gives 820 to 850 ps now and 800 ps before this round, so the loop is
+about as deep as before.
+
+.. list-table:: Flops by structure
    :header-rows: 1
 
    * - structure
      - before
      - after
    * - candidate registers (C0, C1 and the last set's pools)
-     - 284
      - 280
+     - 216
    * - outcome demands and header counts
      - 296
-     - 296
-   * - pool limits, counts or rooms, flags
+     - 262
+   * - pool limits, rooms and flags
      - 645
      - 645
    * - C1 rooms, infinite flags and DLLP loads
-     - 176
      - 32
+     - 192
    * - last set's charges, rooms and forwards
-     - 220
      - 120
+     - 125
    * - received DLLP and change of limit
-     - 28
+     - 48
      - 48
    * - grants, window and initialisation
      - 19
-     - 19
+     - 11
 
-The gate stays above its budget of 11,000 cells. We see no further cut of that size that keeps
-the ports and the loop:
+The gate stays 1,167 cells above its budget of 11,000. We found where the cells go by replacing
+one structure at a time with inputs and synthesising again. The removals share logic, so they
+do not add up.
 
-* The 30 outcome sums are the loop itself. Each is a 12-bit carry-save level and adder, about
-  100 cells, because the room that it leaves must be exact. A compare alone would save about
-  half but needs the sum again after the grant, which lengthens the loop.
-* The 15 pools need a limit and a room of 8 + 12 bits each (600 flops), because an UpdateFC
+.. list-table::
+   :header-rows: 1
+
+   * - structure taken out
+     - cells saved
+     - flops among them
+   * - the 30 data outcome sums, with the demands and rooms that only they use
+     - 4,615
+     - 370
+   * - pool rooms, their writes and the DLLP room
+     - 2,667
+     - 316
+   * - select of the data room taken, with the low bits of the sums
+     - 1,350
+     - 0
+   * - pool limits and the change of limit
+     - 1,251
+     - 300
+   * - C1 room select
+     - 766
+     - 0
+   * - header sums
+     - 755
+     - 72
+   * - C1 demand sums
+     - 737
+     - 0
+
+We see no cut of the remaining 1,167 cells that keeps the ports, the grant cycle and the loop:
+
+* The 30 outcome sums are the loop itself. Each needs its full 12 bits, because the room that it
+  leaves must be exact.
+* The pools need a limit and a room of 8 + 12 bits each (600 flops), because an UpdateFC
   carries an absolute limit and PCIe counters are modular.
-* The 22 outcome demands of C1 (296 flops and about 900 cells) follow from R13.
-* We estimate that the write of 15 pools and the room select of four candidates from 12
-  dedicated pools take about 2,000 cells between them. This figure was not measured.
+* Writing the pools at the end of C2 in place of forwarding them saves 418 cells and adds about
+  60 ps to the loop. Plain adders in place of the prefix adders save 280 cells and add about
+  50 ps. Both together would leave about 11,500 cells, which we estimate and did not measure.
+* Meeting 11,000 cells therefore takes about 1,200 cells of budget from another unit, or a
+  grant later than *t* + 3, which the interface note fixes.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
