@@ -42,11 +42,7 @@ module fcm_tx_gate #(
     localparam int CLASSES  = 3;
     localparam int HW       = 8;      // header counter width
     localparam int DW       = 12;     // data counter width
-    localparam int NW       = 10;     // a negated 9-bit demand, whose bits 11:10 equal bit 9
-
-    function automatic logic [DW-1:0] widen(input logic [NW-1:0] demand);
-        return {{(DW - NW){demand[NW-1]}}, demand};
-    endfunction
+    localparam int NW       = 11;     // data demand of up to four candidates, 4 x 511
 
     function automatic int first_pattern(input int cand);
         return (1 << cand) - 1;
@@ -148,7 +144,6 @@ module fcm_tx_gate #(
 
     // C1 POOL DECODE
     logic [CANDS-1:0]                c0_prefix;
-    logic [CANDS-1:0][DW-1:0]        c0_data_negated;
 
     always_comb begin
         logic valid_so_far;
@@ -156,7 +151,6 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             valid_so_far = valid_so_far && c0_valid[i];
             c0_prefix[i] = valid_so_far;
-            c0_data_negated[i] = DW'(0) - DW'(c0_data[i]);
         end
     end
 
@@ -290,9 +284,13 @@ module fcm_tx_gate #(
     logic [POOLS-1:0]            next_ded_infinite_data;
     logic [CLASSES-1:0]          next_shared_infinite_hdr;
     logic [CLASSES-1:0]          next_shared_infinite_data;
-    logic [HW-1:0]               next_limit_hdr;          // limit of the DLLP's pool before it
+    logic [HW-1:0]               next_limit_hdr;          // registered limit of the DLLP's pool
     logic [DW-1:0]               next_limit_data;
+    logic                        next_same_hdr;           // this cycle's DLLP loads that limit
+    logic                        next_same_data;
 
+    assign next_same_hdr  = |{ded_hdr_load & next_ded_hit, shared_hdr_load & next_shared_hit};
+    assign next_same_data = |{ded_data_load & next_ded_hit, shared_data_load & next_shared_hit};
     assign fc_next_init1  = fc_next_valid && (fc_next_kind == 2'd1);
     assign fc_next_update = fc_next_valid && (fc_next_kind == 2'd3);
 
@@ -306,8 +304,8 @@ module fcm_tx_gate #(
             next_ded_data_load[p]     = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_data_now[p]);
             next_ded_infinite_hdr[p]  = next_ded_init[p] ? (fc_next_hdr == '0) : ded_infinite_hdr_now[p];
             next_ded_infinite_data[p] = next_ded_init[p] ? (fc_next_data == '0) : ded_infinite_data_now[p];
-            next_limit_hdr           |= next_ded_hit[p] ? ded_limit_hdr_now[p] : '0;
-            next_limit_data          |= next_ded_hit[p] ? ded_limit_data_now[p] : '0;
+            next_limit_hdr           |= next_ded_hit[p] ? ded_limit_hdr[p] : '0;
+            next_limit_data          |= next_ded_hit[p] ? ded_limit_data[p] : '0;
         end
         for (int c = 0; c < CLASSES; c++) begin
             next_shared_hit[c]           = fc_next_shared && (fc_next_cls == 2'(c));
@@ -318,8 +316,8 @@ module fcm_tx_gate #(
                                            || (fc_next_update && next_shared_hit[c] && !shared_infinite_data_now[c]);
             next_shared_infinite_hdr[c]  = next_shared_init[c] ? (fc_next_hdr == '0) : shared_infinite_hdr_now[c];
             next_shared_infinite_data[c] = next_shared_init[c] ? (fc_next_data == '0) : shared_infinite_data_now[c];
-            next_limit_hdr              |= next_shared_hit[c] ? shared_limit_hdr_now[c] : '0;
-            next_limit_data             |= next_shared_hit[c] ? shared_limit_data_now[c] : '0;
+            next_limit_hdr              |= next_shared_hit[c] ? shared_limit_hdr[c] : '0;
+            next_limit_data             |= next_shared_hit[c] ? shared_limit_data[c] : '0;
         end
     end
 
@@ -327,30 +325,29 @@ module fcm_tx_gate #(
     logic [DW-1:0] fc_delta_data;
 
     always_ff @(posedge clk) begin
-        fc_delta_hdr  <= fc_next_hdr - next_limit_hdr;
-        fc_delta_data <= fc_next_data - next_limit_data;
+        fc_delta_hdr  <= fc_next_hdr - (next_same_hdr ? fc_hdr : next_limit_hdr);
+        fc_delta_data <= fc_next_data - (next_same_data ? fc_data : next_limit_data);
     end
 
     // C1 DEMAND FOR EVERY OUTCOME OF THE EARLIER CANDIDATES
-    // Pattern bit j set means candidate j went to dedicated credits. Data demands
-    // are kept negated so that the loop adds them, and header demands as the count
-    // of earlier candidates in the same pool.
-    logic [PATTERNS-1:0][DW-1:0] c0_ded_need;
-    logic [PATTERNS-1:0][DW-1:0] c0_shared_need;
+    // Pattern bit j set means candidate j went to dedicated credits. Header
+    // demands are kept as the count of earlier candidates in the same pool.
+    logic [PATTERNS-1:0][NW-1:0] c0_ded_need;
+    logic [PATTERNS-1:0][NW-1:0] c0_shared_need;
     logic [PATTERNS-1:0][1:0]    c0_ded_count;
     logic [PATTERNS-1:0][1:0]    c0_shared_count;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            c0_ded_need[first_pattern(i)]     = c0_data_negated[i];
-            c0_shared_need[first_pattern(i)]  = c0_data_negated[i];
+            c0_ded_need[first_pattern(i)]     = NW'(c0_data[i]);
+            c0_shared_need[first_pattern(i)]  = NW'(c0_data[i]);
             c0_ded_count[first_pattern(i)]    = 2'd0;
             c0_shared_count[first_pattern(i)] = 2'd0;
             for (int j = 0; j < i; j++) begin
                 for (int q = 0; q < (1 << j); q++) begin
                     // with candidate j dedicated
                     c0_ded_need[first_pattern(i) + (1 << j) + q]     = c0_ded_need[first_pattern(i) + q]
-                                                                       + (c0_same_pool[i][j] ? c0_data_negated[j] : DW'(0));
+                                                                       + (c0_same_pool[i][j] ? NW'(c0_data[j]) : NW'(0));
                     c0_ded_count[first_pattern(i) + (1 << j) + q]    = c0_ded_count[first_pattern(i) + q]
                                                                        + 2'(c0_same_pool[i][j]);
                     c0_shared_need[first_pattern(i) + (1 << j) + q]  = c0_shared_need[first_pattern(i) + q];
@@ -358,7 +355,7 @@ module fcm_tx_gate #(
 
                     // with candidate j shared
                     c0_shared_need[first_pattern(i) + q]  = c0_shared_need[first_pattern(i) + q]
-                                                            + (c0_same_class[i][j] ? c0_data_negated[j] : DW'(0));
+                                                            + (c0_same_class[i][j] ? NW'(c0_data[j]) : NW'(0));
                     c0_shared_count[first_pattern(i) + q] = c0_shared_count[first_pattern(i) + q]
                                                             + 2'(c0_same_class[i][j]);
                 end
@@ -370,13 +367,15 @@ module fcm_tx_gate #(
     // The infinite flags and DLLP loads are those that the set meets in C2.
     logic [CANDS-1:0]                c1_valid;
     logic [CANDS-1:0]                c1_grantable;
-    logic [CANDS-1:0][POOLS-1:0]     c1_ded_select;
-    logic [CANDS-1:0][CLASSES-1:0]   c1_shared_select;
+    logic [CANDS-1:0][HW-1:0]        c1_ded_room_hdr;  // pool rooms as the pool registers hold them in C2
+    logic [CANDS-1:0][DW-1:0]        c1_ded_room_data;
+    logic [CANDS-1:0][HW-1:0]        c1_shared_room_hdr;
+    logic [CANDS-1:0][DW-1:0]        c1_shared_room_data;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_pool;
     logic [CANDS-1:0][CANDS-1:0]     c1_same_class;
-    logic [CANDS-1:0][NW-1:0]        c1_data_negated;
-    logic [MIXED-1:0][DW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
-    logic [MIXED-1:0][DW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
+    logic [CANDS-1:0][8:0]           c1_data;
+    logic [MIXED-1:0][NW-1:0]        c1_ded_need;      // without the outcome of no earlier dedicated candidate
+    logic [MIXED-1:0][NW-1:0]        c1_shared_need;   // without the outcome of no earlier shared candidate
     logic [MIXED-1:0][1:0]           c1_ded_count;
     logic [MIXED-1:0][1:0]           c1_shared_count;
     logic [CANDS-1:0]                c1_ded_infinite_hdr;
@@ -399,7 +398,7 @@ module fcm_tx_gate #(
     always_ff @(posedge clk) begin
         for (int i = 0; i < CANDS; i++) begin
             c1_grantable[i]            <= c0_cls[i] != 2'd3;
-            c1_data_negated[i]         <= c0_data_negated[i][NW-1:0];
+            c1_data[i]                 <= c0_data[i];
             c1_ded_infinite_hdr[i]     <= |(c0_ded_select[i] & next_ded_infinite_hdr);
             c1_ded_infinite_data[i]    <= |(c0_ded_select[i] & next_ded_infinite_data);
             c1_shared_infinite_hdr[i]  <= |(c0_shared_select[i] & next_shared_infinite_hdr);
@@ -411,8 +410,6 @@ module fcm_tx_gate #(
         end
         c1_vc            <= c0_vc;
         c1_cls           <= c0_cls;
-        c1_ded_select    <= c0_ded_select;
-        c1_shared_select <= c0_shared_select;
         c1_same_pool     <= c0_same_pool;
         c1_same_class    <= c0_same_class;
         for (int i = 1; i < CANDS; i++) begin
@@ -428,8 +425,9 @@ module fcm_tx_gate #(
     // C2 ROOM OF EACH CANDIDATE'S POOLS
     // A pool that the last set charged takes its room from that set's
     // candidate register, and the pool registers take it a cycle later. The
-    // write to 15 pools is then outside the loop. The DLLP of this cycle adds
-    // its change of limit to the pools that it loads.
+    // write to 15 pools is then outside the loop. Any other pool's room was
+    // selected in C1. The DLLP of this cycle adds its change of limit to the
+    // pools that it loads.
     logic [CANDS-1:0][HW-1:0]        last_room_hdr;        // room after each candidate of the last set
     logic [CANDS-1:0][DW-1:0]        last_room_data;
     logic [CANDS-1:0][CANDS-1:0]     ded_forward;          // [i][k]: candidate k of the last set left the room of the dedicated pool of i
@@ -445,23 +443,6 @@ module fcm_tx_gate #(
         for (int i = 0; i < CANDS; i++) begin
             logic [HW-1:0]    ded_hdr;
             logic [HW-1:0]    shared_hdr;
-            logic [HW-1:0]    ded_hdr_kept;
-            logic [HW-1:0]    shared_hdr_kept;
-            logic [DW-1:0]    ded_data_kept;
-            logic [DW-1:0]    shared_data_kept;
-
-            ded_hdr_kept     = '0;
-            ded_data_kept    = '0;
-            shared_hdr_kept  = '0;
-            shared_data_kept = '0;
-            for (int p = 0; p < POOLS; p++) begin
-                ded_hdr_kept  |= c1_ded_select[i][p] ? ded_room_hdr[p] : '0;
-                ded_data_kept |= c1_ded_select[i][p] ? ded_room_data[p] : '0;
-            end
-            for (int c = 0; c < CLASSES; c++) begin
-                shared_hdr_kept  |= c1_shared_select[i][c] ? shared_room_hdr[c] : '0;
-                shared_data_kept |= c1_shared_select[i][c] ? shared_room_data[c] : '0;
-            end
 
             ded_hdr                  = '0;
             shared_hdr               = '0;
@@ -473,10 +454,10 @@ module fcm_tx_gate #(
                 shared_hdr               |= shared_forward[i][k] ? last_room_hdr[k] : '0;
                 cand_shared_room_data[i] |= shared_forward[i][k] ? last_room_data[k] : '0;
             end
-            ded_hdr                  |= (ded_forward[i] == '0) ? ded_hdr_kept : '0;
-            cand_ded_room_data[i]    |= (ded_forward[i] == '0) ? ded_data_kept : '0;
-            shared_hdr               |= (shared_forward[i] == '0) ? shared_hdr_kept : '0;
-            cand_shared_room_data[i] |= (shared_forward[i] == '0) ? shared_data_kept : '0;
+            ded_hdr                  |= (ded_forward[i] == '0) ? c1_ded_room_hdr[i] : '0;
+            cand_ded_room_data[i]    |= (ded_forward[i] == '0) ? c1_ded_room_data[i] : '0;
+            shared_hdr               |= (shared_forward[i] == '0) ? c1_shared_room_hdr[i] : '0;
+            cand_shared_room_data[i] |= (shared_forward[i] == '0) ? c1_shared_room_data[i] : '0;
 
             cand_ded_room_hdr[i]    = ded_hdr;
             cand_shared_room_hdr[i] = shared_hdr;
@@ -487,63 +468,75 @@ module fcm_tx_gate #(
 
     // C2 COMPARES, EVERY OUTCOME
     // Admitted when (limit - consumed - need) mod 2^width is below 2^(width-1).
-    // Each sum is kept whole, because it is also the room that the pool keeps
-    // when the outcome is the one taken. A header demand is one credit for the
-    // candidate and one for each earlier candidate in the same pool, and it
-    // enters the header sum with the DLLP's change of limit as one term.
-    logic [PATTERNS-1:0]             ded_fits;
-    logic [PATTERNS-1:0]             shared_fits;
-    logic [PATTERNS-1:0][HW-1:0]     ded_hdr_left;
-    logic [PATTERNS-1:0][HW-1:0]     shared_hdr_left;
-    logic [PATTERNS-1:0][DW-1:0]     ded_left;
-    logic [PATTERNS-1:0][DW-1:0]     shared_left;
+    // Each data sum is kept whole, because it is also the room that the pool
+    // keeps when the outcome is the one taken. A header demand is one credit for
+    // the candidate and one for each earlier candidate in the same pool, so the
+    // header test of every outcome is a small constant against one sum of the
+    // room and the DLLP's change of limit.
+    logic [PATTERNS-1:0]                  ded_fits;
+    logic [PATTERNS-1:0]                  shared_fits;
+    logic [PATTERNS-1:0][1:0]             ded_count;        // earlier headers in the pool for each outcome
+    logic [PATTERNS-1:0][1:0]             shared_count;
+    logic [CANDS-1:0][HW-1:0]             ded_hdr_room;     // with the DLLP, before the candidate
+    logic [CANDS-1:0][HW-1:0]             shared_hdr_room;
+    logic [CANDS-1:0][CANDS-1:0]          ded_hdr_fits;     // [i][n]: with n earlier headers in the pool
+    logic [CANDS-1:0][CANDS-1:0]          shared_hdr_fits;
+    logic [PATTERNS-1:0][DW-1:0]          ded_left;
+    logic [PATTERNS-1:0][DW-1:0]          shared_left;
+
+    always_comb begin
+        for (int i = 0; i < CANDS; i++) begin
+            ded_hdr_room[i]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(c1_ded_hdr_load[i] ? fc_delta_hdr : '0)));
+            shared_hdr_room[i] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(c1_shared_hdr_load[i] ? fc_delta_hdr : '0)));
+            for (int n = 0; n < CANDS; n++) begin
+                logic [HW-1:0] ded_hdr_left;
+                logic [HW-1:0] shared_hdr_left;
+                ded_hdr_left          = ded_hdr_room[i] - HW'(n + 1);
+                shared_hdr_left       = shared_hdr_room[i] - HW'(n + 1);
+                ded_hdr_fits[i][n]    = !ded_hdr_left[HW-1];
+                shared_hdr_fits[i][n] = !shared_hdr_left[HW-1];
+            end
+        end
+    end
 
     // With no earlier candidate in a pool kind, the demand there is the
-    // candidate's own, which c1_data_negated holds.
+    // candidate's own, which c1_data holds. The demand enters the sum inverted
+    // with a carry in, so that the loop subtracts it.
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
             for (int q = 0; q < (1 << i); q++) begin
                 int            pattern;
-                logic [DW-1:0] ded_need;
-                logic [DW-1:0] shared_need;
-                logic [1:0]    ded_count;
-                logic [1:0]    shared_count;
-                logic [HW-1:0] ded_hdr_term;
-                logic [HW-1:0] shared_hdr_term;
+                logic [NW-1:0] ded_need;
+                logic [NW-1:0] shared_need;
                 redundant_t    ded_rows;
                 redundant_t    shared_rows;
                 pattern = first_pattern(i) + q;
                 if (q == 0) begin
-                    ded_need           = widen(c1_data_negated[i]);
-                    ded_count = 2'd0;
+                    ded_need           = NW'(c1_data[i]);
+                    ded_count[pattern] = 2'd0;
                 end else begin
                     ded_need           = c1_ded_need[mixed_pattern(i, q - 1)];
-                    ded_count = c1_ded_count[mixed_pattern(i, q - 1)];
+                    ded_count[pattern] = c1_ded_count[mixed_pattern(i, q - 1)];
                 end
                 if (q == (1 << i) - 1) begin
-                    shared_need           = widen(c1_data_negated[i]);
-                    shared_count = 2'd0;
+                    shared_need           = NW'(c1_data[i]);
+                    shared_count[pattern] = 2'd0;
                 end else begin
                     shared_need           = c1_shared_need[mixed_pattern(i, q)];
-                    shared_count = c1_shared_count[mixed_pattern(i, q)];
+                    shared_count[pattern] = c1_shared_count[mixed_pattern(i, q)];
                 end
 
-                ded_hdr_term            = (c1_ded_hdr_load[i] ? fc_delta_hdr : '0) - HW'(ded_count) - HW'(1);
-                shared_hdr_term         = (c1_shared_hdr_load[i] ? fc_delta_hdr : '0) - HW'(shared_count) - HW'(1);
-                ded_hdr_left[pattern]    = HW'(prefix_add(DW'(cand_ded_room_hdr[i]), DW'(ded_hdr_term)));
-                shared_hdr_left[pattern] = HW'(prefix_add(DW'(cand_shared_room_hdr[i]), DW'(shared_hdr_term)));
-
-                ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ded_need, 1'b0);
-                shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], shared_need, 1'b0);
+                ded_rows             = compress(cand_ded_room_data[i], cand_ded_delta[i], ~DW'(ded_need), 1'b1);
+                shared_rows          = compress(cand_shared_room_data[i], cand_shared_delta[i], ~DW'(shared_need), 1'b1);
                 ded_left[pattern]    = prefix_add(ded_rows.sum, ded_rows.carry);
                 shared_left[pattern] = prefix_add(shared_rows.sum, shared_rows.carry);
 
                 ded_fits[pattern] =
-                    (c1_ded_infinite_hdr[i] || !ded_hdr_left[pattern][HW-1])
+                    (c1_ded_infinite_hdr[i] || ded_hdr_fits[i][ded_count[pattern]])
                     && (c1_ded_infinite_data[i] || !ded_left[pattern][DW-1]);
 
                 shared_fits[pattern] =
-                    (c1_shared_infinite_hdr[i] || !shared_hdr_left[pattern][HW-1])
+                    (c1_shared_infinite_hdr[i] || shared_hdr_fits[i][shared_count[pattern]])
                     && (c1_shared_infinite_data[i] || !shared_left[pattern][DW-1]);
             end
         end
@@ -600,33 +593,44 @@ module fcm_tx_gate #(
     end
 
     // C2 ROOM AFTER EACH GRANTED CANDIDATE
-    // The outcome taken selects the sum that the compare used, and the last
-    // candidate charged to a pool writes it.
-    logic [CANDS-1:0][HW-1:0] cand_room_hdr;
+    // The outcome taken selects the data sum that the compare used, and the
+    // header room before the candidate with the count of earlier headers, which
+    // are subtracted a cycle later. The last candidate charged to a pool writes it.
+    logic [CANDS-1:0][HW-1:0] cand_hdr_room;
+    logic [CANDS-1:0][1:0]    cand_hdr_count;
     logic [CANDS-1:0][DW-1:0] cand_room_data;
     logic [CANDS-1:0]         last_charge;
 
     always_comb begin
         for (int i = 0; i < CANDS; i++) begin
-            logic [2:0] taken;
-            taken = '0;
-            for (int j = 0; j < i; j++) begin
-                taken[j] = dedicated[j];
+            logic [(1 << (CANDS - 1)) - 1:0][DW-1:0] ded_data;
+            logic [(1 << (CANDS - 1)) - 1:0][DW-1:0] shared_data;
+            logic [(1 << (CANDS - 1)) - 1:0][1:0]    ded_counts;
+            logic [(1 << (CANDS - 1)) - 1:0][1:0]    shared_counts;
+            ded_data      = '0;
+            shared_data   = '0;
+            ded_counts    = '0;
+            shared_counts = '0;
+            for (int q = 0; q < (1 << i); q++) begin
+                ded_data[q]      = ded_left[first_pattern(i) + q];
+                shared_data[q]   = shared_left[first_pattern(i) + q];
+                ded_counts[q]    = ded_count[first_pattern(i) + q];
+                shared_counts[q] = shared_count[first_pattern(i) + q];
             end
 
-            cand_room_hdr[i]  = '0;
-            cand_room_data[i] = '0;
-            for (int q = 0; q < (1 << i); q++) begin
-                if (taken == 3'(q)) begin
-                    if (dedicated[i]) begin
-                        cand_room_hdr[i]  = ded_hdr_left[first_pattern(i) + q];
-                        cand_room_data[i] = ded_left[first_pattern(i) + q];
-                    end else begin
-                        cand_room_hdr[i]  = shared_hdr_left[first_pattern(i) + q];
-                        cand_room_data[i] = shared_left[first_pattern(i) + q];
-                    end
+            // Select by the earlier choices oldest first, so that the latest
+            // choice enters at the last level
+            for (int j = 0; j < i; j++) begin
+                for (int q = 0; q < (1 << i); q += 2 << j) begin
+                    ded_data[q]      = dedicated[j] ? ded_data[q + (1 << j)] : ded_data[q];
+                    shared_data[q]   = dedicated[j] ? shared_data[q + (1 << j)] : shared_data[q];
+                    ded_counts[q]    = dedicated[j] ? ded_counts[q + (1 << j)] : ded_counts[q];
+                    shared_counts[q] = dedicated[j] ? shared_counts[q + (1 << j)] : shared_counts[q];
                 end
             end
+            cand_room_data[i] = dedicated[i] ? ded_data[0] : shared_data[0];
+            cand_hdr_count[i] = dedicated[i] ? ded_counts[0] : shared_counts[0];
+            cand_hdr_room[i]  = dedicated[i] ? ded_hdr_room[i] : shared_hdr_room[i];
 
             last_charge[i] = 1'b1;
             for (int k = i + 1; k < CANDS; k++) begin
@@ -675,11 +679,21 @@ module fcm_tx_gate #(
     logic [CANDS-1:0][1:0] c2_vc;     // the last set
     logic [CANDS-1:0][1:0] c2_cls;
 
+    logic [CANDS-1:0][HW-1:0] last_hdr_room;      // header room before each candidate of the last set
+    logic [CANDS-1:0][1:0]    last_hdr_count;     // earlier headers in its pool
+
     always_ff @(posedge clk) begin
-        last_room_hdr  <= cand_room_hdr;
+        last_hdr_room  <= cand_hdr_room;
+        last_hdr_count <= cand_hdr_count;
         last_room_data <= cand_room_data;
         c2_vc          <= c1_vc;
         c2_cls         <= c1_cls;
+    end
+
+    always_comb begin
+        for (int k = 0; k < CANDS; k++) begin
+            last_room_hdr[k] = last_hdr_room[k] - HW'(last_hdr_count[k]) - HW'(1);
+        end
     end
 
     // POOL ROOM UPDATE
@@ -691,38 +705,65 @@ module fcm_tx_gate #(
     logic [CLASSES-1:0][DW-1:0] shared_room_data_now;
     logic [HW-1:0]              dllp_room_hdr;
     logic [DW-1:0]              dllp_room_data;
+    logic                       dllp_written;
 
+    // At most one candidate of the last set writes a pool, because only the
+    // last charge to it writes, so the writes merge as an AND-OR.
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            ded_room_hdr_now[p]  = ded_room_hdr[p];
-            ded_room_data_now[p] = ded_room_data[p];
+            logic          written;
+            logic [HW-1:0] hdr;
+            logic [DW-1:0] data;
+            written = 1'b0;
+            hdr     = '0;
+            data    = '0;
             for (int k = 0; k < CANDS; k++) begin
-                if (last_ded_write[k] && (c2_vc[k] == 2'(p / 3)) && (c2_cls[k] == 2'(p % 3))) begin
-                    ded_room_hdr_now[p]  = last_room_hdr[k];
-                    ded_room_data_now[p] = last_room_data[k];
-                end
+                logic write;
+                write   = last_ded_write[k] && (c2_vc[k] == 2'(p / 3)) && (c2_cls[k] == 2'(p % 3));
+                written = written || write;
+                hdr    |= write ? last_room_hdr[k] : '0;
+                data   |= write ? last_room_data[k] : '0;
             end
+            ded_room_hdr_now[p]  = written ? hdr : ded_room_hdr[p];
+            ded_room_data_now[p] = written ? data : ded_room_data[p];
         end
         for (int c = 0; c < CLASSES; c++) begin
-            shared_room_hdr_now[c]  = shared_room_hdr[c];
-            shared_room_data_now[c] = shared_room_data[c];
+            logic          written;
+            logic [HW-1:0] hdr;
+            logic [DW-1:0] data;
+            written = 1'b0;
+            hdr     = '0;
+            data    = '0;
             for (int k = 0; k < CANDS; k++) begin
-                if (last_shared_write[k] && (c2_cls[k] == 2'(c))) begin
-                    shared_room_hdr_now[c]  = last_room_hdr[k];
-                    shared_room_data_now[c] = last_room_data[k];
-                end
+                logic write;
+                write   = last_shared_write[k] && (c2_cls[k] == 2'(c));
+                written = written || write;
+                hdr    |= write ? last_room_hdr[k] : '0;
+                data   |= write ? last_room_data[k] : '0;
             end
+            shared_room_hdr_now[c]  = written ? hdr : shared_room_hdr[c];
+            shared_room_data_now[c] = written ? data : shared_room_data[c];
         end
+    end
 
+    always_comb begin
         dllp_room_hdr  = '0;
         dllp_room_data = '0;
+        dllp_written   = 1'b0;
+        for (int k = 0; k < CANDS; k++) begin
+            logic write;
+            write = (c2_cls[k] == fc_cls) && (fc_shared ? last_shared_write[k] : (last_ded_write[k] && (c2_vc[k] == fc_vc)));
+            dllp_written    = dllp_written || write;
+            dllp_room_hdr  |= write ? last_room_hdr[k] : '0;
+            dllp_room_data |= write ? last_room_data[k] : '0;
+        end
         for (int p = 0; p < POOLS; p++) begin
-            dllp_room_hdr  |= fc_ded_hit[p] ? ded_room_hdr_now[p] : '0;
-            dllp_room_data |= fc_ded_hit[p] ? ded_room_data_now[p] : '0;
+            dllp_room_hdr  |= (fc_ded_hit[p] && !dllp_written) ? ded_room_hdr[p] : '0;
+            dllp_room_data |= (fc_ded_hit[p] && !dllp_written) ? ded_room_data[p] : '0;
         end
         for (int c = 0; c < CLASSES; c++) begin
-            dllp_room_hdr  |= fc_shared_hit[c] ? shared_room_hdr_now[c] : '0;
-            dllp_room_data |= fc_shared_hit[c] ? shared_room_data_now[c] : '0;
+            dllp_room_hdr  |= (fc_shared_hit[c] && !dllp_written) ? shared_room_hdr[c] : '0;
+            dllp_room_data |= (fc_shared_hit[c] && !dllp_written) ? shared_room_data[c] : '0;
         end
         dllp_room_hdr  = dllp_room_hdr + fc_delta_hdr;
         dllp_room_data = dllp_room_data + fc_delta_data;
@@ -741,6 +782,34 @@ module fcm_tx_gate #(
         for (int c = 0; c < CLASSES; c++) begin
             shared_room_hdr_next[c]  = shared_hdr_load[c] ? dllp_room_hdr : shared_room_hdr_now[c];
             shared_room_data_next[c] = shared_data_load[c] ? dllp_room_data : shared_room_data_now[c];
+        end
+    end
+
+    // C1 ROOM SELECT
+    // The set in C1 takes its pool rooms from the values that the pool
+    // registers load at this edge, so that C2 starts from flops.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < CANDS; i++) begin
+            logic [HW-1:0] ded_hdr;
+            logic [DW-1:0] ded_data;
+            logic [HW-1:0] shared_hdr;
+            logic [DW-1:0] shared_data;
+            ded_hdr     = '0;
+            ded_data    = '0;
+            shared_hdr  = '0;
+            shared_data = '0;
+            for (int p = 0; p < POOLS; p++) begin
+                ded_hdr  |= c0_ded_select[i][p] ? ded_room_hdr_next[p] : '0;
+                ded_data |= c0_ded_select[i][p] ? ded_room_data_next[p] : '0;
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                shared_hdr  |= c0_shared_select[i][c] ? shared_room_hdr_next[c] : '0;
+                shared_data |= c0_shared_select[i][c] ? shared_room_data_next[c] : '0;
+            end
+            c1_ded_room_hdr[i]     <= ded_hdr;
+            c1_ded_room_data[i]    <= ded_data;
+            c1_shared_room_hdr[i]  <= shared_hdr;
+            c1_shared_room_data[i] <= shared_data;
         end
     end
 
@@ -792,10 +861,7 @@ module fcm_tx_gate #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        grant_vc <= c1_vc;
-    end
-
+    assign grant_vc    = c2_vc;
     assign grant_event = tx_grant;
 
     // A granted candidate never follows a refused one
@@ -817,11 +883,19 @@ module fcm_tx_gate #(
                 assert (fc_data == unpack_fc_data);
             end
             for (int i = 0; i < CANDS; i++) begin
+                logic [POOLS-1:0]   ded_select;
+                logic [CLASSES-1:0] shared_select;
+                for (int p = 0; p < POOLS; p++) begin
+                    ded_select[p] = (c1_vc[i] == 2'(p / 3)) && (c1_cls[i] == 2'(p % 3));
+                end
+                for (int c = 0; c < CLASSES; c++) begin
+                    shared_select[c] = c1_cls[i] == 2'(c);
+                end
                 if (c1_valid[i]) begin
-                    assert (c1_ded_hdr_load[i] == |(c1_ded_select[i] & ded_hdr_load));
-                    assert (c1_ded_data_load[i] == |(c1_ded_select[i] & ded_data_load));
-                    assert (c1_shared_hdr_load[i] == |(c1_shared_select[i] & shared_hdr_load));
-                    assert (c1_shared_data_load[i] == |(c1_shared_select[i] & shared_data_load));
+                    assert (c1_ded_hdr_load[i] == |(ded_select & ded_hdr_load));
+                    assert (c1_ded_data_load[i] == |(ded_select & ded_data_load));
+                    assert (c1_shared_hdr_load[i] == |(shared_select & shared_hdr_load));
+                    assert (c1_shared_data_load[i] == |(shared_select & shared_data_load));
                 end
             end
         end
