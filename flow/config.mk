@@ -1,7 +1,7 @@
 # DESIGN
 TOP              ?= saltbush_fcm
 DESIGN_JSON      ?= design.json
-HDR_SLOTS        ?= 4
+HDR_SLOTS        ?= 5
 CLOCK_PERIOD_PS  ?= 1176
 THREADS          ?= 8
 # Detailed routing, most of the run, takes the cores that nothing else needs then
