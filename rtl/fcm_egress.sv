@@ -142,15 +142,26 @@ module fcm_egress (
         return 2 * (queue / 3) + (queue % 3) - 1;
     endfunction
 
+    // The starts of every leading entry whose barrier is met may leave
     always_comb begin
         logic [12:0] gap;
+        logic        open;
+        logic [8:0]  total;
 
         for (int q = 0; q < 12; q++) begin
             if (q % 3 == 0) begin
                 allowed[q] = 8'hFF;
             end else begin
-                gap = p_sent[q / 3] - bar_mark[bar_index(q)][0];
-                allowed[q] = (bar_used[bar_index(q)] != 3'd0 && !gap[12]) ? bar_count[bar_index(q)][0] : 8'd0;
+                open = 1'b1;
+                total = '0;
+                for (int e = 0; e < BARRIERS; e++) begin
+                    gap = p_sent[q / 3] - bar_mark[bar_index(q)][e];
+                    open = open && bar_used[bar_index(q)] > 3'(e) && !gap[12];
+                    if (open) begin
+                        total = total + 9'(bar_count[bar_index(q)][e]);
+                    end
+                end
+                allowed[q] = total[8] ? 8'hFE : total[7:0];
             end
         end
     end
@@ -497,6 +508,8 @@ module fcm_egress (
                 logic [BARRIERS-1:0][7:0]   count;
                 logic [1:0][12:0]           group_mark;
                 logic [2:0]                 last;
+                logic [7:0]                 left;
+                logic [7:0]                 taken;
                 int                         b;
 
                 b = bar_index(q);
@@ -504,13 +517,20 @@ module fcm_egress (
                 mark = bar_mark[b];
                 count = bar_count[b];
                 if (pick && grant[q]) begin
-                    count[0] = count[0] - 8'(pick_starts);
-                    if (count[0] == 8'd0 && used != 3'd0) begin
-                        for (int e = 0; e < BARRIERS - 1; e++) begin
-                            mark[e] = mark[e + 1];
-                            count[e] = count[e + 1];
+                    left = 8'(pick_starts);
+                    for (int e = 0; e < BARRIERS; e++) begin
+                        taken = (left < count[e]) ? left : count[e];
+                        count[e] = count[e] - taken;
+                        left = left - taken;
+                    end
+                    for (int e = 0; e < BARRIERS; e++) begin
+                        if (used != 3'd0 && count[0] == 8'd0) begin
+                            for (int k = 0; k < BARRIERS - 1; k++) begin
+                                mark[k] = mark[k + 1];
+                                count[k] = count[k + 1];
+                            end
+                            used = used - 3'd1;
                         end
-                        used = used - 3'd1;
                     end
                 end
                 for (int g = 0; g < 2; g++) begin
