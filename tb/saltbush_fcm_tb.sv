@@ -2114,19 +2114,15 @@ module saltbush_fcm_tb;
     // Queue 6 is stopped at line 1 of a full pair A, whose line 0 has left. One beat then closes a
     // pair on each of queues 0 to 4, and with fill_next it also starts a TLP on queue 6 that fills
     // the next pair B exactly, so the link write from A to B waits behind theirs while B closes.
-    // Queue 6 is released alone release_after cycles after that beat. Line 1 of A is complete and
-    // every other queue is stopped, so its beat is due 5 cycles after eg_stop[6] falls. Releases
-    // 6 to 8 and 13 to 14 cycles after the beat may wait for the held banks or the link read-back
-    // and take up to 8.
+    // Queue 6 is released alone release_after cycles after that beat, with line 1 of A complete and
+    // every other queue stopped. Its pick may wait for quad writes on the ports of its next line or
+    // for a descriptor read of an older pair, so the beat is due 5 to 8 cycles after eg_stop[6]
+    // falls at every release time.
     localparam int RELEASE_LATENCY     = 5;
     localparam int RELEASE_LATENCY_MAX = 8;
 
     int sweep_latency[2][16];
     int sweep_latency_max = 0;
-
-    function automatic bit release_may_wait(int release_after);
-        return (release_after >= 6 && release_after <= 8) || release_after == 13 || release_after == 14;
-    endfunction
 
     task automatic release_after_beat_case(int release_after, bit fill_next);
         int          n;
@@ -2175,13 +2171,9 @@ module saltbush_fcm_tb;
         if (latency_seen[6] < 0)
             fail($sformatf("queue 6: released %0d cycles after a beat that %s, no beat within 60 cycles",
                            release_after, what));
-        else if (release_may_wait(release_after)
-                 && (latency_seen[6] < RELEASE_LATENCY || latency_seen[6] > RELEASE_LATENCY_MAX))
+        else if (latency_seen[6] < RELEASE_LATENCY || latency_seen[6] > RELEASE_LATENCY_MAX)
             fail($sformatf("queue 6: released %0d cycles after a beat that %s, its first beat came %0d cycles after eg_stop fell, expected %0d to %0d",
                            release_after, what, latency_seen[6], RELEASE_LATENCY, RELEASE_LATENCY_MAX));
-        else if (!release_may_wait(release_after) && latency_seen[6] != RELEASE_LATENCY)
-            fail($sformatf("queue 6: released %0d cycles after a beat that %s, its first beat came %0d cycles after eg_stop fell, expected %0d",
-                           release_after, what, latency_seen[6], RELEASE_LATENCY));
         back_to_back = 0;
         stop_mask = '0;
         wait_delivered(2000);
