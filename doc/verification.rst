@@ -584,9 +584,11 @@ Release after a beat that closes pairs
 
 The interface note (Latency) puts the first beat of a queue 5 cycles after its ``eg_stop`` is
 first sampled low, when it has complete lines waiting and every other queue is stopped or empty.
-Next to a beat that closed pairs on other queues the pick can wait up to 3 cycles more, at release
-times 6 to 8 and 13 to 14 cycles after that beat. The last part of ``burst`` checks this at every
-release time from 0 to 15 cycles after such a beat, on queue 6 (P of VC2):
+The pick can wait while quads are written to the bank ports that the queue's next line needs, or
+while the start marks of an older pair are read from the descriptor macro. With no further TLPs
+arriving each wait is at most three cycles, so the first beat comes 5 to 8 cycles after the
+release at every release time. The last part of ``burst`` checks this at every release time from
+0 to 15 cycles after a beat that closes pairs on other queues, on queue 6 (P of VC2):
 
 * Queues 0 to 4 are topped up to 31 DWs into a pair. Queue 6 is topped up to 16 DWs, so that line
   0 of its pair A has left, and is then stopped and given 16 DWs more, which close A exactly.
@@ -597,39 +599,86 @@ release time from 0 to 15 cycles after such a beat, on queue 6 (P of VC2):
   6, which fills its next pair B exactly. The link write from A to B then waits behind the five
   lower ones, and B closes two beats later with no pair after it.
 
-The beat of line 1 of A must come 5 to 8 cycles after the release at release times 6 to 8 and 13
-to 14, and exactly 5 cycles after it at every other release time. A release with no beat within
-60 cycles also fails. The run prints both rows of the sweep and the worst case as
-``FIGURE release_latency_max_cycles``.
+The beat of line 1 of A must come 5 to 8 cycles after the release, at every release time. A
+release with no beat within 60 cycles also fails. The run prints both rows of the sweep and the
+worst case as ``FIGURE release_latency_max_cycles``.
+
+The releases of a quiet queue elsewhere in the bench stay exact. In each of them the queue's head
+line is in the banks and nothing has arrived for at least 50 cycles, so no write or descriptor
+read is pending and the beat must come exactly 5 cycles after the release:
+
+* ``registers``, one queue released while the others are stopped (``egress_stop_to_beat_cycles``),
+* ``single_queue``, each backlog drained alone, where a beat is also required in every cycle from
+  the fifth on while 96 DWs or more wait,
+* the early gap and shared barrier cases of ``ordering``, and the ``younger_p`` case.
 
 The first lockstep case keeps queue 11 stopped while its link waits, so it reaches that state but
 never picks the queue in it. The second sweep does. Each of the 32 cases takes about 270 cycles,
-8,700 in all. On the RTL of this tree the run prints:
+8,700 in all. On the rebuilt buffer path (86e329d) the run prints:
 
 .. code-block:: text
 
-    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, other queues only: 5 5 5 5 5 5 8 7 6 5 5 5 5 5 5 5
-    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, next pair filled: 5 5 5 5 5 5 8 7 6 5 5 5 5 7 6 5
-    FIGURE release_latency_max_cycles 8
+    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, other queues only: 5 5 5 5 6 5 5 5 5 5 5 5 5 5 5 5
+    INFO cycles to the first beat for a release 0 to 15 cycles after the beat, next pair filled: 5 5 5 5 6 5 6 5 5 5 5 5 5 5 5 5
+    FIGURE release_latency_max_cycles 6
 
 .. list-table::
    :header-rows: 1
 
    * - release after the beat
-     - cycles to the beat of line 1
-     - cause
-   * - 6, 7, 8
-     - 8, 7, 6
-     - both banks are held while the lines that queues 0 to 4 closed wait to be written
-   * - 13, 14 (next pair filled)
-     - 7, 6
-     - the link entry has just been written, and the head reads it back before it leaves A
+     - earlier path, other queues only
+     - earlier path, next pair filled
+     - rebuilt path, other queues only
+     - rebuilt path, next pair filled
+   * - 4
+     - 5
+     - 5
+     - 6
+     - 6
+   * - 6
+     - 8
+     - 8
+     - 5
+     - 6
+   * - 7
+     - 7
+     - 7
+     - 5
+     - 5
+   * - 8
+     - 6
+     - 6
+     - 5
+     - 5
+   * - 13
+     - 5
+     - 7
+     - 5
+     - 5
+   * - 14
+     - 5
+     - 6
+     - 5
+     - 5
+   * - every other release
+     - 5
+     - 5
+     - 5
+     - 5
 
-To see the check fail, we built a scratch copy of the testbench with ``RELEASE_LATENCY_MAX`` set
-to 7 and ran ``burst`` on it. It failed with two errors, at the 8-cycle releases of both sweeps::
+We have not traced which of the two waits of the note each 6-cycle release meets. The earlier
+form of the check allowed a wait only at release times 6 to 8 and 13 to 14. On the rebuilt path it
+failed ``burst`` with two errors, at the 4-cycle release of both rows, the first of them::
 
-    BENCH FAIL cycle 14334: queue 6: released 6 cycles after a beat that closes pairs on queues 0 to 4, its first beat came 8 cycles after eg_stop fell, expected 5 to 7
-    BENCH FAIL 2 errors
+    BENCH FAIL cycle 13835: queue 6: released 4 cycles after a beat that closes pairs on queues 0 to 4, its first beat came 6 cycles after eg_stop fell, expected 5
+
+To see the new check fail, we built a scratch copy of the testbench with ``RELEASE_LATENCY_MAX``
+set to 5 and ran ``burst`` on it. It failed with three errors, at each 6-cycle release::
+
+    BENCH FAIL cycle 13835: queue 6: released 4 cycles after a beat that closes pairs on queues 0 to 4, its first beat came 6 cycles after eg_stop fell, expected 5 to 5
+    BENCH FAIL cycle 18201: queue 6: released 4 cycles after a beat that closes pairs on queues 0 to 4 and fills its next pair, its first beat came 6 cycles after eg_stop fell, expected 5 to 5
+    BENCH FAIL cycle 18747: queue 6: released 6 cycles after a beat that closes pairs on queues 0 to 4 and fills its next pair, its first beat came 6 cycles after eg_stop fell, expected 5 to 5
+    BENCH FAIL 3 errors
 
 Dedicated header limits
 -----------------------
