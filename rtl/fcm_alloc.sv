@@ -713,19 +713,35 @@ module fcm_alloc #(
     // QUAD WRITE REGISTERS
     // Each bank port has two registers, A loaded from vector 0 and B from vector 1, and writes
     // one of them a cycle, the one that has waited. Bank writes win over egress reads, and the
-    // egress picks no read that needs a port written in that cycle.
+    // egress picks no read that needs a port written in that cycle. A quad that finds its
+    // register taken waits in its vector's retry register, which goes first into that register
+    // next time, so the chunk leaves A1; only a second such quad holds the chunk.
     logic [1:0][7:0]          wr_valid;      // [A or B][bank * 4 + port]
     logic [1:0][7:0][127:0]   wr_data;
     logic [1:0][7:0][7:0]     wr_addr;
+    logic [1:0][7:0][1:0]     wr_tag;        // chunk of the quad
     logic [7:0]               wr_turn_b;     // B has waited longer
     logic [1:0][7:0]          wr_go;
     logic [1:0][7:0]          wr_free;
     logic [1:0][7:0]          wr_load;
+    logic [1:0][7:0]          wr_from_retry;
     logic [1:0][7:0][2:0]     wr_load_quad;
     logic [1:0][VQ-1:0]       place;
+    logic [1:0][VQ-1:0]       spill;
+    logic [1:0]               retry_valid;
+    logic [1:0][127:0]        retry_data;
+    logic [1:0][7:0]          retry_addr;
+    logic [1:0][2:0]          retry_port;
+    logic [1:0][1:0]          retry_tag;
+    logic [1:0]               retry_go;
+    logic [1:0]               retry_load;
+    logic [1:0][2:0]          retry_quad;
+    logic [1:0]               a1_tag;
+    logic [3:0]               rec_valid;
 
     always_comb begin
         logic [2:0] port;
+        logic [2:0] left;
 
         for (int p = 0; p < 8; p++) begin
             wr_go[1][p] = wr_valid[1][p] && (!wr_valid[0][p] || wr_turn_b[p]);
@@ -734,9 +750,19 @@ module fcm_alloc #(
             wr_free[1][p] = !wr_valid[1][p] || wr_go[1][p];
         end
         wr_load = '0;
+        wr_from_retry = '0;
         wr_load_quad = '0;
         place = '0;
+        spill = '0;
+        retry_go = '0;
+        retry_load = '0;
+        retry_quad = '0;
         for (int v = 0; v < 2; v++) begin
+            if (retry_valid[v] && wr_free[v][retry_port[v]]) begin
+                retry_go[v] = 1'b1;
+                wr_load[v][retry_port[v]] = 1'b1;
+                wr_from_retry[v][retry_port[v]] = 1'b1;
+            end
             for (int m = 0; m < VQ; m++) begin
                 port = {a1_wq_bank[v][m], a1_wq_port[v][m]};
                 if (a1_valid && a1_wq_valid[v][m] && !a1_placed[v][m] && wr_free[v][port] && !wr_load[v][port]) begin
@@ -745,43 +771,79 @@ module fcm_alloc #(
                     wr_load_quad[v][port] = 3'(m);
                 end
             end
+            left = '0;
+            for (int m = 0; m < VQ; m++) begin
+                if (a1_valid && a1_wq_valid[v][m] && !a1_placed[v][m] && !place[v][m]) begin
+                    left = left + 3'd1;
+                    retry_quad[v] = 3'(m);
+                end
+            end
+            if (left == 3'd1 && (!retry_valid[v] || retry_go[v])) begin
+                retry_load[v] = 1'b1;
+                spill[v][retry_quad[v]] = 1'b1;
+            end
         end
-        a1_done = ((a1_placed | place) & a1_wq_valid) == a1_wq_valid;
+        a1_done = ((a1_placed | place | spill) & a1_wq_valid) == a1_wq_valid && !rec_valid[a1_tag];
         a1_stall = a1_valid && !a1_done;
         for (int p = 0; p < 8; p++) begin
             port_busy[p] = wr_load[0][p] || wr_load[1][p] || (wr_valid[0][p] && !wr_go[0][p])
                            || (wr_valid[1][p] && !wr_go[1][p]);
+        end
+        for (int v = 0; v < 2; v++) begin
+            if (retry_load[v]) begin
+                port_busy[{a1_wq_bank[v][retry_quad[v]], a1_wq_port[v][retry_quad[v]]}] = 1'b1;
+            end
+            if (retry_valid[v] && !retry_go[v]) begin
+                port_busy[retry_port[v]] = 1'b1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int v = 0; v < 2; v++) begin
             for (int p = 0; p < 8; p++) begin
-                if (wr_load[v][p]) begin
+                if (wr_from_retry[v][p]) begin
+                    wr_data[v][p] <= retry_data[v];
+                    wr_addr[v][p] <= retry_addr[v];
+                    wr_tag[v][p] <= retry_tag[v];
+                end else if (wr_load[v][p]) begin
                     wr_data[v][p] <= wq_data[v][wr_load_quad[v][p]];
                     wr_addr[v][p] <= a1_wq_addr[v][wr_load_quad[v][p]];
+                    wr_tag[v][p] <= a1_tag;
                 end
+            end
+            if (retry_load[v]) begin
+                retry_data[v] <= wq_data[v][retry_quad[v]];
+                retry_addr[v] <= a1_wq_addr[v][retry_quad[v]];
+                retry_port[v] <= {a1_wq_bank[v][retry_quad[v]], a1_wq_port[v][retry_quad[v]]};
+                retry_tag[v] <= a1_tag;
             end
         end
         if (rst) begin
             wr_valid <= '0;
             wr_turn_b <= '0;
+            retry_valid <= '0;
             a1_valid <= 1'b0;
             a1_placed <= '0;
+            a1_tag <= '0;
         end else begin
             for (int p = 0; p < 8; p++) begin
                 wr_valid[0][p] <= (wr_valid[0][p] && !wr_go[0][p]) || wr_load[0][p];
                 wr_valid[1][p] <= (wr_valid[1][p] && !wr_go[1][p]) || wr_load[1][p];
                 wr_turn_b[p] <= wr_valid[1][p] && !wr_go[1][p];
             end
+            for (int v = 0; v < 2; v++) begin
+                retry_valid[v] <= (retry_valid[v] && !retry_go[v]) || retry_load[v];
+            end
             if (take) begin
                 a1_valid <= 1'b1;
                 a1_placed <= '0;
+                a1_tag <= a1_tag + 2'd1;
             end else if (a1_done) begin
                 a1_valid <= 1'b0;
                 a1_placed <= '0;
             end else begin
-                a1_placed <= a1_placed | place;
+                a1_placed <= a1_placed | place | spill;
             end
         end
     end
@@ -818,39 +880,59 @@ module fcm_alloc #(
     end
 
     // VISIBLE FILL
-    // The quads that a chunk places in the write registers are written within two cycles of
-    // its last pass, so its queues' visible fills move two cycles after it leaves A1. Until
-    // then the open quad register is ahead of the visible fill and only whole quads are read.
-    logic [1:0]                 vis_stage_valid;
-    logic [1:0][SEGS-1:0]       vis_stage_on;
-    logic [1:0][SEGS-1:0][3:0]  vis_stage_queue;
-    logic [1:0][SEGS-1:0][7:0]  vis_stage_pair;
-    logic [1:0][SEGS-1:0][5:0]  vis_stage_end;
+    // A chunk's queues move their visible fills once every quad of the chunk has been written,
+    // in chunk order. Until then the open quad register is ahead of the visible fill and only
+    // whole quads are read.
+    logic [3:0][SEGS-1:0]       rec_on;
+    logic [3:0][SEGS-1:0][3:0]  rec_queue;
+    logic [3:0][SEGS-1:0][7:0]  rec_pair;
+    logic [3:0][SEGS-1:0][5:0]  rec_end;
+    logic [1:0]                 rec_head;
+    logic                       rec_apply;
     logic [11:0][7:0]           q_vis_pair;
     logic [11:0][5:0]           q_vis_end;
 
+    always_comb begin
+        rec_apply = rec_valid[rec_head];
+        for (int v = 0; v < 2; v++) begin
+            for (int p = 0; p < 8; p++) begin
+                if (wr_valid[v][p] && !wr_go[v][p] && wr_tag[v][p] == rec_head) begin
+                    rec_apply = 1'b0;
+                end
+            end
+            if (retry_valid[v] && retry_tag[v] == rec_head) begin
+                rec_apply = 1'b0;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
-        vis_stage_on[0] <= a1_vis_on;
-        vis_stage_queue[0] <= a1_seg_queue;
-        vis_stage_pair[0] <= a1_vis_pair;
-        vis_stage_end[0] <= a1_vis_end;
-        vis_stage_on[1] <= vis_stage_on[0];
-        vis_stage_queue[1] <= vis_stage_queue[0];
-        vis_stage_pair[1] <= vis_stage_pair[0];
-        vis_stage_end[1] <= vis_stage_end[0];
+        if (a1_valid && a1_done) begin
+            rec_on[a1_tag] <= a1_vis_on;
+            rec_queue[a1_tag] <= a1_seg_queue;
+            rec_pair[a1_tag] <= a1_vis_pair;
+            rec_end[a1_tag] <= a1_vis_end;
+        end
         if (rst) begin
-            vis_stage_valid <= '0;
+            rec_valid <= '0;
+            rec_head <= 2'd1;
             q_vis_end <= '0;
             q_vis_pair <= '0;
         end else begin
-            vis_stage_valid <= {vis_stage_valid[0], a1_valid && a1_done};
-            for (int q = 0; q < 12; q++) begin
-                for (int j = 0; j < SEGS; j++) begin
-                    if (vis_stage_valid[1] && vis_stage_on[1][j] && vis_stage_queue[1][j] == 4'(q)) begin
-                        q_vis_pair[q] <= vis_stage_pair[1][j];
-                        q_vis_end[q] <= vis_stage_end[1][j];
+            if (rec_apply) begin
+                rec_valid[rec_head] <= 1'b0;
+                rec_head <= rec_head + 2'd1;
+                for (int q = 0; q < 12; q++) begin
+                    for (int j = 0; j < SEGS; j++) begin
+                        if (rec_on[rec_head][j] && rec_queue[rec_head][j] == 4'(q)) begin
+                            q_vis_pair[q] <= rec_pair[rec_head][j];
+                            q_vis_end[q] <= rec_end[rec_head][j];
+                        end
                     end
                 end
+            end
+            if (a1_valid && a1_done) begin
+                rec_valid[a1_tag] <= 1'b1;
             end
         end
     end
@@ -860,9 +942,9 @@ module fcm_alloc #(
 
         for (int q = 0; q < 12; q++) begin
             ahead = 1'b0;
-            for (int s = 0; s < 2; s++) begin
+            for (int r = 0; r < 4; r++) begin
                 for (int j = 0; j < SEGS; j++) begin
-                    if (vis_stage_valid[s] && vis_stage_on[s][j] && vis_stage_queue[s][j] == 4'(q)) begin
+                    if (rec_valid[r] && rec_on[r][j] && rec_queue[r][j] == 4'(q)) begin
                         ahead = 1'b1;
                     end
                 end

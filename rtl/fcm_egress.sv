@@ -598,7 +598,7 @@ module fcm_egress (
         e1_queue <= q;
         e1_first <= pick_pos[3:0];
         e1_end <= 5'(pick_end - {pick_pos[4], 4'd0});
-        e1_open <= h_pair[q] == vis_pair[q] && pick_end == vis && vis[1:0] != 2'd0;
+        e1_open <= h_pair[q] == vis_pair[q] && pick_end > {vis[5:2], 2'b00} && vis[1:0] != 2'd0;
         e1_open_quad <= 2'((vis - 6'd1) >> 2);
         e1_open_lanes <= vis[1:0];
         e1_open_data <= open_data[q];
