@@ -9,8 +9,11 @@ below is written into the specification or the interface note.
 
 Revision 2 moved line assembly into the banks. It was reviewed in the same way, against the
 requirements and the revised plan, and S1 to S5 are its faults. S6 came out of the pipeline
-model of Revision 2. Runs marked planned do not exist yet, because the Revision 2 RTL is not
-written.
+model of Revision 2. The Revision 2 buffer path is now in the RTL. It departs from the plan in
+three points that have not had a review of their own: writes take the quad ports first and the
+egress picks around them, each port has two write registers and each vector a retry register in
+place of write queues, and each NP and Cpl queue has four barrier entries filled by two groups a
+chunk. Runs marked planned do not exist yet.
 
 The last column names the testbench run (``+test=``) or the placed run in ``runs/`` that
 exercises the case. It does not claim a result.
@@ -203,7 +206,7 @@ exercises the case. It does not claim a result.
        case, or E0 skips the queue for that cycle. The beat always carries the DWs that E0
        picked.
      - model ``bp_quads`` and ``bp_skip`` (both forms), ``bp_no_s1`` fails without the rule;
-       bench ``bp_open_quad_complete`` planned
+       bench ``single_queue`` (the RTL copies the open quad at the pick)
    * - S2
      - A queue takes a pair and the egress enters it while it is still filling, so the egress
        reads a link entry that the queue has not written (the previous owner's, or unknown after
@@ -212,8 +215,8 @@ exercises the case. It does not claim a result.
      - While the egress is in a queue's tail pair, the next pair comes from the allocator when
        it takes it, also in the same cycle. The link macro is read only for a pair that the
        queue had left before the egress entered it.
-     - model ``bp_quads``, ``bp_no_s2`` fails without the rule; bench ``bp_tail_pair_link``
-       planned
+     - model ``bp_quads``, ``bp_no_s2`` fails without the rule; bench ``single_queue`` and
+       ``core_reset``
    * - S3
      - Six 16-DW shifters, a 6 x 512 A1 register, the open quads and two-deep write queues
        leave about 2,400 of the allocator's 22,000 cells for the rest of it, and the data path
@@ -222,7 +225,8 @@ exercises the case. It does not claim a result.
      - A1 rotates each run by its fill modulo 4 only, A2 steers whole quads by index. Budgets
        restated (allocator 26,000 cells, design about 85,000, at most 18,000 flops), each unit
        checked by its own synthesis.
-     - ``make unit`` of each revised unit against the budget table, planned
+     - ``make unit`` of each revised unit against the budget table (specification, Cells and
+       area): not met, the buffer path is more than twice its budget
    * - S4
      - 3-DW TLPs to queues 0 to 11 in turn fill every queue in step, so six quads reach one port
        of each bank within 2.4 cycles and A2 falls to about 81% of line rate. Holding the odd
@@ -250,7 +254,8 @@ exercises the case. It does not claim a result.
        two, so a two-deep queue overflows and ``rx_ready`` cannot hold the input. At the model's
        size the same happens with three queues and a depth of two.
      - serious
-     - None yet. The depth must be the threshold minus one plus the burst (12 at a threshold of
-       1), or A2 must be able to stall with the stall absorbed ahead of it. The traffic
-       simulation decides.
-     - model ``bp_skew_depth_two`` (overflow at model size); bench ``bp_port_burst`` planned
+     - A1 can stall: a quad whose write register is taken waits in its vector's retry register,
+       a second one holds the chunk through ``ck_hold``, and the beat FIFO has eight entries.
+       The number of held cycles in a row is not bounded by the design, only measured.
+     - model ``bp_skew_depth_two`` (overflow at model size); bench ``workload``, ``burst`` and
+       the beat FIFO assertion; bench ``bp_port_burst`` planned

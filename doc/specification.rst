@@ -36,7 +36,7 @@ Units and pipeline
    * - egress reader
      - ``fcm_egress``
      - E0 to E3
-     - arbiter, bank and assembly register read, output FIFO, credit and pair release
+     - arbiter, bank and open-quad read, output FIFO, credit and pair release
    * - credit return unit
      - ``fcm_credit_ret``
      -
@@ -71,21 +71,22 @@ them.
    * - U2
      - start chain over a two-beat window at the FIFO head, chunk register
    * - A0
-     - queue from ``cfg_tc_map`` and class, P count and barrier, pair allocation, rotate
-       amounts
+     - queue from ``cfg_tc_map`` and class, queue position of every segment, pairs taken from
+       the pool, start masks, ordering groups, and for every complete quad its bank, port and
+       address
    * - A1
-     - each run rotated to its queue's fill position
+     - each segment rotated by its fill modulo 4 into one of two 20-DW vectors, the lanes below
+       a segment's start lane filled from the queue's earlier DWs, complete quads placed in the
+       write registers of their ports, open quads loaded when the chunk leaves
    * - A2
-     - runs merged into the assembly registers, full lines into the write queue
-   * - A3
-     - bank write
+     - quad write from the write registers, one a port and cycle
    * - E0
-     - arbiter pick, each queue's head line registered
+     - arbiter pick over the visible DWs of each queue, beat end, the picked queue's open quad
+       copied
    * - E1
-     - picked head line selected by the registered pick, bank address, or assembly register
-       select for an open line
+     - bank address and quad enables of the beat, link and descriptor read of a pair entered
    * - E2
-     - SRAM read, bank mux, read register in the north band
+     - SRAM read, bank select, quad unskew and open-quad insert, read register
    * - E3
      - beat formatting into the output FIFO, whose head is the output register
    * - C0
@@ -149,8 +150,10 @@ low. In a cycle with ``ck_hold`` high the chunk register keeps its contents, so 
 signal, ``ck_valid`` included, is the same in the next cycle, and the start chain takes nothing
 from the beat FIFO. The FIFO goes on taking beats from the receive port. A hold in a cycle
 without a chunk keeps ``ck_valid`` low. The allocator may hold for at most two cycles in any 14
-consecutive cycles, which the beat FIFO absorbs at the link rate (Beat FIFO depth). The top
-level ties ``ck_hold`` low until the allocator drives it. ``ck_valid`` and ``ck_slot_valid``
+consecutive cycles in the traffic of the testbench's runs, and the beat FIFO of eight entries
+absorbs that at the link rate (Beat FIFO depth). ``ck_hold`` comes from the allocator's A1 state
+through a few gates, not from a register, so that a chunk is held only in the cycle in which A1
+cannot take it. ``ck_valid`` and ``ck_slot_valid``
 load in every cycle without a hold. The other ``ck_*`` signals load only when a chunk follows,
 so while ``ck_valid`` is low they keep the last chunk and carry no meaning.
 
@@ -336,10 +339,15 @@ side in each bank, and a bank is still 512 bits by 256 words.
      - 8 x 16.72 x 84 = 11,235.84
      - 16 x 16.72 x 42 = 11,235.84
 
-``fcm_line_bank`` keeps the interface of the withdrawn bank pair, and nothing outside it
-changes. The eight macros of a bank share clock enable, write enable and address, and a line
-is always written whole, because a partial line is never written (an open line is read from its
-assembly register). Egress reads win the bank port, and only one bank is read per cycle.
+``fcm_line_bank`` has one clock enable, write enable and address per quad (four a bank). Quad
+*j* of a bank is data columns 2j and 2j+1 of the new banking and array *j* of the withdrawn one,
+so the two bankings behave the same cycle for cycle. A quad is written whole, once, when it is
+complete, so no partial quad reaches the bank. Quad *k* of a line of queue *q* is stored at bank
+quad (k + skew(q)) mod 4, with skew(q) = (q div 2) mod 4, and E2 undoes the skew.
+
+Writes take a quad port first. Each port has two write registers, A loaded from vector 0 and B
+from vector 1 of A1, and writes one of them a cycle, the one that has waited. E0 picks no beat
+that needs a port written in its read cycle, and a read enables only the quads of its beat.
 
 The flow builds its macro list from the kit with ``fakeram_256x128`` removed. An instance of the
 withdrawn shape then has no view and fails. A behavioural model of the withdrawn banking (four
@@ -364,24 +372,37 @@ queues running in lockstep over both banks. Each 256x34 macro has one entry per 
      - written
      - read
    * - link (``u_link_ram``)
-     - next pair of the queue, fill of each line
-     - 8 + 2 x 5
-     - when the queue takes its next pair
-     - when the egress enters pair *i*
+     - next pair of the queue
+     - 8
+     - after the queue has taken its next pair
+     - when the egress enters the pair before *i*, for an older pair
    * - descriptor (``u_desc_ram``)
-     - TLP start mask of each line, continuation bit of each line
-     - 2 x 16 + 2
-     - when pair *i* closes
-     - when the egress enters pair *i*
+     - TLP start mask of the pair, whether its last DW ends a TLP, whether DW 15 does
+     - 32 + 1 + 1
+     - with the link
+     - with the link
 
 Per-queue state
 ~~~~~~~~~~~~~~~
 
-Each queue keeps a 512-bit line assembly register, its tail pair and fill, its head pair and
-line, and the start masks of its open pair and of the pair that closed last (kept until the
-egress leaves that pair). Each VC keeps its counts of P TLPs received and sent, and each NP and
-Cpl queue a short FIFO of barriers. E0 skips a queue whose head line closes in A2 of the same
-cycle, and a closed line becomes eligible once it is written.
+A queue fills its pair to the end before it takes the next one, which comes from a pool of 16
+free pairs refilled one a cycle from the free map. The allocator keeps for each queue its tail
+pair and fill, its previous pair, the start mask of both, whether the last DW received ends a
+TLP, the open quad (up to 3 DWs in their lanes) and the visible pair and fill. The link and
+descriptor entries of the previous pair are written once the queue has moved on, one queue a
+cycle, and a chunk in which a queue would cross again waits for that queue's write.
+
+The visible fill of a queue moves when every quad of a chunk has been written, in chunk order.
+While a chunk's quads are being written the open quad register is already ahead, so E0 then
+reads only the whole quads of the visible fill. E0 copies the picked queue's open quad at the
+pick, so the beat carries the DWs that E0 saw (S1).
+
+The egress keeps for each queue its head pair and position, and the start masks and next pair of
+the head pair and of the pair after it. For the allocator's tail and previous pairs these come
+from the allocator's view, and the egress copies them while the pair is the previous one. An
+older pair is read from the link and descriptor macros when the egress enters the pair before
+it, so a queue drained alone crosses pair boundaries without a gap (R6). While the egress is in
+the tail pair, the next pair comes from the allocator when the queue takes it (S2).
 
 Ordering and credits
 --------------------
@@ -392,8 +413,11 @@ Ordering
 P TLPs never wait. Each VC counts its P TLPs received and sent. An NP or Cpl TLP records the
 received count of its VC as a barrier when it arrives, and the arbiter sends it only when the
 sent count has reached the barrier, that is when every older P TLP of the VC has left in full.
-The barrier FIFO is short. When it is full, a new barrier is merged into the last entry, which
-can only delay a TLP. Relaxed Ordering and ID-Based Ordering are not used to pass. A beat stops
+Each NP and Cpl queue keeps four barriers. The TLPs of a queue in one chunk form at most two
+groups, those with as many P TLPs of the VC before them in the chunk as the queue's first, and
+the rest, which take the count before the last of them. A group whose count equals the last
+entry's joins it. When the FIFO is full, a new group is merged into the last entry, which can
+only delay a TLP. A beat may start the TLPs of every leading entry whose barrier is met. Relaxed Ordering and ID-Based Ordering are not used to pass. A beat stops
 before the first TLP that must wait, and ``eg_stop[q]`` holds one queue while the others flow.
 
 Charging rule
@@ -747,12 +771,6 @@ flop shift.
    * - gated registers
      - gates
      - enable
-   * - line assembly registers
-     - one per queue, half and DW (384)
-     - A2 merges a run into the DW, from a register that A1 decodes
-   * - write queue (closed line of each queue)
-     - one per queue (12)
-     - A2 closes a line of the queue
    * - read register
      - one
      - E2 has a read
@@ -760,10 +778,10 @@ flop shift.
      - one per entry
      - E3 writes the entry
    * - beat FIFO data
-     - one per entry (5)
+     - one per entry (8)
      - the entry takes the beat from the U0 register
    * - beat FIFO marks
-     - one per entry (5)
+     - one per entry (8)
      - the boundary chain writes the entry's start and NOP marks
    * - core configuration snapshot
      - one
@@ -805,13 +823,9 @@ the link-layer neighbour. APB, clocks, resets and scan are on the west edge.
 * The link and descriptor macros sit at the south-east corner, east of the data columns and
   under the control pins.
 * The north band holds, from the edge down, the rx and egress registers under their pins, the
-  size decode, the rotate-and-merge network and the assembly registers, sliced by DW, and the
-  read register and output FIFO above the macro columns.
-* Each DW lane of the allocator (``fcm_alloc_lane``: the rotate select, the 12-queue merge, the
-  24 line registers with their clock gates and the read select of both banks) stays a module
-  through synthesis and is fenced over its DW's part of the data columns, 12 um wide and 140 um
-  high from 10 um above the macro rows. Only the 528-bit A0 chunk bus and the broadcast selects
-  cross the lanes.
+  size decode, the rotate and quad merge, and the read register and output FIFO above the macro
+  columns. The quad write registers sit just north of the macro rows, where their data leave
+  for the macros.
 * Queue state, the free list and the arbiter are in the centre east. The transmit gate and the
   credit return unit are at the north-east under their pins, and the APB block at the west
   edge just above the macro rows.
@@ -833,7 +847,7 @@ the link-layer neighbour. APB, clocks, resets and scan are on the west edge.
    * - link and descriptor macros
      - 262 to 300
      - 2 to 44
-   * - read register, output FIFO, assembly registers
+   * - read register, output FIFO, rotate, quad write registers
      - 0 to 258
      - 90 to 185
    * - rx and egress registers
@@ -867,44 +881,51 @@ revised buffer keeps a queue's open line in the banks, so the design is planned 
 or below 18,000 flops. Each unit is synthesised alone against its budget (``make unit``) before
 it is integrated, and a unit over its budget needs a written reason and a cut elsewhere.
 
-.. list-table:: Unit budgets at ``HDR_SLOTS`` = 5
+.. list-table:: Unit budgets at ``HDR_SLOTS`` = 5, against ``make unit``
    :header-rows: 1
 
    * - unit
      - main contents
-     - cells
-     - flops (planned)
+     - budget cells (flops)
+     - measured cells (flops)
    * - ``fcm_unpack``
      - rx register, beat FIFO, size decode at 16 positions, start chain, DLLP decode
-     - 14,000
-     - 3,300
+     - 14,000 (3,300)
+     - 21,004 (6,477)
    * - ``fcm_alloc``
-     - fine rotate, quad steering, open quads, quad write queues, queue state, free list,
-       barriers
-     - 26,000
-     - 7,000
+     - fine rotate, prior and tail quads, open quads, write and retry registers, queue state,
+       free pool, start masks, ordering groups
+     - 26,000 (7,000)
+     - 95,405 (7,086)
    * - ``fcm_egress``
-     - arbiter, head state, bank read and open-quad select, quad unskew, output FIFO
-     - 15,000
-     - 3,500
+     - arbiter, head state, barriers, bank read and open-quad insert, quad unskew, output FIFO
+     - 15,000 (3,500)
+     - 48,189 (5,415)
    * - ``fcm_credit_ret``
      - receive-side charge stage and in-order charge, mirrors, UpdateFC and InitFC
-     - 14,000
-     - 1,500
+     - 14,000 (1,500)
+     - 19,684 (2,844)
    * - ``fcm_tx_gate``
      - four candidates, outcome sums, the one-cycle loop
-     - 11,000
-     - 1,300
+     - 11,000 (1,300)
+     - 12,167 (1,499)
    * - ``fcm_apb_regs``, ``fcm_core_regs``
      - APB map, handshake, configuration snapshot, counters
-     - 5,000
-     - 1,300
-   * - total
+     - 5,000 (1,300)
+     - 4,771 (1,290)
+   * - whole netlist (``make synth``)
      -
-     - 85,000
-     - 17,900
+     - 85,000 planned, 100,000 ceiling (18,000)
+     - 202,883 (24,617)
 
-The measured figures stand in the run records (Unit budgets of the revised plan).
+Only the register blocks meet their budget. The buffer path is more than twice its budget. The
+largest parts of the allocator are the open quads (the prior-lane selects of six segments from 12
+open quads and the reload of each open quad from six segment tails), the quad write registers
+with their five-way loads, and the start masks; the run records give the breakdown (Revised
+buffer path). The whole netlist is over the ceiling, so this is an open item.
+
+The unit figures and how they were measured stand in the run records (Unit budgets of the revised
+plan, Revised buffer path).
 
 Outline
 ~~~~~~~
@@ -921,7 +942,8 @@ Bank and macro bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A flit lasts 6.8 cycles (256 bytes at 64 GT/s on four lanes is 8 ns) and carries 236 TLP
-bytes, 3.7 lines.
+bytes, 3.7 lines or 14.75 quads. Bandwidth is counted in quad-port cycles, 8 a cycle (2 banks by
+4 quads), 54 a flit.
 
 .. list-table::
    :header-rows: 1
@@ -930,41 +952,37 @@ bytes, 3.7 lines.
      - accesses a flit (average)
      - capacity a flit
      - use
-   * - line banks, written once and read once a line
-     - 7.4
-     - 2 x 6.8 = 13.6
-     - 54%
-   * - one bank
-     - 3.7
-     - 6.8
-     - 54%
-   * - link macro (one write, one read a pair)
-     - 3.7
-     - 6.8
-     - 54%
-   * - descriptor macro (one write, one read a pair)
+   * - quad ports, each quad written once
+     - 14.75
+     - 54
+     - 27%
+   * - quad ports, reads (at most one line a cycle)
+     - at most 27
+     - 54
+     - at most 50%
+   * - link and descriptor macros (one write, at most one read a pair)
      - 3.7
      - 6.8
      - 54%
 
-A line that leaves in several beats is read from the bank once per beat, but the egress sends at
-most one beat a cycle, so reads never exceed 6.8 a flit. Lines read while open come from the
-assembly registers and cost no bank access.
+Writes take a port first, and each port writes at most one quad a cycle. A chunk's quads go to
+the A registers (vector 0) and B registers (vector 1) of their ports. Two quads of one vector on
+one port, or a quad whose register is still waiting, use the vector's retry register, and only a
+second such quad in one vector holds the chunk (Beat FIFO depth). The egress reads only the quads
+that its beat needs and picks no beat whose ports are written in its read cycle.
 
 The burst is worse than the average (R7). With minimum TLPs spread evenly over the 12 queues,
 every queue adds 3 DWs in turn, and all 12 lines close within 36 DWs, that is within three
 cycles, and half of them are pair closes.
 
-* Line writes. The 12 closes split six and six between the banks, because even and odd queues
-  start their pairs in different banks. A bank takes a write in every cycle in which it is not
-  read, and the egress reads one bank at most, so at least one write drains a cycle. The write
-  queue therefore reaches 12 - 3 = 9 lines in the worst case. We plan 12 lines, one for every
-  queue, and any entry may write to whichever bank is free.
+* Quad writes. The skew by queue spreads queues that fill in step over the four ports of a bank,
+  and even and odd queues start their pairs in different banks.
 * Link and descriptor writes. Up to 12 of each are due within three cycles, against one access a
-  cycle on each macro. Each macro has a 12-entry write buffer. A pair's start masks stay in the
-  queue state until the egress leaves the pair, and a late descriptor write never loses them.
-* Free list. Up to ``HDR_SLOTS`` + 1 queues can need a new pair in one cycle and 12 within three
-  cycles. The free list must offer that many pairs from a prefetch.
+  cycle on each macro. Each queue keeps the start mask of its previous pair until the queue moves
+  on again, so the write waits in the queue state, and a queue that would cross again first has
+  its own write done.
+* Free pairs. Up to ``HDR_SLOTS`` + 1 queues can need a new pair in one cycle and 12 within three
+  cycles. The pool holds 16 pairs, refilled one a cycle from the free map.
 
 The pipeline model reports the high-water marks of these buffers (Saltbush-FCM protocol models).
 
@@ -1454,47 +1472,43 @@ these:
 Beat FIFO depth
 ~~~~~~~~~~~~~~~
 
-The beat FIFO has five entries of one beat each. A beat taken into U0 at edge *u* is written to
+The beat FIFO has eight entries of one beat each. A beat taken into U0 at edge *u* is written to
 an entry at edge *u* + 1, and its marks at edge *u* + 3, when the window first sees it. The
 start chain can free the entry at edge *u* + 4 at the earliest. With a beat in every cycle and a
 chain that keeps up, the FIFO therefore holds three beats. Each cycle in which the chain falls
 behind the arrivals adds at most one more. It falls behind when the header slots end a chunk
 early, when a NOP run ends a chunk, and in every held cycle.
 
-The worst stream at the link rate is minimum-size TLPs, with a flit every 6.8 cycles (flits 6
-or 7 cycles apart) and its four beats in consecutive cycles. A flit then carries 20 starts, and
-the chunks that take them free the four entries at edges *u* + 5, *u* + 6 and *u* + 7 (the last
-two together) at five slots. At four slots the last entry is freed at *u* + 8. Four entries are
-full after edge *u* + 4, and the next flit's first beat is written at *u* + 7 or later.
+The worst stream at the link rate is minimum-size TLPs, with a flit every 6.8 cycles and its four
+beats in consecutive cycles. A flit then carries 20 starts, which take 4 chunk cycles at five
+slots of the 6.8 that it lasts, and four entries are full at that point. The other four entries
+take the cycles that NOP runs inside a flit and held cycles cost, and they drain before the next
+flit because 2.8 cycles of each flit are free.
 
-.. list-table::
+The allocator holds a chunk only when two quads of one vector find their write registers taken in
+one cycle, since a single such quad waits in its vector's retry register. Nothing bounds the
+number of such cycles in a row, so the bound below is measured and not derived.
+
+.. list-table:: Held cycles, from the testbench runs
    :header-rows: 1
 
-   * - stream at the link rate
-     - entries used
-     - hold cycles absorbed
-   * - minimum TLPs, no NOP runs inside a flit
-     - 4
-     - 2 in any 14 cycles
-   * - minimum TLPs, NOP runs inside a flit
-     - 5
-     - none
-   * - any stream with a beat in every cycle
-     - at least 3
-     - at most 2 in the whole burst, since nothing drains
+   * - run
+     - chunks taken
+     - held cycles
+   * - ``workload``, minimum TLPs on 12 queues
+     - 3,702
+     - 81
+   * - ``burst``, flits back to back
+     - 933
+     - 8
+   * - ``registers``
+     - 290
+     - 0
 
-The fifth entry takes the cycle that a NOP run inside a flit costs, or two held cycles at the
-point where four entries are full. Those two cycles of lag drain before the next flit, because
-a flit needs 4 chunk cycles at five slots (5 at four) of the 6.8 that it lasts. A third held cycle
-there, or a hold after such a NOP run, fills the FIFO, and the next beat is dropped and counted
-in ``RX_ERRORS``. With beats in every cycle a flit takes at least 4 chunk cycles, so the lag from
-a hold does not drain until the burst ends. An assertion checks that no beat is ever written into
-an entry that still holds one. A beat that meets a full FIFO is the specified overflow, which
-the ``core_reset`` run provokes with single NOPs between TLPs, so the assertion is on the
-storage and not on the arrival.
-
-The testbench ties ``ck_hold`` low, so the hold rule and the hold behaviour of the chunk
-register are not checked by its runs.
+A full FIFO drops the next beat and counts it in ``RX_ERRORS``; no run of the testbench reaches
+it. An assertion checks that no beat is ever written into an entry that still holds one. A beat
+that meets a full FIFO is the specified overflow, which the ``core_reset`` run provokes with
+single NOPs between TLPs, so the assertion is on the storage and not on the arrival.
 
 Transmit gate size
 ~~~~~~~~~~~~~~~~~~
@@ -1738,9 +1752,9 @@ The egress latency counts from the pick, with ``eg_ready`` high and the output F
    * - *p* = *s* + 1
      - E0 pick registered
    * - *p* + 1
-     - E1 address at the macros, or the assembly register selected
+     - E1 address and quad enables at the macros, the picked open quad held
    * - *p* + 2
-     - E2 read register loaded
+     - E2 read register loaded with the unskewed line and the open quad's DWs
    * - *p* + 3
      - E3 output register loaded, ``eg_valid`` high
    * - *p* + 4
