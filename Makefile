@@ -190,6 +190,7 @@ early: ci-flow
 # The sign-off checks of the sources, the trace comparison and the flow share
 # nothing, so they run side by side: 6 cores for sign-off, THREADS for the flow.
 ci:
+	scripts/check_size_cast_index.sh $(RTL_FILES)
 	$(MAKE) --no-print-directory -j 3 --output-sync=target bench trace early
 	scripts/check_no_withdrawn_macro.sh $(FLOW_BUILD)/synth.v
 

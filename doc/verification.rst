@@ -339,9 +339,10 @@ and 99 with ``+dllp_delay=30``, as the specification expects.
 Results
 -------
 
-We ran the bench of ca682e9 on the RTL of this tree with ``signoff run signoff/saltbush_fcm.toml
---only lock,design,bench,mutants,coverage -j 4``. Every run passes. The times are the simulator's
-own CPU times from that run, taken while two other builds of the bench were compiling.
+We ran the bench on the RTL of this tree, with the revised buffer path, with ``signoff run
+signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage -j 6``. Every run passes. The
+cycle counts and times in the table are from the earlier run on the first plan's buffer path; the
+figures are from this tree.
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +356,18 @@ own CPU times from that run, taken while two other builds of the bench were comp
      - pass
      - 18,188
      - 3.1 s
-     - ``line_rate_pct`` 98
+     - ``line_rate_pct`` 89 (98 on the first plan's buffer path)
    * - ``line_rate``
      - pass
      - 23,937
      - 4.5 s
-     - two queues 100, twelve queues 96, two P queues 61, queue order start 100, queue order 96,
-       odd held 50, even held 47, after release 96
+     - two queues 92, twelve queues 86, two P queues 61, queue order start 100, queue order 86,
+       odd held 51, even held 50, after release 90
    * - ``single_queue``
      - pass
      - 13,188
      - 2.3 s
-     - ``line_rate_single_queue_pct`` 59, ``backlog_drain_cycles`` 27
+     - ``line_rate_single_queue_pct`` 61, ``backlog_drain_cycles`` 27
    * - ``egress_random`` (seed 1)
      - pass
      - 29,625
@@ -381,7 +382,7 @@ own CPU times from that run, taken while two other builds of the bench were comp
      - pass
      - 23,860
      - 5.2 s
-     - ``release_latency_max_cycles`` 8
+     - ``release_latency_max_cycles`` 6
    * - ``ordering`` (seed 3)
      - pass
      - 14,217

@@ -203,25 +203,25 @@ module fcm_alloc #(
     end
 
     // TAKE
-    // A chunk waits in the unpacker while A1 is busy, while the pool holds fewer pairs than the
-    // chunk needs, and while a queue that may cross still has its last link unwritten.
+    // A chunk is taken unless the skid register holds one, or the pool holds fewer pairs than a
+    // chunk can need, or a queue that could cross into a new pair still has its last link
+    // unwritten. These come from registers, so ck_hold settles early in the cycle.
     logic a1_stall;
     logic a0_block;
+    logic skid_valid;
     logic take;
 
     always_comb begin
-        a0_block = cross_count > pool_count;
-        for (int j = 0; j < SEGS; j++) begin
-            for (int q = 0; q < 12; q++) begin
-                if (seg_cross[j] && seg_queue[j] == 4'(q) && meta_pending[q]) begin
-                    a0_block = 1'b1;
-                end
+        a0_block = pool_count < 5'(SEGS);
+        for (int q = 0; q < 12; q++) begin
+            if (meta_pending[q] && q_fill[q] > 6'd16) begin
+                a0_block = 1'b1;
             end
         end
     end
 
-    assign ck_hold = a1_stall || (ck_valid && a0_block);
-    assign take = ck_valid && !a1_stall && !a0_block;
+    assign ck_hold = skid_valid || a0_block;
+    assign take = ck_valid && !ck_hold;
     assign refill = refill_found && (pool_count - (take ? cross_count : 5'd0)) < 5'(POOL);
 
     always_ff @(posedge clk) begin
@@ -352,7 +352,7 @@ module fcm_alloc #(
     logic [3:0] meta_queue;
     logic       meta_any;
 
-    // A queue that needs to cross again in the waiting chunk is written first
+    // A queue that could cross again soon is written first
     always_comb begin
         meta_any = 1'b0;
         meta_queue = '0;
@@ -362,9 +362,9 @@ module fcm_alloc #(
                 meta_queue = 4'(q);
             end
         end
-        for (int j = 0; j < SEGS; j++) begin
-            if (seg_cross[j] && meta_pending[seg_queue[j]]) begin
-                meta_queue = seg_queue[j];
+        for (int q = 11; q >= 0; q--) begin
+            if (meta_pending[q] && q_fill[q] > 6'd16) begin
+                meta_queue = 4'(q);
             end
         end
     end
@@ -578,12 +578,84 @@ module fcm_alloc #(
     end
 
     // A1 REGISTER
+    // A chunk taken while A1 is still busy waits in the skid register, which has the same fields.
+    typedef struct packed {
+        logic [511:0]                  data;
+        logic [1:0][19:0][1:0]         shift;
+        logic [1:0][VQ-1:0]            wq_valid;
+        logic [1:0][VQ-1:0]            wq_bank;
+        logic [1:0][VQ-1:0][1:0]       wq_port;
+        logic [1:0][VQ-1:0][7:0]       wq_addr;
+        logic [1:0][VQ-1:0]            wq_merge;
+        logic [1:0][VQ-1:0][2:0]       wq_merge_seg;
+        logic [SEGS-1:0][3:0]          seg_queue;
+        logic [SEGS-1:0]               seg_first;
+        logic [SEGS-1:0][SEGS-1:0]     seg_prior;
+        logic [SEGS-1:0][1:0]          seg_lane;
+        logic [SEGS-1:0][2:0]          seg_tail_quad;
+        logic [SEGS-1:0]               seg_short;
+        logic [11:0]                   open_load;
+        logic [11:0][2:0]              open_seg;
+        logic [SEGS-1:0]               vis_on;          // last segment of its queue
+        logic [SEGS-1:0][7:0]          vis_pair;
+        logic [SEGS-1:0][5:0]          vis_end;
+    } a1_t;
+
+    a1_t                           a0_out;
+    a1_t                           a1;
+    a1_t                           skid;
     logic                          a1_valid;
     logic                          a1_done;
+    logic                          a1_free;
+    logic                          a1_load;
+    logic [1:0][VQ-1:0]            a1_placed;
+
+    always_comb begin
+        a0_out.data = ck_data;
+        a0_out.shift = pos_shift;
+        a0_out.wq_valid = wq_valid;
+        a0_out.wq_bank = wq_bank;
+        a0_out.wq_port = wq_port;
+        a0_out.wq_addr = wq_addr;
+        a0_out.wq_merge = wq_merge;
+        a0_out.wq_merge_seg = wq_merge_seg;
+        a0_out.seg_queue = seg_queue;
+        a0_out.seg_first = seg_first;
+        a0_out.seg_prior = seg_prior;
+        a0_out.seg_lane = seg_lane;
+        a0_out.seg_tail_quad = seg_tail_quad;
+        a0_out.seg_short = seg_short;
+        a0_out.open_load = open_load;
+        a0_out.open_seg = open_seg;
+        for (int j = 0; j < SEGS; j++) begin
+            a0_out.vis_on[j] = seg_on[j] && seg_last[j];
+            a0_out.vis_pair[j] = seg_cross[j] ? seg_new_pair[j] : q_tail_pair[seg_queue[j]];
+            a0_out.vis_end[j] = seg_cross[j] ? seg_end[j] - 6'd32 : seg_end[j];
+        end
+    end
+
+    assign a1_free = !a1_valid || a1_done;
+    assign a1_load = a1_free && (skid_valid || take);
+
+    always_ff @(posedge clk) begin
+        if (a1_load) begin
+            a1 <= skid_valid ? skid : a0_out;
+        end
+        if (take && !(a1_free && !skid_valid)) begin
+            skid <= a0_out;
+        end
+        if (rst) begin
+            skid_valid <= 1'b0;
+        end else if (take && !(a1_free && !skid_valid)) begin
+            skid_valid <= 1'b1;
+        end else if (a1_free) begin
+            skid_valid <= 1'b0;
+        end
+    end
+
     logic [511:0]                  a1_data;
     logic [1:0][19:0][1:0]         a1_shift;
     logic [1:0][VQ-1:0]            a1_wq_valid;
-    logic [1:0][VQ-1:0]            a1_placed;
     logic [1:0][VQ-1:0]            a1_wq_bank;
     logic [1:0][VQ-1:0][1:0]       a1_wq_port;
     logic [1:0][VQ-1:0][7:0]       a1_wq_addr;
@@ -594,40 +666,32 @@ module fcm_alloc #(
     logic [SEGS-1:0][SEGS-1:0]     a1_seg_prior;
     logic [SEGS-1:0][1:0]          a1_seg_lane;
     logic [SEGS-1:0][2:0]          a1_seg_tail_quad;
-    logic [SEGS-1:0][1:0]          a1_seg_end_lane;
     logic [SEGS-1:0]               a1_seg_short;
     logic [11:0]                   a1_open_load;
     logic [11:0][2:0]              a1_open_seg;
-    logic [SEGS-1:0]               a1_vis_on;       // last segment of its queue
+    logic [SEGS-1:0]               a1_vis_on;
     logic [SEGS-1:0][7:0]          a1_vis_pair;
     logic [SEGS-1:0][5:0]          a1_vis_end;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            a1_data <= ck_data;
-            a1_shift <= pos_shift;
-            a1_wq_valid <= wq_valid;
-            a1_wq_bank <= wq_bank;
-            a1_wq_port <= wq_port;
-            a1_wq_addr <= wq_addr;
-            a1_wq_merge <= wq_merge;
-            a1_wq_merge_seg <= wq_merge_seg;
-            a1_seg_queue <= seg_queue;
-            a1_seg_first <= seg_first;
-            a1_seg_prior <= seg_prior;
-            a1_seg_lane <= seg_lane;
-            a1_seg_tail_quad <= seg_tail_quad;
-            a1_seg_end_lane <= seg_end_lane;
-            a1_seg_short <= seg_short;
-            a1_open_load <= open_load;
-            a1_open_seg <= open_seg;
-            for (int j = 0; j < SEGS; j++) begin
-                a1_vis_on[j] <= seg_on[j] && seg_last[j];
-                a1_vis_pair[j] <= seg_cross[j] ? seg_new_pair[j] : q_tail_pair[seg_queue[j]];
-                a1_vis_end[j] <= seg_cross[j] ? seg_end[j] - 6'd32 : seg_end[j];
-            end
-        end
-    end
+    assign a1_data = a1.data;
+    assign a1_shift = a1.shift;
+    assign a1_wq_valid = a1.wq_valid;
+    assign a1_wq_bank = a1.wq_bank;
+    assign a1_wq_port = a1.wq_port;
+    assign a1_wq_addr = a1.wq_addr;
+    assign a1_wq_merge = a1.wq_merge;
+    assign a1_wq_merge_seg = a1.wq_merge_seg;
+    assign a1_seg_queue = a1.seg_queue;
+    assign a1_seg_first = a1.seg_first;
+    assign a1_seg_prior = a1.seg_prior;
+    assign a1_seg_lane = a1.seg_lane;
+    assign a1_seg_tail_quad = a1.seg_tail_quad;
+    assign a1_seg_short = a1.seg_short;
+    assign a1_open_load = a1.open_load;
+    assign a1_open_seg = a1.open_seg;
+    assign a1_vis_on = a1.vis_on;
+    assign a1_vis_pair = a1.vis_pair;
+    assign a1_vis_end = a1.vis_end;
 
     // A1 ROTATE
     logic [1:0][19:0][31:0] vec;
@@ -785,15 +849,21 @@ module fcm_alloc #(
         end
         a1_done = ((a1_placed | place | spill) & a1_wq_valid) == a1_wq_valid && !rec_valid[a1_tag];
         a1_stall = a1_valid && !a1_done;
+    end
+
+    // Ports that may write in the next cycle, from registers only: a port whose two registers
+    // are both full, the ports of A1's quads not yet placed, and the retry registers' ports
+    always_comb begin
         for (int p = 0; p < 8; p++) begin
-            port_busy[p] = wr_load[0][p] || wr_load[1][p] || (wr_valid[0][p] && !wr_go[0][p])
-                           || (wr_valid[1][p] && !wr_go[1][p]);
+            port_busy[p] = wr_valid[0][p] && wr_valid[1][p];
         end
         for (int v = 0; v < 2; v++) begin
-            if (retry_load[v]) begin
-                port_busy[{a1_wq_bank[v][retry_quad[v]], a1_wq_port[v][retry_quad[v]]}] = 1'b1;
+            for (int m = 0; m < VQ; m++) begin
+                if (a1_valid && a1_wq_valid[v][m] && !a1_placed[v][m]) begin
+                    port_busy[{a1_wq_bank[v][m], a1_wq_port[v][m]}] = 1'b1;
+                end
             end
-            if (retry_valid[v] && !retry_go[v]) begin
+            if (retry_valid[v]) begin
                 port_busy[retry_port[v]] = 1'b1;
             end
         end
@@ -835,7 +905,7 @@ module fcm_alloc #(
             for (int v = 0; v < 2; v++) begin
                 retry_valid[v] <= (retry_valid[v] && !retry_go[v]) || retry_load[v];
             end
-            if (take) begin
+            if (a1_load) begin
                 a1_valid <= 1'b1;
                 a1_placed <= '0;
                 a1_tag <= a1_tag + 2'd1;
