@@ -896,7 +896,7 @@ it is integrated, and a unit over its budget needs a written reason and a cut el
      - fine rotate, prior and tail quads, open quads, write and retry registers, queue state,
        free pool, start masks, ordering groups
      - 26,000 (7,000)
-     - 95,405 (7,086)
+     - 99,910 (8,052)
    * - ``fcm_egress``
      - arbiter, head state, barriers, bank read and open-quad insert, quad unskew, output FIFO
      - 15,000 (3,500)
@@ -916,7 +916,7 @@ it is integrated, and a unit over its budget needs a written reason and a cut el
    * - whole netlist (``make synth``)
      -
      - 85,000 planned, 100,000 ceiling (18,000)
-     - 202,883 (24,617)
+     - 206,106 (25,583)
 
 Only the register blocks meet their budget. The buffer path is more than twice its budget. The
 largest parts of the allocator are the open quads (the prior-lane selects of six segments from 12

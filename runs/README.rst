@@ -210,6 +210,15 @@ iteration.
      -
      - not routed
      - not placed
+   * - :doc:`revised_buffer_path`
+     - RTL at a6d98cb, revised buffer path, 206,106 cells (210,570 after repair)
+     - detailed placement
+     - -5,038.2 / -5,038.2
+     - -30,763,894 / -20,393,582
+     - -10.4
+     - 11,117 congested gcells (estimate, three iterations)
+     - not routed
+     - 40,536, 54%
 
 Records of runs that decided something:
 

@@ -77,8 +77,8 @@ Figures
      - flops
    * - ``fcm_alloc``
      - 26,000
-     - 95,405
-     - 7,086
+     - 99,910
+     - 8,052
    * - ``fcm_egress``
      - 15,000
      - 48,189
@@ -89,11 +89,11 @@ Figures
      - 6,477
    * - whole netlist, ``make synth``
      - 100,000
-     - 202,883
-     - 24,617
+     - 206,106
+     - 25,583
 
 The first plan's netlist had 218,717 cells and 39,333 flops at ``HDR_SLOTS`` = 4. The flops fell
-by 37%, the cells by 7%.
+by 35%, the cells by 6%.
 
 Where the allocator's logic goes, counted as generic gates after ``techmap`` and before mapping,
 by source section (74,663 gates in all):
@@ -149,6 +149,79 @@ Bench figures of this tree (``signoff run --only lock,design,bench``, all 16 ite
      - none
      - 81 of 3,702 chunks
 
+``HDR_SLOTS``
+-------------
+
+The whole netlist counted at each accepted value (``make synth HDR_SLOTS=N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HDR_SLOTS``
+     - cells
+     - flops
+     - testbench
+   * - 4
+     - 188,244
+     - 24,292
+     - ``burst`` fails: a release waits 9 cycles, over the interface note's 8; workload line rate 87
+   * - 5
+     - 202,883
+     - 24,617
+     - every run passes; workload line rate 89
+   * - 6
+     - 208,526
+     - 24,949
+     - not run
+
+Four comes nearest the planned size, but it breaks the release bound of the interface note, and
+all three are about twice the ceiling, so the design keeps the planned value of 5. The three
+counts are from the RTL before the skid register, which adds a chunk's A1 fields (966 flops) at
+every value; with it the count at 5 is 206,106.
+
+Placement
+---------
+
+``make place THREADS=4`` of a6d98cb (the skid register and the register-only port mask in place):
+synthesis gives 206,106 cells and 25,583 flops, the floorplan a core of 336.58 x 224.37 um at
+52.06% and 1.50, and placement 40,536 um2 of cells (54%), 210,570 cells after repair, 61 of them
+SLVT. Functional mode at SS with placement parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start unit -> end unit
+     - endpoints below zero
+     - worst (ps)
+     - worst path
+   * - egress -> egress
+     - 2,055
+     - -5,038.2
+     - ``u_egress.p_sent`` -> ``u_egress.bar_count``
+   * - allocator -> allocator
+     - 2,945
+     - -2,830.4
+     - ``u_alloc.free_map`` -> ``u_alloc.pool_pair``
+
+Total negative slack is -20.39 us in the functional mode and -30.76 us with the flow's
+constraints, and hold at FF before repair is -10.4 ps. The global route
+estimate of the report (three maze iterations) ends with congestion: 11,117 congested gcells,
+10,000 of them horizontal (the report stops counting there), and an overflow of at least 36,658.
+
+The first placement of this path, before the skid register, had -6,722.0 ps from
+``u_alloc.wr_valid`` through the A1 placement, ``ck_hold`` and the take of every A0 register, and
+through ``port_busy`` into the egress's pick. Both now start at registers. The two loops above
+are next: the egress's pick, whose eligibility sums the met barrier entries and whose beat end
+searches the start mask before the barrier counts are updated, and the free map's 256-bit
+first-free search in the same cycle as the pool's shift. Both need a register in the loop, as
+the first plan's egress had for its barriers.
+
+.. image:: place_revised_path.png
+
+The picture is the flow's placement density map: the 16 data macros stand in mirrored column
+pairs on the south edge, the link and descriptor macros at the south-east corner, the wide
+buses on the north edge and APB, clock, reset and scan on the west edge.
+
 What is open
 ------------
 
@@ -165,5 +238,6 @@ What is open
   credit fitted neither pool until the timer returned credits. With the retry registers that run
   passes, but the weakness remains. Deciding the mirror by a time stamp of each beat was tried and
   did not fix it.
-- Not run on this path: placement (the CI flow check runs global placement only), timing with
-  wires, gate-level runs, equivalence.
+- Placed timing is far from the 5% target (-5,038.2 ps against about -59), and the global route
+  estimate is congested.
+- Not run on this path: clock tree, routing, gate-level runs, equivalence.
