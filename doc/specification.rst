@@ -1163,7 +1163,10 @@ Timing of the long paths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The period is 1,176 ps. After 35 ps of setup uncertainty and 5% OCV a register-to-register path
-has about 1,060 ps at SS. The SRAM figures come from a typical-only model, and the read path is
+has about 1,060 ps at SS. The budgets and loops below were worked out for the first plan's buffer
+path; the revised path's first placement and its two long loops (the egress's pick with its
+barrier update, the allocator's free-pair search) stand in the run records (Revised buffer
+path). The SRAM figures come from a typical-only model, and the read path is
 an estimate with 10% added to the macro's clock-to-out.
 
 .. list-table::
