@@ -141,7 +141,7 @@ as a synchronous reset. The chunk and the decoded DLLPs are register outputs. Qu
      - data credits, 0 to 256
    * - ``ck_hold``
      - 1
-     - from the allocator, a register output there: keep the chunk of this cycle for the next
+     - from the allocator, a few gates after its registers: keep the chunk of this cycle for the next
 
 DWs before the first start of a chunk continue the TLP of the previous chunk.
 
@@ -149,11 +149,11 @@ The allocator takes the chunk in every cycle in which ``ck_valid`` is high and `
 low. In a cycle with ``ck_hold`` high the chunk register keeps its contents, so every ``ck_*``
 signal, ``ck_valid`` included, is the same in the next cycle, and the start chain takes nothing
 from the beat FIFO. The FIFO goes on taking beats from the receive port. A hold in a cycle
-without a chunk keeps ``ck_valid`` low. The allocator may hold for at most two cycles in any 14
-consecutive cycles in the traffic of the testbench's runs, and the beat FIFO of eight entries
-absorbs that at the link rate (Beat FIFO depth). ``ck_hold`` comes from the allocator's A1 state
-through a few gates, not from a register, so that a chunk is held only in the cycle in which A1
-cannot take it. ``ck_valid`` and ``ck_slot_valid``
+without a chunk keeps ``ck_valid`` low. The allocator holds while its skid register holds a
+chunk that A1 could not take, while its pool has fewer free pairs than a chunk can need, and while
+a queue that could cross into a new pair still has its last link unwritten. Each of these is a
+register or a compare of registers. The beat FIFO of eight entries absorbs the holds that the
+testbench's traffic produces (Beat FIFO depth). ``ck_valid`` and ``ck_slot_valid``
 load in every cycle without a hold. The other ``ck_*`` signals load only when a chunk follows,
 so while ``ck_valid`` is low they keep the last chunk and carry no meaning.
 
@@ -1417,7 +1417,7 @@ the line above. Logic that feeds several of them is shared out evenly.
 The chunk fields, all but ``ck_valid`` and ``ck_slot_valid``, load on a clock that
 ``fcm_clock_gate`` stops while ``ck_hold`` is high or no chunk follows. The enable is never
 constant, because it contains the first lane of the next chunk, so the flow's timing analysis
-sees the clock at these flops even while the top ties ``ck_hold`` low. An enable on ``clk``
+sees the clock at these flops whatever ``ck_hold`` does. An enable on ``clk``
 cost 1,627 more cells. The read position, the data selects and the two valid bits still hold
 through their enables, because they move over NOP runs when no chunk follows. The fields are
 stored inverted, since the library's flops have only QN, so no inverter sits at the ports.
