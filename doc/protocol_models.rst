@@ -226,7 +226,11 @@ Pipeline model
 --------------
 
 ``model/buffer_pipeline.m`` follows the buffer pipeline of Revision 2 (line
-assembly in the banks) cycle by cycle. One rule is one clock cycle in which
+assembly in the banks) as the plan states it, cycle by cycle. The RTL departs
+from it in its write structure: writes take the quad ports first and the
+egress picks around them, two write registers a port and a retry register a
+vector stand in place of the write queues and their threshold, and E0 copies
+the open quad at the pick. The model has not been brought to those yet. One rule is one clock cycle in which
 the DWs that reach A2 for each queue and the queue and DW count that E0 takes
 are free choices, so every arbitration, every ``eg_stop`` and ``eg_ready``
 pattern and every early stop of a beat at a barrier is covered. It holds:
