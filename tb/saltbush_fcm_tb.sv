@@ -1782,6 +1782,39 @@ module saltbush_fcm_tb;
         stop_mask = '0;
         gen_mode = GEN_NONE;
         gen_budget = -1;
+
+        lane_sweep();
+    endtask
+
+    // START LANES OF THE SECOND CHUNK
+    // Two TLPs of queue 1 fill beat 0 and run c DWs into beat 1. Then come k 3-DW TLPs of queue 4
+    // and a 16-DW TLP of queue 7, whose fill is l DWs into a quad, so the TLP of queue 7 starts c +
+    // 3k DWs into the chunk as its start k + 1, at every lane but 0. NP TLPs carry no data credits,
+    // so the partner is never short of room. Queue 7 is held through each lane, so the egress reads
+    // its quads from the banks and not from the open quad.
+    task automatic lane_sweep();
+        tlp_c flit_tlps[$];
+        for (int lane = 1; lane < 4; lane++) begin
+            stop_mask = 12'h080;
+            top_up_pair(7, lane);
+            wait_delivered(3000);
+            for (int k = 0; k < 5; k++) begin
+                for (int c = 0; c + 3 * k < 14; c++) begin
+                    flit_tlps.delete();
+                    flit_tlps.push_back(make_sized_tlp(1, 13));
+                    flit_tlps.push_back(make_sized_tlp(1, c + 3));
+                    for (int i = 0; i < k; i++) flit_tlps.push_back(make_sized_tlp(4, 3));
+                    flit_tlps.push_back(make_sized_tlp(7, 16));
+                    wait_partner_room(flit_tlps, 4 * core_timer);
+                    next_flit_start();
+                    foreach (flit_tlps[i]) pend.push_back(flit_tlps[i]);
+                    wait_placed(500);
+                end
+            end
+            cycles(20);
+            stop_mask = '0;
+            wait_delivered(3000);
+        end
     endtask
 
     // Waits until the generator's budget has been sent and has reached the buffer
@@ -2093,21 +2126,72 @@ module saltbush_fcm_tb;
 
         // Queues 10 and 11 close a pair, fill the next one while their writes wait, and close it
         // again in one chunk
-        align_queues(31);
-        back_to_back = 1;
-        next_flit_start();
-        for (int q = 0; q < 10; q++) pend.push_back(make_sized_tlp(q, 3));
-        pend.push_back(make_sized_tlp(10, 3));
-        pend.push_back(make_sized_tlp(11, 3));
-        pend.push_back(make_sized_tlp(10, 15));
-        pend.push_back(make_sized_tlp(11, 29));
-        pend.push_back(make_sized_tlp(10, 14));
-        pend.push_back(make_sized_tlp(10, 3));
-        pend.push_back(make_sized_tlp(11, 3));
-        wait_delivered(2000);
-        back_to_back = 0;
+        recross_case(10, 11, 0);
+
+        // the same with queue 5 and a queue above or below it, in both orders within the chunk,
+        // and both queues held, so that the egress later reads the links from the macro
+        recross_case(5, 11, 1);
+        recross_case(11, 5, 1);
+        recross_case(4, 5, 1);
+        recross_case(5, 3, 1);
+
+        for (int q = 8; q < 12; q++) begin
+            fourth_start_case(q, 0);
+            fourth_start_case(q, 1);
+        end
 
         release_sweep();
+    endtask
+
+    // Every other queue closes a pair first, so the link writes of first and second wait behind
+    // theirs when both close their next pair in one chunk. Second takes a 29-DW TLP, which no NP
+    // queue can, because NP TLPs end at 18 DWs.
+    task automatic recross_case(int first, int second, bit hold);
+        align_queues(31);
+        if (hold) stop_mask = (12'd1 << first) | (12'd1 << second);
+        back_to_back = 1;
+        next_flit_start();
+        for (int q = 0; q < 12; q++) begin
+            if (q != first && q != second) pend.push_back(make_sized_tlp(q, 3));
+        end
+        pend.push_back(make_sized_tlp(first, 3));
+        pend.push_back(make_sized_tlp(second, 3));
+        pend.push_back(make_sized_tlp(first, 15));
+        pend.push_back(make_sized_tlp(second, 29));
+        pend.push_back(make_sized_tlp(first, 14));
+        pend.push_back(make_sized_tlp(first, 3));
+        pend.push_back(make_sized_tlp(second, 3));
+        wait_delivered(2000);
+        back_to_back = 0;
+        cycles(20);
+        stop_mask = '0;
+        wait_delivered(2000);
+    endtask
+
+    // FOURTH START OF A CHUNK
+    // A TLP of queue 8 to 11 is the fourth start of a flit's first chunk, and the queue stands one
+    // DW further into its quad than queue - 8. With repeated set the chunk starts with a TLP of the
+    // same queue, so the fourth start sits behind it. The queue is held until its quad is written,
+    // so the egress reads the whole quad from the bank.
+    task automatic fourth_start_case(int queue, bit repeated);
+        tlp_c chunk[$];
+        stop_mask = 12'd1 << queue;
+        top_up_pair(queue - 8, 0);
+        top_up_pair(queue, 5);
+        wait_delivered(3000);
+        chunk.push_back(make_sized_tlp(repeated ? queue : 4, 3));
+        chunk.push_back(make_sized_tlp(5, 3));
+        chunk.push_back(make_sized_tlp(6, 3));
+        chunk.push_back(make_sized_tlp(queue, 3));
+        wait_partner_room(chunk, 4 * core_timer);
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_delivered(2000);
+        if (chunk[3].rx_cycle != chunk[0].rx_cycle)
+            fail($sformatf("bench: TLPs %0d and %0d not taken in one beat", chunk[0].seq, chunk[3].seq));
+        cycles(20);
+        stop_mask = '0;
+        wait_delivered(2000);
     endtask
 
     // RELEASE AFTER A BEAT THAT CLOSES PAIRS
@@ -2546,6 +2630,45 @@ module saltbush_fcm_tb;
         wait_delivered(8000);
 
         dedicated_header_case();
+        fourth_start_room_case();
+    endtask
+
+    // ROOM LEFT AT THE FOURTH START
+    // Pool 3 (VC1 P) takes 37 data credits, paid for with 9 shared P headers. A flit's first chunk
+    // ends with a TLP of pool 3 at its fourth start that leaves 33 data credits, and the next chunk
+    // opens with one of the pool that needs 2, so the partner charges both to pool 3. The second
+    // sees the room that the first left only through the hand-over between the two sets, and a
+    // block that went shared for it would move two pools, which the end of the run reports.
+    task automatic fourth_start_room_case();
+        tlp_c chunk[$];
+        int   n;
+        gen_mode = GEN_NONE;
+        nb_on = 0;
+        wait_delivered(3000);
+        apb_write(ADDR_DED + 12, (37 << 16) | 2);
+        apb_write(ADDR_SHARED, (RESET_SHARED[0] & 32'h0fff_0000) | (SHARED_H_DED2 - 9));
+        core_reset_cycle(20);
+        if (core_d[3] != 37) fail("bench: 37 data credits of pool 3 not loaded");
+        wait_until_init(3000);
+
+        chunk.push_back(make_sized_tlp(7, 3));
+        chunk.push_back(make_sized_tlp(8, 3));
+        chunk.push_back(make_sized_tlp(10, 3));
+        chunk.push_back(make_tlp(3, 8'h40, 0, 0, 16));
+        chunk.push_back(make_tlp(3, 8'h40, 0, 0, 8));
+        n = 0;
+        while (!partner_all_free(3) && n < 4 * core_timer) begin
+            @(posedge clk);
+            n++;
+        end
+        wait_partner_room(chunk, 4 * core_timer);
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_delivered(2000);
+        if (chunk[3].pool != 3 || chunk[4].pool != 3)
+            fail($sformatf("bench: TLPs %0d and %0d charged to pools %0d and %0d, expected 3", chunk[3].seq, chunk[4].seq,
+                           chunk[3].pool, chunk[4].pool));
+        cycles(core_timer + 200);
     endtask
 
     // DEDICATED HEADER LIMITS
@@ -2994,6 +3117,9 @@ module saltbush_fcm_tb;
         apb_write(ADDR_TIMER, 32'hffff_ffff);
         apb_expect(ADDR_TIMER, 32'h0000_ffff, "UPDATE_TIMER reserved bits");
         apb_write(ADDR_TIMER, set_timer);
+        apb_write(ADDR_THRESHOLD, 32'hffff_ffff);
+        apb_expect(ADDR_THRESHOLD, 32'h0fff_00ff, "UPDATE_THRESHOLD reserved bits");
+        apb_write(ADDR_THRESHOLD, (set_thr_d << 16) | set_thr_h);
         apb_expect(ADDR_THRESHOLD, apb_threshold, "UPDATE_THRESHOLD");
         apb_expect(ADDR_SHARED + 8, (set_sh_d[2] << 16) | set_sh_h[2], "SHARED_CREDITS[2]");
         apb_expect(ADDR_STATUS, 32'h2, "STATUS");
