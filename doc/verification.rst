@@ -939,14 +939,12 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
 of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw, so
-the numbers below hold for the RTL of d7b60c4 only.
+the numbers below hold for the RTL of 891c01e only.
 
-The command judges mutants only on a bench whose runs all pass with no mutant on. The bench of
-5d85f85 and later fails ``burst`` and ``ohc_ts`` on this RTL by design (Release after a beat that
-closes pairs, Dedicated header limits), so we ran ``signoff run signoff/saltbush_fcm.toml --only
-design,bench,mutants -j 4`` on a copy of e890aa3, the last commit whose runs all pass. It took
-18 minutes. All 12 runs passed, 30 of 30 mutants over all modules were caught (two more proved
-equivalent), and 15 of 20 in control logic. Both bars pass.
+With the bench of 891c01e, ``signoff run signoff/saltbush_fcm.toml --only
+lock,design,bench,mutants -j 3`` caught 23 of 30 over all modules (one more proved equivalent) and
+15 of 20 in control logic, so the first bar failed. With the cases of Threshold reserved bits and
+Room left at the fourth start the same command caught 25 of 30 and 15 of 20, so the first bar still fails (1,047 s for the mutants).
 
 .. list-table::
    :header-rows: 1
@@ -954,44 +952,88 @@ equivalent), and 15 of 20 in control logic. Both bars pass.
    * - mutant
      - change
      - outcome
-   * - 91, ``fcm_credit_ret.sv`` line 446
-     - the data room of a dedicated pool ignores the charge in X2, so the next chunk sees the room
-       from before it
-     - caught by ``egress_random`` (seed 1), Data room behind a dedicated charge
-   * - 92, ``fcm_tx_gate.sv`` line 297
+   * - 6, ``fcm_apb_regs.sv`` line 248
+     - bit 5 of the ``UPDATE_THRESHOLD`` header field is stored as 0
+     - caught by ``registers``, Threshold reserved bits
+   * - 23, ``fcm_credit_ret.sv`` line 288
+     - bit 5 of the data room that slot 3 of a set leaves is inverted
+     - caught by ``ohc_ts``, Room left at the fourth start
+   * - 2, ``fcm_alloc.sv`` line 543
+     - one merge flag of a segment that starts inside a quad tests the start lane inverted
+     - survives, no input found (Held queues at pair and quad boundaries)
+   * - 12, ``fcm_unpack.sv`` line 584
+     - the write of the beat FIFO entry two after the head is not seen by the read ahead
+     - not visible at the ports (Survivors)
+   * - 15, ``fcm_tx_gate.sv`` line 84
+     - one carry of the dedicated room sum passes bit 6 when it should not
+     - survives, no case yet
+   * - 22, ``fcm_alloc.sv`` line 146
+     - bit 3 of the queue of segment 4 is lost in one queue compare of the start lane
+     - survives, no input found (Held queues at pair and quad boundaries)
+   * - 30 and 92, ``fcm_alloc.sv`` line 216
+     - a chunk in which queue 5 crosses into a new pair no longer waits for the queue's pending
+       link and descriptor write
+     - survives, see Survivors
+   * - 90, ``fcm_egress.sv`` line 414
+     - a link and descriptor read that arrives for the head pair itself is not loaded
+     - survives, no case yet
+   * - 94, ``fcm_egress.sv`` line 320
+     - the idle advance of the egress head ignores a pick of the queue in the same cycle
+     - survives, no case yet
+   * - 95, ``fcm_tx_gate.sv`` line 249
      - an UpdateFC loads the dedicated data limit of VC2 Cpl even when the partner has made it
        infinite
-     - not visible at the ports
-   * - 94, ``fcm_unpack.sv`` line 947
+     - not visible at the ports (Survivors)
+   * - 97, ``fcm_unpack.sv`` line 988
      - the chunk valid bit (``ck_valid``) left out of the core reset
-     - not visible at the ports
-   * - 96, ``fcm_egress.sv`` line 828
-     - the pair advance of the egress head takes the next-pair fields even while the head is
-       still in its previous pair (``in_prev``)
-     - open, in the buffer path that Revision 2 rewrites
-   * - 99, ``fcm_apb_regs.sv`` line 182
-     - the reset and deferred-restore terms of the rise of ``cfg_ack`` stuck at 1
-     - changes only times that the documents leave open
+     - not visible at the ports (Survivors)
 
-Mutants 92, 94 and 99 change the same places as survivors 90, 92 and 97 of the draw on fbf6b17,
-and the arguments under Survivors still hold. Mutant 96 sits in ``fcm_egress``, whose pair
-handling the revised buffer path replaces, and the draw will move when that RTL lands, so we have
-not written a case for it.
+Threshold reserved bits
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The run of Results on the bench of ca682e9 drew again. It caught 28 of 30 over all modules (two
-more proved equivalent) and 17 of 20 in control logic, so both bars pass. Survivors 92, 94 and 96
-are the places above. Two are new and have no test yet:
+No run programmed a header threshold of 32 or more. ``registers`` now writes all ones to
+``UPDATE_THRESHOLD`` next to the other reserved-bit checks, expects 0x0FFF00FF back, and restores
+the programmed value. The core takes the threshold only at a core reset, so the write changes no
+traffic. Mutant 6 reads back 0x0FFF00DF.
 
-* 7, ``fcm_apb_regs.sv`` line 248. Bit 5 of the ``UPDATE_THRESHOLD`` header field is stored as 0.
-  No run programs a header threshold of 32 or more, so a write of such a value, followed by
-  enough returned headers to reach it, would be needed.
-* 17, ``fcm_tx_gate.sv`` line 88. A carry of the dedicated room sum passes bit 6 when it should
-  not. It shows only at a dedicated data room whose sum carries out of bit 5 with bit 6 of the
-  operands equal, which no set of ``tx_gate`` meets.
+Room left at the fourth start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Earlier draws were closed by the cases DLLP slots (``registers``), Joined barrier in a full FIFO
-(``ordering``) and Link write behind a closed pair (``burst``, now part of Release after a beat
-that closes pairs).
+Every pool but the one set up here holds at most 16 dedicated data credits, so the room that a set
+hands to the next one never had bit 5 set. At the end of ``ohc_ts`` the case gives pool 3 (VC1 P)
+37 data credits and two headers, and takes 9 headers from the shared P pool to keep the buffer
+budget. After the core reset it sends one flit:
+
+* three 3-DW TLPs on VC2 and VC3,
+* at the fourth start, an MWr of 16 DWs on queue 3 (4 data credits), which leaves 33,
+* as the first start of the next chunk, an MWr of 8 DWs on queue 3 (2 data credits).
+
+The partner charges both to pool 3, and the bench checks that it did. A block that took the second
+to the shared pool would move two pools, which the end of the run reports. Mutant 23 sees 1 credit
+left and fails with ``2 pools moved at the round trip of the return rule``. The case adds about
+2,800 cycles to ``ohc_ts``.
+
+Held queues at pair and quad boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three cases were written for mutants 2, 22 and 30. They pass, but they catch none of them on this
+RTL, so the places stay open:
+
+* ``burst`` repeats the pair close in lockstep with queue 5 and queue 3, 4 or 11, in both orders
+  within the chunk. The other ten queues close a pair first, and both queues are held until their
+  last pair has closed, so the egress later follows the links from the macro.
+* ``burst`` puts a 3-DW TLP of each of queues 8 to 11 at the fourth start of a flit's first
+  chunk, once with an earlier TLP of the same queue in the chunk and once without. The queue
+  stands 5 DWs into a pair and queue - 8 at 0, and the queue is held until its quad is written.
+* ``single_queue`` ends with a sweep of start lanes. Two TLPs of queue 1 run c DWs into beat 1,
+  then come k 3-DW TLPs of queue 4 and a 16-DW TLP of queue 7, whose fill stands 1, 2 or 3 DWs into
+  a quad. All 40 pairs of c and k with c + 3k below 14 are sent for each lane, 120 flits in all,
+  with queue 7 held. NP TLPs carry no data credits, so the partner never waits for room.
+
+The three add about 8,000 cycles to ``burst`` and 1,900 to ``single_queue``.
+
+The cases DLLP slots, Room after an UpdateFC and Data room behind a dedicated charge closed
+survivors of earlier draws, and keep the numbers of those draws.
 
 DLLP slots
 ~~~~~~~~~~
@@ -1064,21 +1106,31 @@ mutant on and fails with mutant 91. The case adds about 5,000 cycles to that run
 Survivors
 ~~~~~~~~~
 
-The other three outside the buffer path change nothing that the ports can show under the rules of
-the interface note, or change only what it leaves open:
+We argue that three survivors change nothing that the ports can show under the rules of the
+interface note. The arguments are readings of the RTL, not proofs:
 
-* 92. The limit reaches the grant only through the room of a candidate, and the room of an
-  infinite pool is never compared. Only an InitFC1 after a core reset, which clears the limit,
-  ends the infinite state.
-* 94. The unpacker's read window holds no valid DW from the first edge of the reset on, so the
-  bit is 0 from the second edge. In that one cycle the allocator, on the same reset, clears every
-  register that the bit feeds. The interface note requires 16 cycles of reset.
-* 99. While the APB reset lasts with ``cfg_ack`` low, every edge restores the reset values, so the
-  edge at which the mutant raises ``cfg_ack`` restores them too. The core loads the same values
-  as after the reset, only earlier, which the documents leave open (What is not checked). The APB
-  side then holds configuration accesses until that load ends, as the RTL does after any APB reset
-  that meets a load. APB access after an APB reset now bounds that hold as the note does,
-  and we have not run the mutant against it.
+* 95. The data limit and room of a dedicated pool are read only by the data test of its
+  candidates, which the infinite flag bypasses, and by the change of limit that the next DLLP
+  brings, which enters only candidates whose pool that DLLP loads, never an infinite one. Only a
+  core reset clears the flag, and the InitFC1 after it loads limit and room again.
+* 97. The read window of the unpacker holds no valid DW from the first edge of the reset on, so
+  ``ck_valid`` is 0 once the allocator's reset has cleared ``ck_hold``, within three edges. The
+  interface note requires 16 cycles of reset. By our reading a take in those cycles changes only
+  registers that the same reset clears and bank quads that are written again before they become
+  visible, but we have not rerun this reading against the revised buffer path.
+* 12. The beat FIFO has 8 entries and writes only beats in sequence (``beat_ok``), from entry 0
+  after every core reset, so entry k always holds beat k mod 4 and the flag of the stale entry
+  equals that of the beat being written. The two differ only in the first pass after power-up,
+  which carries no TLP because flow-control initialisation takes more than two flits, and after a
+  beat out of sequence or a FIFO overflow, after which the stream is undefined until the next core
+  reset.
+
+Mutants 30 and 92 take the chunk one cycle earlier, in the cycle in which the link and descriptor
+write of queue 5 is chosen. The write registers sample the queue's old pairs and masks at that
+edge, so by our reading the same entry is written with the same contents, one cycle before the
+pair state moves on, and only later timing changes. We have not shown that the egress cannot read
+that entry in the cycle between, so this is an analysis and not a proof, and the places stay open
+with 2, 15, 22, 90 and 94.
 
 Scan shift simulation
 ---------------------
