@@ -189,15 +189,19 @@ module fcm_alloc #(
     logic [4:0]              pool_count;
     logic                    refill;
     logic [7:0]              refill_pair;
-    logic                    refill_found;
+    logic                    free_found;
+    logic [7:0]              free_first;
+    logic                    stage_valid;     // a pair taken from the map, on its way to the pool
+    logic                    stage_load;
 
+    // The map search and the pool shift are a cycle apart
     always_comb begin
-        refill_found = 1'b0;
-        refill_pair = '0;
+        free_found = 1'b0;
+        free_first = '0;
         for (int i = 255; i >= 0; i--) begin
             if (free_map[i]) begin
-                refill_found = 1'b1;
-                refill_pair = 8'(i);
+                free_found = 1'b1;
+                free_first = 8'(i);
             end
         end
     end
@@ -222,7 +226,21 @@ module fcm_alloc #(
 
     assign ck_hold = skid_valid || a0_block;
     assign take = ck_valid && !ck_hold;
-    assign refill = refill_found && (pool_count - (take ? cross_count : 5'd0)) < 5'(POOL);
+    assign refill = stage_valid && (pool_count - (take ? cross_count : 5'd0)) < 5'(POOL);
+    assign stage_load = free_found && (!stage_valid || refill);
+
+    always_ff @(posedge clk) begin
+        if (stage_load) begin
+            refill_pair <= free_first;
+        end
+        if (rst) begin
+            stage_valid <= 1'b0;
+        end else if (stage_load) begin
+            stage_valid <= 1'b1;
+        end else if (refill) begin
+            stage_valid <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         logic [4:0] used;
@@ -250,7 +268,7 @@ module fcm_alloc #(
             free_map <= '1;
         end else begin
             for (int i = 0; i < 256; i++) begin
-                if (refill && refill_pair == 8'(i)) begin
+                if (stage_load && free_first == 8'(i)) begin
                     free_map[i] <= 1'b0;
                 end
                 if (free_valid && free_pair == 8'(i)) begin

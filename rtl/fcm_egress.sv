@@ -137,21 +137,24 @@ module fcm_egress (
     logic [7:0][BARRIERS-1:0][12:0]          bar_mark;
     logic [7:0][BARRIERS-1:0][7:0]           bar_count;
     logic [11:0][7:0]                        allowed;        // TLP starts that may leave
+    logic [11:0][7:0]                        allowed_met;    // of the entries met a cycle ago
+    logic [11:0][7:0]                        allowed_q;
 
     function automatic int bar_index(input int queue);
         return 2 * (queue / 3) + (queue % 3) - 1;
     endfunction
 
-    // The starts of every leading entry whose barrier is met may leave
+    // The starts of every leading entry whose barrier is met may leave. The sum is registered, and
+    // E0 takes off the starts of the two picks that the barrier counts have not seen yet (a pick
+    // is taken off the counts from E1), so the count that E0 uses is never above the true one.
     always_comb begin
         logic [12:0] gap;
         logic        open;
         logic [8:0]  total;
 
         for (int q = 0; q < 12; q++) begin
-            if (q % 3 == 0) begin
-                allowed[q] = 8'hFF;
-            end else begin
+            allowed_met[q] = 8'hFF;
+            if (q % 3 != 0) begin
                 open = 1'b1;
                 total = '0;
                 for (int e = 0; e < BARRIERS; e++) begin
@@ -161,8 +164,36 @@ module fcm_egress (
                         total = total + 9'(bar_count[bar_index(q)][e]);
                     end
                 end
-                allowed[q] = total[8] ? 8'hFE : total[7:0];
+                allowed_met[q] = total[8] ? 8'hFE : total[7:0];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 12; q++) begin
+            allowed_q[q] <= (q % 3 == 0) ? 8'hFF : allowed_met[q];
+        end
+    end
+
+    logic       e1_valid;
+    logic [3:0] e1_queue;
+    logic [2:0] e1_starts;
+    logic       e2_valid;
+    logic [3:0] e2_queue;
+    logic [2:0] e2_starts;
+
+    always_comb begin
+        logic [8:0] left;
+
+        for (int q = 0; q < 12; q++) begin
+            left = {1'b0, allowed_q[q]};
+            if (e1_valid && e1_queue == 4'(q)) begin
+                left = left - 9'(e1_starts);
+            end
+            if (e2_valid && e2_queue == 4'(q)) begin
+                left = left - 9'(e2_starts);
+            end
+            allowed[q] = (q % 3 == 0) ? 8'hFF : left[8] ? 8'd0 : left[7:0];
         end
     end
 
@@ -289,17 +320,22 @@ module fcm_egress (
         end
         starts = line_sot & in_range;
         pick_end = pick_limit;
-        seen = '0;
         stopped = 1'b0;
         for (int k = 0; k < 16; k++) begin
-            if (starts[k] && !stopped) begin
-                if (8'(seen) >= allow) begin
-                    pick_end = 6'({pick_pos[4], 4'(k)});
-                    stopped = 1'b1;
-                end else begin
-                    seen = seen + 5'd1;
-                end
+            logic [4:0] earlier;
+
+            earlier = '0;
+            for (int i = 0; i < k; i++) begin
+                earlier = earlier + 5'(starts[i]);
             end
+            if (starts[k] && 8'(earlier) >= allow && !stopped) begin
+                pick_end = 6'({pick_pos[4], 4'(k)});
+                stopped = 1'b1;
+            end
+        end
+        seen = count_ones16(starts);
+        if (8'(seen) > allow) begin
+            seen = 5'(allow);
         end
         pick_starts = 3'(seen);
         pick_np = pick_queue != 4'd0 && pick_queue != 4'd3 && pick_queue != 4'd6 && pick_queue != 4'd9;
@@ -516,8 +552,8 @@ module fcm_egress (
                 used = bar_used[b];
                 mark = bar_mark[b];
                 count = bar_count[b];
-                if (pick && grant[q]) begin
-                    left = 8'(pick_starts);
+                if (e1_valid && e1_queue == 4'(q)) begin
+                    left = 8'(e1_starts);
                     for (int e = 0; e < BARRIERS; e++) begin
                         taken = (left < count[e]) ? left : count[e];
                         count[e] = count[e] - taken;
@@ -559,8 +595,6 @@ module fcm_egress (
     end
 
     // E1: PICK REGISTER AND BANK ADDRESS
-    logic        e1_valid;
-    logic [3:0]  e1_queue;
     logic [3:0]  e1_first;
     logic [4:0]  e1_end;            // one past the last DW, 1 to 16
     logic        e1_open;           // the last quad comes from the open quad copy
@@ -603,6 +637,7 @@ module fcm_egress (
         e1_open_lanes <= vis[1:0];
         e1_open_data <= open_data[q];
         e1_sot <= pick_pos[4] ? pick_sot[31:16] : pick_sot[15:0];
+        e1_starts <= pick_starts;
         e1_eot <= pick_pos[4] ? eot[31:16] : eot[15:0];
         e1_bank <= bank_of[q];
         e1_pair <= h_pair[q];
@@ -624,8 +659,6 @@ module fcm_egress (
     assign rd_ports = e1_ports;
 
     // E2: SRAM READ, BANK SELECT, UNSKEW AND OPEN QUAD
-    logic        e2_valid;
-    logic [3:0]  e2_queue;
     logic [15:0] e2_dw_valid;
     logic [15:0] e2_sot;
     logic [15:0] e2_eot;
@@ -642,6 +675,7 @@ module fcm_egress (
             range[k] = 4'(k) >= e1_first && 5'(k) < e1_end;
         end
         e2_queue <= e1_queue;
+        e2_starts <= e1_starts;
         e2_dw_valid <= range;
         e2_sot <= e1_sot & range;
         e2_eot <= e1_eot & range;
