@@ -194,16 +194,32 @@ module fcm_alloc #(
     logic                    stage_valid;     // a pair taken from the map, on its way to the pool
     logic                    stage_load;
 
-    // The map search and the pool shift are a cycle apart
+    // The map search and the pool shift are a cycle apart. The search finds the lowest group of
+    // 16 with a free pair, then the lowest free pair in it.
     always_comb begin
-        free_found = 1'b0;
-        free_first = '0;
-        for (int i = 255; i >= 0; i--) begin
-            if (free_map[i]) begin
-                free_found = 1'b1;
-                free_first = 8'(i);
+        logic [15:0] group_any;
+        logic [3:0]  group;
+        logic [15:0] members;
+        logic [3:0]  member;
+
+        for (int g = 0; g < 16; g++) begin
+            group_any[g] = |free_map[16*g +: 16];
+        end
+        group = '0;
+        for (int g = 15; g >= 0; g--) begin
+            if (group_any[g]) begin
+                group = 4'(g);
             end
         end
+        members = free_map[16*group +: 16];
+        member = '0;
+        for (int i = 15; i >= 0; i--) begin
+            if (members[i]) begin
+                member = 4'(i);
+            end
+        end
+        free_found = group_any != 16'd0;
+        free_first = {group, member};
     end
 
     // TAKE
