@@ -386,7 +386,7 @@ Per-queue state
 ~~~~~~~~~~~~~~~
 
 A queue fills its pair to the end before it takes the next one, which comes from a pool of 16
-free pairs refilled one a cycle from the free map. The allocator keeps for each queue its tail
+free pairs refilled one a cycle from the free map through a staging register. The allocator keeps for each queue its tail
 pair and fill, its previous pair, the start mask of both, whether the last DW received ends a
 TLP, the open quad (up to 3 DWs in their lanes) and the visible pair and fill. The link and
 descriptor entries of the previous pair are written once the queue has moved on, one queue a
@@ -417,7 +417,10 @@ Each NP and Cpl queue keeps four barriers. The TLPs of a queue in one chunk form
 groups, those with as many P TLPs of the VC before them in the chunk as the queue's first, and
 the rest, which take the count before the last of them. A group whose count equals the last
 entry's joins it. When the FIFO is full, a new group is merged into the last entry, which can
-only delay a TLP. A beat may start the TLPs of every leading entry whose barrier is met. Relaxed Ordering and ID-Based Ordering are not used to pass. A beat stops
+only delay a TLP. A beat may start the TLPs of every leading entry whose barrier is met. The sum
+of those starts is registered, and E0 takes off the starts of the two picks that the counts have
+not yet seen, because a pick is taken off the counts from E1; the count that E0 uses is never
+above the true one, and a P TLP sent or a group pushed in the meantime only shows a cycle later. Relaxed Ordering and ID-Based Ordering are not used to pass. A beat stops
 before the first TLP that must wait, and ``eg_stop[q]`` holds one queue while the others flow.
 
 Charging rule
