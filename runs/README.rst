@@ -219,6 +219,15 @@ iteration.
      - 11,117 congested gcells (estimate, three iterations)
      - not routed
      - 40,536, 54%
+   * - :doc:`revised_buffer_path`
+     - RTL at b3d03fd, revised buffer path, 205,539 cells (210,000 after repair)
+     - detailed placement
+     - -2,397.4 / -2,397.4
+     - -21,907,120 / -12,224,382
+     - -10.6
+     - 11,141 congested gcells (estimate, three iterations)
+     - not routed
+     - 40,581, 54%
 
 Records of runs that decided something:
 

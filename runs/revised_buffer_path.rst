@@ -182,10 +182,34 @@ every value; with it the count at 5 is 206,106.
 Placement
 ---------
 
-``make place THREADS=4`` of a6d98cb (the skid register and the register-only port mask in place):
-synthesis gives 206,106 cells and 25,583 flops, the floorplan a core of 336.58 x 224.37 um at
-52.06% and 1.50, and placement 40,536 um2 of cells (54%), 210,570 cells after repair, 61 of them
-SLVT. Functional mode at SS with placement parasitics and ideal clocks:
+Three placements (``make place THREADS=4``), functional mode at SS with placement parasitics and
+ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells (flops) synthesised
+     - WNS (ps)
+     - TNS (us)
+     - worst loop
+   * - a6d98cb, skid register, register-only port mask
+     - 206,106 (25,583)
+     - -5,038.2
+     - -20.39
+     - egress pick to barrier counts; allocator free-map search to pool
+   * - barrier counts from E1, registered met sum, free-pair staging
+     - not counted
+     - -2,312.3
+     - -14.90
+     - allocator tail pair through the egress's pick to the open-quad copy; free-map search
+   * - b3d03fd, free-map search by groups of 16
+     - 205,539 (25,662)
+     - -2,397.4
+     - -12.22
+     - ``u_alloc.a1_valid`` through the port mask and the pick to ``u_egress.e1_ports``
+
+The last placement, unit pairs below zero:
 
 .. list-table::
    :header-rows: 1
@@ -194,27 +218,32 @@ SLVT. Functional mode at SS with placement parasitics and ideal clocks:
      - endpoints below zero
      - worst (ps)
      - worst path
-   * - egress -> egress
-     - 2,055
-     - -5,038.2
-     - ``u_egress.p_sent`` -> ``u_egress.bar_count``
+   * - allocator -> egress
+     - 1,365
+     - -2,397.4
+     - ``u_alloc.a1_valid`` -> ``u_egress.e1_ports``
    * - allocator -> allocator
-     - 2,945
-     - -2,830.4
-     - ``u_alloc.free_map`` -> ``u_alloc.pool_pair``
+     - 3,417
+     - -1,669.4
+     - ``u_alloc.a1`` -> ``u_alloc.wr_data`` (A1 rotate, prior lanes and the write-register load)
+   * - egress -> egress
+     - 218
+     - -1,411.4
+     - ``u_egress.e1_starts`` -> ``u_egress.bar_count`` (the consume across four entries)
 
-Total negative slack is -20.39 us in the functional mode and -30.76 us with the flow's
-constraints, and hold at FF before repair is -10.4 ps. The global route
-estimate of the report (three maze iterations) ends with congestion: 11,117 congested gcells,
-10,000 of them horizontal (the report stops counting there), and an overflow of at least 36,658.
+Its floorplan is a core of 336.96 x 224.64 um at 52.00% and 1.50. Placement holds 40,581 um2 of
+cells (54%), 210,000 cells after repair, 64 of them SLVT; TNS with the flow's constraints is
+-21.91 us and hold at FF before repair is -10.6 ps. The global route estimate of the report
+(three maze iterations) ends with congestion: 11,141 congested gcells, 10,000 of them horizontal
+(the report stops counting there), and an overflow of at least 38,241.
 
-The first placement of this path, before the skid register, had -6,722.0 ps from
-``u_alloc.wr_valid`` through the A1 placement, ``ck_hold`` and the take of every A0 register, and
-through ``port_busy`` into the egress's pick. Both now start at registers. The two loops above
-are next: the egress's pick, whose eligibility sums the met barrier entries and whose beat end
-searches the start mask before the barrier counts are updated, and the free map's 256-bit
-first-free search in the same cycle as the pool's shift. Both need a register in the loop, as
-the first plan's egress had for its barriers.
+The first placement had -6,722.0 ps from ``u_alloc.wr_valid`` through the A1 placement,
+``ck_hold`` and the take of every A0 register, and through ``port_busy`` into the egress's pick;
+the skid register and the register-only port mask removed both. The barrier counts now take a
+pick from E1, E0 uses a registered sum less the picks in flight, and the free-map search runs a
+cycle ahead of the pool. What remains is the E0 pick itself (eligibility of 12 queues, round
+robin, the picked queue's state and beat end, the open-quad copy) and the A1 chain from the
+rotate through the prior lanes to the write registers.
 
 .. image:: place_revised_path.png
 
@@ -238,6 +267,6 @@ What is open
   credit fitted neither pool until the timer returned credits. With the retry registers that run
   passes, but the weakness remains. Deciding the mirror by a time stamp of each beat was tried and
   did not fix it.
-- Placed timing is far from the 5% target (-5,038.2 ps against about -59), and the global route
+- Placed timing is far from the 5% target (-2,397.4 ps against about -59), and the global route
   estimate is congested.
 - Not run on this path: clock tree, routing, gate-level runs, equivalence.
