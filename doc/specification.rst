@@ -919,7 +919,7 @@ it is integrated, and a unit over its budget needs a written reason and a cut el
    * - whole netlist (``make synth``)
      -
      - 85,000 planned, 100,000 ceiling (18,000)
-     - 206,106 (25,583)
+     - 205,539 (25,662)
 
 Only the register blocks meet their budget. The buffer path is more than twice its budget. The
 largest parts of the allocator are the open quads (the prior-lane selects of six segments from 12

@@ -8,7 +8,7 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![placement density of the revised buffer path, a6d98cb](runs/place_revised_path.png)
+![placement density of the revised buffer path, b3d03fd](runs/place_revised_path.png)
 
 **The design is not signed off.** The ninth pass (`runs/ninth_pass.rst`) took the RTL of
 54c21fd to GDS with `make signoff` in a clean checkout of 91448c6, with one detailed-route
@@ -23,9 +23,9 @@ The design is therefore being revised (specification, Cells and area): a queue's
 lives in the banks, which are written a quad (4 DWs) at a time, and each queue keeps only its
 open quad in registers. That buffer path is in this tree and passes the testbench, and the
 withdrawn and new bankings give identical traces (`runs/revised_buffer_path.rst`). It cut the
-flops from 39,333 to 25,583 but not the cells: the netlist has 206,106 against the ceiling of
+flops from 39,333 to 25,662 but not the cells: the netlist has 205,539 against the ceiling of
 100,000, the allocator and the egress are each more than twice their budgets, the first
-placement misses timing by 5 ns and its route estimate is congested, and line rate fell from
+placement misses timing by 2.4 ns and its route estimate is congested, and line rate fell from
 98% to 89%. Routing and sign-off wait for a smaller netlist.
 
 ## Targets and results
@@ -37,14 +37,14 @@ placement misses timing by 5 ns and its route estimate is congested, and line ra
 | line rate, minimum-size TLPs, all 12 queues | 100% | 89% (98% with the first plan's buffer path) | bench `workload` of this tree |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 to 8 from the `eg_stop` release as the interface note states, 6 at most in the sweep) | bench `registers` and `burst` of this tree |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | revised buffer path, placed (an estimate, ideal clocks): -5,038.2 ps, total -20.39 us in the functional mode, in the egress's pick and barrier loop and the allocator's free-pair search. First plan, ninth pass: -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | `make place` of a6d98cb; sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | revised buffer path, placed (an estimate, ideal clocks): -2,397.4 ps, total -12.22 us in the functional mode, through the allocator's port mask into the egress's pick, the A1 chain to the write registers and the barrier update (-5,038.2 ps on the first placement). First plan, ninth pass: -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | `make place` of b3d03fd; sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
 | hold at SS and FF | slack >= 0 | -29.6 ps at SS (37 endpoints), -29.4 ps at FF (107 endpoints, lane registers to data macro inputs among them), -30.3 ps at TT, the same in shift mode | sign-off run, ninth pass, 91448c6 on 54c21fd |
 | port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | outputs: setup +269.1 ps and hold +5.1 ps at worst over the corners; inputs are in the setup and hold rows above, and 569 of the hold misses at FF start at input ports | sign-off run, fourth pass, 0f620a9 on 9133d4b |
 | SLVT share | <= 32% of cells | 0.6% (1,736 of 311,463 logic cells in the final database) | `make check-final`, ninth pass, 91448c6 on 54c21fd |
-| starting utilisation | 52% | 52.06% for the 206,106-cell netlist of a6d98cb; 52.05% for 54c21fd (ninth pass) | floorplan of a6d98cb; `make check-final`, ninth pass |
-| outline | about 3:2 | core 336.58 x 224.37 um, die 338.74 x 226.53 um, 1.50 for a6d98cb; the revised plan expected about 267 x 178 um at 85,000 cells | floorplan of a6d98cb |
+| starting utilisation | 52% | 52.00% for the 205,539-cell netlist of b3d03fd; 52.05% for 54c21fd (ninth pass) | floorplan of b3d03fd; `make check-final`, ninth pass |
+| outline | about 3:2 | core 336.96 x 224.64 um, 1.50 for b3d03fd; the revised plan expected about 267 x 178 um at 85,000 cells | floorplan of b3d03fd |
 | static IR drop | <= 3% per rail | VDD 3.343%, VSS 4.559%, at the link and descriptor macros on the core's east edge, on 183.1 mW of workload power | sign-off run, ninth pass, 91448c6 on 54c21fd |
-| cells | about 50,000 (85,000 planned, at most 100,000) | 206,106 with buffers and ties, 25,583 flops (`HDR_SLOTS` = 5); 218,717 and 39,333 with the first plan's buffer path | `make synth` of a6d98cb, `runs/revised_buffer_path.rst` |
+| cells | about 50,000 (85,000 planned, at most 100,000) | 205,539 with buffers and ties, 25,662 flops (`HDR_SLOTS` = 5); 218,717 and 39,333 with the first plan's buffer path | `make synth` of b3d03fd, `runs/revised_buffer_path.rst` |
 
 ## What is closed and what is open
 
@@ -68,13 +68,13 @@ Closed:
   `scripts/check_size_cast_index.sh`, which `make ci` now runs on the RTL, and the case it
   rejects (`tests/cases/size_cast_index.sv`).
 - The CI flow check through global placement and `signoff run --early` pass on the revised
-  netlist (core 336.58 x 224.37 um at 52.06%).
+  netlist.
 - The protocol models (`make model`, outside CI) and the constraints, flow and own checks of the
   earlier passes, each seen to fail on a bad input.
 
 Open:
 
-- Cells: 206,106 synthesised for this tree against at most 100,000 (25,583 flops against
+- Cells: 205,539 synthesised for this tree against at most 100,000 (25,662 flops against
   18,000). The allocator (99,910) and the egress (48,189) are each more than twice their budgets
   of 26,000 and 15,000. The open quads (selects of six segments from 12 open quads and the reload
   of each from six segment tails) and the quad write registers are the largest parts, and no cut
@@ -83,9 +83,10 @@ Open:
   (12,167) stay over their budgets too; only the register blocks meet theirs.
 - `HDR_SLOTS`: 188,244 cells at 4, 202,883 at 5 and 208,526 at 6 (before the skid register); 4 is
   nearest the plan but breaks the release bound (9 cycles), so 5 stays.
-- Placement: -5,038.2 ps in the functional mode at SS (placed, ideal clocks) against about -59,
-  in the egress's pick and barrier loop and the allocator's free-pair search, and the global
-  route estimate is congested (11,117 congested gcells after three iterations).
+- Placement: -2,397.4 ps in the functional mode at SS (placed, ideal clocks) against about -59,
+  through the allocator's port mask into the egress's pick, the A1 chain to the write registers
+  and the barrier update, and the global route estimate is congested (11,141 congested gcells
+  after three iterations).
 - Line rate: 89% in the workload against 100% (98% with the first plan's buffer path).
 - Beat FIFO: nothing bounds the allocator's held cycles in a row; eight entries absorb what the
   testbench's traffic produces (81 held cycles in 3,702 chunks of the workload).
@@ -141,6 +142,6 @@ so far have done.
 
 The figures in this file come from the runs and commits named in the table. The latest are the
 bench (16 of 16), trace comparison, mutants and coverage of this tree's RTL and testbench (the
-commit that adds this text), the syntheses and the placement of a6d98cb
+commit that adds this text), the syntheses and the placements of a6d98cb and b3d03fd
 (`runs/revised_buffer_path.rst`), the unit syntheses of `runs/unit_budgets.rst`, and the ninth
 pass (RTL of 54c21fd, flow of 91448c6) for routing and sign-off of the first plan's netlist.
