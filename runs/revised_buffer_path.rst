@@ -68,7 +68,7 @@ Faults found by the testbench on the way
 Figures
 -------
 
-.. list-table:: Unit syntheses at ``HDR_SLOTS`` = 5 (``make unit``) and the whole netlist
+.. list-table:: Unit syntheses at ``HDR_SLOTS`` = 5 (``make unit`` of a6d98cb) and the whole netlist
    :header-rows: 1
 
    * - unit
@@ -87,10 +87,10 @@ Figures
      - 14,000
      - 21,004
      - 6,477
-   * - whole netlist, ``make synth``
+   * - whole netlist, ``make synth`` of b3d03fd
      - 100,000
-     - 206,106
-     - 25,583
+     - 205,539
+     - 25,662
 
 The first plan's netlist had 218,717 cells and 39,333 flops at ``HDR_SLOTS`` = 4. The flops fell
 by 35%, the cells by 6%.
