@@ -68,6 +68,11 @@ module saltbush_fcm_tb;
     // that the partner can have charged against it
     int DLLP_DELAY = 40;
 
+    // A TLP freed by an UpdateFC is on rx_data at most 4 cycles after the round trip (the gap from
+    // beat 3 to the next beat 0), and its last DW leaves the egress within the specification's 36
+    // cycles from receive to release.
+    localparam int RX_TO_RELEASE = 4 + 36;
+
     function automatic void fail(string message);
         errors++;
         $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -3146,7 +3151,7 @@ module saltbush_fcm_tb;
         // UpdateFC by timer and by the data threshold, on the dedicated P pool of VC0
         gen_mode = GEN_NONE;
         nb_on = 0;
-        wait_delivered(3000);
+        wait_delivered(2 * timer_round() + DLLP_DELAY + RX_TO_RELEASE);
         wait_advertised(4 * core_timer);
         returned_after(make_tlp(0, 8'h40, 0, 0, 1), pool, waited);
         cycles(DLLP_DELAY + 20);
@@ -3197,6 +3202,14 @@ module saltbush_fcm_tb;
             fail("a timer-due pool waited for more than three threshold-due ones");
         cycles(DLLP_DELAY + 200);
     endtask
+
+    // The last TLPs of a traffic phase can need two timer rounds in a row. The first round frees
+    // TLPs that wait for credits, and their credits, below both thresholds when they leave, wait
+    // for a second round. A round is the timer's falling-due bound plus one DLLP slot for each of
+    // the 15 pools, and any 34-cycle frame holds five slots.
+    function automatic int timer_round();
+        return core_timer + (core_timer + 7) / 8 + 7 + 3 * FRAME_CYCLES;
+    endfunction
 
     task automatic wait_advertised(int limit);
         int n;
