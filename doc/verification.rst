@@ -874,6 +874,53 @@ cycles the same cases ran on the dedicated P pool, which then held 16 data credi
 bench that expected a timer of 1,024 cycles failed the second case, and one that expected 64
 cycles failed the third.
 
+Delivery after random traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before these cases ``registers`` stops its random traffic and waits until every TLP has been
+delivered. The last TLPs can need two timer rounds in a row. The first timer-due UpdateFC DLLPs
+free TLPs that wait at the partner for credits. When those TLPs leave, they return credits below
+both thresholds, so the last TLPs wait for a second round. No credits move between pools.
+
+We bound one round from the interface note (DLLP out). A pool falls due at most ``UPDATE_TIMER``
++ ceil(``UPDATE_TIMER`` / 8) + 7 cycles after its last UpdateFC. Every one of the 15 pools can be
+due in the round, and each takes one DLLP slot, because a pool is due again only after new
+credits pass a threshold or after another timer period. The bench offers five slots in every
+34-cycle frame, so any 15 slots fall within three frames. Note that the second round runs from
+the UpdateFC of the first, so the round trip and the crossing of the buffer count only once, after
+the second round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles at ``UPDATE_TIMER`` 1,536
+   * - falling due, 1,536 + 192 + 7
+     - 1,735
+   * - 15 DLLP slots in three frames
+     - 102
+   * - two rounds
+     - 3,674
+   * - DLLP round trip of the bench
+     - 40
+   * - to the TLP's beat on ``rx_data`` (beat 3 to the next beat 0)
+     - 4
+   * - receive to release, from the specification (Update rate and the credit loop)
+     - 36
+   * - bound
+     - 3,754
+
+The bench computes the bound from the loaded timer. The rounds are counted from the end of the
+random traffic, so a pool that sends an UpdateFC while the last granted TLPs drain starts its
+timer a little later than the bound assumes. The wait took 3,298 cycles. A copy of the bench that
+allowed one round (1,917 cycles) failed:
+
+.. code-block:: text
+
+    BENCH FAIL cycle 6935: bench: TLPs not delivered in 1917 cycles
+
+With the bound, ``registers`` passes in 17,270 cycles.
+
 Coverage
 --------
 
