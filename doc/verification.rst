@@ -986,8 +986,20 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
-of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw, so
-the numbers below hold for the RTL of 891c01e only.
+of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw.
+
+On the RTL and testbench of this tree, ``signoff run signoff/saltbush_fcm.toml --only
+lock,design,bench,mutants,coverage -j 8`` passes both bars: 26 of 30 over all modules and 16 of 20
+in control logic (624 s for the mutants). The survivors are 2 (a bit of the count of P TLPs before
+a slot in the allocator's ordering groups stuck at 1), 12 (the unpacker's ``ahead_write[2]`` stuck
+at 0), 14 (the allocator's choice of the link write to do first, which compares a queue's fill
+with 16, inverted) and 15 (a carry term of the transmit gate) over all modules, and 90 (the
+egress's load of a head pair's marks from a read that arrives for that pair), 93 (a redundant term
+of the idle advance, since a picked queue has data and so never stands at position 32), 94 (a
+dedicated data pool's infinite flag in its load) and 96 (the unpacker's ``ck_valid`` reset) in
+control logic. Of these, 2, 14, 90 and 93 have neither a test nor a written argument yet; 93 is
+argued here but not proved. The earlier draw, on 891c01e, is described below.
+
 
 With the bench of 891c01e, ``signoff run signoff/saltbush_fcm.toml --only
 lock,design,bench,mutants -j 3`` caught 23 of 30 over all modules (one more proved equivalent) and

@@ -96,7 +96,9 @@ Open:
 - The departures of the implemented buffer path from the plan (writes take the ports first,
   write and retry registers in place of write queues, four barrier entries) have had no review of
   their own.
-- MUTANTS_LINE
+- Mutants: both bars pass (26 of 30 over all modules, 16 of 20 in control logic), but survivors
+  2 and 14 (allocator), 90 (egress) and 15 (transmit gate) have no test yet, and 12, 93, 94 and
+  96 only written arguments (`doc/verification.rst`).
 - Routing, the IR drop at the link and descriptor macros (VSS 4.559% on the ninth pass) and the
   shift-mode `rst_n` path: not started on the revision; the ninth pass's figures stand in
   `signoff/pending`.
