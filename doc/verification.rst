@@ -13,7 +13,10 @@ Everything on ``clk`` happens in one step per cycle, at the falling edge. The st
 outputs that the next rising edge will sample, drives the inputs for that edge, and settles in the
 reference model every transfer that the edge makes. Because nothing is driven near a rising edge,
 the same bench runs on the RTL and on zero-delay netlists with buffered clocks. The APB master
-works the same way on ``pclk``.
+works the same way on ``pclk``. At the 1.176 ns period a falling edge of ``pclk`` meets one of
+``clk`` every 1,250 cycles, and the order of the two steps at such an edge is free. A run therefore
+ends at a rising edge of ``clk``, after the step of its last cycle, so that ``FIGURE cycles`` and
+the last trace line name the same cycle.
 
 The step contains these models:
 

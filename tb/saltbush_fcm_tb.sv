@@ -1631,6 +1631,12 @@ module saltbush_fcm_tb;
         apb_expect(ADDR_RX_ERRORS, 0, "RX_ERRORS");
         apb_expect(ADDR_CORE_STAT, 32'hf1, "CORE_STATUS");
         check_counters();
+
+        // The last APB read ends on a falling edge of pclk, which meets a falling edge of clk every
+        // 1,250 cycles at the 1.176 ns period, and the order of this process and the cycle step at a
+        // shared edge is free. Wait for the rising edge of clk, so that the count is taken after the
+        // step of the last traced cycle.
+        @(posedge clk);
         $display("FIGURE cycles %0d", cycle);
         $display("INFO %0d TLPs delivered, %0d DW, %0d grants, %0d UpdateFC sent, stop overrun max %0d beats",
                  delivered_total, delivered_dws, grants_seen, updates_sent, stop_beats_max);
