@@ -140,10 +140,11 @@ views: final
 	ls -l $(FLOW_BUILD)/views
 
 # CI
-ci-flow: global_place
-	@$(STAGE) ci_checks $(FLOW_BUILD)/global_place.stamp $(COMMON) $(FLOW_DIR)/ci_checks.tcl $(SDC) \
+# CI judges the stitched database, so that the chains are checked with the rest
+ci-flow: scan_stitch
+	@$(STAGE) ci_checks $(FLOW_BUILD)/scan_stitch.stamp $(COMMON) $(FLOW_DIR)/ci_checks.tcl $(SDC) \
 	    -- $(ROUTE_RUN) $(FLOW_DIR)/ci_checks.tcl
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/global_place.odb CHECK_FLAGS=--global
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_BUILD)/scan_stitch.odb CHECK_FLAGS=--global
 
 CHECK_DB ?= $(FLOW_BUILD)/place.odb
 check-floorplan:

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-set database $build/global_place.odb
+set database $build/scan_stitch.odb
 if {[info exists ::env(CI_DB)]} {
     set database $::env(CI_DB)
 }
