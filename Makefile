@@ -186,7 +186,7 @@ model:
 	$(MAKE) -C model model
 
 early: ci-flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb -j $(THREADS) --out build/signoff/early
 
 # The sign-off checks of the sources, the trace comparison and the flow share
 # nothing, so they run side by side: 6 cores for sign-off, THREADS for the flow.
