@@ -308,12 +308,27 @@ def next_in_chain(net, port):
 
 def check_chains(block):
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
-    stitched = any(driver(f.findITerm("SI").getNet()) is not None
-                   and driver(f.findITerm("SI").getNet()).getInst().getMaster().getName().startswith("SDFH")
-                   for f in flops[:200] if f.findITerm("SI").getNet() is not None)
-    if not stitched:
-        print("scan chains are not stitched yet: chain checks left out")
+    if not flops:
+        fail("no scan flops in the database")
         return
+
+    # Before the stitch every SI sits on one tie net, so each net's driver is looked up once
+    sources = {}
+    linked = 0
+    for flop in flops:
+        net = flop.findITerm("SI").getNet()
+        if net is None:
+            continue
+        if net.getName() not in sources:
+            source = driver(net)
+            sources[net.getName()] = source.getInst().getMaster().getName() if source else ""
+        if sources[net.getName()].startswith("SDFH"):
+            linked += 1
+    if linked == 0:
+        fail(f"scan chains are not stitched: none of the {len(flops)} scan flops takes SI from "
+             "another scan flop, so the chains cannot be checked on this database")
+        return
+
     seen = set()
     for chain in range(SCAN_CHAINS):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
