@@ -233,6 +233,8 @@ Records of runs that decided something:
 
 * :doc:`ci_checks_bad_inputs`: the CI checks pass on a good database and fail on each spoiled
   input, and their first run found open supply pins on placement buffers.
+* :doc:`ci_scan_chains`: CI judges the stitched database, so the chain checks run, and the
+  floorplan check fails on a database without chains.
 * :doc:`synth_first_rtl`: the complete RTL is 284,602 cells, 5.7 times the plan.
 * :doc:`global_place_modes`: global placement is wirelength-driven at this size.
 * :doc:`place_first_rtl`: the placed functional-mode WNS is -1.9 ns, and the failing paths are

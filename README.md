@@ -67,8 +67,8 @@ Closed:
 - The coding rule that keeps size casts out of select indices, with its check
   `scripts/check_size_cast_index.sh`, which `make ci` now runs on the RTL, and the case it
   rejects (`tests/cases/size_cast_index.sv`).
-- The CI flow check through global placement and `signoff run --early` pass on the revised
-  netlist.
+- The CI flow checks, `signoff run --early` and the floorplan and scan check, with its 16
+  chains, pass on the stitched database of the revised netlist (`runs/ci_scan_chains.rst`).
 - The protocol models (`make model`, outside CI) and the constraints, flow and own checks of the
   earlier passes, each seen to fail on a bad input.
 
@@ -119,8 +119,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage`, the
-trace comparison, the flow through global placement with its checks, `signoff run --early` on
-that database, the floorplan and scan check, and the check for the withdrawn macro.
+trace comparison, the flow through global placement and the scan stitch, and the check for the
+withdrawn macro. The flow's checks, `signoff run --early` and the floorplan and scan check all
+judge the stitched database (`build/flow/scan_stitch.odb`), so every CI run traces the chains.
 
 Other targets: `make unit UNIT=fcm_alloc` (one unit synthesised alone, cells and flops for its budget), `make synth`, `make synth_report` (timing of the synthesised netlist at SS with ideal
 clocks and no wires, endpoints within 250 ps by unit), `make place`, `make final` (to GDS), `make views` (hand-off views
