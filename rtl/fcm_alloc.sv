@@ -17,11 +17,14 @@ module fcm_alloc #(
     input  logic [HDR_SLOTS-1:0][2:0]     ck_slot_tc,
     input  logic [HDR_SLOTS-1:0][8:0]     ck_slot_data_cr,
     output logic                          ck_hold,
+    input  logic [7:0]                    ck_time,
 
     output logic [HDR_SLOTS-1:0]          rx_tlp_valid,
     output logic [HDR_SLOTS-1:0][1:0]     rx_tlp_vc,
     output logic [HDR_SLOTS-1:0][1:0]     rx_tlp_cls,
     output logic [HDR_SLOTS-1:0][8:0]     rx_tlp_data_cr,
+    output logic                          rx_tlp_time_valid,
+    output logic [7:0]                    rx_tlp_time,
 
     output logic [11:0][1:0][2:0]         ord_count,      // TLPs of each queue in the chunk taken last, in two groups
     output logic [11:0][1:0][2:0]         ord_after,      // P TLPs of the VC in that chunk before each group
@@ -500,11 +503,14 @@ module fcm_alloc #(
             ord_after[q][1] <= last_after;
         end
         ord_base <= p_count;
+        rx_tlp_time <= ck_time;
         if (rst) begin
             rx_tlp_valid <= '0;
+            rx_tlp_time_valid <= 1'b0;
             p_count <= '0;
         end else begin
             rx_tlp_valid <= take ? ck_slot_valid : '0;
+            rx_tlp_time_valid <= take;
             p_count <= p_next;
         end
     end

@@ -121,6 +121,12 @@ module fcm_apb_regs (
     // ACCESS CONTROL
     logic restore_pending;
     logic waiting;
+    logic pready_q;
+    logic pslverr_q;
+
+    // An access never ends at the edge that resets the block
+    assign apb_pready  = pready_q && !rst;
+    assign apb_pslverr = pslverr_q && !rst;
     logic config_hold;
     logic core_start;
     logic core_answer;
@@ -136,7 +142,7 @@ module fcm_apb_regs (
     // The credit return unit keeps two records a dedicated pool, so a dedicated header limit
     // is 1 or 2, and a write of any other value is refused.
     assign ded_header_bad = apb_pwrite && sel_ded && (apb_pwdata[7:0] == 8'd0 || apb_pwdata[7:0] > 8'd2);
-    assign waiting       = apb_psel && !apb_pready;
+    assign waiting       = apb_psel && !pready_q;
     assign core_start    = waiting && sel_core && !reg_req && !ack_sync && !core_in_reset_sync;
     assign core_answer   = waiting && sel_core && reg_req && ack_sync;
     assign core_refuse   = waiting && sel_core && core_in_reset_sync && !(reg_req && ack_sync);
@@ -146,12 +152,12 @@ module fcm_apb_regs (
 
     always_ff @(posedge pclk) begin
         if (rst) begin
-            apb_pready  <= 1'b0;
-            apb_pslverr <= 1'b0;
+            pready_q    <= 1'b0;
+            pslverr_q   <= 1'b0;
             reg_req     <= 1'b0;
         end else begin
-            apb_pready  <= respond;
-            apb_pslverr <= respond && respond_error;
+            pready_q    <= respond;
+            pslverr_q   <= respond && respond_error;
             if (core_start) begin
                 reg_req <= 1'b1;
             end else if (core_answer || core_refuse) begin

@@ -1,7 +1,7 @@
 // Credit return unit: charges received TLPs to the dedicated or shared credits and sends the FC DLLPs.
 module fcm_credit_ret #(
     parameter int HDR_SLOTS  = 5,
-    parameter int ROUND_TRIP = 46     // cycles from an UpdateFC taken to rx_tlp_valid of the first TLP granted with it
+    parameter int ROUND_TRIP = 40     // cycles from an UpdateFC taken to the first beat that the partner charges with it
 ) (
     input  logic                      clk,
     input  logic                      rst,
@@ -18,6 +18,11 @@ module fcm_credit_ret #(
     input  logic [HDR_SLOTS-1:0][1:0] rx_tlp_vc,
     input  logic [HDR_SLOTS-1:0][1:0] rx_tlp_cls,
     input  logic [HDR_SLOTS-1:0][8:0] rx_tlp_data_cr,
+    input  logic                      rx_tlp_time_valid,   // a chunk, with or without TLPs
+    input  logic [7:0]                rx_tlp_time,         // the cycle in which its first beat was taken
+    input  logic [7:0]                rx_front_time,       // the oldest beat still ahead of rx_tlp_valid
+    output logic [7:0]                fc_time,
+    output logic                      fc_apply,            // an UpdateFC reaches its round trip
 
     input  logic                      rel_valid,
     input  logic [1:0]                rel_vc,
@@ -26,6 +31,7 @@ module fcm_credit_ret #(
     input  logic [10:0]               rel_data,
 
     input  logic [3:0]                partner_init1,
+    input  logic [3:0]                partner_started,
     input  logic [3:0]                partner_done,
     output logic                      own_init_done,
 
@@ -49,7 +55,6 @@ module fcm_credit_ret #(
     localparam int HRW      = 10;                 // signed shared room, header
     localparam int RW       = 14;                 // signed shared room, data
     localparam int SEQ      = 8;                  // TLP position within a queue
-    localparam int FLIGHT   = $clog2(ROUND_TRIP + 1);
     localparam int CW       = $clog2(DED_TLPS + 1);
     localparam int AGE      = 8;                  // timer ticks since the last UpdateFC, eight a period
     localparam int DUE_AGE  = 9;
@@ -78,25 +83,40 @@ module fcm_credit_ret #(
         return half ^ {carry_generate[14:0], carry_in};
     endfunction
 
-    // FC PHASE
-    // The pools load the configuration while the phase is idle. The core copy
-    // changes at the edge that raises cfg_loaded, and the phase leaves idle one
-    // edge later, so the last load takes the new copy.
-    typedef enum logic [1:0] {
-        PHASE_IDLE,
-        PHASE_INIT1,
-        PHASE_INIT2,
-        PHASE_UPDATE
-    } phase_t;
+    // FC PHASES
+    // The pools load the configuration until the unit starts. The core copy
+    // changes at the edge that raises cfg_loaded, and the unit starts one edge
+    // later, so the last load takes the new copy. Each VC then has a phase of
+    // its own, and the shared pools follow VC 0.
+    localparam logic [1:0] VC_OFF    = 2'd0;
+    localparam logic [1:0] VC_INIT1  = 2'd1;
+    localparam logic [1:0] VC_INIT2  = 2'd2;
+    localparam logic [1:0] VC_UPDATE = 2'd3;
+    localparam logic [ALL-1:0] GROUP_FIRST = ALL'(15'b000_0010_0100_1001);   // first pool of a VC in a round
+    localparam logic [ALL-1:0] GROUP_LAST  = ALL'(15'b100_1001_0010_0000);   // last pool of a VC in a round
 
-    phase_t phase;
-    logic   starting;
+    logic            started;
+    logic            starting;
+    logic [3:0][1:0] vc_phase;
+    logic [ALL-1:0]  pool_init;          // the pool's VC initialises
+    logic [ALL-1:0]  pool_update;        // the pool's VC has completed
 
-    assign starting = (phase == PHASE_IDLE);
+    function automatic int pool_vc(input int p);
+        return (p < POOLS) ? p / 3 : 0;
+    endfunction
+
+    assign starting = !started;
+
+    always_comb begin
+        for (int p = 0; p < ALL; p++) begin
+            pool_init[p]   = (vc_phase[pool_vc(p)] == VC_INIT1) || (vc_phase[pool_vc(p)] == VC_INIT2);
+            pool_update[p] = (vc_phase[pool_vc(p)] == VC_UPDATE);
+        end
+    end
 
     // CONFIGURATION FLAGS
     // Registered, because the configuration changes only at the edge that raises
-    // cfg_loaded and is first used after the idle phase, a cycle later.
+    // cfg_loaded and is first used once the unit starts, a cycle later.
     logic [POOLS-1:0]   infinite_data;
     logic [CLASSES-1:0] shared_hdr_on;        // shared kind with configured credits
     logic [CLASSES-1:0] shared_data_on;
@@ -119,7 +139,8 @@ module fcm_credit_ret #(
     logic [SLOTS-1:0][SLOTS-1:0] x0_same;        // [s][j]: earlier slot j, same pool
     logic [SLOTS-1:0][1:0]       x0_cls;
     logic [SLOTS-1:0][8:0]       x0_data;
-    logic [SLOTS-1:0]            x0_arriving;    // the slot's pool refills while the set is charged
+    logic [SLOTS-1:0][HD-1:0]    x0_soon_hdr;    // refill of the slot's pool that arrives with the set
+    logic [SLOTS-1:0][DW-1:0]    x0_soon_data;
     logic [SLOTS-1:0][3:0]       in_pool;
     logic [SLOTS-1:0][POOLS-1:0] in_select;
 
@@ -179,8 +200,6 @@ module fcm_credit_ret #(
     localparam int NDW = DW + 1;                  // signed demand less refill, data
 
     logic [POOLS-1:0]             refill_soon;    // refill in the next cycle
-    logic [HD-1:0]                soon_hdr;       // its credits, one pool at most
-    logic [DW-1:0]                soon_data;
     logic [POOLS-1:0][HD-1:0]     flight_hdr;
     logic [POOLS-1:0][DW-1:0]     flight_data;
     logic [OUTCOMES-1:0][NDW-1:0] x0_need_data;
@@ -190,8 +209,8 @@ module fcm_credit_ret #(
         for (int s = 0; s < SLOTS; s++) begin
             logic [HD-1:0]  arriving_hdr;
             logic [NDW-1:0] base_data;
-            arriving_hdr               = x0_arriving[s] ? soon_hdr : '0;
-            base_data                  = NDW'(x0_data[s]) - NDW'(x0_arriving[s] ? soon_data : '0);
+            arriving_hdr               = x0_soon_hdr[s];
+            base_data                  = NDW'(x0_data[s]) - NDW'(x0_soon_data[s]);
             x0_need_hdr[s][0]          = NHD'(1) - NHD'(arriving_hdr);
             x0_need_hdr[s][1]          = NHD'(2) - NHD'(arriving_hdr);
             x0_need_data[first_outcome(s)] = base_data;
@@ -241,8 +260,6 @@ module fcm_credit_ret #(
     logic [POOLS-1:0][HD-1:0]   held_room_hdr;     // the last cycle's open room, before that cycle's set
     logic [POOLS-1:0][DW-1:0]   held_room_data;
     logic [POOLS-1:0]           refill;            // the UpdateFC in flight enters the mirror
-    logic [HD-1:0]              refill_hdr;
-    logic [DW-1:0]              refill_data;
     logic [POOLS-1:0][HD-1:0]   open_hdr;          // room if the set charges nothing
     logic [POOLS-1:0][DW-1:0]   open_data;
     logic [SLOTS-1:0][HD-1:0]   slot_room_hdr;
@@ -397,30 +414,13 @@ module fcm_credit_ret #(
         end
     end
 
-    // At most one pool refills in a cycle, so one adder serves all pools. It
-    // starts from the held room and runs beside the charges.
-    logic [HD-1:0] refilled_hdr;
-    logic [DW-1:0] refilled_data;
-
-    always_comb begin
-        logic [HD-1:0] refill_held_hdr;
-        logic [DW-1:0] refill_held_data;
-        refill_held_hdr  = '0;
-        refill_held_data = '0;
-        for (int p = 0; p < POOLS; p++) begin
-            refill_held_hdr  |= refill[p] ? held_room_hdr[p] : '0;
-            refill_held_data |= refill[p] ? held_room_data[p] : '0;
-        end
-        refilled_hdr  = refill_held_hdr + refill_hdr;
-        refilled_data = refill_held_data + refill_data;
-    end
-
+    // Several pools can refill in one cycle, each from its own credits in flight
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
             logic [HD-1:0] base_hdr;
             logic [DW-1:0] base_data;
-            base_hdr     = refill[p] ? refilled_hdr : held_room_hdr[p];
-            base_data    = refill[p] ? refilled_data : held_room_data[p];
+            base_hdr     = held_room_hdr[p] + (refill[p] ? flight_hdr[p] : '0);
+            base_data    = held_room_data[p] + (refill[p] ? flight_data[p] : '0);
             open_hdr[p]  = base_hdr - HD'(push_count[p]);
             open_data[p] = base_data - DW'(push_data[p][0]) - DW'(push_data[p][1]);
         end
@@ -912,7 +912,7 @@ module fcm_credit_ret #(
     assign tick = (prescale == tick_last) || timer_zero;
 
     always_ff @(posedge clk) begin
-        if (rst || tick || (phase != PHASE_UPDATE)) begin
+        if (rst || tick || starting) begin
             prescale <= '0;
         end else begin
             prescale <= prescale + 13'd1;
@@ -929,7 +929,7 @@ module fcm_credit_ret #(
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < ALL; p++) begin
-            if (rst || (phase != PHASE_UPDATE)) begin
+            if (rst || !pool_update[p]) begin
                 age[p] <= '0;
             end else if (tick && (age_now[p] != AGE'(REFRESH))) begin
                 age[p] <= age_now[p] + AGE'(1);
@@ -943,14 +943,17 @@ module fcm_credit_ret #(
     logic [POOLS-1:0]             in_flight;
     logic [POOLS-1:0]             in_flight_now;
     logic [POOLS-1:0]             flight_taken;
-    logic [POOLS-1:0][FLIGHT-1:0] flight_time;
     logic [ALL-1:0]               servable;
     logic [ALL-1:0]               threshold_due;
     logic [ALL-1:0]               timer_due;
     logic                         slot_free;
+    logic                         dllp_loaded;
+
+    // Low at the edge that resets the unit as well
+    assign dllp_valid = dllp_loaded && !rst;
 
     always_comb begin
-        servable = {{CLASSES{1'b1}}, ~in_flight_now};
+        servable = {{CLASSES{1'b1}}, ~in_flight_now} & pool_update;
         for (int p = 0; p < ALL; p++) begin
             threshold_due[p] = servable[p] && over_now[p];
             timer_due[p]     = servable[p] && !over_now[p]
@@ -959,7 +962,7 @@ module fcm_credit_ret #(
         end
     end
 
-    assign slot_free = !dllp_valid || dllp_ready;
+    assign slot_free = !dllp_loaded || dllp_ready;
 
     // round robin: the first pool above the last one served, else the lowest
     function automatic logic [3:0] next_pool(input logic [ALL-1:0] due, input logic [3:0] last);
@@ -988,6 +991,7 @@ module fcm_credit_ret #(
     logic [3:0]  timer_last;
     logic [1:0]  threshold_run;       // threshold DLLPs since the last timer DLLP
     logic [3:0]  init_pool;
+    logic        last_init;           // the last DLLP loaded was an InitFC
     logic [3:0]  held_pool;
     logic        held_update;
     logic        choose;
@@ -996,37 +1000,52 @@ module fcm_credit_ret #(
     logic        choose_update;
     logic        choose_by_timer;
     logic [7:0]  choose_type;
+    logic [3:0]  init_choice;         // first pool at or after init_pool whose VC initialises
 
     always_comb begin
+        init_choice = '0;
+        for (int p = ALL - 1; p >= 0; p--) begin
+            if (pool_init[p]) begin
+                init_choice = 4'(p);
+            end
+        end
+        for (int p = ALL - 1; p >= 0; p--) begin
+            if (pool_init[p] && (4'(p) >= init_pool)) begin
+                init_choice = 4'(p);
+            end
+        end
+    end
+
+    // InitFC rounds and UpdateFC DLLPs take turns while both wait
+    always_comb begin
+        logic update_wanted;
+        update_wanted   = |timer_due || |threshold_due;
         choose          = 1'b0;
-        choose_pool     = init_pool;
-        choose_kind     = 4'h4;
+        choose_pool     = init_choice;
         choose_update   = 1'b0;
         choose_by_timer = 1'b0;
-        if (phase != PHASE_IDLE) begin
-            case (phase)
-                PHASE_INIT1: begin
-                    choose = 1'b1;
-                end
-                PHASE_INIT2: begin
-                    choose      = 1'b1;
+        if (started) begin
+            if (|pool_init && (!update_wanted || !last_init)) begin
+                choose = 1'b1;
+            end else if (|timer_due && (!(|threshold_due) || (threshold_run == 2'd3))) begin
+                choose          = 1'b1;
+                choose_update   = 1'b1;
+                choose_pool     = next_pool(timer_due, timer_last);
+                choose_by_timer = 1'b1;
+            end else if (|threshold_due) begin
+                choose        = 1'b1;
+                choose_update = 1'b1;
+                choose_pool   = next_pool(threshold_due, threshold_last);
+            end
+        end
+        choose_kind = 4'h8;
+        if (!choose_update) begin
+            choose_kind = 4'h4;
+            for (int p = 0; p < ALL; p++) begin
+                if ((choose_pool == 4'(p)) && (vc_phase[pool_vc(p)] == VC_INIT2)) begin
                     choose_kind = 4'hC;
                 end
-                PHASE_UPDATE: begin
-                    choose_kind   = 4'h8;
-                    choose_update = 1'b1;
-                    if (|timer_due && (!(|threshold_due) || (threshold_run == 2'd3))) begin
-                        choose          = 1'b1;
-                        choose_pool     = next_pool(timer_due, timer_last);
-                        choose_by_timer = 1'b1;
-                    end else if (|threshold_due) begin
-                        choose      = 1'b1;
-                        choose_pool = next_pool(threshold_due, threshold_last);
-                    end
-                end
-                default: begin
-                end
-            endcase
+            end
         end
         choose_type = '0;
         for (int p = 0; p < ALL; p++) begin
@@ -1051,7 +1070,9 @@ module fcm_credit_ret #(
     logic [3:0] pick_threshold_last;
     logic [3:0] pick_timer_last;
     logic [1:0] pick_threshold_run;
-    logic       pick_round_last;          // InitFC of the last pool of a round
+    logic       pick_group_first;         // InitFC of the first pool of its VC in a round
+    logic       pick_group_last;          // InitFC of the last pool of its VC in a round
+    logic [1:0] pick_vc;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -1070,7 +1091,9 @@ module fcm_credit_ret #(
         for (int p = 0; p < ALL; p++) begin
             pick_select[p] <= (choose_pool == 4'(p));
         end
-        pick_round_last     <= !choose_update && (choose_pool == 4'(ALL - 1));
+        pick_group_first    <= !choose_update && GROUP_FIRST[choose_pool];
+        pick_group_last     <= !choose_update && GROUP_LAST[choose_pool];
+        pick_vc             <= (choose_pool < 4'(POOLS)) ? 2'(choose_pool / 4'd3) : 2'd0;
         pick_init_pool      <= init_pool;
         pick_threshold_last <= threshold_last;
         pick_timer_last     <= timer_last;
@@ -1099,21 +1122,18 @@ module fcm_credit_ret #(
     end
 
     // PHASE STEP
-    // An InitFC round always runs to the last shared pool before the phase moves
-    // on. Leaving it early would starve the shared pools that come last. The
-    // step is worked out without dllp_ready, which arrives late in the cycle and
-    // only enables it.
-    logic   phase_step;
-    phase_t phase_after;
+    // A VC moves on only as the last DLLP of a round that listed all its pools
+    // is loaded, so every pool is sent as InitFC1 and as InitFC2 at least once.
+    // The step is worked out without dllp_ready, which arrives late in the
+    // cycle and only enables it.
+    logic [3:0] round_full;               // the round has listed the VC's first pool
+    logic [3:0] vc_step;
 
     always_comb begin
-        phase_step  = 1'b0;
-        phase_after = PHASE_UPDATE;
-        if (phase == PHASE_INIT1) begin
-            phase_step  = pick_valid && pick_round_last && (partner_init1 == 4'hF);
-            phase_after = PHASE_INIT2;
-        end else if (phase == PHASE_INIT2) begin
-            phase_step  = pick_valid && pick_round_last && (partner_done == 4'hF);
+        for (int v = 0; v < 4; v++) begin
+            vc_step[v] = pick_valid && pick_group_last && (pick_vc == 2'(v)) && round_full[v]
+                         && (((vc_phase[v] == VC_INIT1) && partner_init1[v])
+                             || ((vc_phase[v] == VC_INIT2) && partner_done[v]));
         end
     end
 
@@ -1151,7 +1171,7 @@ module fcm_credit_ret #(
                 advertised_hdr[p]  <= config_hdr[p];
                 advertised_data[p] <= config_data[p];
             end else if (settled[p]) begin
-                advertised_hdr[p]  <= dllp_data[23:16];
+                advertised_hdr[p]  <= dllp_data[21:14];
                 advertised_data[p] <= dllp_data[11:0];
             end
         end
@@ -1164,9 +1184,11 @@ module fcm_credit_ret #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            phase          <= PHASE_IDLE;
-            own_init_done  <= 1'b0;
-            dllp_valid     <= 1'b0;
+            started        <= 1'b0;
+            vc_phase       <= {4{VC_OFF}};
+            round_full     <= '0;
+            last_init      <= 1'b0;
+            dllp_loaded    <= 1'b0;
             dllp_data      <= '0;
             dllp_sent      <= 1'b0;
             init_pool      <= '0;
@@ -1176,13 +1198,13 @@ module fcm_credit_ret #(
             timer_last     <= 4'(ALL - 1);
             threshold_run  <= '0;
         end else begin
-            dllp_sent <= dllp_valid && dllp_ready;
-            if (dllp_valid && dllp_ready) begin
-                dllp_valid <= 1'b0;
+            dllp_sent <= dllp_loaded && dllp_ready;
+            if (dllp_loaded && dllp_ready) begin
+                dllp_loaded <= 1'b0;
             end
             if (load) begin
-                dllp_valid  <= 1'b1;
-                dllp_data   <= {pick_type, load_hdr, 4'h0, load_data};
+                dllp_loaded <= 1'b1;
+                dllp_data   <= {pick_type, 2'b00, load_hdr, 2'b00, load_data};
                 held_pool   <= pick_pool;
                 held_update <= pick_update;
             end
@@ -1191,31 +1213,76 @@ module fcm_credit_ret #(
                 threshold_last <= pick_threshold_last;
                 timer_last     <= pick_timer_last;
                 threshold_run  <= pick_threshold_run;
-            end
-            if (phase == PHASE_IDLE) begin
-                if (cfg_loaded) begin
-                    phase <= PHASE_INIT1;
+                last_init      <= !pick_update;
+                if (pick_group_first) begin
+                    round_full[pick_vc] <= 1'b1;
                 end
-            end else if (phase_step && slot_free) begin
-                phase <= phase_after;
-                if (phase == PHASE_INIT2) begin
-                    own_init_done <= 1'b1;
+                if (pick_group_last) begin
+                    round_full[pick_vc] <= 1'b0;
+                end
+            end
+
+            // VC 0 starts with the unit, the others once the partner has started them
+            if (starting) begin
+                if (cfg_loaded) begin
+                    started     <= 1'b1;
+                    vc_phase[0] <= VC_INIT1;
+                end
+            end else begin
+                for (int v = 1; v < 4; v++) begin
+                    if ((vc_phase[v] == VC_OFF) && partner_started[v]) begin
+                        vc_phase[v] <= VC_INIT1;
+                    end
+                end
+            end
+            for (int v = 0; v < 4; v++) begin
+                if (vc_step[v] && slot_free) begin
+                    vc_phase[v] <= vc_phase[v] + 2'd1;
                 end
             end
         end
     end
 
+    assign own_init_done = (vc_phase[0] == VC_UPDATE);
+
     // OFFERED CREDITS AND DEDICATED UPDATES IN FLIGHT
     // A shared UpdateFC counts against our shared room once it is loaded. A
-    // dedicated one counts for the TLPs that reach rx_tlp_valid ROUND_TRIP cycles
-    // or more after it was taken, which the loop decides two cycles later. The
-    // partner applies it 40 cycles after it is taken, and a beat takes 6 cycles
-    // from rx_data to rx_tlp_valid through the unpacker and the allocator.
-    logic [POOLS-1:0] refill_due;          // refill_soon of the next cycle
+    // dedicated one counts for the TLPs whose first beat is taken ROUND_TRIP
+    // cycles or more after the DLLP, as the partner applies it. Each chunk
+    // carries the cycle in which its first beat was taken, and the unpacker
+    // keeps beats from both sides of an apply time out of one chunk. Without a
+    // chunk, the oldest beat still in the unpacker bounds the next one.
+    logic [7:0]            now_time;
+    logic [POOLS-1:0][7:0] apply_time;
+    logic [POOLS-1:0]      applying;              // taken, not yet in the mirror
+    logic [POOLS-1:0]      refill_due;            // refill_soon of the next cycle
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            now_time <= '0;
+        end else begin
+            now_time <= now_time + 8'd1;
+        end
+    end
+
+    assign fc_time = now_time;
 
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            refill_due[p] = in_flight_now[p] && flight_taken[p] && (flight_time[p] == FLIGHT'(1));
+            logic [7:0] chunk_after;
+            logic [7:0] front_after;
+            chunk_after   = rx_tlp_time - apply_time[p];
+            front_after   = rx_front_time - apply_time[p];
+            applying[p]   = in_flight[p] && flight_taken[p];
+            refill_due[p] = applying[p] && (rx_tlp_time_valid ? !chunk_after[7] : !front_after[7]);
+        end
+    end
+
+    // The beat taken in this cycle is the first that an apply time reaches
+    always_comb begin
+        fc_apply = 1'b0;
+        for (int p = 0; p < POOLS; p++) begin
+            fc_apply |= applying[p] && (apply_time[p] == now_time);
         end
     end
 
@@ -1225,23 +1292,25 @@ module fcm_credit_ret #(
             flight_taken <= '0;
             refill       <= '0;
             refill_soon  <= '0;
-            x0_arriving  <= '0;
         end else begin
-            for (int s = 0; s < SLOTS; s++) begin
-                x0_arriving[s] <= |(in_select[s] & refill_due);
-            end
             for (int p = 0; p < POOLS; p++) begin
-                refill[p]      <= 1'b0;
+                refill[p]      <= refill_soon[p];
                 refill_soon[p] <= refill_due[p];
-                in_flight[p]   <= in_flight_now[p];
-                if (in_flight_now[p] && flight_taken[p] && (flight_time[p] == '0)) begin
-                    in_flight[p]    <= 1'b0;
+                in_flight[p]   <= in_flight_now[p] && !refill_soon[p];
+                if (refill_due[p]) begin
                     flight_taken[p] <= 1'b0;
-                    refill[p]       <= 1'b1;
-                end else if (in_flight_now[p] && !flight_taken[p] && dllp_valid && dllp_ready
+                end else if (in_flight_now[p] && !flight_taken[p] && !refill_soon[p] && dllp_loaded && dllp_ready
                              && held_update && (held_pool == 4'(p))) begin
                     flight_taken[p] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < POOLS; p++) begin
+            if (!flight_taken[p]) begin
+                apply_time[p] <= now_time + 8'(ROUND_TRIP);
             end
         end
     end
@@ -1260,30 +1329,23 @@ module fcm_credit_ret #(
                 flight_hdr[p]  <= HD'(offered_hdr);
                 flight_data[p] <= offered_data;
             end
-            if (!flight_taken[p]) begin
-                flight_time[p] <= FLIGHT'(ROUND_TRIP);
-            end else if (flight_time[p] != '0) begin
-                flight_time[p] <= flight_time[p] - 1'b1;
-            end
         end
     end
 
-    // Each pool's UpdateFC enters the mirror a fixed time after the DLLP is
-    // taken, and one DLLP is taken a cycle, so at most one pool refills in a
-    // cycle and its credits are selected once for all slots.
+    // Each slot takes the refill of its own pool with the set
     always_ff @(posedge clk) begin
-        logic [HD-1:0] next_hdr;
-        logic [DW-1:0] next_data;
-        next_hdr  = '0;
-        next_data = '0;
-        for (int p = 0; p < POOLS; p++) begin
-            next_hdr  |= (flight_time[p] == FLIGHT'(1)) ? flight_hdr[p] : '0;
-            next_data |= (flight_time[p] == FLIGHT'(1)) ? flight_data[p] : '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            logic [HD-1:0] hdr;
+            logic [DW-1:0] data;
+            hdr  = '0;
+            data = '0;
+            for (int p = 0; p < POOLS; p++) begin
+                hdr  |= (in_select[s][p] && refill_due[p]) ? flight_hdr[p] : '0;
+                data |= (in_select[s][p] && refill_due[p]) ? flight_data[p] : '0;
+            end
+            x0_soon_hdr[s]  <= hdr;
+            x0_soon_data[s] <= data;
         end
-        soon_hdr    <= next_hdr;
-        soon_data   <= next_data;
-        refill_hdr  <= soon_hdr;
-        refill_data <= soon_data;
     end
 
     always_ff @(posedge clk) begin
@@ -1291,8 +1353,9 @@ module fcm_credit_ret #(
             for (int p = 0; p < POOLS; p++) begin
                 assert (rt_pool_hdr[p] == (rt_select[p] ? rt_hdr : 3'd0));
             end
-            assert ($onehot0(refill_soon));
-            assert ($onehot0(refill));
+            if (rx_tlp_time_valid) begin
+                assert (!(8'(now_time - rx_tlp_time) >= 8'd128));
+            end
             for (int s = 0; s < SLOTS; s++) begin
                 for (int p = 0; p < POOLS; p++) begin
                     if (x1_select[s][p]) begin
@@ -1302,12 +1365,16 @@ module fcm_credit_ret #(
                 end
             end
             for (int s = 0; s < SLOTS; s++) begin
-                assert (x0_arriving[s] == |(x0_select[s] & refill_soon));
+                if ((x0_soon_hdr[s] != '0) || (x0_soon_data[s] != '0)) begin
+                    assert (|(x0_select[s] & refill_soon));
+                end
             end
             assert (!((|settled) && load));
-            if ((phase == PHASE_INIT1) || (phase == PHASE_INIT2)) begin
-                assert (advertised_hdr == config_hdr);
-                assert (advertised_data == config_data);
+            for (int p = 0; p < ALL; p++) begin
+                if (started && !pool_update[p]) begin
+                    assert (advertised_hdr[p] == config_hdr[p]);
+                    assert (advertised_data[p] == config_data[p]);
+                end
             end
             assert (!(starting && (|x0_valid)));
         end

@@ -899,8 +899,10 @@ module fcm_egress (
         assign ring[i] = entry;
     end
 
+    logic flush_q;
+
     always_ff @(posedge clk) begin
-        eg_flush <= rst;
+        flush_q <= rst;
         if (rst) begin
             out_valid <= 1'b0;
             ring_read <= '0;
@@ -922,7 +924,9 @@ module fcm_egress (
         end
     end
 
-    assign eg_valid = out_valid;
+    // The reset closes the port at the edge that resets the FIFO as well
+    assign eg_valid = out_valid & !rst;
+    assign eg_flush = flush_q | rst;
     assign eg_data = out_beat.data;
     assign eg_dw_valid = out_beat.dw_valid;
     assign eg_sot = out_beat.sot;

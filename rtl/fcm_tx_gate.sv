@@ -30,6 +30,7 @@ module fcm_tx_gate #(
     input  logic [HDR_SLOTS-1:0][1:0] rx_tlp_vc,
 
     output logic [3:0]                partner_init1,
+    output logic [3:0]                partner_started,  // values of some pool of the VC recorded
     output logic [3:0]                partner_done,
     output logic [3:0]                grant_event,
     output logic [3:0][1:0]           grant_vc
@@ -204,12 +205,12 @@ module fcm_tx_gate #(
         fc_data   <= fc_next_data;
     end
 
-    logic                   fc_init1;
+    logic                   fc_init;
     logic                   fc_update;
     logic [POOLS-1:0]       fc_ded_hit;
     logic [CLASSES-1:0]     fc_shared_hit;
 
-    assign fc_init1  = fc_valid && (fc_kind == 2'd1);
+    assign fc_init   = fc_valid && (fc_kind != 2'd3);
     assign fc_update = fc_valid && (fc_kind == 2'd3);
 
     always_comb begin
@@ -222,8 +223,8 @@ module fcm_tx_gate #(
     end
 
     // LIMITS IN EFFECT THIS CYCLE
-    // InitFC1 is recorded once per pool, and UpdateFC sets the limit of a finite
-    // kind. Either takes effect for the set in C2 in the same cycle.
+    // The first InitFC1 or InitFC2 of a pool is recorded, as PCIe does in
+    // FC_INIT1, and UpdateFC sets the limit of a finite kind. Either takes effect for the set in C2 in the same cycle.
     logic [POOLS-1:0]           ded_init_load;
     logic [POOLS-1:0]           ded_hdr_load;
     logic [POOLS-1:0]           ded_data_load;
@@ -244,7 +245,7 @@ module fcm_tx_gate #(
 
     always_comb begin
         for (int p = 0; p < POOLS; p++) begin
-            ded_init_load[p]         = fc_init1 && fc_ded_hit[p] && !ded_known[p];
+            ded_init_load[p]         = fc_init && fc_ded_hit[p] && !ded_known[p];
             ded_hdr_load[p]          = ded_init_load[p] || (fc_update && fc_ded_hit[p] && !ded_infinite_hdr[p]);
             ded_data_load[p]         = ded_init_load[p] || (fc_update && fc_ded_hit[p] && !ded_infinite_data[p]);
             ded_infinite_hdr_now[p]  = ded_init_load[p] ? (fc_hdr == '0) : ded_infinite_hdr[p];
@@ -254,7 +255,7 @@ module fcm_tx_gate #(
             ded_limit_data_now[p]    = ded_data_load[p] ? fc_data : ded_limit_data[p];
         end
         for (int c = 0; c < CLASSES; c++) begin
-            shared_init_load[c]         = fc_init1 && fc_shared_hit[c] && !shared_known[c];
+            shared_init_load[c]         = fc_init && fc_shared_hit[c] && !shared_known[c];
             shared_hdr_load[c]          = shared_init_load[c] || (fc_update && fc_shared_hit[c] && !shared_infinite_hdr[c]);
             shared_data_load[c]         = shared_init_load[c] || (fc_update && fc_shared_hit[c] && !shared_infinite_data[c]);
             shared_infinite_hdr_now[c]  = shared_init_load[c] ? (fc_hdr == '0) : shared_infinite_hdr[c];
@@ -270,7 +271,7 @@ module fcm_tx_gate #(
     // C1 meets in C2. Its loads are found here against the pools as they stand
     // after this cycle's DLLP, and the change of limit that it brings is
     // registered, so that C2 adds it to a room as one more operand.
-    logic                        fc_next_init1;
+    logic                        fc_next_init;
     logic                        fc_next_update;
     logic [POOLS-1:0]            next_ded_hit;
     logic [CLASSES-1:0]          next_shared_hit;
@@ -291,7 +292,7 @@ module fcm_tx_gate #(
 
     assign next_same_hdr  = |{ded_hdr_load & next_ded_hit, shared_hdr_load & next_shared_hit};
     assign next_same_data = |{ded_data_load & next_ded_hit, shared_data_load & next_shared_hit};
-    assign fc_next_init1  = fc_next_valid && (fc_next_kind == 2'd1);
+    assign fc_next_init   = fc_next_valid && (fc_next_kind != 2'd3);
     assign fc_next_update = fc_next_valid && (fc_next_kind == 2'd3);
 
     always_comb begin
@@ -299,7 +300,7 @@ module fcm_tx_gate #(
         next_limit_data = '0;
         for (int p = 0; p < POOLS; p++) begin
             next_ded_hit[p]           = !fc_next_shared && (fc_next_vc == 2'(p / 3)) && (fc_next_cls == 2'(p % 3));
-            next_ded_init[p]          = fc_next_init1 && next_ded_hit[p] && !ded_known_now[p];
+            next_ded_init[p]          = fc_next_init && next_ded_hit[p] && !ded_known_now[p];
             next_ded_hdr_load[p]      = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_hdr_now[p]);
             next_ded_data_load[p]     = next_ded_init[p] || (fc_next_update && next_ded_hit[p] && !ded_infinite_data_now[p]);
             next_ded_infinite_hdr[p]  = next_ded_init[p] ? (fc_next_hdr == '0) : ded_infinite_hdr_now[p];
@@ -309,7 +310,7 @@ module fcm_tx_gate #(
         end
         for (int c = 0; c < CLASSES; c++) begin
             next_shared_hit[c]           = fc_next_shared && (fc_next_cls == 2'(c));
-            next_shared_init[c]          = fc_next_init1 && next_shared_hit[c] && !shared_known_now[c];
+            next_shared_init[c]          = fc_next_init && next_shared_hit[c] && !shared_known_now[c];
             next_shared_hdr_load[c]      = next_shared_init[c]
                                            || (fc_next_update && next_shared_hit[c] && !shared_infinite_hdr_now[c]);
             next_shared_data_load[c]     = next_shared_init[c]
@@ -556,6 +557,7 @@ module fcm_tx_gate #(
         end
         for (int v = 0; v < 4; v++) begin
             partner_init1[v]     = &ded_known[3*v +: 3];
+            partner_started[v]   = |ded_known[3*v +: 3];
             fc_done_hit[v]       = fc_valid && fc_kind[1] && !fc_shared && (fc_vc == 2'(v));
             partner_done_next[v] = partner_done[v] || (partner_init1[v] && (fc_done_hit[v] || rx_tlp_hit[v]));
         end
@@ -849,18 +851,22 @@ module fcm_tx_gate #(
     end
 
     // GRANTS AND STATUS
+    logic [CANDS-1:0] grant_q;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            tx_grant        <= '0;
+            grant_q         <= '0;
             refusal_history <= '0;
             partner_done    <= '0;
         end else begin
-            tx_grant        <= grant;
+            grant_q         <= grant;
             refusal_history <= {refusal_history[1:0], refused};
             partner_done    <= partner_done_next;
         end
     end
 
+    // Low at the edge that resets the gate as well
+    assign tx_grant    = grant_q & {CANDS{!rst}};
     assign grant_vc    = c2_vc;
     assign grant_event = tx_grant;
 

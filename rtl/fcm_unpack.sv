@@ -23,6 +23,11 @@ module fcm_unpack #(
     output logic [HDR_SLOTS-1:0][2:0]  ck_slot_tc,
     output logic [HDR_SLOTS-1:0][8:0]  ck_slot_data_cr,
     input  logic                       ck_hold,
+    output logic [7:0]                 ck_time,           // cycle in which the chunk's first beat was taken
+    output logic [7:0]                 rx_front_time,     // cycle of the oldest beat still ahead of the allocator
+
+    input  logic [7:0]                 fc_time,
+    input  logic                       fc_apply,
 
     output logic                       fc_valid,
     output logic [1:0]                 fc_kind,
@@ -118,20 +123,38 @@ module fcm_unpack #(
     logic         u0_valid;
     logic [1:0]   u0_beat;
     logic [511:0] u0_data;
+    logic [7:0]   u0_time;
+    logic         u0_apply;          // an UpdateFC applies from this beat on
+    logic         apply_waiting;     // since the last beat taken
+
+    logic ready_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            rx_ready <= 1'b0;
+            ready_q  <= 1'b0;
             u0_valid <= 1'b0;
         end else begin
-            rx_ready <= cfg_loaded;
+            ready_q  <= cfg_loaded;
             u0_valid <= rx_valid & rx_ready;
         end
     end
 
+    // Closed at the edge that resets the unit as well, not only after it
+    assign rx_ready = ready_q & !rst;
+
     always_ff @(posedge clk) begin
         u0_beat <= rx_beat;
         u0_data <= rx_data;
+        u0_time <= fc_time;
+        u0_apply <= apply_waiting | fc_apply;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            apply_waiting <= 1'b0;
+        end else begin
+            apply_waiting <= !(rx_valid & rx_ready) & (apply_waiting | fc_apply);
+        end
     end
 
     // BEAT SEQUENCE
@@ -197,7 +220,7 @@ module fcm_unpack #(
         fc_next_cls    <= rx_dllp_type[5:4];
         fc_next_shared <= rx_dllp_type[3];
         fc_next_vc     <= rx_dllp_type[3] ? 2'd0 : rx_dllp_type[1:0];
-        fc_next_hdr    <= rx_dllp[23:16];
+        fc_next_hdr    <= rx_dllp[21:14];
         fc_next_data   <= rx_dllp[11:0];
     end
 
@@ -474,6 +497,8 @@ module fcm_unpack #(
     logic [DEPTH-1:0][15:0]      entry_start;
     logic [DEPTH-1:0][15:0]      entry_nop;
     logic [DEPTH-1:0]            entry_last_end;
+    logic [DEPTH-1:0][7:0]       entry_time;
+    logic [DEPTH-1:0]            entry_apply;
     logic [DEPTH-1:0]            data_clk;
     logic [DEPTH-1:0]            mark_clk;
 
@@ -497,10 +522,14 @@ module fcm_unpack #(
         logic [15:0]      start_q;
         logic [15:0]      nop_q;
         logic             last_end_q;
+        logic [7:0]       time_q;
+        logic             apply_q;
 
         always_ff @(posedge data_clk[slot]) begin
             data_q <= u0_data;
             last_q <= u0_beat == 2'd3;
+            time_q <= u0_time;
+            apply_q <= u0_apply;
         end
 
         always_ff @(posedge mark_clk[slot]) begin
@@ -514,11 +543,15 @@ module fcm_unpack #(
         assign entry_start[slot] = start_q;
         assign entry_nop[slot] = nop_q;
         assign entry_last_end[slot] = last_end_q;
+        assign entry_time[slot] = time_q;
+        assign entry_apply[slot] = apply_q;
     end
 
     // U4 WINDOW
     // The window is the head entry at positions 0 to 15 and the entry after it at 16 to 31. A
     // chunk never runs from a beat 3 into the next flit, so after a beat 3 head the window ends.
+    // It also ends before a beat from which an UpdateFC applies, so that every TLP of a chunk is
+    // charged on the same side of it.
     // The window is registered from the entries as they will be after this cycle's writes, for
     // each of the three read pointer moves, so that the chunk end starts from flops. Only the
     // marks of valid positions are kept, and the valid and TLP end vectors are formed from them.
@@ -560,6 +593,7 @@ module fcm_unpack #(
     logic [3:0][15:0]        ahead_start;
     logic [3:0][15:0]        ahead_nop;
     logic [3:0]              ahead_last_end;
+    logic [3:0]              ahead_apply;
     logic [2:0][3:0]         ahead_marked;        // marked count after this cycle, per move
     window_t [2:0]           ahead_window;        // per move
     window_t                 reset_window;
@@ -572,12 +606,14 @@ module fcm_unpack #(
             logic [15:0] entry_start_read;
             logic [15:0] entry_nop_read;
             logic        entry_last_end_read;
+            logic        entry_apply_read;
             ahead_write[ahead] = scan_en;
             ahead_mark[ahead] = scan_en;
             entry_last_read = 1'b0;
             entry_start_read = '0;
             entry_nop_read = '0;
             entry_last_end_read = 1'b0;
+            entry_apply_read = 1'b0;
             for (int slot = 0; slot < DEPTH; slot++) begin
                 logic chosen;
                 chosen = read_slot[(slot + DEPTH - ahead) % DEPTH];
@@ -587,17 +623,19 @@ module fcm_unpack #(
                 entry_start_read = entry_start_read | ({16{chosen}} & entry_start[slot]);
                 entry_nop_read = entry_nop_read | ({16{chosen}} & entry_nop[slot]);
                 entry_last_end_read = entry_last_end_read | (chosen & entry_last_end[slot]);
+                entry_apply_read = entry_apply_read | (chosen & entry_apply[slot]);
             end
             ahead_last[ahead] = ahead_write[ahead] ? (u0_beat == 2'd3) : entry_last_read;
             ahead_start[ahead] = ahead_mark[ahead] ? mark_start : entry_start_read;
             ahead_nop[ahead] = ahead_mark[ahead] ? mark_nop : entry_nop_read;
             ahead_last_end[ahead] = ahead_mark[ahead] ? mark_last_end : entry_last_end_read;
+            ahead_apply[ahead] = ahead_write[ahead] ? u0_apply : entry_apply_read;
         end
 
         for (int move = 0; move < 3; move++) begin
             ahead_marked[move] = marked_count + {3'd0, mark_write} - 4'(move);
             ahead_window[move] = window_of(ahead_marked[move] != 4'd0,
-                                           (ahead_marked[move] > 4'd1) & !ahead_last[move],
+                                           (ahead_marked[move] > 4'd1) & !ahead_last[move] & !ahead_apply[move+1],
                                            ahead_last[move], ahead_last[move+1],
                                            ahead_start[move], ahead_start[move+1],
                                            ahead_nop[move], ahead_nop[move+1],
@@ -976,6 +1014,15 @@ module fcm_unpack #(
     logic [HDR_SLOTS-1:0][1:0] ck_slot_cls_n;
     logic [HDR_SLOTS-1:0][2:0] ck_slot_tc_n;
     logic [HDR_SLOTS-1:0][8:0] ck_slot_data_cr_n;
+    logic [7:0]   head_time;
+    logic [7:0]   ck_time_n;
+
+    always_comb begin
+        head_time = '0;
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            head_time = head_time | ({8{read_slot[slot]}} & entry_time[slot]);
+        end
+    end
 
     fcm_clock_gate u_chunk_gate (
         .clk        (clk),
@@ -1003,6 +1050,21 @@ module fcm_unpack #(
         ck_slot_cls_n <= ~slot_cls;
         ck_slot_tc_n <= ~slot_tc;
         ck_slot_data_cr_n <= ~slot_data_cr;
+        ck_time_n <= ~head_time;
+    end
+
+    assign ck_time = ~ck_time_n;
+    // A beat that holds only NOPs or continuation DWs moves the front on as well
+    always_comb begin
+        if (ck_valid) begin
+            rx_front_time = ck_time;
+        end else if (used_count != 4'd0) begin
+            rx_front_time = head_time;
+        end else if (u0_valid) begin
+            rx_front_time = u0_time;
+        end else begin
+            rx_front_time = fc_time;
+        end
     end
 
     assign ck_data = ~ck_data_n;
@@ -1021,6 +1083,7 @@ module fcm_unpack #(
     logic [15:0] ref_next_nop;
     logic        ref_head_last_end;
     logic        ref_next_last_end;
+    logic        ref_next_apply;
 
     always_comb begin
         ref_head_start = '0;
@@ -1029,6 +1092,7 @@ module fcm_unpack #(
         ref_next_nop = '0;
         ref_head_last_end = 1'b0;
         ref_next_last_end = 1'b0;
+        ref_next_apply = 1'b0;
         for (int slot = 0; slot < DEPTH; slot++) begin
             ref_head_start = ref_head_start | ({16{read_slot[slot]}} & entry_start[slot]);
             ref_next_start = ref_next_start | ({16{next_slot[slot]}} & entry_start[slot]);
@@ -1036,6 +1100,7 @@ module fcm_unpack #(
             ref_next_nop = ref_next_nop | ({16{next_slot[slot]}} & entry_nop[slot]);
             ref_head_last_end = ref_head_last_end | (read_slot[slot] & entry_last_end[slot]);
             ref_next_last_end = ref_next_last_end | (next_slot[slot] & entry_last_end[slot]);
+            ref_next_apply = ref_next_apply | (next_slot[slot] & entry_apply[slot]);
         end
     end
 
@@ -1052,7 +1117,8 @@ module fcm_unpack #(
                     assert (!u1_inside[u1_next[lane][3:0]] || u1_next[u1_next[lane][3:0]][3:2] != 2'(lane / 4));
                 end
             end
-            assert (window == window_of(marked_count != 4'd0, (marked_count > 4'd1) & !head_last, head_last, next_last,
+            assert (window == window_of(marked_count != 4'd0, (marked_count > 4'd1) & !head_last & !ref_next_apply,
+                                        head_last, next_last,
                                         ref_head_start, ref_next_start, ref_head_nop, ref_next_nop,
                                         ref_head_last_end, ref_next_last_end));
             for (int slot = 0; slot < DEPTH; slot++) begin
@@ -1111,7 +1177,7 @@ module fcm_unpack #(
             if (fc_next_valid) begin
                 assert (fc_next_cls == u0_dllp_type[5:4]);
                 assert (fc_next_shared == u0_dllp_type[3]);
-                assert (fc_next_hdr == u0_dllp[23:16]);
+                assert (fc_next_hdr == u0_dllp[21:14]);
                 assert (fc_next_data == u0_dllp[11:0]);
             end
         end

@@ -91,6 +91,8 @@ module saltbush_fcm #(
     logic [HDR_SLOTS-1:0][2:0]  ck_slot_tc;
     logic [HDR_SLOTS-1:0][8:0]  ck_slot_data_cr;
     logic                       ck_hold;
+    logic [7:0]                 ck_time;
+    logic [7:0]                 rx_front_time;
 
     // DECODED FLOW-CONTROL DLLPS
     logic        fc_valid;
@@ -113,6 +115,10 @@ module saltbush_fcm #(
     logic [HDR_SLOTS-1:0][1:0]  rx_tlp_vc;
     logic [HDR_SLOTS-1:0][1:0]  rx_tlp_cls;
     logic [HDR_SLOTS-1:0][8:0]  rx_tlp_data_cr;
+    logic                       rx_tlp_time_valid;
+    logic [7:0]                 rx_tlp_time;
+    logic [7:0]                 fc_time;       // cycle count that dates beats and UpdateFC DLLPs
+    logic                       fc_apply;
 
     // CREDITS RELEASED AT THE EGRESS
     logic        rel_valid;
@@ -123,6 +129,7 @@ module saltbush_fcm #(
 
     // FLOW-CONTROL STATUS AND EVENTS
     logic [3:0]  partner_init1;
+    logic [3:0]  partner_started;
     logic [3:0]  partner_done;
     logic        own_init_done;
     logic [3:0]  grant_event;
@@ -155,6 +162,10 @@ module saltbush_fcm #(
         .ck_slot_tc       (ck_slot_tc),
         .ck_slot_data_cr  (ck_slot_data_cr),
         .ck_hold          (ck_hold),
+        .ck_time          (ck_time),
+        .rx_front_time    (rx_front_time),
+        .fc_time          (fc_time),
+        .fc_apply         (fc_apply),
         .fc_valid         (fc_valid),
         .fc_kind          (fc_kind),
         .fc_cls           (fc_cls),
@@ -231,10 +242,13 @@ module saltbush_fcm #(
         .ck_slot_tc     (ck_slot_tc),
         .ck_slot_data_cr(ck_slot_data_cr),
         .ck_hold        (ck_hold),
+        .ck_time        (ck_time),
         .rx_tlp_valid   (rx_tlp_valid),
         .rx_tlp_vc      (rx_tlp_vc),
         .rx_tlp_cls     (rx_tlp_cls),
         .rx_tlp_data_cr (rx_tlp_data_cr),
+        .rx_tlp_time_valid(rx_tlp_time_valid),
+        .rx_tlp_time    (rx_tlp_time),
         .ord_count      (ord_count),
         .ord_after      (ord_after),
         .ord_base       (ord_base),
@@ -366,12 +380,18 @@ module saltbush_fcm #(
         .rx_tlp_vc          (rx_tlp_vc),
         .rx_tlp_cls         (rx_tlp_cls),
         .rx_tlp_data_cr     (rx_tlp_data_cr),
+        .rx_tlp_time_valid  (rx_tlp_time_valid),
+        .rx_tlp_time        (rx_tlp_time),
+        .rx_front_time      (rx_front_time),
+        .fc_time            (fc_time),
+        .fc_apply           (fc_apply),
         .rel_valid          (rel_valid),
         .rel_vc             (rel_vc),
         .rel_cls            (rel_cls),
         .rel_hdr            (rel_hdr),
         .rel_data           (rel_data),
         .partner_init1      (partner_init1),
+        .partner_started    (partner_started),
         .partner_done       (partner_done),
         .own_init_done      (own_init_done),
         .dllp_valid         (dllp_valid),
@@ -409,6 +429,7 @@ module saltbush_fcm #(
         .rx_tlp_valid     (rx_tlp_valid),
         .rx_tlp_vc        (rx_tlp_vc),
         .partner_init1    (partner_init1),
+        .partner_started  (partner_started),
         .partner_done     (partner_done),
         .grant_event      (grant_event),
         .grant_vc         (grant_vc)

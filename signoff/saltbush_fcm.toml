@@ -40,8 +40,8 @@ reason = "rst_n and presetn are asserted and released asynchronously. Each enter
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["dllp_data[12]", "dllp_data[13]", "dllp_data[14]", "dllp_data[15]", "dllp_data[26]"]
-reason = "The DLLP format has bits [15:12] at zero, and bit 26 is type bit 2, which is 0 in every DLLP that the block sends: the VC field holds 0 to 3, and the shared pool's code sets bit 3 with bits [2:0] at zero (interface note, Received DLLPs)."
+names = ["dllp_data[12]", "dllp_data[13]", "dllp_data[22]", "dllp_data[23]", "dllp_data[26]"]
+reason = "Bits [23:22] and [13:12] are the HdrScale and DataScale fields, which the block sends as 00 because it does not use scaled flow control, and bit 26 is type bit 2, which is 0 in every DLLP that the block sends: the VC field holds 0 to 3, and the shared pool's code sets bit 3 with bits [2:0] at zero (interface note, Received DLLPs)."
 
 [[allow]]
 what = "unread_input"
