@@ -9,8 +9,10 @@ registers, so that the block can be verified from it. Sizes and timing derivatio
 specification.
 
 All ports except the APB group are synchronous to ``clk`` (850 MHz). Every output is driven
-from a register. A cycle number *t* below is a rising edge of ``clk``; "presented in cycle t"
-means sampled at edge t.
+from a register. The handshake outputs (``rx_ready``, ``eg_valid``, ``eg_flush``, ``dllp_valid``,
+``tx_grant``, ``apb_pready`` and ``apb_pslverr``) also pass through a gate on their domain's
+synchronised reset (see Resets). A cycle number *t* below is a rising edge of ``clk``;
+"presented in cycle t" means sampled at edge t.
 
 Ports
 -----
@@ -220,17 +222,36 @@ A TLP uses one header credit and, if it has data, ceil(Length / 4) data credits 
 16 bytes). Its VC is ``TC_MAP`` of its TC, as loaded at the last release of the core reset, and
 its queue is *q* = 3 x VC + class (P 0, NP 1, Cpl 2).
 
-The block takes one beat per cycle indefinitely when the stream follows these rules and NOPs come
-in runs (as a transmitter pads the end of a flit or sends an idle flit). A NOP run ends the
-header slots of its cycle, so a stream that alternates single NOPs and TLPs can fall behind the
-link, in which case the beat FIFO overflows, a beat is lost and ``RX_ERRORS`` counts it.
+The block keeps up with flits at most at the link rate: beat 0 of flit *n* + *k* comes at least
+6.8\ *k* cycles, rounded up, after beat 0 of flit *n*, with the beats of a flit in consecutive
+cycles or spread out. A faster stream can overflow the beat FIFO. A NOP run ends the header slots of its cycle, so
+a stream that alternates single NOPs and TLPs can also fall behind the link. An overflow loses a
+beat, and ``RX_ERRORS`` counts it.
 
 Received DLLPs
 ~~~~~~~~~~~~~~
 
-The DLLP field of every flit is decoded. Bits [31:24] are the DLLP type, [23:16] the header
-credits HdrFC, [15:12] are zero and [11:0] the data credits DataFC. Only these types are used;
-any other type, including 00h, is ignored.
+The DLLP field of every flit is decoded with the PCIe layout of an FC DLLP:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:24]
+     - type
+   * - [23:22]
+     - HdrScale
+   * - [21:14]
+     - HdrFC, header credits
+   * - [13:12]
+     - DataScale
+   * - [11:0]
+     - DataFC, data credits
+
+The block does not use scaled flow control. It sends HdrScale and DataScale as 00 and reads
+HdrFC and DataFC of a received DLLP unscaled, whatever its scale fields hold. Only the types
+below are used; any other type, including 00h, is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +267,12 @@ any other type, including 00h, is ignored.
 
 Type bit 3 set marks the shared pool of that class (bits [2:0] then 0); otherwise bits [2:0]
 give the VC, and VCs 4 to 7 are ignored. An InitFC value of 0 means infinite credits of that
-kind. Credit counters follow PCIe: HdrFC is modulo 256 and DataFC modulo 4096, and a limit of
-*L* with *C* consumed admits a TLP needing *n* if (L - C - n) mod 2^width is below 2^(width-1).
+kind, and an UpdateFC for an infinite kind is ignored. Credit counters follow PCIe: HdrFC is
+modulo 256 and DataFC modulo 4096, and a limit of *L* with *C* consumed admits a TLP needing *n*
+if (L - C - n) mod 2^width is below 2^(width-1).
 
-Our own DLLPs on ``dllp_data`` use the same format.
+Our own DLLPs on ``dllp_data`` use the same format. For example, the InitFC1 for P of VC 0 with
+the reset configuration (1 header and 4 data credits) is 4000_4004h.
 
 Egress beat
 -----------
@@ -275,9 +298,10 @@ Arbitration and ordering
 
 The arbiter picks a queue each cycle, round robin over the queues that have DWs to send, are not
 stopped and are not waiting for ordering. P TLPs never wait. An NP or Cpl TLP leaves only after
-every P TLP of its VC that arrived before it has left in full (its last DW has been taken). No
-other ordering rule is used, and Relaxed Ordering and ID-Based Ordering attributes do not let a
-TLP pass.
+every P TLP of its VC that arrived before it has left in full (its last DW has been taken). An
+NP or Cpl TLP can also wait for P TLPs of its VC that arrived after it, within one chunk and
+when more than four of its queue's groups wait. P TLPs never wait. Relaxed Ordering and
+ID-Based Ordering attributes do not let a TLP pass.
 
 ``eg_stop[q]`` holds queue *q*. A queue is not picked from the cycle after ``eg_stop[q]`` is
 sampled high. Beats already picked still come: after ``eg_stop[q]`` is first sampled high in
@@ -323,11 +347,14 @@ presented in cycle *u* and later. The credits that a set uses are counted before
 is answered, and the update and the charge of one cycle are one step, so the loop from a returned
 credit to a grant holds no stale count.
 
-InitFC1 and InitFC2 DLLPs count from the same cycle as UpdateFC DLLPs. Until the partner's
-flow-control initialisation for a VC is complete, candidates of that VC are refused. It is complete once InitFC1 for P, NP and Cpl of that VC have been received, followed
-by an InitFC2, an UpdateFC or a received TLP for that VC. A received TLP counts a few cycles after
-its beat is taken; the exact cycle is not specified. Shared limits are taken from shared InitFC1
-DLLPs, where 0 also means infinite, and stay 0 (no shared credit) if none arrives.
+InitFC1 and InitFC2 DLLPs count from the same cycle as UpdateFC DLLPs. The gate records a pool's
+limits from the first InitFC1 or InitFC2 of that pool, as PCIe does in FC_INIT1, and ignores later
+ones. Until the partner's flow-control initialisation for a VC is complete, candidates of that
+VC are refused. It is complete once limits for P, NP and Cpl of that VC are recorded, followed by
+an InitFC2, an UpdateFC or a received TLP for that VC; the DLLP that records the last limit does
+not count as well. A received TLP counts a few cycles after its beat is taken; the exact cycle is
+not specified. Shared limits are taken from the first shared InitFC1 or InitFC2, where 0 also
+means infinite, and stay 0 (no shared credit) if none arrives.
 
 DLLP out
 --------
@@ -335,41 +362,55 @@ DLLP out
 ``dllp_valid`` and ``dllp_data`` hold a DLLP until ``dllp_ready`` is high; the DLLP is taken in
 that cycle. The link layer takes at most one DLLP per flit.
 
-After the core reset is released and the configuration has been loaded (see Resets), the block
-sends rounds of 15 InitFC1 DLLPs, for P, NP and Cpl of VCs 0 to 3 and then for the three shared
-pools, until the partner's InitFC1 DLLPs for all four VCs have been received. It then sends
-rounds of InitFC2 DLLPs in the same order until initialisation is complete for all four VCs. A
-round that has started is always finished before the phase changes, so every pool is advertised
-in at least one InitFC1 and one InitFC2. The values are the configured dedicated and shared
-credits.
+Flow control is initialised for each VC on its own. VC 0 starts once the core reset is released
+and the configuration has been loaded (see Resets). VC 1, 2 or 3 starts when the partner's first
+InitFC1 or InitFC2 of that VC has been recorded, so a VC that the partner does not use never
+starts and holds up no other. The three shared pools are advertised with VC 0.
 
-From then on it sends UpdateFC DLLPs. Each carries the pool's credit limit, the configured
-credits plus every credit returned to that pool so far. A pool is due when its returned credits
-not yet advertised reach the header or data threshold (``UPDATE_THRESHOLD``), or when any are
-waiting and ``UPDATE_TIMER`` cycles have passed since the pool's last UpdateFC (the timer counts
-in steps of ceil(``UPDATE_TIMER`` / 8) cycles, so a pool falls due up to that step plus 7 cycles
-later). Pools due by
-threshold are served round robin; a pool due only by its timer takes at most one DLLP slot in
-four while threshold-due pools wait, and any slot that none of them wants. Every pool is also
-sent, with or without credits waiting, after 129 timer steps (at least 16 x ``UPDATE_TIMER``
-cycles), so that
-a partner still in FC_INIT2 completes. InitFC2 DLLPs carry the same values as InitFC1.
+A VC goes through an InitFC1 phase, an InitFC2 phase and then UpdateFC. The block sends rounds
+that list the pools of every VC in one of the first two phases, in the order P, NP and Cpl of
+VC 0, then of VC 1, VC 2 and VC 3, then the shared P, NP and Cpl pools while VC 0 initialises.
+Each DLLP of a round is an InitFC1 or an InitFC2 by the phase of its VC. The values are the
+configured dedicated and shared credits.
 
-A TLP's credits return when its last DW is taken at the egress. The pool that they return to is given by the return rule in the specification. The rule assumes that the partner applies an
-UpdateFC to the TLPs whose first beat is presented 40 ``clk`` cycles or more after the DLLP was
-taken. The round trip is a design constant, not a register.
+A VC moves on only when a round that listed all its pools sends its last DLLP for that VC (its
+Cpl DLLP, or the shared Cpl DLLP for VC 0). It moves from InitFC1 to InitFC2 if the partner's
+limits for P, NP and Cpl of the VC have been recorded by then, and from InitFC2 to UpdateFC if
+the partner's initialisation of the VC is complete. So every pool is advertised in at least one
+InitFC1 and one InitFC2. A partner DLLP in a beat 3 taken at edge *u* counts for that step when
+the VC's last DLLP of the round is first presented on ``dllp_data`` at edge *u* + 4 or later.
+``CORE_STATUS`` [0] is set when VC 0 enters UpdateFC.
+
+Once its VC has completed, a pool is sent as UpdateFC DLLPs. While some VC still initialises and
+pools of a completed VC are due, InitFC and UpdateFC DLLPs take turns. Each UpdateFC carries the
+pool's credit limit, the configured credits plus every credit returned to that pool so far. A
+pool is due when its returned credits not yet advertised reach the header or data threshold
+(``UPDATE_THRESHOLD``), or when any are waiting and ``UPDATE_TIMER`` cycles have passed since the
+pool's last UpdateFC, or since its VC completed (the timer counts in steps of
+ceil(``UPDATE_TIMER`` / 8) cycles, so a pool falls due up to that step plus 7 cycles later).
+Pools due by threshold are served round robin; a pool due only by its timer takes at most one
+DLLP slot in four while threshold-due pools wait, and any slot that none of them wants. Every
+pool is also sent, with or without credits waiting, after 129 timer steps (at least
+16 x ``UPDATE_TIMER`` cycles), so that a partner still in FC_INIT2 completes.
+
+A TLP's credits return when its last DW is taken at the egress. The pool that they return to is
+given by the return rule in the specification. The rule assumes that the partner applies an
+UpdateFC taken at edge *T* to exactly the TLPs whose first beat (the beat that holds DW0) is
+presented at edge *T* + 40 or later. With such a partner ``RX_ERRORS`` [2] is never set. The
+round trip is a design constant, not a register.
 
 APB
 ---
 
 The register block follows AMBA APB (psel, penable, pready, pslverr) on ``pclk``. Registers in the
 APB domain answer with ``apb_pready`` in the access phase, except just after an APB reset and while
-a configuration load holds them (see Resets). Registers in the core domain (addresses
+a configuration load holds a write to them (see Resets); reads are answered at once. Registers in the core domain (addresses
 100h to 3FCh) are reached through a handshake and answer a few ``clk`` and ``pclk`` cycles later;
 an unused address in that range also ends with ``apb_pslverr``.
 An access to an unmapped address ends with ``apb_pslverr`` and has no effect. An access to a core
 register while the core is in reset, or before the core has loaded its configuration after a
-reset, ends with ``apb_pslverr`` and has no effect.
+reset, ends with ``apb_pslverr`` and has no effect. A write to ``ID``, ``STATUS`` or
+``CORE_STATUS`` has no effect and ends without ``apb_pslverr``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -410,22 +451,25 @@ reset, ends with ``apb_pslverr`` and has no effect.
      - ``UPDATE_THRESHOLD``
      - RW
      - 0010_0008h
-     - [7:0] header, [27:16] data
+     - [7:0] header, [27:16] data; a field of 0 makes a pool due whenever credits wait
    * - 064h
      - ``UPDATE_TIMER``
      - RW
      - 0000_0600h
-     - [15:0] cycles of ``clk``
+     - [15:0] cycles of ``clk``; 0 acts as 1
    * - 100h
      - ``CORE_STATUS``
      - RO
      - 0
-     - [0] our FC initialisation complete, [7:4] partner's initialisation complete per VC
+     - [0] our FC initialisation of VC 0 complete, [7:4] partner's initialisation complete per
+       VC
    * - 104h
      - ``RX_ERRORS``
      - RW1C
      - 0
-     - [0] beat out of sequence, [1] beat FIFO overflow, [2] TLP beyond the advertised credits
+     - [0] beat out of sequence, [1] beat FIFO overflow, [2] TLP beyond the advertised credits,
+       also set for a TLP within the credits when the partner's DLLP round trip differs from 40
+       cycles
    * - 110h + 4v
      - ``RX_TLP_COUNT``
      - RW
@@ -462,12 +506,15 @@ Resets
 
 A core reset (``rst_n`` low) is a link reset for this port. ``rst_n`` must stay low for at least
 16 ``clk`` cycles; a shorter pulse is not supported, because the units leave reset on
-different edges and a pipeline stage can then carry a stale chunk into a cleared allocator. The core drops ``rx_ready`` within
-three cycles after ``rst_n`` falls and raises it again once it has loaded its configuration after
-``rst_n`` rises. While in
-reset the core takes no beat, empties the buffer and the queues, holds ``eg_valid``,
-``dllp_valid`` and ``tx_grant`` low, and holds ``eg_flush`` high. When ``eg_flush`` is high the
+different edges and a pipeline stage can then carry a stale chunk into a cleared allocator.
+Counting the first rising edge of ``clk`` after ``rst_n`` falls as edge 1, the core's logic is
+reset at edge 3 (edge 4 if the reset synchroniser takes an extra cycle to settle in silicon).
+From that edge on, and at every edge while the core is in reset, ``rx_ready``, ``eg_valid``,
+``dllp_valid`` and ``tx_grant`` are low and ``eg_flush`` is high, so no beat or DLLP is taken at
+the edge that resets the logic behind the port. A beat or DLLP taken at edge 1 or 2 is a normal
+transfer, and the reset then empties the buffer and the queues. When ``eg_flush`` is high the
 switch core discards every unfinished TLP from this port. The APB registers are not changed.
+``rx_ready`` rises again once the core has loaded its configuration after ``rst_n`` rises.
 
 After release the core requests the configuration from the APB side. The APB side holds the
 configuration registers unchanged until the core has loaded them: a write to one of them in that
@@ -477,7 +524,10 @@ initialisation on both sides and raises ``rx_ready``. A beat presented in the fi
 InitFC DLLPs, so none of them is lost for good.
 
 An APB reset (``presetn`` low) alone restores the APB registers to their reset values and
-changes nothing in the core. The core keeps the configuration that it loaded, traffic continues,
+changes nothing in the core. ``presetn`` must stay low across at least two rising edges of
+``pclk``; a shorter pulse is not supported. The APB logic is reset at the third rising edge of
+``pclk`` after ``presetn`` falls, and ``apb_pready`` and ``apb_pslverr`` are low at that edge and
+at every edge while the APB side is in reset, so no access ends there. The core keeps the configuration that it loaded, traffic continues,
 and the restored values take effect at the next core reset. The APB side leaves reset at the
 second rising edge of ``pclk`` after ``presetn`` rises. An access started in the first two
 ``pclk`` cycles after the rise is then served normally and ends at the fourth rising edge after
@@ -496,7 +546,9 @@ take one more cycle to settle, so the bound is edge 10. A read returns the reset
 ``apb_pslverr`` low. The wait is seen only after a short APB reset, since a longer one ends after
 the restore. Accesses to ``ID``, ``STATUS`` and the core registers do not wait for it.
 
-Apart from that, both resets together behave as each alone. In scan shift (``scan_en`` high)
+A core released while ``presetn`` is low waits, with ``rx_ready`` low, until the APB side leaves
+reset, and then loads the reset values. Apart from that, both resets together behave as each
+alone. In scan shift (``scan_en`` high)
 nothing is specified at the functional ports.
 
 Simultaneous requests
@@ -519,8 +571,14 @@ Simultaneous requests
      - the written value stands and the event is lost
    * - an APB write to an ``RX_ERRORS`` bit and an error of that kind
      - the bit stays set
-   * - the core reset and a beat, a DLLP transfer or an APB core access
-     - the beat is not taken, ``dllp_valid`` is low, the access ends with ``apb_pslverr``
+   * - the edge at which the core's logic is reset (edge 3 of Resets) and a beat, a DLLP
+       transfer, a candidate set or an APB core access
+     - the beat is not taken, ``dllp_valid``, ``eg_valid`` and ``tx_grant`` are low, the access
+       ends with ``apb_pslverr``
+   * - the edge at which the APB logic is reset and an APB access
+     - ``apb_pready`` is low, so the access does not end there
+   * - an InitFC round for one VC and an UpdateFC due for a completed VC
+     - they take turns, one DLLP each
    * - two UpdateFC pools due at once
      - served round robin, one DLLP per ``dllp_ready``
 

@@ -142,6 +142,12 @@ as a synchronous reset. The chunk and the decoded DLLPs are register outputs. Qu
    * - ``ck_hold``
      - 1
      - from the allocator, a few gates after its registers: keep the chunk of this cycle for the next
+   * - ``ck_time``
+     - 8
+     - count of the cycle in which the chunk's first beat was taken (Return rule)
+   * - ``rx_front_time``
+     - 8
+     - count of the oldest beat still in the unpacker, or of the current cycle when it holds none
 
 DWs before the first start of a chunk continue the TLP of the previous chunk.
 
@@ -204,6 +210,15 @@ prepare the compares of the following cycle.
      - 2, 2, 9 per slot
      - allocator
      - VC, class and data credits of that TLP
+   * - ``rx_tlp_time_valid``, ``rx_tlp_time``
+     - 1, 8
+     - allocator
+     - a chunk was taken, with or without TLPs, and its ``ck_time``
+   * - ``fc_time``, ``fc_apply``
+     - 8, 1
+     - credit return
+     - the cycle count that dates beats, and an UpdateFC in flight reaching its apply time in this
+       cycle
    * - ``rel_valid``
      - 1
      - egress
@@ -216,14 +231,15 @@ prepare the compares of the following cycle.
      - 3, 11
      - egress
      - TLPs that ended in the beat (0 to 6) and the sum of their data credits
-   * - ``partner_init1``, ``partner_done``
-     - 4, 4
+   * - ``partner_init1``, ``partner_started``, ``partner_done``
+     - 4, 4, 4
      - transmit gate
-     - partner's InitFC1 complete, and FC initialisation complete, per VC
+     - partner's limits of P, NP and Cpl recorded, of some pool recorded, and FC initialisation
+       complete, per VC
    * - ``own_init_done``
      - 1
      - credit return
-     - our FC initialisation complete
+     - our FC initialisation of VC 0 complete
    * - ``grant_event``, ``grant_vc``
      - 4, 2 per candidate
      - transmit gate
@@ -453,20 +469,33 @@ returning to the dedicated pool first all fail.
    to the shared pool of its class, never split.
 #. When the TLP's last DW is taken at the egress, its credits return to the pool that it was
    charged to.
-#. A dedicated limit enters the mirror one round trip after the cycle in which its UpdateFC was
-   taken. At most one dedicated UpdateFC per pool is in flight. Shared returns take effect at
-   once.
+#. A dedicated UpdateFC taken at edge *T* enters the mirror for exactly the TLPs whose first
+   beat (the beat that holds DW0) is taken at edge *T* + 40 or later, the TLPs that the partner
+   charges with it. At most one dedicated UpdateFC per pool is in flight. Shared returns take
+   effect at once.
 
-The round trip here runs from the UpdateFC taken on ``dllp_ready`` to the charge of a TLP that
-the partner granted with it. With the DLLP round trip assumed under Update rate and the credit
-loop (40 cycles) and the 6 cycles that a TLP takes from ``rx_data`` to ``rx_tlp_valid`` with
-an empty beat FIFO, it is 46 cycles, a constant (``ROUND_TRIP``) of ``fcm_credit_ret`` that must
-be measured again whenever a stage is added between the two. A backlog in the beat FIFO delays
-the charge and lets the mirror run ahead of the partner by as many cycles, which can move a TLP
-between its dedicated pool and shared but never loses a credit. The
-rule costs, for each dedicated pool, a mirror of 2 + 12 bits, the value of the UpdateFC in
-flight, a 6-bit timer, and a record (position and data credits) of each TLP charged to it and
-not yet released.
+The 40 cycles (``ROUND_TRIP`` of ``fcm_credit_ret``) are the DLLP round trip assumed under
+Update rate and the credit loop. They are counted at the receive port, so the time that a TLP
+then spends in the unpacker, including a backlog in the beat FIFO, does not move the mirror.
+
+* An 8-bit count of ``clk`` cycles dates every beat as it is taken into U0, and the beat FIFO
+  keeps the count with the beat.
+* A chunk carries the count of its first beat to the credit return unit beside
+  ``rx_tlp_valid``. A beat taken at or after an apply time (*T* + 40 of an UpdateFC in flight) is
+  marked as it is taken, and a chunk never runs into a marked beat from an earlier one, so all
+  TLPs of a chunk lie on one side of every apply time.
+* A pool's UpdateFC enters the mirror with the first chunk whose count reaches its apply time.
+  With no chunk at ``rx_tlp_valid``, it enters as soon as the oldest beat still in the unpacker
+  (chunk register, head of the beat FIFO, U0, or else the next beat to come) reaches it, so a
+  stream of NOP or continuation beats cannot hold it back. Several pools can enter in one cycle,
+  and each slot of the set takes the refill of its own pool.
+* Counts are compared modulo 256, which is exact while a beat reaches ``rx_tlp_valid`` within
+  128 cycles of being taken. An assertion checks it.
+
+The marks cost a chunk at most one extra cycle per dedicated UpdateFC, and at most one DLLP is
+taken per flit. The rule costs, for each dedicated pool, a mirror of 2 + 12 bits, the value of
+the UpdateFC in flight, an 8-bit apply time, and a record (position and data credits) of each TLP
+charged to it and not yet released, and 9 bits for each beat FIFO entry.
 
 The records bound the dedicated header credits. A pool never holds more dedicated TLPs than its
 configured header credits, and ``fcm_credit_ret`` keeps two records a pool, so the header field
@@ -476,7 +505,7 @@ The bound also keeps the receive-side charge small: with at most two header cred
 a slot can only fit when at most one earlier slot of its set went to the same dedicated pool, so
 slot *s* has *s* + 1 outcomes in place of 2^\ *s*.
 
-No rule keeps the split exact without knowing which UpdateFC the partner had applied. If the
+The split is exact only while the partner applies each UpdateFC at the stated round trip. If the
 real round trip differs from the constant, or jitters (a replayed flit, a lost DLLP), single
 TLPs can move credits between a VC's dedicated pool and the shared pool of its class. Every
 freed credit still returns to exactly one pool, so the total is conserved and the buffer never
@@ -490,14 +519,29 @@ into the dedicated pools.
 Flow-control initialisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Our side starts after the core has loaded its configuration. It sends rounds of 15 InitFC1, for
-P, NP and Cpl of VCs 0 to 3 and then for the three shared pools. Once the partner's InitFC1 for
-all four VCs has arrived, and the current round has ended, it sends rounds of InitFC2 in the same
-order until the partner's initialisation is complete for all four VCs and the current round has
-ended. Then ``own_init_done`` is set and UpdateFC begins. Finishing every round matters: the NP
-and Cpl shared pools come last, and a round left part way can leave them never advertised, which
-the top-level bench showed with a partner 20 cycles faster than the assumed round trip. InitFC1 and InitFC2 carry the same values, the
-configured credits, because a partner still in FC_INIT1 records its limits from either.
+As in PCIe, each VC is initialised on its own. VC 0 starts after the core has loaded its
+configuration, and VC 1, 2 or 3 when the transmit gate has recorded the partner's first InitFC1
+or InitFC2 of that VC (``partner_started``), so a partner that uses VC 0 alone completes VC 0
+and never starts the others. The three shared pools are advertised with VC 0. Each VC has a
+phase: off, InitFC1, InitFC2 and UpdateFC.
+
+The credit return unit sends rounds over the pools of the VCs in an InitFC phase, in pool order:
+P, NP and Cpl of VC 0 to VC 3, then the shared P, NP and Cpl pools while VC 0 initialises. A DLLP
+is InitFC1 or InitFC2 by the phase of its VC. A VC steps from InitFC1 to InitFC2 when its last
+DLLP of a round (Cpl, or shared Cpl for VC 0) is loaded and ``partner_init1`` of the VC is set,
+and from InitFC2 to UpdateFC likewise with ``partner_done``, but only at the end of a round that
+listed its first pool as well, since a VC that starts part way through a round must not leave
+the phase with some pools unsent. Finishing every round matters: the NP and Cpl shared pools come
+last, and a round left part way can leave them never advertised, which the top-level bench
+showed with a partner 20 cycles faster than the assumed round trip. The partner's DLLP in a beat 3
+taken at edge *u* is recorded in the gate at edge *u* + 2, so it counts for a step whose DLLP is
+loaded at edge *u* + 3 or later, first presented on ``dllp_data`` at edge *u* + 4.
+
+A pool is sent as UpdateFC once its VC has completed, and its timers start then. While some VC
+initialises and completed pools are due, InitFC and UpdateFC DLLPs take turns, so neither waits
+more than one slot for the other. ``own_init_done`` (``CORE_STATUS`` [0]) is VC 0's step to
+UpdateFC. InitFC1 and InitFC2 carry the same values, the configured credits, because a partner
+still in FC_INIT1 records its limits from either.
 
 The transmit gate follows the partner for each VC on its own.
 
@@ -509,7 +553,8 @@ The transmit gate follows the partner for each VC on its own.
      - leaves on
    * - FC_INIT1
      - refused
-     - InitFC1 for P, NP and Cpl of the VC received (values recorded, 0 is infinite)
+     - limits of P, NP and Cpl of the VC recorded, each from its first InitFC1 or InitFC2
+       (0 is infinite)
    * - FC_INIT2
      - refused
      - InitFC2 or UpdateFC for the VC, or a TLP received on the VC
@@ -523,9 +568,9 @@ A received TLP counts when its ``rx_tlp_valid`` pulse reaches the gate, a few cy
 first DW was taken. Every decoded DLLP (InitFC1, InitFC2 or UpdateFC) in a beat 3 taken at
 edge *u* takes effect in C2 for the set sampled at edge *u*.
 
-Shared limits come from shared InitFC1 DLLPs. A shared InitFC1 of 0 means infinite credits, as
-for any pool, and a class whose shared InitFC1 never arrives has no shared credits. An UpdateFC
-sets a limit to its value. Credits charged to a pool stay counted when its InitFC1 arrives
+Shared limits come from the first shared InitFC1 or InitFC2. A value of 0 means infinite
+credits, as for any pool, and a class whose shared InitFC never arrives has no shared credits. An
+UpdateFC sets a limit of a finite kind to its value; for an infinite kind it is ignored. Credits charged to a pool stay counted when its InitFC1 arrives
 later. This can only happen with a partner that sends a shared UpdateFC before the shared
 InitFC1, because a VC's dedicated pools are charged only after initialisation.
 
@@ -614,8 +659,12 @@ Resets
 
 Each domain has a reset synchroniser (``fcm_reset_sync``). Its output asserts at the second
 clock edge after the pin falls and releases at the second edge after the pin rises. Functional
-flops use it as a synchronous reset, because the kit's scan flops have no reset pin. In test
-mode the synchroniser passes the pin straight through.
+flops use it as a synchronous reset, because the kit's scan flops have no reset pin, so they are
+reset at the third edge after the fall. The registers behind ``rx_ready``, ``eg_valid``,
+``dllp_valid``, ``tx_grant``, ``apb_pready`` and ``apb_pslverr`` would still show their old
+values at that edge, so each of these ports is ANDed with the inverted synchroniser output, and
+``eg_flush`` is ORed with it. No port then takes a transfer at the edge that resets the logic
+behind it. In test mode the synchroniser passes the pin straight through.
 
 A core reset alone is a link reset for this port.
 
@@ -626,20 +675,21 @@ A core reset alone is a link reset for this port.
      - while ``rst_n`` is low
      - after release
    * - ``rx_ready``
-     - low within three cycles of the fall
+     - low from the third edge after the fall
      - high in the cycle after ``cfg_loaded`` rises
    * - buffer, queues, free list, barriers
      - emptied (every pair free)
      - ready when ``cfg_loaded`` rises
    * - ``eg_valid``, ``dllp_valid``, ``tx_grant``
-     - low
+     - low from the third edge after the fall
      - as in operation
    * - ``eg_flush``
-     - high, and the switch core discards every unfinished TLP of this port
+     - high from the third edge after the fall, and the switch core discards every unfinished
+       TLP of this port
      - low
    * - FC state, both sides
      - cleared, candidates refused
-     - InitFC1 starts after ``cfg_loaded``
+     - VC 0 starts InitFC1 after ``cfg_loaded``
    * - core registers (``CORE_STATUS``, ``RX_ERRORS``, counters)
      - 0
      - counting
