@@ -13,7 +13,10 @@ model of Revision 2. The Revision 2 buffer path is now in the RTL. It departs fr
 three points that have not had a review of their own: writes take the quad ports first and the
 egress picks around them, each port has two write registers and each vector a retry register in
 place of write queues, and each NP and Cpl queue has four barrier entries filled by two groups a
-chunk. Runs marked planned do not exist yet.
+chunk. Two later changes came from defects shown at the ports and have not had a review of
+their own either: flow control is initialised for each VC on its own, and the return rule times
+a dedicated UpdateFC from the cycle in which a TLP's first beat is taken, so chunks stop before
+a beat from which an UpdateFC applies. Runs marked planned do not exist yet.
 
 The last column names the testbench run (``+test=``) or the placed run in ``runs/`` that
 exercises the case. It does not claim a result.
