@@ -116,7 +116,9 @@ Our own DLLPs are checked as follows:
 
 The register model counts received TLPs, egress TLPs and grants per VC, DLLPs sent and FC DLLPs
 received, from the same events. The counters are compared at the end of every run, when no traffic
-flows, together with ``RX_ERRORS`` (0) and ``CORE_STATUS`` (F1h). A refresh UpdateFC can leave
+flows, together with ``RX_ERRORS`` (0) and ``CORE_STATUS`` (F1h). ``RX_ERRORS`` is also read
+before every core reset that follows traffic, so a TLP beyond the advertised credits is not lost
+in the reset that clears the bit. A refresh UpdateFC can leave
 while ``DLLP_COUNT`` is read, so its sent half may be any value between the counts before and
 after the read. The ``registers`` run also reads every APB register at its reset value, and the
 ``apb_reset`` run reads them again after the APB reset alone.
@@ -125,8 +127,12 @@ The configuration snapshot follows the specification (Configuration snapshot): a
 write that ends with no wait state before the APB side freezes the registers is loaded, and a
 write that waits for the freeze, and every write after it, is not.
 
-During a core reset the bench checks that from the fourth rising edge with ``rst_n`` low
-``rx_ready``, ``eg_valid``, ``dllp_valid`` and ``tx_grant`` are low and ``eg_flush`` is high. When
+The bench numbers the rising edges of ``clk`` from the fall of ``rst_n``, wherever in the period
+it falls, so edge 1 is the first edge after the fall. The core is reset at edge 3. From edge 3 to
+the second edge after ``rst_n`` rises, ``rx_ready``, ``eg_valid``, ``dllp_valid`` and ``tx_grant``
+must be low and ``eg_flush`` high, so no beat or DLLP is taken there. The APB side is checked the
+same way on ``pclk``: from the third rising edge after ``presetn`` falls to the second after it
+rises, ``apb_pready`` and ``apb_pslverr`` must be low, whatever access is in progress. When
 ``eg_flush`` is first seen, the switch core drops its unfinished TLPs and the reference drops
 everything that had not left. ``rx_ready`` must rise within 600 cycles of the release and stay high
 until the next core reset, and ``eg_flush`` must be low once it has risen.
@@ -173,11 +179,12 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        queue (two seeds); then, twice on each VC, NP and Cpl TLPs that take dedicated credits 64
        TLPs apart in their queue, the older one held behind a P in the stopped P queue (see below);
        with seed 1, pairs of TLPs with data on every dedicated pool in consecutive chunks (Data room
-       behind a dedicated charge); two header credits in every dedicated pool and 114 in each
-       shared pool, ``UPDATE_TIMER`` 512
+       behind a dedicated charge); with seed 2, an UpdateFC that meets a beat FIFO backlog (UpdateFC
+       met by a backlog); two header credits in every dedicated pool and 114 in each shared pool,
+       ``UPDATE_TIMER`` 512
      - held beats, the 8-beat bound after ``eg_stop`` (R3, ``stop_overrun_beats``), ordering, the
        return rule with two TLPs of one dedicated pool outstanding and far apart, the data room that
-       a dedicated charge leaves for the next chunk
+       a dedicated charge leaves for the next chunk, ``RX_ERRORS`` bit 2 with an exact partner
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
@@ -204,14 +211,18 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``core_reset``
      - single TLPs trickled on queues 0 and 7 across several pairs with the egress idle, from the
        first release and again after a core reset in mid-traffic (see Trickle over stale links);
-       core reset alone in mid-traffic, then a core reset in which the partner's InitFC2 of VC2 and
+       core reset alone in mid-traffic; 16 core resets in mid-traffic with ``rst_n`` falling at
+       sixteen phases of the ``clk`` period (see Reset at every phase); a core reset in which the
+       partner's InitFC2 of VC2 and
        VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then a beat out of
        sequence and a stream of TLPs with single NOPs between them, each followed by a read and a
        write of 1 to ``RX_ERRORS``, and a core reset that restores the stream
      - R11, flush, initialisation on both sides, ``CORE_STATUS``, the error bits and their
        clearing, the next pair of a tail pair that the egress is in (S2)
    * - ``apb_reset``
-     - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; core register
+     - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; 16 APB
+       resets at sixteen phases of the ``pclk`` period during back-to-back reads (see Reset at
+       every phase); core register
        accesses during a core reset and in the first ``pclk`` cycle after it ends; six configuration
        writes back to back from the first ``pclk`` cycle after a core release, one of which must
        meet the snapshot; an APB reset while the core loads its configuration, then a core reset;
@@ -508,6 +519,51 @@ What is not checked
   check only that it never passes an older one. The ``younger_p`` case (Younger P in the same
   beat below) checks it on its own, and the case in Dedicated TLPs far apart sends the P only
   after the first TLPs have left.
+
+Reset at every phase
+--------------------
+
+The interface note requires every port to be closed from the edge at which the logic behind it
+is reset. ``core_reset`` runs 16 core resets in mid-traffic, with ``rst_n`` falling at (*i* + 0.5)
+/ 16 of the ``clk`` period after a rising edge for trial *i*. The partner keeps ``rx_valid`` high at
+every edge of the reset (an empty beat 0 until it holds its first flit), the DLLP sink keeps
+``dllp_ready`` high, and the neighbour presents a set of four candidates at the edge before the
+fall, which edge 3 answers. In the odd trials ``dllp_ready`` is held low from 30 cycles before the
+fall up to edge 2, so that a DLLP is waiting at edge 3. ``RX_ERRORS`` is read before each fall.
+
+``apb_reset`` runs 16 APB resets while the core carries traffic. Back-to-back reads of ``ID``,
+``STATUS``, ``TC_MAP`` and ``DED_CREDITS`` run on the APB port, and ``presetn`` falls at (*i* +
+0.5) / 16 of the ``pclk`` period. In the even trials edge 2 after the fall is a setup edge, so the
+access phase of that read falls on edge 3. The read waits in its access phase up to edge 7 and is
+then dropped, and ``ID`` is read in the first ``pclk`` cycle after ``presetn`` rises.
+
+On the RTL of 78e15b9, every core reset failed at
+edge 3 (``rx_ready high in core reset (edge 3 after rst_n fell)``, with ``eg_flush`` low and, in
+some trials, ``tx_grant`` 1111 or ``dllp_valid`` high), and every even APB trial failed with
+``apb_pready 1 apb_pslverr 0 at pclk edge 3 after presetn fell``.
+
+UpdateFC met by a backlog
+-------------------------
+
+The return rule assumes that the partner applies our UpdateFC, taken at edge *T*, to exactly the
+TLPs whose first beat is presented at *T* + 40 or later. The partner of the bench does this for
+every TLP, and the last case of ``egress_random`` with seed 2 puts a backlog in the beat FIFO
+where it decides. A core reset loads ``TC_MAP`` 0024h, 0004_0001h in every dedicated P pool,
+0008_003Ch in the shared P pool, ``UPDATE_THRESHOLD`` 0001_0001h and ``UPDATE_TIMER`` 2000. Then:
+
+* A VC1 MWr of 7 data credits is held in queue 3 by ``eg_stop[3]``. The partner charges it to the
+  shared P pool, which keeps one data credit.
+* A VC0 MWr of 4 data credits fills VC0's dedicated P pool and leaves. The bench finds *T* on the
+  port, the edge at which our UpdateFC for that pool is taken.
+* Flits follow back to back from *T* + 38. The beat at *T* + 38 holds four minimum VC2 NP TLPs, each
+  followed by a single NOP, which leaves about three beats in the beat FIFO. TLP A, a VC0 MWr of
+  one data credit, is presented at *T* + 39 and goes to the shared P pool. TLP B, a VC0 MWr of 4
+  data credits, is presented at *T* + 52 and goes to the refilled dedicated pool.
+
+``RX_ERRORS`` must then read 0. The bench also checks that the four TLPs went to the pools above
+and that A and B were presented at exactly *T* + 39 and *T* + 52. On the RTL of 78e15b9 the case
+failed with
+``RX_ERRORS 00000004 after A (1 data credit, cycle 24492) and B (4 data credits, cycle 24505)``.
 
 Open quad picked as it completes
 --------------------------------

@@ -29,6 +29,11 @@ package fcm_tb_pkg;
         logic [31:0] dw[$];
     endclass
 
+    class flit_plan_c;
+        tlp_c tlps[$];
+        int   at[$];               // flit DW of each TLP's first DW
+    endclass
+
     class cand_c;
         int vc;
         int cls;

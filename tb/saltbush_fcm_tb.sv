@@ -214,6 +214,8 @@ module saltbush_fcm_tb;
     bit          nop_mode = 0;             // single NOPs between TLPs, no credit check
     bit          back_to_back = 0;         // a beat in every cycle, no idle cycles between flits
     int          beat_starts_max = 0;      // TLP starts a beat before the partner pads it, 0 no limit
+    bit          reset_rx_busy = 0;        // rx_valid high through a core reset
+    int          reset_dllp_ready = 0;     // in a core reset: 0 low, 1 high, 2 high from edge 3
 
     // GENERATOR MODES
     localparam int GEN_NONE   = 0;
@@ -480,6 +482,20 @@ module saltbush_fcm_tb;
         p_use_d[pool] = (p_use_d[pool] + data) & 4095;
     endfunction
 
+    // Dedicated pool if header and data both fit, else shared, else -1
+    function automatic int partner_pool(tlp_c t);
+        if (p_fits(t.queue, t.data_cr)) return t.queue;
+        if (p_got1[12 + t.cls] && p_fits(12 + t.cls, t.data_cr)) return 12 + t.cls;
+        return -1;
+    endfunction
+
+    function automatic void partner_place(tlp_c t, int pool);
+        p_charge(pool, t.data_cr);
+        t.pool = pool;
+        t.seq = next_seq++;
+        queue_dws[t.queue] += t.dw.size();
+    endfunction
+
     // Oldest TLP that fits; NP and Cpl never pass an older P of their VC
     function automatic tlp_c partner_pick();
         tlp_c        t;
@@ -496,16 +512,10 @@ module saltbush_fcm_tb;
         for (int i = 0; i < pend.size() && i < 48; i++) begin
             t = pend[i];
             pool = -1;
-            if (!queue_blocked[t.queue] && !(t.cls != CLS_P && p_blocked[t.vc]) && p_vc_ready(t.vc)) begin
-                if (p_fits(t.queue, t.data_cr)) pool = t.queue;
-                else if (p_got1[12 + t.cls] && p_fits(12 + t.cls, t.data_cr)) pool = 12 + t.cls;
-            end
+            if (!queue_blocked[t.queue] && !(t.cls != CLS_P && p_blocked[t.vc]) && p_vc_ready(t.vc)) pool = partner_pool(t);
             if (pool >= 0) begin
-                p_charge(pool, t.data_cr);
-                t.pool = pool;
                 pend.delete(i);
-                t.seq = next_seq++;
-                queue_dws[t.queue] += t.dw.size();
+                partner_place(t, pool);
                 return t;
             end
             queue_blocked[t.queue] = 1'b1;
@@ -569,6 +579,31 @@ module saltbush_fcm_tb;
         end
     endfunction
 
+    // A planned flit places each TLP at its own DW and NOPs everywhere else. The partner decides
+    // each pool when the beat of the TLP's first DW is due, as for any flit.
+    flit_plan_c  flit_plans[$];
+
+    function automatic void partner_build_planned_flit();
+        flit_plan_c plan;
+        tlp_c       t;
+        int         pool;
+        plan = flit_plans.pop_front();
+        for (int d = 0; d < FLIT_TLP_DW; d++) flit[d] = 32'd0;
+        foreach (plan.tlps[i]) begin
+            t = plan.tlps[i];
+            partner_dllps_until(cycle + plan.at[i] / 16);
+            pool = partner_pool(t);
+            if (pool < 0) begin
+                fail($sformatf("bench: planned TLP of queue %0d at flit DW %0d fits no pool", t.queue, plan.at[i]));
+                pool = 12 + t.cls;
+            end
+            partner_place(t, pool);
+            for (int k = 0; k < t.dw.size(); k++) flit[plan.at[i] + k] = t.dw[k];
+            flit_starts[2'(plan.at[i] / 16)].push_back(t);
+            flit_ends[2'((plan.at[i] + t.dw.size() - 1) / 16)].push_back(t);
+        end
+    endfunction
+
     function automatic void partner_build_flit();
         bit   padding;
         bit   padded;
@@ -576,13 +611,19 @@ module saltbush_fcm_tb;
         tlp_c t;
         int   index;
         int   starts;
+        int   d_start;
         padding = 0;
         padded = 0;
+        d_start = 0;
         dws = 0;
         t = cur;
         index = cur_index;
         starts = 0;
-        for (int d = 0; d < FLIT_TLP_DW; d++) begin
+        if (flit_plans.size() > 0 && t == null) begin
+            partner_build_planned_flit();
+            d_start = FLIT_TLP_DW;
+        end
+        for (int d = d_start; d < FLIT_TLP_DW; d++) begin
             // a NOP run lasts to the end of its beat, and the next beat tries again
             if (d % 16 == 0) begin
                 padding = 0;
@@ -962,6 +1003,9 @@ module saltbush_fcm_tb;
     bit          dllp_held = 0;
     logic [31:0] held_dllp;
     int unsigned rst_low_edges = 0;
+    int unsigned rst_edges_seen = 0;
+    bit          async_fall = 0;       // rst_n dropped between two steps
+    bit          reset_acted = 0;
     int unsigned since_release = 100000;
     bit          flush_seen = 0;
     bit          armed = 0;            // reset has acted once, outputs can be judged
@@ -997,31 +1041,43 @@ module saltbush_fcm_tb;
     endtask
 
     // RESETS AND WHAT THEY HOLD
+    // rst_low_edges numbers the coming rising edge of clk from the fall of rst_n, which a phase
+    // trial can place anywhere in the period. The core is reset at edge 3 and stays in reset up to
+    // the second edge after rst_n rises, and in that time no port may take a transfer.
+    always @(posedge clk) begin
+        if (!rst_n) rst_edges_seen++;
+    end
+
     task automatic reset_step();
         bit falling;
-        falling = core_reset_req && rst_n;
+        falling = (core_reset_req && rst_n) || async_fall;
         if (!core_reset_req && !rst_n) begin
             load_core_config();
             since_release = 0;
             load_wait_seen = 0;
         end
+        if (core_reset_req && rst_n) rst_edges_seen = 0;
         rst_n = !core_reset_req;
         if (falling) begin
             partner_reset();
             for (int i = 0; i < 8; i++) pred_on[i] = 0;
             flush_seen = 0;
+            async_fall = 0;
         end
-        if (!rst_n) rst_low_edges++;
-        else rst_low_edges = 0;
-        if (rst_low_edges >= 4) armed = 1;
+        rst_low_edges = rst_n ? 0 : rst_edges_seen + 1;
+        if (rst_low_edges >= 3) begin
+            armed = 1;
+            reset_acted = 1;
+        end
         if (rst_n) since_release++;
+        if (rst_n && since_release > 2) reset_acted = 0;
 
-        if (rst_low_edges >= 4) begin
-            if (rx_ready !== 1'b0) fail("rx_ready high in core reset");
-            if (eg_valid !== 1'b0) fail("eg_valid high in core reset");
-            if (dllp_valid !== 1'b0) fail("dllp_valid high in core reset");
-            if (tx_grant !== 4'd0) fail("tx_grant in core reset");
-            if (eg_flush !== 1'b1) fail("eg_flush low in core reset");
+        if (reset_acted) begin
+            if (rx_ready !== 1'b0) fail($sformatf("rx_ready high in core reset (%s)", reset_edge_name()));
+            if (eg_valid !== 1'b0) fail($sformatf("eg_valid high in core reset (%s)", reset_edge_name()));
+            if (dllp_valid !== 1'b0) fail($sformatf("dllp_valid high in core reset (%s)", reset_edge_name()));
+            if (tx_grant !== 4'd0) fail($sformatf("tx_grant %b in core reset (%s)", tx_grant, reset_edge_name()));
+            if (eg_flush !== 1'b1) fail($sformatf("eg_flush low in core reset (%s)", reset_edge_name()));
         end
         if (rst_low_edges > 0 || since_release < 2) begin
             rx_ready_up = 0;
@@ -1039,6 +1095,11 @@ module saltbush_fcm_tb;
             reference_reset();
         end
     endtask
+
+    function automatic string reset_edge_name();
+        if (!rst_n) return $sformatf("edge %0d after rst_n fell", rst_low_edges);
+        return $sformatf("edge %0d after rst_n rose", since_release);
+    endfunction
 
     // SWITCH CORE
     task automatic egress_step();
@@ -1191,7 +1252,7 @@ module saltbush_fcm_tb;
         int pos;
         pos = int'(cycle % FRAME_CYCLES);
         ready = (dllp_mode == 0) && (pos == 0 || pos == 7 || pos == 14 || pos == 21 || pos == 28);
-        if (core_reset_req) ready = 0;
+        if (core_reset_req) ready = (reset_dllp_ready == 1) || (reset_dllp_ready == 2 && rst_low_edges >= 3);
         dllp_ready = ready;
 
         if (dllp_held && rst_low_edges == 0) begin
@@ -1202,13 +1263,15 @@ module saltbush_fcm_tb;
         if (armed && dllp_valid === 1'b1) begin
             if (ready) begin
                 our_dllps++;
-                if (rst_low_edges == 0) check_our_dllp(dllp_data);
-                if (dllp_kind(dllp_data) == FC_UPDATE) begin
-                    update_taken[dllp_pool(dllp_data)] = cycle;
-                    update_offered[dllp_pool(dllp_data)] = dllp_offered;
+                if (rst_low_edges == 0) begin
+                    check_our_dllp(dllp_data);
+                    if (dllp_kind(dllp_data) == FC_UPDATE) begin
+                        update_taken[dllp_pool(dllp_data)] = cycle;
+                        update_offered[dllp_pool(dllp_data)] = dllp_offered;
+                    end
+                    dl_time.push_back(cycle + DLLP_DELAY);
+                    dl_word.push_back(dllp_data);
                 end
-                dl_time.push_back(cycle + DLLP_DELAY);
-                dl_word.push_back(dllp_data);
             end else begin
                 dllp_held = 1;
                 held_dllp = dllp_data;
@@ -1230,8 +1293,10 @@ module saltbush_fcm_tb;
         bit   valid;
         int   beat;
         tlp_c taken[$];
+        bit   blank;
         valid = 0;
         beat = 0;
+        blank = 0;
 
         // credits of our granted TLPs come back after the partner's delay
         while (!tx_ret_hold && tr_time.size() > 0 && tr_time[0] <= cycle) begin
@@ -1246,6 +1311,12 @@ module saltbush_fcm_tb;
             P_RESET: begin
                 if (!core_reset_req && rx_ready === 1'b0) p_state = P_HOLD;
                 if (core_reset_req && rst_low_edges >= 4) p_state = P_HOLD;
+
+                // an empty beat 0 on the port in every cycle up to the hold
+                if (reset_rx_busy && p_state == P_RESET) begin
+                    valid = 1;
+                    blank = 1;
+                end
             end
             P_HOLD: begin
                 if (!flit_open) partner_build_flit();
@@ -1271,8 +1342,8 @@ module saltbush_fcm_tb;
             rx_beat = 2'd2;
             bad_beat = 0;
         end
-        for (int k = 0; k < 16; k++) rx_data[32 * k +: 32] = valid ? flit[16 * beat + k] : 32'd0;
-        if (!valid) return;
+        for (int k = 0; k < 16; k++) rx_data[32 * k +: 32] = (valid && !blank) ? flit[16 * beat + k] : 32'd0;
+        if (!valid || blank) return;
 
         if (rx_ready !== 1'b1) begin
             if (p_state == P_RUN) fail("rx_ready low outside core reset");
@@ -1406,6 +1477,33 @@ module saltbush_fcm_tb;
     int unsigned apb_end_edge = 0;         // rising edge of pclk that ends the last access
 
     always @(posedge pclk) pclk_edges++;
+
+    // APB PORTS IN AN APB RESET
+    // From the third rising edge of pclk after presetn falls to the second after it rises, no
+    // access may end. Outputs are read 1 ns before the edge that samples them.
+    int unsigned apb_fall_edge = 0;
+    int unsigned apb_rise_edge = 0;
+    bit          apb_reset_seen = 0;
+
+    always @(negedge presetn) begin
+        apb_fall_edge = pclk_edges;
+        apb_reset_seen = 1;
+    end
+
+    always @(posedge presetn) apb_rise_edge = pclk_edges;
+
+    always @(negedge pclk) begin
+        int unsigned after_fall;
+        int unsigned after_rise;
+        #4.0;
+        after_fall = pclk_edges + 1 - apb_fall_edge;
+        after_rise = pclk_edges + 1 - apb_rise_edge;
+        if (apb_reset_seen && after_fall >= 3 && (!presetn || (apb_rise_edge >= apb_fall_edge && after_rise <= 2))) begin
+            if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+                fail($sformatf("apb_pready %b apb_pslverr %b at pclk edge %0d after presetn fell (%s)", apb_pready, apb_pslverr,
+                               after_fall, presetn ? $sformatf("edge %0d after it rose", after_rise) : "still low"));
+        end
+    end
 
     task automatic apb_access(input bit write, input int addr, input int wdata, output int rdata, output bit error,
                               input bit at_once = 0);
@@ -1910,6 +2008,96 @@ module saltbush_fcm_tb;
                 for (int vc = 0; vc < 4; vc++) data_room_case(vc, offset);
             end
         end
+        if (seed == 2) backlog_return_case();
+    endtask
+
+    // UPDATEFC MET BY A BEAT FIFO BACKLOG
+    // Our UpdateFC that refills VC0's dedicated P pool is taken at edge T. The partner applies it
+    // from T + 40, so it charges TLP A, first presented at T + 39, to the shared P pool and TLP B,
+    // at T + 52, to the refilled dedicated pool. The beat at T + 38 alternates minimum VC2 NP TLPs
+    // with single NOPs, which leaves about three beats in the beat FIFO, so A reaches the charge
+    // late. A held VC1 TLP keeps the shared P pool at one data credit, so a block that charges A
+    // to the dedicated pool finds no room for B and sets RX_ERRORS[2].
+    task automatic backlog_return_case();
+        flit_plan_c  plan[4];
+        tlp_c        held;
+        tlp_c        fill;
+        tlp_c        a;
+        tlp_c        b;
+        int unsigned previous;
+        int unsigned taken;
+        int          n;
+        int          rdata;
+
+        // TC0 to TC2 on VC0 to VC2, 60 shared P headers and 8 shared P data credits
+        nb_on = 0;
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        apb_write(ADDR_TC_MAP, 32'h0000_0024);
+        for (int v = 0; v < 4; v++) apb_write(ADDR_DED + 12 * v, 32'h0004_0001);
+        apb_write(ADDR_SHARED, 32'h0008_003c);
+        apb_write(ADDR_THRESHOLD, 32'h0001_0001);
+        apb_write(ADDR_TIMER, 2000);
+        core_reset_cycle(20);
+        wait_until_init(3000);
+
+        // a VC1 TLP of 7 data credits held in its queue on shared P, then 4 data credits through
+        // VC0's dedicated P pool
+        stop_mask = 12'h008;
+        held = make_tlp(3, 8'h40, 0, 0, 28);
+        pend.push_back(held);
+        wait_placed(500);
+        fill = make_tlp(0, 8'h40, 0, 0, 16);
+        previous = update_taken[0];
+        pend.push_back(fill);
+        wait_placed(500);
+        while (flit_open) @(posedge clk);
+        partner_on = 0;
+        n = 0;
+        while (update_taken[0] == previous && n < 2000) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= 2000) fail("bench: no UpdateFC of VC0 P after its dedicated credits left");
+        taken = update_taken[0];
+        if (inc_h[0] != 1 || inc_d[0] != 4)
+            fail($sformatf("bench: UpdateFC of VC0 P at %0d returns %0d H %0d D, expected 1 H 4 D", taken, inc_h[0], inc_d[0]));
+
+        // back-to-back flits from T + 38: the NP beat and A, two empty flits, B in beat 2
+        for (int f = 0; f < 4; f++) plan[f] = new();
+        for (int i = 0; i < 4; i++) begin
+            plan[0].tlps.push_back(make_sized_tlp(7, 3));
+            plan[0].at.push_back(4 * i);
+        end
+        a = make_tlp(0, 8'h40, 0, 0, 1);
+        plan[0].tlps.push_back(a);
+        plan[0].at.push_back(16);
+        b = make_tlp(0, 8'h40, 0, 0, 16);
+        plan[3].tlps.push_back(b);
+        plan[3].at.push_back(32);
+        while (cycle < taken + 37) @(posedge clk);
+        foreach (plan[f]) flit_plans.push_back(plan[f]);
+        back_to_back = 1;
+        partner_on = 1;
+        n = 0;
+        while (!b.complete && n < 100) begin
+            @(posedge clk);
+            n++;
+        end
+        back_to_back = 0;
+        if (a.rx_cycle != taken + 39 || b.rx_cycle != taken + 52)
+            fail($sformatf("bench: TLPs A and B presented at %0d and %0d, UpdateFC taken at %0d", a.rx_cycle, b.rx_cycle, taken));
+        if (held.pool != 12 || fill.pool != 0 || a.pool != 12 || b.pool != 0)
+            fail($sformatf("bench: held TLP, fill, A and B charged to pools %0d %0d %0d %0d, expected 12 0 12 0", held.pool,
+                           fill.pool, a.pool, b.pool));
+
+        cycles(40);
+        apb_read(ADDR_RX_ERRORS, rdata);
+        if (rdata != 0)
+            fail($sformatf("RX_ERRORS %08h after A (1 data credit, cycle %0d) and B (4 data credits, cycle %0d) of VC0 P, with our UpdateFC of that pool taken at %0d and a beat FIFO backlog at A; expected 0",
+                           rdata, a.rx_cycle, b.rx_cycle, taken));
+        stop_mask = '0;
+        wait_delivered(2000);
     endtask
 
     // DATA ROOM BEHIND A DEDICATED CHARGE
@@ -2725,6 +2913,7 @@ module saltbush_fcm_tb;
     endtask
 
     task automatic core_reset_cycle(int hold);
+        if (!scoreboard_off) apb_expect(ADDR_RX_ERRORS, 0, "RX_ERRORS before a core reset");
         core_reset_req = 1;
         cycles(hold);
         core_reset_req = 0;
@@ -2748,6 +2937,48 @@ module saltbush_fcm_tb;
         end
         if ((queue_dws[queue] - start_dws) / 32 < 3)
             fail($sformatf("bench: queue %0d crossed fewer than 3 pair boundaries in its trickle", queue));
+    endtask
+
+    // RESET AT EVERY PHASE
+    // rst_n falls in mid-traffic at sixteen phases of the clk period, with rx_valid and dllp_ready
+    // high at every edge of the reset. Odd trials hold dllp_ready low from 30 cycles before the
+    // fall up to edge 2, so that a DLLP waits on the port at edge 3. The neighbour presents sets up
+    // to the fall, so that edge 3 answers one, and stops until initialisation is complete, because
+    // a received TLP completes the partner's initialisation at a cycle that is not specified.
+    task automatic reset_phase_trials();
+        gen_mode = GEN_RANDOM;
+        gen_max_len = 20;
+        gen_queues = 12'hfff;
+        partner_tlps_on = 1;
+        nb_count = 4;
+        eg_ready_pct = 70;
+        for (int trial = 0; trial < 16; trial++) begin
+            nb_on = 1;
+            cycles(250);
+            apb_expect(ADDR_RX_ERRORS, 0, "RX_ERRORS before a core reset");
+            if (trial % 2 == 1) dllp_mode = 1;
+            reset_dllp_ready = (trial % 2 == 1) ? 2 : 1;
+            cycles(30);
+            reset_rx_busy = 1;
+            @(posedge clk);
+            #(period_ns * (real'(trial) + 0.5) / 16.0);
+            core_reset_req = 1;
+            rst_n = 1'b0;
+            rst_edges_seen = 0;
+            async_fall = 1;
+            cycles(1);
+            nb_on = 0;
+            cycles(19);
+            dllp_mode = 0;
+            reset_dllp_ready = 0;
+            reset_rx_busy = 0;
+            core_reset_req = 0;
+            cycles(2);
+            wait_until_init(3000);
+        end
+        nb_count = 0;
+        nb_on = 1;
+        eg_ready_pct = 100;
     endtask
 
     task automatic test_core_reset();
@@ -2774,6 +3005,8 @@ module saltbush_fcm_tb;
         gen_mode = GEN_RANDOM;
         nb_on = 1;
         cycles(1500);
+
+        reset_phase_trials();
 
         // InitFC2 of VC 2 and 3 lost: VC 2 completes on a TLP, VC 3 on an UpdateFC
         nb_on = 0;
@@ -2820,6 +3053,46 @@ module saltbush_fcm_tb;
         cycles(1000);
     endtask
 
+    // APB RESET AT EVERY PHASE
+    // Back-to-back reads run while presetn falls at one of sixteen phases of the pclk period. In
+    // even trials edge 2 after the fall is a setup edge, so the access phase falls on edge 3. The
+    // access waiting in the reset keeps its access phase up to edge 7 and is then dropped.
+    task automatic apb_reset_trial(int trial);
+        int addresses[4] = '{ADDR_ID, ADDR_STATUS, ADDR_TC_MAP, ADDR_DED};
+        int lead;
+        bit ended;
+        lead = trial % 2;
+        @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'(addresses[trial % 4]);
+        fork
+            begin
+                @(posedge pclk);
+                repeat (lead) @(posedge pclk);
+                #((real'(trial) + 0.5) * 10.0 / 16.0);
+                presetn = 1'b0;
+                apb_known = 0;
+            end
+            begin
+                for (int n = 0; n < lead + 8; n++) begin
+                    #4.0;
+                    ended = apb_penable && apb_pready === 1'b1;
+                    @(negedge pclk);
+                    if (!apb_penable) apb_penable = 1'b1;
+                    else if (ended) apb_penable = 1'b0;
+                end
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+            end
+        join
+        repeat (2) @(negedge pclk);
+        presetn = 1'b1;
+        apb_reset_copy();
+        apb_expect(ADDR_ID, 32'h5342_4643, $sformatf("ID in the first cycle after APB reset trial %0d", trial), 1);
+    endtask
+
     task automatic test_apb_reset();
         int          rdata;
         int unsigned fall_edge;
@@ -2839,6 +3112,11 @@ module saltbush_fcm_tb;
         apb_expect(ADDR_ID, 32'h5342_4643, "ID in the first cycle after the APB reset", 1);
         check_reset_values("after the APB reset");
         cycles(1500);
+        for (int trial = 0; trial < 16; trial++) begin
+            apb_reset_trial(trial);
+            cycles(100);
+        end
+        check_reset_values("after the APB resets at every phase");
         program_config();
 
         // core register access during the core reset, and in the first pclk cycle after it ends
