@@ -26,10 +26,14 @@ The step contains these models:
   beat with NOPs and tries again in the next beat. The partner picks the oldest waiting TLP that
   fits, never lets an NP or Cpl TLP pass an older P of its VC, and charges dedicated credits first
   and then shared credits, as PCIe does, against its own view of our InitFC and UpdateFC DLLPs.
-  It records a pool's limits from our InitFC1, or from our InitFC2 when the block has moved on
-  before sending that pool's InitFC1, as PCIe allows. This matters for the shared pools, which
-  come last. Each flit carries one DLLP of the partner's own flow control for our transmit gate:
-  InitFC1, then InitFC2, then UpdateFC for the credits of our granted TLPs. For a few flits of
+  It records a pool's limits from the first of our InitFC1 and InitFC2 for that pool, as PCIe
+  allows. Each flit carries one DLLP of the partner's own flow control for our transmit gate. The
+  partner initialises each VC that it enables on its own, as PCIe requires, and sends the shared
+  pools with VC0. Its rounds list the pools of every VC still initialising, and a VC moves to
+  FC_INIT2 at the end of a round once our P, NP and Cpl values are recorded, and on to UpdateFC
+  once our InitFC2 or UpdateFC has followed. UpdateFC DLLPs carry the credits of our granted TLPs,
+  and they take turns with the InitFC DLLPs while a VC initialises. By default all four VCs start
+  at the release. For a few flits of
   ``burst`` the partner drops the idle cycles and sends a beat in every cycle, which the interface
   allows.
 * **Link layer DLLP sink.** ``dllp_ready`` is high for one cycle per flit.
@@ -83,15 +87,26 @@ partner's dedicated limits per VC and class, the shared limits per class, our co
 the initialisation state per VC. It applies each FC DLLP of a beat 3 taken in cycle *u* before the
 set of cycle *u*, charges each candidate to dedicated credits if header and data both fit, else to
 shared credits, else refuses it with every later candidate, and refuses in full the three sets
-after a refusal. Counters use the PCIe modulo check, and an InitFC value of 0 is infinite.
+after a refusal. Counters use the PCIe modulo check, and an InitFC value of 0 is infinite. A pool's
+values come from the first InitFC1 or InitFC2 of that pool. A VC is complete once P, NP and Cpl are
+recorded and a later InitFC2, UpdateFC or received TLP of the VC follows.
 
 Our own DLLPs are checked as follows:
 
-* After each core release the first DLLP is InitFC1 of VC0 P, and the first InitFC2 is again
-  that of VC0 P. InitFC1 and InitFC2 DLLPs follow the order VC0 to VC3 (P, NP, Cpl) and the three
-  shared pools, and carry the credits that the core loaded.
-* InitFC2 comes only after the partner's InitFC1 of all four VCs has been taken, and UpdateFC only
-  after the partner's initialisation is complete for all four VCs.
+* After each core release the first DLLP is InitFC1 of VC0 P. Every InitFC carries the credits
+  that the core loaded.
+* Each VC has its own phase: not started, InitFC1, InitFC2 and UpdateFC, with the shared pools
+  in VC0's phase. VC1 to VC3 start only after a partner InitFC of that VC has been taken, and a
+  VC starts with InitFC1.
+* InitFC DLLPs come in rounds in pool order (P, NP, Cpl of VC0 to VC3, then the shared pools),
+  and a round passes over no pool of a VC that is still initialising. A VC changes phase only
+  between rounds, after a round that listed all its pools. It may leave InitFC1 only if the
+  partner's P, NP and Cpl values were taken before the DLLP that ended that round, and InitFC2
+  only if the partner's initialisation of the VC was complete by then. It must move on when that
+  partner DLLP came 40 cycles or more before the last DLLP of the round was offered. The margin
+  stands for the decode latency, which the bench does not pin down.
+* UpdateFC of a pool comes only after its VC has left InitFC2 as above, and two UpdateFC DLLPs
+  never follow each other while a VC still initialises, because the two kinds take turns.
 * At every UpdateFC, the credits advertised beyond the configured ones, summed over the five pools
   of a class, do not exceed the credits of the TLPs of that class that have left the egress, and no
   dedicated pool gets more than its own VC released. At the end of a run, after the drain and the
@@ -111,8 +126,6 @@ Our own DLLPs are checked as follows:
   than both thresholds is then due only by its timer, and at most one of any four consecutive
   UpdateFC DLLPs may be one.
 * A DLLP offered with ``dllp_ready`` low does not change.
-* A pool that no InitFC advertised before the first UpdateFC is reported. The interface note lets
-  the block leave the InitFC rounds part way, so this is not failed.
 
 The register model counts received TLPs, egress TLPs and grants per VC, DLLPs sent and FC DLLPs
 received, from the same events. The counters are compared at the end of every run, when no traffic
@@ -214,11 +227,12 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        core reset alone in mid-traffic; 16 core resets in mid-traffic with ``rst_n`` falling at
        sixteen phases of the ``clk`` period (see Reset at every phase); a core reset in which the
        partner's InitFC2 of VC2 and
-       VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then a beat out of
+       VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then VCs started one
+       by one by the partner (see VCs started one by one); then a beat out of
        sequence and a stream of TLPs with single NOPs between them, each followed by a read and a
        write of 1 to ``RX_ERRORS``, and a core reset that restores the stream
-     - R11, flush, initialisation on both sides, ``CORE_STATUS``, the error bits and their
-       clearing, the next pair of a tail pair that the egress is in (S2)
+     - R11, flush, initialisation on both sides and per VC, ``CORE_STATUS``, the error bits and
+       their clearing, the next pair of a tail pair that the egress is in (S2)
    * - ``apb_reset``
      - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; 16 APB
        resets at sixteen phases of the ``pclk`` period during back-to-back reads (see Reset at
@@ -541,6 +555,25 @@ On the RTL of 78e15b9, every core reset failed at
 edge 3 (``rx_ready high in core reset (edge 3 after rst_n fell)``, with ``eg_flush`` low and, in
 some trials, ``tx_grant`` 1111 or ``dllp_valid`` high), and every even APB trial failed with
 ``apb_pready 1 apb_pslverr 0 at pclk edge 3 after presetn fell``.
+
+VCs started one by one
+----------------------
+
+At DL_Init a PCIe partner initialises VC0 alone, and other VCs only when they are enabled. The
+last init case of ``core_reset`` follows that order after a core reset:
+
+* The partner sends InitFC1 of VC0 (and of the shared pools) only, and InitFC2 once it has our
+  values. VC0 must complete on both sides, ``CORE_STATUS`` must read 11h, and for 1,500 cycles VC0
+  TLPs must reach the egress with their credits returned by UpdateFC, and VC0 candidates must be
+  granted. No other VC may start, and a VC1 candidate behind a VC0 candidate is refused.
+* VC1 then starts under VC0 traffic and must complete (``CORE_STATUS`` 31h), with InitFC and
+  UpdateFC taking turns while it initialises.
+* VC2 sends InitFC1 for its P pool only and VC3 for P and NP only, and each then sends only
+  InitFC2 for P, NP and Cpl once it has our values. The gate must take the missing values from
+  InitFC2, both VCs must complete on both sides (``CORE_STATUS`` F1h), and their candidates must be
+  granted.
+
+The DLLP checks above apply throughout.
 
 UpdateFC met by a backlog
 -------------------------

@@ -116,6 +116,19 @@ package fcm_tb_pkg;
         endcase
     endfunction
 
+    function automatic int dllp_header_credits(logic [31:0] dllp);
+        return int'(dllp[23:16]);
+    endfunction
+
+    function automatic int dllp_data_credits(logic [31:0] dllp);
+        return int'(dllp[11:0]);
+    endfunction
+
+    // VC whose phase a pool follows; the shared pools go with VC0
+    function automatic int pool_vc(int pool);
+        return (pool < 12) ? pool / 3 : 0;
+    endfunction
+
     function automatic int dllp_pool(logic [31:0] dllp);
         int cls;
         cls = int'(dllp[29:28]);
@@ -150,7 +163,8 @@ package fcm_tb_pkg;
         int sh_lim_d[3];
         int sh_use_h[3];
         int sh_use_d[3];
-        bit init1[12];
+        bit recorded[12];          // partner's values of the pool taken from an InitFC
+        bit sh_recorded[3];
         bit done[4];
         int blocked_until;
         int late_cycle[$];
@@ -171,7 +185,7 @@ package fcm_tb_pkg;
                 ded_lim_d[p] = 0;
                 ded_use_h[p] = 0;
                 ded_use_d[p] = 0;
-                init1[p] = 0;
+                recorded[p] = 0;
             end
             for (int c = 0; c < 3; c++) begin
                 sh_inf_h[c] = 0;
@@ -180,6 +194,7 @@ package fcm_tb_pkg;
                 sh_lim_d[c] = 0;
                 sh_use_h[c] = 0;
                 sh_use_d[c] = 0;
+                sh_recorded[c] = 0;
             end
             for (int v = 0; v < 4; v++) done[v] = 0;
             blocked_until = -1;
@@ -188,10 +203,12 @@ package fcm_tb_pkg;
             late_data.delete();
         endfunction
 
-        function bit vc_init1(int vc);
-            return init1[3 * vc] && init1[3 * vc + 1] && init1[3 * vc + 2];
+        function bit vc_recorded(int vc);
+            return recorded[3 * vc] && recorded[3 * vc + 1] && recorded[3 * vc + 2];
         endfunction
 
+        // The first InitFC1 or InitFC2 of a pool gives its values. Once P, NP and Cpl of a VC are
+        // recorded, a later InitFC2 or UpdateFC of the VC, or a received TLP, completes it.
         function void dllp(logic [31:0] word);
             int kind;
             int pool;
@@ -200,14 +217,15 @@ package fcm_tb_pkg;
             kind = dllp_kind(word);
             if (kind == FC_NONE) return;
             pool = dllp_pool(word);
-            hdr = int'(word[23:16]);
-            data = int'(word[11:0]);
+            hdr = dllp_header_credits(word);
+            data = dllp_data_credits(word);
             if (pool >= 12) begin
-                if (kind == FC_INIT1) begin
+                if (kind != FC_UPDATE && !sh_recorded[pool - 12]) begin
                     sh_lim_h[pool - 12] = hdr;
                     sh_lim_d[pool - 12] = data;
                     sh_inf_h[pool - 12] = (hdr == 0);
                     sh_inf_d[pool - 12] = (data == 0);
+                    sh_recorded[pool - 12] = 1;
                 end else if (kind == FC_UPDATE) begin
                     if (!sh_inf_h[pool - 12]) sh_lim_h[pool - 12] = hdr;
                     if (!sh_inf_d[pool - 12]) sh_lim_d[pool - 12] = data;
@@ -221,13 +239,13 @@ package fcm_tb_pkg;
                 end
                 return;
             end
-            if (kind == FC_INIT1) begin
+            if (kind != FC_UPDATE && !recorded[pool]) begin
                 ded_lim_h[pool] = hdr;
                 ded_lim_d[pool] = data;
                 ded_inf_h[pool] = (hdr == 0);
                 ded_inf_d[pool] = (data == 0);
-                init1[pool] = 1;
-            end else if (vc_init1(pool / 3)) begin
+                recorded[pool] = 1;
+            end else if (kind != FC_INIT1 && vc_recorded(pool / 3)) begin
                 done[pool / 3] = 1;
                 if (kind == FC_UPDATE) begin
                     if (!ded_inf_h[pool]) ded_lim_h[pool] = hdr;
@@ -237,7 +255,7 @@ package fcm_tb_pkg;
         endfunction
 
         function void tlp_received(int vc);
-            if (vc_init1(vc)) done[vc] = 1;
+            if (vc_recorded(vc)) done[vc] = 1;
         endfunction
 
         function void charge(int pool, int data, int sign);

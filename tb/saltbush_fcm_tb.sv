@@ -197,7 +197,6 @@ module saltbush_fcm_tb;
         for (int p = 0; p < 15; p++) begin
             adv_h[p] = core_h[p];
             adv_d[p] = core_d[p];
-            init_sent[p] = 0;
         end
     endfunction
 
@@ -421,9 +420,12 @@ module saltbush_fcm_tb;
     int          tx_ret_d[15];
     int          tx_pend_h[15];
     int          tx_pend_d[15];
-    int          tx_state = T_INIT1;
-    int          tx_pool = 0;
-    int          tx_sent = 0;
+    logic [3:0]  tx_vc_on = 4'hf;          // VCs that the partner initialises
+    int          tx_init1_pools[4] = '{3, 3, 3, 3};   // dedicated pools of a VC that get an InitFC1
+    int          tx_phase[4];
+    logic [14:0] tx_listed[4];             // pools of the VC sent in the current round
+    int          tx_position = 0;          // next pool of the round
+    bit          tx_update_turn = 0;
     int          tx_rr = 0;
     logic [3:0]  tx_lost_init2 = '0;
     bit          tx_ret_hold = 0;
@@ -463,9 +465,12 @@ module saltbush_fcm_tb;
             flit_ends[2'(k)].delete();
         end
         p_state = P_RESET;
-        tx_state = T_INIT1;
-        tx_pool = 0;
-        tx_sent = 0;
+        for (int v = 0; v < 4; v++) begin
+            tx_phase[v] = T_INIT1;
+            tx_listed[v] = '0;
+        end
+        tx_position = 0;
+        tx_update_turn = 0;
     endfunction
 
     function automatic bit p_vc_ready(int vc);
@@ -524,49 +529,92 @@ module saltbush_fcm_tb;
         return null;
     endfunction
 
+    // PARTNER FLOW-CONTROL INITIALISATION
+    // Each VC that the partner enables goes through FC_INIT1 and FC_INIT2 on its own, as PCIe
+    // requires. A round sends the pools of every VC still initialising in pool order, the shared
+    // pools with VC0, and a VC moves on at the end of a round that listed it: to FC_INIT2 once our
+    // values of its P, NP and Cpl are recorded, and to UpdateFC once our InitFC2 or UpdateFC has
+    // followed and the round listed all three of its InitFC2. With tx_init1_pools below 3, a VC in
+    // FC_INIT1 sends InitFC1 for its first pools only.
+    function automatic bit tx_pool_due(int pool);
+        int vc;
+        vc = pool_vc(pool);
+        if (!tx_vc_on[vc] || tx_phase[vc] == T_RUN) return 0;
+        if (tx_phase[vc] == T_INIT1 && pool < 12 && pool % 3 >= tx_init1_pools[vc]) return 0;
+        return 1;
+    endfunction
+
+    function automatic void tx_round_end();
+        for (int v = 0; v < 4; v++) begin
+            if (tx_listed[v] != '0 && tx_phase[v] == T_INIT1 && p_got1[3 * v] && p_got1[3 * v + 1] && p_got1[3 * v + 2])
+                tx_phase[v] = T_INIT2;
+            else if (tx_phase[v] == T_INIT2 && tx_listed[v][3 * v +: 3] == 3'b111 && p_vc_ready(v))
+                tx_phase[v] = T_RUN;
+            tx_listed[v] = '0;
+        end
+    endfunction
+
+    function automatic int tx_next_init();
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int p = tx_position; p < 15; p++) begin
+                if (tx_pool_due(p)) begin
+                    tx_position = p + 1;
+                    return p;
+                end
+            end
+            tx_round_end();
+            tx_position = 0;
+        end
+        return -1;
+    endfunction
+
+    function automatic int tx_next_update();
+        for (int i = 0; i < 15; i++) begin
+            int p;
+            p = (tx_rr + i) % 15;
+            if (tx_phase[pool_vc(p)] == T_RUN
+                && ((tx_pend_h[p] != 0 && tx_init_h[p] != 0) || (tx_pend_d[p] != 0 && tx_init_d[p] != 0)))
+                return p;
+        end
+        return -1;
+    endfunction
+
+    function automatic bit partner_tx_done();
+        for (int v = 0; v < 4; v++) begin
+            if (tx_vc_on[v] && tx_phase[v] != T_RUN) return 0;
+        end
+        return 1;
+    endfunction
+
+    // One DLLP a flit; InitFC and UpdateFC take turns while both wait
     function automatic logic [31:0] partner_dllp();
         logic [31:0] word;
-        bit          all_seen;
+        int          update_pool;
+        int          init_pool;
+        bit          init_waiting;
         if (pd_script.size() > 0) return pd_script.pop_front();
-        case (tx_state)
-            T_INIT1: begin
-                word = make_dllp(FC_INIT1, tx_pool, tx_init_h[tx_pool], tx_init_d[tx_pool]);
-                tx_pool = (tx_pool + 1) % 15;
-                tx_sent++;
-                all_seen = 1;
-                for (int p = 0; p < 12; p++) all_seen &= p_got1[p];
-                if (tx_sent >= 15 && tx_pool == 0 && all_seen) begin
-                    tx_state = T_INIT2;
-                    tx_sent = 0;
-                end
-                return word;
-            end
-            T_INIT2: begin
-                word = make_dllp(FC_INIT2, tx_pool, tx_init_h[tx_pool], tx_init_d[tx_pool]);
-                if (tx_pool < 12 && tx_lost_init2[tx_pool / 3]) word = 32'd0;
-                tx_pool = (tx_pool + 1) % 15;
-                tx_sent++;
-                all_seen = p_got2[0] && p_got2[1] && p_got2[2] && p_got2[3];
-                if (tx_sent >= 15 && tx_pool == 0 && all_seen) tx_state = T_RUN;
-                return word;
-            end
-            default: begin
-                for (int i = 0; i < 15; i++) begin
-                    int p;
-                    p = (tx_rr + i) % 15;
-                    if ((tx_pend_h[p] != 0 && tx_init_h[p] != 0) || (tx_pend_d[p] != 0 && tx_init_d[p] != 0)) begin
-                        tx_ret_h[p] += tx_pend_h[p];
-                        tx_ret_d[p] += tx_pend_d[p];
-                        tx_pend_h[p] = 0;
-                        tx_pend_d[p] = 0;
-                        tx_rr = (p + 1) % 15;
-                        return make_dllp(FC_UPDATE, p, (tx_init_h[p] + tx_ret_h[p]) & 255,
-                                         (tx_init_d[p] + tx_ret_d[p]) & 4095);
-                    end
-                end
-                return 32'd0;
-            end
-        endcase
+        update_pool = tx_next_update();
+        init_waiting = 0;
+        for (int p = 0; p < 15; p++) init_waiting |= tx_pool_due(p);
+        if (update_pool >= 0 && (tx_update_turn || !init_waiting)) begin
+            tx_update_turn = 0;
+            tx_ret_h[update_pool] += tx_pend_h[update_pool];
+            tx_ret_d[update_pool] += tx_pend_d[update_pool];
+            tx_pend_h[update_pool] = 0;
+            tx_pend_d[update_pool] = 0;
+            tx_rr = (update_pool + 1) % 15;
+            return make_dllp(FC_UPDATE, update_pool, (tx_init_h[update_pool] + tx_ret_h[update_pool]) & 255,
+                             (tx_init_d[update_pool] + tx_ret_d[update_pool]) & 4095);
+        end
+        init_pool = tx_next_init();
+        if (init_pool < 0) return 32'd0;
+        tx_update_turn = 1;
+        tx_listed[pool_vc(init_pool)][init_pool] = 1'b1;
+        if (tx_phase[pool_vc(init_pool)] == T_INIT1)
+            return make_dllp(FC_INIT1, init_pool, tx_init_h[init_pool], tx_init_d[init_pool]);
+        word = make_dllp(FC_INIT2, init_pool, tx_init_h[init_pool], tx_init_d[init_pool]);
+        if (init_pool < 12 && tx_lost_init2[init_pool / 3]) word = 32'd0;
+        return word;
     endfunction
 
     // TLPs and single NOPs in turn, 15 TLPs a flit: more starts than the unpacker takes at the link rate
@@ -678,51 +726,37 @@ module saltbush_fcm_tb;
         beat_next = 0;
     endfunction
 
-    // Our DLLP as the partner sees it
+    // Our DLLP as the partner sees it. As in PCIe, the first InitFC1 or InitFC2 of a pool gives its
+    // values, and the partner leaves FC_INIT2 for a VC on a later InitFC2 or UpdateFC of that VC.
     function automatic void partner_rx_dllp(logic [31:0] word);
         int kind;
         int pool;
+        bit vc_known;
         kind = dllp_kind(word);
         pool = dllp_pool(word);
-        case (kind)
-            FC_INIT1: begin
-                p_lim_h[pool] = int'(word[23:16]);
-                p_lim_d[pool] = int'(word[11:0]);
-                p_inf_h[pool] = (word[23:16] == 8'd0);
-                p_inf_d[pool] = (word[11:0] == 12'd0);
-                p_got1[pool] = 1;
-            end
-            FC_INIT2: begin
-                // values not yet recorded are taken from InitFC2, as PCIe allows
-                if (!p_got1[pool]) begin
-                    p_lim_h[pool] = int'(word[23:16]);
-                    p_lim_d[pool] = int'(word[11:0]);
-                    p_inf_h[pool] = (word[23:16] == 8'd0);
-                    p_inf_d[pool] = (word[11:0] == 12'd0);
-                    p_got1[pool] = 1;
-                end
-                if (pool < 12) p_got2[pool / 3] = 1;
-            end
-            FC_UPDATE: begin
-                if (pool < 12) p_got2[pool / 3] = 1;
-                if (!p_inf_h[pool]) p_lim_h[pool] = int'(word[23:16]);
-                if (!p_inf_d[pool]) p_lim_d[pool] = int'(word[11:0]);
-            end
-            default: ;
-        endcase
+        if (kind == FC_NONE) return;
+        vc_known = (pool < 12) && p_got1[3 * (pool / 3)] && p_got1[3 * (pool / 3) + 1] && p_got1[3 * (pool / 3) + 2];
+        if (kind != FC_UPDATE && !p_got1[pool]) begin
+            p_lim_h[pool] = dllp_header_credits(word);
+            p_lim_d[pool] = dllp_data_credits(word);
+            p_inf_h[pool] = (p_lim_h[pool] == 0);
+            p_inf_d[pool] = (p_lim_d[pool] == 0);
+            p_got1[pool] = 1;
+        end
+        if (kind != FC_INIT1 && vc_known) p_got2[pool / 3] = 1;
+        if (kind == FC_UPDATE) begin
+            if (!p_inf_h[pool]) p_lim_h[pool] = dllp_header_credits(word);
+            if (!p_inf_d[pool]) p_lim_d[pool] = dllp_data_credits(word);
+        end
     endfunction
 
     // REFERENCE: TRANSMIT GATE AND OUR ADVERTISED CREDITS
     gate_model_c gate[3];
     bit          gate_match[3];
-    bit          dut_p_init1[12];
     int unsigned fc_rx_count = 0;
 
-    int          our_phase = 0;        // 0 nothing yet, 1 InitFC1, 2 InitFC2, 3 UpdateFC
-    int          our_last_pool = 0;
     int          adv_h[15];
     int          adv_d[15];
-    bit          init_sent[15];
     int unsigned inc_h[15];
     int unsigned inc_d[15];
     int unsigned our_dllps = 0;
@@ -736,6 +770,125 @@ module saltbush_fcm_tb;
     bit          slot_record = 0;
     bit          slot_timer[$];        // per UpdateFC taken, whether it returned less than both thresholds
 
+    // OUR FLOW-CONTROL INITIALISATION, PER VC
+    // A VC is in phase 0 before it starts, then 1 (InitFC1), 2 (InitFC2) and 3 (UpdateFC). A round
+    // lists the pools of every initialising VC in pool order, so a pool passed over belongs to a VC
+    // that is not initialising. A VC moves on only after a round that listed all its pools, and
+    // only if the partner DLLP that allows it was taken before the DLLP that ended that round. It
+    // must move on if that partner DLLP was taken MOVE_MARGIN cycles before the last DLLP of the
+    // round was offered. The margin stands for the decode latency, which is not specified.
+    localparam int MOVE_MARGIN = 40;
+
+    int          our_kind[4];
+    logic [14:0] our_listed[4];        // pools of the VC in the current round
+    bit          our_seen[4];          // listed in a round since the release
+    bit          our_full[4];          // the last round that reached the VC's last pool listed all its pools
+    int unsigned our_full_offered[4];  // first offer of the DLLP that ended that round
+    int unsigned our_full_taken[4];
+    int          our_last_pool = 14;
+    bit          our_started = 0;
+    bit          our_last_update = 0;
+    int          partner_first_init[4];    // port cycles of the partner's DLLPs, -1 not yet
+    int          partner_recorded[4];
+    int          partner_done_at[4];
+
+    function automatic logic [14:0] vc_pools(int vc);
+        return (vc == 0) ? 15'h7007 : 15'(7 << (3 * vc));
+    endfunction
+
+    function automatic int vc_last_pool(int vc);
+        return (vc == 0) ? 14 : 3 * vc + 2;
+    endfunction
+
+    function automatic int our_move_event(int vc);
+        return (our_kind[vc] == 1) ? partner_recorded[vc] : partner_done_at[vc];
+    endfunction
+
+    function automatic bit our_may_move(int vc);
+        return our_full[vc] && our_move_event(vc) >= 0 && our_move_event(vc) < int'(our_full_taken[vc]);
+    endfunction
+
+    function automatic bit our_must_move(int vc);
+        return our_full[vc] && our_move_event(vc) >= 0 && our_move_event(vc) + MOVE_MARGIN < int'(our_full_offered[vc]);
+    endfunction
+
+    // The VC lists its pools again in the next round
+    function automatic bit our_initialising(int vc);
+        return our_seen[vc] && (our_kind[vc] == 1 || (our_kind[vc] == 2 && !our_may_move(vc)));
+    endfunction
+
+    function automatic void check_our_init(int kind, int pool, logic [31:0] word);
+        int vc;
+        vc = pool_vc(pool);
+        if (!our_started && pool != 0) fail($sformatf("first InitFC after the release is %08h, not InitFC1 of VC0 P", word));
+        our_started = 1;
+
+        // pools that the round passed over
+        for (int g = (our_last_pool + 1) % 15; g != pool; g = (g + 1) % 15) begin
+            int w;
+            w = pool_vc(g);
+            if (our_seen[w] && our_kind[w] == 2 && our_may_move(w)) our_kind[w] = 3;
+            else if (our_seen[w] && (our_kind[w] == 1 || our_kind[w] == 2))
+                fail($sformatf("InitFC %08h: the round passed pool %0d of VC%0d, which is in InitFC%0d", word, g, w, our_kind[w]));
+        end
+        if (pool <= our_last_pool) begin
+            for (int w = 0; w < 4; w++) our_listed[w] = '0;
+        end
+
+        // the phase of the VC
+        if (our_kind[vc] == 3) begin
+            fail($sformatf("InitFC %08h of VC%0d after its initialisation was complete", word, vc));
+        end else if (our_kind[vc] == 0) begin
+            if (kind != FC_INIT1) fail($sformatf("VC%0d starts with InitFC2 %08h", vc, word));
+            if (vc > 0 && (partner_first_init[vc] < 0 || partner_first_init[vc] >= int'(cycle)))
+                fail($sformatf("InitFC1 %08h of VC%0d before the partner's first InitFC of that VC", word, vc));
+            our_kind[vc] = 1;
+        end else if (kind < our_kind[vc]) begin
+            fail($sformatf("InitFC1 %08h of VC%0d after its InitFC2", word, vc));
+        end else if (kind > our_kind[vc]) begin
+            if (our_listed[vc] != '0)
+                fail($sformatf("InitFC2 %08h: VC%0d changes phase inside a round", word, vc));
+            else if (!our_may_move(vc))
+                fail($sformatf("InitFC2 %08h of VC%0d without a full round of InitFC1 ending after the partner's P, NP and Cpl values (taken at %0d)",
+                               word, vc, partner_recorded[vc]));
+            our_kind[vc] = 2;
+            our_full[vc] = 0;
+        end else if (our_listed[vc] == '0 && our_must_move(vc)) begin
+            fail($sformatf("InitFC%0d %08h: VC%0d stays in its phase after a full round that ended at %0d, %0d cycles after the partner's DLLP that allows the next",
+                           kind, word, vc, our_full_taken[vc], our_full_offered[vc] - our_move_event(vc)));
+        end
+        our_listed[vc][pool] = 1'b1;
+        our_seen[vc] = 1;
+        if (pool == vc_last_pool(vc)) begin
+            our_full[vc] = (our_listed[vc] == vc_pools(vc));
+            our_full_offered[vc] = dllp_offered;
+            our_full_taken[vc] = cycle;
+        end
+        our_last_pool = pool;
+        our_last_update = 0;
+    endfunction
+
+    // UpdateFC only after a full InitFC2 round of the VC that ended after the partner completed it,
+    // and never two in a row while a VC initialises
+    function automatic void check_our_update_phase(int pool, logic [31:0] word);
+        int vc;
+        vc = pool_vc(pool);
+        if (our_kind[vc] != 3) begin
+            if (our_kind[vc] == 2 && our_may_move(vc)) our_kind[vc] = 3;
+            else fail($sformatf("UpdateFC %08h of VC%0d in its InitFC%0d phase, before a full InitFC2 round that ended after the partner's initialisation (complete at %0d)",
+                                word, vc, our_kind[vc], partner_done_at[vc]));
+        end
+        if (our_last_update) begin
+            for (int w = 0; w < 4; w++) begin
+                if (our_initialising(w)) begin
+                    fail($sformatf("UpdateFC %08h follows an UpdateFC while VC%0d is in InitFC%0d", word, w, our_kind[w]));
+                    break;
+                end
+            end
+        end
+        our_last_update = 1;
+    endfunction
+
     function automatic void reference_reset();
         for (int m = 0; m < 3; m++) gate[m].reset();
         for (int q = 0; q < 12; q++) begin
@@ -744,7 +897,6 @@ module saltbush_fcm_tb;
             line_pos[q] = 0;
             delivered_h[q] = 0;
             delivered_d[q] = 0;
-            dut_p_init1[q] = 0;
         end
         for (int v = 0; v < 4; v++) begin
             rx_tlps[v] = 0;
@@ -757,8 +909,18 @@ module saltbush_fcm_tb;
         end
         fc_rx_count = 0;
         our_dllps = 0;
-        our_phase = 0;
+        for (int v = 0; v < 4; v++) begin
+            our_kind[v] = 0;
+            our_listed[v] = '0;
+            our_seen[v] = 0;
+            our_full[v] = 0;
+            partner_first_init[v] = -1;
+            partner_recorded[v] = -1;
+            partner_done_at[v] = -1;
+        end
         our_last_pool = 14;
+        our_started = 0;
+        our_last_update = 0;
         scoreboard_off = 0;
     endfunction
 
@@ -780,19 +942,26 @@ module saltbush_fcm_tb;
         t.complete = 1;
         rx_tlps[t.vc]++;
         for (int m = 0; m < 3; m++) gate[m].tlp_received(t.vc);
+        note_partner_progress();
     endfunction
 
     function automatic void dut_rx_dllp(logic [31:0] word);
         int kind;
+        int pool;
         kind = dllp_kind(word);
         if (kind == FC_NONE) return;
         fc_rx_count++;
-        if (kind == FC_INIT1 && dllp_pool(word) < 12) dut_p_init1[dllp_pool(word)] = 1;
+        pool = dllp_pool(word);
+        if (kind != FC_UPDATE && pool < 12 && partner_first_init[pool / 3] < 0) partner_first_init[pool / 3] = cycle;
         for (int m = 0; m < 3; m++) gate[m].dllp(word);
+        note_partner_progress();
     endfunction
 
-    function automatic bit all_partner_done();
-        return gate[0].done[0] && gate[0].done[1] && gate[0].done[2] && gate[0].done[3];
+    function automatic void note_partner_progress();
+        for (int v = 0; v < 4; v++) begin
+            if (partner_recorded[v] < 0 && gate[0].vc_recorded(v)) partner_recorded[v] = cycle;
+            if (partner_done_at[v] < 0 && gate[0].done[v]) partner_done_at[v] = cycle;
+        end
     endfunction
 
     function automatic void check_our_dllp(logic [31:0] word);
@@ -800,28 +969,15 @@ module saltbush_fcm_tb;
         int pool;
         int hdr;
         int data;
-        bit init1_all;
         kind = dllp_kind(word);
         pool = dllp_pool(word);
-        hdr = int'(word[23:16]);
-        data = int'(word[11:0]);
-        init1_all = 1;
-        for (int p = 0; p < 12; p++) init1_all &= dut_p_init1[p];
+        hdr = dllp_header_credits(word);
+        data = dllp_data_credits(word);
         case (kind)
             FC_INIT1, FC_INIT2: begin
-                if (kind == FC_INIT1 && our_phase > 1)
-                    fail($sformatf("InitFC1 %08h after InitFC2 or UpdateFC", word));
-                if (kind == FC_INIT2 && our_phase > 2)
-                    fail($sformatf("InitFC2 %08h after UpdateFC", word));
-                if (kind == FC_INIT2 && !init1_all)
-                    fail($sformatf("InitFC2 %08h before the partner's InitFC1 of every VC", word));
-                if ((our_phase < kind && pool != 0) || (our_phase == kind && pool != (our_last_pool + 1) % 15))
-                    fail($sformatf("InitFC %08h out of order after pool %0d", word, our_last_pool));
+                check_our_init(kind, pool, word);
                 if (hdr != core_h[pool] || data != core_d[pool])
                     fail($sformatf("InitFC %08h for pool %0d, configured %0d H %0d D", word, pool, core_h[pool], core_d[pool]));
-                our_phase = kind;
-                our_last_pool = pool;
-                init_sent[pool] = 1;
                 adv_h[pool] = hdr;
                 adv_d[pool] = data;
             end
@@ -831,15 +987,8 @@ module saltbush_fcm_tb;
                 int unsigned done_h;
                 int unsigned done_d;
                 int          cls;
+                check_our_update_phase(pool, word);
                 if (scoreboard_off) return;
-                if (our_phase == 0) fail($sformatf("UpdateFC %08h before InitFC", word));
-                if (our_phase < 3) begin
-                    for (int p = 0; p < 15; p++) begin
-                        if (!init_sent[p]) $display("INFO cycle %0d: pool %0d had no InitFC before the first UpdateFC", cycle, p);
-                    end
-                end
-                if (!all_partner_done()) fail($sformatf("UpdateFC %08h before the partner's initialisation", word));
-                our_phase = 3;
 
                 // an UpdateFC that returns less than either threshold was sent by the timer
                 if (slot_check_on) begin
@@ -1611,18 +1760,32 @@ module saltbush_fcm_tb;
     task automatic wait_until_init(int limit);
         int n;
         n = 0;
-        while (!(rx_ready_up && all_partner_done() && our_phase >= 2 && tx_state == T_RUN
-                 && p_vc_ready(0) && p_vc_ready(1) && p_vc_ready(2) && p_vc_ready(3))) begin
+        while (!init_complete()) begin
             @(posedge clk);
             n++;
             if (n > limit) begin
-                fail($sformatf("flow-control initialisation not done after %0d cycles (phase %0d, partner state %0d)",
-                               limit, our_phase, tx_state));
+                string states;
+                states = "";
+                for (int v = 0; v < 4; v++) begin
+                    if (tx_vc_on[v])
+                        states = {states, $sformatf(" VC%0d: our phase %0d, partner phase %0d, gate %s", v, our_kind[v], tx_phase[v],
+                                                    gate[0].done[v] ? "complete" : "initialising")};
+                end
+                fail($sformatf("flow-control initialisation not done after %0d cycles;%s", limit, states));
                 return;
             end
         end
         cycles(20);
     endtask
+
+    // Both sides of every VC that the partner enables have reached InitFC2 or beyond
+    function automatic bit init_complete();
+        if (!rx_ready_up) return 0;
+        for (int v = 0; v < 4; v++) begin
+            if (tx_vc_on[v] && !(gate[0].done[v] && our_kind[v] >= 2 && tx_phase[v] == T_RUN && p_vc_ready(v))) return 0;
+        end
+        return 1;
+    endfunction
 
     task automatic release_core();
         core_reset_req = 0;
@@ -2981,6 +3144,79 @@ module saltbush_fcm_tb;
         eg_ready_pct = 100;
     endtask
 
+    // VCS STARTED ONE BY ONE
+    // After a core reset the partner initialises VC0 alone, as PCIe requires at DL_Init, so VC0
+    // must complete on both sides and carry traffic both ways while no other VC starts. VC1 then
+    // starts in the same way under VC0 traffic. VC2 and VC3 start with InitFC1 for their P pool
+    // (VC2) or their P and NP pools (VC3) only and then send InitFC2 for all three, so the gate
+    // takes the other values from InitFC2.
+    task automatic vc_start_case();
+        nb_on = 0;
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        tx_vc_on = 4'b0001;
+        core_reset_cycle(20);
+        wait_until_init(3000);
+
+        // VC0 alone, both ways
+        neighbour_vcs(4'b0001);
+        gen_mode = GEN_RANDOM;
+        gen_max_len = 16;
+        gen_queues = 12'h007;
+        partner_tlps_on = 1;
+        nb_on = 1;
+        cycles(1500);
+        if (tx_grants[0] == 0 || eg_tlps[0] == 0)
+            fail($sformatf("VC0 alone: %0d grants and %0d TLPs at the egress", tx_grants[0], eg_tlps[0]));
+        if (our_kind[0] != 3) fail("VC0 alone: no UpdateFC of a VC0 pool");
+        for (int v = 1; v < 4; v++) begin
+            if (our_kind[v] != 0) fail($sformatf("VC0 alone: VC%0d started without a partner InitFC", v));
+        end
+        apb_expect(ADDR_CORE_STAT, 32'h11, "CORE_STATUS with VC0 alone");
+
+        // a VC1 candidate is refused behind a granted VC0 candidate
+        neighbour_vcs(4'b0001);
+        nb_script_on = 1;
+        nb_script.push_back(new_cand(0, 0, 1));
+        nb_script.push_back(new_cand(1, 0, 0));
+        script_idle(5);
+        while (nb_script.size() > 0) @(posedge clk);
+        nb_script_on = 0;
+
+        // VC1 under VC0 traffic
+        nb_on = 1;
+        tx_vc_on[1] = 1'b1;
+        wait_until_init(3000);
+        neighbour_vcs(4'b0011);
+        gen_queues = 12'h03f;
+        nb_on = 1;
+        cycles(1000);
+        apb_expect(ADDR_CORE_STAT, 32'h31, "CORE_STATUS with VC0 and VC1");
+
+        // VC2 and VC3 with InitFC1 for some pools only
+        tx_init1_pools[2] = 1;
+        tx_init1_pools[3] = 2;
+        tx_vc_on[3:2] = 2'b11;
+        wait_until_init(3000);
+        neighbour_vcs(4'b1111);
+        gen_queues = 12'hfff;
+        nb_on = 1;
+        cycles(1500);
+        if (tx_grants[2] == 0 || tx_grants[3] == 0)
+            fail($sformatf("no grant on VC2 (%0d) or VC3 (%0d) after InitFC2 gave their values", tx_grants[2], tx_grants[3]));
+        apb_expect(ADDR_CORE_STAT, 32'hf1, "CORE_STATUS after VC2 and VC3 started");
+        tx_init1_pools = '{3, 3, 3, 3};
+    endtask
+
+    // Candidates from here on are of these VCs only
+    task automatic neighbour_vcs(logic [3:0] vcs);
+        nb_on = 0;
+        cycles(8);
+        cands.delete();
+        nb_next = 0;
+        nb_vcs = vcs;
+    endtask
+
     task automatic test_core_reset();
         int rdata;
         // trickles from the first core release, whose link entries are unknown
@@ -3014,7 +3250,7 @@ module saltbush_fcm_tb;
         cycles(100);
         tx_lost_init2 = 4'b1100;
         core_reset_cycle(20);
-        while (!(tx_state == T_RUN && p_vc_ready(2))) @(posedge clk);
+        while (!(partner_tx_done() && p_vc_ready(2))) @(posedge clk);
         if (gate[0].done[2] || gate[0].done[3]) fail("bench: lost InitFC2 still completed");
         gen_mode = GEN_NONE;
         partner_tlps_on = 1;
@@ -3027,6 +3263,8 @@ module saltbush_fcm_tb;
         nb_on = 1;
         gen_mode = GEN_RANDOM;
         cycles(1500);
+
+        vc_start_case();
 
         // receive errors, cleared by writing 1; the stream is undefined until the next core reset
         nb_on = 0;
