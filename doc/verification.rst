@@ -94,7 +94,8 @@ recorded and a later InitFC2, UpdateFC or received TLP of the VC follows.
 Our own DLLPs are checked as follows:
 
 * After each core release the first DLLP is InitFC1 of VC0 P. Every InitFC carries the credits
-  that the core loaded.
+  that the core loaded, in HdrFC [21:14] and DataFC [11:0], and every FC DLLP has HdrScale [23:22]
+  and DataScale [13:12] at 00.
 * Each VC has its own phase: not started, InitFC1, InitFC2 and UpdateFC, with the shared pools
   in VC0's phase. VC1 to VC3 start only after a partner InitFC of that VC has been taken, and a
   VC starts with InitFC1.
@@ -254,8 +255,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        counters; then sets of four NP and Cpl candidates of up to 300 data credits on VC2, whose NP
        and Cpl pools hold 1,024 data credits each; then UpdateFC DLLPs that repeat the VC2 P limit,
        each met by one set of two header-only candidates and a third that fits the room exactly or
-       misses it by one credit (Room after an UpdateFC below)
-     - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``
+       misses it by one credit (Room after an UpdateFC below); then 64 header-only candidates on
+       VC3 NP and on VC3 Cpl, whose pools hold 60 header credits (Header credits in HdrFC)
+     - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``, HdrFC read unscaled
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
        counted on; then, on the idle block, four single MWr32 on VC0 of Length 1, 1, 64 and 64,
@@ -1228,6 +1230,16 @@ Every set is checked against the reference, whichever sum the gate uses for it. 
 1,000 cycles to ``tx_gate`` (10,731 in all). In the mutant bench of that sign-off run, rebuilt with
 this testbench, ``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
 candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected 0011).
+
+Header credits in HdrFC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``tx_gate`` the partner gives VC3 NP and VC3 Cpl 60 header credits and 64 data credits. Its FC
+DLLPs for VC3 NP and for the shared NP pool carry HdrScale and DataScale 01, and those for VC3 Cpl
+carry 00. The gate must read HdrFC from bits [21:14] unscaled in both cases. At the end of the
+run, with every granted credit back with the partner, 16 sets of four header-only candidates are
+presented on each pool, and exactly 62 must be granted (60 dedicated and the 2 shared headers of
+the class). Every set is also checked against the reference.
 
 Data room behind a dedicated charge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

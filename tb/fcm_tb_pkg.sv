@@ -88,7 +88,9 @@ package fcm_tb_pkg;
     endfunction
 
     // FLOW-CONTROL DLLPS
-    function automatic logic [31:0] make_dllp(int kind, int pool, int hdr, int data);
+    // [31:24] type, [23:22] HdrScale, [21:14] HdrFC, [13:12] DataScale, [11:0] DataFC. The block
+    // reads HdrFC and DataFC unscaled, whatever the scale fields hold.
+    function automatic logic [31:0] make_dllp(int kind, int pool, int hdr, int data, int scale = 0);
         logic [7:0] code;
         int cls;
         cls = (pool < 12) ? pool % 3 : pool - 12;
@@ -99,7 +101,7 @@ package fcm_tb_pkg;
         endcase
         code[3]   = (pool >= 12);
         code[2:0] = (pool < 12) ? 3'(pool / 3) : 3'd0;
-        return {code, 8'(hdr), 4'd0, 12'(data)};
+        return {code, 2'(scale), 8'(hdr), 2'(scale), 12'(data)};
     endfunction
 
     // Kind FC_NONE for any type that the block ignores
@@ -117,7 +119,7 @@ package fcm_tb_pkg;
     endfunction
 
     function automatic int dllp_header_credits(logic [31:0] dllp);
-        return int'(dllp[23:16]);
+        return int'(dllp[21:14]);
     endfunction
 
     function automatic int dllp_data_credits(logic [31:0] dllp);

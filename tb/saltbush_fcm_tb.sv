@@ -416,6 +416,7 @@ module saltbush_fcm_tb;
 
     int          tx_init_h[15];
     int          tx_init_d[15];
+    int          tx_scale[15];             // HdrScale and DataScale in the partner's DLLPs of the pool
     int          tx_ret_h[15];
     int          tx_ret_d[15];
     int          tx_pend_h[15];
@@ -604,15 +605,15 @@ module saltbush_fcm_tb;
             tx_pend_d[update_pool] = 0;
             tx_rr = (update_pool + 1) % 15;
             return make_dllp(FC_UPDATE, update_pool, (tx_init_h[update_pool] + tx_ret_h[update_pool]) & 255,
-                             (tx_init_d[update_pool] + tx_ret_d[update_pool]) & 4095);
+                             (tx_init_d[update_pool] + tx_ret_d[update_pool]) & 4095, tx_scale[update_pool]);
         end
         init_pool = tx_next_init();
         if (init_pool < 0) return 32'd0;
         tx_update_turn = 1;
         tx_listed[pool_vc(init_pool)][init_pool] = 1'b1;
         if (tx_phase[pool_vc(init_pool)] == T_INIT1)
-            return make_dllp(FC_INIT1, init_pool, tx_init_h[init_pool], tx_init_d[init_pool]);
-        word = make_dllp(FC_INIT2, init_pool, tx_init_h[init_pool], tx_init_d[init_pool]);
+            return make_dllp(FC_INIT1, init_pool, tx_init_h[init_pool], tx_init_d[init_pool], tx_scale[init_pool]);
+        word = make_dllp(FC_INIT2, init_pool, tx_init_h[init_pool], tx_init_d[init_pool], tx_scale[init_pool]);
         if (init_pool < 12 && tx_lost_init2[init_pool / 3]) word = 32'd0;
         return word;
     endfunction
@@ -973,6 +974,8 @@ module saltbush_fcm_tb;
         pool = dllp_pool(word);
         hdr = dllp_header_credits(word);
         data = dllp_data_credits(word);
+        if (kind != FC_NONE && (word[23:22] != 2'd0 || word[13:12] != 2'd0))
+            fail($sformatf("DLLP %08h with HdrScale %0d and DataScale %0d, expected 0", word, word[23:22], word[13:12]));
         case (kind)
             FC_INIT1, FC_INIT2: begin
                 check_our_init(kind, pool, word);
@@ -1911,6 +1914,7 @@ module saltbush_fcm_tb;
         for (int p = 0; p < 15; p++) begin
             tx_init_h[p] = 32;
             tx_init_d[p] = 256;
+            tx_scale[p] = 0;
         end
     endtask
 
@@ -3528,6 +3532,28 @@ module saltbush_fcm_tb;
         while (nb_script.size() > 0) @(posedge clk);
     endtask
 
+    // HEADER CREDITS AT THE FIELD'S PLACE
+    // VC3 NP and Cpl have 60 header credits, sent in HdrFC with the scale fields at 01 for NP (and
+    // shared NP) and at 00 for Cpl. With every credit back, 16 sets of four header-only candidates
+    // of the pool must get exactly the 60 dedicated and the shared headers of the class.
+    task automatic header_credit_case(int pool);
+        int unsigned granted;
+        nb_on = 0;
+        nb_script_on = 1;
+        settle_returns();
+        granted = tx_grants[pool / 3];
+        for (int i = 0; i < 64; i++) nb_script.push_back(new_cand(pool / 3, pool % 3, 0));
+        script_idle(6);
+        while (nb_script.size() > 0) @(posedge clk);
+        granted = tx_grants[pool / 3] - granted;
+        if (granted != tx_init_h[pool] + tx_init_h[12 + pool % 3])
+            fail($sformatf("pool %0d: %0d of 64 header-only candidates granted, expected %0d dedicated (HdrFC %0d, scale %0d) and %0d shared",
+                           pool, granted, tx_init_h[pool] + tx_init_h[12 + pool % 3], tx_init_h[pool], tx_scale[pool],
+                           tx_init_h[12 + pool % 3]));
+        tx_ret_hold = 0;
+        nb_script_on = 0;
+    endtask
+
     task automatic test_tx_gate();
         // set R5 of the review is in the script; credits then run out and trickle back
         cycles(40);
@@ -3605,6 +3631,9 @@ module saltbush_fcm_tb;
         end
         tx_ret_hold = 0;
         nb_script_on = 0;
+
+        header_credit_case(10);
+        header_credit_case(11);
 
         for (int i = 0; i < 4; i++) begin
             if (refusals_at[i] == 0) fail($sformatf("no refusal at candidate %0d", i));
@@ -3794,6 +3823,12 @@ module saltbush_fcm_tb;
                 tx_init_d[6] = 1500;
                 tx_init_d[7] = 1024;
                 tx_init_d[8] = 1024;
+                tx_init_h[10] = 60;        // scale fields 01, read unscaled
+                tx_init_d[10] = 64;
+                tx_scale[10] = 1;
+                tx_scale[13] = 1;
+                tx_init_h[11] = 60;
+                tx_init_d[11] = 64;
             end
             // two TLPs at a time in every dedicated pool, with the same header credits in all
             "egress_random": begin
