@@ -792,6 +792,9 @@ module saltbush_fcm_tb;
     int          partner_first_init[4];    // port cycles of the partner's DLLPs, -1 not yet
     int          partner_recorded[4];
     int          partner_done_at[4];
+    int unsigned init_dllps[3];        // InitFC1 and InitFC2 taken over the run
+    int unsigned updates_in_init = 0;  // UpdateFC taken while a VC initialises
+    int unsigned phase_moves = 0;
 
     function automatic logic [14:0] vc_pools(int vc);
         return (vc == 0) ? 15'h7007 : 15'(7 << (3 * vc));
@@ -828,7 +831,10 @@ module saltbush_fcm_tb;
         for (int g = (our_last_pool + 1) % 15; g != pool; g = (g + 1) % 15) begin
             int w;
             w = pool_vc(g);
-            if (our_seen[w] && our_kind[w] == 2 && our_may_move(w)) our_kind[w] = 3;
+            if (our_seen[w] && our_kind[w] == 2 && our_may_move(w)) begin
+                our_kind[w] = 3;
+                phase_moves++;
+            end
             else if (our_seen[w] && (our_kind[w] == 1 || our_kind[w] == 2))
                 fail($sformatf("InitFC %08h: the round passed pool %0d of VC%0d, which is in InitFC%0d", word, g, w, our_kind[w]));
         end
@@ -854,12 +860,14 @@ module saltbush_fcm_tb;
                                word, vc, partner_recorded[vc]));
             our_kind[vc] = 2;
             our_full[vc] = 0;
+            phase_moves++;
         end else if (our_listed[vc] == '0 && our_must_move(vc)) begin
             fail($sformatf("InitFC%0d %08h: VC%0d stays in its phase after a full round that ended at %0d, %0d cycles after the partner's DLLP that allows the next",
                            kind, word, vc, our_full_taken[vc], our_full_offered[vc] - our_move_event(vc)));
         end
         our_listed[vc][pool] = 1'b1;
         our_seen[vc] = 1;
+        init_dllps[kind]++;
         if (pool == vc_last_pool(vc)) begin
             our_full[vc] = (our_listed[vc] == vc_pools(vc));
             our_full_offered[vc] = dllp_offered;
@@ -875,9 +883,17 @@ module saltbush_fcm_tb;
         int vc;
         vc = pool_vc(pool);
         if (our_kind[vc] != 3) begin
-            if (our_kind[vc] == 2 && our_may_move(vc)) our_kind[vc] = 3;
-            else fail($sformatf("UpdateFC %08h of VC%0d in its InitFC%0d phase, before a full InitFC2 round that ended after the partner's initialisation (complete at %0d)",
+            if (our_kind[vc] == 2 && our_may_move(vc)) begin
+                our_kind[vc] = 3;
+                phase_moves++;
+            end else fail($sformatf("UpdateFC %08h of VC%0d in its InitFC%0d phase, before a full InitFC2 round that ended after the partner's initialisation (complete at %0d)",
                                 word, vc, our_kind[vc], partner_done_at[vc]));
+        end
+        for (int w = 0; w < 4; w++) begin
+            if (our_initialising(w)) begin
+                updates_in_init++;
+                break;
+            end
         end
         if (our_last_update) begin
             for (int w = 0; w < 4; w++) begin
@@ -1904,6 +1920,8 @@ module saltbush_fcm_tb;
         $display("FIGURE cycles %0d", cycle);
         $display("INFO %0d TLPs delivered, %0d DW, %0d grants, %0d UpdateFC sent, stop overrun max %0d beats",
                  delivered_total, delivered_dws, grants_seen, updates_sent, stop_beats_max);
+        $display("INFO our DLLPs taken: %0d InitFC1, %0d InitFC2, %0d UpdateFC while a VC initialised, %0d phase moves",
+                 init_dllps[FC_INIT1], init_dllps[FC_INIT2], updates_in_init, phase_moves);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %0d errors", errors);
         $finish;
