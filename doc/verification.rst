@@ -115,13 +115,10 @@ Our own DLLPs are checked as follows:
 * The return rule of the specification should leave every pool, at the end of a run, with exactly
   its configured credits free as the partner sees them (our last advertised limit less the
   partner's consumed count). The bench prints the pools that end otherwise and their number as
-  ``pools_split_moved``. The specification lets single TLPs move between a dedicated and a shared
-  pool only when the round trip differs from its constant or a backlog builds in the beat FIFO.
-  The partner keeps the round trip exactly, so a moved pool fails the run, except in
-  ``line_rate``. There 3-DW TLPs at the full rate bring beats of six starts, which the unpacker
-  takes over two cycles at five header slots, and the backlog that follows moved one Cpl TLP
-  between VC1's dedicated pool and the shared pool in the queue order cases. That run only reports
-  the figure, and so does any run with ``+dllp_delay`` set to another value.
+  ``pools_split_moved``. The return rule times the partner from the beat on ``rx_data``, so a
+  backlog in the beat FIFO moves no TLP, and the partner keeps the round trip exactly. A moved pool
+  therefore fails every run, ``line_rate`` included, whose beats of six starts build such a
+  backlog. A run with ``+dllp_delay`` set to another value only reports the figure.
 * In the line rate window of ``workload`` the shared pools return credits faster than one DLLP a
   flit can carry, so a threshold-due pool waits at every DLLP slot. An UpdateFC that returns less
   than both thresholds is then due only by its timer, and at most one of any four consecutive
@@ -369,10 +366,10 @@ and 99 with ``+dllp_delay=30``, as the specification expects.
 Results
 -------
 
-We ran the bench on the RTL of this tree, with the revised buffer path, with ``signoff run
-signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage -j 6``. Every run passes. The
-cycle counts and times in the table are from the earlier run on the first plan's buffer path; the
-figures are from this tree.
+We ran the bench on the RTL of this tree, with the per-VC flow-control initialisation, the DLLP
+fields at their PCIe places, the ports closed from the reset edge and the return rule timed at the
+receive port, with ``signoff run signoff/saltbush_fcm.toml --only lock,design,bench -j 6``. Every
+run passes. The times are the simulator's wall time for each run.
 
 .. list-table::
    :header-rows: 1
@@ -384,72 +381,70 @@ figures are from this tree.
      - figures
    * - ``workload``
      - pass
-     - 18,188
-     - 3.1 s
-     - ``line_rate_pct`` 89 (98 on the first plan's buffer path)
+     - 18,172
+     - 1.5 s
+     - ``line_rate_pct`` 88
    * - ``line_rate``
      - pass
-     - 23,937
-     - 4.5 s
-     - two queues 92, twelve queues 86, two P queues 61, queue order start 100, queue order 86,
-       odd held 51, even held 50, after release 90
+     - 24,405
+     - 1.5 s
+     - two queues 92, twelve queues 87, two P queues 61, queue order start 100, queue order 85,
+       odd held 42, even held 51, after release 87
    * - ``single_queue``
      - pass
-     - 13,188
-     - 2.3 s
+     - 14,966
+     - 1.0 s
      - ``line_rate_single_queue_pct`` 61, ``backlog_drain_cycles`` 27
    * - ``egress_random`` (seed 1)
      - pass
-     - 29,625
-     - 5.6 s
+     - 30,034
+     - 1.4 s
      - ``stop_overrun_beats`` 4
    * - ``egress_random`` (seed 2)
      - pass
-     - 25,467
-     - 4.0 s
+     - 27,109
+     - 1.2 s
      - ``stop_overrun_beats`` 4
    * - ``burst``
      - pass
-     - 23,860
-     - 5.2 s
+     - 31,990
+     - 1.4 s
      - ``release_latency_max_cycles`` 6
    * - ``ordering`` (seed 3)
      - pass
-     - 14,217
-     - 2.0 s
-     - 
+     - 15,655
+     - 0.8 s
+     -
    * - ``ohc_ts``
      - pass
-     - 34,277
-     - 7.1 s
-     - 
+     - 38,486
+     - 2.2 s
+     -
    * - ``core_reset``
      - pass
-     - 14,472
-     - 2.4 s
-     - 
+     - 31,522
+     - 1.4 s
+     -
    * - ``apb_reset``
      - pass
-     - 16,777
-     - 2.9 s
+     - 20,774
+     - 1.2 s
      - ``restore_wait_end_edge`` 7, ``config_read_hold_pclk`` 2
    * - ``tx_gate``
      - pass
-     - 11,751
-     - 2.0 s
+     - 11,981
+     - 0.6 s
      - ``grant_loop_cycles`` 1
    * - ``registers``
      - pass
-     - 15,561
-     - 2.3 s
+     - 15,442
+     - 1.3 s
      - ``egress_stop_to_beat_cycles`` 5, ``egress_latency_cycles`` 4
 
-Every run prints ``pools_split_moved`` 0. The runs take 241,323 cycles in all, against 304,118
-before ``egress_random`` programmed the shorter timer, and the sign-off command counts 43 s, still
-over the 40 s that it allows before gate simulation and mutants slow down. The same runs took
-47.0 s at 304,118 cycles on a loaded machine, so the cut of 62,795 cycles is worth about 10 s at
-an equal load. The 43 s were measured with the machine busier than before, and we have not timed
-the runs on a quiet machine.
+Every run prints ``pools_split_moved`` 0. The runs take 280,536 cycles and 15.4 s in all, against
+257,883 cycles before the reset phase trials, the VC start case, the backlog case and the header
+credit case were added. ``core_reset`` grew most, from 14,371 to 31,522 cycles, for its 16 resets
+and the VC start case.
 
 Trace comparison
 ----------------
@@ -575,7 +570,26 @@ last init case of ``core_reset`` follows that order after a core reset:
   InitFC2, both VCs must complete on both sides (``CORE_STATUS`` F1h), and their candidates must be
   granted.
 
-The DLLP checks above apply throughout.
+The DLLP checks above apply throughout. On the RTL of 78e15b9, which starts every VC at once and
+leaves InitFC1 only after the partner's InitFC1 of all four VCs, the first check to fail is
+``InitFC1 41010004 of VC1 before the partner's first InitFC of that VC``, and with VC0 alone
+initialisation never completes and ``CORE_STATUS`` reads 10h. We also saw each of the other phase
+checks fail once, each on a scratch copy of the mended ``fcm_credit_ret`` with one change, in
+``core_reset`` and ``apb_reset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure
+   * - UpdateFC always ahead of InitFC
+     - ``UpdateFC 881fc039 follows an UpdateFC while VC3 is in InitFC2``
+   * - shared NP left out of InitFC2 rounds
+     - ``InitFC e81d8020: the round passed pool 13 of VC0, which is in InitFC2``
+   * - a phase step at any DLLP of the VC
+     - ``InitFC2 e81d8020: VC0 changes phase inside a round``
+   * - UpdateFC allowed in InitFC2
+     - ``UpdateFC 981f8004 of VC0 in its InitFC2 phase, before a full InitFC2 round ...``
 
 UpdateFC met by a backlog
 -------------------------
@@ -1240,6 +1254,11 @@ carry 00. The gate must read HdrFC from bits [21:14] unscaled in both cases. At 
 run, with every granted credit back with the partner, 16 sets of four header-only candidates are
 presented on each pool, and exactly 62 must be granted (60 dedicated and the 2 shared headers of
 the class). Every set is also checked against the reference.
+
+With HdrFC read from [23:16] in a scratch copy of the mended unpacker, the reference check fails
+first (``tx_grant 0011 for the set of cycle 909 (valid 1111), expected 1111``), and with the error
+limit lifted the count fails on both pools (``pool 10: 64 of 64 header-only candidates granted,
+expected 62``).
 
 Data room behind a dedicated charge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

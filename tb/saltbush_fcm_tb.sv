@@ -1878,11 +1878,9 @@ module saltbush_fcm_tb;
         end
     endtask
 
-    // With the round trip of the return rule every pool ends where it started, as the partner sees it.
-    // Streams of minimum TLPs at full line rate bring beats of six starts, which the unpacker takes
-    // over two cycles, and the specification lets the beat FIFO backlog that follows move a TLP
-    // between pools, so such runs only report the figure.
-    bit split_exact = 1;
+    // With the round trip of the return rule every pool ends where it started, as the partner sees
+    // it, also after a backlog in the beat FIFO, because the rule times the partner from the beat
+    // on rx_data.
 
     task automatic report_pool_split();
         int drift;
@@ -1899,7 +1897,7 @@ module saltbush_fcm_tb;
             end
         end
         $display("FIGURE pools_split_moved %0d", drift);
-        if (drift > 0 && DLLP_DELAY == 40 && split_exact)
+        if (drift > 0 && DLLP_DELAY == 40)
             fail($sformatf("%0d pools moved at the round trip of the return rule", drift));
     endtask
 
@@ -3565,7 +3563,7 @@ module saltbush_fcm_tb;
         while (nb_script.size() > 0) @(posedge clk);
         granted = tx_grants[pool / 3] - granted;
         if (granted != tx_init_h[pool] + tx_init_h[12 + pool % 3])
-            fail($sformatf("pool %0d: %0d of 64 header-only candidates granted, expected %0d dedicated (HdrFC %0d, scale %0d) and %0d shared",
+            fail($sformatf("pool %0d: %0d of 64 header-only candidates granted, expected %0d (HdrFC %0d with scale %0d, and %0d shared)",
                            pool, granted, tx_init_h[pool] + tx_init_h[12 + pool % 3], tx_init_h[pool], tx_scale[pool],
                            tx_init_h[12 + pool % 3]));
         tx_ret_hold = 0;
@@ -3866,7 +3864,6 @@ module saltbush_fcm_tb;
             // The split with the most shared header credits that fits the buffer (specification,
             // Update rate and the credit loop), so that minimum TLPs are never short of credits
             "line_rate": begin
-                split_exact = 0;
                 for (int p = 0; p < 12; p++) set_ded_d[p] = 1;
                 for (int c = 0; c < 3; c++) set_sh_h[c] = 123;
                 set_sh_d[0] = 16;
