@@ -26,10 +26,14 @@ The step contains these models:
   beat with NOPs and tries again in the next beat. The partner picks the oldest waiting TLP that
   fits, never lets an NP or Cpl TLP pass an older P of its VC, and charges dedicated credits first
   and then shared credits, as PCIe does, against its own view of our InitFC and UpdateFC DLLPs.
-  It records a pool's limits from our InitFC1, or from our InitFC2 when the block has moved on
-  before sending that pool's InitFC1, as PCIe allows. This matters for the shared pools, which
-  come last. Each flit carries one DLLP of the partner's own flow control for our transmit gate:
-  InitFC1, then InitFC2, then UpdateFC for the credits of our granted TLPs. For a few flits of
+  It records a pool's limits from the first of our InitFC1 and InitFC2 for that pool, as PCIe
+  allows. Each flit carries one DLLP of the partner's own flow control for our transmit gate. The
+  partner initialises each VC that it enables on its own, as PCIe requires, and sends the shared
+  pools with VC0. Its rounds list the pools of every VC still initialising, and a VC moves to
+  FC_INIT2 at the end of a round once our P, NP and Cpl values are recorded, and on to UpdateFC
+  once our InitFC2 or UpdateFC has followed. UpdateFC DLLPs carry the credits of our granted TLPs,
+  and they take turns with the InitFC DLLPs while a VC initialises. By default all four VCs start
+  at the release. For a few flits of
   ``burst`` the partner drops the idle cycles and sends a beat in every cycle, which the interface
   allows.
 * **Link layer DLLP sink.** ``dllp_ready`` is high for one cycle per flit.
@@ -83,15 +87,27 @@ partner's dedicated limits per VC and class, the shared limits per class, our co
 the initialisation state per VC. It applies each FC DLLP of a beat 3 taken in cycle *u* before the
 set of cycle *u*, charges each candidate to dedicated credits if header and data both fit, else to
 shared credits, else refuses it with every later candidate, and refuses in full the three sets
-after a refusal. Counters use the PCIe modulo check, and an InitFC value of 0 is infinite.
+after a refusal. Counters use the PCIe modulo check, and an InitFC value of 0 is infinite. A pool's
+values come from the first InitFC1 or InitFC2 of that pool. A VC is complete once P, NP and Cpl are
+recorded and a later InitFC2, UpdateFC or received TLP of the VC follows.
 
 Our own DLLPs are checked as follows:
 
-* After each core release the first DLLP is InitFC1 of VC0 P, and the first InitFC2 is again
-  that of VC0 P. InitFC1 and InitFC2 DLLPs follow the order VC0 to VC3 (P, NP, Cpl) and the three
-  shared pools, and carry the credits that the core loaded.
-* InitFC2 comes only after the partner's InitFC1 of all four VCs has been taken, and UpdateFC only
-  after the partner's initialisation is complete for all four VCs.
+* After each core release the first DLLP is InitFC1 of VC0 P. Every InitFC carries the credits
+  that the core loaded, in HdrFC [21:14] and DataFC [11:0], and every FC DLLP has HdrScale [23:22]
+  and DataScale [13:12] at 00.
+* Each VC has its own phase: not started, InitFC1, InitFC2 and UpdateFC, with the shared pools
+  in VC0's phase. VC1 to VC3 start only after a partner InitFC of that VC has been taken, and a
+  VC starts with InitFC1.
+* InitFC DLLPs come in rounds in pool order (P, NP, Cpl of VC0 to VC3, then the shared pools),
+  and a round passes over no pool of a VC that is still initialising. A VC changes phase only
+  between rounds, after a round that listed all its pools. It may leave InitFC1 only if the
+  partner's P, NP and Cpl values were taken before the DLLP that ended that round, and InitFC2
+  only if the partner's initialisation of the VC was complete by then. It must move on when that
+  partner DLLP came 40 cycles or more before the last DLLP of the round was offered. The margin
+  stands for the decode latency, which the bench does not pin down.
+* UpdateFC of a pool comes only after its VC has left InitFC2 as above, and two UpdateFC DLLPs
+  never follow each other while a VC still initialises, because the two kinds take turns.
 * At every UpdateFC, the credits advertised beyond the configured ones, summed over the five pools
   of a class, do not exceed the credits of the TLPs of that class that have left the egress, and no
   dedicated pool gets more than its own VC released. At the end of a run, after the drain and the
@@ -99,24 +115,21 @@ Our own DLLPs are checked as follows:
 * The return rule of the specification should leave every pool, at the end of a run, with exactly
   its configured credits free as the partner sees them (our last advertised limit less the
   partner's consumed count). The bench prints the pools that end otherwise and their number as
-  ``pools_split_moved``. The specification lets single TLPs move between a dedicated and a shared
-  pool only when the round trip differs from its constant or a backlog builds in the beat FIFO.
-  The partner keeps the round trip exactly, so a moved pool fails the run, except in
-  ``line_rate``. There 3-DW TLPs at the full rate bring beats of six starts, which the unpacker
-  takes over two cycles at five header slots, and the backlog that follows moved one Cpl TLP
-  between VC1's dedicated pool and the shared pool in the queue order cases. That run only reports
-  the figure, and so does any run with ``+dllp_delay`` set to another value.
+  ``pools_split_moved``. The return rule times the partner from the beat on ``rx_data``, so a
+  backlog in the beat FIFO moves no TLP, and the partner keeps the round trip exactly. A moved pool
+  therefore fails every run, ``line_rate`` included, whose beats of six starts build such a
+  backlog. A run with ``+dllp_delay`` set to another value only reports the figure.
 * In the line rate window of ``workload`` the shared pools return credits faster than one DLLP a
   flit can carry, so a threshold-due pool waits at every DLLP slot. An UpdateFC that returns less
   than both thresholds is then due only by its timer, and at most one of any four consecutive
   UpdateFC DLLPs may be one.
 * A DLLP offered with ``dllp_ready`` low does not change.
-* A pool that no InitFC advertised before the first UpdateFC is reported. The interface note lets
-  the block leave the InitFC rounds part way, so this is not failed.
 
 The register model counts received TLPs, egress TLPs and grants per VC, DLLPs sent and FC DLLPs
 received, from the same events. The counters are compared at the end of every run, when no traffic
-flows, together with ``RX_ERRORS`` (0) and ``CORE_STATUS`` (F1h). A refresh UpdateFC can leave
+flows, together with ``RX_ERRORS`` (0) and ``CORE_STATUS`` (F1h). ``RX_ERRORS`` is also read
+before every core reset that follows traffic, so a TLP beyond the advertised credits is not lost
+in the reset that clears the bit. A refresh UpdateFC can leave
 while ``DLLP_COUNT`` is read, so its sent half may be any value between the counts before and
 after the read. The ``registers`` run also reads every APB register at its reset value, and the
 ``apb_reset`` run reads them again after the APB reset alone.
@@ -125,8 +138,12 @@ The configuration snapshot follows the specification (Configuration snapshot): a
 write that ends with no wait state before the APB side freezes the registers is loaded, and a
 write that waits for the freeze, and every write after it, is not.
 
-During a core reset the bench checks that from the fourth rising edge with ``rst_n`` low
-``rx_ready``, ``eg_valid``, ``dllp_valid`` and ``tx_grant`` are low and ``eg_flush`` is high. When
+The bench numbers the rising edges of ``clk`` from the fall of ``rst_n``, wherever in the period
+it falls, so edge 1 is the first edge after the fall. The core is reset at edge 3. From edge 3 to
+the second edge after ``rst_n`` rises, ``rx_ready``, ``eg_valid``, ``dllp_valid`` and ``tx_grant``
+must be low and ``eg_flush`` high, so no beat or DLLP is taken there. The APB side is checked the
+same way on ``pclk``: from the third rising edge after ``presetn`` falls to the second after it
+rises, ``apb_pready`` and ``apb_pslverr`` must be low, whatever access is in progress. When
 ``eg_flush`` is first seen, the switch core drops its unfinished TLPs and the reference drops
 everything that had not left. ``rx_ready`` must rise within 600 cycles of the release and stay high
 until the next core reset, and ``eg_flush`` must be low once it has risen.
@@ -173,11 +190,12 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        queue (two seeds); then, twice on each VC, NP and Cpl TLPs that take dedicated credits 64
        TLPs apart in their queue, the older one held behind a P in the stopped P queue (see below);
        with seed 1, pairs of TLPs with data on every dedicated pool in consecutive chunks (Data room
-       behind a dedicated charge); two header credits in every dedicated pool and 114 in each
-       shared pool, ``UPDATE_TIMER`` 512
+       behind a dedicated charge); with seed 2, an UpdateFC that meets a beat FIFO backlog (UpdateFC
+       met by a backlog); two header credits in every dedicated pool and 114 in each shared pool,
+       ``UPDATE_TIMER`` 512
      - held beats, the 8-beat bound after ``eg_stop`` (R3, ``stop_overrun_beats``), ordering, the
        return rule with two TLPs of one dedicated pool outstanding and far apart, the data room that
-       a dedicated charge leaves for the next chunk
+       a dedicated charge leaves for the next chunk, ``RX_ERRORS`` bit 2 with an exact partner
    * - ``burst``
      - minimum TLPs over 12 queues; every credit filled with all queues stopped and then released;
        16 MRd trickled on VC0 NP, one credit each, after a stopped VC1 NP queue has taken every
@@ -204,14 +222,19 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``core_reset``
      - single TLPs trickled on queues 0 and 7 across several pairs with the egress idle, from the
        first release and again after a core reset in mid-traffic (see Trickle over stale links);
-       core reset alone in mid-traffic, then a core reset in which the partner's InitFC2 of VC2 and
-       VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then a beat out of
+       core reset alone in mid-traffic; 16 core resets in mid-traffic with ``rst_n`` falling at
+       sixteen phases of the ``clk`` period (see Reset at every phase); a core reset in which the
+       partner's InitFC2 of VC2 and
+       VC3 is lost; VC2 completes on a received TLP and VC3 on an UpdateFC; then VCs started one
+       by one by the partner (see VCs started one by one); then a beat out of
        sequence and a stream of TLPs with single NOPs between them, each followed by a read and a
        write of 1 to ``RX_ERRORS``, and a core reset that restores the stream
-     - R11, flush, initialisation on both sides, ``CORE_STATUS``, the error bits and their
-       clearing, the next pair of a tail pair that the egress is in (S2)
+     - R11, flush, initialisation on both sides and per VC, ``CORE_STATUS``, the error bits and
+       their clearing, the next pair of a tail pair that the egress is in (S2)
    * - ``apb_reset``
-     - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; core register
+     - APB reset alone in mid-traffic; APB access in the first ``pclk`` cycle after it; 16 APB
+       resets at sixteen phases of the ``pclk`` period during back-to-back reads (see Reset at
+       every phase); core register
        accesses during a core reset and in the first ``pclk`` cycle after it ends; six configuration
        writes back to back from the first ``pclk`` cycle after a core release, one of which must
        meet the snapshot; an APB reset while the core loads its configuration, then a core reset;
@@ -229,8 +252,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        counters; then sets of four NP and Cpl candidates of up to 300 data credits on VC2, whose NP
        and Cpl pools hold 1,024 data credits each; then UpdateFC DLLPs that repeat the VC2 P limit,
        each met by one set of two header-only candidates and a third that fits the room exactly or
-       misses it by one credit (Room after an UpdateFC below)
-     - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``
+       misses it by one credit (Room after an UpdateFC below); then 64 header-only candidates on
+       VC3 NP and on VC3 Cpl, whose pools hold 60 header credits (Header credits in HdrFC)
+     - every ``tx_grant``, the window rule (R4, R5), ``grant_loop_cycles``, HdrFC read unscaled
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
        counted on; then, on the idle block, four single MWr32 on VC0 of Length 1, 1, 64 and 64,
@@ -342,10 +366,10 @@ and 99 with ``+dllp_delay=30``, as the specification expects.
 Results
 -------
 
-We ran the bench on the RTL of this tree, with the revised buffer path, with ``signoff run
-signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage -j 6``. Every run passes. The
-cycle counts and times in the table are from the earlier run on the first plan's buffer path; the
-figures are from this tree.
+We ran the bench on the RTL of this tree, with the per-VC flow-control initialisation, the DLLP
+fields at their PCIe places, the ports closed from the reset edge and the return rule timed at the
+receive port, with ``signoff run signoff/saltbush_fcm.toml --only lock,design,bench -j 6``. Every
+run passes. The times are the simulator's wall time for each run.
 
 .. list-table::
    :header-rows: 1
@@ -357,72 +381,70 @@ figures are from this tree.
      - figures
    * - ``workload``
      - pass
-     - 18,188
-     - 3.1 s
-     - ``line_rate_pct`` 89 (98 on the first plan's buffer path)
+     - 18,172
+     - 1.5 s
+     - ``line_rate_pct`` 88
    * - ``line_rate``
      - pass
-     - 23,937
-     - 4.5 s
-     - two queues 92, twelve queues 86, two P queues 61, queue order start 100, queue order 86,
-       odd held 51, even held 50, after release 90
+     - 24,405
+     - 1.5 s
+     - two queues 92, twelve queues 87, two P queues 61, queue order start 100, queue order 85,
+       odd held 42, even held 51, after release 87
    * - ``single_queue``
      - pass
-     - 13,188
-     - 2.3 s
+     - 14,966
+     - 1.0 s
      - ``line_rate_single_queue_pct`` 61, ``backlog_drain_cycles`` 27
    * - ``egress_random`` (seed 1)
      - pass
-     - 29,625
-     - 5.6 s
+     - 30,034
+     - 1.4 s
      - ``stop_overrun_beats`` 4
    * - ``egress_random`` (seed 2)
      - pass
-     - 25,467
-     - 4.0 s
+     - 27,109
+     - 1.2 s
      - ``stop_overrun_beats`` 4
    * - ``burst``
      - pass
-     - 23,860
-     - 5.2 s
+     - 31,990
+     - 1.4 s
      - ``release_latency_max_cycles`` 6
    * - ``ordering`` (seed 3)
      - pass
-     - 14,217
-     - 2.0 s
-     - 
+     - 15,655
+     - 0.8 s
+     -
    * - ``ohc_ts``
      - pass
-     - 34,277
-     - 7.1 s
-     - 
+     - 38,486
+     - 2.2 s
+     -
    * - ``core_reset``
      - pass
-     - 14,472
-     - 2.4 s
-     - 
+     - 31,522
+     - 1.4 s
+     -
    * - ``apb_reset``
      - pass
-     - 16,777
-     - 2.9 s
+     - 20,774
+     - 1.2 s
      - ``restore_wait_end_edge`` 7, ``config_read_hold_pclk`` 2
    * - ``tx_gate``
      - pass
-     - 11,751
-     - 2.0 s
+     - 11,981
+     - 0.6 s
      - ``grant_loop_cycles`` 1
    * - ``registers``
      - pass
-     - 15,561
-     - 2.3 s
+     - 15,442
+     - 1.3 s
      - ``egress_stop_to_beat_cycles`` 5, ``egress_latency_cycles`` 4
 
-Every run prints ``pools_split_moved`` 0. The runs take 241,323 cycles in all, against 304,118
-before ``egress_random`` programmed the shorter timer, and the sign-off command counts 43 s, still
-over the 40 s that it allows before gate simulation and mutants slow down. The same runs took
-47.0 s at 304,118 cycles on a loaded machine, so the cut of 62,795 cycles is worth about 10 s at
-an equal load. The 43 s were measured with the machine busier than before, and we have not timed
-the runs on a quiet machine.
+Every run prints ``pools_split_moved`` 0. The runs take 280,536 cycles and 15.4 s in all, against
+257,883 cycles before the reset phase trials, the VC start case, the backlog case and the header
+credit case were added. ``core_reset`` grew most, from 14,371 to 31,522 cycles, for its 16 resets
+and the VC start case.
 
 Trace comparison
 ----------------
@@ -508,6 +530,89 @@ What is not checked
   check only that it never passes an older one. The ``younger_p`` case (Younger P in the same
   beat below) checks it on its own, and the case in Dedicated TLPs far apart sends the P only
   after the first TLPs have left.
+
+Reset at every phase
+--------------------
+
+The interface note requires every port to be closed from the edge at which the logic behind it
+is reset. ``core_reset`` runs 16 core resets in mid-traffic, with ``rst_n`` falling at (*i* + 0.5)
+/ 16 of the ``clk`` period after a rising edge for trial *i*. The partner keeps ``rx_valid`` high at
+every edge of the reset (an empty beat 0 until it holds its first flit), the DLLP sink keeps
+``dllp_ready`` high, and the neighbour presents a set of four candidates at the edge before the
+fall, which edge 3 answers. In the odd trials ``dllp_ready`` is held low from 30 cycles before the
+fall up to edge 2, so that a DLLP is waiting at edge 3. ``RX_ERRORS`` is read before each fall.
+
+``apb_reset`` runs 16 APB resets while the core carries traffic. Back-to-back reads of ``ID``,
+``STATUS``, ``TC_MAP`` and ``DED_CREDITS`` run on the APB port, and ``presetn`` falls at (*i* +
+0.5) / 16 of the ``pclk`` period. In the even trials edge 2 after the fall is a setup edge, so the
+access phase of that read falls on edge 3. The read waits in its access phase up to edge 7 and is
+then dropped, and ``ID`` is read in the first ``pclk`` cycle after ``presetn`` rises.
+
+On the RTL of 78e15b9, every core reset failed at
+edge 3 (``rx_ready high in core reset (edge 3 after rst_n fell)``, with ``eg_flush`` low and, in
+some trials, ``tx_grant`` 1111 or ``dllp_valid`` high), and every even APB trial failed with
+``apb_pready 1 apb_pslverr 0 at pclk edge 3 after presetn fell``.
+
+VCs started one by one
+----------------------
+
+At DL_Init a PCIe partner initialises VC0 alone, and other VCs only when they are enabled. The
+last init case of ``core_reset`` follows that order after a core reset:
+
+* The partner sends InitFC1 of VC0 (and of the shared pools) only, and InitFC2 once it has our
+  values. VC0 must complete on both sides, ``CORE_STATUS`` must read 11h, and for 1,500 cycles VC0
+  TLPs must reach the egress with their credits returned by UpdateFC, and VC0 candidates must be
+  granted. No other VC may start, and a VC1 candidate behind a VC0 candidate is refused.
+* VC1 then starts under VC0 traffic and must complete (``CORE_STATUS`` 31h), with InitFC and
+  UpdateFC taking turns while it initialises.
+* VC2 sends InitFC1 for its P pool only and VC3 for P and NP only, and each then sends only
+  InitFC2 for P, NP and Cpl once it has our values. The gate must take the missing values from
+  InitFC2, both VCs must complete on both sides (``CORE_STATUS`` F1h), and their candidates must be
+  granted.
+
+The DLLP checks above apply throughout. On the RTL of 78e15b9, which starts every VC at once and
+leaves InitFC1 only after the partner's InitFC1 of all four VCs, the first check to fail is
+``InitFC1 41010004 of VC1 before the partner's first InitFC of that VC``, and with VC0 alone
+initialisation never completes and ``CORE_STATUS`` reads 10h. We also saw each of the other phase
+checks fail once, each on a scratch copy of the mended ``fcm_credit_ret`` with one change, in
+``core_reset`` and ``apb_reset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first failure
+   * - UpdateFC always ahead of InitFC
+     - ``UpdateFC 881fc039 follows an UpdateFC while VC3 is in InitFC2``
+   * - shared NP left out of InitFC2 rounds
+     - ``InitFC e81d8020: the round passed pool 13 of VC0, which is in InitFC2``
+   * - a phase step at any DLLP of the VC
+     - ``InitFC2 e81d8020: VC0 changes phase inside a round``
+   * - UpdateFC allowed in InitFC2
+     - ``UpdateFC 981f8004 of VC0 in its InitFC2 phase, before a full InitFC2 round ...``
+
+UpdateFC met by a backlog
+-------------------------
+
+The return rule assumes that the partner applies our UpdateFC, taken at edge *T*, to exactly the
+TLPs whose first beat is presented at *T* + 40 or later. The partner of the bench does this for
+every TLP, and the last case of ``egress_random`` with seed 2 puts a backlog in the beat FIFO
+where it decides. A core reset loads ``TC_MAP`` 0024h, 0004_0001h in every dedicated P pool,
+0008_003Ch in the shared P pool, ``UPDATE_THRESHOLD`` 0001_0001h and ``UPDATE_TIMER`` 2000. Then:
+
+* A VC1 MWr of 7 data credits is held in queue 3 by ``eg_stop[3]``. The partner charges it to the
+  shared P pool, which keeps one data credit.
+* A VC0 MWr of 4 data credits fills VC0's dedicated P pool and leaves. The bench finds *T* on the
+  port, the edge at which our UpdateFC for that pool is taken.
+* Flits follow back to back from *T* + 38. The beat at *T* + 38 holds four minimum VC2 NP TLPs, each
+  followed by a single NOP, which leaves about three beats in the beat FIFO. TLP A, a VC0 MWr of
+  one data credit, is presented at *T* + 39 and goes to the shared P pool. TLP B, a VC0 MWr of 4
+  data credits, is presented at *T* + 52 and goes to the refilled dedicated pool.
+
+``RX_ERRORS`` must then read 0. The bench also checks that the four TLPs went to the pools above
+and that A and B were presented at exactly *T* + 39 and *T* + 52. On the RTL of 78e15b9 the case
+failed with
+``RX_ERRORS 00000004 after A (1 data credit, cycle 24492) and B (4 data credits, cycle 24505)``.
 
 Open quad picked as it completes
 --------------------------------
@@ -1139,6 +1244,21 @@ Every set is checked against the reference, whichever sum the gate uses for it. 
 1,000 cycles to ``tx_gate`` (10,731 in all). In the mutant bench of that sign-off run, rebuilt with
 this testbench, ``tx_gate`` passes with no mutant and fails with mutant 4, which grants the third
 candidate of 301 data credits (``tx_grant`` 0111 for the set of cycle 8,203, expected 0011).
+
+Header credits in HdrFC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``tx_gate`` the partner gives VC3 NP and VC3 Cpl 60 header credits and 64 data credits. Its FC
+DLLPs for VC3 NP and for the shared NP pool carry HdrScale and DataScale 01, and those for VC3 Cpl
+carry 00. The gate must read HdrFC from bits [21:14] unscaled in both cases. At the end of the
+run, with every granted credit back with the partner, 16 sets of four header-only candidates are
+presented on each pool, and exactly 62 must be granted (60 dedicated and the 2 shared headers of
+the class). Every set is also checked against the reference.
+
+With HdrFC read from [23:16] in a scratch copy of the mended unpacker, the reference check fails
+first (``tx_grant 0011 for the set of cycle 909 (valid 1111), expected 1111``), and with the error
+limit lifted the count fails on both pools (``pool 10: 64 of 64 header-only candidates granted,
+expected 62``).
 
 Data room behind a dedicated charge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

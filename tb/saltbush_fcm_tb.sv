@@ -197,7 +197,6 @@ module saltbush_fcm_tb;
         for (int p = 0; p < 15; p++) begin
             adv_h[p] = core_h[p];
             adv_d[p] = core_d[p];
-            init_sent[p] = 0;
         end
     endfunction
 
@@ -214,6 +213,8 @@ module saltbush_fcm_tb;
     bit          nop_mode = 0;             // single NOPs between TLPs, no credit check
     bit          back_to_back = 0;         // a beat in every cycle, no idle cycles between flits
     int          beat_starts_max = 0;      // TLP starts a beat before the partner pads it, 0 no limit
+    bit          reset_rx_busy = 0;        // rx_valid high through a core reset
+    int          reset_dllp_ready = 0;     // in a core reset: 0 low, 1 high, 2 high from edge 3
 
     // GENERATOR MODES
     localparam int GEN_NONE   = 0;
@@ -415,13 +416,17 @@ module saltbush_fcm_tb;
 
     int          tx_init_h[15];
     int          tx_init_d[15];
+    int          tx_scale[15];             // HdrScale and DataScale in the partner's DLLPs of the pool
     int          tx_ret_h[15];
     int          tx_ret_d[15];
     int          tx_pend_h[15];
     int          tx_pend_d[15];
-    int          tx_state = T_INIT1;
-    int          tx_pool = 0;
-    int          tx_sent = 0;
+    logic [3:0]  tx_vc_on = 4'hf;          // VCs that the partner initialises
+    int          tx_init1_pools[4] = '{3, 3, 3, 3};   // dedicated pools of a VC that get an InitFC1
+    int          tx_phase[4];
+    logic [14:0] tx_listed[4];             // pools of the VC sent in the current round
+    int          tx_position = 0;          // next pool of the round
+    bit          tx_update_turn = 0;
     int          tx_rr = 0;
     logic [3:0]  tx_lost_init2 = '0;
     bit          tx_ret_hold = 0;
@@ -461,9 +466,12 @@ module saltbush_fcm_tb;
             flit_ends[2'(k)].delete();
         end
         p_state = P_RESET;
-        tx_state = T_INIT1;
-        tx_pool = 0;
-        tx_sent = 0;
+        for (int v = 0; v < 4; v++) begin
+            tx_phase[v] = T_INIT1;
+            tx_listed[v] = '0;
+        end
+        tx_position = 0;
+        tx_update_turn = 0;
     endfunction
 
     function automatic bit p_vc_ready(int vc);
@@ -478,6 +486,20 @@ module saltbush_fcm_tb;
     function automatic void p_charge(int pool, int data);
         p_use_h[pool] = (p_use_h[pool] + 1) & 255;
         p_use_d[pool] = (p_use_d[pool] + data) & 4095;
+    endfunction
+
+    // Dedicated pool if header and data both fit, else shared, else -1
+    function automatic int partner_pool(tlp_c t);
+        if (p_fits(t.queue, t.data_cr)) return t.queue;
+        if (p_got1[12 + t.cls] && p_fits(12 + t.cls, t.data_cr)) return 12 + t.cls;
+        return -1;
+    endfunction
+
+    function automatic void partner_place(tlp_c t, int pool);
+        p_charge(pool, t.data_cr);
+        t.pool = pool;
+        t.seq = next_seq++;
+        queue_dws[t.queue] += t.dw.size();
     endfunction
 
     // Oldest TLP that fits; NP and Cpl never pass an older P of their VC
@@ -496,16 +518,10 @@ module saltbush_fcm_tb;
         for (int i = 0; i < pend.size() && i < 48; i++) begin
             t = pend[i];
             pool = -1;
-            if (!queue_blocked[t.queue] && !(t.cls != CLS_P && p_blocked[t.vc]) && p_vc_ready(t.vc)) begin
-                if (p_fits(t.queue, t.data_cr)) pool = t.queue;
-                else if (p_got1[12 + t.cls] && p_fits(12 + t.cls, t.data_cr)) pool = 12 + t.cls;
-            end
+            if (!queue_blocked[t.queue] && !(t.cls != CLS_P && p_blocked[t.vc]) && p_vc_ready(t.vc)) pool = partner_pool(t);
             if (pool >= 0) begin
-                p_charge(pool, t.data_cr);
-                t.pool = pool;
                 pend.delete(i);
-                t.seq = next_seq++;
-                queue_dws[t.queue] += t.dw.size();
+                partner_place(t, pool);
                 return t;
             end
             queue_blocked[t.queue] = 1'b1;
@@ -514,49 +530,92 @@ module saltbush_fcm_tb;
         return null;
     endfunction
 
+    // PARTNER FLOW-CONTROL INITIALISATION
+    // Each VC that the partner enables goes through FC_INIT1 and FC_INIT2 on its own, as PCIe
+    // requires. A round sends the pools of every VC still initialising in pool order, the shared
+    // pools with VC0, and a VC moves on at the end of a round that listed it: to FC_INIT2 once our
+    // values of its P, NP and Cpl are recorded, and to UpdateFC once our InitFC2 or UpdateFC has
+    // followed and the round listed all three of its InitFC2. With tx_init1_pools below 3, a VC in
+    // FC_INIT1 sends InitFC1 for its first pools only.
+    function automatic bit tx_pool_due(int pool);
+        int vc;
+        vc = pool_vc(pool);
+        if (!tx_vc_on[vc] || tx_phase[vc] == T_RUN) return 0;
+        if (tx_phase[vc] == T_INIT1 && pool < 12 && pool % 3 >= tx_init1_pools[vc]) return 0;
+        return 1;
+    endfunction
+
+    function automatic void tx_round_end();
+        for (int v = 0; v < 4; v++) begin
+            if (tx_listed[v] != '0 && tx_phase[v] == T_INIT1 && p_got1[3 * v] && p_got1[3 * v + 1] && p_got1[3 * v + 2])
+                tx_phase[v] = T_INIT2;
+            else if (tx_phase[v] == T_INIT2 && tx_listed[v][3 * v +: 3] == 3'b111 && p_vc_ready(v))
+                tx_phase[v] = T_RUN;
+            tx_listed[v] = '0;
+        end
+    endfunction
+
+    function automatic int tx_next_init();
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int p = tx_position; p < 15; p++) begin
+                if (tx_pool_due(p)) begin
+                    tx_position = p + 1;
+                    return p;
+                end
+            end
+            tx_round_end();
+            tx_position = 0;
+        end
+        return -1;
+    endfunction
+
+    function automatic int tx_next_update();
+        for (int i = 0; i < 15; i++) begin
+            int p;
+            p = (tx_rr + i) % 15;
+            if (tx_phase[pool_vc(p)] == T_RUN
+                && ((tx_pend_h[p] != 0 && tx_init_h[p] != 0) || (tx_pend_d[p] != 0 && tx_init_d[p] != 0)))
+                return p;
+        end
+        return -1;
+    endfunction
+
+    function automatic bit partner_tx_done();
+        for (int v = 0; v < 4; v++) begin
+            if (tx_vc_on[v] && tx_phase[v] != T_RUN) return 0;
+        end
+        return 1;
+    endfunction
+
+    // One DLLP a flit; InitFC and UpdateFC take turns while both wait
     function automatic logic [31:0] partner_dllp();
         logic [31:0] word;
-        bit          all_seen;
+        int          update_pool;
+        int          init_pool;
+        bit          init_waiting;
         if (pd_script.size() > 0) return pd_script.pop_front();
-        case (tx_state)
-            T_INIT1: begin
-                word = make_dllp(FC_INIT1, tx_pool, tx_init_h[tx_pool], tx_init_d[tx_pool]);
-                tx_pool = (tx_pool + 1) % 15;
-                tx_sent++;
-                all_seen = 1;
-                for (int p = 0; p < 12; p++) all_seen &= p_got1[p];
-                if (tx_sent >= 15 && tx_pool == 0 && all_seen) begin
-                    tx_state = T_INIT2;
-                    tx_sent = 0;
-                end
-                return word;
-            end
-            T_INIT2: begin
-                word = make_dllp(FC_INIT2, tx_pool, tx_init_h[tx_pool], tx_init_d[tx_pool]);
-                if (tx_pool < 12 && tx_lost_init2[tx_pool / 3]) word = 32'd0;
-                tx_pool = (tx_pool + 1) % 15;
-                tx_sent++;
-                all_seen = p_got2[0] && p_got2[1] && p_got2[2] && p_got2[3];
-                if (tx_sent >= 15 && tx_pool == 0 && all_seen) tx_state = T_RUN;
-                return word;
-            end
-            default: begin
-                for (int i = 0; i < 15; i++) begin
-                    int p;
-                    p = (tx_rr + i) % 15;
-                    if ((tx_pend_h[p] != 0 && tx_init_h[p] != 0) || (tx_pend_d[p] != 0 && tx_init_d[p] != 0)) begin
-                        tx_ret_h[p] += tx_pend_h[p];
-                        tx_ret_d[p] += tx_pend_d[p];
-                        tx_pend_h[p] = 0;
-                        tx_pend_d[p] = 0;
-                        tx_rr = (p + 1) % 15;
-                        return make_dllp(FC_UPDATE, p, (tx_init_h[p] + tx_ret_h[p]) & 255,
-                                         (tx_init_d[p] + tx_ret_d[p]) & 4095);
-                    end
-                end
-                return 32'd0;
-            end
-        endcase
+        update_pool = tx_next_update();
+        init_waiting = 0;
+        for (int p = 0; p < 15; p++) init_waiting |= tx_pool_due(p);
+        if (update_pool >= 0 && (tx_update_turn || !init_waiting)) begin
+            tx_update_turn = 0;
+            tx_ret_h[update_pool] += tx_pend_h[update_pool];
+            tx_ret_d[update_pool] += tx_pend_d[update_pool];
+            tx_pend_h[update_pool] = 0;
+            tx_pend_d[update_pool] = 0;
+            tx_rr = (update_pool + 1) % 15;
+            return make_dllp(FC_UPDATE, update_pool, (tx_init_h[update_pool] + tx_ret_h[update_pool]) & 255,
+                             (tx_init_d[update_pool] + tx_ret_d[update_pool]) & 4095, tx_scale[update_pool]);
+        end
+        init_pool = tx_next_init();
+        if (init_pool < 0) return 32'd0;
+        tx_update_turn = 1;
+        tx_listed[pool_vc(init_pool)][init_pool] = 1'b1;
+        if (tx_phase[pool_vc(init_pool)] == T_INIT1)
+            return make_dllp(FC_INIT1, init_pool, tx_init_h[init_pool], tx_init_d[init_pool], tx_scale[init_pool]);
+        word = make_dllp(FC_INIT2, init_pool, tx_init_h[init_pool], tx_init_d[init_pool], tx_scale[init_pool]);
+        if (init_pool < 12 && tx_lost_init2[init_pool / 3]) word = 32'd0;
+        return word;
     endfunction
 
     // TLPs and single NOPs in turn, 15 TLPs a flit: more starts than the unpacker takes at the link rate
@@ -569,6 +628,31 @@ module saltbush_fcm_tb;
         end
     endfunction
 
+    // A planned flit places each TLP at its own DW and NOPs everywhere else. The partner decides
+    // each pool when the beat of the TLP's first DW is due, as for any flit.
+    flit_plan_c  flit_plans[$];
+
+    function automatic void partner_build_planned_flit();
+        flit_plan_c plan;
+        tlp_c       t;
+        int         pool;
+        plan = flit_plans.pop_front();
+        for (int d = 0; d < FLIT_TLP_DW; d++) flit[d] = 32'd0;
+        foreach (plan.tlps[i]) begin
+            t = plan.tlps[i];
+            partner_dllps_until(cycle + plan.at[i] / 16);
+            pool = partner_pool(t);
+            if (pool < 0) begin
+                fail($sformatf("bench: planned TLP of queue %0d at flit DW %0d fits no pool", t.queue, plan.at[i]));
+                pool = 12 + t.cls;
+            end
+            partner_place(t, pool);
+            for (int k = 0; k < t.dw.size(); k++) flit[plan.at[i] + k] = t.dw[k];
+            flit_starts[2'(plan.at[i] / 16)].push_back(t);
+            flit_ends[2'((plan.at[i] + t.dw.size() - 1) / 16)].push_back(t);
+        end
+    endfunction
+
     function automatic void partner_build_flit();
         bit   padding;
         bit   padded;
@@ -576,13 +660,19 @@ module saltbush_fcm_tb;
         tlp_c t;
         int   index;
         int   starts;
+        int   d_start;
         padding = 0;
         padded = 0;
+        d_start = 0;
         dws = 0;
         t = cur;
         index = cur_index;
         starts = 0;
-        for (int d = 0; d < FLIT_TLP_DW; d++) begin
+        if (flit_plans.size() > 0 && t == null) begin
+            partner_build_planned_flit();
+            d_start = FLIT_TLP_DW;
+        end
+        for (int d = d_start; d < FLIT_TLP_DW; d++) begin
             // a NOP run lasts to the end of its beat, and the next beat tries again
             if (d % 16 == 0) begin
                 padding = 0;
@@ -637,51 +727,37 @@ module saltbush_fcm_tb;
         beat_next = 0;
     endfunction
 
-    // Our DLLP as the partner sees it
+    // Our DLLP as the partner sees it. As in PCIe, the first InitFC1 or InitFC2 of a pool gives its
+    // values, and the partner leaves FC_INIT2 for a VC on a later InitFC2 or UpdateFC of that VC.
     function automatic void partner_rx_dllp(logic [31:0] word);
         int kind;
         int pool;
+        bit vc_known;
         kind = dllp_kind(word);
         pool = dllp_pool(word);
-        case (kind)
-            FC_INIT1: begin
-                p_lim_h[pool] = int'(word[23:16]);
-                p_lim_d[pool] = int'(word[11:0]);
-                p_inf_h[pool] = (word[23:16] == 8'd0);
-                p_inf_d[pool] = (word[11:0] == 12'd0);
-                p_got1[pool] = 1;
-            end
-            FC_INIT2: begin
-                // values not yet recorded are taken from InitFC2, as PCIe allows
-                if (!p_got1[pool]) begin
-                    p_lim_h[pool] = int'(word[23:16]);
-                    p_lim_d[pool] = int'(word[11:0]);
-                    p_inf_h[pool] = (word[23:16] == 8'd0);
-                    p_inf_d[pool] = (word[11:0] == 12'd0);
-                    p_got1[pool] = 1;
-                end
-                if (pool < 12) p_got2[pool / 3] = 1;
-            end
-            FC_UPDATE: begin
-                if (pool < 12) p_got2[pool / 3] = 1;
-                if (!p_inf_h[pool]) p_lim_h[pool] = int'(word[23:16]);
-                if (!p_inf_d[pool]) p_lim_d[pool] = int'(word[11:0]);
-            end
-            default: ;
-        endcase
+        if (kind == FC_NONE) return;
+        vc_known = (pool < 12) && p_got1[3 * (pool / 3)] && p_got1[3 * (pool / 3) + 1] && p_got1[3 * (pool / 3) + 2];
+        if (kind != FC_UPDATE && !p_got1[pool]) begin
+            p_lim_h[pool] = dllp_header_credits(word);
+            p_lim_d[pool] = dllp_data_credits(word);
+            p_inf_h[pool] = (p_lim_h[pool] == 0);
+            p_inf_d[pool] = (p_lim_d[pool] == 0);
+            p_got1[pool] = 1;
+        end
+        if (kind != FC_INIT1 && vc_known) p_got2[pool / 3] = 1;
+        if (kind == FC_UPDATE) begin
+            if (!p_inf_h[pool]) p_lim_h[pool] = dllp_header_credits(word);
+            if (!p_inf_d[pool]) p_lim_d[pool] = dllp_data_credits(word);
+        end
     endfunction
 
     // REFERENCE: TRANSMIT GATE AND OUR ADVERTISED CREDITS
     gate_model_c gate[3];
     bit          gate_match[3];
-    bit          dut_p_init1[12];
     int unsigned fc_rx_count = 0;
 
-    int          our_phase = 0;        // 0 nothing yet, 1 InitFC1, 2 InitFC2, 3 UpdateFC
-    int          our_last_pool = 0;
     int          adv_h[15];
     int          adv_d[15];
-    bit          init_sent[15];
     int unsigned inc_h[15];
     int unsigned inc_d[15];
     int unsigned our_dllps = 0;
@@ -695,6 +771,141 @@ module saltbush_fcm_tb;
     bit          slot_record = 0;
     bit          slot_timer[$];        // per UpdateFC taken, whether it returned less than both thresholds
 
+    // OUR FLOW-CONTROL INITIALISATION, PER VC
+    // A VC is in phase 0 before it starts, then 1 (InitFC1), 2 (InitFC2) and 3 (UpdateFC). A round
+    // lists the pools of every initialising VC in pool order, so a pool passed over belongs to a VC
+    // that is not initialising. A VC moves on only after a round that listed all its pools, and
+    // only if the partner DLLP that allows it was taken before the DLLP that ended that round. It
+    // must move on if that partner DLLP was taken MOVE_MARGIN cycles before the last DLLP of the
+    // round was offered. The margin stands for the decode latency, which is not specified.
+    localparam int MOVE_MARGIN = 40;
+
+    int          our_kind[4];
+    logic [14:0] our_listed[4];        // pools of the VC in the current round
+    bit          our_seen[4];          // listed in a round since the release
+    bit          our_full[4];          // the last round that reached the VC's last pool listed all its pools
+    int unsigned our_full_offered[4];  // first offer of the DLLP that ended that round
+    int unsigned our_full_taken[4];
+    int          our_last_pool = 14;
+    bit          our_started = 0;
+    bit          our_last_update = 0;
+    int          partner_first_init[4];    // port cycles of the partner's DLLPs, -1 not yet
+    int          partner_recorded[4];
+    int          partner_done_at[4];
+    int unsigned init_dllps[3];        // InitFC1 and InitFC2 taken over the run
+    int unsigned updates_in_init = 0;  // UpdateFC taken while a VC initialises
+    int unsigned phase_moves = 0;
+
+    function automatic logic [14:0] vc_pools(int vc);
+        return (vc == 0) ? 15'h7007 : 15'(7 << (3 * vc));
+    endfunction
+
+    function automatic int vc_last_pool(int vc);
+        return (vc == 0) ? 14 : 3 * vc + 2;
+    endfunction
+
+    function automatic int our_move_event(int vc);
+        return (our_kind[vc] == 1) ? partner_recorded[vc] : partner_done_at[vc];
+    endfunction
+
+    function automatic bit our_may_move(int vc);
+        return our_full[vc] && our_move_event(vc) >= 0 && our_move_event(vc) < int'(our_full_taken[vc]);
+    endfunction
+
+    function automatic bit our_must_move(int vc);
+        return our_full[vc] && our_move_event(vc) >= 0 && our_move_event(vc) + MOVE_MARGIN < int'(our_full_offered[vc]);
+    endfunction
+
+    // The VC lists its pools again in the next round
+    function automatic bit our_initialising(int vc);
+        return our_seen[vc] && (our_kind[vc] == 1 || (our_kind[vc] == 2 && !our_may_move(vc)));
+    endfunction
+
+    function automatic void check_our_init(int kind, int pool, logic [31:0] word);
+        int vc;
+        vc = pool_vc(pool);
+        if (!our_started && pool != 0) fail($sformatf("first InitFC after the release is %08h, not InitFC1 of VC0 P", word));
+        our_started = 1;
+
+        // pools that the round passed over
+        for (int g = (our_last_pool + 1) % 15; g != pool; g = (g + 1) % 15) begin
+            int w;
+            w = pool_vc(g);
+            if (our_seen[w] && our_kind[w] == 2 && our_may_move(w)) begin
+                our_kind[w] = 3;
+                phase_moves++;
+            end
+            else if (our_seen[w] && (our_kind[w] == 1 || our_kind[w] == 2))
+                fail($sformatf("InitFC %08h: the round passed pool %0d of VC%0d, which is in InitFC%0d", word, g, w, our_kind[w]));
+        end
+        if (pool <= our_last_pool) begin
+            for (int w = 0; w < 4; w++) our_listed[w] = '0;
+        end
+
+        // the phase of the VC
+        if (our_kind[vc] == 3) begin
+            fail($sformatf("InitFC %08h of VC%0d after its initialisation was complete", word, vc));
+        end else if (our_kind[vc] == 0) begin
+            if (kind != FC_INIT1) fail($sformatf("VC%0d starts with InitFC2 %08h", vc, word));
+            if (vc > 0 && (partner_first_init[vc] < 0 || partner_first_init[vc] >= int'(cycle)))
+                fail($sformatf("InitFC1 %08h of VC%0d before the partner's first InitFC of that VC", word, vc));
+            our_kind[vc] = 1;
+        end else if (kind < our_kind[vc]) begin
+            fail($sformatf("InitFC1 %08h of VC%0d after its InitFC2", word, vc));
+        end else if (kind > our_kind[vc]) begin
+            if (our_listed[vc] != '0)
+                fail($sformatf("InitFC2 %08h: VC%0d changes phase inside a round", word, vc));
+            else if (!our_may_move(vc))
+                fail($sformatf("InitFC2 %08h of VC%0d without a full round of InitFC1 ending after the partner's P, NP and Cpl values (taken at %0d)",
+                               word, vc, partner_recorded[vc]));
+            our_kind[vc] = 2;
+            our_full[vc] = 0;
+            phase_moves++;
+        end else if (our_listed[vc] == '0 && our_must_move(vc)) begin
+            fail($sformatf("InitFC%0d %08h: VC%0d stays in its phase after a full round that ended at %0d, %0d cycles after the partner's DLLP that allows the next",
+                           kind, word, vc, our_full_taken[vc], our_full_offered[vc] - our_move_event(vc)));
+        end
+        our_listed[vc][pool] = 1'b1;
+        our_seen[vc] = 1;
+        init_dllps[kind]++;
+        if (pool == vc_last_pool(vc)) begin
+            our_full[vc] = (our_listed[vc] == vc_pools(vc));
+            our_full_offered[vc] = dllp_offered;
+            our_full_taken[vc] = cycle;
+        end
+        our_last_pool = pool;
+        our_last_update = 0;
+    endfunction
+
+    // UpdateFC only after a full InitFC2 round of the VC that ended after the partner completed it,
+    // and never two in a row while a VC initialises
+    function automatic void check_our_update_phase(int pool, logic [31:0] word);
+        int vc;
+        vc = pool_vc(pool);
+        if (our_kind[vc] != 3) begin
+            if (our_kind[vc] == 2 && our_may_move(vc)) begin
+                our_kind[vc] = 3;
+                phase_moves++;
+            end else fail($sformatf("UpdateFC %08h of VC%0d in its InitFC%0d phase, before a full InitFC2 round that ended after the partner's initialisation (complete at %0d)",
+                                word, vc, our_kind[vc], partner_done_at[vc]));
+        end
+        for (int w = 0; w < 4; w++) begin
+            if (our_initialising(w)) begin
+                updates_in_init++;
+                break;
+            end
+        end
+        if (our_last_update) begin
+            for (int w = 0; w < 4; w++) begin
+                if (our_initialising(w)) begin
+                    fail($sformatf("UpdateFC %08h follows an UpdateFC while VC%0d is in InitFC%0d", word, w, our_kind[w]));
+                    break;
+                end
+            end
+        end
+        our_last_update = 1;
+    endfunction
+
     function automatic void reference_reset();
         for (int m = 0; m < 3; m++) gate[m].reset();
         for (int q = 0; q < 12; q++) begin
@@ -703,7 +914,6 @@ module saltbush_fcm_tb;
             line_pos[q] = 0;
             delivered_h[q] = 0;
             delivered_d[q] = 0;
-            dut_p_init1[q] = 0;
         end
         for (int v = 0; v < 4; v++) begin
             rx_tlps[v] = 0;
@@ -716,8 +926,18 @@ module saltbush_fcm_tb;
         end
         fc_rx_count = 0;
         our_dllps = 0;
-        our_phase = 0;
+        for (int v = 0; v < 4; v++) begin
+            our_kind[v] = 0;
+            our_listed[v] = '0;
+            our_seen[v] = 0;
+            our_full[v] = 0;
+            partner_first_init[v] = -1;
+            partner_recorded[v] = -1;
+            partner_done_at[v] = -1;
+        end
         our_last_pool = 14;
+        our_started = 0;
+        our_last_update = 0;
         scoreboard_off = 0;
     endfunction
 
@@ -739,19 +959,26 @@ module saltbush_fcm_tb;
         t.complete = 1;
         rx_tlps[t.vc]++;
         for (int m = 0; m < 3; m++) gate[m].tlp_received(t.vc);
+        note_partner_progress();
     endfunction
 
     function automatic void dut_rx_dllp(logic [31:0] word);
         int kind;
+        int pool;
         kind = dllp_kind(word);
         if (kind == FC_NONE) return;
         fc_rx_count++;
-        if (kind == FC_INIT1 && dllp_pool(word) < 12) dut_p_init1[dllp_pool(word)] = 1;
+        pool = dllp_pool(word);
+        if (kind != FC_UPDATE && pool < 12 && partner_first_init[pool / 3] < 0) partner_first_init[pool / 3] = cycle;
         for (int m = 0; m < 3; m++) gate[m].dllp(word);
+        note_partner_progress();
     endfunction
 
-    function automatic bit all_partner_done();
-        return gate[0].done[0] && gate[0].done[1] && gate[0].done[2] && gate[0].done[3];
+    function automatic void note_partner_progress();
+        for (int v = 0; v < 4; v++) begin
+            if (partner_recorded[v] < 0 && gate[0].vc_recorded(v)) partner_recorded[v] = cycle;
+            if (partner_done_at[v] < 0 && gate[0].done[v]) partner_done_at[v] = cycle;
+        end
     endfunction
 
     function automatic void check_our_dllp(logic [31:0] word);
@@ -759,28 +986,17 @@ module saltbush_fcm_tb;
         int pool;
         int hdr;
         int data;
-        bit init1_all;
         kind = dllp_kind(word);
         pool = dllp_pool(word);
-        hdr = int'(word[23:16]);
-        data = int'(word[11:0]);
-        init1_all = 1;
-        for (int p = 0; p < 12; p++) init1_all &= dut_p_init1[p];
+        hdr = dllp_header_credits(word);
+        data = dllp_data_credits(word);
+        if (kind != FC_NONE && (word[23:22] != 2'd0 || word[13:12] != 2'd0))
+            fail($sformatf("DLLP %08h with HdrScale %0d and DataScale %0d, expected 0", word, word[23:22], word[13:12]));
         case (kind)
             FC_INIT1, FC_INIT2: begin
-                if (kind == FC_INIT1 && our_phase > 1)
-                    fail($sformatf("InitFC1 %08h after InitFC2 or UpdateFC", word));
-                if (kind == FC_INIT2 && our_phase > 2)
-                    fail($sformatf("InitFC2 %08h after UpdateFC", word));
-                if (kind == FC_INIT2 && !init1_all)
-                    fail($sformatf("InitFC2 %08h before the partner's InitFC1 of every VC", word));
-                if ((our_phase < kind && pool != 0) || (our_phase == kind && pool != (our_last_pool + 1) % 15))
-                    fail($sformatf("InitFC %08h out of order after pool %0d", word, our_last_pool));
+                check_our_init(kind, pool, word);
                 if (hdr != core_h[pool] || data != core_d[pool])
                     fail($sformatf("InitFC %08h for pool %0d, configured %0d H %0d D", word, pool, core_h[pool], core_d[pool]));
-                our_phase = kind;
-                our_last_pool = pool;
-                init_sent[pool] = 1;
                 adv_h[pool] = hdr;
                 adv_d[pool] = data;
             end
@@ -790,15 +1006,8 @@ module saltbush_fcm_tb;
                 int unsigned done_h;
                 int unsigned done_d;
                 int          cls;
+                check_our_update_phase(pool, word);
                 if (scoreboard_off) return;
-                if (our_phase == 0) fail($sformatf("UpdateFC %08h before InitFC", word));
-                if (our_phase < 3) begin
-                    for (int p = 0; p < 15; p++) begin
-                        if (!init_sent[p]) $display("INFO cycle %0d: pool %0d had no InitFC before the first UpdateFC", cycle, p);
-                    end
-                end
-                if (!all_partner_done()) fail($sformatf("UpdateFC %08h before the partner's initialisation", word));
-                our_phase = 3;
 
                 // an UpdateFC that returns less than either threshold was sent by the timer
                 if (slot_check_on) begin
@@ -962,6 +1171,9 @@ module saltbush_fcm_tb;
     bit          dllp_held = 0;
     logic [31:0] held_dllp;
     int unsigned rst_low_edges = 0;
+    int unsigned rst_edges_seen = 0;
+    bit          async_fall = 0;       // rst_n dropped between two steps
+    bit          reset_acted = 0;
     int unsigned since_release = 100000;
     bit          flush_seen = 0;
     bit          armed = 0;            // reset has acted once, outputs can be judged
@@ -997,31 +1209,43 @@ module saltbush_fcm_tb;
     endtask
 
     // RESETS AND WHAT THEY HOLD
+    // rst_low_edges numbers the coming rising edge of clk from the fall of rst_n, which a phase
+    // trial can place anywhere in the period. The core is reset at edge 3 and stays in reset up to
+    // the second edge after rst_n rises, and in that time no port may take a transfer.
+    always @(posedge clk) begin
+        if (!rst_n) rst_edges_seen++;
+    end
+
     task automatic reset_step();
         bit falling;
-        falling = core_reset_req && rst_n;
+        falling = (core_reset_req && rst_n) || async_fall;
         if (!core_reset_req && !rst_n) begin
             load_core_config();
             since_release = 0;
             load_wait_seen = 0;
         end
+        if (core_reset_req && rst_n) rst_edges_seen = 0;
         rst_n = !core_reset_req;
         if (falling) begin
             partner_reset();
             for (int i = 0; i < 8; i++) pred_on[i] = 0;
             flush_seen = 0;
+            async_fall = 0;
         end
-        if (!rst_n) rst_low_edges++;
-        else rst_low_edges = 0;
-        if (rst_low_edges >= 4) armed = 1;
+        rst_low_edges = rst_n ? 0 : rst_edges_seen + 1;
+        if (rst_low_edges >= 3) begin
+            armed = 1;
+            reset_acted = 1;
+        end
         if (rst_n) since_release++;
+        if (rst_n && since_release > 2) reset_acted = 0;
 
-        if (rst_low_edges >= 4) begin
-            if (rx_ready !== 1'b0) fail("rx_ready high in core reset");
-            if (eg_valid !== 1'b0) fail("eg_valid high in core reset");
-            if (dllp_valid !== 1'b0) fail("dllp_valid high in core reset");
-            if (tx_grant !== 4'd0) fail("tx_grant in core reset");
-            if (eg_flush !== 1'b1) fail("eg_flush low in core reset");
+        if (reset_acted) begin
+            if (rx_ready !== 1'b0) fail($sformatf("rx_ready high in core reset (%s)", reset_edge_name()));
+            if (eg_valid !== 1'b0) fail($sformatf("eg_valid high in core reset (%s)", reset_edge_name()));
+            if (dllp_valid !== 1'b0) fail($sformatf("dllp_valid high in core reset (%s)", reset_edge_name()));
+            if (tx_grant !== 4'd0) fail($sformatf("tx_grant %b in core reset (%s)", tx_grant, reset_edge_name()));
+            if (eg_flush !== 1'b1) fail($sformatf("eg_flush low in core reset (%s)", reset_edge_name()));
         end
         if (rst_low_edges > 0 || since_release < 2) begin
             rx_ready_up = 0;
@@ -1039,6 +1263,11 @@ module saltbush_fcm_tb;
             reference_reset();
         end
     endtask
+
+    function automatic string reset_edge_name();
+        if (!rst_n) return $sformatf("edge %0d after rst_n fell", rst_low_edges);
+        return $sformatf("edge %0d after rst_n rose", since_release);
+    endfunction
 
     // SWITCH CORE
     task automatic egress_step();
@@ -1191,7 +1420,7 @@ module saltbush_fcm_tb;
         int pos;
         pos = int'(cycle % FRAME_CYCLES);
         ready = (dllp_mode == 0) && (pos == 0 || pos == 7 || pos == 14 || pos == 21 || pos == 28);
-        if (core_reset_req) ready = 0;
+        if (core_reset_req) ready = (reset_dllp_ready == 1) || (reset_dllp_ready == 2 && rst_low_edges >= 3);
         dllp_ready = ready;
 
         if (dllp_held && rst_low_edges == 0) begin
@@ -1202,13 +1431,15 @@ module saltbush_fcm_tb;
         if (armed && dllp_valid === 1'b1) begin
             if (ready) begin
                 our_dllps++;
-                if (rst_low_edges == 0) check_our_dllp(dllp_data);
-                if (dllp_kind(dllp_data) == FC_UPDATE) begin
-                    update_taken[dllp_pool(dllp_data)] = cycle;
-                    update_offered[dllp_pool(dllp_data)] = dllp_offered;
+                if (rst_low_edges == 0) begin
+                    check_our_dllp(dllp_data);
+                    if (dllp_kind(dllp_data) == FC_UPDATE) begin
+                        update_taken[dllp_pool(dllp_data)] = cycle;
+                        update_offered[dllp_pool(dllp_data)] = dllp_offered;
+                    end
+                    dl_time.push_back(cycle + DLLP_DELAY);
+                    dl_word.push_back(dllp_data);
                 end
-                dl_time.push_back(cycle + DLLP_DELAY);
-                dl_word.push_back(dllp_data);
             end else begin
                 dllp_held = 1;
                 held_dllp = dllp_data;
@@ -1230,8 +1461,10 @@ module saltbush_fcm_tb;
         bit   valid;
         int   beat;
         tlp_c taken[$];
+        bit   blank;
         valid = 0;
         beat = 0;
+        blank = 0;
 
         // credits of our granted TLPs come back after the partner's delay
         while (!tx_ret_hold && tr_time.size() > 0 && tr_time[0] <= cycle) begin
@@ -1246,6 +1479,12 @@ module saltbush_fcm_tb;
             P_RESET: begin
                 if (!core_reset_req && rx_ready === 1'b0) p_state = P_HOLD;
                 if (core_reset_req && rst_low_edges >= 4) p_state = P_HOLD;
+
+                // an empty beat 0 on the port in every cycle up to the hold
+                if (reset_rx_busy && p_state == P_RESET) begin
+                    valid = 1;
+                    blank = 1;
+                end
             end
             P_HOLD: begin
                 if (!flit_open) partner_build_flit();
@@ -1271,8 +1510,8 @@ module saltbush_fcm_tb;
             rx_beat = 2'd2;
             bad_beat = 0;
         end
-        for (int k = 0; k < 16; k++) rx_data[32 * k +: 32] = valid ? flit[16 * beat + k] : 32'd0;
-        if (!valid) return;
+        for (int k = 0; k < 16; k++) rx_data[32 * k +: 32] = (valid && !blank) ? flit[16 * beat + k] : 32'd0;
+        if (!valid || blank) return;
 
         if (rx_ready !== 1'b1) begin
             if (p_state == P_RUN) fail("rx_ready low outside core reset");
@@ -1407,6 +1646,33 @@ module saltbush_fcm_tb;
 
     always @(posedge pclk) pclk_edges++;
 
+    // APB PORTS IN AN APB RESET
+    // From the third rising edge of pclk after presetn falls to the second after it rises, no
+    // access may end. Outputs are read 1 ns before the edge that samples them.
+    int unsigned apb_fall_edge = 0;
+    int unsigned apb_rise_edge = 0;
+    bit          apb_reset_seen = 0;
+
+    always @(negedge presetn) begin
+        apb_fall_edge = pclk_edges;
+        apb_reset_seen = 1;
+    end
+
+    always @(posedge presetn) apb_rise_edge = pclk_edges;
+
+    always @(negedge pclk) begin
+        int unsigned after_fall;
+        int unsigned after_rise;
+        #4.0;
+        after_fall = pclk_edges + 1 - apb_fall_edge;
+        after_rise = pclk_edges + 1 - apb_rise_edge;
+        if (apb_reset_seen && after_fall >= 3 && (!presetn || (apb_rise_edge >= apb_fall_edge && after_rise <= 2))) begin
+            if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+                fail($sformatf("apb_pready %b apb_pslverr %b at pclk edge %0d after presetn fell (%s)", apb_pready, apb_pslverr,
+                               after_fall, presetn ? $sformatf("edge %0d after it rose", after_rise) : "still low"));
+        end
+    end
+
     task automatic apb_access(input bit write, input int addr, input int wdata, output int rdata, output bit error,
                               input bit at_once = 0);
         int waits;
@@ -1513,18 +1779,32 @@ module saltbush_fcm_tb;
     task automatic wait_until_init(int limit);
         int n;
         n = 0;
-        while (!(rx_ready_up && all_partner_done() && our_phase >= 2 && tx_state == T_RUN
-                 && p_vc_ready(0) && p_vc_ready(1) && p_vc_ready(2) && p_vc_ready(3))) begin
+        while (!init_complete()) begin
             @(posedge clk);
             n++;
             if (n > limit) begin
-                fail($sformatf("flow-control initialisation not done after %0d cycles (phase %0d, partner state %0d)",
-                               limit, our_phase, tx_state));
+                string states;
+                states = "";
+                for (int v = 0; v < 4; v++) begin
+                    if (tx_vc_on[v])
+                        states = {states, $sformatf(" VC%0d: our phase %0d, partner phase %0d, gate %s", v, our_kind[v], tx_phase[v],
+                                                    gate[0].done[v] ? "complete" : "initialising")};
+                end
+                fail($sformatf("flow-control initialisation not done after %0d cycles;%s", limit, states));
                 return;
             end
         end
         cycles(20);
     endtask
+
+    // Both sides of every VC that the partner enables have reached InitFC2 or beyond
+    function automatic bit init_complete();
+        if (!rx_ready_up) return 0;
+        for (int v = 0; v < 4; v++) begin
+            if (tx_vc_on[v] && !(gate[0].done[v] && our_kind[v] >= 2 && tx_phase[v] == T_RUN && p_vc_ready(v))) return 0;
+        end
+        return 1;
+    endfunction
 
     task automatic release_core();
         core_reset_req = 0;
@@ -1598,11 +1878,9 @@ module saltbush_fcm_tb;
         end
     endtask
 
-    // With the round trip of the return rule every pool ends where it started, as the partner sees it.
-    // Streams of minimum TLPs at full line rate bring beats of six starts, which the unpacker takes
-    // over two cycles, and the specification lets the beat FIFO backlog that follows move a TLP
-    // between pools, so such runs only report the figure.
-    bit split_exact = 1;
+    // With the round trip of the return rule every pool ends where it started, as the partner sees
+    // it, also after a backlog in the beat FIFO, because the rule times the partner from the beat
+    // on rx_data.
 
     task automatic report_pool_split();
         int drift;
@@ -1619,7 +1897,7 @@ module saltbush_fcm_tb;
             end
         end
         $display("FIGURE pools_split_moved %0d", drift);
-        if (drift > 0 && DLLP_DELAY == 40 && split_exact)
+        if (drift > 0 && DLLP_DELAY == 40)
             fail($sformatf("%0d pools moved at the round trip of the return rule", drift));
     endtask
 
@@ -1640,6 +1918,8 @@ module saltbush_fcm_tb;
         $display("FIGURE cycles %0d", cycle);
         $display("INFO %0d TLPs delivered, %0d DW, %0d grants, %0d UpdateFC sent, stop overrun max %0d beats",
                  delivered_total, delivered_dws, grants_seen, updates_sent, stop_beats_max);
+        $display("INFO our DLLPs taken: %0d InitFC1, %0d InitFC2, %0d UpdateFC while a VC initialised, %0d phase moves",
+                 init_dllps[FC_INIT1], init_dllps[FC_INIT2], updates_in_init, phase_moves);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %0d errors", errors);
         $finish;
@@ -1650,6 +1930,7 @@ module saltbush_fcm_tb;
         for (int p = 0; p < 15; p++) begin
             tx_init_h[p] = 32;
             tx_init_d[p] = 256;
+            tx_scale[p] = 0;
         end
     endtask
 
@@ -1910,6 +2191,96 @@ module saltbush_fcm_tb;
                 for (int vc = 0; vc < 4; vc++) data_room_case(vc, offset);
             end
         end
+        if (seed == 2) backlog_return_case();
+    endtask
+
+    // UPDATEFC MET BY A BEAT FIFO BACKLOG
+    // Our UpdateFC that refills VC0's dedicated P pool is taken at edge T. The partner applies it
+    // from T + 40, so it charges TLP A, first presented at T + 39, to the shared P pool and TLP B,
+    // at T + 52, to the refilled dedicated pool. The beat at T + 38 alternates minimum VC2 NP TLPs
+    // with single NOPs, which leaves about three beats in the beat FIFO, so A reaches the charge
+    // late. A held VC1 TLP keeps the shared P pool at one data credit, so a block that charges A
+    // to the dedicated pool finds no room for B and sets RX_ERRORS[2].
+    task automatic backlog_return_case();
+        flit_plan_c  plan[4];
+        tlp_c        held;
+        tlp_c        fill;
+        tlp_c        a;
+        tlp_c        b;
+        int unsigned previous;
+        int unsigned taken;
+        int          n;
+        int          rdata;
+
+        // TC0 to TC2 on VC0 to VC2, 60 shared P headers and 8 shared P data credits
+        nb_on = 0;
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        apb_write(ADDR_TC_MAP, 32'h0000_0024);
+        for (int v = 0; v < 4; v++) apb_write(ADDR_DED + 12 * v, 32'h0004_0001);
+        apb_write(ADDR_SHARED, 32'h0008_003c);
+        apb_write(ADDR_THRESHOLD, 32'h0001_0001);
+        apb_write(ADDR_TIMER, 2000);
+        core_reset_cycle(20);
+        wait_until_init(3000);
+
+        // a VC1 TLP of 7 data credits held in its queue on shared P, then 4 data credits through
+        // VC0's dedicated P pool
+        stop_mask = 12'h008;
+        held = make_tlp(3, 8'h40, 0, 0, 28);
+        pend.push_back(held);
+        wait_placed(500);
+        fill = make_tlp(0, 8'h40, 0, 0, 16);
+        previous = update_taken[0];
+        pend.push_back(fill);
+        wait_placed(500);
+        while (flit_open) @(posedge clk);
+        partner_on = 0;
+        n = 0;
+        while (update_taken[0] == previous && n < 2000) begin
+            @(posedge clk);
+            n++;
+        end
+        if (n >= 2000) fail("bench: no UpdateFC of VC0 P after its dedicated credits left");
+        taken = update_taken[0];
+        if (inc_h[0] != 1 || inc_d[0] != 4)
+            fail($sformatf("bench: UpdateFC of VC0 P at %0d returns %0d H %0d D, expected 1 H 4 D", taken, inc_h[0], inc_d[0]));
+
+        // back-to-back flits from T + 38: the NP beat and A, two empty flits, B in beat 2
+        for (int f = 0; f < 4; f++) plan[f] = new();
+        for (int i = 0; i < 4; i++) begin
+            plan[0].tlps.push_back(make_sized_tlp(7, 3));
+            plan[0].at.push_back(4 * i);
+        end
+        a = make_tlp(0, 8'h40, 0, 0, 1);
+        plan[0].tlps.push_back(a);
+        plan[0].at.push_back(16);
+        b = make_tlp(0, 8'h40, 0, 0, 16);
+        plan[3].tlps.push_back(b);
+        plan[3].at.push_back(32);
+        while (cycle < taken + 37) @(posedge clk);
+        foreach (plan[f]) flit_plans.push_back(plan[f]);
+        back_to_back = 1;
+        partner_on = 1;
+        n = 0;
+        while (!b.complete && n < 100) begin
+            @(posedge clk);
+            n++;
+        end
+        back_to_back = 0;
+        if (a.rx_cycle != taken + 39 || b.rx_cycle != taken + 52)
+            fail($sformatf("bench: TLPs A and B presented at %0d and %0d, UpdateFC taken at %0d", a.rx_cycle, b.rx_cycle, taken));
+        if (held.pool != 12 || fill.pool != 0 || a.pool != 12 || b.pool != 0)
+            fail($sformatf("bench: held TLP, fill, A and B charged to pools %0d %0d %0d %0d, expected 12 0 12 0", held.pool,
+                           fill.pool, a.pool, b.pool));
+
+        cycles(40);
+        apb_read(ADDR_RX_ERRORS, rdata);
+        if (rdata != 0)
+            fail($sformatf("RX_ERRORS %08h after A (1 data credit, cycle %0d) and B (4 data credits, cycle %0d) of VC0 P, with our UpdateFC of that pool taken at %0d and a beat FIFO backlog at A; expected 0",
+                           rdata, a.rx_cycle, b.rx_cycle, taken));
+        stop_mask = '0;
+        wait_delivered(2000);
     endtask
 
     // DATA ROOM BEHIND A DEDICATED CHARGE
@@ -2725,6 +3096,7 @@ module saltbush_fcm_tb;
     endtask
 
     task automatic core_reset_cycle(int hold);
+        if (!scoreboard_off) apb_expect(ADDR_RX_ERRORS, 0, "RX_ERRORS before a core reset");
         core_reset_req = 1;
         cycles(hold);
         core_reset_req = 0;
@@ -2748,6 +3120,121 @@ module saltbush_fcm_tb;
         end
         if ((queue_dws[queue] - start_dws) / 32 < 3)
             fail($sformatf("bench: queue %0d crossed fewer than 3 pair boundaries in its trickle", queue));
+    endtask
+
+    // RESET AT EVERY PHASE
+    // rst_n falls in mid-traffic at sixteen phases of the clk period, with rx_valid and dllp_ready
+    // high at every edge of the reset. Odd trials hold dllp_ready low from 30 cycles before the
+    // fall up to edge 2, so that a DLLP waits on the port at edge 3. The neighbour presents sets up
+    // to the fall, so that edge 3 answers one, and stops until initialisation is complete, because
+    // a received TLP completes the partner's initialisation at a cycle that is not specified.
+    task automatic reset_phase_trials();
+        gen_mode = GEN_RANDOM;
+        gen_max_len = 20;
+        gen_queues = 12'hfff;
+        partner_tlps_on = 1;
+        nb_count = 4;
+        eg_ready_pct = 70;
+        for (int trial = 0; trial < 16; trial++) begin
+            nb_on = 1;
+            cycles(250);
+            apb_expect(ADDR_RX_ERRORS, 0, "RX_ERRORS before a core reset");
+            if (trial % 2 == 1) dllp_mode = 1;
+            reset_dllp_ready = (trial % 2 == 1) ? 2 : 1;
+            cycles(30);
+            reset_rx_busy = 1;
+            @(posedge clk);
+            #(period_ns * (real'(trial) + 0.5) / 16.0);
+            core_reset_req = 1;
+            rst_n = 1'b0;
+            rst_edges_seen = 0;
+            async_fall = 1;
+            cycles(1);
+            nb_on = 0;
+            cycles(19);
+            dllp_mode = 0;
+            reset_dllp_ready = 0;
+            reset_rx_busy = 0;
+            core_reset_req = 0;
+            cycles(2);
+            wait_until_init(3000);
+        end
+        nb_count = 0;
+        nb_on = 1;
+        eg_ready_pct = 100;
+    endtask
+
+    // VCS STARTED ONE BY ONE
+    // After a core reset the partner initialises VC0 alone, as PCIe requires at DL_Init, so VC0
+    // must complete on both sides and carry traffic both ways while no other VC starts. VC1 then
+    // starts in the same way under VC0 traffic. VC2 and VC3 start with InitFC1 for their P pool
+    // (VC2) or their P and NP pools (VC3) only and then send InitFC2 for all three, so the gate
+    // takes the other values from InitFC2.
+    task automatic vc_start_case();
+        nb_on = 0;
+        gen_mode = GEN_NONE;
+        wait_delivered(3000);
+        tx_vc_on = 4'b0001;
+        core_reset_cycle(20);
+        wait_until_init(3000);
+
+        // VC0 alone, both ways
+        neighbour_vcs(4'b0001);
+        gen_mode = GEN_RANDOM;
+        gen_max_len = 16;
+        gen_queues = 12'h007;
+        partner_tlps_on = 1;
+        nb_on = 1;
+        cycles(1500);
+        if (tx_grants[0] == 0 || eg_tlps[0] == 0)
+            fail($sformatf("VC0 alone: %0d grants and %0d TLPs at the egress", tx_grants[0], eg_tlps[0]));
+        if (our_kind[0] != 3) fail("VC0 alone: no UpdateFC of a VC0 pool");
+        for (int v = 1; v < 4; v++) begin
+            if (our_kind[v] != 0) fail($sformatf("VC0 alone: VC%0d started without a partner InitFC", v));
+        end
+        apb_expect(ADDR_CORE_STAT, 32'h11, "CORE_STATUS with VC0 alone");
+
+        // a VC1 candidate is refused behind a granted VC0 candidate
+        neighbour_vcs(4'b0001);
+        nb_script_on = 1;
+        nb_script.push_back(new_cand(0, 0, 1));
+        nb_script.push_back(new_cand(1, 0, 0));
+        script_idle(5);
+        while (nb_script.size() > 0) @(posedge clk);
+        nb_script_on = 0;
+
+        // VC1 under VC0 traffic
+        nb_on = 1;
+        tx_vc_on[1] = 1'b1;
+        wait_until_init(3000);
+        neighbour_vcs(4'b0011);
+        gen_queues = 12'h03f;
+        nb_on = 1;
+        cycles(1000);
+        apb_expect(ADDR_CORE_STAT, 32'h31, "CORE_STATUS with VC0 and VC1");
+
+        // VC2 and VC3 with InitFC1 for some pools only
+        tx_init1_pools[2] = 1;
+        tx_init1_pools[3] = 2;
+        tx_vc_on[3:2] = 2'b11;
+        wait_until_init(3000);
+        neighbour_vcs(4'b1111);
+        gen_queues = 12'hfff;
+        nb_on = 1;
+        cycles(1500);
+        if (tx_grants[2] == 0 || tx_grants[3] == 0)
+            fail($sformatf("no grant on VC2 (%0d) or VC3 (%0d) after InitFC2 gave their values", tx_grants[2], tx_grants[3]));
+        apb_expect(ADDR_CORE_STAT, 32'hf1, "CORE_STATUS after VC2 and VC3 started");
+        tx_init1_pools = '{3, 3, 3, 3};
+    endtask
+
+    // Candidates from here on are of these VCs only
+    task automatic neighbour_vcs(logic [3:0] vcs);
+        nb_on = 0;
+        cycles(8);
+        cands.delete();
+        nb_next = 0;
+        nb_vcs = vcs;
     endtask
 
     task automatic test_core_reset();
@@ -2775,13 +3262,15 @@ module saltbush_fcm_tb;
         nb_on = 1;
         cycles(1500);
 
+        reset_phase_trials();
+
         // InitFC2 of VC 2 and 3 lost: VC 2 completes on a TLP, VC 3 on an UpdateFC
         nb_on = 0;
         partner_tlps_on = 0;
         cycles(100);
         tx_lost_init2 = 4'b1100;
         core_reset_cycle(20);
-        while (!(tx_state == T_RUN && p_vc_ready(2))) @(posedge clk);
+        while (!(partner_tx_done() && p_vc_ready(2))) @(posedge clk);
         if (gate[0].done[2] || gate[0].done[3]) fail("bench: lost InitFC2 still completed");
         gen_mode = GEN_NONE;
         partner_tlps_on = 1;
@@ -2794,6 +3283,8 @@ module saltbush_fcm_tb;
         nb_on = 1;
         gen_mode = GEN_RANDOM;
         cycles(1500);
+
+        vc_start_case();
 
         // receive errors, cleared by writing 1; the stream is undefined until the next core reset
         nb_on = 0;
@@ -2820,6 +3311,46 @@ module saltbush_fcm_tb;
         cycles(1000);
     endtask
 
+    // APB RESET AT EVERY PHASE
+    // Back-to-back reads run while presetn falls at one of sixteen phases of the pclk period. In
+    // even trials edge 2 after the fall is a setup edge, so the access phase falls on edge 3. The
+    // access waiting in the reset keeps its access phase up to edge 7 and is then dropped.
+    task automatic apb_reset_trial(int trial);
+        int addresses[4] = '{ADDR_ID, ADDR_STATUS, ADDR_TC_MAP, ADDR_DED};
+        int lead;
+        bit ended;
+        lead = trial % 2;
+        @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'(addresses[trial % 4]);
+        fork
+            begin
+                @(posedge pclk);
+                repeat (lead) @(posedge pclk);
+                #((real'(trial) + 0.5) * 10.0 / 16.0);
+                presetn = 1'b0;
+                apb_known = 0;
+            end
+            begin
+                for (int n = 0; n < lead + 8; n++) begin
+                    #4.0;
+                    ended = apb_penable && apb_pready === 1'b1;
+                    @(negedge pclk);
+                    if (!apb_penable) apb_penable = 1'b1;
+                    else if (ended) apb_penable = 1'b0;
+                end
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+            end
+        join
+        repeat (2) @(negedge pclk);
+        presetn = 1'b1;
+        apb_reset_copy();
+        apb_expect(ADDR_ID, 32'h5342_4643, $sformatf("ID in the first cycle after APB reset trial %0d", trial), 1);
+    endtask
+
     task automatic test_apb_reset();
         int          rdata;
         int unsigned fall_edge;
@@ -2839,6 +3370,11 @@ module saltbush_fcm_tb;
         apb_expect(ADDR_ID, 32'h5342_4643, "ID in the first cycle after the APB reset", 1);
         check_reset_values("after the APB reset");
         cycles(1500);
+        for (int trial = 0; trial < 16; trial++) begin
+            apb_reset_trial(trial);
+            cycles(100);
+        end
+        check_reset_values("after the APB resets at every phase");
         program_config();
 
         // core register access during the core reset, and in the first pclk cycle after it ends
@@ -3012,6 +3548,28 @@ module saltbush_fcm_tb;
         while (nb_script.size() > 0) @(posedge clk);
     endtask
 
+    // HEADER CREDITS AT THE FIELD'S PLACE
+    // VC3 NP and Cpl have 60 header credits, sent in HdrFC with the scale fields at 01 for NP (and
+    // shared NP) and at 00 for Cpl. With every credit back, 16 sets of four header-only candidates
+    // of the pool must get exactly the 60 dedicated and the shared headers of the class.
+    task automatic header_credit_case(int pool);
+        int unsigned granted;
+        nb_on = 0;
+        nb_script_on = 1;
+        settle_returns();
+        granted = tx_grants[pool / 3];
+        for (int i = 0; i < 64; i++) nb_script.push_back(new_cand(pool / 3, pool % 3, 0));
+        script_idle(6);
+        while (nb_script.size() > 0) @(posedge clk);
+        granted = tx_grants[pool / 3] - granted;
+        if (granted != tx_init_h[pool] + tx_init_h[12 + pool % 3])
+            fail($sformatf("pool %0d: %0d of 64 header-only candidates granted, expected %0d (HdrFC %0d with scale %0d, and %0d shared)",
+                           pool, granted, tx_init_h[pool] + tx_init_h[12 + pool % 3], tx_init_h[pool], tx_scale[pool],
+                           tx_init_h[12 + pool % 3]));
+        tx_ret_hold = 0;
+        nb_script_on = 0;
+    endtask
+
     task automatic test_tx_gate();
         // set R5 of the review is in the script; credits then run out and trickle back
         cycles(40);
@@ -3089,6 +3647,9 @@ module saltbush_fcm_tb;
         end
         tx_ret_hold = 0;
         nb_script_on = 0;
+
+        header_credit_case(10);
+        header_credit_case(11);
 
         for (int i = 0; i < 4; i++) begin
             if (refusals_at[i] == 0) fail($sformatf("no refusal at candidate %0d", i));
@@ -3278,6 +3839,12 @@ module saltbush_fcm_tb;
                 tx_init_d[6] = 1500;
                 tx_init_d[7] = 1024;
                 tx_init_d[8] = 1024;
+                tx_init_h[10] = 60;        // scale fields 01, read unscaled
+                tx_init_d[10] = 64;
+                tx_scale[10] = 1;
+                tx_scale[13] = 1;
+                tx_init_h[11] = 60;
+                tx_init_d[11] = 64;
             end
             // two TLPs at a time in every dedicated pool, with the same header credits in all
             "egress_random": begin
@@ -3297,7 +3864,6 @@ module saltbush_fcm_tb;
             // The split with the most shared header credits that fits the buffer (specification,
             // Update rate and the credit loop), so that minimum TLPs are never short of credits
             "line_rate": begin
-                split_exact = 0;
                 for (int p = 0; p < 12; p++) set_ded_d[p] = 1;
                 for (int c = 0; c < 3; c++) set_sh_h[c] = 123;
                 set_sh_d[0] = 16;
