@@ -352,7 +352,7 @@ limits from the first InitFC1 or InitFC2 of that pool, as PCIe does in FC_INIT1,
 ones. Until the partner's flow-control initialisation for a VC is complete, candidates of that
 VC are refused. It is complete once limits for P, NP and Cpl of that VC are recorded, followed by
 an InitFC2, an UpdateFC or a received TLP for that VC; the DLLP that records the last limit does
-not count as well. A received TLP counts a few cycles after its beat is taken; the exact cycle is
+not count as well, and shared DLLPs complete no VC. A received TLP counts a few cycles after its beat is taken; the exact cycle is
 not specified. Shared limits are taken from the first shared InitFC1 or InitFC2, where 0 also
 means infinite, and stay 0 (no shared credit) if none arrives.
 
@@ -370,7 +370,8 @@ starts and holds up no other. The three shared pools are advertised with VC 0.
 A VC goes through an InitFC1 phase, an InitFC2 phase and then UpdateFC. The block sends rounds
 that list the pools of every VC in one of the first two phases, in the order P, NP and Cpl of
 VC 0, then of VC 1, VC 2 and VC 3, then the shared P, NP and Cpl pools while VC 0 initialises.
-Each DLLP of a round is an InitFC1 or an InitFC2 by the phase of its VC. The values are the
+Each DLLP of a round is an InitFC1 or an InitFC2 by the phase of its VC. A VC that starts during
+a round is listed from its next pool in round order on. The values are the
 configured dedicated and shared credits.
 
 A VC moves on only when a round that listed all its pools sends its last DLLP for that VC (its
@@ -527,7 +528,8 @@ An APB reset (``presetn`` low) alone restores the APB registers to their reset v
 changes nothing in the core. ``presetn`` must stay low across at least two rising edges of
 ``pclk``; a shorter pulse is not supported. The APB logic is reset at the third rising edge of
 ``pclk`` after ``presetn`` falls, and ``apb_pready`` and ``apb_pslverr`` are low at that edge and
-at every edge while the APB side is in reset, so no access ends there. The core keeps the configuration that it loaded, traffic continues,
+at every edge while the APB side is in reset, so no access ends there. An access still held by
+the master after the APB side leaves reset is served as a new access. The core keeps the configuration that it loaded, traffic continues,
 and the restored values take effect at the next core reset. The APB side leaves reset at the
 second rising edge of ``pclk`` after ``presetn`` rises. An access started in the first two
 ``pclk`` cycles after the rise is then served normally and ends at the fourth rising edge after
