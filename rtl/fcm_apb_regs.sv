@@ -2,6 +2,7 @@
 module fcm_apb_regs (
     input  logic              pclk,
     input  logic              rst,
+    input  logic              rst_ports,          // rst without the test bypass
     input  logic              scan_en,
     input  logic              apb_psel,
     input  logic              apb_penable,
@@ -125,8 +126,8 @@ module fcm_apb_regs (
     logic pslverr_q;
 
     // An access never ends at the edge that resets the block
-    assign apb_pready  = pready_q && !rst;
-    assign apb_pslverr = pslverr_q && !rst;
+    assign apb_pready  = pready_q && !rst_ports;
+    assign apb_pslverr = pslverr_q && !rst_ports;
     logic config_hold;
     logic core_start;
     logic core_answer;

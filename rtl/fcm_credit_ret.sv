@@ -5,6 +5,7 @@ module fcm_credit_ret #(
 ) (
     input  logic                      clk,
     input  logic                      rst,
+    input  logic                      rst_ports,          // rst without the test bypass
     input  logic                      cfg_loaded,
     input  logic [11:0][7:0]          cfg_ded_hdr,
     input  logic [11:0][11:0]         cfg_ded_data,
@@ -950,7 +951,7 @@ module fcm_credit_ret #(
     logic                         dllp_loaded;
 
     // Low at the edge that resets the unit as well
-    assign dllp_valid = dllp_loaded && !rst;
+    assign dllp_valid = dllp_loaded && !rst_ports;
 
     always_comb begin
         servable = {{CLASSES{1'b1}}, ~in_flight_now} & pool_update;

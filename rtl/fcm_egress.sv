@@ -2,6 +2,7 @@
 module fcm_egress (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    rst_ports,          // rst without the test bypass
     input  logic                    scan_en,
 
     input  logic [11:0]             tail_valid,
@@ -925,8 +926,8 @@ module fcm_egress (
     end
 
     // The reset closes the port at the edge that resets the FIFO as well
-    assign eg_valid = out_valid & !rst;
-    assign eg_flush = flush_q | rst;
+    assign eg_valid = out_valid & !rst_ports;
+    assign eg_flush = flush_q | rst_ports;
     assign eg_data = out_beat.data;
     assign eg_dw_valid = out_beat.dw_valid;
     assign eg_sot = out_beat.sot;

@@ -3,7 +3,8 @@ module fcm_reset_sync (
     input  logic clk,
     input  logic rst_n_async,
     input  logic test_mode,
-    output logic rst_sync       // active high, for use as a synchronous reset
+    output logic rst_sync,      // active high, for use as a synchronous reset
+    output logic rst_ports      // the same without the test bypass, for the port gates
 );
 
     logic meta_q;
@@ -18,5 +19,8 @@ module fcm_reset_sync (
 
     // In test mode the reset follows the pin directly, so scan capture is controllable
     assign rst_sync = test_mode ? ~rst_n_async : ~sync_q;
+
+    // The port gates take the register alone, so no reset pin reaches an output in test mode
+    assign rst_ports = ~sync_q;
 
 endmodule

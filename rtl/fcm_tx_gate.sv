@@ -4,6 +4,7 @@ module fcm_tx_gate #(
 ) (
     input  logic                      clk,
     input  logic                      rst,
+    input  logic                      rst_ports,          // rst without the test bypass
 
     input  logic [3:0]                tx_cand_valid,
     input  logic [7:0]                tx_cand_vc,
@@ -866,7 +867,7 @@ module fcm_tx_gate #(
     end
 
     // Low at the edge that resets the gate as well
-    assign tx_grant    = grant_q & {CANDS{!rst}};
+    assign tx_grant    = grant_q & {CANDS{!rst_ports}};
     assign grant_vc    = c2_vc;
     assign grant_event = tx_grant;
 

@@ -4,6 +4,7 @@ module fcm_unpack #(
 ) (
     input  logic                       clk,
     input  logic                       rst,
+    input  logic                       rst_ports,          // rst without the test bypass
     input  logic                       scan_en,
     input  logic                       cfg_loaded,
 
@@ -140,7 +141,7 @@ module fcm_unpack #(
     end
 
     // Closed at the edge that resets the unit as well, not only after it
-    assign rx_ready = ready_q & !rst;
+    assign rx_ready = ready_q & !rst_ports;
 
     always_ff @(posedge clk) begin
         u0_beat <= rx_beat;

@@ -53,19 +53,23 @@ module saltbush_fcm #(
     // RESETS
     logic core_rst;
     logic apb_rst;
+    logic core_rst_ports;
+    logic apb_rst_ports;
 
     fcm_reset_sync u_core_reset (
         .clk        (clk),
         .rst_n_async(rst_n),
         .test_mode  (test_mode),
-        .rst_sync   (core_rst)
+        .rst_sync   (core_rst),
+        .rst_ports  (core_rst_ports)
     );
 
     fcm_reset_sync u_apb_reset (
         .clk        (pclk),
         .rst_n_async(presetn),
         .test_mode  (test_mode),
-        .rst_sync   (apb_rst)
+        .rst_sync   (apb_rst),
+        .rst_ports  (apb_rst_ports)
     );
 
     // CORE CONFIGURATION
@@ -145,6 +149,7 @@ module saltbush_fcm #(
     ) u_unpack (
         .clk              (clk),
         .rst              (core_rst),
+        .rst_ports        (core_rst_ports),
         .scan_en          (scan_en),
         .cfg_loaded       (cfg_loaded),
         .rx_valid         (rx_valid),
@@ -290,6 +295,7 @@ module saltbush_fcm #(
     fcm_egress u_egress (
         .clk           (clk),
         .rst           (core_rst),
+        .rst_ports     (core_rst_ports),
         .scan_en       (scan_en),
         .tail_valid    (tail_valid),
         .tail_pair     (tail_pair),
@@ -368,6 +374,7 @@ module saltbush_fcm #(
     ) u_credit_ret (
         .clk                (clk),
         .rst                (core_rst),
+        .rst_ports          (core_rst_ports),
         .cfg_loaded         (cfg_loaded),
         .cfg_ded_hdr        (cfg_ded_hdr),
         .cfg_ded_data       (cfg_ded_data),
@@ -407,6 +414,7 @@ module saltbush_fcm #(
     ) u_tx_gate (
         .clk              (clk),
         .rst              (core_rst),
+        .rst_ports        (core_rst_ports),
         .tx_cand_valid    (tx_cand_valid),
         .tx_cand_vc       (tx_cand_vc),
         .tx_cand_type     (tx_cand_type),
@@ -458,6 +466,7 @@ module saltbush_fcm #(
     fcm_apb_regs u_apb_regs (
         .pclk             (pclk),
         .rst              (apb_rst),
+        .rst_ports        (apb_rst_ports),
         .scan_en          (scan_en),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
