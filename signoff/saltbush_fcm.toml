@@ -126,11 +126,6 @@ output_ns = [0.0, 0.470]
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "fcm_credit_ret"
-text = ["default: begin"]
-reason = "The DLLP choice tests the FC phase only inside a test that the phase is not idle, so the default arm of that case, which only the idle phase would take, is entered by no input."
-
-[[coverage.exclude]]
 module = "fcm_reset_sync"
 text = ["test_mode ?"]
 reason = "The pin bypass of the reset synchroniser is selected only by test_mode, which the interface note holds at 0 in functional operation. It serves scan capture, which the scan simulation drives, and no functional input reaches it."
