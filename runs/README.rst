@@ -228,6 +228,26 @@ iteration.
      - 11,141 congested gcells (estimate, three iterations)
      - not routed
      - 40,581, 54%
+   * - :doc:`fc_dllp_and_reset_mends`
+     - RTL at e90e900, FC DLLP, initialisation and reset-edge mends, 208,802 cells (213,420 after
+       repair)
+     - detailed placement
+     - -4,201.3 / -2,955.7
+     - -28,459,548 / -14,208,266
+     - -10.1
+     - 11,281 congested gcells (estimate, three iterations)
+     - not routed
+     - 41,000, 54%
+   * - :doc:`fc_dllp_and_reset_mends`
+     - RTL at 67afae0, port gates on the synchroniser register, 207,552 cells (211,946 after
+       repair)
+     - detailed placement
+     - -2,468.6 / -2,468.6
+     - -27,015,676 / -13,690,188
+     - -10.7
+     - 10,791 congested gcells (estimate, three iterations)
+     - not routed
+     - 40,882, 54%
 
 Records of runs that decided something:
 
@@ -235,6 +255,11 @@ Records of runs that decided something:
   input, and their first run found open supply pins on placement buffers.
 * :doc:`ci_scan_chains`: CI judges the stitched database, so the chain checks run, and the
   floorplan check fails on a database without chains.
+* :doc:`fc_dllp_and_reset_mends`: five RTL defects shown at the ports (FC DLLP field layout,
+  InitFC2 in FC_INIT1, initialisation of all VCs at once, transfers at the reset edge, the return
+  rule timed at ``rx_tlp_valid``) mended with a bench test each; the first placement showed
+  ``test_mode`` reaching ``apb_pready`` through the new port gate (-4,201.3 ps), so the gates
+  take the synchroniser's register, and the placement is back at -2,468.6 ps.
 * :doc:`synth_first_rtl`: the complete RTL is 284,602 cells, 5.7 times the plan.
 * :doc:`global_place_modes`: global placement is wirelength-driven at this size.
 * :doc:`place_first_rtl`: the placed functional-mode WNS is -1.9 ns, and the failing paths are

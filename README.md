@@ -8,7 +8,7 @@ link partner as UpdateFC DLLPs, and gates the port's own transmit TLPs against t
 credits. It is one flat level on ASAP7 with 18 SRAM macros (sixteen `fakeram_256x64` after the
 memory rebank, two `fakeram7_256x34`) and one 850 MHz core clock.
 
-![placement density of the revised buffer path, b3d03fd](runs/place_revised_path.png)
+![placement density of the revised buffer path, RTL of 67afae0](runs/place_fc_mends.png)
 
 **The design is not signed off.** The ninth pass (`runs/ninth_pass.rst`) took the RTL of
 54c21fd to GDS with `make signoff` in a clean checkout of 91448c6, with one detailed-route
@@ -23,10 +23,21 @@ The design is therefore being revised (specification, Cells and area): a queue's
 lives in the banks, which are written a quad (4 DWs) at a time, and each queue keeps only its
 open quad in registers. That buffer path is in this tree and passes the testbench, and the
 withdrawn and new bankings give identical traces (`runs/revised_buffer_path.rst`). It cut the
-flops from 39,333 to 25,662 but not the cells: the netlist has 205,539 against the ceiling of
-100,000, the allocator and the egress are each more than twice their budgets, the first
-placement misses timing by 2.4 ns and its route estimate is congested, and line rate fell from
-98% to 89%. Routing and sign-off wait for a smaller netlist.
+flops from 39,333 to 25,854 but not the cells: the netlist has 207,552 against the ceiling of
+100,000, the allocator and the egress are each more than twice their budgets, the placement
+misses timing by 2.5 ns and its route estimate is congested, and line rate fell from 98% to
+88%. Routing and sign-off wait for a smaller netlist.
+
+The latest change set mends five defects seen at the ports (`runs/fc_dllp_and_reset_mends.rst`):
+FC DLLPs now use the PCIe field layout in both directions, an InitFC2 received in FC_INIT1 is
+recorded, flow control is initialised for each VC on its own, `rx_ready`, `eg_valid`,
+`dllp_valid`, `tx_grant` and `apb_pready` are low at the edge that resets the logic behind them,
+and the return rule times a dedicated UpdateFC from the cycle in which a TLP's first beat is
+taken, so `RX_ERRORS[2]` stays clear with a partner that follows the stated 40-cycle round trip.
+Each has a bench test that fails on the RTL before the mend. The layout of that change set is a
+new placement of the RTL of 67afae0, because no routed database of the revised buffer path
+exists; the project has no ECO script or patch. CI now checks the scan chains on the stitched
+database (`runs/ci_scan_chains.rst`).
 
 ## Targets and results
 
@@ -34,17 +45,17 @@ placement misses timing by 2.4 ns and its route estimate is congested, and line 
 |---|---|---|---|
 | withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | ninth pass, 91448c6 on 54c21fd |
 | trace with withdrawn and new banking | identical | identical in all 12 runs, each run complete with its BENCH PASS | `make trace` of this tree's RTL and testbench |
-| line rate, minimum-size TLPs, all 12 queues | 100% | 89% (98% with the first plan's buffer path) | bench `workload` of this tree |
+| line rate, minimum-size TLPs, all 12 queues | 100% | 88% (98% with the first plan's buffer path) | bench `workload` of this tree |
 | egress latency, pick to port | 4 cycles | 4 cycles (5 to 8 from the `eg_stop` release as the interface note states, 6 at most in the sweep) | bench `registers` and `burst` of this tree |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | revised buffer path, placed (an estimate, ideal clocks): -2,397.4 ps, total -12.22 us in the functional mode, through the allocator's port mask into the egress's pick, the A1 chain to the write registers and the barrier update (-5,038.2 ps on the first placement). First plan, ninth pass: -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | `make place` of b3d03fd; sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | revised buffer path, placed (an estimate, ideal clocks): -2,468.6 ps, total -13.69 us in the functional mode for the RTL of 67afae0, through the allocator's tail pair into the egress's E1 open-quad copy and the write registers into the open quads (-2,397.4 ps for b3d03fd, -5,038.2 ps on the first placement). First plan, ninth pass: -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | `make place` of 67afae0 and b3d03fd; sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
 | hold at SS and FF | slack >= 0 | -29.6 ps at SS (37 endpoints), -29.4 ps at FF (107 endpoints, lane registers to data macro inputs among them), -30.3 ps at TT, the same in shift mode | sign-off run, ninth pass, 91448c6 on 54c21fd |
 | port budgets | rx, eg 470 ps; tx 590 ps; dllp 530 ps; APB 5 ns | outputs: setup +269.1 ps and hold +5.1 ps at worst over the corners; inputs are in the setup and hold rows above, and 569 of the hold misses at FF start at input ports | sign-off run, fourth pass, 0f620a9 on 9133d4b |
 | SLVT share | <= 32% of cells | 0.6% (1,736 of 311,463 logic cells in the final database) | `make check-final`, ninth pass, 91448c6 on 54c21fd |
-| starting utilisation | 52% | 52.00% for the 205,539-cell netlist of b3d03fd; 52.05% for 54c21fd (ninth pass) | floorplan of b3d03fd; `make check-final`, ninth pass |
-| outline | about 3:2 | core 336.96 x 224.64 um, 1.50 for b3d03fd; the revised plan expected about 267 x 178 um at 85,000 cells | floorplan of b3d03fd |
+| starting utilisation | 52% | 51.95% for the 207,552-cell netlist of 67afae0; 52.05% for 54c21fd (ninth pass) | floorplan of 67afae0; `make check-final`, ninth pass |
+| outline | about 3:2 | core 338.20 x 225.45 um, 1.50 for 67afae0; the revised plan expected about 267 x 178 um at 85,000 cells | floorplan of 67afae0 |
 | static IR drop | <= 3% per rail | VDD 3.343%, VSS 4.559%, at the link and descriptor macros on the core's east edge, on 183.1 mW of workload power | sign-off run, ninth pass, 91448c6 on 54c21fd |
-| cells | about 50,000 (85,000 planned, at most 100,000) | 205,539 with buffers and ties, 25,662 flops (`HDR_SLOTS` = 5); 218,717 and 39,333 with the first plan's buffer path | `make synth` of b3d03fd, `runs/revised_buffer_path.rst` |
+| cells | about 50,000 (85,000 planned, at most 100,000) | 207,552 with buffers and ties, 25,854 flops (`HDR_SLOTS` = 5); 205,539 before this change set; 218,717 and 39,333 with the first plan's buffer path | `make synth` of 67afae0 and b3d03fd, `runs/revised_buffer_path.rst` |
 
 ## What is closed and what is open
 
@@ -69,13 +80,17 @@ Closed:
   rejects (`tests/cases/size_cast_index.sv`).
 - The CI flow checks, `signoff run --early` and the floorplan and scan check, with its 16
   chains, pass on the stitched database of the revised netlist (`runs/ci_scan_chains.rst`).
+- FC DLLPs in the PCIe layout, InitFC2 recorded in FC_INIT1, flow-control initialisation per
+  VC, no transfer at the edge that resets a port's logic, and the return rule timed at the
+  receive port, each with a bench test seen failing before its mend
+  (`runs/fc_dllp_and_reset_mends.rst`).
 - The protocol models (`make model`, outside CI) and the constraints, flow and own checks of the
   earlier passes, each seen to fail on a bad input.
 
 Open:
 
-- Cells: 205,539 synthesised for this tree against at most 100,000 (25,662 flops against
-  18,000). The allocator (99,910) and the egress (48,189) are each more than twice their budgets
+- Cells: 207,552 synthesised for this tree against at most 100,000 (25,854 flops against
+  18,000). The unit figures below come from the unit syntheses before the last change set. The allocator (99,910) and the egress (48,189) are each more than twice their budgets
   of 26,000 and 15,000. The open quads (selects of six segments from 12 open quads and the reload
   of each from six segment tails) and the quad write registers are the largest parts, and no cut
   that keeps their function was found, so the write structure needs another decision. The
@@ -83,18 +98,19 @@ Open:
   (12,167) stay over their budgets too; only the register blocks meet theirs.
 - `HDR_SLOTS`: 188,244 cells at 4, 202,883 at 5 and 208,526 at 6 (before the skid register); 4 is
   nearest the plan but breaks the release bound (9 cycles), so 5 stays.
-- Placement: -2,397.4 ps in the functional mode at SS (placed, ideal clocks) against about -59,
-  through the allocator's port mask into the egress's pick, the A1 chain to the write registers
-  and the barrier update, and the global route estimate is congested (11,141 congested gcells
-  after three iterations).
-- Line rate: 89% in the workload against 100% (98% with the first plan's buffer path).
+- Placement of 67afae0: -2,468.6 ps in the functional mode at SS (placed, ideal clocks) against
+  about -59, through the allocator's tail pair into the egress's E1 open-quad copy and the write
+  registers into the open quads, and the global route estimate is congested (10,791 congested
+  gcells after three iterations).
+- Line rate: 88% in the workload against 100% (98% with the first plan's buffer path).
 - Beat FIFO: nothing bounds the allocator's held cycles in a row; eight entries absorb what the
   testbench's traffic produces (81 held cycles in 3,702 chunks of the workload).
-- Return rule: a beat FIFO backlog lets the mirror run ahead of the partner, and pools can drift
-  so that a TLP fits neither pool until the timer returns credits; a time-stamp fix was tried
-  and did not help.
+- Return rule: the split between dedicated and shared credits is exact only while the partner
+  applies each UpdateFC at the assumed 40-cycle round trip; with another round trip single TLPs
+  can move between pools and set `RX_ERRORS[2]`, as the interface note states.
 - The departures of the implemented buffer path from the plan (writes take the ports first,
-  write and retry registers in place of write queues, four barrier entries) have had no review of
+  write and retry registers in place of write queues, four barrier entries), flow-control
+  initialisation per VC and the return rule timed at the receive port have had no review of
   their own.
 - Mutants: both bars pass (26 of 30 over all modules, 16 of 20 in control logic), but survivors
   2 and 14 (allocator), 90 (egress) and 15 (transmit gate) have no test yet, and 12, 93, 94 and
@@ -105,7 +121,9 @@ Open:
 - Sign-off: no single `make signoff` run has given the whole report, and no run has written
   `runs/signoff.csv`. Flat timing across a hierarchy does not apply: the design is one flat
   level.
-- CI took 2,416 s (40 minutes) on the last landing, against the aim of 20 minutes.
+- CI passed in 1,184 s on the last landing; this landing adds the scan stitch and the chain
+  trace (about 11 s) and the early run on the stitched database, and its own time is measured by
+  CI.
 
 ## Use
 
