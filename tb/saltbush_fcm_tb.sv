@@ -2283,7 +2283,193 @@ module saltbush_fcm_tb;
             for (int k = 0; k < 16; k++) line = {line, $sformatf(" %0d", sweep_latency[fill_next][k])};
             $display("INFO cycles to the first beat for a release 0 to 15 cycles after the beat, %s", line);
         end
+        burst_release_sweep();
         $display("FIGURE release_latency_max_cycles %0d", sweep_latency_max);
+    endtask
+
+    // RELEASE AFTER A BURST ON OTHER QUEUES
+    // Every queue is held. One queue holds 25 to 50 DWs that end at a line end, so all its quads
+    // are written, and 3 to 8 other queues then take one TLP of 3 to 20 DWs each in consecutive
+    // beats. The held queue is released 0 to 6 cycles after the beat with the burst's last DW, and
+    // its pick waits while the burst's quads are still due on the ports of its first line.
+    // The pick can come as late as 13 cycles after the burst's last beat: its chunk is in A1 6
+    // cycles after that beat, and one port can then still have 8 quads to write, one from each
+    // other queue, the last of them 7 cycles later. E0 picks in the cycle of that last write.
+    localparam int BURST_TRIALS    = 168;
+    localparam int BURST_AFTER_MAX = 6;
+    localparam int BURST_LAST_PICK = 13;
+
+    int burst_latency_max[BURST_AFTER_MAX + 1];
+    int burst_trials[BURST_AFTER_MAX + 1];
+    int burst_over_eight = 0;
+    int burst_on_line = 0;
+
+    function automatic int burst_release_bound(int after);
+        return RELEASE_LATENCY + ((BURST_LAST_PICK - 1 > after) ? BURST_LAST_PICK - 1 - after : 0);
+    endfunction
+
+    // Complete quads that a TLP of size DWs from stream DW start writes on the given ports of a bank
+    function automatic int quads_on(int queue, int unsigned start, int size, int bank, logic [3:0] ports);
+        int n;
+        n = 0;
+        for (int unsigned i = start; i < start + size; i++) begin
+            if (i % 4 == 3 && int'((i % 32) / 16) == (bank ^ (queue % 2))
+                && ports[((i % 16) / 4 + (queue / 2)) % 4]) n++;
+        end
+        return n;
+    endfunction
+
+    function automatic bit all_received(tlp_c list[$]);
+        foreach (list[i]) begin
+            if (!list[i].complete) return 0;
+        end
+        return 1;
+    endfunction
+
+    // TLPs of 3 to 18 DWs that add up to total
+    function automatic void push_pieces(int queue, int total);
+        int piece;
+        while (total > 0) begin
+            piece = (total <= 18) ? total : 3 + rand_below(16);
+            if (total - piece > 0 && total - piece < 3) piece = total - 3;
+            pend.push_back(make_sized_tlp(queue, piece));
+            total -= piece;
+        end
+    endfunction
+
+    // Cycle of the beat that carries the last DW of the list, once every TLP of it has its flit
+    function automatic int unsigned last_beat_of(tlp_c list[$]);
+        int beat;
+        beat = beat_next - 1;
+        for (int b = beat_next; b < 4; b++) begin
+            for (int k = 0; k < flit_ends[2'(b)].size(); k++) begin
+                foreach (list[i]) begin
+                    if (flit_ends[2'(b)][k] == list[i]) beat = b;
+                end
+            end
+        end
+        return cycle + 1 + beat - beat_next;
+    endfunction
+
+    task automatic burst_release_case(int after);
+        int          held;
+        int          first;
+        int          totals[$];
+        int          others[$];
+        int          count;
+        tlp_c        burst[$];
+        int unsigned last_beat;
+        int unsigned received_at;
+        int          released_after;
+        int          latency;
+        int          n;
+        int          line_bank;
+        logic [3:0]  line_ports;
+        int          on_line;
+
+        // the held queue, its DWs ending at a line end, and the bank ports of its first line
+        held = rand_below(12);
+        first = (16 - int'(queue_dws[held] % 16)) % 16;
+        line_bank = int'((queue_dws[held] % 32) / 16) ^ (held % 2);
+        line_ports = '0;
+        for (int k = int'((queue_dws[held] % 16) / 4); k < 4; k++) line_ports[(k + held / 2) % 4] = 1'b1;
+        for (int total = first; total <= 50; total += 16) begin
+            if (total >= 25) totals.push_back(total);
+        end
+        stop_mask = 12'hfff;
+        cycles(4);
+        push_pieces(held, totals[rand_below(totals.size())]);
+        wait_placed(1000);
+        cycles(40);
+
+        // the burst, one TLP a queue
+        for (int q = 0; q < 12; q++) begin
+            if (q != held) others.push_back(q);
+        end
+        count = 3 + rand_below(6);
+        on_line = 0;
+        for (int i = 0; i < count; i++) begin
+            int index;
+            int queue;
+            index = rand_below(others.size());
+            queue = others[index];
+            others.delete(index);
+            burst.push_back(make_sized_tlp(queue, 3 + rand_below((queue % 3 == CLS_NP) ? 16 : 18)));
+            on_line += quads_on(queue, queue_dws[queue], burst[i].dw.size(), line_bank, line_ports);
+        end
+        wait_partner_room(burst, 4 * core_timer);
+        back_to_back = 1;
+        foreach (burst[i]) pend.push_back(burst[i]);
+
+        // The flit that ends the burst is built at the edge of its beat 0, so a release in the
+        // cycle of the last beat is possible only when that beat is 1 to 3.
+        last_beat = 0;
+        n = 0;
+        while (last_beat == 0 && n < 200) begin
+            @(posedge clk);
+            n++;
+            if (pend.size() == 0 && cur == null) last_beat = last_beat_of(burst);
+        end
+        if (last_beat == 0) fail($sformatf("bench: burst of %0d TLPs not built in 200 cycles", count));
+
+        received_at = all_received(burst) ? cycle : 0;
+        while (int'(cycle) + 1 < int'(last_beat) + after) begin
+            @(posedge clk);
+            if (received_at == 0 && all_received(burst)) received_at = cycle;
+        end
+        latency_seen[held] = -1;
+        stop_mask = 12'hfff & ~(12'd1 << held);
+        for (int i = 0; i < 40; i++) begin
+            @(posedge clk);
+            if (received_at == 0 && all_received(burst)) received_at = cycle;
+        end
+        if (received_at != last_beat)
+            fail($sformatf("bench: burst expected to end in the beat of cycle %0d, ended in cycle %0d", last_beat, received_at));
+
+        released_after = int'(stop_fall[held]) - int'(last_beat);
+        latency = latency_seen[held];
+        if (released_after < 0 || released_after > BURST_AFTER_MAX) begin
+            fail($sformatf("bench: queue %0d released %0d cycles after the burst", held, released_after));
+        end else begin
+            burst_trials[released_after]++;
+            if (latency > burst_latency_max[released_after]) burst_latency_max[released_after] = latency;
+            if (latency > RELEASE_LATENCY_MAX) burst_over_eight++;
+        end
+        if (on_line > 0) burst_on_line++;
+
+        // With no quad of the burst on the ports of its first line, the queue is picked at once
+        if (latency < 0)
+            fail($sformatf("queue %0d: released %0d cycles after a burst on %0d queues, no beat within 40 cycles",
+                           held, released_after, count));
+        else if (on_line == 0 && latency != RELEASE_LATENCY)
+            fail($sformatf("queue %0d: released %0d cycles after a burst with no quad on the ports of its line, first beat %0d cycles after eg_stop fell, expected %0d",
+                           held, released_after, latency, RELEASE_LATENCY));
+        else if (latency < RELEASE_LATENCY || latency > burst_release_bound(released_after))
+            fail($sformatf("queue %0d: released %0d cycles after a burst on %0d queues, first beat %0d cycles after eg_stop fell, expected %0d to %0d",
+                           held, released_after, count, latency, RELEASE_LATENCY, burst_release_bound(released_after)));
+
+        back_to_back = 0;
+        stop_mask = '0;
+        wait_delivered(3000);
+    endtask
+
+    task automatic burst_release_sweep();
+        string line;
+        int    worst;
+        worst = 0;
+        max_cycles = cycle + 250 * BURST_TRIALS + 5000;
+        for (int i = 0; i < BURST_TRIALS; i++) burst_release_case(i % (BURST_AFTER_MAX + 1));
+        line = "";
+        for (int k = 0; k <= BURST_AFTER_MAX; k++) begin
+            line = {line, $sformatf(" %0d (%0d)", burst_latency_max[k], burst_trials[k])};
+            if (burst_latency_max[k] > worst) worst = burst_latency_max[k];
+        end
+        $display("INFO most cycles to the first beat for a release 0 to %0d cycles after a burst (trials):%s",
+                 BURST_AFTER_MAX, line);
+        $display("INFO %0d of %0d releases after a burst took more than %0d cycles, %0d bursts wrote quads on the ports of the held line",
+                 burst_over_eight, BURST_TRIALS, RELEASE_LATENCY_MAX, burst_on_line);
+        if (worst > sweep_latency_max) sweep_latency_max = worst;
+        $display("FIGURE burst_release_latency_max_cycles %0d", worst);
     endtask
 
     // The partner has the credits to place every TLP of the list at once
