@@ -1693,7 +1693,22 @@ module saltbush_fcm_tb;
         measure_line_rate(600, "line_rate_two_queues_pct");
         gen_list = '{1, 5, 2, 4, 7, 8, 10, 11, 0, 3, 6, 9};
         cycles(600);
+        watch_start();
         measure_line_rate(600, "line_rate_twelve_queues_pct");
+        watch_add = 0;
+        begin
+            int n;
+            n = 0;
+            while (!watch_empty() && n < 3000) begin
+                @(posedge clk);
+                n++;
+            end
+            if (!watch_empty()) fail("twelve queues: TLPs of the window still in the buffer 3000 cycles after it");
+        end
+        watch_on = 0;
+        $display("FIGURE receive_to_release_max_cycles %0d", receive_to_release_max);
+        $display("FIGURE passed_over_beats_max %0d", passed_over_max);
+        $display("INFO twelve queues: receive to release at least %0d cycles", receive_to_release_min);
         gen_list = '{0, 3};
         cycles(600);
         measure_line_rate(600, "line_rate_two_p_queues_pct");
@@ -1727,6 +1742,99 @@ module saltbush_fcm_tb;
         cycles(600);
         measure_line_rate(100, "line_rate_after_release_pct");
     endtask
+
+    // RECEIVE TO RELEASE UNDER LOAD
+    // Each TLP is followed from its first beat at rx to its last DW at the egress, sampled at the
+    // rising edge that takes both. A queue counts as passed over while the TLP at its head has
+    // been received in full for at least RX_TO_EGRESS_MIN cycles, the least that a lone TLP takes
+    // from its last beat at rx to its beat at the egress, and a beat of another queue is taken.
+    localparam int RX_TO_EGRESS_MIN = 12;
+
+    bit          watch_on = 0;
+    bit          watch_add = 0;
+    tlp_c        watch_tlp[16][$];
+    int unsigned watch_end[16][$];
+    int          watch_last[12];
+    int          passed_over[12];
+    int          receive_to_release_max = 0;
+    int          receive_to_release_min = 0;
+    int          passed_over_max = 0;
+
+    function automatic void watch_start();
+        for (int q = 0; q < 12; q++) begin
+            watch_tlp[4'(q)].delete();
+            watch_end[4'(q)].delete();
+            watch_last[q] = -1;
+            passed_over[q] = 0;
+        end
+        receive_to_release_max = 0;
+        receive_to_release_min = 1000000;
+        passed_over_max = 0;
+        watch_add = 1;
+        watch_on = 1;
+    endfunction
+
+    function automatic bit watch_empty();
+        for (int q = 0; q < 12; q++) begin
+            if (watch_tlp[4'(q)].size() > 0) return 0;
+        end
+        return 1;
+    endfunction
+
+    function automatic void watch_step();
+        logic [3:0] queue;
+        int         beat_queue;
+        int         waited;
+
+        beat_queue = -1;
+        if (eg_valid === 1'b1 && eg_ready === 1'b1) beat_queue = 3 * int'(eg_vc) + int'(eg_type);
+
+        for (int q = 0; q < 12; q++) begin
+            queue = 4'(q);
+
+            // TLPs that left at this edge
+            while (watch_tlp[queue].size() > 0
+                   && (expect_q[queue].size() == 0 || expect_q[queue][0] != watch_tlp[queue][0])) begin
+                waited = int'(cycle - watch_tlp[queue][0].rx_cycle);
+                if (waited > receive_to_release_max) receive_to_release_max = waited;
+                if (waited < receive_to_release_min) receive_to_release_min = waited;
+                void'(watch_tlp[queue].pop_front());
+                void'(watch_end[queue].pop_front());
+            end
+
+            // TLPs that started at rx, in order
+            if (watch_add) begin
+                for (int i = 0; i < expect_q[queue].size(); i++) begin
+                    if (int'(expect_q[queue][i].seq) > watch_last[q]) begin
+                        watch_tlp[queue].push_back(expect_q[queue][i]);
+                        watch_end[queue].push_back(0);
+                        watch_last[q] = int'(expect_q[queue][i].seq);
+                    end
+                end
+            end
+
+            // last DW taken at rx
+            for (int i = 0; i < watch_tlp[queue].size(); i++) begin
+                if (watch_end[queue][i] == 0 && watch_tlp[queue][i].complete) watch_end[queue][i] = cycle;
+            end
+        end
+
+        if (beat_queue < 0) return;
+        for (int q = 0; q < 12; q++) begin
+            queue = 4'(q);
+            if (q == beat_queue) begin
+                passed_over[q] = 0;
+            end else if (watch_tlp[queue].size() > 0 && watch_end[queue][0] != 0
+                         && cycle >= watch_end[queue][0] + RX_TO_EGRESS_MIN) begin
+                passed_over[q]++;
+                if (passed_over[q] > passed_over_max) passed_over_max = passed_over[q];
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (watch_on) watch_step();
+    end
 
     task automatic test_single_queue();
         int unsigned left;
