@@ -319,8 +319,12 @@ is first sampled low (one cycle to register the stop, four from the pick).
 
 The pick can wait while quads are written to the bank ports that the queue's next line needs,
 because writes take the ports first, or while the start marks of an older pair are read from the
-descriptor macro. With no further TLPs arriving, each wait lasts at most three cycles, so the first
-beat appears 5 to 8 cycles after the release, at every release time.
+descriptor macro. Let the last beat with TLP DWs be taken at edge *c* and ``eg_stop[q]`` be first
+sampled low at edge *c* + *d*. With no further TLPs arriving, the first beat appears at most
+max(5, 17 - *d*) cycles after that sample, so within 17 cycles at every release time: the beat's
+last quads reach the write registers 6 cycles after edge *c*, one port can then hold up to eight
+quads, written one a cycle, and the pick comes in the cycle of the last write. While TLPs keep
+arriving, a wait for written ports has no bound.
 
 Transmit candidates and grants
 ------------------------------

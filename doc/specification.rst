@@ -1101,8 +1101,12 @@ last DW leaves the egress in E3:
      - 36
      - U0 to A2 take 6 cycles, the quad write in A3 one more, and E0 to E3 with the release
        register 5. With all 12 queues busy the arbiter serves a queue once in 12 cycles, and DWs
-       beyond a line end wait one more round, so the pick comes within 24 cycles. A quad held in
-       its write queue adds the few cycles that the write threshold allows.
+       beyond a line end wait one more round, so without waits for written ports the pick comes
+       within 24 cycles. Writes take the ports first, and a queue whose next beat needs all four
+       quad ports of its bank waits while writes keep any of them busy. With minimum TLPs on all
+       12 queues at the link rate (bench ``line_rate``), a TLP took up to 270 cycles from its
+       first beat at ``rx_data`` to its last DW at the egress, and a queue was passed over by
+       up to 105 beats of other queues, so this row is not a bound under load.
    * - release to DLLP taken
      - 37
      - the release, split and pool registers take 3 cycles. A shared pool is then loaded at most
