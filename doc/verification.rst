@@ -203,8 +203,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        beat that closes pairs on five other queues, and after one that also fills its next pair
        (see Release after a beat that closes pairs)
      - R7, worst fragmentation (R8), credits returned per TLP (R8), link and descriptor writes
-       held back, a head pair that closes behind an unwritten link, the release latency of 5 to 8
-       cycles at every release time (``release_latency_max_cycles``)
+       held back, a head pair that closes behind an unwritten link, the release latency at every
+       release time against the interface note's bound (``release_latency_max_cycles``,
+       ``burst_release_latency_max_cycles``)
    * - ``ordering``
      - random P, NP and Cpl on VC0 and VC2, with the NP, then the Cpl, then VC2 NP queue stopped;
        then directed early group cases, the last of them a chunk that joins a full barrier FIFO
@@ -695,9 +696,10 @@ The interface note (Latency) puts the first beat of a queue 5 cycles after its `
 first sampled low, when it has complete lines waiting and every other queue is stopped or empty.
 The pick can wait while quads are written to the bank ports that the queue's next line needs, or
 while the start marks of an older pair are read from the descriptor macro. With no further TLPs
-arriving each wait is at most three cycles, so the first beat comes 5 to 8 cycles after the
-release at every release time. The last part of ``burst`` checks this at every release time from
-0 to 15 cycles after a beat that closes pairs on other queues, on queue 6 (P of VC2):
+arriving the note bounds the first beat by max(5, 17 - *d*) cycles, where *d* counts from the
+last beat with TLP DWs to the release. The last part of ``burst`` checks releases at every
+release time from 0 to 15 cycles after a beat that closes pairs on other queues, on queue 6 (P of
+VC2):
 
 * Queues 0 to 4 are topped up to 31 DWs into a pair. Queue 6 is topped up to 16 DWs, so that line
   0 of its pair A has left, and is then stopped and given 16 DWs more, which close A exactly.
@@ -708,8 +710,10 @@ release at every release time. The last part of ``burst`` checks this at every r
   6, which fills its next pair B exactly. The link write from A to B then waits behind the five
   lower ones, and B closes two beats later with no pair after it.
 
-The beat of line 1 of A must come 5 to 8 cycles after the release, at every release time. A
-release with no beat within 60 cycles also fails. The run prints both rows of the sweep and the
+The beat of line 1 of A must come 5 to 8 cycles after the release, at every release time. This
+is tighter than the note's bound; the case puts at most one beat of writes on the queue's ports
+and has met it on every tree so far, so a failure here is first read against the note's bound.
+A release with no beat within 60 cycles also fails. The run prints both rows of the sweep and the
 worst case as ``FIGURE release_latency_max_cycles``.
 
 The releases of a quiet queue elsewhere in the bench stay exact. In each of them the queue's head
