@@ -711,8 +711,8 @@ VC2):
   lower ones, and B closes two beats later with no pair after it.
 
 The beat of line 1 of A must come 5 to 8 cycles after the release, at every release time. This
-is tighter than the note's bound; the case puts at most one beat of writes on the queue's ports
-and has met it on every tree so far, so a failure here is first read against the note's bound.
+is tighter than the note's bound. The case has met it on every tree so far, so a failure here
+is first read against the note's bound.
 A release with no beat within 60 cycles also fails. The run prints both rows of the sweep and the
 worst case as ``FIGURE release_latency_max_cycles``.
 
