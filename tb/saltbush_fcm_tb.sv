@@ -3768,6 +3768,43 @@ module saltbush_fcm_tb;
         else if (!(slot_timer[1] || slot_timer[2] || slot_timer[3] || slot_timer[4]))
             fail("a timer-due pool waited for more than three threshold-due ones");
         cycles(DLLP_DELAY + 200);
+
+        two_dedicated_case();
+    endtask
+
+    // TWO DEDICATED TLPS OF ONE POOL IN ONE CHUNK
+    // A core reset gives VC2 Cpl two dedicated headers, and VC1 NP gets its single header back so
+    // that the advertised credits still fit the buffer. One chunk then carries two CplD TLPs of the
+    // pool back to back, 2 data credits each, which the partner charges to the pool and fill it.
+    // Both must come back to the pool when they leave, 2 H 4 D in its UpdateFC DLLPs and nothing in
+    // those of the shared Cpl pool.
+    task automatic two_dedicated_case();
+        tlp_c        chunk[2];
+        int unsigned start_h[15];
+        int unsigned start_d[15];
+        apb_write(ADDR_DED + 16, (set_ded_d[4] << 16) | set_ded_h[4]);
+        apb_write(ADDR_DED + 32, (set_ded_d[8] << 16) | 2);
+        core_reset_cycle(20);
+        if (core_h[8] != 2 || core_h[4] != set_ded_h[4]) fail("bench: two dedicated headers of pool 8 not loaded");
+        wait_until_init(3000);
+        cycles(100);
+
+        foreach (chunk[i]) chunk[i] = make_tlp(8, 8'h4a, 0, 0, 8);
+        start_h = inc_h;
+        start_d = inc_d;
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_delivered(2000);
+        if (chunk[0].pool != 8 || chunk[1].pool != 8)
+            fail($sformatf("bench: TLPs %0d and %0d charged to pools %0d and %0d, expected 8", chunk[0].seq, chunk[1].seq,
+                           chunk[0].pool, chunk[1].pool));
+        wait_advertised(4 * core_timer);
+        $display("INFO two dedicated CplD of VC2 in one chunk: pool 8 returned %0d H %0d D, shared Cpl %0d H %0d D",
+                 inc_h[8] - start_h[8], inc_d[8] - start_d[8], inc_h[14] - start_h[14], inc_d[14] - start_d[14]);
+        if (inc_h[8] - start_h[8] != 2 || inc_d[8] - start_d[8] != 4 || inc_h[14] != start_h[14] || inc_d[14] != start_d[14])
+            fail($sformatf("two dedicated CplD of VC2 in one chunk: pool 8 returned %0d H %0d D and shared Cpl %0d H %0d D, expected 2 H 4 D and none",
+                           inc_h[8] - start_h[8], inc_d[8] - start_d[8], inc_h[14] - start_h[14], inc_d[14] - start_d[14]));
+        cycles(DLLP_DELAY + 200);
     endtask
 
     // The last TLPs of a traffic phase can need two timer rounds in a row. The first round frees
