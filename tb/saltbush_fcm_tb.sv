@@ -2765,6 +2765,54 @@ module saltbush_fcm_tb;
         shared_barrier_case(0, CLS_NP);
         shared_barrier_case(1, CLS_CPL);
         joined_barrier_case(0, CLS_NP);
+        chunk_p_count_case();
+    endtask
+
+    // P COUNTS WITHIN ONE CHUNK
+    // An NP or Cpl TLP waits only for the older P TLPs of its own VC. Two beats mix P TLPs of VC1
+    // into VC0 traffic: after a VC1 P, an MRd and a Cpl of VC0 have no P to wait for and must leave,
+    // and behind a VC0 P in the stopped P queue and two VC1 P, a Cpl of VC0 must not leave first.
+    task automatic chunk_p_count_case();
+        int   hold;
+        tlp_c chunk[$];
+        hold = 60;
+        wait_delivered(2000);
+
+        // VC1 P, VC0 NP, VC0 Cpl
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(1, 3));
+        chunk.push_back(make_sized_tlp(2, 3));
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_placed(500);
+        cycles(hold);
+        if (chunk[1].rx_cycle != chunk[0].rx_cycle || chunk[2].rx_cycle != chunk[0].rx_cycle)
+            fail($sformatf("bench: TLPs %0d to %0d not taken in one beat", chunk[0].seq, chunk[2].seq));
+        for (int q = 1; q < 3; q++) begin
+            if (expect_q[4'(q)].size() > 0)
+                fail($sformatf("queue %0d: TLP %0d still waits %0d cycles after its beat, with no P of VC0 outstanding", q,
+                               expect_q[4'(q)][0].seq, hold));
+        end
+        wait_delivered(2000);
+
+        // VC0 P, VC1 P, VC1 P, VC0 Cpl with the VC0 P queue stopped
+        chunk.delete();
+        chunk.push_back(make_sized_tlp(0, 3));
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(2, 3));
+        stop_mask = 12'h001;
+        cycles(20);
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_placed(500);
+        cycles(hold);
+        for (int i = 1; i < 4; i++) begin
+            if (chunk[i].rx_cycle != chunk[0].rx_cycle) fail($sformatf("bench: TLPs %0d to %0d not taken in one beat", chunk[0].seq, chunk[3].seq));
+        end
+        stop_mask = '0;
+        wait_delivered(2000);
+        cycles(20);
     endtask
 
     // EARLY GROUPS
