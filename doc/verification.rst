@@ -207,8 +207,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
        cycles at every release time (``release_latency_max_cycles``)
    * - ``ordering``
      - random P, NP and Cpl on VC0 and VC2, with the NP, then the Cpl, then VC2 NP queue stopped;
-       then directed early group cases, the last of them a chunk that joins a full barrier FIFO
-       (see Joined barrier in a full FIFO)
+       then directed early group cases, among them a chunk that joins a full barrier FIFO
+       (see Joined barrier in a full FIFO), and last two VC0 beats with VC1 P TLPs among their
+       TLPs (see P counts within one chunk)
      - NP and Cpl never pass an older P, P flows past a stopped queue (R9), a TLP with no older P
        outstanding leaves while a younger P of its beat is stopped
    * - ``ohc_ts``
@@ -258,7 +259,9 @@ reset, so the beat is presented in the first cycle with ``rx_ready`` high in eve
    * - ``registers``
      - one queue released while all others are stopped; register access; counters written and
        counted on; then, on the idle block, four single MWr32 on VC0 of Length 1, 1, 64 and 64,
-       each sent once the credits of the last have been advertised
+       each sent once the credits of the last have been advertised; DLLP slots after a core reset;
+       and last two dedicated CplD of VC2 in one beat after a core reset to two VC2 Cpl headers
+       (see Two dedicated TLPs in one chunk)
      - egress latency, reserved bits, ``pslverr`` on unmapped addresses, counters, the UpdateFC
        timer and data threshold (see below)
 
@@ -412,8 +415,8 @@ run passes. The times are the simulator's wall time for each run.
      - ``release_latency_max_cycles`` 6
    * - ``ordering`` (seed 3)
      - pass
-     - 15,655
-     - 0.8 s
+     - 15,859
+     - 1.2 s
      -
    * - ``ohc_ts``
      - pass
@@ -437,14 +440,19 @@ run passes. The times are the simulator's wall time for each run.
      - ``grant_loop_cycles`` 1
    * - ``registers``
      - pass
-     - 15,442
-     - 1.3 s
+     - 16,250
+     - 1.0 s
      - ``egress_stop_to_beat_cycles`` 5, ``egress_latency_cycles`` 4
 
 Every run prints ``pools_split_moved`` 0. The runs take 280,536 cycles and 15.4 s in all, against
 257,883 cycles before the reset phase trials, the VC start case, the backlog case and the header
 credit case were added. ``core_reset`` grew most, from 14,371 to 31,522 cycles, for its 16 resets
 and the VC start case.
+
+The ``ordering`` and ``registers`` rows are from the sign-off run of 7890c1e with mutants and
+coverage, after P counts within one chunk and Two dedicated TLPs in one chunk were added (204 and
+808 cycles). All runs then take 281,548 cycles and 19.6 s, with the other runs unchanged in
+cycles.
 
 Trace comparison
 ----------------
@@ -924,7 +932,7 @@ Joined barrier in a full FIFO
 
 Each NP and Cpl queue keeps four barrier entries. A chunk whose barrier equals that of the last
 entry joins it, and when all four are in use a higher barrier is merged into the last entry,
-which the specification allows to delay its TLPs (Ordering). The last case of ``ordering`` joins
+which the specification allows to delay its TLPs (Ordering). A case near the end of ``ordering`` joins
 an equal barrier to a full FIFO on VC0 NP, where nothing may be delayed:
 
 * With only the P queue of VC0 flowing, three beats bring one MRd each, the second and the third
@@ -1064,8 +1072,14 @@ from the same command on the RTL of 2df956e with the testbench described here. T
    * - ca682e9, two exclusions
      - 3,237 of 3,237 (100%)
      - 756 of 756 (100%)
+   * - 7890c1e, one exclusion
+     - 2,827 of 2,835 (99.7%)
+     - 829 of 832 (99.6%)
 
-The two branches left are the wrapped arms of the threshold compares in ``fcm_credit_ret.sv``
+The row of 7890c1e is from ``signoff run signoff/saltbush_fcm.toml --only
+lock,design,bench,mutants,coverage -j 6`` on the RTL of this tree, which the check counts anew.
+Its 8 lines and 3 branches left are listed in ``coverage/uncovered.txt``. On the RTL of ca682e9,
+the two branches left were the wrapped arms of the threshold compares in ``fcm_credit_ret.sv``
 lines 841 and 843, taken only when a pool's waiting total passes its counter width.
 
 The same two runs measured the mutants. With the testbench of 23b7f40 the runs caught 27 of 30
@@ -1096,17 +1110,23 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control logic from the text
 of the RTL. The bars are 26 of 30 and 14 of 20. Every change of the RTL text changes the draw.
 
-On the RTL and testbench of this tree, ``signoff run signoff/saltbush_fcm.toml --only
-lock,design,bench,mutants,coverage -j 8`` passes both bars: 26 of 30 over all modules and 16 of 20
-in control logic (624 s for the mutants). The survivors are 2 (a bit of the count of P TLPs before
-a slot in the allocator's ordering groups stuck at 1), 12 (the unpacker's ``ahead_write[2]`` stuck
-at 0), 14 (the allocator's choice of the link write to do first, which compares a queue's fill
-with 16, inverted) and 15 (a carry term of the transmit gate) over all modules, and 90 (the
-egress's load of a head pair's marks from a read that arrives for that pair), 93 (a redundant term
-of the idle advance, since a picked queue has data and so never stands at position 32), 94 (a
-dedicated data pool's infinite flag in its load) and 96 (the unpacker's ``ck_valid`` reset) in
-control logic. Of these, 2, 14, 90 and 93 have neither a test nor a written argument yet; 93 is
-argued here but not proved. The earlier draw, on 891c01e, is described below.
+The RTL of this tree gives a new draw. With the testbench of 126eb76, ``signoff run
+signoff/saltbush_fcm.toml --only lock,design,bench,mutants -j 6`` caught 25 of 30 over all
+modules, so the first bar failed. With the cases Two dedicated TLPs in one chunk and P counts
+within one chunk, ``signoff run signoff/saltbush_fcm.toml --only
+lock,design,bench,mutants,coverage -j 6`` passes both bars: 26 of 30 over all modules (one more
+proved equivalent) and 17 of 20 in control logic (761 s for the mutants). ``registers`` now
+catches mutant 29. The survivors are 3 (bit 0 of the VC0 count of P TLPs before a slot in the
+allocator's ordering groups), 12 (the unpacker's ``ahead_write[2]`` stuck at 0), 14 (the
+allocator's choice of the link write to do first, which compares a queue's fill with 16,
+inverted) and 15 (a carry term of the transmit gate's dedicated room sum) over all modules, and
+90 (the egress's load of a head pair's marks from a read that arrives for that pair), 93 (a
+redundant term of the idle advance) and 94 (a dedicated data pool's infinite flag in its load) in
+control logic. 12 and 94 are argued under Survivors (94 as 95 of the earlier draw). 3 has a case
+that does not catch it, and 14, 15, 90 and 93 have neither a test nor a written argument yet.
+
+The draw before it caught 26 of 30 and 16 of 20, with survivors 2, 12, 14, 15, 90, 93, 94 and 96.
+The draw on 891c01e is described below.
 
 
 With the bench of 891c01e, ``signoff run signoff/saltbush_fcm.toml --only
@@ -1285,6 +1305,53 @@ bench checks that it did. The block must charge both the same way, or the credit
 go back to the dedicated pool and the pool split at the end of the run fails. In the mutant bench
 of that sign-off run, rebuilt with this testbench, ``egress_random`` with seed 1 passes with no
 mutant on and fails with mutant 91. The case adds about 5,000 cycles to that run.
+
+Two dedicated TLPs in one chunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit return unit records each dedicated TLP with its position among the TLPs of its queue,
+and a release returns credits to the dedicated pool only for the records that it reaches. Mutant
+29 of the current draw inverts bit 1 of the position of the second dedicated TLP of the VC2 Cpl
+pool in one set. That TLP needs a second dedicated header in the pool, and the runs with two
+headers in every pool (``egress_random`` and the end of ``ohc_ts``) did not catch it.
+
+``registers`` ends with a core reset that gives VC2 Cpl two dedicated headers, while VC1 NP goes
+back to one so that the advertised credits stay within 29,696 bytes. One beat then carries two
+CplD of Length 8 on VC2 (2 data credits each), which the partner charges to the pool and which
+fill it. Once both have left, the UpdateFC DLLPs must have returned 2 H 4 D to pool 8 and nothing
+to the shared Cpl pool. The case adds about 800 cycles to ``registers``. With the mutation made
+by hand in a scratch copy of ``fcm_credit_ret.sv``, the run fails there and again at the pool
+split:
+
+.. code-block:: text
+
+    BENCH FAIL cycle 14818: two dedicated CplD of VC2 in one chunk: pool 8 returned 1 H 2 D and shared Cpl 1 H 2 D, expected 2 H 4 D and none
+    BENCH FAIL cycle 16996: 2 pools moved at the round trip of the return rule
+
+The mutant bench of the sign-off run fails ``registers`` with mutant 29 on the same two lines.
+
+P counts within one chunk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator counts, for each TLP of a chunk, the P TLPs of its VC that come before it in the
+chunk, and an NP or Cpl TLP waits until that many more P TLPs of its VC have left. Mutant 3 holds
+at 1 the select of bit 0 of these counts (bit 0 of the VC0 count) in their increment. The case
+follows our reading that a counted P of another VC then moves the VC0 count by one.
+
+``ordering`` ends with two beats on VC0 that carry VC1 P TLPs as well:
+
+* a VC1 P, an MRd and a Cpl of VC0. Nothing older of VC0 is outstanding, so the MRd and the Cpl
+  must leave within 60 cycles.
+* a VC0 P, two VC1 P and a Cpl of VC0, with the VC0 P queue stopped for 60 cycles. The Cpl must
+  not leave before the P, which the scoreboard checks at every start of an NP or Cpl TLP.
+
+The case adds about 200 cycles to ``ordering``.
+
+The case passes, but it does not catch mutant 3 in the sign-off run above. A scratch copy of the
+RTL in which bit 0 of the VC0 count took the incremented value at every segment failed
+``ordering`` already after its random traffic (``bench: TLPs not delivered in 4000 cycles``), so
+the sign-off's change is narrower than that reading, and we have not found the input that shows
+it. The place stays open.
 
 Survivors
 ~~~~~~~~~
