@@ -3059,6 +3059,54 @@ module saltbush_fcm_tb;
         shared_barrier_case(0, CLS_NP);
         shared_barrier_case(1, CLS_CPL);
         joined_barrier_case(0, CLS_NP);
+        chunk_p_count_case();
+    endtask
+
+    // P COUNTS WITHIN ONE CHUNK
+    // An NP or Cpl TLP waits only for the older P TLPs of its own VC. Two beats mix P TLPs of VC1
+    // into VC0 traffic: after a VC1 P, an MRd and a Cpl of VC0 have no P to wait for and must leave,
+    // and behind a VC0 P in the stopped P queue and two VC1 P, a Cpl of VC0 must not leave first.
+    task automatic chunk_p_count_case();
+        int   hold;
+        tlp_c chunk[$];
+        hold = 60;
+        wait_delivered(2000);
+
+        // VC1 P, VC0 NP, VC0 Cpl
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(1, 3));
+        chunk.push_back(make_sized_tlp(2, 3));
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_placed(500);
+        cycles(hold);
+        if (chunk[1].rx_cycle != chunk[0].rx_cycle || chunk[2].rx_cycle != chunk[0].rx_cycle)
+            fail($sformatf("bench: TLPs %0d to %0d not taken in one beat", chunk[0].seq, chunk[2].seq));
+        for (int q = 1; q < 3; q++) begin
+            if (expect_q[4'(q)].size() > 0)
+                fail($sformatf("queue %0d: TLP %0d still waits %0d cycles after its beat, with no P of VC0 outstanding", q,
+                               expect_q[4'(q)][0].seq, hold));
+        end
+        wait_delivered(2000);
+
+        // VC0 P, VC1 P, VC1 P, VC0 Cpl with the VC0 P queue stopped
+        chunk.delete();
+        chunk.push_back(make_sized_tlp(0, 3));
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(3, 3));
+        chunk.push_back(make_sized_tlp(2, 3));
+        stop_mask = 12'h001;
+        cycles(20);
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_placed(500);
+        cycles(hold);
+        for (int i = 1; i < 4; i++) begin
+            if (chunk[i].rx_cycle != chunk[0].rx_cycle) fail($sformatf("bench: TLPs %0d to %0d not taken in one beat", chunk[0].seq, chunk[3].seq));
+        end
+        stop_mask = '0;
+        wait_delivered(2000);
+        cycles(20);
     endtask
 
     // EARLY GROUPS
@@ -4061,6 +4109,43 @@ module saltbush_fcm_tb;
         if (slot_timer.size() < 5) fail($sformatf("%0d UpdateFC DLLPs in 200 cycles after the slot opened", slot_timer.size()));
         else if (!(slot_timer[1] || slot_timer[2] || slot_timer[3] || slot_timer[4]))
             fail("a timer-due pool waited for more than three threshold-due ones");
+        cycles(DLLP_DELAY + 200);
+
+        two_dedicated_case();
+    endtask
+
+    // TWO DEDICATED TLPS OF ONE POOL IN ONE CHUNK
+    // A core reset gives VC2 Cpl two dedicated headers, and VC1 NP gets its single header back so
+    // that the advertised credits still fit the buffer. One chunk then carries two CplD TLPs of the
+    // pool back to back, 2 data credits each, which the partner charges to the pool and fill it.
+    // Both must come back to the pool when they leave, 2 H 4 D in its UpdateFC DLLPs and nothing in
+    // those of the shared Cpl pool.
+    task automatic two_dedicated_case();
+        tlp_c        chunk[2];
+        int unsigned start_h[15];
+        int unsigned start_d[15];
+        apb_write(ADDR_DED + 16, (set_ded_d[4] << 16) | set_ded_h[4]);
+        apb_write(ADDR_DED + 32, (set_ded_d[8] << 16) | 2);
+        core_reset_cycle(20);
+        if (core_h[8] != 2 || core_h[4] != set_ded_h[4]) fail("bench: two dedicated headers of pool 8 not loaded");
+        wait_until_init(3000);
+        cycles(100);
+
+        foreach (chunk[i]) chunk[i] = make_tlp(8, 8'h4a, 0, 0, 8);
+        start_h = inc_h;
+        start_d = inc_d;
+        next_flit_start();
+        foreach (chunk[i]) pend.push_back(chunk[i]);
+        wait_delivered(2000);
+        if (chunk[0].pool != 8 || chunk[1].pool != 8)
+            fail($sformatf("bench: TLPs %0d and %0d charged to pools %0d and %0d, expected 8", chunk[0].seq, chunk[1].seq,
+                           chunk[0].pool, chunk[1].pool));
+        wait_advertised(4 * core_timer);
+        $display("INFO two dedicated CplD of VC2 in one chunk: pool 8 returned %0d H %0d D, shared Cpl %0d H %0d D",
+                 inc_h[8] - start_h[8], inc_d[8] - start_d[8], inc_h[14] - start_h[14], inc_d[14] - start_d[14]);
+        if (inc_h[8] - start_h[8] != 2 || inc_d[8] - start_d[8] != 4 || inc_h[14] != start_h[14] || inc_d[14] != start_d[14])
+            fail($sformatf("two dedicated CplD of VC2 in one chunk: pool 8 returned %0d H %0d D and shared Cpl %0d H %0d D, expected 2 H 4 D and none",
+                           inc_h[8] - start_h[8], inc_d[8] - start_d[8], inc_h[14] - start_h[14], inc_d[14] - start_d[14]));
         cycles(DLLP_DELAY + 200);
     endtask
 
