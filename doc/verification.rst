@@ -372,8 +372,9 @@ Results
 
 We ran the bench on the RTL of this tree, with the per-VC flow-control initialisation, the DLLP
 fields at their PCIe places, the ports closed from the reset edge and the return rule timed at the
-receive port, with ``signoff run signoff/saltbush_fcm.toml --only lock,design,bench -j 6``. Every
-run passes. The times are the simulator's wall time for each run.
+receive port, in the sign-off run of this tree with mutants and coverage (``signoff run
+signoff/saltbush_fcm.toml --only lock,design,bench,mutants,coverage -j 8``). Every run passes.
+The times are the simulator's wall time for each run.
 
 .. list-table::
    :header-rows: 1
@@ -386,74 +387,72 @@ run passes. The times are the simulator's wall time for each run.
    * - ``workload``
      - pass
      - 18,172
-     - 1.5 s
+     - 0.9 s
      - ``line_rate_pct`` 88
    * - ``line_rate``
      - pass
-     - 24,405
-     - 1.5 s
-     - two queues 92, twelve queues 87, two P queues 61, queue order start 100, queue order 85,
-       odd held 42, even held 51, after release 87
+     - 24,031
+     - 1.3 s
+     - two queues 92, twelve queues 87, two P queues 61, queue order start 100, queue order 84,
+       odd held 38, even held 53, after release 85, ``receive_to_release_max_cycles`` 270,
+       ``passed_over_beats_max`` 105
    * - ``single_queue``
      - pass
      - 14,966
-     - 1.0 s
+     - 0.9 s
      - ``line_rate_single_queue_pct`` 61, ``backlog_drain_cycles`` 27
    * - ``egress_random`` (seed 1)
      - pass
      - 30,034
-     - 1.4 s
+     - 1.6 s
      - ``stop_overrun_beats`` 4
    * - ``egress_random`` (seed 2)
      - pass
      - 27,109
-     - 1.2 s
+     - 1.3 s
      - ``stop_overrun_beats`` 4
    * - ``burst``
      - pass
-     - 31,990
-     - 1.4 s
-     - ``release_latency_max_cycles`` 6
+     - 50,978
+     - 2.8 s
+     - ``release_latency_max_cycles`` 10, ``burst_release_latency_max_cycles`` 10
    * - ``ordering`` (seed 3)
      - pass
      - 15,859
-     - 1.2 s
-     -
+     - 0.6 s
+     - 
    * - ``ohc_ts``
      - pass
      - 38,486
-     - 2.2 s
-     -
+     - 2.6 s
+     - 
    * - ``core_reset``
      - pass
      - 31,522
-     - 1.4 s
-     -
+     - 1.9 s
+     - 
    * - ``apb_reset``
      - pass
      - 20,774
-     - 1.2 s
+     - 1.0 s
      - ``restore_wait_end_edge`` 7, ``config_read_hold_pclk`` 2
    * - ``tx_gate``
      - pass
      - 11,981
-     - 0.6 s
+     - 0.5 s
      - ``grant_loop_cycles`` 1
    * - ``registers``
      - pass
      - 16,250
-     - 1.0 s
+     - 0.6 s
      - ``egress_stop_to_beat_cycles`` 5, ``egress_latency_cycles`` 4
 
-Every run prints ``pools_split_moved`` 0. The runs take 280,536 cycles and 15.4 s in all, against
-257,883 cycles before the reset phase trials, the VC start case, the backlog case and the header
-credit case were added. ``core_reset`` grew most, from 14,371 to 31,522 cycles, for its 16 resets
+Every run prints ``pools_split_moved`` 0. The runs take 300,162 cycles and 16.1 s in all, against
+257,883 cycles before this change set's cases were added: the reset phase trials, the VC start
+case, the backlog case, the header credit case, the release sweep after a burst (``burst``, from
+31,990 to 50,978 cycles), the receive-to-release figures, P counts within one chunk and Two
+dedicated TLPs in one chunk. ``core_reset`` grew from 14,371 to 31,522 cycles, for its 16 resets
 and the VC start case.
-
-The ``ordering`` and ``registers`` rows are from the sign-off run of 7890c1e with mutants and
-coverage, after P counts within one chunk and Two dedicated TLPs in one chunk were added (204 and
-808 cycles). All runs then take 281,548 cycles and 19.6 s, with the other runs unchanged in
-cycles.
 
 Trace comparison
 ----------------

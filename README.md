@@ -46,7 +46,7 @@ database (`runs/ci_scan_chains.rst`).
 | withdrawn 256x128 macro | none in netlist or GDS | none in the final netlist and GDS (`make check-final`) | ninth pass, 91448c6 on 54c21fd |
 | trace with withdrawn and new banking | identical | identical in all 12 runs, each run complete with its BENCH PASS | `make trace` of this tree's RTL and testbench |
 | line rate, minimum-size TLPs, all 12 queues | 100% | 88% (98% with the first plan's buffer path) | bench `workload` of this tree |
-| egress latency, pick to port | 4 cycles | 4 cycles (5 to 8 from the `eg_stop` release as the interface note states, 6 at most in the sweep) | bench `registers` and `burst` of this tree |
+| egress latency, pick to port | 4 cycles | 4 cycles (5 from an `eg_stop` release with nothing pending; within max(5, 17 - d) after a burst ended d cycles before the release, as the interface note derives, and 10 at most in the bench's sweeps) | bench `registers` and `burst` of this tree |
 | grant-and-return loop | 1 cycle | 1 cycle | bench `tx_gate`, 23b7f40 |
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | revised buffer path, placed (an estimate, ideal clocks): -2,468.6 ps, total -13.69 us in the functional mode for the RTL of 67afae0, through the allocator's tail pair into the egress's E1 open-quad copy and the write registers into the open quads (-2,397.4 ps for b3d03fd, -5,038.2 ps on the first placement). First plan, ninth pass: -825.1 ps, 4,351 of 81,024 endpoints below zero (functional mode, extracted, one detailed-route iteration, no repair after routing); -284.8 ps at TT, +17.7 ps at FF; shift mode -96.4 ps at SS (`rst_n` through the reset synchroniser's test bypass). Placed with the held-back allocator rework (677caf3, an estimate): -490.4 ps, total -79.2 ns | `make place` of 67afae0 and b3d03fd; sign-off run, ninth pass, 91448c6 on 54c21fd; `make place` of 677caf3 |
 | hold at SS and FF | slack >= 0 | -29.6 ps at SS (37 endpoints), -29.4 ps at FF (107 endpoints, lane registers to data macro inputs among them), -30.3 ps at TT, the same in shift mode | sign-off run, ninth pass, 91448c6 on 54c21fd |
@@ -69,8 +69,8 @@ Closed:
 - The self-checking testbench with its reference model, 12 runs, among them the revision's
   cases (S1 single-queue stream, S2 trickle across pairs before and after a core reset, S4
   queue-order stream and half the queues held), the dedicated header range, the APB read hold
-  after an APB reset inside a core reset, and the release latency, now 5 to 8 cycles at every
-  release time, as the interface note states. All 16 items pass on this tree.
+  after an APB reset inside a core reset, and the release latency after a burst against the
+  interface note's derived bound. All 16 items pass on this tree.
 - `make trace`: the withdrawn and the new banking, with one port per quad in both, give
   identical traces in all 12 runs, and the target also fails when a run of either banking is cut
   short or lacks its BENCH PASS line (`doc/verification.rst`).
@@ -112,9 +112,9 @@ Open:
   write and retry registers in place of write queues, four barrier entries), flow-control
   initialisation per VC and the return rule timed at the receive port have had no review of
   their own.
-- Mutants: both bars pass (26 of 30 over all modules, 16 of 20 in control logic), but survivors
-  2 and 14 (allocator), 90 (egress) and 15 (transmit gate) have no test yet, and 12, 93, 94 and
-  96 only written arguments (`doc/verification.rst`).
+- Mutants: both bars pass (26 of 30 over all modules, 17 of 20 in control logic), but survivors 3
+  and 14 (allocator), 15 (transmit gate), 12 (unpacker) and 90, 93 and 94 (egress, transmit gate)
+  remain; a case aimed at 3 does not catch it (`doc/verification.rst`).
 - Routing, the IR drop at the link and descriptor macros (VSS 4.559% on the ninth pass) and the
   shift-mode `rst_n` path: not started on the revision; the ninth pass's figures stand in
   `signoff/pending`.
@@ -163,6 +163,8 @@ so far have done.
 
 The figures in this file come from the runs and commits named in the table. The latest are the
 bench (16 of 16), trace comparison, mutants and coverage of this tree's RTL and testbench (the
-commit that adds this text), the syntheses and the placements of a6d98cb and b3d03fd
+commit that adds this text), `make place` and `make early` of the RTL of 67afae0, which this
+tree keeps (`runs/fc_dllp_and_reset_mends.rst`), the placements of a6d98cb and b3d03fd
 (`runs/revised_buffer_path.rst`), the unit syntheses of `runs/unit_budgets.rst`, and the ninth
-pass (RTL of 54c21fd, flow of 91448c6) for routing and sign-off of the first plan's netlist.
+pass (RTL of 54c21fd, flow of 91448c6) for routing and sign-off of the first plan's netlist. No
+full `signoff run` was made on this tree: with no routed database its layout checks cannot run.
