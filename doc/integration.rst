@@ -71,7 +71,10 @@ Resets and test
 ---------------
 
 ``rst_n`` and ``presetn`` are asynchronous and enter only the reset synchronisers of their own
-domains. ``scan_en`` and ``test_mode`` must be held low in functional operation. In shift mode
+domains. The synchroniser registers also gate ``rx_ready``, ``eg_valid``, ``eg_flush``,
+``dllp_valid``, ``tx_grant``, ``apb_pready`` and ``apb_pslverr``, so those outputs change on the
+reset as well as on their own registers, from a clock edge in every case; the test bypass does
+not reach them. ``scan_en`` and ``test_mode`` must be held low in functional operation. In shift mode
 both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. Chains 0 to 14 shift on
 ``clk`` and chain 15 holds only the ``pclk`` flops. The scan flops of ASAP7 have only an
 inverted output, so a chain may invert its pattern, and the tester must take the chain's
