@@ -223,7 +223,7 @@ A TLP uses one header credit and, if it has data, ceil(Length / 4) data credits 
 its queue is *q* = 3 x VC + class (P 0, NP 1, Cpl 2).
 
 The block keeps up with flits at most at the link rate: beat 0 of flit *n* + *k* comes at least
-6.8\ *k* cycles, rounded up, after beat 0 of flit *n*, with the beats of a flit in consecutive
+6.8\ *k* cycles, rounded down, after beat 0 of flit *n*, with the beats of a flit in consecutive
 cycles or spread out. A faster stream can overflow the beat FIFO. A NOP run ends the header slots of its cycle, so
 a stream that alternates single NOPs and TLPs can also fall behind the link. An overflow loses a
 beat, and ``RX_ERRORS`` counts it.
