@@ -121,9 +121,9 @@ Open:
 - Sign-off: no single `make signoff` run has given the whole report, and no run has written
   `runs/signoff.csv`. Flat timing across a hierarchy does not apply: the design is one flat
   level.
-- CI passed in 1,184 s on the last landing; this landing adds the scan stitch and the chain
-  trace (about 11 s) and the early run on the stitched database, and its own time is measured by
-  CI.
+- CI time: CI passed in 1,596 s on the landing of 5ac5953, which added the scan stitch, the chain
+  trace and the early run on the stitched database (1,184 s on the landing before it), against
+  an aim of 20 minutes.
 
 ## Use
 
